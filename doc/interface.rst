@@ -1,0 +1,164 @@
+Interface
+=========
+
+``rsc_top`` has three AXI4-Stream interfaces, a clock and reset pair for each
+clock domain, and test ports. This page says what you see at each port and
+what the block does when requests meet. The function behind it is in
+:doc:`plan`.
+
+Ports
+-----
+
+.. table:: Ports of ``rsc_top``
+
+   ======================  ===  =====  ========  ==========================================
+   Port                    Dir  Bits   Clock     Meaning
+   ======================  ===  =====  ========  ==========================================
+   ``core_clk``            in   1                100 MHz
+   ``core_rst_n``          in   1      async     core reset, active low
+   ``gyro_clk``            in   1                50 MHz, asynchronous to ``core_clk``
+   ``gyro_rst_n``          in   1      async     gyro reset, active low
+   ``pixel_in_tdata``      in   8      core      pixel or configuration byte
+   ``pixel_in_tvalid``     in   1      core
+   ``pixel_in_tready``     out  1      core      from a register
+   ``pixel_in_tuser``      in   2      core      bit 0 start of frame, bit 1 configuration
+   ``pixel_in_tlast``      in   1      core      end of line or of a configuration packet
+   ``pixel_out_tdata``     out  8      core      corrected pixel
+   ``pixel_out_tvalid``    out  1      core
+   ``pixel_out_tready``    in   1      core
+   ``pixel_out_tuser``     out  1      core      start of frame
+   ``pixel_out_tlast``     out  1      core      end of line
+   ``gyro_in_tdata``       in   64     gyro      {delta, rate_z, rate_y, rate_x}
+   ``gyro_in_tvalid``      in   1      gyro
+   ``gyro_in_tready``      out  1      gyro
+   ``scan_en``             in   1      core      scan shift enable
+   ``scan_in``             in   10     both      chain inputs, chain 9 on ``gyro_clk``
+   ``scan_out``            out  10     both      chain outputs, 0 unless ``scan_en``
+   ``mbist_en``            in   1      core      memory test mode
+   ``mbist_a_men``         in   1      core      port A enable, all banks
+   ``mbist_a_wen``         in   1      core      port A write
+   ``mbist_a_addr``        in   10     core
+   ``mbist_a_din``         in   32     core
+   ``mbist_a_bm``          in   32     core      bit mask
+   ``mbist_b_men``         in   1      core      port B enable, all banks
+   ``mbist_b_ren``         in   1      core      port B read
+   ``mbist_b_addr``        in   10     core
+   ``mbist_sel``           in   3      core      bank whose read data goes out
+   ``mbist_dout``          out  32     core      0 unless ``mbist_en``
+   ======================  ===  =====  ========  ==========================================
+
+``gyro_in_tdata`` bits 15:0 are ``rate_x``, 31:16 ``rate_y``, 47:32
+``rate_z`` and 63:48 ``delta``.
+
+Transfers
+---------
+
+A beat is transferred at a rising clock edge where ``tvalid`` and ``tready``
+are both high. The block follows AXI4-Stream: once it raises
+``pixel_out_tvalid`` it holds the beat until it is taken. It does not wait for
+``tready`` before raising ``tvalid``. ``pixel_in_tready`` and
+``gyro_in_tready`` may rise and fall whether or not ``tvalid`` is high.
+
+Pixel input
+^^^^^^^^^^^
+
+A frame is a beat with ``tuser = 01`` followed by ``W x H - 1`` beats with
+``tuser = 00``. ``tlast`` should be set on the last pixel of each row, but the
+block places pixels by count and ignores it on pixel beats. Beats with
+``tuser[1]`` set are configuration bytes, whatever ``tuser[0]`` is, and may
+come between frames or between rows. A configuration packet is 18 such beats
+with ``tlast`` on the last, and takes effect at the next start of frame.
+
+.. table:: Pixel input cases
+
+   ===============================================  ==================================
+   Case                                             Outcome
+   ===============================================  ==================================
+   Pixel beat while a start of frame is awaited,    accepted and dropped
+   ``tuser[0]`` low
+   Pixel beat with ``tuser[0]`` in mid-frame        stored as an ordinary pixel
+   Configuration packet shorter or longer than 18   discarded
+   Start of frame during a configuration packet     packet discarded, frame starts
+   Two complete packets before a start of frame     the later one applies
+   Packet with an unsupported size                  discarded
+   Start of frame ``n + 2`` before frame ``n``'s    ``tready`` stays low until it is
+   last output pixel has been fetched               (two frames in flight)
+   ===============================================  ==================================
+
+``pixel_in_tready`` is low in core reset, for 10 cycles after it, and
+whenever the row that the next beat could complete would need a line-buffer
+slot still in use.
+
+Pixel output
+^^^^^^^^^^^^
+
+Each frame leaves as ``W x H`` beats in raster order with the same ``W`` and
+``H`` as it came in. ``pixel_out_tuser`` is set on the first pixel of a frame
+and ``pixel_out_tlast`` on the last pixel of each row. Frames leave in the
+order in which they arrived. The first pixel of a frame leaves after source
+row ``min(H - 1, S/2 - 1)`` and the poses of its groups have been written.
+
+Gyro input
+^^^^^^^^^^
+
+Each beat is one sample: three signed rates and the unsigned time since the
+previous beat. ``gyro_in_tready`` is low while either reset is seen on the gyro
+side, and when the four-word FIFO is full. The integrator reads a beat only
+when it needs a later time than it has, so the FIFO applies backpressure when
+the gyro stream runs ahead of the pixels.
+
+Where requests meet
+-------------------
+
+.. table:: Shared resources
+
+   ===============================================  ==========================================
+   Requests                                         Outcome
+   ===============================================  ==========================================
+   Pose write and read of one entry, same cycle     the read returns the old entry
+   Line-buffer write and read of one address        never happens: a slot is written only
+                                                    once no window in flight holds its row
+   Pose write of a group whose entry holds a        the write waits, and the gyro FIFO
+   group still inside a window in flight            fills and holds ``gyro_in_tready`` low
+   FIFO write and read in one cycle                 both happen; order is by the pointers
+   Pixel and configuration byte for the same        configuration beats never use a line-
+   start of frame                                   buffer slot; the packet applies from the
+                                                    start of frame that follows it
+   Output stall and SRAM read                       the read is not made, and the capture
+                                                    register keeps its data
+   Memory test and functional access                ``mbist_en`` selects the macros' BIST
+                                                    pins; it may change only in core reset
+   ===============================================  ==========================================
+
+Resets
+------
+
+.. table:: Reset outcomes at the ports
+
+   =================  =====================================================================
+   Reset              What you see
+   =================  =====================================================================
+   ``core_rst_n``     ``pixel_in_tready`` and ``pixel_out_tvalid`` go low within three
+                      cycles and stay low until at least 10 cycles after the release.
+                      ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles and
+                      rises only after the core side's release has reached the gyro side.
+                      Frames in flight are lost. The next frame starts at the first
+                      start of frame after the release, with the reset configuration
+                      unless a packet comes first.
+   ``gyro_rst_n``     ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles. The
+                      FIFO's beats are dropped. The pixel side goes on, and a pose that
+                      waits for gyro data falls back as in the specification.
+   Both               As ``core_rst_n``.
+   =================  =====================================================================
+
+Each reset must be held low for at least 120 ns (6 ``gyro_clk`` cycles). A
+transfer offered in the first cycle after ``tready`` rises again is taken.
+
+Memory test
+-----------
+
+In memory test, the bench or tester drives the BIST ports as the macro's
+datasheet describes, at ``core_clk``. A read of bank ``mbist_sel`` with
+``mbist_b_men`` and ``mbist_b_ren`` high at edge ``k`` gives its data on
+``mbist_dout`` after edge ``k + 2``. ``mbist_sel`` must be stable from edge
+``k + 1`` to ``k + 2``.

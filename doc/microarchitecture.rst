@@ -1,0 +1,146 @@
+Microarchitecture
+=================
+
+This page fixes the hierarchy of ``rsc_top`` and the signals between its
+units. The function is in :doc:`plan`, and the ports in :doc:`interface`.
+
+Hierarchy
+---------
+
+.. table:: Instances of ``rsc_top``
+
+   ========================  ======================  =============================
+   Instance                  Module                  Clock
+   ========================  ======================  =============================
+   ``u_core_reset``          ``reset_sync``          core_clk
+   ``u_gyro_reset``          ``reset_sync``          gyro_clk
+   ``u_pixel_input``         ``pixel_input``         core_clk
+   ``u_config_decoder``      ``config_decoder``      core_clk
+   ``u_frame_control``       ``frame_control``       core_clk
+   ``u_gyro_fifo``           ``gyro_fifo``           gyro_clk write, core_clk read
+   ``u_gyro_integrator``     ``gyro_integrator``     core_clk
+   ``u_pose_file``           ``pose_file``           core_clk
+   ``u_row_time_solver``     ``row_time_solver``     gated core_clk
+   ``u_column_mapper``       ``column_mapper``       core_clk
+   ``u_bilinear_resampler``  ``bilinear_resampler``  core_clk
+   ``u_line_buffer``         ``line_buffer``         core_clk, gated A_CLK
+   ``u_pixel_output``        ``pixel_output``        core_clk
+   ========================  ======================  =============================
+
+Inside ``line_buffer`` the banks are ``g_bank[b].u_sram`` (``sram_2p_1024x32``,
+whose macro is ``u_macro``) with the port-A clock gate ``g_bank[b].u_write_gate``
+(``clock_gate``, whose cell is ``u_cell``) and the capture register
+``g_bank[b].capture``. The solver's gate is ``u_row_time_solver.u_clock_gate``.
+Bank ``b`` is ``2 x phase + parity``, where phase is the row modulo 4 and
+parity the word's parity.
+
+All core-domain logic takes the synchronous reset ``core_reset`` (active
+high, from ``u_core_reset``). Gyro-domain logic takes ``gyro_reset``.
+
+Frame context
+-------------
+
+``frame_control`` keeps two frame contexts, indexed by the frame tag. A
+context is loaded at the input's start of frame, from the configuration bank
+that the start of frame makes current.
+
+.. table:: Frame context (one per tag)
+
+   ====================  =====  ===================================================
+   Signal                Bits   Meaning
+   ====================  =====  ===================================================
+   ``ctx_width``         11     W
+   ``ctx_height``        10     H
+   ``ctx_cx``            16     principal point x, 12.4
+   ``ctx_cy``            16     principal point y, 12.4
+   ``ctx_focal``         16     Q4.12
+   ``ctx_inv_focal``     16     Q2.14
+   ``ctx_row_time``      16     gyro time units
+   ``ctx_frame_start``   32     gyro time of row 0
+   ``ctx_row_base``      16     running row of row 0 (even)
+   ``ctx_entry_base``    4      register-file entry of group 0
+   ``ctx_last_group``    9      (H - 1) >> 1
+   ====================  =====  ===================================================
+
+Each is a ``[1:0]`` array of that width.
+
+Anchor request
+--------------
+
+``frame_control`` issues anchors in raster order to ``row_time_solver`` with a
+valid and ready handshake.
+
+.. table:: Anchor request
+
+   ================  =====  ================================================
+   Signal            Bits   Meaning
+   ================  =====  ================================================
+   ``anchor_valid``  1
+   ``anchor_ready``  1      from the solver
+   ``anchor_u``      11     output column, 16a, up to W
+   ``anchor_v``      10     output row
+   ``anchor_lo``     10     window's first source row
+   ``anchor_hi``     10     window's last source row
+   ``anchor_tag``    1      frame tag
+   ``anchor_last``   1      last anchor of the row (u = W)
+   ================  =====  ================================================
+
+The solver hands each converged anchor to ``column_mapper`` with the same
+fields less ``anchor_u``, plus the normalized point (``x``, ``y``) and the
+converged row ``r``. The mapper writes (``xs``, ``r``) with ``v``, ``lo``,
+``hi``, ``tag`` and ``last`` into an anchor FIFO of eight entries. The solver
+takes a new anchor only when the FIFO has room for it and for every anchor
+already in the solver and the mapper.
+
+Register file ports
+-------------------
+
+.. table:: ``pose_file``
+
+   ===================  =====================  ====================================
+   Signal               Bits                   Meaning
+   ===================  =====================  ====================================
+   ``write_enable``     1                      from ``gyro_integrator``
+   ``write_entry``      4                      entry
+   ``write_data``       128                    h00 in bits 15:0 to h21 in 127:112
+   ``read_entry[p]``    4 each, ports 0 to 3   driven from the reader's registers
+   ``read_data[p]``     128 each               registered, one cycle later
+   ===================  =====================  ====================================
+
+The coefficient order in an entry is h00, h01, h02, h10, h11, h12, h20, h21.
+
+Group bookkeeping
+-----------------
+
+``gyro_integrator`` reports ``groups_written``, the running group count of
+poses written (16 bits, the next group to write). ``frame_control`` gives it
+``group_limit``, the first running group that it may not write yet, and
+``pose_fallback``, which is high while a fallback condition holds.
+
+``pixel_input`` reports ``rows_written``, the running row count of completed
+rows, and frame_control gives it ``row_limit``, the first running row that it
+may not write.
+
+Line-buffer read side
+---------------------
+
+``bilinear_resampler`` drives each bank's read as a registered enable and
+address, ``read_enable[b]`` and ``read_address[b]``. ``line_buffer`` gates the
+enable with ``stall`` into B_MEN, and returns ``capture[b]``, the B_DOUT
+register of each bank, 32 bits. A read issued at one edge is in ``capture[b]``
+after the next edge.
+
+Row retirement
+--------------
+
+The resampler pulses ``row_retired`` with ``retired_tag`` and
+``retired_last_row`` when it issues the fetch of a row's last pixel.
+``frame_control`` counts rows in flight from these pulses.
+
+Stall
+-----
+
+``pixel_output`` drives ``stall``, a register set when its FIFO holds four or
+more of its eight entries. Every register from the anchor FIFO's read side to
+the output FIFO's write side is enabled by ``!stall``, and the line-buffer
+reads are made only while ``stall`` is low.

@@ -1,0 +1,468 @@
+WAVELET-RSC specification
+=========================
+
+WAVELET-RSC removes the row-by-row skew of a rolling-shutter mono sensor.
+It takes an 8-bit pixel stream of up to 1024 x 768 pixels and a gyro stream,
+and writes out each frame as if every row had been exposed at the time of the
+frame's first row. It delivers one output pixel per ``core_clk`` cycle, which
+is 100 Mpx/s at 100 MHz. The block is ``rsc_top``, hardened flat on IHP SG13G2
+with about 32,000 standard cells and eight two-port SRAMs.
+
+The ports and what you see at them are in :doc:`interface`. This page gives
+the function, the number formats, the flow control, the clocks, resets and
+modes, and the floorplan.
+
+Data flow
+---------
+
+Pixels enter on the west edge and are packed four to a word into eight line
+buffers, which hold the newest 32 source rows. The gyro integrator turns the
+gyro samples into one homography per two-row group and writes it into the
+row-pose register file. For every 16th output pixel (an anchor), the row-time
+solver finds the source row whose exposure time matches the point that the
+output pixel maps to. The column mapper turns that row into a source column,
+positions between anchors are interpolated, and the bilinear resampler filters
+a 2x2 source neighbourhood into the output pixel.
+
+.. table:: Units
+
+   ==========================  =================================  ============
+   Unit                        Modules                            Planned cells
+   ==========================  =================================  ============
+   Input packer, configuration ``pixel_input``, ``config_decoder``       2,000
+   Gyro FIFO and integrator    ``gyro_fifo``, ``gyro_integrator``       4,500
+   Row-pose register file      ``pose_file``                           13,000
+   Row-time solver             ``row_time_solver``, ``reciprocal``      7,000
+   Mapper and resampler        ``column_mapper``,                       4,500
+                               ``bilinear_resampler``
+   Output stage                ``pixel_output``                         1,000
+   Line buffers, sequencing    ``line_buffer``, ``frame_control``   in the above
+   ==========================  =================================  ============
+
+Leaf wrappers hold every kit cell: ``sram_2p_1024x32``
+(RM_IHPSG13_2P_1024x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
+``sync_2ff`` and ``reset_sync``.
+
+The parameter ``ENTRIES`` sets the register-file depth. Values of 12 to 16
+are supported and the throughput does not depend on it. It is set to bring
+the synthesized cell count nearest 32,000.
+
+Frame format
+------------
+
+A frame has a width ``W`` and a height ``H`` in pixels.
+
+* ``W`` is a multiple of 16 from 128 to 1024.
+* ``H`` is from 32 to 768.
+
+A configuration packet that names other sizes is discarded. Rows and columns
+are numbered from 0 at the top left.
+
+Number formats
+--------------
+
+.. table:: Formats
+
+   ================  =====================  =====================================
+   Quantity          Format                 Meaning
+   ================  =====================  =====================================
+   Position          signed 12.4, 16 bits   pixels; a row position is also a row
+                                            time, because row r is read at
+                                            ``frame_start + r x row_time``
+   Normalized coord  signed Q3.13, 16 bits  (position - principal point) / 512;
+                                            the bits of a 12.4 difference
+   Coefficient       signed Q2.14, 16 bits  homography entry
+   Focal length      unsigned Q4.12         focal length in pixels / 512
+   Inverse focal     unsigned Q2.14         512 / focal length in pixels
+   Gyro rate         signed 16 bits         2^-28 rad per gyro time unit
+   Gyro delta        unsigned 16 bits       gyro time units
+   Row time          unsigned 16 bits       gyro time units per row
+   Gyro time         unsigned 32 bits       running sum of deltas, wraps
+   Angle             signed 32 bits         2^-28 rad, wraps
+   ================  =====================  =====================================
+
+Below, ``x >>> n`` is an arithmetic shift right (rounding towards minus
+infinity), ``sat16`` saturates to a signed 16-bit value and ``satN`` to a
+signed N-bit value. Products and sums are exact unless a shift or saturation
+is shown.
+
+Configuration
+-------------
+
+A configuration packet is a run of 18 beats on the pixel input with
+``pixel_in_tuser[1]`` set on each beat and ``pixel_in_tlast`` on the last. It
+carries one byte a beat, least significant byte first.
+
+.. table:: Configuration packet
+
+   =======  ==============  ===========  ================================
+   Bytes    Field           Format       Reset value
+   =======  ==============  ===========  ================================
+   0-1      ``width``       unsigned     1024
+   2-3      ``height``      unsigned     768
+   4-5      ``cx``          12.4         512.0 (0x2000)
+   6-7      ``cy``          12.4         384.0 (0x1800)
+   8-9      ``focal``       Q4.12        1.0 (0x1000)
+   10-11    ``inv_focal``   Q2.14        1.0 (0x4000)
+   12-13    ``row_time``    unsigned     0
+   14-17    ``frame_start`` gyro time    0
+   =======  ==============  ===========  ================================
+
+``frame_start`` is the gyro-to-frame offset: the gyro time at which row 0 of
+the frame is read. A packet takes effect at the next start of frame. It is
+discarded when ``tlast`` does not come on its 18th beat, when a start of frame
+cuts it short, or when its size is outside the supported range. The last
+complete packet before a start of frame wins.
+
+Gyro integration
+----------------
+
+Each gyro beat carries three rates and the time since the previous beat, so
+beat ``i`` ends at gyro time ``T(i) = T(i-1) + delta(i)``, and its rates hold
+from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset.
+A gyro reset alone flushes the FIFO but keeps the integrator's time and
+angles, so the next beat continues from the end of the last one.
+
+The integrator keeps the angle ``A(i) = A(i-1) + rate(i) x delta(i)`` for each
+axis, modulo 2^32. The angle at time ``t`` inside beat ``i`` is
+
+    ``theta(t) = A(i-1) + rate(i) x d``, with ``d = t - T(i-1)`` clamped to
+    0..65535.
+
+Group ``g`` of a frame covers rows ``2g`` and ``2g+1`` and takes its pose at
+``t(g) = frame_start + 2 x g x row_time`` (modulo 2^32). The integrator uses
+the first beat whose end time is at or after ``t(g)``, comparing with the
+32-bit difference taken as signed. A frame has ``(H + 1) / 2`` groups
+(rounded down).
+
+For each group the angles relative to group 0 of the same frame are
+
+    ``a = sat16((theta(t(g)) - theta(t(0))) >>> 14)`` (Q2.14 radians),
+
+one for each axis, x, y and z. The homography, which maps a normalized output
+point to a normalized source point, is then
+
+.. table:: Pose coefficients
+
+   ==========  ==================================================
+   Coefficient Value
+   ==========  ==================================================
+   h00, h11    1.0 (16384)
+   h01         ``sat16(-az)``
+   h10         ``az``
+   h02         ``sat16((focal x ay) >>> 12)``
+   h12         ``sat16((-(focal x ax)) >>> 12)``
+   h20         ``sat16((-(inv_focal x ay)) >>> 14)``
+   h21         ``sat16((inv_focal x ax) >>> 14)``
+   ==========  ==================================================
+
+and h22 is 1. All products go through one shared multiplier.
+
+When a pose is needed but no beat has reached ``t(g)`` and the FIFO is empty,
+the integrator waits. It forms the pose from the last beat's rates instead
+(the same formula with ``d`` clamped to 65535) when one of these holds:
+
+* the input is stalled because the line buffers are full,
+* the frame's last row has been written, or
+* no pixel beat has been accepted for 2,048 ``core_clk`` cycles.
+
+Before the first beat after a core reset, all rates and angles are 0. A
+stopped gyro stream therefore degrades the correction, and never stops the
+video.
+
+Row-time solver
+---------------
+
+Anchors are the output columns ``u = 16a`` for ``a = 0 .. W/16``, so a row
+has ``W/16 + 1`` anchors and the last one lies one pixel right of the frame.
+For output point (``u``, ``v``):
+
+    ``x = sat16(16u - cx)``, ``y = sat16(16v - cy)``, read as Q3.13.
+
+The correction window of output row ``v`` is the source rows ``lo`` to ``hi``,
+with ``S = 2 x (ENTRIES - 2)``:
+
+    ``lo = max(0, v - S/2)``, ``hi = min(H - 1, v + S/2 - 1)``.
+
+The solver starts at ``r = 16v`` (12.4) and runs exactly four iterations.
+Each iteration is:
+
+1. Clamp ``r`` to ``16 lo .. 16 hi``. Take the group ``g = r >>> 5`` and the
+   fraction ``f = r & 31``. The second group is ``g1 = min(g + 1, (H - 1) >>> 1)``.
+2. Read both poses and interpolate the five coefficients of the second and
+   third rows: ``c = c(g) + (((c(g1) - c(g)) x f) >>> 5)``.
+3. Form ``N = h10 x + h11 y + (h12 << 13)`` and
+   ``D = h20 x + h21 y + 2^27`` (27 fraction bits).
+4. Take the reciprocal of ``D`` as below, giving ``R``.
+5. The next estimate is ``r = sat16(((sat20(N >>> 11) x R) >>> 19) + cy)``.
+
+The reciprocal of ``D`` is:
+
+1. ``Dd = D >>> 11``, clamped to ``2^15 .. 2^17 - 1`` (the range 0.5 to 2).
+2. ``R0 = table[Dd >> 10]``, where ``table[i] = floor(2^23 / (2i + 1) + 1/2)``
+   for ``i`` from 32 to 127.
+3. ``E = (Dd x R0) >> 16``, ``F = 2^17 - E``, and ``R = (R0 x F) >> 16``.
+
+The converged row time is the fourth estimate, clamped to ``16 lo .. 16 hi``.
+
+From one estimate to the next, the loop takes 14 ``core_clk`` cycles at most.
+Up to four anchors are in the loop at once, each on its own slot, and they
+leave in the order in which they entered.
+
+Column mapper and resampler
+---------------------------
+
+The mapper takes the converged row ``r`` of an anchor, reads the two poses
+that bracket it (the same ``g`` and ``g1`` as above) on the other two read
+ports, interpolates h00, h01, h02, h20 and h21, and forms
+
+    ``Nx = h00 x + h01 y + (h02 << 13)``, ``D`` as above,
+
+    ``xs = sat16(((sat20(Nx >>> 11) x R) >>> 19) + cx)``.
+
+The anchor's source position is (``xs``, ``r``) in 12.4 pixels.
+
+Output pixel ``u = 16a + j`` (``j`` from 0 to 15) lies between anchors ``a``
+and ``a + 1``. For each of the two coordinates:
+
+    ``p = p(a) + (((p(a+1) - p(a)) x j) >>> 4)``.
+
+The position is then clamped, ``x`` to ``0 .. 16 (W - 1)`` and ``y`` to
+``16 lo .. 16 hi``. Its integer parts are ``xi`` and ``yi``, and its fractions
+``fx`` and ``fy`` (4 bits each). The neighbours are columns ``xi`` and
+``min(xi + 1, W - 1)`` of rows ``yi`` and ``min(yi + 1, hi)``. With the four
+pixels ``p00`` (top left), ``p01``, ``p10`` and ``p11``, the output pixel is
+
+    ``((p00 (16-fx) + p01 fx) (16-fy) + (p10 (16-fx) + p11 fx) fy + 128) >> 8``.
+
+A neighbour outside the window or the frame has zero weight, because the
+clamp leaves a zero fraction there.
+
+Line buffers
+------------
+
+Rows are numbered by a running row count, which continues across frames and
+is cleared only by ``core_rst_n``. Row 0 of every frame takes an even running
+row, so after a frame of odd height one running row is skipped. A running
+group is the running row divided by two.
+
+Eight RM_IHPSG13_2P_1024x32_c2_bm_bist macros hold 32 rows of 1,024 pixels.
+Word ``w`` of running row ``R`` holds pixels ``4w`` (bits 7:0) to ``4w + 3``
+(bits 31:24).
+
+.. table:: Line-buffer banks
+
+   ============  ==================================================
+   Item          Rule
+   ============  ==================================================
+   Bank          ``2 x (R mod 4) + (w mod 2)``
+   Address       ``((R div 4) mod 8) x 128 + (w div 2)``
+   Port A        writes, on a clock gated by the bank's writes
+   Port B        reads
+   ============  ==================================================
+
+A 2x2 fetch reads words ``w = xi div 4`` and ``w + 1`` of rows ``yi`` and
+``yi + 1``, which lie in four different banks. A read that would leave the
+row (``w + 1`` past the line) or the window (``yi + 1`` past ``hi``) is not
+made, and its pixels take the values of the neighbour on the near side.
+
+The macro has no collision handling. The slot of the row being written is
+never inside a window in flight, so a read never meets a write of its address.
+
+Register file
+-------------
+
+``pose_file`` holds ``ENTRIES`` entries of eight coefficients in flip-flops.
+Running group ``G`` goes into entry ``G mod ENTRIES``. It has one write port
+and four read ports. Each read port takes a registered address and returns
+the registered 128-bit entry one cycle later, with no extra stage. Ports 0 and
+1 serve the solver, ports 2 and 3 the mapper. A read of an entry in the cycle
+in which it is written returns the old entry.
+
+Flow control
+------------
+
+An output row is in flight from the issue of its first anchor until the fetch
+of its last pixel. At most two output rows are in flight. The oldest needed
+source row is the running row of ``lo`` of the oldest row in flight, or of the
+next row to issue when none is.
+
+* The input writes running row ``R`` only while ``R - 32`` is below the
+  oldest needed source row.
+* The integrator writes running group ``G`` only while ``G - ENTRIES`` is
+  below the oldest needed group (the oldest needed source row divided by two).
+* Output row ``v`` is issued once its row ``hi`` has been written and the poses
+  of its groups up to ``min((hi >>> 1) + 1, (H - 1) >>> 1)`` have been
+  written.
+* Two frames may be in flight. The input takes the start of frame ``n + 2``
+  only once the last output pixel of frame ``n`` has been fetched.
+
+The configuration is kept in two banks, and a frame tag travels with rows,
+poses and anchors. The input and the integrator switch banks at the input's
+start of frame. The solver, mapper and output switch with the tag of the
+anchors that reach them, so they switch after the previous frame's last pixel.
+
+On the input, a pixel beat with ``pixel_in_tuser[0]`` set starts a frame when
+the previous frame is complete or after reset. Pixels are placed by count,
+``W`` to a row, and ``pixel_in_tlast`` is not used to place them. A pixel beat
+that arrives while a start of frame is awaited is accepted and dropped. A
+start-of-frame flag in the middle of a frame is ignored, and the pixel stored.
+
+``pixel_out_tready`` is registered at the east edge. The output FIFO's fill
+is registered as a stall, which reaches every pipeline enable one cycle later,
+and the FIFO holds what is in flight meanwhile. During a stall the line-buffer
+reads are not made, and each macro keeps its last read data, so the capture
+registers hold too. The solver keeps running until the anchor FIFO in front of
+the mapper is full.
+
+The solver's registers are on a gated clock, enabled while an anchor is
+pending or in the loop, and in reset. Each bank's port-A clock is gated and
+enabled for a write to that bank, in memory test and in reset.
+
+Throughput
+----------
+
+With the source always valid and the sink always ready, the output sends one
+pixel per cycle across the rows of a frame, with no gap at a row's end. The
+solver needs ``4 (W/16 + 1) / W`` iterations a cycle, 0.281 at ``W = 128``. An
+``L``-cycle loop with four slots gives ``4 / L``, which is enough for every
+supported width while ``L`` is 14 or less.
+
+The testbench's workload prints ``FIGURE pixels_per_cycle``: the output
+transfers of the last frame divided by the cycles from its first to its last
+transfer. It must be at least 0.999.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   ============  =========  ============================  =========================
+   Clock         Period     Source                        Sinks
+   ============  =========  ============================  =========================
+   ``core_clk``  10 ns      east edge, beside the PLL     every unit, 32 macro pins
+   ``gyro_clk``  20 ns      north edge                    write side of the FIFO
+   ============  =========  ============================  =========================
+
+The two clocks are asynchronous. Gyro beats cross in ``gyro_fifo``, four
+words deep, with Gray pointers and two-flop synchronizers. Each clock has a
+reset, ``core_rst_n`` and ``gyro_rst_n``, active low, synchronized by two
+flip-flops in its own domain and used as a synchronous reset. Each domain's
+synchronized reset also crosses into the other domain through two flip-flops.
+These are the only crossings.
+
+.. table:: Resets
+
+   ===============  ==========================================================
+   Reset            Effect
+   ===============  ==========================================================
+   ``core_rst_n``   Clears every core-domain register, the running row count,
+                    the configuration banks to their reset values, the
+                    integrator's time and angles. Empties the gyro FIFO.
+                    ``pixel_in_tready`` and ``pixel_out_tvalid`` are low, and
+                    ``gyro_in_tready`` is low until the core side's release has
+                    reached the gyro side.
+   ``gyro_rst_n``   Empties the gyro FIFO, which drops the beats in it, and
+                    holds ``gyro_in_tready`` low. The core domain goes on with
+                    its time and angles.
+   ===============  ==========================================================
+
+Both FIFO pointers and their synchronized copies stay at zero while either
+reset is seen by either domain. Each reset must be held for at least
+6 ``gyro_clk`` cycles (120 ns), which covers both two-flop synchronizers and
+the synchronous resets behind them. The output is undefined for the first
+10 ``core_clk`` cycles after ``core_rst_n`` rises, and ``pixel_out_tvalid``
+stays low then.
+
+Modes
+-----
+
+.. table:: Modes
+
+   =======  ======================  ==========================  ====================
+   Mode     Constraints             Clocks                      Held
+   =======  ======================  ==========================  ====================
+   func     ``constraints/func.sdc``  core 10 ns, gyro 20 ns    ``scan_en`` = 0,
+                                                                ``mbist_en`` = 0
+   shift    ``constraints/shift.sdc`` both 40 ns                ``scan_en`` = 1,
+                                                                ``mbist_en`` = 0
+   mbist    ``constraints/mbist.sdc`` core 10 ns, gyro 20 ns    ``scan_en`` = 0,
+                                                                ``mbist_en`` = 1
+   =======  ======================  ==========================  ====================
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in every mode, at
+the slow (1.08 V, 125 C) and fast corners with 5% OCV.
+
+Scan
+^^^^
+
+Full scan uses ten chains. Chains 0 to 8 hold the ``core_clk`` flip-flops and
+chain 9 the ``gyro_clk`` ones, with lengths within 10% of each other within a
+clock. Every flip-flop is a sg13g2_sdfrbpq_1 with its reset pin held inactive.
+Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
+location after the first global placement. ``scan_out`` is the AND of
+``scan_en`` and the chain's last flip-flop, so it is 0 outside shift mode.
+Every clock gate's test enable is ``scan_en``.
+
+Memory test
+^^^^^^^^^^^
+
+With ``mbist_en`` high, every macro takes its BIST pins from the block's pins,
+the same on all eight: port A writes, port B reads. ``mbist_sel`` picks the
+bank whose captured port-B data is registered onto ``mbist_dout``, two cycles
+after the read address. ``mbist_dout`` is 0 while ``mbist_en`` is low.
+
+The macro forbids any access from one cycle before to one cycle after a
+change of BIST_EN. ``mbist_en`` therefore changes only while ``core_rst_n`` is
+asserted, which holds every functional MEN low, and ``mbist_a_men`` and
+``mbist_b_men`` must be low for two cycles on either side of the change.
+``A_DLY`` and ``B_DLY`` are tied high. The BIST clock pins share their port's
+clock net, so ``core_clk`` reaches 32 macro clock pins on 16 nets.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is high. At RTL freeze its
+size is set so that utilization, standard cells without fill plus macros over
+the core less the PLL keep-out, is 52%. The PLL keep-out is the south-east
+corner, 20% of the width by 30% of the height, with no cells, wires, pins or
+grid on any layer. It is the chip's area, so it is not counted as the block's.
+Sign-off's ``utilisation_pct`` divides by the whole core and reads about three
+points lower.
+
+The eight macros form two strips of four. Their pin edges face a horizontal
+channel across the middle of the die. The north strip stands 15 um below the
+north edge (orientation R0, pins down) and holds the even-word banks. The
+south strip sits just above the keep-out (MX, pins up) and holds the odd-word
+banks. Column ``k`` from the west holds row phase ``k``. The macros block
+Metal1 to Metal4, and Metal5 runs east-west, so nothing crosses a strip from
+north to south. Each strip has a feed-through gap between its second and
+third macro: the north gap carries the gyro stream and holds the gyro FIFO's
+write side, and the south gap carries the test ports up from the south band.
+
+The channel holds, from west to east, the input packer and write path, the
+register file with the solver on its west side and the mapper on its east
+side, the resampler between the two strips' capture registers, and the output
+stage at the east end. Each bank's capture register sits along its pin edge.
+
+.. table:: Pins
+
+   ===============  ================================  ==============
+   Interface        Edge                              Budget
+   ===============  ================================  ==============
+   Pixel in         west                              4.0 ns
+   Pixel out        east, north of the keep-out       5.5 ns
+   Gyro             north, above the north gap        9.0 ns
+   Clock and reset  east, beside the keep-out
+   Scan, test       south, west of the keep-out       16 ns, 5.0 ns
+   ===============  ================================  ==============
+
+Power
+-----
+
+Metal1 rails follow the rows. Metal5 stripes run east-west over the channel
+and over the macros, where they meet the macros' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins (``VDDARRAY!`` on ``VDD``). TopMetal1 stripes
+run north-south over the whole die except the keep-out, and are the block's
+``VDD`` and ``VSS`` pins. TopMetal2 is the chip's. The static drop is at most
+3% of 1.08 V on each rail at the workload's power.
