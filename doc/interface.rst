@@ -4,7 +4,7 @@ Interface
 ``rsc_top`` has three AXI4-Stream interfaces, a clock and reset pair for each
 clock domain, and test ports. This page says what you see at each port and
 what the block does when requests meet. The function behind it is in
-:doc:`plan`.
+`the specification <plan.rst>`_.
 
 Ports
 -----
@@ -66,7 +66,7 @@ A frame is a beat with ``tuser = 01`` followed by ``W x H - 1`` beats with
 ``tuser = 00``. ``tlast`` should be set on the last pixel of each row, but the
 block places pixels by count and ignores it on pixel beats. Beats with
 ``tuser[1]`` set are configuration bytes, whatever ``tuser[0]`` is, and may
-come between frames or between rows. A configuration packet is 18 such beats
+come between frames or between rows. A configuration packet is 22 such beats
 with ``tlast`` on the last, and takes effect at the next start of frame.
 
 .. table:: Pixel input cases
@@ -77,7 +77,7 @@ with ``tlast`` on the last, and takes effect at the next start of frame.
    Pixel beat while a start of frame is awaited,    accepted and dropped
    ``tuser[0]`` low
    Pixel beat with ``tuser[0]`` in mid-frame        stored as an ordinary pixel
-   Configuration packet shorter or longer than 18   discarded
+   Configuration packet shorter or longer than 22   discarded
    Start of frame during a configuration packet     packet discarded, frame starts
    Two complete packets before a start of frame     the later one applies
    Packet with an unsupported size                  discarded
@@ -146,13 +146,19 @@ Resets
                       start of frame after the release, with the reset configuration
                       unless a packet comes first.
    ``gyro_rst_n``     ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles. The
-                      FIFO's beats are dropped. The pixel side goes on, and a pose that
-                      waits for gyro data falls back as in the specification.
+                      FIFO's beats are dropped and the integrator restarts gyro time at
+                      0. The pixel side goes on, and a pose that waits for gyro data
+                      falls back as in the specification. Send a configuration packet
+                      whose ``frame_start`` counts from the reset before the next frame.
    Both               As ``core_rst_n``.
    =================  =====================================================================
 
 Each reset must be held low for at least 120 ns (6 ``gyro_clk`` cycles). A
 transfer offered in the first cycle after ``tready`` rises again is taken.
+
+The core reset reaches the gyro side through two flip-flops. A gyro beat
+offered in the first four ``gyro_clk`` cycles after ``core_rst_n`` falls can
+therefore be taken, and is then dropped with the FIFO's other beats.
 
 Memory test
 -----------

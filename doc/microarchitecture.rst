@@ -2,7 +2,7 @@ Microarchitecture
 =================
 
 This page fixes the hierarchy of ``rsc_top`` and the signals between its
-units. The function is in :doc:`plan`, and the ports in :doc:`interface`.
+units. The function is in `the specification <plan.rst>`_, and the ports in `the interface <interface.rst>`_.
 
 Hierarchy
 ---------
@@ -57,8 +57,10 @@ that the start of frame makes current.
    ``ctx_inv_focal``     16     Q2.14
    ``ctx_row_time``      16     gyro time units
    ``ctx_frame_start``   32     gyro time of row 0
+   ``ctx_frame_period``  32     added to ``frame_start`` for a frame without a packet
    ``ctx_row_base``      16     running row of row 0 (even)
-   ``ctx_entry_base``    4      register-file entry of group 0
+   ``ctx_entry_base``    4      register-file entry of group 0, its own counter
+                                modulo ENTRIES
    ``ctx_last_group``    9      (H - 1) >> 1
    ====================  =====  ===================================================
 
@@ -88,7 +90,8 @@ valid and ready handshake.
 The solver hands each converged anchor to ``column_mapper`` with the same
 fields less ``anchor_u``, plus the normalized point (``x``, ``y``) and the
 converged row ``r``. The mapper writes (``xs``, ``r``) with ``v``, ``lo``,
-``hi``, ``tag`` and ``last`` into an anchor FIFO of eight entries. The solver
+``hi``, ``tag`` and ``last`` into an anchor FIFO of 12 entries. The mapper's
+latency is at most 14 cycles. The solver
 takes a new anchor only when the FIFO has room for it and for every anchor
 already in the solver and the mapper.
 
@@ -113,7 +116,8 @@ Group bookkeeping
 -----------------
 
 ``gyro_integrator`` reports ``groups_written``, the running group count of
-poses written (16 bits, the next group to write). ``frame_control`` gives it
+poses written (15 bits, wrapping, the next group to write). Every test between
+group counts, or between row counts, is made on their difference. ``frame_control`` gives it
 ``group_limit``, the first running group that it may not write yet, and
 ``pose_fallback``, which is high while a fallback condition holds.
 
@@ -134,7 +138,8 @@ Row retirement
 --------------
 
 The resampler pulses ``row_retired`` with ``retired_tag`` and
-``retired_last_row`` when it issues the fetch of a row's last pixel.
+``retired_last_row`` in the cycle in which the read of a row's last pixel's
+neighbours is made, that is, with B_MEN high and no stall.
 ``frame_control`` counts rows in flight from these pulses.
 
 Stall

@@ -8,7 +8,7 @@ frame's first row. It delivers one output pixel per ``core_clk`` cycle, which
 is 100 Mpx/s at 100 MHz. The block is ``rsc_top``, hardened flat on IHP SG13G2
 with about 32,000 standard cells and eight two-port SRAMs.
 
-The ports and what you see at them are in :doc:`interface`. This page gives
+The ports and what you see at them are in `the interface <interface.rst>`_. This page gives
 the function, the number formats, the flow control, the clocks, resets and
 modes, and the floorplan.
 
@@ -26,25 +26,26 @@ a 2x2 source neighbourhood into the output pixel.
 
 .. table:: Units
 
-   ==========================  =================================  ============
-   Unit                        Modules                            Planned cells
-   ==========================  =================================  ============
-   Input packer, configuration ``pixel_input``, ``config_decoder``       2,000
-   Gyro FIFO and integrator    ``gyro_fifo``, ``gyro_integrator``       4,500
-   Row-pose register file      ``pose_file``                           13,000
-   Row-time solver             ``row_time_solver``, ``reciprocal``      7,000
-   Mapper and resampler        ``column_mapper``,                       4,500
-                               ``bilinear_resampler``
-   Output stage                ``pixel_output``                         1,000
-   Line buffers, sequencing    ``line_buffer``, ``frame_control``   in the above
-   ==========================  =================================  ============
+   ============================  ==========================================  =============
+   Unit                          Modules                                     Planned cells
+   ============================  ==========================================  =============
+   Input packer, configuration   ``pixel_input``, ``config_decoder``         2,000
+   Gyro FIFO and integrator      ``gyro_fifo``, ``gyro_integrator``          4,500
+   Row-pose register file        ``pose_file``                               13,000
+   Row-time solver               ``row_time_solver``, ``reciprocal``         7,000
+   Mapper and resampler          ``column_mapper``, ``bilinear_resampler``   4,500
+   Output stage                  ``pixel_output``                            1,000
+   Line buffers, sequencing      ``line_buffer``, ``frame_control``          in the above
+   ============================  ==========================================  =============
 
 Leaf wrappers hold every kit cell: ``sram_2p_1024x32``
 (RM_IHPSG13_2P_1024x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
 ``sync_2ff`` and ``reset_sync``.
 
-The parameter ``ENTRIES`` sets the register-file depth. Values of 12 to 16
-are supported and the throughput does not depend on it. It is set to bring
+The parameter ``ENTRIES`` sets the register-file depth. The even values
+12, 14 and 16 are supported and the throughput does not depend on them. With
+an odd value, a frame of odd height leaves a gap of one row at the frame's
+end, so odd values are not supported. It is set to bring
 the synthesized cell count nearest 32,000.
 
 Frame format
@@ -89,30 +90,33 @@ is shown.
 Configuration
 -------------
 
-A configuration packet is a run of 18 beats on the pixel input with
+A configuration packet is a run of 22 beats on the pixel input with
 ``pixel_in_tuser[1]`` set on each beat and ``pixel_in_tlast`` on the last. It
 carries one byte a beat, least significant byte first.
 
 .. table:: Configuration packet
 
-   =======  ==============  ===========  ================================
-   Bytes    Field           Format       Reset value
-   =======  ==============  ===========  ================================
-   0-1      ``width``       unsigned     1024
-   2-3      ``height``      unsigned     768
-   4-5      ``cx``          12.4         512.0 (0x2000)
-   6-7      ``cy``          12.4         384.0 (0x1800)
-   8-9      ``focal``       Q4.12        1.0 (0x1000)
-   10-11    ``inv_focal``   Q2.14        1.0 (0x4000)
-   12-13    ``row_time``    unsigned     0
-   14-17    ``frame_start`` gyro time    0
-   =======  ==============  ===========  ================================
+   =======  ================  ===========  ================
+   Bytes    Field             Format       Reset value
+   =======  ================  ===========  ================
+   0-1      ``width``         unsigned     1024
+   2-3      ``height``        unsigned     768
+   4-5      ``cx``            12.4         512.0 (0x2000)
+   6-7      ``cy``            12.4         384.0 (0x1800)
+   8-9      ``focal``         Q4.12        1.0 (0x1000)
+   10-11    ``inv_focal``     Q2.14        1.0 (0x4000)
+   12-13    ``row_time``      unsigned     0
+   14-17    ``frame_start``   gyro time    0
+   18-21    ``frame_period``  gyro time    0
+   =======  ================  ===========  ================
 
 ``frame_start`` is the gyro-to-frame offset: the gyro time at which row 0 of
-the frame is read. A packet takes effect at the next start of frame. It is
-discarded when ``tlast`` does not come on its 18th beat, when a start of frame
-cuts it short, or when its size is outside the supported range. The last
-complete packet before a start of frame wins.
+the next frame is read. A packet takes effect at the next start of frame. A
+frame that starts without a new packet keeps the previous frame's fields and
+takes ``frame_start`` plus ``frame_period`` (modulo 2^32) as its own start.
+A packet is discarded when ``tlast`` does not come on its 22nd beat, when a
+start of frame cuts it short, or when its size is outside the supported
+range. The last complete packet before a start of frame wins.
 
 Gyro integration
 ----------------
@@ -120,8 +124,11 @@ Gyro integration
 Each gyro beat carries three rates and the time since the previous beat, so
 beat ``i`` ends at gyro time ``T(i) = T(i-1) + delta(i)``, and its rates hold
 from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset.
-A gyro reset alone flushes the FIFO but keeps the integrator's time and
-angles, so the next beat continues from the end of the last one.
+A gyro reset alone flushes the FIFO, which can drop beats, so the integrator
+restarts gyro time at 0 when it sees the reset and keeps its angles. The
+sender restarts its own time count with the reset and sends a configuration
+packet whose ``frame_start`` counts from it. Frames configured before the
+gyro reset are corrected with poses taken on the old time base.
 
 The integrator keeps the angle ``A(i) = A(i-1) + rate(i) x delta(i)`` for each
 axis, modulo 2^32. The angle at time ``t`` inside beat ``i`` is
@@ -133,7 +140,10 @@ Group ``g`` of a frame covers rows ``2g`` and ``2g+1`` and takes its pose at
 ``t(g) = frame_start + 2 x g x row_time`` (modulo 2^32). The integrator uses
 the first beat whose end time is at or after ``t(g)``, comparing with the
 32-bit difference taken as signed. A frame has ``(H + 1) / 2`` groups
-(rounded down).
+(rounded down). The integrator forms the groups of one frame after another,
+each with its own frame's configuration bank, and starts on a frame only
+after the last group of the frame before it has been written and the input
+has taken that frame's start.
 
 For each group the angles relative to group 0 of the same frame are
 
@@ -144,17 +154,17 @@ point to a normalized source point, is then
 
 .. table:: Pose coefficients
 
-   ==========  ==================================================
-   Coefficient Value
-   ==========  ==================================================
-   h00, h11    1.0 (16384)
-   h01         ``sat16(-az)``
-   h10         ``az``
-   h02         ``sat16((focal x ay) >>> 12)``
-   h12         ``sat16((-(focal x ax)) >>> 12)``
-   h20         ``sat16((-(inv_focal x ay)) >>> 14)``
-   h21         ``sat16((inv_focal x ax) >>> 14)``
-   ==========  ==================================================
+   ===========  ==========================================
+   Coefficient  Value
+   ===========  ==========================================
+   h00, h11     1.0 (16384)
+   h01          ``sat16(-az)``
+   h10          ``az``
+   h02          ``sat16((focal x ay) >>> 12)``
+   h12          ``sat16((-(focal x ax)) >>> 12)``
+   h20          ``sat16((-(inv_focal x ay)) >>> 14)``
+   h21          ``sat16((inv_focal x ax) >>> 14)``
+   ===========  ==========================================
 
 and h22 is 1. All products go through one shared multiplier.
 
@@ -205,9 +215,10 @@ The reciprocal of ``D`` is:
 
 The converged row time is the fourth estimate, clamped to ``16 lo .. 16 hi``.
 
-From one estimate to the next, the loop takes 14 ``core_clk`` cycles at most.
-Up to four anchors are in the loop at once, each on its own slot, and they
-leave in the order in which they entered.
+From one estimate to the next, the loop takes 14 ``core_clk`` cycles at most,
+and the design takes 12. Up to four anchors are in the loop at once, each on
+its own slot, and they leave in the order in which they entered. At
+``W = 128`` a row of nine anchors then needs 108 of its 128 cycles.
 
 Column mapper and resampler
 ---------------------------
@@ -244,7 +255,11 @@ Line buffers
 Rows are numbered by a running row count, which continues across frames and
 is cleared only by ``core_rst_n``. Row 0 of every frame takes an even running
 row, so after a frame of odd height one running row is skipped. A running
-group is the running row divided by two.
+group is the running row divided by two. The running row count is 16 bits
+and the running group count 15 bits, and both wrap. Every comparison between
+two of them is made on their difference, which never spans more than 64 rows.
+The register-file entry of group 0 of a frame is kept as its own counter
+modulo ``ENTRIES``, and the line-buffer slot is the running row modulo 32.
 
 Eight RM_IHPSG13_2P_1024x32_c2_bm_bist macros hold 32 rows of 1,024 pixels.
 Word ``w`` of running row ``R`` holds pixels ``4w`` (bits 7:0) to ``4w + 3``
@@ -282,8 +297,8 @@ in which it is written returns the old entry.
 Flow control
 ------------
 
-An output row is in flight from the issue of its first anchor until the fetch
-of its last pixel. At most two output rows are in flight. The oldest needed
+An output row is in flight from the issue of its first anchor until the read
+of its last pixel's neighbours has been made, which a stall can delay. At most two output rows are in flight. The oldest needed
 source row is the running row of ``lo`` of the oldest row in flight, or of the
 next row to issue when none is.
 
@@ -312,8 +327,11 @@ start-of-frame flag in the middle of a frame is ignored, and the pixel stored.
 is registered as a stall, which reaches every pipeline enable one cycle later,
 and the FIFO holds what is in flight meanwhile. During a stall the line-buffer
 reads are not made, and each macro keeps its last read data, so the capture
-registers hold too. The solver keeps running until the anchor FIFO in front of
-the mapper is full.
+registers hold too. The solver keeps running until the anchor FIFO behind the
+mapper is full. That FIFO has 12 entries, and the solver takes a new anchor
+only when the FIFO has room for it and for every anchor in the solver and the
+mapper. The mapper's latency is 14 cycles at most, so the FIFO never runs dry
+while the solver keeps its rate.
 
 The solver's registers are on a gated clock, enabled while an anchor is
 pending or in the loop, and in reset. Each bank's port-A clock is gated and
@@ -379,16 +397,13 @@ Modes
 
 .. table:: Modes
 
-   =======  ======================  ==========================  ====================
-   Mode     Constraints             Clocks                      Held
-   =======  ======================  ==========================  ====================
-   func     ``constraints/func.sdc``  core 10 ns, gyro 20 ns    ``scan_en`` = 0,
-                                                                ``mbist_en`` = 0
-   shift    ``constraints/shift.sdc`` both 40 ns                ``scan_en`` = 1,
-                                                                ``mbist_en`` = 0
-   mbist    ``constraints/mbist.sdc`` core 10 ns, gyro 20 ns    ``scan_en`` = 0,
-                                                                ``mbist_en`` = 1
-   =======  ======================  ==========================  ====================
+   =======  ===========================  ======================  ==================================
+   Mode     Constraints                  Clocks                  Held
+   =======  ===========================  ======================  ==================================
+   func     ``constraints/func.sdc``     core 10 ns, gyro 20 ns  ``scan_en`` = 0, ``mbist_en`` = 0
+   shift    ``constraints/shift.sdc``    both 40 ns              ``scan_en`` = 1, ``mbist_en`` = 0
+   mbist    ``constraints/mbist.sdc``    core 10 ns, gyro 20 ns  ``scan_en`` = 0, ``mbist_en`` = 1
+   =======  ===========================  ======================  ==================================
 
 Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in every mode, at
 the slow (1.08 V, 125 C) and fast corners with 5% OCV.
@@ -414,8 +429,10 @@ after the read address. ``mbist_dout`` is 0 while ``mbist_en`` is low.
 
 The macro forbids any access from one cycle before to one cycle after a
 change of BIST_EN. ``mbist_en`` therefore changes only while ``core_rst_n`` is
-asserted, which holds every functional MEN low, and ``mbist_a_men`` and
-``mbist_b_men`` must be low for two cycles on either side of the change.
+asserted, which holds every functional MEN low: at least 4 ``core_clk``
+cycles after ``core_rst_n`` falls and at least 2 cycles before it rises.
+``mbist_a_men`` and ``mbist_b_men`` must be low for two cycles on either side
+of the change.
 ``A_DLY`` and ``B_DLY`` are tied high. The BIST clock pins share their port's
 clock net, so ``core_clk`` reaches 32 macro clock pins on 16 nets.
 
