@@ -1,0 +1,277 @@
+// Frame and anchor sequencing
+
+module frame_control #(
+  parameter int ENTRIES = 16
+) (
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+
+  input  logic                  frame_start,
+  input  logic                  frame_end,
+  input  logic                  pixel_beat,
+  input  logic                  pixel_stored,
+  input  logic                  input_blocked,
+  input  logic [15:0]           row_running,
+  input  logic [3:0]            row_entry,
+  input  logic [15:0]           rows_written,
+  output logic                  input_tag,
+  output logic                  frame_allowed,
+  output logic [15:0]           row_limit,
+
+  input  logic [1:0][10:0]      ctx_width,
+  input  logic [1:0][9:0]       ctx_height,
+  output logic [1:0][15:0]      ctx_row_base,
+  output logic [1:0][3:0]       ctx_entry_base,
+  output logic [1:0][8:0]       ctx_last_group,
+
+  input  logic                  pose_write,
+  input  logic [14:0]           groups_written,
+  input  logic                  integrator_tag,
+  output logic [14:0]           group_limit,
+  output logic                  pose_fallback,
+
+  output logic                  anchor_valid,
+  input  logic                  anchor_ready,
+  output logic [10:0]           anchor_u,
+  output logic [9:0]            anchor_v,
+  output logic [9:0]            anchor_lo,
+  output logic [9:0]            anchor_hi,
+  output logic                  anchor_tag,
+  output logic                  anchor_last,
+
+  input  logic                  row_retired,
+  input  logic                  retired_tag,
+  input  logic                  retired_last_row
+);
+
+  localparam int HALF_WINDOW = ENTRIES - 2;
+  localparam int IDLE_CYCLES = 2048;
+
+  logic [1:0]  frame_valid;
+  logic [1:0]  input_done;
+  logic [11:0] idle_count;
+
+  logic        issue_tag;
+  logic [9:0]  issue_v;
+  logic [1:0]  info_age;
+  logic [9:0]  info_lo;
+  logic [9:0]  info_hi;
+  logic [15:0] info_lo_running;
+  logic [15:0] info_rows_needed;
+  logic [9:0]  info_group_need;
+  logic [14:0] info_groups_needed;
+  logic        info_ready;
+  logic        rows_ready;
+  logic        poses_ready;
+
+  logic        row_active;
+  logic [6:0]  anchor_index;
+  logic        anchor_load;
+  logic        row_begin;
+  logic        row_finish;
+  logic [6:0]  last_anchor;
+
+  logic [1:0]  rows_in_flight;
+  logic [15:0] flight_lo_first;
+  logic [15:0] flight_lo_second;
+  logic [15:0] oldest_needed;
+
+  // Frame slots
+  assign frame_allowed = !frame_valid[input_tag];
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      frame_valid <= '0;
+      input_done <= '0;
+      input_tag <= 1'b0;
+      ctx_row_base <= '0;
+      ctx_entry_base <= '0;
+    end else begin
+      if (frame_start) begin
+        frame_valid[input_tag] <= 1'b1;
+        input_done[input_tag] <= 1'b0;
+        ctx_row_base[input_tag] <= row_running;
+        ctx_entry_base[input_tag] <= row_entry;
+        input_tag <= !input_tag;
+      end
+      if (frame_end) begin
+        input_done[!input_tag] <= 1'b1;
+      end
+      if (row_retired && retired_last_row) begin
+        frame_valid[retired_tag] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar tag = 0; tag < 2; tag++) begin : g_last_group
+    assign ctx_last_group[tag] = 9'((ctx_height[tag] - 10'd1) >> 1);
+  end
+
+  // Work out the window and needs of the next row to issue
+  always_ff @(posedge core_clk) begin
+    if (issue_v >= 10'(HALF_WINDOW)) begin
+      info_lo <= issue_v - 10'(HALF_WINDOW);
+    end else begin
+      info_lo <= '0;
+    end
+    if (issue_v + 10'(HALF_WINDOW - 1) >= ctx_height[issue_tag] - 10'd1) begin
+      info_hi <= ctx_height[issue_tag] - 10'd1;
+    end else begin
+      info_hi <= issue_v + 10'(HALF_WINDOW - 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    info_lo_running <= ctx_row_base[issue_tag] + {6'd0, info_lo};
+    info_rows_needed <= ctx_row_base[issue_tag] + {6'd0, info_hi} + 16'd1;
+    if ({1'b0, info_hi[9:1]} + 10'd1 >= {1'b0, ctx_last_group[issue_tag]}) begin
+      info_group_need <= {1'b0, ctx_last_group[issue_tag]};
+    end else begin
+      info_group_need <= {1'b0, info_hi[9:1]} + 10'd1;
+    end
+    info_groups_needed <= ctx_row_base[issue_tag][15:1] + {5'd0, info_group_need} + 15'd1;
+  end
+
+  // Restart the three-stage computation whenever its inputs change
+  always_ff @(posedge core_clk) begin
+    if (core_reset || frame_start || row_finish) begin
+      info_age <= '0;
+    end else if (info_age != 2'd3) begin
+      info_age <= info_age + 2'd1;
+    end
+  end
+
+  assign info_ready = (info_age == 2'd3) && frame_valid[issue_tag];
+  assign rows_ready = $signed(rows_written - info_rows_needed) >= 0;
+  assign poses_ready = $signed(groups_written - info_groups_needed) >= 0;
+
+  // Issue anchors in raster order
+  assign last_anchor = ctx_width[issue_tag][10:4];
+  assign row_begin = !row_active && info_ready && rows_ready && poses_ready && (rows_in_flight < 2'd2);
+  assign anchor_load = (!anchor_valid || anchor_ready) && (row_active || row_begin);
+  assign row_finish = anchor_load && (anchor_index == last_anchor);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      anchor_valid <= 1'b0;
+      row_active <= 1'b0;
+      anchor_index <= '0;
+      issue_tag <= 1'b0;
+      issue_v <= '0;
+    end else begin
+      if (anchor_load) begin
+        anchor_valid <= 1'b1;
+      end else if (anchor_ready) begin
+        anchor_valid <= 1'b0;
+      end
+
+      if (row_finish) begin
+        row_active <= 1'b0;
+        anchor_index <= '0;
+        if (issue_v == ctx_height[issue_tag] - 10'd1) begin
+          issue_v <= '0;
+          issue_tag <= !issue_tag;
+        end else begin
+          issue_v <= issue_v + 10'd1;
+        end
+      end else if (anchor_load) begin
+        row_active <= 1'b1;
+        anchor_index <= anchor_index + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (anchor_load) begin
+      anchor_u <= {anchor_index, 4'd0};
+      anchor_v <= issue_v;
+      anchor_lo <= info_lo;
+      anchor_hi <= info_hi;
+      anchor_tag <= issue_tag;
+      anchor_last <= anchor_index == last_anchor;
+    end
+  end
+
+  // Keep the window start of each row in flight, oldest first
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      rows_in_flight <= '0;
+    end else begin
+      rows_in_flight <= rows_in_flight + {1'b0, row_begin && anchor_load} - {1'b0, row_retired};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (row_begin && anchor_load) begin
+      if (rows_in_flight == 2'd0 || (rows_in_flight == 2'd1 && row_retired)) begin
+        flight_lo_first <= info_lo_running;
+      end else begin
+        flight_lo_second <= info_lo_running;
+        if (row_retired) begin
+          flight_lo_first <= flight_lo_second;
+        end
+      end
+    end else if (row_retired) begin
+      flight_lo_first <= flight_lo_second;
+    end
+  end
+
+  // Derive the input and pose limits from the oldest needed row
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      oldest_needed <= '0;
+      row_limit <= 16'd32;
+      group_limit <= 15'(ENTRIES);
+    end else begin
+      if (rows_in_flight != 2'd0) begin
+        oldest_needed <= flight_lo_first;
+      end else if (!frame_valid[issue_tag]) begin
+        oldest_needed <= row_running;
+      end else if (info_age == 2'd3) begin
+        oldest_needed <= info_lo_running;
+      end
+      row_limit <= oldest_needed + 16'd32;
+      group_limit <= oldest_needed[15:1] + 15'(ENTRIES);
+    end
+  end
+
+  // Let poses fall back to the last rates when the input cannot help
+  // The fallback serves only a pose that the next row to issue waits for.
+  // A gyro stream that merely lags then never gets its poses extrapolated.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || pixel_beat) begin
+      idle_count <= '0;
+    end else if (idle_count != 12'(IDLE_CYCLES)) begin
+      idle_count <= idle_count + 12'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pose_fallback <= 1'b0;
+    end else begin
+      pose_fallback <= info_ready && !poses_ready
+                       && (input_blocked || input_done[integrator_tag] || (idle_count == 12'(IDLE_CYCLES)));
+    end
+  end
+
+  // At most two output rows in flight
+  a_rows_in_flight: assert property (@(posedge core_clk) disable iff (core_reset)
+    rows_in_flight <= 2'd2);
+
+  a_retire_in_flight: assert property (@(posedge core_clk) disable iff (core_reset)
+    row_retired -> rows_in_flight != 2'd0);
+
+  // No line-buffer write to a slot whose row is inside a window in flight
+  a_write_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset)
+    pixel_stored ->
+      (rows_in_flight == 2'd0 || $signed(row_running - 16'd32 - flight_lo_first) < 0)
+      && (rows_in_flight != 2'd2 || $signed(row_running - 16'd32 - flight_lo_second) < 0));
+
+  // No pose write over a group that a window in flight still needs
+  a_pose_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset)
+    pose_write ->
+      (rows_in_flight == 2'd0 || $signed(groups_written - 15'(ENTRIES) - flight_lo_first[15:1]) < 0)
+      && (rows_in_flight != 2'd2 || $signed(groups_written - 15'(ENTRIES) - flight_lo_second[15:1]) < 0));
+
+endmodule

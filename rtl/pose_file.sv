@@ -1,0 +1,76 @@
+// Row-pose register file
+
+module pose_file #(
+  parameter int ENTRIES = 16
+) (
+  input  logic                  core_clk,
+  input  logic                  write_enable,
+  input  logic [3:0]            write_entry,
+  input  logic [127:0]          write_data,
+  input  logic [3:0][3:0]       read_entry,
+  output logic [3:0][127:0]     read_data
+);
+
+  localparam int PORTS = 4;
+
+  logic [127:0] entry_data [ENTRIES];
+
+  // Write port
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    always_ff @(posedge core_clk) begin
+      if (write_enable && (write_entry == 4'(e))) begin
+        entry_data[e] <= write_data;
+      end
+    end
+  end
+
+  // Read ports, each registered once after its address register
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [127:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (read_entry[p] == 4'(e)) begin
+          selected = entry_data[e];
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      read_data[p] <= selected;
+    end
+
+    // Check the data against the entry that the address named one cycle
+    // earlier, as it stood before any write in that cycle
+    logic [3:0]   checked_entry;
+    logic         checked_collision;
+    logic [127:0] checked_old;
+    logic [127:0] checked_now;
+
+    always_ff @(posedge core_clk) begin
+      checked_entry <= read_entry[p];
+      checked_collision <= write_enable && (write_entry == read_entry[p]);
+      checked_old <= selected;
+    end
+
+    always_comb begin
+      checked_now = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (checked_entry == 4'(e)) begin
+          checked_now = entry_data[e];
+        end
+      end
+    end
+
+    a_read_port: assert property (@(posedge core_clk)
+      read_data[p] === (checked_collision ? checked_old : checked_now));
+
+    a_entry_range: assert property (@(posedge core_clk)
+      !(5'(read_entry[p]) >= 5'(ENTRIES)));
+  end
+
+  a_write_range: assert property (@(posedge core_clk)
+    !write_enable || (5'(write_entry) < 5'(ENTRIES)));
+
+endmodule

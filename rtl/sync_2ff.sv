@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stage <= '0;
+      q <= '0;
+    end else begin
+      stage <= d;
+      q <= stage;
+    end
+  end
+
+endmodule
