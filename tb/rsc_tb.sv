@@ -1,0 +1,789 @@
+// Top-level testbench of rsc_top
+
+module rsc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PixelDepth = 131072;
+  localparam int ExpectedDepth = 131072;
+  localparam int GyroDepth = 1024;
+  localparam int MetaDepth = 64;
+  localparam int StallLimit = 30000;
+  localparam int IdleFallback = 2048;
+  localparam real ResetNs = 120.0;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        gyro_clk = 1'b0;
+  logic        gyro_rst_n = 1'b0;
+  logic [7:0]  pixel_in_tdata = '0;
+  logic        pixel_in_tvalid = 1'b0;
+  logic        pixel_in_tready;
+  logic [1:0]  pixel_in_tuser = '0;
+  logic        pixel_in_tlast = 1'b0;
+  logic [7:0]  pixel_out_tdata;
+  logic        pixel_out_tvalid;
+  logic        pixel_out_tready = 1'b0;
+  logic        pixel_out_tuser;
+  logic        pixel_out_tlast;
+  logic [63:0] gyro_in_tdata = '0;
+  logic        gyro_in_tvalid = 1'b0;
+  logic        gyro_in_tready;
+  logic        scan_en = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+  logic        mbist_en = 1'b0;
+  logic        mbist_a_men = 1'b0;
+  logic        mbist_a_wen = 1'b0;
+  logic [9:0]  mbist_a_addr = '0;
+  logic [31:0] mbist_a_din = '0;
+  logic [31:0] mbist_a_bm = '0;
+  logic        mbist_b_men = 1'b0;
+  logic        mbist_b_ren = 1'b0;
+  logic [9:0]  mbist_b_addr = '0;
+  logic [2:0]  mbist_sel = '0;
+  logic [31:0] mbist_dout;
+
+  rsc_top dut (.*);
+
+  // Case data
+  logic [11:0] pixel_beats    [PixelDepth];
+  logic [9:0]  expected_beats [ExpectedDepth];
+  logic [63:0] gyro_beats     [GyroDepth];
+  logic [31:0] meta           [MetaDepth];
+
+  int pixel_count = 0;
+  int gyro_count = 1;
+  int expected_count = 0;
+  bit gyro_wrap = 1'b0;
+  int last_frame_start = 0;
+  int pause_index = -1;
+  int pause_block_index = 0;
+  int pause_target = 0;
+  int segment_count = 0;
+  int trigger_count = 0;
+
+  // Run settings
+  string test_name;
+  string case_name;
+  string inject;
+  int    seed = 1;
+  int    report_limit = 20;
+  real   core_period = 10.0;
+  real   core_half = 0.0;
+  int    pixel_percent = 100;
+  int    sink_percent = 100;
+  int    gyro_percent = 100;
+  logic [31:0] pixel_random = 32'h1;
+  logic [31:0] sink_random = 32'h2;
+  logic [31:0] gyro_random = 32'h3;
+  logic [31:0] jitter_random = 32'h4;
+
+  // Stream state
+  int  pixel_index = 0;
+  int  pixel_end = 0;
+  bit  pixel_pending = 1'b0;
+  bit  pixel_restart = 1'b0;
+  bit  pixel_enable = 1'b0;
+  bit  pause_done = 1'b0;
+  int  gyro_index = 0;
+  bit  gyro_pending = 1'b0;
+  bit  gyro_restart = 1'b0;
+  bit  gyro_enable = 1'b0;
+  int  gyro_transfers = 0;
+  int  out_index = 0;
+  int  out_end = 0;
+  bit  out_check = 1'b0;
+  int  cycle = 0;
+  int  last_pixel_cycle = 0;
+  int  last_progress_cycle = 0;
+  int  block_cycle = 0;
+  int  first_cycle = 0;
+  int  final_cycle = 0;
+  int  errors = 0;
+  int  checked = 0;
+  bit  finished = 1'b0;
+  bit  watchdog_hold = 1'b0;
+
+  // Output position
+  int frame_number = 0;
+  int row_number = 0;
+  int column_number = 0;
+  int frame_width = 0;
+
+  // Reset monitors
+  int  core_reset_age = 0;
+  int  core_release_age = 0;
+  int  gyro_block_age = 0;
+  int  gyro_release_age = 0;
+  bit  core_reset_seen = 1'b0;
+  bit  gyro_reset_seen = 1'b0;
+  bit  previous_out_stalled = 1'b0;
+  logic [9:0] previous_out_beat = '0;
+
+  // Memory test monitors
+  logic [4:0] bist_en_history = '0;
+  logic [4:0] bist_men_history = '0;
+  logic [4:0] core_reset_history = '1;
+  int bist_low_cycles = 0;
+
+  // Random numbers
+  function automatic logic [31:0] xorshift(logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_state(int value, int stream);
+    logic [31:0] state;
+    state = 32'h9E3779B9 ^ (value * 32'h85EBCA6B) ^ (stream * 32'hC2B2AE35);
+    if (state == 0)
+      state = 32'h1;
+    repeat (4) state = xorshift(state);
+    return state;
+  endfunction
+
+  // Failure report
+  task automatic fail(string message);
+    errors++;
+    if (errors <= report_limit)
+      $display("ERROR at %0t ns (cycle %0d): %s", $realtime, cycle, message);
+    if (errors == report_limit)
+      $display("further errors are counted but not shown");
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (errors == 0) begin
+      $display("%s: %0d output beats checked, %0d cycles", test_name, checked, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("%s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    wait (core_half > 0.0);
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The gyro clock runs about 0.2% slow with jitter, so its phase against core_clk drifts
+  initial begin
+    real half;
+    wait (core_half > 0.0);
+    #3.1;
+    forever begin
+      jitter_random = xorshift(jitter_random);
+      half = 10.023 + (real'(jitter_random % 101) - 50.0) * 0.001;
+      #(half);
+      gyro_clk = ~gyro_clk;
+    end
+  end
+
+  // Pixel source
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (pixel_in_tvalid === 1'b1 && pixel_in_tready === 1'b1) begin
+      pixel_pending = 1'b0;
+      pixel_index = pixel_index + 1;
+      last_pixel_cycle = cycle;
+      last_progress_cycle = cycle;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (pixel_restart) begin
+      pixel_pending = 1'b0;
+      pixel_restart = 1'b0;
+    end
+    if (!pixel_pending) begin
+      pixel_random = xorshift(pixel_random);
+      if (pixel_enable && pixel_index < pixel_end
+          && !(pixel_index == pause_index && !pause_done)
+          && pixel_random % 100 < pixel_percent) begin
+        pixel_in_tdata  = pixel_beats[pixel_index][7:0];
+        pixel_in_tuser  = pixel_beats[pixel_index][9:8];
+        pixel_in_tlast  = pixel_beats[pixel_index][10];
+        pixel_in_tvalid = 1'b1;
+        pixel_pending   = 1'b1;
+      end else begin
+        pixel_in_tvalid = 1'b0;
+      end
+    end
+    sink_random = xorshift(sink_random);
+    pixel_out_tready = sink_random % 100 < sink_percent;
+  end
+
+  // Gyro source
+  always @(posedge gyro_clk) begin
+    if (gyro_in_tvalid === 1'b1 && gyro_in_tready === 1'b1) begin
+      gyro_pending = 1'b0;
+      gyro_index = gyro_index + 1;
+      gyro_transfers = gyro_transfers + 1;
+    end
+  end
+
+  always @(negedge gyro_clk) begin
+    if (gyro_restart) begin
+      gyro_pending = 1'b0;
+      gyro_restart = 1'b0;
+    end
+    if (!gyro_pending) begin
+      gyro_random = xorshift(gyro_random);
+      if (gyro_enable && (gyro_wrap || gyro_index < gyro_count)
+          && gyro_random % 100 < gyro_percent) begin
+        gyro_in_tdata  = gyro_beats[gyro_index % gyro_count];
+        gyro_in_tvalid = 1'b1;
+        gyro_pending   = 1'b1;
+      end else begin
+        gyro_in_tvalid = 1'b0;
+      end
+    end
+  end
+
+  // Output checker
+  always @(posedge core_clk) begin
+    logic [9:0] actual;
+    logic [9:0] expected;
+    actual = {pixel_out_tlast, pixel_out_tuser, pixel_out_tdata};
+
+    if (core_rst_n === 1'b1 && core_reset_seen) begin
+      if (pixel_out_tvalid === 1'bx || pixel_in_tready === 1'bx)
+        fail("unknown tvalid or tready on the pixel ports");
+      if (previous_out_stalled && core_release_age > 10
+          && (pixel_out_tvalid !== 1'b1 || actual !== previous_out_beat))
+        fail($sformatf("output beat changed or dropped while stalled: %03h -> %03h, tvalid %b",
+                       previous_out_beat, actual, pixel_out_tvalid));
+    end
+    previous_out_stalled = pixel_out_tvalid === 1'b1 && pixel_out_tready !== 1'b1;
+    previous_out_beat = actual;
+
+    if (pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
+      last_progress_cycle = cycle;
+      if (out_check && core_rst_n === 1'b1) begin
+        if (out_index >= out_end) begin
+          fail($sformatf("output beat %03h beyond the %0d expected", actual, out_end));
+        end else begin
+          expected = expected_beats[out_index];
+          if (expected[8]) begin
+            frame_number = frame_number + 1;
+            row_number = 0;
+            column_number = 0;
+          end
+          checked = checked + 1;
+          if (actual !== expected)
+            fail($sformatf("%s frame %0d row %0d column %0d (beat %0d): expected data %02h user %b last %b, got data %02h user %b last %b",
+                           case_name, frame_number, row_number, column_number, out_index,
+                           expected[7:0], expected[8], expected[9],
+                           actual[7:0], actual[8], actual[9]));
+          if (out_index == last_frame_start)
+            first_cycle = cycle;
+          if (out_index == pause_block_index && pause_block_index > 0)
+            block_cycle = cycle;
+          final_cycle = cycle;
+          column_number = column_number + 1;
+          if (expected[9]) begin
+            frame_width = column_number;
+            column_number = 0;
+            row_number = row_number + 1;
+          end
+          out_index = out_index + 1;
+          if (out_index == out_end || expected_beats[out_index][8])
+            $display("%0t ns: frame %0d done, %0d x %0d, %0d errors so far",
+                     $realtime, frame_number, frame_width, row_number, errors);
+        end
+      end
+    end
+  end
+
+  // Reset monitors, core side
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_reset_age = core_reset_age + 1;
+      core_release_age = 0;
+      if (core_reset_age >= 4) begin
+        core_reset_seen = 1'b1;
+        if (pixel_in_tready !== 1'b0)
+          fail($sformatf("pixel_in_tready is %b in core reset", pixel_in_tready));
+        if (pixel_out_tvalid !== 1'b0)
+          fail($sformatf("pixel_out_tvalid is %b in core reset", pixel_out_tvalid));
+      end
+    end else begin
+      core_reset_age = 0;
+      if (core_release_age < 1000)
+        core_release_age = core_release_age + 1;
+      if (core_reset_seen && core_release_age <= 10) begin
+        if (pixel_in_tready !== 1'b0)
+          fail($sformatf("pixel_in_tready is %b in cycle %0d after core reset",
+                         pixel_in_tready, core_release_age));
+        if (pixel_out_tvalid !== 1'b0)
+          fail($sformatf("pixel_out_tvalid is %b in cycle %0d after core reset",
+                         pixel_out_tvalid, core_release_age));
+      end
+    end
+  end
+
+  // Reset monitors, gyro side
+  always @(posedge gyro_clk) begin
+    if (gyro_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
+      gyro_block_age = gyro_block_age + 1;
+      gyro_release_age = 0;
+      if (gyro_block_age >= 4) begin
+        gyro_reset_seen = 1'b1;
+        if (gyro_in_tready !== 1'b0)
+          fail($sformatf("gyro_in_tready is %b in reset", gyro_in_tready));
+      end
+    end else begin
+      gyro_block_age = 0;
+      if (gyro_release_age < 1000)
+        gyro_release_age = gyro_release_age + 1;
+      if (gyro_reset_seen) begin
+        if (gyro_release_age <= 2 && gyro_in_tready !== 1'b0)
+          fail($sformatf("gyro_in_tready is %b in gyro cycle %0d after reset",
+                         gyro_in_tready, gyro_release_age));
+        if (gyro_in_tready === 1'bx)
+          fail("gyro_in_tready is unknown");
+      end
+    end
+  end
+
+  // Test ports
+  always @(negedge core_clk) begin
+    if (core_reset_seen) begin
+      if (scan_out !== 10'd0)
+        fail($sformatf("scan_out is %h with scan_en low", scan_out));
+      if (bist_low_cycles >= 2 && !mbist_en && mbist_dout !== 32'd0)
+        fail($sformatf("mbist_dout is %h with mbist_en low", mbist_dout));
+    end
+  end
+
+  // BIST_EN rule: no BIST access two cycles either side of a change, and changes only in reset
+  always @(posedge core_clk) begin
+    bist_en_history    = {bist_en_history[3:0], mbist_en};
+    bist_men_history   = {bist_men_history[3:0], mbist_a_men | mbist_b_men};
+    core_reset_history = {core_reset_history[3:0], ~core_rst_n};
+    bist_low_cycles    = mbist_en ? 0 : bist_low_cycles + 1;
+    if (bist_en_history[2] !== bist_en_history[3] && cycle > 8) begin
+      if (bist_men_history[4:1] != 4'b0000)
+        fail("mbist_a_men or mbist_b_men high within two cycles of a mbist_en change");
+      if (core_reset_history[3:2] != 2'b11)
+        fail("mbist_en changed outside core reset");
+    end
+  end
+
+  // Watchdog
+  always @(posedge core_clk) begin
+    if (!finished && !watchdog_hold && cycle - last_progress_cycle > StallLimit) begin
+      fail($sformatf("no transfer for %0d cycles: input beat %0d of %0d, output beat %0d of %0d",
+                     StallLimit, pixel_index, pixel_end, out_index, out_end));
+      finish_run();
+    end
+  end
+
+  // Case loading
+  task automatic load_case();
+    string directory;
+    directory = {"tests/cases/", case_name, "/"};
+    $readmemh({directory, "meta.hex"}, meta);
+    $readmemh({directory, "pixels.hex"}, pixel_beats);
+    $readmemh({directory, "expected.hex"}, expected_beats);
+    $readmemh({directory, "gyro.hex"}, gyro_beats);
+    pixel_count       = meta[0];
+    gyro_count        = meta[1];
+    expected_count    = meta[2];
+    gyro_wrap         = meta[3][0];
+    last_frame_start  = meta[5];
+    pause_index       = meta[6] == 0 ? -1 : int'(meta[6]);
+    pause_block_index = meta[7];
+    pause_target      = meta[8];
+    segment_count     = meta[9];
+    trigger_count     = meta[10];
+    if (pixel_count <= 0 || pixel_count > PixelDepth || expected_count > ExpectedDepth
+        || gyro_count <= 0 || gyro_count > GyroDepth || segment_count <= 0) begin
+      $display("case %s is missing or malformed", case_name);
+      fail("cannot read the case");
+      finish_run();
+    end
+    $display("case %s: %0d input beats, %0d expected output beats, %0d gyro beats%s, %0d segments, ENTRIES %0d",
+             case_name, pixel_count, expected_count, gyro_count,
+             gyro_wrap ? string'(" repeated") : string'(""), segment_count, meta[4]);
+  endtask
+
+  function automatic int segment_pixel_start(int segment);
+    return segment < segment_count ? int'(meta[11 + 3 * segment]) : pixel_count;
+  endfunction
+
+  function automatic int segment_output_start(int segment);
+    return segment < segment_count ? int'(meta[12 + 3 * segment]) : expected_count;
+  endfunction
+
+  function automatic int segment_gyro_start(int segment);
+    return int'(meta[13 + 3 * segment]);
+  endfunction
+
+  function automatic int trigger_at(int index);
+    return meta[11 + 3 * segment_count + index];
+  endfunction
+
+  // Call only while the ports take no beats, since both sources start over
+  task automatic start_segment(int segment);
+    if (!gyro_wrap) begin
+      gyro_index   = segment_gyro_start(segment);
+      gyro_restart = 1'b1;
+    end
+    pixel_index   = segment_pixel_start(segment);
+    pixel_end     = segment_pixel_start(segment + 1);
+    out_index     = segment_output_start(segment);
+    out_end       = segment_output_start(segment + 1);
+    pixel_restart = 1'b1;
+    pixel_enable  = 1'b1;
+    out_check     = 1'b1;
+    frame_number  = 0;
+    $display("%0t ns: segment %0d, input beats %0d to %0d, output beats %0d to %0d",
+             $realtime, segment, pixel_index, pixel_end, out_index, out_end);
+  endtask
+
+  // Wait helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_output(int index);
+    while (out_index < index && !finished)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_gyro_transfer();
+    int count_then;
+    int waited;
+    count_then = gyro_transfers;
+    waited = 0;
+    while (gyro_transfers == count_then && waited < 400) begin
+      @(posedge gyro_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic drain();
+    core_cycles(400);
+    if (pixel_index != pixel_end)
+      fail($sformatf("input stopped at beat %0d of %0d", pixel_index, pixel_end));
+  endtask
+
+  // Resets
+  // Offer no beat before the first release, because a port may still take one in the first cycles of reset
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    gyro_rst_n = 1'b0;
+    #(ResetNs + 33.7);
+    core_rst_n = 1'b1;
+    gyro_rst_n = 1'b1;
+    gyro_enable = test_name != "memory_test";
+  endtask
+
+  task automatic core_reset(int segment, bit with_gyro, real phase, real hold, int order);
+    wait_gyro_transfer();
+    #(phase);
+    $display("%0t ns: %s reset, %0.1f ns after a gyro transfer, held %0.1f ns",
+             $realtime, with_gyro ? string'("core and gyro") : string'("core"), phase, hold);
+    out_check = 1'b0;
+    core_rst_n = 1'b0;
+    if (with_gyro)
+      gyro_rst_n = 1'b0;
+    #(hold);
+    start_segment(segment + 1);
+    out_check = 1'b1;
+    case (order)
+      1: begin
+        core_rst_n = 1'b1;
+        #31.3;
+        gyro_rst_n = 1'b1;
+      end
+      2: begin
+        gyro_rst_n = 1'b1;
+        #28.9;
+        core_rst_n = 1'b1;
+      end
+      default: begin
+        core_rst_n = 1'b1;
+        gyro_rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic gyro_reset(real phase);
+    wait_gyro_transfer();
+    #(phase);
+    $display("%0t ns: gyro reset, %0.1f ns after a gyro transfer, output beat %0d",
+             $realtime, phase, out_index);
+    gyro_rst_n = 1'b0;
+    #(ResetNs);
+    gyro_rst_n = 1'b1;
+  endtask
+
+  // Runs
+  task automatic run_stream();
+    power_on_reset();
+    start_segment(0);
+    wait_output(out_end);
+    drain();
+  endtask
+
+  task automatic run_workload();
+    real ratio;
+    int  cycles;
+    run_stream();
+    cycles = final_cycle - first_cycle + 1;
+    ratio = real'(expected_count - last_frame_start) / real'(cycles);
+    $display("last frame: %0d transfers in %0d cycles", expected_count - last_frame_start, cycles);
+    $display("FIGURE pixels_per_cycle %0.6f", ratio);
+    $display("FIGURE cycles %0d", cycles);
+    if (ratio < 0.999)
+      fail($sformatf("throughput %0.6f pixels per cycle is below 0.999", ratio));
+  endtask
+
+  task automatic run_gyro_stop();
+    power_on_reset();
+    start_segment(0);
+    while (pixel_index < pause_index && !finished)
+      @(posedge core_clk);
+    $display("%0t ns: input paused at beat %0d, gyro stream stopped after beat %0d",
+             $realtime, pixel_index, gyro_count);
+    core_cycles(3 * IdleFallback);
+    if (out_index < pause_target)
+      fail($sformatf("output reached beat %0d, not %0d, while the input was idle",
+                     out_index, pause_target));
+    else if (block_cycle - last_pixel_cycle < IdleFallback)
+      fail($sformatf("pose fell back %0d cycles after the last input beat, before %0d",
+                     block_cycle - last_pixel_cycle, IdleFallback));
+    else
+      $display("idle fallback after %0d cycles", block_cycle - last_pixel_cycle);
+    pause_done = 1'b1;
+    wait_output(out_end);
+    drain();
+  endtask
+
+  task automatic run_core_resets(bit with_gyro);
+    real phase;
+    if (with_gyro) begin
+      // Start from whatever state the design powers up in
+      core_rst_n = 1'b1;
+      gyro_rst_n = 1'b1;
+      #73.3;
+      core_rst_n = 1'b0;
+      gyro_rst_n = 1'b0;
+      #(ResetNs);
+      core_rst_n = 1'b1;
+      gyro_rst_n = 1'b1;
+      gyro_enable = 1'b1;
+    end else begin
+      power_on_reset();
+    end
+    start_segment(0);
+    for (int segment = 0; segment < segment_count; segment++) begin
+      if (segment < trigger_count) begin
+        wait_output(trigger_at(segment));
+        if (with_gyro) begin
+          jitter_random = xorshift(jitter_random);
+          phase = real'(jitter_random % 4000) / 100.0;
+          core_reset(segment, 1'b1, phase, ResetNs + 10.0 * segment, segment % 3);
+        end else begin
+          core_reset(segment, 1'b0, 13.1 * segment, ResetNs, 0);
+        end
+      end else begin
+        wait_output(out_end);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_gyro_resets();
+    power_on_reset();
+    start_segment(0);
+    for (int trigger = 0; trigger < trigger_count; trigger++) begin
+      wait_output(trigger_at(trigger));
+      gyro_reset(11.0 * trigger);
+    end
+    wait_output(out_end);
+    drain();
+  endtask
+
+  // Memory test
+  function automatic logic [31:0] bist_pattern(int address, int pass);
+    logic [31:0] value;
+    value = xorshift(32'h1234_5678 + address * 32'h0101_0101 + pass);
+    return pass[0] ? ~value : value;
+  endfunction
+
+  task automatic bist_enable(bit value);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(13);
+    @(negedge core_clk);
+    mbist_en = value;
+    if (inject == "mbist_men")
+      mbist_a_men = 1'b1;
+    @(negedge core_clk);
+    mbist_a_men = 1'b0;
+    core_cycles(13);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_cycles(12);
+  endtask
+
+  task automatic bist_write(int pass, logic [31:0] mask);
+    for (int address = 0; address < 1024; address++) begin
+      @(negedge core_clk);
+      mbist_a_men  = 1'b1;
+      mbist_a_wen  = 1'b1;
+      mbist_a_addr = address[9:0];
+      mbist_a_din  = bist_pattern(address, pass);
+      mbist_a_bm   = mask;
+    end
+    @(negedge core_clk);
+    mbist_a_men = 1'b0;
+    mbist_a_wen = 1'b0;
+  endtask
+
+  // Read addresses first to first + count - 1 of one bank; data shows two edges after each read
+  task automatic bist_read(int bank, int first, int count, int pass, logic [31:0] mask, int old_pass);
+    logic [31:0] expected;
+    int address;
+    @(negedge core_clk);
+    mbist_sel = bank[2:0];
+    for (int step = 0; step < count + 3; step++) begin
+      @(negedge core_clk);
+      if (step >= 3) begin
+        address = first + step - 3;
+        expected = (bist_pattern(address, pass) & mask) | (bist_pattern(address, old_pass) & ~mask);
+        if (mbist_dout !== expected)
+          fail($sformatf("bank %0d address %0d: expected %08h, got %08h",
+                         bank, address, expected, mbist_dout));
+      end
+      if (step < count) begin
+        mbist_b_men  = 1'b1;
+        mbist_b_ren  = 1'b1;
+        mbist_b_addr = 10'(first + step);
+      end else begin
+        mbist_b_men = 1'b0;
+        mbist_b_ren = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic run_memory_test();
+    watchdog_hold = 1'b1;
+    power_on_reset();
+    core_cycles(20);
+    bist_enable(1'b1);
+
+    // Write every address of every bank, then read it back from each bank
+    bist_write(0, 32'hFFFF_FFFF);
+    for (int bank = 0; bank < 8; bank++)
+      bist_read(bank, 0, 1024, 0, 32'hFFFF_FFFF, 0);
+    $display("%0t ns: memory test pass 0 done, %0d errors", $realtime, errors);
+
+    // Rewrite under a bit mask and read each address from one bank
+    bist_write(1, 32'h00FF_F00F);
+    for (int bank = 0; bank < 8; bank++)
+      bist_read(bank, bank * 128, 128, 1, 32'h00FF_F00F, 0);
+    $display("%0t ns: memory test pass 1 done, %0d errors", $realtime, errors);
+
+    bist_enable(1'b0);
+    core_cycles(4);
+    if (mbist_dout !== 32'd0)
+      fail($sformatf("mbist_dout is %h after memory test", mbist_dout));
+    last_progress_cycle = cycle;
+    watchdog_hold = 1'b0;
+
+    // Functional frame after the memory test
+    gyro_enable = 1'b1;
+    start_segment(0);
+    wait_output(out_end);
+    drain();
+  endtask
+
+  // Main sequence
+  initial begin
+    // Read the plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("report_limit=%d", report_limit));
+
+    // Only the run from a random start state begins out of reset
+    core_rst_n = test_name == "reset_both";
+    gyro_rst_n = test_name == "reset_both";
+
+    // Draw the handshake rates
+    pixel_random  = seed_state(seed, 1);
+    sink_random   = seed_state(seed, 2);
+    gyro_random   = seed_state(seed, 3);
+    jitter_random = seed_state(seed, 4);
+    case (test_name)
+      "random_handshake": begin
+        pixel_percent = 35 + int'(seed_state(seed, 5) % 50);
+        sink_percent  = 35 + int'(seed_state(seed, 6) % 50);
+        gyro_percent  = 40 + int'(seed_state(seed, 7) % 40);
+      end
+      "gyro_ahead_stop": begin
+        pixel_percent = 45;
+        sink_percent  = 70;
+      end
+      default: ;
+    endcase
+    $display("test %s, seed %0d, core_clk %0.3f ns, valid %0d%% ready %0d%% gyro %0d%%",
+             test_name, seed, core_period, pixel_percent, sink_percent, gyro_percent);
+
+    if (test_name != "workload" && test_name != "random_handshake"
+        && test_name != "config_change" && test_name != "clamp_edges"
+        && test_name != "bad_config" && test_name != "gyro_ahead_stop"
+        && test_name != "reset_core" && test_name != "reset_gyro"
+        && test_name != "reset_both" && test_name != "memory_test") begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+
+    load_case();
+    core_half = core_period / 2.0;
+
+    // Bound the run by the case size
+    fork
+      begin
+        #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0));
+        fail("run time limit reached");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":        run_workload();
+      "gyro_ahead_stop": run_gyro_stop();
+      "reset_core":      run_core_resets(1'b0);
+      "reset_both":      run_core_resets(1'b1);
+      "reset_gyro":      run_gyro_resets();
+      "memory_test":     run_memory_test();
+      default:           run_stream();
+    endcase
+    finish_run();
+  end
+
+endmodule

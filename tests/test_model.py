@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Arithmetic checks of the reference model"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                "..", "model"))
+
+import rsc_model as model  # noqa: E402
+from rsc_model import Config, Integrator  # noqa: E402
+
+
+def test_reciprocal_table():
+    assert len(model.RECIPROCAL_TABLE) == 96
+    assert model.RECIPROCAL_TABLE[32] == 129056
+    assert model.RECIPROCAL_TABLE[64] == 65028
+    assert model.RECIPROCAL_TABLE[127] == 32897
+    for i, value in model.RECIPROCAL_TABLE.items():
+        exact = 2 ** 23 / (2 * i + 1)
+        assert abs(value - exact) <= 0.5
+
+
+def test_reciprocal_accuracy():
+    # One Newton step from a 96-entry table leaves at most 2^-12
+    for denominator in range(2 ** 26, 2 ** 28, 4099):
+        exact = 2 ** 43 / denominator
+        assert abs(model.reciprocal(denominator) - exact) <= exact * 2 ** -12
+
+
+def test_reciprocal_clamps():
+    assert model.reciprocal(0) == model.reciprocal(2 ** 26)
+    assert model.reciprocal(-5 * 2 ** 27) == model.reciprocal(2 ** 26)
+    assert model.reciprocal(2 ** 30) == model.reciprocal(2 ** 28 - 2 ** 11)
+
+
+def test_reciprocal_of_one():
+    # Below one, so identity maps points right of or below the centre 1/16 pixel back
+    assert model.reciprocal(2 ** 27) == 65532
+
+
+def identity_poses(config):
+    return [(16384, 0, 0, 0, 16384, 0, 0, 0)] * ((config.height + 1) // 2)
+
+
+def test_solver_identity():
+    config = Config(128, 32, 64 * 16, 16 * 16, 0x1000, 0x4000, 10, 0)
+    poses = identity_poses(config)
+    assert model.solve_anchor(config, poses, 64, 16) == (64 * 16, 16 * 16)
+    assert model.solve_anchor(config, poses, 0, 20) == (0, 319)
+    assert model.solve_anchor(config, poses, 80, 4) == (1279, 64)
+
+
+def test_solver_window_clamp():
+    config = Config(128, 64, 64 * 16, 32 * 16, 0x1000, 0x4000, 10, 0)
+    shifted = (16384, 0, 0, 0, 16384, -16384, 0, 0)
+    poses = [shifted] * 32
+    xs, row = model.solve_anchor(config, poses, 64, 40)
+    low, _ = model.window(config, 40)
+    assert low == 26
+    assert row == 16 * low
+
+
+def test_bilinear_rounding():
+    assert model.bilinear(0, 255, 0, 255, 8, 0) == 128
+    assert model.bilinear(10, 20, 30, 40, 0, 0) == 10
+    assert model.bilinear(10, 20, 30, 40, 15, 15) == 38
+    assert model.bilinear(7, 7, 7, 7, 5, 11) == 7
+    assert model.bilinear(0, 1, 0, 1, 8, 8) == 1
+
+
+def test_pose_identity_and_saturation():
+    config = Config()
+    assert model.pose(config, [5, 6, 7], [5, 6, 7]) == (
+        16384, 0, 0, 0, 16384, 0, 0, 0)
+    coefficients = model.pose(config, [0, 0, 0], [0, 0, 0x80000000])
+    assert coefficients[model.H10] == -32768
+    assert coefficients[model.H01] == 32767
+
+
+def test_integrator_interpolation():
+    beats = [(100, 0, 0, 50), (200, 0, 0, 50)]
+    integrator = Integrator(beats)
+    assert integrator.angle(0)[0] == 0
+    assert integrator.angle(25)[0] == 2500
+    assert integrator.angle(50)[0] == 5000
+    assert integrator.angle(75)[0] == 10000
+    assert integrator.fallbacks == 0
+
+
+def test_integrator_fallback():
+    integrator = Integrator([(3, 0, 0, 10)])
+    assert integrator.angle(100000)[0] == 3 * 65535
+    assert integrator.fallbacks == 1
+
+
+def packet_beats(data, last_at=17, user=2):
+    return [(byte, user, int(index == last_at))
+            for index, byte in enumerate(data)]
+
+
+def frame_beats(config, value):
+    return [(value, 1 if index == 0 else 0, 0)
+            for index in range(config.width * config.height)]
+
+
+def test_packets():
+    good = Config(128, 32, 1000, 256, 0x1000, 0x4000, 20, 77)
+    other = Config(144, 32, 1000, 256, 0x1000, 0x4000, 20, 99)
+    beats = packet_beats(good.packet())
+    beats += packet_beats(other.packet()[:17], last_at=16)
+    beats += packet_beats(other.packet() + [0], last_at=18)
+    beats += packet_beats(Config(120, 32).packet())
+    beats += [(9, 0, 0)] * 3
+    beats += frame_beats(good, 1)
+    frames, pending = model.parse_input(beats)
+    assert pending is None
+    assert [frame.config for frame in frames] == [good]
+
+    beats = packet_beats(other.packet()[:5], last_at=99) + frame_beats(good, 2)
+    frames, _ = model.parse_input(packet_beats(good.packet()) + beats)
+    assert [frame.config for frame in frames] == [good]
+
+    beats = packet_beats(good.packet(), user=3) + packet_beats(other.packet())
+    frames, _ = model.parse_input(beats + frame_beats(other, 3))
+    assert [frame.config for frame in frames] == [other]
+
+
+def test_start_flag_inside_frame():
+    config = Config(128, 32, 1000, 256, 0x1000, 0x4000, 20, 0)
+    beats = packet_beats(config.packet()) + frame_beats(config, 4)
+    beats[40] = (5, 1, 0)
+    frames, _ = model.parse_input(beats)
+    assert len(frames) == 1
+    assert frames[0].pixels[40 - 18] == 5
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items())
+             if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
