@@ -1,0 +1,42 @@
+# ECO stage
+
+set input_db $::env(INPUT_ODB)
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Apply the ECO scripts to the routed design
+# Each script edits cells and connections. The touched nets are routed again
+# by the incremental global route and the detailed route that follow.
+set scripts $::env(ECO_SCRIPTS)
+if {[llength $scripts] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach script $scripts {
+        puts "eco: $script"
+        source $script
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DRC) -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    filler_placement $fill_cells
+    global_connect
+} else {
+    puts "eco: no ECO scripts, the filled design is final"
+}
+check_placement
+puts "eco: [check_antennas] antenna violations"
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+write_verilog $::env(STAGE_NETLIST)
+
+# Report timing on extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_design_area

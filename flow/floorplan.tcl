@@ -1,0 +1,105 @@
+# Floorplan stage
+
+source flow/load.tcl
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Set the die, the core and the geometry from floorplan.py
+source $::env(FLOORPLAN_GEOMETRY)
+
+# Lay tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Place each bank's macro in its column
+# Bank b sits in column b div 2: even banks in the north strip, odd in the south.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank] || ![info exists macro_site($bank)]} {
+        error "floorplan: no bank number in macro [$inst getName]"
+    }
+    lassign $macro_site($bank) x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $bank
+    puts "floorplan: bank $bank [$inst getName] at $x $y $orient"
+}
+if {[lsort -integer $placed] ne {0 1 2 3 4 5 6 7}} {
+    error "floorplan: expected banks 0 to 7, found [lsort -integer $placed]"
+}
+
+# Block placement over the keep-out and the strips
+foreach name [lsort [array names placement_blockage]] {
+    create_blockage -region $placement_blockage($name)
+}
+
+# Block routing on every layer over the keep-out
+set keepout_dbu [lmap value $floorplan_keepout {expr {round($value * $dbu)}}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
+}
+
+# Cut the rows under every blockage
+# Rows left in the keep-out would get Metal1 rails from the grid.
+proc cut_rows_under {block box} {
+    lassign $box x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1 || [$bbox yMax] <= $y0 || [$bbox yMin] >= $y1} {
+            continue
+        }
+        set site [$row getSite]
+        set pitch [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] row_x row_y
+        set count [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west [expr {max(0, ($x0 - $row_x) / $pitch)}]
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL [expr {min($west, $count)}] $pitch
+        }
+        set first [expr {($x1 - $row_x + $pitch - 1) / $pitch}]
+        if {$first < $count} {
+            odb::dbRow_create $block ${name}_e $site [expr {$row_x + $first * $pitch}] $row_y $orient HORIZONTAL [expr {$count - $first}] $pitch
+        }
+    }
+}
+foreach name [lsort [array names placement_blockage]] {
+    cut_rows_under $block [lmap value $placement_blockage($name) {expr {round($value * $dbu)}}]
+}
+puts "floorplan: [llength [$block getRows]] rows"
+
+# Place pins by interface
+foreach name [lsort [array names pin_region]] {
+    lassign $pin_region($name) edge low high patterns
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    puts "floorplan: [llength $names] pins of $name on the $edge edge from $low to $high um"
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks
+
+# Build the power grid
+source flow/power_grid.tcl
+
+# Check the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+write_db $::env(STAGE_ODB)

@@ -1,0 +1,132 @@
+# Layout stages of rsc_top
+
+FLOW_SDC ?= constraints/flow.sdc
+MODE_SDC  = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST)
+export FLOW_SDC
+
+# Stage databases
+FLOORPLAN_ODB    := $(LAYOUT_DIR)/01_floorplan.odb
+SCAN_ODB         := $(LAYOUT_DIR)/02_scan.odb
+GLOBAL_PLACE_ODB := $(LAYOUT_DIR)/03_global_place.odb
+PLACE_ODB        := $(LAYOUT_DIR)/04_scan_stitch.odb
+PLACE_DEF        := $(LAYOUT_DIR)/04_scan_stitch.def
+PLACE_NETLIST    := $(LAYOUT_DIR)/04_scan_stitch.v
+PLACE_CHAINS     := $(LAYOUT_DIR)/04_scan_stitch.chains
+TIMED_PLACE_ODB  := $(LAYOUT_DIR)/05_place.odb
+CTS_ODB          := $(LAYOUT_DIR)/06_cts.odb
+GLOBAL_ROUTE_ODB := $(LAYOUT_DIR)/07_global_route.odb
+ROUTE_ODB        := $(LAYOUT_DIR)/08_detail_route.odb
+FILL_ODB         := $(LAYOUT_DIR)/09_fill.odb
+FINAL_ODB        := $(LAYOUT_DIR)/10_eco.odb
+FINAL_DEF        := $(LAYOUT_DIR)/10_eco.def
+FINAL_NETLIST    := $(LAYOUT_DIR)/10_eco.v
+FINAL_GDS        := $(LAYOUT_DIR)/10_eco.gds
+FLOORPLAN_GEOMETRY := $(LAYOUT_DIR)/floorplan_geometry.tcl
+
+# Inputs that every stage reads
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) \
+              $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+              $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
+
+# ECO scripts, applied in name order to the filled database
+ECO_SCRIPTS = $(sort $(wildcard eco/*.tcl))
+export ECO_SCRIPTS
+
+# Run a stage script: $(call stage,SCRIPT,INPUT_ODB) with outputs named after $@
+stage = INPUT_ODB=$(2) STAGE_ODB=$@ $(PNR_RUN) $(1) 2>&1 | tee $(basename $@).log
+
+# Floorplan
+$(FLOORPLAN_ODB).sha256: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/power_grid.tcl FORCE
+	$(content_stamp)
+$(FLOORPLAN_ODB): $(FLOORPLAN_ODB).sha256
+	python3 flow/floorplan.py tcl $(FLOORPLAN_GEOMETRY)
+	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) $(call stage,flow/floorplan.tcl)
+
+# Scan flip-flops
+$(SCAN_ODB).sha256: $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(content_stamp)
+$(SCAN_ODB): $(SCAN_ODB).sha256
+	$(call stage,flow/scan_swap.tcl,$(FLOORPLAN_ODB))
+
+# First global placement
+$(GLOBAL_PLACE_ODB).sha256: $(SCAN_ODB) $(FLOW_COMMON) flow/global_place.tcl FORCE
+	$(content_stamp)
+$(GLOBAL_PLACE_ODB): $(GLOBAL_PLACE_ODB).sha256
+	$(call stage,flow/global_place.tcl,$(SCAN_ODB))
+
+# Scan chains by location, then the placed design's checks in every mode
+# This is where the continuous integration flow ends.
+$(PLACE_ODB).sha256: $(GLOBAL_PLACE_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/check_placed.tcl FORCE
+	$(content_stamp)
+$(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_CHAINS) &: $(PLACE_ODB).sha256
+	STAGE_DEF=$(PLACE_DEF) STAGE_NETLIST=$(PLACE_NETLIST) STAGE_CHAINS=$(PLACE_CHAINS) \
+	$(call stage,flow/scan_stitch.tcl,$(GLOBAL_PLACE_ODB))
+	for sdc in $(FLOW_SDC) $(MODE_SDC); do \
+	    INPUT_ODB=$(PLACE_ODB) CHECK_SDC=$$sdc $(PNR_RUN) flow/check_placed.tcl \
+	        2>&1 | tee $(LAYOUT_DIR)/04_check_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+
+# Placement with timing repair
+$(TIMED_PLACE_ODB).sha256: $(PLACE_ODB) $(FLOW_COMMON) flow/place.tcl FORCE
+	$(content_stamp)
+$(TIMED_PLACE_ODB): $(TIMED_PLACE_ODB).sha256
+	$(call stage,flow/place.tcl,$(PLACE_ODB))
+
+# Clock tree
+$(CTS_ODB).sha256: $(TIMED_PLACE_ODB) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(content_stamp)
+$(CTS_ODB): $(CTS_ODB).sha256
+	$(call stage,flow/cts.tcl,$(TIMED_PLACE_ODB))
+
+# Global route, where congestion is judged
+$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl FORCE
+	$(content_stamp)
+$(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_ODB).sha256
+	STAGE_CONGESTION=$(basename $@).congestion $(call stage,flow/global_route.tcl,$(CTS_ODB))
+
+# Detailed route with antenna repair
+$(ROUTE_ODB).sha256: $(GLOBAL_ROUTE_ODB) $(FLOW_COMMON) flow/detail_route.tcl FORCE
+	$(content_stamp)
+$(ROUTE_ODB): $(ROUTE_ODB).sha256
+	STAGE_DRC=$(basename $@).drc $(call stage,flow/detail_route.tcl,$(GLOBAL_ROUTE_ODB))
+
+# Fill
+$(FILL_ODB).sha256: $(ROUTE_ODB) $(FLOW_COMMON) flow/fill.tcl FORCE
+	$(content_stamp)
+$(FILL_ODB): $(FILL_ODB).sha256
+	$(call stage,flow/fill.tcl,$(ROUTE_ODB))
+
+# ECO on the filled database, and the final reports
+$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl FORCE
+	$(content_stamp)
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
+	STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
+	$(call stage,flow/eco.tcl,$(FILL_ODB))
+
+# GDS of the final layout with the kit's cell and macro layouts
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(FINAL_DEF) -rd gds=$@ \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map 2>&1 | tee $(basename $@).gds.log
+
+# Power grid connectivity and static drop with assumed activity
+$(LAYOUT_DIR)/power_grid.log: $(FILL_ODB) flow/power_analysis.tcl
+	INPUT_ODB=$(FILL_ODB) $(PNR_RUN) flow/power_analysis.tcl 2>&1 | tee $@
+
+# Pictures
+KLAYOUT  ?= klayout
+OPENROAD ?= openroad
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb flow/write_def.tcl
+	INPUT_ODB=$< STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+.PHONY: floorplan-picture layout-picture floorplan-check power-grid
+power-grid: $(LAYOUT_DIR)/power_grid.log
+floorplan-picture: $(LAYOUT_DIR)/01_floorplan.png
+layout-picture: $(LAYOUT_DIR)/10_eco.png
+
+# Floorplan and scan targets of the placed design
+floorplan-check: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF)

@@ -1,0 +1,94 @@
+# Layout settings of rsc_top
+
+# Cells that repair and the clock tree may not use
+# Every flip-flop stays the scan flip-flop of the scan stage, so repair may
+# not resize it to another flip-flop.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_decap_4 sg13g2_decap_8
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+
+# Floorplan
+# The outline is fixed at RTL freeze. floorplan.py derive gives it from
+# cell_area_basis, the placed standard-cell area after the clock tree and
+# repairs (no fill), so that cells and macros take 52% of the core less the
+# PLL keep-out. floorplan.py refuses an outline that does not match.
+set cell_area_basis 740000
+set utilization_target 0.52
+set aspect_ratio 1.6
+set die_width 3078.72
+set die_height 1924.02
+set core_margin_x 9.60
+set core_margin_y 7.56
+set keepout_width_share 0.20
+set keepout_height_share 0.30
+set keepout_clearance 5.0
+
+# Macros
+set macro_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set north_strip_offset 15.0
+set south_strip_offset 10.0
+set macro_pair_spacing 10.0
+set strip_west_margin 20.0
+set strip_east_margin 25.0
+set macro_pin_halo 8.0
+set macro_back_halo 10.0
+set macro_side_halo 5.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_min_distance 2
+set clock_pin_span 40.0
+set test_pin_span 700.0
+
+# Tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set channel_strap_width 2.0
+set channel_strap_pitch 37.8
+set macro_strap_width 4.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 2.0
+set top_strap_width 3.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set supply_voltage 1.08
+set ir_drop_limit 0.03
+set ir_activity 0.2
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan
+set scan_cell sg13g2_sdfrbpq_1
+set scan_and_cell sg13g2_and2_1
+set scan_tie_cell sg13g2_tiehi
+set scan_core_chains 9
+set scan_gyro_chains 1
+set scan_length_tolerance 0.10
+set scan_band_height 40.0
+
+# Placement
+set place_density 0.60
+set capture_band 20.0
+set hold_margin 0.10
+set setup_margin 0.0
+
+# Clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+set cts_detach_macro_clocks 1
+
+# Antennas
+set antenna_margin 10
+set antenna_rounds 3
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
