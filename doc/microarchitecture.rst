@@ -42,7 +42,9 @@ Frame context
 
 ``frame_control`` keeps two frame contexts, indexed by the frame tag. A
 context is loaded at the input's start of frame, from the configuration bank
-that the start of frame makes current.
+that the start of frame makes current. ``config_decoder`` itself adds
+``frame_period`` to the previous start for a frame without a new packet, so
+the period is not part of the context.
 
 .. table:: Frame context (one per tag)
 
@@ -57,7 +59,6 @@ that the start of frame makes current.
    ``ctx_inv_focal``     16     Q2.14
    ``ctx_row_time``      16     gyro time units
    ``ctx_frame_start``   32     gyro time of row 0
-   ``ctx_frame_period``  32     added to ``frame_start`` for a frame without a packet
    ``ctx_row_base``      16     running row of row 0 (even)
    ``ctx_entry_base``    4      register-file entry of group 0, its own counter
                                 modulo ENTRIES
@@ -120,6 +121,8 @@ poses written (15 bits, wrapping, the next group to write). Every test between
 group counts, or between row counts, is made on their difference. ``frame_control`` gives it
 ``group_limit``, the first running group that it may not write yet, and
 ``pose_fallback``, which is high while a fallback condition holds.
+``gyro_fifo`` passes its synchronized copy of the gyro reset to the
+integrator as ``gyro_reset_core``, which restarts gyro time.
 
 ``pixel_input`` reports ``rows_written``, the running row count of completed
 rows, and frame_control gives it ``row_limit``, the first running row that it

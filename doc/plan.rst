@@ -101,8 +101,8 @@ carries one byte a beat, least significant byte first.
    =======  ================  ===========  ================
    0-1      ``width``         unsigned     1024
    2-3      ``height``        unsigned     768
-   4-5      ``cx``            12.4         512.0 (0x2000)
-   6-7      ``cy``            12.4         384.0 (0x1800)
+   4-5      ``cx``            signed 12.4  512.0 (0x2000)
+   6-7      ``cy``            signed 12.4  384.0 (0x1800)
    8-9      ``focal``         Q4.12        1.0 (0x1000)
    10-11    ``inv_focal``     Q2.14        1.0 (0x4000)
    12-13    ``row_time``      unsigned     0
@@ -116,16 +116,22 @@ frame that starts without a new packet keeps the previous frame's fields and
 takes ``frame_start`` plus ``frame_period`` (modulo 2^32) as its own start.
 A packet is discarded when ``tlast`` does not come on its 22nd beat, when a
 start of frame cuts it short, or when its size is outside the supported
-range. The last complete packet before a start of frame wins.
+range. A packet without ``tlast`` on its 22nd beat is discarded up to and
+including the beat that carries its ``tlast``. Pixel beats between its bytes
+do not affect it, and an accepted start of frame discards it. The last
+complete packet before a start of frame wins.
 
 Gyro integration
 ----------------
 
 Each gyro beat carries three rates and the time since the previous beat, so
 beat ``i`` ends at gyro time ``T(i) = T(i-1) + delta(i)``, and its rates hold
-from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset.
-A gyro reset alone flushes the FIFO, which can drop beats, so the integrator
-restarts gyro time at 0 when it sees the reset and keeps its angles. The
+from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset,
+and until the first beat the integrator holds a beat that ends at time 0 with
+all rates 0. A gyro reset alone flushes the FIFO, which can drop beats, so the
+integrator restarts gyro time at 0 when it sees the synchronized reset and
+keeps its angles ``A``. Its current beat is then one that ends at time 0 with
+all rates 0. The restart is made between two groups. The
 sender restarts its own time count with the reset and sends a configuration
 packet whose ``frame_start`` counts from it. Frames configured before the
 gyro reset are corrected with poses taken on the old time base.
@@ -133,8 +139,8 @@ gyro reset are corrected with poses taken on the old time base.
 The integrator keeps the angle ``A(i) = A(i-1) + rate(i) x delta(i)`` for each
 axis, modulo 2^32. The angle at time ``t`` inside beat ``i`` is
 
-    ``theta(t) = A(i-1) + rate(i) x d``, with ``d = t - T(i-1)`` clamped to
-    0..65535.
+    ``theta(t) = A(i-1) + rate(i) x d``, with ``d = t - T(i-1)`` taken as a
+    signed 32-bit difference and clamped to 0..65535.
 
 Group ``g`` of a frame covers rows ``2g`` and ``2g+1`` and takes its pose at
 ``t(g) = frame_start + 2 x g x row_time`` (modulo 2^32). The integrator uses
@@ -168,17 +174,21 @@ point to a normalized source point, is then
 
 and h22 is 1. All products go through one shared multiplier.
 
-When a pose is needed but no beat has reached ``t(g)`` and the FIFO is empty,
-the integrator waits. It forms the pose from the last beat's rates instead
-(the same formula with ``d`` clamped to 65535) when one of these holds:
+When no beat has reached ``t(g)`` and the FIFO is empty, the integrator
+waits. It forms the pose from the last beat's rates instead (the same formula
+with ``d`` clamped to 65535) when the next output row to issue waits for that
+pose and one of these holds:
 
 * the input is stalled because the line buffers are full,
 * the frame's last row has been written, or
 * no pixel beat has been accepted for 2,048 ``core_clk`` cycles.
 
-Before the first beat after a core reset, all rates and angles are 0. A
-stopped gyro stream therefore degrades the correction, and never stops the
-video.
+The line buffers count as full when the input's registered row-limit check
+fails. The frame's last row counts as written once the input has placed the
+last pixel of the frame that the integrator is working on. The idle count is
+cleared by every accepted pixel beat, dropped ones included, but not by
+configuration beats, and it stops at its limit. A stopped gyro stream
+therefore degrades the correction, and never stops the video.
 
 Row-time solver
 ---------------
@@ -204,7 +214,8 @@ Each iteration is:
 3. Form ``N = h10 x + h11 y + (h12 << 13)`` and
    ``D = h20 x + h21 y + 2^27`` (27 fraction bits).
 4. Take the reciprocal of ``D`` as below, giving ``R``.
-5. The next estimate is ``r = sat16(((sat20(N >>> 11) x R) >>> 19) + cy)``.
+5. The next estimate is ``r = sat16(((sat20(N >>> 11) x R + 2^18) >>> 19) + cy)``,
+   rounded to the nearest 1/16 row.
 
 The reciprocal of ``D`` is:
 
@@ -229,7 +240,12 @@ ports, interpolates h00, h01, h02, h20 and h21, and forms
 
     ``Nx = h00 x + h01 y + (h02 << 13)``, ``D`` as above,
 
-    ``xs = sat16(((sat20(Nx >>> 11) x R) >>> 19) + cx)``.
+    ``xs = sat16(((sat20(Nx >>> 11) x R + 2^18) >>> 19) + cx)``.
+
+Both conversions round to the nearest 1/16 pixel. The reciprocal of 1.0
+comes out 4/65536 low, and the rounding absorbs that error within 512 pixels
+of the principal point, so a frame without rotation passes through
+unchanged.
 
 The anchor's source position is (``xs``, ``r``) in 12.4 pixels.
 
@@ -288,7 +304,8 @@ Register file
 -------------
 
 ``pose_file`` holds ``ENTRIES`` entries of eight coefficients in flip-flops.
-Running group ``G`` goes into entry ``G mod ENTRIES``. It has one write port
+Running group ``G`` goes into entry ``G mod ENTRIES``, which is counted by
+an entry counter of its own, because the 15-bit group count wraps. It has one write port
 and four read ports. Each read port takes a registered address and returns
 the registered 128-bit entry one cycle later, with no extra stage. Ports 0 and
 1 serve the solver, ports 2 and 3 the mapper. A read of an entry in the cycle
@@ -313,15 +330,23 @@ next row to issue when none is.
   only once the last output pixel of frame ``n`` has been fetched.
 
 The configuration is kept in two banks, and a frame tag travels with rows,
-poses and anchors. The input and the integrator switch banks at the input's
-start of frame. The solver, mapper and output switch with the tag of the
-anchors that reach them, so they switch after the previous frame's last pixel.
+poses and anchors. The first frame after a core reset has tag 0. The input and
+the integrator switch banks at the input's start of frame. The solver, mapper
+and output switch with the tag of the anchors that reach them, so they switch
+after the previous frame's last pixel.
 
 On the input, a pixel beat with ``pixel_in_tuser[0]`` set starts a frame when
 the previous frame is complete or after reset. Pixels are placed by count,
 ``W`` to a row, and ``pixel_in_tlast`` is not used to place them. A pixel beat
 that arrives while a start of frame is awaited is accepted and dropped. A
 start-of-frame flag in the middle of a frame is ignored, and the pixel stored.
+
+``pixel_in_tready`` comes from a register. Two beats can be in flight when it
+falls, so it is computed for the next two beats. It is low when one of them
+could write a row whose slot is still in use, or could start a frame while no
+frame slot is free. Pixel beats that would be dropped, configuration beats and
+the last two pixels of a frame therefore wait for a free frame slot too. After
+a core reset it stays low for 10 cycles after the synchronized reset falls.
 
 ``pixel_out_tready`` is registered at the east edge. The output FIFO's fill
 is registered as a stall, which reaches every pipeline enable one cycle later,
@@ -381,16 +406,20 @@ These are the only crossings.
                     ``gyro_in_tready`` is low until the core side's release has
                     reached the gyro side.
    ``gyro_rst_n``   Empties the gyro FIFO, which drops the beats in it, and
-                    holds ``gyro_in_tready`` low. The core domain goes on with
-                    its time and angles.
+                    holds ``gyro_in_tready`` low. The integrator restarts
+                    gyro time at 0 and keeps its angles. The rest of the core
+                    domain goes on.
    ===============  ==========================================================
 
 Both FIFO pointers and their synchronized copies stay at zero while either
-reset is seen by either domain. Each reset must be held for at least
-6 ``gyro_clk`` cycles (120 ns), which covers both two-flop synchronizers and
-the synchronous resets behind them. The output is undefined for the first
-10 ``core_clk`` cycles after ``core_rst_n`` rises, and ``pixel_out_tvalid``
-stays low then.
+reset is seen by either domain. On a gyro reset, ``gyro_in_tready`` falls in
+the first cycle of the synchronized reset, and the write pointer is cleared at
+its third ``gyro_clk`` edge. By then the core side holds its copy of the
+pointer at zero, so it never sees the pointer jump. Each reset must be held
+for at least 6 ``gyro_clk`` cycles (120 ns), which covers both two-flop
+synchronizers and the synchronous resets behind them. The output is undefined
+for the first 10 ``core_clk`` cycles after ``core_rst_n`` rises, and
+``pixel_out_tvalid`` stays low then.
 
 Modes
 -----
@@ -425,7 +454,9 @@ Memory test
 With ``mbist_en`` high, every macro takes its BIST pins from the block's pins,
 the same on all eight: port A writes, port B reads. ``mbist_sel`` picks the
 bank whose captured port-B data is registered onto ``mbist_dout``, two cycles
-after the read address. ``mbist_dout`` is 0 while ``mbist_en`` is low.
+after the read address. That register is loaded in every cycle, and its
+output is ANDed with ``mbist_en`` at the port, so ``mbist_dout`` is 0 while
+``mbist_en`` is low.
 
 The macro forbids any access from one cycle before to one cycle after a
 change of BIST_EN. ``mbist_en`` therefore changes only while ``core_rst_n`` is
