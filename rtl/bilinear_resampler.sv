@@ -31,6 +31,12 @@ module bilinear_resampler (
   localparam int PHASES = 4;
   localparam int BANKS = 8;
 
+  // A row that starts from idle waits for this many of its anchors. The
+  // solver hands out anchors in groups of four, one group per loop of its
+  // slots, so a row that started on its first two would run out at pixel
+  // 48. A row that follows another without a break needs only two.
+  localparam int ROW_START_ANCHORS = 6;
+
   logic advance;
 
   assign advance = !stall;
@@ -84,7 +90,10 @@ module bilinear_resampler (
   assign need_pair = !pair_active || finishing;
   assign continue_row = pair_active ? !pair_end_last : pair_have_start;
   assign load_one = advance && need_pair && continue_row && (anchor_fifo_count >= 4'd1);
-  assign load_two = advance && need_pair && !continue_row && (anchor_fifo_count >= 4'd2);
+  logic [3:0] start_need;
+
+  assign start_need = pair_active ? 4'd2 : 4'(ROW_START_ANCHORS);
+  assign load_two = advance && need_pair && !continue_row && (anchor_fifo_count >= start_need);
   assign anchor_fifo_pop = load_two ? 2'd2 : (load_one ? 2'd1 : 2'd0);
 
   always_ff @(posedge core_clk) begin
@@ -559,15 +568,24 @@ module bilinear_resampler (
     end
   end
 
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The second anchor of a pair lies on the same output row
-  a_pair_row: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_pair_row: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !load_two || (anchor_fifo_next[62:32] == anchor_fifo_head[62:32]));
 
   // Pop only what is there, read at most four banks
-  a_pop_available: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_pop_available: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     4'(anchor_fifo_pop) <= anchor_fifo_count);
 
-  a_four_reads: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_four_reads: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     $countones(read_enable) <= 4);
 
 endmodule

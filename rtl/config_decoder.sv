@@ -158,8 +158,17 @@ module config_decoder (
     end
   end
 
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Configuration and pixel beats come one at a time
-  a_no_commit_at_start: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_no_commit_at_start: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !(packet_commit && frame_start));
 
 endmodule

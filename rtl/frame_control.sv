@@ -255,21 +255,30 @@ module frame_control #(
     end
   end
 
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // At most two output rows in flight
-  a_rows_in_flight: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_rows_in_flight: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     rows_in_flight <= 2'd2);
 
-  a_retire_in_flight: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_retire_in_flight: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     row_retired -> rows_in_flight != 2'd0);
 
   // No line-buffer write to a slot whose row is inside a window in flight
-  a_write_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_write_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     pixel_stored ->
       (rows_in_flight == 2'd0 || $signed(row_running - 16'd32 - flight_lo_first) < 0)
       && (rows_in_flight != 2'd2 || $signed(row_running - 16'd32 - flight_lo_second) < 0));
 
   // No pose write over a group that a window in flight still needs
-  a_pose_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_pose_outside_windows: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     pose_write ->
       (rows_in_flight == 2'd0 || $signed(groups_written - 15'(ENTRIES) - flight_lo_first[15:1]) < 0)
       && (rows_in_flight != 2'd2 || $signed(groups_written - 15'(ENTRIES) - flight_lo_second[15:1]) < 0));

@@ -131,6 +131,7 @@ module gyro_fifo (
   end
 
   // Push nothing during a flush
-  a_no_push_in_flush: assert property (@(posedge gyro_clk) write_flush -> !push);
+  a_no_push_in_flush: assert property (@(posedge gyro_clk) disable iff (gyro_reset !== 1'b0)
+    write_flush -> !push);
 
 endmodule

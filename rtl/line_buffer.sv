@@ -85,6 +85,6 @@ module line_buffer (
 
   // Change memory test mode only inside a core reset
   a_mbist_en_in_reset: assert property (@(posedge core_clk)
-    (!core_reset || !$past(core_reset)) -> (mbist_en == $past(mbist_en)));
+    ((core_reset === 1'b0) || ($past(core_reset) === 1'b0)) -> (mbist_en === $past(mbist_en)));
 
 endmodule

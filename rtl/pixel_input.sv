@@ -203,12 +203,21 @@ module pixel_input #(
     end
   end
 
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every stored pixel lies below the row limit
-  a_store_below_limit: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_store_below_limit: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     pixel_stored -> ($signed(row_limit - row_running) > 0));
 
   // A frame starts only when a frame slot is free
-  a_start_allowed: assert property (@(posedge core_clk) disable iff (core_reset)
+  a_start_allowed: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     frame_start -> frame_allowed);
 
 endmodule

@@ -97,10 +97,19 @@ module pixel_output (
     end
   end
 
-  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     fill <= 4'(STALL_FILL));
 
-  a_push_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_push_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !push || (fill < 4'(DEPTH)));
 
   // Hold a beat that was offered and not taken
@@ -112,7 +121,7 @@ module pixel_output (
     check_beat <= {pixel_out_tuser, pixel_out_tlast, pixel_out_tdata};
   end
 
-  a_hold_beat: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  a_hold_beat: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !check_waiting || (pixel_out_tvalid && (check_beat == {pixel_out_tuser, pixel_out_tlast, pixel_out_tdata})));
 
 endmodule

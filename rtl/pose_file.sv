@@ -4,6 +4,7 @@ module pose_file #(
   parameter int ENTRIES = 16
 ) (
   input  logic                  core_clk,
+  input  logic                  core_reset,
   input  logic                  write_enable,
   input  logic [3:0]            write_entry,
   input  logic [127:0]          write_data,
@@ -12,6 +13,22 @@ module pose_file #(
 );
 
   localparam int PORTS = 4;
+
+  // Stop the build for an unsupported depth
+  // An instance of a module that does not exist fails elaboration in every
+  // tool, without a system task in the RTL.
+  if ((ENTRIES % 2 != 0) || (ENTRIES < 12) || (ENTRIES > 16)) begin : g_unsupported_entries
+    pose_file_entries_unsupported u_unsupported ();
+  end
+
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   logic [127:0] entry_data [ENTRIES];
 
@@ -63,14 +80,14 @@ module pose_file #(
       end
     end
 
-    a_read_port: assert property (@(posedge core_clk)
+    a_read_port: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       read_data[p] === (checked_collision ? checked_old : checked_now));
 
-    a_entry_range: assert property (@(posedge core_clk)
+    a_entry_range: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       !(5'(read_entry[p]) >= 5'(ENTRIES)));
   end
 
-  a_write_range: assert property (@(posedge core_clk)
+  a_write_range: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !write_enable || (5'(write_entry) < 5'(ENTRIES)));
 
 endmodule

@@ -1,9 +1,14 @@
-// Reciprocal by table and one Newton step
+// Division by table reciprocal and one Newton step
 
 module reciprocal (
-  input  logic        core_clk,
-  input  logic [32:0] denominator,
-  output logic [16:0] result
+  input  logic               core_clk,
+  input  logic               core_reset,
+  input  logic               start,
+  input  logic [32:0]        denominator,
+  input  logic signed [19:0] numerator,
+  input  logic signed [15:0] offset,
+  output logic               done,
+  output logic [15:0]        quotient
 );
 
   // Seed table, 2^23 / (2i + 1) rounded, for i from 32 to 127. The clamp
@@ -18,68 +23,126 @@ module reciprocal (
 
   // Scale to 16 fraction bits and clamp to 0.5 .. 2
   logic signed [21:0] scaled;
-  logic        below;
-  logic        above;
-  logic [16:0] clamped;
+  logic [16:0]        clamped;
 
   assign scaled = 22'($signed(denominator) >>> 11);
-  assign below = scaled < 22'sd32768;
-  assign above = scaled > 22'sd131071;
 
   always_comb begin
-    if (below) begin
+    if (scaled < 22'sd32768) begin
       clamped = 17'd32768;
-    end else if (above) begin
+    end else if (scaled > 22'sd131071) begin
       clamped = 17'd131071;
     end else begin
       clamped = scaled[16:0];
     end
   end
 
-  // Table stage
-  logic [16:0] table_operand;
-  logic [16:0] table_seed;
+  // Table stage. Its registers hold for the three multiplier stages,
+  // because operations start at least three cycles apart.
+  logic               table_valid;
+  logic [16:0]        table_operand;
+  logic [16:0]        table_seed;
+  logic signed [19:0] table_numerator;
+  logic signed [15:0] table_offset;
 
   always_ff @(posedge core_clk) begin
-    table_operand <= clamped;
-    table_seed <= seed_table[clamped[16:10]];
+    if (start) begin
+      table_operand <= clamped;
+      table_seed <= seed_table[clamped[16:10]];
+      table_numerator <= numerator;
+      table_offset <= offset;
+    end
   end
 
-  // Newton step, error term
-  logic [33:0] error_product;
-  logic [16:0] error_term;
-  logic [16:0] error_seed;
-
-  assign error_product = table_operand * table_seed;
+  // Stage flags of the shared multiplier
+  logic error_valid;
+  logic inverse_valid;
+  logic product_valid;
 
   always_ff @(posedge core_clk) begin
-    error_term <= 17'(error_product >> 16);
-    error_seed <= table_seed;
+    if (core_reset) begin
+      table_valid <= 1'b0;
+      error_valid <= 1'b0;
+      inverse_valid <= 1'b0;
+      product_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      table_valid <= start;
+      error_valid <= table_valid;
+      inverse_valid <= error_valid;
+      product_valid <= inverse_valid;
+      done <= product_valid;
+    end
   end
 
-  // Newton step, correction product. The seed times (2^17 - E) is taken as
-  // the seed times ~E plus the seed, so no subtraction comes before the
-  // multiplier. E lies between 2^15 and 2^17 for every clamped operand.
-  logic [16:0] error_complement;
-  logic [33:0] correction_product;
-  logic [33:0] correction;
-  logic [16:0] correction_seed;
+  // Shared multiplier with an added term, one use a cycle:
+  //   error:   operand x seed
+  //   inverse: seed x ~E + seed, which is seed x (2^17 - E)
+  //   product: numerator x R + 2^18 + (offset << 19), rounded below
+  // E lies between 2^15 and 2^17 for every clamped operand.
+  logic [39:0]        result;
+  logic [16:0]        error_term;
+  logic [16:0]        inverse;
+  logic signed [19:0] factor_a;
+  logic signed [17:0] factor_b;
+  logic signed [39:0] addend;
+  logic signed [39:0] sum;
 
-  assign error_complement = ~error_term;
-  assign correction_product = error_seed * error_complement;
+  assign error_term = result[32:16];
+  assign inverse = result[32:16];
+
+  always_comb begin
+    if (inverse_valid) begin
+      factor_a = table_numerator;
+      factor_b = $signed({1'b0, inverse});
+      addend = (40'(table_offset) <<< 19) + 40'sd262144;
+    end else if (error_valid) begin
+      factor_a = $signed({3'b000, ~error_term});
+      factor_b = $signed({1'b0, table_seed});
+      addend = 40'($signed({1'b0, table_seed}));
+    end else begin
+      factor_a = $signed({3'b000, table_operand});
+      factor_b = $signed({1'b0, table_seed});
+      addend = '0;
+    end
+  end
+
+  assign sum = factor_a * factor_b + addend;
 
   always_ff @(posedge core_clk) begin
-    correction <= correction_product;
-    correction_seed <= error_seed;
+    if (table_valid || error_valid || inverse_valid) begin
+      result <= sum;
+    end
   end
 
-  // Newton step, sum and scale
-  logic [34:0] corrected;
+  // Scale and saturate
+  logic signed [20:0] scaled_result;
 
-  assign corrected = {1'b0, correction} + {18'd0, correction_seed};
+  assign scaled_result = 21'($signed(result) >>> 19);
 
   always_ff @(posedge core_clk) begin
-    result <= 17'(corrected >> 16);
+    if (product_valid) begin
+      if (scaled_result > 21'sd32767) begin
+        quotient <= 16'h7fff;
+      end else if (scaled_result < -21'sd32768) begin
+        quotient <= 16'h8000;
+      end else begin
+        quotient <= scaled_result[15:0];
+      end
+    end
   end
+
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // One multiplier use a cycle
+  a_one_use: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !start || !(table_valid || error_valid));
 
 endmodule

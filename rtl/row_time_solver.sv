@@ -41,15 +41,18 @@ module row_time_solver #(
 
   localparam int SLOTS = 4;
   localparam int ITERATIONS = 4;
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 12;
   localparam int LOOP_LIMIT = 14;
 
   // Clock gate
   logic gated_clk;
   logic gate_enable;
   logic [SLOTS-1:0] slot_busy;
+  logic intake_valid;
+  logic start_valid;
 
-  assign gate_enable = core_reset || anchor_valid || (|slot_busy) || solved_valid;
+  assign gate_enable = core_reset || anchor_valid || intake_valid || start_valid || (|slot_busy)
+                       || solved_valid;
 
   clock_gate u_clock_gate (
     .clk         (core_clk),
@@ -70,8 +73,6 @@ module row_time_solver #(
   logic [2:0]  slot_passes   [SLOTS];
 
   // Intake and loop stage registers, declared ahead of the admission logic
-  logic        intake_valid;
-  logic [1:0]  intake_slot;
   logic [10:0] intake_u;
   logic [9:0]  intake_v;
   logic [9:0]  intake_lo;
@@ -80,8 +81,6 @@ module row_time_solver #(
   logic        intake_last;
   logic [9:0]  intake_entry_sum;
 
-  logic        start_valid;
-  logic [1:0]  start_slot;
   logic [15:0] start_x;
   logic [15:0] start_y;
   logic [15:0] start_row;
@@ -96,7 +95,6 @@ module row_time_solver #(
   logic [1:0]  estimate_slot;
   logic [15:0] estimate_row;
 
-  logic [1:0]  solved_slot;
 
   // Count busy slots and find a free one
   logic [2:0] occupied;
@@ -118,20 +116,34 @@ module row_time_solver #(
   logic starting;
   logic intake_moves;
 
-  // A new anchor takes only a position that arrives empty, so the address
-  // logic serves one anchor a cycle, also in a cycle where another leaves.
+  // A new anchor takes a position that arrives empty or whose anchor leaves
+  // in that cycle, and the slot of the leaving anchor. Loop positions are three cycles apart: a new anchor enters only on
+  // the first cycle of three, and estimates return on it because the loop
+  // is 12 cycles long. The multipliers rely on this spacing.
+  logic [1:0] loop_beat;
+
+  always_ff @(posedge gated_clk) begin
+    if (core_reset || (loop_beat == 2'd2)) begin
+      loop_beat <= '0;
+    end else begin
+      loop_beat <= loop_beat + 2'd1;
+    end
+  end
+
   assign exiting = estimate_valid && (slot_passes[estimate_slot] == 3'(ITERATIONS));
-  assign starting = start_valid && !estimate_valid;
+  assign starting = start_valid && (loop_beat == 2'd0)
+                    && (estimate_valid ? exiting : (occupied != 3'(SLOTS)));
   assign intake_moves = intake_valid && (!start_valid || starting);
 
   // Admit an anchor when a slot is free and the anchor FIFO has room for it
   // and for every anchor already in the solver and the mapper
   logic [4:0] committed;
   logic       accept;
+  logic [1:0] entry_slot;
 
-  assign committed = 5'(fifo_reserved) + 5'(occupied);
-  assign anchor_ready = !core_reset && (occupied != 3'(SLOTS)) && (committed < 5'(FIFO_DEPTH))
-                        && (!intake_valid || intake_moves);
+  assign committed = 5'(fifo_reserved) + 5'(occupied) + 5'(intake_valid) + 5'(start_valid)
+                     + 5'(solved_valid);
+  assign anchor_ready = !core_reset && (committed < 5'(FIFO_DEPTH)) && (!intake_valid || intake_moves);
   assign accept = anchor_valid && anchor_ready;
 
   always_ff @(posedge gated_clk) begin
@@ -139,9 +151,9 @@ module row_time_solver #(
       slot_busy <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (accept && (free_slot == 2'(s))) begin
+        if (starting && (entry_slot == 2'(s))) begin
           slot_busy[s] <= 1'b1;
-        end else if (solved_valid && (solved_slot == 2'(s))) begin
+        end else if (exiting && (estimate_slot == 2'(s))) begin
           slot_busy[s] <= 1'b0;
         end
       end
@@ -161,7 +173,6 @@ module row_time_solver #(
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      intake_slot <= free_slot;
       intake_u <= anchor_u;
       intake_v <= anchor_v;
       intake_lo <= anchor_lo;
@@ -240,7 +251,6 @@ module row_time_solver #(
 
   always_ff @(posedge gated_clk) begin
     if (intake_moves) begin
-      start_slot <= intake_slot;
       start_x <= x_normal;
       start_y <= y_normal;
       start_row <= first_row;
@@ -256,7 +266,7 @@ module row_time_solver #(
   // Fill the slot table as an anchor enters the loop
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (starting && (start_slot == 2'(s))) begin
+      if (starting && (entry_slot == 2'(s))) begin
         slot_x[s] <= start_x;
         slot_y[s] <= start_y;
         slot_v[s] <= start_v;
@@ -271,7 +281,7 @@ module row_time_solver #(
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (starting && (start_slot == 2'(s))) begin
+      if (starting && (entry_slot == 2'(s))) begin
         slot_passes[s] <= 3'd1;
       end else if (estimate_valid && !exiting && (estimate_slot == 2'(s))) begin
         slot_passes[s] <= slot_passes[s] + 3'd1;
@@ -280,55 +290,61 @@ module row_time_solver #(
   end
 
   // Address stage: group, fraction and the two bracketing entries
-  logic        address_in_valid;
   logic [1:0]  address_in_slot;
   logic [15:0] address_row;
   logic [9:0]  address_lo;
   logic [3:0]  address_lo_entry;
   logic        address_tag;
 
-  assign address_in_valid = estimate_valid || starting;
+  assign entry_slot = exiting ? estimate_slot : free_slot;
 
   always_comb begin
-    if (estimate_valid) begin
+    if (starting) begin
+      address_in_slot = entry_slot;
+      address_row = start_row;
+      address_lo = start_lo;
+      address_lo_entry = start_lo_entry;
+      address_tag = start_tag;
+    end else begin
       address_in_slot = estimate_slot;
       address_row = estimate_row;
       address_lo = slot_lo[estimate_slot];
       address_lo_entry = slot_lo_entry[estimate_slot];
       address_tag = slot_tag[estimate_slot];
-    end else begin
-      address_in_slot = start_slot;
-      address_row = start_row;
-      address_lo = start_lo;
-      address_lo_entry = start_lo_entry;
-      address_tag = start_tag;
     end
   end
 
-  // The clamped row lies inside the window, so the group's offset from the
-  // window's first group is below ENTRIES and five bits of it suffice.
-  logic [8:0] address_group;
-  logic [4:0] group_offset;
-  logic [4:0] entry_sum;
-  logic [3:0] entry_first;
-  logic [3:0] entry_second;
-  logic       at_last_group;
+  // Map a row to the entries of its two bracketing groups. The clamped row
+  // lies inside the window, so the group's offset from the window's first
+  // group is below ENTRIES and five bits of it suffice.
+  function automatic logic [7:0] bracket(input logic [15:0] row, input logic [9:0] lo,
+                                         input logic [3:0] lo_entry, input logic [8:0] last_group);
+    logic [8:0] group;
+    logic [4:0] offset;
+    logic [4:0] sum;
+    logic [3:0] first;
+    logic [3:0] second;
 
-  assign address_group = 9'(address_row >> 5);
-  assign group_offset = address_group[4:0] - 5'(address_lo >> 1);
-  assign entry_sum = 5'(address_lo_entry) + group_offset;
-  assign entry_first = (entry_sum >= 5'(ENTRIES)) ? 4'(entry_sum - 5'(ENTRIES)) : entry_sum[3:0];
-  assign at_last_group = address_group == ctx_last_group[address_tag];
-
-  always_comb begin
-    if (at_last_group) begin
-      entry_second = entry_first;
-    end else if (entry_first == 4'(ENTRIES - 1)) begin
-      entry_second = '0;
+    group = 9'(row >> 5);
+    offset = group[4:0] - 5'(lo >> 1);
+    sum = 5'(lo_entry) + offset;
+    first = (sum >= 5'(ENTRIES)) ? 4'(sum - 5'(ENTRIES)) : sum[3:0];
+    if (group == last_group) begin
+      second = first;
+    end else if (first == 4'(ENTRIES - 1)) begin
+      second = '0;
     end else begin
-      entry_second = entry_first + 4'd1;
+      second = first + 4'd1;
     end
-  end
+    return {second, first};
+  endfunction
+
+  logic [7:0] address_entries;
+  logic [7:0] exit_entries;
+
+  assign address_entries = bracket(address_row, address_lo, address_lo_entry, ctx_last_group[address_tag]);
+  assign exit_entries = bracket(estimate_row, slot_lo[estimate_slot], slot_lo_entry[estimate_slot],
+                                ctx_last_group[slot_tag[estimate_slot]]);
 
   logic       address_valid;
   logic [1:0] address_slot;
@@ -338,13 +354,20 @@ module row_time_solver #(
     if (core_reset) begin
       address_valid <= 1'b0;
     end else begin
-      address_valid <= address_in_valid && !exiting;
+      address_valid <= starting || (estimate_valid && !exiting);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    pose_entry[0] <= entry_first;
-    pose_entry[1] <= entry_second;
+    if (core_reset) begin
+      pose_entry <= '0;
+    end else if (starting || estimate_valid) begin
+      pose_entry[0] <= address_entries[3:0];
+      pose_entry[1] <= address_entries[7:4];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     address_slot <= address_in_slot;
     address_fraction <= address_row[4:0];
   end
@@ -360,12 +383,11 @@ module row_time_solver #(
 
   always_ff @(posedge gated_clk) begin
     if (exiting) begin
-      solved_slot <= estimate_slot;
       solved_x <= slot_x[estimate_slot];
       solved_y <= slot_y[estimate_slot];
       solved_row <= estimate_row;
-      solved_entry <= entry_first;
-      solved_next_entry <= entry_second;
+      solved_entry <= exit_entries[3:0];
+      solved_next_entry <= exit_entries[7:4];
       solved_v <= slot_v[estimate_slot];
       solved_lo <= slot_lo[estimate_slot];
       solved_hi <= slot_hi[estimate_slot];
@@ -374,21 +396,38 @@ module row_time_solver #(
     end
   end
 
-  // Read stage, the register file's own output register
-  logic       read_valid;
-  logic [1:0] read_slot;
-  logic [4:0] read_fraction;
+  // Loop stages after the address stage. Anchors sit three cycles apart,
+  // so a register that is read within three cycles of its write needs no
+  // copy per anchor.
+  localparam int STAGES = 12;
+
+  logic [STAGES:2]  stage_valid;
+  logic [1:0]       stage_slot  [2:STAGES];
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
-      read_valid <= 1'b0;
+      for (int k = 2; k <= STAGES; k++) begin
+        stage_valid[k] <= 1'b0;
+      end
     end else begin
-      read_valid <= address_valid;
+      stage_valid[2] <= address_valid;
+      for (int k = 3; k <= STAGES; k++) begin
+        stage_valid[k] <= stage_valid[k-1];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    read_slot <= address_slot;
+    stage_slot[2] <= address_slot;
+    for (int k = 3; k <= STAGES; k++) begin
+      stage_slot[k] <= stage_slot[k-1];
+    end
+  end
+
+  // Read stage, the register file's own output register
+  logic [4:0] read_fraction;
+
+  always_ff @(posedge gated_clk) begin
     read_fraction <= address_fraction;
   end
 
@@ -396,35 +435,26 @@ module row_time_solver #(
   localparam int COEFS = 5;
   localparam int FIRST_COEF = 3;
 
-  logic              difference_valid;
-  logic [1:0]        difference_slot;
-  logic [4:0]        difference_fraction;
-  logic [15:0]       difference_base  [COEFS];
-  logic [16:0]       difference_delta [COEFS];
+  logic [4:0]  difference_fraction;
+  logic [15:0] difference_base  [COEFS];
+  logic [16:0] difference_delta [COEFS];
 
   always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      difference_valid <= 1'b0;
-    end else begin
-      difference_valid <= read_valid;
+    if (stage_valid[2]) begin
+      difference_fraction <= read_fraction;
+      for (int c = 0; c < COEFS; c++) begin
+        difference_base[c] <= pose_data[0][16 * (FIRST_COEF + c) +: 16];
+        difference_delta[c] <= 17'($signed(pose_data[1][16 * (FIRST_COEF + c) +: 16]))
+                               - 17'($signed(pose_data[0][16 * (FIRST_COEF + c) +: 16]));
+      end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    difference_slot <= read_slot;
-    difference_fraction <= read_fraction;
-    for (int c = 0; c < COEFS; c++) begin
-      difference_base[c] <= pose_data[0][16 * (FIRST_COEF + c) +: 16];
-      difference_delta[c] <= 17'($signed(pose_data[1][16 * (FIRST_COEF + c) +: 16]))
-                             - 17'($signed(pose_data[0][16 * (FIRST_COEF + c) +: 16]));
-    end
-  end
-
-  // Interpolation, weighted sum
-  logic               blend_valid;
-  logic [1:0]         blend_slot;
+  // Interpolation, weighted sum, and the point of the slot
   logic signed [15:0] blend_coef [COEFS];
   logic signed [22:0] blend_step [COEFS];
+  logic signed [15:0] blend_x;
+  logic signed [15:0] blend_y;
 
   always_comb begin
     for (int c = 0; c < COEFS; c++) begin
@@ -433,86 +463,49 @@ module row_time_solver #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      blend_valid <= 1'b0;
-    end else begin
-      blend_valid <= difference_valid;
+    if (stage_valid[3]) begin
+      for (int c = 0; c < COEFS; c++) begin
+        blend_coef[c] <= $signed(difference_base[c]) + 16'(blend_step[c] >>> 5);
+      end
+      blend_x <= $signed(slot_x[stage_slot[3]]);
+      blend_y <= $signed(slot_y[stage_slot[3]]);
     end
   end
 
+  // Dot products on two multipliers: the denominator's two products in
+  // stage 5, the numerator's two in stage 6
+  logic               numerator_turn;
+  logic signed [15:0] coef_x;
+  logic signed [15:0] coef_y;
+  logic signed [31:0] product_x;
+  logic signed [31:0] product_y;
+
+  assign numerator_turn = stage_valid[5];
+  assign coef_x = numerator_turn ? blend_coef[0] : blend_coef[3];
+  assign coef_y = numerator_turn ? blend_coef[1] : blend_coef[4];
+
   always_ff @(posedge gated_clk) begin
-    blend_slot <= difference_slot;
-    for (int c = 0; c < COEFS; c++) begin
-      blend_coef[c] <= $signed(difference_base[c]) + 16'(blend_step[c] >>> 5);
+    if (stage_valid[4] || stage_valid[5]) begin
+      product_x <= coef_x * blend_x;
+      product_y <= coef_y * blend_y;
     end
   end
 
-  // Dot products, multiplies
-  logic               product_valid;
-  logic [1:0]         product_slot;
-  logic signed [31:0] product_h10;
-  logic signed [31:0] product_h11;
-  logic signed [31:0] product_h20;
-  logic signed [31:0] product_h21;
-  logic signed [15:0] product_h12;
-  logic signed [15:0] point_x;
-  logic signed [15:0] point_y;
-
-  assign point_x = $signed(slot_x[blend_slot]);
-  assign point_y = $signed(slot_y[blend_slot]);
-
-  always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= blend_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    product_slot <= blend_slot;
-    product_h10 <= blend_coef[0] * point_x;
-    product_h11 <= blend_coef[1] * point_y;
-    product_h12 <= blend_coef[2];
-    product_h20 <= blend_coef[3] * point_x;
-    product_h21 <= blend_coef[4] * point_y;
-  end
-
-  // Dot products, sums with 27 fraction bits
-  logic               sum_valid;
-  logic [1:0]         sum_slot;
-  logic signed [32:0] sum_numerator;
+  // Denominator sum with 27 fraction bits, in stage 6
   logic signed [32:0] sum_denominator;
 
   always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= product_valid;
+    if (stage_valid[5]) begin
+      sum_denominator <= 33'(product_x) + 33'(product_y) + 33'sd134217728;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    sum_slot <= product_slot;
-    sum_numerator <= 33'(product_h10) + 33'(product_h11) + (33'(product_h12) <<< 13);
-    sum_denominator <= 33'(product_h20) + 33'(product_h21) + 33'sd134217728;
-  end
-
-  // Reciprocal of the denominator, four stages
-  localparam int RECIPROCAL_STAGES = 4;
-
-  logic [16:0] reciprocal_result;
-
-  reciprocal u_reciprocal (
-    .core_clk    (gated_clk),
-    .denominator (sum_denominator),
-    .result      (reciprocal_result)
-  );
-
-  // Saturate the numerator to 20 bits and carry it beside the reciprocal
+  // Numerator sum, saturated to 20 bits, into the divider in stage 7
+  logic signed [32:0] sum_numerator;
   logic signed [21:0] numerator_scaled;
   logic signed [19:0] numerator_short;
 
+  assign sum_numerator = 33'(product_x) + 33'(product_y) + (33'(blend_coef[2]) <<< 13);
   assign numerator_scaled = 22'(sum_numerator >>> 11);
 
   always_comb begin
@@ -525,98 +518,57 @@ module row_time_solver #(
     end
   end
 
-  logic               divide_valid     [RECIPROCAL_STAGES];
-  logic [1:0]         divide_slot      [RECIPROCAL_STAGES];
-  logic signed [19:0] divide_numerator [RECIPROCAL_STAGES];
+  // Reciprocal and row product on one multiplier, stages 7 to 11
+  logic        divide_done;
+  logic [15:0] divide_quotient;
 
-  always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      for (int k = 0; k < RECIPROCAL_STAGES; k++) begin
-        divide_valid[k] <= 1'b0;
-      end
-    end else begin
-      divide_valid[0] <= sum_valid;
-      for (int k = 1; k < RECIPROCAL_STAGES; k++) begin
-        divide_valid[k] <= divide_valid[k-1];
-      end
-    end
-  end
+  reciprocal u_reciprocal (
+    .core_clk    (gated_clk),
+    .core_reset  (core_reset),
+    .start       (stage_valid[6]),
+    .denominator (sum_denominator),
+    .numerator   (numerator_short),
+    .offset      (ctx_cy[slot_tag[stage_slot[6]]]),
+    .done        (divide_done),
+    .quotient    (divide_quotient)
+  );
 
-  always_ff @(posedge gated_clk) begin
-    divide_slot[0] <= sum_slot;
-    divide_numerator[0] <= numerator_short;
-    for (int k = 1; k < RECIPROCAL_STAGES; k++) begin
-      divide_slot[k] <= divide_slot[k-1];
-      divide_numerator[k] <= divide_numerator[k-1];
-    end
-  end
+  // Clamp the row to the window, stage 12
+  logic [1:0]  row_slot;
+  logic [15:0] row_clamped;
+  logic [15:0] row_lo;
+  logic [15:0] row_hi;
 
-  // Row product, split into two partial products
-  localparam int LAST = RECIPROCAL_STAGES - 1;
-
-  logic               partial_valid;
-  logic [1:0]         partial_slot;
-  logic signed [29:0] partial_low;
-  logic signed [28:0] partial_high;
-
-  always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= divide_valid[LAST];
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    partial_slot <= divide_slot[LAST];
-    partial_low <= divide_numerator[LAST] * $signed({1'b0, reciprocal_result[8:0]});
-    partial_high <= divide_numerator[LAST] * $signed({1'b0, reciprocal_result[16:9]});
-  end
-
-  // Row conversion: scale, add cy, saturate, clamp to the window
-  logic signed [39:0] row_sum;
-  logic signed [20:0] row_scaled;
-  logic [15:0]        row_saturated;
-  logic [15:0]        row_clamped;
-  logic [15:0]        partial_lo_row;
-  logic [15:0]        partial_hi_row;
-  logic               partial_tag;
-
-  assign partial_tag = slot_tag[partial_slot];
-  assign row_sum = 40'(partial_low) + (40'(partial_high) <<< 9)
-                   + (40'($signed(ctx_cy[partial_tag])) <<< 19);
-  assign row_scaled = 21'(row_sum >>> 19);
-  assign partial_lo_row = {2'b00, slot_lo[partial_slot], 4'b0000};
-  assign partial_hi_row = {2'b00, slot_hi[partial_slot], 4'b0000};
+  assign row_slot = stage_slot[11];
+  assign row_lo = {2'b00, slot_lo[row_slot], 4'b0000};
+  assign row_hi = {2'b00, slot_hi[row_slot], 4'b0000};
 
   always_comb begin
-    if (row_scaled > 21'sd32767) begin
-      row_saturated = 16'h7fff;
-    end else if (row_scaled < -21'sd32768) begin
-      row_saturated = 16'h8000;
+    if ($signed(divide_quotient) < $signed(row_lo)) begin
+      row_clamped = row_lo;
+    end else if ($signed(divide_quotient) > $signed(row_hi)) begin
+      row_clamped = row_hi;
     end else begin
-      row_saturated = row_scaled[15:0];
-    end
-    if ($signed(row_saturated) < $signed(partial_lo_row)) begin
-      row_clamped = partial_lo_row;
-    end else if ($signed(row_saturated) > $signed(partial_hi_row)) begin
-      row_clamped = partial_hi_row;
-    end else begin
-      row_clamped = row_saturated;
+      row_clamped = divide_quotient;
     end
   end
+
+  assign estimate_valid = stage_valid[STAGES];
+  assign estimate_slot = stage_slot[STAGES];
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[11]) begin
+      estimate_row <= row_clamped;
+    end
+  end
+
+  // Reset seen, so that checks start after the first reset
+  logic reset_seen;
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
-      estimate_valid <= 1'b0;
-    end else begin
-      estimate_valid <= partial_valid;
+      reset_seen <= 1'b1;
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    estimate_slot <= partial_slot;
-    estimate_row <= row_clamped;
   end
 
   // Loop checks, kept beside the design for the testbench
@@ -628,7 +580,7 @@ module row_time_solver #(
       check_issued <= '0;
       check_retired <= '0;
     end else begin
-      if (accept) begin
+      if (starting) begin
         check_issued <= check_issued + 2'd1;
       end
       if (exiting) begin
@@ -646,10 +598,10 @@ module row_time_solver #(
     assign estimated = estimate_valid && (estimate_slot == 2'(s));
 
     always_ff @(posedge gated_clk) begin
-      if (accept && (free_slot == 2'(s))) begin
+      if (starting && (entry_slot == 2'(s))) begin
         ticket <= check_issued;
       end
-      if (starting && (start_slot == 2'(s))) begin
+      if (starting && (entry_slot == 2'(s))) begin
         since <= '0;
         count <= '0;
       end else if (estimated) begin
@@ -661,22 +613,28 @@ module row_time_solver #(
     end
 
     // Next estimate within the loop limit
-    a_loop_length: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0)
+    a_loop_length: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       !estimated || (since < 4'(LOOP_LIMIT)));
 
     // Exactly four iterations
-    a_iterations: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0)
+    a_iterations: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       !estimated || ((count < 3'(ITERATIONS)) && (!exiting || (count == 3'(ITERATIONS - 1)))));
 
     // Leave in the order of entry
-    a_order: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0)
+    a_order: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       !(exiting && (estimate_slot == 2'(s))) || (ticket == check_retired));
   end
 
-  a_slot_busy: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0)
+  a_slot_busy: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !estimate_valid || slot_busy[estimate_slot]);
 
-  a_fifo_room: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0)
+  a_loop_beat: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !estimate_valid || (loop_beat == 2'd0));
+
+  a_divide_done: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    divide_done == stage_valid[11]);
+
+  a_fifo_room: assert property (@(posedge gated_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     committed <= 5'(FIFO_DEPTH));
 
 endmodule

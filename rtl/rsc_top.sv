@@ -280,6 +280,7 @@ module rsc_top #(
 
   pose_file #(.ENTRIES(ENTRIES)) u_pose_file (
     .core_clk     (core_clk),
+    .core_reset   (core_reset),
     .write_enable (pose_write_enable),
     .write_entry  (pose_write_entry),
     .write_data   (pose_write_data),
