@@ -1,6 +1,6 @@
 """Reference model of rsc_top"""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 ENTRIES = 16
 
@@ -38,28 +38,35 @@ class Config:
     inv_focal: int = 0x4000
     row_time: int = 0
     frame_start: int = 0
+    frame_period: int = 0
 
     def packet(self):
         data = b"".join(
             (value & 0xFFFF).to_bytes(2, "little")
             for value in (self.width, self.height, self.cx, self.cy,
                           self.focal, self.inv_focal, self.row_time))
-        return list(data + (self.frame_start & MASK32).to_bytes(4, "little"))
+        data += (self.frame_start & MASK32).to_bytes(4, "little")
+        return list(data + (self.frame_period & MASK32).to_bytes(4, "little"))
 
     @staticmethod
     def from_packet(data):
         words = [data[2 * i] | data[2 * i + 1] << 8 for i in range(7)]
         start = int.from_bytes(bytes(data[14:18]), "little")
+        period = int.from_bytes(bytes(data[18:22]), "little")
         return Config(words[0], words[1], signed(words[2], 16),
                       signed(words[3], 16), words[4], words[5], words[6],
-                      start)
+                      start, period)
+
+    def next_frame(self):
+        return replace(self, frame_start=(self.frame_start
+                                          + self.frame_period) & MASK32)
 
     def supported(self):
         return (self.width % 16 == 0 and 128 <= self.width <= 1024
                 and 32 <= self.height <= 768)
 
 
-PACKET_BEATS = 18
+PACKET_BEATS = 22
 
 
 # Input parsing
@@ -71,8 +78,13 @@ class Frame:
 
 
 def parse_input(beats):
-    """Split input beats (data, user, last) into frames."""
-    pending = Config()
+    """Split input beats (data, user, last) into frames.
+
+    A frame without a new packet before it repeats the previous frame's
+    fields one frame period later. A discarded packet does not count as new.
+    """
+    pending = None
+    previous = None
     packet = []
     frames = []
     current = None
@@ -92,7 +104,15 @@ def parse_input(beats):
             if not user & 1:
                 continue
             packet = []
-            current = Frame(pending)
+            if pending is not None:
+                config = pending
+            elif previous is not None:
+                config = previous.next_frame()
+            else:
+                config = Config()
+            pending = None
+            previous = config
+            current = Frame(config)
         current.pixels.append(data)
         if len(current.pixels) == current.config.width * current.config.height:
             frames.append(current)
@@ -109,10 +129,9 @@ class Integrator:
     before it are gone. A time past the last beat extrapolates its rates.
     """
 
-    def __init__(self, beats, available=None, wrap=False):
+    def __init__(self, beats, available=None):
         self.beats = beats
         self.available = len(beats) if available is None else available
-        self.wrap = wrap
         self.index = 0
         self.start_time = 0
         self.end_time = 0
@@ -122,10 +141,18 @@ class Integrator:
         self.fallbacks = 0
         self.exact_ends = 0
 
+    def restart(self, beats):
+        """Gyro reset: time starts again at 0, with rates 0 and the angles kept."""
+        self.beats = beats
+        self.available = len(beats)
+        self.index = 0
+        self.start_time = 0
+        self.end_time = 0
+        self.start_angle = list(self.end_angle)
+        self.rates = [0, 0, 0]
+
     def _next_beat(self):
-        if self.wrap:
-            beat = self.beats[self.index % len(self.beats)]
-        elif self.index < self.available:
+        if self.index < self.available:
             beat = self.beats[self.index]
         else:
             return False
@@ -215,7 +242,8 @@ def project(numerator, denominator, centre, stats=None):
             stats["reciprocal_clamps"] += 1
         if saturate(scaled, 20) != scaled:
             stats["numerator_saturations"] += 1
-    value = (saturate(scaled, 20) * reciprocal(denominator) >> 19) + centre
+    value = ((saturate(scaled, 20) * reciprocal(denominator) + 2 ** 18) >> 19)
+    value += centre
     if stats is not None and sat16(value) != value:
         stats["position_saturations"] += 1
     return sat16(value)
@@ -302,11 +330,17 @@ def output_beats(config, pixels):
         yield value, user, last
 
 
-def run(beats, integrator, entries=ENTRIES, stats=None):
-    """Return (config, output pixels) for each complete input frame."""
+def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None):
+    """Return (config, output pixels) for each complete input frame.
+
+    `restarts` maps a frame index to the gyro stream that a gyro reset starts
+    before the first group of that frame.
+    """
     frames, _ = parse_input(beats)
     results = []
-    for frame in frames:
+    for index, frame in enumerate(frames):
+        if restarts and index in restarts:
+            integrator.restart(restarts[index])
         poses = frame_poses(frame.config, integrator, stats)
         results.append((frame.config,
                         correct_frame(frame, poses, entries, stats)))

@@ -56,7 +56,7 @@ module rsc_tb;
   int pixel_count = 0;
   int gyro_count = 1;
   int expected_count = 0;
-  bit gyro_wrap = 1'b0;
+  bit gyro_segment_end = 1'b0;
   int last_frame_start = 0;
   int pause_index = -1;
   int pause_block_index = 0;
@@ -88,6 +88,7 @@ module rsc_tb;
   bit  pixel_enable = 1'b0;
   bit  pause_done = 1'b0;
   int  gyro_index = 0;
+  int  gyro_end = 0;
   bit  gyro_pending = 1'b0;
   bit  gyro_restart = 1'b0;
   bit  gyro_enable = 1'b0;
@@ -125,7 +126,7 @@ module rsc_tb;
   // Memory test monitors
   logic [4:0] bist_en_history = '0;
   logic [4:0] bist_men_history = '0;
-  logic [4:0] core_reset_history = '1;
+  logic [7:0] core_reset_history = '1;
   int bist_low_cycles = 0;
 
   // Random numbers
@@ -151,7 +152,7 @@ module rsc_tb;
   task automatic fail(string message);
     errors++;
     if (errors <= report_limit)
-      $display("ERROR at %0t ns (cycle %0d): %s", $realtime, cycle, message);
+      $display("ERROR at %0t (cycle %0d): %s", $realtime, cycle, message);
     if (errors == report_limit)
       $display("further errors are counted but not shown");
   endtask
@@ -243,9 +244,9 @@ module rsc_tb;
     end
     if (!gyro_pending) begin
       gyro_random = xorshift(gyro_random);
-      if (gyro_enable && (gyro_wrap || gyro_index < gyro_count)
+      if (gyro_enable && gyro_index < gyro_end
           && gyro_random % 100 < gyro_percent) begin
-        gyro_in_tdata  = gyro_beats[gyro_index % gyro_count];
+        gyro_in_tdata  = gyro_beats[gyro_index];
         gyro_in_tvalid = 1'b1;
         gyro_pending   = 1'b1;
       end else begin
@@ -302,7 +303,7 @@ module rsc_tb;
           end
           out_index = out_index + 1;
           if (out_index == out_end || expected_beats[out_index][8])
-            $display("%0t ns: frame %0d done, %0d x %0d, %0d errors so far",
+            $display("%0t: frame %0d done, %0d x %0d, %0d errors so far",
                      $realtime, frame_number, frame_width, row_number, errors);
         end
       end
@@ -370,17 +371,20 @@ module rsc_tb;
     end
   end
 
-  // BIST_EN rule: no BIST access two cycles either side of a change, and changes only in reset
+  // BIST_EN rule
+  // A change first seen at edge k - 2 needs both MEN pins low at edges k - 4
+  // to k - 1, and core_rst_n low at the four edges before the change and
+  // the two from it on.
   always @(posedge core_clk) begin
     bist_en_history    = {bist_en_history[3:0], mbist_en};
     bist_men_history   = {bist_men_history[3:0], mbist_a_men | mbist_b_men};
-    core_reset_history = {core_reset_history[3:0], ~core_rst_n};
+    core_reset_history = {core_reset_history[6:0], core_rst_n === 1'b0};
     bist_low_cycles    = mbist_en ? 0 : bist_low_cycles + 1;
     if (bist_en_history[2] !== bist_en_history[3] && cycle > 8) begin
       if (bist_men_history[4:1] != 4'b0000)
         fail("mbist_a_men or mbist_b_men high within two cycles of a mbist_en change");
-      if (core_reset_history[3:2] != 2'b11)
-        fail("mbist_en changed outside core reset");
+      if (core_reset_history[6:1] != 6'b111111)
+        fail("mbist_en changed less than 4 cycles after core_rst_n fell or 2 before it rose");
     end
   end
 
@@ -396,7 +400,9 @@ module rsc_tb;
   // Case loading
   task automatic load_case();
     string directory;
-    directory = {"tests/cases/", case_name, "/"};
+    if (!$value$plusargs("cases=%s", directory))
+      directory = "tests/cases";
+    directory = {directory, "/", case_name, "/"};
     $readmemh({directory, "meta.hex"}, meta);
     $readmemh({directory, "pixels.hex"}, pixel_beats);
     $readmemh({directory, "expected.hex"}, expected_beats);
@@ -404,7 +410,7 @@ module rsc_tb;
     pixel_count       = meta[0];
     gyro_count        = meta[1];
     expected_count    = meta[2];
-    gyro_wrap         = meta[3][0];
+    gyro_segment_end  = meta[3][0];
     last_frame_start  = meta[5];
     pause_index       = meta[6] == 0 ? -1 : int'(meta[6]);
     pause_block_index = meta[7];
@@ -417,9 +423,8 @@ module rsc_tb;
       fail("cannot read the case");
       finish_run();
     end
-    $display("case %s: %0d input beats, %0d expected output beats, %0d gyro beats%s, %0d segments, ENTRIES %0d",
-             case_name, pixel_count, expected_count, gyro_count,
-             gyro_wrap ? string'(" repeated") : string'(""), segment_count, meta[4]);
+    $display("case %s: %0d input beats, %0d expected output beats, %0d gyro beats, %0d segments, ENTRIES %0d",
+             case_name, pixel_count, expected_count, gyro_count, segment_count, meta[4]);
   endtask
 
   function automatic int segment_pixel_start(int segment);
@@ -434,16 +439,21 @@ module rsc_tb;
     return int'(meta[13 + 3 * segment]);
   endfunction
 
+  function automatic int segment_gyro_end(int segment);
+    if (gyro_segment_end && segment + 1 < segment_count)
+      return segment_gyro_start(segment + 1);
+    return gyro_count;
+  endfunction
+
   function automatic int trigger_at(int index);
     return meta[11 + 3 * segment_count + index];
   endfunction
 
   // Call only while the ports take no beats, since both sources start over
   task automatic start_segment(int segment);
-    if (!gyro_wrap) begin
-      gyro_index   = segment_gyro_start(segment);
-      gyro_restart = 1'b1;
-    end
+    gyro_index    = segment_gyro_start(segment);
+    gyro_end      = segment_gyro_end(segment);
+    gyro_restart  = 1'b1;
     pixel_index   = segment_pixel_start(segment);
     pixel_end     = segment_pixel_start(segment + 1);
     out_index     = segment_output_start(segment);
@@ -452,11 +462,21 @@ module rsc_tb;
     pixel_enable  = 1'b1;
     out_check     = 1'b1;
     frame_number  = 0;
-    $display("%0t ns: segment %0d, input beats %0d to %0d, output beats %0d to %0d",
+    $display("%0t: segment %0d, input beats %0d to %0d, output beats %0d to %0d",
              $realtime, segment, pixel_index, pixel_end, out_index, out_end);
   endtask
 
   // Wait helpers
+  // Keep inputs that the initial block drives off the rising edge of
+  // core_clk, where they would race with the SRAM model's clock mux.
+  task automatic leave_rising_edge();
+    real phase;
+    phase = $realtime - core_half;
+    phase = phase - core_period * $floor(phase / core_period);
+    if (phase < 0.5 || phase > core_period - 0.5)
+      #1.0;
+  endtask
+
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -497,24 +517,28 @@ module rsc_tb;
   task automatic core_reset(int segment, bit with_gyro, real phase, real hold, int order);
     wait_gyro_transfer();
     #(phase);
-    $display("%0t ns: %s reset, %0.1f ns after a gyro transfer, held %0.1f ns",
+    leave_rising_edge();
+    $display("%0t: %s reset, %0.1f ns after a gyro transfer, held %0.1f ns",
              $realtime, with_gyro ? string'("core and gyro") : string'("core"), phase, hold);
     out_check = 1'b0;
     core_rst_n = 1'b0;
     if (with_gyro)
       gyro_rst_n = 1'b0;
     #(hold);
+    leave_rising_edge();
     start_segment(segment + 1);
     out_check = 1'b1;
     case (order)
       1: begin
         core_rst_n = 1'b1;
         #31.3;
+        leave_rising_edge();
         gyro_rst_n = 1'b1;
       end
       2: begin
         gyro_rst_n = 1'b1;
         #28.9;
+        leave_rising_edge();
         core_rst_n = 1'b1;
       end
       default: begin
@@ -524,14 +548,25 @@ module rsc_tb;
     endcase
   endtask
 
-  task automatic gyro_reset(real phase);
-    wait_gyro_transfer();
+  // Start the next epoch's gyro stream in reset, since the sender restarts
+  // its time count with the reset, then let its frames in
+  task automatic gyro_reset(int segment, real phase);
+    if (gyro_index < gyro_end)
+      wait_gyro_transfer();
     #(phase);
-    $display("%0t ns: gyro reset, %0.1f ns after a gyro transfer, output beat %0d",
-             $realtime, phase, out_index);
+    leave_rising_edge();
+    $display("%0t: gyro reset, %0.1f ns after a gyro transfer, output beat %0d, gyro beat %0d of %0d",
+             $realtime, phase, out_index, gyro_index, gyro_end);
     gyro_rst_n = 1'b0;
     #(ResetNs);
+    gyro_index   = segment_gyro_start(segment);
+    gyro_end     = segment_gyro_end(segment);
+    gyro_restart = 1'b1;
+    leave_rising_edge();
     gyro_rst_n = 1'b1;
+    pixel_end = segment_pixel_start(segment + 1);
+    $display("%0t: epoch %0d, input beats to %0d, gyro beats %0d to %0d",
+             $realtime, segment, pixel_end, gyro_index, gyro_end);
   endtask
 
   // Runs
@@ -560,7 +595,7 @@ module rsc_tb;
     start_segment(0);
     while (pixel_index < pause_index && !finished)
       @(posedge core_clk);
-    $display("%0t ns: input paused at beat %0d, gyro stream stopped after beat %0d",
+    $display("%0t: input paused at beat %0d, gyro stream stopped after beat %0d",
              $realtime, pixel_index, gyro_count);
     core_cycles(3 * IdleFallback);
     if (out_index < pause_target)
@@ -610,12 +645,16 @@ module rsc_tb;
     drain();
   endtask
 
+  // The input stops at each epoch's start of frame until the gyro reset
   task automatic run_gyro_resets();
     power_on_reset();
     start_segment(0);
+    out_end = expected_count;
     for (int trigger = 0; trigger < trigger_count; trigger++) begin
       wait_output(trigger_at(trigger));
-      gyro_reset(11.0 * trigger);
+      while (pixel_index < pixel_end && !finished)
+        @(posedge core_clk);
+      gyro_reset(trigger + 1, 11.0 * trigger);
     end
     wait_output(out_end);
     drain();
@@ -631,7 +670,7 @@ module rsc_tb;
   task automatic bist_enable(bit value);
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    core_cycles(13);
+    core_cycles(inject == "mbist_early" ? 2 : 13);
     @(negedge core_clk);
     mbist_en = value;
     if (inject == "mbist_men")
@@ -694,13 +733,13 @@ module rsc_tb;
     bist_write(0, 32'hFFFF_FFFF);
     for (int bank = 0; bank < 8; bank++)
       bist_read(bank, 0, 1024, 0, 32'hFFFF_FFFF, 0);
-    $display("%0t ns: memory test pass 0 done, %0d errors", $realtime, errors);
+    $display("%0t: memory test pass 0 done, %0d errors", $realtime, errors);
 
     // Rewrite under a bit mask and read each address from one bank
     bist_write(1, 32'h00FF_F00F);
     for (int bank = 0; bank < 8; bank++)
       bist_read(bank, bank * 128, 128, 1, 32'h00FF_F00F, 0);
-    $display("%0t ns: memory test pass 1 done, %0d errors", $realtime, errors);
+    $display("%0t: memory test pass 1 done, %0d errors", $realtime, errors);
 
     bist_enable(1'b0);
     core_cycles(4);
@@ -718,6 +757,8 @@ module rsc_tb;
 
   // Main sequence
   initial begin
+    $timeformat(-9, 1, " ns", 0);
+
     // Read the plusargs
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -70,7 +70,8 @@ class Case:
         self.gyro_starts = [0]
         self.triggers = []
         self.gyro = []
-        self.wrap = False
+        self.restarts = {}
+        self.gyro_segment_end = False
         self.gyro_stop = None
         self.entries = model.ENTRIES
 
@@ -105,16 +106,14 @@ class Case:
         self.gyro_starts.append(len(self.gyro))
 
 
-def model_segment(case, beats, gyro_start=0, offset=0, drop=()):
-    """Model one reset-to-reset stretch of the input."""
-    gyro = [beat for index, beat in enumerate(case.gyro) if index not in drop]
-    if case.wrap:
-        gyro = gyro[offset:] + gyro[:offset]
-    gyro = gyro[gyro_start:]
-    available = case.gyro_stop if case.gyro_stop is not None else None
-    integrator = Integrator(gyro, available=available, wrap=case.wrap)
+def model_segment(case, beats, gyro_start=0, gyro_end=None):
+    """Model one core-reset-to-core-reset stretch of the input."""
+    gyro = case.gyro[gyro_start:gyro_end]
+    integrator = Integrator(gyro, available=case.gyro_stop)
     stats = Counter()
-    results = model.run(beats, integrator, case.entries, stats)
+    restarts = {frame: case.gyro[first:last]
+                for frame, (first, last) in case.restarts.items()}
+    results = model.run(beats, integrator, case.entries, stats, restarts)
     stats["fallbacks"] += integrator.fallbacks
     stats["exact_beat_ends"] += integrator.exact_ends
     return results, stats
@@ -130,10 +129,11 @@ def expected_of(results):
 # Cases
 
 def frame_config(width, height, start, row_time, focal=0x1000,
-                 inv_focal=0x4000, cx=None, cy=None):
+                 inv_focal=0x4000, cx=None, cy=None, period=0):
     cx = width * 8 if cx is None else cx
     cy = height * 8 if cy is None else cy
-    return Config(width, height, cx, cy, focal, inv_focal, row_time, start)
+    return Config(width, height, cx, cy, focal, inv_focal, row_time, start,
+                  period)
 
 
 def chain(configs, first_start, blank):
@@ -147,14 +147,27 @@ def chain(configs, first_start, blank):
 
 def case_workload():
     case = Case("workload", 11)
-    configs, end = chain([(256, 48, 40, dict(focal=0x0C00, inv_focal=0x5555)),
-                          (256, 48, 40, dict(focal=0x0C00, inv_focal=0x5555)),
-                          (256, 64, 40, dict(focal=0x0C00, inv_focal=0x5555))],
-                         400, 4)
-    for config in configs:
-        case.config(config)
+    lens = dict(focal=0x0C00, inv_focal=0x5555)
+    configs, end = chain([(256, 48, 40, dict(lens, period=52 * 40)),
+                          (256, 48, 40, lens),
+                          (256, 48, 40, lens),
+                          (256, 64, 40, lens)], 400, 4)
+
+    # Send packets for the first and last frames only, so that the middle
+    # frames take their start from the frame period
+    for index, config in enumerate(configs):
+        if index in (0, 3):
+            case.config(config)
         case.frame(config, scene_image(case.rng, config.width, config.height))
-    case.gyro = walk(case.rng, end + 2000, 3000, 400, list(range(32, 161, 16)))
+
+    # Hold the rates at 0 through the first frame, which must pass unchanged
+    first = configs[0]
+    still_until = first.frame_start + (first.height + 1) * first.row_time
+    while stream_time(case.gyro) <= still_until:
+        case.gyro.append((0, 0, 0, 48))
+    case.gyro += walk(case.rng, end + 2000 - stream_time(case.gyro), 3000, 400,
+                      list(range(32, 161, 16)))
+    case.unchanged_frames = [0]
     return case
 
 
@@ -216,6 +229,10 @@ def case_clamp_edges():
         ((128, 32, 700, dict(focal=0x3000, inv_focal=0xFFFF, cx=0x7F00,
                              cy=0x7000)),
          (32000, -32000, 30000)),
+        # Principal point left of and above the frame
+        ((144, 36, 90, dict(focal=0x1000, inv_focal=0x4000, cx=-0x0300,
+                            cy=-0x0180)),
+         (-3000, 4000, -6000)),
     ]
     start = 500
     for (width, height, row_time, extra), rates in specs:
@@ -256,11 +273,6 @@ def case_gyro_ahead_stop():
     return case
 
 
-def constant_gyro(rng, count):
-    rates = (5200, -4100, 2600)
-    return [(*rates, rng.choice([48, 64, 100, 130, 200])) for _ in range(count)]
-
-
 def reset_segments(case, count, trigger_rows):
     """Each segment: a packet, two frames and a gyro stream of its own.
 
@@ -273,15 +285,17 @@ def reset_segments(case, count, trigger_rows):
         if segment % 2 == 0:
             case.stray(3)
         start = 200 + 37 * segment
-        first = frame_config(128, 32, start, 60 + 4 * segment,
+        row_time = 60 + 4 * segment
+        first = frame_config(128, 32, start, row_time,
                              focal=0x0C00 + 0x100 * segment,
-                             inv_focal=0x5555)
-        second = frame_config(128, 32, start + 36 * first.row_time,
-                              first.row_time, focal=first.focal,
-                              inv_focal=first.inv_focal)
+                             inv_focal=0x5555, period=36 * row_time)
+        second = first.next_frame()
+
+        # Let the second frame start from the frame period in odd segments
         case.config(first)
         case.frame(first, noise_image(case.rng, 128, 32))
-        case.config(second)
+        if segment % 2 == 0:
+            case.config(second)
         case.frame(second, noise_image(case.rng, 128, 32))
         case.gyro += walk(case.rng, second.frame_start + 40 * second.row_time,
                           8000, 2000, list(range(24, 201, 8)))
@@ -303,15 +317,69 @@ def case_reset_both():
 
 
 def case_reset_gyro():
+    """Gyro resets between epochs, each with its own time base.
+
+    Each epoch's packet goes out before the reset that starts the epoch, and
+    its frames after it. The reset comes once every group of the epoch before
+    has been written, while that epoch's last frame is still going out. Even
+    epochs end their gyro stream on the last beat that the integrator needs,
+    so the FIFO is empty at the reset. Odd ones send more beats, so the FIFO
+    is full and a beat is offered when the reset comes.
+    """
     case = Case("reset_gyro", 18)
-    case.wrap = True
-    case.gyro = constant_gyro(case.rng, 64)
-    configs, _ = chain([(128, 32, 70, dict(focal=0x0B00, inv_focal=0x5D17))] * 3,
-                       300, 2)
-    for config in configs:
-        case.config(config)
-        case.frame(config, noise_image(case.rng, 128, 32))
-    case.triggers = [row * 128 for row in (3, 11, 20, 29, 37, 46, 55, 62, 70, 81)]
+    case.gyro_segment_end = True
+    epochs = [(128, 32, 70, 1), (128, 32, 58, 2), (160, 40, 64, 1),
+              (128, 33, 66, 2), (128, 32, 72, 1)]
+    streams = []
+    configs = []
+    frame = 0
+    for epoch, (width, height, row_time, frames) in enumerate(epochs):
+        start = 150 + 60 * epoch
+        config = frame_config(width, height, start, row_time,
+                              focal=0x0A00 + 0x180 * epoch, inv_focal=0x6000,
+                              period=(height + 3) * row_time)
+        if epoch:
+            case.new_segment()
+            case.restarts[frame] = None
+        for index in range(frames):
+            if index:
+                config = config.next_frame()
+            else:
+                case.config(config)
+                if epoch:
+                    # Start the segment at the start of frame, after the packet
+                    case.segments[-1] = len(case.beats)
+            case.frame(config, noise_image(case.rng, width, height))
+            configs.append(config)
+            frame += 1
+        streams.append(walk(case.rng, config.frame_start
+                            + (height + 4) * row_time + 3000, 7000, 1200,
+                            list(range(24, 161, 8))))
+
+    # Cut each stream to the beats that the model reads, plus 12 in odd epochs
+    used = []
+    integrator = Integrator(streams[0])
+    for index, config in enumerate(configs):
+        if index in case.restarts:
+            used.append(integrator.index)
+            integrator.restart(streams[len(used)])
+        model.frame_poses(config, integrator)
+        if integrator.fallbacks:
+            raise SystemExit("reset_gyro: gyro stream too short")
+    used.append(integrator.index)
+    case.gyro = []
+    case.gyro_starts = []
+    for epoch, stream in enumerate(streams):
+        count = used[epoch] + (12 if epoch % 2 else 0)
+        if count > len(stream):
+            raise SystemExit("reset_gyro: no spare gyro beats")
+        case.gyro_starts.append(len(case.gyro))
+        case.gyro += stream[:count]
+    case.gyro_ends = case.gyro_starts[1:] + [len(case.gyro)]
+    for position, frame in enumerate(sorted(case.restarts)):
+        case.restarts[frame] = (case.gyro_starts[position + 1],
+                                case.gyro_ends[position + 1])
+    case.gyro_end_of_first = case.gyro_ends[0]
     return case
 
 
@@ -327,15 +395,16 @@ def case_bad_config():
     good_b = make(1, 0x1200, 0x38E4, 0x0300, 0x0180)
     good_c = make(2, 0x0900, 0x71C7, 0x0500, 0x0120)
     good_d = make(2, 0x1600, 0x2E8C, 0x0380, 0x00C0)
-    good_e = make(3, 0x0A00, 0x6666, 0x0440, 0x0140)
-    images = [noise_image(case.rng, 128, 32) for _ in range(4)]
+    good_e = replace(make(3, 0x0A00, 0x6666, 0x0440, 0x0140),
+                     frame_period=36 * row_time)
+    images = [noise_image(case.rng, 128, 32) for _ in range(5)]
 
     # Good packet, then short, long and unsupported ones
     case.stray(4)
     case.config(good_a)
-    case.raw_packet(good_b.packet()[:17], 16)
-    case.raw_packet(good_c.packet() + [0x55], 18)
-    case.raw_packet(good_c.packet() + [0x55, 0xAA], 19)
+    case.raw_packet(good_b.packet()[:21], 20)
+    case.raw_packet(good_c.packet() + [0x55], 22)
+    case.raw_packet(good_c.packet() + [0x55, 0xAA], 23)
     for width, height in ((120, 32), (1040, 32), (136, 32), (130, 32),
                           (128, 31), (128, 769)):
         case.config(replace(good_b, width=width, height=height))
@@ -358,9 +427,15 @@ def case_bad_config():
     case.frame_rows(good_d, images[2], 16, 32)
     case.frame(good_e, images[3])
 
-    case.gyro = walk(case.rng, good_e.frame_start + 40 * row_time + 3000,
+    # Only a short packet before the last frame, which keeps the fields of
+    # the frame before and starts one frame period later
+    case.raw_packet(good_a.packet()[:21], 20)
+    case.frame(good_e, images[4])
+
+    case.gyro = walk(case.rng, good_e.frame_start + 76 * row_time + 3000,
                      7000, 1000, list(range(40, 201, 20)))
-    case.expected_configs = [good_a, good_b, good_d, good_e]
+    case.expected_configs = [good_a, good_b, good_d, good_e,
+                             good_e.next_frame()]
     return case
 
 
@@ -379,17 +454,6 @@ CASES = [case_workload, case_random_handshake, case_config_change,
 
 
 # Checks of the generated stimulus
-
-def check_reset_invariance(case, segment_beats, expected):
-    """Constant rates must make the output independent of dropped beats."""
-    for offset in (5, 17):
-        other, _ = model_segment(case, segment_beats, offset=offset)
-        if expected_of(other) != expected:
-            raise SystemExit(f"{case.name}: output depends on the gyro phase")
-    other, _ = model_segment(case, segment_beats, drop={3, 4, 9, 20, 21})
-    if expected_of(other) != expected:
-        raise SystemExit(f"{case.name}: output depends on dropped beats")
-
 
 def pause_point(case, results, first_output):
     """Find where the input pauses so that only the idle rule frees a pose."""
@@ -419,6 +483,28 @@ def pause_point(case, results, first_output):
     return pause_index, block_index, target_index
 
 
+def gyro_reset_points(case, frame_starts):
+    """Output starts of the epochs, and the output beat of each gyro reset.
+
+    The reset comes two rows after the first output row that needs the last
+    group of the epoch's last frame, so every group of it has been written.
+    """
+    output_starts = [0]
+    triggers = []
+    half = case.entries - 2
+    for frame in sorted(case.restarts):
+        output_starts.append(frame_starts[frame][0])
+        start, config = frame_starts[frame - 1]
+        last_group = (config.height - 1) >> 1
+        row = next(v for v in range(config.height)
+                   if min((min(config.height - 1, v + half - 1) >> 1) + 1,
+                          last_group) == last_group)
+        if row + 2 >= config.height:
+            raise SystemExit(f"{case.name}: no output row left for the reset")
+        triggers.append(start + (row + 2) * config.width)
+    return output_starts, triggers
+
+
 # Output files
 
 def write_hex(path, width, values, entries):
@@ -435,19 +521,32 @@ def generate(case, directory):
     totals = Counter()
     last_frame_start = 0
     frame_count = 0
-    for first, last, gyro_start in zip(segment_bounds, segment_bounds[1:],
-                                       case.gyro_starts):
+    frame_starts = []
+    if case.gyro_segment_end:
+        # Gyro resets alone: one run of the input, the integrator restarting
+        runs = [(0, len(case.beats), 0, case.gyro_end_of_first)]
+    else:
+        runs = [(first, last, gyro_start, None) for first, last, gyro_start
+                in zip(segment_bounds, segment_bounds[1:], case.gyro_starts)]
+    for first, last, gyro_start, gyro_end in runs:
         segment_beats = case.beats[first:last]
-        results, stats = model_segment(case, segment_beats, gyro_start)
-        segment_expected = expected_of(results)
-        if case.wrap:
-            check_reset_invariance(case, segment_beats, segment_expected)
+        results, stats = model_segment(case, segment_beats, gyro_start,
+                                       gyro_end)
         output_starts.append(len(expected))
         for config, pixels in results:
             last_frame_start = len(expected)
+            frame_starts.append((len(expected), config))
             expected.extend(model.output_beats(config, pixels))
             frame_count += 1
         totals.update(stats)
+
+    # Check the frames that no rotation touches against their input
+    for index in getattr(case, "unchanged_frames", ()):
+        frames, _ = model.parse_input(case.beats)
+        start, config = frame_starts[index]
+        size = config.width * config.height
+        if [beat[0] for beat in expected[start:start + size]] != frames[index].pixels:
+            raise SystemExit(f"{case.name}: frame {index} without rotation changed")
 
     if hasattr(case, "expected_configs"):
         frames, _ = model.parse_input(case.beats)
@@ -459,10 +558,12 @@ def generate(case, directory):
         if totals["fallbacks"] == 0:
             raise SystemExit(f"{case.name}: the stopped stream never falls back")
         pause = pause_point(case, results, last_frame_start)
-    elif not case.wrap and totals["fallbacks"]:
+    elif totals["fallbacks"]:
         raise SystemExit(f"{case.name}: gyro stream too short")
 
-    if len(output_starts) == 1:
+    if case.gyro_segment_end:
+        output_starts, triggers = gyro_reset_points(case, frame_starts)
+    elif len(output_starts) == 1:
         triggers = list(case.triggers)
     else:
         triggers = [output_starts[i] + offset
@@ -480,7 +581,8 @@ def generate(case, directory):
                | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
                for rx, ry, rz, delta in case.gyro), case.entries)
     gyro_count = len(case.gyro) if case.gyro_stop is None else case.gyro_stop
-    meta = [len(case.beats), gyro_count, len(expected), int(case.wrap),
+    meta = [len(case.beats), gyro_count, len(expected),
+            int(case.gyro_segment_end),
             case.entries, last_frame_start, *pause,
             len(case.segments), len(triggers)]
     for first, start, gyro_start in zip(case.segments, output_starts,

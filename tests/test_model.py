@@ -35,8 +35,18 @@ def test_reciprocal_clamps():
 
 
 def test_reciprocal_of_one():
-    # Below one, so identity maps points right of or below the centre 1/16 pixel back
     assert model.reciprocal(2 ** 27) == 65532
+
+
+def test_identity_passes_through():
+    # Rounding absorbs the low reciprocal less than 512 pixels from the
+    # centre. At exactly 512 pixels to the left the column comes out 1/16 high.
+    config = Config(1024, 768, 512 * 16, 384 * 16, 0x1000, 0x4000, 10, 0)
+    poses = identity_poses(config)
+    for v in range(0, 768, 7):
+        for u in range(16, 1025, 16):
+            assert model.solve_anchor(config, poses, u, v) == (16 * u, 16 * v)
+    assert model.solve_anchor(config, poses, 0, 5) == (1, 80)
 
 
 def identity_poses(config):
@@ -47,8 +57,8 @@ def test_solver_identity():
     config = Config(128, 32, 64 * 16, 16 * 16, 0x1000, 0x4000, 10, 0)
     poses = identity_poses(config)
     assert model.solve_anchor(config, poses, 64, 16) == (64 * 16, 16 * 16)
-    assert model.solve_anchor(config, poses, 0, 20) == (0, 319)
-    assert model.solve_anchor(config, poses, 80, 4) == (1279, 64)
+    assert model.solve_anchor(config, poses, 0, 20) == (0, 320)
+    assert model.solve_anchor(config, poses, 80, 4) == (1280, 64)
 
 
 def test_solver_window_clamp():
@@ -88,13 +98,22 @@ def test_integrator_interpolation():
     assert integrator.fallbacks == 0
 
 
+def test_integrator_restart():
+    integrator = Integrator([(100, 0, 0, 50)])
+    assert integrator.angle(50)[0] == 5000
+    integrator.restart([(-10, 0, 0, 20)])
+    assert integrator.angle(0)[0] == 5000
+    assert integrator.angle(10)[0] == 4900
+    assert integrator.angle(20)[0] == 4800
+
+
 def test_integrator_fallback():
     integrator = Integrator([(3, 0, 0, 10)])
     assert integrator.angle(100000)[0] == 3 * 65535
     assert integrator.fallbacks == 1
 
 
-def packet_beats(data, last_at=17, user=2):
+def packet_beats(data, last_at=21, user=2):
     return [(byte, user, int(index == last_at))
             for index, byte in enumerate(data)]
 
@@ -108,8 +127,8 @@ def test_packets():
     good = Config(128, 32, 1000, 256, 0x1000, 0x4000, 20, 77)
     other = Config(144, 32, 1000, 256, 0x1000, 0x4000, 20, 99)
     beats = packet_beats(good.packet())
-    beats += packet_beats(other.packet()[:17], last_at=16)
-    beats += packet_beats(other.packet() + [0], last_at=18)
+    beats += packet_beats(other.packet()[:21], last_at=20)
+    beats += packet_beats(other.packet() + [0], last_at=22)
     beats += packet_beats(Config(120, 32).packet())
     beats += [(9, 0, 0)] * 3
     beats += frame_beats(good, 1)
@@ -132,7 +151,20 @@ def test_start_flag_inside_frame():
     beats[40] = (5, 1, 0)
     frames, _ = model.parse_input(beats)
     assert len(frames) == 1
-    assert frames[0].pixels[40 - 18] == 5
+    assert frames[0].pixels[40 - 22] == 5
+
+
+def test_frame_period():
+    config = Config(128, 32, 1000, 256, 0x1000, 0x4000, 20, 0xFFFFFF00, 0x200)
+    beats = packet_beats(config.packet()) + frame_beats(config, 1)
+    beats += packet_beats(config.packet()[:9], last_at=8)
+    beats += frame_beats(config, 2) + frame_beats(config, 3)
+    frames, _ = model.parse_input(beats)
+    assert [frame.config.frame_start for frame in frames] == [
+        0xFFFFFF00, 0x100, 0x300]
+    assert Config.from_packet(config.packet()) == config
+    frames, _ = model.parse_input(frame_beats(Config(), 0)[:5])
+    assert frames == []
 
 
 def main():
