@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field, replace
 
-ENTRIES = 16
+ENTRIES = 12
 
 MASK32 = 0xFFFFFFFF
 

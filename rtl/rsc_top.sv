@@ -1,7 +1,7 @@
 // Rolling-shutter correction engine
 
 module rsc_top #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

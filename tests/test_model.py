@@ -67,7 +67,7 @@ def test_solver_window_clamp():
     poses = [shifted] * 32
     xs, row = model.solve_anchor(config, poses, 64, 40)
     low, _ = model.window(config, 40)
-    assert low == 26
+    assert low == 40 - (model.ENTRIES - 2)
     assert row == 16 * low
 
 
