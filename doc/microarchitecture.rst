@@ -88,13 +88,74 @@ valid and ready handshake.
    ``anchor_last``   1      last anchor of the row (u = W)
    ================  =====  ================================================
 
-The solver hands each converged anchor to ``column_mapper`` with the same
-fields less ``anchor_u``, plus the normalized point (``x``, ``y``) and the
-converged row ``r``. The mapper writes (``xs``, ``r``) with ``v``, ``lo``,
-``hi``, ``tag`` and ``last`` into an anchor FIFO of 12 entries. The mapper's
-latency is at most 14 cycles. The solver
-takes a new anchor only when the FIFO has room for it and for every anchor
-already in the solver and the mapper.
+Solver and mapper
+-----------------
+
+The solver's loop has four positions three cycles apart, and an anchor
+enters only on the first cycle of a position. Its converged anchors leave
+at least three cycles apart, and the solver hands each one to
+``column_mapper`` with a one-cycle pulse of ``solved_valid``. The anchor
+carries the same fields as the request less ``anchor_u``, plus the
+normalized point (``x``, ``y``), the converged row ``r`` and the two
+register-file entries that bracket it. The solver holds these outputs until
+its next anchor leaves, and the mapper reads the point and the fraction of
+``r`` from them in its stage 2.
+
+The mapper takes a new anchor at most every three cycles and has the same
+stage spacing as the loop. Counted from the cycle of ``solved_valid``, its
+stages are:
+
+.. table:: Mapper stages
+
+   =======  ===========================================================
+   Cycle    Work
+   =======  ===========================================================
+   0        register-file addresses registered
+   1        register-file read
+   2        coefficient differences
+   3        interpolation of h20 and h21
+   4        interpolation of h00 and h01, denominator products
+   5        interpolation of h02, numerator products, denominator sum
+   6        numerator sum, reciprocal seed from the table
+   7 to 9   shared multiplier: ``E``, ``R``, then the product plus ``cx``
+   10       scale and saturate
+   11       ``xs`` written into the anchor FIFO (the commit)
+   =======  ===========================================================
+
+The solver's stages from its address stage to the row clamp follow the same
+order, and the clamped row returns to the address stage 12 cycles after it
+left it. In both, ``reciprocal`` holds the table stage and the three uses of
+its multiplier.
+
+Anchor FIFO
+-----------
+
+The anchor FIFO sits in the mapper and has 12 entries. An entry is reserved
+with ``solved_valid`` and written with ``r`` and ``last`` at once, and its
+``xs`` is written at the commit. Because the solver's window is under 32
+rows, ``r`` is kept as its offset from ``16 lo`` in 9 bits. The per-row
+fields ``v``, ``lo``, ``hi`` and ``tag`` are written once per row, with the
+row's first anchor, into a row queue of two entries. The resampler starts a
+row by taking two anchors at once, and that also frees the row's queue
+entry. At most two rows are in flight, so the queue never overflows.
+
+.. table:: Anchor FIFO read side
+
+   =====================  =====  ==================================================
+   Signal                 Bits   Meaning
+   =====================  =====  ==================================================
+   ``fifo_reserved``      4      entries reserved, to the solver
+   ``anchor_fifo_count``  4      entries committed
+   ``anchor_fifo_head``   26     oldest anchor: ``xs`` in 15:0, ``r - 16 lo`` in
+                                 24:16, ``last`` in 25
+   ``anchor_fifo_next``   26     second oldest anchor, same fields
+   ``anchor_fifo_row``    31     oldest row not yet started: ``v`` in 9:0, ``lo``
+                                 in 19:10, ``hi`` in 29:20, ``tag`` in 30
+   ``anchor_fifo_pop``    2      from the resampler: anchors taken, 2 to start a row
+   =====================  =====  ==================================================
+
+The solver takes a new anchor only when the FIFO has room for it and for
+every anchor already in the solver and the mapper.
 
 Register file ports
 -------------------

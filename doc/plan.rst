@@ -224,12 +224,24 @@ The reciprocal of ``D`` is:
    for ``i`` from 32 to 127.
 3. ``E = (Dd x R0) >> 16``, ``F = 2^17 - E``, and ``R = (R0 x F) >> 16``.
 
+The reciprocal unit (``reciprocal``) also forms the product of step 5 and
+adds ``cy``. It uses one multiplier three times, a cycle apart, for ``E``,
+``R`` and the product. The mapper has an instance of its own, which adds
+``cx``.
+
 The converged row time is the fourth estimate, clamped to ``16 lo .. 16 hi``.
 
 From one estimate to the next, the loop takes 14 ``core_clk`` cycles at most,
 and the design takes 12. Up to four anchors are in the loop at once, each on
 its own slot, and they leave in the order in which they entered. At
 ``W = 128`` a row of nine anchors then needs 108 of its 128 cycles.
+
+The loop has four positions, three cycles apart. A new anchor enters only on
+a position that arrives empty or whose anchor leaves in that cycle, so every
+stage of the loop sees estimates at least three cycles apart. The stages
+rely on this spacing to share their multipliers. The five coefficients are
+interpolated on two multipliers over three cycles, and the two dot products
+use two multipliers over two cycles.
 
 Column mapper and resampler
 ---------------------------
@@ -248,6 +260,18 @@ of the principal point, so a frame without rotation passes through
 unchanged.
 
 The anchor's source position is (``xs``, ``r``) in 12.4 pixels.
+
+Anchors leave the solver at least three cycles apart, and the mapper takes
+each one as it leaves. Its pipeline has the solver's spacing and the same
+sharing of multipliers. An anchor's ``xs`` is written into the anchor FIFO
+12 cycles after the anchor enters the mapper.
+
+The resampler starts a row on two anchors from the FIFO. A row that follows
+the previous one without a break starts as soon as two of its anchors are
+there. A row that starts from idle waits until six of its anchors are in
+the FIFO. The solver delivers anchors in bursts of up to four, one burst per
+turn of its loop, and a row that started on its first two would run out of
+anchors before the next burst.
 
 Output pixel ``u = 16a + j`` (``j`` from 0 to 15) lies between anchors ``a``
 and ``a + 1``. For each of the two coordinates:
@@ -355,8 +379,8 @@ reads are not made, and each macro keeps its last read data, so the capture
 registers hold too. The solver keeps running until the anchor FIFO behind the
 mapper is full. That FIFO has 12 entries, and the solver takes a new anchor
 only when the FIFO has room for it and for every anchor in the solver and the
-mapper. The mapper's latency is 14 cycles at most, so the FIFO never runs dry
-while the solver keeps its rate.
+mapper. The mapper's latency is 12 cycles, so the FIFO never runs dry while
+the solver keeps its rate.
 
 The solver's registers are on a gated clock, enabled while an anchor is
 pending or in the loop, and in reset. Each bank's port-A clock is gated and

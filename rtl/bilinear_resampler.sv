@@ -6,8 +6,9 @@ module bilinear_resampler (
   input  logic                  stall,
 
   input  logic [3:0]            anchor_fifo_count,
-  input  logic [63:0]           anchor_fifo_head,
-  input  logic [63:0]           anchor_fifo_next,
+  input  logic [25:0]           anchor_fifo_head,
+  input  logic [25:0]           anchor_fifo_next,
+  input  logic [30:0]           anchor_fifo_row,
   output logic [1:0]            anchor_fifo_pop,
 
   input  logic [1:0][10:0]      ctx_width,
@@ -43,26 +44,26 @@ module bilinear_resampler (
 
   // Anchor fields
   logic [15:0] head_xs;
-  logic [15:0] head_row;
+  logic [8:0]  head_row;
   logic [9:0]  head_v;
   logic [9:0]  head_lo;
   logic [9:0]  head_hi;
   logic        head_tag;
   logic        head_last;
   logic [15:0] next_xs;
-  logic [15:0] next_row;
+  logic [8:0]  next_row;
   logic        next_last;
 
   assign head_xs = anchor_fifo_head[15:0];
-  assign head_row = anchor_fifo_head[31:16];
-  assign head_v = anchor_fifo_head[41:32];
-  assign head_lo = anchor_fifo_head[51:42];
-  assign head_hi = anchor_fifo_head[61:52];
-  assign head_tag = anchor_fifo_head[62];
-  assign head_last = anchor_fifo_head[63];
+  assign head_row = anchor_fifo_head[24:16];
+  assign head_last = anchor_fifo_head[25];
   assign next_xs = anchor_fifo_next[15:0];
-  assign next_row = anchor_fifo_next[31:16];
-  assign next_last = anchor_fifo_next[63];
+  assign next_row = anchor_fifo_next[24:16];
+  assign next_last = anchor_fifo_next[25];
+  assign head_v = anchor_fifo_row[9:0];
+  assign head_lo = anchor_fifo_row[19:10];
+  assign head_hi = anchor_fifo_row[29:20];
+  assign head_tag = anchor_fifo_row[30];
 
 
   // Anchor pair sequencer
@@ -71,9 +72,9 @@ module bilinear_resampler (
   logic        pair_row_start;
   logic [3:0]  pair_step;
   logic [15:0] pair_start_x;
-  logic [15:0] pair_start_y;
+  logic [8:0]  pair_start_y;
   logic [15:0] pair_end_x;
-  logic [15:0] pair_end_y;
+  logic [8:0]  pair_end_y;
   logic        pair_end_last;
   logic [9:0]  pair_v;
   logic [9:0]  pair_lo;
@@ -141,13 +142,20 @@ module bilinear_resampler (
     end
   end
 
-  // Step stage: differences between the two anchors
+  // Step stage: offsets from the first anchor of the pair. The offset of
+  // pixel j is the difference times j, kept as a running sum of the
+  // difference.
+  logic signed [16:0] pair_delta_x;
+  logic signed [9:0]  pair_delta_y;
+
+  assign pair_delta_x = 17'($signed(pair_end_x)) - 17'($signed(pair_start_x));
+  assign pair_delta_y = $signed({1'b0, pair_end_y}) - $signed({1'b0, pair_start_y});
+
   logic        step_valid;
   logic [15:0] step_start_x;
-  logic [15:0] step_start_y;
-  logic [16:0] step_delta_x;
-  logic [16:0] step_delta_y;
-  logic [3:0]  step_index;
+  logic [8:0]  step_start_y;
+  logic signed [20:0] step_offset_x;
+  logic signed [13:0] step_offset_y;
   logic [9:0]  step_lo;
   logic [9:0]  step_hi;
   logic        step_tag;
@@ -167,9 +175,13 @@ module bilinear_resampler (
     if (advance) begin
       step_start_x <= pair_start_x;
       step_start_y <= pair_start_y;
-      step_delta_x <= 17'($signed(pair_end_x)) - 17'($signed(pair_start_x));
-      step_delta_y <= 17'($signed(pair_end_y)) - 17'($signed(pair_start_y));
-      step_index <= pair_step;
+      if (pair_step == 4'd0) begin
+        step_offset_x <= '0;
+        step_offset_y <= '0;
+      end else begin
+        step_offset_x <= step_offset_x + 21'(pair_delta_x);
+        step_offset_y <= step_offset_y + 14'(pair_delta_y);
+      end
       step_lo <= pair_lo;
       step_hi <= pair_hi;
       step_tag <= pair_tag;
@@ -180,15 +192,9 @@ module bilinear_resampler (
   end
 
   // Position stage: interpolate between the anchors
-  logic signed [21:0] offset_x;
-  logic signed [21:0] offset_y;
-
-  assign offset_x = $signed(step_delta_x) * $signed({1'b0, step_index});
-  assign offset_y = $signed(step_delta_y) * $signed({1'b0, step_index});
-
   logic        position_valid;
   logic [15:0] position_x;
-  logic [15:0] position_y;
+  logic [8:0]  position_y;
   logic [9:0]  position_lo;
   logic [9:0]  position_hi;
   logic        position_tag;
@@ -206,8 +212,8 @@ module bilinear_resampler (
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      position_x <= step_start_x + 16'(offset_x >>> 4);
-      position_y <= step_start_y + 16'(offset_y >>> 4);
+      position_x <= step_start_x + 16'(step_offset_x >>> 4);
+      position_y <= step_start_y + 9'(step_offset_y >>> 4);
       position_lo <= step_lo;
       position_hi <= step_hi;
       position_tag <= step_tag;
@@ -217,16 +223,12 @@ module bilinear_resampler (
     end
   end
 
-  // Clamp stage: clamp to the frame and the window
+  // Clamp stage: clamp x to the frame. The row already lies inside the
+  // window and is taken back from its offset to the first row.
   logic [15:0] x_limit;
-  logic [15:0] y_low;
-  logic [15:0] y_high;
   logic [15:0] x_clamped;
-  logic [15:0] y_clamped;
 
   assign x_limit = {1'b0, ctx_width[position_tag] - 11'd1, 4'b0000};
-  assign y_low = {2'b00, position_lo, 4'b0000};
-  assign y_high = {2'b00, position_hi, 4'b0000};
 
   always_comb begin
     if ($signed(position_x) < 16'sd0) begin
@@ -235,13 +237,6 @@ module bilinear_resampler (
       x_clamped = x_limit;
     end else begin
       x_clamped = position_x;
-    end
-    if ($signed(position_y) < $signed(y_low)) begin
-      y_clamped = y_low;
-    end else if ($signed(position_y) > $signed(y_high)) begin
-      y_clamped = y_high;
-    end else begin
-      y_clamped = position_y;
     end
   end
 
@@ -268,8 +263,8 @@ module bilinear_resampler (
     if (advance) begin
       clamp_xi <= 10'(x_clamped >> 4);
       clamp_fx <= x_clamped[3:0];
-      clamp_yi <= 10'(y_clamped >> 4);
-      clamp_fy <= y_clamped[3:0];
+      clamp_yi <= position_lo + 10'(position_y >> 4);
+      clamp_fy <= position_y[3:0];
       clamp_hi <= position_hi;
       clamp_tag <= position_tag;
       clamp_first <= position_first;
@@ -577,9 +572,9 @@ module bilinear_resampler (
     end
   end
 
-  // The second anchor of a pair lies on the same output row
-  a_pair_row: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
-    !load_two || (anchor_fifo_next[62:32] == anchor_fifo_head[62:32]));
+  // The row lies inside the window
+  a_row_window: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !position_valid || (10'(position_y >> 4) <= position_hi - position_lo));
 
   // Pop only what is there, read at most four banks
   a_pop_available: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)

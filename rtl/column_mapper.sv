@@ -24,8 +24,9 @@ module column_mapper (
   output logic [3:0]            fifo_reserved,
 
   output logic [3:0]            anchor_fifo_count,
-  output logic [63:0]           anchor_fifo_head,
-  output logic [63:0]           anchor_fifo_next,
+  output logic [25:0]           anchor_fifo_head,
+  output logic [25:0]           anchor_fifo_next,
+  output logic [30:0]           anchor_fifo_row,
   input  logic [1:0]            anchor_fifo_pop
 );
 
@@ -33,14 +34,11 @@ module column_mapper (
   localparam int STAGES = 11;
 
   // Anchor FIFO. An entry is reserved when its anchor enters the mapper,
-  // filled with the row fields at once, and committed when xs is known.
-  logic [15:0] fifo_xs   [DEPTH];
-  logic [15:0] fifo_row  [DEPTH];
-  logic [9:0]  fifo_v    [DEPTH];
-  logic [9:0]  fifo_lo   [DEPTH];
-  logic [9:0]  fifo_hi   [DEPTH];
-  logic        fifo_tag  [DEPTH];
-  logic        fifo_last [DEPTH];
+  // filled with the row at once, and committed when xs is known.
+  logic [15:0] fifo_xs    [DEPTH];
+  logic [8:0]  fifo_row   [DEPTH];
+  logic        fifo_last  [DEPTH];
+  logic        fifo_index [DEPTH];
 
   logic [3:0]  reserve_pointer;
   logic [3:0]  commit_pointer;
@@ -49,6 +47,31 @@ module column_mapper (
   logic [3:0]  read_after;
   logic        commit;
   logic [15:0] commit_xs;
+
+  // Row queue. The fields of an output row are written with its first
+  // anchor and read when the resampler starts the row on two anchors. At
+  // most two rows are in flight, so two entries are enough.
+  localparam int ROWS = 2;
+
+  logic [9:0]  queue_v   [ROWS];
+  logic [9:0]  queue_lo  [ROWS];
+  logic [9:0]  queue_hi  [ROWS];
+  logic        queue_tag [ROWS];
+
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic        row_first;
+  logic        row_start;
+
+  assign row_start = anchor_fifo_pop == 2'd2;
+
+  // Keep the row as its offset from the window's first row. The converged
+  // row lies inside the window, which spans fewer than 32 rows, so five
+  // integer bits hold the offset.
+  logic [8:0] row_offset;
+
+  assign row_offset = {5'(solved_row[15:4]) - 5'(solved_lo), solved_row[3:0]};
 
   // Advance the pointers modulo DEPTH
   function automatic logic [3:0] wrap_next(input logic [3:0] pointer);
@@ -85,12 +108,9 @@ module column_mapper (
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (solved_valid && (reserve_pointer == 4'(e))) begin
-        fifo_row[e] <= solved_row;
-        fifo_v[e] <= solved_v;
-        fifo_lo[e] <= solved_lo;
-        fifo_hi[e] <= solved_hi;
-        fifo_tag[e] <= solved_tag;
+        fifo_row[e] <= row_offset;
         fifo_last[e] <= solved_last;
+        fifo_index[e] <= queue_write ^ !row_first;
       end
       if (commit && (commit_pointer == 4'(e))) begin
         fifo_xs[e] <= commit_xs;
@@ -98,13 +118,43 @@ module column_mapper (
     end
   end
 
-  // Read side, the two oldest entries
-  assign anchor_fifo_head = {fifo_last[read_pointer], fifo_tag[read_pointer], fifo_hi[read_pointer],
-                             fifo_lo[read_pointer], fifo_v[read_pointer], fifo_row[read_pointer],
-                             fifo_xs[read_pointer]};
-  assign anchor_fifo_next = {fifo_last[read_next], fifo_tag[read_next], fifo_hi[read_next],
-                             fifo_lo[read_next], fifo_v[read_next], fifo_row[read_next],
-                             fifo_xs[read_next]};
+  // Write the row fields with the first anchor of each row
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      row_first <= 1'b1;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (solved_valid) begin
+        row_first <= solved_last;
+      end
+      if (solved_valid && row_first) begin
+        queue_write <= !queue_write;
+      end
+      if (row_start) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + 2'(solved_valid && row_first) - 2'(row_start);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < ROWS; q++) begin
+      if (solved_valid && row_first && (queue_write == 1'(q))) begin
+        queue_v[q] <= solved_v;
+        queue_lo[q] <= solved_lo;
+        queue_hi[q] <= solved_hi;
+        queue_tag[q] <= solved_tag;
+      end
+    end
+  end
+
+  // Read side, the two oldest anchors and the oldest row
+  assign anchor_fifo_head = {fifo_last[read_pointer], fifo_row[read_pointer], fifo_xs[read_pointer]};
+  assign anchor_fifo_next = {fifo_last[read_next], fifo_row[read_next], fifo_xs[read_next]};
+  assign anchor_fifo_row = {queue_tag[queue_read], queue_hi[queue_read], queue_lo[queue_read],
+                            queue_v[queue_read]};
 
   // Stage flags. Anchors arrive at least three cycles apart, so a register
   // written in one stage holds for the two stages after it.
@@ -123,10 +173,9 @@ module column_mapper (
     end
   end
 
-  // Address stage, the entries come from the solver
-  logic [4:0]  address_fraction;
-  logic [15:0] address_x;
-  logic [15:0] address_y;
+  // Address stage, the entries come from the solver. The solver holds its
+  // other outputs until the anchor's stage 2, so the row's fraction and the
+  // point are taken from there directly.
   logic        address_tag;
 
   always_ff @(posedge core_clk) begin
@@ -140,9 +189,6 @@ module column_mapper (
 
   always_ff @(posedge core_clk) begin
     if (solved_valid) begin
-      address_fraction <= solved_row[4:0];
-      address_x <= solved_x;
-      address_y <= solved_y;
       address_tag <= solved_tag;
     end
   end
@@ -151,60 +197,76 @@ module column_mapper (
   localparam int COEFS = 5;
   localparam int COEF_INDEX [COEFS] = '{0, 1, 2, 6, 7};
 
+  // Queue the differences in the order of use: h20 and h21 for stage 3,
+  // the numerator's first two for stage 4 and its third for stage 5. The
+  // two multipliers read the head of the queue, which moves on by two in
+  // stages 3 and 4, so that no select lies in front of them.
+  localparam int USE_ORDER [COEFS] = '{3, 4, 0, 1, 2};
+
+  logic [4:0]  difference_fraction;
   logic [15:0] difference_base  [COEFS];
   logic [16:0] difference_delta [COEFS];
 
   always_ff @(posedge core_clk) begin
     if (stage_valid[2]) begin
-      for (int c = 0; c < COEFS; c++) begin
-        difference_base[c] <= pose_data[0][16 * COEF_INDEX[c] +: 16];
-        difference_delta[c] <= 17'($signed(pose_data[1][16 * COEF_INDEX[c] +: 16]))
-                               - 17'($signed(pose_data[0][16 * COEF_INDEX[c] +: 16]));
+      difference_fraction <= solved_row[4:0];
+      for (int k = 0; k < COEFS; k++) begin
+        difference_base[k] <= pose_data[0][16 * COEF_INDEX[USE_ORDER[k]] +: 16];
+        difference_delta[k] <= 17'($signed(pose_data[1][16 * COEF_INDEX[USE_ORDER[k]] +: 16]))
+                               - 17'($signed(pose_data[0][16 * COEF_INDEX[USE_ORDER[k]] +: 16]));
+      end
+    end else if (stage_valid[3] || stage_valid[4]) begin
+      for (int k = 0; k < COEFS - 2; k++) begin
+        difference_base[k] <= difference_base[k + 2];
+        difference_delta[k] <= difference_delta[k + 2];
       end
     end
   end
 
-  // Interpolation, weighted sum, in stage 4. The address stage's fraction
-  // and point are still held in stage 3.
-  logic signed [15:0] blend_coef [COEFS];
-  logic signed [22:0] blend_step [COEFS];
-  logic signed [15:0] blend_x;
-  logic signed [15:0] blend_y;
-  logic               blend_tag;
+  // Interpolation on two multipliers over three stages. Each coefficient
+  // is read in the stage after its own, so two registers hold them all.
+  logic signed [22:0] blend_step [2];
+  logic signed [15:0] blend_coef [2];
 
   always_comb begin
-    for (int c = 0; c < COEFS; c++) begin
-      blend_step[c] = $signed(difference_delta[c]) * $signed({1'b0, address_fraction});
+    for (int m = 0; m < 2; m++) begin
+      blend_step[m] = $signed(difference_delta[m]) * $signed({1'b0, difference_fraction});
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
+      blend_coef[0] <= $signed(difference_base[0]) + 16'(blend_step[0] >>> 5);
+    end
+    if (stage_valid[3] || stage_valid[4]) begin
+      blend_coef[1] <= $signed(difference_base[1]) + 16'(blend_step[1] >>> 5);
+    end
+  end
+
+  // Point and frame tag, held for the dot products
+  logic signed [15:0] blend_x;
+  logic signed [15:0] blend_y;
+  logic               blend_tag;
+
+  always_ff @(posedge core_clk) begin
+    if (stage_valid[2]) begin
+      blend_x <= $signed(solved_x);
+      blend_y <= $signed(solved_y);
+    end
     if (stage_valid[3]) begin
-      for (int c = 0; c < COEFS; c++) begin
-        blend_coef[c] <= $signed(difference_base[c]) + 16'(blend_step[c] >>> 5);
-      end
-      blend_x <= $signed(address_x);
-      blend_y <= $signed(address_y);
       blend_tag <= address_tag;
     end
   end
 
   // Dot products on two multipliers: the denominator's two products in
   // stage 5, the numerator's two in stage 6
-  logic               numerator_turn;
-  logic signed [15:0] coef_x;
-  logic signed [15:0] coef_y;
   logic signed [31:0] product_x;
   logic signed [31:0] product_y;
 
-  assign numerator_turn = stage_valid[5];
-  assign coef_x = numerator_turn ? blend_coef[0] : blend_coef[3];
-  assign coef_y = numerator_turn ? blend_coef[1] : blend_coef[4];
-
   always_ff @(posedge core_clk) begin
     if (stage_valid[4] || stage_valid[5]) begin
-      product_x <= coef_x * blend_x;
-      product_y <= coef_y * blend_y;
+      product_x <= blend_coef[0] * blend_x;
+      product_y <= blend_coef[1] * blend_y;
     end
   end
 
@@ -222,7 +284,7 @@ module column_mapper (
   logic signed [21:0] numerator_scaled;
   logic signed [19:0] numerator_short;
 
-  assign sum_numerator = 33'(product_x) + 33'(product_y) + (33'(blend_coef[2]) <<< 13);
+  assign sum_numerator = 33'(product_x) + 33'(product_y) + (33'(blend_coef[0]) <<< 13);
   assign numerator_scaled = 22'(sum_numerator >>> 11);
 
   always_comb begin
@@ -260,6 +322,10 @@ module column_mapper (
   a_spacing: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !solved_valid || !(stage_valid[1] || stage_valid[2]));
 
+  // Solver outputs held until stage 2
+  a_solved_hold: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !(stage_valid[1] || stage_valid[2]) || ($stable(solved_x) && $stable(solved_y) && $stable(solved_row)));
+
   // FIFO checks
   a_reserve_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !solved_valid || (fifo_reserved < 4'(DEPTH)));
@@ -269,6 +335,14 @@ module column_mapper (
 
   a_commit_order: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     !commit || (anchor_fifo_count < fifo_reserved));
+
+  // Row queue checks, and a row starts on two anchors of its own
+  a_row_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !(solved_valid && row_first) || (queue_count < 2'(ROWS)));
+
+  a_row_start: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    !row_start || ((queue_count != 2'd0) && (fifo_index[read_pointer] == queue_read)
+                   && (fifo_index[read_next] == queue_read) && !fifo_last[read_pointer]));
 
   a_commit_stage: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
     commit == stage_valid[STAGES]);

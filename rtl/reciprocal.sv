@@ -38,27 +38,30 @@ module reciprocal (
   end
 
   // Table stage. Its registers hold for the three multiplier stages,
-  // because operations start at least three cycles apart.
+  // because operations start at least three cycles apart. Each factor of
+  // the multiplier is a register of its own, so that no select lies in
+  // front of it. The second takes the seed here and the numerator for the
+  // product.
   logic               table_valid;
-  logic [16:0]        table_operand;
-  logic [16:0]        table_seed;
+  logic               error_valid;
+  logic               inverse_valid;
+  logic               product_valid;
+  logic [16:0]        loop_factor;
+  logic signed [19:0] table_factor;
   logic signed [19:0] table_numerator;
   logic signed [15:0] table_offset;
 
   always_ff @(posedge core_clk) begin
     if (start) begin
-      table_operand <= clamped;
-      table_seed <= seed_table[clamped[16:10]];
+      table_factor <= 20'(seed_table[clamped[16:10]]);
       table_numerator <= numerator;
       table_offset <= offset;
+    end else if (error_valid) begin
+      table_factor <= table_numerator;
     end
   end
 
   // Stage flags of the shared multiplier
-  logic error_valid;
-  logic inverse_valid;
-  logic product_valid;
-
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       table_valid <= 1'b0;
@@ -76,49 +79,44 @@ module reciprocal (
   end
 
   // Shared multiplier with an added term, one use a cycle:
-  //   error:   operand x seed
-  //   inverse: seed x ~E + seed, which is seed x (2^17 - E)
-  //   product: numerator x R + 2^18 + (offset << 19), rounded below
-  // E lies between 2^15 and 2^17 for every clamped operand.
-  logic [39:0]        result;
-  logic [16:0]        error_term;
-  logic [16:0]        inverse;
-  logic signed [19:0] factor_a;
-  logic signed [17:0] factor_b;
+  //   error:   -(operand + 1) x seed + seed - 1, which is ~(operand x seed)
+  //   inverse: ~E x seed + seed, which is seed x (2^17 - E)
+  //   product: R x numerator + 2^18 + (offset << 19), rounded below
+  // The first factor takes the inverted operand at the start and bits 32:16
+  // of the sum after the first two uses, which are ~E and R. E lies between
+  // 2^15 and 2^17 for every clamped operand.
   logic signed [39:0] addend;
   logic signed [39:0] sum;
-
-  assign error_term = result[32:16];
-  assign inverse = result[32:16];
+  logic [20:0]        result;
 
   always_comb begin
     if (inverse_valid) begin
-      factor_a = table_numerator;
-      factor_b = $signed({1'b0, inverse});
       addend = (40'(table_offset) <<< 19) + 40'sd262144;
-    end else if (error_valid) begin
-      factor_a = $signed({3'b000, ~error_term});
-      factor_b = $signed({1'b0, table_seed});
-      addend = 40'($signed({1'b0, table_seed}));
     end else begin
-      factor_a = $signed({3'b000, table_operand});
-      factor_b = $signed({1'b0, table_seed});
-      addend = '0;
+      addend = 40'(table_factor) - 40'(table_valid);
     end
   end
 
-  assign sum = factor_a * factor_b + addend;
+  assign sum = $signed({table_valid, loop_factor}) * table_factor + addend;
 
   always_ff @(posedge core_clk) begin
-    if (table_valid || error_valid || inverse_valid) begin
-      result <= sum;
+    if (start) begin
+      loop_factor <= ~clamped;
+    end else if (table_valid || error_valid) begin
+      loop_factor <= sum[32:16];
     end
+  end
+
+  // Keep the product's upper bits. Only the scale stage reads them, in the
+  // cycle after the product use.
+  always_ff @(posedge core_clk) begin
+    result <= sum[39:19];
   end
 
   // Scale and saturate
   logic signed [20:0] scaled_result;
 
-  assign scaled_result = 21'($signed(result) >>> 19);
+  assign scaled_result = $signed(result);
 
   always_ff @(posedge core_clk) begin
     if (product_valid) begin

@@ -435,6 +435,12 @@ module row_time_solver #(
   localparam int COEFS = 5;
   localparam int FIRST_COEF = 3;
 
+  // Queue the differences in the order of use: h20 and h21 for stage 3,
+  // the numerator's first two for stage 4 and its third for stage 5. The
+  // two multipliers read the head of the queue, which moves on by two in
+  // stages 3 and 4, so that no select lies in front of them.
+  localparam int USE_ORDER [COEFS] = '{3, 4, 0, 1, 2};
+
   logic [4:0]  difference_fraction;
   logic [15:0] difference_base  [COEFS];
   logic [16:0] difference_delta [COEFS];
@@ -442,31 +448,45 @@ module row_time_solver #(
   always_ff @(posedge gated_clk) begin
     if (stage_valid[2]) begin
       difference_fraction <= read_fraction;
-      for (int c = 0; c < COEFS; c++) begin
-        difference_base[c] <= pose_data[0][16 * (FIRST_COEF + c) +: 16];
-        difference_delta[c] <= 17'($signed(pose_data[1][16 * (FIRST_COEF + c) +: 16]))
-                               - 17'($signed(pose_data[0][16 * (FIRST_COEF + c) +: 16]));
+      for (int k = 0; k < COEFS; k++) begin
+        difference_base[k] <= pose_data[0][16 * (FIRST_COEF + USE_ORDER[k]) +: 16];
+        difference_delta[k] <= 17'($signed(pose_data[1][16 * (FIRST_COEF + USE_ORDER[k]) +: 16]))
+                               - 17'($signed(pose_data[0][16 * (FIRST_COEF + USE_ORDER[k]) +: 16]));
+      end
+    end else if (stage_valid[3] || stage_valid[4]) begin
+      for (int k = 0; k < COEFS - 2; k++) begin
+        difference_base[k] <= difference_base[k + 2];
+        difference_delta[k] <= difference_delta[k + 2];
       end
     end
   end
 
-  // Interpolation, weighted sum, and the point of the slot
-  logic signed [15:0] blend_coef [COEFS];
-  logic signed [22:0] blend_step [COEFS];
-  logic signed [15:0] blend_x;
-  logic signed [15:0] blend_y;
+  // Interpolation on two multipliers over three stages. Each coefficient
+  // is read in the stage after its own, so two registers hold them all.
+  logic signed [22:0] blend_step [2];
+  logic signed [15:0] blend_coef [2];
 
   always_comb begin
-    for (int c = 0; c < COEFS; c++) begin
-      blend_step[c] = $signed(difference_delta[c]) * $signed({1'b0, difference_fraction});
+    for (int m = 0; m < 2; m++) begin
+      blend_step[m] = $signed(difference_delta[m]) * $signed({1'b0, difference_fraction});
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    if (stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
+      blend_coef[0] <= $signed(difference_base[0]) + 16'(blend_step[0] >>> 5);
+    end
+    if (stage_valid[3] || stage_valid[4]) begin
+      blend_coef[1] <= $signed(difference_base[1]) + 16'(blend_step[1] >>> 5);
+    end
+  end
+
+  // Point of the slot, held for the dot products
+  logic signed [15:0] blend_x;
+  logic signed [15:0] blend_y;
+
+  always_ff @(posedge gated_clk) begin
     if (stage_valid[3]) begin
-      for (int c = 0; c < COEFS; c++) begin
-        blend_coef[c] <= $signed(difference_base[c]) + 16'(blend_step[c] >>> 5);
-      end
       blend_x <= $signed(slot_x[stage_slot[3]]);
       blend_y <= $signed(slot_y[stage_slot[3]]);
     end
@@ -474,20 +494,13 @@ module row_time_solver #(
 
   // Dot products on two multipliers: the denominator's two products in
   // stage 5, the numerator's two in stage 6
-  logic               numerator_turn;
-  logic signed [15:0] coef_x;
-  logic signed [15:0] coef_y;
   logic signed [31:0] product_x;
   logic signed [31:0] product_y;
 
-  assign numerator_turn = stage_valid[5];
-  assign coef_x = numerator_turn ? blend_coef[0] : blend_coef[3];
-  assign coef_y = numerator_turn ? blend_coef[1] : blend_coef[4];
-
   always_ff @(posedge gated_clk) begin
     if (stage_valid[4] || stage_valid[5]) begin
-      product_x <= coef_x * blend_x;
-      product_y <= coef_y * blend_y;
+      product_x <= blend_coef[0] * blend_x;
+      product_y <= blend_coef[1] * blend_y;
     end
   end
 
@@ -505,7 +518,7 @@ module row_time_solver #(
   logic signed [21:0] numerator_scaled;
   logic signed [19:0] numerator_short;
 
-  assign sum_numerator = 33'(product_x) + 33'(product_y) + (33'(blend_coef[2]) <<< 13);
+  assign sum_numerator = 33'(product_x) + 33'(product_y) + (33'(blend_coef[0]) <<< 13);
   assign numerator_scaled = 22'(sum_numerator >>> 11);
 
   always_comb begin

@@ -124,8 +124,9 @@ module rsc_top #(
 
   // Mapper to resampler
   logic [3:0]  anchor_fifo_count;
-  logic [63:0] anchor_fifo_head;
-  logic [63:0] anchor_fifo_next;
+  logic [25:0] anchor_fifo_head;
+  logic [25:0] anchor_fifo_next;
+  logic [30:0] anchor_fifo_row;
   logic [1:0]  anchor_fifo_pop;
 
   // Resampler, line buffer and output
@@ -341,6 +342,7 @@ module rsc_top #(
     .anchor_fifo_count (anchor_fifo_count),
     .anchor_fifo_head  (anchor_fifo_head),
     .anchor_fifo_next  (anchor_fifo_next),
+    .anchor_fifo_row   (anchor_fifo_row),
     .anchor_fifo_pop   (anchor_fifo_pop)
   );
 
@@ -351,6 +353,7 @@ module rsc_top #(
     .anchor_fifo_count (anchor_fifo_count),
     .anchor_fifo_head  (anchor_fifo_head),
     .anchor_fifo_next  (anchor_fifo_next),
+    .anchor_fifo_row   (anchor_fifo_row),
     .anchor_fifo_pop   (anchor_fifo_pop),
     .ctx_width         (ctx_width),
     .ctx_height        (ctx_height),
