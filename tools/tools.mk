@@ -1,0 +1,95 @@
+# Tool commands
+
+# Variables for the flow's make rules
+#   THREADS     threads for every tool, 4 unless make is given another
+#   SYNTH_RUN   runs a synthesis Tcl script:         $(SYNTH_RUN) tools/synth.tcl WORDS
+#   PNR_RUN     runs an OpenROAD-Tcl script, exits:  $(PNR_RUN) flow/floorplan.tcl
+#   SIM_RUN     compiles and runs a simulation:      $(SIM_RUN) $(SIM_MODELS) FILES --top TOP +ARGS
+#   SIM_MODELS  the kit's cell and SRAM models for SIM_RUN
+#   EQUIV_RUN   runs an equivalence job file:        $(EQUIV_RUN) JOB.yaml
+#   LINT_RUN    parses and elaborates the RTL:       $(LINT_RUN) --top TOP FILES
+THREADS ?= 4
+
+# Stop early where a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	    echo "tools-check: $$tool found"; \
+	done
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_RUN = $(SYNTH)
+PNR_RUN   = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+SIM_RUN   = $(SIM) sim --threads $(THREADS)
+EQUIV_RUN = $(EQUIV) --config
+SIM_MODELS = -DFUNCTIONAL $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),-v $(model))
+LINT_RUN  = $(SYNTH) lint --rules chip --ours $(LINT_CELLS) --empty-blackboxes
+
+# Port-only kit cells for the lint, which reads no Liberty
+LINT_CELLS = $(BUILD)/lint/cells.v
+
+$(LINT_CELLS): tools/cell_stubs.py
+	mkdir -p $(@D)
+	python3 tools/cell_stubs.py --cell sg13g2_slgcp_1 --cell $(SRAM) --output $@ \
+	    $(CELL_MODELS) $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one folder below. Scan outputs
+# are taken off both designs, and scan_en is held at 0. Reads of an array
+# past its end are x in the reference (ref.v.findings lists them), and the
+# netlist may give any value there, so the job takes an x as a free choice.
+EQUIV_WORK = $(realpath build)/$(EQUIV_DIR:build/%=%)
+
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v.sha256
+	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	    --remove-port scan_out --findings $@.findings --threads $(THREADS) -o $@ $(RTL_FILES)
+
+$(EQUIV_DIR)/in/ref.v.sha256: design.json $(RTL_FILES) FORCE
+	$(content_stamp)
+
+$(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
+	python3 tools/strip_ports.py --port scan_out $(PLACE_NETLIST) $@
+	rm -rf $(@D)/stages
+	cp -r $(SYNTH_DIR)/stages $(@D)/stages
+
+$(EQUIV_DIR)/in/net.v.sha256: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/strip_ports.py FORCE
+	$(content_stamp)
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/job.yaml.sha256
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'gyro_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 900" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" >$@
+
+$(EQUIV_DIR)/job.yaml.sha256: tools/tools.mk FORCE
+	$(content_stamp)
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.pass.sha256
+	rm -f $@
+	cd $(EQUIV_WORK) && $(EQUIV_RUN) job.yaml
+	touch $@
+
+$(EQUIV_DIR)/equiv.pass.sha256: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/job.yaml FORCE
+	$(content_stamp)
+
+equiv: $(EQUIV_DIR)/equiv.pass
