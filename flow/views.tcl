@@ -17,11 +17,15 @@ set ::clock_tree_built 1
 set ::views_without_drivers 1
 read_sdc $::env(SDC_FUNC)
 
-# Parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${top}_$corner.spef
-read_spef $views/${top}_$corner.spef
+# Parasitics from the routed wires, extracted once
+# The rules hold one set of nominal figures, so the slow session writes the
+# hand-off SPEF and the fast session reads it.
+if {$corner eq "slow"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/$top.spef
+}
+read_spef $views/$top.spef
 
 # Timing model of this corner alone
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib

@@ -1,0 +1,171 @@
+# WAVELET-RSC build
+
+TOP        := rsc_top
+BUILD      := build/$(TOP)
+SYNTH_DIR  := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+VIEWS_DIR  := $(BUILD)/views
+EQUIV_DIR  := $(BUILD)/equiv
+BENCH_DIR  := $(BUILD)/bench
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Kit views
+# Cells come from the flow's IHP SG13G2 platform, whose LEF and Liberty the
+# sign-off command reads too, and the SRAM from the kit itself.
+KIT           = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM      = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM          = RM_IHPSG13_2P_1024x32_c2_bm_bist
+TECH_LEF      = $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF      = $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_GDS      = $(PLATFORM)/gds/sg13g2_stdcell.gds
+CELL_LIB_SLOW = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_MODELS   = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_LEF      = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SRAM_GDS      = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP  = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_FAST = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_MODELS   = $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RCX_RULES     = $(PLATFORM)/IHP_rcx_patterns.rules
+export TOP KIT SRAM TECH_LEF CELL_LEF CELL_GDS SRAM_LEF SRAM_GDS RCX_RULES
+export CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_TYP SRAM_LIB_FAST
+
+# Port budget helper of the sign-off command, which the constraints source
+SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+export SIGNOFF_HOME
+
+# Sources named by design.json
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES   := $(call json,d["files"])
+BENCH_TOP   := $(call json,[d["bench"]["top"]])
+BENCH_FILES := $(call json,d["bench"]["files"])
+
+# Constraints by mode; the layout stages read FLOW_SDC
+SDC_FUNC   = constraints/func.sdc
+SDC_SHIFT  = constraints/shift.sdc
+SDC_MBIST  = constraints/mbist.sdc
+FLOW_SDC   = constraints/flow.sdc
+SDC_SHARED = constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
+export SDC_FUNC SDC_SHIFT SDC_MBIST FLOW_SDC
+
+# Content stamps
+# A stage's output depends on OUTPUT.sha256, which holds the sha256 of every
+# input and is rewritten only when one of them changes, so that a new date
+# alone never reruns a stage. Give the stamp its inputs and FORCE.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) >$@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesized netlist, the layout's input
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+export SYNTH_NETLIST LAYOUT_DIR
+
+# Layout stages
+# flow/flow.mk names each stage's database under LAYOUT_DIR and gives its
+# rule, with a content stamp as above.
+
+.PHONY: all
+all: synth layout views equiv
+
+include flow/flow.mk
+include tools/tools.mk
+export FLOORPLAN_ODB SCAN_ODB PLACE_ODB PLACE_DEF PLACE_NETLIST CTS_ODB ROUTE_ODB FINAL_ODB FINAL_DEF FINAL_GDS
+
+.PHONY: rtl-lint bench synth floorplan scan place cts route final layout views equiv
+.PHONY: ci-flow early signoff clean
+
+# RTL checks
+rtl-lint: $(LINT_CELLS)
+	$(LINT_RUN) --top $(TOP) $(RTL_FILES)
+
+# Testbench, once for each run of design.json
+bench: $(BENCH_DIR)/bench.pass
+
+$(BENCH_DIR)/bench.pass: $(BENCH_DIR)/bench.pass.sha256
+	rm -f $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	    log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
+	    echo "bench: $$plusargs"; \
+	    $(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
+	        { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench: $$plusargs failed"; exit 1; }; \
+	done
+	touch $@
+
+$(BENCH_DIR)/bench.pass.sha256: design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
+	$(content_stamp)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(SYNTH_NETLIST).sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) tools/synth.tcl FORCE
+	$(content_stamp)
+
+# Layout
+floorplan: $(FLOORPLAN_ODB)
+scan: $(SCAN_ODB)
+place: $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST)
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
+layout: final
+
+# Hand-off views
+VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+        $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef \
+        $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Write each corner in a session of its own, since a session with both
+# corners loaded gives the fast model the slow clock-to-output.
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef \
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(VIEWS_DIR)/slow.sha256
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/fast.sha256
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
+
+$(VIEWS_DIR)/slow.sha256: $(FINAL_ODB) flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
+	$(content_stamp)
+
+$(VIEWS_DIR)/fast.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
+	$(content_stamp)
+
+# Continuous integration: the flow through global placement, its checks and
+# the equivalence of the placed netlist with the RTL
+ci-flow: synth place equiv
+
+# Constraints of every mode before routing
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/constraints/early -j $(THREADS)
+
+# Sign-off, then the project's own scripts
+# Scripts of the project add themselves as prerequisites of signoff-scripts.
+.PHONY: signoff-scripts
+signoff: all
+	signoff run signoff/$(TOP).toml
+	$(MAKE) signoff-scripts
+
+clean:
+	rm -rf $(BUILD) build/constraints

@@ -1,0 +1,110 @@
+# WAVELET-RSC engine, flat block on IHP SG13G2
+
+include = "signoff/rsc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rsc_top/synth/rsc_top.v"
+def = "build/rsc_top/layout/6_final.def"
+gds = "build/rsc_top/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Port budgets in the modes that the specification leaves open
+# Functional ports keep their functional budgets in shift, memory test ports
+# theirs in every mode, and scan ports take 40% of the functional period.
+[[timing.port]]
+name = "pixel_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pixel_out_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "gyro_in_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Gyro FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gyro_fifo.write_gray", "u_gyro_fifo.read_gray"]
+gated_by = ["u_core_reset.reset", "u_gyro_reset.reset", "u_gyro_fifo.u_core_reset_sync.q", "u_gyro_fifo.u_gyro_reset_sync.q"]
+reason = "Gray pointers of the gyro FIFO, cleared while either reset is seen on their side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_gyro_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer covers them"
+
+# Reset state of each domain in the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset", "u_gyro_reset.reset"]
+reason = "each domain's synchronized reset, flushing the FIFO on the other side"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "gyro_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "gyro_rst_n"]
+modes = ["mbist"]
+reason = "memory test keeps the functional reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "gyro_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizers' first flip-flops take the chain, and the reset pins reach no data pin"
+
+[power]
+mode = "func"
+workload = "test=workload"
