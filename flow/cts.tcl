@@ -50,18 +50,26 @@ if {[llength $detached] > 0} {
             }
         }
     }
+    # Skip a leaf that already drives the fanout limit, which binds clocks too
     foreach iterm $detached {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
         foreach leaf $leaves {
+            set loads [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
+            if {$loads >= $cts_max_fanout} {
+                continue
+            }
             lassign [$leaf getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
             }
+        }
+        if {$best eq ""} {
+            error "cts: no leaf buffer of core_clk has room for [[$iterm getInst] getName]"
         }
         $iterm connect [[$best findITerm X] getNet]
     }

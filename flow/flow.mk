@@ -32,8 +32,11 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) \
 ECO_SCRIPTS = $(sort $(wildcard eco/*.tcl))
 export ECO_SCRIPTS
 
-# Run a stage script: $(call stage,SCRIPT,INPUT_ODB) with outputs named after $@
-stage = INPUT_ODB=$(2) STAGE_ODB=$@ $(PNR_RUN) $(1) 2>&1 | tee $(basename $@).log
+# Run a stage script: $(call stage,SCRIPT,INPUT_ODB[,STAGE_ODB])
+# A rule with grouped targets names its database, since $@ is then whichever
+# target make was asked for.
+stage_odb = $(or $(3),$@)
+stage = INPUT_ODB=$(2) STAGE_ODB=$(stage_odb) $(PNR_RUN) $(1) 2>&1 | tee $(basename $(stage_odb)).log
 
 # Floorplan
 $(FLOORPLAN_ODB).sha256: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/power_grid.tcl FORCE
@@ -60,7 +63,7 @@ $(PLACE_ODB).sha256: $(GLOBAL_PLACE_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flo
 	$(content_stamp)
 $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_CHAINS) &: $(PLACE_ODB).sha256
 	STAGE_DEF=$(PLACE_DEF) STAGE_NETLIST=$(PLACE_NETLIST) STAGE_CHAINS=$(PLACE_CHAINS) \
-	$(call stage,flow/scan_stitch.tcl,$(GLOBAL_PLACE_ODB))
+	$(call stage,flow/scan_stitch.tcl,$(GLOBAL_PLACE_ODB),$(PLACE_ODB))
 	for sdc in $(FLOW_SDC) $(MODE_SDC); do \
 	    INPUT_ODB=$(PLACE_ODB) CHECK_SDC=$$sdc $(PNR_RUN) flow/check_placed.tcl \
 	        2>&1 | tee $(LAYOUT_DIR)/04_check_$$(basename $$sdc .sdc).log || exit 1; \
@@ -101,7 +104,7 @@ $(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl FORC
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
 	STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
-	$(call stage,flow/eco.tcl,$(FILL_ODB))
+	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
 
 # GDS of the final layout with the kit's cell and macro layouts
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py

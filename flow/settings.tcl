@@ -82,9 +82,13 @@ set setup_margin 0.0
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+set cts_max_fanout 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
+
+# ECO
+set eco_hold_margin 0.10
 
 # Antennas
 set antenna_margin 10
