@@ -12,11 +12,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_decap_4 s
 # cell_area_basis, the placed standard-cell area after the clock tree and
 # repairs (no fill), so that cells and macros take 52% of the core less the
 # PLL keep-out. floorplan.py refuses an outline that does not match.
-set cell_area_basis 740000
+set cell_area_basis 846750
 set utilization_target 0.52
 set aspect_ratio 1.6
-set die_width 3078.72
-set die_height 1924.02
+set die_width 3139.20
+set die_height 1961.82
 set core_margin_x 9.60
 set core_margin_y 7.56
 set keepout_width_share 0.20

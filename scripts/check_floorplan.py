@@ -277,7 +277,7 @@ class Netlist:
             ports += [("PIN", p) for p in self.port_of_net.get(net, [])]
             for component, pin in self.loads(net):
                 master = self.master(component)
-                if re.match(r"sg13g2_(buf|inv)", master):
+                if re.match(r"sg13g2_(buf|inv|dlygate)", master):
                     output = [p for p, d in self.cells[master]["pins"].items() if d == "OUTPUT"][0]
                     waiting.append(self.design.pin_net.get((component, output)))
         return ports
