@@ -9,5 +9,9 @@ source constraints/clocks.sdc
 # read, so its port delay is 0 here, to keep the repair off the path from
 # scan_en through the scan output gates.
 set scan_enable_delay 0.0
+
+# mbist_en likewise changes only in core reset, and its path through the
+# gate of mbist_dout to the port would otherwise take both 5 ns budgets.
+set mbist_enable_delay 0.0
 source constraints/ports.sdc
 source constraints/crossings.sdc

@@ -39,9 +39,14 @@ set_output_delay {*}$gyro -max 9.0 [get_ports gyro_in_tready]
 set_output_delay {*}$gyro -min 0.0 [get_ports gyro_in_tready]
 
 # Memory test, south edge
-set mbist_in [get_ports {mbist_en mbist_a_* mbist_b_* mbist_sel[*]}]
+set mbist_in [get_ports {mbist_a_* mbist_b_* mbist_sel[*]}]
 set_input_delay {*}$core -max 5.0 $mbist_in
 set_input_delay {*}$core -min 0.0 $mbist_in
+if {![info exists mbist_enable_delay]} {
+    set mbist_enable_delay 5.0
+}
+set_input_delay {*}$core -max $mbist_enable_delay [get_ports mbist_en]
+set_input_delay {*}$core -min 0.0 [get_ports mbist_en]
 set_output_delay {*}$core -max 5.0 [get_ports {mbist_dout[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {mbist_dout[*]}]
 

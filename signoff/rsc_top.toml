@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/rsc_top/synth/rsc_top.v"
-def = "build/rsc_top/layout/6_final.def"
-gds = "build/rsc_top/layout/6_final.gds"
+def = "build/rsc_top/layout/10_eco.def"
+gds = "build/rsc_top/layout/10_eco.gds"
 
 [[mode]]
 name = "func"
