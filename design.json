@@ -43,7 +43,8 @@
       "+test=reset_core",
       "+test=reset_gyro",
       "+test=reset_both +seed=2",
-      "+test=memory_test"
+      "+test=memory_test",
+      "+test=full_frame"
     ]
   },
   "spec": "doc/plan.rst",

@@ -306,6 +306,9 @@ def correct_frame(frame, poses, entries=ENTRIES, stats=None):
             if stats is not None:
                 if x < 0:
                     stats["left_clamps"] += 1
+                if (0 <= x <= 16 * (width - 1)
+                        and (x0 == -32768 or (x1 == -32768 and j))):
+                    stats["left_saturations_shown"] += 1
                 if x > 16 * (width - 1):
                     stats["right_clamps"] += 1
             x = clamp(x, 0, 16 * (width - 1))

@@ -11,6 +11,8 @@ module rsc_tb;
   localparam int StallLimit = 30000;
   localparam int IdleFallback = 2048;
   localparam real ResetNs = 120.0;
+  localparam int FullWidth = 1024;
+  localparam int FullHeight = 768;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -52,6 +54,7 @@ module rsc_tb;
   logic [9:0]  expected_beats [ExpectedDepth];
   logic [63:0] gyro_beats     [GyroDepth];
   logic [31:0] meta           [MetaDepth];
+  logic [31:0] row_crcs       [FullHeight];
 
   int pixel_count = 0;
   int gyro_count = 1;
@@ -107,6 +110,13 @@ module rsc_tb;
   bit  finished = 1'b0;
   bit  watchdog_hold = 1'b0;
 
+  // Full-size frame
+  int  formula_start = -1;
+  bit  crc_check = 1'b0;
+  int  crc_rows = 0;
+  int  crc_column = 0;
+  logic [31:0] crc = '1;
+
   // Output position
   int frame_number = 0;
   int row_number = 0;
@@ -145,6 +155,30 @@ module rsc_tb;
     if (state == 0)
       state = 32'h1;
     repeat (4) state = xorshift(state);
+    return state;
+  endfunction
+
+  // Full-size frame source and checksum
+  // Pixel (row, column) of the full-size frame is (7 column + 13 row + (column
+  // xor row)) mod 256, the formula of the case generator, which keeps only
+  // the CRC-32 of each expected output row.
+  function automatic logic [11:0] pixel_beat(int index);
+    int offset;
+    int row;
+    int column;
+    logic [7:0] value;
+    if (formula_start < 0 || index < formula_start)
+      return pixel_beats[index];
+    offset = index - formula_start;
+    row = offset / FullWidth;
+    column = offset % FullWidth;
+    value = 8'(7 * column + 13 * row + (column ^ row));
+    return {1'b0, column == FullWidth - 1, 1'b0, offset == 0, value};
+  endfunction
+
+  function automatic logic [31:0] crc_byte(logic [31:0] state, logic [7:0] value);
+    state = state ^ 32'(value);
+    repeat (8) state = (state >> 1) ^ (state[0] ? 32'hEDB8_8320 : 32'h0);
     return state;
   endfunction
 
@@ -206,6 +240,7 @@ module rsc_tb;
   end
 
   always @(negedge core_clk) begin
+    logic [11:0] beat;
     if (pixel_restart) begin
       pixel_pending = 1'b0;
       pixel_restart = 1'b0;
@@ -215,9 +250,10 @@ module rsc_tb;
       if (pixel_enable && pixel_index < pixel_end
           && !(pixel_index == pause_index && !pause_done)
           && pixel_random % 100 < pixel_percent) begin
-        pixel_in_tdata  = pixel_beats[pixel_index][7:0];
-        pixel_in_tuser  = pixel_beats[pixel_index][9:8];
-        pixel_in_tlast  = pixel_beats[pixel_index][10];
+        beat            = pixel_beat(pixel_index);
+        pixel_in_tdata  = beat[7:0];
+        pixel_in_tuser  = beat[9:8];
+        pixel_in_tlast  = beat[10];
         pixel_in_tvalid = 1'b1;
         pixel_pending   = 1'b1;
       end else begin
@@ -274,7 +310,33 @@ module rsc_tb;
 
     if (pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
       last_progress_cycle = cycle;
-      if (out_check && core_rst_n === 1'b1) begin
+      if (crc_check && core_rst_n === 1'b1) begin
+        if (crc_rows >= FullHeight) begin
+          fail($sformatf("output beat %03h beyond the full-size frame", actual));
+        end else begin
+          if (crc_rows == 0 && crc_column == 0)
+            first_cycle = cycle;
+          if (pixel_out_tuser !== (crc_rows == 0 && crc_column == 0)
+              || pixel_out_tlast !== (crc_column == FullWidth - 1))
+            fail($sformatf("full frame row %0d column %0d: tuser %b tlast %b",
+                           crc_rows, crc_column, pixel_out_tuser, pixel_out_tlast));
+          crc = crc_byte(crc, pixel_out_tdata);
+          checked = checked + 1;
+          crc_column = crc_column + 1;
+          if (crc_column == FullWidth) begin
+            if (~crc !== row_crcs[crc_rows])
+              fail($sformatf("full frame row %0d: expected CRC %08h, got %08h",
+                             crc_rows, row_crcs[crc_rows], ~crc));
+            crc = '1;
+            crc_column = 0;
+            crc_rows = crc_rows + 1;
+            final_cycle = cycle;
+            if (crc_rows % 128 == 0)
+              $display("%0t: full frame, %0d rows checked, %0d errors so far",
+                       $realtime, crc_rows, errors);
+          end
+        end
+      end else if (out_check && core_rst_n === 1'b1) begin
         if (out_index >= out_end) begin
           fail($sformatf("output beat %03h beyond the %0d expected", actual, out_end));
         end else begin
@@ -407,6 +469,8 @@ module rsc_tb;
     $readmemh({directory, "pixels.hex"}, pixel_beats);
     $readmemh({directory, "expected.hex"}, expected_beats);
     $readmemh({directory, "gyro.hex"}, gyro_beats);
+    if (test_name == "full_frame")
+      $readmemh({directory, "rows.hex"}, row_crcs);
     pixel_count       = meta[0];
     gyro_count        = meta[1];
     expected_count    = meta[2];
@@ -660,6 +724,44 @@ module rsc_tb;
     drain();
   endtask
 
+  // Full-size frame in the reset configuration, after a core reset and with
+  // no complete packet since. The case's second segment, if any, goes first.
+  task automatic run_full_frame();
+    int cycles;
+    run_stream();
+
+    // Leave the cut frame waiting in mid-word for a while before the reset
+    core_cycles(1500);
+    leave_rising_edge();
+    $display("%0t: core reset, then a %0d x %0d frame without a packet",
+             $realtime, FullWidth, FullHeight);
+    out_check = 1'b0;
+    pixel_enable = 1'b0;
+    core_rst_n = 1'b0;
+    #(ResetNs);
+    leave_rising_edge();
+    formula_start = pixel_count;
+    pixel_index = segment_pixel_start(1);
+    pixel_end = pixel_count + FullWidth * FullHeight;
+    pixel_restart = 1'b1;
+    pixel_enable = 1'b1;
+    crc_check = 1'b1;
+    core_rst_n = 1'b1;
+
+    // Hold the input two pixels into word 3 of row 1, after a write to bank 2
+    pause_index = formula_start + FullWidth + 14;
+    pause_done = 1'b0;
+    while (pixel_index < pause_index && !finished)
+      @(posedge core_clk);
+    core_cycles(1500);
+    pause_done = 1'b1;
+    while (crc_rows < FullHeight && !finished)
+      @(posedge core_clk);
+    drain();
+    cycles = final_cycle - first_cycle + 1;
+    $display("full frame: %0d transfers in %0d cycles", FullWidth * FullHeight, cycles);
+  endtask
+
   // Memory test
   function automatic logic [31:0] bist_pattern(int address, int pass);
     logic [31:0] value;
@@ -798,7 +900,8 @@ module rsc_tb;
         && test_name != "config_change" && test_name != "clamp_edges"
         && test_name != "bad_config" && test_name != "gyro_ahead_stop"
         && test_name != "reset_core" && test_name != "reset_gyro"
-        && test_name != "reset_both" && test_name != "memory_test") begin
+        && test_name != "reset_both" && test_name != "memory_test"
+        && test_name != "full_frame") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -809,7 +912,8 @@ module rsc_tb;
     // Bound the run by the case size
     fork
       begin
-        #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0));
+        #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0
+                         + (test_name == "full_frame" ? 4.0 * FullWidth * FullHeight : 0.0)));
         fail("run time limit reached");
         finish_run();
       end
@@ -822,6 +926,7 @@ module rsc_tb;
       "reset_both":      run_core_resets(1'b1);
       "reset_gyro":      run_gyro_resets();
       "memory_test":     run_memory_test();
+      "full_frame":      run_full_frame();
       default:           run_stream();
     endcase
     finish_run();

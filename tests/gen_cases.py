@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+import zlib
 from collections import Counter
 from dataclasses import replace
 
@@ -74,6 +75,8 @@ class Case:
         self.gyro_segment_end = False
         self.gyro_stop = None
         self.entries = model.ENTRIES
+        self.wrap_starts = []
+        self.full_frame = None
 
     def config(self, config, user=2):
         data = config.packet()
@@ -212,6 +215,21 @@ def case_config_change():
     case.config(configs[3], user=3)
     case.frame(configs[3], images[3])
     case.gyro = walk(case.rng, end + 3000, 7000, 1200, list(range(16, 257, 8)))
+
+    # Chain frames without a packet from a start just below 2^32. Their
+    # starts wrap to 0x100, then set bit 15 (0xA000), carry out of it
+    # (0x13F00) and set it again with bit 16 (0x1DE00), and the rotation of
+    # each shows in its poses.
+    wrap = frame_config(128, 32, 0xFFFF6200, 300, focal=0x1400,
+                        inv_focal=0x3333, period=0x9F00)
+    case.config(wrap)
+    for _ in range(5):
+        case.frame(wrap, noise_image(case.rng, 128, 32))
+        case.wrap_starts.append(wrap.frame_start)
+        wrap = wrap.next_frame()
+    case.gyro += walk(case.rng, case.wrap_starts[-1] + 36 * 300
+                      - stream_time(case.gyro), 1500, 300,
+                      list(range(256, 1025, 64)))
     return case
 
 
@@ -245,8 +263,37 @@ def case_clamp_edges():
                                                16) for r in rates],
                               case.rng.choice([64, 96, 128, 200])))
         start += span
+
+    # Principal point far right, with rates that jump so that neighbouring
+    # anchors land on very different poses. An anchor left of -2048 pixels
+    # saturates, and the pixels interpolated from it reach into the frame.
+    # The draw from seed 247 does this, and main() checks that it still does.
+    start = stream_time(case.gyro)
+    config, beats = jumping_frame(random.Random(247), start)
+    case.config(config)
+    case.frame(config, noise_image(case.rng, config.width, config.height))
+    case.gyro += beats
     case.gyro += [(0, 0, 0, 256)] * 8
     return case
+
+
+def jumping_frame(rng, base):
+    row_time = rng.choice([100, 200, 400, 700])
+    cx = rng.randint(0x5000, 0x7FFF)
+    cy = rng.randint(-0x1000, 0x1000)
+    focal = rng.randint(0x1000, 0xFFFF)
+    inv_focal = rng.randint(0x4000, 0xFFFF)
+    config = Config(128, 32, cx, cy, focal, inv_focal, row_time, base + 500)
+    rates = [rng.randint(-32000, 32000) for _ in range(3)]
+    beats = []
+    elapsed = 0
+    while elapsed < 500 + 34 * row_time:
+        beats.append((*[model.saturate(r + rng.randint(-3000, 3000), 16)
+                        for r in rates], 64))
+        elapsed += 64
+        if rng.random() < 0.05:
+            rates = [rng.randint(-32000, 32000) for _ in range(3)]
+    return config, beats
 
 
 def case_gyro_ahead_stop():
@@ -448,9 +495,54 @@ def case_memory_test():
     return case
 
 
+# Full-size frame
+# The testbench makes the pixels of the full-size frame itself from the same
+# formula, so that the case keeps only one checksum for each output row.
+
+FULL_WIDTH = 1024
+FULL_HEIGHT = 768
+
+
+def formula_pixel(row, column):
+    return (7 * column + 13 * row + (column ^ row)) & 0xFF
+
+
+def row_crc(pixels):
+    return zlib.crc32(bytes(pixels)) & 0xFFFFFFFF
+
+
+def case_full_frame():
+    """A small frame with a packet, then, after a core reset, one frame of
+    the reset configuration (1024 x 768) without a packet."""
+    case = Case("full_frame", 21)
+    config = frame_config(128, 32, 300, 60, focal=0x0C00, inv_focal=0x5555,
+                          cx=0x0500, cy=0x0120)
+    case.config(config)
+    case.frame(config, noise_image(case.rng, 128, 32))
+
+    # Cut the next frame two pixels into word 3 of row 1, just after a write
+    # to bank 2 (row phase 1, even word); the core reset comes while it waits
+    cut = noise_image(case.rng, 128, 32)
+    case.frame_rows(config, cut, 0, 1)
+    for value in cut[128:128 + 14]:
+        case.beats.append((value, 0, 0))
+    case.gyro = walk(case.rng, 300 + 40 * 60 + 2000, 5000, 500, [64, 80, 96])
+
+    # After the reset, a packet one beat short and stray pixels come first,
+    # and neither may change the reset configuration
+    case.new_segment()
+    case.raw_packet(replace(config, width=256).packet()[:21], 20)
+    case.stray(3)
+    case.full_frame = [(formula_pixel(k // FULL_WIDTH, k % FULL_WIDTH),
+                        int(k == 0), int(k % FULL_WIDTH == FULL_WIDTH - 1))
+                       for k in range(FULL_WIDTH * FULL_HEIGHT)]
+    return case
+
+
 CASES = [case_workload, case_random_handshake, case_config_change,
          case_clamp_edges, case_gyro_ahead_stop, case_reset_core,
-         case_reset_gyro, case_reset_both, case_bad_config, case_memory_test]
+         case_reset_gyro, case_reset_both, case_bad_config, case_memory_test,
+         case_full_frame]
 
 
 # Checks of the generated stimulus
@@ -553,6 +645,20 @@ def generate(case, directory):
         if [frame.config for frame in frames] != case.expected_configs:
             raise SystemExit(f"{case.name}: packets parsed wrongly")
 
+    # Check that the wrapped frame starts apply and rotate their frames
+    if case.wrap_starts:
+        frames, _ = model.parse_input(case.beats)
+        wrapped = frames[-len(case.wrap_starts):]
+        if [frame.config.frame_start for frame in wrapped] != case.wrap_starts:
+            raise SystemExit(f"{case.name}: wrapped frame starts parsed wrongly")
+        for frame, (start, config) in zip(wrapped,
+                                          frame_starts[-len(wrapped):]):
+            size = config.width * config.height
+            output = [beat[0] for beat in expected[start:start + size]]
+            if config.frame_start & 0x8000 and output == frame.pixels:
+                raise SystemExit(f"{case.name}: frame at 0x{config.frame_start:x} "
+                                 "shows no rotation")
+
     pause = (0, 0, 0)
     if case.gyro_stop is not None:
         if totals["fallbacks"] == 0:
@@ -591,6 +697,21 @@ def generate(case, directory):
     meta += triggers
     write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
 
+    # Model the full-size frame as a core reset would leave the block
+    if case.full_frame is not None:
+        results = model.run(case.beats[case.segments[-1]:] + case.full_frame,
+                            Integrator([]), case.entries)
+        config, pixels = results[0]
+        if len(results) != 1 or config != Config():
+            raise SystemExit(f"{case.name}: full frame not in the reset configuration")
+        source = [beat[0] for beat in case.full_frame]
+        changed = sum(a != b for a, b in zip(pixels, source))
+        write_hex(os.path.join(directory, "rows.hex"), 8,
+                  (row_crc(pixels[row * FULL_WIDTH:(row + 1) * FULL_WIDTH])
+                   for row in range(FULL_HEIGHT)), case.entries)
+        print(f"{case.name}: full frame {FULL_WIDTH} x {FULL_HEIGHT}, "
+              f"{changed} pixels differ from the source")
+
     coverage = ", ".join(f"{key} {value}" for key, value in sorted(totals.items())
                          if value)
     print(f"{case.name}: {len(case.beats)} input beats, {frame_count} frames, "
@@ -617,6 +738,7 @@ def main():
         totals = generate(case, os.path.join(arguments.out, case.name))
         if case.name == "clamp_edges":
             for key in ("left_clamps", "right_clamps", "row_top_clamps",
+                        "left_saturations_shown",
                         "row_bottom_clamps", "reciprocal_clamps",
                         "angle_saturations", "numerator_saturations",
                         "position_saturations"):

@@ -167,6 +167,20 @@ def test_frame_period():
     assert frames == []
 
 
+def test_reset_configuration():
+    reset = Config(1024, 768, 0x2000, 0x1800, 0x1000, 0x4000, 0, 0, 0)
+    assert Config() == reset
+    frames, _ = model.parse_input(frame_beats(reset, 6))
+    assert [frame.config for frame in frames] == [reset]
+
+
+def test_column_saturation():
+    # Far left of the frame the column saturates to -2048 pixels
+    assert model.project(-2 ** 30, 2 ** 26, 0x7F00) == -32768
+    assert model.project(-2 ** 29, 2 ** 26, 0x7F00) == -32768
+    assert model.project(-2 ** 27, 2 ** 27, 0x7F00) == 0x7F00 - 8191
+
+
 def main():
     tests = [value for name, value in sorted(globals().items())
              if name.startswith("test_")]
