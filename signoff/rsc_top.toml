@@ -99,12 +99,6 @@ from = ["core_rst_n", "gyro_rst_n"]
 modes = ["mbist"]
 reason = "memory test keeps the functional reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "gyro_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers' first flip-flops take the chain, and the reset pins reach no data pin"
-
 [power]
 mode = "func"
 workload = "test=workload"
