@@ -156,6 +156,17 @@ $(VIEWS_DIR)/fast.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $
 # the equivalence of the placed netlist with the RTL
 ci-flow: synth place equiv
 
+# The README's test command, which CI runs
+# Design, bench, coverage and mutants in sign-off; the flow through scan
+# stitching with its checks and the equivalence of its netlist; the early
+# sign-off of every mode on the placed design; the floorplan and scan check.
+.PHONY: ci
+ci: tools-check
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(THREADS)
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
 # Constraints of every mode before routing
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/constraints/early -j $(THREADS)
