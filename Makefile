@@ -142,11 +142,12 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef \
 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(VIEWS_DIR)/slow.sha256
 	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+	python3 flow/lef_keepout.py $(VIEWS_DIR)/$(TOP).lef $(FLOORPLAN_GEOMETRY)
 
 $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/fast.sha256
 	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
 
-$(VIEWS_DIR)/slow.sha256: $(FINAL_ODB) flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
+$(VIEWS_DIR)/slow.sha256: $(FINAL_ODB) flow/views.tcl flow/lef_keepout.py $(SDC_FUNC) $(SDC_SHARED) FORCE
 	$(content_stamp)
 
 $(VIEWS_DIR)/fast.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
