@@ -81,6 +81,7 @@ all: synth layout views equiv
 
 include flow/flow.mk
 include tools/tools.mk
+include tools/sim.mk
 export FLOORPLAN_ODB SCAN_ODB PLACE_ODB PLACE_DEF PLACE_NETLIST CTS_ODB ROUTE_ODB FINAL_ODB FINAL_DEF FINAL_GDS
 
 .PHONY: rtl-lint bench synth floorplan scan place cts route final layout views equiv
@@ -171,6 +172,17 @@ ci: tools-check
 # Constraints of every mode before routing
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/constraints/early -j $(THREADS)
+
+# Own checks of targets that sign-off does not measure
+# TopMetal2 is the chip's, so the spacing of its wide lines is measured on
+# the final GDS, macros included.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: topmetal2-check final-floorplan-check
+topmetal2-check: $(FINAL_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
+final-floorplan-check: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF)
+signoff-scripts: floorplan-check final-floorplan-check topmetal2-check
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
