@@ -1,7 +1,8 @@
 # Slew, capacitance and fanout repair on the routed design
 
 # Repair the electrical limits on extracted wires
-# Repair before the tree judged one routed net of a repair buffer at 306 fF,
-# over the 300 fF limit of its output at the slow corner.
+# Sign-off reads the slow corner with the extracted capacitance times 1.12,
+# which put a repair buffer's routed net at 306 fF against its 300 fF limit,
+# so the margins here exceed that factor.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin

@@ -125,6 +125,11 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb flow/write_def.tcl
 	INPUT_ODB=$< STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
+# The README's small picture, a committed file made from the final GDS
+.PHONY: readme-picture
+readme-picture: $(FINAL_GDS) flow/small_picture.py
+	$(KLAYOUT_PYTHON) flow/small_picture.py $(FINAL_GDS) doc/images/layout.png
+
 .PHONY: floorplan-picture layout-picture floorplan-check power-grid
 power-grid: $(LAYOUT_DIR)/power_grid.log
 floorplan-picture: $(LAYOUT_DIR)/01_floorplan.png

@@ -88,8 +88,8 @@ set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
 
 # ECO
-set eco_cap_margin 10
-set eco_slew_margin 10
+set eco_cap_margin 20
+set eco_slew_margin 20
 set eco_hold_margin 0.10
 
 # Antennas

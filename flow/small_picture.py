@@ -1,0 +1,53 @@
+"""Small picture of the final layout for the README."""
+import argparse
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Layer numbers of IHP SG13G2
+LAYERS = {
+    "Metal1": ((8, 0), "#b0b0b0"),
+    "Metal5": ((67, 0), "#6080d0"),
+    "TopMetal1": ((126, 0), "#d09040"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gds")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=800)
+    arguments = parser.parse_args()
+
+    # Show the top cell with its instances as frames
+    view = lay.LayoutView()
+    view.load_layout(arguments.gds, True)
+    view.max_hier()
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.clear_layers()
+
+    # Draw the cells' first metal and the two grid layers
+    for name, ((layer, datatype), color) in LAYERS.items():
+        properties = lay.LayerProperties()
+        properties.source = "%d/%d@1" % (layer, datatype)
+        properties.fill_color = int(color[1:], 16)
+        properties.frame_color = int(color[1:], 16)
+        properties.dither_pattern = 0
+        properties.name = name
+        view.insert_layer(view.end_layers(), properties)
+
+    # Write the picture at the die's aspect ratio
+    view.zoom_fit()
+    box = view.active_cellview().layout().top_cell().dbbox()
+    height = int(arguments.width * box.height() / box.width())
+    view.save_image(arguments.png, arguments.width, height)
+    print("small_picture: wrote %s, %d x %d px" % (arguments.png, arguments.width, height))
+
+
+if __name__ == "__main__":
+    main()
