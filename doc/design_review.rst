@@ -22,7 +22,7 @@ First round
      - Poses were written as soon as gyro time covered a group. With 32 rows buffered, group 45 overwrote group 29 while output row 60 still read row 58. At 12 entries it failed even with the gyro only keeping pace.
      - high
      - Correction window S = 2 (ENTRIES - 2) rows; a pose write waits until its entry's old group has left every window in flight, and the gyro FIFO applies backpressure meanwhile.
-     - bench run ``gyro_ahead`` against the model; RTL assertion on pose writes inside a window in flight, active in every run
+     - bench run ``gyro_ahead_stop`` (gyro always valid, pixels at 45%) against the model; RTL assertion on pose writes inside a window in flight, active in every run; the design runs at ENTRIES = 12
    * - DR-2
      - At back-to-back frames, rows of frame n that were still owed were solved with frame n+1's configuration, frame-row indexing aliased the slots, and a gated solver stranded the last anchors.
      - high
@@ -32,22 +32,22 @@ First round
      - Resetting the gyro domain alone moved the write pointer from Gray 1110 to 0000 mid-transfer, and the core side could read seven stale beats.
      - high
      - Each domain's reset state crosses into the other; both pointers stay at zero until both sides are out of reset.
-     - bench run ``resets``: each reset alone in mid-traffic, both together, at the minimum length, from a random start state; sign-off crossings
+     - bench runs ``reset_core``, ``reset_gyro`` and ``reset_both`` (120 ns resets in mid-traffic, 0 to 99 ns after a gyro transfer); random starts in sign-off's gate-level runs; sign-off crossings
    * - DR-4
      - Clock gates closed in reset kept the synchronous reset from the solver's registers, and A_CLK had no edge between a fall of ``mbist_en`` and the next write.
      - medium
      - The synchronized core reset is part of every gate's enable; ``mbist_en`` changes only in core reset, with the BIST enables low around it.
-     - four-state simulation after reset; bench assertion on the BIST enables around each BIST_EN change; bench run ``mbist``
+     - ``make xcheck`` (four states, no unknown control output); bench assertion on the BIST enables around each BIST_EN change; bench run ``memory_test``
    * - DR-5
      - Unsigned 12.4 positions could not hold a source left of or above the frame: a yaw of 2.5 px wrapped anchor 0 to the right edge.
      - medium
      - Signed 12.4 positions and row times, clamped pixel by pixel after interpolation.
-     - bench run ``clamp`` with rotations that map the left and top edges outside the source
+     - bench run ``clamp_edges`` with rotations that map the left and top edges outside the source
    * - DR-6
      - The stopped-gyro fallback fired only with full line buffers, so a gyro that stopped in the last frame left the last rows unsent.
      - medium
      - The fallback also fires once the frame's last row is written or the input has been idle for 2,048 cycles.
-     - bench run ``gyro_stop``: the gyro stops in the last frame, which completes
+     - bench run ``gyro_ahead_stop``: the gyro stops in the last frame, which completes after the idle fallback
    * - DR-7
      - The locked cell count is 64,000, twice the plan.
      - high
@@ -83,17 +83,17 @@ arithmetic, the counters and the flow-control rules.
      - A 128 x 32 frame followed at once by a 1024 x 768 frame: the integrator, still falling back for the first frame's groups, took the second frame's start time, row time and height.
      - high
      - The integrator forms each frame's groups with that frame's bank and starts the next frame only after the last group of the previous one.
-     - bench run ``config_change``; gyro stream slower than the pixels at the frame edge
+     - bench run ``config_change``; the case of a fallback across a frame edge was simulated only in a unit run that is not part of the repository
    * - DR-11
      - Running counts wrapped at different widths: at 12 entries, frame 86's group 0 went into entry 0 while the reader used entry 8.
      - high
      - Rows 16 bits, groups 15 bits, every comparison on a difference; the entry and slot indexes are counters of their own.
-     - RTL review of the counter widths; a long run with ENTRIES = 12 is not yet made
+     - a wrap of the running counts at ENTRIES = 12 was simulated only in a unit run that is not part of the repository; the bench's runs do not reach a wrap
    * - DR-12
      - A row retired when its last fetch was issued. A sink stall of 130 cycles at W = 128 let the input overwrite the slot of a row still to be read.
      - medium
      - A row retires when the read of its last pixel's neighbours is made.
-     - bench run ``random`` with long sink stalls
+     - bench run ``random_handshake`` with random sink stalls
    * - DR-13
      - At W = 128 four slots on a 14-cycle loop leave 0.9 cycle a row, and an 8-entry anchor FIFO starves the resampler once the mapper takes more than 16 cycles.
      - medium
@@ -103,7 +103,7 @@ arithmetic, the counters and the flow-control rules.
      - A gyro reset alone dropped up to four beats while the integrator kept its time, so every later pose was 40 rows off at a row time of 100.
      - medium
      - The integrator restarts gyro time at 0 on a gyro reset, and the sender sends a packet on the new time base.
-     - bench run ``resets``
+     - bench run ``reset_gyro``, which checks every pose after five gyro resets
    * - DR-15
      - With one packet only, the second frame reused the first frame's start time and left uncorrected.
      - medium
@@ -113,7 +113,7 @@ arithmetic, the counters and the flow-control rules.
      - ``mbist_en`` rising one cycle after the reset fell met functional reads still in flight.
      - low
      - ``mbist_en`` changes at least 4 cycles after ``core_rst_n`` falls and 2 before it rises.
-     - bench run ``mbist``, with the bench's own assertion on its stimulus
+     - bench run ``memory_test``, with the bench's own assertion on its stimulus
    * - DR-17
      - ENTRIES = 13 with H = 33 left a gap of about 70 cycles at every frame edge (0.984 px/cycle).
      - low
@@ -123,4 +123,4 @@ arithmetic, the counters and the flow-control rules.
      - A gyro beat offered just after ``core_rst_n`` fell was taken and then flushed.
      - low
      - Stated in the interface: such a beat is taken and dropped.
-     - bench run ``resets``
+     - bench run ``reset_core``, with core resets 0 to 79 ns after a gyro transfer
