@@ -1,8 +1,42 @@
-# Slew, capacitance and fanout repair on the routed design
+# Load repair on the routed design
 
-# Repair the electrical limits on extracted wires
+# Find the drivers over the load limit on extracted wires
 # Sign-off reads the slow corner with the extracted capacitance times 1.12,
-# which put a repair buffer's routed net at 306 fF against its 300 fF limit,
-# so the margins here exceed that factor.
+# which put a repair buffer's routed net at 306 fF against its 300 fF limit.
+# The limit is lowered here to 300 fF / 1.12 less 1%. repair_design on this
+# database judged its own wire estimates and changed some 160 nets, which
+# then cost setup on the memory-test broadcast nets, so only the drivers
+# that extraction shows over the lowered limit are resized. That also takes
+# some large drivers whose own limit is higher, which costs a few upsizes
+# that sign-off does not ask for.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+set_max_capacitance $eco_max_capacitance [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+
+# Give each such driver the next drive strength of its family
+set block [ord::get_db_block]
+set resized 0
+foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+        continue
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+            replace_cell $inst $family$larger
+            puts "eco: $name $master to $family$larger"
+            incr resized
+            break
+        }
+    }
+}
+puts "eco: $resized drivers resized for load"

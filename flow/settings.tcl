@@ -88,9 +88,9 @@ set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
 
 # ECO
-set eco_cap_margin 20
-set eco_slew_margin 20
+set eco_max_capacitance 0.265
 set eco_hold_margin 0.10
+set eco_setup_margin 0.05
 
 # Antennas
 set antenna_margin 10
