@@ -37,7 +37,7 @@ RCX_RULES     = $(PLATFORM)/IHP_rcx_patterns.rules
 export TOP KIT SRAM TECH_LEF CELL_LEF CELL_GDS SRAM_LEF SRAM_GDS RCX_RULES
 export CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_TYP SRAM_LIB_FAST
 
-# Port budget helper of the sign-off command, which the constraints source
+# Port budget procedures of the sign-off command, which the constraints source
 SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export SIGNOFF_HOME
 

@@ -9,7 +9,7 @@ if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Load the sign-off command's port budget helper
+# Load the sign-off command's port budget procedures
 if {![info exists ::env(SIGNOFF_HOME)]} {
     set ::env(SIGNOFF_HOME) [file dirname [file normalize [file join [auto_execok signoff] ..]]]
 }

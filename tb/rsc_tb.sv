@@ -530,7 +530,7 @@ module rsc_tb;
              $realtime, segment, pixel_index, pixel_end, out_index, out_end);
   endtask
 
-  // Wait helpers
+  // Wait tasks
   // Keep inputs that the initial block drives off the rising edge of
   // core_clk, where they would race with the SRAM model's clock mux.
   task automatic leave_rising_edge();
