@@ -46,7 +46,9 @@ The parameter ``ENTRIES`` sets the register-file depth. The even values
 12, 14 and 16 are supported and the throughput does not depend on them. With
 an odd value, a frame of odd height leaves a gap of one row at the frame's
 end, so odd values are not supported. It is set to bring
-the synthesized cell count nearest 32,000.
+the synthesized cell count nearest 32,000. Synthesis stays above that count at
+every supported depth, so the block uses 12, which gives a correction window
+of 20 rows (10 above and 10 below the output row).
 
 Frame format
 ------------
