@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Setup and hold
+are the worst slacks, from sign-off where it ran and otherwise from the
+flow's own extraction at the end of the run. Overflow is global routing's
+count of gcell edges over their adjusted capacity, which all had free
+tracks. DRC is the router's final violation count, and sign-off's DRC where
+it ran. Area is the placed standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 20 9 9 9 12 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - r01
+     - 6110e12
+     - ECO and GDS, no sign-off
+     - -0.24
+     - not recorded
+     - -0.07
+     - not recorded
+     - 0 router
+     - 1.068
+   * - r03
+     - 74fb2ad
+     - sign-off timing and layout
+     - 0.81
+     - 0
+     - -0.022
+     - not recorded
+     - 0 router
+     - 0.847
+   * - r04
+     - f35e748
+     - ECO, flow figures
+     - 0.15
+     - 0
+     - 0.07
+     - not recorded
+     - 0 router
+     - 0.847
+   * - r05
+     - affe18b
+     - ECO, flow figures
+     - 0.15
+     - 0
+     - 0.06
+     - 245 edges
+     - 0 router
+     - 0.841
+   * - r06
+     - affe18b
+     - whole sign-off
+     - 1.108
+     - 0
+     - 0.030
+     - 245 edges
+     - 0 router, 0 sign-off
+     - 0.841
+   * - r07
+     - 2ca5726 to 8167ed6
+     - ECO, flow figures
+     - 0.15
+     - 0
+     - 0.14
+     - 233 edges
+     - 0 router
+     - 0.841
+   * - r08
+     - 8167ed6
+     - whole sign-off
+     - 1.111
+     - 0
+     - 0.126
+     - 233 edges
+     - 0 router, 0 sign-off
+     - 0.843
+
+Records
+-------
+
+* `r01 <r01_first_layout.rst>`_: first layout, 56,622 cells, outline too small
+* `r02 <r02_synthesis_size.rst>`_: cell count by unit over three RTL rounds
+* `r03 <r03_first_signoff.rst>`_: first sign-off of timing and layout
+* `r04 <r04_hold_eco.rst>`_: hold repair in the ECO stage
+* `r05 <r05_outline_freeze.rst>`_: outline frozen at RTL freeze
+* `r06 <r06_signoff_full1.rst>`_: first whole sign-off
+* `r07 <r07_load_eco.rst>`_: load repair in the ECO stage
+* `r08 <r08_signoff_final.rst>`_: sign-off of the final layout
+
+``signoff.csv`` holds the figures of the last run recorded with
+``signoff run --record``.
