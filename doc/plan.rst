@@ -377,8 +377,11 @@ a core reset it stays low for 10 cycles after the synchronized reset falls.
 ``pixel_out_tready`` is registered at the east edge. The output FIFO's fill
 is registered as a stall, which reaches every pipeline enable one cycle later,
 and the FIFO holds what is in flight meanwhile. During a stall the line-buffer
-reads are not made, and each macro keeps its last read data, so the capture
-registers hold too. The solver keeps running until the anchor FIFO behind the
+reads are not made. The capture registers have no enable and follow the
+macros, whose read data changes with the read made in the cycle a stall
+begins, so the pixels selected from a capture are copied into a holding
+register in the cycle after the capture stage advances, and taken from there
+while the stall lasts. The solver keeps running until the anchor FIFO behind the
 mapper is full. That FIFO has 12 entries, and the solver takes a new anchor
 only when the FIFO has room for it and for every anchor in the solver and the
 mapper. The mapper's latency is 12 cycles, so the FIFO never runs dry while
@@ -456,12 +459,15 @@ Modes
    Mode     Constraints                  Clocks                  Held
    =======  ===========================  ======================  ==================================
    func     ``constraints/func.sdc``     core 10 ns, gyro 20 ns  ``scan_en`` = 0, ``mbist_en`` = 0
-   shift    ``constraints/shift.sdc``    both 40 ns              ``scan_en`` = 1, ``mbist_en`` = 0
+   shift    ``constraints/shift.sdc``    both 40 ns              ``mbist_en`` = 0
    mbist    ``constraints/mbist.sdc``    core 10 ns, gyro 20 ns  ``scan_en`` = 0, ``mbist_en`` = 1
    =======  ===========================  ======================  ==================================
 
 Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in every mode, at
-the slow (1.08 V, 125 C) and fast corners with 5% OCV.
+the slow (1.08 V, 125 C) and fast corners with 5% OCV. The shift mode leaves
+``scan_en`` free with its 16 ns port budget, so that its rise before a shift
+and its fall before a capture are timed at every scan flip-flop and every
+clock gate's test enable.
 
 Scan
 ^^^^
