@@ -182,7 +182,12 @@ topmetal2-check: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
-signoff-scripts: floorplan-check final-floorplan-check topmetal2-check
+signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report
+
+# Skew and insertion delay of each clock at each corner
+.PHONY: clock-report
+clock-report: $(FINAL_ODB) flow/clock_report.tcl
+	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
