@@ -124,3 +124,45 @@ arithmetic, the counters and the flow-control rules.
      - low
      - Stated in the interface: such a beat is taken and dropped.
      - bench run ``reset_core``, with core resets 0 to 79 ns after a gyro transfer
+
+Third round
+-----------
+
+A second reading of the plan against the requirements gave five more cases,
+found without running anything. Each was checked against the design as it
+stood.
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-19
+     - The last row of a 768-row frame is interpolated with group 384, which is the next frame's first pose; at an odd height the two frames share a group.
+     - high
+     - Already handled. The second bracketing group is clamped to the frame's last group, and every frame starts on an even running row, so no group serves two frames.
+     - bench run ``config_change`` (heights 45 and 33 with new intrinsics between frames)
+   * - DR-20
+     - A pose falls back to the last rates while the gyro is merely late: after a frame's last row is written the fallback starts at once, and with full line buffers it starts before a beat 100 us away can arrive, so the picture depends on arrival times.
+     - medium
+     - Still open. The fallback waits only for a pose that the next output row needs, but its triggers are the input's state, not the time since the last gyro beat. The planned fix starts the fallback only after no beat has come for longer than the longest beat interval. The extrapolation adds nothing to the integrator's time or angles, so a late beat is not counted twice.
+     - no test yet; listed in the README
+   * - DR-21
+     - The integrator switched banks at the input's start of frame and formed the old frame's last groups with the new frame's intrinsics.
+     - high
+     - Fixed as DR-10.
+     - bench run ``config_change``
+   * - DR-22
+     - The capture register has no enable, so a stall that begins after the next read overwrites a fetched word before the next stage takes it.
+     - high
+     - Already handled. The pixels selected from a capture are copied into a holding register in the cycle after the capture stage advances, and the filter takes them from there while a stall lasts.
+     - bench run ``random_handshake``, whose sink stalls at random, against the model
+   * - DR-23
+     - Every mode held ``scan_en`` by case analysis, so its paths to the scan flip-flops and the clock gates' test enables were never timed.
+     - medium
+     - Fixed. The shift mode leaves ``scan_en`` free with its 16 ns budget.
+     - sign-off timing in shift mode: 50,221 endpoints, 3.58 ns setup and 0.126 ns hold slack
