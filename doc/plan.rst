@@ -502,6 +502,9 @@ clock net, so ``core_clk`` reaches 32 macro clock pins on 16 nets.
 Floorplan
 ---------
 
+The RTL was frozen at commit 74fb2ad with 43,491 cells at synthesis, and the
+outline with it: 3,139.20 x 1,961.82 um, a die area of 6,158,545 um2.
+
 The die is a rectangle 1.6 times as wide as it is high. At RTL freeze its
 size is set so that utilization, standard cells without fill plus macros over
 the core less the PLL keep-out, is 52%. The PLL keep-out is the south-east

@@ -84,10 +84,26 @@ seen to fail once on a bad input:
 | utilization by the 52% rule, keep-out, pin sides, macro strips, chains, layers | `scripts/check_floorplan.py` | `make floorplan-check`, `make final-floorplan-check` |
 | TopMetal2 spacing beside wide lines (TM2.bR) | `scripts/check_topmetal2.py` | `make topmetal2-check` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight | assertions in the RTL, active in every bench run | `make bench` |
+| insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
+## RTL freeze
+
+The RTL was frozen at commit 74fb2ad (43,491 cells at synthesis, `ENTRIES`
+at 12), and no RTL file has changed since. The outline was then sized by the
+52% rule from the placed cell area: 3,139.20 x 1,961.82 um, a die area of
+6,158,545 um2.
+
 ## Open items and weaknesses
+
+* **Gyro fallback timing** (review item DR-20). A pose falls back to the last
+  rates when the next output row waits for it and the input is stalled,
+  idle for 2,048 cycles, or done with the frame. With a gyro whose beats come
+  100 us apart, the poses of a frame's last rows can therefore be
+  extrapolated before their beat arrives, although the gyro is running. The
+  planned fix starts the fallback only after no beat has come for longer
+  than the longest beat interval. No test shows the case yet.
 
 * **Cell count.** Synthesis gives 43,491 cells against the plan's about
   32,000, with `ENTRIES` at its least, 12. Two RTL rounds shared the
