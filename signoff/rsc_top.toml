@@ -96,8 +96,8 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of it
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "gyro_rst_n"]
-modes = ["mbist"]
-reason = "memory test keeps the functional reset synchronizers"
+modes = ["mbist", "shift"]
+reason = "memory test and scan shift keep the functional reset synchronizers"
 
 [power]
 mode = "func"
