@@ -84,6 +84,24 @@ it ran. Area is the placed standard cells without fill.
      - 233 edges
      - 0 router, 0 sign-off
      - 0.843
+   * - r09
+     - d690560
+     - sign-off timing; whole run stopped at a crossings failure
+     - 1.111
+     - 0
+     - 0.126
+     - 233 edges
+     - 0 router
+     - 0.843
+   * - r10
+     - 1dd93e0
+     - whole sign-off
+     - 1.111
+     - 0
+     - 0.126
+     - 233 edges
+     - 0 router, 0 sign-off
+     - 0.843
 
 Records
 -------
@@ -95,7 +113,9 @@ Records
 * `r05 <r05_outline_freeze.rst>`_: outline frozen at RTL freeze
 * `r06 <r06_signoff_full1.rst>`_: first whole sign-off
 * `r07 <r07_load_eco.rst>`_: load repair in the ECO stage
-* `r08 <r08_signoff_final.rst>`_: sign-off of the final layout
+* `r08 <r08_signoff_pass.rst>`_: first passing sign-off
+* `r09 <r09_shift_timing.rst>`_: scan_en timed in shift mode
+* `r10 <r10_signoff_final.rst>`_: sign-off of the final design
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``.

@@ -1,5 +1,5 @@
-Run r08: sign-off of the final layout
-=====================================
+Run r08: first passing sign-off
+===============================
 
 The layout of commit 8167ed6 went through every check of
 ``signoff run signoff/rsc_top.toml --record`` in 51 minutes on 10 cores, and

@@ -10,35 +10,36 @@ line buffers, for the camera SoC's top level.
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Final layout of run r08 (commit 8167ed6): Metal1 in grey, the Metal5 grid
+*Final layout of runs r08 and r10 (made at commit 8167ed6, rebuilt unchanged since): Metal1 in grey, the Metal5 grid
 and wires in blue, the TopMetal1 straps in orange. The eight SRAMs stand in
 two strips with their pins facing the logic channel. The empty south-east
 corner is the chip's PLL.*
 
 ## Status
 
-The final layout (commit 8167ed6, run r08) gives **SIGNOFF PASS** from
+The final design (commit 1dd93e0, run r10) gives **SIGNOFF PASS** from
 `signoff run signoff/rsc_top.toml`, and the project's own checks pass on it.
-Later commits change documents and comments only: a clean clone rebuilds the
-same final DEF, byte for byte. One target of the specification is missed:
-the cell count is 36% above the plan (see Open items). Every figure below is
-from run r08 unless the row says otherwise.
+The RTL has been frozen since commit 74fb2ad, and a clean clone of any later
+commit rebuilds the same final DEF, byte for byte. One target of the
+specification is missed: the cell count is 36% above the plan, and one
+review item stays open (see Open items). Every figure below is from run r10
+unless the row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.111 ns (func, mbist), 5.881 ns (shift at 25 MHz) | r08 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack 0.126 ns, every mode | r08 |
-| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc` and `slack`) | r08 |
-| One output pixel per cycle sustained | 1.000 pixels per cycle over the workload's last frame | r08, bench `workload` |
-| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` on all four ports, held in all eleven bench runs | r08, bench |
-| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r08, bench |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 51.7%; sign-off's whole-core figure 48.7% | r08, `make final-floorplan-check` |
-| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 3,139.20 x 1,961.82 um (1.6001); nothing in the corner | r08, floorplan check |
-| Static IR drop 3% per rail | 0.045% (0.54 mV) inside the block, fed at its TopMetal1 pins | r08 |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r08, `make topmetal2-check` |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r08, `make scan-shift` |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r08 |
-| About 32,000 cells | **43,491 cells at synthesis (missed)**; 52,531 placed with tree, repairs and hold cells | r02, r08 |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.111 ns (func, mbist), 3.577 ns (shift at 25 MHz, `scan_en` timed) | r10 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack 0.126 ns, every mode | r10 |
+| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc` and `slack`) | r10 |
+| One output pixel per cycle sustained | 1.000 pixels per cycle over the workload's last frame | r10, bench `workload` |
+| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` on all four ports, held in all eleven bench runs | r10, bench |
+| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r10, bench |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 51.7%; sign-off's whole-core figure 48.7% | r10, `make final-floorplan-check` |
+| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 3,139.20 x 1,961.82 um (1.6001); nothing in the corner | r10, floorplan check |
+| Static IR drop 3% per rail | 0.045% (0.54 mV) inside the block, fed at its TopMetal1 pins | r10 |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r10, `make topmetal2-check` |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r10, `make scan-shift` |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r10 |
+| About 32,000 cells | **43,491 cells at synthesis (missed)**; 52,531 placed with tree, repairs and hold cells | r02, r10 |
 
 ## Documents
 
