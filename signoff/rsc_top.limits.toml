@@ -67,3 +67,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.999
+
+# outline frozen at RTL freeze, 3,139.20 x 1,961.82 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6158546
