@@ -107,6 +107,33 @@ side, and when the four-word FIFO is full. The integrator reads a beat only
 when it needs a later time than it has, so the FIFO applies backpressure when
 the gyro stream runs ahead of the pixels.
 
+Offer beats at most 100 us apart. A pose that no beat covers yet waits for
+the gyro, and falls back to the last beat's rates only after the gyro FIFO
+has stayed empty on the core side for 16,384 ``core_clk`` cycles (163.84 us,
+the gyro timeout of the specification). A stream within the 100 us limit
+therefore never causes a fallback, and a stopped one never stops the video.
+
+.. table:: Gyro stream and the ports
+
+   ======================================  ================================================
+   Gyro stream                             What you see
+   ======================================  ================================================
+   Beats ahead of the pixels               ``gyro_in_tready`` low while the FIFO is full
+   Beats late, at most 100 us apart        rows wait for their poses, and once the line
+                                           buffers fill ``pixel_in_tready`` stays low until
+                                           the beat arrives; no pose falls back
+   Stream stopped                          ``pixel_in_tready`` low for at most 16,384
+                                           cycles after the last beat reached the core,
+                                           plus one row's passage through the pipeline
+                                           (``W + 256`` cycles with ``pixel_out_tready``
+                                           high); every pose from then on falls back
+                                           as soon as a row waits for it
+   Stream restarts after a fallback        the first new beat clears the timeout and is
+                                           taken for the next pose that needs it; every
+                                           beat counts once, and poses already written
+                                           stay as they are
+   ======================================  ================================================
+
 Where requests meet
 -------------------
 

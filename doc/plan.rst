@@ -177,20 +177,57 @@ point to a normalized source point, is then
 and h22 is 1. All products go through one shared multiplier.
 
 When no beat has reached ``t(g)`` and the FIFO is empty, the integrator
-waits. It forms the pose from the last beat's rates instead (the same formula
-with ``d`` clamped to 65535) when the next output row to issue waits for that
-pose and one of these holds:
+waits. Whether it waits or falls back depends on the gyro stream alone, not
+on the input, and the input waits too once the line buffers fill. The gyro
+sender must offer beats at most 100 us apart, which any gyro that samples at
+10 kHz or faster meets.
 
-* the input is stalled because the line buffers are full,
-* the frame's last row has been written, or
-* no pixel beat has been accepted for 2,048 ``core_clk`` cycles.
+The integrator forms the pose from the last beat's rates instead (the same
+formula with ``d`` clamped to 65535) when both of these hold:
 
-The line buffers count as full when the input's registered row-limit check
-fails. The frame's last row counts as written once the input has placed the
-last pixel of the frame that the integrator is working on. The idle count is
-cleared by every accepted pixel beat, dropped ones included, but not by
-configuration beats, and it stops at its limit. A stopped gyro stream
-therefore degrades the correction, and never stops the video.
+* the next output row to issue waits for that pose, and
+* the core side of the gyro FIFO has held no beat for 16,384 ``core_clk``
+  cycles in a row (the gyro timeout).
+
+A gyro wait counter counts the cycles in which the FIFO is empty on the core
+side. A beat in the FIFO clears it, and the count stops at 16,384. It is
+cleared by the core reset and counts during a gyro reset, which empties the
+FIFO.
+
+.. table:: Gyro timeout
+
+   ===========================================  ===============  ===============
+   Item                                         Time             ``core_clk``
+   ===========================================  ===============  ===============
+   Longest beat interval at the port            100 us           10,000 cycles
+   Sender jitter and clock tolerance, 25%       25 us            2,500 cycles
+   FIFO crossing (three ``gyro_clk`` and        0.1 us           10 cycles
+   three ``core_clk`` edges), rounded up
+   Sum                                          125.1 us         12,510 cycles
+   Timeout, the next power of two               163.84 us        16,384 cycles
+   ===========================================  ===============  ===============
+
+A sender within these limits therefore never makes a pose fall back, however
+its beats fall against the rows, at the frame's last rows and with the line
+buffers full as well. Once the stream stops, the first waiting pose falls
+back at most 16,384 cycles after the last beat reached the core, and every
+later pose falls back as soon as the next row waits for it, because the
+count stays at its limit. A stopped gyro stream therefore degrades the
+correction, and never stops the video.
+
+A fallback pose changes nothing in the integrator's state: the current beat,
+its end time and the angles stay as they were. A beat that arrives after a
+fallback clears the counter and is taken in the usual way for the first
+group whose time lies past the current beat, so every beat adds its rates
+and its delta exactly once and no time is counted twice. A pose once
+written is never formed again, so the groups that fell back keep their
+extrapolated poses. Where the FIFO holds a beat in the cycle in which the
+fallback would start, the beat is taken and no fallback is made.
+
+The timeout answers a stopped stream only. A stream whose beats keep coming
+but whose time lags the rows (a sender whose clock runs slow, or a
+``frame_start`` set later than the rows' real gyro times) holds the rows,
+and with them the input, until gyro time covers them.
 
 Row-time solver
 ---------------

@@ -4,6 +4,14 @@ from dataclasses import dataclass, field, replace
 
 ENTRIES = 12
 
+# Gyro stream limits
+# A sender offers beats at most GYRO_BEAT_CYCLES apart. A pose that no beat
+# covers falls back to the last rates only once the FIFO has been empty on
+# the core side for GYRO_TIMEOUT_CYCLES, so a sender within the limit never
+# causes a fallback.
+GYRO_BEAT_CYCLES = 10000
+GYRO_TIMEOUT_CYCLES = 16384
+
 MASK32 = 0xFFFFFFFF
 
 
@@ -126,7 +134,11 @@ class Integrator:
     """Beat-by-beat integrator; beats after `available` never arrive.
 
     A time before the current beat's start takes that start, since the beats
-    before it are gone. A time past the last beat extrapolates its rates.
+    before it are gone. A time past the last beat extrapolates its rates and
+    leaves the integrator's state as it was, so a beat that arrives later
+    still counts once. `available` is the number of beats that had reached
+    the block when the gyro timeout ran out, which a case sets for each frame
+    through run(arrivals=...).
     """
 
     def __init__(self, beats, available=None):
@@ -333,17 +345,22 @@ def output_beats(config, pixels):
         yield value, user, last
 
 
-def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None):
+def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
+        arrivals=None):
     """Return (config, output pixels) for each complete input frame.
 
     `restarts` maps a frame index to the gyro stream that a gyro reset starts
-    before the first group of that frame.
+    before the first group of that frame. `arrivals` maps a frame index to
+    the number of beats that had arrived when that frame's poses were
+    formed, for a stream that stops and starts again.
     """
     frames, _ = parse_input(beats)
     results = []
     for index, frame in enumerate(frames):
         if restarts and index in restarts:
             integrator.restart(restarts[index])
+        if arrivals and index in arrivals:
+            integrator.available = arrivals[index]
         poses = frame_poses(frame.config, integrator, stats)
         results.append((frame.config,
                         correct_frame(frame, poses, entries, stats)))
