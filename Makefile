@@ -184,6 +184,14 @@ final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
 signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report
 
+# Registers that drive no functional logic, in the synthesized and the
+# final netlist
+.PHONY: dead-registers
+dead-registers: $(SYNTH_NETLIST) $(FINAL_NETLIST) scripts/dead_registers.py
+	python3 scripts/dead_registers.py $(SYNTH_NETLIST) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+	python3 scripts/dead_registers.py $(FINAL_NETLIST) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+signoff-scripts: dead-registers
+
 # Skew and insertion delay of each clock at each corner
 .PHONY: clock-report
 clock-report: $(FINAL_ODB) flow/clock_report.tcl

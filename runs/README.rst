@@ -116,6 +116,7 @@ Records
 * `r08 <r08_signoff_pass.rst>`_: first passing sign-off
 * `r09 <r09_shift_timing.rst>`_: scan_en timed in shift mode
 * `r10 <r10_signoff_final.rst>`_: sign-off of the final design
+* `r11 <r11_dead_registers.rst>`_: registers that drive no functional logic
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``.
