@@ -181,13 +181,50 @@ Group bookkeeping
 poses written (15 bits, wrapping, the next group to write). Every test between
 group counts, or between row counts, is made on their difference. ``frame_control`` gives it
 ``group_limit``, the first running group that it may not write yet, and
-``pose_fallback``, which is high while a fallback condition holds.
+``pose_fallback``, which lets the integrator extrapolate the pose that it
+is working on (see the gyro timeout below).
 ``gyro_fifo`` passes its synchronized copy of the gyro reset to the
 integrator as ``gyro_reset_core``, which restarts gyro time.
 
 ``pixel_input`` reports ``rows_written``, the running row count of completed
 rows, and frame_control gives it ``row_limit``, the first running row that it
 may not write.
+
+Gyro timeout
+------------
+
+``frame_control`` takes ``gyro_beat_valid``, the valid of the gyro FIFO's
+read side, which is also the integrator's ``beat_valid``. It counts the
+cycles in which the FIFO holds no beat and raises ``pose_fallback`` once
+the count has reached the timeout of 16,384 cycles.
+
+.. table:: Fallback registers in ``frame_control``
+
+   ===================  =====  ====================================================
+   Register             Bits   Meaning
+   ===================  =====  ====================================================
+   ``gyro_wait_count``  15     cycles with ``gyro_beat_valid`` low, cleared by a
+                               beat and by ``core_reset``, held at 16,384
+   ``pose_fallback``    1      count at 16,384 while the next row to issue waits
+                               for a pose (``info_ready`` high, ``poses_ready``
+                               low), one cycle later
+   ===================  =====  ====================================================
+
+The count runs on during a gyro reset, because the flushed read side shows
+no beat. After the stream stops, the integrator sees ``pose_fallback`` at
+the earliest 16,386 cycles after the last cycle in which the FIFO held a
+beat: 16,384 empty cycles, then one cycle each for the count and for
+``pose_fallback``.
+
+``pose_fallback`` is held low in the cycle after a pose write. Note that
+``poses_ready`` counts a new pose only one cycle after the write, so without
+this the integrator would extrapolate the group after the one that the row
+waits for as well.
+
+The integrator tests ``beat_valid`` before ``pose_fallback`` in its CHECK
+state, so a beat that is in the FIFO in the cycle in which a fallback could
+start is taken instead. A fallback pose leaves the current beat, its end time
+and the angles as they were.
 
 Line-buffer read side
 ---------------------

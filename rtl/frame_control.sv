@@ -7,10 +7,7 @@ module frame_control #(
   input  logic                  core_reset,
 
   input  logic                  frame_start,
-  input  logic                  frame_end,
-  input  logic                  pixel_beat,
   input  logic                  pixel_stored,
-  input  logic                  input_blocked,
   input  logic [15:0]           row_running,
   input  logic [3:0]            row_entry,
   input  logic [15:0]           rows_written,
@@ -26,7 +23,7 @@ module frame_control #(
 
   input  logic                  pose_write,
   input  logic [14:0]           groups_written,
-  input  logic                  integrator_tag,
+  input  logic                  gyro_beat_valid,
   output logic [14:0]           group_limit,
   output logic                  pose_fallback,
 
@@ -45,11 +42,10 @@ module frame_control #(
 );
 
   localparam int HALF_WINDOW = ENTRIES - 2;
-  localparam int IDLE_CYCLES = 2048;
+  localparam int GYRO_TIMEOUT = 16384;
 
   logic [1:0]  frame_valid;
-  logic [1:0]  input_done;
-  logic [11:0] idle_count;
+  logic [14:0] gyro_wait_count;
 
   logic        issue_tag;
   logic [9:0]  issue_v;
@@ -82,20 +78,15 @@ module frame_control #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       frame_valid <= '0;
-      input_done <= '0;
       input_tag <= 1'b0;
       ctx_row_base <= '0;
       ctx_entry_base <= '0;
     end else begin
       if (frame_start) begin
         frame_valid[input_tag] <= 1'b1;
-        input_done[input_tag] <= 1'b0;
         ctx_row_base[input_tag] <= row_running;
         ctx_entry_base[input_tag] <= row_entry;
         input_tag <= !input_tag;
-      end
-      if (frame_end) begin
-        input_done[!input_tag] <= 1'b1;
       end
       if (row_retired && retired_last_row) begin
         frame_valid[retired_tag] <= 1'b0;
@@ -235,23 +226,25 @@ module frame_control #(
     end
   end
 
-  // Let poses fall back to the last rates when the input cannot help
-  // The fallback serves only a pose that the next row to issue waits for.
-  // A gyro stream that merely lags then never gets its poses extrapolated.
+  // Count the cycles without a gyro beat in the FIFO
   always_ff @(posedge core_clk) begin
-    if (core_reset || pixel_beat) begin
-      idle_count <= '0;
-    end else if (idle_count != 12'(IDLE_CYCLES)) begin
-      idle_count <= idle_count + 12'd1;
+    if (core_reset || gyro_beat_valid) begin
+      gyro_wait_count <= '0;
+    end else if (gyro_wait_count != 15'(GYRO_TIMEOUT)) begin
+      gyro_wait_count <= gyro_wait_count + 15'd1;
     end
   end
 
+  // Let a pose that the next row waits for fall back after the gyro timeout
+  // Hold the flag low in the cycle after a pose write, because poses_ready
+  // does not count that pose yet and the integrator would extrapolate the
+  // next group as well.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       pose_fallback <= 1'b0;
     end else begin
-      pose_fallback <= info_ready && !poses_ready
-                       && (input_blocked || input_done[integrator_tag] || (idle_count == 12'(IDLE_CYCLES)));
+      pose_fallback <= info_ready && !poses_ready && !pose_write
+                       && (gyro_wait_count == 15'(GYRO_TIMEOUT));
     end
   end
 
@@ -282,5 +275,25 @@ module frame_control #(
     pose_write ->
       (rows_in_flight == 2'd0 || $signed(groups_written - 15'(ENTRIES) - flight_lo_first[15:1]) < 0)
       && (rows_in_flight != 2'd2 || $signed(groups_written - 15'(ENTRIES) - flight_lo_second[15:1]) < 0));
+
+`ifndef SYNTHESIS
+  // Gyro wait count cleared by a beat and held at the timeout
+  a_wait_cleared_by_beat: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    $past(gyro_beat_valid) -> gyro_wait_count == '0);
+
+  a_wait_counts_empty: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    $past(!core_reset && !gyro_beat_valid && gyro_wait_count != 15'(GYRO_TIMEOUT))
+      -> gyro_wait_count == $past(gyro_wait_count) + 15'd1);
+
+  a_wait_at_most_timeout: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    gyro_wait_count <= 15'(GYRO_TIMEOUT));
+
+  // Fallback only after the timeout and only for a pose still missing
+  a_fallback_after_timeout: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    pose_fallback -> $past(gyro_wait_count) == 15'(GYRO_TIMEOUT));
+
+  a_fallback_pose_missing: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
+    pose_fallback -> !poses_ready);
+`endif
 
 endmodule

@@ -20,7 +20,6 @@ module gyro_integrator #(
 
   input  logic [14:0]           group_limit,
   input  logic                  pose_fallback,
-  output logic                  integrator_tag,
   output logic [14:0]           groups_written,
 
   output logic                  write_enable,
@@ -39,6 +38,7 @@ module gyro_integrator #(
   } state_t;
 
   state_t state;
+  logic        integrator_tag;
   logic [3:0]  step;
   logic [1:0]  frames_pending;
   logic [8:0]  group;

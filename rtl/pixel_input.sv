@@ -22,10 +22,7 @@ module pixel_input #(
   output logic        config_last,
 
   output logic        frame_start,
-  output logic        frame_end,
-  output logic        pixel_beat,
   output logic        pixel_stored,
-  output logic        input_blocked,
   output logic [15:0] row_running,
   output logic [3:0]  row_entry,
   output logic [15:0] rows_written,
@@ -43,6 +40,8 @@ module pixel_input #(
   logic [1:0]  beat_user;
   logic        beat_last;
 
+  logic        pixel_beat;
+  logic        frame_end;
   logic        in_frame;
   logic [10:0] column;
   logic [9:0]  row;
@@ -196,10 +195,8 @@ module pixel_input #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       pixel_in_tready <= 1'b0;
-      input_blocked <= 1'b0;
     end else begin
       pixel_in_tready <= (ready_delay == '0) && limit_ok && frame_ok;
-      input_blocked <= !limit_ok;
     end
   end
 

@@ -51,10 +51,7 @@ module rsc_top #(
   logic [7:0]  config_data;
   logic        config_last;
   logic        frame_start;
-  logic        frame_end;
-  logic        pixel_beat;
   logic        pixel_stored;
-  logic        input_blocked;
   logic [15:0] row_running;
   logic [3:0]  row_entry;
   logic [15:0] rows_written;
@@ -90,7 +87,6 @@ module rsc_top #(
   logic        gyro_reset_core;
   logic [14:0] group_limit;
   logic        pose_fallback;
-  logic        integrator_tag;
   logic [14:0] groups_written;
   logic        pose_write_enable;
   logic [3:0]  pose_write_entry;
@@ -173,10 +169,7 @@ module rsc_top #(
     .config_data     (config_data),
     .config_last     (config_last),
     .frame_start     (frame_start),
-    .frame_end       (frame_end),
-    .pixel_beat      (pixel_beat),
     .pixel_stored    (pixel_stored),
-    .input_blocked   (input_blocked),
     .row_running     (row_running),
     .row_entry       (row_entry),
     .rows_written    (rows_written),
@@ -210,10 +203,7 @@ module rsc_top #(
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .frame_start      (frame_start),
-    .frame_end        (frame_end),
-    .pixel_beat       (pixel_beat),
     .pixel_stored     (pixel_stored),
-    .input_blocked    (input_blocked),
     .row_running      (row_running),
     .row_entry        (row_entry),
     .rows_written     (rows_written),
@@ -227,7 +217,7 @@ module rsc_top #(
     .ctx_last_group   (ctx_last_group),
     .pose_write       (pose_write_enable),
     .groups_written   (groups_written),
-    .integrator_tag   (integrator_tag),
+    .gyro_beat_valid  (gyro_beat_valid),
     .group_limit      (group_limit),
     .pose_fallback    (pose_fallback),
     .anchor_valid     (anchor_valid),
@@ -272,7 +262,6 @@ module rsc_top #(
     .ctx_last_group  (ctx_last_group),
     .group_limit     (group_limit),
     .pose_fallback   (pose_fallback),
-    .integrator_tag  (integrator_tag),
     .groups_written  (groups_written),
     .write_enable    (pose_write_enable),
     .write_entry     (pose_write_entry),
