@@ -122,9 +122,11 @@ therefore never causes a fallback, and a stopped one never stops the video.
    Beats late, at most 100 us apart        rows wait for their poses, and once the line
                                            buffers fill ``pixel_in_tready`` stays low until
                                            the beat arrives; no pose falls back
-   Stream stopped                          ``pixel_in_tready`` low for at most 16,384
-                                           cycles after the last beat reached the core,
-                                           plus one row's passage through the pipeline
+   Stream stopped                          the first fallback starts 16,386 cycles after
+                                           the FIFO last held a beat; ``pixel_in_tready``
+                                           is low for at most that time after the FIFO
+                                           last held a beat, plus one row's passage
+                                           through the pipeline
                                            (``W + 256`` cycles with ``pixel_out_tready``
                                            high); every pose from then on falls back
                                            as soon as a row waits for it

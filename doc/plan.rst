@@ -209,8 +209,9 @@ FIFO.
 
 A sender within these limits therefore never makes a pose fall back, however
 its beats fall against the rows, at the frame's last rows and with the line
-buffers full as well. Once the stream stops, the first waiting pose falls
-back at most 16,384 cycles after the last beat reached the core, and every
+buffers full as well. Once the stream stops, the first waiting pose starts
+to fall back 16,386 cycles after the last cycle in which the FIFO held a beat
+(16,384 empty cycles, then the counter's and the flag's registers), and every
 later pose falls back as soon as the next row waits for it, because the
 count stays at its limit. A stopped gyro stream therefore degrades the
 correction, and never stops the video.
