@@ -107,7 +107,10 @@ side, and when the four-word FIFO is full. The integrator reads a beat only
 when it needs a later time than it has, so the FIFO applies backpressure when
 the gyro stream runs ahead of the pixels.
 
-Offer beats at most 100 us apart. A pose that no beat covers yet waits for
+Offer beats at most 100 us apart and at most 25 us after their end time,
+keep gyro time in step with real time while ``gyro_in_tready`` is low, and
+follow the other rules for the sender in the specification. A pose that no
+beat covers yet waits for
 the gyro, and falls back to the last beat's rates only after the gyro FIFO
 has stayed empty on the core side for 16,384 ``core_clk`` cycles (163.84 us,
 the gyro timeout of the specification). A stream within the 100 us limit
@@ -150,6 +153,10 @@ Where requests meet
    Pose write of a group whose entry holds a        the write waits, and the gyro FIFO
    group still inside a window in flight            fills and holds ``gyro_in_tready`` low
    FIFO write and read in one cycle                 both happen; order is by the pointers
+   Gyro beat reaching the core side in the cycle    the order is free: the pose either falls
+   in which the gyro timeout runs out (a beat       back or is formed from the beat, and
+   offered within about one ``gyro_clk`` and two    either pose is correct; a beat in the
+   ``core_clk`` cycles of it)                       FIFO one cycle earlier always wins
    Pixel and configuration byte for the same        configuration beats never use a line-
    start of frame                                   buffer slot; the packet applies from the
                                                     start of frame that follows it
@@ -176,11 +183,18 @@ Resets
                       unless a packet comes first.
    ``gyro_rst_n``     ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles. The
                       FIFO's beats are dropped and the integrator restarts gyro time at
-                      0. The pixel side goes on, and a pose that waits for gyro data
-                      falls back as in the specification. Send a configuration packet
-                      whose ``frame_start`` counts from the reset before the next frame.
+                      0 once. The pixel side goes on. Poses of frames that started
+                      before the reset and were not yet formed take the held angles at
+                      once, and a pose that waits for gyro data falls back after the
+                      gyro timeout, also while the reset is held. Send a configuration
+                      packet whose ``frame_start`` counts from the reset before the
+                      next frame.
    Both               As ``core_rst_n``.
    =================  =====================================================================
+
+After a core reset, start the gyro sender's time count again before the next
+configuration packet, for example by asserting ``gyro_rst_n`` together with or
+after ``core_rst_n``.
 
 Each reset must be held low for at least 120 ns (6 ``gyro_clk`` cycles). A
 transfer offered in the first cycle after ``tready`` rises again is taken.

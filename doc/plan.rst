@@ -131,12 +131,23 @@ beat ``i`` ends at gyro time ``T(i) = T(i-1) + delta(i)``, and its rates hold
 from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset,
 and until the first beat the integrator holds a beat that ends at time 0 with
 all rates 0. A gyro reset alone flushes the FIFO, which can drop beats, so the
-integrator restarts gyro time at 0 when it sees the synchronized reset and
-keeps its angles ``A``. Its current beat is then one that ends at time 0 with
-all rates 0. The restart is made between two groups. The
-sender restarts its own time count with the reset and sends a configuration
-packet whose ``frame_start`` counts from it. Frames configured before the
-gyro reset are corrected with poses taken on the old time base.
+integrator restarts gyro time at 0 once for each gyro reset, at the first
+group boundary after the synchronized reset rises. It keeps the angles at the
+start of its current beat, ``A(i-1)``, so the rotation of that beat is
+dropped with the FIFO's beats. Its current beat is then one that ends at
+time 0 with all rates 0. While the reset is held, the integrator runs as with
+a stopped stream, so poses fall back after the gyro timeout.
+
+The sender restarts its own time count with the reset and sends a
+configuration packet whose ``frame_start`` counts from it. The groups of a
+frame whose start the input took before the restart lie on the old time
+base, which the new beats never reach. Those formed before the restart use
+the old beats. The rest are formed at once from the held angles, without
+waiting for a beat, and the frame then shows no rotation after the restart.
+
+A core reset restarts gyro time as well, and the FIFO's beats are dropped.
+The sender must then start its time count again before the next packet, for
+example by asserting ``gyro_rst_n`` together with or after ``core_rst_n``.
 
 The integrator keeps the angle ``A(i) = A(i-1) + rate(i) x delta(i)`` for each
 axis, modulo 2^32. The angle at time ``t`` inside beat ``i`` is
@@ -177,10 +188,22 @@ point to a normalized source point, is then
 and h22 is 1. All products go through one shared multiplier.
 
 When no beat has reached ``t(g)`` and the FIFO is empty, the integrator
-waits. Whether it waits or falls back depends on the gyro stream alone, not
-on the input, and the input waits too once the line buffers fill. The gyro
-sender must offer beats at most 100 us apart, which any gyro that samples at
-10 kHz or faster meets.
+waits. Whether it falls back depends on the gyro stream and on the next
+output row, not on the input, and the input waits too once the line buffers
+fill. The gyro sender must meet these rules:
+
+* beats are offered at most 100 us apart, which any gyro that samples at
+  10 kHz or faster meets, and each beat at most 25 us after its end time;
+* gyro time follows real time across backpressure, so a sender queues its
+  samples while ``gyro_in_tready`` is low (between frames the integrator
+  takes no beat, and the FIFO fills in four beats), and a gap is sent as
+  beats of at most 65,535 time units each;
+* ``frame_start`` is the gyro time at which row 0 is read, and where the
+  sensor and the gyro run from separate clocks a packet comes with every
+  frame, so that ``frame_period`` does not drift.
+
+The time across a gyro reset counts towards the 100 us, so a reset held
+longer than that can make poses fall back.
 
 The integrator forms the pose from the last beat's rates instead (the same
 formula with ``d`` clamped to 65535) when both of these hold:
@@ -200,7 +223,8 @@ FIFO.
    Item                                         Time             ``core_clk``
    ===========================================  ===============  ===============
    Longest beat interval at the port            100 us           10,000 cycles
-   Sender jitter and clock tolerance, 25%       25 us            2,500 cycles
+   Sender latency, or jitter and clock          25 us            2,500 cycles
+   tolerance, 25%
    FIFO crossing (three ``gyro_clk`` and        0.1 us           10 cycles
    three ``core_clk`` edges), rounded up
    Sum                                          125.1 us         12,510 cycles
@@ -226,9 +250,20 @@ extrapolated poses. Where the FIFO holds a beat in the cycle in which the
 fallback would start, the beat is taken and no fallback is made.
 
 The timeout answers a stopped stream only. A stream whose beats keep coming
-but whose time lags the rows (a sender whose clock runs slow, or a
-``frame_start`` set later than the rows' real gyro times) holds the rows,
-and with them the input, until gyro time covers them.
+but whose time lags the rows (a sender that breaks the rules above, a clock
+that runs slow, or a ``frame_start`` set later than the rows' real gyro
+times) holds the rows, and with them the input, until gyro time covers them.
+No fallback bounds that wait.
+
+With a sender within the rules, a row waits at most for one beat interval
+and the sender's latency after its last source row was read. The input is
+held only when that is longer than the 10 row periods by which the line
+buffers can run ahead of the rows in flight, that is when
+``10 x row period < 100 us + 25 us + the block's delay`` (about 2 us). At
+1024 pixels a row and one pixel a cycle the row period is 10.24 us, and a
+sender with little latency is never held. Narrower rows at the same pixel
+rate are held for the difference in each beat interval, so the sensor side
+must buffer those pixels, or the gyro must sample faster.
 
 Row-time solver
 ---------------
@@ -432,8 +467,9 @@ enabled for a write to that bank, in memory test and in reset.
 Throughput
 ----------
 
-With the source always valid and the sink always ready, the output sends one
-pixel per cycle across the rows of a frame, with no gap at a row's end. The
+With the source always valid, the sink always ready and the poses written
+before the rows need them, the output sends one pixel per cycle across the
+rows of a frame, with no gap at a row's end. The
 solver needs ``4 (W/16 + 1) / W`` iterations a cycle, 0.281 at ``W = 128``. An
 ``L``-cycle loop with four slots gives ``4 / L``, which is enough for every
 supported width while ``L`` is 14 or less.

@@ -152,16 +152,24 @@ class Integrator:
         self.rates = [0, 0, 0]
         self.fallbacks = 0
         self.exact_ends = 0
+        self.held_frames = 0
 
-    def restart(self, beats):
-        """Gyro reset: time starts again at 0, with rates 0 and the angles kept."""
+    def restart(self, beats, old_frames=0):
+        """Gyro reset: time starts again at 0 with rates 0.
+
+        The angles at the start of the current beat are kept, so its rotation
+        is dropped. The next `old_frames` frames, counting the one in progress,
+        started on the old time base and take the kept angles for every group
+        that is left.
+        """
         self.beats = beats
         self.available = len(beats)
         self.index = 0
         self.start_time = 0
         self.end_time = 0
-        self.start_angle = list(self.end_angle)
+        self.end_angle = list(self.start_angle)
         self.rates = [0, 0, 0]
+        self.held_frames = old_frames
 
     def _next_beat(self):
         if self.index < self.available:
@@ -179,6 +187,8 @@ class Integrator:
         return True
 
     def angle(self, time):
+        if self.held_frames:
+            return list(self.start_angle)
         while signed(self.end_time - time, 32) < 0:
             if not self._next_beat():
                 self.fallbacks += 1
@@ -206,16 +216,25 @@ def pose(config, reference, angle, stats=None):
     return (h00, h01, h02, h10, h11, h12, h20, h21)
 
 
-def frame_poses(config, integrator, stats=None):
+def frame_poses(config, integrator, stats=None, restart=None):
+    """Poses of one frame's groups.
+
+    `restart` is (group, beats, old_frames) for a gyro reset that restarts
+    the integrator ahead of that group.
+    """
     groups = (config.height + 1) // 2
     poses = []
     reference = None
     for g in range(groups):
+        if restart and g == restart[0]:
+            integrator.restart(restart[1], restart[2])
         time = (config.frame_start + 2 * g * config.row_time) & MASK32
         angle = integrator.angle(time)
         if reference is None:
             reference = angle
         poses.append(pose(config, reference, angle, stats))
+    if integrator.held_frames:
+        integrator.held_frames -= 1
     return poses
 
 
@@ -350,18 +369,24 @@ def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
     """Return (config, output pixels) for each complete input frame.
 
     `restarts` maps a frame index to the gyro stream that a gyro reset starts
-    before the first group of that frame. `arrivals` maps a frame index to
-    the number of beats that had arrived when that frame's poses were
-    formed, for a stream that stops and starts again.
+    before the first group of that frame, when no frame is left on the old
+    time base. For a reset inside a frame, or with frames of the old base
+    still to come, it maps the frame index to (group, stream, old_frames).
+    `arrivals` maps a frame index to the number of beats that had arrived
+    when that frame's poses were formed, for a stream that stops and starts
+    again.
     """
     frames, _ = parse_input(beats)
     results = []
     for index, frame in enumerate(frames):
+        restart = None
         if restarts and index in restarts:
-            integrator.restart(restarts[index])
+            restart = restarts[index]
+            if not isinstance(restart, tuple):
+                restart = (0, restart, 0)
         if arrivals and index in arrivals:
             integrator.available = arrivals[index]
-        poses = frame_poses(frame.config, integrator, stats)
+        poses = frame_poses(frame.config, integrator, stats, restart)
         results.append((frame.config,
                         correct_frame(frame, poses, entries, stats)))
     return results

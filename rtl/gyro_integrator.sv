@@ -75,6 +75,9 @@ module gyro_integrator #(
   logic        frame_done;
   logic        restart_pending;
   logic        restart;
+  logic        gyro_reset_seen;
+  logic [1:0]  old_frames;
+  logic        old_base;
 
   function automatic logic [15:0] sat16(input logic signed [33:0] value);
     if (value > 34'sd32767) begin
@@ -90,18 +93,39 @@ module gyro_integrator #(
   assign group_allowed = $signed(groups_written - group_limit) < 0;
   assign beat_covers = $signed(time_end - group_time) >= 0;
   assign frame_done = group == ctx_last_group[integrator_tag];
-  assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending;
+  assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending && !old_base;
 
-  // Restart gyro time after a gyro reset, between two groups only
+  // Restart gyro time once for each gyro reset, between two groups only
+  // The restart follows the reset's first cycle, so that poses can fall back
+  // while a long gyro reset is held.
   assign restart = restart_pending && (state == IDLE || state == CHECK);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       restart_pending <= 1'b0;
-    end else if (gyro_reset) begin
-      restart_pending <= 1'b1;
+      gyro_reset_seen <= 1'b0;
+    end else begin
+      gyro_reset_seen <= gyro_reset;
+      if (gyro_reset && !gyro_reset_seen) begin
+        restart_pending <= 1'b1;
+      end else if (restart) begin
+        restart_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Count the frames whose start came before the restart
+  // Their groups lie on the old time base, which the new beats never reach,
+  // so they take the held angles at once.
+  assign old_base = old_frames != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      old_frames <= '0;
     end else if (restart) begin
-      restart_pending <= 1'b0;
+      old_frames <= frames_pending + 2'(state == CHECK);
+    end else if (state == WRITE && frame_done && old_base) begin
+      old_frames <= old_frames - 2'd1;
     end
   end
 
@@ -204,7 +228,7 @@ module gyro_integrator #(
             time_end <= '0;
             rate <= '0;
           end else if (group_allowed) begin
-            if (beat_covers) begin
+            if (beat_covers || old_base) begin
               state <= COMPUTE;
             end else if (beat_valid) begin
               state <= ADVANCE;

@@ -102,9 +102,20 @@ def test_integrator_restart():
     integrator = Integrator([(100, 0, 0, 50)])
     assert integrator.angle(50)[0] == 5000
     integrator.restart([(-10, 0, 0, 20)])
-    assert integrator.angle(0)[0] == 5000
+    assert integrator.angle(0)[0] == 0
+    assert integrator.angle(10)[0] == -100 & model.MASK32
+    assert integrator.angle(20)[0] == -200 & model.MASK32
+
+
+def test_integrator_restart_old_base():
+    integrator = Integrator([(100, 0, 0, 50), (7, 0, 0, 50)])
+    assert integrator.angle(60)[0] == 5070
+    integrator.restart([(-10, 0, 0, 20)], old_frames=1)
+    assert integrator.angle(1000)[0] == 5000
+    assert integrator.angle(5)[0] == 5000
+    assert integrator.index == 0
+    integrator.held_frames = 0
     assert integrator.angle(10)[0] == 4900
-    assert integrator.angle(20)[0] == 4800
 
 
 def test_integrator_fallback():
