@@ -46,8 +46,8 @@ First round
    * - DR-6
      - The stopped-gyro fallback fired only with full line buffers, so a gyro that stopped in the last frame left the last rows unsent.
      - medium
-     - The fallback also fires once the frame's last row is written or the input has been idle for 2,048 cycles.
-     - bench run ``gyro_ahead_stop``: the gyro stops in the last frame, which completes after the idle fallback
+     - The fallback also fired once the frame's last row was written or the input had been idle for 2,048 cycles. DR-20 replaced these triggers by the gyro timeout, which serves the last frame as well.
+     - bench run ``gyro_ahead_stop``: the gyro stops in the last frame, which completes after the gyro timeout
    * - DR-7
      - The locked cell count is 64,000, twice the plan.
      - high
@@ -149,8 +149,8 @@ stood.
    * - DR-20
      - A pose falls back to the last rates while the gyro is merely late: after a frame's last row is written the fallback starts at once, and with full line buffers it starts before a beat 100 us away can arrive, so the picture depends on arrival times.
      - medium
-     - Still open. The fallback waits only for a pose that the next output row needs, but its triggers are the input's state, not the time since the last gyro beat. The planned fix starts the fallback only after no beat has come for longer than the longest beat interval. The extrapolation adds nothing to the integrator's time or angles, so a late beat is not counted twice.
-     - no test yet; listed in the README
+     - Fixed. A pose falls back only when the next output row waits for it and the gyro FIFO has held no beat on the core side for 16,384 cycles, the gyro timeout derived from a longest beat interval of 100 us. The input's state starts no fallback. The extrapolation adds nothing to the integrator's time or angles, so a late beat is not counted twice. The fourth round below reviewed the changed rule.
+     - bench runs ``gyro_on_time``, ``gyro_late``, ``gyro_stop_restart`` and ``gyro_ahead_stop`` against the model
    * - DR-21
      - The integrator switched banks at the input's start of frame and formed the old frame's last groups with the new frame's intrinsics.
      - high
@@ -166,3 +166,80 @@ stood.
      - medium
      - Fixed. The shift mode leaves ``scan_en`` free with its 16 ns budget.
      - sign-off timing in shift mode: 50,221 endpoints, 3.58 ns setup and 0.126 ns hold slack
+
+Fourth round
+------------
+
+The fix of DR-20 changed the gyro path, so a reader who had no part in it
+got the requirements, the specification and the changed rule, and tried to
+break it. The reader ran no simulation. One case was shown on a copy of the
+model, the others by reading and arithmetic. The reader found the timeout's
+derivation sound, and found that a sender within the rules and with a right
+time base never reaches the timeout, also with the FIFO full, window
+backpressure, long output stalls, frames back to back, a gyro time wrap and
+beats of delta 65,535.
+
+.. list-table:: Cases against the gyro timeout rule
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-24
+     - After a gyro reset in mid-frame, the frame's remaining groups keep their old gyro times. The restarted sender's beats keep clearing the timeout, so the groups wait until the new stream's time reaches the old base, which after 60 s of gyro time holds the input for 60 s. The old rule fell back there.
+     - high
+     - Fixed. Groups of frames whose start the input took before the restart are formed at once from the held angles, without waiting for a beat.
+     - bench run ``gyro_reset_mid_frame`` against the model
+   * - DR-25
+     - A stream whose beats keep coming but whose time lags the rows holds the input without bound: a ``frame_period`` that drifts between separate crystals, samples dropped while the FIFO is full between frames, a stop longer than 65,535 time units, or beats of delta 0.
+     - medium
+     - Stated as rules for the sender: gyro time follows real time across backpressure, gaps are sent as beats of at most 65,535 units, and a packet comes with every frame where the clocks are separate. The block bounds no such wait, and the README lists it as a weakness.
+     - not tested: a sender outside the rules
+   * - DR-26
+     - A core reset alone drops the FIFO's beats and restarts gyro time, but the sender's count runs on, so ``frame_start`` of the next packet lies on another time base.
+     - medium
+     - Stated: the sender starts its count again after a core reset, for example with ``gyro_rst_n`` asserted with or after ``core_rst_n``.
+     - bench run ``reset_core``, whose sender starts each segment's stream again
+   * - DR-27
+     - While ``gyro_rst_n`` was held low, the integrator restarted in every cycle and formed no pose, so a long gyro reset stopped the video.
+     - medium
+     - Fixed. The integrator restarts once, after the reset's first cycle, and runs as with a stopped stream while the reset is held.
+     - bench run ``gyro_reset_held`` against the model
+   * - DR-28
+     - The hold of the input for late beats had no bound, because the sender's latency was not limited, and narrow rows at full pixel rate are held in every beat interval.
+     - medium
+     - Stated: a beat comes at most 25 us after its end time, and the specification gives the hold as the beat interval and latency less 10 row periods. The throughput statement now assumes the poses are written in time.
+     - bench run ``gyro_on_time`` (1,024-pixel rows at full rate, no hold)
+   * - DR-29
+     - The stopped-stream bound counted from the last beat's arrival, but the timeout runs from the cycle in which the FIFO goes empty, which can be much later with the gyro ahead.
+     - medium
+     - Fixed in the text: the first fallback starts 16,386 cycles after the FIFO last held a beat.
+     - bench run ``gyro_stop_restart``, which measures the start of the fallback and the input's hold
+   * - DR-30
+     - The model set beat arrivals and gyro restarts for whole frames only.
+     - medium
+     - The model takes a restart before any group, with the frames of the old time base. Runs that stop the stream keep their restarts clear of the timeout, so whole frames serve there.
+     - ``tests/test_model.py``
+   * - DR-31
+     - A gyro reset held longer than the beat interval uses up the timeout, so a new frame's first poses can fall back before the sender's first beat.
+     - low
+     - Stated: the time across a gyro reset counts towards the 100 us.
+     - bench run ``gyro_reset_held``
+   * - DR-32
+     - A beat that reaches the core side in the cycle in which the timeout runs out can go either way.
+     - low
+     - Stated in the interface as a free order; both poses are correct.
+     - not tested: a race of one cycle
+   * - DR-33
+     - A restart dropped the current beat's rotation in the RTL, while the model kept it.
+     - low
+     - The specification and the model now keep the angles at the start of the current beat, as the RTL does.
+     - bench run ``gyro_reset_mid_frame``, whose current beat has nonzero rates
+   * - DR-34
+     - The review table, the README, the microarchitecture and the bench still described the old rule.
+     - low
+     - Fixed with this round.
+     - read again after the change
