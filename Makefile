@@ -129,30 +129,47 @@ final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
 layout: final
 
 # Hand-off views
-VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-        $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef \
-        $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+VIEW_MODES   = func mbist shift
+VIEW_CORNERS = slow fast
+MODELS_DIR   = $(VIEWS_DIR)/models
+CHECK_DIR    = $(VIEWS_DIR)/check
+export VIEWS_DIR
+VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
+        $(VIEWS_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+        $(VIEWS_DIR)/$(TOP)_models.txt
 views: $(VIEWS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Write each corner in a session of its own, since a session with both
-# corners loaded gives the fast model the slow clock-to-output.
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef \
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(VIEWS_DIR)/slow.sha256
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+# Parasitics, abstract and netlists, without timing
+$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: \
+        $(VIEWS_DIR)/abstract.sha256
+	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 	python3 flow/lef_keepout.py $(VIEWS_DIR)/$(TOP).lef $(FLOORPLAN_GEOMETRY)
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/fast.sha256
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
-
-$(VIEWS_DIR)/slow.sha256: $(FINAL_ODB) flow/views.tcl flow/lef_keepout.py $(SDC_FUNC) $(SDC_SHARED) FORCE
+$(VIEWS_DIR)/abstract.sha256: $(FINAL_ODB) $(FLOORPLAN_GEOMETRY) flow/abstract.tcl flow/lef_keepout.py FORCE
 	$(content_stamp)
 
-$(VIEWS_DIR)/fast.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
+# Timing model of each mode at each corner, each in a session of its own
+# With both corners loaded, the fast model took the slow corner's minimum
+# period. The slow session also writes the mode's constraints.
+$(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/timing.sha256
+	mkdir -p $(MODELS_DIR)
+	VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_slow.log
+
+$(MODELS_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing.sha256
+	mkdir -p $(MODELS_DIR)
+	VIEW_MODE=$* VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_fast.log
+
+$(VIEWS_DIR)/timing.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(MODE_SDC) $(SDC_SHARED) FORCE
 	$(content_stamp)
+
+# One model for each set of modes with the same arcs
+MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+$(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty.py
+	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
 
 # Continuous integration: the flow through global placement, its checks and
 # the equivalence of the placed netlist with the RTL

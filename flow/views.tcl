@@ -1,39 +1,31 @@
-# Hand-off views of one corner
+# Timing view of one mode at one corner
 
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
 set top $::env(TOP)
-puts "views: $corner corner from $::env(FINAL_ODB)"
+puts "views: $mode mode at the $corner corner from $::env(FINAL_ODB)"
 
-# Routed block and the corner's libraries
+# Read the routed block and this corner's libraries alone
+# With both corners loaded, the fast model took the slow minimum period.
 read_db $::env(FINAL_ODB)
 read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $::env(SRAM_LIB_[string toupper $corner])
 
-# Constraints of the functional mode, after the tree and without drivers
-# A driving cell of one corner's library would enter every arc of the model,
-# so the hand-off SDC describes the ports by load alone.
+# Read the mode's constraints without driving cells
+# A driving cell of one corner's library would enter every arc of the model.
 set ::clock_tree_built 1
 set ::views_without_drivers 1
-read_sdc $::env(SDC_FUNC)
-
-# Parasitics from the routed wires, extracted once
-# The rules hold one set of nominal figures, so the slow session writes the
-# hand-off SPEF and the fast session reads it.
-if {$corner eq "slow"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views/$top.spef
-}
+read_sdc $::env(SDC_[string toupper $mode])
 read_spef $views/$top.spef
 
-# Timing model of this corner alone
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+# Write the model
+set model $views/models/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $model
+puts "views: wrote $model"
 
-# Corner-free views, once
+# Write the mode's constraints once
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_verilog $views/$top.v
-    write_sdc $views/$top.sdc
+    write_sdc -digits 4 $views/${top}_$mode.sdc
+    puts "views: wrote $views/${top}_$mode.sdc"
 }
-puts "views: $corner corner written"
