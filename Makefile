@@ -136,7 +136,7 @@ CHECK_DIR    = $(VIEWS_DIR)/check
 export VIEWS_DIR
 VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
         $(VIEWS_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
-        $(VIEWS_DIR)/$(TOP)_models.txt
+        $(VIEWS_DIR)/$(TOP)_models.txt $(VIEWS_DIR)/model_check.txt
 views: $(VIEWS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
@@ -170,6 +170,29 @@ $(VIEWS_DIR)/timing.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl
 MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 $(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty.py
 	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
+
+# Each model against static timing of the routed block
+CHECK_SLEW = 0.15
+CHECK_LOAD = 0.01
+check_ports = $(shell python3 scripts/check_models.py --ports $(1))
+$(CHECK_DIR)/%_slow.sta: $(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_CORNER=slow CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
+	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
+	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+
+$(CHECK_DIR)/%_fast.sta: $(MODELS_DIR)/$(TOP)_%_fast.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_CORNER=fast CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
+	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
+	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+
+CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/$(mode)_$(corner).sta))
+$(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py scripts/liberty.py
+	python3 scripts/check_models.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR) --report $@
+
+.PHONY: model-check
+model-check: $(VIEWS_DIR)/model_check.txt
 
 # Continuous integration: the flow through global placement, its checks and
 # the equivalence of the placed netlist with the RTL

@@ -1,0 +1,122 @@
+# Static timing of sample ports, to check the timing models against
+
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set views $::env(VIEWS_DIR)
+set top $::env(TOP)
+set slew $::env(CHECK_SLEW)
+set load $::env(CHECK_LOAD)
+set output [open $::env(CHECK_OUTPUT) w]
+puts "model_check: $mode mode at the $corner corner"
+
+# Read the routed block, one corner and the hand-off constraints
+read_db $::env(FINAL_ODB)
+read_liberty $::env(CELL_LIB_[string toupper $corner])
+read_liberty $::env(SRAM_LIB_[string toupper $corner])
+read_sdc $views/${top}_$mode.sdc
+read_spef $views/$top.spef
+
+# Time every port from its pin
+# The arcs of a model count from the block's pins, with the clock's edge at
+# its port and no uncertainty. Every input gets the same transition and
+# every output the same load, at which the script that compares looks the
+# model's tables up.
+set_clock_uncertainty 0 [all_clocks]
+set_input_transition $slew [all_inputs]
+set_load -pin_load $load [all_outputs]
+puts $output "# mode $mode corner $corner slew $slew load $load"
+
+# Record one figure: kind port clock transition value
+proc record {kind port clock rf value} {
+    puts $::output [format "%s %s %s %s %.5f" $kind $port $clock $rf $value]
+}
+
+# Remove a port's delays on every clock
+# Removing a delay that is not set only warns, so the warning is dropped.
+suppress_message STA 3442
+proc unset_port_delays {port} {
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock $port
+        unset_output_delay -clock $clock $port
+    }
+}
+
+# Time the sample inputs against each clock
+# A model's setup and hold hold the block's own derates, which stay set
+# here. Outputs lose their delays, so that only register checks end these
+# paths.
+# The raw resets are bounded by a maximum delay to their synchronizers,
+# which a model leaves out, so their setup is timed as a plain input here.
+# Their hold stays cut, as in the model.
+foreach port [all_outputs] {
+    unset_port_delays $port
+}
+set inputs [split $::env(CHECK_INPUTS)]
+foreach name $inputs {
+    set port [get_ports $name]
+    if {[string match *_rst_n $name]} {
+        unset_path_exceptions -setup -from $port
+    }
+    foreach clock {core_clk gyro_clk} {
+        set period [get_property [get_clocks $clock] period]
+        unset_port_delays $port
+        set_input_delay 0 -clock $clock $port
+        foreach rf {rise fall} {
+            set setup [find_timing_paths -${rf}_from $port -to [get_clocks $clock] -path_delay max]
+            if {[llength $setup] > 0 && [get_property $setup slack] < 1e20} {
+                record setup $name $clock $rf [expr {$period - [get_property $setup slack]}]
+            }
+            set hold [find_timing_paths -${rf}_from $port -to [get_clocks $clock] -path_delay min]
+            if {[llength $hold] > 0 && [get_property $hold slack] < 1e20} {
+                record hold $name $clock $rf [expr {-[get_property $hold slack]}]
+            }
+        }
+    }
+    unset_port_delays $port
+}
+
+# Time the sample outputs from each clock
+# A model's clock-to-output and combinational arcs hold no derate, which
+# the chip applies to the block as to any cell. Inputs lose their delays,
+# so that only registers start these paths.
+unset_timing_derate
+foreach port [all_inputs] {
+    unset_port_delays $port
+}
+set outputs [split $::env(CHECK_OUTPUTS)]
+foreach name $outputs {
+    set port [get_ports $name]
+    foreach clock {core_clk gyro_clk} {
+        set period [get_property [get_clocks $clock] period]
+        unset_port_delays $port
+        set_output_delay 0 -clock $clock $port
+        foreach rf {rise fall} {
+            set late [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay max]
+            if {[llength $late] > 0 && [get_property $late slack] < 1e20} {
+                record clock_late $name $clock $rf [expr {$period - [get_property $late slack]}]
+            }
+            set early [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay min]
+            if {[llength $early] > 0 && [get_property $early slack] < 1e20} {
+                record clock_early $name $clock $rf [get_property $early slack]
+            }
+        }
+    }
+}
+
+# Time the combinational paths from scan_en to the scan outputs
+set period [get_property [get_clocks core_clk] period]
+unset_port_delays [get_ports scan_en]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+foreach name $outputs {
+    set port [get_ports $name]
+    unset_port_delays $port
+    set_output_delay 0 -clock core_clk $port
+    foreach rf {rise fall} {
+        set path [find_timing_paths -from [get_ports scan_en] -${rf}_to $port -path_delay max]
+        if {[llength $path] > 0 && [get_property $path slack] < 1e20} {
+            record combinational $name scan_en $rf [expr {$period - [get_property $path slack]}]
+        }
+    }
+}
+close $output
+puts "model_check: wrote $::env(CHECK_OUTPUT)"
