@@ -194,6 +194,11 @@ $(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py script
 .PHONY: model-check
 model-check: $(VIEWS_DIR)/model_check.txt
 
+# Insertion delay of each clock for the integration notes
+.PHONY: clock-table
+clock-table: $(CHECKS) $(MODELS) scripts/clock_table.py
+	python3 scripts/clock_table.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR)
+
 # Continuous integration: the flow through global placement, its checks and
 # the equivalence of the placed netlist with the RTL
 ci-flow: synth place equiv

@@ -31,6 +31,38 @@ proc record {kind port clock rf value} {
     puts $::output [format "%s %s %s %s %.5f" $kind $port $clock $rf $value]
 }
 
+# Record each clock's insertion delay at its flip-flops and macros
+# The mean is taken midway between early and late, as the port budgets take
+# it. Derates stay set, as in the model's setup and hold.
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)"] -filter "is_register_clock"]
+set macro_names [lmap pin $macro_pins {get_full_name $pin}]
+foreach clock {core_clk gyro_clk} {
+    set flops {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        if {[get_full_name $pin] in $macro_names} {
+            continue
+        }
+        lappend flops [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap pair $flops {lindex $pair 0}]]
+    set latest [tcl::mathfunc::max {*}[lmap pair $flops {lindex $pair 1}]]
+    set sum [tcl::mathop::+ {*}[lmap pair $flops {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]]
+    record flop_least - $clock rise $earliest
+    record flop_mean - $clock rise [expr {$sum / [llength $flops]}]
+    record flop_largest - $clock rise $latest
+    set macros {}
+    foreach pin $macro_pins {
+        if {[get_name [get_property $pin clocks]] eq $clock} {
+            lappend macros [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $macros] > 0} {
+        record macro_least - $clock rise [tcl::mathfunc::min {*}$macros]
+        record macro_largest - $clock rise [tcl::mathfunc::max {*}$macros]
+    }
+    puts "model_check: $clock reaches [llength $flops] flip-flops and [expr {[llength $macros] / 2}] macro clock pins"
+}
+
 # Remove a port's delays on every clock
 # Removing a delay that is not set only warns, so the warning is dropped.
 suppress_message STA 3442
