@@ -194,10 +194,12 @@ $(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py script
 .PHONY: model-check
 model-check: $(VIEWS_DIR)/model_check.txt
 
-# Insertion delay of each clock for the integration notes
-.PHONY: clock-table
+# Tables of the integration notes: clock insertion delays and scan chains
+.PHONY: clock-table chain-table
 clock-table: $(CHECKS) $(MODELS) scripts/clock_table.py
 	python3 scripts/clock_table.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR)
+chain-table: $(PLACE_CHAINS) scripts/chain_table.py
+	python3 scripts/chain_table.py $(PLACE_CHAINS)
 
 # Continuous integration: the flow through global placement, its checks and
 # the equivalence of the placed netlist with the RTL
