@@ -14,24 +14,119 @@ the final routed database.
 
 .. table:: Hand-off views
 
-   ======================  ===================================================
-   File                    Content
-   ======================  ===================================================
-   ``rsc_top.gds``         layout with the kit's cell and macro layouts merged
-   ``rsc_top.lef``         abstract: outline, pins, obstructions
-   ``rsc_top.v``           final netlist with the scan chains stitched
-   ``rsc_top_slow.lib``    timing model at 1.08 V, 125 C
-   ``rsc_top_fast.lib``    timing model at 1.32 V, -40 C
-   ``rsc_top.spef``        parasitics of the routed wires, nominal RC
-   ``rsc_top.sdc``         the functional mode's constraints
-   ======================  ===================================================
+   =============================  ===================================================
+   File                           Content
+   =============================  ===================================================
+   ``rsc_top.gds``                layout with the kit's cell and macro layouts merged
+   ``rsc_top.lef``                abstract: outline, pins, obstructions
+   ``rsc_top.v``                  final netlist with the scan chains stitched
+   ``rsc_top_pg.v``               the same netlist with supply connections, for LVS
+   ``rsc_top.spef``               parasitics of the routed wires, nominal RC
+   ``rsc_top_MODE.sdc``           constraints of each mode (func, mbist, shift)
+   ``rsc_top_MODE_slow.lib``      timing model of each mode at 1.08 V, 125 C
+   ``rsc_top_MODE_fast.lib``      timing model of each mode at 1.32 V, -40 C
+   ``rsc_top_models.txt``         which model serves which mode, and how they differ
+   ``model_check.txt``            each model against static timing of the block
+   =============================  ===================================================
 
-Each timing model is written in a session of its own, from constraints
-without driving cells, so that one corner's clock-to-output never enters the
-other corner's model. The models leave out the crossings' exceptions, which
-bind no port. The kit's extraction rules are nominal only, so the SPEF is
-extracted once and both timing models read it. Sign-off scales its
-capacitance by 1.12 for the slow corner and 0.88 for the fast one.
+Use the model of the mode that you time. The chip times the BIST ports at
+100 MHz and the scan ports at 25 MHz, and the functional model has no arcs
+for them, because case analysis removes them. ``scripts/model_modes.py``
+compares the three modes' arcs and would hand over one model for modes whose
+arcs are the same. No two modes are the same here. The functional model's
+arcs are a subset of each of the others, equal to them within 0.3 ps. The
+memory test model adds the clock-to-output arcs of ``mbist_dout``, and the
+shift model adds the checks of ``scan_en``, the clock-to-output arcs of
+``scan_out`` and the paths from ``scan_en`` to ``scan_out``.
+
+Each model is written in a session of its own, with one corner loaded, from
+the mode's constraints without driving cells. A driving cell would be
+counted into every arc. With both corners loaded, the fast model took the
+slow corner's minimum period.
+
+Timing models
+-------------
+
+The models hold the block's own clock tree. Every arc counts from the
+block's pin, with the clock's edge at its clock pin, so the insertion delay
+inside the block is part of each setup, hold and clock-to-output figure.
+Setup and hold already hold the block's 5% OCV derates. Clock-to-output,
+``scan_en`` to ``scan_out`` and the clock tree paths hold none, so derate
+the block's cell delays by 5% as you derate any cell, and leave its checks
+alone.
+
+The models leave out exceptions with ``-to``, which is how the block bounds
+its crossings and raw resets. The crossings bind no port. The raw resets
+``core_rst_n`` and ``gyro_rst_n`` therefore show a setup arc to their clock.
+They are asynchronous, so you can cut these arcs at the top level.
+
+Both models read the one SPEF, extracted with the kit's nominal rules.
+Sign-off extracts with capacitance scaled up at the slow corner and down at
+the fast one, so the slow models are slightly optimistic and the fast ones
+slightly pessimistic.
+
+``make views`` ends with ``scripts/check_models.py``, which sets each
+model's figures beside those of the timer on the routed block and fails
+where a figure is missing, where a port has arcs in a mode where it should
+have none, or where the two differ by more than 20 ps. Both sides take a
+transition of 0.15 ns at every input and a load of 10 fF at every output.
+The table below lists each sample port in its own mode, with the worse
+transition, and the largest difference over all modes. The scan inputs
+differ by 11 ps because their wires to the first buffer are long (0.11 pF),
+and the model and the timer degrade the input transition along them
+differently. At a transition of 0 ns they agree exactly.
+
+.. Written by scripts/check_models.py (make views) from the build of commit 2aa50ca
+
+=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+Interface  Port                Arc                  Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
+=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+pixel in   pixel_in_tdata[0]   hold                 core_clk  func   0.703       0.704     0.367       0.368     0.6
+pixel in   pixel_in_tdata[0]   setup                core_clk  func   -0.380      -0.381    -0.227      -0.228    0.5
+pixel in   pixel_in_tvalid     hold                 core_clk  func   0.731       0.732     0.380       0.380     0.6
+pixel in   pixel_in_tvalid     setup                core_clk  func   -0.356      -0.357    -0.217      -0.217    0.5
+pixel in   pixel_in_tready     clock to out, early  core_clk  func   2.111       2.111     0.950       0.951     0.6
+pixel in   pixel_in_tready     clock to out, late   core_clk  func   2.152       2.152     0.968       0.968     0.7
+pixel out  pixel_out_tdata[7]  clock to out, early  core_clk  func   2.120       2.121     0.955       0.956     0.6
+pixel out  pixel_out_tdata[7]  clock to out, late   core_clk  func   2.162       2.162     0.973       0.973     0.7
+pixel out  pixel_out_tvalid    clock to out, early  core_clk  func   2.125       2.126     0.958       0.958     0.7
+pixel out  pixel_out_tvalid    clock to out, late   core_clk  func   2.168       2.168     0.976       0.976     0.5
+pixel out  pixel_out_tready    hold                 core_clk  func   0.760       0.760     0.380       0.381     0.3
+pixel out  pixel_out_tready    setup                core_clk  func   0.447       0.448     0.126       0.127     1.2
+gyro       gyro_in_tdata[0]    hold                 gyro_clk  func   -0.276      -0.276    -0.085      -0.085    0.2
+gyro       gyro_in_tdata[0]    setup                gyro_clk  func   0.600       0.600     0.216       0.215     0.2
+gyro       gyro_in_tvalid      hold                 gyro_clk  func   -0.371      -0.371    -0.120      -0.120    0.2
+gyro       gyro_in_tvalid      setup                gyro_clk  func   3.334       3.334     1.346       1.346     0.7
+gyro       gyro_in_tready      clock to out, early  gyro_clk  func   1.658       1.658     0.724       0.725     0.2
+gyro       gyro_in_tready      clock to out, late   gyro_clk  func   2.325       2.324     1.004       1.004     0.7
+BIST       mbist_a_addr[0]     hold                 core_clk  mbist  0.612       0.613     0.323       0.324     0.6
+BIST       mbist_a_addr[0]     setup                core_clk  mbist  0.807       0.806     0.315       0.315     0.5
+BIST       mbist_b_ren         hold                 core_clk  mbist  0.619       0.620     0.330       0.331     0.5
+BIST       mbist_b_ren         setup                core_clk  mbist  0.997       0.997     0.372       0.372     0.3
+BIST       mbist_sel[0]        hold                 core_clk  mbist  0.035       0.035     0.080       0.080     0.4
+BIST       mbist_sel[0]        setup                core_clk  mbist  1.444       1.445     0.533       0.534     0.3
+BIST       mbist_dout[0]       clock to out, early  core_clk  mbist  2.378       2.379     1.045       1.045     0.6
+BIST       mbist_dout[0]       clock to out, late   core_clk  mbist  2.464       2.464     1.081       1.080     0.6
+scan       scan_en             hold                 core_clk  shift  -0.268      -0.267    -0.112      -0.111    0.6
+scan       scan_en             hold                 gyro_clk  shift  -1.335      -1.335    -0.597      -0.596    0.2
+scan       scan_en             setup                core_clk  shift  4.696       4.696     1.990       1.990     0.5
+scan       scan_en             setup                gyro_clk  shift  2.956       2.956     1.298       1.297     0.2
+scan       scan_in[0]          hold                 core_clk  shift  0.498       0.498     0.275       0.275     0.2
+scan       scan_in[0]          setup                core_clk  shift  -0.132      -0.120    -0.108      -0.097    11.4
+scan       scan_in[9]          hold                 gyro_clk  shift  -0.221      -0.222    -0.062      -0.063    0.7
+scan       scan_in[9]          setup                gyro_clk  shift  0.511       0.522     0.190       0.201     10.8
+scan       scan_out[0]         clock to out, early  core_clk  shift  3.871       3.872     1.649       1.650     1.0
+scan       scan_out[0]         clock to out, late   core_clk  shift  4.164       4.164     1.768       1.769     0.3
+scan       scan_out[0]         scan_en to out       scan_en   shift  2.822       2.822     1.287       1.287     0.4
+scan       scan_out[9]         clock to out, early  gyro_clk  shift  2.637       2.638     1.141       1.142     0.6
+scan       scan_out[9]         clock to out, late   gyro_clk  shift  2.713       2.713     1.166       1.165     0.7
+scan       scan_out[9]         scan_en to out       scan_en   shift  0.628       0.628     0.289       0.289     0.2
+reset      core_rst_n          setup                core_clk  func   0.275       0.277     0.059       0.060     1.4
+reset      gyro_rst_n          setup                gyro_clk  func   0.417       0.417     0.126       0.126     0.2
+=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+
+Figures are in ns. A positive hold figure is the time for which you must
+keep an input stable after the clock edge at the block's clock pin.
 
 Outline and layers
 ------------------
@@ -40,9 +135,9 @@ The die is 3,139.20 x 1,961.82 um. The south-east corner, from x = 2,511.36 um
 and below y = 588.55 um, is the PLL's: the block draws no cell, wire, pin or
 grid shape there on any layer. The LEF's obstructions leave that corner
 free on every layer, and an OVERLAP polygon gives the block's L-shaped
-footprint, so that the PLL can be placed and routed there. TopMetal2 is left to the chip. Signals use
-Metal2 to Metal5, with pins on Metal3 on the east and west edges and on
-Metal2 on the north and south edges.
+footprint, so that the PLL can be placed and routed there. TopMetal2 is left
+to the chip. Signals use Metal2 to Metal5, with pins on Metal3 on the east and
+west edges and on Metal2 on the north and south edges.
 
 .. table:: Pin placement
 
@@ -58,47 +153,221 @@ Metal2 on the north and south edges.
 
 The exact pin positions are in the LEF.
 
+Clocks
+------
+
+``core_clk`` enters on the east edge beside the PLL and drives every core
+register and the 32 macro clock pins (16 nets) through one balanced tree.
+``gyro_clk`` enters on the north edge and clocks only the gyro FIFO's write
+side. The two clocks have no phase relation. Time ``core_clk`` at 10 ns and
+``gyro_clk`` at 20 ns in the functional and memory test modes, and both at
+40 ns in scan shift.
+
+The table gives each clock's insertion delay from its pin, with a transition
+of 0.15 ns at the pin. The flip-flop and SRAM columns come from the timer
+with the block's derates, early for the least and late for the largest
+figure, and the mean is taken midway between early and late at every
+flip-flop. The last column is the models' ``min_clock_tree_path`` and
+``max_clock_tree_path``, which hold no derate. Run ``make clock-table`` to
+print the table again from a new build.
+
+.. Written by scripts/clock_table.py from the build of commit 2aa50ca, func mode, clock transition 0.15 ns
+
+.. table:: Insertion delay (ns)
+
+   ========  ======  =================  ================  ===================  ===============  ==================
+   Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
+   ========  ======  =================  ================  ===================  ===============  ==================
+   core_clk  slow    1.289              1.407             1.572                1.205 to 1.515   1.268 and 1.496
+   core_clk  fast    0.603              0.657             0.725                0.579 to 0.711   0.609 and 0.690
+   gyro_clk  slow    0.602              0.638             0.675                none             0.634 and 0.642
+   gyro_clk  fast    0.292              0.310             0.326                none             0.308 and 0.310
+   ========  ======  =================  ================  ===================  ===============  ==================
+
+The models assume that the clock's edge at the block's pin is time zero of
+every arc, and that the chip adds its own latency up to the pin. The port
+budgets of the hand-off SDCs count from the mean arrival at the block's
+flip-flops. To keep the registers that talk to the block balanced with it,
+let ``core_clk`` reach the block's pin earlier than those registers by about
+the mean insertion delay, and ``gyro_clk`` likewise. The hold figures of
+the table above assume this.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and may come from any source.
+Inside the block each is synchronized by two flip-flops of its own clock and
+acts synchronously, so both clocks must run while a reset is low. Hold each
+reset low for at least 120 ns (6 ``gyro_clk`` cycles). You can assert
+either reset alone, or both.
+
+.. table:: Resets at the ports
+
+   ================  =====================================  ==============================================
+   Reset             While it is low                        After the release
+   ================  =====================================  ==============================================
+   ``core_rst_n``    ``pixel_in_tready`` and                ``pixel_in_tready`` and ``pixel_out_tvalid``
+                     ``pixel_out_tvalid`` fall within       stay low for at least 10 ``core_clk`` cycles.
+                     three ``core_clk`` cycles, and         ``gyro_in_tready`` rises once the core side's
+                     ``gyro_in_tready`` within three        release has reached the gyro side. Frames in
+                     ``gyro_clk`` cycles. Frames in         flight are lost. The next frame starts at the
+                     flight are lost, and the gyro FIFO     first start of frame, with the reset
+                     is emptied.                            configuration unless a packet comes first.
+   ``gyro_rst_n``    ``gyro_in_tready`` falls within        ``gyro_in_tready`` rises once the release has
+                     three ``gyro_clk`` cycles, and the     passed the synchronizers. The integrator
+                     FIFO's beats are dropped. The pixel    restarts gyro time at 0 and keeps its angles.
+                     side goes on, and a pose that waits    Send a configuration packet whose
+                     for gyro data falls back.              ``frame_start`` counts from the reset before
+                                                            the next frame.
+   Both              As ``core_rst_n``.                     As ``core_rst_n``.
+   ================  =====================================  ==============================================
+
+A transfer offered in the first cycle after a ``tready`` rises again is
+taken. Note that a gyro beat offered in the first four ``gyro_clk`` cycles
+after ``core_rst_n`` falls can still be taken, and is then dropped with the
+FIFO's other beats.
+
+Modes
+-----
+
+The block has three modes, set by ``scan_en`` and ``mbist_en``.
+
+.. table:: Modes
+
+   ===========  ===========  ============  ===============================
+   Mode         ``scan_en``  ``mbist_en``  Clocks
+   ===========  ===========  ============  ===============================
+   func         0            0             ``core_clk`` 10 ns, ``gyro_clk`` 20 ns
+   mbist        0            1             ``core_clk`` 10 ns, ``gyro_clk`` 20 ns
+   shift        1            0             both 40 ns
+   ===========  ===========  ============  ===============================
+
+Memory test
+^^^^^^^^^^^
+
+With ``mbist_en`` high, all eight SRAMs take their BIST pins from the
+``mbist_*`` ports, the same on all eight: port A writes and port B reads.
+The macro forbids any access from one cycle before to one cycle after a
+change of its BIST enable, so ``mbist_en`` may change only while
+``core_rst_n`` is low, which holds every functional access off. To enter or
+leave memory test:
+
+#. Pull ``core_rst_n`` low, with ``mbist_a_men`` and ``mbist_b_men`` low.
+#. After at least 4 ``core_clk`` cycles, change ``mbist_en``.
+#. Keep ``mbist_a_men`` and ``mbist_b_men`` low for 2 cycles on either side
+   of the change.
+#. Release ``core_rst_n`` at least 2 cycles after the change, and no sooner
+   than 120 ns after it fell.
+
+The BIST ports reach the macros' BIST pins with no register between, and
+``mbist_dout`` leaves through two registers. At a rising edge ``k`` of
+``core_clk``:
+
+.. table:: BIST transfers
+
+   ======  ============================================  =========================================
+   Access  Ports at edge ``k``                           Result
+   ======  ============================================  =========================================
+   Write   ``mbist_a_men`` = 1, ``mbist_a_wen`` = 1,     every bank writes ``mbist_a_din`` at
+           ``mbist_a_addr``, ``mbist_a_din``,            ``mbist_a_addr`` at edge ``k``, in the
+           ``mbist_a_bm``                                bits where ``mbist_a_bm`` is 1
+   Read    ``mbist_b_men`` = 1, ``mbist_b_ren`` = 1,     the word of bank ``mbist_sel`` is on
+           ``mbist_b_addr``                              ``mbist_dout`` after edge ``k + 2``
+   ======  ============================================  =========================================
+
+Hold ``mbist_sel`` stable from edge ``k + 1`` to edge ``k + 2``.
+``mbist_dout`` is 0 while ``mbist_en`` is low.
+
+Scan
+^^^^
+
+Every flip-flop is a scan flip-flop, on ten chains. Chains 0 to 8 shift on
+``core_clk`` and chain 9 on ``gyro_clk``, and both clocks run at 25 MHz in
+shift. ``scan_out`` is the AND of ``scan_en`` and the chain's last
+flip-flop, so it is 0 in the other modes. Every clock gate's test enable is
+``scan_en``, so the gates pass the clock while ``scan_en`` is high. Keep
+``mbist_en`` low.
+
+``scan_en`` is timed with a 16 ns budget at 25 MHz, at every scan flip-flop
+and every clock gate. Change it no later than 16 ns after a rising edge of
+both clocks: raise it one cycle before the first shift edge, and lower it
+one cycle before the capture edge.
+
+.. Written by scripts/chain_table.py from the build of commit 2aa50ca
+
+.. table:: Scan chains
+
+   =====  ==============  ===============  ============  ==========
+   Chain  Input           Output           Clock         Flip-flops
+   =====  ==============  ===============  ============  ==========
+   0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  710
+   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  710
+   2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  711
+   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  710
+   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  711
+   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  710
+   6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  711
+   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  710
+   8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  711
+   9      ``scan_in[9]``  ``scan_out[9]``  ``gyro_clk``  275
+   =====  ==============  ===============  ============  ==========
+
+Run ``make chain-table`` to print the table again from the flow's chain
+report.
+
+Gyro fallback
+-------------
+
+.. The rule for the gyro fallback is written here.
+
 Power
 -----
 
-``VDD`` and ``VSS`` are the TopMetal1 straps, 3 um wide at a 75.6 um pitch,
-running north-south over the whole die except the PLL corner. Connect the
-chip's TopMetal2 grid to them with vias on every strap. The static drop
-inside the block was computed with the straps as ideal sources. The limit of
-3% per rail is shared with the chip's grid, whose drop adds to the block's.
+``VDD`` and ``VSS`` are the block's TopMetal1 straps. They run north-south
+over the whole die except the PLL corner and are the block's supply pins in
+the LEF.
 
-Clocks and resets
------------------
+.. table:: TopMetal1 straps
 
-``core_clk`` enters on the east edge beside the PLL and drives every register
-and all 32 macro clock pins through one balanced tree. ``gyro_clk`` enters on
-the north edge and clocks only the gyro FIFO's write side. The two clocks
-have no phase relation. Time ``core_clk`` at 10 ns and ``gyro_clk`` at 20 ns
-in the functional and memory-test modes, and both at 40 ns in scan shift.
+   ============  ================================================================
+   Item          Value
+   ============  ================================================================
+   Width         3.0 um
+   Pitch         75.6 um for each net, ``VDD`` and ``VSS`` alternating
+   Count         43 ``VDD``, 42 ``VSS``
+   First strap   ``VDD`` centred at x = 29.6 um, ``VSS`` at x = 67.4 um
+   Extent        from the core's south edge to y = 1,954.48 um, and from
+                 y = 590.19 um over the PLL corner's width
+   ============  ================================================================
 
-The port budgets count from the mean clock arrival at the block's registers,
-which the timing models carry. Keep the top level's clock insertion to the
-block's port balanced with the registers that talk to it.
+Connect the chip's TopMetal2 grid to every strap that it crosses with
+TopVia2 arrays by the kit's generated via rule: 0.9 um cuts at a pitch of
+1.96 um, enclosed by 0.5 um of TopMetal1 and 0.55 um of TopMetal2. A 3 um
+strap takes one cut across its width. Where your TopMetal2 lines are wider
+than 5 um and run side by side for over 50 um, keep them 5 um apart (the
+kit's TM2.bR), in straps and rings too.
 
-Both resets are asynchronous, active low, and may come from any source. Hold
-each low for at least 120 ns.
+The static IR-drop limit of 3% per rail covers the chip's grid and the
+block together, because their drops add. The block takes 1% (10.8 mV) of it
+and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
+measured 0.045% (0.54 mV) inside the block at the workload's power of
+59.45 mW, with the straps as ideal sources (run r10).
 
-Test
-----
+What the chip must check
+------------------------
 
-Scan shift runs at 25 MHz with ``scan_en`` high. The ten chains start at
-``scan_in[9:0]`` and end at ``scan_out[9:0]``. Chains 0 to 8 shift on
-``core_clk`` and chain 9 on ``gyro_clk``. The chain lengths of the final
-netlist are in ``build/rsc_top/layout/04_scan_stitch.chains``. The chains
-end on a gate with ``scan_en``, so ``scan_out`` is 0 in the other modes.
+The block's sign-off leaves these checks to the chip:
 
-Memory test drives the eight SRAMs' BIST pins from the ``mbist_*`` ports at
-``core_clk``. Change ``mbist_en`` only while ``core_rst_n`` is low, at least
-four cycles after it falls and two before it rises, and keep the BIST enables
-low for two cycles on either side of the change.
+* Metal density and fill. The block has no fill, so density is judged on
+  the chip with its fill.
+* The SRAMs' insides, which DRC and LVS take as the kit's black boxes.
+* The IR drop of the chip's own grid, which adds to the block's.
+* TopMetal2, including TM2.bR over the block.
+* The raw resets, whose bound inside the block is not in the models.
 
 Timing figures
 --------------
 
-The figures of the final layout are in the README's table of targets, with
-the run that gave them. The slow corner binds setup and the fast corner hold.
+The sign-off figures of the final layout are in the README's table of
+targets, with the run that gave them. The slow corner binds setup and the
+fast corner hold.
