@@ -66,7 +66,7 @@ and equivalence tools are named in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command that CI runs: sign-off's design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
 | `make bench` | the testbench's eleven runs in the simulator |
 | `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check |
-| `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC under `build/rsc_top/views/` |
+| `make views` | GDS, LEF, netlists, SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, with each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks |
 | `make signoff-scripts` | the project's own checks alone (see below) |
 
@@ -86,6 +86,7 @@ seen to fail once on a bad input:
 | TopMetal2 spacing beside wide lines (TM2.bR) | `scripts/check_topmetal2.py` | `make topmetal2-check` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight | assertions in the RTL, active in every bench run | `make bench` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
+| timing models within 20 ps of the routed block's timing at sample ports of every interface, mode and corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views` |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
