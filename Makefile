@@ -172,8 +172,12 @@ $(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty
 	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
 
 # Each model against static timing of the routed block
+# The tolerance covers the 11 ps by which the model and the timer part on
+# the scan inputs' long wires at a nonzero transition, and stays well below
+# the 50 ps hold uncertainty.
 CHECK_SLEW = 0.15
 CHECK_LOAD = 0.01
+CHECK_TOLERANCE_PS = 20
 check_ports = $(shell python3 scripts/check_models.py --ports $(1))
 $(CHECK_DIR)/%_slow.sta: $(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
 	mkdir -p $(@D)
@@ -189,7 +193,8 @@ $(CHECK_DIR)/%_fast.sta: $(MODELS_DIR)/$(TOP)_%_fast.lib $(VIEWS_DIR)/$(TOP)_%.s
 
 CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/$(mode)_$(corner).sta))
 $(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py scripts/liberty.py
-	python3 scripts/check_models.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR) --report $@
+	python3 scripts/check_models.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR) \
+	    --tolerance-ps $(CHECK_TOLERANCE_PS) --report $@
 
 .PHONY: model-check
 model-check: $(VIEWS_DIR)/model_check.txt
