@@ -189,8 +189,8 @@ every arc, and that the chip adds its own latency up to the pin. The port
 budgets of the hand-off SDCs count from the mean arrival at the block's
 flip-flops. To keep the registers that talk to the block balanced with it,
 let ``core_clk`` reach the block's pin earlier than those registers by about
-the mean insertion delay, and ``gyro_clk`` likewise. The hold figures of
-the table above assume this.
+the mean insertion delay, and ``gyro_clk`` likewise. Those registers then
+launch later than every hold figure of the model table at both corners.
 
 Resets
 ------
