@@ -129,30 +129,82 @@ final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
 layout: final
 
 # Hand-off views
-VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-        $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef \
-        $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+VIEW_MODES   = func mbist shift
+VIEW_CORNERS = slow fast
+MODELS_DIR   = $(VIEWS_DIR)/models
+CHECK_DIR    = $(VIEWS_DIR)/check
+export VIEWS_DIR
+VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
+        $(VIEWS_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+        $(VIEWS_DIR)/$(TOP)_models.txt $(VIEWS_DIR)/model_check.txt
 views: $(VIEWS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Write each corner in a session of its own, since a session with both
-# corners loaded gives the fast model the slow clock-to-output.
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef \
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(VIEWS_DIR)/slow.sha256
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+# Parasitics, abstract and netlists, without timing
+$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: \
+        $(VIEWS_DIR)/abstract.sha256
+	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 	python3 flow/lef_keepout.py $(VIEWS_DIR)/$(TOP).lef $(FLOORPLAN_GEOMETRY)
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/fast.sha256
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
-
-$(VIEWS_DIR)/slow.sha256: $(FINAL_ODB) flow/views.tcl flow/lef_keepout.py $(SDC_FUNC) $(SDC_SHARED) FORCE
+$(VIEWS_DIR)/abstract.sha256: $(FINAL_ODB) $(FLOORPLAN_GEOMETRY) flow/abstract.tcl flow/lef_keepout.py FORCE
 	$(content_stamp)
 
-$(VIEWS_DIR)/fast.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) FORCE
+# Timing model of each mode at each corner, each in a session of its own
+# With both corners loaded, the fast model took the slow corner's minimum
+# period. The slow session also writes the mode's constraints.
+$(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/timing.sha256
+	mkdir -p $(MODELS_DIR)
+	VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_slow.log
+
+$(MODELS_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing.sha256
+	mkdir -p $(MODELS_DIR)
+	VIEW_MODE=$* VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_fast.log
+
+$(VIEWS_DIR)/timing.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(MODE_SDC) $(SDC_SHARED) FORCE
 	$(content_stamp)
+
+# One model for each set of modes with the same arcs
+MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+$(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty.py
+	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
+
+# Each model against static timing of the routed block
+# The tolerance covers the 11 ps by which the model and the timer part on
+# the scan inputs' long wires at a nonzero transition, and stays well below
+# the 50 ps hold uncertainty.
+CHECK_SLEW = 0.15
+CHECK_LOAD = 0.01
+CHECK_TOLERANCE_PS = 20
+check_ports = $(shell python3 scripts/check_models.py --ports $(1))
+$(CHECK_DIR)/%_slow.sta: $(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_CORNER=slow CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
+	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
+	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+
+$(CHECK_DIR)/%_fast.sta: $(MODELS_DIR)/$(TOP)_%_fast.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
+	mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_CORNER=fast CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
+	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
+	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+
+CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/$(mode)_$(corner).sta))
+$(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py scripts/liberty.py
+	python3 scripts/check_models.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR) \
+	    --tolerance-ps $(CHECK_TOLERANCE_PS) --report $@
+
+.PHONY: model-check
+model-check: $(VIEWS_DIR)/model_check.txt
+
+# Tables of the integration notes: clock insertion delays and scan chains
+.PHONY: clock-table chain-table
+clock-table: $(CHECKS) $(MODELS) scripts/clock_table.py
+	python3 scripts/clock_table.py --top $(TOP) --models $(MODELS_DIR) --timing $(CHECK_DIR)
+chain-table: $(PLACE_CHAINS) scripts/chain_table.py
+	python3 scripts/chain_table.py $(PLACE_CHAINS)
 
 # Continuous integration: the flow through global placement, its checks and
 # the equivalence of the placed netlist with the RTL
