@@ -62,7 +62,16 @@ set ir_activity 0.2
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Global-route capacity
+# The router takes the macros, the keep-out, the straps and the via stacks
+# off its tracks itself, so these cut only pin access and via landings. A
+# 7.2 um gcell has 15 tracks on Metal2 and Metal4 and 17 on Metal3 and
+# Metal5. A gcell full of cells holds 11.4 pins, each taking a Metal2 track
+# and a Metal3 landing, which leaves 7 Metal2 and 8.5 Metal3 tracks to wires
+# that pass through. Via landings take one track on Metal4 and Metal5.
+set layer_adjustments {Metal2 0 Metal3 0 Metal4 0.05 Metal5 0.05}
+set row_adjustments {Metal2 0.53 Metal3 0.5}
 
 # Scan
 set scan_cell sg13g2_sdfrbpq_1
