@@ -189,6 +189,23 @@ signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-rep
 clock-report: $(FINAL_ODB) flow/clock_report.tcl
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
+# Worst paths and clock arrivals of every mode on the final layout, for run
+# records when no sign-off run has read it
+TIMING_DIR := $(BUILD)/timing
+.PHONY: timing-report
+timing-report: $(FINAL_ODB) flow/timing_report.tcl scripts/timing_excerpt.py
+	rm -rf $(TIMING_DIR)
+	mkdir -p $(TIMING_DIR)
+	for mode in func shift mbist; do \
+	    for corner in slow fast; do \
+	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_DIR=$(TIMING_DIR) \
+	            $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
+	    done; \
+	done
+	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
+	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r10_signoff_final.rst runs/signoff.csv \
+	    >$(TIMING_DIR)/against_r10.rst
+
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
 .PHONY: signoff-scripts
