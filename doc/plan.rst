@@ -549,3 +549,52 @@ and over the macros, where they meet the macros' Metal4 ``VDD!``,
 run north-south over the whole die except the keep-out, and are the block's
 ``VDD`` and ``VSS`` pins. TopMetal2 is the chip's. The static drop is at most
 3% of 1.08 V on each rail at the workload's power.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5 along the cells' grid. Metal2 and
+Metal4 run north-south at a pitch of 0.48 um, and Metal3 and Metal5 run
+east-west at 0.42 um, so a global-routing cell (gcell) of 7.2 um holds 15
+tracks on Metal2 and Metal4 and 17 on Metal3 and Metal5.
+
+The global router removes what it can see from these tracks. The macros
+leave no track free on Metal1 to Metal4 (their obstructions and Metal4
+supply pins cover them), the keep-out blocks every layer, and the grid's
+straps and via stacks block the tracks under them. Without adjustment the
+router counts 968,000 Metal2 crossings of gcell edges, which is the 1,060,000
+of the grid outside the macros and the keep-out less 9% under the via stacks
+of the TopMetal1 stripes. The adjustments therefore cover only what the
+router cannot see, which is the access to cell pins and the landing of vias.
+
+The placed design has 183,300 signal pins on 0.836 mm2 of cells, 0.22 pins
+per um2, so a gcell full of cells holds 11.4 pins. Each pin takes a Metal2
+track for its access and a landing on Metal3, and a wire that passes through
+a gcell needs a track that is free along its whole length. With the pins on
+random tracks, 15 x (14/15)^11.4 = 6.8 Metal2 tracks and 17 x (16/17)^11.4 =
+8.5 Metal3 tracks stay free. The router counts whole tracks, so the cuts in
+the rows leave 7 Metal2 tracks (0.53) and half of the Metal3 tracks (0.50).
+About 45,000 vias land on Metal4 and 15,000 on Metal5 in the 69,000 gcells
+outside the macros and the keep-out, less than one a gcell, so one track is
+kept for them on both layers (0.05).
+
+.. table:: Global-route adjustments
+
+   ======  ============  =======
+   Layer   Outside rows  In rows
+   ======  ============  =======
+   Metal2  0             0.53
+   Metal3  0             0.50
+   Metal4  0.05          0.05
+   Metal5  0.05          0.05
+   ======  ============  =======
+
+The rows form four areas: the channel, the two gap columns and the band
+south of the south strip. The global-route stage finds them from the rows.
+The slots between the two macros of a pair, the halos and the strip margins
+hold no pins and keep their full capacity. This matters most in the slot
+between banks 5 and 7, which carries about 24 wires from the south band to
+the channel.
+
+Global routing must end with no gcell edge over its capacity. The stage
+stops otherwise, so that detailed routing never starts from overflow.
