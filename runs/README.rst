@@ -4,8 +4,9 @@ Runs
 Each row is a layout or sign-off run that decided something. Setup and hold
 are the worst slacks, from sign-off where it ran and otherwise from the
 flow's own extraction at the end of the run. Overflow is global routing's
-count of gcell edges over their adjusted capacity, which all had free
-tracks. DRC is the router's final violation count, and sign-off's DRC where
+count of gcell edges over their adjusted capacity before detailed routing.
+Up to r10 every such edge had free tracks, and from r11 on the flow stops on
+any. DRC is the router's final violation count, and sign-off's DRC where
 it ran. Area is the placed standard cells without fill.
 
 .. list-table::
@@ -102,6 +103,15 @@ it ran. Area is the placed standard cells without fill.
      - 233 edges
      - 0 router, 0 sign-off
      - 0.843
+   * - r11
+     - 4ba4c1a
+     - sign-off timing and clocks
+     - 0.803
+     - 0
+     - 0.067
+     - 0 edges
+     - 0 router
+     - 0.843
 
 Records
 -------
@@ -116,6 +126,7 @@ Records
 * `r08 <r08_signoff_pass.rst>`_: first passing sign-off
 * `r09 <r09_shift_timing.rst>`_: scan_en timed in shift mode
 * `r10 <r10_signoff_final.rst>`_: sign-off of the final design
+* `r11 <r11_route_capacity.rst>`_: global-route capacity from the real blockage
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``.

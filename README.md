@@ -20,7 +20,11 @@ corner is the chip's PLL.*
 The final design (commit 1dd93e0, run r10) gives **SIGNOFF PASS** from
 `signoff run signoff/rsc_top.toml`, and the project's own checks pass on it.
 The RTL has been frozen since commit 74fb2ad, and a clean clone of any later
-commit rebuilds the same final DEF, byte for byte. One target of the
+commit up to d1e9323 rebuilds r10's final DEF, byte for byte. From commit
+4ba4c1a the global route's capacity follows the specification's routing
+section, which changes the routed layout (run r11). That layout passes
+sign-off's timing and clock checks but has not yet been through a whole
+sign-off. One target of the
 specification is missed: the cell count is 36% above the plan, and one
 review item stays open (see Open items). Every figure below is from run r10
 unless the row says otherwise.
