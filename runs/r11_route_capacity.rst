@@ -60,7 +60,7 @@ machine, which is why they are given as ranges. The layout of r11 then went
 through ``signoff run signoff/rsc_top.toml --only slack,clocks``, and both
 checks passed. ``scripts/timing_excerpt.py`` compared its reports with r10:
 
-.. table:: Timing against r10
+.. table:: Timing against r10, sign-off
 
    ===============================  =====  =====  ======
    Figure (ns)                      r10    r11    Change

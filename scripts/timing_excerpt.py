@@ -256,14 +256,14 @@ def reference_figures(record, table):
     return reference
 
 
-def compare(figures, record, table, before, after):
+def compare(figures, record, table, before, after, kind):
     reference = reference_figures(record, table)
     now = run_figures(figures)
     rows = []
     for key, label in LABELS:
         change = round(now[key], 3) - round(reference[key], 3)
         rows.append((label, "%.3f" % reference[key], "%.3f" % now[key], "%+.3f" % (round(change, 3) + 0.0)))
-    out = [".. table:: Timing against %s" % before, ""]
+    out = [".. table:: Timing against %s, %s" % (before, kind), ""]
     out += ["   " + line for line in rst_table(
         ("Figure (ns)", before, after, "Change"), rows)]
     return out
@@ -280,11 +280,11 @@ def main():
 
     try:
         figures = collect(args.source)
+        kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow extraction"
         if args.compare:
             progress("comparing with %s and %s" % tuple(args.compare))
-            lines = compare(figures, args.compare[0], args.compare[1], args.before, args.after)
+            lines = compare(figures, args.compare[0], args.compare[1], args.before, args.after, kind)
         else:
-            kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow extraction"
             lines = excerpt(figures, kind)
     except (Missing, ValueError, KeyError) as error:
         sys.exit("timing_excerpt: FAIL %s" % error)
