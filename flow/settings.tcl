@@ -22,6 +22,8 @@ set core_margin_y 7.56
 set keepout_width_share 0.20
 set keepout_height_share 0.30
 set keepout_clearance 5.0
+set mouth_depth 30.0
+set mouth_reach 45.0
 
 # Macros
 set macro_master RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -53,8 +55,8 @@ set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 2.0
 set top_strap_width 3.0
-set top_strap_pitch 75.6
-set top_strap_offset 20.0
+set top_strap_pitch 151.2
+set top_strap_offset 7.7
 set supply_voltage 1.08
 set ir_drop_limit 0.03
 set ir_activity 0.2
@@ -65,13 +67,16 @@ set max_routing_layer Metal5
 
 # Global-route capacity
 # The router takes the macros, the keep-out, the straps and the via stacks
-# off its tracks itself, so these cut only pin access and via landings. A
-# 7.2 um gcell has 15 tracks on Metal2 and Metal4 and 17 on Metal3 and
-# Metal5. A gcell full of cells holds 11.4 pins, each taking a Metal2 track
-# and a Metal3 landing, which leaves 7 Metal2 and 8.5 Metal3 tracks to wires
-# that pass through. Via landings take one track on Metal4 and Metal5.
+# off its tracks itself, so these cut only pin access and via landings. Via
+# landings take one of the 15 or 17 tracks of a 7.2 um gcell on Metal4 and
+# Metal5. The global-route stage cuts Metal2 and Metal3 tile by tile from
+# the pins placed there.
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0.05 Metal5 0.05}
-set row_adjustments {Metal2 0.53 Metal3 0.5}
+set gcell_size 7.2
+set gcell_tracks {Metal2 15 Metal3 17}
+set access_tile 72.0
+set access_percentile 0.9
+set congestion_rounds 150
 
 # Scan
 set scan_cell sg13g2_sdfrbpq_1
@@ -83,7 +88,7 @@ set scan_length_tolerance 0.10
 set scan_band_height 40.0
 
 # Placement
-set place_density 0.60
+set place_density 0.42
 set capture_band 20.0
 set hold_margin 0.10
 set setup_margin 0.0
