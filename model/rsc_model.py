@@ -206,11 +206,14 @@ def pose(config, reference, angle, stats=None):
     return (h00, h01, h02, h10, h11, h12, h20, h21)
 
 
-def frame_poses(config, integrator, stats=None):
+def frame_poses(config, integrator, stats=None, arrivals=None):
+    """`arrivals` maps a group to the beats that had arrived when it was formed."""
     groups = (config.height + 1) // 2
     poses = []
     reference = None
     for g in range(groups):
+        if arrivals and g in arrivals:
+            integrator.available = arrivals[g]
         time = (config.frame_start + 2 * g * config.row_time) & MASK32
         angle = integrator.angle(time)
         if reference is None:
@@ -301,12 +304,13 @@ def bilinear(p00, p01, p10, p11, fx, fy):
     return (top * (16 - fy) + bottom * fy + 128) >> 8
 
 
-def correct_frame(frame, poses, entries=ENTRIES, stats=None):
+def correct_frame(frame, poses, entries=ENTRIES, stats=None, rows=None):
+    """Output pixels of the frame, or of the given output rows only."""
     config = frame.config
     width, height = config.width, config.height
     source = frame.pixels
     output = []
-    for v in range(height):
+    for v in range(height) if rows is None else rows:
         low, high = window(config, v, entries)
         anchors = [solve_anchor(config, poses, 16 * a, v, entries, stats)
                    for a in range(width // 16 + 1)]
@@ -352,7 +356,9 @@ def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
     `restarts` maps a frame index to the gyro stream that a gyro reset starts
     before the first group of that frame. `arrivals` maps a frame index to
     the number of beats that had arrived when that frame's poses were
-    formed, for a stream that stops and starts again.
+    formed, for a stream that stops and starts again. A key (frame, group)
+    sets the number from that group of the frame on, for a stream that
+    restarts in mid-frame.
     """
     frames, _ = parse_input(beats)
     results = []
@@ -361,7 +367,9 @@ def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
             integrator.restart(restarts[index])
         if arrivals and index in arrivals:
             integrator.available = arrivals[index]
-        poses = frame_poses(frame.config, integrator, stats)
+        groups = {key[1]: count for key, count in (arrivals or {}).items()
+                  if isinstance(key, tuple) and key[0] == index}
+        poses = frame_poses(frame.config, integrator, stats, groups)
         results.append((frame.config,
                         correct_frame(frame, poses, entries, stats)))
     return results

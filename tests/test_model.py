@@ -113,6 +113,34 @@ def test_integrator_fallback():
     assert integrator.fallbacks == 1
 
 
+def test_integrator_fallback_keeps_state():
+    # A beat that arrives after a fallback still counts once
+    beats = [(3, 0, 0, 10), (5, 0, 0, 10)]
+    integrator = Integrator(beats, available=1)
+    assert integrator.angle(15)[0] == 45
+    assert integrator.fallbacks == 1
+    integrator.available = 2
+    assert integrator.angle(15)[0] == 55
+    assert integrator.angle(20)[0] == 80
+
+
+def test_arrivals_in_mid_frame():
+    config = Config(128, 32, 64 * 16, 16 * 16, 0x1000, 0x4000, 10, 0)
+    beats = [(0, 1000 * (-1) ** i, 0, 40) for i in range(12)]
+    whole = model.frame_poses(config, Integrator(beats))
+    integrator = Integrator(beats, available=2)
+    stopped = model.frame_poses(config, integrator, arrivals={8: 12})
+    assert stopped[:5] == whole[:5]
+    assert all(a != b for a, b in zip(stopped[5:8], whole[5:8]))
+    assert stopped[8:] == whole[8:]
+    assert integrator.fallbacks == 3
+
+    frame_input = packet_beats(config.packet()) + frame_beats(config, 7)
+    results = model.run(frame_input * 2, Integrator(beats, available=2),
+                        arrivals={(0, 8): 12})
+    assert len(results) == 2
+
+
 def packet_beats(data, last_at=21, user=2):
     return [(byte, user, int(index == last_at))
             for index, byte in enumerate(data)]
