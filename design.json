@@ -42,9 +42,10 @@
       "+test=gyro_ahead_stop",
       "+test=reset_core",
       "+test=reset_gyro",
-      "+test=reset_both +seed=2",
+      "+test=reset_both +seed=2 +verilator+rand+reset+2",
       "+test=memory_test",
-      "+test=full_frame"
+      "+test=full_frame",
+      "+test=counter_wrap"
     ]
   },
   "spec": "doc/plan.rst",

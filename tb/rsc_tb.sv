@@ -4,12 +4,17 @@ module rsc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int PixelDepth = 131072;
-  localparam int ExpectedDepth = 131072;
-  localparam int GyroDepth = 1024;
-  localparam int MetaDepth = 64;
+  localparam int PixelDepth = 262144;
+  localparam int ExpectedDepth = 262144;
+  localparam int GyroDepth = 2048;
+  localparam int MetaDepth = 128;
+  localparam int TimingDepth = 64;
+  localparam int StopDepth = 4;
   localparam int StallLimit = 30000;
-  localparam int IdleFallback = 2048;
+  localparam int GyroTimeout = 16384;
+  localparam int GyroBeatCycles = 10000;
+  localparam int CrossingCycles = 10;
+  localparam int RowPassage = 256;
   localparam real ResetNs = 120.0;
   localparam int FullWidth = 1024;
   localparam int FullHeight = 768;
@@ -55,6 +60,8 @@ module rsc_tb;
   logic [63:0] gyro_beats     [GyroDepth];
   logic [31:0] meta           [MetaDepth];
   logic [31:0] row_crcs       [FullHeight];
+  logic [31:0] timing         [TimingDepth];
+  logic [63:0] gyro_gates     [GyroDepth];
 
   int pixel_count = 0;
   int gyro_count = 1;
@@ -62,10 +69,9 @@ module rsc_tb;
   bit gyro_segment_end = 1'b0;
   int last_frame_start = 0;
   int pause_index = -1;
-  int pause_block_index = 0;
-  int pause_target = 0;
   int segment_count = 0;
   int trigger_count = 0;
+  int stepped_from = 0;
 
   // Run settings
   string test_name;
@@ -96,13 +102,13 @@ module rsc_tb;
   bit  gyro_restart = 1'b0;
   bit  gyro_enable = 1'b0;
   int  gyro_transfers = 0;
+  real gyro_transfer_time = 0.0;
   int  out_index = 0;
   int  out_end = 0;
   bit  out_check = 1'b0;
   int  cycle = 0;
   int  last_pixel_cycle = 0;
   int  last_progress_cycle = 0;
-  int  block_cycle = 0;
   int  first_cycle = 0;
   int  final_cycle = 0;
   int  errors = 0;
@@ -116,6 +122,41 @@ module rsc_tb;
   int  crc_rows = 0;
   int  crc_column = 0;
   logic [31:0] crc = '1;
+
+  // Gyro timing runs
+  bit  timed = 1'b0;
+  int  full_rate_from = -1;
+  int  prefix_frames = 0;
+  int  prefix_width = 0;
+  int  prefix_height = 0;
+  int  prefix_beats = 0;
+  int  prefix_outputs = 0;
+  int  lead_gyro = 0;
+  int  lead_delta = 0;
+  int  measure_first = 0;
+  int  measure_end = 0;
+  int  measure_first_cycle = 0;
+  int  measure_last_cycle = 0;
+  int  late_first = 0;
+  int  late_end = 0;
+  int  widest = 0;
+  int  stop_count = 0;
+  int  stop_beat        [StopDepth];
+  int  stop_blocked     [StopDepth];
+  int  stop_pause       [StopDepth];
+  int  stop_wait        [StopDepth];
+  int  stop_last_cycle  [StopDepth];
+  int  stop_block_cycle [StopDepth];
+  int  stop_pause_cycle [StopDepth];
+  int  gate_beat = -1;
+  bit  gate_reached = 1'b0;
+  int  gate_cycle = 0;
+  bit  gate_open = 1'b1;
+  int  last_gyro_cycle = -1;
+  int  gyro_gap_max = 0;
+  int  low_run = 0;
+  int  low_max = 0;
+  int  late_low_max = 0;
 
   // Output position
   int frame_number = 0;
@@ -158,6 +199,28 @@ module rsc_tb;
     return state;
   endfunction
 
+  // Frames ahead of the counter wrap case: a packet, then frames that no
+  // beat rotates, whose pixels follow a formula and pass unchanged
+  function automatic logic [9:0] prefix_pixel(int offset);
+    int size;
+    int frame;
+    int row;
+    int column;
+    logic [7:0] value;
+    size = prefix_width * prefix_height;
+    frame = offset / size;
+    row = (offset % size) / prefix_width;
+    column = offset % prefix_width;
+    value = 8'(7 * column + 13 * row + (column ^ row) + 29 * frame);
+    return {column == prefix_width - 1, row == 0 && column == 0, value};
+  endfunction
+
+  function automatic logic [9:0] expected_beat(int index);
+    if (index < prefix_outputs)
+      return prefix_pixel(index);
+    return expected_beats[index - prefix_outputs];
+  endfunction
+
   // Full-size frame source and checksum
   // Pixel (row, column) of the full-size frame is (7 column + 13 row + (column
   // xor row)) mod 256, the formula of the case generator, which keeps only
@@ -167,6 +230,14 @@ module rsc_tb;
     int row;
     int column;
     logic [7:0] value;
+    logic [9:0] beat;
+    if (index < 22 && prefix_frames > 0)
+      return {1'b0, index == 21, 2'b10, timing[7 + index][7:0]};
+    if (index < prefix_beats) begin
+      beat = prefix_pixel(index - 22);
+      return {1'b0, beat[9], 1'b0, beat[8:0]};
+    end
+    index = index - prefix_beats;
     if (formula_start < 0 || index < formula_start)
       return pixel_beats[index];
     offset = index - formula_start;
@@ -268,8 +339,58 @@ module rsc_tb;
   always @(posedge gyro_clk) begin
     if (gyro_in_tvalid === 1'b1 && gyro_in_tready === 1'b1) begin
       gyro_pending = 1'b0;
+      last_gyro_cycle = cycle;
+      gyro_transfer_time = $realtime;
       gyro_index = gyro_index + 1;
       gyro_transfers = gyro_transfers + 1;
+      for (int stop = 0; stop < stop_count; stop++)
+        if (gyro_index == stop_beat[stop])
+          stop_last_cycle[stop] = cycle;
+    end
+  end
+
+  // Beats of rate 0 sent with the frames ahead of the case come first
+  function automatic logic [63:0] gyro_beat(int index);
+    if (index < lead_gyro)
+      return {16'(lead_delta), 48'd0};
+    return gyro_beats[index - lead_gyro];
+  endfunction
+
+  function automatic int gate_pixel(int index);
+    if (index < lead_gyro)
+      return 22 + lead_delta * (index + 1);
+    return prefix_beats + int'(gyro_gates[index - lead_gyro][31:0]);
+  endfunction
+
+  function automatic int gate_delay(int index);
+    if (index < lead_gyro)
+      return 0;
+    return int'(gyro_gates[index - lead_gyro][63:32]);
+  endfunction
+
+  function automatic bit is_restart(int index);
+    for (int stop = 0; stop < stop_count; stop++)
+      if (index == stop_beat[stop])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Offer each gated beat once the input reaches its gate, after its delay
+  always @(posedge core_clk) begin
+    if (timed) begin
+      if (gate_beat != gyro_index) begin
+        gate_beat = gyro_index;
+        gate_reached = 1'b0;
+      end
+      if (!gate_reached && gyro_index < gyro_count && pixel_index >= gate_pixel(gyro_index)) begin
+        gate_reached = 1'b1;
+        gate_cycle = cycle;
+      end
+      // Like a real sender, never wait longer than the beat interval, even
+      // where the input runs slow
+      gate_open = (gate_reached && cycle - gate_cycle >= gate_delay(gyro_index))
+                  || (last_gyro_cycle >= 0 && cycle - last_gyro_cycle >= GyroBeatCycles - 4
+                      && !is_restart(gyro_index));
     end
   end
 
@@ -280,9 +401,14 @@ module rsc_tb;
     end
     if (!gyro_pending) begin
       gyro_random = xorshift(gyro_random);
-      if (gyro_enable && gyro_index < gyro_end
+      if (gyro_enable && gyro_index < gyro_end && gate_open
           && gyro_random % 100 < gyro_percent) begin
-        gyro_in_tdata  = gyro_beats[gyro_index];
+        gyro_in_tdata  = gyro_beat(gyro_index);
+        if (timed) begin
+          if (last_gyro_cycle >= 0 && cycle - last_gyro_cycle > gyro_gap_max
+              && !is_restart(gyro_index))
+            gyro_gap_max = cycle - last_gyro_cycle;
+        end
         gyro_in_tvalid = 1'b1;
         gyro_pending   = 1'b1;
       end else begin
@@ -340,7 +466,7 @@ module rsc_tb;
         if (out_index >= out_end) begin
           fail($sformatf("output beat %03h beyond the %0d expected", actual, out_end));
         end else begin
-          expected = expected_beats[out_index];
+          expected = expected_beat(out_index);
           if (expected[8]) begin
             frame_number = frame_number + 1;
             row_number = 0;
@@ -354,8 +480,16 @@ module rsc_tb;
                            actual[7:0], actual[8], actual[9]));
           if (out_index == last_frame_start)
             first_cycle = cycle;
-          if (out_index == pause_block_index && pause_block_index > 0)
-            block_cycle = cycle;
+          for (int stop = 0; stop < stop_count; stop++)
+            if (out_index == stop_blocked[stop]) begin
+              stop_block_cycle[stop] = cycle;
+              $display("%0t: stop %0d, waiting row leaves at cycle %0d, last gyro beat at cycle %0d",
+                       $realtime, stop, cycle, stop_last_cycle[stop]);
+            end
+          if (out_index == measure_first)
+            measure_first_cycle = cycle;
+          if (out_index == measure_end - 1)
+            measure_last_cycle = cycle;
           final_cycle = cycle;
           column_number = column_number + 1;
           if (expected[9]) begin
@@ -364,7 +498,9 @@ module rsc_tb;
             row_number = row_number + 1;
           end
           out_index = out_index + 1;
-          if (out_index == out_end || expected_beats[out_index][8])
+          expected = expected_beat(out_index);
+          if ((out_index == out_end || expected[8])
+              && (out_index > prefix_outputs || frame_number % 256 == 0))
             $display("%0t: frame %0d done, %0d x %0d, %0d errors so far",
                      $realtime, frame_number, frame_width, row_number, errors);
         end
@@ -476,31 +612,85 @@ module rsc_tb;
     expected_count    = meta[2];
     gyro_segment_end  = meta[3][0];
     last_frame_start  = meta[5];
-    pause_index       = meta[6] == 0 ? -1 : int'(meta[6]);
-    pause_block_index = meta[7];
-    pause_target      = meta[8];
-    segment_count     = meta[9];
-    trigger_count     = meta[10];
+    segment_count     = meta[6];
+    trigger_count     = meta[7];
+    stepped_from      = meta[8];
     if (pixel_count <= 0 || pixel_count > PixelDepth || expected_count > ExpectedDepth
         || gyro_count <= 0 || gyro_count > GyroDepth || segment_count <= 0) begin
       $display("case %s is missing or malformed", case_name);
       fail("cannot read the case");
       finish_run();
     end
+    if (test_name == "gyro_ahead_stop" || test_name == "counter_wrap")
+      load_timing(directory);
     $display("case %s: %0d input beats, %0d expected output beats, %0d gyro beats, %0d segments, ENTRIES %0d",
              case_name, pixel_count, expected_count, gyro_count, segment_count, meta[4]);
   endtask
 
+  // Gyro timing settings, gates and stops
+  task automatic load_timing(string directory);
+    for (int index = 0; index < TimingDepth; index++)
+      timing[index] = '1;
+    $readmemh({directory, "timing.hex"}, timing);
+    $readmemh({directory, "gates.hex"}, gyro_gates);
+    timed          = timing[0] == 1;
+    full_rate_from = timing[1] == '1 ? -1 : int'(timing[1]);
+    prefix_frames  = timing[2];
+    prefix_width   = timing[3];
+    prefix_height  = timing[4];
+    lead_gyro      = timing[5];
+    lead_delta     = timing[6];
+    measure_first  = timing[29];
+    measure_end    = timing[30];
+    late_first     = timing[31];
+    late_end       = timing[32];
+    widest         = timing[33];
+    stop_count     = timing[34];
+    if (!timed || widest == 0 || stop_count > StopDepth || timing[35 + 4 * stop_count] !== '1) begin
+      $display("case %s has no valid timing.hex", case_name);
+      fail("cannot read the gyro timing");
+      finish_run();
+    end
+    if (prefix_frames > 0) begin
+      prefix_outputs = prefix_frames * prefix_width * prefix_height;
+      prefix_beats = 22 + prefix_outputs;
+    end
+    for (int stop = 0; stop < stop_count; stop++) begin
+      stop_beat[stop]        = lead_gyro + int'(timing[35 + 4 * stop]);
+      stop_blocked[stop]     = prefix_outputs + int'(timing[36 + 4 * stop]);
+      stop_pause[stop]       = prefix_beats + int'(timing[37 + 4 * stop]);
+      stop_wait[stop]        = timing[38 + 4 * stop];
+      stop_last_cycle[stop]  = -1;
+      stop_block_cycle[stop] = -1;
+      stop_pause_cycle[stop] = -1;
+    end
+    if (full_rate_from >= 0)
+      full_rate_from = full_rate_from + prefix_beats;
+    measure_first = measure_first + prefix_outputs;
+    measure_end   = measure_end + prefix_outputs;
+    late_first    = late_first + prefix_beats;
+    late_end      = late_end + prefix_beats;
+    last_frame_start = last_frame_start + prefix_outputs;
+    gyro_count = gyro_count + lead_gyro;
+    $display("gyro timing: %0d frames of %0d x %0d and %0d beats of rate 0 ahead of the case, %0d stops, widest frame %0d",
+             prefix_frames, prefix_width, prefix_height, lead_gyro, stop_count, widest);
+  endtask
+
+  // Segment 0 starts with the frames ahead of the case
   function automatic int segment_pixel_start(int segment);
-    return segment < segment_count ? int'(meta[11 + 3 * segment]) : pixel_count;
+    if (segment == 0)
+      return 0;
+    return segment < segment_count ? prefix_beats + int'(meta[9 + 3 * segment]) : prefix_beats + pixel_count;
   endfunction
 
   function automatic int segment_output_start(int segment);
-    return segment < segment_count ? int'(meta[12 + 3 * segment]) : expected_count;
+    if (segment == 0)
+      return 0;
+    return segment < segment_count ? prefix_outputs + int'(meta[10 + 3 * segment]) : prefix_outputs + expected_count;
   endfunction
 
   function automatic int segment_gyro_start(int segment);
-    return int'(meta[13 + 3 * segment]);
+    return int'(meta[11 + 3 * segment]);
   endfunction
 
   function automatic int segment_gyro_end(int segment);
@@ -510,7 +700,7 @@ module rsc_tb;
   endfunction
 
   function automatic int trigger_at(int index);
-    return meta[11 + 3 * segment_count + index];
+    return meta[9 + 3 * segment_count + index];
   endfunction
 
   // Call only while the ports take no beats, since both sources start over
@@ -561,6 +751,20 @@ module rsc_tb;
     end
   endtask
 
+  // Wait for a gyro transfer, then until phase ns after its clock edge
+  task automatic after_gyro_transfer(real phase, output bit seen, output real transfer_time);
+    int count_then;
+    real limit;
+    count_then = gyro_transfers;
+    limit = $realtime + 400.0 * 20.0;
+    while (gyro_transfers == count_then && $realtime < limit)
+      @(gyro_transfers or posedge gyro_clk);
+    seen = gyro_transfers != count_then;
+    transfer_time = seen ? gyro_transfer_time : $realtime;
+    if (phase > $realtime - transfer_time)
+      #(phase - ($realtime - transfer_time));
+  endtask
+
   task automatic drain();
     core_cycles(400);
     if (pixel_index != pixel_end)
@@ -579,11 +783,16 @@ module rsc_tb;
   endtask
 
   task automatic core_reset(int segment, bit with_gyro, real phase, real hold, int order);
-    wait_gyro_transfer();
-    #(phase);
+    bit seen;
+    real transfer_time;
+    after_gyro_transfer(phase, seen, transfer_time);
     leave_rising_edge();
-    $display("%0t: %s reset, %0.1f ns after a gyro transfer, held %0.1f ns",
-             $realtime, with_gyro ? string'("core and gyro") : string'("core"), phase, hold);
+    if (!seen && segment >= stepped_from)
+      fail($sformatf("no gyro transfer within 400 gyro_clk cycles to place the reset after, segment %0d",
+                     segment));
+    $display("%0t: %s reset, %0.1f ns after %s, held %0.1f ns",
+             $realtime, with_gyro ? string'("core and gyro") : string'("core"),
+             $realtime - transfer_time, seen ? string'("a gyro transfer") : string'("waiting for one"), hold);
     out_check = 1'b0;
     core_rst_n = 1'b0;
     if (with_gyro)
@@ -614,17 +823,28 @@ module rsc_tb;
 
   // Start the next epoch's gyro stream in reset, since the sender restarts
   // its time count with the reset, then let its frames in
-  task automatic gyro_reset(int segment, real phase);
-    if (gyro_index < gyro_end)
+  task automatic gyro_reset(int segment, real phase, bit stepped);
+    bit seen;
+    real transfer_time;
+    transfer_time = gyro_transfer_time;
+    if (stepped) begin
+      gyro_end = gyro_end + 1;
+      after_gyro_transfer(phase, seen, transfer_time);
+      if (!seen)
+        fail($sformatf("the held-back beat of epoch %0d was not taken", segment - 1));
+    end else if (gyro_index < gyro_end) begin
       wait_gyro_transfer();
-    #(phase);
+      #(phase);
+    end else begin
+      #(phase);
+    end
     leave_rising_edge();
     $display("%0t: gyro reset, %0.1f ns after a gyro transfer, output beat %0d, gyro beat %0d of %0d",
-             $realtime, phase, out_index, gyro_index, gyro_end);
+             $realtime, $realtime - transfer_time, out_index, gyro_index, gyro_end);
     gyro_rst_n = 1'b0;
     #(ResetNs);
     gyro_index   = segment_gyro_start(segment);
-    gyro_end     = segment_gyro_end(segment);
+    gyro_end     = segment_gyro_end(segment) - held_back(segment);
     gyro_restart = 1'b1;
     leave_rising_edge();
     gyro_rst_n = 1'b1;
@@ -654,34 +874,121 @@ module rsc_tb;
       fail($sformatf("throughput %0.6f pixels per cycle is below 0.999", ratio));
   endtask
 
-  task automatic run_gyro_stop();
+  // Gyro stream on time, late, stopped and restarted
+  task automatic run_gyro_timing();
+    int cycles;
+    int waited;
     power_on_reset();
     start_segment(0);
-    while (pixel_index < pause_index && !finished)
-      @(posedge core_clk);
-    $display("%0t: input paused at beat %0d, gyro stream stopped after beat %0d",
-             $realtime, pixel_index, gyro_count);
-    core_cycles(3 * IdleFallback);
-    if (out_index < pause_target)
-      fail($sformatf("output reached beat %0d, not %0d, while the input was idle",
-                     out_index, pause_target));
-    else if (block_cycle - last_pixel_cycle < IdleFallback)
-      fail($sformatf("pose fell back %0d cycles after the last input beat, before %0d",
-                     block_cycle - last_pixel_cycle, IdleFallback));
-    else
-      $display("idle fallback after %0d cycles", block_cycle - last_pixel_cycle);
-    pause_done = 1'b1;
+    fork
+      hold_input_at_stops();
+    join_none
     wait_output(out_end);
     drain();
+    if (finished)
+      return;
+
+    // Each stop: the first waiting row leaves once the timeout has run out
+    for (int stop = 0; stop < stop_count; stop++) begin
+      waited = stop_block_cycle[stop] - stop_last_cycle[stop];
+      if (stop_last_cycle[stop] < 0 || stop_block_cycle[stop] < 0)
+        fail($sformatf("stop %0d was not seen: last beat at cycle %0d, waiting row at cycle %0d",
+                       stop, stop_last_cycle[stop], stop_block_cycle[stop]));
+      else if (waited < GyroTimeout)
+        fail($sformatf("stop %0d: pose fell back %0d cycles after the last gyro beat, before the timeout of %0d",
+                       stop, waited, GyroTimeout));
+      else if (waited > GyroTimeout + CrossingCycles + RowPassage)
+        fail($sformatf("stop %0d: waiting row left %0d cycles after the last gyro beat, over %0d",
+                       stop, waited, GyroTimeout + CrossingCycles + RowPassage));
+      else
+        $display("stop %0d: waiting row left %0d cycles after the last gyro beat (%0d to %0d allowed)",
+                 stop, waited, GyroTimeout, GyroTimeout + CrossingCycles + RowPassage);
+      if (stop_pause_cycle[stop] >= 0 && stop_pause_cycle[stop] < stop_block_cycle[stop])
+        fail($sformatf("stop %0d: input reached its pause before the first fallback", stop));
+    end
+
+    // Beats within the sender's limit, so no fallback is due outside the stops
+    $display("longest wait from a gyro transfer to the next beat offered, outside the stops: %0d cycles (at most %0d)",
+             gyro_gap_max, GyroBeatCycles);
+    if (gyro_gap_max > GyroBeatCycles)
+      fail($sformatf("gyro beats %0d cycles apart, over the limit of %0d", gyro_gap_max, GyroBeatCycles));
+    $display("longest pixel_in_tready low after the last gyro beat: %0d cycles (at most %0d)",
+             low_max, tready_bound());
+    if (late_end > late_first)
+      $display("longest pixel_in_tready low while beats were late: %0d cycles", late_low_max);
+    if (late_end > late_first && late_low_max < widest)
+      fail($sformatf("late beats held pixel_in_tready low for only %0d cycles, so the line buffers never filled",
+                     late_low_max));
+    if (measure_end > measure_first) begin
+      cycles = measure_last_cycle - measure_first_cycle + 1;
+      $display("gyro on time: %0d transfers in %0d cycles, %0.6f pixels per cycle",
+               measure_end - measure_first, cycles, real'(measure_end - measure_first) / real'(cycles));
+    end
   endtask
+
+  // Hold the input at each stop's pause until the restart is due
+  task automatic hold_input_at_stops();
+    for (int stop = 0; stop < stop_count; stop++) begin
+      pause_index = stop_pause[stop];
+      pause_done = 1'b0;
+      while (pixel_index < pause_index && !finished)
+        @(posedge core_clk);
+      stop_pause_cycle[stop] = cycle;
+      $display("%0t: input paused at beat %0d for %0d cycles, gyro beat %0d of %0d",
+               $realtime, pixel_index, stop_wait[stop], gyro_index, gyro_count);
+      core_cycles(stop_wait[stop]);
+      pause_done = 1'b1;
+    end
+  endtask
+
+  function automatic int tready_bound();
+    return GyroTimeout + CrossingCycles + widest + RowPassage;
+  endfunction
+
+  // Longest pixel_in_tready low while input is pending, in timed runs
+  // A stretch counts from its start or from the last gyro beat, whichever
+  // is later, because a stopped stream may hold the input from the timeout on.
+  always @(posedge core_clk) begin
+    int held;
+    if (timed && core_rst_n === 1'b1 && core_release_age > 10 && pixel_index < pixel_end
+        && pixel_in_tready === 1'b0) begin
+      low_run = low_run + 1;
+    end else begin
+      held = low_run;
+      if (last_gyro_cycle >= 0 && cycle - last_gyro_cycle < held)
+        held = cycle - last_gyro_cycle;
+      if (low_run > 4 * widest)
+        $display("%0t: pixel_in_tready was low for %0d cycles from cycle %0d, %0d after the last gyro beat, input beat %0d",
+                 $realtime, low_run, cycle - low_run, held, pixel_index);
+      if (held > tready_bound())
+        fail($sformatf("pixel_in_tready low for %0d cycles after the last gyro beat, over %0d, at input beat %0d",
+                       held, tready_bound(), pixel_index));
+      if (held > low_max)
+        low_max = held;
+      if (low_run > late_low_max && pixel_index >= late_first && pixel_index < late_end)
+        late_low_max = low_run;
+      low_run = 0;
+    end
+  end
+
+  // Both streams at full rate from the given input beat on
+  always @(posedge core_clk) begin
+    if (full_rate_from >= 0 && pixel_index >= full_rate_from) begin
+      pixel_percent = 100;
+      sink_percent = 100;
+    end
+  end
 
   task automatic run_core_resets(bit with_gyro);
     real phase;
     if (with_gyro) begin
-      // Start from whatever state the design powers up in
+      // Start from whatever state the design powers up in: unknown in four
+      // states, random with +verilator+rand+reset+2
       core_rst_n = 1'b1;
       gyro_rst_n = 1'b1;
       #73.3;
+      $display("%0t: start state, pixel_in_tready %b, pixel_out_tvalid %b, gyro_in_tready %b, before any reset",
+               $realtime, pixel_in_tready, pixel_out_tvalid, gyro_in_tready);
       core_rst_n = 1'b0;
       gyro_rst_n = 1'b0;
       #(ResetNs);
@@ -695,10 +1002,14 @@ module rsc_tb;
     for (int segment = 0; segment < segment_count; segment++) begin
       if (segment < trigger_count) begin
         wait_output(trigger_at(segment));
-        if (with_gyro) begin
+        if (with_gyro && segment >= stepped_from) begin
+          core_reset(segment, 1'b1, 20.0 * (segment - stepped_from) + 3.0, ResetNs, 0);
+        end else if (with_gyro) begin
           jitter_random = xorshift(jitter_random);
           phase = real'(jitter_random % 4000) / 100.0;
           core_reset(segment, 1'b1, phase, ResetNs + 10.0 * segment, segment % 3);
+        end else if (segment >= stepped_from) begin
+          core_reset(segment, 1'b0, 10.0 * (segment - stepped_from) + 1.7, ResetNs, 0);
         end else begin
           core_reset(segment, 1'b0, 13.1 * segment, ResetNs, 0);
         end
@@ -710,15 +1021,26 @@ module rsc_tb;
   endtask
 
   // The input stops at each epoch's start of frame until the gyro reset
+  // Epochs from stepped_from on hold back their last beat until their reset
+  function automatic int held_back(int segment);
+    return segment >= stepped_from && segment < trigger_count ? 1 : 0;
+  endfunction
+
   task automatic run_gyro_resets();
+    int step;
     power_on_reset();
     start_segment(0);
+    gyro_end = gyro_end - held_back(0);
     out_end = expected_count;
     for (int trigger = 0; trigger < trigger_count; trigger++) begin
       wait_output(trigger_at(trigger));
       while (pixel_index < pixel_end && !finished)
         @(posedge core_clk);
-      gyro_reset(trigger + 1, 11.0 * trigger);
+      step = trigger - stepped_from;
+      if (step >= 0)
+        gyro_reset(trigger + 1, 20.0 * step + 3.0, 1'b1);
+      else
+        gyro_reset(trigger + 1, 11.0 * trigger, 1'b0);
     end
     wait_output(out_end);
     drain();
@@ -901,7 +1223,7 @@ module rsc_tb;
         && test_name != "bad_config" && test_name != "gyro_ahead_stop"
         && test_name != "reset_core" && test_name != "reset_gyro"
         && test_name != "reset_both" && test_name != "memory_test"
-        && test_name != "full_frame") begin
+        && test_name != "full_frame" && test_name != "counter_wrap") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -913,7 +1235,8 @@ module rsc_tb;
     fork
       begin
         #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0
-                         + (test_name == "full_frame" ? 4.0 * FullWidth * FullHeight : 0.0)));
+                         + (test_name == "full_frame" ? 4.0 * FullWidth * FullHeight : 0.0)
+                         + 3.0 * prefix_beats + 40000.0 * stop_count));
         fail("run time limit reached");
         finish_run();
       end
@@ -921,7 +1244,8 @@ module rsc_tb;
 
     case (test_name)
       "workload":        run_workload();
-      "gyro_ahead_stop": run_gyro_stop();
+      "gyro_ahead_stop": run_gyro_timing();
+      "counter_wrap":    run_gyro_timing();
       "reset_core":      run_core_resets(1'b0);
       "reset_both":      run_core_resets(1'b1);
       "reset_gyro":      run_gyro_resets();

@@ -2,6 +2,7 @@
 """Testbench case generator"""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -52,6 +53,22 @@ def walk(rng, until, scale, step, deltas):
     return beats
 
 
+def alternating(rng, until, scale, noise, deltas):
+    """Pan rates whose sign flips at every beat, so that extrapolating one
+    beat's rates into the next is far off."""
+    beats = []
+    elapsed = 0
+    sign = 1
+    while elapsed < until:
+        delta = rng.choice(deltas)
+        beats.append((rng.randint(-noise, noise),
+                      sign * scale + rng.randint(-noise, noise),
+                      rng.randint(-noise, noise), delta))
+        elapsed += delta
+        sign = -sign
+    return beats
+
+
 def clamp_rate(rate, scale):
     return max(-2 * scale, min(2 * scale, rate))
 
@@ -73,10 +90,17 @@ class Case:
         self.gyro = []
         self.restarts = {}
         self.gyro_segment_end = False
-        self.gyro_stop = None
         self.entries = model.ENTRIES
         self.wrap_starts = []
         self.full_frame = None
+        self.frame_starts = []
+        self.arrivals = {}
+        self.gates = None
+        self.timing = None
+        self.prefix = None
+        self.lead_beats = []
+        self.stepped_from = None
+        self.check_fallbacks = ()
 
     def config(self, config, user=2):
         data = config.packet()
@@ -88,12 +112,15 @@ class Case:
             self.beats.append((byte, 2, int(index == last_at)))
 
     def frame(self, config, pixels, sof_inside=()):
+        self.frame_starts.append((len(self.beats), config))
         width = config.width
         for index, value in enumerate(pixels):
             user = 1 if index == 0 or index in sof_inside else 0
             self.beats.append((value, user, int(index % width == width - 1)))
 
     def frame_rows(self, config, pixels, first, last):
+        if first == 0:
+            self.frame_starts.append((len(self.beats), config))
         width = config.width
         for index in range(first * width, last * width):
             user = 1 if index == 0 else 0
@@ -111,12 +138,13 @@ class Case:
 
 def model_segment(case, beats, gyro_start=0, gyro_end=None):
     """Model one core-reset-to-core-reset stretch of the input."""
-    gyro = case.gyro[gyro_start:gyro_end]
-    integrator = Integrator(gyro, available=case.gyro_stop)
+    gyro = case.lead_beats + case.gyro[gyro_start:gyro_end]
+    integrator = Integrator(gyro)
     stats = Counter()
     restarts = {frame: case.gyro[first:last]
                 for frame, (first, last) in case.restarts.items()}
-    results = model.run(beats, integrator, case.entries, stats, restarts)
+    results = model.run(beats, integrator, case.entries, stats, restarts,
+                        case.arrivals)
     stats["fallbacks"] += integrator.fallbacks
     stats["exact_beat_ends"] += integrator.exact_ends
     return results, stats
@@ -297,26 +325,99 @@ def jumping_frame(rng, base):
 
 
 def case_gyro_ahead_stop():
-    case = Case("gyro_ahead_stop", 15)
-    configs, end = chain([
-        (128, 32, 60, dict(focal=0x0E00, inv_focal=0x4925)),
-        (128, 48, 60, dict(focal=0x0E00, inv_focal=0x4925)),
-    ], 300, 3)
-    images = [noise_image(case.rng, c.width, c.height) for c in configs]
-    for config, image in zip(configs, images):
-        case.config(config)
-        case.frame(config, image)
-    case.gyro = walk(case.rng, end + 3000, 6000, 800, list(range(40, 121, 8)))
+    """Gyro stream ahead of the pixels, then on time, late, and stopped twice.
 
-    # Stop the stream inside group 12 of the last frame
-    last = configs[-1]
-    stop_time = last.frame_start + 2 * 12 * last.row_time + last.row_time
-    elapsed = 0
-    for index, beat in enumerate(case.gyro):
-        elapsed += beat[3]
-        if elapsed >= stop_time:
-            case.gyro_stop = index + 1
-            break
+    Gyro time runs one unit per pixel: row_time is 128 units for rows of 128
+    pixels, so at one pixel per cycle a unit is one core_clk cycle. Frames 0
+    and 1 take their beats as fast as the FIFO allows. From frame 2 on, each
+    beat is offered when the input reaches the pixel read at its end time,
+    at full rate. Frame 3 has beats 4,000 cycles late in mid-frame, where
+    the line buffers fill, and 6,000 cycles late at its last rows. The
+    stream stops in group 8 of frame 4 and again at group 12 of frame 5,
+    and each time restarts while the input waits at an even row, so that
+    the groups that fell back are known.
+    """
+    case = Case("gyro_ahead_stop", 15)
+    lens = dict(focal=0x0E00, inv_focal=0x4925)
+    heights = [32, 48, 32, 48, 48, 32, 32, 32]
+    configs, end = chain([(128, height, 128, lens) for height in heights],
+                         384, 0)
+    full_rate_from = 0
+    for index, config in enumerate(configs):
+        if index == 2:
+            full_rate_from = len(case.beats)
+        case.config(config)
+        case.frame(config, noise_image(case.rng, config.width, config.height))
+
+    # Beat ends fall half a group between group times
+    case.gyro = alternating(case.rng, end + 2000, 3000, 300, [256, 512])
+    ends = beat_ends(case.gyro)
+    gates = [on_time_gate(case, time) for time in ends]
+    ahead_until = configs[1].frame_start + 48 * 128
+    delays = [0] * len(gates)
+    late_first = None
+    third = configs[3]
+    for index, time in enumerate(ends):
+        if time <= ahead_until:
+            gates[index] = 0
+        elif third.frame_start + 16 * 128 <= time < third.frame_start + 28 * 128:
+            delays[index] = 4000
+        elif third.frame_start + 40 * 128 <= time < configs[4].frame_start + 256:
+            delays[index] = 6000
+        else:
+            continue
+        if delays[index] and late_first is None:
+            late_first = gates[index]
+
+    # Stop in mid-frame and at a frame's end, restart at an even input row
+    stops = [stop_and_restart(case, ends, gates, delays, 4, 8, 4, 36),
+             stop_and_restart(case, ends, gates, delays, 5, 12, 6, 16)]
+    case.gates = list(zip(gates, delays))
+    case.timing = dict(full_rate_from=full_rate_from, late=(
+        late_first, case.frame_starts[4][0]), width=128, stops=stops)
+    case.check_fallbacks = range(2, len(configs))
+    return case
+
+
+def case_counter_wrap():
+    """Running row and group counts through their wrap, with a gyro on time.
+
+    The testbench first sends 1,926 frames of 128 x 33 pixels that no beat
+    rotates, which take 34 running rows each, and checks that they pass
+    unchanged. Their configuration packet and beats are in timing.hex. The
+    four frames of 1024 x 39 of this case follow, so that running row
+    65,536 (group 32,768) is row 12 of frame 1. Gyro time runs one unit per pixel
+    (row_time 1024 for rows of 1024 pixels), so at full rate a unit is one
+    core_clk cycle, and beats 9,984 units apart come every 99.84 us. Each
+    beat is offered when the input reaches the pixel read at its end time.
+    A frame lasts four beats, and the beat before each frame's last group
+    ends 128 units short of it, so the pose of that group waits for a beat
+    that comes nine rows into the next frame.
+    """
+    case = Case("counter_wrap", 22)
+    case.prefix = (WRAP_FRAMES, Config(128, 33, 128 * 8, 33 * 8, 0x1000,
+                                       0x4000, 0, 0, 0))
+
+    # Beats of rate 0 go out every 9,984 pixels of the frames ahead. Their
+    # poses take gyro time 0, so the beats wait in the FIFO, and the first
+    # frame of the case takes them all before its own.
+    span = WRAP_FRAMES * 128 * 33
+    case.lead_beats = [(0, 0, 0, 9984)] * (span // 9984)
+    start = 9984 * len(case.lead_beats) + 1152
+    first = frame_config(1024, 39, start, 1024, focal=0x0C00, inv_focal=0x5555,
+                         period=39 * 1024)
+    case.config(first)
+    config = first
+    for _ in range(4):
+        case.frame(config, scene_image(case.rng, 1024, 39))
+        config = config.next_frame()
+    case.gyro = alternating(case.rng, config.frame_start + 12000 - start
+                            + 1152, 2500, 200, [9984])
+    lead = 9984 * len(case.lead_beats)
+    gates = [on_time_gate(case, lead + time) for time in beat_ends(case.gyro)]
+    case.gates = [(gate, 0) for gate in gates]
+    case.timing = dict(measure=True, width=1024)
+    case.check_fallbacks = range(4)
     return case
 
 
@@ -351,15 +452,25 @@ def reset_segments(case, count, trigger_rows):
 
 
 def case_reset_core():
+    """Core resets of 120 ns in mid-traffic. The last eleven come early in
+    their segment, while beats still flow, one core_clk cycle further after
+    a gyro transfer each time, over the 11 cycles of a beat's crossing."""
     case = Case("reset_core", 16)
     # Rows of the segment's output at which the reset comes
-    reset_segments(case, 8, [40, 12, 58, 33, 50, 18, 45])
+    reset_segments(case, 19, [40, 12, 58, 33, 50, 18, 45,
+                              6, 9, 12, 15, 18, 21, 24, 8, 11, 14, 17])
+    case.stepped_from = 7
     return case
 
 
 def case_reset_both():
+    """Both resets from the start state, then resets of both together, the
+    first three of varied length at random phases, the next six of 120 ns
+    early in their segment, one gyro_clk cycle further after a gyro transfer
+    each time."""
     case = Case("reset_both", 17)
-    reset_segments(case, 4, [45, 20, 36])
+    reset_segments(case, 10, [45, 20, 36, 10, 14, 18, 22, 26, 12])
+    case.stepped_from = 3
     return case
 
 
@@ -369,14 +480,19 @@ def case_reset_gyro():
     Each epoch's packet goes out before the reset that starts the epoch, and
     its frames after it. The reset comes once every group of the epoch before
     has been written, while that epoch's last frame is still going out. Even
-    epochs end their gyro stream on the last beat that the integrator needs,
-    so the FIFO is empty at the reset. Odd ones send more beats, so the FIFO
-    is full and a beat is offered when the reset comes.
+    epochs of the first five end their gyro stream on the last beat that the
+    integrator needs, so the FIFO is empty at the reset. Odd ones send more
+    beats, so the FIFO is full and a beat is offered when the reset comes.
+    Epochs 5 to 10 keep one spare beat, which the testbench holds back until
+    the reset is due and then sends, and the reset follows its transfer one
+    gyro_clk cycle later each time.
     """
     case = Case("reset_gyro", 18)
     case.gyro_segment_end = True
     epochs = [(128, 32, 70, 1), (128, 32, 58, 2), (160, 40, 64, 1),
               (128, 33, 66, 2), (128, 32, 72, 1)]
+    case.stepped_from = len(epochs)
+    epochs += [(128, 32, 62 + 2 * step, 1) for step in range(7)]
     streams = []
     configs = []
     frame = 0
@@ -403,7 +519,7 @@ def case_reset_gyro():
                             + (height + 4) * row_time + 3000, 7000, 1200,
                             list(range(24, 161, 8))))
 
-    # Cut each stream to the beats that the model reads, plus 12 in odd epochs
+    # Cut each stream to the beats that the model reads, plus the spares
     used = []
     integrator = Integrator(streams[0])
     for index, config in enumerate(configs):
@@ -417,7 +533,10 @@ def case_reset_gyro():
     case.gyro = []
     case.gyro_starts = []
     for epoch, stream in enumerate(streams):
-        count = used[epoch] + (12 if epoch % 2 else 0)
+        if case.stepped_from <= epoch < len(epochs) - 1:
+            count = used[epoch] + 1
+        else:
+            count = used[epoch] + (12 if epoch % 2 else 0)
         if count > len(stream):
             raise SystemExit("reset_gyro: no spare gyro beats")
         case.gyro_starts.append(len(case.gyro))
@@ -495,6 +614,10 @@ def case_memory_test():
     return case
 
 
+# Frames that the testbench sends ahead of the counter wrap case
+WRAP_FRAMES = 1926
+
+
 # Full-size frame
 # The testbench makes the pixels of the full-size frame itself from the same
 # formula, so that the case keeps only one checksum for each output row.
@@ -542,37 +665,158 @@ def case_full_frame():
 CASES = [case_workload, case_random_handshake, case_config_change,
          case_clamp_edges, case_gyro_ahead_stop, case_reset_core,
          case_reset_gyro, case_reset_both, case_bad_config, case_memory_test,
-         case_full_frame]
+         case_full_frame, case_counter_wrap]
 
 
 # Checks of the generated stimulus
 
-def pause_point(case, results, first_output):
-    """Find where the input pauses so that only the idle rule frees a pose."""
-    config = results[-1][0]
-    half = (case.entries - 2)
-    covered = 0
+def beat_ends(beats):
+    ends = []
     elapsed = 0
-    for beat in case.gyro[:case.gyro_stop]:
+    for beat in beats:
         elapsed += beat[3]
-    for group in range((config.height + 1) // 2):
-        if config.frame_start + 2 * group * config.row_time <= elapsed:
-            covered = group
-    last_group = (config.height - 1) >> 1
+        ends.append(elapsed)
+    return ends
 
-    def needed(row):
-        high = min(config.height - 1, row + half - 1)
-        return min((high >> 1) + 1, last_group)
 
-    blocked = next(v for v in range(config.height) if needed(v) > covered)
-    rows_written = blocked + half
-    if rows_written >= config.height - 1:
-        raise SystemExit(f"{case.name}: stop point too late in the frame")
-    frame_offset = len(case.beats) - config.width * config.height
-    pause_index = frame_offset + rows_written * config.width
-    block_index = first_output + blocked * config.width
-    target_index = first_output + (rows_written - half + 1) * config.width
-    return pause_index, block_index, target_index
+def on_time_gate(case, time):
+    """Input beat from which a gyro beat ending at `time` is on time.
+
+    Pixel k of a frame is read at frame_start + k x row_time / width, and
+    the beat goes out once the input reaches the first pixel read at or
+    after its end time.
+    """
+    for offset, config in case.frame_starts:
+        span = time - config.frame_start
+        if span <= 0:
+            return offset
+        pixel = -(-span * config.width // config.row_time)
+        if pixel < config.width * config.height:
+            return offset + pixel
+    return len(case.beats)
+
+
+def needed_group(config, row, entries):
+    """Last group whose pose output row `row` waits for."""
+    high = min(config.height - 1, row + entries - 3)
+    return min((high >> 1) + 1, (config.height - 1) >> 1)
+
+
+def output_start(case, frame):
+    return sum(config.width * config.height
+               for _, config in case.frame_starts[:frame])
+
+
+def running_row(case, frame, row):
+    start = 0
+    for _, config in case.frame_starts[:frame]:
+        start += config.height + config.height % 2
+    return start + row
+
+
+def stop_and_restart(case, ends, gates, delays, frame, group, pause_frame,
+                     pause_row, restart_delay=3000):
+    """Withhold the beats from the one that covers `group` of `frame` on.
+
+    The input waits before row pause_row + 1 of the frame after the first
+    fallback, so that exactly the groups up to the one that the next row
+    to issue needs have fallen back. The first withheld beat is then
+    offered restart_delay cycles after the input stopped.
+    """
+    config = case.frame_starts[frame][1]
+    entries = case.entries
+    group_time = config.frame_start + 2 * group * config.row_time
+    stop = next(i for i, time in enumerate(ends) if time >= group_time)
+    covered = ends[stop - 1]
+
+    # First output row that waits for a pose no sent beat covers
+    blocked = None
+    for index in range(frame, len(case.frame_starts)):
+        current = case.frame_starts[index][1]
+        for row in range(current.height):
+            needed = needed_group(current, row, entries)
+            if current.frame_start + 2 * needed * current.row_time > covered:
+                blocked = (index, row)
+                break
+        if blocked:
+            break
+    blocked_output = output_start(case, blocked[0]) + blocked[1] * \
+        case.frame_starts[blocked[0]][1].width
+
+    pause_config = case.frame_starts[pause_frame][1]
+    waiting_row = max(0, pause_row - (entries - 4))
+    if pause_row % 2 or waiting_row == 0 or needed_group(
+            pause_config, waiting_row, entries) != needed_group(
+            pause_config, waiting_row - 1, entries):
+        raise SystemExit(f"{case.name}: pause row {pause_row} leaves the "
+                         "groups that fell back open")
+    formed = needed_group(pause_config, waiting_row, entries)
+
+    # The input must not reach the pause before the first fallback
+    low = max(0, blocked[1] - (entries - 2))
+    if running_row(case, pause_frame, pause_row + 1) - 32 < \
+            running_row(case, blocked[0], low):
+        raise SystemExit(f"{case.name}: pause reached before the fallback")
+
+    pause_pixel = case.frame_starts[pause_frame][0] + \
+        (pause_row + 1) * pause_config.width
+    gates[stop] = pause_pixel
+    delays[stop] = restart_delay
+    case.arrivals[frame] = stop
+    case.arrivals[(pause_frame, formed + 1)] = len(case.gyro)
+    print(f"{case.name}: stop at beat {stop} (gyro time {covered}), first "
+          f"waiting row {blocked[1]} of frame {blocked[0]}, groups to "
+          f"{formed} of frame {pause_frame} fall back")
+    return stop, blocked_output, pause_pixel, restart_delay + 500
+
+
+def hidden_fallbacks(case, frames_checked):
+    """Groups that wait for a beat and whose fallback would not show.
+
+    Replays the model and, for each group whose pose needs a beat that has
+    arrived, forms the fallback pose instead and compares the output rows
+    that read it.
+    """
+    frames, _ = model.parse_input(case.beats)
+    integrator = Integrator(case.lead_beats + case.gyro)
+    checked = 0
+    hidden = []
+    for index, frame in enumerate(frames):
+        config = frame.config
+        if index in case.arrivals:
+            integrator.available = case.arrivals[index]
+        restarts = {key[1]: count for key, count in case.arrivals.items()
+                    if isinstance(key, tuple) and key[0] == index}
+        angles = []
+        candidates = []
+        for group in range((config.height + 1) // 2):
+            if group in restarts:
+                integrator.available = restarts[group]
+            time = (config.frame_start + 2 * group * config.row_time) & \
+                model.MASK32
+            if (model.signed(integrator.end_time - time, 32) < 0
+                    and integrator.index < integrator.available):
+                trial = copy.copy(integrator)
+                trial.available = trial.index
+                candidates.append((group, trial.angle(time)))
+            angles.append(integrator.angle(time))
+        if index not in frames_checked:
+            continue
+        poses = [model.pose(config, angles[0], angle) for angle in angles]
+        for group, angle in candidates:
+            trial_angles = list(angles)
+            trial_angles[group] = angle
+            trial_poses = [model.pose(config, trial_angles[0], value)
+                           for value in trial_angles]
+            rows = [v for v in range(config.height)
+                    if group == 0 or model.window(config, v, case.entries)[0] >> 1
+                    <= group <= needed_group(config, v, case.entries)]
+            if (model.correct_frame(frame, poses, case.entries, rows=rows)
+                    == model.correct_frame(frame, trial_poses, case.entries,
+                                           rows=rows)):
+                hidden.append((index, group))
+            checked += 1
+    return checked, hidden
 
 
 def gyro_reset_points(case, frame_starts):
@@ -604,6 +848,47 @@ def write_hex(path, width, values, entries):
         handle.write(HEADER.format(entries=entries) + "\n")
         for value in values:
             handle.write(f"{value:0{width}x}\n")
+
+
+def packet_beats(config):
+    data = config.packet()
+    return [(byte, 2, int(index == len(data) - 1))
+            for index, byte in enumerate(data)]
+
+
+def prefix_pixel(frame, row, column):
+    return (7 * column + 13 * row + (column ^ row) + 29 * frame) & 0xFF
+
+
+def timing_words(case, expected_count):
+    """timing.hex: the gyro timing runs' settings for the testbench.
+
+    Words 0 to 6: gyro beats gated (1), input beat from which both streams
+    run at full rate (all ones for never), frames ahead of the case, their
+    width and height, the beats of rate 0 sent with them and the delta and
+    gate spacing of those beats. Words 7 to 28: the packet of those frames.
+    Words 29 and 30: first and end output beat of the throughput
+    measurement. Words 31 and 32: first and end input beat of the late-beat
+    stretch. Word 33: the widest frame. Word 34: the number of stops, then
+    four words each: first withheld beat, first output beat of the row that
+    waits, input beat at which the input pauses, pause in cycles.
+    """
+    timing = case.timing
+    words = [1, timing.get("full_rate_from", 0xFFFFFFFF)]
+    if case.prefix is None:
+        words += [0] * 5 + [0] * 22
+    else:
+        count, config = case.prefix
+        words += [count, config.width, config.height, len(case.lead_beats),
+                  case.lead_beats[0][3]] + config.packet()
+    words += [0, expected_count] if timing.get("measure") else [0, 0]
+    words += list(timing.get("late", (0, 0)))
+    words.append(timing["width"])
+    stops = timing.get("stops", [])
+    words.append(len(stops))
+    for stop in stops:
+        words += list(stop)
+    return words
 
 
 def generate(case, directory):
@@ -659,13 +944,36 @@ def generate(case, directory):
                 raise SystemExit(f"{case.name}: frame at 0x{config.frame_start:x} "
                                  "shows no rotation")
 
-    pause = (0, 0, 0)
-    if case.gyro_stop is not None:
+    if case.arrivals:
         if totals["fallbacks"] == 0:
             raise SystemExit(f"{case.name}: the stopped stream never falls back")
-        pause = pause_point(case, results, last_frame_start)
     elif totals["fallbacks"]:
         raise SystemExit(f"{case.name}: gyro stream too short")
+
+    # A fallback of any group that waits for a beat must change the output
+    if case.check_fallbacks:
+        checked, hidden = hidden_fallbacks(case, case.check_fallbacks)
+        if hidden:
+            raise SystemExit(f"{case.name}: a fallback of (frame, group) "
+                             f"{hidden} would not show in the output")
+        print(f"{case.name}: {checked} groups wait for a beat, and a fallback "
+              "of any one of them changes the output")
+
+    # Frames ahead of the case pass unchanged
+    if case.prefix is not None:
+        count, config = case.prefix
+        for index in (0, count - 1):
+            pixels = [prefix_pixel(index, k // config.width, k % config.width)
+                      for k in range(config.width * config.height)]
+            beats = packet_beats(config) + [
+                (value, int(k == 0), 0) for k, value in enumerate(pixels)]
+            results = model.run(beats, Integrator([]), case.entries)
+            if results[0][1] != pixels:
+                raise SystemExit(f"{case.name}: frame {index} ahead of the "
+                                 "case changes")
+        rows = count * (config.height + config.height % 2)
+        print(f"{case.name}: {count} frames ahead take running rows 0 to "
+              f"{rows - 1}; row 65536 is row {65536 - rows} of the case")
 
     if case.gyro_segment_end:
         output_starts, triggers = gyro_reset_points(case, frame_starts)
@@ -686,16 +994,24 @@ def generate(case, directory):
               ((delta & 0xFFFF) << 48 | (rz & 0xFFFF) << 32
                | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
                for rx, ry, rz, delta in case.gyro), case.entries)
-    gyro_count = len(case.gyro) if case.gyro_stop is None else case.gyro_stop
-    meta = [len(case.beats), gyro_count, len(expected),
+    stepped_from = len(triggers) if case.stepped_from is None \
+        else case.stepped_from
+    meta = [len(case.beats), len(case.gyro), len(expected),
             int(case.gyro_segment_end),
-            case.entries, last_frame_start, *pause,
-            len(case.segments), len(triggers)]
+            case.entries, last_frame_start,
+            len(case.segments), len(triggers), stepped_from]
     for first, start, gyro_start in zip(case.segments, output_starts,
                                         case.gyro_starts):
         meta += [first, start, gyro_start]
     meta += triggers
     write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
+
+    if case.timing is not None:
+        write_hex(os.path.join(directory, "gates.hex"), 16,
+                  (delay << 32 | gate for gate, delay in case.gates),
+                  case.entries)
+        write_hex(os.path.join(directory, "timing.hex"), 8,
+                  timing_words(case, len(expected)), case.entries)
 
     # Model the full-size frame as a core reset would leave the block
     if case.full_frame is not None:
@@ -721,14 +1037,19 @@ def generate(case, directory):
 
 
 def main():
+    global WRAP_FRAMES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "cases"))
     parser.add_argument("--entries", type=int, default=model.ENTRIES)
+    parser.add_argument("--wrap-frames", type=int, default=WRAP_FRAMES,
+                        help="frames ahead of the counter wrap case; fewer "
+                        "give a quick run in which nothing wraps")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
     model.ENTRIES = arguments.entries
+    WRAP_FRAMES = arguments.wrap_frames
     for make in CASES:
         case = make()
         case.entries = arguments.entries
