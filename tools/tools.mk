@@ -6,6 +6,7 @@
 #   PNR_RUN     runs an OpenROAD-Tcl script, exits:  $(PNR_RUN) flow/floorplan.tcl
 #   SIM_RUN     compiles and runs a simulation:      $(SIM_RUN) $(SIM_MODELS) FILES --top TOP +ARGS
 #   SIM_MODELS  the kit's cell and SRAM models for SIM_RUN
+#   SIM_RANDOM_START  SIM_RUN options for random two-state register values in the design
 #   EQUIV_RUN   runs an equivalence job file:        $(EQUIV_RUN) JOB.yaml
 #   LINT_RUN    parses and elaborates the RTL:       $(LINT_RUN) --top TOP FILES
 THREADS ?= 4
@@ -28,6 +29,7 @@ PNR_RUN   = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 SIM_RUN   = $(SIM) sim --threads $(THREADS)
 EQUIV_RUN = $(EQUIV) --config
 SIM_MODELS = -DFUNCTIONAL $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),-v $(model))
+SIM_RANDOM_START = --two-state=random:1 --two-state-module $(TOP)
 LINT_RUN  = $(SYNTH) lint --rules chip --ours $(LINT_CELLS) --empty-blackboxes
 
 # Port-only kit cells for the lint, which reads no Liberty
