@@ -92,6 +92,8 @@ rtl-lint: $(LINT_CELLS)
 	$(LINT_RUN) --top $(TOP) $(RTL_FILES)
 
 # Testbench, once for each run of design.json
+# A run that asks sign-off's simulator for random register values gets them
+# from this simulator too.
 bench: $(BENCH_DIR)/bench.pass
 
 $(BENCH_DIR)/bench.pass: $(BENCH_DIR)/bench.pass.sha256
@@ -100,7 +102,8 @@ $(BENCH_DIR)/bench.pass: $(BENCH_DIR)/bench.pass.sha256
 	while read -r plusargs; do \
 	    log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
 	    echo "bench: $$plusargs"; \
-	    $(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
+	    start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
+	    $(SIM_RUN) $(SIM_MODELS) $$start $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
 	        { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench: $$plusargs failed"; exit 1; }; \
 	done
