@@ -32,7 +32,7 @@ First round
      - Resetting the gyro domain alone moved the write pointer from Gray 1110 to 0000 mid-transfer, and the core side could read seven stale beats.
      - high
      - Each domain's reset state crosses into the other; both pointers stay at zero until both sides are out of reset.
-     - bench runs ``reset_core``, ``reset_gyro`` and ``reset_both`` (120 ns resets in mid-traffic, 0 to 99 ns after a gyro transfer); random starts in sign-off's gate-level runs; sign-off crossings
+     - bench runs ``reset_core``, ``reset_gyro`` and ``reset_both`` (120 ns resets in mid-traffic, stepped one cycle at a time over a beat's crossing, 0 to 10 ``core_clk`` cycles after a gyro transfer for the core reset and 0 to 5 ``gyro_clk`` cycles for the gyro reset and both together); ``reset_both`` from random register values; random starts in sign-off's gate-level runs; sign-off crossings
    * - DR-4
      - Clock gates closed in reset kept the synchronous reset from the solver's registers, and A_CLK had no edge between a fall of ``mbist_en`` and the next write.
      - medium
@@ -47,7 +47,7 @@ First round
      - The stopped-gyro fallback fired only with full line buffers, so a gyro that stopped in the last frame left the last rows unsent.
      - medium
      - The fallback also fires once the frame's last row is written or the input has been idle for 2,048 cycles.
-     - bench run ``gyro_ahead_stop``: the gyro stops in the last frame, which completes after the idle fallback
+     - bench run ``gyro_ahead_stop``, in which the gyro stops twice and the frames complete after the timeout's fallback
    * - DR-7
      - The locked cell count is 64,000, twice the plan.
      - high
@@ -83,12 +83,12 @@ arithmetic, the counters and the flow-control rules.
      - A 128 x 32 frame followed at once by a 1024 x 768 frame: the integrator, still falling back for the first frame's groups, took the second frame's start time, row time and height.
      - high
      - The integrator forms each frame's groups with that frame's bank and starts the next frame only after the last group of the previous one.
-     - bench run ``config_change``; the case of a fallback across a frame edge was simulated only in a unit run that is not part of the repository
+     - bench run ``config_change``; bench run ``gyro_ahead_stop``, whose second stop makes the last groups of one frame and the first of the next fall back
    * - DR-11
      - Running counts wrapped at different widths: at 12 entries, frame 86's group 0 went into entry 0 while the reader used entry 8.
      - high
      - Rows 16 bits, groups 15 bits, every comparison on a difference; the entry and slot indexes are counters of their own.
-     - a wrap of the running counts at ENTRIES = 12 was simulated only in a unit run that is not part of the repository; the bench's runs do not reach a wrap
+     - bench run ``counter_wrap``, in which the running row and group counts wrap inside a 1024 x 39 frame at ENTRIES = 12
    * - DR-12
      - A row retired when its last fetch was issued. A sink stall of 130 cycles at W = 128 let the input overwrite the slot of a row still to be read.
      - medium
@@ -123,7 +123,7 @@ arithmetic, the counters and the flow-control rules.
      - A gyro beat offered just after ``core_rst_n`` fell was taken and then flushed.
      - low
      - Stated in the interface: such a beat is taken and dropped.
-     - bench run ``reset_core``, with core resets 0 to 79 ns after a gyro transfer
+     - bench run ``reset_core``, with core resets 0 to 102 ns after a gyro transfer
 
 Third round
 -----------
@@ -150,7 +150,7 @@ stood.
      - A pose falls back to the last rates while the gyro is merely late: after a frame's last row is written the fallback starts at once, and with full line buffers it starts before a beat 100 us away can arrive, so the picture depends on arrival times.
      - medium
      - Still open. The fallback waits only for a pose that the next output row needs, but its triggers are the input's state, not the time since the last gyro beat. The planned fix starts the fallback only after no beat has come for longer than the longest beat interval. The extrapolation adds nothing to the integrator's time or angles, so a late beat is not counted twice.
-     - no test yet; listed in the README
+     - bench runs ``gyro_ahead_stop`` (beats late by 4,000 and 6,000 cycles, two stops and restarts) and ``counter_wrap`` (beats 99.84 us apart, on time)
    * - DR-21
      - The integrator switched banks at the input's start of frame and formed the old frame's last groups with the new frame's intrinsics.
      - high

@@ -126,10 +126,11 @@ at 12), and no RTL file has changed since. The outline was then sized by the
   20,000 random cycles. The project's own equivalence job lets a netlist take
   any value where the RTL reads past the end of an array, which happens only
   at pointer values that the design never reaches.
-* **Not covered by the bench.** A wrap of the running row and group counts
-  and a gyro fallback across a frame edge were simulated only in unit runs
-  outside the repository. Random start states are exercised by sign-off's
-  gate-level runs, not by the RTL bench.
+* **Bench runs that fail.** `gyro_ahead_stop` measures `pixel_in_tready`
+  low for 17,374 cycles after the last beat of a stream that stops near a
+  frame's top, above the interface's bound of 16,778. `reset_both`, which
+  starts from random register values, trips RTL assertions before the first
+  reset. Both stand in `signoff/pending`.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), and the drop of the chip's grid, which adds to the
   block's. The timing models leave out the crossings' exceptions.
