@@ -216,11 +216,12 @@ def pose(config, reference, angle, stats=None):
     return (h00, h01, h02, h10, h11, h12, h20, h21)
 
 
-def frame_poses(config, integrator, stats=None, restart=None):
+def frame_poses(config, integrator, stats=None, restart=None, arrivals=None):
     """Poses of one frame's groups.
 
     `restart` is (group, beats, old_frames) for a gyro reset that restarts
-    the integrator ahead of that group.
+    the integrator ahead of that group. `arrivals` maps a group to the beats
+    that had arrived when it was formed, counted after any restart.
     """
     groups = (config.height + 1) // 2
     poses = []
@@ -228,6 +229,8 @@ def frame_poses(config, integrator, stats=None, restart=None):
     for g in range(groups):
         if restart and g == restart[0]:
             integrator.restart(restart[1], restart[2])
+        if arrivals and g in arrivals:
+            integrator.available = arrivals[g]
         time = (config.frame_start + 2 * g * config.row_time) & MASK32
         angle = integrator.angle(time)
         if reference is None:
@@ -320,12 +323,13 @@ def bilinear(p00, p01, p10, p11, fx, fy):
     return (top * (16 - fy) + bottom * fy + 128) >> 8
 
 
-def correct_frame(frame, poses, entries=ENTRIES, stats=None):
+def correct_frame(frame, poses, entries=ENTRIES, stats=None, rows=None):
+    """Output pixels of the frame, or of the given output rows only."""
     config = frame.config
     width, height = config.width, config.height
     source = frame.pixels
     output = []
-    for v in range(height):
+    for v in range(height) if rows is None else rows:
         low, high = window(config, v, entries)
         anchors = [solve_anchor(config, poses, 16 * a, v, entries, stats)
                    for a in range(width // 16 + 1)]
@@ -374,7 +378,8 @@ def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
     still to come, it maps the frame index to (group, stream, old_frames).
     `arrivals` maps a frame index to the number of beats that had arrived
     when that frame's poses were formed, for a stream that stops and starts
-    again.
+    again. A key (frame, group) sets the number from that group of the
+    frame on, for a stream that restarts in mid-frame.
     """
     frames, _ = parse_input(beats)
     results = []
@@ -386,7 +391,9 @@ def run(beats, integrator, entries=ENTRIES, stats=None, restarts=None,
                 restart = (0, restart, 0)
         if arrivals and index in arrivals:
             integrator.available = arrivals[index]
-        poses = frame_poses(frame.config, integrator, stats, restart)
+        groups = {key[1]: count for key, count in (arrivals or {}).items()
+                  if isinstance(key, tuple) and key[0] == index}
+        poses = frame_poses(frame.config, integrator, stats, restart, groups)
         results.append((frame.config,
                         correct_frame(frame, poses, entries, stats)))
     return results
