@@ -545,6 +545,234 @@ CASES = [case_workload, case_random_handshake, case_config_change,
          case_full_frame]
 
 
+# Gyro restarts
+# Each case holds the old stream back after the last beat that the model
+# needs before the restart group, so that the integrator waits there with an
+# empty FIFO, and the testbench then resets the gyro side. Its segments are
+# the input before the reset, the input during a held reset (if any) and the
+# input after the release. The new stream starts at the first gyro index of
+# the last segment.
+
+def still_beats(until):
+    """Beats with all rates 0 that carry gyro time to `until` or past it."""
+    beats = []
+    while stream_time(beats) < until:
+        beats.append((0, 0, 0, 65535))
+    return beats
+
+
+def group_time(config, group):
+    return (config.frame_start + 2 * group * config.row_time) & model.MASK32
+
+
+def stop_row(config, group, entries):
+    """First output row of a frame that needs `group`, with the window rule."""
+    half = entries - 2
+    last_group = (config.height - 1) >> 1
+    for row in range(config.height):
+        high = min(config.height - 1, row + half - 1)
+        if min((high >> 1) + 1, last_group) >= group:
+            return row
+    raise SystemExit(f"no output row needs group {group}")
+
+
+def beats_until(stream, configs, frame, group):
+    """Number of beats that the model takes before `group` of `frame`."""
+    integrator = Integrator(stream)
+    for index, config in enumerate(configs[:frame + 1]):
+        groups = group if index == frame else (config.height + 1) // 2
+        for g in range(groups):
+            integrator.angle(group_time(config, g))
+    if integrator.fallbacks:
+        raise SystemExit("old gyro stream too short")
+    return integrator
+
+
+class EndAngleIntegrator(Integrator):
+    """Integrator that keeps A(i) at a restart, for a check of the case."""
+
+    def restart(self, beats, old_frames=0):
+        angle = list(self.end_angle)
+        super().restart(beats, old_frames)
+        self.start_angle = angle
+        self.end_angle = list(angle)
+
+
+def case_gyro_restart_mid_frame():
+    """Gyro reset while the integrator waits at group 12 of frame 1 and the
+    input has taken the start of frame 2, on an old time base above 2^20."""
+    case = Case("gyro_restart_mid_frame", 22)
+    case.restart_frame = 1
+    case.restart_group = 12
+    case.old_frames = 2
+    case.hold_cycles = 0
+    deltas = list(range(24, 161, 8))
+
+    # Frames 0 to 2 on the old base, from one packet
+    prefix = still_beats(2 ** 20 + 1)
+    first = frame_config(128, 32, stream_time(prefix) + 500, 60,
+                         focal=0x0C00, inv_focal=0x5555, period=35 * 60)
+    old_configs = [first, first.next_frame(), first.next_frame().next_frame()]
+    case.config(first)
+    for config in old_configs:
+        case.frame(config, noise_image(case.rng, 128, 32))
+    case.frame_start_input = len(case.beats) - 128 * 32
+
+    # End the old stream with a strong beat across group 11 of frame 1
+    frame = old_configs[1]
+    last_time = group_time(frame, case.restart_group - 1)
+    body = walk(case.rng, last_time - 200 - stream_time(prefix), 7000, 1200,
+                deltas)
+    old = prefix + body
+    old.append((9000, -8000, 11000, last_time + 100 - stream_time(old)))
+    integrator = beats_until(old, old_configs, 1, case.restart_group)
+    if (integrator.index != len(old)
+            or stream_time(old) >= group_time(frame, case.restart_group)):
+        raise SystemExit(f"{case.name}: old stream does not end before the restart group")
+
+    # Frames 3 and 4 on the new base, after a packet counted from the reset
+    case.new_segment()
+    second = frame_config(128, 32, 400, 64, focal=0x0E00, inv_focal=0x4925,
+                          period=35 * 64)
+    case.config(second)
+    for config in (second, second.next_frame()):
+        case.frame(config, noise_image(case.rng, 128, 32))
+    new = walk(case.rng, second.frame_start + 70 * 64 + 2000, 7000, 1200,
+               deltas)
+    case.streams = (old, new)
+    return case
+
+
+def case_gyro_reset_held():
+    """Gyro reset held for the timeout and two frames more, while the
+    integrator waits at group 0 of frame 1 with that frame's start taken."""
+    case = Case("gyro_reset_held", 23)
+    case.restart_frame = 1
+    case.restart_group = 0
+    case.old_frames = 1
+    width, height = 128, 32
+    case.hold_cycles = model.GYRO_TIMEOUT_CYCLES + 2 * width * height
+    deltas = list(range(24, 161, 8))
+
+    # Frames 0 and 1 on the old base
+    first = frame_config(width, height, 400, 60, focal=0x0C00,
+                         inv_focal=0x5555, period=35 * 60)
+    old_configs = [first, first.next_frame()]
+    case.config(first)
+    for config in old_configs:
+        case.frame(config, noise_image(case.rng, width, height))
+    case.frame_start_input = len(case.beats) - width * height
+
+    # Cut the old stream after the last beat that frame 0 needs
+    old = walk(case.rng, first.frame_start + 36 * 60, 7000, 1200, deltas)
+    integrator = beats_until(old, old_configs, 1, 0)
+    old = old[:integrator.index]
+
+    # Frames 2 and 3 during the reset, after a packet counted from it
+    case.new_segment()
+    second = frame_config(width, height, 300, 64, focal=0x0E00,
+                          inv_focal=0x4925, period=35 * 64)
+    new_configs = [second]
+    for _ in range(3):
+        new_configs.append(new_configs[-1].next_frame())
+    case.config(second)
+    for config in new_configs[:2]:
+        case.frame(config, noise_image(case.rng, width, height))
+
+    # Frames 4 and 5 after the release, from the frame period
+    case.new_segment()
+    for config in new_configs[2:]:
+        case.frame(config, noise_image(case.rng, width, height))
+    new = walk(case.rng, new_configs[-1].frame_start + 36 * 64 + 2000, 7000,
+               1200, deltas)
+    case.streams = (old, new)
+    case.arrivals = {2: 0, 3: 0, 4: len(new)}
+    case.fallback_groups = 2 * ((height + 1) // 2)
+    return case
+
+
+def generate_restart(case, directory):
+    old, new = case.streams
+    case.gyro = old + new
+    case.gyro_starts = [0] + [len(old)] * (len(case.segments) - 1)
+    restarts = {case.restart_frame: (case.restart_group, new, case.old_frames)}
+    arrivals = getattr(case, "arrivals", None)
+    stats = Counter()
+    integrator = Integrator(old)
+    results = model.run(case.beats, integrator, case.entries, stats, restarts,
+                        arrivals)
+    fallbacks = integrator.fallbacks
+    if fallbacks != getattr(case, "fallback_groups", 0):
+        raise SystemExit(f"{case.name}: {fallbacks} fallback poses")
+
+    # Place every frame in the output
+    frames, _ = model.parse_input(case.beats)
+    expected = []
+    starts = []
+    for config, pixels in results:
+        starts.append(len(expected))
+        expected.extend(model.output_beats(config, pixels))
+
+    # Frames whose groups all take the held angles show no rotation
+    last_held = case.restart_frame + case.old_frames
+    for index in range(case.restart_frame + 1, last_held):
+        if results[index][1] != frames[index].pixels:
+            raise SystemExit(f"{case.name}: held frame {index} is rotated")
+
+    # Keeping A(i) instead of A(i-1) must change the restart frame
+    if case.restart_group:
+        variant = model.run(case.beats, EndAngleIntegrator(old), case.entries,
+                            None, restarts, arrivals)
+        if variant[case.restart_frame][1] == results[case.restart_frame][1]:
+            raise SystemExit(f"{case.name}: the beat dropped at the restart is not visible")
+
+    # Output beat at which the input stalls before the reset
+    config = results[case.restart_frame][0]
+    stop_output = (starts[case.restart_frame]
+                   + stop_row(config, case.restart_group, case.entries)
+                   * config.width)
+    output_starts = [0] + [starts[next(i for i in range(len(frames))
+                                       if frame_offset(case, i) >= first)]
+                           for first in case.segments[1:]]
+    triggers = [stop_output, case.frame_start_input, case.hold_cycles,
+                output_starts[-1], case.restart_group]
+
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "pixels.hex"), 3,
+              (last << 10 | user << 8 | data
+               for data, user, last in case.beats), case.entries)
+    write_hex(os.path.join(directory, "expected.hex"), 3,
+              (last << 9 | user << 8 | data for data, user, last in expected),
+              case.entries)
+    write_hex(os.path.join(directory, "gyro.hex"), 16,
+              ((delta & 0xFFFF) << 48 | (rz & 0xFFFF) << 32
+               | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
+               for rx, ry, rz, delta in case.gyro), case.entries)
+    meta = [len(case.beats), len(case.gyro), len(expected), 1, case.entries,
+            starts[-1], 0, 0, 0, len(case.segments), len(triggers)]
+    for first, start, gyro_start in zip(case.segments, output_starts,
+                                        case.gyro_starts):
+        meta += [first, start, gyro_start]
+    meta += triggers
+    write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
+    print(f"{case.name}: {len(case.beats)} input beats, {len(results)} frames, "
+          f"{len(expected)} output beats, {len(old)} + {len(new)} gyro beats; "
+          f"restart at group {case.restart_group} of frame {case.restart_frame} "
+          f"with {case.old_frames} old frames, {fallbacks} fallback poses, "
+          f"output stops at beat {stop_output}")
+    return stats
+
+
+def frame_offset(case, index):
+    """Input beat of the start of frame `index`."""
+    starts = [position for position, (_, user, _) in enumerate(case.beats)
+              if user == 1]
+    return starts[index]
+
+
+CASES += [case_gyro_restart_mid_frame, case_gyro_reset_held]
+
+
 # Checks of the generated stimulus
 
 def pause_point(case, results, first_output):
@@ -735,7 +963,8 @@ def main():
         if arguments.cases and case.name not in arguments.cases:
             continue
         print(f"generating {case.name}", flush=True)
-        totals = generate(case, os.path.join(arguments.out, case.name))
+        writer = generate_restart if hasattr(case, "streams") else generate
+        totals = writer(case, os.path.join(arguments.out, case.name))
         if case.name == "clamp_edges":
             for key in ("left_clamps", "right_clamps", "row_top_clamps",
                         "left_saturations_shown",
