@@ -44,7 +44,8 @@
       "+test=reset_gyro",
       "+test=reset_both +seed=2",
       "+test=memory_test",
-      "+test=full_frame"
+      "+test=full_frame",
+      "+test=gyro_restarts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -857,6 +857,164 @@ module rsc_tb;
     drain();
   endtask
 
+  // Gyro restart runs
+  localparam int SettleCycles = 2000;
+  localparam int GyroTimeout = 16384;
+
+  int  restart_reset_cycle = 0;
+  int  last_gyro_cycle = 0;
+  int  stall_length = 0;
+  int  longest_stall = 0;
+  int  stall_bound = 0;
+  bit  stall_watch = 1'b0;
+
+  // Note the core cycle of each gyro transfer
+  always @(posedge gyro_clk) begin
+    if (gyro_in_tvalid === 1'b1 && gyro_in_tready === 1'b1)
+      last_gyro_cycle = cycle;
+  end
+
+  // Measure each stretch in which the input offers a beat and is held
+  always @(posedge core_clk) begin
+    if (stall_watch && core_rst_n === 1'b1 && pixel_in_tvalid === 1'b1
+        && pixel_in_tready !== 1'b1) begin
+      stall_length = stall_length + 1;
+      if (stall_length > longest_stall)
+        longest_stall = stall_length;
+      if (stall_bound > 0 && stall_length == stall_bound + 1)
+        fail($sformatf("pixel_in_tready held low for more than %0d cycles", stall_bound));
+    end else begin
+      stall_length = 0;
+    end
+  end
+
+  function automatic int case_width();
+    for (int index = 0; index < expected_count; index++)
+      if (expected_beats[index][9])
+        return index + 1;
+    return 0;
+  endfunction
+
+  // The old stream ends with the last beat that the groups before the
+  // restart group need, so the output stops at a known beat with the FIFO
+  // empty. With three segments the middle one is taken while the reset is
+  // held, and the last one after the release, with the new stream.
+  task automatic run_gyro_restart();
+    int stop_output;
+    int start_input;
+    int hold_cycles;
+    int release_output;
+    int last;
+    int width;
+    int resume_bound;
+    int index_then;
+    stop_output    = trigger_at(0);
+    start_input    = trigger_at(1);
+    hold_cycles    = trigger_at(2);
+    release_output = trigger_at(3);
+    last           = segment_count - 1;
+    width          = case_width();
+    out_end        = expected_count;
+    longest_stall  = 0;
+    stall_bound    = 0;
+    stall_watch    = 1'b1;
+
+    // Check that the integrator waits where the case says
+    wait_output(stop_output);
+    core_cycles(SettleCycles);
+    if (out_index != stop_output)
+      fail($sformatf("output went on to beat %0d past beat %0d without the gyro",
+                     out_index, stop_output));
+    if (pixel_index <= start_input)
+      fail($sformatf("input at beat %0d has not taken the start of frame at beat %0d",
+                     pixel_index, start_input));
+    if (gyro_index != gyro_end)
+      fail($sformatf("gyro beat %0d of %0d taken before the reset", gyro_index, gyro_end));
+    if (cycle - last_gyro_cycle > GyroTimeout / 2)
+      fail($sformatf("last gyro beat %0d cycles ago, too near the gyro timeout",
+                     cycle - last_gyro_cycle));
+
+    // Reset the gyro side and offer the new stream
+    leave_rising_edge();
+    gyro_rst_n = 1'b0;
+    restart_reset_cycle = cycle;
+    index_then = pixel_index;
+    $display("%0t: gyro reset, output stopped at beat %0d, input at beat %0d, %0d cycles after the last gyro beat",
+             $realtime, out_index, pixel_index, cycle - last_gyro_cycle);
+    #(ResetNs);
+    gyro_index   = segment_gyro_start(last);
+    gyro_end     = segment_gyro_end(last);
+    gyro_restart = 1'b1;
+
+    if (hold_cycles == 0) begin
+      // The held groups are formed at once, so the input must go on within
+      // one row's passage (W + 256 cycles) and 256 cycles for the reset
+      // synchronizer and the groups left in the frame.
+      resume_bound = width + 512;
+      leave_rising_edge();
+      gyro_rst_n = 1'b1;
+      pixel_end = pixel_count;
+      while (pixel_index == index_then && cycle - restart_reset_cycle <= resume_bound && !finished)
+        @(posedge core_clk);
+      if (pixel_index == index_then)
+        fail($sformatf("input still held %0d cycles after the gyro reset", resume_bound));
+      else
+        $display("%0t: input took beat %0d, %0d cycles after the gyro reset (bound %0d)",
+                 $realtime, index_then, cycle - restart_reset_cycle, resume_bound);
+      stall_bound = resume_bound;
+    end else begin
+      // Poses fall back 16,386 cycles after the FIFO last held a beat, which
+      // was before the reset, and the input waits one row's passage more.
+      stall_bound = GyroTimeout + 2 + width + 256;
+      pixel_end = segment_pixel_start(last);
+      while (out_index < release_output && cycle - restart_reset_cycle < hold_cycles
+             && !finished)
+        @(posedge core_clk);
+      if (out_index < release_output)
+        fail($sformatf("output at beat %0d, not %0d, %0d cycles into the held reset",
+                       out_index, release_output, hold_cycles));
+      else
+        $display("%0t: frames of the held reset out, %0d cycles after the reset",
+                 $realtime, cycle - restart_reset_cycle);
+      while (cycle - restart_reset_cycle < hold_cycles && !finished)
+        @(posedge core_clk);
+      leave_rising_edge();
+      gyro_rst_n = 1'b1;
+      $display("%0t: gyro reset released after %0d cycles", $realtime, cycle - restart_reset_cycle);
+
+      // Let the next frame in once the FIFO holds new beats, since a pose
+      // needed before the first beat reaches the core still falls back
+      while (gyro_index < segment_gyro_start(last) + 4 && gyro_index < gyro_end && !finished)
+        @(posedge core_clk);
+      pixel_end = pixel_count;
+    end
+
+    wait_output(out_end);
+    drain();
+    stall_watch = 1'b0;
+    $display("%s: longest pixel_in_tready low %0d cycles", case_name, longest_stall);
+  endtask
+
+  // Both gyro restart cases, with a core and gyro reset between them
+  task automatic run_gyro_restarts();
+    power_on_reset();
+    start_segment(0);
+    run_gyro_restart();
+    leave_rising_edge();
+    $display("%0t: core and gyro reset, then case gyro_reset_held", $realtime);
+    out_check = 1'b0;
+    core_rst_n = 1'b0;
+    gyro_rst_n = 1'b0;
+    #(ResetNs);
+    case_name = "gyro_reset_held";
+    load_case();
+    start_segment(0);
+    leave_rising_edge();
+    core_rst_n = 1'b1;
+    gyro_rst_n = 1'b1;
+    run_gyro_restart();
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -865,7 +1023,7 @@ module rsc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
+      case_name = test_name == "gyro_restarts" ? "gyro_restart_mid_frame" : test_name;
     if (!$value$plusargs("inject=%s", inject))
       inject = "";
     void'($value$plusargs("seed=%d", seed));
@@ -901,7 +1059,8 @@ module rsc_tb;
         && test_name != "bad_config" && test_name != "gyro_ahead_stop"
         && test_name != "reset_core" && test_name != "reset_gyro"
         && test_name != "reset_both" && test_name != "memory_test"
-        && test_name != "full_frame") begin
+        && test_name != "full_frame" && test_name != "gyro_restart_mid_frame"
+        && test_name != "gyro_reset_held" && test_name != "gyro_restarts") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -927,6 +1086,12 @@ module rsc_tb;
       "reset_gyro":      run_gyro_resets();
       "memory_test":     run_memory_test();
       "full_frame":      run_full_frame();
+      "gyro_restart_mid_frame", "gyro_reset_held": begin
+        power_on_reset();
+        start_segment(0);
+        run_gyro_restart();
+      end
+      "gyro_restarts":   run_gyro_restarts();
       default:           run_stream();
     endcase
     finish_run();
