@@ -48,3 +48,30 @@ $(SCAN_DIR)/scan.pass: $(SCAN_NETLIST) $(SCAN_DIR)/lengths.hex tb/scan_tb.sv
 	touch $@
 
 signoff-scripts: xcheck scan-shift
+
+# Gyro restarts counted inside the integrator
+# The bench may not reach inside the design, so a probe bound into the
+# integrator counts its restarts in runs of their own. RESTART_RTL can name a
+# changed copy of the RTL under build/.
+RESTART_DIR  ?= $(BUILD)/restart-probe
+RESTART_RTL  ?= $(RTL_FILES)
+RESTART_RUNS  = gyro_restart_mid_frame gyro_reset_held
+
+.PHONY: restart-probe
+restart-probe: $(RESTART_DIR)/probe.pass
+
+$(RESTART_DIR)/probe.pass: design.json $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv \
+    $(wildcard tests/cases/gyro_restart_mid_frame/*) $(wildcard tests/cases/gyro_reset_held/*)
+	mkdir -p $(@D)
+	rm -f $@
+	for run in $(RESTART_RUNS); do \
+	    log=$(@D)/$$run.log; \
+	    echo "restart-probe: $$run"; \
+	    $(SIM_RUN) $(SIM_MODELS) $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv --top $(BENCH_TOP) \
+	        +test=$$run +period_ns=10 >$$log 2>&1 || \
+	        { grep -E 'ERROR|restart probe' $$log | head -20; echo "restart-probe: $$run failed"; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "restart-probe: $$run failed"; exit 1; }; \
+	    grep -q '^restart probe: restart 1 at' $$log || { echo "restart-probe: $$run saw no restart"; exit 1; }; \
+	    grep '^restart probe: restart' $$log; \
+	done
+	touch $@
