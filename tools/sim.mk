@@ -59,12 +59,13 @@ RESTART_RUNS  = gyro_restart_mid_frame gyro_reset_held
 
 .PHONY: restart-probe
 restart-probe: $(RESTART_DIR)/probe.pass
+bench: restart-probe
 
 $(RESTART_DIR)/probe.pass: design.json $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv \
     $(wildcard tests/cases/gyro_restart_mid_frame/*) $(wildcard tests/cases/gyro_reset_held/*)
 	mkdir -p $(@D)
 	rm -f $@
-	for run in $(RESTART_RUNS); do \
+	@for run in $(RESTART_RUNS); do \
 	    log=$(@D)/$$run.log; \
 	    echo "restart-probe: $$run"; \
 	    $(SIM_RUN) $(SIM_MODELS) $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv --top $(BENCH_TOP) \
