@@ -128,11 +128,14 @@ therefore never causes a fallback, and a stopped one never stops the video.
    Stream stopped                          the first fallback starts 16,386 cycles after
                                            the FIFO last held a beat; ``pixel_in_tready``
                                            is low for at most that time after the FIFO
-                                           last held a beat, plus one row's passage
-                                           through the pipeline
-                                           (``W + 256`` cycles with ``pixel_out_tready``
-                                           high); every pose from then on falls back
-                                           as soon as a row waits for it
+                                           last held a beat, plus the passage of the
+                                           rows whose window starts where the waiting
+                                           row's does (``(S/2 + 1) x W + 256`` cycles
+                                           with ``pixel_out_tready`` high, since near a
+                                           frame's top up to ``S/2 + 1`` rows share the
+                                           window start row 0, and elsewhere one row);
+                                           every pose from then on falls back as soon
+                                           as a row waits for it
    Stream restarts after a fallback        the first new beat clears the timeout and is
                                            taken for the next pose that needs it; every
                                            beat counts once, and poses already written
