@@ -159,7 +159,7 @@ module config_decoder (
   end
 
   // Reset seen, so that checks start after the first reset
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -131,7 +131,7 @@ module reciprocal (
   end
 
   // Reset seen, so that checks start after the first reset
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -576,7 +576,7 @@ module row_time_solver #(
   end
 
   // Reset seen, so that checks start after the first reset
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
