@@ -318,7 +318,45 @@ report.
 Gyro fallback
 -------------
 
-.. The rule for the gyro fallback is written here.
+The block waits for the gyro. A row's pose is formed once a beat covers
+its time, and only if the gyro FIFO stays empty on the core side for 16,384
+``core_clk`` cycles (163.84 us at 100 MHz) does the pose fall back to the
+last beat's rates. The timeout follows from the sender's limits, which the
+top level must meet:
+
+.. table:: Gyro sender limits
+
+   ==================================================  ==========================
+   Limit                                               Value
+   ==================================================  ==========================
+   Longest interval between beats at the port          100 us (10,000 cycles)
+   Latest offer of a beat after its end time           25 us
+   Gyro time across ``gyro_in_tready`` low             kept: samples are queued
+   Largest delta of one beat                           65,535 time units
+   Configuration packet                                with every frame where the
+                                                       sensor and the gyro run
+                                                       from separate clocks
+   Time count after a core reset                       started again, for example
+                                                       by ``gyro_rst_n``
+   ==================================================  ==========================
+
+While the block waits for a beat, rows wait for their poses, and once the
+line buffers fill ``pixel_in_tready`` stays low. With a sender within the
+limits, that happens only when ten row periods are shorter than a beat
+interval plus the sender's latency and about 2 us of the block's own delay,
+for example with rows narrower than 1,024 pixels at one pixel a cycle. The
+sensor side must then buffer the difference, or the gyro must sample faster.
+If the stream stops, ``pixel_in_tready`` stays low for at most the timeout
+and two cycles after the FIFO last held a beat, plus the output of up to
+``S/2 + 1`` rows near a frame's top (``11 x W + 256`` cycles with
+``pixel_out_tready`` high), and every later pose falls back at once, so the
+video goes on. A beat that arrives after a fallback is taken in the usual
+way, and no time is counted twice. A gyro reset restarts gyro time once;
+the poses of frames that started before it take the held angles.
+
+A stream whose beats keep coming while its time lags the rows (outside the
+limits above) holds the rows and the input until gyro time covers them. The
+block bounds no such wait.
 
 Power
 -----
