@@ -624,6 +624,15 @@ run north-south over the whole die except the keep-out, and are the block's
 ``VDD`` and ``VSS`` pins. TopMetal2 is the chip's. The static drop is at most
 3% of 1.08 V on each rail at the workload's power.
 
+The stripes are 3 um wide, and each net's stand 151.2 um apart, so that a
+stripe comes every 75.6 um. Each stripe drops a via stack to every rail of
+its net, which blocks Metal2 to Metal5 under it. Measured from the core's
+edge, the slots between paired macros and the edges of the gaps lie 20.1
+to 20.5 um and 32.7 to 33.1 um past a multiple of 37.8 um, so the first
+stripe stands 7.7 um past the core's edge, which keeps every stripe 12.6 um
+clear of them. The block's drop stays far below its share of the limit at
+this pitch.
+
 Routing
 -------
 
@@ -636,39 +645,55 @@ The global router removes what it can see from these tracks. The macros
 leave no track free on Metal1 to Metal4 (their obstructions and Metal4
 supply pins cover them), the keep-out blocks every layer, and the grid's
 straps and via stacks block the tracks under them. Without adjustment the
-router counts 968,000 Metal2 crossings of gcell edges, which is the 1,060,000
-of the grid outside the macros and the keep-out less 9% under the via stacks
-of the TopMetal1 stripes. The adjustments therefore cover only what the
-router cannot see, which is the access to cell pins and the landing of vias.
+router counts 1,013,000 Metal2 crossings of gcell edges outside the macros
+and the keep-out. The adjustments therefore cover only what the router
+cannot see, which is the access to cell pins and the landing of vias.
 
-The placed design has 183,300 signal pins on 0.836 mm2 of cells, 0.22 pins
-per um2, so a gcell full of cells holds 11.4 pins. Each pin takes a Metal2
-track for its access and a landing on Metal3, and a wire that passes through
-a gcell needs a track that is free along its whole length. With the pins on
-random tracks, 15 x (14/15)^11.4 = 6.8 Metal2 tracks and 17 x (16/17)^11.4 =
-8.5 Metal3 tracks stay free. The router counts whole tracks, so the cuts in
-the rows leave 7 Metal2 tracks (0.53) and half of the Metal3 tracks (0.50).
-About 45,000 vias land on Metal4 and 15,000 on Metal5 in the 69,000 gcells
-outside the macros and the keep-out, less than one a gcell, so one track is
-kept for them on both layers (0.05).
+Each pin takes a Metal2 track for its access and a landing on Metal3, and a
+wire that passes through a gcell needs a track that is free along its whole
+length. With ``p`` pins on random tracks, a layer of ``n`` tracks keeps
+``n x ((n - 1) / n)^p`` of them free, so the cut is ``1 - ((n - 1) / n)^p``.
+The global-route stage counts ``p`` from the placed cells' signal pins in
+72 um tiles, over each tile's row area, and cuts every row by the tile at
+the 90th percentile, since the router spreads the wires of the few denser
+tiles into their neighbours. In the final layout the median tile holds 3.5
+pins a gcell, the 90th percentile 6.1 and the densest 10.1, which gives cuts
+of 0.34 on Metal2 and 0.31 on Metal3. About 45,000 vias land on Metal4 and
+15,000 on Metal5 in the 69,000 gcells outside the macros and the keep-out,
+less than one a gcell, so one track is kept for them on both layers (0.05).
 
 .. table:: Global-route adjustments
 
-   ======  ============  =======
+   ======  ============  ======================================
    Layer   Outside rows  In rows
-   ======  ============  =======
-   Metal2  0             0.53
-   Metal3  0             0.50
+   ======  ============  ======================================
+   Metal2  0             from the pins, 0.34 in the final layout
+   Metal3  0             from the pins, 0.31 in the final layout
    Metal4  0.05          0.05
    Metal5  0.05          0.05
-   ======  ============  =======
+   ======  ============  ======================================
 
-The rows form four areas: the channel, the two gap columns and the band
-south of the south strip. The global-route stage finds them from the rows.
-The slots between the two macros of a pair, the halos and the strip margins
-hold no pins and keep their full capacity. This matters most in the slot
-between banks 5 and 7, which carries about 24 wires from the south band to
-the channel.
+The rows form areas of equal extent: the channel, the two gap columns and
+the band south of the south strip, cut where the mouths interrupt them. The
+stage finds them from the rows and snaps each to whole gcells, since the
+router cuts a gcell that a region only touches, and a gcell on the border
+of two areas would be cut twice. The slots between the two macros of a
+pair, the halos and the strip margins hold no pins and keep their full
+capacity. This matters most in the slots, which carry the wires between the
+south band and the channel.
 
-Global routing must end with no gcell edge over its capacity. The stage
-stops otherwise, so that detailed routing never starts from overflow.
+The buses that climb a gap turn along the channel where the gap opens into
+it. Each gap's mouth therefore holds wires alone: a placement blockage
+30 um into the gap and 45 um into the channel, and 45 um either side of the
+gap, with the rows cut under it, so that no cell and no rail with its
+TopMetal1 via stacks takes the tracks of the turns. The TopMetal1 stripes
+stand 12.6 um clear of the slots and of the gaps' edges (see Power), since a
+via stack at every rail takes the tracks of the busiest columns there. The
+placement density of 0.42 spreads the cells over the channel, which has
+room to spare.
+
+Global routing must end with no gcell edge over its capacity, both before
+and after the repairs that follow it. The second route is a full one, with
+150 rounds of rip-up, because an incremental update stopped a track short.
+The stage stops otherwise, so that detailed routing never starts from
+overflow.
