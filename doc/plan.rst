@@ -629,9 +629,9 @@ stripe comes every 75.6 um. Each stripe drops a via stack to every rail of
 its net, which blocks Metal2 to Metal5 under it. Measured from the core's
 edge, the slots between paired macros and the edges of the gaps lie 20.1
 to 20.5 um and 32.7 to 33.1 um past a multiple of 37.8 um, so the first
-stripe stands 7.7 um past the core's edge, which keeps every stripe at least 12.4 um
-clear of them. The block's drop stays far below its share of the limit at
-this pitch.
+stripe stands 7.7 um past the core's edge, which keeps every stripe at
+least 12.4 um clear of them. The block's drop stays far below its share of
+the limit at this pitch.
 
 Routing
 -------
@@ -687,8 +687,9 @@ it. Each gap's mouth therefore holds wires alone: a placement blockage
 30 um into the gap and 45 um into the channel, and 45 um either side of the
 gap, with the rows cut under it, so that no cell and no rail with its
 TopMetal1 via stacks takes the tracks of the turns. The TopMetal1 stripes
-stand at least 12.4 um clear of the slots and of the gaps' edges (see Power), since a
-via stack at every rail takes the tracks of the busiest columns there. The
+stand at least 12.4 um clear of the slots and of the gaps' edges (see
+Power), since a via stack at every rail takes the tracks of the busiest
+columns there. The
 placement density of 0.42 spreads the cells over the channel, which has
 room to spare.
 
