@@ -22,6 +22,9 @@ set core_margin_y 7.56
 set keepout_width_share 0.20
 set keepout_height_share 0.30
 set keepout_clearance 5.0
+
+# Gap mouths, wires alone: depth into the gap, reach into the channel and
+# beside the gap
 set mouth_depth 30.0
 set mouth_reach 45.0
 
@@ -54,6 +57,10 @@ set channel_strap_pitch 37.8
 set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 2.0
+
+# TopMetal1 stripes, a stripe every 75.6 um and at least 12.4 um clear of
+# the slots and the gap edges, which lie 20.1 to 20.5 and 32.7 to 33.1 um
+# past a multiple of 37.8 um from the core's edge
 set top_strap_width 3.0
 set top_strap_pitch 151.2
 set top_strap_offset 7.7
@@ -69,8 +76,8 @@ set max_routing_layer Metal5
 # The router takes the macros, the keep-out, the straps and the via stacks
 # off its tracks itself, so these cut only pin access and via landings. Via
 # landings take one of the 15 or 17 tracks of a 7.2 um gcell on Metal4 and
-# Metal5. The global-route stage cuts Metal2 and Metal3 tile by tile from
-# the pins placed there.
+# Metal5. The global-route stage cuts Metal2 and Metal3 in the rows from the
+# pins counted in 72 um tiles, by the tile at the 90th percentile.
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0.05 Metal5 0.05}
 set gcell_size 7.2
 set gcell_tracks {Metal2 15 Metal3 17}
