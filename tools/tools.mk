@@ -61,25 +61,30 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
 $(EQUIV_DIR)/in/net.v.sha256: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/strip_ports.py FORCE
 	$(content_stamp)
 
+# Write a job file with a wall-clock budget: $(call equiv_job,SECONDS)
+define equiv_job
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
+    "mode: replace" \
+    "golden_x: dont_care" \
+    "coarse_cells: true" \
+    "clock: ['core_clk', 'gyro_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(1)" \
+    "report_json: 'report.json'" \
+    "log_file: 'equiv.log'" >$@
+endef
+
 $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/job.yaml.sha256
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(TOP)'" \
-	    "verilog_design2_top: '$(TOP)'" \
-	    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
-	    "mode: replace" \
-	    "golden_x: dont_care" \
-	    "coarse_cells: true" \
-	    "clock: ['core_clk', 'gyro_clk']" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "hints: ['in/stages']" \
-	    "threads: $(THREADS)" \
-	    "budget_wall_s: 900" \
-	    "report_json: 'report.json'" \
-	    "log_file: 'equiv.log'" >$@
+	$(call equiv_job,900)
 
 $(EQUIV_DIR)/job.yaml.sha256: tools/tools.mk FORCE
 	$(content_stamp)
@@ -93,3 +98,52 @@ $(EQUIV_DIR)/equiv.pass.sha256: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQ
 	$(content_stamp)
 
 equiv: $(EQUIV_DIR)/equiv.pass
+
+# Equivalence of the final netlist with the RTL
+# The routed netlist adds the clock tree, repair buffers, antenna diodes,
+# fill and the ECO scripts' edits to the placed one. It is proved whole, with
+# the job and reference of the placed netlist. Fill cells have no pins and
+# are dropped, and the antenna diodes only load their nets. The budget of
+# 30 minutes at 4 threads covers a job that now takes under a minute. A run
+# that ends without an answer exits 2, which fails the rule.
+EQUIV_FINAL_DIR  = $(BUILD)/equiv_final
+EQUIV_FINAL_WORK = $(realpath build)/$(EQUIV_FINAL_DIR:build/%=%)
+EQUIV_FINAL_BUDGET = 1800
+
+$(EQUIV_FINAL_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v
+	mkdir -p $(@D)
+	cp $<.boxes $@.boxes
+	cp $<.findings $@.findings
+	cp $< $@
+
+$(EQUIV_FINAL_DIR)/in/net.v: $(EQUIV_FINAL_DIR)/in/net.v.sha256
+	python3 tools/strip_ports.py --port scan_out $(FINAL_NETLIST) $@
+	rm -rf $(@D)/stages
+	cp -r $(SYNTH_DIR)/stages $(@D)/stages
+
+$(EQUIV_FINAL_DIR)/in/net.v.sha256: $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/strip_ports.py FORCE
+	$(content_stamp)
+
+$(EQUIV_FINAL_DIR)/job.yaml: $(EQUIV_FINAL_DIR)/job.yaml.sha256
+	$(call equiv_job,$(EQUIV_FINAL_BUDGET))
+
+$(EQUIV_FINAL_DIR)/job.yaml.sha256: tools/tools.mk FORCE
+	$(content_stamp)
+
+# Print the counts of the report, which a pass leaves beside the log
+$(EQUIV_FINAL_DIR)/equiv.pass: $(EQUIV_FINAL_DIR)/equiv.pass.sha256
+	rm -f $@
+	@echo "equiv-final: proving $(FINAL_NETLIST) against the RTL, budget $(EQUIV_FINAL_BUDGET) s"
+	cd $(EQUIV_FINAL_WORK) && $(EQUIV_RUN) job.yaml
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    print("equiv-final: %s, %d compare points, %d registers against %d, %.0f s" % (r["verdict"], \
+	    r["comparison"]["compare_points_compared"], r["counted"]["stores"][1], r["counted"]["stores"][0], \
+	    r["resources"]["wall_s"]))' $(@D)/report.json
+	touch $@
+
+$(EQUIV_FINAL_DIR)/equiv.pass.sha256: $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_DIR)/in/net.v \
+                                      $(EQUIV_FINAL_DIR)/job.yaml FORCE
+	$(content_stamp)
+
+.PHONY: equiv-final
+equiv-final: $(EQUIV_FINAL_DIR)/equiv.pass
