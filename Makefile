@@ -182,7 +182,7 @@ topmetal2-check: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
-signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report
+signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report equiv-final
 
 # Skew and insertion delay of each clock at each corner
 .PHONY: clock-report
