@@ -182,7 +182,31 @@ topmetal2-check: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
-signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report equiv-final
+signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-report equiv-final index-bounds
+
+# Array reads past the end
+# The equivalence jobs let the netlist give any value where the RTL reads an
+# array past its end. This proof shows that after a reset no such read is
+# stored or reaches a port, so that freedom is never used in operation.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_SOURCES = $(RTL_FILES) formal/index_bounds.sv
+
+.PHONY: index-bounds
+index-bounds: $(FORMAL_DIR)/index_bounds.pass
+
+$(FORMAL_DIR)/index_bounds.sby: $(FORMAL_DIR)/index_bounds.sby.sha256
+	{ cat formal/index_bounds.sby; \
+	  echo "[file sources.f]"; printf '%s\n' $(notdir $(FORMAL_SOURCES)); \
+	  echo; echo "[files]"; printf '%s\n' $(abspath $(FORMAL_SOURCES) formal/index_property.v); } >$@
+
+$(FORMAL_DIR)/index_bounds.sby.sha256: design.json $(RTL_FILES) formal/index_bounds.sby formal/index_bounds.sv \
+                                       formal/index_property.v FORCE
+	$(content_stamp)
+
+$(FORMAL_DIR)/index_bounds.pass: $(FORMAL_DIR)/index_bounds.sby
+	rm -f $@
+	cd $(FORMAL_DIR) && sby -f index_bounds.sby
+	touch $@
 
 # Skew and insertion delay of each clock at each corner
 .PHONY: clock-report
