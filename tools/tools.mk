@@ -145,5 +145,14 @@ $(EQUIV_FINAL_DIR)/equiv.pass.sha256: $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_
                                       $(EQUIV_FINAL_DIR)/job.yaml FORCE
 	$(content_stamp)
 
+# Reads past an array's end
+# The job lets an x of the reference take any value. Each read past an end
+# that the reference reports has to be one whose bound formal/ proves after
+# reset, so that a new read fails here until a proof covers it.
+$(EQUIV_FINAL_DIR)/x_reads.pass: $(EQUIV_FINAL_DIR)/in/ref.v formal/index_bounds.reads tools/check_x_reads.py
+	rm -f $@
+	python3 tools/check_x_reads.py $<.findings formal/index_bounds.reads
+	touch $@
+
 .PHONY: equiv-final
-equiv-final: $(EQUIV_FINAL_DIR)/equiv.pass
+equiv-final: $(EQUIV_FINAL_DIR)/x_reads.pass $(EQUIV_FINAL_DIR)/equiv.pass
