@@ -25,10 +25,18 @@ def main():
             proved.add(tuple(fields))
 
     # Gather the reads that gatesyn ref reports (SV-276)
+    # Undriven nets, z and case pragmas also leave x that no proof here
+    # covers, so any finding of those kinds fails.
     read_pattern = re.compile(r"warning (\S+):(\d+): this read of (\S+) can pass the end of ")
+    unproved_kinds = {"z", "undriven", "full_case", "parallel_case"}
     reads = []
+    others = 0
     with open(args.findings) as findings:
         for line in findings:
+            kind = line.split(" ", 1)[0]
+            if kind in unproved_kinds:
+                print(f"x-reads: no proof covers '{line.strip()}'")
+                others += 1
             if "pass the end" not in line:
                 continue
             match = read_pattern.match(line)
@@ -49,6 +57,8 @@ def main():
 
     if missing:
         sys.exit(f"x-reads: {missing} of {len(reads)} reads past the end are unproved")
+    if others:
+        sys.exit(f"x-reads: {others} findings of undriven nets, z or case pragmas")
     print(f"x-reads: all {len(reads)} reads past the end are bounded")
 
 
