@@ -104,7 +104,7 @@ equiv: $(EQUIV_DIR)/equiv.pass
 # fill and the ECO scripts' edits to the placed one. It is proved whole, with
 # the job and reference of the placed netlist. Fill cells have no pins and
 # are dropped, and the antenna diodes only load their nets. The budget of
-# 30 minutes at 4 threads covers a job that now takes under a minute. A run
+# 30 minutes at 4 threads covers a job that now takes about 90 s. A run
 # that ends without an answer exits 2, which fails the rule.
 EQUIV_FINAL_DIR  = $(BUILD)/equiv_final
 EQUIV_FINAL_WORK = $(realpath build)/$(EQUIV_FINAL_DIR:build/%=%)
