@@ -12,6 +12,7 @@
     "rtl/gyro_integrator.sv",
     "rtl/pose_file.sv",
     "rtl/reciprocal.sv",
+    "rtl/pose_projection.sv",
     "rtl/row_time_solver.sv",
     "rtl/column_mapper.sv",
     "rtl/bilinear_resampler.sv",
