@@ -93,3 +93,79 @@ $(EQUIV_DIR)/equiv.pass.sha256: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQ
 	$(content_stamp)
 
 equiv: $(EQUIV_DIR)/equiv.pass
+
+# Equivalence of the RTL with the RTL of an earlier commit
+# RTL_BASE names the commit. Each side is written as a reference and
+# synthesized, and each side's netlist is proved against the other side's
+# reference. The two one-way proofs together give equality outside the x
+# reads that the references' findings list. The checker pairs registers by
+# name, so names that the change moved into a new level of hierarchy are
+# moved in the references first, by the OLD=NEW prefixes of RTL_MOVES. A
+# name moves only where the other side has the moved name, which leaves the
+# logic as it is.
+RTL_BASE  ?=
+RTL_MOVES ?=
+EQUIV_RTL_DIR  = $(BUILD)/equiv-rtl
+EQUIV_RTL_WORK = $(realpath build)/$(EQUIV_RTL_DIR:build/%=%)
+RTL_MOVES_BACK = $(foreach move,$(RTL_MOVES),$(word 2,$(subst =, ,$(move)))=$(word 1,$(subst =, ,$(move))))
+
+# Write the job of one direction: $(call rtl_job,GOLDEN,NETLIST,NAME)
+define rtl_job
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/$(1)', 'in/$(1).boxes']" \
+    "  - ['in/$(2)/net.v', 'in/$(1).boxes']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
+    "mode: replace" \
+    "golden_x: dont_care" \
+    "coarse_cells: true" \
+    "clock: ['core_clk', 'gyro_clk']" \
+    "control_rule: off" \
+    "hints: ['in/$(2)/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 900" \
+    "report_json: '$(3).json'" \
+    "log_file: '$(3).log'" >$(EQUIV_RTL_DIR)/$(3).yaml
+endef
+
+# Run one direction and print its verdict, compare points and wall time
+define rtl_proof
+echo "equiv-rtl: $(1)"
+cd $(EQUIV_RTL_WORK) && $(EQUIV_RUN) $(1).yaml >$(1).out 2>&1 || { tail -5 $(1).out; echo "equiv-rtl: $(1) failed"; exit 1; }
+grep -h 'Verdict:' $(EQUIV_RTL_DIR)/$(1).log
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); points = report["comparison"]; print("equiv-rtl: %s: %d of %d points compared, %.1f s" % (sys.argv[2], points["compare_points_compared"], points["compare_points_comparable"], report["resources"]["wall_s"]))' $(EQUIV_RTL_DIR)/$(1).json $(1)
+endef
+
+.PHONY: equiv-rtl
+equiv-rtl: $(SYNTH_NETLIST)
+	$(if $(RTL_BASE),,$(error equiv-rtl: give RTL_BASE, the commit to compare with))
+	rm -rf $(EQUIV_RTL_DIR)
+	mkdir -p $(EQUIV_RTL_DIR)/base $(EQUIV_RTL_DIR)/in/head_net $(EQUIV_RTL_DIR)/in/base_net
+	@echo "equiv-rtl: RTL of $(RTL_BASE) into $(EQUIV_RTL_DIR)/base"
+	git archive $(RTL_BASE) design.json rtl constraints tools/synth.tcl | tar -x -C $(EQUIV_RTL_DIR)/base
+	@echo "equiv-rtl: references"
+	cd $(EQUIV_RTL_DIR)/base && $(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	    --findings $(EQUIV_RTL_WORK)/in/base.v.findings --threads $(THREADS) -o $(EQUIV_RTL_WORK)/in/base.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	    --findings $(EQUIV_RTL_DIR)/in/head.v.findings --threads $(THREADS) -o $(EQUIV_RTL_DIR)/in/head.v $(RTL_FILES)
+	@echo "equiv-rtl: synthesis of $(RTL_BASE)"
+	cd $(EQUIV_RTL_DIR)/base && $(SYNTH_RUN) tools/synth.tcl >synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	cp $(EQUIV_RTL_DIR)/base/$(SYNTH_NETLIST) $(EQUIV_RTL_DIR)/in/base_net/net.v
+	cp -r $(EQUIV_RTL_DIR)/base/$(SYNTH_DIR)/stages $(EQUIV_RTL_DIR)/in/base_net/stages
+	cp $(SYNTH_NETLIST) $(EQUIV_RTL_DIR)/in/head_net/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_RTL_DIR)/in/head_net/stages
+	@echo "equiv-rtl: moved names"
+	python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES)) --names-from $(EQUIV_RTL_DIR)/in/head.v \
+	    $(EQUIV_RTL_DIR)/in/base.v $(EQUIV_RTL_DIR)/in/base_moved.v
+	python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES_BACK)) --names-from $(EQUIV_RTL_DIR)/in/base.v \
+	    $(EQUIV_RTL_DIR)/in/head.v $(EQUIV_RTL_DIR)/in/head_moved.v
+	cp $(EQUIV_RTL_DIR)/in/base.v.boxes $(EQUIV_RTL_DIR)/in/base_moved.v.boxes
+	cp $(EQUIV_RTL_DIR)/in/head.v.boxes $(EQUIV_RTL_DIR)/in/head_moved.v.boxes
+	$(call rtl_job,base_moved.v,head_net,forward)
+	$(call rtl_job,head_moved.v,base_net,backward)
+	$(call rtl_proof,forward)
+	$(call rtl_proof,backward)
+	@echo "equiv-rtl: PASS, $(RTL_BASE) and the working tree"
