@@ -31,6 +31,8 @@ Inside ``line_buffer`` the banks are ``g_bank[b].u_sram`` (``sram_2p_1024x32``,
 whose macro is ``u_macro``) with the port-A clock gate ``g_bank[b].u_write_gate``
 (``clock_gate``, whose cell is ``u_cell``) and the capture register
 ``g_bank[b].capture``. The solver's gate is ``u_row_time_solver.u_clock_gate``.
+The solver and the mapper each hold a ``pose_projection`` as ``u_projection``,
+with its ``reciprocal`` as ``u_projection.u_reciprocal``.
 Bank ``b`` is ``2 x phase + parity``, where phase is the row modulo 4 and
 parity the word's parity.
 
@@ -124,8 +126,32 @@ stages are:
 
 The solver's stages from its address stage to the row clamp follow the same
 order, and the clamped row returns to the address stage 12 cycles after it
-left it. In both, ``reciprocal`` holds the table stage and the three uses of
-its multiplier.
+left it.
+
+Stages 2 to 11 of both units are one module, ``pose_projection``. Each unit
+keeps its own stage flags and passes flags 2 to 6 to it. The module holds the
+coefficient differences, the interpolation, the dot products and the two
+sums, and its ``reciprocal`` holds the table stage and the three uses of its
+multiplier. The parameter ``NUMERATOR_ROW`` picks the homography row of the
+numerator. The two instances differ as follows:
+
+.. table:: ``u_projection`` in the two units
+
+   ===================  ===================================  ===================================
+   Connection           ``row_time_solver``                  ``column_mapper``
+   ===================  ===================================  ===================================
+   ``NUMERATOR_ROW``    1 (h10, h11, h12)                    0 (h00, h01, h02)
+   ``core_clk``         gated core_clk                       core_clk
+   ``fraction``         ``read_fraction``                    ``solved_row[4:0]``
+   ``point_load``       stage 3, point from the slot table   stage 2, point from the solver
+   ``offset``           ``cy`` of the slot's frame tag       ``cx`` of the anchor's frame tag
+   ``done``             ``divide_done``, to the row clamp    ``commit``, into the anchor FIFO
+   ``quotient``         ``divide_quotient``                  ``commit_xs``
+   ===================  ===================================  ===================================
+
+The point is loaded in stage 2 or 3 and first read by the products of
+stage 4, so either stage serves. The offset is sampled by ``reciprocal`` in
+stage 6.
 
 Anchor FIFO
 -----------
