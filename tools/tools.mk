@@ -158,10 +158,10 @@ equiv-rtl: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(EQUIV_RTL_DIR)/in/head_net/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_RTL_DIR)/in/head_net/stages
 	@echo "equiv-rtl: moved names"
-	python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES)) --names-from $(EQUIV_RTL_DIR)/in/head.v \
-	    $(EQUIV_RTL_DIR)/in/base.v $(EQUIV_RTL_DIR)/in/base_moved.v
-	python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES_BACK)) --names-from $(EQUIV_RTL_DIR)/in/base.v \
-	    $(EQUIV_RTL_DIR)/in/head.v $(EQUIV_RTL_DIR)/in/head_moved.v
+	$(if $(RTL_MOVES),python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES)) \
+	    --names-from $(EQUIV_RTL_DIR)/in/head.v,cp) $(EQUIV_RTL_DIR)/in/base.v $(EQUIV_RTL_DIR)/in/base_moved.v
+	$(if $(RTL_MOVES),python3 tools/move_names.py $(addprefix --move ,$(RTL_MOVES_BACK)) \
+	    --names-from $(EQUIV_RTL_DIR)/in/base.v,cp) $(EQUIV_RTL_DIR)/in/head.v $(EQUIV_RTL_DIR)/in/head_moved.v
 	cp $(EQUIV_RTL_DIR)/in/base.v.boxes $(EQUIV_RTL_DIR)/in/base_moved.v.boxes
 	cp $(EQUIV_RTL_DIR)/in/head.v.boxes $(EQUIV_RTL_DIR)/in/head_moved.v.boxes
 	$(call rtl_job,base_moved.v,head_net,forward)
