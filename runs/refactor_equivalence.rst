@@ -24,8 +24,8 @@ RTL implements the other. ``tools/README.rst`` describes the rule.
 
    move_names: 39 names from u_column_mapper. to u_column_mapper.u_projection.
    move_names: 38 names from u_row_time_solver. to u_row_time_solver.u_projection.
-   equiv-rtl: forward: 2610 of 2610 points compared, 19.4 s
-   equiv-rtl: backward: 2610 of 2610 points compared, 20.4 s
+   equiv-rtl: forward: 2610 of 2610 points compared, 19.8 s
+   equiv-rtl: backward: 2610 of 2610 points compared, 18.9 s
    equiv-rtl: PASS, d1e9323 and the working tree
 
 .. table:: Proof
@@ -35,9 +35,9 @@ RTL implements the other. ``tools/README.rst`` describes the rule.
    ============================  ==============================================
    Compare points, each way      2,610: 55 output ports, 2,528 SRAM pins,
                                  27 clock gate cell inputs
-   Forward (new netlist)         equivalent, 19.4 s
-   Backward (base netlist)       equivalent, 20.4 s
-   Whole rule                    53 s, 4 threads
+   Forward (new netlist)         equivalent, 19.8 s
+   Backward (base netlist)       equivalent, 18.9 s
+   Whole rule                    48 s, 4 threads
    ============================  ==============================================
 
 Without the moved names, the checker found no partner for 588 registers
@@ -68,14 +68,43 @@ name.
    ======================  =======  =======
 
 The RTL lint passed. Its six warnings, reads that can pass the end of three
-arrays of 12 entries and three of 3, are those of the base. The testbench's eleven runs
-passed in 13 s (``make bench``), the workload at 1.000 pixels per cycle, and
-sign-off's bench group passed its 15 items in 12 s. The four-state run
-(``make xcheck``) saw no unknown control output.
+arrays of 12 entries and three of 3, are those of the base. The testbench's
+eleven runs passed in 13 s (``make bench``), the workload at 1.000 pixels
+per cycle, and the four-state run (``make xcheck``) saw no unknown control
+output. After a layout of the new RTL (``make final``, 1 min 46 s), the
+placed netlist passed ``make equiv``, and sign-off groups gave:
 
-The rule was seen to fail on a bad input. With the mapper's offset taken
+.. table:: Sign-off groups on the new RTL
+
+   =========  ======  ===================================================
+   Group      Result  Figures
+   =========  ======  ===================================================
+   bench      pass    15 of 15 items, 1.000 pixels per cycle
+   rtl        pass    7 of 7 items, 373 of 22,588 points on random cycles
+   equiv      pass    6 of 6 items
+   structure  pass    6 of 6 items
+   coverage   pass    lines 98.1%, branches 97.6%
+   mutants    pass    28 of 30 caught, control mutants 19 of 20
+   =========  ======  ===================================================
+
+The drawn mutants follow the RTL's text, so this draw differs from the one
+of run r10. Its survivors are the write enable of ``line_buffer.sv:39`` and
+the reset value of ``config_decoder.sv:139``, as before, and a new control
+mutant at ``reciprocal.sv:55``, which loads ``table_offset`` in every cycle
+but the start. In the mapper it takes ``cx`` two cycles late, which differs
+only if the next anchor, of another frame with another ``cx``, enters the
+mapper within four cycles. The bench's closest anchors across a change of
+frame tag were 30 cycles apart (``config_change``). In the solver it takes
+the ``cy`` of the slot that the loop position two cycles behind carries,
+which differs only while anchors of two frames share the loop. No test was
+added for it, so it stays open.
+
+The rule was seen to fail on two bad inputs. With the mapper's offset taken
 from ``ctx_cx[address_tag]`` in place of ``ctx_cx[blend_tag]``, the forward
-run gave no answer after 8 minutes, and the rule stopped with an error.
+run gave no answer after 8 minutes, and the rule stopped with an error. With
+the denominator's constant raised by one and ``RTL_BASE=HEAD``, it stopped
+the same way after 9 minutes. Neither run ended with a counterexample, so a
+real difference costs up to the time budget before the rule fails.
 
 Not checked here: both directions let an x of a reference take any value,
 which covers the reads past the end of an array that the references'
