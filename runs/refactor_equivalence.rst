@@ -90,14 +90,12 @@ placed netlist passed ``make equiv``, and sign-off groups gave:
 The drawn mutants follow the RTL's text, so this draw differs from the one
 of run r10. Its survivors are the write enable of ``line_buffer.sv:39`` and
 the reset value of ``config_decoder.sv:139``, as before, and a new control
-mutant at ``reciprocal.sv:55``, which loads ``table_offset`` in every cycle
-but the start. In the mapper it takes ``cx`` two cycles late, which differs
-only if the next anchor, of another frame with another ``cx``, enters the
-mapper within four cycles. The bench's closest anchors across a change of
-frame tag were 30 cycles apart (``config_change``). In the solver it takes
-the ``cy`` of the slot that the loop position two cycles behind carries,
-which differs only while anchors of two frames share the loop. No test was
-added for it, so it stays open.
+mutant at ``reciprocal.sv:55`` in the mapper's instance, which loads
+``table_offset`` in every cycle but the start. It takes ``cx`` two cycles
+late, which differs only if the next anchor, of another frame with another
+``cx``, enters the mapper within four cycles. The bench's closest anchors
+across a change of frame tag were 30 cycles apart (``config_change``). No
+test was added for it, so it stays open.
 
 The rule was seen to fail on two bad inputs. With the mapper's offset taken
 from ``ctx_cx[address_tag]`` in place of ``ctx_cx[blend_tag]``, the forward
