@@ -128,6 +128,7 @@ Records
 * `r10 <r10_signoff_final.rst>`_: sign-off of the final design
 * `r11 <r11_dead_registers.rst>`_: registers that drive no functional logic
 * `r12 <r12_route_capacity.rst>`_: global-route capacity from the real blockage
+* `r13 <r13_shared_projection.rst>`_: the shared pose projection proved equal to the RTL before it
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``.

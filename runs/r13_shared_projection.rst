@@ -1,5 +1,5 @@
-Run: equivalence of the shared pose projection
-==============================================
+Run r13: equivalence of the shared pose projection
+=================================================
 
 Commit 63f2cef moved the repeated datapath code of ``column_mapper`` and
 ``row_time_solver`` into one module, ``pose_projection``, which both units
@@ -7,7 +7,7 @@ instantiate as ``u_projection``. The coefficient differences, the
 interpolation, the dot products, the two sums and the ``reciprocal``
 instance moved unchanged. Each unit keeps its own stage flags, its frame tag
 registers and its assertions. The change must leave every port and register
-as it was, so the RTL was proved equal to the RTL of the branch's base,
+as it was, so the RTL was proved equal to the RTL of its parent commit,
 d1e9323, for the whole of ``rsc_top``:
 
 .. code-block:: sh
