@@ -1,5 +1,5 @@
 Run r13: equivalence of the shared pose projection
-=================================================
+==================================================
 
 Commit 63f2cef moved the repeated datapath code of ``column_mapper`` and
 ``row_time_solver`` into one module, ``pose_projection``, which both units
