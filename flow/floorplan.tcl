@@ -38,15 +38,19 @@ if {[lsort -integer $placed] ne {0 1 2 3 4 5 6 7}} {
     error "floorplan: expected banks 0 to 7, found [lsort -integer $placed]"
 }
 
-# Keep cells and rails out of the gaps' mouths
-# The buses that climb a gap turn along the channel where the gap opens into
-# it. Cells, and the rails with their TopMetal1 via stacks, would take the
-# tracks that the turns need, so the mouths hold wires alone.
+# Keep cells and rails out of the south gap and the gaps' mouths
+# The test ports climb the south gap, and the buses that climb a gap turn
+# along the channel where the gap opens into it. Cells, and the rails with
+# their TopMetal1 via stacks, would take the tracks that these wires need, so
+# the south gap and the mouths hold wires alone. The north gap keeps its
+# rows for the gyro FIFO's write side.
 lassign $placement_blockage(south_west) - - gap_west
 lassign $placement_blockage(south_east) gap_east
 lassign $floorplan_channel - channel_south - channel_north
 set mouth_west [expr {$gap_west - $mouth_reach}]
 set mouth_east [expr {$gap_east + $mouth_reach}]
+lassign $placement_blockage(south_west) - strip_south - strip_north
+set placement_blockage(south_gap) [list $gap_west $strip_south $gap_east $strip_north]
 set placement_blockage(south_mouth) [list $mouth_west [expr {$channel_south - $mouth_depth}] $mouth_east [expr {$channel_south + $mouth_reach}]]
 set placement_blockage(north_mouth) [list $mouth_west [expr {$channel_north - $mouth_reach}] $mouth_east [expr {$channel_north + $mouth_depth}]]
 

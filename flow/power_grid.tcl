@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer Metal5 -width $channel_strap_width -spacing $ch
     -pitch $channel_strap_pitch -offset $channel_offset -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] \
     -pitch $top_strap_pitch -offset $top_strap_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross the macros' Metal4 supply pins with Metal5 straps

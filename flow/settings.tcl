@@ -64,6 +64,7 @@ set macro_strap_offset 2.0
 set top_strap_width 3.0
 set top_strap_pitch 151.2
 set top_strap_offset 7.7
+set rail_stack_columns 2
 set supply_voltage 1.08
 set ir_drop_limit 0.03
 set ir_activity 0.2
