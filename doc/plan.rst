@@ -26,17 +26,18 @@ a 2x2 source neighbourhood into the output pixel.
 
 .. table:: Units
 
-   ============================  ==========================================  =============
-   Unit                          Modules                                     Planned cells
-   ============================  ==========================================  =============
-   Input packer, configuration   ``pixel_input``, ``config_decoder``         2,000
-   Gyro FIFO and integrator      ``gyro_fifo``, ``gyro_integrator``          4,500
-   Row-pose register file        ``pose_file``                               13,000
-   Row-time solver               ``row_time_solver``, ``reciprocal``         7,000
-   Mapper and resampler          ``column_mapper``, ``bilinear_resampler``   4,500
-   Output stage                  ``pixel_output``                            1,000
-   Line buffers, sequencing      ``line_buffer``, ``frame_control``          in the above
-   ============================  ==========================================  =============
+   ============================  ==============================================================
+   Unit                          Modules
+   ============================  ==============================================================
+   Input packer, configuration   ``pixel_input``, ``config_decoder``
+   Gyro FIFO and integrator      ``gyro_fifo``, ``gyro_integrator``
+   Row-pose register file        ``pose_file``
+   Row-time solver               ``row_time_solver`` with ``pose_projection`` and ``reciprocal``
+   Mapper and resampler          ``column_mapper`` with ``pose_projection`` and ``reciprocal``,
+                                 ``bilinear_resampler``
+   Output stage                  ``pixel_output``
+   Line buffers, sequencing      ``line_buffer``, ``frame_control``
+   ============================  ==============================================================
 
 Leaf wrappers hold every kit cell: ``sram_2p_1024x32``
 (RM_IHPSG13_2P_1024x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
@@ -46,9 +47,55 @@ The parameter ``ENTRIES`` sets the register-file depth. The even values
 12, 14 and 16 are supported and the throughput does not depend on them. With
 an odd value, a frame of odd height leaves a gap of one row at the frame's
 end, so odd values are not supported. It is set to bring
-the synthesized cell count nearest 32,000. Synthesis stays above that count at
-every supported depth, so the block uses 12, which gives a correction window
-of 20 rows (10 above and 10 below the output row).
+the synthesized cell count nearest the estimate of about 32,000. Synthesis
+stays above that count at every supported depth, so the block uses 12, which
+gives a correction window of 20 rows (10 above and 10 below the output row).
+
+Size
+----
+
+The cell counts of the hand-off sheet are estimates. The plan below replaces
+them with the synthesized counts of the design as built, by unit, with the
+reason where a unit is larger. Synthesis keeps the units apart, so each
+count is read from its report. The shared ``pose_projection`` is counted in
+the unit that holds it.
+
+.. table:: Cells by unit
+
+   ============================  ========  ===========  ===========  =========================================
+   Unit                          Estimate  Plan         Synthesis    Reason for a unit over its estimate
+   ============================  ========  ===========  ===========  =========================================
+   Input packer, configuration   2,000     3,100        3,066        the 22-byte packet shadow and two
+                                                                     configuration banks, one for the frame
+                                                                     in the pipeline and one for the next
+                                                                     (review item DR-2)
+   Gyro FIFO and integrator      4,500     6,300        6,266        the 32-bit angles and their group-0
+                                                                     base for three axes, the 17-bit shared
+                                                                     multiplier, the FIFO's 256 bits of
+                                                                     storage and the reset synchronizers
+                                                                     (counted with the top level's glue)
+   Row-pose register file        13,000    8,500        8,419        under: 12 entries, not 16
+   Row-time solver               7,000     9,900        9,848        four anchors in flight in the loop, two
+                                                                     multipliers for the dot products and one
+                                                                     for the reciprocal, the interpolation of
+                                                                     five coefficients from two poses
+   Mapper and resampler          4,500     13,300       13,243       the mapper repeats one solver iteration
+                                                                     (interpolation, dot products, reciprocal)
+                                                                     to turn the converged row into a column,
+                                                                     and keeps a 12-entry anchor FIFO; the
+                                                                     resampler steers eight banks' words
+   Output stage                  1,000     500          444          under
+   Line buffers, sequencing      --        2,300        2,216        the row and group counts, the windows of
+                                                                     the rows in flight and the bank steering,
+                                                                     which the estimate did not list
+   Total                         32,000    43,900       43,502
+   ============================  ========  ===========  ===========  =========================================
+
+The plan is each unit's synthesized count rounded up to 100 cells. The
+locked ceiling of the sign-off limits, 64,000 cells, holds the total with
+room to spare. The synthesized count is that of the final RTL, which
+``runs/r14`` records; layout adds the clock tree, repairs, hold and antenna
+cells and scan, and the sign-off command counts those separately.
 
 Frame format
 ------------
