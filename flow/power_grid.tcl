@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the grid makes no rail-to-TopMetal1 via stack through a Metal5 strap.
 # Strap offsets count to the strap's centre line.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set channel_offset [expr {1.5 * $row_height}]
+set channel_offset [expr {$channel_strap_offset_rows * $row_height}]
 set channel_spacing [expr {5 * $row_height - $channel_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

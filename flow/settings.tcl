@@ -52,8 +52,12 @@ set track_pitch_y 0.42
 
 # Power grid
 set rail_width 0.44
+
+# Metal5 stripes, a VDD and a VSS stripe every 75.6 um, clear of the 40 um
+# bands along the channel's edges, where the buses to the macros' pins run
 set channel_strap_width 2.0
-set channel_strap_pitch 37.8
+set channel_strap_pitch 75.6
+set channel_strap_offset_rows 12.5
 set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 2.0
@@ -112,6 +116,7 @@ set cts_detach_macro_clocks 1
 # ECO
 set eco_max_capacitance 0.265
 set eco_hold_margin 0.10
+set eco_hold_driver_load 0.15
 set eco_setup_margin 0.05
 
 # Antennas
