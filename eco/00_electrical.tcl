@@ -3,7 +3,8 @@
 # Find the drivers over the load limit on extracted wires
 # Sign-off reads the slow corner with the extracted capacitance times 1.12,
 # which put a repair buffer's routed net at 306 fF against its 300 fF limit.
-# The limit is lowered here to 300 fF / 1.12 less 1%. repair_design on this
+# The limit is lowered here to 250 fF, since the routes that the ECO lays
+# again and sign-off's own extraction put one more net 5% above 300 fF / 1.12. repair_design on this
 # database judged its own wire estimates and changed some 160 nets, which
 # then cost setup on the memory-test broadcast nets, so only the drivers
 # that extraction shows over the lowered limit are resized. That also takes

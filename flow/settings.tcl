@@ -103,7 +103,7 @@ set scan_band_height 40.0
 set place_density 0.42
 set capture_band 20.0
 set hold_margin 0.10
-set setup_margin 0.0
+set setup_margin 0.6
 
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -114,7 +114,7 @@ set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
 
 # ECO
-set eco_max_capacitance 0.265
+set eco_max_capacitance 0.25
 set eco_hold_margin 0.10
 set eco_hold_driver_load 0.15
 set eco_setup_margin 0.05
