@@ -84,6 +84,7 @@ module rsc_tb;
   real   core_half = 0.0;
   int    pixel_percent = 100;
   int    sink_percent = 100;
+  bit    sink_hold = 1'b0;
   int    gyro_percent = 100;
   logic [31:0] pixel_random = 32'h1;
   logic [31:0] sink_random = 32'h2;
@@ -333,7 +334,7 @@ module rsc_tb;
       end
     end
     sink_random = xorshift(sink_random);
-    pixel_out_tready = sink_random % 100 < sink_percent;
+    pixel_out_tready = !sink_hold && sink_random % 100 < sink_percent;
   end
 
   // Gyro source
@@ -858,8 +859,30 @@ module rsc_tb;
   task automatic run_stream();
     power_on_reset();
     start_segment(0);
+    if (trigger_count % 3 != 0)
+      fail($sformatf("%0d output hold words, not a multiple of three", trigger_count));
+    for (int hold = 0; hold + 2 < trigger_count; hold += 3)
+      hold_output(trigger_at(hold), trigger_at(hold + 1), trigger_at(hold + 2));
     wait_output(out_end);
     drain();
+  endtask
+
+  // Hold the sink at a beat for some cycles and until the input gets to its beat
+  task automatic hold_output(int from_beat, int hold_cycles, int input_beat);
+    int start;
+    wait_output(from_beat);
+    sink_hold = 1'b1;
+    start = cycle;
+    $display("%0t: output held at beat %0d, input at beat %0d", $realtime, out_index, pixel_index);
+    while ((pixel_index < input_beat || cycle - start < hold_cycles)
+           && cycle - start < StallLimit / 2 && !finished)
+      @(posedge core_clk);
+    if (pixel_index < input_beat)
+      fail($sformatf("input at beat %0d, short of beat %0d, %0d cycles into the output hold",
+                     pixel_index, input_beat, cycle - start));
+    sink_hold = 1'b0;
+    $display("%0t: output released after %0d cycles, input at beat %0d", $realtime, cycle - start,
+             pixel_index);
   endtask
 
   task automatic run_workload();

@@ -92,6 +92,7 @@ class Case:
         self.gyro_segment_end = False
         self.entries = model.ENTRIES
         self.wrap_starts = []
+        self.wrap_frames = (0, 0)
         self.full_frame = None
         self.frame_starts = []
         self.arrivals = {}
@@ -258,6 +259,41 @@ def case_config_change():
     case.gyro += walk(case.rng, case.wrap_starts[-1] + 36 * 300
                       - stream_time(case.gyro), 1500, 300,
                       list(range(256, 1025, 64)))
+    case.wrap_frames = (len(case.frame_starts) - len(case.wrap_starts),
+                        len(case.frame_starts))
+
+    # Move the principal point at each change between five frames 192
+    # pixels wide
+    start = (stream_time(case.gyro) + 400) & model.MASK32
+    moved, end = chain([(192, 32, 40, dict(cx=cx, cy=0x0140))
+                        for cx in (0x0480, 0x0B80, 0x0500, 0x0A00, 0x0600)],
+                       start, 2)
+    output_end = sum(config.width * config.height
+                     for _, config in case.frame_starts)
+    first_moved = len(case.frame_starts)
+    for config in moved:
+        case.config(config)
+        case.frame(config, noise_image(case.rng, config.width, config.height))
+    case.gyro += walk(case.rng, ((end - start) & model.MASK32) + 2000, 3000,
+                      500, list(range(64, 257, 32)))
+
+    # A row of 192 pixels has 13 anchors, one more than the anchor FIFO
+    # holds, so with the FIFO full the start of a frame's last row frees
+    # room for its last anchor and the next frame's first at once. They
+    # leave the solver three cycles apart only where they enter the loop on
+    # adjacent positions, which depends on the loop's state.
+    # Hold the output six rows before each frame's end until the next
+    # frame's first ten rows are in. Hold it again at column 170 of the row
+    # before last, which stops the resampler inside that row's last anchor
+    # pair (columns 163 to 176 do), for 8 to 17 cycles in steps of one loop
+    # position, so that one of the four changes lines the two anchors up.
+    for change, (config, following) in enumerate(zip(moved, moved[1:])):
+        output_end += config.width * config.height
+        next_input = case.frame_starts[first_moved + change + 1][0]
+        case.triggers += [output_end - 6 * config.width, 0,
+                          next_input + 10 * following.width,
+                          output_end - 2 * config.width + 170,
+                          8 + 3 * change, 0]
     return case
 
 
@@ -1161,11 +1197,11 @@ def generate(case, directory):
     # Check that the wrapped frame starts apply and rotate their frames
     if case.wrap_starts:
         frames, _ = model.parse_input(case.beats)
-        wrapped = frames[-len(case.wrap_starts):]
+        first, last = case.wrap_frames
+        wrapped = frames[first:last]
         if [frame.config.frame_start for frame in wrapped] != case.wrap_starts:
             raise SystemExit(f"{case.name}: wrapped frame starts parsed wrongly")
-        for frame, (start, config) in zip(wrapped,
-                                          frame_starts[-len(wrapped):]):
+        for frame, (start, config) in zip(wrapped, frame_starts[first:last]):
             size = config.width * config.height
             output = [beat[0] for beat in expected[start:start + size]]
             if config.frame_start & 0x8000 and output == frame.pixels:
