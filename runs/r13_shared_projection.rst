@@ -94,8 +94,11 @@ mutant at ``reciprocal.sv:55`` in the mapper's instance, which loads
 ``table_offset`` in every cycle but the start. It takes ``cx`` two cycles
 late, which differs only if the next anchor, of another frame with another
 ``cx``, enters the mapper within four cycles. The bench's closest anchors
-across a change of frame tag were 30 cycles apart (``config_change``). No
-test was added for it, so it stays open.
+across a change of frame tag were 30 cycles apart (``config_change``). A
+later commit (0d848b8) added five 192-pixel frames with different ``cx`` to
+``config_change``, with output holds that bring the last anchor of a frame
+and the first of the next three cycles apart, and that run now catches it
+(20 of 20 control mutants).
 
 The rule was seen to fail on two bad inputs. With the mapper's offset taken
 from ``ctx_cx[address_tag]`` in place of ``ctx_cx[blend_tag]``, the forward
