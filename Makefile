@@ -295,9 +295,11 @@ timing-report: $(FINAL_ODB) flow/timing_report.tcl scripts/timing_excerpt.py
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
+# SIGNOFF_ARGS passes options such as --release and --record.
 .PHONY: signoff-scripts
+SIGNOFF_ARGS ?=
 signoff: all
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
 clean:

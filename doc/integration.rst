@@ -371,9 +371,10 @@ the LEF.
    Item          Value
    ============  ================================================================
    Width         3.0 um
-   Pitch         75.6 um for each net, ``VDD`` and ``VSS`` alternating
-   Count         43 ``VDD``, 42 ``VSS``
-   First strap   ``VDD`` centred at x = 29.6 um, ``VSS`` at x = 67.4 um
+   Pitch         151.2 um for each net, ``VDD`` and ``VSS`` alternating every
+                 75.6 um
+   Count         21 ``VDD``, 21 ``VSS``
+   First strap   ``VDD`` centred at x = 17.3 um, ``VSS`` at x = 92.9 um
    Extent        from the core's south edge to y = 1,954.48 um, and from
                  y = 590.19 um over the PLL corner's width
    ============  ================================================================
