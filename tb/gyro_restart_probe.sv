@@ -31,10 +31,10 @@ module gyro_restart_probe (
     if (!$value$plusargs("case=%s", name) && !$value$plusargs("test=%s", name))
       name = "";
     $readmemh({directory, "/", name, "/meta.hex"}, meta);
-    segments = meta[9];
-    if (meta[10] < 5 || segments <= 0 || segments > 8)
+    segments = meta[6];
+    if (meta[7] < 5 || segments <= 0 || segments > 8)
       $error("restart probe: case %s gives no restart group", name);
-    expected_group = meta[11 + 3 * segments + 4];
+    expected_group = meta[9 + 3 * segments + 4];
     $display("restart probe: case %s, restart expected at group %0d", name, expected_group);
   end
 
