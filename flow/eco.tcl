@@ -28,6 +28,43 @@ if {[llength $scripts] > 0} {
 check_placement
 puts "eco: [check_antennas] antenna violations"
 
+# Drop the capture regions once every cell is placed
+# They only steered placement. The rows split at the gaps' mouths leave two
+# rows at one height, which the detailed placer's region check cannot map,
+# so it would flag every grouped cell. Each one is checked against its
+# region here before the regions go.
+set block [ord::get_db_block]
+set outside 0
+set grouped 0
+foreach group [$block getGroups] {
+    set boxes [[$group getRegion] getBoundaries]
+    foreach inst [$group getInsts] {
+        incr grouped
+        set cell [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+            if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+                && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            puts "eco: [$inst getName] lies outside its region [[$group getRegion] getName]"
+            incr outside
+        }
+    }
+}
+if {$outside > 0} {
+    error "eco: $outside of $grouped grouped cells outside their regions"
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "eco: $grouped grouped cells inside their regions, regions dropped"
+
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 write_verilog $::env(STAGE_NETLIST)
