@@ -29,7 +29,10 @@ PNR_RUN   = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 SIM_RUN   = $(SIM) sim --threads $(THREADS)
 EQUIV_RUN = $(EQUIV) --config
 SIM_MODELS = -DFUNCTIONAL $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),-v $(model))
-SIM_RANDOM_START = --two-state=random:1 --two-state-module $(TOP)
+# Poppy's random start also draws the assertion monitors' reset_seen, whose
+# declared start value of 0 it does not keep, so the design's assertions are
+# dropped in that run. Sign-off's Verilator run keeps them active.
+SIM_RANDOM_START = --two-state=random:1 --two-state-module $(TOP) --two-state-no-assert
 LINT_RUN  = $(SYNTH) lint --rules chip --ours $(LINT_CELLS) --empty-blackboxes
 
 # Port-only kit cells for the lint, which reads no Liberty
