@@ -72,57 +72,57 @@ have none, or where the two differ by more than 20 ps. Both sides take a
 transition of 0.15 ns at every input and a load of 10 fF at every output.
 The table below lists each sample port in its own mode, with the worse
 transition, and the largest difference over all modes. The scan inputs
-differ by 11 ps because their wires to the first buffer are long (0.11 pF),
+differ by up to 14 ps because their wires to the first buffer are long,
 and the model and the timer degrade the input transition along them
 differently. At a transition of 0 ns they agree exactly.
 
-.. Written by scripts/check_models.py (make views) from the build of commit 2aa50ca
+.. Written by scripts/check_models.py (make views) from the build of commit c4cab04 (run r14)
 
 =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                  Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                 core_clk  func   0.703       0.704     0.367       0.368     0.6
-pixel in   pixel_in_tdata[0]   setup                core_clk  func   -0.380      -0.381    -0.227      -0.228    0.5
-pixel in   pixel_in_tvalid     hold                 core_clk  func   0.731       0.732     0.380       0.380     0.6
-pixel in   pixel_in_tvalid     setup                core_clk  func   -0.356      -0.357    -0.217      -0.217    0.5
-pixel in   pixel_in_tready     clock to out, early  core_clk  func   2.111       2.111     0.950       0.951     0.6
-pixel in   pixel_in_tready     clock to out, late   core_clk  func   2.152       2.152     0.968       0.968     0.7
-pixel out  pixel_out_tdata[7]  clock to out, early  core_clk  func   2.120       2.121     0.955       0.956     0.6
-pixel out  pixel_out_tdata[7]  clock to out, late   core_clk  func   2.162       2.162     0.973       0.973     0.7
-pixel out  pixel_out_tvalid    clock to out, early  core_clk  func   2.125       2.126     0.958       0.958     0.7
-pixel out  pixel_out_tvalid    clock to out, late   core_clk  func   2.168       2.168     0.976       0.976     0.5
-pixel out  pixel_out_tready    hold                 core_clk  func   0.760       0.760     0.380       0.381     0.3
-pixel out  pixel_out_tready    setup                core_clk  func   0.447       0.448     0.126       0.127     1.2
-gyro       gyro_in_tdata[0]    hold                 gyro_clk  func   -0.276      -0.276    -0.085      -0.085    0.2
-gyro       gyro_in_tdata[0]    setup                gyro_clk  func   0.600       0.600     0.216       0.215     0.2
-gyro       gyro_in_tvalid      hold                 gyro_clk  func   -0.371      -0.371    -0.120      -0.120    0.2
-gyro       gyro_in_tvalid      setup                gyro_clk  func   3.334       3.334     1.346       1.346     0.7
-gyro       gyro_in_tready      clock to out, early  gyro_clk  func   1.658       1.658     0.724       0.725     0.2
-gyro       gyro_in_tready      clock to out, late   gyro_clk  func   2.325       2.324     1.004       1.004     0.7
-BIST       mbist_a_addr[0]     hold                 core_clk  mbist  0.612       0.613     0.323       0.324     0.6
-BIST       mbist_a_addr[0]     setup                core_clk  mbist  0.807       0.806     0.315       0.315     0.5
-BIST       mbist_b_ren         hold                 core_clk  mbist  0.619       0.620     0.330       0.331     0.5
-BIST       mbist_b_ren         setup                core_clk  mbist  0.997       0.997     0.372       0.372     0.3
-BIST       mbist_sel[0]        hold                 core_clk  mbist  0.035       0.035     0.080       0.080     0.4
-BIST       mbist_sel[0]        setup                core_clk  mbist  1.444       1.445     0.533       0.534     0.3
-BIST       mbist_dout[0]       clock to out, early  core_clk  mbist  2.378       2.379     1.045       1.045     0.6
-BIST       mbist_dout[0]       clock to out, late   core_clk  mbist  2.464       2.464     1.081       1.080     0.6
-scan       scan_en             hold                 core_clk  shift  -0.268      -0.267    -0.112      -0.111    0.6
-scan       scan_en             hold                 gyro_clk  shift  -1.335      -1.335    -0.597      -0.596    0.2
-scan       scan_en             setup                core_clk  shift  4.696       4.696     1.990       1.990     0.5
-scan       scan_en             setup                gyro_clk  shift  2.956       2.956     1.298       1.297     0.2
-scan       scan_in[0]          hold                 core_clk  shift  0.498       0.498     0.275       0.275     0.2
-scan       scan_in[0]          setup                core_clk  shift  -0.132      -0.120    -0.108      -0.097    11.4
-scan       scan_in[9]          hold                 gyro_clk  shift  -0.221      -0.222    -0.062      -0.063    0.7
-scan       scan_in[9]          setup                gyro_clk  shift  0.511       0.522     0.190       0.201     10.8
-scan       scan_out[0]         clock to out, early  core_clk  shift  3.871       3.872     1.649       1.650     1.0
-scan       scan_out[0]         clock to out, late   core_clk  shift  4.164       4.164     1.768       1.769     0.3
-scan       scan_out[0]         scan_en to out       scan_en   shift  2.822       2.822     1.287       1.287     0.4
-scan       scan_out[9]         clock to out, early  gyro_clk  shift  2.637       2.638     1.141       1.142     0.6
-scan       scan_out[9]         clock to out, late   gyro_clk  shift  2.713       2.713     1.166       1.165     0.7
-scan       scan_out[9]         scan_en to out       scan_en   shift  0.628       0.628     0.289       0.289     0.2
-reset      core_rst_n          setup                core_clk  func   0.275       0.277     0.059       0.060     1.4
-reset      gyro_rst_n          setup                gyro_clk  func   0.417       0.417     0.126       0.126     0.2
+pixel in   pixel_in_tdata[0]   hold                 core_clk  func   1.036       1.037     0.491       0.492     0.6
+pixel in   pixel_in_tdata[0]   setup                core_clk  func   -0.672      -0.672    -0.340      -0.340    0.5
+pixel in   pixel_in_tvalid     hold                 core_clk  func   0.749       0.750     0.399       0.399     0.6
+pixel in   pixel_in_tvalid     setup                core_clk  func   -0.202      -0.203    -0.156      -0.157    0.5
+pixel in   pixel_in_tready     clock to out, early  core_clk  func   3.138       3.139     1.364       1.365     0.5
+pixel in   pixel_in_tready     clock to out, late   core_clk  func   3.258       3.258     1.415       1.415     0.7
+pixel out  pixel_out_tdata[7]  clock to out, early  core_clk  func   3.229       3.230     1.399       1.399     1.6
+pixel out  pixel_out_tdata[7]  clock to out, late   core_clk  func   3.368       3.368     1.460       1.460     0.5
+pixel out  pixel_out_tvalid    clock to out, early  core_clk  func   2.902       2.902     1.279       1.279     0.8
+pixel out  pixel_out_tvalid    clock to out, late   core_clk  func   2.987       2.988     1.316       1.316     0.4
+pixel out  pixel_out_tready    hold                 core_clk  func   1.092       1.092     0.502       0.503     0.6
+pixel out  pixel_out_tready    setup                core_clk  func   0.254       0.253     0.059       0.058     0.5
+gyro       gyro_in_tdata[0]    hold                 gyro_clk  func   -0.327      -0.327    -0.095      -0.094    0.3
+gyro       gyro_in_tdata[0]    setup                gyro_clk  func   0.694       0.694     0.248       0.248     0.3
+gyro       gyro_in_tvalid      hold                 gyro_clk  func   -0.423      -0.423    -0.130      -0.130    0.2
+gyro       gyro_in_tvalid      setup                gyro_clk  func   3.505       3.505     1.415       1.415     0.4
+gyro       gyro_in_tready      clock to out, early  gyro_clk  func   1.717       1.717     0.767       0.767     0.2
+gyro       gyro_in_tready      clock to out, late   gyro_clk  func   2.415       2.415     1.064       1.063     0.9
+BIST       mbist_a_addr[0]     hold                 core_clk  mbist  1.096       1.097     0.510       0.510     0.5
+BIST       mbist_a_addr[0]     setup                core_clk  mbist  0.603       0.602     0.257       0.257     0.2
+BIST       mbist_b_ren         hold                 core_clk  mbist  0.906       0.907     0.428       0.429     0.5
+BIST       mbist_b_ren         setup                core_clk  mbist  0.339       0.339     0.152       0.152     0.0
+BIST       mbist_sel[0]        hold                 core_clk  mbist  0.709       0.710     0.343       0.343     0.3
+BIST       mbist_sel[0]        setup                core_clk  mbist  0.715       0.716     0.214       0.214     3.2
+BIST       mbist_dout[0]       clock to out, early  core_clk  mbist  2.836       2.837     1.242       1.242     1.5
+BIST       mbist_dout[0]       clock to out, late   core_clk  mbist  2.903       2.902     1.269       1.269     0.8
+scan       scan_en             hold                 core_clk  shift  -0.906      -0.906    -0.278      -0.278    0.6
+scan       scan_en             hold                 gyro_clk  shift  -2.563      -2.562    -1.065      -1.065    0.3
+scan       scan_en             setup                core_clk  shift  5.930       5.929     2.460       2.460     0.5
+scan       scan_en             setup                gyro_clk  shift  3.990       3.989     1.695       1.694     0.2
+scan       scan_in[0]          hold                 core_clk  shift  0.987       0.988     0.524       0.524     0.6
+scan       scan_in[0]          setup                core_clk  shift  -0.593      -0.593    -0.353      -0.353    0.5
+scan       scan_in[9]          hold                 gyro_clk  shift  -0.086      -0.086    -0.048      -0.048    0.1
+scan       scan_in[9]          setup                gyro_clk  shift  0.401       0.415     0.195       0.209     13.8
+scan       scan_out[0]         clock to out, early  core_clk  shift  3.017       3.019     1.338       1.339     2.0
+scan       scan_out[0]         clock to out, late   core_clk  shift  3.118       3.118     1.379       1.378     1.2
+scan       scan_out[0]         scan_en to out       scan_en   shift  3.726       3.725     1.565       1.565     3.3
+scan       scan_out[9]         clock to out, early  gyro_clk  shift  3.572       3.572     1.503       1.504     0.4
+scan       scan_out[9]         clock to out, late   gyro_clk  shift  3.709       3.708     1.556       1.555     1.2
+scan       scan_out[9]         scan_en to out       scan_en   shift  0.459       0.459     0.213       0.213     0.3
+reset      core_rst_n          setup                core_clk  func   0.351       0.352     0.071       0.072     1.4
+reset      gyro_rst_n          setup                gyro_clk  func   1.100       1.100     0.397       0.396     0.3
 =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -171,17 +171,17 @@ flip-flop. The last column is the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which hold no derate. Run ``make clock-table`` to
 print the table again from a new build.
 
-.. Written by scripts/clock_table.py from the build of commit 2aa50ca, func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit c4cab04 (run r14), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.289              1.407             1.572                1.205 to 1.515   1.268 and 1.496
-   core_clk  fast    0.603              0.657             0.725                0.579 to 0.711   0.609 and 0.690
-   gyro_clk  slow    0.602              0.638             0.675                none             0.634 and 0.642
-   gyro_clk  fast    0.292              0.310             0.326                none             0.308 and 0.310
+   core_clk  slow    1.591              1.761             1.944                1.558 to 1.943   1.639 and 1.851
+   core_clk  fast    0.744              0.810             0.883                0.724 to 0.885   0.761 and 0.842
+   gyro_clk  slow    0.699              0.740             0.780                none             0.736 and 0.743
+   gyro_clk  fast    0.343              0.363             0.382                none             0.360 and 0.364
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The models assume that the clock's edge at the block's pin is time zero of
@@ -293,7 +293,7 @@ and every clock gate. Change it no later than 16 ns after a rising edge of
 both clocks: raise it one cycle before the first shift edge, and lower it
 one cycle before the capture edge.
 
-.. Written by scripts/chain_table.py from the build of commit 2aa50ca
+.. Written by scripts/chain_table.py from the build of commit c4cab04 (run r14)
 
 .. table:: Scan chains
 
@@ -301,13 +301,13 @@ one cycle before the capture edge.
    Chain  Input           Output           Clock         Flip-flops
    =====  ==============  ===============  ============  ==========
    0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  710
-   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  710
+   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  711
    2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  711
-   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  710
-   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  711
-   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  710
+   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  711
+   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  710
+   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  711
    6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  711
-   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  710
+   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  711
    8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  711
    9      ``scan_in[9]``  ``scan_out[9]``  ``gyro_clk``  275
    =====  ==============  ===============  ============  ==========
@@ -389,8 +389,9 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured 0.045% (0.54 mV) inside the block at the workload's power of
-59.45 mW, with the straps as ideal sources (run r10).
+measured 0.33% (4.0 mV on ``VDD``, 2.2 mV on ``VSS``) inside the block at
+the workload's power of 63.05 mW, with the straps as ideal sources (run
+r14).
 
 What the chip must check
 ------------------------
