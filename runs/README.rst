@@ -112,6 +112,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router
      - 0.843
+   * - r14
+     - c4cab04
+     - whole sign-off, release 1.0, from a clean clone
+     - 0.941
+     - 0
+     - 0.102
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
 
 Records
 -------
@@ -129,6 +138,7 @@ Records
 * `r11 <r11_dead_registers.rst>`_: registers that drive no functional logic
 * `r12 <r12_route_capacity.rst>`_: global-route capacity from the real blockage
 * `r13 <r13_shared_projection.rst>`_: the shared pose projection proved equal to the RTL before it
+* `r14 <r14_release_signoff.rst>`_: sign-off of release 1.0, with the closure since r10
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``.
+``signoff run --record``, run r14.
