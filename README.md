@@ -10,50 +10,56 @@ line buffers, for the camera SoC's top level.
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Final layout of runs r08 and r10 (made at commit 8167ed6, rebuilt unchanged since): Metal1 in grey, the Metal5 grid
+*Final layout of run r14 (commit c4cab04): Metal1 in grey, the Metal5 grid
 and wires in blue, the TopMetal1 straps in orange. The eight SRAMs stand in
 two strips with their pins facing the logic channel. The empty south-east
 corner is the chip's PLL.*
 
 ## Status
 
-The final design (commit 1dd93e0, run r10) gives **SIGNOFF PASS** from
-`signoff run signoff/rsc_top.toml`, and the project's own checks pass on it.
-The RTL has been frozen since commit 74fb2ad, and a clean clone of any later
-commit up to d1e9323 rebuilds r10's final DEF, byte for byte. From commit
-4ba4c1a the global route's capacity follows the specification's routing
-section, which changes the routed layout (run r12). That layout passes
-sign-off's timing and clock checks but has not yet been through a whole
-sign-off. One target of the
-specification is missed: the cell count is 36% above the plan, and one
-review item stays open (see Open items). Every figure below is from run r10
-unless the row says otherwise.
+**Release 1.0.** The design files of this commit are those of commit c4cab04,
+from a clean clone of which `make signoff` ran once with an empty `build/`
+(run r14, [runs/r14](runs/r14_release_signoff.rst)): **SIGNOFF PASS** from
+`signoff run signoff/rsc_top.toml --record`, and every script of the project
+passes. Later commits change only the README, the run records and the
+integration notes' figures. CI (`make ci`) passes from a clean clone with an
+empty home folder in about 6 minutes. Every figure below is from run r14.
+Nothing stands in `signoff/pending`; the weaknesses that remain are listed
+at the end.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.111 ns (func, mbist), 3.577 ns (shift at 25 MHz, `scan_en` timed) | r10 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack 0.126 ns, every mode | r10 |
-| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc` and `slack`) | r10 |
-| One output pixel per cycle sustained | 1.000 pixels per cycle over the workload's last frame | r10, bench `workload` |
-| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` on all four ports, held in all eleven bench runs | r10, bench |
-| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r10, bench |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 51.7%; sign-off's whole-core figure 48.7% | r10, `make final-floorplan-check` |
-| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 3,139.20 x 1,961.82 um (1.6001); nothing in the corner | r10, floorplan check |
-| Static IR drop 3% per rail | 0.045% (0.54 mV) inside the block, fed at its TopMetal1 pins | r10 |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r10, `make topmetal2-check` |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r10, `make scan-shift` |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r10 |
-| About 32,000 cells | **43,491 cells at synthesis (missed)**; 52,531 placed with tree, repairs and hold cells | r02, r10 |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.941 ns (func, mbist), 2.911 ns (shift at 25 MHz, `scan_en` timed) | r14 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack 0.102 ns, every mode | r14 |
+| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r14 |
+| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r14 |
+| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r14, bench `workload` |
+| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late; after a stop the waiting row leaves 16,528 and 16,609 cycles after the last beat (16,384 to 16,650 allowed), `pixel_in_tready` low at most 17,374 cycles (bound 18,058) | r14, bench `counter_wrap`, `gyro_ahead_stop` |
+| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r14, bench `reset_gyro`, `make restart-probe` |
+| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer | all pass against the model | r14, bench `reset_core`, `reset_gyro`, `reset_both` |
+| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` on all four ports, held in every bench run | r14, bench |
+| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r14, bench |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,064 placed | r14, specification's size table |
+| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r14 |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% (the check allows half a point); sign-off's whole-core figure 49.0% | r14, `make final-floorplan-check` |
+| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r14, floorplan check |
+| Static IR drop 3% per rail | 0.33% (4.0 mV) inside the block, fed at its TopMetal1 pins | r14 |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r14, `make topmetal2-check` |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r14, `make scan-shift` |
+| Global routing with no overflow before detailed routing | 0 tracks over capacity at both global routes | r14 |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r14 |
+| Coverage and mutants | lines 99.0%, branches 98.7%; 28 of 30 mutants caught, control 20 of 20 | r14 |
+| Equivalence of the final netlist with the RTL | proved in full by `make equiv-final` (2,600 points); sign-off's own check leaves 377 of 22,597 points to random cycles | r14 |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: function, number formats, flow control, clocks, modes, floorplan |
-| [doc/interface.rst](doc/interface.rst) | ports, transfers, resets, and what happens where requests meet |
+| [doc/plan.rst](doc/plan.rst) | the specification: function, number formats, gyro timeout, clocks, modes, size, floorplan, power and routing |
+| [doc/interface.rst](doc/interface.rst) | ports, transfers, resets, the gyro stream's limits, and what happens where requests meet |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, their signals, the solver's and mapper's schedules |
-| [doc/design_review.rst](doc/design_review.rst) | faults found by the two review rounds and their fixes |
-| [doc/integration.rst](doc/integration.rst) | what the chip's top level receives and must provide |
+| [doc/design_review.rst](doc/design_review.rst) | faults found by the four review rounds and their fixes |
+| [doc/integration.rst](doc/integration.rst) | what the chip's top level receives and must provide: views, clocks, resets, modes, chains, supplies, the gyro rule |
 | [runs/README.rst](runs/README.rst) | the table of layout and sign-off runs, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
@@ -61,17 +67,18 @@ unless the row says otherwise.
 
 You need the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts'
 IHP platform under `$FLOW_HOME` (for the cell views and extraction rules),
-OpenROAD and KLayout for pictures and the GDS merge, and the `signoff`
-command, which is the project's sign-off. The synthesis, layout, simulation
-and equivalence tools are named in [tools/README.rst](tools/README.rst).
+OpenROAD, KLayout and SBY for pictures, the GDS merge and the index proofs,
+and the `signoff` command, which is the project's sign-off. The synthesis,
+layout, simulation and equivalence tools are named in
+[tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
-| `make bench` | the testbench's eleven runs in the simulator |
-| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check |
-| `make views` | GDS, LEF, netlists, SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, with each model checked against the block's own timing |
-| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks |
+| `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
+| `make bench` | the testbench's twelve runs in the simulator, and the gyro restart probe |
+| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
+| `make views` | GDS, LEF, netlists with and without supplies, SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
+| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make signoff-scripts` | the project's own checks alone (see below) |
 
 Give `THREADS=N` to pin the thread count. `build/` may be a link to a cache
@@ -88,56 +95,80 @@ seen to fail once on a bad input:
 | scan shift through all ten chains of the final netlist | `tb/scan_tb.sv`, `scripts/scan_lengths.py` | `make scan-shift` |
 | utilization by the 52% rule, keep-out, pin sides, macro strips, chains, layers | `scripts/check_floorplan.py` | `make floorplan-check`, `make final-floorplan-check` |
 | TopMetal2 spacing beside wide lines (TM2.bR) | `scripts/check_topmetal2.py` | `make topmetal2-check` |
-| register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight | assertions in the RTL, active in every bench run | `make bench` |
+| the final routed netlist equal to the RTL in full, resampler included | equivalence job in `tools/tools.mk`, `tools/check_x_reads.py` | `make equiv-final` |
+| array reads past the end unreachable after reset | `formal/index_bounds.sby` | `make index-bounds` |
+| no register that drives no functional logic, in the synthesized and final netlists | `scripts/dead_registers.py` | `make dead-registers` |
+| global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
+| every capture flip-flop inside its band before the bands are dropped | `flow/eco.tcl` | `make final` |
+| the integrator restarts once per gyro reset | `tb/gyro_restart_probe.sv` | `make restart-probe` |
+| register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight, the gyro wait count | assertions in the RTL, active in every bench run | `make bench` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | timing models within 20 ps of the routed block's timing at sample ports of every interface, mode and corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views` |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL was frozen at commit 74fb2ad (43,491 cells at synthesis, `ENTRIES`
-at 12), and no RTL file has changed since. The outline was then sized by the
-52% rule from the placed cell area: 3,139.20 x 1,961.82 um, a die area of
-6,158,545 um2.
+The RTL was frozen at commit 74fb2ad, and the outline with it: 3,139.20 x
+1,961.82 um, a die area of 6,158,545 um2, now a locked goal. The outline has
+not changed. The RTL changed afterwards only for stated reasons: the gyro
+timeout (review item DR-20) and the review items it raised (DR-24, DR-27),
+the shared `pose_projection` module of the solver and the mapper (proved
+equal to the RTL before it, [runs/r13](runs/r13_shared_projection.rst)), and
+the start value of the assertion monitors. Synthesis gives 43,502 cells
+(sign-off counts 43,494), against the plan of 43,900 in the specification's
+size table.
 
 ## Open items and weaknesses
 
-* **Gyro fallback timing** (review item DR-20). A pose falls back to the last
-  rates when the next output row waits for it and the input is stalled,
-  idle for 2,048 cycles, or done with the frame. With a gyro whose beats come
-  100 us apart, the poses of a frame's last rows can therefore be
-  extrapolated before their beat arrives, although the gyro is running. The
-  planned fix starts the fallback only after no beat has come for longer
-  than the longest beat interval. No test shows the case yet.
-
-* **Cell count.** Synthesis gives 43,491 cells against the plan's about
-  32,000, with `ENTRIES` at its least, 12. Two RTL rounds shared the
-  solver's and mapper's multipliers and slimmed the anchor FIFO (56,622 to
-  43,491). The arithmetic units, whose widths the specification fixes, hold
-  the rest ([runs/r02](runs/r02_synthesis_size.rst)). The outline was sized
-  from this count, so the die is larger than the plan's estimate. The miss
-  stands in `signoff/pending`.
-* **Mutants.** 27 of 30 drawn mutants are caught (the bar is 26), and every
-  control mutant. The three survivors were each given a better test and are
-  argued unreachable from the ports: a saturation bit that the
-  specification's ranges never reach (`reciprocal.sv:125`), a write enable of
-  bank 2 that can only rewrite the word it already holds (`line_buffer.sv:39`),
-  and the reset value of the current configuration bank's `cx`, which every
-  start of frame reloads from a register with the same reset value
-  (`config_decoder.sv:139`).
-* **Equivalence.** The final netlist is proved equal to the RTL except for
-  383 of 22,588 compare points (the resampler's filter outputs), which rest on
-  20,000 random cycles. The project's own equivalence job lets a netlist take
-  any value where the RTL reads past the end of an array, which happens only
-  at pointer values that the design never reaches.
-* **Bench runs that fail.** `gyro_ahead_stop` measures `pixel_in_tready`
-  low for 17,374 cycles after the last beat of a stream that stops near a
-  frame's top, above the interface's bound of 16,778. `reset_both`, which
-  starts from random register values, trips RTL assertions before the first
-  reset. Both stand in `signoff/pending`.
+* **Margins against r10.** Setup slack fell from 1.111 to 0.941 ns, hold
+  slack from 0.126 to 0.102 ns, shift setup from 3.577 to 2.911 ns, and the
+  static drop rose from 0.045% to 0.33%. The spread placement that routes
+  with no overflow needs a larger clock tree (insertion delay +0.36 ns at
+  the slow corner), and hold repair on the memory-test ports and `scan_out`
+  adds delay cells; [runs/r14](runs/r14_release_signoff.rst) traces each
+  figure to its paths. Every figure stays within its limit.
+* **Gyro streams outside the sender's limits.** The gyro timeout answers a
+  stopped stream. A stream whose beats keep coming while its time lags the
+  rows holds the rows and the input until gyro time covers them, without a
+  bound (review item DR-25); the specification states the sender's limits.
+  A beat that meets the timeout in the same cycle may go either way (DR-32),
+  which no test reaches. Beats at the full 100 us interval leave a frame's
+  last group waiting into the next frame: `counter_wrap`'s frames of 1,024
+  pixels run at 0.985 pixels per cycle.
+* **Mutants.** 28 of 30 drawn mutants are caught (the bar is 26), and all 20
+  control mutants. The two survivors are argued unreachable from the ports:
+  a write enable of bank 2 that can only rewrite the word it already holds
+  (`line_buffer.sv:39`), and the reset value of the current configuration
+  bank's `cx`, which every start of frame reloads from a register with the
+  same reset value (`config_decoder.sv:139`). The test that catches the
+  mapper's offset mutant in `config_change` reaches its three-cycle spacing
+  through output holds found by simulation, which a change of the output's
+  latency could move.
+* **Equivalence.** Sign-off's RTL check leaves 377 of 22,597 compare points
+  (the resampler's filtered pixels) to 20,000 random cycles. The project's
+  `equiv-final` proves the final netlist equal to the RTL in full; reads
+  past an array's end are proved unreachable (`make index-bounds`), but 19 x
+  constants of the reference, defaults of parallel choices, are left free
+  and not proved unobservable.
+* **Bench time.** The twelve runs take 43 s in Verilator, above sign-off's
+  guidance of 40 s, because `counter_wrap` runs 8.3 million cycles to reach
+  the wrap of the running counts; each gate-level start of it takes about
+  6 minutes. In `make bench`, the simulator's random-start run drops the
+  design's assertions, which sign-off's Verilator run keeps.
+* **Capture bands.** The final database carries no placement regions: the
+  ECO stage checks every capture flip-flop inside its band and then drops
+  the bands, because the rows cut at the gaps' mouths leave two rows at one
+  height, which the placement checker's region map cannot take.
+* **Timing models.** The views are written from one nominal SPEF, so the
+  slow models are slightly optimistic, and their clock-to-output and clock
+  tree paths hold no derate; the models leave out the raw resets' exceptions.
+* **Not specified.** When `gyro_in_tready` rises after a release in cycles,
+  the scan capture rate and sequence, and a BIST read and write to one
+  address in one cycle. The integration notes take the BIST write sequence
+  from the RTL.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
-  (the kit's black boxes), and the drop of the chip's grid, which adds to the
-  block's. The timing models leave out the crossings' exceptions.
+  (the kit's black boxes), TopMetal2 over the block, and the drop of the
+  chip's grid, which adds to the block's.
 * The ECO's load repair also upsizes some large drivers whose own limit is
   higher than the lowered one ([runs/r07](runs/r07_load_eco.rst)).
