@@ -21,8 +21,8 @@ corner is the chip's PLL.*
 from a clean clone of which `make signoff` ran once with an empty `build/`
 (run r14, [runs/r14](runs/r14_release_signoff.rst)): **SIGNOFF PASS** from
 `signoff run signoff/rsc_top.toml --record`, and every script of the project
-passes. Later commits change only the README, the run records and the
-integration notes' figures. CI (`make ci`) passes from a clean clone with an
+passes. The commits after it change only the README, the layout picture,
+the run records with `runs/signoff.csv`, and the integration notes' figures. CI (`make ci`) passes from a clean clone with an
 empty home folder in about 6 minutes. Every figure below is from run r14.
 Nothing stands in `signoff/pending`; the weaknesses that remain are listed
 at the end.
