@@ -192,7 +192,7 @@ beats of delta 65,535.
      - After a gyro reset in mid-frame, the frame's remaining groups keep their old gyro times. The restarted sender's beats keep clearing the timeout, so the groups wait until the new stream's time reaches the old base, which after 60 s of gyro time holds the input for 60 s. The old rule fell back there.
      - high
      - Fixed. Groups of frames whose start the input took before the restart are formed at once from the held angles, without waiting for a beat.
-     - bench run ``gyro_reset_mid_frame`` against the model
+     - bench run ``reset_gyro``, case ``gyro_restart_mid_frame`` (two frames on an old time base above 2^20), against the model; ``make restart-probe``
    * - DR-25
      - A stream whose beats keep coming but whose time lags the rows holds the input without bound: a ``frame_period`` that drifts between separate crystals, samples dropped while the FIFO is full between frames, a stop longer than 65,535 time units, or beats of delta 0.
      - medium
@@ -207,17 +207,17 @@ beats of delta 65,535.
      - While ``gyro_rst_n`` was held low, the integrator restarted in every cycle and formed no pose, so a long gyro reset stopped the video.
      - medium
      - Fixed. The integrator restarts once, after the reset's first cycle, and runs as with a stopped stream while the reset is held.
-     - bench run ``gyro_reset_held`` against the model
+     - bench run ``reset_gyro``, case ``gyro_reset_held`` (reset held for 24,577 cycles), against the model; ``make restart-probe``
    * - DR-28
      - The hold of the input for late beats had no bound, because the sender's latency was not limited, and narrow rows at full pixel rate are held in every beat interval.
      - medium
      - Stated: a beat comes at most 25 us after its end time, and the specification gives the hold as the beat interval and latency less 10 row periods. The throughput statement now assumes the poses are written in time.
-     - bench run ``gyro_on_time`` (1,024-pixel rows at full rate, no hold)
+     - bench run ``counter_wrap`` (1,024-pixel rows at full rate, beats 99.84 us apart on time, no fallback)
    * - DR-29
      - The stopped-stream bound counted from the last beat's arrival, but the timeout runs from the cycle in which the FIFO goes empty, which can be much later with the gyro ahead.
      - medium
      - Fixed in the text: the first fallback starts 16,386 cycles after the FIFO last held a beat.
-     - bench run ``gyro_stop_restart``, which measures the start of the fallback and the input's hold
+     - bench run ``gyro_ahead_stop``, which measures the start of the fallback and the input's hold
    * - DR-30
      - The model set beat arrivals and gyro restarts for whole frames only.
      - medium
@@ -227,7 +227,7 @@ beats of delta 65,535.
      - A gyro reset held longer than the beat interval uses up the timeout, so a new frame's first poses can fall back before the sender's first beat.
      - low
      - Stated: the time across a gyro reset counts towards the 100 us.
-     - bench run ``gyro_reset_held``
+     - bench run ``reset_gyro``, case ``gyro_reset_held``
    * - DR-32
      - A beat that reaches the core side in the cycle in which the timeout runs out can go either way.
      - low
@@ -237,7 +237,7 @@ beats of delta 65,535.
      - A restart dropped the current beat's rotation in the RTL, while the model kept it.
      - low
      - The specification and the model now keep the angles at the start of the current beat, as the RTL does.
-     - bench run ``gyro_reset_mid_frame``, whose current beat has nonzero rates
+     - bench run ``reset_gyro``, case ``gyro_restart_mid_frame``, whose current beat has nonzero rates
    * - DR-34
      - The review table, the README, the microarchitecture and the bench still described the old rule.
      - low

@@ -252,6 +252,18 @@ state, so a beat that is in the FIFO in the cycle in which a fallback could
 start is taken instead. A fallback pose leaves the current beat, its end time
 and the angles as they were.
 
+Gyro restart
+------------
+
+The integrator sets ``restart_pending`` in the cycle after ``gyro_reset``
+rises (``gyro_reset_seen`` holds its last value), and clears it when it
+restarts gyro time in IDLE or CHECK, so one gyro reset gives one restart,
+however long it is held. The restart loads ``old_frames`` with the frames
+whose start the input has already taken: ``frames_pending``, and one more
+if the integrator is in CHECK. While ``old_frames`` is not zero, CHECK goes
+to COMPUTE without taking a beat, so those frames' remaining groups take the
+held angles (rates 0), and each finished frame counts ``old_frames`` down.
+
 Line-buffer read side
 ---------------------
 
