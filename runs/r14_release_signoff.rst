@@ -70,6 +70,31 @@ end of the ECO stage after checking each grouped cell inside its band, and
 commit c4cab04 only changed an option of the simulator's random-start run in
 ``make bench``.
 
+Hand-off views
+--------------
+
+``make views`` wrote a timing model and an SDC for each mode at each corner,
+each in a session of its own. The three modes' arcs differ (the memory test
+adds ``mbist_dout``, shift adds ``scan_en`` and ``scan_out``), so all six
+models are handed over. The check against the routed block's own timing
+took 408 figures, worst difference 13.8 ps against a tolerance of 20 ps. A
+sample, in ns:
+
+.. table:: Timing models against the routed block
+
+   =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+   Interface  Port                Arc                  Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
+   =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+   pixel in   pixel_in_tvalid     setup                core_clk  func   -0.202      -0.203    -0.156      -0.157    0.5
+   pixel out  pixel_out_tvalid    clock to out, late   core_clk  func   2.987       2.988     1.316       1.316     0.4
+   gyro       gyro_in_tvalid      setup                gyro_clk  func   3.505       3.505     1.415       1.415     0.4
+   BIST       mbist_a_addr[0]     setup                core_clk  mbist  0.603       0.602     0.257       0.257     0.2
+   BIST       mbist_dout[0]       clock to out, late   core_clk  mbist  2.903       2.902     1.269       1.269     0.8
+   scan       scan_in[0]          setup                core_clk  shift  -0.593      -0.593    -0.353      -0.353    0.5
+   scan       scan_out[0]         clock to out, late   core_clk  shift  3.118       3.118     1.379       1.378     1.2
+   reset      core_rst_n          setup                core_clk  func   0.351       0.352     0.071       0.072     1.4
+   =========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+
 Route
 -----
 
