@@ -121,6 +121,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router, 0 sign-off
      - 0.863
+   * - r15
+     - d2cca15
+     - whole sign-off under the release bars, from a clean clone
+     - 0.941
+     - 0
+     - 0.102
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
 
 Records
 -------
@@ -139,6 +148,7 @@ Records
 * `r12 <r12_route_capacity.rst>`_: global-route capacity from the real blockage
 * `r13 <r13_shared_projection.rst>`_: the shared pose projection proved equal to the RTL before it
 * `r14 <r14_release_signoff.rst>`_: sign-off of release 1.0, with the closure since r10
+* `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r14.

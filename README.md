@@ -17,15 +17,18 @@ corner is the chip's PLL.*
 
 ## Status
 
-**Release 1.0.** The design files of this commit are those of commit c4cab04,
-from a clean clone of which `make signoff` ran once with an empty `build/`
-(run r14, [runs/r14](runs/r14_release_signoff.rst)): **SIGNOFF PASS** from
-`signoff run signoff/rsc_top.toml --record`, and every script of the project
-passes. The commits after it change only the README, the layout picture,
-the run records with `runs/signoff.csv`, and the integration notes' figures. CI (`make ci`) passes from a clean clone with an
-empty home folder in about 6 minutes. Every figure below is from run r14.
-Nothing stands in `signoff/pending`; the weaknesses that remain are listed
-at the end.
+**Release 1.0** is commit d2cca15, tagged `v1.0`. From a clean clone of it
+with an empty `build/`, `make signoff THREADS=4 SIGNOFF_ARGS="--release -j 10"`
+gave **SIGNOFF PASS** under sign-off's release bars, with every recorded
+figure equal to the record and every script of the project passing (run
+r15, [runs/r15](runs/r15_release_bars.rst)). Its design files are those of
+commit c4cab04, which run r14 signed off from a clean clone and recorded
+([runs/r14](runs/r14_release_signoff.rst)). Later commits change only the
+README, the run records, and the text of the review table and the
+microarchitecture. CI (`make ci`) passes from a clean clone with an
+empty home folder in about 5 minutes. Every figure below is from runs r14
+and r15. Nothing stands in `signoff/pending`; the weaknesses that remain
+are listed at the end.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
