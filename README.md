@@ -30,7 +30,7 @@ empty home folder in about 5 minutes. Every figure below is from runs r14
 and r15. Nothing stands in `signoff/pending`; the weaknesses that remain
 are listed at the end.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured | Run (r14 at commit c4cab04, r15 at d2cca15) |
 |---|---|---|
 | Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.941 ns (func, mbist), 2.911 ns (shift at 25 MHz, `scan_en` timed) | r14 |
 | Hold at the fast corner, 50 ps uncertainty | hold slack 0.102 ns, every mode | r14 |
@@ -53,6 +53,11 @@ are listed at the end.
 | DRC (main and extra rules) and LVS | 0 markers; LVS clean | r14 |
 | Coverage and mutants | lines 99.0%, branches 98.7%; 28 of 30 mutants caught, control 20 of 20 | r14 |
 | Equivalence of the final netlist with the RTL | proved in full by `make equiv-final` (2,600 points); sign-off's own check leaves 377 of 22,597 points to random cycles | r14 |
+
+Every target in the table is closed: each is met in runs r14 and r15. What
+stays open is listed under "Open items and weaknesses" below; none of it
+misses a target of the specification or a locked limit, so `signoff/pending`
+holds no row.
 
 ## Documents
 
