@@ -10,18 +10,9 @@ module mapper_index_check #(
   input logic [3:0] read_next
 );
 
-  logic reset_done = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      reset_done <= 1'b1;
-    end
-  end
-
   index_property u_property (
     .core_clk,
     .core_reset,
-    .reset_done,
     .in_range((read_pointer < 4'(DEPTH)) && (read_next < 4'(DEPTH)))
   );
 
@@ -39,18 +30,9 @@ module integrator_index_check (
   input logic [1:0] axis
 );
 
-  logic reset_done = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      reset_done <= 1'b1;
-    end
-  end
-
   index_property u_property (
     .core_clk,
     .core_reset,
-    .reset_done,
     .in_range((!angle_stored || (axis < 2'd3)) && (!rate_read || (step[1:0] < 2'd3)))
   );
 
@@ -79,7 +61,6 @@ bind gyro_integrator integrator_index_check u_index_check (
 module index_property (
   input logic core_clk,
   input logic core_reset,
-  input logic reset_done,
   input logic in_range
 );
 endmodule

@@ -3,14 +3,17 @@
 module index_property (
   input core_clk,
   input core_reset,
-  input reset_done,
   input in_range
 );
 
   reg first = 1'b1;
+  reg reset_done = 1'b0;
 
   always @(posedge core_clk) begin
     first <= 1'b0;
+    if (core_reset) begin
+      reset_done <= 1'b1;
+    end
   end
 
   // Start in reset, then check the bound
