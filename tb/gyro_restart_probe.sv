@@ -12,7 +12,7 @@ module gyro_restart_probe (
 
   localparam int RestartLimit = 64;
 
-  logic [31:0] meta [64];
+  logic [31:0] restart_word [1];
   int  expected_group = -1;
   int  resets = 0;
   int  restarts = 0;
@@ -21,20 +21,19 @@ module gyro_restart_probe (
   bit  armed = 1'b0;
   bit  reset_before = 1'b0;
 
-  // Read the restart group and the old frames from the case
+  // Read the restart group from the case
   initial begin
     string directory;
     string name;
-    int segments;
+    restart_word[0] = '1;
     if (!$value$plusargs("cases=%s", directory))
       directory = "tests/cases";
     if (!$value$plusargs("case=%s", name) && !$value$plusargs("test=%s", name))
       name = "";
-    $readmemh({directory, "/", name, "/meta.hex"}, meta);
-    segments = meta[6];
-    if (meta[7] < 5 || segments <= 0 || segments > 8)
+    $readmemh({directory, "/", name, "/restart.hex"}, restart_word);
+    if (restart_word[0] === '1 || restart_word[0] > 511)
       $error("restart probe: case %s gives no restart group", name);
-    expected_group = meta[9 + 3 * segments + 4];
+    expected_group = restart_word[0];
     $display("restart probe: case %s, restart expected at group %0d", name, expected_group);
   end
 

@@ -896,24 +896,10 @@ def generate_restart(case, directory):
     triggers = [stop_output, case.frame_start_input, case.hold_cycles,
                 output_starts[-1], case.restart_group]
 
-    os.makedirs(directory, exist_ok=True)
-    write_hex(os.path.join(directory, "pixels.hex"), 3,
-              (last << 10 | user << 8 | data
-               for data, user, last in case.beats), case.entries)
-    write_hex(os.path.join(directory, "expected.hex"), 3,
-              (last << 9 | user << 8 | data for data, user, last in expected),
-              case.entries)
-    write_hex(os.path.join(directory, "gyro.hex"), 16,
-              ((delta & 0xFFFF) << 48 | (rz & 0xFFFF) << 32
-               | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
-               for rx, ry, rz, delta in case.gyro), case.entries)
-    meta = [len(case.beats), len(case.gyro), len(expected), 1, case.entries,
-            starts[-1], len(case.segments), len(triggers), len(triggers)]
-    for first, start, gyro_start in zip(case.segments, output_starts,
-                                        case.gyro_starts):
-        meta += [first, start, gyro_start]
-    meta += triggers
-    write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
+    write_case_files(directory, case, expected, output_starts, triggers,
+                     1, starts[-1], len(triggers))
+    write_hex(os.path.join(directory, "restart.hex"), 8,
+              [case.restart_group], case.entries)
     print(f"{case.name}: {len(case.beats)} input beats, {len(results)} frames, "
           f"{len(expected)} output beats, {len(old)} + {len(new)} gyro beats; "
           f"restart at group {case.restart_group} of frame {case.restart_frame} "
@@ -1107,6 +1093,37 @@ def gyro_reset_points(case, frame_starts):
 
 # Output files
 
+def write_case_files(directory, case, expected, output_starts, triggers,
+                     segment_end, last_frame_start, stepped_from):
+    """Write the input, expected output, gyro stream and meta words of a case.
+
+    meta.hex holds, in order: input beats, gyro beats, expected beats, the
+    gyro-segment-end flag, ENTRIES, the input beat of the last start of
+    frame, segments, triggers, the first stepped trigger, then three words
+    for each segment (first input beat, first output beat, first gyro beat)
+    and the triggers.
+    """
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "pixels.hex"), 3,
+              (last << 10 | user << 8 | data
+               for data, user, last in case.beats), case.entries)
+    write_hex(os.path.join(directory, "expected.hex"), 3,
+              (last << 9 | user << 8 | data for data, user, last in expected),
+              case.entries)
+    write_hex(os.path.join(directory, "gyro.hex"), 16,
+              ((delta & 0xFFFF) << 48 | (rz & 0xFFFF) << 32
+               | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
+               for rx, ry, rz, delta in case.gyro), case.entries)
+    meta = [len(case.beats), len(case.gyro), len(expected), segment_end,
+            case.entries, last_frame_start, len(case.segments), len(triggers),
+            stepped_from]
+    for first, start, gyro_start in zip(case.segments, output_starts,
+                                        case.gyro_starts):
+        meta += [first, start, gyro_start]
+    meta += triggers
+    write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
+
+
 def write_hex(path, width, values, entries):
     with open(path, "w") as handle:
         handle.write(HEADER.format(entries=entries) + "\n")
@@ -1247,28 +1264,10 @@ def generate(case, directory):
         triggers = [output_starts[i] + offset
                     for i, offset in enumerate(case.triggers)]
 
-    os.makedirs(directory, exist_ok=True)
-    write_hex(os.path.join(directory, "pixels.hex"), 3,
-              (last << 10 | user << 8 | data
-               for data, user, last in case.beats), case.entries)
-    write_hex(os.path.join(directory, "expected.hex"), 3,
-              (last << 9 | user << 8 | data for data, user, last in expected),
-              case.entries)
-    write_hex(os.path.join(directory, "gyro.hex"), 16,
-              ((delta & 0xFFFF) << 48 | (rz & 0xFFFF) << 32
-               | (ry & 0xFFFF) << 16 | (rx & 0xFFFF)
-               for rx, ry, rz, delta in case.gyro), case.entries)
     stepped_from = len(triggers) if case.stepped_from is None \
         else case.stepped_from
-    meta = [len(case.beats), len(case.gyro), len(expected),
-            int(case.gyro_segment_end),
-            case.entries, last_frame_start,
-            len(case.segments), len(triggers), stepped_from]
-    for first, start, gyro_start in zip(case.segments, output_starts,
-                                        case.gyro_starts):
-        meta += [first, start, gyro_start]
-    meta += triggers
-    write_hex(os.path.join(directory, "meta.hex"), 8, meta, case.entries)
+    write_case_files(directory, case, expected, output_starts, triggers,
+                     int(case.gyro_segment_end), last_frame_start, stepped_from)
 
     if case.timing is not None:
         write_hex(os.path.join(directory, "gates.hex"), 16,
