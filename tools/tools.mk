@@ -66,12 +66,15 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
 $(EQUIV_DIR)/in/net.v.sha256: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/strip_ports.py FORCE
 	$(content_stamp)
 
-# Write a job file with a wall-clock budget: $(call equiv_job,SECONDS)
-define equiv_job
+# Write a job file:
+#   $(call job_file,GOLDEN,NETLIST_DIR,BUDGET,REPORT,LOG,FILE,EXTRA)
+# GOLDEN is the reference with its .boxes beside it, NETLIST_DIR holds net.v
+# and the synthesis stages, and EXTRA is one more line of the job, or empty.
+define job_file
 printf '%s\n' \
     "input_paths:" \
-    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "  - ['$(1)', '$(1).boxes']" \
+    "  - ['$(2)/net.v', '$(1).boxes']" \
     "verilog_design1_top: '$(TOP)'" \
     "verilog_design2_top: '$(TOP)'" \
     "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
@@ -80,13 +83,16 @@ printf '%s\n' \
     "coarse_cells: true" \
     "clock: ['core_clk', 'gyro_clk']" \
     "control_rule: off" \
-    "constants: {scan_en: 0}" \
-    "hints: ['in/stages']" \
+    $(if $(7),"$(7)") \
+    "hints: ['$(2)/stages']" \
     "threads: $(THREADS)" \
-    "budget_wall_s: $(1)" \
-    "report_json: 'report.json'" \
-    "log_file: 'equiv.log'" >$@
+    "budget_wall_s: $(3)" \
+    "report_json: '$(4)'" \
+    "log_file: '$(5)'" >$(6)
 endef
+
+# Write a netlist's job against the RTL: $(call equiv_job,SECONDS)
+equiv_job = $(call job_file,in/ref.v,in,$(1),report.json,equiv.log,$@,constants: {scan_en: 0})
 
 $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/job.yaml.sha256
 	$(call equiv_job,900)
@@ -178,25 +184,7 @@ EQUIV_RTL_WORK = $(realpath build)/$(EQUIV_RTL_DIR:build/%=%)
 RTL_MOVES_BACK = $(foreach move,$(RTL_MOVES),$(word 2,$(subst =, ,$(move)))=$(word 1,$(subst =, ,$(move))))
 
 # Write the job of one direction: $(call rtl_job,GOLDEN,NETLIST,NAME)
-define rtl_job
-printf '%s\n' \
-    "input_paths:" \
-    "  - ['in/$(1)', 'in/$(1).boxes']" \
-    "  - ['in/$(2)/net.v', 'in/$(1).boxes']" \
-    "verilog_design1_top: '$(TOP)'" \
-    "verilog_design2_top: '$(TOP)'" \
-    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
-    "mode: replace" \
-    "golden_x: dont_care" \
-    "coarse_cells: true" \
-    "clock: ['core_clk', 'gyro_clk']" \
-    "control_rule: off" \
-    "hints: ['in/$(2)/stages']" \
-    "threads: $(THREADS)" \
-    "budget_wall_s: 900" \
-    "report_json: '$(3).json'" \
-    "log_file: '$(3).log'" >$(EQUIV_RTL_DIR)/$(3).yaml
-endef
+rtl_job = $(call job_file,in/$(1),in/$(2),900,$(3).json,$(3).log,$(EQUIV_RTL_DIR)/$(3).yaml,)
 
 # Run one direction and print its verdict, compare points and wall time
 define rtl_proof
