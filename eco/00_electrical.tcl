@@ -11,18 +11,12 @@
 # some large drivers whose own limit is higher, which costs a few upsizes
 # that sign-off does not ask for.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-set_max_capacitance $eco_max_capacitance [current_design]
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set report [sta::redirect_string_end]
+set over [drivers_over_load $eco_max_capacitance]
 
 # Give each such driver the next drive strength of its family
 set block [ord::get_db_block]
 set resized 0
-foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} {
-        continue
-    }
+foreach name $over {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         continue

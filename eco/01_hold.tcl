@@ -9,15 +9,9 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # Repair may swap such a driver for a delay cell. One that drove 400 fF of the
 # memory-test broadcast then took 2.6 ns at the slow corner, so these drivers
 # stay as they are and the delay goes in nearer the loads.
-set_max_capacitance $eco_hold_driver_load [current_design]
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set report [sta::redirect_string_end]
-set_max_capacitance $eco_max_capacitance [current_design]
 set kept {}
-foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]
-        && [get_cells -quiet $name] ne ""} {
+foreach name [drivers_over_load $eco_hold_driver_load] {
+    if {[get_cells -quiet $name] ne ""} {
         lappend kept $name
     }
 }

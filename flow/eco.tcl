@@ -6,6 +6,23 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Name the instances whose drivers load more than a limit, in pF
+# The ECO scripts share it, and the limit in force returns afterwards.
+proc drivers_over_load {limit} {
+    set_max_capacitance $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set_max_capacitance $::eco_max_capacitance [current_design]
+    set names {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 # Apply the ECO scripts to the routed design
 # Each script edits cells and connections. The touched nets are routed again
 # by the incremental global route and the detailed route that follow.
