@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_table import build_commit  # noqa: E402
-from scan_lengths import CHAINS, CLOCKS  # noqa: E402
+from scan_lengths import CHAINS, read_chains  # noqa: E402
 
 HEADER = ("Chain", "Input", "Output", "Clock", "Flip-flops")
 
@@ -17,21 +17,8 @@ def main():
     parser.add_argument("report", help="chain report of the scan stitch")
     arguments = parser.parse_args()
 
-    # Read the stitch report: index clock length first last
-    rows = {}
-    with open(arguments.report) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            words = line.split()
-            if len(words) < 3:
-                sys.exit(f"chain_table: cannot read {line.strip()!r}")
-            index, clock, length = int(words[0]), words[1], int(words[2])
-            if CLOCKS.get(index) != clock or index in rows:
-                sys.exit(f"chain_table: chain {index} on {clock} is unexpected or listed twice")
-            rows[index] = (str(index), f"``scan_in[{index}]``", f"``scan_out[{index}]``", f"``{clock}``", f"{length:,}")
-    if sorted(rows) != list(range(CHAINS)):
-        sys.exit(f"chain_table: chains {sorted(rows)}, not 0 to {CHAINS - 1}")
+    rows = {index: (str(index), f"``scan_in[{index}]``", f"``scan_out[{index}]``", f"``{clock}``", f"{length:,}")
+            for index, (clock, length) in read_chains(arguments.report, "chain_table").items()}
 
     # Print the table in reStructuredText
     lines = [HEADER] + [rows[index] for index in range(CHAINS)]
