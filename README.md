@@ -23,9 +23,14 @@ gave **SIGNOFF PASS** under sign-off's release bars, with every recorded
 figure equal to the record and every script of the project passing (run
 r15, [runs/r15](runs/r15_release_bars.rst)). Its design files are those of
 commit c4cab04, which run r14 signed off from a clean clone and recorded
-([runs/r14](runs/r14_release_signoff.rst)). Later commits change only the
-README, the run records, and the text of the review table and the
-microarchitecture. CI (`make ci`) passes from a clean clone with an
+([runs/r14](runs/r14_release_signoff.rst)). Later commits change the
+README, the run records and the text of the review table and the
+microarchitecture, and remove repeated code in the case generator, the
+restart probe, the equivalence job files, the ECO scripts, the chain scripts
+and the index proof. Those leave the final DEF, the test cases, the job files
+and the chain outputs byte for byte as they were; `make ci` and
+`make signoff-scripts` pass on them, but no whole sign-off ran after them.
+CI (`make ci`) passes from a clean clone with an
 empty home folder in about 5 minutes. Every figure below is from runs r14
 and r15. Nothing stands in `signoff/pending`; the weaknesses that remain
 are listed at the end.
