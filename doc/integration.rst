@@ -276,7 +276,10 @@ The BIST ports reach the macros' BIST pins with no register between, and
    ======  ============================================  =========================================
 
 Hold ``mbist_sel`` stable from edge ``k + 1`` to edge ``k + 2``.
-``mbist_dout`` is 0 while ``mbist_en`` is low.
+``mbist_dout`` is 0 while ``mbist_en`` is low. The macro has no conflict
+handling, so a read of the word that is written at the same edge returns
+undefined data. The BIST algorithm must read a word no earlier than the
+edge after its write.
 
 Scan
 ^^^^
@@ -292,6 +295,19 @@ flip-flop, so it is 0 in the other modes. Every clock gate's test enable is
 and every clock gate. Change it no later than 16 ns after a rising edge of
 both clocks: raise it one cycle before the first shift edge, and lower it
 one cycle before the capture edge.
+
+With ``scan_en`` low, the clock gates follow their functional enables and
+every flip-flop takes its functional input, so the capture paths are the
+functional paths. The functional mode times them at 10 ns on ``core_clk``
+and 20 ns on ``gyro_clk``. A capture can therefore run at any rate up to
+those, at speed or at the shift rate. The two clocks are asynchronous in
+every mode, and the crossings between them have a setup bound but no hold
+check (``constraints/crossings.sdc``). To avoid a race at those endpoints,
+pulse one clock in each capture, or mask the endpoints of the crossings in
+a pattern that pulses both: the first stages of the synchronizers
+(``u_gyro_fifo.u_*_sync.stage*``) and the registers that take the FIFO's
+data on ``core_clk`` (``u_gyro_integrator.next_rate*`` and
+``u_gyro_integrator.next_delta*``).
 
 .. Written by scripts/chain_table.py from the build of commit c4cab04 (run r14)
 

@@ -167,6 +167,10 @@ Where requests meet
                                                     register keeps its data
    Memory test and functional access                ``mbist_en`` selects the macros' BIST
                                                     pins; it may change only in core reset
+   BIST write and read of one word at one edge      the read data is undefined, because the
+                                                    macro has no conflict handling (the kit's
+                                                    model returns the old word); never read a
+                                                    word at the edge that writes it
    ===============================================  ==========================================
 
 Resets
@@ -178,13 +182,18 @@ Resets
    Reset              What you see
    =================  =====================================================================
    ``core_rst_n``     ``pixel_in_tready`` and ``pixel_out_tvalid`` go low within three
-                      cycles and stay low until at least 10 cycles after the release.
-                      ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles and
-                      rises only after the core side's release has reached the gyro side.
+                      cycles. ``pixel_in_tready`` rises after the 13th rising edge that
+                      samples ``core_rst_n`` high. ``gyro_in_tready`` goes low within
+                      three ``gyro_clk`` cycles and rises after the third rising edge of
+                      ``gyro_clk`` that follows the core side's release, which comes two
+                      ``core_clk`` edges after ``core_rst_n`` is sampled high (80 ns at
+                      most after the release).
                       Frames in flight are lost. The next frame starts at the first
                       start of frame after the release, with the reset configuration
                       unless a packet comes first.
-   ``gyro_rst_n``     ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles. The
+   ``gyro_rst_n``     ``gyro_in_tready`` goes low within three ``gyro_clk`` cycles and
+                      rises after the third rising edge that samples ``gyro_rst_n`` high
+                      (the release of ``core_rst_n`` too, if that comes later). The
                       FIFO's beats are dropped and the integrator restarts gyro time at
                       0 once. The pixel side goes on. Poses of frames that started
                       before the reset and were not yet formed take the held angles at
@@ -201,6 +210,9 @@ after ``core_rst_n``.
 
 Each reset must be held low for at least 120 ns (6 ``gyro_clk`` cycles). A
 transfer offered in the first cycle after ``tready`` rises again is taken.
+The edge counts above take the release as sampled at the first edge after
+it. A release within a flip-flop's setup and hold window of an edge can be
+taken one edge later, so allow one more cycle of the clock that samples it.
 
 The core reset reaches the gyro side through two flip-flops. A gyro beat
 offered in the first four ``gyro_clk`` cycles after ``core_rst_n`` falls can
