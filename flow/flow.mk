@@ -41,9 +41,9 @@ stage = INPUT_ODB=$(2) STAGE_ODB=$(stage_odb) $(PNR_RUN) $(1) 2>&1 | tee $(basen
 # Floorplan
 $(FLOORPLAN_ODB).sha256: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/power_grid.tcl FORCE
 	$(content_stamp)
-$(FLOORPLAN_ODB): $(FLOORPLAN_ODB).sha256
+$(FLOORPLAN_ODB) $(FLOORPLAN_GEOMETRY) &: $(FLOORPLAN_ODB).sha256
 	python3 flow/floorplan.py tcl $(FLOORPLAN_GEOMETRY)
-	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) $(call stage,flow/floorplan.tcl)
+	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) $(call stage,flow/floorplan.tcl,,$(FLOORPLAN_ODB))
 
 # Scan flip-flops
 $(SCAN_ODB).sha256: $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_swap.tcl FORCE
