@@ -751,3 +751,12 @@ and after the repairs that follow it. The second route is a full one, with
 150 rounds of rip-up, because an incremental update stopped a track short.
 The stage stops otherwise, so that detailed routing never starts from
 overflow.
+
+The ECO stage is the exception. Its incremental global route keeps every
+untouched net's wires and ends 2 tracks over the adjusted capacity on two
+Metal4 edges just above the south banks' pin edge, where nets of resized
+drivers are routed again. Both edges still have free tracks, and detailed
+routing ends with no violation. The stage stops on a missing congestion
+summary or on an edge without a free track. Further incremental rounds and a
+full route of every net in the ECO stage each left one track over (run
+r16).

@@ -35,7 +35,23 @@ if {[llength $scripts] > 0} {
         source $script
     }
     detailed_placement
-    global_route -end_incremental
+
+    # Update the touched routes, and stop on an edge short of tracks
+    # The update keeps every other net's wires. It ends a track or two over
+    # the adjusted capacity just above the south banks' pin edge, where nets
+    # of resized drivers are routed again, on edges that still have free
+    # tracks. Only an edge without one would leave detailed routing short.
+    utl::teeStringBegin
+    global_route -end_incremental -verbose -congestion_report_file $::env(STAGE_CONGESTION)
+    set output [utl::teeStringEnd]
+    set total {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+    if {![regexp -line $total $output -> overflow]} {
+        error "eco: no congestion summary after the incremental global route"
+    }
+    if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $output]} {
+        error "eco: $overflow tracks over capacity with edges short of tracks, listed in $::env(STAGE_CONGESTION)"
+    }
+    puts "eco: incremental global route $overflow tracks over the adjusted capacity, no edge short of tracks"
     detailed_route -output_drc $::env(STAGE_DRC) -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     filler_placement $fill_cells
     global_connect

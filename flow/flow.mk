@@ -104,6 +104,7 @@ $(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl FORC
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
 	STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
+	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion \
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
 
 # GDS of the final layout with the kit's cell and macro layouts
