@@ -175,7 +175,7 @@ $(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty
 	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
 
 # Each model against static timing of the routed block
-# The tolerance covers the 11 ps by which the model and the timer part on
+# The tolerance covers the 14 ps by which the model and the timer part on
 # the scan inputs' long wires at a nonzero transition, and stays well below
 # the 50 ps hold uncertainty.
 CHECK_SLEW = 0.15
@@ -209,8 +209,8 @@ clock-table: $(CHECKS) $(MODELS) scripts/clock_table.py
 chain-table: $(PLACE_CHAINS) scripts/chain_table.py
 	python3 scripts/chain_table.py $(PLACE_CHAINS)
 
-# Continuous integration: the flow through global placement, its checks and
-# the equivalence of the placed netlist with the RTL
+# Continuous integration: the flow through global placement and scan
+# stitching, its checks and the equivalence of the placed netlist with the RTL
 ci-flow: synth place equiv
 
 # The README's test command, which CI runs

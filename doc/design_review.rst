@@ -54,7 +54,7 @@ First round
      - None. The figure is a ceiling, because synthesis settings alone move the count by half; the plan's 32,000 is held by the first synthesis and the ENTRIES rule.
      - synthesis record in runs/ with cells per unit against the plan
    * - DR-8
-     - The 52% rule divides by the core less the keep- out, and sign-off's figure by the whole core (49.1% on the same die).
+     - The 52% rule divides by the core less the keep-out, and sign-off's figure by the whole core (49.1% on the same die).
      - medium
      - The 52% is over the core less the keep-out. The project's check reports it, and sign-off's figure beside it.
      - floorplan check in CI prints both figures
@@ -107,8 +107,8 @@ arithmetic, the counters and the flow-control rules.
    * - DR-15
      - With one packet only, the second frame reused the first frame's start time and left uncorrected.
      - medium
-     - The packet carries ``frame_period``,    b which advances ``frame_start`` for a frame without a packet.
-     - ench runs with several frames after one packet
+     - The packet carries ``frame_period``, which advances ``frame_start`` for a frame without a packet.
+     - bench runs with several frames after one packet
    * - DR-16
      - ``mbist_en`` rising one cycle after the reset fell met functional reads still in flight.
      - low

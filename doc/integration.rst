@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``rsc_top`` is a flat hard block for the camera SoC's top level. This page
-tells you what the block hands over and what the top level must provide. The
-function is in `the specification <plan.rst>`_ and the port behaviour in
+``rsc_top`` is a flat hard block for the camera SoC's top level, on IHP
+SG13G2 with eight two-port SRAMs and one 100 MHz pixel clock. The function is
+in `the specification <plan.rst>`_ and the port behaviour in
 `the interface <interface.rst>`_.
 
 Views
@@ -169,7 +169,11 @@ with the block's derates, early for the least and late for the largest
 figure, and the mean is taken midway between early and late at every
 flip-flop. The last column is the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which hold no derate. Run ``make clock-table`` to
-print the table again from a new build.
+print the table again from a new build. The clock tables of the run records
+come from sign-off, which times the clock pins behind the driving cell of
+the block's constraints (``sg13g2_buf_4``) and from its own extraction, so
+they stand higher (run r14: a mean of 1.940 ns for ``core_clk`` at the slow
+corner).
 
 .. Written by scripts/clock_table.py from the build of commit c4cab04 (run r14), func mode, clock transition 0.15 ns
 
@@ -206,24 +210,27 @@ either reset alone, or both.
    ================  =====================================  ==============================================
    Reset             While it is low                        After the release
    ================  =====================================  ==============================================
-   ``core_rst_n``    ``pixel_in_tready`` and                ``pixel_in_tready`` and ``pixel_out_tvalid``
-                     ``pixel_out_tvalid`` fall within       stay low for at least 10 ``core_clk`` cycles.
-                     three ``core_clk`` cycles, and         ``gyro_in_tready`` rises once the core side's
-                     ``gyro_in_tready`` within three        release has reached the gyro side. Frames in
-                     ``gyro_clk`` cycles. Frames in         flight are lost. The next frame starts at the
-                     flight are lost, and the gyro FIFO     first start of frame, with the reset
-                     is emptied.                            configuration unless a packet comes first.
-   ``gyro_rst_n``    ``gyro_in_tready`` falls within        ``gyro_in_tready`` rises once the release has
-                     three ``gyro_clk`` cycles, and the     passed the synchronizers. The integrator
-                     FIFO's beats are dropped. The pixel    restarts gyro time at 0 and keeps its angles.
-                     side goes on, and a pose that waits    Send a configuration packet whose
-                     for gyro data falls back.              ``frame_start`` counts from the reset before
-                                                            the next frame.
+   ``core_rst_n``    ``pixel_in_tready`` and                ``pixel_in_tready`` rises after the 13th
+                     ``pixel_out_tvalid`` fall within       ``core_clk`` edge that samples the release.
+                     three ``core_clk`` cycles, and         ``gyro_in_tready`` rises after the third
+                     ``gyro_in_tready`` within three        ``gyro_clk`` edge that follows the core side's
+                     ``gyro_clk`` cycles. Frames in         release, two ``core_clk`` edges after the
+                     flight are lost, and the gyro FIFO     sampled release (80 ns at most). The next
+                     is emptied.                            frame starts at the first start of frame, with
+                                                            the reset configuration unless a packet comes
+                                                            first.
+   ``gyro_rst_n``    ``gyro_in_tready`` falls within        ``gyro_in_tready`` rises after the third
+                     three ``gyro_clk`` cycles, and the     ``gyro_clk`` edge that samples the release.
+                     FIFO's beats are dropped. The pixel    The integrator restarts gyro time at 0 and
+                     side goes on, and a pose that waits    keeps its angles. Send a configuration packet
+                     for gyro data falls back after the     whose ``frame_start`` counts from the reset
+                     gyro timeout.                          before the next frame.
    Both              As ``core_rst_n``.                     As ``core_rst_n``.
    ================  =====================================  ==============================================
 
 A transfer offered in the first cycle after a ``tready`` rises again is
-taken. Note that a gyro beat offered in the first four ``gyro_clk`` cycles
+taken. A release that meets an edge's setup and hold window can be sampled
+one edge later. Note that a gyro beat offered in the first four ``gyro_clk`` cycles
 after ``core_rst_n`` falls can still be taken, and is then dropped with the
 FIFO's other beats.
 
@@ -405,9 +412,10 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured 0.33% (4.0 mV on ``VDD``, 2.2 mV on ``VSS``) inside the block at
-the workload's power of 63.05 mW, with the straps as ideal sources (run
-r14).
+measured 4.0 mV on ``VDD`` and 2.2 mV on ``VSS`` inside the block at the
+workload's power of 63.05 mW, with the straps as ideal sources (run r14).
+It states the drop against its typical supply of 1.2 V (0.33%). Against
+1.08 V the drop is 0.37%, well inside the share of 10.8 mV.
 
 What the chip must check
 ------------------------

@@ -2,8 +2,7 @@ Interface
 =========
 
 ``rsc_top`` has three AXI4-Stream interfaces, a clock and reset pair for each
-clock domain, and test ports. This page says what you see at each port and
-what the block does when requests meet. The function behind it is in
+clock domain, and test ports. The function behind them is in
 `the specification <plan.rst>`_.
 
 Ports

@@ -1,8 +1,9 @@
 Microarchitecture
 =================
 
-This page fixes the hierarchy of ``rsc_top`` and the signals between its
-units. The function is in `the specification <plan.rst>`_, and the ports in `the interface <interface.rst>`_.
+``rsc_top`` holds two reset synchronizers and eleven units, with the SRAMs,
+clock gates and synchronizers behind wrappers. The function is in
+`the specification <plan.rst>`_, and the ports in `the interface <interface.rst>`_.
 
 Hierarchy
 ---------

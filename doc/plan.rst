@@ -6,11 +6,9 @@ It takes an 8-bit pixel stream of up to 1024 x 768 pixels and a gyro stream,
 and writes out each frame as if every row had been exposed at the time of the
 frame's first row. It delivers one output pixel per ``core_clk`` cycle, which
 is 100 Mpx/s at 100 MHz. The block is ``rsc_top``, hardened flat on IHP SG13G2
-with about 32,000 standard cells and eight two-port SRAMs.
-
-The ports and what you see at them are in `the interface <interface.rst>`_. This page gives
-the function, the number formats, the flow control, the clocks, resets and
-modes, and the floorplan.
+with about 43,900 standard cells (the hand-off sheet's estimate was 32,000,
+see Size) and eight two-port SRAMs. The ports and what you see at them are
+in `the interface <interface.rst>`_.
 
 Data flow
 ---------
@@ -307,10 +305,14 @@ and the sender's latency after its last source row was read. The input is
 held only when that is longer than the 10 row periods by which the line
 buffers can run ahead of the rows in flight, that is when
 ``10 x row period < 100 us + 25 us + the block's delay`` (about 2 us). At
-1024 pixels a row and one pixel a cycle the row period is 10.24 us, and a
-sender with little latency is never held. Narrower rows at the same pixel
-rate are held for the difference in each beat interval, so the sensor side
-must buffer those pixels, or the gyro must sample faster.
+1024 pixels a row and one pixel a cycle the row period is 10.24 us, which
+leaves a sender with little latency a margin of only 0.4 us. Bench run
+``counter_wrap`` works at that limit. Its beats come 99.84 us apart and on
+time, and each frame's last group waits for a beat that ends 9.6 rows into
+the next frame. The run loses about 600 cycles a frame and carries 0.985
+pixels a cycle over its frames of 1024 x 39 pixels. Narrower rows at the
+same pixel rate are held for the difference in each beat interval, so the
+sensor side must buffer those pixels, or the gyro must sample faster.
 
 Row-time solver
 ---------------
@@ -713,7 +715,9 @@ tiles into their neighbours. In the final layout the median tile holds 3.5
 pins a gcell, the 90th percentile 6.1 and the densest 10.1, which gives cuts
 of 0.34 on Metal2 and 0.31 on Metal3. About 45,000 vias land on Metal4 and
 15,000 on Metal5 in the 69,000 gcells outside the macros and the keep-out,
-less than one a gcell, so one track is kept for them on both layers (0.05).
+less than one a gcell, so one track is kept for them on both layers. An
+adjustment of 0.05 does that, since the router takes whole tracks: 14.25
+of 15 become 14, and 16.15 of 17 become 16.
 
 .. table:: Global-route adjustments
 

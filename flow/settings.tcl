@@ -81,7 +81,8 @@ set max_routing_layer Metal5
 # The router takes the macros, the keep-out, the straps and the via stacks
 # off its tracks itself, so these cut only pin access and via landings. Via
 # landings take one of the 15 or 17 tracks of a 7.2 um gcell on Metal4 and
-# Metal5. The global-route stage cuts Metal2 and Metal3 in the rows from the
+# Metal5, which 0.05 keeps, since the router takes whole tracks. The
+# global-route stage cuts Metal2 and Metal3 in the rows from the
 # pins counted in 72 um tiles, by the tile at the 90th percentile.
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0.05 Metal5 0.05}
 set gcell_size 7.2

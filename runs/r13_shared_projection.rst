@@ -44,7 +44,8 @@ Without the moved names, the checker found no partner for 588 registers
 and gave no answer after 90 s, nor after 13 minutes with the resets named.
 Moving the names in the references, where the other side holds the moved
 name, gave the pass above.
-Synthesis keeps every register by name, and its register record of the new
+
+Synthesis keeps every register that drives logic by name, and its register record of the new
 RTL equals that of the base once ``u_projection.`` is taken out of each
 name.
 

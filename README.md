@@ -51,7 +51,7 @@ are listed at the end.
 | Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r14 |
 | Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% (the check allows half a point); sign-off's whole-core figure 49.0% | r14, `make final-floorplan-check` |
 | Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r14, floorplan check |
-| Static IR drop 3% per rail | 0.33% (4.0 mV) inside the block, fed at its TopMetal1 pins | r14 |
+| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 4.0 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.33% of 1.2 V, 0.37% of 1.08 V) | r14 |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r14, `make topmetal2-check` |
 | Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r14, `make scan-shift` |
 | Global routing with no overflow before detailed routing | 0 tracks over capacity at both global routes | r14 |
