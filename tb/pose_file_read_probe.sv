@@ -38,6 +38,7 @@ module pose_file_read_probe #(
       $error("regfile probe: cycle %0d: %s", cycle, message);
   endtask
 
+  // Start with no entry written
   initial begin
     foreach (written[e])
       written[e] = 1'b0;
