@@ -285,6 +285,13 @@ later pose falls back as soon as the next row waits for it, because the
 count stays at its limit. A stopped gyro stream therefore degrades the
 correction, and never stops the video.
 
+The reference model (``model/rsc_model.py``) has no clock. For each pose
+it takes the number of beats that have reached the core side by then. The
+case generator (``tests/gen_cases.py``) sets that number where a case stops
+the gyro stream, and holds the input so that the timeout has run out
+before the rows that it names wait for a pose. The fallback probe
+(``make fallback-probe``) checks the cycle counts in the design itself.
+
 A fallback pose changes nothing in the integrator's state: the current beat,
 its end time and the angles stay as they were. A beat that arrives after a
 fallback clears the counter and is taken in the usual way for the first

@@ -88,7 +88,7 @@ layout, simulation and equivalence tools are named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
-| `make bench` | the testbench's twelve runs in the simulator, and the gyro restart probe |
+| `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback and register-file probes |
 | `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
 | `make views` | GDS, LEF, netlists with and without supplies, SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
@@ -112,8 +112,11 @@ seen to fail once on a bad input:
 | array reads past the end unreachable after reset | `formal/index_bounds.sby` | `make index-bounds` |
 | no register that drives no functional logic, in the synthesized and final netlists | `scripts/dead_registers.py` | `make dead-registers` |
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
-| every capture flip-flop inside its band before the bands are dropped | `flow/eco.tcl` | `make final` |
+| the ECO's incremental global route: no edge without a free track (see open items) | `flow/eco.tcl` | `make final` |
+| every capture flip-flop inside its region before the regions are dropped | `flow/eco.tcl` | `make final` |
 | the integrator restarts once per gyro reset | `tb/gyro_restart_probe.sv` | `make restart-probe` |
+| no fallback with the gyro on time or late within its limits, the first fallback of a stop exactly 16,386 cycles after the FIFO last held a beat | `tb/gyro_fallback_probe.sv` | `make fallback-probe` |
+| each register-file read port against a shadow copy built from the write port, the old entry on a read in the cycle of its write | `tb/pose_file_read_probe.sv` | `make regfile-probe` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight, the gyro wait count | assertions in the RTL, active in every bench run | `make bench` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | timing models within 20 ps of the routed block's timing at sample ports of every interface, mode and corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views` |
