@@ -561,6 +561,193 @@ module rsc_tb;
     end
   end
 
+  // Release timing
+  // A count starts at the first edge at or after the release, so an edge in
+  // the same time step is edge 1. A release within ReleaseWindow of that
+  // edge can be taken there or at the next edge, so the rise may then come
+  // one edge late.
+  localparam int  PixelReadyEdge = 13;
+  localparam int  CoreSyncEdges = 2;
+  localparam int  GyroReadyEdge = 3;
+  localparam int  EdgeLimit = 1000;
+  localparam real ReleaseWindow = 0.005;
+
+  real core_edge_time = -1.0;
+  real gyro_edge_time = -1.0;
+  bit  core_low_sampled = 1'b0;
+  bit  gyro_low_sampled = 1'b0;
+
+  // Core release, counted in core_clk edges
+  bit  core_release_armed = 1'b0;
+  real core_release_time = 0.0;
+  int  core_release_edges = EdgeLimit;
+  bit  core_release_close = 1'b0;
+
+  // Gyro side, counted in gyro_clk edges from the gyro release and from the
+  // core side's release (its early and late edge)
+  bit  gyro_rise_armed = 1'b0;
+  real gyro_release_time = 0.0;
+  int  gyro_release_edges = EdgeLimit;
+  bit  gyro_release_close = 1'b0;
+  bit  crossing_pending = 1'b0;
+  real crossing_early_time = 0.0;
+  real crossing_late_time = 0.0;
+  int  crossing_early_edges = EdgeLimit;
+  int  crossing_late_edges = EdgeLimit;
+  bit  crossing_late_close = 1'b0;
+
+  // Count one more edge after a reference time, noting a close first edge
+  function automatic int next_count(int count, real reference, real edge_time, inout bit close);
+    if (count >= EdgeLimit || edge_time <= reference - ReleaseWindow)
+      return count;
+    if (count == 0 && edge_time < reference + ReleaseWindow)
+      close = 1'b1;
+    return count + 1;
+  endfunction
+
+  // Start a count, taking an edge already seen in this time step or just before
+  function automatic int first_count(real edge_time, inout bit close);
+    close = 1'b0;
+    if (edge_time > $realtime - ReleaseWindow) begin
+      close = 1'b1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Follow the resets as the bench drives them
+  always @(core_rst_n) begin
+    if (core_rst_n === 1'b1) begin
+      core_release_armed = core_low_sampled;
+      core_low_sampled   = 1'b0;
+      core_release_time  = $realtime;
+      core_release_edges = first_count(core_edge_time, core_release_close);
+      if (core_release_armed)
+        gyro_rise_armed = 1'b1;
+    end else begin
+      core_release_armed = 1'b0;
+      crossing_pending   = 1'b0;
+    end
+  end
+
+  always @(gyro_rst_n) begin
+    if (gyro_rst_n === 1'b1) begin
+      if (gyro_low_sampled)
+        gyro_rise_armed = 1'b1;
+      gyro_low_sampled   = 1'b0;
+      gyro_release_time  = $realtime;
+      gyro_release_edges = first_count(gyro_edge_time, gyro_release_close);
+    end else begin
+      gyro_release_edges = 0;
+    end
+  end
+
+  // Count core edges, and mark the core side's release two edges in
+  always @(posedge core_clk) begin
+    bit close;
+    core_edge_time = $realtime;
+    if (core_rst_n === 1'b0)
+      core_low_sampled = 1'b1;
+    if (core_rst_n === 1'b1) begin
+      close = core_release_close;
+      core_release_edges = next_count(core_release_edges, core_release_time, $realtime, close);
+      core_release_close = close;
+      if (core_release_edges == CoreSyncEdges) begin
+        crossing_early_time  = $realtime;
+        crossing_early_edges = first_count(gyro_edge_time, close);
+        crossing_pending     = core_release_close;
+        crossing_late_time   = $realtime;
+        crossing_late_edges  = crossing_early_edges;
+        crossing_late_close  = close;
+      end else if (core_release_edges == CoreSyncEdges + 1 && crossing_pending) begin
+        crossing_pending    = 1'b0;
+        crossing_late_time  = $realtime;
+        crossing_late_edges = first_count(gyro_edge_time, close);
+        crossing_late_close = close;
+      end
+    end
+  end
+
+  always @(posedge gyro_clk) begin
+    bit close;
+    gyro_edge_time = $realtime;
+    if (gyro_rst_n === 1'b0)
+      gyro_low_sampled = 1'b1;
+    if (gyro_rst_n === 1'b1) begin
+      close = gyro_release_close;
+      gyro_release_edges = next_count(gyro_release_edges, gyro_release_time, $realtime, close);
+      gyro_release_close = close;
+    end
+    if (core_rst_n === 1'b1 && core_release_edges >= CoreSyncEdges) begin
+      close = 1'b0;
+      crossing_early_edges = next_count(crossing_early_edges, crossing_early_time, $realtime, close);
+      if (!crossing_pending) begin
+        close = crossing_late_close;
+        crossing_late_edges = next_count(crossing_late_edges, crossing_late_time, $realtime, close);
+        crossing_late_close = close;
+      end
+    end
+  end
+
+  // pixel_in_tready after each core_clk edge of a core release
+  // Nothing is in flight after a core reset, so no line-buffer slot holds the rise back.
+  always @(negedge core_clk) begin
+    int last_low;
+    if (core_release_armed && core_rst_n === 1'b1 && core_release_edges >= 1) begin
+      last_low = PixelReadyEdge - 1 + int'(core_release_close);
+      if (core_release_edges < PixelReadyEdge && pixel_in_tready !== 1'b0)
+        fail($sformatf("pixel_in_tready is %b after core_clk edge %0d of the core reset release, expected low until after edge %0d",
+                       pixel_in_tready, core_release_edges, PixelReadyEdge));
+      if (core_release_edges > last_low) begin
+        if (pixel_in_tready !== 1'b1)
+          fail($sformatf("pixel_in_tready is %b after core_clk edge %0d of the core reset release, expected high after edge %0d%s",
+                         pixel_in_tready, core_release_edges, PixelReadyEdge,
+                         core_release_close ? " or, with the release close to an edge, the next" : ""));
+        else
+          $display("%0t: pixel_in_tready high after core_clk edge %0d of the core reset release%s",
+                   $realtime, core_release_edges, core_release_close ? ", released close to an edge" : "");
+        core_release_armed = 1'b0;
+      end
+    end
+  end
+
+  // gyro_in_tready after each gyro_clk edge of a release of either reset
+  // Both resets empty the FIFO, so a full FIFO never holds it low here.
+  always @(negedge gyro_clk) begin
+    bit core_early;
+    bit core_late;
+    bit gyro_early;
+    bit gyro_late;
+    string counts;
+    if (gyro_rise_armed && core_rst_n === 1'b1 && gyro_rst_n === 1'b1
+        && core_release_edges >= CoreSyncEdges && !crossing_pending && gyro_release_edges >= 1) begin
+      core_early = crossing_early_edges >= GyroReadyEdge;
+      core_late  = crossing_late_edges >= GyroReadyEdge + int'(crossing_late_close);
+      gyro_early = gyro_release_edges >= GyroReadyEdge;
+      gyro_late  = gyro_release_edges >= GyroReadyEdge + int'(gyro_release_close);
+      counts = "gyro_clk edge";
+      if (gyro_release_edges < EdgeLimit)
+        counts = {counts, $sformatf(" %0d of the gyro reset release", gyro_release_edges)};
+      if (gyro_release_edges < EdgeLimit && crossing_late_edges < EdgeLimit)
+        counts = {counts, " and"};
+      if (crossing_late_edges < EdgeLimit)
+        counts = {counts, $sformatf(" %0d of the core side's release", crossing_late_edges)};
+      if (!(core_early && gyro_early) && gyro_in_tready !== 1'b0)
+        fail($sformatf("gyro_in_tready is %b after %s, expected low until after edge %0d of the later release",
+                       gyro_in_tready, counts, GyroReadyEdge));
+      if (core_late && gyro_late) begin
+        if (gyro_in_tready !== 1'b1)
+          fail($sformatf("gyro_in_tready is %b after %s, expected high after edge %0d of the later release%s",
+                         gyro_in_tready, counts, GyroReadyEdge,
+                         gyro_release_close || crossing_late_close ? " or, with a release close to an edge, the next" : ""));
+        else
+          $display("%0t: gyro_in_tready high after %s%s", $realtime, counts,
+                   gyro_release_close || crossing_late_close ? ", released close to an edge" : "");
+        gyro_rise_armed = 1'b0;
+      end
+    end
+  end
+
   // Test ports
   always @(negedge core_clk) begin
     if (core_reset_seen) begin
