@@ -748,6 +748,14 @@ module rsc_tb;
     end
   end
 
+  // BIST read of the word written at the same edge
+  // Every bank takes the write, so the bank that mbist_sel reads does not matter.
+  always @(posedge core_clk) begin
+    if (mbist_a_men && mbist_a_wen && mbist_b_men && mbist_b_ren && mbist_a_addr == mbist_b_addr)
+      fail($sformatf("BIST read of address %0d of bank %0d at the edge that writes it",
+                     mbist_b_addr, mbist_sel));
+  end
+
   // Test ports
   always @(negedge core_clk) begin
     if (core_reset_seen) begin
