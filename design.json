@@ -41,8 +41,8 @@
       "+test=clamp_edges",
       "+test=bad_config",
       "+test=gyro_ahead_stop",
-      "+test=reset_core",
-      "+test=reset_gyro",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_gyro +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_both +seed=2 +verilator+rand+reset+2",
       "+test=memory_test",
       "+test=full_frame",

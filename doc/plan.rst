@@ -563,7 +563,7 @@ These are the only crossings.
                     integrator's time and angles. Empties the gyro FIFO.
                     ``pixel_in_tready`` and ``pixel_out_tvalid`` are low, and
                     ``gyro_in_tready`` is low until the core side's release has
-                    reached the gyro side.
+                    reached the gyro side (the interface gives the edges).
    ``gyro_rst_n``   Empties the gyro FIFO, which drops the beats in it, and
                     holds ``gyro_in_tready`` low. The integrator restarts
                     gyro time at 0 and keeps its angles. The rest of the core
