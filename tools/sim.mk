@@ -71,7 +71,7 @@ $(RESTART_DIR)/probe.pass: design.json $(RESTART_RTL) $(BENCH_FILES) tb/gyro_res
 	    echo "restart-probe: $$run"; \
 	    $(SIM_RUN) $(SIM_MODELS) $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv --top $(BENCH_TOP) \
 	        +test=$$run +period_ns=10 >$$log 2>&1 || \
-	        { grep -E 'ERROR|restart probe' $$log | head -20; echo "restart-probe: $$run failed"; exit 1; }; \
+	        { grep -m 20 -E 'ERROR|restart probe' $$log; echo "restart-probe: $$run failed"; exit 1; }; \
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "restart-probe: $$run failed"; exit 1; }; \
 	    grep -q '^restart probe: restart 1 at' $$log || { echo "restart-probe: $$run saw no restart"; exit 1; }; \
 	    grep '^restart probe: restart' $$log; \
