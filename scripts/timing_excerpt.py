@@ -150,10 +150,9 @@ def collect(source):
             setup["slack"] = stated.get("max", setup["slack"])
             hold["slack"] = stated.get("min", hold["slack"])
             figures["paths"][mode, corner] = (setup, hold)
-            if mode == CLOCK_MODE:
-                for clock, values in read_arrivals(folder).items():
-                    if clock in CLOCKS:
-                        figures["clocks"][clock, corner] = values
+            for clock, values in read_arrivals(folder).items():
+                if clock in CLOCKS:
+                    figures["clocks"][mode, clock, corner] = values
     return figures
 
 
@@ -186,15 +185,16 @@ def excerpt(figures, kind):
                 out += ["   " + line for line in path["lines"]]
 
     rows = []
-    for clock in CLOCKS:
-        for corner in CORNERS:
-            values = figures["clocks"][clock, corner]
-            rows.append((clock, corner, len(values), "%.3f" % min(values),
-                         "%.3f" % (sum(values) / len(values)), "%.3f" % max(values),
-                         "%.3f" % (max(values) - min(values))))
-    out += ["", ".. table:: Clocks at the registers, mode %s" % CLOCK_MODE, ""]
+    for mode in MODES:
+        for clock in CLOCKS:
+            for corner in CORNERS:
+                values = figures["clocks"][mode, clock, corner]
+                rows.append((mode, clock, corner, len(values), "%.3f" % min(values),
+                             "%.3f" % (sum(values) / len(values)), "%.3f" % max(values),
+                             "%.3f" % (max(values) - min(values))))
+    out += ["", ".. table:: Clocks at the registers", ""]
     out += ["   " + line for line in rst_table(
-        ("Clock", "Corner", "Registers", "Insertion min (ns)", "Insertion mean (ns)",
+        ("Mode", "Clock", "Corner", "Registers", "Insertion min (ns)", "Insertion mean (ns)",
          "Insertion max (ns)", "Skew (ns)"), rows)]
     return out
 
@@ -208,8 +208,9 @@ def run_figures(figures):
         "setup": min(paths[key][0]["slack"] for key in paths),
         "hold_fast": min(paths[mode, "fast"][1]["slack"] for mode in MODES),
         "hold": min(paths[key][1]["slack"] for key in paths),
-        "latency_core_slow": mean(figures["clocks"]["core_clk", "slow"]),
-        "skew": max(max(values) - min(values) for key, values in figures["clocks"].items() if key[1] == "slow"),
+        "latency_core_slow": mean(figures["clocks"][CLOCK_MODE, "core_clk", "slow"]),
+        "skew": max(max(values) - min(values) for key, values in figures["clocks"].items()
+                    if key[0] == CLOCK_MODE and key[2] == "slow"),
     }
 
 
