@@ -290,8 +290,8 @@ timing-report: $(FINAL_ODB) flow/timing_report.tcl scripts/timing_excerpt.py
 	    done; \
 	done
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
-	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r10_signoff_final.rst runs/signoff.csv \
-	    >$(TIMING_DIR)/against_r10.rst
+	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r14_release_signoff.rst runs/r14_signoff.csv \
+	    --before r14 >$(TIMING_DIR)/against_r14.rst
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.

@@ -151,4 +151,5 @@ Records
 * `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``, run r14.
+``signoff run --record``. ``r14_signoff.csv`` keeps those of run r14, which
+``make timing-report`` compares a new layout against.

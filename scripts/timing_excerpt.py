@@ -220,11 +220,11 @@ def mean(values):
 
 # Reference figures from a run record's table and its recorded CSV
 RECORD_ROWS = {
-    "setup_func_slow": "Setup slack, slow corner, func",
-    "setup_shift_slow": "Setup slack, slow corner, shift",
-    "hold_fast": "Hold slack, fast corner, every mode",
-    "latency_core_slow": "Clock latency, core_clk, slow",
-    "skew": "Clock skew at the registers",
+    "setup_func_slow": ("Setup slack, slow corner, func",),
+    "setup_shift_slow": ("Setup slack, slow corner, shift",),
+    "hold_fast": ("Hold slack, fast corner, every mode",),
+    "latency_core_slow": ("Clock latency, core_clk, slow", "Insertion delay, core_clk, slow"),
+    "skew": ("Clock skew at the registers", "Skew at the registers, slow"),
 }
 CSV_ROWS = {"setup": "setup_slack_ns", "hold": "hold_slack_ns"}
 LABELS = (
@@ -241,10 +241,11 @@ LABELS = (
 def reference_figures(record, table):
     text = read_text(record)
     reference = {}
-    for key, label in RECORD_ROWS.items():
-        match = re.search(r"^\s*%s\s+(-?[\d.]+) ns\s*$" % re.escape(label), text, re.M)
+    for key, labels in RECORD_ROWS.items():
+        pattern = r"^\s*(?:%s)\s+(-?[\d.]+) ns(?:\s+\(.*\))?\s*$" % "|".join(map(re.escape, labels))
+        match = re.search(pattern, text, re.M)
         if not match:
-            raise Missing("%s: no row '%s'" % (record, label))
+            raise Missing("%s: no row '%s'" % (record, labels[0]))
         reference[key] = float(match.group(1))
     rows = {}
     with open(table) as handle:
