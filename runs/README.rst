@@ -130,6 +130,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router, 0 sign-off
      - 0.863
+   * - r16
+     - 9621964
+     - whole sign-off, from a clean clone; ECO route attempts at global route
+     - 0.941
+     - 0
+     - 0.102
+     - 0 edges; ECO update 2 tracks
+     - 0 router, 0 sign-off
+     - 0.863
 
 Records
 -------
@@ -149,6 +158,7 @@ Records
 * `r13 <r13_shared_projection.rst>`_: the shared pose projection proved equal to the RTL before it
 * `r14 <r14_release_signoff.rst>`_: sign-off of release 1.0, with the closure since r10
 * `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
+* `r16 <r16_eco_route.rst>`_: overflow of the ECO stage's incremental global route, and the sign-off of the commits after the release
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``. ``r14_signoff.csv`` keeps those of run r14, which
