@@ -139,6 +139,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; ECO update 2 tracks
      - 0 router, 0 sign-off
      - 0.863
+   * - r17
+     - 06cc5b8
+     - whole sign-off, from a clean clone
+     - 0.941
+     - 0
+     - 0.102
+     - 0 edges; ECO update 2 tracks
+     - 0 router, 0 sign-off
+     - 0.863
 
 Records
 -------
@@ -159,7 +168,8 @@ Records
 * `r14 <r14_release_signoff.rst>`_: sign-off of release 1.0, with the closure since r10
 * `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
 * `r16 <r16_eco_route.rst>`_: overflow of the ECO stage's incremental global route, and the sign-off of the commits after the release
+* `r17 <r17_signoff.rst>`_: sign-off with the checks added after release 1.0
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``. ``r14_signoff.csv`` keeps those of run r14, which
+``signoff run --record``, run r17. ``r14_signoff.csv`` keeps those of run r14, which
 ``make timing-report`` compares a new layout against.
