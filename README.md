@@ -10,56 +10,62 @@ line buffers, for the camera SoC's top level.
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Final layout of run r14 (commit c4cab04): Metal1 in grey, the Metal5 grid
+*Final layout of run r14 (commit c4cab04), the same in run r17: Metal1 in grey, the Metal5 grid
 and wires in blue, the TopMetal1 straps in orange. The eight SRAMs stand in
 two strips with their pins facing the logic channel. The empty south-east
 corner is the chip's PLL.*
 
 ## Status
 
-**Release 1.0** is commit d2cca15, tagged `v1.0`. From a clean clone of it
-with an empty `build/`, `make signoff THREADS=4 SIGNOFF_ARGS="--release -j 10"`
-gave **SIGNOFF PASS** under sign-off's release bars, with every recorded
-figure equal to the record and every script of the project passing (run
-r15, [runs/r15](runs/r15_release_bars.rst)). Its design files are those of
-commit c4cab04, which run r14 signed off from a clean clone and recorded
-([runs/r14](runs/r14_release_signoff.rst)). Later commits change the
-README, the run records and the text of the review table and the
-microarchitecture, and remove repeated code in the case generator, the
-restart probe, the equivalence job files, the ECO scripts, the chain scripts
-and the index proof. Those leave the final DEF, the test cases, the job files
-and the chain outputs byte for byte as they were; `make ci` and
-`make signoff-scripts` pass on them, but no whole sign-off ran after them.
-CI (`make ci`) passes from a clean clone with an
-empty home folder in about 5 minutes. Every figure below is from runs r14
-and r15. Nothing stands in `signoff/pending`; the weaknesses that remain
-are listed at the end.
+**Release 1.0** is commit d2cca15, tagged `v1.0` (runs r14 and r15,
+[runs/r14](runs/r14_release_signoff.rst), [runs/r15](runs/r15_release_bars.rst)).
+The commits after it leave the RTL, the constraints and the final layout as
+they were (final DEF sha256 6749ce1e), and add:
 
-| Target (specification) | Measured | Run (r14 at commit c4cab04, r15 at d2cca15) |
+* in the interface, the exact edges at which each `tready` rises after a
+  reset, the outcome of a BIST read of the word written at the same edge,
+  and, in the integration notes, the scan capture sequence;
+* bench checks of those rules, and random start states for the core-reset
+  and gyro-reset runs;
+* probes bound into the RTL that count gyro fallbacks against the timeout
+  and check every register-file read port against a shadow copy;
+* a check of the ECO stage's incremental global route
+  ([runs/r16](runs/r16_eco_route.rst));
+* corrections of the documents where they disagreed with the runs.
+
+Commit 06cc5b8 holds all of them. From a clean clone of it with an empty
+`build/`, `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave
+**SIGNOFF PASS** with every script of the project passing, in 51 min 23 s (run r17,
+[runs/r17](runs/r17_signoff.rst)). Its recorded figures equal those of r14.
+CI (`make ci`) passes from a clean clone with an empty home folder in about
+7 minutes. Every figure below is from run r17. Nothing stands in
+`signoff/pending`; the weaknesses that remain are listed at the end.
+
+| Target (specification) | Measured | Run (r17 at commit 06cc5b8) |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.941 ns (func, mbist), 2.911 ns (shift at 25 MHz, `scan_en` timed) | r14 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack 0.102 ns, every mode | r14 |
-| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r14 |
-| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r14 |
-| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r14, bench `workload` |
-| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late; after a stop the waiting row leaves 16,528 and 16,609 cycles after the last beat (16,384 to 16,650 allowed), `pixel_in_tready` low at most 17,374 cycles (bound 18,058) | r14, bench `counter_wrap`, `gyro_ahead_stop` |
-| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r14, bench `reset_gyro`, `make restart-probe` |
-| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer | all pass against the model | r14, bench `reset_core`, `reset_gyro`, `reset_both` |
-| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` on all four ports, held in every bench run | r14, bench |
-| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r14, bench |
-| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,064 placed | r14, specification's size table |
-| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r14 |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% (the check allows half a point); sign-off's whole-core figure 49.0% | r14, `make final-floorplan-check` |
-| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r14, floorplan check |
-| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 4.0 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.33% of 1.2 V, 0.37% of 1.08 V) | r14 |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r14, `make topmetal2-check` |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r14, `make scan-shift` |
-| Global routing with no overflow before detailed routing | 0 tracks over capacity at both global routes | r14 |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r14 |
-| Coverage and mutants | lines 99.0%, branches 98.7%; 28 of 30 mutants caught, control 20 of 20 | r14 |
-| Equivalence of the final netlist with the RTL | proved in full by `make equiv-final` (2,600 points); sign-off's own check leaves 377 of 22,597 points to random cycles | r14 |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.941 ns (func, mbist), 2.911 ns (shift at 25 MHz, `scan_en` timed) | r17 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack 0.102 ns, every mode | r17 |
+| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r17 |
+| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r17 |
+| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r17, bench `workload` |
+| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late (probe: 0 fallbacks); after each stop the first fallback exactly 16,386 cycles after the FIFO last held a beat, the waiting row leaving 16,528 and 16,609 cycles after the last beat (16,384 to 16,650 allowed), `pixel_in_tready` low at most 17,374 cycles (bound 18,058) | r17, bench `counter_wrap`, `gyro_ahead_stop`, `make fallback-probe` |
+| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r17, bench `reset_gyro`, `make restart-probe` |
+| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer; no port takes a transfer in reset | all pass against the model; 101 `tready` rises after a release, each at the edge that the interface gives | r17, bench `reset_core`, `reset_gyro`, `reset_both` |
+| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` in every bench run; a probe against a shadow copy of the entries, 1.08 million port cycles in four runs, 0 errors, the old entry on each of 88 reads in the cycle of a write | r17, bench, `make regfile-probe` |
+| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r17, bench |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,064 placed | r17, specification's size table |
+| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r17 |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% (the check allows half a point); sign-off's whole-core figure 49.0% | r17, `make final-floorplan-check` |
+| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r17, floorplan check |
+| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 4.0 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.33% of 1.2 V, 0.37% of 1.08 V) | r17 |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r17, `make topmetal2-check` |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r17, `make scan-shift` |
+| Global routing with no overflow before detailed routing | 0 tracks over capacity at both global routes of the flow; the ECO stage's incremental update 2 tracks over the adjusted capacity, with free tracks (open item) | r17, [runs/r16](runs/r16_eco_route.rst) |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r17 |
+| Coverage and mutants | lines 99.2%, branches 98.9%; 28 of 30 mutants caught, control 20 of 20 | r17 |
+| Equivalence of the final netlist with the RTL | proved by `make equiv-final` (2,600 points, the resampler included), with the reference's x values as don't-care; sign-off's own check leaves 377 of 22,597 points to random cycles | r17 |
 
-Every target in the table is closed: each is met in runs r14 and r15. What
+Every target in the table is closed: each is met in run r17. What
 stays open is listed under "Open items and weaknesses" below; none of it
 misses a target of the specification or a locked limit, so `signoff/pending`
 holds no row.
@@ -97,7 +103,7 @@ layout, simulation and equivalence tools are named in
 Give `THREADS=N` to pin the thread count. `build/` may be a link to a cache
 folder. A stage is rebuilt when the content of its inputs changes.
 
-## Checks of the project's own
+## Project checks
 
 Sign-off measures most targets. These scripts cover the rest, and each was
 seen to fail once on a bad input:
@@ -139,19 +145,28 @@ size table.
 
 * **Margins against r10.** Setup slack fell from 1.111 to 0.941 ns, hold
   slack from 0.126 to 0.102 ns, shift setup from 3.577 to 2.911 ns, and the
-  static drop rose from 0.045% to 0.33%. The spread placement that routes
-  with no overflow needs a larger clock tree (insertion delay +0.36 ns at
-  the slow corner), and hold repair on the memory-test ports and `scan_out`
-  adds delay cells; [runs/r14](runs/r14_release_signoff.rst) traces each
-  figure to its paths. Every figure stays within its limit.
+  static drop rose from 0.5 to 4.0 mV (0.045% to 0.33%). The spread
+  placement that routes with no overflow needs a larger clock tree
+  (insertion delay +0.36 ns at the slow corner), and hold repair on the
+  memory-test ports and `scan_out` adds delay cells.
+  [runs/r14](runs/r14_release_signoff.rst) traces each figure to its paths.
+  Every figure stays within its limit.
+* **ECO route.** The ECO stage's incremental global route ends 2 tracks
+  over the adjusted capacity on two Metal4 edges above the south banks' pin
+  edge. Both edges have free tracks, and detailed routing ends with no
+  violation. More incremental rounds and a full route of every net in the
+  ECO stage each left one track over ([runs/r16](runs/r16_eco_route.rst)).
+  The stage stops only on an edge without a free track, a condition that a
+  run with Metal2 and Metal4 cut by 0.97 still did not trip.
 * **Gyro streams outside the sender's limits.** The gyro timeout answers a
   stopped stream. A stream whose beats keep coming while its time lags the
   rows holds the rows and the input until gyro time covers them, without a
   bound (review item DR-25); the specification states the sender's limits.
   A beat that meets the timeout in the same cycle may go either way (DR-32),
   which no test reaches. Beats at the full 100 us interval leave a frame's
-  last group waiting into the next frame: `counter_wrap`'s frames of 1,024
-  pixels run at 0.985 pixels per cycle.
+  last group waiting into the next frame, and `counter_wrap`'s frames of
+  1024 x 39 pixels run at 0.985 pixels per cycle (the specification gives
+  the 0.4 us margin).
 * **Mutants.** 28 of 30 drawn mutants are caught (the bar is 26), and all 20
   control mutants. The two survivors are argued unreachable from the ports:
   a write enable of bank 2 that can only rewrite the word it already holds
@@ -163,28 +178,27 @@ size table.
   latency could move.
 * **Equivalence.** Sign-off's RTL check leaves 377 of 22,597 compare points
   (the resampler's filtered pixels) to 20,000 random cycles. The project's
-  `equiv-final` proves the final netlist equal to the RTL in full; reads
-  past an array's end are proved unreachable (`make index-bounds`), but 19 x
-  constants of the reference, defaults of parallel choices, are left free
-  and not proved unobservable.
-* **Bench time.** The twelve runs take 43 s in Verilator, above sign-off's
-  guidance of 40 s, because `counter_wrap` runs 8.3 million cycles to reach
-  the wrap of the running counts; each gate-level start of it takes about
-  6 minutes. In `make bench`, the simulator's random-start run drops the
-  design's assertions, which sign-off's Verilator run keeps.
-* **Capture bands.** The final database carries no placement regions: the
-  ECO stage checks every capture flip-flop inside its band and then drops
-  the bands, because the rows cut at the gaps' mouths leave two rows at one
-  height, which the placement checker's region map cannot take.
+  `equiv-final` proves the final netlist equal to the RTL with the
+  reference's x values as don't-care. Reads past an array's end are proved
+  unreachable (`make index-bounds`). The reference's 19 other x constants,
+  defaults of parallel choices, are not proved unobservable.
+* **Bench time.** The twelve runs took 46 s in run r17, with other runs on
+  the machine, and 34.5 s alone, against sign-off's guidance of 40 s.
+  `counter_wrap` alone runs 8.3 million cycles to reach the wrap of the
+  running counts. In `make bench`, the simulator's random-start runs drop
+  the design's assertions, which sign-off's Verilator runs keep.
+* **Capture regions.** The final database carries no placement regions.
+  The ECO stage checks every capture flip-flop inside its region and then
+  drops the regions, because the rows cut at the gaps' ends leave two rows
+  at one height, which the placement checker's region map cannot take.
 * **Timing models.** The views are written from one nominal SPEF, so the
   slow models are slightly optimistic, and their clock-to-output and clock
-  tree paths hold no derate; the models leave out the raw resets' exceptions.
-* **Not specified.** When `gyro_in_tready` rises after a release in cycles,
-  the scan capture rate and sequence, and a BIST read and write to one
-  address in one cycle. The integration notes take the BIST write sequence
-  from the RTL.
+  tree paths hold no derate. The models leave out the raw resets'
+  exceptions.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), TopMetal2 over the block, and the drop of the
-  chip's grid, which adds to the block's.
+  chip's grid, which adds to the block's. The bench checks the edge at which
+  `gyro_in_tready` rises after a core reset, not the 80 ns figure, which
+  follows from it at the nominal clock periods.
 * The ECO's load repair also upsizes some large drivers whose own limit is
   higher than the lowered one ([runs/r07](runs/r07_load_eco.rst)).
