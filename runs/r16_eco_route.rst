@@ -49,13 +49,17 @@ Attempts
    The same rounds, removing the wires of every     1 after 5 rounds    the same area; from round 3 on
    net whose guides pass within 30 um of those                          the search found no net's guides
    edges (262 nets in the first round)                                  there
+   No layer adjustment at all in the ECO stage      2                   two Metal4 edges, at (705.6,
+   (Metal4 and Metal5 at 0 instead of 0.05)                             849.6) and (2419.2, 972.0) um
    Every net's wires removed, then the global       1                   one Metal3 edge in the channel at
    route stage's own capacity (pin-access cuts)                         (1216.8, 1022.4) um, capacity 17,
    and a full route with 150 rounds                                     usage 18
    ===============================================  ==================  =================================
 
 The incremental rounds keep every other net's wires, so the few nets that
-must reach the bank pins there find no other way. The full route starts
+must reach the bank pins there find no other way. Without the adjustment
+two Metal4 edges near the same banks stay over, so the overflow is not an
+effect of the track kept for via landings. The full route starts
 again from the ECO's placement, with the hold and load cells it added, and
 ends one track over at another place. None of the three reached zero, and
 each of the last two would also replace the routing that sign-off passed
