@@ -49,10 +49,33 @@ $(SCAN_DIR)/scan.pass: $(SCAN_NETLIST) $(SCAN_DIR)/lengths.hex tb/scan_tb.sv
 
 signoff-scripts: xcheck scan-shift
 
+# Probes bound into the RTL, in bench runs of their own
+# The bench may not reach inside the design, so these probes do, each in a
+# simulation of its own. Progress lines start with LABEL and pass on while
+# the run goes; a probe's summary may follow the bench's last line, which
+# must still be BENCH PASS. SUMMARY must match a line of the log, and PASS,
+# where given, a whole line.
+#   $(call probe_runs,NAME,LABEL,PROBE,RTL,RUNS,SUMMARY,PASS)
+define probe_runs
+	mkdir -p $(@D)
+	rm -f $@
+	@for run in $(5); do \
+	    log=$(@D)/$$run.log; \
+	    echo "$(1): $$run"; \
+	    $(SIM_RUN) $(SIM_MODELS) $(4) $(BENCH_FILES) $(3) --top $(BENCH_TOP) \
+	        +test=$$run +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^$(2): ' || true; } || \
+	        { grep -m 20 -E 'ERROR' $$log; echo "$(1): $$run failed"; exit 1; }; \
+	    grep -v '^$(2): ' $$log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "$(1): $$run failed"; exit 1; }; \
+	    grep -q '$(6)' $$log || { echo "$(1): $$run gave no summary"; exit 1; }; \
+	    $(if $(7),grep -qx '$(7)' $$log || { echo "$(1): $$run failed"; exit 1; };) \
+	done
+	touch $@
+endef
+probe_inputs = design.json $(1) $(BENCH_FILES) $(2) $(foreach run,$(3),$(wildcard tests/cases/$(run)/*))
+
 # Gyro restarts counted inside the integrator
-# The bench may not reach inside the design, so a probe bound into the
-# integrator counts its restarts in runs of their own. RESTART_RTL can name a
-# changed copy of the RTL under build/.
+# RESTART_RTL, like the other probes' RTL variables, can name a changed copy
+# of the RTL under build/.
 RESTART_DIR  ?= $(BUILD)/restart-probe
 RESTART_RTL  ?= $(RTL_FILES)
 RESTART_RUNS  = gyro_restart_mid_frame gyro_reset_held
@@ -62,28 +85,12 @@ restart-probe: $(RESTART_DIR)/probe.pass
 bench: restart-probe
 signoff-scripts: restart-probe
 
-$(RESTART_DIR)/probe.pass: design.json $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv \
-    $(wildcard tests/cases/gyro_restart_mid_frame/*) $(wildcard tests/cases/gyro_reset_held/*)
-	mkdir -p $(@D)
-	rm -f $@
-	@for run in $(RESTART_RUNS); do \
-	    log=$(@D)/$$run.log; \
-	    echo "restart-probe: $$run"; \
-	    $(SIM_RUN) $(SIM_MODELS) $(RESTART_RTL) $(BENCH_FILES) tb/gyro_restart_probe.sv --top $(BENCH_TOP) \
-	        +test=$$run +period_ns=10 >$$log 2>&1 || \
-	        { grep -m 20 -E 'ERROR|restart probe' $$log; echo "restart-probe: $$run failed"; exit 1; }; \
-	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "restart-probe: $$run failed"; exit 1; }; \
-	    grep -q '^restart probe: restart 1 at' $$log || { echo "restart-probe: $$run saw no restart"; exit 1; }; \
-	    grep '^restart probe: restart' $$log; \
-	done
-	touch $@
+$(RESTART_DIR)/probe.pass: $(call probe_inputs,$(RESTART_RTL),tb/gyro_restart_probe.sv,$(RESTART_RUNS))
+	$(call probe_runs,restart-probe,restart probe,tb/gyro_restart_probe.sv,$(RESTART_RTL),$(RESTART_RUNS),^restart probe: restart 1 at,)
 
 # Gyro fallbacks counted at the timeout
 # The probe is bound into the top, where it reads the FIFO's core side, the
-# frame control's flag and the integrator's choice in CHECK. Its summary
-# comes from a final block, after the bench's own last line. Progress lines
-# are passed on while the run goes. FALLBACK_RTL can name a changed copy of
-# the RTL under build/.
+# frame control's flag and the integrator's choice in CHECK.
 FALLBACK_DIR  ?= $(BUILD)/fallback-probe
 FALLBACK_RTL  ?= $(RTL_FILES)
 FALLBACK_RUNS  = gyro_ahead_stop counter_wrap
@@ -93,27 +100,13 @@ fallback-probe: $(FALLBACK_DIR)/probe.pass
 bench: fallback-probe
 signoff-scripts: fallback-probe
 
-$(FALLBACK_DIR)/probe.pass: design.json $(FALLBACK_RTL) $(BENCH_FILES) tb/gyro_fallback_probe.sv \
-    $(foreach run,$(FALLBACK_RUNS),$(wildcard tests/cases/$(run)/*))
-	mkdir -p $(@D)
-	rm -f $@
-	@for run in $(FALLBACK_RUNS); do \
-	    log=$(@D)/$$run.log; \
-	    echo "fallback-probe: $$run"; \
-	    $(SIM_RUN) $(SIM_MODELS) $(FALLBACK_RTL) $(BENCH_FILES) tb/gyro_fallback_probe.sv --top $(BENCH_TOP) \
-	        +test=$$run +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^fallback probe: ' || true; } || \
-	        { grep -m 20 -E 'ERROR' $$log; echo "fallback-probe: $$run failed"; exit 1; }; \
-	    grep -qx 'BENCH PASS' $$log || { tail -20 $$log; echo "fallback-probe: $$run failed"; exit 1; }; \
-	    grep -q '^fallback probe: [0-9]* fallbacks in' $$log || { echo "fallback-probe: $$run gave no summary"; exit 1; }; \
-	    grep -qx 'fallback probe: PASS' $$log || { echo "fallback-probe: $$run failed"; exit 1; }; \
-	done
-	touch $@
+$(FALLBACK_DIR)/probe.pass: $(call probe_inputs,$(FALLBACK_RTL),tb/gyro_fallback_probe.sv,$(FALLBACK_RUNS))
+	$(call probe_runs,fallback-probe,fallback probe,tb/gyro_fallback_probe.sv,$(FALLBACK_RTL),$(FALLBACK_RUNS),^fallback probe: [0-9]* fallbacks in,fallback probe: PASS)
 
 # Register-file read ports against a shadow copy of the entries
 # The probe is bound into pose_file and builds its copy from the write port
 # alone, so a collision that returns the new entry fails here although the
-# design's own assertion reads the same mux as the port. REGFILE_RTL can name
-# a changed copy of the RTL under build/.
+# design's own assertion reads the same mux as the port.
 REGFILE_DIR  ?= $(BUILD)/regfile-probe
 REGFILE_RTL  ?= $(RTL_FILES)
 REGFILE_RUNS  = workload config_change random_handshake reset_core
@@ -123,18 +116,5 @@ regfile-probe: $(REGFILE_DIR)/probe.pass
 bench: regfile-probe
 signoff-scripts: regfile-probe
 
-$(REGFILE_DIR)/probe.pass: design.json $(REGFILE_RTL) $(BENCH_FILES) tb/pose_file_read_probe.sv \
-    $(foreach run,$(REGFILE_RUNS),$(wildcard tests/cases/$(run)/*))
-	mkdir -p $(@D)
-	rm -f $@
-	@for run in $(REGFILE_RUNS); do \
-	    log=$(@D)/$$run.log; \
-	    echo "regfile-probe: $$run"; \
-	    $(SIM_RUN) $(SIM_MODELS) $(REGFILE_RTL) $(BENCH_FILES) tb/pose_file_read_probe.sv --top $(BENCH_TOP) \
-	        +test=$$run +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^regfile probe: ' || true; } || \
-	        { grep -m 20 -E 'ERROR' $$log; echo "regfile-probe: $$run failed"; exit 1; }; \
-	    grep -qx 'BENCH PASS' $$log || { tail -20 $$log; echo "regfile-probe: $$run failed"; exit 1; }; \
-	    grep -q '^regfile probe: [0-9]* writes' $$log || { echo "regfile-probe: $$run gave no summary"; exit 1; }; \
-	    grep -qx 'regfile probe: PASS' $$log || { echo "regfile-probe: $$run failed"; exit 1; }; \
-	done
-	touch $@
+$(REGFILE_DIR)/probe.pass: $(call probe_inputs,$(REGFILE_RTL),tb/pose_file_read_probe.sv,$(REGFILE_RUNS))
+	$(call probe_runs,regfile-probe,regfile probe,tb/pose_file_read_probe.sv,$(REGFILE_RTL),$(REGFILE_RUNS),^regfile probe: [0-9]* writes,regfile probe: PASS)
