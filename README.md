@@ -38,8 +38,9 @@ Commit 06cc5b8 holds all of them. From a clean clone of it with an empty
 **SIGNOFF PASS** with every script of the project passing, in 51 min 23 s (run r17,
 [runs/r17](runs/r17_signoff.rst)). Its recorded figures equal those of r14.
 CI (`make ci`) passes from a clean clone with an empty home folder in about
-7 minutes. Every figure below is from run r17. Nothing stands in
-`signoff/pending`; the weaknesses that remain are listed at the end.
+7 minutes. Every figure below is from run r17. `signoff/pending` holds one
+row of the project's own, `eco_route_overflow` (see the open items), and the
+other weaknesses that remain are listed at the end.
 
 | Target (specification) | Measured | Run (r17 at commit 06cc5b8) |
 |---|---|---|
@@ -65,10 +66,12 @@ CI (`make ci`) passes from a clean clone with an empty home folder in about
 | Coverage and mutants | lines 99.2%, branches 98.9%; 28 of 30 mutants caught, control 20 of 20 | r17 |
 | Equivalence of the final netlist with the RTL | proved by `make equiv-final` (2,600 points, the resampler included), with the reference's x values as don't-care; sign-off's own check leaves 377 of 22,597 points to random cycles | r17 |
 
-Every target in the table is closed: each is met in run r17. What
-stays open is listed under "Open items and weaknesses" below; none of it
-misses a target of the specification or a locked limit, so `signoff/pending`
-holds no row.
+Every target of the specification and every locked limit in the table is
+met in run r17. One rule of the flow is not: the ECO stage's incremental
+global route starts its detailed route 2 tracks over the adjusted capacity.
+It stands in `signoff/pending` as `eco_route_overflow` with its figure and
+cause, and is open. The other open items are listed under "Open items and
+weaknesses" below.
 
 ## Documents
 
@@ -151,7 +154,7 @@ size table.
   memory-test ports and `scan_out` adds delay cells.
   [runs/r14](runs/r14_release_signoff.rst) traces each figure to its paths.
   Every figure stays within its limit.
-* **ECO route.** The ECO stage's incremental global route ends 2 tracks
+* **ECO route** (`signoff/pending`, `eco_route_overflow`). The ECO stage's incremental global route ends 2 tracks
   over the adjusted capacity on two Metal4 edges above the south banks' pin
   edge. Both edges have free tracks, and detailed routing ends with no
   violation. More incremental rounds and a full route of every net in the
