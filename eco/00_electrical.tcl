@@ -1,20 +1,34 @@
 # Load repair on the routed design
 
-# Find the drivers over the load limit on extracted wires
-# Sign-off reads the slow corner with the extracted capacitance times 1.12,
+# Find the drivers that sign-off's extraction puts over their own limit
+# Sign-off times the slow corner with the extracted capacitance times 1.12,
 # which put a repair buffer's routed net at 306 fF against its 300 fF limit.
-# The limit is lowered here to 250 fF, since the routes that the ECO lays
-# again and sign-off's own extraction put one more net 5% above 300 fF / 1.12. repair_design on this
-# database judged its own wire estimates and changed some 160 nets, which
-# then cost setup on the memory-test broadcast nets, so only the drivers
-# that extraction shows over the lowered limit are resized. That also takes
-# some large drivers whose own limit is higher, which costs a few upsizes
-# that sign-off does not ask for.
+# Each driver is judged against its own Liberty limit, with its extracted
+# load times eco_load_scale, which adds 5% for the routes that the ECO lays
+# again. One limit of 250 fF for every driver had upsized some 200 large
+# drivers whose own limits are four or more times higher, and the
+# incremental route then ran over capacity where their nets were routed again.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-set over [drivers_over_load $eco_max_capacitance]
+source $::env(LOAD_LIMITS)
+set least [tcl::mathfunc::min {*}[lmap {pin limit} [array get load_limit] {set limit}]]
+set block [ord::get_db_block]
+set over {}
+foreach {name pin load} [drivers_over_load [expr {$least / $eco_load_scale}]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the load report"
+    }
+    set key [[$inst getMaster] getName]/$pin
+    if {![info exists load_limit($key)]} {
+        error "eco: no capacitance limit for $key"
+    }
+    if {$load * $eco_load_scale > $load_limit($key)} {
+        lappend over $name
+    }
+}
+puts "eco: [llength $over] drivers over their limit at $eco_load_scale times the extracted load"
 
 # Give each such driver the next drive strength of its family
-set block [ord::get_db_block]
 set resized 0
 foreach name $over {
     set inst [$block findInst $name]

@@ -5,23 +5,53 @@
 # path at the fast corner 22 ps short once extracted.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# Keep hold repair off the drivers of long wires
+# Report the memory-test port paths
+set test_ports [get_ports {mbist_a_* mbist_b_* mbist_sel*}]
+proc report_test_ports {when} {
+    puts "eco: memory-test port paths $when the hold repair"
+    report_checks -from $::test_ports -path_delay max -corner slow -group_path_count 1 -format end
+    report_checks -from $::test_ports -path_delay min -corner fast -group_path_count 1 -format end
+}
+report_test_ports before
+
+# Keep hold repair off port buffers and the drivers of long wires
 # Repair may swap such a driver for a delay cell. One that drove 400 fF of the
-# memory-test broadcast then took 2.6 ns at the slow corner, so these drivers
-# stay as they are and the delay goes in nearer the loads.
+# memory-test broadcast then took 2.6 ns at the slow corner, and a port buffer
+# swapped so drove its whole tree slowly. These stay as they are, so that the
+# delay goes in after them, nearer the loads.
 set kept {}
-foreach name [drivers_over_load $eco_hold_driver_load] {
+foreach {name pin load} [drivers_over_load $eco_hold_driver_load] {
     if {[get_cells -quiet $name] ne ""} {
         lappend kept $name
     }
 }
-if {$kept ne {}} {
-    set_dont_touch [get_cells $kept]
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        lappend kept [get_full_name [get_cells -of_objects $pin]]
+    }
 }
-puts "eco: [llength $kept] drivers of more than $eco_hold_driver_load pF kept out of hold repair"
+set kept [lsort -unique $kept]
+set_dont_touch [get_cells $kept]
+puts "eco: [llength $kept] port buffers and drivers of more than $eco_hold_driver_load pF kept out of hold repair"
 
 repair_timing -hold -hold_margin $eco_hold_margin
 
-if {$kept ne {}} {
-    unset_dont_touch [get_cells $kept]
+unset_dont_touch [get_cells $kept]
+
+# Check that no delay cell drives a tree
+# A delay cell is slow to charge a long wire, so each one must serve a few
+# loads near it.
+set crowded 0
+foreach inst [get_cells -filter "ref_name =~ $eco_delay_cells"] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    if {$loads > $eco_delay_cell_loads} {
+        puts "eco: [get_full_name $inst] ([get_property $inst ref_name]) drives $loads loads"
+        incr crowded
+    }
 }
+if {$crowded > 0} {
+    error "eco: $crowded delay cells drive more than $eco_delay_cell_loads loads"
+}
+puts "eco: every delay cell drives $eco_delay_cell_loads loads or fewer"
+report_test_ports after

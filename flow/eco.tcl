@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Name the instances whose drivers load more than a limit, in pF
+# List the drivers that load more than a limit, in pF, as instance, pin and load
 # The ECO scripts share it, and the limit in force returns afterwards.
 proc drivers_over_load {limit} {
     set_max_capacitance $limit [current_design]
@@ -14,13 +14,13 @@ proc drivers_over_load {limit} {
     report_check_types -max_capacitance -violators
     set report [sta::redirect_string_end]
     set_max_capacitance $::eco_max_capacitance [current_design]
-    set names {}
+    set drivers {}
     foreach line [split $report "\n"] {
-        if {[regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} {
-            lappend names $name
+        if {[regexp {^\s*(\S+)/(\S+)\s+\S+\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $line -> name pin load]} {
+            lappend drivers $name $pin $load
         }
     }
-    return $names
+    return $drivers
 }
 
 # Apply the ECO scripts to the routed design
@@ -36,11 +36,7 @@ if {[llength $scripts] > 0} {
     }
     detailed_placement
 
-    # Update the touched routes, and stop on an edge short of tracks
-    # The update keeps every other net's wires. It ends a track or two over
-    # the adjusted capacity just above the south banks' pin edge, where nets
-    # of resized drivers are routed again, on edges that still have free
-    # tracks. Only an edge without one would leave detailed routing short.
+    # Update the touched routes, and stop on any edge over its capacity
     utl::teeStringBegin
     global_route -end_incremental -verbose -congestion_report_file $::env(STAGE_CONGESTION)
     set output [utl::teeStringEnd]
@@ -48,10 +44,10 @@ if {[llength $scripts] > 0} {
     if {![regexp -line $total $output -> overflow]} {
         error "eco: no congestion summary after the incremental global route"
     }
-    if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $output]} {
-        error "eco: $overflow tracks over capacity with edges short of tracks, listed in $::env(STAGE_CONGESTION)"
+    puts "eco: incremental global route overflow $overflow tracks"
+    if {$overflow > 0} {
+        error "eco: $overflow tracks over capacity, listed in $::env(STAGE_CONGESTION)"
     }
-    puts "eco: incremental global route $overflow tracks over the adjusted capacity, no edge short of tracks"
     detailed_route -output_drc $::env(STAGE_DRC) -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     filler_placement $fill_cells
     global_connect

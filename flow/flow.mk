@@ -70,7 +70,7 @@ $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_CHAINS) &: $(PLACE_ODB).sha25
 	done
 
 # Placement with timing repair
-$(TIMED_PLACE_ODB).sha256: $(PLACE_ODB) $(FLOW_COMMON) flow/place.tcl FORCE
+$(TIMED_PLACE_ODB).sha256: $(PLACE_ODB) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl FORCE
 	$(content_stamp)
 $(TIMED_PLACE_ODB): $(TIMED_PLACE_ODB).sha256
 	$(call stage,flow/place.tcl,$(PLACE_ODB))
@@ -99,11 +99,17 @@ $(FILL_ODB).sha256: $(ROUTE_ODB) $(FLOW_COMMON) flow/fill.tcl FORCE
 $(FILL_ODB): $(FILL_ODB).sha256
 	$(call stage,flow/fill.tcl,$(ROUTE_ODB))
 
+# Output pin load limits of the cells, which the ECO's load repair reads
+LOAD_LIMITS := $(LAYOUT_DIR)/load_limits.tcl
+$(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
+	mkdir -p $(@D)
+	python3 scripts/load_limits.py $(CELL_LIB_SLOW) $@
+
 # ECO on the filled database, and the final reports
-$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl FORCE
+$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl $(LOAD_LIMITS) FORCE
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
-	STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
+	LOAD_LIMITS=$(LOAD_LIMITS) STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
 	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion \
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
 

@@ -105,6 +105,21 @@ set place_density 0.42
 set capture_band 20.0
 set hold_margin 0.10
 set setup_margin 0.6
+set repair_cap_margin 20
+
+# Spare cells
+# Groups of the mix below, which a typical logic fix needs, for about 1% of
+# the logic cells, and groups of the small mix until every logic cell is
+# within spare_reach of a group.
+set spare_share 0.01
+set spare_cells {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_2 buf sg13g2_buf_2
+    aoi21 sg13g2_a21oi_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 flop sg13g2_sdfrbpq_1}
+set spare_small_cells {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_2 flop sg13g2_sdfrbpq_1}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 150.0
+set spare_bin 30.0
+set spare_kmeans_rounds 10
 
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -116,8 +131,11 @@ set cts_detach_macro_clocks 1
 
 # ECO
 set eco_max_capacitance 0.25
+set eco_load_scale 1.18
 set eco_hold_margin 0.10
 set eco_hold_driver_load 0.15
+set eco_delay_cells sg13g2_dlygate*
+set eco_delay_cell_loads 4
 set eco_setup_margin 0.05
 
 # Antennas
