@@ -328,7 +328,8 @@ def main():
     print("info utilization %.1f %% of the core less the keep-out, %.1f %% of the whole core (sign-off's figure)"
           % (100 * rule, 100 * whole))
     check.expect(rule <= s["utilization_target"] + 0.005,
-                 "placed utilization %.1f %% does not exceed %.0f %%" % (100 * rule, 100 * s["utilization_target"]))
+                 "placed utilization %.1f %% is at most %.1f %%, the %.0f %% target and half a point"
+                 % (100 * rule, 100 * s["utilization_target"] + 0.5, 100 * s["utilization_target"]))
 
     # Keep-out
     print("\n# PLL keep-out")
@@ -407,8 +408,12 @@ def main():
     # Scan chains
     print("\n# Scan chains")
     scan_flops = {c for c, (m, _) in design.components.items() if re.match(r"sg13g2_sdf", m)}
+    # Spare flip-flops wait for a metal-only fix, with inputs tied and no
+    # chain, so they are counted apart by name.
+    spares = {c for c in scan_flops if re.match(r"spare_g\d+_", c)}
+    scan_flops -= spares
     other_flops = sorted({m for c, (m, _) in design.components.items() if re.match(r"sg13g2_s?df", m) and m != s["scan_cell"]})
-    check.expect(not other_flops, "every flip-flop is %s (%d)%s" % (s["scan_cell"], len(scan_flops),
+    check.expect(not other_flops, "every flip-flop is %s (%d and %d spare)%s" % (s["scan_cell"], len(scan_flops), len(spares),
                  " (also %s)" % " ".join(other_flops) if other_flops else ""))
     chains = int(s["scan_core_chains"] + s["scan_gyro_chains"])
     visited = set()

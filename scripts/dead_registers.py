@@ -4,7 +4,7 @@
 A register is live when a path through combinational cells and other live
 registers leads from its output to an output port or to a macro's input.
 Scan outputs count as test logic, not function, so the scan chain alone
-keeps no register live. The script prints the registers that are not
+keeps no register live. Spare flip-flops (spare_g*) are counted apart. The script prints the registers that are not
 live, by unit, and exits 1 if there is any, or if the netlist or a
 Liberty file cannot be read.
 
@@ -17,6 +17,10 @@ import sys
 from collections import defaultdict
 
 SCAN_PORTS = {"scan_out"}
+
+# Spare cells of the layout, placed for metal-only fixes, have tied inputs
+# and open outputs, so their flip-flops drive nothing until a fix uses them.
+SPARE = re.compile(r"spare_g\d+_")
 
 
 def fail(message):
@@ -140,11 +144,13 @@ def main():
 
     # Report registers outside the live set
     registers = [index for index, (cell, _, _) in enumerate(instances) if cells[cell]["register"]]
-    dead = [instances[index][1] for index in registers if index not in live]
+    spares = [instances[index][1] for index in registers if index not in live and SPARE.match(instances[index][1])]
+    dead = [instances[index][1] for index in registers if index not in live and not SPARE.match(instances[index][1])]
     by_unit = defaultdict(list)
     for name in dead:
         by_unit[unit_of(name)].append(name)
-    print(f"dead-registers: {len(registers)} registers, {len(registers) - len(dead)} live, {len(dead)} drive no functional logic")
+    print(f"dead-registers: {len(registers)} registers, {len(registers) - len(dead) - len(spares)} live, "
+          f"{len(spares)} spare, {len(dead)} drive no functional logic")
     for unit in sorted(by_unit):
         names = by_unit[unit]
         print(f"  {unit}: {len(names)}, such as {', '.join(sorted(names)[:4])}")
