@@ -137,8 +137,20 @@ VIEW_CORNERS = slow fast
 MODELS_DIR   = $(VIEWS_DIR)/models
 CHECK_DIR    = $(VIEWS_DIR)/check
 export VIEWS_DIR
+
+# Parasitics of each RC corner
+# The slow corner takes the nominal extraction with 12% more capacitance and
+# the fast corner with 12% less, resistance unscaled, as sign-off does.
+SPEF_NOMINAL = $(VIEWS_DIR)/parasitics/$(TOP)_nominal.spef
+SPEF_MAXRC   = $(VIEWS_DIR)/$(TOP)_maxrc.spef
+SPEF_MINRC   = $(VIEWS_DIR)/$(TOP)_minrc.spef
+SCALE_MAXRC  = 1.12
+SCALE_MINRC  = 0.88
+SPEF_slow    = $(SPEF_MAXRC)
+SPEF_fast    = $(SPEF_MINRC)
+
 VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
-        $(VIEWS_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+        $(SPEF_MAXRC) $(SPEF_MINRC) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
         $(VIEWS_DIR)/$(TOP)_models.txt $(VIEWS_DIR)/model_check.txt
 views: $(VIEWS)
 
@@ -146,27 +158,51 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Parasitics, abstract and netlists, without timing
-$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: \
-        $(VIEWS_DIR)/abstract.sha256
+# Abstract and netlists, without timing
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: $(VIEWS_DIR)/abstract.sha256
 	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 	python3 flow/lef_keepout.py $(VIEWS_DIR)/$(TOP).lef $(FLOORPLAN_GEOMETRY)
 
 $(VIEWS_DIR)/abstract.sha256: $(FINAL_ODB) $(FLOORPLAN_GEOMETRY) flow/abstract.tcl flow/lef_keepout.py FORCE
 	$(content_stamp)
 
+# Nominal extraction, then each RC corner with its total capacitance checked
+$(SPEF_NOMINAL): $(SPEF_NOMINAL).sha256
+	SPEF_OUTPUT=$@ $(PNR_RUN) flow/extract.tcl 2>&1 | tee $(basename $@).log
+
+$(SPEF_NOMINAL).sha256: $(FINAL_ODB) $(TECH_LEF) $(RCX_RULES) flow/extract.tcl FORCE
+	$(content_stamp)
+
+$(SPEF_MAXRC): $(SPEF_NOMINAL) scripts/scale_spef.py
+	python3 scripts/scale_spef.py --factor $(SCALE_MAXRC) $< $@
+
+$(SPEF_MINRC): $(SPEF_NOMINAL) scripts/scale_spef.py
+	python3 scripts/scale_spef.py --factor $(SCALE_MINRC) $< $@
+
+.PHONY: parasitics
+parasitics: $(SPEF_MAXRC) $(SPEF_MINRC)
+
 # Timing model of each mode at each corner, each in a session of its own
 # With both corners loaded, the fast model took the slow corner's minimum
-# period. The slow session also writes the mode's constraints.
-$(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/timing.sha256
-	mkdir -p $(MODELS_DIR)
-	VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_slow.log
+# period.
+define model_session
+mkdir -p $(dir $(4))
+VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(3) VIEW_MODEL=$(4) $(5) \
+    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(basename $(4)).log
+endef
 
-$(MODELS_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing.sha256
-	mkdir -p $(MODELS_DIR)
-	VIEW_MODE=$* VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(MODELS_DIR)/$*_fast.log
+# The slow session also writes the mode's constraints
+$(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/timing_slow.sha256
+	$(call model_session,$*,slow,$(SPEF_slow),$(MODELS_DIR)/$(TOP)_$*_slow.lib,VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc)
 
-$(VIEWS_DIR)/timing.sha256: $(FINAL_ODB) $(VIEWS_DIR)/$(TOP).spef flow/views.tcl $(MODE_SDC) $(SDC_SHARED) FORCE
+$(MODELS_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing_fast.sha256
+	$(call model_session,$*,fast,$(SPEF_fast),$(MODELS_DIR)/$(TOP)_$*_fast.lib)
+
+MODEL_INPUTS = $(FINAL_ODB) flow/views.tcl $(MODE_SDC) $(SDC_SHARED)
+$(VIEWS_DIR)/timing_slow.sha256: $(MODEL_INPUTS) $(SPEF_slow) FORCE
+	$(content_stamp)
+
+$(VIEWS_DIR)/timing_fast.sha256: $(MODEL_INPUTS) $(SPEF_fast) FORCE
 	$(content_stamp)
 
 # One model for each set of modes with the same arcs
@@ -174,25 +210,28 @@ MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_
 $(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty.py
 	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
 
-# Each model against static timing of the routed block
-# The tolerance covers the 14 ps by which the model and the timer part on
+# Each model against static timing of the routed block, at the same corner
+# and with the same parasitics
+# The tolerance covers the 17 ps by which the model and the timer part on
 # the scan inputs' long wires at a nonzero transition, and stays well below
 # the 50 ps hold uncertainty.
 CHECK_SLEW = 0.15
 CHECK_LOAD = 0.01
 CHECK_TOLERANCE_PS = 20
 check_ports = $(shell python3 scripts/check_models.py --ports $(1))
+define check_session
+mkdir -p $(@D)
+VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(SPEF_$(2)) CHECK_OUTPUT=$@ \
+CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) \
+CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
+    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+endef
+
 $(CHECK_DIR)/%_slow.sta: $(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
-	mkdir -p $(@D)
-	VIEW_MODE=$* VIEW_CORNER=slow CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
-	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
-	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+	$(call check_session,$*,slow)
 
 $(CHECK_DIR)/%_fast.sta: $(MODELS_DIR)/$(TOP)_%_fast.lib $(VIEWS_DIR)/$(TOP)_%.sdc flow/model_check.tcl scripts/check_models.py
-	mkdir -p $(@D)
-	VIEW_MODE=$* VIEW_CORNER=fast CHECK_SLEW=$(CHECK_SLEW) CHECK_LOAD=$(CHECK_LOAD) CHECK_OUTPUT=$@ \
-	CHECK_INPUTS='$(call check_ports,input)' CHECK_OUTPUTS='$(call check_ports,output)' \
-	    $(PNR_RUN) flow/model_check.tcl 2>&1 | tee $(basename $@).log
+	$(call check_session,$*,fast)
 
 CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/$(mode)_$(corner).sta))
 $(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py scripts/liberty.py

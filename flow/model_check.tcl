@@ -9,12 +9,12 @@ set load $::env(CHECK_LOAD)
 set output [open $::env(CHECK_OUTPUT) w]
 puts "model_check: $mode mode at the $corner corner"
 
-# Read the routed block, one corner and the hand-off constraints
+# Read the routed block, one corner, its parasitics and the hand-off constraints
 read_db $::env(FINAL_ODB)
 read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $::env(SRAM_LIB_[string toupper $corner])
 read_sdc $views/${top}_$mode.sdc
-read_spef $views/$top.spef
+read_spef $::env(VIEW_SPEF)
 
 # Time every port from its pin
 # The arcs of a model count from the block's pins, with the clock's edge at
@@ -24,7 +24,7 @@ read_spef $views/$top.spef
 set_clock_uncertainty 0 [all_clocks]
 set_input_transition $slew [all_inputs]
 set_load -pin_load $load [all_outputs]
-puts $output "# mode $mode corner $corner slew $slew load $load"
+puts $output "# mode $mode corner $corner slew $slew load $load spef [file tail $::env(VIEW_SPEF)]"
 
 # Record one figure: kind port clock transition value
 proc record {kind port clock rf value} {

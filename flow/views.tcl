@@ -2,7 +2,7 @@
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set views $::env(VIEWS_DIR)
+set model $::env(VIEW_MODEL)
 set top $::env(TOP)
 puts "views: $mode mode at the $corner corner from $::env(FINAL_ODB)"
 
@@ -17,15 +17,14 @@ read_liberty $::env(SRAM_LIB_[string toupper $corner])
 set ::clock_tree_built 1
 set ::views_without_drivers 1
 read_sdc $::env(SDC_[string toupper $mode])
-read_spef $views/$top.spef
+read_spef $::env(VIEW_SPEF)
 
 # Write the model
-set model $views/models/${top}_${mode}_$corner.lib
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $model
 puts "views: wrote $model"
 
 # Write the mode's constraints once
-if {$corner eq "slow"} {
-    write_sdc -digits 4 $views/${top}_$mode.sdc
-    puts "views: wrote $views/${top}_$mode.sdc"
+if {[info exists ::env(VIEW_SDC)]} {
+    write_sdc -digits 4 $::env(VIEW_SDC)
+    puts "views: wrote $::env(VIEW_SDC)"
 }
