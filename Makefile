@@ -184,11 +184,17 @@ parasitics: $(SPEF_MAXRC) $(SPEF_MINRC)
 
 # Timing model of each mode at each corner, each in a session of its own
 # With both corners loaded, the fast model took the slow corner's minimum
-# period.
+# period. The timer writes clock-to-output, combinational and clock tree
+# arcs without the constraints' derates, so the session's model is derated
+# afterwards to hold them in every arc, as its setup and hold arcs do.
+MODEL_DERATE_EARLY = 0.95
+MODEL_DERATE_LATE  = 1.05
 define model_session
 mkdir -p $(dir $(4))
-VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(3) VIEW_MODEL=$(4) $(5) \
+VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(3) VIEW_MODEL=$(basename $(4)).raw.lib $(5) \
     $(PNR_RUN) flow/views.tcl 2>&1 | tee $(basename $(4)).log
+python3 scripts/derate_model.py --early $(MODEL_DERATE_EARLY) --late $(MODEL_DERATE_LATE) \
+    $(basename $(4)).raw.lib $(4) | tee -a $(basename $(4)).log
 endef
 
 # The slow session also writes the mode's constraints
@@ -198,7 +204,7 @@ $(MODELS_DIR)/$(TOP)_%_slow.lib $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/timing_s
 $(MODELS_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing_fast.sha256
 	$(call model_session,$*,fast,$(SPEF_fast),$(MODELS_DIR)/$(TOP)_$*_fast.lib)
 
-MODEL_INPUTS = $(FINAL_ODB) flow/views.tcl $(MODE_SDC) $(SDC_SHARED)
+MODEL_INPUTS = $(FINAL_ODB) flow/views.tcl scripts/derate_model.py $(MODE_SDC) $(SDC_SHARED)
 $(VIEWS_DIR)/timing_slow.sha256: $(MODEL_INPUTS) $(SPEF_slow) FORCE
 	$(content_stamp)
 
@@ -210,8 +216,8 @@ MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_
 $(VIEWS_DIR)/$(TOP)_models.txt: $(MODELS) scripts/model_modes.py scripts/liberty.py
 	python3 scripts/model_modes.py --top $(TOP) --models $(MODELS_DIR) --out $(VIEWS_DIR)
 
-# Each model against static timing of the routed block, at the same corner
-# and with the same parasitics
+# Each model against static timing of the routed block, at the same corner,
+# with the same parasitics and derates
 # The tolerance covers the 17 ps by which the model and the timer part on
 # the scan inputs' long wires at a nonzero transition, and stays well below
 # the 50 ps hold uncertainty.

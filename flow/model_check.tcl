@@ -10,6 +10,8 @@ set output [open $::env(CHECK_OUTPUT) w]
 puts "model_check: $mode mode at the $corner corner"
 
 # Read the routed block, one corner, its parasitics and the hand-off constraints
+# The constraints' derates stay set in every step below, because the models
+# hold them in every arc.
 read_db $::env(FINAL_ODB)
 read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $::env(SRAM_LIB_[string toupper $corner])
@@ -33,7 +35,7 @@ proc record {kind port clock rf value} {
 
 # Record each clock's insertion delay at its flip-flops and macros
 # The mean is taken midway between early and late, as the port budgets take
-# it. Derates stay set, as in the model's setup and hold.
+# it.
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)"] -filter "is_register_clock"]
 set macro_names [lmap pin $macro_pins {get_full_name $pin}]
 foreach clock {core_clk gyro_clk} {
@@ -74,9 +76,7 @@ proc unset_port_delays {port} {
 }
 
 # Time the sample inputs against each clock
-# A model's setup and hold hold the block's own derates, which stay set
-# here. Outputs lose their delays, so that only register checks end these
-# paths.
+# Outputs lose their delays, so that only register checks end these paths.
 # The raw resets are bounded by a maximum delay to their synchronizers,
 # which a model leaves out, so their setup is timed as a plain input here.
 # Their hold stays cut, as in the model.
@@ -108,10 +108,7 @@ foreach name $inputs {
 }
 
 # Time the sample outputs from each clock
-# A model's clock-to-output and combinational arcs hold no derate, which
-# the chip applies to the block as to any cell. Inputs lose their delays,
-# so that only registers start these paths.
-unset_timing_derate
+# Inputs lose their delays, so that only registers start these paths.
 foreach port [all_inputs] {
     unset_port_delays $port
 }
@@ -144,9 +141,13 @@ foreach name $outputs {
     unset_port_delays $port
     set_output_delay 0 -clock core_clk $port
     foreach rf {rise fall} {
-        set path [find_timing_paths -from [get_ports scan_en] -${rf}_to $port -path_delay max]
-        if {[llength $path] > 0 && [get_property $path slack] < 1e20} {
-            record combinational $name scan_en $rf [expr {$period - [get_property $path slack]}]
+        set late [find_timing_paths -from [get_ports scan_en] -${rf}_to $port -path_delay max]
+        if {[llength $late] > 0 && [get_property $late slack] < 1e20} {
+            record combinational $name scan_en $rf [expr {$period - [get_property $late slack]}]
+        }
+        set early [find_timing_paths -from [get_ports scan_en] -${rf}_to $port -path_delay min]
+        if {[llength $early] > 0 && [get_property $early slack] < 1e20} {
+            record combinational_early $name scan_en $rf [get_property $early slack]
         }
     }
 }

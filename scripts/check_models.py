@@ -45,13 +45,18 @@ ARC_KINDS = {
     ("rising_edge", False): "clock_late",
     ("rising_edge", True): "clock_early",
     ("combinational", False): "combinational",
+    ("combinational", True): "combinational_early",
 }
+CLOCKS = ("core_clk", "gyro_clk")
+TREE_KINDS = {"min_clock_tree_path": "tree_early", "max_clock_tree_path": "tree_late"}
 CHECK_TABLES = {"rise": "rise_constraint", "fall": "fall_constraint"}
 DELAY_TABLES = {"rise": "cell_rise", "fall": "cell_fall"}
 LABELS = {
     "setup": "setup", "hold": "hold", "clock_late": "clock to out, late",
-    "clock_early": "clock to out, early", "combinational": "scan_en to out",
+    "clock_early": "clock to out, early", "combinational": "scan_en to out, late",
+    "combinational_early": "scan_en to out, early", "tree_early": "clock tree, early", "tree_late": "clock tree, late",
 }
+ORDER = [port for _, port, _, _ in SAMPLES] + list(CLOCKS)
 
 
 def ports(direction):
@@ -77,6 +82,15 @@ def read_timing(path):
     for key in ("mode", "corner", "slew", "load"):
         if key not in header:
             sys.exit(f"check_models: {path} has no {key} in its header")
+
+    # Take each clock's tree at its earliest and latest register, macros included
+    for clock in CLOCKS:
+        least = [figures.get((kind, "-", clock, "rise")) for kind in ("flop_least", "macro_least")]
+        largest = [figures.get((kind, "-", clock, "rise")) for kind in ("flop_largest", "macro_largest")]
+        if least[0] is None or largest[0] is None:
+            sys.exit(f"check_models: {path} has no insertion delay of {clock}")
+        figures[("tree_early", clock, clock, "rise")] = min(value for value in least if value is not None)
+        figures[("tree_late", clock, clock, "rise")] = max(value for value in largest if value is not None)
     return header, figures
 
 
@@ -100,6 +114,16 @@ def read_model(path, slew, load):
                 value = table.lookup(related_pin_transition=slew, constrained_pin_transition=slew,
                                      input_net_transition=slew, total_output_net_capacitance=total_load)
                 figures[(kind, port, related, transition)] = value
+
+    # Look the clock tree paths up for the rising edge, which every register takes
+    for clock in CLOCKS:
+        if clock not in model.pins:
+            sys.exit(f"check_models: {path} has no pin {clock}")
+        for timing_type, _, _, timing in model.arcs(clock):
+            kind = TREE_KINDS.get(timing_type)
+            table = model.table(timing, "cell_rise") if kind else None
+            if table is not None:
+                figures[(kind, clock, clock, "rise")] = table.lookup(input_net_transition=slew)
     return figures
 
 
@@ -107,7 +131,7 @@ def compare(mode, corner, model_figures, timing_figures, tolerance):
     """Pair the figures of one mode and corner; return rows and faults."""
     rows = []
     faults = []
-    for interface, port, _, modes in SAMPLES:
+    for interface, port, _, modes in SAMPLES + [("clock", clock, "input", MODES) for clock in CLOCKS]:
         keys = sorted(key for key in set(model_figures) | set(timing_figures) if key[1] == port)
         if mode in modes and not keys:
             faults.append(f"{mode} {corner}: no figure for {port}")
@@ -143,15 +167,19 @@ def summary(rows):
         entry = table.setdefault(key, {})
         previous = entry.get(corner)
         # Early delays bind at their least, every other figure at its largest
-        worse = timing_value < previous[1] if previous and kind == "clock_early" else \
-            previous is None or timing_value > previous[1]
+        if previous is None:
+            worse = True
+        elif kind in ("clock_early", "combinational_early", "tree_early"):
+            worse = timing_value < previous[1]
+        else:
+            worse = timing_value > previous[1]
         if worse:
             entry[corner] = (model_value, timing_value)
     lines = []
     header = ("Interface", "Port", "Arc", "Clock", "Mode", "Slow model", "Slow STA",
               "Fast model", "Fast STA", "Worst difference (ps)")
     lines.append(header)
-    for key in sorted(table, key=lambda key: [entry[1] for entry in SAMPLES].index(key[1])):
+    for key in sorted(table, key=lambda key: ORDER.index(key[1])):
         interface, port, kind, clock = key
         cells = [interface, port, LABELS[kind], clock, own_mode.get(interface, "func")]
         for corner in CORNERS:
@@ -200,7 +228,9 @@ def main():
             found, wrong = compare(mode, corner, model_figures, timing_figures, arguments.tolerance_ps / 1000.0)
             rows += found
             faults += wrong
-            print(f"check_models: {mode} {corner}: {len(found)} figures compared, {len(wrong)} faults")
+            largest = max((abs(row[7] - row[8]) for row in found), default=0.0)
+            print(f"check_models: {mode} {corner}: {len(found)} figures compared, worst difference "
+                  f"{largest * 1000:.1f} ps, {len(wrong)} faults")
 
     # Report the table and the faults
     table = summary(rows)
