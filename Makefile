@@ -247,6 +247,23 @@ $(VIEWS_DIR)/model_check.txt: $(MODELS) $(CHECKS) scripts/check_models.py script
 .PHONY: model-check
 model-check: $(VIEWS_DIR)/model_check.txt
 
+# Models of each corner written from the other corner's parasitics, which
+# the model check must refuse
+SWAPPED_DIR = $(VIEWS_DIR)/swapped
+SWAPPED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SWAPPED_DIR)/$(TOP)_$(mode)_$(corner).lib))
+$(SWAPPED_DIR)/$(TOP)_%_slow.lib: $(VIEWS_DIR)/timing_fast.sha256 $(VIEWS_DIR)/timing_slow.sha256
+	$(call model_session,$*,slow,$(SPEF_fast),$@)
+
+$(SWAPPED_DIR)/$(TOP)_%_fast.lib: $(VIEWS_DIR)/timing_fast.sha256 $(VIEWS_DIR)/timing_slow.sha256
+	$(call model_session,$*,fast,$(SPEF_slow),$@)
+
+.PHONY: model-check-swapped
+model-check-swapped: $(SWAPPED_MODELS) $(CHECKS) scripts/check_models.py scripts/liberty.py
+	if python3 scripts/check_models.py --top $(TOP) --models $(SWAPPED_DIR) --timing $(CHECK_DIR) \
+	    --tolerance-ps $(CHECK_TOLERANCE_PS) --report $(SWAPPED_DIR)/model_check.txt; then \
+	    echo "model-check-swapped: the check passed models of the wrong RC corner"; exit 1; fi
+	@echo "model-check-swapped: the check refused every model of the wrong RC corner"
+
 # Tables of the integration notes: clock insertion delays and scan chains
 .PHONY: clock-table chain-table
 clock-table: $(CHECKS) $(MODELS) scripts/clock_table.py
