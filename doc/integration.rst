@@ -21,7 +21,8 @@ the final routed database.
    ``rsc_top.lef``                abstract: outline, pins, obstructions
    ``rsc_top.v``                  final netlist with the scan chains stitched
    ``rsc_top_pg.v``               the same netlist with supply connections, for LVS
-   ``rsc_top.spef``               parasitics of the routed wires, nominal RC
+   ``rsc_top_maxrc.spef``         parasitics of the routed wires at max RC
+   ``rsc_top_minrc.spef``         parasitics of the routed wires at min RC
    ``rsc_top_MODE.sdc``           constraints of each mode (func, mbist, shift)
    ``rsc_top_MODE_slow.lib``      timing model of each mode at 1.08 V, 125 C
    ``rsc_top_MODE_fast.lib``      timing model of each mode at 1.32 V, -40 C
@@ -40,9 +41,9 @@ shift model adds the checks of ``scan_en``, the clock-to-output arcs of
 ``scan_out`` and the paths from ``scan_en`` to ``scan_out``.
 
 Each model is written in a session of its own, with one corner loaded, from
-the mode's constraints without driving cells. A driving cell would be
-counted into every arc. With both corners loaded, the fast model took the
-slow corner's minimum period.
+the mode's constraints without driving cells and from the parasitics of its
+own RC corner. A driving cell would be counted into every arc. With both
+corners loaded, the fast model took the slow corner's minimum period.
 
 Timing models
 -------------
@@ -50,80 +51,143 @@ Timing models
 The models hold the block's own clock tree. Every arc counts from the
 block's pin, with the clock's edge at its clock pin, so the insertion delay
 inside the block is part of each setup, hold and clock-to-output figure.
-Setup and hold already hold the block's 5% OCV derates. Clock-to-output,
-``scan_en`` to ``scan_out`` and the clock tree paths hold none, so derate
-the block's cell delays by 5% as you derate any cell, and leave its checks
-alone.
+Time the block with propagated clocks, as the model check does.
+
+Each model goes with the parasitics of its RC corner. Both SPEFs come from
+one extraction of the routed block with the kit's nominal rules and every
+via at the resistance that the technology LEF states. The capacitances are
+then scaled and the resistances kept, which are the conditions of the
+block's sign-off. If you time the block's netlist in place of the model,
+read the SPEF of the corner that you time.
+
+.. table:: Models and parasitics
+
+   =========================  ======================  ===============  =======================
+   Model                      Parasitics              Library corner   Capacitance
+   =========================  ======================  ===============  =======================
+   ``rsc_top_MODE_slow.lib``  ``rsc_top_maxrc.spef``  1.08 V, 125 C    1.12 times the nominal
+   ``rsc_top_MODE_fast.lib``  ``rsc_top_minrc.spef``  1.32 V, -40 C    0.88 times the nominal
+   =========================  ======================  ===============  =======================
+
+Every arc of a model already holds the specification's 5% on-chip
+variation, late delays derated by 1.05 and early delays by 0.95, on clock
+and data paths alike. This covers setup and hold, clock-to-output,
+``scan_en`` to ``scan_out`` and the clock tree paths. Apply no further
+derate to the block's arcs. If the top level sets derates for the whole
+design, set them back to 1.0 on the block's instance (here ``u_rsc``):
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_rsc]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_rsc]
+
+Do the same with ``-cell_check`` if the top level derates timing checks.
+The wires outside the block keep the top level's derates.
 
 The models leave out exceptions with ``-to``, which is how the block bounds
-its crossings and raw resets. The crossings bind no port. The raw resets
-``core_rst_n`` and ``gyro_rst_n`` therefore show a setup arc to their clock.
-They are asynchronous, so you can cut these arcs at the top level.
+its crossings and raw resets. The crossings bind no port.
 
-Both models read the one SPEF, extracted with the kit's nominal rules.
-Sign-off extracts with capacitance scaled up at the slow corner and down at
-the fast one, so the slow models are slightly optimistic and the fast ones
-slightly pessimistic.
+Raw resets
+^^^^^^^^^^
+
+``core_rst_n`` and ``gyro_rst_n`` enter the block only at the first
+flip-flop of a two-flop synchronizer on their own clock, with no
+asynchronous path, so both the assertion and the release take effect after
+the synchronizer (see `Resets`_). The block bounds the wire from each pin
+to that flip-flop to 8 ns with an exception that the models leave out, and
+drops its hold check. Each model therefore holds a plain setup arc from
+each raw reset to its own clock, and no hold arc.
+
+.. table:: Arcs of the raw resets
+
+   ==============  ==================  ==================================
+   Pin             Arc in the model    At the top level
+   ==============  ==================  ==================================
+   ``core_rst_n``  setup to            bound the wire, or cut the arc;
+                   ``core_clk``        no hold check
+   ``gyro_rst_n``  setup to            bound the wire, or cut the arc;
+                   ``gyro_clk``        no hold check
+   ==============  ==================  ==================================
+
+Drive each raw reset from any source, asynchronous to both clocks, for at
+least the length given under `Resets`_. Time it as an asynchronous input:
+bound the top level's reset wire with ``set_max_delay
+-ignore_clock_latency`` to the block's pin and drop hold with
+``set_false_path -hold``. The timer then counts the model's setup arc into
+the bound. Where the top level needs no bound on the wire, cut the arc with
+``set_false_path -to`` the pin.
+
+Model check
+^^^^^^^^^^^
 
 ``make views`` ends with ``scripts/check_models.py``, which sets each
-model's figures beside those of the timer on the routed block and fails
-where a figure is missing, where a port has arcs in a mode where it should
-have none, or where the two differ by more than 20 ps. Both sides take a
-transition of 0.15 ns at every input and a load of 10 fF at every output.
-The table below lists each sample port in its own mode, with the worse
-transition, and the largest difference over all modes. The scan inputs
-differ by up to 14 ps because their wires to the first buffer are long,
-and the model and the timer degrade the input transition along them
-differently. At a transition of 0 ns they agree exactly.
+model's figures beside those of the timer on the routed block, at the same
+corner, with the same SPEF and with the constraints' derates on every path.
+It fails where a figure is missing, where a port has arcs in a mode where
+it should have none, or where the two differ by more than 20 ps. Both sides
+take a transition of 0.15 ns at every input and a load of 10 fF at every
+output. The table below lists each sample port in its own mode, with the
+worse transition, and the largest difference over all modes. The clock tree
+rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
+beside the earliest and latest clock pin of the block's registers and
+SRAMs. ``scan_in[9]`` differs by up to 17 ps because its wire to the first
+buffer is long, and the model and the timer degrade the input transition
+along it differently. At a transition of 0 ns they agree exactly.
 
-.. Written by scripts/check_models.py (make views) from the build of commit c4cab04 (run r14)
+.. Written by scripts/check_models.py (make views) from the build of commit 55fefee (run r18)
 
-=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
-Interface  Port                Arc                  Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
-=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                 core_clk  func   1.036       1.037     0.491       0.492     0.6
-pixel in   pixel_in_tdata[0]   setup                core_clk  func   -0.672      -0.672    -0.340      -0.340    0.5
-pixel in   pixel_in_tvalid     hold                 core_clk  func   0.749       0.750     0.399       0.399     0.6
-pixel in   pixel_in_tvalid     setup                core_clk  func   -0.202      -0.203    -0.156      -0.157    0.5
-pixel in   pixel_in_tready     clock to out, early  core_clk  func   3.138       3.139     1.364       1.365     0.5
-pixel in   pixel_in_tready     clock to out, late   core_clk  func   3.258       3.258     1.415       1.415     0.7
-pixel out  pixel_out_tdata[7]  clock to out, early  core_clk  func   3.229       3.230     1.399       1.399     1.6
-pixel out  pixel_out_tdata[7]  clock to out, late   core_clk  func   3.368       3.368     1.460       1.460     0.5
-pixel out  pixel_out_tvalid    clock to out, early  core_clk  func   2.902       2.902     1.279       1.279     0.8
-pixel out  pixel_out_tvalid    clock to out, late   core_clk  func   2.987       2.988     1.316       1.316     0.4
-pixel out  pixel_out_tready    hold                 core_clk  func   1.092       1.092     0.502       0.503     0.6
-pixel out  pixel_out_tready    setup                core_clk  func   0.254       0.253     0.059       0.058     0.5
-gyro       gyro_in_tdata[0]    hold                 gyro_clk  func   -0.327      -0.327    -0.095      -0.094    0.3
-gyro       gyro_in_tdata[0]    setup                gyro_clk  func   0.694       0.694     0.248       0.248     0.3
-gyro       gyro_in_tvalid      hold                 gyro_clk  func   -0.423      -0.423    -0.130      -0.130    0.2
-gyro       gyro_in_tvalid      setup                gyro_clk  func   3.505       3.505     1.415       1.415     0.4
-gyro       gyro_in_tready      clock to out, early  gyro_clk  func   1.717       1.717     0.767       0.767     0.2
-gyro       gyro_in_tready      clock to out, late   gyro_clk  func   2.415       2.415     1.064       1.063     0.9
-BIST       mbist_a_addr[0]     hold                 core_clk  mbist  1.096       1.097     0.510       0.510     0.5
-BIST       mbist_a_addr[0]     setup                core_clk  mbist  0.603       0.602     0.257       0.257     0.2
-BIST       mbist_b_ren         hold                 core_clk  mbist  0.906       0.907     0.428       0.429     0.5
-BIST       mbist_b_ren         setup                core_clk  mbist  0.339       0.339     0.152       0.152     0.0
-BIST       mbist_sel[0]        hold                 core_clk  mbist  0.709       0.710     0.343       0.343     0.3
-BIST       mbist_sel[0]        setup                core_clk  mbist  0.715       0.716     0.214       0.214     3.2
-BIST       mbist_dout[0]       clock to out, early  core_clk  mbist  2.836       2.837     1.242       1.242     1.5
-BIST       mbist_dout[0]       clock to out, late   core_clk  mbist  2.903       2.902     1.269       1.269     0.8
-scan       scan_en             hold                 core_clk  shift  -0.906      -0.906    -0.278      -0.278    0.6
-scan       scan_en             hold                 gyro_clk  shift  -2.563      -2.562    -1.065      -1.065    0.3
-scan       scan_en             setup                core_clk  shift  5.930       5.929     2.460       2.460     0.5
-scan       scan_en             setup                gyro_clk  shift  3.990       3.989     1.695       1.694     0.2
-scan       scan_in[0]          hold                 core_clk  shift  0.987       0.988     0.524       0.524     0.6
-scan       scan_in[0]          setup                core_clk  shift  -0.593      -0.593    -0.353      -0.353    0.5
-scan       scan_in[9]          hold                 gyro_clk  shift  -0.086      -0.086    -0.048      -0.048    0.1
-scan       scan_in[9]          setup                gyro_clk  shift  0.401       0.415     0.195       0.209     13.8
-scan       scan_out[0]         clock to out, early  core_clk  shift  3.017       3.019     1.338       1.339     2.0
-scan       scan_out[0]         clock to out, late   core_clk  shift  3.118       3.118     1.379       1.378     1.2
-scan       scan_out[0]         scan_en to out       scan_en   shift  3.726       3.725     1.565       1.565     3.3
-scan       scan_out[9]         clock to out, early  gyro_clk  shift  3.572       3.572     1.503       1.504     0.4
-scan       scan_out[9]         clock to out, late   gyro_clk  shift  3.709       3.708     1.556       1.555     1.2
-scan       scan_out[9]         scan_en to out       scan_en   shift  0.459       0.459     0.213       0.213     0.3
-reset      core_rst_n          setup                core_clk  func   0.351       0.352     0.071       0.072     1.4
-reset      gyro_rst_n          setup                gyro_clk  func   1.100       1.100     0.397       0.396     0.3
-=========  ==================  ===================  ========  =====  ==========  ========  ==========  ========  =====================
+=========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
+Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
+=========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.153       1.153     0.535       0.536     0.8
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.775      -0.775    -0.380      -0.380    0.7
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.820       0.820     0.470       0.470     0.8
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.234      -0.235    -0.231      -0.232    0.7
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.193       3.194     1.311       1.312     0.8
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.672       3.672     1.499       1.499     0.5
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.282       3.283     1.335       1.336     1.9
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.792       3.792     1.534       1.534     0.8
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.949       2.949     1.250       1.250     1.1
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.360       3.360     1.415       1.415     0.4
+pixel out  pixel_out_tready    hold                   core_clk  func   1.204       1.205     0.565       0.565     0.7
+pixel out  pixel_out_tready    setup                  core_clk  func   0.169       0.168     -0.001      -0.002    0.5
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   -0.334      -0.334    -0.045      -0.044    0.6
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.729       0.729     0.194       0.193     0.5
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.430      -0.430    -0.089      -0.088    0.4
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   3.640       3.641     1.330       1.331     0.6
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.724       1.724     0.742       0.743     0.7
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.675       2.674     1.119       1.119     0.6
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.125       1.126     0.614       0.615     0.6
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.706       0.706     0.155       0.155     0.1
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.959       0.960     0.525       0.526     0.6
+BIST       mbist_b_ren         setup                  core_clk  mbist  0.454       0.455     0.139       0.139     0.3
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.804       0.805     0.412       0.412     0.3
+BIST       mbist_sel[0]        setup                  core_clk  mbist  0.711       0.712     0.150       0.149     2.8
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.843       2.845     1.205       1.206     1.8
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.222       3.221     1.360       1.359     1.4
+scan       scan_en             hold                   core_clk  shift  -0.834      -0.833    -0.197      -0.197    0.7
+scan       scan_en             hold                   gyro_clk  shift  -2.592      -2.592    -1.045      -1.044    0.6
+scan       scan_en             setup                  core_clk  shift  6.167       6.166     2.322       2.322     0.5
+scan       scan_en             setup                  gyro_clk  shift  4.055       4.055     1.678       1.677     0.3
+scan       scan_in[0]          hold                   core_clk  shift  1.086       1.087     0.605       0.606     0.8
+scan       scan_in[0]          setup                  core_clk  shift  -0.673      -0.674    -0.433      -0.434    0.6
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.136      -0.135    -0.032      -0.032    0.6
+scan       scan_in[9]          setup                  gyro_clk  shift  0.460       0.476     0.181       0.196     16.8
+scan       scan_out[0]         clock to out, early    core_clk  shift  3.062       3.064     1.309       1.310     2.0
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.501       3.499     1.486       1.486     1.6
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.053       4.051     1.597       1.596     3.4
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.622       3.624     1.414       1.414     2.1
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  3.676       3.677     1.372       1.372     1.4
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  4.213       4.210     1.566       1.565     3.3
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.490       0.490     0.223       0.223     0.2
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.417       0.417     0.191       0.191     0.2
+reset      core_rst_n          setup                  core_clk  func   0.443       0.445     0.032       0.034     2.0
+reset      gyro_rst_n          setup                  gyro_clk  func   1.200       1.200     0.316       0.315     0.5
+clock      core_clk            clock tree, early      core_clk  func   1.697       1.698     0.776       0.777     0.7
+clock      core_clk            clock tree, late       core_clk  func   2.079       2.080     0.947       0.947     0.8
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.747       0.748     0.363       0.363     0.6
+clock      gyro_clk            clock tree, late       gyro_clk  func   0.835       0.836     0.411       0.412     0.6
+=========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
 keep an input stable after the clock edge at the block's clock pin.
@@ -164,28 +228,29 @@ side. The two clocks have no phase relation. Time ``core_clk`` at 10 ns and
 40 ns in scan shift.
 
 The table gives each clock's insertion delay from its pin, with a transition
-of 0.15 ns at the pin. The flip-flop and SRAM columns come from the timer
-with the block's derates, early for the least and late for the largest
-figure, and the mean is taken midway between early and late at every
-flip-flop. The last column is the models' ``min_clock_tree_path`` and
-``max_clock_tree_path``, which hold no derate. Run ``make clock-table`` to
-print the table again from a new build. The clock tables of the run records
-come from sign-off, which times the clock pins behind the driving cell of
-the block's constraints (``sg13g2_buf_4``) and from its own extraction, so
-they stand higher (run r14: a mean of 1.940 ns for ``core_clk`` at the slow
-corner).
+of 0.15 ns at the pin and the parasitics of the corner. The flip-flop and
+SRAM columns come from the timer with the block's derates, early for the
+least and late for the largest figure, and the mean is taken midway between
+early and late at every flip-flop. The last column is the models'
+``min_clock_tree_path`` and ``max_clock_tree_path``, which hold the same
+derates and so match the earliest and latest clock pin. Run
+``make clock-table`` to print the table again from a new build. The clock
+tables of the run records come from sign-off, which times the clock pins
+behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
+they stand slightly higher (run r17: a mean of 1.940 ns for ``core_clk`` at
+the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit c4cab04 (run r14), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 55fefee (run r18), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.591              1.761             1.944                1.558 to 1.943   1.639 and 1.851
-   core_clk  fast    0.744              0.810             0.883                0.724 to 0.885   0.761 and 0.842
-   gyro_clk  slow    0.699              0.740             0.780                none             0.736 and 0.743
-   gyro_clk  fast    0.343              0.363             0.382                none             0.360 and 0.364
+   core_clk  slow    1.727              1.897             2.080                1.698 to 2.080   1.697 and 2.079
+   core_clk  fast    0.782              0.864             0.947                0.777 to 0.945   0.776 and 0.947
+   gyro_clk  slow    0.748              0.792             0.836                none             0.747 and 0.835
+   gyro_clk  fast    0.363              0.389             0.412                none             0.363 and 0.411
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The models assume that the clock's edge at the block's pin is time zero of
@@ -427,7 +492,8 @@ The block's sign-off leaves these checks to the chip:
 * The SRAMs' insides, which DRC and LVS take as the kit's black boxes.
 * The IR drop of the chip's own grid, which adds to the block's.
 * TopMetal2, including TM2.bR over the block.
-* The raw resets, whose bound inside the block is not in the models.
+* The raw resets' wires up to the block's pins, which the models leave
+  to the top level (see `Raw resets`_).
 
 Timing figures
 --------------

@@ -169,6 +169,7 @@ Records
 * `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
 * `r16 <r16_eco_route.rst>`_: overflow of the ECO stage's incremental global route, and the sign-off of the commits after the release
 * `r17 <r17_signoff.rst>`_: sign-off with the checks added after release 1.0
+* `r18 <r18_models.rst>`_: timing models at the sign-off RC corners, derated in every arc
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r17. ``r14_signoff.csv`` keeps those of run r14, which

@@ -99,7 +99,7 @@ layout, simulation and equivalence tools are named in
 | `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
 | `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback and register-file probes |
 | `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
-| `make views` | GDS, LEF, netlists with and without supplies, SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
+| `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make signoff-scripts` | the project's own checks alone (see below) |
 
@@ -128,7 +128,8 @@ seen to fail once on a bad input:
 | each register-file read port against a shadow copy built from the write port, the old entry on a read in the cycle of its write | `tb/pose_file_read_probe.sv` | `make regfile-probe` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight, the gyro wait count | assertions in the RTL, active in every bench run | `make bench` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
-| timing models within 20 ps of the routed block's timing at sample ports of every interface, mode and corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views` |
+| max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
+| timing models within 20 ps of the routed block's derated timing at sample ports of every interface, mode and corner, with the corner's SPEF; refuses models of the other RC corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views`, `make model-check-swapped` |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -194,10 +195,12 @@ size table.
   The ECO stage checks every capture flip-flop inside its region and then
   drops the regions, because the rows cut at the gaps' ends leave two rows
   at one height, which the placement checker's region map cannot take.
-* **Timing models.** The views are written from one nominal SPEF, so the
-  slow models are slightly optimistic, and their clock-to-output and clock
-  tree paths hold no derate. The models leave out the raw resets'
-  exceptions.
+* **Timing models.** The models are written without a driving cell, so
+  they stand slightly below sign-off's timing behind `sg13g2_buf_4`.
+  Their minimum period, pulse width and falling-edge clock tree arcs are
+  not compared with the block's timing. The derates in their delay arcs are
+  applied to the written tables by `scripts/derate_model.py`, because the
+  router writes those arcs without them ([runs/r18](runs/r18_models.rst)).
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), TopMetal2 over the block, and the drop of the
   chip's grid, which adds to the block's. The bench checks the edge at which
