@@ -276,17 +276,23 @@ signoff-scripts: dead-registers
 clock-report: $(FINAL_ODB) flow/clock_report.tcl
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
-# Worst paths and clock arrivals of every mode on the final layout, for run
-# records when no sign-off run has read it
+# Worst paths and clock arrivals of every mode on the final layout, at
+# sign-off's conditions, for run records
+# Until the views build the max-RC and min-RC parasitics, both corners read
+# the nominal SPEF, so the slow corner's slacks come out optimistic.
 TIMING_DIR := $(BUILD)/timing
+SPEF_MAXRC ?= $(VIEWS_DIR)/$(TOP).spef
+SPEF_MINRC ?= $(VIEWS_DIR)/$(TOP).spef
 .PHONY: timing-report
-timing-report: $(FINAL_ODB) flow/timing_report.tcl scripts/timing_excerpt.py
+timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py
 	rm -rf $(TIMING_DIR)
 	mkdir -p $(TIMING_DIR)
 	for mode in func shift mbist; do \
 	    for corner in slow fast; do \
-	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_DIR=$(TIMING_DIR) \
-	            $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
+	        spef=$(SPEF_MAXRC); \
+	        if [ $$corner = fast ]; then spef=$(SPEF_MINRC); fi; \
+	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$$spef \
+	        TIMING_DIR=$(TIMING_DIR) $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
 	    done; \
 	done
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst

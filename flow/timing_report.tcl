@@ -10,12 +10,14 @@ define_corners $corner
 read_liberty -corner $corner $::env(CELL_LIB_$corner_name)
 read_liberty -corner $corner $::env(SRAM_LIB_$corner_name)
 read_db $::env(FINAL_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Read the corner's parasitics ahead of the constraints, as sign-off does
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick on the wires as they are then annotated.
+read_spef $::env(TIMING_SPEF)
+puts "timing report: $mode at the $corner corner on [file tail $::env(TIMING_SPEF)]"
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-
-# Time the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # Time the design first, so that no message lands in the reports
 report_worst_slack -max

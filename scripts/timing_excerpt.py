@@ -282,7 +282,7 @@ def main():
 
     try:
         figures = collect(args.source)
-        kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow extraction"
+        kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow timing"
         if args.compare:
             progress("comparing with %s and %s" % tuple(args.compare))
             lines = compare(figures, args.compare[0], args.compare[1], args.before, args.after, kind)
