@@ -277,14 +277,15 @@ clock-report: $(FINAL_ODB) flow/clock_report.tcl
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
 # Worst paths and clock arrivals of every mode on the final layout, at
-# sign-off's conditions, for run records
+# sign-off's conditions, and the worst paths of each group for run records
 # Until the views build the max-RC and min-RC parasitics, both corners read
 # the nominal SPEF, so the slow corner's slacks come out optimistic.
 TIMING_DIR := $(BUILD)/timing
 SPEF_MAXRC ?= $(VIEWS_DIR)/$(TOP).spef
 SPEF_MINRC ?= $(VIEWS_DIR)/$(TOP).spef
 .PHONY: timing-report
-timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py
+timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
+               scripts/path_groups.py
 	rm -rf $(TIMING_DIR)
 	mkdir -p $(TIMING_DIR)
 	for mode in func shift mbist; do \
@@ -298,6 +299,8 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r14_release_signoff.rst runs/r14_signoff.csv \
 	    --before r14 >$(TIMING_DIR)/against_r14.rst
+	python3 scripts/path_groups.py $(TIMING_DIR) --out $(TIMING_DIR)/groups.rst
+signoff-scripts: timing-report
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.

@@ -44,7 +44,10 @@ def corner_folder(mode_folder, corner):
 
 # Paths of a report_checks report
 def read_paths(path):
-    text = read_text(path)
+    return parse_paths(read_text(path), path)
+
+
+def parse_paths(text, path):
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
     paths = []
     for block in blocks:
