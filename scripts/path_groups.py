@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import textwrap
 
 from timing_excerpt import CORNERS, MODES, Missing, parse_paths, read_text, rst_table
 
@@ -138,16 +139,16 @@ def loop_worst(figures, mode, corner, check):
 
 def section(figures, spef):
     out = ["Worst paths by group", "--------------------", ""]
-    out += ["These are the worst setup and hold paths of each group of start and end",
-            "points on the final layout, from ``make timing-report`` in every mode at",
-            "both corners, with the mode's constraints as committed and clocks",
-            "propagated."]
+    text = ("These are the worst setup and hold paths of each group of start and end points on the "
+            "final layout, from ``make timing-report`` in every mode at both corners, with the mode's "
+            "constraints as committed and clocks propagated. ")
     if spef["slow"] == spef["fast"]:
-        out += ["Both corners read the same parasitics (``%s``), so neither is at its" % spef["slow"],
-                "sign-off RC corner."]
+        text += ("Both corners read the same parasitics (``%s``), so neither is at its sign-off RC "
+                 "corner. " % spef["slow"])
     else:
-        out += ["The slow corner read ``%s`` and the fast corner ``%s``." % (spef["slow"], spef["fast"])]
-    out += ["A group that holds no constrained path in a mode reads \"no path\"."]
+        text += "The slow corner read ``%s`` and the fast corner ``%s``. " % (spef["slow"], spef["fast"])
+    text += "A group that holds no constrained path in a mode reads \"no path\"."
+    out += textwrap.wrap(text, 76, break_long_words=False, break_on_hyphens=False)
 
     columns = ["%s %s" % (mode, corner) for mode in MODES for corner in CORNERS]
     for check in CHECKS:
@@ -179,8 +180,8 @@ def section(figures, spef):
     out += ["An estimate of the row time reaches the next one in five hops. Each hop",
             "is timed from the clock pins of its start registers to the D pins of its",
             "end registers, so scan connections are left out, and the loop's worst",
-            "path is the worst of its hops. Register names are those of the solver",
-            "(``u_row_time_solver``) unless the table names the register file."]
+            "path is the worst of its hops. Registers are those of the solver",
+            "(``u_row_time_solver``) where the table names no other instance."]
     rows = [(label, start, end) for _, label, start, end in HOPS]
     out += ["", ".. table:: Hops of the solver loop", ""]
     out += ["   " + line for line in rst_table(("Hop", "Start registers", "End registers"), rows)]
