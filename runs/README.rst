@@ -148,6 +148,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; ECO update 2 tracks
      - 0 router, 0 sign-off
      - 0.863
+   * - r18
+     - fb5e942
+     - timing report by path group, nominal SPEF at both corners, no sign-off
+     - 1.052
+     - 0
+     - 0.069
+     - not rerun, final DEF of r17
+     - not rerun, final DEF of r17
+     - 0.863
 
 Records
 -------
@@ -169,7 +178,13 @@ Records
 * `r15 <r15_release_bars.rst>`_: release 1.0 under the release bars, figures compared with r14's record
 * `r16 <r16_eco_route.rst>`_: overflow of the ECO stage's incremental global route, and the sign-off of the commits after the release
 * `r17 <r17_signoff.rst>`_: sign-off with the checks added after release 1.0
+* `r18 <r18_path_groups.rst>`_: worst setup and hold path of each path group and of the solver loop
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r17. ``r14_signoff.csv`` keeps those of run r14, which
 ``make timing-report`` compares a new layout against.
+
+``make timing-report``, which ``make signoff`` runs among the project's
+scripts, writes ``build/rsc_top/timing/groups.rst``: the worst path of each
+path group and of the solver loop's hops in every mode and corner. From r18
+on, every sign-off record takes that section in whole.
