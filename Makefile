@@ -338,22 +338,28 @@ signoff-scripts: dead-registers
 clock-report: $(FINAL_ODB) flow/clock_report.tcl
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
-# Worst paths and clock arrivals of every mode on the final layout, for run
-# records when no sign-off run has read it
+# Worst paths and clock arrivals of every mode on the final layout, at
+# sign-off's conditions (max RC at the slow corner, min RC at the fast one),
+# and the worst paths of each group for run records
 TIMING_DIR := $(BUILD)/timing
 .PHONY: timing-report
-timing-report: $(FINAL_ODB) flow/timing_report.tcl scripts/timing_excerpt.py
+timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
+               scripts/path_groups.py
 	rm -rf $(TIMING_DIR)
 	mkdir -p $(TIMING_DIR)
 	for mode in func shift mbist; do \
 	    for corner in slow fast; do \
-	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_DIR=$(TIMING_DIR) \
-	            $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
+	        spef=$(SPEF_MAXRC); \
+	        if [ $$corner = fast ]; then spef=$(SPEF_MINRC); fi; \
+	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$$spef \
+	        TIMING_DIR=$(TIMING_DIR) $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
 	    done; \
 	done
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r14_release_signoff.rst runs/r14_signoff.csv \
 	    --before r14 >$(TIMING_DIR)/against_r14.rst
+	python3 scripts/path_groups.py $(TIMING_DIR) --out $(TIMING_DIR)/groups.rst
+signoff-scripts: timing-report
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.

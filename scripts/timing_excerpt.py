@@ -44,7 +44,10 @@ def corner_folder(mode_folder, corner):
 
 # Paths of a report_checks report
 def read_paths(path):
-    text = read_text(path)
+    return parse_paths(read_text(path), path)
+
+
+def parse_paths(text, path):
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
     paths = []
     for block in blocks:
@@ -282,7 +285,7 @@ def main():
 
     try:
         figures = collect(args.source)
-        kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow extraction"
+        kind = "sign-off" if os.path.isfile(os.path.join(args.source, "report.json")) else "flow timing"
         if args.compare:
             progress("comparing with %s and %s" % tuple(args.compare))
             lines = compare(figures, args.compare[0], args.compare[1], args.before, args.after, kind)
