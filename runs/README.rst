@@ -149,11 +149,11 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.863
    * - r19
-     - fb5e942
-     - timing report by path group, nominal SPEF at both corners, no sign-off
-     - 1.052
+     - 66bc727
+     - timing report by path group at the sign-off RC corners, layout of r17, no sign-off
+     - 0.982
      - 0
-     - 0.069
+     - 0.066
      - not rerun, final DEF of r17
      - not rerun, final DEF of r17
      - 0.863
