@@ -482,6 +482,32 @@ workload's power of 63.05 mW, with the straps as ideal sources (run r14).
 It states the drop against its typical supply of 1.2 V (0.33%). Against
 1.08 V the drop is 0.37%, well inside the share of 10.8 mV.
 
+Spare cells
+-----------
+
+The block carries 81 groups of spare cells for a fix in the metal and via
+layers alone. No logic cell lies more than about 150 um from a group. Their
+mixes, places and reasons are given in the plan's section on spare cells.
+
+.. table:: Spare cells
+
+   ===================  ======================================================
+   Item                 Value
+   ===================  ======================================================
+   Names                ``spare_gNN_KIND``, for example ``spare_g00_mux2``;
+                        ties ``spare_gNN_tieN``, with nets of the same name
+   Inputs               tied low by the group's ``sg13g2_tielo`` cells
+   Outputs              open
+   Flip-flops           ``sg13g2_sdfrbpq_1`` on the root clock, 78 on
+                        ``core_clk`` and 3 on ``gyro_clk``, held in reset by
+                        the tied ``RESET_B``, on no scan chain
+   ===================  ======================================================
+
+To use a spare, disconnect its inputs from the tie net, connect them and its
+output in the metal layers, and route the changed nets again. A spare
+flip-flop needs its ``RESET_B`` from the unit's reset and, if it is to be
+scanned, a place on a chain. Its clock pin stays as the tree built it.
+
 What the chip must check
 ------------------------
 

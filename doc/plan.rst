@@ -676,6 +676,53 @@ stage at the east end. Each bank's capture register sits along its pin edge.
    Scan, test       south, west of the keep-out       16 ns, 5.0 ns
    ===============  ================================  ==============
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a logic fix after release can be made
+in the metal and via layers alone. The groups are placed before the clock
+tree, from the scan-stitched placement, and stay fixed while the placement
+for timing moves the logic around them.
+
+.. table:: Spare cell mixes
+
+   ======  ================================================  =====  ======
+   Mix     Cells, one of each                                Ties   Groups
+   ======  ================================================  =====  ======
+   Full    NAND2, NOR2, INV, BUF, A21OI, MUX2, XOR2, scan    3      54
+           flip-flop
+   Small   NAND2, NOR2, INV, scan flip-flop                  2      27
+   ======  ================================================  =====  ======
+
+The inverter and buffer have drive 2, the other gates drive 1.
+
+The full mix covers what a typical fix needs: a gate in each sense, an
+inversion, a buffer for a longer wire, a complex gate, a select, a
+comparison and one register. The 54 full groups make about 1% of the 43,492
+logic cells, and are placed at the centres of a weighted k-means clustering
+of the placed logic, so that each unit gets groups in proportion to its
+cells. Groups of the small mix are then added at the logic farthest from
+any group until every 30 um bin of logic lies within 150 um of a group,
+which took 27 more (worst 149.5 um). These serve sparse logic, chiefly the
+port buffers along the edges and the capture registers along the strips.
+In all there are 540 spare gates and flip-flops (1.2% of the logic cells)
+and 216 tie cells, 756 cells.
+
+Every input is tied low by an ``sg13g2_tielo`` cell of the group, with at
+most 8 loads each, and every output is open. The gates and ties are
+``dont_touch``, so repairs leave them alone. The spare flip-flops are not,
+because the clock tree builder must take them as sinks. Each hangs on the
+root clock of the nearest flip-flop, behind no clock gate (78 on
+``core_clk``, 3 on ``gyro_clk``), so that a fix can use it without a new
+clock branch. A spare flip-flop is held in reset, since its ``RESET_B`` is
+tied low with its other inputs. Spare cells are named
+``spare_gNN_KIND`` (for example ``spare_g07_flop``), and the project's
+dead-register, floorplan and scan checks count them apart by that name.
+
+.. figure:: images/layout.png
+
+   Final layout, with the spare groups marked in red.
+
 Power
 -----
 
@@ -757,17 +804,18 @@ columns there. The
 placement density of 0.42 spreads the cells over the channel, which has
 room to spare.
 
-Global routing must end with no gcell edge over its capacity, both before
-and after the repairs that follow it. The second route is a full one, with
-150 rounds of rip-up, because an incremental update stopped a track short.
-The stage stops otherwise, so that detailed routing never starts from
-overflow.
+Global routing must end with no gcell edge over its capacity after the
+repairs that follow it. That second route is a full one, with 150 rounds of
+rip-up, because an incremental update stopped a track short. The first
+route only gives the repairs their wire estimates, so it may end a few
+tracks over the adjusted capacity on edges that still have free tracks. The
+stage stops otherwise, so that detailed routing never starts from overflow.
 
-The ECO stage is the exception. Its incremental global route keeps every
-untouched net's wires and ends 2 tracks over the adjusted capacity on two
-Metal4 edges just above the south banks' pin edge, where nets of resized
-drivers are routed again. Both edges still have free tracks, and detailed
-routing ends with no violation. The stage stops on a missing congestion
-summary or on an edge without a free track. Further incremental rounds and a
-full route of every net in the ECO stage each left one track over (run
-r16).
+The ECO stage's incremental global route must also end with no edge over its
+capacity. Its edits are kept few for that reason. The load repair judges each
+driver against its own Liberty limit at 1.18 times its extracted load (the
+1.12 of sign-off's slow extraction and 5% for the routes that the ECO lays
+again). A single limit of 250 fF for every driver had upsized over 200 large
+buffers whose own limits are 1.2 pF or more. Their nets, routed again, ended
+2 tracks over capacity in the 10 um slots between paired south macros (runs
+r16 and r20).

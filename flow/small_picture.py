@@ -1,5 +1,6 @@
 """Small picture of the final layout for the README."""
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -12,11 +13,25 @@ LAYERS = {
 }
 
 
+# Read the spare groups' places from the DEF, in um
+def spare_groups(def_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = {}
+    for group, x, y in re.findall(r"^\s*-\s+spare_g(\d+)_\S+\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        groups.setdefault(group, []).append((int(x) / units, int(y) / units))
+    if not groups:
+        raise SystemExit("small_picture: no spare cell in %s" % def_path)
+    return [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+            for places in groups.values()]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--spares", metavar="DEF", help="mark the spare cell groups of this DEF")
     arguments = parser.parse_args()
 
     # Show the top cell with its instances as frames
@@ -40,6 +55,22 @@ def main():
         properties.dither_pattern = 0
         properties.name = name
         view.insert_layer(view.end_layers(), properties)
+
+    # Mark each spare group with a square
+    if arguments.spares:
+        layout = view.active_cellview().layout()
+        marker = layout.layer(1000, 0)
+        groups = spare_groups(arguments.spares)
+        for x, y in groups:
+            layout.top_cell().shapes(marker).insert(db.DBox(x - 15, y - 15, x + 15, y + 15))
+        properties = lay.LayerProperties()
+        properties.source = "1000/0@1"
+        properties.fill_color = 0xd02020
+        properties.frame_color = 0xd02020
+        properties.dither_pattern = 0
+        properties.name = "spares"
+        view.insert_layer(view.end_layers(), properties)
+        print("small_picture: %d spare groups marked" % len(groups))
 
     # Write the picture at the die's aspect ratio
     view.zoom_fit()
