@@ -157,6 +157,15 @@ it ran. Area is the placed standard cells without fill.
      - not rerun, final DEF of r17
      - not rerun, final DEF of r17
      - 0.863
+   * - r20
+     - f118e5a
+     - layout runs for spares, the ECO's route and hold; timing report at the RC corners, no sign-off
+     - 1.049
+     - 0
+     - 0.100
+     - 0 edges; ECO update 0
+     - 0 router
+     - 0.872
 
 Records
 -------
@@ -180,6 +189,7 @@ Records
 * `r17 <r17_signoff.rst>`_: sign-off with the checks added after release 1.0
 * `r18 <r18_models.rst>`_: timing models at the sign-off RC corners, derated in every arc
 * `r19 <r19_path_groups.rst>`_: worst setup and hold path of each path group and of the solver loop
+* `r20 <r20_spares_eco.rst>`_: spare cells, the ECO's incremental route and the memory-test hold repair
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r17. ``r14_signoff.csv`` keeps those of run r14, which
