@@ -134,59 +134,59 @@ SRAMs. ``scan_in[9]`` differs by up to 17 ps because its wire to the first
 buffer is long, and the model and the timer degrade the input transition
 along it differently. At a transition of 0 ns they agree exactly.
 
-.. Written by scripts/check_models.py (make views) from the build of commit 55fefee (run r18)
+.. Written by scripts/check_models.py (make views) from the layout of commit f118e5a (run r21)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.153       1.153     0.535       0.536     0.8
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.775      -0.775    -0.380      -0.380    0.7
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.820       0.820     0.470       0.470     0.8
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.234      -0.235    -0.231      -0.232    0.7
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.193       3.194     1.311       1.312     0.8
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.672       3.672     1.499       1.499     0.5
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.282       3.283     1.335       1.336     1.9
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.792       3.792     1.534       1.534     0.8
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.949       2.949     1.250       1.250     1.1
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.360       3.360     1.415       1.415     0.4
-pixel out  pixel_out_tready    hold                   core_clk  func   1.204       1.205     0.565       0.565     0.7
-pixel out  pixel_out_tready    setup                  core_clk  func   0.169       0.168     -0.001      -0.002    0.5
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   -0.334      -0.334    -0.045      -0.044    0.6
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.729       0.729     0.194       0.193     0.5
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.430      -0.430    -0.089      -0.088    0.4
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   3.640       3.641     1.330       1.331     0.6
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.724       1.724     0.742       0.743     0.7
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.675       2.674     1.119       1.119     0.6
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.125       1.126     0.614       0.615     0.6
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.706       0.706     0.155       0.155     0.1
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.959       0.960     0.525       0.526     0.6
-BIST       mbist_b_ren         setup                  core_clk  mbist  0.454       0.455     0.139       0.139     0.3
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.804       0.805     0.412       0.412     0.3
-BIST       mbist_sel[0]        setup                  core_clk  mbist  0.711       0.712     0.150       0.149     2.8
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.843       2.845     1.205       1.206     1.8
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.222       3.221     1.360       1.359     1.4
-scan       scan_en             hold                   core_clk  shift  -0.834      -0.833    -0.197      -0.197    0.7
-scan       scan_en             hold                   gyro_clk  shift  -2.592      -2.592    -1.045      -1.044    0.6
-scan       scan_en             setup                  core_clk  shift  6.167       6.166     2.322       2.322     0.5
-scan       scan_en             setup                  gyro_clk  shift  4.055       4.055     1.678       1.677     0.3
-scan       scan_in[0]          hold                   core_clk  shift  1.086       1.087     0.605       0.606     0.8
-scan       scan_in[0]          setup                  core_clk  shift  -0.673      -0.674    -0.433      -0.434    0.6
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.136      -0.135    -0.032      -0.032    0.6
-scan       scan_in[9]          setup                  gyro_clk  shift  0.460       0.476     0.181       0.196     16.8
-scan       scan_out[0]         clock to out, early    core_clk  shift  3.062       3.064     1.309       1.310     2.0
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.501       3.499     1.486       1.486     1.6
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.053       4.051     1.597       1.596     3.4
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.622       3.624     1.414       1.414     2.1
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  3.676       3.677     1.372       1.372     1.4
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  4.213       4.210     1.566       1.565     3.3
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.490       0.490     0.223       0.223     0.2
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.417       0.417     0.191       0.191     0.2
-reset      core_rst_n          setup                  core_clk  func   0.443       0.445     0.032       0.034     2.0
-reset      gyro_rst_n          setup                  gyro_clk  func   1.200       1.200     0.316       0.315     0.5
-clock      core_clk            clock tree, early      core_clk  func   1.697       1.698     0.776       0.777     0.7
-clock      core_clk            clock tree, late       core_clk  func   2.079       2.080     0.947       0.947     0.8
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.747       0.748     0.363       0.363     0.6
-clock      gyro_clk            clock tree, late       gyro_clk  func   0.835       0.836     0.411       0.412     0.6
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.118       1.119     0.559       0.559     0.9
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.777      -0.778    -0.418      -0.418    0.8
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.668       0.669     0.430       0.430     0.9
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.103      -0.104    -0.198      -0.198    0.7
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.989       2.990     1.251       1.252     1.0
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.435       3.435     1.429       1.428     0.5
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.556       3.557     1.447       1.448     2.2
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   4.164       4.164     1.681       1.681     0.3
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.893       2.894     1.246       1.247     1.4
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.307       3.307     1.416       1.417     0.3
+pixel out  pixel_out_tready    hold                   core_clk  func   0.976       0.977     0.513       0.514     0.9
+pixel out  pixel_out_tready    setup                  core_clk  func   0.388       0.387     0.041       0.040     0.8
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   -0.227      -0.227    -0.016      -0.016    0.2
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.566       0.566     0.148       0.148     0.1
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.343      -0.343    -0.057      -0.057    0.2
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   3.488       3.488     1.271       1.271     0.1
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.706       1.706     0.733       0.733     0.4
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.665       2.665     1.111       1.111     0.6
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  0.617       0.618     0.459       0.460     0.9
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.031       1.030     0.287       0.286     0.8
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.913       0.914     0.570       0.571     0.9
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.126       1.125     0.242       0.241     0.7
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.430       0.431     0.253       0.254     0.9
+BIST       mbist_sel[0]        setup                  core_clk  mbist  0.869       0.869     0.241       0.240     1.1
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.786       2.787     1.162       1.163     0.9
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.178       3.178     1.319       1.319     0.8
+scan       scan_en             hold                   core_clk  shift  -0.368      -0.368    -0.098      -0.097    0.9
+scan       scan_en             hold                   gyro_clk  shift  -2.016      -2.016    -0.835      -0.835    0.2
+scan       scan_en             setup                  core_clk  shift  5.986       5.985     2.350       2.349     0.7
+scan       scan_en             setup                  gyro_clk  shift  4.995       4.995     2.084       2.084     0.1
+scan       scan_in[0]          hold                   core_clk  shift  0.482       0.483     0.318       0.319     0.9
+scan       scan_in[0]          setup                  core_clk  shift  -0.085      -0.086    -0.154      -0.155    0.8
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.527      -0.527    -0.157      -0.157    0.2
+scan       scan_in[9]          setup                  gyro_clk  shift  0.906       0.923     0.309       0.323     16.3
+scan       scan_out[0]         clock to out, early    core_clk  shift  2.662       2.663     1.157       1.158     0.9
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.038       3.038     1.314       1.314     0.5
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.684       3.683     1.515       1.515     2.6
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.300       3.301     1.347       1.347     1.3
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  3.034       3.036     1.208       1.208     1.6
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.543       3.541     1.398       1.397     2.4
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.566       0.566     0.254       0.254     0.1
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.507       0.507     0.228       0.228     0.1
+reset      core_rst_n          setup                  core_clk  func   1.581       1.582     0.343       0.344     1.7
+reset      gyro_rst_n          setup                  gyro_clk  func   1.107       1.107     0.288       0.288     0.1
+clock      core_clk            clock tree, early      core_clk  func   1.617       1.617     0.753       0.754     0.8
+clock      core_clk            clock tree, late       core_clk  func   2.107       2.108     1.033       1.034     0.9
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.687       0.687     0.341       0.341     0.2
+clock      gyro_clk            clock tree, late       gyro_clk  func   0.782       0.782     0.390       0.390     0.2
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -240,17 +240,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r17: a mean of 1.940 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 55fefee (run r18), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the layout of commit f118e5a (run r21), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.727              1.897             2.080                1.698 to 2.080   1.697 and 2.079
-   core_clk  fast    0.782              0.864             0.947                0.777 to 0.945   0.776 and 0.947
-   gyro_clk  slow    0.748              0.792             0.836                none             0.747 and 0.835
-   gyro_clk  fast    0.363              0.389             0.412                none             0.363 and 0.411
+   core_clk  slow    1.640              1.804             2.108                1.617 to 1.991   1.617 and 2.107
+   core_clk  fast    0.759              0.831             1.034                0.754 to 0.915   0.753 and 1.033
+   gyro_clk  slow    0.687              0.729             0.782                none             0.687 and 0.782
+   gyro_clk  fast    0.341              0.365             0.390                none             0.341 and 0.390
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The models assume that the clock's edge at the block's pin is time zero of

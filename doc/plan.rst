@@ -638,8 +638,9 @@ outline stays frozen. The RTL changed after the freeze only for the gyro
 timeout and the review items that followed it (DR-20, DR-24, DR-27), the
 shared ``pose_projection`` module and the assertion monitors' start value,
 which left the count at 43,502 cells (commit 8d184ec). The placed cells
-and macros of the final layout take 52.1% of the core less the keep-out,
-within the half point that the floorplan check allows above 52%.
+and macros of the final layout, spare cells included, take 52.2% of the
+core less the keep-out, within the half point that the floorplan check
+allows above 52%.
 
 The die is a rectangle 1.6 times as wide as it is high. At RTL freeze its
 size is set so that utilization, standard cells without fill plus macros over
