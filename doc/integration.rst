@@ -495,7 +495,8 @@ mixes, places and reasons are given in the plan's section on spare cells.
    Item                 Value
    ===================  ======================================================
    Names                ``spare_gNN_KIND``, for example ``spare_g00_mux2``;
-                        ties ``spare_gNN_tieN``, with nets of the same name
+                        ties ``spare_gNN_tieN``, driving nets
+                        ``spare_gNN_lowN``
    Inputs               tied low by the group's ``sg13g2_tielo`` cells
    Outputs              open
    Flip-flops           ``sg13g2_sdfrbpq_1`` on the root clock, 78 on

@@ -165,7 +165,8 @@ proc root_clock {inst} {
 # Every input of a group is tied low by its own tie cells, at most
 # max_fanout pins each, and every output is left open. The gates are kept
 # out of repair by dont_touch. The flip-flops are not, since the clock tree
-# builder must take them as sinks.
+# builder must take them as sinks. A tie net takes another name than its
+# cell, since a Verilog netlist holds nets and cells in one name space.
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
 foreach mterm [$tie_master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT"} {
@@ -200,7 +201,7 @@ foreach group $groups {
         set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
         $inst setLocation {*}$location
         $inst setPlacementStatus FIRM
-        set net [odb::dbNet_create $block ${prefix}_tie$tie]
+        set net [odb::dbNet_create $block ${prefix}_low$tie]
         [$inst findITerm $tie_pin] connect $net
         foreach pin [lrange $tie_pins [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
             [$spare([lindex $pin 0]) findITerm [lindex $pin 1]] connect $net
