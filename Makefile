@@ -356,8 +356,8 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	    done; \
 	done
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
-	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r14_release_signoff.rst runs/r14_signoff.csv \
-	    --before r14 >$(TIMING_DIR)/against_r14.rst
+	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/signoff.csv \
+	    --before r21 >$(TIMING_DIR)/against_r21.rst
 	python3 scripts/path_groups.py $(TIMING_DIR) --out $(TIMING_DIR)/groups.rst
 signoff-scripts: timing-report
 

@@ -166,6 +166,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; ECO update 0
      - 0 router
      - 0.872
+   * - r21
+     - f118e5a
+     - whole sign-off from a clean clone; failed on the spare tie nets' names
+     - 1.064
+     - 0
+     - 0.104
+     - 0 edges; ECO update 0
+     - 0 router, 0 sign-off
+     - 0.872
+   * - r21
+     - 8dab0ca
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - 1.064
+     - 0
+     - 0.104
+     - 0 edges; ECO update 0
+     - 0 router, 0 sign-off
+     - 0.872
 
 Records
 -------
@@ -190,10 +208,12 @@ Records
 * `r18 <r18_models.rst>`_: timing models at the sign-off RC corners, derated in every arc
 * `r19 <r19_path_groups.rst>`_: worst setup and hold path of each path group and of the solver loop
 * `r20 <r20_spares_eco.rst>`_: spare cells, the ECO's incremental route and the memory-test hold repair
+* `r21 <r21_signoff.rst>`_: sign-off of release 1.0.1, and the failed attempt before it
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``, run r17. ``r14_signoff.csv`` keeps those of run r14, which
-``make timing-report`` compares a new layout against.
+``signoff run --record``, run r21, which ``make timing-report`` compares a
+new layout against. ``r17_signoff.csv`` and ``r14_signoff.csv`` keep those
+of runs r17 and r14.
 
 ``make timing-report``, which ``make signoff`` runs among the project's
 scripts, writes ``build/rsc_top/timing/groups.rst``: the worst path of each
