@@ -237,7 +237,7 @@ derates and so match the earliest and latest clock pin. Run
 ``make clock-table`` to print the table again from a new build. The clock
 tables of the run records come from sign-off, which times the clock pins
 behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
-they stand slightly higher (run r17: a mean of 1.940 ns for ``core_clk`` at
+they stand slightly higher (run r21: a mean of 1.850 ns for ``core_clk`` at
 the slow corner).
 
 .. Written by scripts/clock_table.py from the layout of commit f118e5a (run r21), func mode, clock transition 0.15 ns
@@ -477,10 +477,10 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured 4.0 mV on ``VDD`` and 2.2 mV on ``VSS`` inside the block at the
-workload's power of 63.05 mW, with the straps as ideal sources (run r14).
-It states the drop against its typical supply of 1.2 V (0.33%). Against
-1.08 V the drop is 0.37%, well inside the share of 10.8 mV.
+measured 3.6 mV on ``VDD`` and 3.1 mV on ``VSS`` inside the block at the
+workload's power of 63.36 mW, with the straps as ideal sources (run r21).
+It states the drop against its typical supply of 1.2 V (0.30%). Against
+1.08 V the drop is 0.33%, well inside the share of 10.8 mV.
 
 Spare cells
 -----------

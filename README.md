@@ -10,68 +10,69 @@ line buffers, for the camera SoC's top level.
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Final layout of run r14 (commit c4cab04), the same in run r17: Metal1 in grey, the Metal5 grid
-and wires in blue, the TopMetal1 straps in orange. The eight SRAMs stand in
-two strips with their pins facing the logic channel. The empty south-east
-corner is the chip's PLL.*
+*Final layout of run r21 (commit 8dab0ca): Metal1 in grey, the Metal5 grid
+and wires in blue, the TopMetal1 straps in orange, and the 81 spare cell
+groups marked in red. The eight SRAMs stand in two strips with their pins
+facing the logic channel. The empty south-east corner is the chip's PLL.*
 
 ## Status
 
-**Release 1.0** is commit d2cca15, tagged `v1.0` (runs r14 and r15,
-[runs/r14](runs/r14_release_signoff.rst), [runs/r15](runs/r15_release_bars.rst)).
-The commits after it leave the RTL, the constraints and the final layout as
-they were (final DEF sha256 6749ce1e), and add:
+**Release 1.0.1** is the commit tagged `v1.0.1`. Release 1.0 (tag `v1.0`,
+commit d2cca15) stays buildable from its tag. The RTL and the constraints
+are those of release 1.0. Release 1.0.1 adds:
 
-* in the interface, the exact edges at which each `tready` rises after a
-  reset, the outcome of a BIST read of the word written at the same edge,
-  and, in the integration notes, the scan capture sequence;
-* bench checks of those rules, and random start states for the core-reset
-  and gyro-reset runs;
-* probes bound into the RTL that count gyro fallbacks against the timeout
-  and check every register-file read port against a shadow copy;
-* a check of the ECO stage's incremental global route
-  ([runs/r16](runs/r16_eco_route.rst));
-* corrections of the documents where they disagreed with the runs.
+* spare cell groups for fixes in the metal layers alone: 81 groups, 756
+  cells, within about 150 um of every logic cell, with the spare
+  flip-flops on the root clocks (the plan's section on spare cells,
+  [runs/r20](runs/r20_spares_eco.rst));
+* an ECO stage whose incremental global route ends with no overflow and
+  stops on any, since its load repair now judges each driver by its own
+  limit ([runs/r20](runs/r20_spares_eco.rst));
+* a hold repair that leaves the port buffers alone and lets no delay cell
+  drive more than four loads ([runs/r20](runs/r20_spares_eco.rst));
+* timing models at sign-off's corners, slow from a max-RC SPEF and fast from
+  a min-RC SPEF, with the 5% derates in every arc, and both SPEFs in the
+  hand-off ([runs/r18](runs/r18_models.rst), the integration notes);
+* the worst setup and hold path of every path group and of the solver
+  loop, in every mode and corner, in each sign-off record from now on
+  ([runs/r19](runs/r19_path_groups.rst)).
 
-Commit 06cc5b8 holds all of them. From a clean clone of it with an empty
-`build/`, `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave
-**SIGNOFF PASS** with every script of the project passing, in 51 min 23 s (run r17,
-[runs/r17](runs/r17_signoff.rst)). Its recorded figures equal those of r14.
-CI (`make ci`) passes from a clean clone with an empty home folder in about
-7 minutes. Every figure below is from run r17. `signoff/pending` holds one
-row of the project's own, `eco_route_overflow` (see the open items), and the
-other weaknesses that remain are listed at the end.
+From a clean clone of commit 8dab0ca with an empty `build/`,
+`make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
+with every script of the project passing, in 55 min 30 s (run r21,
+[runs/r21](runs/r21_signoff.rst), which also compares every figure with run
+r17). The commits after 8dab0ca change documents and records only.
+CI (`make ci`) passes from a clean clone with an empty home folder in 452 s
+(commit 8dab0ca). `signoff/pending` is empty. The weaknesses that remain are
+listed at the end.
 
-| Target (specification) | Measured | Run (r17 at commit 06cc5b8) |
+| Target (specification) | Measured | Run (r21 at commit 8dab0ca) |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.941 ns (func, mbist), 2.911 ns (shift at 25 MHz, `scan_en` timed) | r17 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack 0.102 ns, every mode | r17 |
-| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r17 |
-| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r17 |
-| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r17, bench `workload` |
-| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late (probe: 0 fallbacks); after each stop the first fallback exactly 16,386 cycles after the FIFO last held a beat, the waiting row leaving 16,528 and 16,609 cycles after the last beat (16,384 to 16,650 allowed), `pixel_in_tready` low at most 17,374 cycles (bound 18,058) | r17, bench `counter_wrap`, `gyro_ahead_stop`, `make fallback-probe` |
-| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r17, bench `reset_gyro`, `make restart-probe` |
-| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer; no port takes a transfer in reset | all pass against the model; 101 `tready` rises after a release, each at the edge that the interface gives | r17, bench `reset_core`, `reset_gyro`, `reset_both` |
-| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` in every bench run; a probe against a shadow copy of the entries, 1.08 million port cycles in four runs, 0 errors, the old entry on each of 88 reads in the cycle of a write | r17, bench, `make regfile-probe` |
-| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run | r17, bench |
-| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,064 placed | r17, specification's size table |
-| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r17 |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% (the check allows half a point); sign-off's whole-core figure 49.0% | r17, `make final-floorplan-check` |
-| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r17, floorplan check |
-| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 4.0 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.33% of 1.2 V, 0.37% of 1.08 V) | r17 |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r17, `make topmetal2-check` |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r17, `make scan-shift` |
-| Global routing with no overflow before detailed routing | 0 tracks over capacity at both global routes of the flow; the ECO stage's incremental update 2 tracks over the adjusted capacity, with free tracks (open item) | r17, [runs/r16](runs/r16_eco_route.rst) |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r17 |
-| Coverage and mutants | lines 99.2%, branches 98.9%; 28 of 30 mutants caught, control 20 of 20 | r17 |
-| Equivalence of the final netlist with the RTL | proved by `make equiv-final` (2,600 points, the resampler included), with the reference's x values as don't-care; sign-off's own check leaves 377 of 22,597 points to random cycles | r17 |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.064 ns (func, mbist), 3.401 ns (shift at 25 MHz, `scan_en` timed) | r21 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack 0.104 ns, every mode | r21 |
+| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r21 |
+| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r21 |
+| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r21, bench `workload` |
+| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late (probe: 0 fallbacks); after each stop the first fallback exactly 16,386 cycles after the FIFO last held a beat | r21, bench `counter_wrap`, `gyro_ahead_stop`, `make fallback-probe` |
+| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r21, bench `reset_gyro`, `make restart-probe` |
+| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer; no port takes a transfer in reset | all pass against the model; 101 `tready` rises after a release, each at the edge that the interface gives | r21, bench `reset_core`, `reset_gyro`, `reset_both` |
+| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` in every bench run; a probe against a shadow copy of the entries, 0 errors | r21, bench, `make regfile-probe` |
+| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run; worst setup path of the loop's hops 1.511 ns at the slow corner | r21, bench, `make timing-report` |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,886 placed, 756 of them spare cells | r21, specification's size table |
+| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r21 |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.2%, spare cells included (the check allows up to 52.5%); sign-off's whole-core figure 49.1% | r21, `make final-floorplan-check` |
+| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r21, floorplan check |
+| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 3.6 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.30% of 1.2 V, 0.33% of 1.08 V) | r21 |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r21, `make topmetal2-check` |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r21, `make scan-shift` |
+| Global routing with no overflow before detailed routing | 0 tracks over capacity at the global-route stage's final route and at the ECO stage's incremental route | r21 |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r21 |
+| Coverage and mutants | lines 99.2%, branches 98.9%; 28 of 30 mutants caught, control 20 of 20 | r21 |
+| Equivalence of the final netlist with the RTL | proved by `make equiv-final` (2,600 points, the resampler included), with the reference's x values as don't-care; sign-off's own check leaves 368 of 22,597 points to random cycles | r21 |
+| Power of the workload | 63.36 mW, of which the spare cells take 0.34 mW | r21 |
 
 Every target of the specification and every locked limit in the table is
-met in run r17. One rule of the flow is not: the ECO stage's incremental
-global route starts its detailed route 2 tracks over the adjusted capacity.
-It stands in `signoff/pending` as `eco_route_overflow` with its figure and
-cause, and is open. The other open items are listed under "Open items and
-weaknesses" below.
+met in run r21.
 
 ## Documents
 
@@ -119,9 +120,12 @@ seen to fail once on a bad input:
 | TopMetal2 spacing beside wide lines (TM2.bR) | `scripts/check_topmetal2.py` | `make topmetal2-check` |
 | the final routed netlist equal to the RTL in full, resampler included | equivalence job in `tools/tools.mk`, `tools/check_x_reads.py` | `make equiv-final` |
 | array reads past the end unreachable after reset | `formal/index_bounds.sby` | `make index-bounds` |
-| no register that drives no functional logic, in the synthesized and final netlists | `scripts/dead_registers.py` | `make dead-registers` |
+| no register that drives no functional logic, in the synthesized and final netlists, spare flip-flops counted apart by name | `scripts/dead_registers.py` | `make dead-registers` |
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
-| the ECO's incremental global route: no edge without a free track (see open items) | `flow/eco.tcl` | `make final` |
+| the ECO's incremental global route: no edge over its capacity | `flow/eco.tcl` | `make final` |
+| no delay cell of the ECO's hold repair drives more than four loads | `eco/01_hold.tcl` | `make final` |
+| every logic cell within 150 um of a spare group (bins of 30 um) | `flow/spares.tcl` | `make final` |
+| worst setup and hold path of every path group and of the solver loop's hops, in every mode and corner; fails on a missing group, an unparsed line or a worst path outside every group | `flow/timing_report.tcl`, `scripts/path_groups.py` | `make timing-report` |
 | every capture flip-flop inside its region before the regions are dropped | `flow/eco.tcl` | `make final` |
 | the integrator restarts once per gyro reset | `tb/gyro_restart_probe.sv` | `make restart-probe` |
 | no fallback with the gyro on time or late within its limits, the first fallback of a stop exactly 16,386 cycles after the FIFO last held a beat | `tb/gyro_fallback_probe.sv` | `make fallback-probe` |
@@ -147,21 +151,13 @@ size table.
 
 ## Open items and weaknesses
 
-* **Margins against r10.** Setup slack fell from 1.111 to 0.941 ns, hold
-  slack from 0.126 to 0.102 ns, shift setup from 3.577 to 2.911 ns, and the
-  static drop rose from 0.5 to 4.0 mV (0.045% to 0.33%). The spread
-  placement that routes with no overflow needs a larger clock tree
-  (insertion delay +0.36 ns at the slow corner), and hold repair on the
-  memory-test ports and `scan_out` adds delay cells.
-  [runs/r14](runs/r14_release_signoff.rst) traces each figure to its paths.
-  Every figure stays within its limit.
-* **ECO route** (`signoff/pending`, `eco_route_overflow`). The ECO stage's incremental global route ends 2 tracks
-  over the adjusted capacity on two Metal4 edges above the south banks' pin
-  edge. Both edges have free tracks, and detailed routing ends with no
-  violation. More incremental rounds and a full route of every net in the
-  ECO stage each left one track over ([runs/r16](runs/r16_eco_route.rst)).
-  The stage stops only on an edge without a free track, a condition that a
-  run with Metal2 and Metal4 cut by 0.97 still did not trip.
+* **Margins.** Against release 1.0 (run r17), setup slack rose from 0.941
+  to 1.064 ns and hold slack from 0.102 to 0.104 ns, and the clock skew at
+  the registers rose from 0.164 to 0.291 ns at the slow corner: bank 5's
+  capture registers end a branch 0.1 ns after every other register. Against
+  r10 the clock tree is still larger (insertion delay 1.85 ns at the slow
+  corner), because the spread placement that routes with no overflow needs
+  it. [runs/r21](runs/r21_signoff.rst) explains each figure.
 * **Gyro streams outside the sender's limits.** The gyro timeout answers a
   stopped stream. A stream whose beats keep coming while its time lags the
   rows holds the rows and the input until gyro time covers them, without a
@@ -180,14 +176,14 @@ size table.
   mapper's offset mutant in `config_change` reaches its three-cycle spacing
   through output holds found by simulation, which a change of the output's
   latency could move.
-* **Equivalence.** Sign-off's RTL check leaves 377 of 22,597 compare points
+* **Equivalence.** Sign-off's RTL check leaves 368 of 22,597 compare points
   (the resampler's filtered pixels) to 20,000 random cycles. The project's
   `equiv-final` proves the final netlist equal to the RTL with the
   reference's x values as don't-care. Reads past an array's end are proved
   unreachable (`make index-bounds`). The reference's 19 other x constants,
   defaults of parallel choices, are not proved unobservable.
-* **Bench time.** The twelve runs took 46 s in run r17, with other runs on
-  the machine, and 34.5 s alone, against sign-off's guidance of 40 s.
+* **Bench time.** The twelve runs took 47 s in run r21, beside another
+  sign-off's DRC, against sign-off's guidance of 40 s (34.5 s alone in r17).
   `counter_wrap` alone runs 8.3 million cycles to reach the wrap of the
   running counts. In `make bench`, the simulator's random-start runs drop
   the design's assertions, which sign-off's Verilator runs keep.
@@ -198,13 +194,26 @@ size table.
 * **Timing models.** The models are written without a driving cell, so
   they stand slightly below sign-off's timing behind `sg13g2_buf_4`.
   Their minimum period, pulse width and falling-edge clock tree arcs are
-  not compared with the block's timing. The derates in their delay arcs are
-  applied to the written tables by `scripts/derate_model.py`, because the
-  router writes those arcs without them ([runs/r18](runs/r18_models.rst)).
+  not compared with the block's timing, nor ports other than the check's
+  sample ports. The derates in their delay arcs are applied to the written
+  tables by `scripts/derate_model.py`, because the router writes those arcs
+  without them ([runs/r18](runs/r18_models.rst)). The worst difference of
+  the model check, 16.3 ps on `scan_in[9]`, is near its 20 ps tolerance.
+  The SPEFs were not compared with sign-off's own extraction beyond the
+  total capacitance factor.
+* **Flow timing.** The layout stages and the ECO extract with the flow's via
+  resistances, a tenth of the technology LEF's, so their own slacks read
+  higher than sign-off's. The timing report by group reads the worst hold
+  path (`mbist_a_bm[15]` into bank 5) 4 ps below sign-off, and in run r19 it
+  read the hold of `scan_en` to `scan_out[9]` in shift mode at 0.066 ns,
+  below sign-off's worst hold of that layout (0.102 ns). Neither difference
+  is traced. In r21 that path reads 0.108 ns.
+* **Spare cells.** The spares are tied low and held out of the scan chains,
+  so a fix that uses a spare flip-flop must also give it a reset and, if it
+  is to be tested, a place on a chain. Whether a group holds the cells that
+  a given fix needs is not known until the fix.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), TopMetal2 over the block, and the drop of the
   chip's grid, which adds to the block's. The bench checks the edge at which
   `gyro_in_tready` rises after a core reset, not the 80 ns figure, which
   follows from it at the nominal clock periods.
-* The ECO's load repair also upsizes some large drivers whose own limit is
-  higher than the lowered one ([runs/r07](runs/r07_load_eco.rst)).
