@@ -24,8 +24,10 @@ the final routed database.
    ``rsc_top_maxrc.spef``         parasitics of the routed wires at max RC
    ``rsc_top_minrc.spef``         parasitics of the routed wires at min RC
    ``rsc_top_MODE.sdc``           constraints of each mode (func, mbist, shift)
-   ``rsc_top_MODE_slow.lib``      timing model of each mode at 1.08 V, 125 C
-   ``rsc_top_MODE_fast.lib``      timing model of each mode at 1.32 V, -40 C
+   ``models/rsc_top_MODE_slow``   timing model (``.lib``) of each mode at 1.08 V,
+                                  125 C
+   ``models/rsc_top_MODE_fast``   timing model (``.lib``) of each mode at 1.32 V,
+                                  -40 C
    ``rsc_top_models.txt``         which model serves which mode, and how they differ
    ``model_check.txt``            each model against static timing of the block
    =============================  ===================================================

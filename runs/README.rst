@@ -184,6 +184,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; ECO update 0
      - 0 router, 0 sign-off
      - 0.872
+   * - r22
+     - 6795879
+     - whole sign-off under the release bars, from a clean clone
+     - 1.064
+     - 0
+     - 0.104
+     - 0 edges; ECO update 0
+     - 0 router, 0 sign-off
+     - 0.872
 
 Records
 -------
@@ -209,6 +218,7 @@ Records
 * `r19 <r19_path_groups.rst>`_: worst setup and hold path of each path group and of the solver loop
 * `r20 <r20_spares_eco.rst>`_: spare cells, the ECO's incremental route and the memory-test hold repair
 * `r21 <r21_signoff.rst>`_: sign-off of release 1.0.1, and the failed attempt before it
+* `r22 <r22_release_bars.rst>`_: release 1.0.1 under the release bars
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r21, which ``make timing-report`` compares a

@@ -11,7 +11,8 @@ port the worst setup path of run r17. This record covers the five layout
 runs that decided the fixes, all with ``make final THREADS=4`` from the
 stitched placement of commit 75937d7 (the flow is unchanged up to there).
 The last one is the layout of commit f118e5a, which the sign-off run r21
-rebuilds.
+rebuilds at commit 8dab0ca with the spare tie nets renamed and no other
+change.
 
 Runs
 ----

@@ -17,7 +17,7 @@ facing the logic channel. The empty south-east corner is the chip's PLL.*
 
 ## Status
 
-**Release 1.0.1** is the commit tagged `v1.0.1`. Release 1.0 (tag `v1.0`,
+**Release 1.0.1** is commit 6795879, tagged `v1.0.1`. Release 1.0 (tag `v1.0`,
 commit d2cca15) stays buildable from its tag. The RTL and the constraints
 are those of release 1.0. Release 1.0.1 adds:
 
@@ -41,7 +41,10 @@ From a clean clone of commit 8dab0ca with an empty `build/`,
 `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
 with every script of the project passing, in 55 min 30 s (run r21,
 [runs/r21](runs/r21_signoff.rst), which also compares every figure with run
-r17). The commits after 8dab0ca change documents and records only.
+r17). The commits after 8dab0ca change documents and records only. The
+tagged commit passed again under sign-off's release bars, with every
+recorded figure equal to r21's, in 18 min 33 s (run r22,
+[runs/r22](runs/r22_release_bars.rst)).
 CI (`make ci`) passes from a clean clone with an empty home folder in 452 s
 (commit 8dab0ca). `signoff/pending` is empty. The weaknesses that remain are
 listed at the end.
