@@ -41,7 +41,8 @@ From a clean clone of commit 8dab0ca with an empty `build/`,
 `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
 with every script of the project passing, in 55 min 30 s (run r21,
 [runs/r21](runs/r21_signoff.rst), which also compares every figure with run
-r17). The commits after 8dab0ca change documents and records only. The
+r17). The commits after 8dab0ca change documents and records, and the run
+that `make timing-report` compares a layout with (now r21). The
 tagged commit passed again under sign-off's release bars, with every
 recorded figure equal to r21's, in 18 min 33 s (run r22,
 [runs/r22](runs/r22_release_bars.rst)).
