@@ -106,10 +106,10 @@ foreach area $row_areas {
     }
 }
 
-# Route, and read the overflow
-# The summary's last column is the overflow in tracks. A missing summary
-# stops the stage.
-proc route_overflow {args} {
+# Route, and stop on any edge over its capacity
+# The summary's last column is the overflow in tracks, which must be 0 before
+# detailed routing. A missing summary stops the stage too.
+proc route_without_overflow {args} {
     utl::teeStringBegin
     global_route -verbose -congestion_iterations $::congestion_rounds {*}$args
     set output [utl::teeStringEnd]
@@ -118,20 +118,14 @@ proc route_overflow {args} {
         error "global route: no congestion summary after global_route $args"
     }
     puts "global route: overflow $overflow tracks"
-    set ::route_output $output
-    return $overflow
+    if {$overflow > 0} {
+        error "global route: $overflow tracks over capacity, listed in $::env(STAGE_CONGESTION)"
+    }
 }
 
-# Route for the repairs' wire estimates
-# This route only gives the repairs their wires, and the stage routes again
-# in full after them, so a few tracks over the adjusted capacity on edges
-# that still have free tracks are let stand here. An edge without a free
-# track stops the stage.
+# Route and judge congestion
 file delete $::env(STAGE_CONGESTION)
-set overflow [route_overflow -congestion_report_file $::env(STAGE_CONGESTION)]
-if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $::route_output]} {
-    error "global route: $overflow tracks over capacity with edges short of tracks, listed in $::env(STAGE_CONGESTION)"
-}
+route_without_overflow -congestion_report_file $::env(STAGE_CONGESTION)
 estimate_parasitics -global_routing
 
 # Repair what the routes broke
@@ -142,12 +136,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Route again in full, and stop on any edge over its capacity
-# An incremental update gives up a few tracks short of no overflow. The
-# overflow must be 0 before detailed routing.
-if {[route_overflow -congestion_report_file $::env(STAGE_CONGESTION)] > 0} {
-    error "global route: tracks over capacity, listed in $::env(STAGE_CONGESTION)"
-}
+# Route again in full, since an incremental update gives up a few tracks
+# short of no overflow
+route_without_overflow -congestion_report_file $::env(STAGE_CONGESTION)
 
 # Protect the gates against antenna charge before the detailed route
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
