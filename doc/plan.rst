@@ -805,12 +805,11 @@ columns there. The
 placement density of 0.42 spreads the cells over the channel, which has
 room to spare.
 
-Global routing must end with no gcell edge over its capacity after the
-repairs that follow it. That second route is a full one, with 150 rounds of
-rip-up, because an incremental update stopped a track short. The first
-route only gives the repairs their wire estimates, so it may end a few
-tracks over the adjusted capacity on edges that still have free tracks. The
-stage stops otherwise, so that detailed routing never starts from overflow.
+Global routing must end with no gcell edge over its capacity, both before
+and after the repairs that follow it. The second route is a full one, with
+150 rounds of rip-up, because an incremental update stopped a track short.
+The stage stops otherwise, so that detailed routing never starts from
+overflow.
 
 The ECO stage's incremental global route must also end with no edge over its
 capacity. Its edits are kept few for that reason. The load repair judges each

@@ -118,16 +118,20 @@ nets::
 The ECO stage now stops on any overflow, like the global-route stage, and
 ``eco_route_overflow`` is gone from ``signoff/pending``. The global-route
 stage's repairs also keep a 20% capacitance margin. Its first route ended
-1 track over in run c and in run d, on an edge with free tracks. That route
-only gives the repairs their wire estimates, and the stage routes in full
-again after the repairs, so it may now end there. The final route must end
-at 0, and did.
+1 track over in run c and in run d, on an edge with free tracks, and from
+run d on the stage let that first route end there, since it only gives the
+repairs their wire estimates. In run e and in the release's layout the first
+route ends at 0, so commit c93519d restored the stage's rule
+that both routes end with no overflow; the layout it builds is the same
+byte for byte (final DEF sha256 a16f2902).
 
 Memory-test hold repair
 -----------------------
 
 Port buffers are now kept out of hold repair beside the drivers of long
-wires, and the ECO stops if any delay cell drives more than 4 loads. In run
+wires, and the ECO stops if any delay cell drives more than 4 loads. With
+that bound set to 0 for a trial the stage stopped as it should (``eco: 245
+delay cells drive more than 0 loads``). In run
 e the hold repair on extracted wires found 51 endpoints and inserted 286
 cells, and resized 58. The final layout has 246 delay cells, against 316 in
 r17, and none drives more than 4 loads. The port buffer of ``mbist_a_men``

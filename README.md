@@ -42,7 +42,11 @@ From a clean clone of commit 8dab0ca with an empty `build/`,
 with every script of the project passing, in 55 min 30 s (run r21,
 [runs/r21](runs/r21_signoff.rst), which also compares every figure with run
 r17). The commits after 8dab0ca change documents and records, and the run
-that `make timing-report` compares a layout with (now r21). The
+that `make timing-report` compares a layout with (now r21). After the tag,
+commit c93519d restored the global-route stage's stop on any overflow at
+its first route, which release 1.0.1 had let end on edges with free
+tracks; its layout is the same byte for byte (final DEF sha256 a16f2902),
+and no sign-off ran on it. The
 tagged commit passed again under sign-off's release bars, with every
 recorded figure equal to r21's, in 18 min 33 s (run r22,
 [runs/r22](runs/r22_release_bars.rst)).
@@ -128,7 +132,6 @@ seen to fail once on a bad input:
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
 | the ECO's incremental global route: no edge over its capacity | `flow/eco.tcl` | `make final` |
 | no delay cell of the ECO's hold repair drives more than four loads | `eco/01_hold.tcl` | `make final` |
-| every logic cell within 150 um of a spare group (bins of 30 um) | `flow/spares.tcl` | `make final` |
 | worst setup and hold path of every path group and of the solver loop's hops, in every mode and corner; fails on a missing group, an unparsed line or a worst path outside every group | `flow/timing_report.tcl`, `scripts/path_groups.py` | `make timing-report` |
 | every capture flip-flop inside its region before the regions are dropped | `flow/eco.tcl` | `make final` |
 | the integrator restarts once per gyro reset | `tb/gyro_restart_probe.sv` | `make restart-probe` |
