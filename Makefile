@@ -82,6 +82,7 @@ all: synth layout views equiv
 include flow/flow.mk
 include tools/tools.mk
 include tools/sim.mk
+include eco/gyro_lag/eco.mk
 export FLOORPLAN_ODB SCAN_ODB PLACE_ODB PLACE_DEF PLACE_NETLIST CTS_ODB ROUTE_ODB FINAL_ODB FINAL_DEF FINAL_GDS
 
 .PHONY: rtl-lint bench synth floorplan scan place cts route final layout views equiv
