@@ -51,11 +51,14 @@ $(LINT_CELLS): tools/cell_stubs.py
 # netlist may give any value there, so the job takes an x as a free choice.
 EQUIV_WORK = $(realpath build)/$(EQUIV_DIR:build/%=%)
 
+# EQUIV_RTL_FILES can name a patched copy of the RTL, with EQUIV_DIR.
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+
 $(EQUIV_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v.sha256
 	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	    --remove-port scan_out --findings $@.findings --threads $(THREADS) -o $@ $(RTL_FILES)
+	    --remove-port scan_out --findings $@.findings --threads $(THREADS) -o $@ $(EQUIV_RTL_FILES)
 
-$(EQUIV_DIR)/in/ref.v.sha256: design.json $(RTL_FILES) FORCE
+$(EQUIV_DIR)/in/ref.v.sha256: design.json $(EQUIV_RTL_FILES) FORCE
 	$(content_stamp)
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/in/net.v.sha256
@@ -117,9 +120,17 @@ equiv: $(EQUIV_DIR)/equiv.pass
 # are dropped, and the antenna diodes only load their nets. The budget of
 # 30 minutes at 4 threads covers a job that now takes about 90 s. A run
 # that ends without an answer exits 2, which fails the rule.
-EQUIV_FINAL_DIR  = $(BUILD)/equiv_final
+# EQUIV_FINAL_NETLIST can name another routed netlist, such as an ECO's,
+# with EQUIV_DIR and EQUIV_RTL_FILES for its RTL, EQUIV_FINAL_SYNTH for the
+# synthesis whose stages (EQUIV_FINAL_STAGES) guide the proof, and
+# X_READS_LIST for its reads past an array's end.
+EQUIV_FINAL_DIR  ?= $(BUILD)/equiv_final
 EQUIV_FINAL_WORK = $(realpath build)/$(EQUIV_FINAL_DIR:build/%=%)
 EQUIV_FINAL_BUDGET = 1800
+EQUIV_FINAL_NETLIST ?= $(FINAL_NETLIST)
+EQUIV_FINAL_SYNTH ?= $(SYNTH_NETLIST)
+EQUIV_FINAL_STAGES ?= $(SYNTH_DIR)/stages
+X_READS_LIST ?= formal/index_bounds.reads
 
 $(EQUIV_FINAL_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v
 	mkdir -p $(@D)
@@ -128,11 +139,11 @@ $(EQUIV_FINAL_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v
 	cp $< $@
 
 $(EQUIV_FINAL_DIR)/in/net.v: $(EQUIV_FINAL_DIR)/in/net.v.sha256
-	python3 tools/strip_ports.py --port scan_out $(FINAL_NETLIST) $@
+	python3 tools/strip_ports.py --port scan_out $(EQUIV_FINAL_NETLIST) $@
 	rm -rf $(@D)/stages
-	cp -r $(SYNTH_DIR)/stages $(@D)/stages
+	cp -r $(EQUIV_FINAL_STAGES) $(@D)/stages
 
-$(EQUIV_FINAL_DIR)/in/net.v.sha256: $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/strip_ports.py FORCE
+$(EQUIV_FINAL_DIR)/in/net.v.sha256: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_SYNTH) tools/strip_ports.py FORCE
 	$(content_stamp)
 
 $(EQUIV_FINAL_DIR)/job.yaml: $(EQUIV_FINAL_DIR)/job.yaml.sha256
@@ -144,7 +155,7 @@ $(EQUIV_FINAL_DIR)/job.yaml.sha256: tools/tools.mk FORCE
 # Print the counts of the report, which a pass leaves beside the log
 $(EQUIV_FINAL_DIR)/equiv.pass: $(EQUIV_FINAL_DIR)/equiv.pass.sha256
 	rm -f $@
-	@echo "equiv-final: proving $(FINAL_NETLIST) against the RTL, budget $(EQUIV_FINAL_BUDGET) s"
+	@echo "equiv-final: proving $(EQUIV_FINAL_NETLIST) against the RTL, budget $(EQUIV_FINAL_BUDGET) s"
 	cd $(EQUIV_FINAL_WORK) && $(EQUIV_RUN) job.yaml
 	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    print("equiv-final: %s, %d compare points, %d registers against %d, %.0f s" % (r["verdict"], \
@@ -160,9 +171,9 @@ $(EQUIV_FINAL_DIR)/equiv.pass.sha256: $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_
 # The job lets an x of the reference take any value. Each read past an end
 # that the reference reports has to be one whose bound formal/ proves after
 # reset, so that a new read fails here until a proof covers it.
-$(EQUIV_FINAL_DIR)/x_reads.pass: $(EQUIV_FINAL_DIR)/in/ref.v formal/index_bounds.reads tools/check_x_reads.py
+$(EQUIV_FINAL_DIR)/x_reads.pass: $(EQUIV_FINAL_DIR)/in/ref.v $(X_READS_LIST) tools/check_x_reads.py
 	rm -f $@
-	python3 tools/check_x_reads.py $<.findings formal/index_bounds.reads
+	python3 tools/check_x_reads.py $<.findings $(X_READS_LIST)
 	touch $@
 
 .PHONY: equiv-final
