@@ -222,10 +222,26 @@ class Netlist:
 
 # Simulation by random signatures
 
+# A third of the samples sets each bit with a probability of about 1/8, a
+# third with 7/8 and a third with 1/2, so that states such as a counter at
+# its limit, with one bit set, come up often enough.
+SPARSE = int("001" * (WIDTH // 3) + "0" * (WIDTH % 3), 2)
+DENSE = SPARSE << 1
+EVEN = MASK & ~SPARSE & ~DENSE
+
+
+def sample():
+    bits = [random.getrandbits(WIDTH) for _ in range(7)]
+    sparse = bits[0] & bits[1] & bits[2]
+    dense = bits[3] | bits[4] | bits[5]
+    return (sparse & SPARSE) | (dense & DENSE) | (bits[6] & EVEN)
+
+
 class Signatures:
     """Net values over WIDTH random samples of inputs and register states."""
 
-    def __init__(self, netlist, variables, held):
+    def __init__(self, netlist, variables, held, aliases=None):
+        self.aliases = aliases or {}
         self.netlist = netlist
         self.value = {}
         self.variables = variables
@@ -244,8 +260,9 @@ class Signatures:
             self.evaluate(name, self.value)
 
     def variable(self, key):
+        key = self.aliases.get(key, key)
         if key not in self.variables:
-            self.variables[key] = random.getrandbits(WIDTH)
+            self.variables[key] = sample()
         return self.variables[key]
 
     def pin_values(self, name, values):
@@ -1034,6 +1051,105 @@ def assign(arguments):
     print(f"eco_patch: {len(chosen)} spares used, {len(connect)} connections, {len(new_nets)} new nets")
 
 
+def verilog_name(name):
+    name = name.replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def apply(arguments):
+    """Write the released netlist with the edits made, for a proof before layout."""
+    edits = json.loads(Path(arguments.edits).read_text())
+    text = Path(arguments.base).read_text()
+    changes = defaultdict(dict)
+    for instance, pin, net in edits["connect"]:
+        changes[instance.replace("\\", "")][pin] = verilog_name(net)
+    statements = text.split(";")
+    done = set()
+    for index, statement in enumerate(statements):
+        match = re.match(rf"\s*({NAME})\s+({NAME})\s*\(", statement)
+        if not match:
+            continue
+        instance = clean(match.group(2))
+        if instance not in changes:
+            continue
+        for pin, net in changes[instance].items():
+            pattern = re.compile(rf"\.{pin}\(\s*(?:\\\S+\s|[^()\s]+)\s*\)")
+            if pattern.search(statement):
+                statement = pattern.sub(lambda _: f".{pin}({net})", statement, count=1)
+            else:
+                statement = statement.rstrip()[:-1] + f",\n    .{pin}({net}))"
+        statements[index] = statement
+        done.add(instance)
+    missing = set(changes) - done
+    if missing:
+        raise SystemExit(f"eco_patch: no instance {sorted(missing)[0]} in {arguments.base}")
+    text = ";".join(statements)
+    header = text.index(";", text.index("module")) + 1
+    wires = "".join(f"\n wire {verilog_name(net)};" for net in edits["nets"])
+    Path(arguments.out).write_text(text[:header] + wires + text[header:])
+    print(f"eco_patch: {len(done)} instances rewired, {len(edits['nets'])} nets added, wrote {arguments.out}")
+
+
+def verify(arguments):
+    """Compare the edited netlist with the changed one by random simulation."""
+    random.seed(2)
+    cells = Cells(arguments.liberty)
+    edited = Netlist(arguments.edited, cells)
+    changed = Netlist(arguments.changed, cells)
+    edits = json.loads(Path(arguments.edits).read_text())
+    record = json.loads(Path(arguments.record).read_text())
+    mapped = Netlist(arguments.mapped, cells)
+    aliases = {}
+    for name, spare in edits["spares"].items():
+        cell, pins = mapped.instances[name]
+        if cell in cells.state:
+            register = record["registers"][pins["Q"][0]]
+            aliases[("state", spare)] = ("state", register)
+    variables = {}
+    held = {net: 0 for net in edited.inputs if net not in changed.inputs or net.startswith("scan_")}
+    edited_points = Signatures(edited, variables, held, aliases).points()
+    changed_points = Signatures(changed, variables, held).points()
+    renamed = {("state", register): ("state", spare) for (_, spare), (_, register) in aliases.items()}
+    differing = []
+    for point, value in changed_points.items():
+        other = renamed.get(point, point)
+        if other not in edited_points:
+            raise SystemExit(f"eco_patch: {point} of the changed netlist is missing in the edited one")
+        if edited_points[other] != value:
+            differing.append(point)
+    for point in differing[:20]:
+        print(f"eco_patch:   differs {point}")
+    print(f"eco_patch: {len(changed_points)} compare points, {len(differing)} differ over {WIDTH} random states")
+    if differing:
+        raise SystemExit(1)
+
+
+def rename(arguments):
+    """Name each spare flip-flop of the patch after the RTL register it holds."""
+    edits = json.loads(Path(arguments.edits).read_text())
+    record = json.loads(Path(arguments.record).read_text())
+    cells = Cells(arguments.liberty)
+    mapped = Netlist(arguments.mapped, cells)
+    text = Path(arguments.netlist).read_text()
+    for name, spare in edits["spares"].items():
+        cell, pins = mapped.instances[name]
+        if cell not in cells.state:
+            continue
+        register = record["registers"][pins["Q"][0]]
+        pattern = re.compile(rf"(\s){re.escape(spare)}(\s*\()")
+        text, count = pattern.subn(lambda match: f"{match.group(1)}{verilog_name(register)}{match.group(2)}", text)
+        if count != 1:
+            raise SystemExit(f"eco_patch: {spare} found {count} times in {arguments.netlist}")
+
+        # Its output net takes the register's name too, as the others have
+        output = [net for instance, pin, net in edits["connect"] if instance == spare and pin == "Q"][0]
+        wire_name = register.split("$")[0]
+        text, count = re.subn(rf"(?<![A-Za-z0-9_$\\]){re.escape(output)}(?![A-Za-z0-9_$])",
+                              lambda _: verilog_name(wire_name), text)
+        print(f"eco_patch: {spare} named {register}, its output {wire_name} ({count} places), for the proof")
+    Path(arguments.out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1055,11 +1171,35 @@ def main():
     placing.add_argument("--name", required=True, help="name of the change, for new nets")
     placing.add_argument("--edits", required=True, help="JSON of the connections to write")
     placing.add_argument("--table", required=True, help="table of the spares used")
+    applying = commands.add_parser("apply", help="write the netlist with the edits made")
+    applying.add_argument("--base", required=True)
+    applying.add_argument("--edits", required=True)
+    applying.add_argument("--out", required=True)
+    checking = commands.add_parser("verify", help="compare the edited netlist with the changed one")
+    checking.add_argument("--edited", required=True)
+    checking.add_argument("--changed", required=True)
+    checking.add_argument("--edits", required=True)
+    checking.add_argument("--record", required=True)
+    checking.add_argument("--mapped", required=True)
+    checking.add_argument("--liberty", required=True, nargs="+")
+    naming = commands.add_parser("rename", help="name the patch's spare flip-flops after their registers")
+    naming.add_argument("--netlist", required=True)
+    naming.add_argument("--edits", required=True)
+    naming.add_argument("--record", required=True)
+    naming.add_argument("--mapped", required=True)
+    naming.add_argument("--liberty", required=True, nargs="+")
+    naming.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    if arguments.command == "find":
+    if arguments.command == "rename":
+        rename(arguments)
+    elif arguments.command == "verify":
+        verify(arguments)
+    elif arguments.command == "find":
         find(arguments)
-    else:
+    elif arguments.command == "assign":
         assign(arguments)
+    else:
+        apply(arguments)
 
 
 if __name__ == "__main__":

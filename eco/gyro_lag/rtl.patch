@@ -25,7 +25,7 @@
  
    logic        issue_tag;
    logic [9:0]  issue_v;
-@@ -226,15 +235,46 @@
+@@ -226,15 +235,48 @@
      end
    end
  
@@ -37,18 +37,20 @@
 +  assign lag_wait = info_ready && !poses_ready && group_open && (!input_ready || !input_in_frame);
 +
 +  // Note the first beat of each lag wait
-+  // After a lag wait has run out the note stays until the integrator's beat
-+  // covers its group again, so that a lasting lag falls back at once. The
-+  // count stops at the timeout, so its top bit alone marks it.
++  // Once the count has run out the note stays, within lag waits and between
++  // them, until the integrator's beat covers its group again, so that a
++  // lasting lag falls back at once. The count stops at the timeout, so its
++  // top bit alone marks it.
 +  assign wait_over = gyro_wait_count[14];
 +
    always_ff @(posedge core_clk) begin
 -    if (core_reset || gyro_beat_valid) begin
 +    if (core_reset) begin
 +      lag_beat_seen <= 1'b0;
++    end else if (wait_over) begin
++      lag_beat_seen <= !group_covered && (lag_beat_seen || (lag_wait && gyro_beat_valid));
 +    end else begin
-+      lag_beat_seen <= (lag_wait && (lag_beat_seen || gyro_beat_valid))
-+                       || (lag_beat_seen && wait_over && !group_covered);
++      lag_beat_seen <= lag_wait && (lag_beat_seen || gyro_beat_valid);
 +    end
 +  end
 +
@@ -74,7 +76,7 @@
    // Let a pose that the next row waits for fall back after the gyro timeout
    // Hold the flag low in the cycle after a pose write, because poses_ready
    // does not count that pose yet and the integrator would extrapolate the
-@@ -277,12 +317,12 @@
+@@ -277,12 +319,12 @@
        && (rows_in_flight != 2'd2 || $signed(groups_written - 15'(ENTRIES) - flight_lo_second[15:1]) < 0));
  
  `ifndef SYNTHESIS
