@@ -103,10 +103,10 @@ index 232f249..71a0e81 100644
        "reset_both":      run_core_resets(1'b1);
        "reset_gyro": begin
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 4da7119..d923d8b 100644
+index 4da7119..218f1bb 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -918,6 +918,251 @@ def frame_offset(case, index):
+@@ -918,6 +918,254 @@ def frame_offset(case, index):
  CASES += [case_gyro_restart_mid_frame, case_gyro_reset_held]
  
  
@@ -242,13 +242,16 @@ index 4da7119..d923d8b 100644
 +
 +
 +def case_gyro_lag_still():
-+    """The sender's time stands still from group 10 of frame 1 on: it repeats
++    """The sender's time stands still from group 13 of frame 1 on: it repeats
 +    one beat of delta 0 for as long as the FIFO takes it, so the FIFO stays
-+    full while the rows wait. Groups 10 to 15 fall back under the bound, and
-+    each fallback meets a beat offered in the same cycle."""
++    full while the rows wait. The row that waits for group 13 has its window
++    start at row 5, so the input takes the whole frame and then lies between
++    frames with pixel_in_tready high, and only that makes the wait a lag
++    wait. Groups 13 to 15 fall back, each meeting a beat offered in the same
++    cycle."""
 +    case = Case("gyro_lag_still", 24)
 +    _, second = lag_frames(case)
-+    still_from = group_time(second, 10) - 128
++    still_from = group_time(second, 13) - 128
 +    steady = (2400, -1800, 900)
 +    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
 +    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
@@ -259,7 +262,7 @@ index 4da7119..d923d8b 100644
 +    case.gyro.append((*steady, 0))
 +    case.gates.append((on_time_gate(case, still_from + 256), 0, 1))
 +    honest = case.gyro[:-1] + alternating(case.rng, 8192, 3000, 300, [256])
-+    finish_lag_case(case, 10, honest)
++    finish_lag_case(case, 13, honest)
 +    case.collisions = (1, 0)
 +    return case
 +
@@ -358,7 +361,7 @@ index 4da7119..d923d8b 100644
  # Checks of the generated stimulus
  
  def beat_ends(beats):
-@@ -1320,6 +1565,8 @@ def main():
+@@ -1320,6 +1568,8 @@ def main():
              continue
          print(f"generating {case.name}", flush=True)
          writer = generate_restart if hasattr(case, "streams") else generate
@@ -369,10 +372,10 @@ index 4da7119..d923d8b 100644
              for key in ("left_clamps", "right_clamps", "row_top_clamps",
 diff --git a/tb/gyro_lag_probe.sv b/tb/gyro_lag_probe.sv
 new file mode 100644
-index 0000000..91b1d16
+index 0000000..140fda4
 --- /dev/null
 +++ b/tb/gyro_lag_probe.sv
-@@ -0,0 +1,246 @@
+@@ -0,0 +1,280 @@
 +// Gyro lag probe
 +
 +module gyro_lag_probe (
@@ -387,6 +390,7 @@ index 0000000..91b1d16
 +  input logic pose_write,
 +  input logic integrator_waits,
 +  input logic integrator_computes,
++  input logic group_covered,
 +  input logic output_beat
 +);
 +  timeunit 1ns;
@@ -395,6 +399,7 @@ index 0000000..91b1d16
 +  localparam int LagBound = 16386;
 +  localparam int FormingCycles = 15;
 +  localparam int WriteGap = 2;
++  localparam int AtOnceLimit = 1000;
 +
 +  logic [31:0] lag_word [4];
 +  int  expected_groups = -1;
@@ -431,6 +436,12 @@ index 0000000..91b1d16
 +  int  held_collisions = 0;
 +  int  taken_collisions = 0;
 +  bit  expect_compute = 1'b0;
++
++  // Waits of poses after a lag fallback, until a beat covers a group again
++  bit  after_lag = 1'b0;
++  int  pose_wait_start = -1;
++  int  longest_after_lag = 0;
++  int  poses_after_lag = 0;
 +
 +  // Output rate
 +  int  output_beats = 0;
@@ -472,6 +483,8 @@ index 0000000..91b1d16
 +    cycle++;
 +    if (core_reset === 1'b1) begin
 +      armed = 1'b1;
++      after_lag = 1'b0;
++      pose_wait_start = -1;
 +      in_lag = 1'b0;
 +      in_row_wait = 1'b0;
 +      lag_beat_seen = 1'b0;
@@ -496,6 +509,8 @@ index 0000000..91b1d16
 +        lag_start = cycle;
 +        lag_reference = last_beat;
 +        lag_deadline = lag_reference + LagBound + FormingCycles;
++        if (lag_deadline < cycle + WriteGap + FormingCycles)
++          lag_deadline = cycle + WriteGap + FormingCycles;
 +        writes_in_lag = 0;
 +        lag_waits++;
 +        row_lag_waits++;
@@ -521,9 +536,28 @@ index 0000000..91b1d16
 +      end
 +      if (pose_fallback && integrator_waits && !beat_taken) begin
 +        fallbacks++;
-+        if (in_lag)
++        if (in_lag) begin
 +          lag_fallbacks++;
++          after_lag = 1'b1;
++        end
 +      end
++
++      // Time each pose that the next row waits for after a lag fallback
++      if (after_lag && row_waits && pose_wait_start < 0)
++        pose_wait_start = cycle;
++      if (pose_wait_start >= 0 && cycle - pose_wait_start == AtOnceLimit + 1)
++        fail($sformatf("after a lag fallback a pose waited over %0d cycles from cycle %0d", AtOnceLimit,
++                       pose_wait_start));
++      if (pose_wait_start >= 0 && (pose_write || !row_waits)) begin
++        if (pose_write) begin
++          poses_after_lag++;
++          if (cycle - pose_wait_start > longest_after_lag)
++            longest_after_lag = cycle - pose_wait_start;
++        end
++        pose_wait_start = -1;
++      end
++      if (group_covered)
++        after_lag = 1'b0;
 +
 +      // Check each pose write against the bound
 +      if (in_lag && pose_write) begin
@@ -595,6 +629,8 @@ index 0000000..91b1d16
 +             lag_waits, longest_lag, longest_to_write, LagBound + FormingCycles, most_lag_waits, longest_row_wait);
 +    $display("lag probe: %0d fallbacks, %0d in lag waits, %0d beats held and %0d taken at the flag",
 +             fallbacks, lag_fallbacks, held_collisions, taken_collisions);
++    $display("lag probe: after a lag fallback, %0d poses waited for, longest wait %0d cycles",
++             poses_after_lag, longest_after_lag);
 +    $display("lag probe: %0d output beats in %0d cycles, %0.4f pixels per cycle, %0d errors",
 +             output_beats, last_output - first_output + 1,
 +             real'(output_beats) / real'(last_output - first_output + 1), errors);
@@ -617,5 +653,6 @@ index 0000000..91b1d16
 +                        && u_gyro_integrator.group_allowed && !u_gyro_integrator.beat_covers
 +                        && !u_gyro_integrator.old_base),
 +  .integrator_computes (u_gyro_integrator.state == u_gyro_integrator.COMPUTE),
++  .group_covered       (u_gyro_integrator.state == u_gyro_integrator.CHECK && u_gyro_integrator.beat_covers),
 +  .output_beat         (pixel_out_tvalid && pixel_out_tready)
 +);
