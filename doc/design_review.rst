@@ -196,8 +196,8 @@ beats of delta 65,535.
    * - DR-25
      - A stream whose beats keep coming but whose time lags the rows holds the input without bound: a ``frame_period`` that drifts between separate crystals, samples dropped while the FIFO is full between frames, a stop longer than 65,535 time units, or beats of delta 0.
      - medium
-     - Stated as rules for the sender: gyro time follows real time across backpressure, gaps are sent as beats of at most 65,535 units, and a packet comes with every frame where the clocks are separate. The block bounds no such wait, and the README lists it as a weakness.
-     - not tested: a sender outside the rules
+     - Fixed in release 1.1, which falls back after the gyro timeout in a lag wait, where only the first beat clears the count (see `Release 1.1 rule`_). Release 1.0.1 states rules for the sender (gyro time follows real time across backpressure, gaps are sent as beats of at most 65,535 units, and a packet comes with every frame where the clocks are separate) and bounds no such wait.
+     - release 1.1 bench runs ``gyro_lag_*`` and the lag probe, see `Release 1.1 rule`_ (RUNS-PENDING)
    * - DR-26
      - A core reset alone drops the FIFO's beats and restarts gyro time, but the sender's count runs on, so ``frame_start`` of the next packet lies on another time base.
      - medium
@@ -243,3 +243,53 @@ beats of delta 65,535.
      - low
      - Fixed with this round.
      - read again after the change
+
+Release 1.1 rule
+----------------
+
+Release 1.1 bounds the wait for a lagging gyro stream (DR-25) with a change
+of the gyro wait counter's clear, one new register and a hold on the
+integrator's beat, made on the spare cells of release 1.0.1. A reviewer who
+had no part in the rule read it before the RTL was written, and showed each
+fault below with a worked case. The specification carries the fixes and
+states the timing that DR-36 leaves. The reviewer also corrected the cycles
+of a group that takes a beat (17, not about 12), and found the rest sound:
+the timeout table's argument for lag waits, the frame-slot holds, the input
+between frames and during configuration packets, the first frame after a
+reset, a gyro reset during a lag wait, and that no beat is counted twice or
+lost.
+
+.. list-table:: Faults found in the release 1.1 rule
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - A sender within the rules, even one running ahead, fell back during a long output stall. At ENTRIES = 12 and W = 1024, with beats on time at 50 kHz and the FIFO full, ``pixel_out_tready`` held low for about 200 us let the input fill to its limit. The lag wait began with a beat in the FIFO, after which the full FIFO no longer cleared the count. For an odd next row with two rows in flight, the last pose that the row needs is the first group that the integrator may not write, so it fell back once row ``v - 2`` retired, while covering beats sat in the FIFO.
+     - high
+     - Fixed. A lag wait also needs the integrator to be allowed to write its current group. Such a group starts at least two rows before the row that the input would write next, so its first row has been read.
+     - release 1.1 bench run ``gyro_lag_*`` with a long output stall and the gyro ahead, no fallback (RUNS-PENDING)
+   * - DR-36
+     - The stopped-stream timing changed. Where the last beat is a lag wait's first beat, at ``f``, and a row retires at ``f + 16,000``, the count restarts and the fallback starts at about ``f + 32,390``, against ``f + 16,386`` in release 1.0.1. A gyro reset held through a lag wait does the same. With beats at ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait, the fallback starts at ``f + 16,386``, against ``f + 26,386``.
+     - medium
+     - None in the logic. A second 15-bit counter would keep the timing of release 1.0.1 at about 15 flip-flops and 30 gates, and the change keeps one counter. The specification states both cases, and the interface restates the bound of DR-29.
+     - ``make fallback-probe`` on the release 1.1 RTL, with the cycle counts of release 1.0.1, and a release 1.1 bench run that stops the stream inside a lag wait (RUNS-PENDING)
+   * - DR-37
+     - Under a lasting lag, each lag wait's first beat and every beat at a row boundary started a new count of 16,384, so each group took about 164 us. The input ran at about an eighth of the sensor's rate, which a sensor without a frame buffer cannot take.
+     - medium
+     - Fixed. After a lag wait has run out, ``lag_beat_seen`` stays set until, outside a lag wait, the integrator's beat covers its group again. Meanwhile no beat clears the count, so every pose that the next row waits for falls back at once.
+     - release 1.1 bench run ``gyro_lag_*`` with a lasting lag, which measures the input's rate, and its return to normal timing (RUNS-PENDING)
+   * - DR-38
+     - The draft said that a waiting row saw at most about four lag waits, early in its wait. The breaks come when a row in flight retires, which the output sink paces, and when the input starts a frame, which the sensor's blanking paces, and each break after a beat restarts the count.
+     - low
+     - Fixed in the text. A row waits at most (breaks + 1) x 16,386 cycles plus the time for which the input flows, with at most three breaks (two retirements and one start of frame).
+     - the lag probe, which measures each waiting row's wait (RUNS-PENDING)
+   * - DR-39
+     - The draft kept the statement of release 1.0.1 that a beat in the FIFO one cycle before the timeout runs out always wins. In a lag wait that has seen a beat, a beat still in the FIFO when the flag rises loses, after waiting up to about 16 cycles while the integrator formed a group. A lag wait's first beat loses when the integrator checks it only after the cycle in which it arrives.
+     - low
+     - Stated in the interface as a free order. Either pose is acceptable, since the stream has already lagged past the timeout.
+     - the lag probe's fallback with a beat held in the FIFO (RUNS-PENDING). The race of one cycle itself is not tested, as DR-32.

@@ -440,13 +440,15 @@ If the stream stops, ``pixel_in_tready`` stays low for at most the timeout
 and two cycles after the FIFO last held a beat, plus the output of up to
 ``S/2 + 1`` rows near a frame's top (``11 x W + 256`` cycles with
 ``pixel_out_tready`` high), and every later pose falls back at once, so the
-video goes on. A beat that arrives after a fallback is taken in the usual
+video goes on. In release 1.1, where the stream's last beats came in a lag
+wait, the timeout counts from the restart that the interface gives instead. A beat that arrives after a fallback is taken in the usual
 way, and no time is counted twice. A gyro reset restarts gyro time once;
 the poses of frames that started before it take the held angles.
 
-A stream whose beats keep coming while its time lags the rows (outside the
-limits above) holds the rows and the input until gyro time covers them. The
-block bounds no such wait.
+A stream whose beats keep coming while its time lags the rows is outside the
+limits above. In release 1.0.1 it holds the rows and the input until gyro
+time covers them, with no bound. Release 1.1 bounds that wait (see
+`Release 1.1`_).
 
 Power
 -----
@@ -530,3 +532,42 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the behaviour of the gyro input under lag, as a change
+in the metal and via layers on the spare cells of release 1.0.1. When the
+next row waits for a pose that the integrator may write while the input is
+held or between frames (a lag wait), only the first beat clears the gyro
+timeout, so a stream whose beats keep coming while its time lags the rows
+makes the waiting pose fall back after the timeout, and the input is held
+for a bounded time. After such a fallback every waiting pose falls back at
+once until gyro time covers a group again. A sender within the limits above
+sees no change. The interface gives the bounds, and the specification the
+rule.
+
+Nothing changes in the ports, the pin placement, the outline, the layers
+given above or the constraints, and every cell keeps its place. The change
+uses 15 spare gates and one spare flip-flop, so 77 spare flip-flops remain
+on ``core_clk``. That flip-flop has its ``RESET_B`` tied high and joins a
+``core_clk`` scan chain, which becomes one flip-flop longer. The scan
+patterns of release 1.1 take their chain lengths from the chain report that
+``make eco-patch`` writes with that flip-flop counted
+(``build/rsc_top_eco/patch/rsc_top.chains``).
+
+The views of release 1.1 have the names of the hand-off views above and are
+built from the patched layout under ``build/rsc_top_eco/views/``. Their
+figures come from the release 1.1 sign-off run.
+
+.. table:: Figures of release 1.1
+
+   ==============================================  ==============================  ============
+   Figure                                          Release 1.0.1                   Release 1.1
+   ==============================================  ==============================  ============
+   Setup slack, func, slow corner                  1.064 ns (r21)                  RUN-PENDING
+   Hold slack, fast corner, every mode             0.104 ns (r21)                  RUN-PENDING
+   Largest difference, model against timer         16.3 ps (r21)                   RUN-PENDING
+   Static IR drop, ``VDD`` and ``VSS``             3.6 mV and 3.1 mV (r21)         RUN-PENDING
+   Scan chain lengths, ``core_clk``                710 and 711 (r14)               RUN-PENDING
+   ==============================================  ==============================  ============

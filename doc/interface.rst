@@ -104,42 +104,76 @@ Each beat is one sample: three signed rates and the unsigned time since the
 previous beat. ``gyro_in_tready`` is low while either reset is seen on the gyro
 side, and when the four-word FIFO is full. The integrator reads a beat only
 when it needs a later time than it has, so the FIFO applies backpressure when
-the gyro stream runs ahead of the pixels.
+the gyro stream runs ahead of the pixels. From release 1.1 it also leaves the
+beat in the FIFO while it makes a fallback in a lag wait that has seen a
+beat, or after a lag fallback.
 
 Offer beats at most 100 us apart and at most 25 us after their end time,
 keep gyro time in step with real time while ``gyro_in_tready`` is low, and
 follow the other rules for the sender in the specification. A pose that no
-beat covers yet waits for
-the gyro, and falls back to the last beat's rates only after the gyro FIFO
-has stayed empty on the core side for 16,384 ``core_clk`` cycles (163.84 us,
-the gyro timeout of the specification). A stream within the 100 us limit
-therefore never causes a fallback, and a stopped one never stops the video.
+beat covers yet waits for the gyro, and falls back to the last beat's rates
+once the gyro wait count reaches 16,384 ``core_clk`` cycles (163.84 us, the
+gyro timeout of the specification). A beat in the gyro FIFO clears the
+count, except in a lag wait and after a lag fallback, which release 1.1
+brings. The block is in a lag wait while the next row waits for a pose that
+the integrator may write and the input is held (``pixel_in_tready`` low) or
+lies between frames. There only the lag wait's first beat clears the count,
+and the end of a lag wait that saw a beat clears it again unless the
+timeout has run out. A stream within the 100 us limit never causes a
+fallback, and neither a stopped stream nor, from release 1.1, a lagging one
+stops the video.
 
 .. table:: Gyro stream and the ports
 
-   ======================================  ================================================
-   Gyro stream                             What you see
-   ======================================  ================================================
-   Beats ahead of the pixels               ``gyro_in_tready`` low while the FIFO is full
-   Beats late, at most 100 us apart        rows wait for their poses, and once the line
-                                           buffers fill ``pixel_in_tready`` stays low until
-                                           the beat arrives; no pose falls back
-   Stream stopped                          the first fallback starts 16,386 cycles after
-                                           the FIFO last held a beat; ``pixel_in_tready``
-                                           is low for at most that time after the FIFO
-                                           last held a beat, plus the passage of the
-                                           rows whose window starts where the waiting
-                                           row's does (``(S/2 + 1) x W + 256`` cycles
-                                           with ``pixel_out_tready`` high, since near a
-                                           frame's top up to ``S/2 + 1`` rows share the
-                                           window start row 0, and elsewhere one row);
-                                           every pose from then on falls back as soon
-                                           as a row waits for it
-   Stream restarts after a fallback        the first new beat clears the timeout and is
-                                           taken for the next pose that needs it; every
-                                           beat counts once, and poses already written
-                                           stay as they are
-   ======================================  ================================================
+   =================================  =========================================================  ========
+   Gyro stream                        What you see                                               Release
+   =================================  =========================================================  ========
+   Beats ahead of the pixels          ``gyro_in_tready`` low while the FIFO is full              1.0
+   Beats late, at most 100 us apart   rows wait for their poses, and once the line buffers       1.0
+                                      fill ``pixel_in_tready`` stays low until the beat
+                                      arrives. No pose falls back.
+   Stream stopped, and no lag wait    the first fallback starts 16,386 cycles after the FIFO     1.0
+   saw its last beats                 last held a beat. ``pixel_in_tready`` is low for at
+                                      most that time after the FIFO last held a beat, plus
+                                      the passage of the rows whose window starts where the
+                                      waiting row's does (``(S/2 + 1) x W + 256`` cycles with
+                                      ``pixel_out_tready`` high, since near a frame's top up
+                                      to ``S/2 + 1`` rows share the window start row 0, and
+                                      elsewhere one row). Every pose from then on falls back
+                                      as soon as a row waits for it.
+   Stream stopped after beats in a    the first fallback starts 16,386 cycles after the last     1.1
+   lag wait                           restart of the count, which is the later of the lag
+                                      wait's first beat and the end of a lag wait that saw a
+                                      beat before the timeout ran out. This can come before
+                                      or after 16,386 cycles from the last beat (the
+                                      specification gives both cases).
+                                      ``pixel_in_tready`` is low for at most that time after
+                                      that restart, plus the passage of rows given above.
+                                      Every pose from then on falls back as soon as a row
+                                      waits for it.
+   Beats keep coming while their      the waiting pose falls back at most 16,386 cycles after    1.1
+   time lags the rows                 the lag wait's start or its first beat, whichever is
+                                      later. A row's retirement or a start of frame breaks
+                                      the lag wait and restarts the count, so a row waits at
+                                      most 4 x 16,386 cycles plus the time for which the
+                                      input flows meanwhile. After
+                                      the first such fallback every pose that a row waits
+                                      for falls back at once. Later beats are taken for the
+                                      next group whose time lies past the current beat, and
+                                      each adds its rates and delta once.
+   Stream restarts after a fallback   the first new beat clears the timeout and is taken for     1.0
+                                      the next pose that needs it. Every beat counts once,
+                                      and poses already written stay as they are.
+   Lagging stream catches up after a  poses that a row waits for fall back at once until,        1.1
+   lag fallback                       outside a lag wait, the integrator's current beat covers
+                                      its group. Then the next beat clears the timeout and
+                                      normal timing returns.
+   =================================  =========================================================  ========
+
+In release 1.0.1 a stream whose beats keep coming while their time lags the
+rows holds the rows, and with them ``pixel_in_tready``, until gyro time
+covers them, with no bound, and a stopped stream's first fallback always
+starts 16,386 cycles after the FIFO last held a beat.
 
 Where requests meet
 -------------------
@@ -157,8 +191,16 @@ Where requests meet
    FIFO write and read in one cycle                 both happen; order is by the pointers
    Gyro beat reaching the core side in the cycle    the order is free: the pose either falls
    in which the gyro timeout runs out (a beat       back or is formed from the beat, and
-   offered within about one ``gyro_clk`` and two    either pose is correct; a beat in the
-   ``core_clk`` cycles of it)                       FIFO one cycle earlier always wins
+   offered within about one ``gyro_clk`` and two    either pose is correct. Outside a lag
+   ``core_clk`` cycles of it)                       wait, a beat in the FIFO one cycle
+                                                    earlier always wins. From release 1.1, in
+                                                    a lag wait that has seen a beat, and
+                                                    after a lag fallback, the fallback wins
+                                                    over a beat still in the FIFO, which may
+                                                    have waited there about 16 cycles. A lag
+                                                    wait's first beat wins only if the
+                                                    integrator takes it in the cycle in which
+                                                    it arrives.
    Pixel and configuration byte for the same        configuration beats never use a line-
    start of frame                                   buffer slot; the packet applies from the
                                                     start of frame that follows it

@@ -254,13 +254,15 @@ The integrator forms the pose from the last beat's rates instead (the same
 formula with ``d`` clamped to 65535) when both of these hold:
 
 * the next output row to issue waits for that pose, and
-* the core side of the gyro FIFO has held no beat for 16,384 ``core_clk``
-  cycles in a row (the gyro timeout).
+* the gyro wait count has reached 16,384 ``core_clk`` cycles (the gyro
+  timeout).
 
-A gyro wait counter counts the cycles in which the FIFO is empty on the core
-side. A beat in the FIFO clears it, and the count stops at 16,384. It is
-cleared by the core reset and counts during a gyro reset, which empties the
-FIFO.
+The gyro wait counter counts the cycles since the core side of the gyro FIFO
+last held a beat. A beat in the FIFO clears it, and the count stops at
+16,384. It is cleared by the core reset and counts during a gyro reset,
+which empties the FIFO. This is the whole rule in release 1.0.1, which has
+the stopped-stream timeout only. Release 1.1 changes which beats clear the
+count while the block waits for a lagging stream (see `Lagging stream`_).
 
 .. table:: Gyro timeout
 
@@ -278,12 +280,14 @@ FIFO.
 
 A sender within these limits therefore never makes a pose fall back, however
 its beats fall against the rows, at the frame's last rows and with the line
-buffers full as well. Once the stream stops, the first waiting pose starts
-to fall back 16,386 cycles after the last cycle in which the FIFO held a beat
-(16,384 empty cycles, then the counter's and the flag's registers), and every
-later pose falls back as soon as the next row waits for it, because the
-count stays at its limit. A stopped gyro stream therefore degrades the
-correction, and never stops the video.
+buffers full as well, and release 1.1 keeps this (see `Lagging stream`_).
+Once the stream stops, the first waiting pose starts to fall back 16,386
+cycles after the last cycle in which the FIFO held a beat (16,384 empty
+cycles, then the counter's and the flag's registers), and every later pose
+falls back as soon as the next row waits for it, because the count stays at
+its limit. A stopped gyro stream therefore degrades the correction, and
+never stops the video. Release 1.1 keeps this timing unless the stream's
+last beats came in a lag wait.
 
 The reference model (``model/rsc_model.py``) has no clock. For each pose
 it takes the number of beats that have reached the core side by then. The
@@ -294,18 +298,12 @@ before the rows that it names wait for a pose. The fallback probe
 
 A fallback pose changes nothing in the integrator's state: the current beat,
 its end time and the angles stay as they were. A beat that arrives after a
-fallback clears the counter and is taken in the usual way for the first
-group whose time lies past the current beat, so every beat adds its rates
-and its delta exactly once and no time is counted twice. A pose once
-written is never formed again, so the groups that fell back keep their
-extrapolated poses. Where the FIFO holds a beat in the cycle in which the
-fallback would start, the beat is taken and no fallback is made.
-
-The timeout answers a stopped stream only. A stream whose beats keep coming
-but whose time lags the rows (a sender that breaks the rules above, a clock
-that runs slow, or a ``frame_start`` set later than the rows' real gyro
-times) holds the rows, and with them the input, until gyro time covers them.
-No fallback bounds that wait.
+fallback is taken in the usual way for the first group whose time lies past
+the current beat, so every beat adds its rates and its delta exactly once
+and no time is counted twice. A pose once written is never formed again, so
+the groups that fell back keep their extrapolated poses. Outside a lag wait,
+where the FIFO holds a beat in the cycle in which the fallback would start,
+the beat is taken and no fallback is made.
 
 With a sender within the rules, a row waits at most for one beat interval
 and the sender's latency after its last source row was read. The input is
@@ -320,6 +318,178 @@ the next frame. The run loses about 600 cycles a frame and carries 0.985
 pixels a cycle over its frames of 1024 x 39 pixels. Narrower rows at the
 same pixel rate are held for the difference in each beat interval, so the
 sensor side must buffer those pixels, or the gyro must sample faster.
+
+Lagging stream
+^^^^^^^^^^^^^^
+
+A stream whose beats keep coming while its time lags the rows breaks the
+sender's rules above. Causes are a ``frame_period`` that drifts between
+separate crystals, samples dropped while the FIFO is full between frames, a
+stop longer than 65,535 time units sent as one beat, beats of delta 0, and a
+``frame_start`` later than the rows' real gyro times. In release 1.0.1 every
+beat clears the count, so such a stream holds the rows, and with them the
+input, until gyro time covers them, and no fallback bounds that wait (review
+item DR-25). Release 1.1 bounds it, so that a camera whose gyro misbehaves
+degrades its correction and goes on sending video.
+
+The block is in a lag wait in each cycle in which all of these hold:
+
+* the next output row to issue waits for a pose,
+* the integrator may write its current group (running group ``G`` with
+  ``G - ENTRIES`` below the oldest needed group, see `Flow control`_), and
+* ``pixel_in_tready`` is low, or the input has no frame in progress (after
+  a frame's last pixel and before the next start of frame).
+
+A lag wait means that the stream is late, because by then the first row of
+the integrator's current group has been read. When the line-buffer window
+holds the input, the row that the input would write next is the oldest
+needed source row plus 32, so the row before it has at least started to
+arrive. A group that the integrator may write starts at most
+``2 x ENTRIES - 2`` rows after the oldest needed source row, which is at
+least two rows before the row that the input would write next for every
+supported ``ENTRIES`` (ten rows at the built 12). When the frame slots hold
+the input, or the input lies between frames, every row of the frames in the
+block has at least started to arrive. In each case the group's first row
+has been read, so its time ``t(g)`` has passed.
+
+A new register, ``lag_beat_seen``, notes a beat in a lag wait. With
+``count`` for the gyro wait count (``gyro_wait_count``), the registers
+change at each ``core_clk`` edge as follows:
+
+    ``wait_clear = core_reset or (beat and not lag_beat_seen) or
+    (lag_beat_seen and not lag_wait and count < 16384)``
+
+    ``count`` becomes 0 if ``wait_clear``, else ``min(count + 1, 16384)``
+
+    ``lag_beat_seen`` becomes 0 in core reset, else
+    ``(lag_wait and (lag_beat_seen or beat)) or
+    (lag_beat_seen and count = 16384 and not group_covered)``
+
+    ``pose_fallback`` becomes ``waits and not pose_write and count = 16384``
+
+    ``beat_hold = pose_fallback and lag_beat_seen``
+
+Here ``lag_wait`` means that the block is in a lag wait, ``beat`` that the
+FIFO holds a beat on the core side, ``waits`` that the next output row
+waits for a pose, ``pose_write`` that a pose is written in that cycle, and
+``group_covered`` that the integrator's current beat covers its current
+group. The flag is that of release 1.0.1.
+
+Outside lag waits a beat clears the count as in release 1.0.1. In a lag
+wait only its first beat clears it. A lag wait that saw a beat clears the
+count again as it ends, unless the count has reached the timeout. Once a
+lag wait has run out, ``lag_beat_seen`` stays set until, outside a lag
+wait, the integrator's current beat covers its group. Until then no beat
+clears the count, and every pose that the next row waits for falls back at
+once.
+
+The integrator checks a group as in release 1.0.1. A beat that covers the
+group, or a frame on the old time base, makes it form the pose. Else it
+takes a beat from the FIFO, and else the flag makes a fallback. While
+``beat_hold`` is high, the FIFO's beat is neither offered nor taken
+(``beat_ready`` low), so the fallback is made and the beat stays in the
+FIFO for the next group. A lagging sender can keep the FIFO full, and its
+beats would otherwise win over every fallback. The fallback pose leaves the
+integrator's state as it was, so the beats that arrive later are taken for
+the next group whose time lies past the current beat, and each adds its
+rates and its delta once.
+
+A sender within the rules never reaches the timeout in a lag wait.
+Outside lag waits the count is that of release 1.0.1, at most 10,010 cycles
+(the beat interval and the FIFO crossing). In a lag wait that starts at
+cycle ``s``, the time of the integrator's current group has passed, so the
+beat that covers it reaches the core side by ``s + 12,510`` (the sum of the
+gyro timeout table). If the lag wait sees no beat before that one, the
+covering beat comes at most 10,010 cycles after the last beat before ``s``,
+and clears the count as the lag wait's first beat. If it sees an earlier
+beat at ``f``, the count runs from ``f`` and the covering beat comes at
+most 12,510 cycles later. Forming the waiting groups adds at most
+``ENTRIES`` groups of 17 cycles each (one to check, five to take a beat,
+one to check again, nine to compute and one to write), 204 cycles at the
+built ``ENTRIES`` of 12 and 272 at 16. Both sums stay below 16,384. A lag
+wait that saw a beat restarts the count as it ends, so no count carries
+over into the next wait.
+
+With a lagging stream, the count restarts at the latest of these cycles:
+
+* a cycle in which the FIFO holds a beat while ``lag_beat_seen`` is low,
+  that is a beat outside a lag wait or a lag wait's first beat, and
+* the first cycle after a lag wait that saw a beat and did not run out.
+
+A row in a lag wait falls back at most 16,386 cycles after that restart,
+however the beats come, and the integrator then forms the waiting groups at
+17 cycles each. While the row still waits, its lag wait is broken only when
+a row in flight retires, which the output sink paces, or when the input
+starts a frame, which the sensor's blanking paces. Each break after a beat
+restarts the count. A row sees at most three breaks (two retirements and
+one start of frame), so it waits at most 4 x 16,386 cycles plus the time
+for which the input flows between its lag waits. After the first lag
+fallback the count stays at its limit, so later poses fall back at once.
+
+A beat and a fallback can meet in a lag wait. Once the lag wait has seen a
+beat, or after a lag fallback, the fallback wins over a beat still in the
+FIFO, which may have waited there up to about 16 cycles while the
+integrator formed the previous group. A lag wait's first beat that arrives
+once the timeout has run out wins, as in release 1.0.1, if the integrator
+takes it in the cycle in which it arrives. If the integrator checks later,
+``beat_hold`` is high by then and the fallback wins. Either pose is
+acceptable, since the stream has already lagged past the timeout.
+
+Where no lag wait sees a beat, ``lag_beat_seen`` stays low and the count is
+that of release 1.0.1, so a stopped stream gives the timing of the previous
+section. Where the stream's last beats came in a lag wait, the first
+fallback comes 16,386 cycles after the restart above, which can be earlier
+or later than in release 1.0.1:
+
+* Beats at cycles ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait,
+  then none. The fallback starts at ``f + 16,386``, where release 1.0.1
+  gives ``f + 26,386``.
+* The last beat is a lag wait's first beat, at ``f``, and a row retires at
+  ``f + 16,000``, which ends the lag wait before the count has run out. The
+  count restarts, and the fallback starts at about ``f + 32,390``, where
+  release 1.0.1 gives ``f + 16,386``. A start of frame, or the groups of the
+  old time base formed at once after a gyro reset, end a lag wait in the
+  same way.
+
+A second counter would keep the timing of release 1.0.1 exactly, at about
+15 flip-flops and 30 gates. The change keeps one counter (review item
+DR-36).
+
+The first beat after a stop clears the count, outside a lag wait or as a
+lag wait's first beat, as in release 1.0.1. After a lag fallback the count
+stays at its limit, and every pose that the next row waits for falls back
+at once. The integrator still takes a beat in the cycle after each pose
+write and whenever no row waits, and forms from the beats every pose whose
+time a beat covers. In the first cycle outside a lag wait in which its
+current beat covers its current group, ``lag_beat_seen`` clears, the next
+beat clears the count, and normal timing returns.
+
+Release 1.1 change in gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 is made in the metal and via layers alone, on the spare cells of
+release 1.0.1 (see `Spare cells`_). Mapped onto the spare cells' types, the
+change takes 15 gates and one flip-flop.
+
+.. table:: Spare cells used by release 1.1
+
+   ====================  =====
+   Cell                  Count
+   ====================  =====
+   ``sg13g2_a21oi_1``    5
+   ``sg13g2_nand2_1``    5
+   ``sg13g2_inv_2``      3
+   ``sg13g2_nor2_1``     2
+   ``sg13g2_sdfrbpq_1``  1
+   ====================  =====
+
+The flip-flop holds ``lag_beat_seen``. Its ``RESET_B`` is tied high, and
+the core reset reaches it through D, as in every register of the RTL. It is
+placed on a ``core_clk`` scan chain. The change rewires two nets of the released netlist: the clear
+of the gyro wait counter and the enable with which the integrator takes a
+beat. These figures come from the ECO script's mapping (``make
+eco-patch``). The layout run may refine them, and the README's run record
+gives its figures.
 
 Row-time solver
 ---------------
