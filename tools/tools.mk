@@ -236,3 +236,47 @@ equiv-rtl: $(SYNTH_NETLIST)
 	$(call rtl_proof,forward)
 	$(call rtl_proof,backward)
 	@echo "equiv-rtl: PASS, $(RTL_BASE) and the working tree"
+
+# Equivalence of a routed netlist with a synthesized one, from reset
+# An ECO's netlist keeps the structure of the release's synthesis and carries
+# the patch, so it is proved against the synthesis of the patched RTL, which
+# equiv-final proves against that RTL. The run starts with both resets low.
+EQUIV_PAIR_DIR     ?= $(BUILD)_eco/equiv_netlists
+EQUIV_PAIR_WORK     = $(realpath build)/$(EQUIV_PAIR_DIR:build/%=%)
+EQUIV_PAIR_BUDGET   = 1800
+EQUIV_PAIR_GOLDEN  ?= $(SYNTH_NETLIST)
+EQUIV_PAIR_NETLIST ?= $(FINAL_NETLIST)
+
+.PHONY: equiv-netlists
+equiv-netlists: $(EQUIV_PAIR_DIR)/equiv.pass
+
+$(EQUIV_PAIR_DIR)/equiv.pass: $(EQUIV_PAIR_GOLDEN) $(EQUIV_PAIR_NETLIST) tools/strip_ports.py tools/tools.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	python3 tools/strip_ports.py --port scan_out $(EQUIV_PAIR_GOLDEN) $(@D)/in/golden.v
+	python3 tools/strip_ports.py --port scan_out $(EQUIV_PAIR_NETLIST) $(@D)/in/net.v
+	touch $(@D)/in/golden.v.boxes
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/golden.v', 'in/golden.v.boxes']" \
+	    "  - ['in/net.v', 'in/golden.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "reset: {core_rst_n: 0, gyro_rst_n: 0}" \
+	    "reset_cycles: 8" \
+	    "clock: ['core_clk', 'gyro_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(EQUIV_PAIR_BUDGET)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" >$(@D)/job.yaml
+	@echo "equiv-netlists: proving $(EQUIV_PAIR_NETLIST) against $(EQUIV_PAIR_GOLDEN), budget $(EQUIV_PAIR_BUDGET) s"
+	cd $(EQUIV_PAIR_WORK) && $(EQUIV_RUN) job.yaml
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    print("equiv-netlists: %s, %d compare points, %.0f s" % (r["verdict"], \
+	    r["comparison"]["compare_points_compared"], r["resources"]["wall_s"]))' $(@D)/report.json
+	touch $@
