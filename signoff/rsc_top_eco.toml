@@ -126,3 +126,40 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Runs of the lag cases, checked against the model; the main bench is full
+[[extra_bench]]
+top = "rsc_tb"
+files = ["build/rsc_top_eco/src/tb/rsc_tb.sv"]
+plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap"]
+
+# Faults of the changed logic, each caught by the lag runs' probe
+[[fault]]
+patch = "tests/faults/lag_beat_taken_at_flag.patch"
+command = "make eco-lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_check_ignores_hold.patch"
+command = "make eco-lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_every_beat_clears.patch"
+command = "make eco-lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_in_frame_dropped.patch"
+command = "make eco-lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_limit_bit.patch"
+command = "make eco-lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_seen_not_held.patch"
+command = "make eco-lag-probe"
+says = "failed"

@@ -45,6 +45,8 @@ $(ECO_RTL): $(ECO_BUILD)/source.applied
 $(ECO_DESIGN): $(ECO_BUILD)/source.applied eco/$(ECO_NAME)/design.py
 	python3 eco/$(ECO_NAME)/design.py design.json $(ECO_SRC) $@
 
+eco-design: $(ECO_DESIGN)
+
 # Synthesis of the patched RTL, in the copy with the release's script
 eco-synth: $(ECO_SYNTH)
 
@@ -75,3 +77,55 @@ $(ECO_EDITS) $(ECO_PATCH_DIR)/spares.tsv $(ECO_CHAINS) &: $(ECO_PATCH_DIR)/mappe
 	    --record $(ECO_PATCH_DIR)/record.json --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --def $(FINAL_DEF) \
 	    --chains $(PLACE_CHAINS) --chains-out $(ECO_CHAINS) --name $(ECO_NAME) \
 	    --edits $(ECO_EDITS) --table $(ECO_PATCH_DIR)/spares.tsv | tee $(ECO_PATCH_DIR)/assign.log
+
+# Checks of the patched copy before layout
+# Each runs a release rule in a make of its own, pointed at the copy's files
+# and at a folder of its own under the ECO's build folder.
+ECO_BENCH_FILES = $(ECO_SRC)/tb/rsc_tb.sv
+ECO_RUN = $(MAKE) --no-print-directory BENCH_FILES=$(ECO_BENCH_FILES)
+.PHONY: eco-bench eco-probes eco-xcheck eco-index-bounds eco-source-checks eco-design
+
+eco-bench: $(ECO_BUILD)/source.applied
+	$(ECO_RUN) $(ECO_BUILD)/bench/bench.pass BENCH_DIR=$(ECO_BUILD)/bench RTL_FILES="$(ECO_RTL)"
+
+eco-probes: eco-lag-probe
+	$(ECO_RUN) fallback-probe FALLBACK_RTL="$(ECO_RTL)" FALLBACK_DIR=$(ECO_BUILD)/fallback-probe
+	$(ECO_RUN) restart-probe RESTART_RTL="$(ECO_RTL)" RESTART_DIR=$(ECO_BUILD)/restart-probe
+	$(ECO_RUN) regfile-probe REGFILE_RTL="$(ECO_RTL)" REGFILE_DIR=$(ECO_BUILD)/regfile-probe
+
+# The runs of the lag cases against the model, with the bound's probe
+.PHONY: eco-lag-probe
+eco-lag-probe: $(ECO_BUILD)/source.applied
+	$(ECO_RUN) lag-probe LAG_RTL="$(ECO_RTL)" LAG_DIR=$(ECO_BUILD)/lag-probe LAG_PROBE=$(ECO_SRC)/tb/gyro_lag_probe.sv
+
+eco-xcheck: $(ECO_BUILD)/source.applied
+	$(ECO_RUN) xcheck XCHECK_RTL="$(ECO_RTL)" XCHECK_DIR=$(ECO_BUILD)/xcheck
+
+eco-index-bounds: $(ECO_BUILD)/source.applied
+	$(ECO_RUN) index-bounds FORMAL_DIR=$(ECO_BUILD)/formal RTL_FILES="$(ECO_RTL)"
+
+eco-source-checks: eco-bench eco-probes eco-xcheck eco-index-bounds
+
+# Equivalence of the patched netlist with the patched RTL, in two proofs
+# The patched RTL's synthesis is proved against that RTL, as the release's
+# netlist is, and the routed patched netlist against that synthesis from
+# reset. For these proofs the patch's spare flip-flop takes the name of the
+# register that it holds.
+ECO_X_READS = $(ECO_BUILD)/index_bounds.reads
+.PHONY: eco-equiv-final
+
+$(ECO_X_READS): formal/index_bounds.reads
+	mkdir -p $(@D)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $< >$@
+
+$(ECO_BUILD)/equiv_named.v: $(ECO_NETLIST) $(ECO_EDITS) scripts/eco_patch.py
+	python3 scripts/eco_patch.py rename --netlist $(ECO_NETLIST) --edits $(ECO_EDITS) \
+	    --record $(ECO_PATCH_DIR)/record.json --mapped $(ECO_PATCH_DIR)/mapped.v \
+	    --liberty $(CELL_LIB_SLOW) --out $@
+
+eco-equiv-final: $(ECO_SYNTH) $(ECO_X_READS) $(ECO_BUILD)/equiv_named.v
+	$(ECO_RUN) equiv-final EQUIV_DIR=$(ECO_BUILD)/equiv EQUIV_RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_FINAL_DIR=$(ECO_BUILD)/equiv_synth EQUIV_FINAL_NETLIST=$(ECO_SYNTH) EQUIV_FINAL_SYNTH=$(ECO_SYNTH) \
+	    EQUIV_FINAL_STAGES=$(ECO_SRC)/$(SYNTH_DIR)/stages X_READS_LIST=$(ECO_X_READS)
+	$(ECO_RUN) equiv-netlists EQUIV_PAIR_DIR=$(ECO_BUILD)/equiv_final EQUIV_PAIR_GOLDEN=$(ECO_SYNTH) \
+	    EQUIV_PAIR_NETLIST=$(ECO_BUILD)/equiv_named.v
