@@ -129,3 +129,24 @@ eco-equiv-final: $(ECO_SYNTH) $(ECO_X_READS) $(ECO_BUILD)/equiv_named.v
 	    EQUIV_FINAL_STAGES=$(ECO_SRC)/$(SYNTH_DIR)/stages X_READS_LIST=$(ECO_X_READS)
 	$(ECO_RUN) equiv-netlists EQUIV_PAIR_DIR=$(ECO_BUILD)/equiv_final EQUIV_PAIR_GOLDEN=$(ECO_SYNTH) \
 	    EQUIV_PAIR_NETLIST=$(ECO_BUILD)/equiv_named.v
+
+# A beat and the fallback flag in the same cycle (review item DR-32)
+# The proof checks the integrator's choice in every case, and the cover task
+# reaches both meetings: a beat that wins as in release 1.0.1, and one that
+# waits for the next group while a lag wait falls back.
+ECO_FORMAL_DIR = $(ECO_BUILD)/formal-beat-order
+ECO_FORMAL_SOURCES = $(ECO_RTL) eco/$(ECO_NAME)/formal/beat_order.sv
+.PHONY: eco-beat-order
+
+eco-beat-order: $(ECO_FORMAL_DIR)/beat_order.pass
+
+$(ECO_FORMAL_DIR)/beat_order.pass: $(ECO_FORMAL_SOURCES) eco/$(ECO_NAME)/formal/beat_order.sby \
+                                   eco/$(ECO_NAME)/formal/beat_order_property.v
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	{ cat eco/$(ECO_NAME)/formal/beat_order.sby; \
+	  echo "[file sources.f]"; printf '%s\n' $(notdir $(ECO_FORMAL_SOURCES)); \
+	  echo; echo "[files]"; printf '%s\n' $(abspath $(ECO_FORMAL_SOURCES) eco/$(ECO_NAME)/formal/beat_order_property.v); } \
+	    >$(@D)/beat_order.sby
+	cd $(@D) && sby -f beat_order.sby
+	touch $@
