@@ -167,8 +167,11 @@ $(VIEWS_DIR)/abstract.sha256: $(FINAL_ODB) $(FLOORPLAN_GEOMETRY) flow/abstract.t
 	$(content_stamp)
 
 # Nominal extraction, then each RC corner with its total capacitance checked
+# Extract a layout: $(call extract_session,ODB,SPEF)
+extract_session = FINAL_ODB=$(1) SPEF_OUTPUT=$(2) $(PNR_RUN) flow/extract.tcl 2>&1 | tee $(basename $(2)).log
+
 $(SPEF_NOMINAL): $(SPEF_NOMINAL).sha256
-	SPEF_OUTPUT=$@ $(PNR_RUN) flow/extract.tcl 2>&1 | tee $(basename $@).log
+	$(call extract_session,$(FINAL_ODB),$@)
 
 $(SPEF_NOMINAL).sha256: $(FINAL_ODB) $(TECH_LEF) $(RCX_RULES) flow/extract.tcl FORCE
 	$(content_stamp)
@@ -342,23 +345,29 @@ clock-report: $(FINAL_ODB) flow/clock_report.tcl
 # sign-off's conditions (max RC at the slow corner, min RC at the fast one),
 # and the worst paths of each group for run records
 TIMING_DIR := $(BUILD)/timing
+
+# Report every mode at both corners: $(call timing_sessions,ODB,MAXRC_SPEF,MINRC_SPEF,FOLDER)
+define timing_sessions
+rm -rf $(4)
+mkdir -p $(4)
+for mode in func shift mbist; do \
+    for corner in slow fast; do \
+        spef=$(2); \
+        if [ $$corner = fast ]; then spef=$(3); fi; \
+        FINAL_ODB=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$$spef \
+        TIMING_DIR=$(4) $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(4)/$$mode.$$corner.log || exit 1; \
+    done; \
+done
+python3 scripts/timing_excerpt.py $(4) >$(4)/excerpt.rst
+python3 scripts/path_groups.py $(4) --out $(4)/groups.rst
+endef
+
 .PHONY: timing-report
 timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
                scripts/path_groups.py
-	rm -rf $(TIMING_DIR)
-	mkdir -p $(TIMING_DIR)
-	for mode in func shift mbist; do \
-	    for corner in slow fast; do \
-	        spef=$(SPEF_MAXRC); \
-	        if [ $$corner = fast ]; then spef=$(SPEF_MINRC); fi; \
-	        TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$$spef \
-	        TIMING_DIR=$(TIMING_DIR) $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$$mode.$$corner.log || exit 1; \
-	    done; \
-	done
-	python3 scripts/timing_excerpt.py $(TIMING_DIR) >$(TIMING_DIR)/excerpt.rst
+	$(call timing_sessions,$(FINAL_ODB),$(SPEF_MAXRC),$(SPEF_MINRC),$(TIMING_DIR))
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/signoff.csv \
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
-	python3 scripts/path_groups.py $(TIMING_DIR) --out $(TIMING_DIR)/groups.rst
 signoff-scripts: timing-report
 
 # Sign-off, then the project's own scripts

@@ -114,10 +114,13 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
 
 # GDS of the final layout with the kit's cell and macro layouts
+# Stream a routed DEF: $(call stream_gds,DEF,GDS)
+stream_gds = $(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(1) -rd gds=$(2) \
+    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+    -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map 2>&1 | tee $(basename $(2)).gds.log
+
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
-	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(FINAL_DEF) -rd gds=$@ \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
-	    -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map 2>&1 | tee $(basename $@).gds.log
+	$(call stream_gds,$(FINAL_DEF),$@)
 
 # Power grid connectivity and static drop with assumed activity
 $(LAYOUT_DIR)/power_grid.log: $(FILL_ODB) flow/power_analysis.tcl
