@@ -4,6 +4,7 @@
 #   THREADS     threads for every tool, 4 unless make is given another
 #   SYNTH_RUN   runs a synthesis Tcl script:         $(SYNTH_RUN) tools/synth.tcl WORDS
 #   PNR_RUN     runs an OpenROAD-Tcl script, exits:  $(PNR_RUN) flow/floorplan.tcl
+#   ECO_HOOKS   router procedures that the metal-only ECO sources
 #   SIM_RUN     compiles and runs a simulation:      $(SIM_RUN) $(SIM_MODELS) FILES --top TOP +ARGS
 #   SIM_MODELS  the kit's cell and SRAM models for SIM_RUN
 #   SIM_RANDOM_START  SIM_RUN options for random two-state register values in the design
@@ -26,6 +27,7 @@ EQUIV ?= eqcheck
 
 SYNTH_RUN = $(SYNTH)
 PNR_RUN   = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+ECO_HOOKS = tools/eco_route.tcl
 SIM_RUN   = $(SIM) sim --threads $(THREADS)
 EQUIV_RUN = $(EQUIV) --config
 SIM_MODELS = -DFUNCTIONAL $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),-v $(model))
