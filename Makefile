@@ -370,6 +370,9 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
+# Metal-only ECO of a release on its final layout
+include flow/eco.mk
+
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
 # SIGNOFF_ARGS passes options such as --release and --record.
