@@ -511,6 +511,57 @@ output in the metal layers, and route the changed nets again. A spare
 flip-flop needs its ``RESET_B`` from the unit's reset and, if it is to be
 scanned, a place on a chain. Its clock pin stays as the tree built it.
 
+Metal-only ECO
+--------------
+
+``make eco`` applies a list of pin connections to the final layout in the
+metal and via layers alone, and times the result. Give the list with
+``ECO_EDITS`` (by default ``build/rsc_top_eco/eco/edits.json``)::
+
+   {"connect": [["spare_g12_nand2", "A", "u_row_time_solver._07002_"],
+                ["spare_g12_nand2", "Y", "eco_fix_0"],
+                ["spare_g24_nor2", "A", "eco_fix_0"]],
+    "nets": ["eco_fix_0"]}
+
+Each entry moves an instance pin to a net, and each net under ``nets`` is
+created. Instance names are those of the DEF, with a dot between levels of
+the hierarchy. A net that loses pins stays, with its other pins. The stage
+stops if a pin is given two nets, if a name is unknown, or if a touched net
+is left with two drivers or with loads and no driver.
+
+Every cell keeps its place, and no cell is added or removed. The edits are
+made in a session read from the final DEF, in which every net that they
+leave alone is held as fixed special wiring. The touched nets keep their
+wiring, and the router adds the branches to new pins and cuts the stubs to
+pins that left. New wiring keeps to Metal2 and Metal3, and the spare cells'
+pins are on Metal1, so Metal4 and above stay as released unless an antenna
+cure needs them. The touched nets are then spliced into the final DEF, and
+the result is read again and checked. The stage stops on any global-route
+overflow, antenna violation, open or dead end, or router rule marker, and
+on any difference from the final DEF outside the touched nets.
+
+.. table:: Outputs of ``make eco``
+
+   ========================================  ================================================
+   File (under ``build/rsc_top_eco/``)       Contents
+   ========================================  ================================================
+   ``layout/eco.odb``, ``.def``, ``.v``,     patched layout, netlist and GDS
+   ``.gds``
+   ``layout/eco.rpt``                        pins reconnected, nets rerouted with their
+                                             wire length and layers, the layers with wiring
+                                             added or removed, and the layers held
+   ``layout/route.log``, ``final.log``       the route and the checks
+   ``views/rsc_top_maxrc.spef``,             parasitics of each RC corner, made as for the
+   ``rsc_top_minrc.spef``                    base views
+   ``timing/``                               worst paths of every mode at both corners on
+                                             those parasitics, as ``make timing-report``
+   ========================================  ================================================
+
+List the held layers of ``eco.rpt`` under ``[frozen]`` ``layers`` in the
+ECO's sign-off configuration. ``make eco-compare-refuses`` shows that the
+comparison with the final DEF fails on a layout in which one held net has
+moved.
+
 What the chip must check
 ------------------------
 

@@ -111,6 +111,7 @@ layout, simulation and equivalence tools are named in
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make signoff-scripts` | the project's own checks alone (see below) |
+| `make eco ECO_EDITS=FILE` | a metal-only ECO of the final layout from a list of pin connections, with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
 
 Give `THREADS=N` to pin the thread count. `build/` may be a link to a cache
 folder. A stage is rebuilt when the content of its inputs changes.
@@ -131,6 +132,7 @@ seen to fail once on a bad input:
 | no register that drives no functional logic, in the synthesized and final netlists, spare flip-flops counted apart by name | `scripts/dead_registers.py` | `make dead-registers` |
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
 | the ECO's incremental global route: no edge over its capacity | `flow/eco.tcl` | `make final` |
+| the metal-only ECO: no edge over capacity, no antenna violation, open, dead end or router marker, and every cell, pin, supply wire and untouched net as in the final DEF | `flow/metal_eco.tcl`, `flow/metal_eco_final.tcl`, `flow/splice_def.py` | `make eco`, `make eco-compare-refuses` |
 | no delay cell of the ECO's hold repair drives more than four loads | `eco/01_hold.tcl` | `make final` |
 | worst setup and hold path of every path group and of the solver loop's hops, in every mode and corner; fails on a missing group, an unparsed line or a worst path outside every group | `flow/timing_report.tcl`, `scripts/path_groups.py` | `make timing-report` |
 | every capture flip-flop inside its region before the regions are dropped | `flow/eco.tcl` | `make final` |
