@@ -193,6 +193,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; ECO update 0
      - 0 router, 0 sign-off
      - 0.872
+   * - r23
+     - 82c9012
+     - metal-only ECO of a trial edit list; sign-off's layout, frozen, DRC, LVS, slack and electrical checks
+     - 1.064
+     - 0
+     - 0.104
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.872
 
 Records
 -------
@@ -219,6 +228,7 @@ Records
 * `r20 <r20_spares_eco.rst>`_: spare cells, the ECO's incremental route and the memory-test hold repair
 * `r21 <r21_signoff.rst>`_: sign-off of release 1.0.1, and the failed attempt before it
 * `r22 <r22_release_bars.rst>`_: release 1.0.1 under the release bars
+* `r23 <r23_metal_eco_trial.rst>`_: the metal-only ECO stage on a trial edit list
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``, run r21, which ``make timing-report`` compares a
