@@ -82,7 +82,6 @@ all: synth layout views equiv
 include flow/flow.mk
 include tools/tools.mk
 include tools/sim.mk
-include eco/gyro_lag/eco.mk
 export FLOORPLAN_ODB SCAN_ODB PLACE_ODB PLACE_DEF PLACE_NETLIST CTS_ODB ROUTE_ODB FINAL_ODB FINAL_DEF FINAL_GDS
 
 .PHONY: rtl-lint bench synth floorplan scan place cts route final layout views equiv
@@ -371,8 +370,11 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
-# Metal-only ECO of a release on its final layout
+# Release 1.1, a metal-only ECO on the final layout: the change's sources
+# and patch, the layout stage, and the checks of the patched layout
+include eco/gyro_lag/eco.mk
 include flow/eco.mk
+include eco/gyro_lag/checks.mk
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.

@@ -56,6 +56,7 @@ foreach connection $connections {
         if {![info exists touched([$old getName])]} {
             set touched([$old getName]) pins
         }
+        set lost([$old getName]) 1
         $iterm disconnect
     }
     $iterm connect $net
@@ -93,7 +94,31 @@ foreach name [lsort [array names touched]] {
 
 # Keep the touched nets' wiring
 # The router loads it as it is, adds the branches to new pins and cuts the
-# stubs to pins that left, so that only those shapes change.
+# stubs to pins that left, so that only those shapes change. A net that
+# lost a pin is routed again from nothing where its wiring stays below
+# Metal5, because a stub left on the pin can shut the pin's new net out of
+# every access point (DRT-0073).
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach name [lsort [array names lost]] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set high 0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] >= 5} {
+            set high 1
+        }
+    }
+    if {$high} {
+        puts "metal eco: touched net $name keeps its wiring, which reaches Metal5"
+    } else {
+        odb::dbWire_destroy $wire
+        puts "metal eco: touched net $name lost a pin and is routed again"
+    }
+}
 
 # Hold every other net as special wiring
 # The router moves neighbours of a new route even where they are sound.
@@ -134,10 +159,12 @@ foreach net [$block getNets] {
 puts "metal eco: $held nets held as $boxes special shapes, [array size touched] touched nets to route"
 
 # Route the touched nets globally, and stop on any edge over its capacity
-# New wiring keeps to Metal2 and Metal3, so that a fix leaves Metal4 and
-# above exactly as released. The range is set on the touched nets alone,
-# since a touched net may keep wire on Metal4 or Metal5.
-set eco_layers Metal2-Metal3
+# New wiring keeps to Metal2 to Metal4, so that a fix leaves Metal5 and the
+# top metals exactly as released. Metal4 is needed where a patch net crosses
+# the south row of SRAMs: the 20 um channel between banks 1 and 3 has no
+# Metal2 or Metal3 track left once the held wiring is in. The range is set
+# on the touched nets alone, since a touched net may keep wire on Metal5.
+set eco_layers Metal2-Metal4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 eco_net_layers [lmap name [array names touched] {get_nets $name}] $eco_layers
 utl::teeStringBegin

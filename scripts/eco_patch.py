@@ -993,9 +993,10 @@ def assign(arguments):
             connect.append([def_name(instance), pin, target])
             table.append([instance, base.instances[instance][0], pin, target, None])
 
-    edits = {"connect": connect, "nets": sorted(new_nets.values()), "scan": scan,
-             "spares": {name: chosen[name] for name in sorted(chosen)}}
+    edits = {"connect": connect, "nets": sorted(new_nets.values())}
     Path(arguments.edits).write_text(json.dumps(edits, indent=1) + "\n")
+    spares = {"spares": {name: chosen[name] for name in sorted(chosen)}, "scan": scan}
+    Path(arguments.spares).write_text(json.dumps(spares, indent=1) + "\n")
 
     # Updated chain report with the flip-flop counted
     if scan and arguments.chains_out:
@@ -1096,11 +1097,11 @@ def verify(arguments):
     cells = Cells(arguments.liberty)
     edited = Netlist(arguments.edited, cells)
     changed = Netlist(arguments.changed, cells)
-    edits = json.loads(Path(arguments.edits).read_text())
+    spares = json.loads(Path(arguments.spares).read_text())
     record = json.loads(Path(arguments.record).read_text())
     mapped = Netlist(arguments.mapped, cells)
     aliases = {}
-    for name, spare in edits["spares"].items():
+    for name, spare in spares["spares"].items():
         cell, pins = mapped.instances[name]
         if cell in cells.state:
             register = record["registers"][pins["Q"][0]]
@@ -1127,11 +1128,12 @@ def verify(arguments):
 def rename(arguments):
     """Name each spare flip-flop of the patch after the RTL register it holds."""
     edits = json.loads(Path(arguments.edits).read_text())
+    spares = json.loads(Path(arguments.spares).read_text())
     record = json.loads(Path(arguments.record).read_text())
     cells = Cells(arguments.liberty)
     mapped = Netlist(arguments.mapped, cells)
     text = Path(arguments.netlist).read_text()
-    for name, spare in edits["spares"].items():
+    for name, spare in spares["spares"].items():
         cell, pins = mapped.instances[name]
         if cell not in cells.state:
             continue
@@ -1170,6 +1172,7 @@ def main():
     placing.add_argument("--chains-out", help="chain report with the patch's flip-flops")
     placing.add_argument("--name", required=True, help="name of the change, for new nets")
     placing.add_argument("--edits", required=True, help="JSON of the connections to write")
+    placing.add_argument("--spares", required=True, help="JSON of the spares used and the scan link to write")
     placing.add_argument("--table", required=True, help="table of the spares used")
     applying = commands.add_parser("apply", help="write the netlist with the edits made")
     applying.add_argument("--base", required=True)
@@ -1178,13 +1181,14 @@ def main():
     checking = commands.add_parser("verify", help="compare the edited netlist with the changed one")
     checking.add_argument("--edited", required=True)
     checking.add_argument("--changed", required=True)
-    checking.add_argument("--edits", required=True)
+    checking.add_argument("--spares", required=True)
     checking.add_argument("--record", required=True)
     checking.add_argument("--mapped", required=True)
     checking.add_argument("--liberty", required=True, nargs="+")
     naming = commands.add_parser("rename", help="name the patch's spare flip-flops after their registers")
     naming.add_argument("--netlist", required=True)
     naming.add_argument("--edits", required=True)
+    naming.add_argument("--spares", required=True)
     naming.add_argument("--record", required=True)
     naming.add_argument("--mapped", required=True)
     naming.add_argument("--liberty", required=True, nargs="+")

@@ -105,9 +105,13 @@ mode = "func"
 workload = "test=workload"
 
 # The released layout is the start, and every base cell stays in its place
+# The patch's new wiring reaches Metal1 to Metal4 (spare pins on Metal1, the
+# crossing of the south SRAM row on Metal4), and the router taps the Metal5
+# wire of the fallback flag's net with a new Via4. The top metals stay.
 [frozen]
 start = "build/rsc_top/layout/10_eco.def"
-keep = ["base_layers", "pins", "outline"]
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 is a metal-only change on the spare cells of release 1.0.1"
 
 # The change's own targets: a metal-only patch

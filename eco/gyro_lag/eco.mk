@@ -71,12 +71,13 @@ $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/record.json &: $(ECO_SYNTH) $(FINAL_NE
 $(ECO_PATCH_DIR)/mapped.v: $(ECO_PATCH_DIR)/patch.v tools/eco_map.tcl
 	$(SYNTH_RUN) tools/eco_map.tcl $< $@ $(ECO_SPARE_TYPES) 2>&1 | tee $(ECO_PATCH_DIR)/map.log
 
-$(ECO_EDITS) $(ECO_PATCH_DIR)/spares.tsv $(ECO_CHAINS) &: $(ECO_PATCH_DIR)/mapped.v $(ECO_PATCH_DIR)/record.json \
+$(ECO_EDITS) $(ECO_PATCH_DIR)/spares.json $(ECO_PATCH_DIR)/spares.tsv $(ECO_CHAINS) &: $(ECO_PATCH_DIR)/mapped.v $(ECO_PATCH_DIR)/record.json \
                                                         $(FINAL_NETLIST) $(FINAL_DEF) $(PLACE_CHAINS) scripts/eco_patch.py
 	python3 scripts/eco_patch.py assign --base $(FINAL_NETLIST) --mapped $(ECO_PATCH_DIR)/mapped.v \
 	    --record $(ECO_PATCH_DIR)/record.json --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --def $(FINAL_DEF) \
 	    --chains $(PLACE_CHAINS) --chains-out $(ECO_CHAINS) --name $(ECO_NAME) \
-	    --edits $(ECO_EDITS) --table $(ECO_PATCH_DIR)/spares.tsv | tee $(ECO_PATCH_DIR)/assign.log
+	    --edits $(ECO_EDITS) --spares $(ECO_PATCH_DIR)/spares.json --table $(ECO_PATCH_DIR)/spares.tsv \
+	    | tee $(ECO_PATCH_DIR)/assign.log
 
 # Checks of the patched copy before layout
 # Each runs a release rule in a make of its own, pointed at the copy's files
@@ -105,30 +106,6 @@ eco-index-bounds: $(ECO_BUILD)/source.applied
 	$(ECO_RUN) index-bounds FORMAL_DIR=$(ECO_BUILD)/formal RTL_FILES="$(ECO_RTL)"
 
 eco-source-checks: eco-bench eco-probes eco-xcheck eco-index-bounds
-
-# Equivalence of the patched netlist with the patched RTL, in two proofs
-# The patched RTL's synthesis is proved against that RTL, as the release's
-# netlist is, and the routed patched netlist against that synthesis from
-# reset. For these proofs the patch's spare flip-flop takes the name of the
-# register that it holds.
-ECO_X_READS = $(ECO_BUILD)/index_bounds.reads
-.PHONY: eco-equiv-final
-
-$(ECO_X_READS): formal/index_bounds.reads
-	mkdir -p $(@D)
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $< >$@
-
-$(ECO_BUILD)/equiv_named.v: $(ECO_NETLIST) $(ECO_EDITS) scripts/eco_patch.py
-	python3 scripts/eco_patch.py rename --netlist $(ECO_NETLIST) --edits $(ECO_EDITS) \
-	    --record $(ECO_PATCH_DIR)/record.json --mapped $(ECO_PATCH_DIR)/mapped.v \
-	    --liberty $(CELL_LIB_SLOW) --out $@
-
-eco-equiv-final: $(ECO_SYNTH) $(ECO_X_READS) $(ECO_BUILD)/equiv_named.v
-	$(ECO_RUN) equiv-final EQUIV_DIR=$(ECO_BUILD)/equiv EQUIV_RTL_FILES="$(ECO_RTL)" \
-	    EQUIV_FINAL_DIR=$(ECO_BUILD)/equiv_synth EQUIV_FINAL_NETLIST=$(ECO_SYNTH) EQUIV_FINAL_SYNTH=$(ECO_SYNTH) \
-	    EQUIV_FINAL_STAGES=$(ECO_SRC)/$(SYNTH_DIR)/stages X_READS_LIST=$(ECO_X_READS)
-	$(ECO_RUN) equiv-netlists EQUIV_PAIR_DIR=$(ECO_BUILD)/equiv_final EQUIV_PAIR_GOLDEN=$(ECO_SYNTH) \
-	    EQUIV_PAIR_NETLIST=$(ECO_BUILD)/equiv_named.v
 
 # A beat and the fallback flag in the same cycle (review item DR-32)
 # The proof checks the integrator's choice in every case, and the cover task
