@@ -197,7 +197,7 @@ beats of delta 65,535.
      - A stream whose beats keep coming but whose time lags the rows holds the input without bound: a ``frame_period`` that drifts between separate crystals, samples dropped while the FIFO is full between frames, a stop longer than 65,535 time units, or beats of delta 0.
      - medium
      - Fixed in release 1.1, which falls back after the gyro timeout in a lag wait, where only the first beat clears the count (see `Release 1.1 rule`_). Release 1.0.1 states rules for the sender (gyro time follows real time across backpressure, gaps are sent as beats of at most 65,535 units, and a packet comes with every frame where the clocks are separate) and bounds no such wait.
-     - release 1.1 bench runs ``gyro_lag_*`` and the lag probe, see `Release 1.1 rule`_ (RUNS-PENDING)
+     - release 1.1 bench runs ``gyro_lag_still`` (time stands still, delta-0 beats), ``gyro_lag_slow`` (sender clock 16 times slow) and ``gyro_lag_gap`` (a 100,000-unit stop sent as one beat), against the model; ``make eco-lag-probe``, which holds each lag wait to the bound
    * - DR-26
      - A core reset alone drops the FIFO's beats and restarts gyro time, but the sender's count runs on, so ``frame_start`` of the next packet lies on another time base.
      - medium
@@ -232,7 +232,7 @@ beats of delta 65,535.
      - A beat that reaches the core side in the cycle in which the timeout runs out can go either way.
      - low
      - Stated in the interface as a free order; both poses are correct.
-     - not tested: a race of one cycle
+     - release 1.1: ``make eco-beat-order`` proves the integrator's choice and reaches both meetings; run ``gyro_lag_still`` meets the flag with a held beat three times
    * - DR-33
      - A restart dropped the current beat's rotation in the RTL, while the model kept it.
      - low
@@ -272,24 +272,24 @@ lost.
      - A sender within the rules, even one running ahead, fell back during a long output stall. At ENTRIES = 12 and W = 1024, with beats on time at 50 kHz and the FIFO full, ``pixel_out_tready`` held low for about 200 us let the input fill to its limit. The lag wait began with a beat in the FIFO, after which the full FIFO no longer cleared the count. For an odd next row with two rows in flight, the last pose that the row needs is the first group that the integrator may not write, so it fell back once row ``v - 2`` retired, while covering beats sat in the FIFO.
      - high
      - Fixed. A lag wait also needs the integrator to be allowed to write its current group. Such a group starts at least two rows before the row that the input would write next, so its first row has been read.
-     - release 1.1 bench run ``gyro_lag_*`` with a long output stall and the gyro ahead, no fallback (RUNS-PENDING)
+     - not run: no release 1.1 run stalls the output for 200 us with the gyro ahead. Run ``random_handshake``, with random output stalls, passes on release 1.1 with no fallback.
    * - DR-36
      - The stopped-stream timing changed. Where the last beat is a lag wait's first beat, at ``f``, and a row retires at ``f + 16,000``, the count restarts and the fallback starts at about ``f + 32,390``, against ``f + 16,386`` in release 1.0.1. A gyro reset held through a lag wait does the same. With beats at ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait, the fallback starts at ``f + 16,386``, against ``f + 26,386``.
      - medium
      - None in the logic. A second 15-bit counter would keep the timing of release 1.0.1 at about 15 flip-flops and 30 gates, and the change keeps one counter. The specification states both cases, and the interface restates the bound of DR-29.
-     - ``make fallback-probe`` on the release 1.1 RTL, with the cycle counts of release 1.0.1, and a release 1.1 bench run that stops the stream inside a lag wait (RUNS-PENDING)
+     - ``make eco-probes``: the fallback probe on release 1.1 gives the cycles of release 1.0.1 (the first fallback of each stop 16,386 cycles after the last beat). A stop inside a lag wait is not run.
    * - DR-37
      - Under a lasting lag, each lag wait's first beat and every beat at a row boundary started a new count of 16,384, so each group took about 164 us. The input ran at about an eighth of the sensor's rate, which a sensor without a frame buffer cannot take.
      - medium
-     - Fixed. After a lag wait has run out, ``lag_beat_seen`` stays set until, outside a lag wait, the integrator's beat covers its group again. Meanwhile no beat clears the count, so every pose that the next row waits for falls back at once.
-     - release 1.1 bench run ``gyro_lag_*`` with a lasting lag, which measures the input's rate, and its return to normal timing (RUNS-PENDING)
+     - Fixed. After a lag wait has run out, ``lag_beat_seen`` stays set, within lag waits and between them, until the integrator's beat covers its group again. Meanwhile no beat clears the count, so every pose that the next row waits for falls back at once.
+     - runs ``gyro_lag_slow`` and ``gyro_lag_gap``: after the first lag fallback every waiting pose is written within 93 cycles (lag probe). The return to normal timing is not run.
    * - DR-38
      - The draft said that a waiting row saw at most about four lag waits, early in its wait. The breaks come when a row in flight retires, which the output sink paces, and when the input starts a frame, which the sensor's blanking paces, and each break after a beat restarts the count.
      - low
      - Fixed in the text. A row waits at most (breaks + 1) x 16,386 cycles plus the time for which the input flows, with at most three breaks (two retirements and one start of frame).
-     - the lag probe, which measures each waiting row's wait (RUNS-PENDING)
+     - the lag probe measures each waiting row's wait (longest 28,968 cycles, in ``gyro_lag_gap``). No run breaks a row's wait more than once.
    * - DR-39
      - The draft kept the statement of release 1.0.1 that a beat in the FIFO one cycle before the timeout runs out always wins. In a lag wait that has seen a beat, a beat still in the FIFO when the flag rises loses, after waiting up to about 16 cycles while the integrator formed a group. A lag wait's first beat loses when the integrator checks it only after the cycle in which it arrives.
      - low
      - Stated in the interface as a free order. Either pose is acceptable, since the stream has already lagged past the timeout.
-     - the lag probe's fallback with a beat held in the FIFO (RUNS-PENDING). The race of one cycle itself is not tested, as DR-32.
+     - ``make eco-beat-order`` (both meetings reached, the choice proved); run ``gyro_lag_still`` (three beats held at the flag).

@@ -164,10 +164,10 @@ stops the video.
    Stream restarts after a fallback   the first new beat clears the timeout and is taken for     1.0
                                       the next pose that needs it. Every beat counts once,
                                       and poses already written stay as they are.
-   Lagging stream catches up after a  poses that a row waits for fall back at once until,        1.1
-   lag fallback                       outside a lag wait, the integrator's current beat covers
-                                      its group. Then the next beat clears the timeout and
-                                      normal timing returns.
+   Lagging stream catches up after a  poses that a row waits for fall back at once until the     1.1
+   lag fallback                       integrator's current beat covers its group. Then the
+                                      next beat clears the timeout and normal timing
+                                      returns.
    =================================  =========================================================  ========
 
 In release 1.0.1 a stream whose beats keep coming while their time lags the

@@ -253,6 +253,34 @@ state, so a beat that is in the FIFO in the cycle in which a fallback could
 start is taken instead. A fallback pose leaves the current beat, its end time
 and the angles as they were.
 
+Release 1.1 adds the lag wait to ``frame_control`` (see the specification's
+lagging stream). Its inputs come from three units: ``input_ready`` is
+``pixel_in_tready`` and ``input_in_frame`` the input's ``in_frame``, from
+``pixel_input``, and ``group_open`` (the integrator's ``group_allowed``)
+and ``group_covered`` (its ``beat_covers``), from ``gyro_integrator``.
+
+.. table:: Registers and signals that release 1.1 adds to ``frame_control``
+
+   ===================  =====  ====================================================
+   Name                 Bits   Meaning
+   ===================  =====  ====================================================
+   ``lag_wait``         1      the next row waits for a pose that the integrator
+                               may write, while the input is held or between frames
+   ``lag_beat_seen``    1      register: the lag wait has seen a beat, or, with the
+                               count at 16,384, a lag fallback has not yet met a
+                               covering beat
+   ``wait_clear``       1      clears ``gyro_wait_count``: a beat while
+                               ``lag_beat_seen`` is low, else the end of a lag wait
+                               before the timeout
+   ``beat_hold``        1      ``pose_fallback`` and ``lag_beat_seen``: the
+                               integrator neither offers nor takes the FIFO's beat
+   ===================  =====  ====================================================
+
+With ``beat_hold`` high the integrator's CHECK state sees no beat, so the
+fallback is made and the beat waits in the FIFO for the next group. The
+counter's top bit marks the timeout in the new logic, since the count stops
+there.
+
 Gyro restart
 ------------
 

@@ -361,9 +361,9 @@ change at each ``core_clk`` edge as follows:
 
     ``count`` becomes 0 if ``wait_clear``, else ``min(count + 1, 16384)``
 
-    ``lag_beat_seen`` becomes 0 in core reset, else
-    ``(lag_wait and (lag_beat_seen or beat)) or
-    (lag_beat_seen and count = 16384 and not group_covered)``
+    ``lag_beat_seen`` becomes 0 in core reset, else, with the count at
+    16384, ``not group_covered and (lag_beat_seen or (lag_wait and beat))``,
+    and below it ``lag_wait and (lag_beat_seen or beat)``
 
     ``pose_fallback`` becomes ``waits and not pose_write and count = 16384``
 
@@ -378,10 +378,10 @@ group. The flag is that of release 1.0.1.
 Outside lag waits a beat clears the count as in release 1.0.1. In a lag
 wait only its first beat clears it. A lag wait that saw a beat clears the
 count again as it ends, unless the count has reached the timeout. Once a
-lag wait has run out, ``lag_beat_seen`` stays set until, outside a lag
-wait, the integrator's current beat covers its group. Until then no beat
-clears the count, and every pose that the next row waits for falls back at
-once.
+lag wait has run out, ``lag_beat_seen`` stays set, in lag waits and
+between them, until the integrator's current beat covers its group. Until
+then no beat clears the count, and every pose that the next row waits for
+falls back at once.
 
 The integrator checks a group as in release 1.0.1. A beat that covers the
 group, or a frame on the old time base, makes it form the pose. Else it
@@ -460,16 +460,16 @@ lag wait's first beat, as in release 1.0.1. After a lag fallback the count
 stays at its limit, and every pose that the next row waits for falls back
 at once. The integrator still takes a beat in the cycle after each pose
 write and whenever no row waits, and forms from the beats every pose whose
-time a beat covers. In the first cycle outside a lag wait in which its
-current beat covers its current group, ``lag_beat_seen`` clears, the next
-beat clears the count, and normal timing returns.
+time a beat covers. In the first cycle in which its current beat covers
+its current group, ``lag_beat_seen`` clears, the next beat clears the
+count, and normal timing returns.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.1 is made in the metal and via layers alone, on the spare cells of
 release 1.0.1 (see `Spare cells`_). Mapped onto the spare cells' types, the
-change takes 15 gates and one flip-flop.
+change takes 17 gates and one flip-flop.
 
 .. table:: Spare cells used by release 1.1
 
@@ -477,19 +477,19 @@ change takes 15 gates and one flip-flop.
    Cell                  Count
    ====================  =====
    ``sg13g2_a21oi_1``    5
-   ``sg13g2_nand2_1``    5
-   ``sg13g2_inv_2``      3
+   ``sg13g2_nand2_1``    6
+   ``sg13g2_inv_2``      4
    ``sg13g2_nor2_1``     2
    ``sg13g2_sdfrbpq_1``  1
    ====================  =====
 
-The flip-flop holds ``lag_beat_seen``. Its ``RESET_B`` is tied high, and
-the core reset reaches it through D, as in every register of the RTL. It is
-placed on a ``core_clk`` scan chain. The change rewires two nets of the released netlist: the clear
-of the gyro wait counter and the enable with which the integrator takes a
-beat. These figures come from the ECO script's mapping (``make
-eco-patch``). The layout run may refine them, and the README's run record
-gives its figures.
+The flip-flop holds ``lag_beat_seen``. Its ``RESET_B`` is tied high, and the
+core reset reaches it through D, as in every register of the RTL. It is
+placed on a ``core_clk`` scan chain. The change rewires two nets of the
+released netlist: the clear of the gyro wait counter and the enable with
+which the integrator takes a beat. The ECO script's mapping (``make
+eco-patch``) gives these figures, and the README's run record gives the
+layout's.
 
 Row-time solver
 ---------------

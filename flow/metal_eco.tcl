@@ -159,12 +159,12 @@ foreach net [$block getNets] {
 puts "metal eco: $held nets held as $boxes special shapes, [array size touched] touched nets to route"
 
 # Route the touched nets globally, and stop on any edge over its capacity
-# New wiring keeps to Metal2 to Metal4, so that a fix leaves Metal5 and the
-# top metals exactly as released. Metal4 is needed where a patch net crosses
-# the south row of SRAMs: the 20 um channel between banks 1 and 3 has no
-# Metal2 or Metal3 track left once the held wiring is in. The range is set
-# on the touched nets alone, since a touched net may keep wire on Metal5.
-set eco_layers Metal2-Metal4
+# New wiring keeps to the signal layers, Metal2 to Metal5, so that the top
+# metals stay exactly as released. A patch net that crosses the south row of
+# SRAMs goes through the 20 um channel between banks 1 and 3, whose Metal2
+# and Metal3 tracks the held wiring fills, and its jog there needs Metal4 or
+# Metal5. The range is set on the touched nets alone.
+set eco_layers Metal2-Metal5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 eco_net_layers [lmap name [array names touched] {get_nets $name}] $eco_layers
 utl::teeStringBegin

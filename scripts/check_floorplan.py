@@ -409,8 +409,10 @@ def main():
     print("\n# Scan chains")
     scan_flops = {c for c, (m, _) in design.components.items() if re.match(r"sg13g2_sdf", m)}
     # Spare flip-flops wait for a metal-only fix, with inputs tied and no
-    # chain, so they are counted apart by name.
-    spares = {c for c in scan_flops if re.match(r"spare_g\d+_", c)}
+    # chain, so they are counted apart by name. One that a fix has put in
+    # service takes its scan enable from scan_en and a place on a chain.
+    spares = {c for c in scan_flops if re.match(r"spare_g\d+_", c)
+              and netlist.source(design.pin_net.get((c, "SCE"))) != "scan_en"}
     scan_flops -= spares
     other_flops = sorted({m for c, (m, _) in design.components.items() if re.match(r"sg13g2_s?df", m) and m != s["scan_cell"]})
     check.expect(not other_flops, "every flip-flop is %s (%d and %d spare)%s" % (s["scan_cell"], len(scan_flops), len(spares),

@@ -925,6 +925,64 @@ def assign(arguments):
             if points:
                 wanted[name] = median(points)
 
+    # Buffer the long nets with spare buffers
+    # A spare gate of the smallest size drives a wire of several hundred um
+    # slowly (1.6 ns, with a slew of 1.8 ns, across the south SRAM row), so a
+    # net that reaches further than buffer_reach gets a spare buffer beside
+    # its driver, or beside the base net that it taps, to drive the long part.
+    def far(point, others):
+        return max((abs(point[0] - x) + abs(point[1] - y) for x, y in others), default=0.0)
+
+    taken = set(chosen.values())
+    buffer_count = 0
+
+    def add_buffer(near, source, target):
+        nonlocal buffer_count
+        options = [spare for spare in free["sg13g2_buf_2"] if spare not in taken]
+        if not options:
+            raise SystemExit("eco_patch: no free spare buffer left")
+        spare = min(options, key=lambda spare: (abs(position(spare)[0] - near[0])
+                                                + abs(position(spare)[1] - near[1]), spare))
+        name = f"buffer_{buffer_count}"
+        buffer_count += 1
+        patch_cells[name] = ("sg13g2_buf_2", {"A": [source], "X": [target]})
+        chosen[name] = spare
+        taken.add(spare)
+        print(f"eco_patch: {name} on {spare} drives {target}")
+        return name
+
+    drivers = {}
+    for name, (cell, pins) in list(patch_cells.items()):
+        for pin, nets in pins.items():
+            if pin in cells.outputs.get(cell, {}) or pin == "Q":
+                drivers[nets[0]] = name
+    for net, driver in sorted(drivers.items()):
+        start = position(chosen[driver])
+        ends = [position(chosen[name]) for name, (cell, pins) in patch_cells.items()
+                if name != driver and any(nets[0] == net for pin, nets in pins.items()
+                                          if pin not in cells.outputs.get(cell, {}) and pin != "Q")]
+        if net in outputs:
+            ends += [position(load[0]) for load in outputs[net]["loads"] if load[0] in places]
+        if far(start, ends) > arguments.buffer_reach:
+            cell, pins = patch_cells[driver]
+            pin = [pin for pin, nets in pins.items() if nets[0] == net and (pin in cells.outputs.get(cell, {}) or pin == "Q")][0]
+            pins[pin] = [f"{net}_near"]
+            add_buffer(start, f"{net}_near", net)
+    for name, (cell, pins) in sorted(list(patch_cells.items())):
+        if name.startswith("buffer_"):
+            continue
+        here_point = position(chosen[name])
+        for pin, nets in pins.items():
+            port = nets[0]
+            if port not in record["inputs"]:
+                continue
+            source = input_net(port, here_point)
+            point, distance = nearest_point(source, here_point)
+            if point is not None and distance > arguments.buffer_reach:
+                buffered = f"{port}_to_{name}"
+                add_buffer(point, port, buffered)
+                pins[pin] = [buffered]
+
     # Connections of the spares
     connect = []
     table = []
@@ -1047,8 +1105,9 @@ def assign(arguments):
     for name in sorted(chosen):
         spare = chosen[name]
         x, y = position(spare)
-        print(f"eco_patch: {name} ({patch_cells[name][0]}) on {spare} at {x:.1f} {y:.1f}, "
-              f"{abs(x - wanted[name][0]) + abs(y - wanted[name][1]):.1f} um from its ideal place")
+        if name in wanted:
+            print(f"eco_patch: {name} ({patch_cells[name][0]}) on {spare} at {x:.1f} {y:.1f}, "
+                  f"{abs(x - wanted[name][0]) + abs(y - wanted[name][1]):.1f} um from its ideal place")
     print(f"eco_patch: {len(chosen)} spares used, {len(connect)} connections, {len(new_nets)} new nets")
 
 
@@ -1102,6 +1161,8 @@ def verify(arguments):
     mapped = Netlist(arguments.mapped, cells)
     aliases = {}
     for name, spare in spares["spares"].items():
+        if name not in mapped.instances:
+            continue
         cell, pins = mapped.instances[name]
         if cell in cells.state:
             register = record["registers"][pins["Q"][0]]
@@ -1134,9 +1195,9 @@ def rename(arguments):
     mapped = Netlist(arguments.mapped, cells)
     text = Path(arguments.netlist).read_text()
     for name, spare in spares["spares"].items():
-        cell, pins = mapped.instances[name]
-        if cell not in cells.state:
+        if name not in mapped.instances or mapped.instances[name][0] not in cells.state:
             continue
+        cell, pins = mapped.instances[name]
         register = record["registers"][pins["Q"][0]]
         pattern = re.compile(rf"(\s){re.escape(spare)}(\s*\()")
         text, count = pattern.subn(lambda match: f"{match.group(1)}{verilog_name(register)}{match.group(2)}", text)
@@ -1174,6 +1235,8 @@ def main():
     placing.add_argument("--edits", required=True, help="JSON of the connections to write")
     placing.add_argument("--spares", required=True, help="JSON of the spares used and the scan link to write")
     placing.add_argument("--table", required=True, help="table of the spares used")
+    placing.add_argument("--buffer-reach", type=float, default=400.0,
+                         help="longest reach, in um, of a patch net without a spare buffer")
     applying = commands.add_parser("apply", help="write the netlist with the edits made")
     applying.add_argument("--base", required=True)
     applying.add_argument("--edits", required=True)

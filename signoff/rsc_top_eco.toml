@@ -105,9 +105,11 @@ mode = "func"
 workload = "test=workload"
 
 # The released layout is the start, and every base cell stays in its place
-# The patch's new wiring reaches Metal1 to Metal4 (spare pins on Metal1, the
-# crossing of the south SRAM row on Metal4), and the router taps the Metal5
-# wire of the fallback flag's net with a new Via4. The top metals stay.
+# The patch's wiring takes Metal1 to Metal5: the spares' pins are on Metal1,
+# nets from the pixel input cross the south SRAM row in the channel between
+# banks 1 and 3, whose lower tracks the released wiring fills, and the
+# router taps the Metal5 wire of base nets such as the fallback flag's. The
+# top metals stay as released.
 [frozen]
 start = "build/rsc_top/layout/10_eco.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
