@@ -77,7 +77,7 @@ export SYNTH_NETLIST LAYOUT_DIR
 # rule, with a content stamp as above.
 
 .PHONY: all
-all: synth layout views equiv
+all: synth layout views equiv eco-layout eco-views
 
 include flow/flow.mk
 include tools/tools.mk
@@ -285,6 +285,8 @@ ci-flow: synth place equiv
 .PHONY: ci
 ci: tools-check
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(THREADS)
+	$(MAKE) eco-design
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/signoff_eco -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) floorplan-check
@@ -381,9 +383,19 @@ include eco/gyro_lag/checks.mk
 # SIGNOFF_ARGS passes options such as --release and --record.
 .PHONY: signoff-scripts
 SIGNOFF_ARGS ?=
-signoff: all
+# Release 1.0.1 and release 1.1 each in a sign-off run of their own, which
+# make -j 2 runs side by side. ECO_SIGNOFF_ARGS passes options to the second.
+.PHONY: signoff-release signoff-eco
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+signoff: signoff-release signoff-eco
+
+signoff-release: all
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
+signoff-eco: all eco-design
+	signoff run signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_ARGS)
+	$(MAKE) eco-signoff-scripts
+
 clean:
-	rm -rf $(BUILD) build/constraints
+	rm -rf $(BUILD) $(BUILD)_eco build/constraints
