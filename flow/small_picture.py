@@ -1,5 +1,6 @@
 """Small picture of the final layout for the README."""
 import argparse
+import json
 import re
 
 import klayout.db as db
@@ -22,8 +23,14 @@ def spare_groups(def_path):
         groups.setdefault(group, []).append((int(x) / units, int(y) / units))
     if not groups:
         raise SystemExit("small_picture: no spare cell in %s" % def_path)
-    return [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
-            for places in groups.values()]
+    return {group: (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+            for group, places in groups.items()}
+
+
+# Groups that hold a spare which a change put in service
+def used_groups(spares_path):
+    spares = json.load(open(spares_path))["spares"].values()
+    return {re.match(r"spare_g(\d+)_", spare).group(1) for spare in spares}
 
 
 def main():
@@ -32,6 +39,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--spares", metavar="DEF", help="mark the spare cell groups of this DEF")
+    parser.add_argument("--used", metavar="JSON", help="mark apart the groups whose spares this patch uses")
     arguments = parser.parse_args()
 
     # Show the top cell with its instances as frames
@@ -56,21 +64,25 @@ def main():
         properties.name = name
         view.insert_layer(view.end_layers(), properties)
 
-    # Mark each spare group with a square
+    # Mark each spare group with a square, and the groups in use larger
     if arguments.spares:
         layout = view.active_cellview().layout()
-        marker = layout.layer(1000, 0)
         groups = spare_groups(arguments.spares)
-        for x, y in groups:
-            layout.top_cell().shapes(marker).insert(db.DBox(x - 15, y - 15, x + 15, y + 15))
-        properties = lay.LayerProperties()
-        properties.source = "1000/0@1"
-        properties.fill_color = 0xd02020
-        properties.frame_color = 0xd02020
-        properties.dither_pattern = 0
-        properties.name = "spares"
-        view.insert_layer(view.end_layers(), properties)
-        print("small_picture: %d spare groups marked" % len(groups))
+        used = used_groups(arguments.used) if arguments.used else set()
+        markers = ((1000, "spares", 0xd02020, 15, set(groups) - used), (1001, "spares used", 0x10a040, 30, used))
+        for layer, name, color, half, members in markers:
+            marker = layout.layer(layer, 0)
+            for group in members:
+                x, y = groups[group]
+                layout.top_cell().shapes(marker).insert(db.DBox(x - half, y - half, x + half, y + half))
+            properties = lay.LayerProperties()
+            properties.source = "%d/0@1" % layer
+            properties.fill_color = color
+            properties.frame_color = color
+            properties.dither_pattern = 0
+            properties.name = name
+            view.insert_layer(view.end_layers(), properties)
+        print("small_picture: %d spare groups marked, %d of them in use" % (len(groups), len(used)))
 
     # Write the picture at the die's aspect ratio
     view.zoom_fit()

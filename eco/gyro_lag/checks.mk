@@ -110,3 +110,10 @@ $(ECO_VIEWS_DIR)/model_check.txt: $(ECO_MODELS) $(ECO_CHECKS) scripts/check_mode
 eco-signoff-scripts: eco-source-checks eco-beat-order eco-equiv-final eco-scan-shift eco-floorplan-check \
                      eco-topmetal2-check eco-dead-registers eco-clock-report eco-timing-report eco-views \
                      eco-compare-refuses
+
+# Small picture of the patched layout for the README, with the spare groups
+# that the patch uses marked apart
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO_GDS) $(ECO_DEF) $(ECO_PATCH_DIR)/spares.json flow/small_picture.py
+	$(KLAYOUT_PYTHON) flow/small_picture.py $(ECO_GDS) doc/images/layout_1_1.png --spares $(ECO_DEF) \
+	    --used $(ECO_PATCH_DIR)/spares.json
