@@ -517,8 +517,9 @@ Metal-only ECO
 --------------
 
 ``make eco`` applies a list of pin connections to the final layout in the
-metal and via layers alone, and times the result. Give the list with
-``ECO_EDITS`` (by default ``build/rsc_top_eco/eco/edits.json``)::
+metal and via layers alone, and times the result. The list is
+``build/rsc_top_eco/patch/edits.json``, which ``make eco-patch`` writes for
+release 1.1, or another that you give with ``ECO_EDITS``::
 
    {"connect": [["spare_g12_nand2", "A", "u_row_time_solver._07002_"],
                 ["spare_g12_nand2", "Y", "eco_fix_0"],
@@ -533,11 +534,12 @@ is left with two drivers or with loads and no driver.
 
 Every cell keeps its place, and no cell is added or removed. The edits are
 made in a session read from the final DEF, in which every net that they
-leave alone is held as fixed special wiring. The touched nets keep their
-wiring, and the router adds the branches to new pins and cuts the stubs to
-pins that left. New wiring keeps to Metal2 and Metal3, and the spare cells'
-pins are on Metal1, so Metal4 and above stay as released unless an antenna
-cure needs them. The touched nets are then spliced into the final DEF, and
+leave alone is held as fixed special wiring. A net that gains pins keeps
+its wiring, and the router adds the branches. A net that loses a pin is
+routed again from nothing unless its wiring reaches Metal5, because a stub
+left on the pin can shut the pin's new net out. New wiring keeps to Metal2
+to Metal5, and the spare cells' pins are on Metal1, so the top metals stay
+as released. The touched nets are then spliced into the final DEF, and
 the result is read again and checked. The stage stops on any global-route
 overflow, antenna violation, open or dead end, or router rule marker, and
 on any difference from the final DEF outside the touched nets.
@@ -600,9 +602,10 @@ rule.
 
 Nothing changes in the ports, the pin placement, the outline, the layers
 given above or the constraints, and every cell keeps its place. The change
-uses 15 spare gates and one spare flip-flop, so 77 spare flip-flops remain
-on ``core_clk``. That flip-flop has its ``RESET_B`` tied high and joins a
-``core_clk`` scan chain, which becomes one flip-flop longer. The scan
+uses 17 spare gates, 5 spare buffers and one spare flip-flop, so 77 spare
+flip-flops remain on ``core_clk``. That flip-flop has its ``RESET_B`` tied
+high and joins a ``core_clk`` scan chain, which becomes one flip-flop
+longer. The scan
 patterns of release 1.1 take their chain lengths from the chain report that
 ``make eco-patch`` writes with that flip-flop counted
 (``build/rsc_top_eco/patch/rsc_top.chains``).
