@@ -169,3 +169,9 @@ says = "failed"
 patch = "tests/faults/lag_seen_not_held.patch"
 command = "make eco-lag-probe"
 says = "failed"
+
+# The end of a lag wait clears the count only once it has run out: the
+# bench's lag runs catch it by their output timing
+[[fault]]
+patch = "tests/faults/lag_clear_when_over.patch"
+fails = "bench"

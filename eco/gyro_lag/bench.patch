@@ -1,8 +1,14 @@
-diff --git a/tb/rsc_tb.sv b/tb/rsc_tb.sv
-index 232f249..71a0e81 100644
 --- a/tb/rsc_tb.sv
 +++ b/tb/rsc_tb.sv
-@@ -160,6 +160,10 @@ module rsc_tb;
+@@ -11,6 +11,7 @@
+   localparam int TimingDepth = 64;
+   localparam int StopDepth = 4;
+   localparam int StallLimit = 30000;
++  localparam int LagGapLimit = 8192;
+   localparam int GyroTimeout = 16384;
+   localparam int GyroBeatCycles = 10000;
+   localparam int CrossingCycles = 10;
+@@ -160,6 +161,10 @@
    int  low_max = 0;
    int  late_low_max = 0;
  
@@ -13,7 +19,7 @@ index 232f249..71a0e81 100644
    // Output position
    int frame_number = 0;
    int row_number = 0;
-@@ -343,7 +347,8 @@ module rsc_tb;
+@@ -343,7 +348,8 @@
        gyro_pending = 1'b0;
        last_gyro_cycle = cycle;
        gyro_transfer_time = $realtime;
@@ -23,7 +29,7 @@ index 232f249..71a0e81 100644
        gyro_transfers = gyro_transfers + 1;
        for (int stop = 0; stop < stop_count; stop++)
          if (gyro_index == stop_beat[stop])
-@@ -367,7 +372,17 @@ module rsc_tb;
+@@ -367,7 +373,17 @@
    function automatic int gate_delay(int index);
      if (index < lead_gyro)
        return 0;
@@ -42,7 +48,35 @@ index 232f249..71a0e81 100644
    endfunction
  
    function automatic bit is_restart(int index);
-@@ -818,12 +833,32 @@ module rsc_tb;
+@@ -783,6 +799,27 @@
+     end
+   end
+ 
++  // Lag runs: the bound once, then every lag fallback at once
++  // The first lag wait of a lag run lasts the gyro timeout. After its
++  // fallback every pose that a row waits for falls back at once, so no later
++  // gap between two output beats may come near the timeout.
++  int  lag_long_gaps = 0;
++  int  last_out_cycle = -1;
++
++  always @(posedge core_clk) begin
++    if (lag_groups > 0 && out_check && core_rst_n === 1'b1
++        && pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
++      if (last_out_cycle >= 0 && cycle - last_out_cycle > LagGapLimit) begin
++        lag_long_gaps = lag_long_gaps + 1;
++        $display("gyro lag: output beat %0d came %0d cycles after the one before", out_index,
++                 cycle - last_out_cycle);
++        if (lag_long_gaps > 1)
++          fail($sformatf("output waited %0d cycles again after a lag fallback", cycle - last_out_cycle));
++      end
++      last_out_cycle = cycle;
++    end
++  end
++
+   // Watchdog
+   always @(posedge core_clk) begin
+     if (!finished && !watchdog_hold && cycle - last_progress_cycle > StallLimit) begin
+@@ -818,12 +855,32 @@
        fail("cannot read the case");
        finish_run();
      end
@@ -76,7 +110,7 @@ index 232f249..71a0e81 100644
    // Gyro timing settings, gates and stops
    task automatic load_timing(string directory);
      for (int index = 0; index < TimingDepth; index++)
-@@ -1601,7 +1636,7 @@ module rsc_tb;
+@@ -1601,7 +1658,7 @@
          && test_name != "reset_both" && test_name != "memory_test"
          && test_name != "full_frame" && test_name != "counter_wrap"
          && test_name != "gyro_restart_mid_frame" && test_name != "gyro_reset_held"
@@ -85,7 +119,7 @@ index 232f249..71a0e81 100644
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -1614,7 +1649,7 @@ module rsc_tb;
+@@ -1614,7 +1671,7 @@
        begin
          #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0
                           + (test_name == "full_frame" ? 4.0 * FullWidth * FullHeight : 0.0)
@@ -94,7 +128,7 @@ index 232f249..71a0e81 100644
                           + (test_name == "reset_gyro" ? 200000.0 : 0.0)));
          fail("run time limit reached");
          finish_run();
-@@ -1625,6 +1660,7 @@ module rsc_tb;
+@@ -1625,6 +1682,7 @@
        "workload":        run_workload();
        "gyro_ahead_stop": run_gyro_timing();
        "counter_wrap":    run_gyro_timing();
@@ -102,11 +136,9 @@ index 232f249..71a0e81 100644
        "reset_core":      run_core_resets(1'b0);
        "reset_both":      run_core_resets(1'b1);
        "reset_gyro": begin
-diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 4da7119..218f1bb 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -918,6 +918,254 @@ def frame_offset(case, index):
+@@ -918,6 +918,254 @@
  CASES += [case_gyro_restart_mid_frame, case_gyro_reset_held]
  
  
@@ -361,7 +393,7 @@ index 4da7119..218f1bb 100644
  # Checks of the generated stimulus
  
  def beat_ends(beats):
-@@ -1320,6 +1568,8 @@ def main():
+@@ -1320,6 +1568,8 @@
              continue
          print(f"generating {case.name}", flush=True)
          writer = generate_restart if hasattr(case, "streams") else generate
@@ -370,9 +402,6 @@ index 4da7119..218f1bb 100644
          totals = writer(case, os.path.join(arguments.out, case.name))
          if case.name == "clamp_edges":
              for key in ("left_clamps", "right_clamps", "row_top_clamps",
-diff --git a/tb/gyro_lag_probe.sv b/tb/gyro_lag_probe.sv
-new file mode 100644
-index 0000000..140fda4
 --- /dev/null
 +++ b/tb/gyro_lag_probe.sv
 @@ -0,0 +1,280 @@
