@@ -619,9 +619,9 @@ figures come from the release 1.1 sign-off run.
    ==============================================  ==============================  ============
    Figure                                          Release 1.0.1                   Release 1.1
    ==============================================  ==============================  ============
-   Setup slack, func, slow corner                  1.064 ns (r21)                  RUN-PENDING
-   Hold slack, fast corner, every mode             0.104 ns (r21)                  RUN-PENDING
-   Largest difference, model against timer         16.3 ps (r21)                   RUN-PENDING
-   Static IR drop, ``VDD`` and ``VSS``             3.6 mV and 3.1 mV (r21)         RUN-PENDING
-   Scan chain lengths, ``core_clk``                710 and 711 (r14)               RUN-PENDING
+   Setup slack, func, slow corner                  1.064 ns (r21)                  1.064 ns (r24)
+   Hold slack, fast corner, every mode             0.104 ns (r21)                  0.106 ns (r24)
+   Largest difference, model against timer         16.3 ps (r21)                   16.3 ps (r24)
+   Static IR drop, ``VDD`` and ``VSS``             3.6 mV and 3.1 mV (r21)         3.6 mV and 3.1 mV (r24)
+   Scan chain lengths, ``core_clk``                710 and 711 (r14)               710 and 711, chain 0 711 (r24)
    ==============================================  ==============================  ============

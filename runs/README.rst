@@ -203,6 +203,16 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.872
 
+   * - r24
+     - aecc0f7
+     - release 1.1, the metal-only ECO: whole sign-off of both releases from a clean clone, SIGNOFF PASS for each
+     - 1.064
+     - 0
+     - 0.106
+     - 0 edges (patch route)
+     - 0 router, 0 sign-off
+     - 0.872
+
 Records
 -------
 
@@ -229,10 +239,12 @@ Records
 * `r21 <r21_signoff.rst>`_: sign-off of release 1.0.1, and the failed attempt before it
 * `r22 <r22_release_bars.rst>`_: release 1.0.1 under the release bars
 * `r23 <r23_metal_eco_trial.rst>`_: the metal-only ECO stage on a trial edit list
+* `r24 <r24_release_1_1.rst>`_: release 1.1, the gyro lag bound as a metal-only ECO, and its sign-off
 
-``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``, run r21, which ``make timing-report`` compares a
-new layout against. ``r17_signoff.csv`` and ``r14_signoff.csv`` keep those
+``signoff.csv`` holds the figures of the last runs recorded with
+``signoff run --record``: run r21 for ``rsc_top`` (release 1.0.1), which
+``make timing-report`` compares a new layout against, and run r24 for
+``rsc_top_eco`` (release 1.1). ``r17_signoff.csv`` and ``r14_signoff.csv`` keep those
 of runs r17 and r14.
 
 ``make timing-report``, which ``make signoff`` runs among the project's

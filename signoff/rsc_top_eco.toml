@@ -170,8 +170,9 @@ patch = "tests/faults/lag_seen_not_held.patch"
 command = "make eco-lag-probe"
 says = "failed"
 
-# The end of a lag wait clears the count only once it has run out: the
-# bench's lag runs catch it by their output timing
+# The end of a lag wait clears the count only once it has run out: the lag
+# runs catch it by their output timing, and the probe by its waits
 [[fault]]
 patch = "tests/faults/lag_clear_when_over.patch"
-fails = "bench"
+command = "make eco-lag-probe"
+says = "failed"
