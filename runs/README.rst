@@ -213,6 +213,16 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.872
 
+   * - r25
+     - 051a838
+     - release 1.1 and release 1.0.1 under the release bars, from a clean clone, SIGNOFF PASS for each
+     - 1.064
+     - 0
+     - 0.106
+     - 0 edges (patch route)
+     - 0 router, 0 sign-off
+     - 0.872
+
 Records
 -------
 
@@ -240,6 +250,7 @@ Records
 * `r22 <r22_release_bars.rst>`_: release 1.0.1 under the release bars
 * `r23 <r23_metal_eco_trial.rst>`_: the metal-only ECO stage on a trial edit list
 * `r24 <r24_release_1_1.rst>`_: release 1.1, the gyro lag bound as a metal-only ECO, and its sign-off
+* `r25 <r25_release_bars.rst>`_: release 1.1 under the release bars
 
 ``signoff.csv`` holds the figures of the last runs recorded with
 ``signoff run --record``: run r21 for ``rsc_top`` (release 1.0.1), which

@@ -8,79 +8,80 @@ filter at one output pixel per `core_clk` cycle, 100 Mpx/s at 100 MHz. The
 block is hardened flat on IHP SG13G2 with eight 1024 x 32 two-port SRAMs as
 line buffers, for the camera SoC's top level.
 
-![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
+![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout_1_1.png)
 
-*Final layout of run r21 (commit 8dab0ca): Metal1 in grey, the Metal5 grid
-and wires in blue, the TopMetal1 straps in orange, and the 81 spare cell
-groups marked in red. The eight SRAMs stand in two strips with their pins
-facing the logic channel. The empty south-east corner is the chip's PLL.*
+*Layout of release 1.1 from run r24 (commit aecc0f7): Metal1 in grey, the
+Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 81 spare
+cell groups in red, and the 8 groups whose spares carry the release 1.1
+patch in green. The eight SRAMs stand in two strips with their pins facing
+the logic. The empty south-east corner is the chip's PLL.*
 
 ## Status
 
-**Release 1.0.1** is commit 6795879, tagged `v1.0.1`. Release 1.0 (tag `v1.0`,
-commit d2cca15) stays buildable from its tag. The RTL and the constraints
-are those of release 1.0. Release 1.0.1 adds:
+**Release 1.1** is commit 051a838, tagged `v1.1`. It bounds the wait for a gyro stream
+whose beats keep coming while its time lags the rows (review item DR-25):
+in a lag wait, where the next row waits for a pose while the input is held
+or between frames, only the first beat clears the gyro timeout, so the
+pose falls back after it and the video goes on. The plan's lagging-stream
+section gives the rule, and a reviewer who had no part in it read it before
+the RTL was written (DR-35 to DR-39). Release 1.1 is a metal-only change on
+the routed layout of release 1.0.1: 17 spare gates, 5 spare buffers and one
+spare flip-flop, rewired in Metal1 to Metal5, with every base cell in its
+place and the top metals as released ([runs/r24](runs/r24_release_1_1.rst)).
+Its RTL, model and bench changes are patches in `eco/gyro_lag/`, which
+`make` applies to a copy under `build/`. The ports, pins, outline and
+constraints are those of release 1.0.1.
 
-* spare cell groups for fixes in the metal layers alone: 81 groups, 756
-  cells, within about 150 um of every logic cell, with the spare
-  flip-flops on the root clocks (the plan's section on spare cells,
-  [runs/r20](runs/r20_spares_eco.rst));
-* an ECO stage whose incremental global route ends with no overflow and
-  stops on any, since its load repair now judges each driver by its own
-  limit ([runs/r20](runs/r20_spares_eco.rst));
-* a hold repair that leaves the port buffers alone and lets no delay cell
-  drive more than four loads ([runs/r20](runs/r20_spares_eco.rst));
-* timing models at sign-off's corners, slow from a max-RC SPEF and fast from
-  a min-RC SPEF, with the 5% derates in every arc, and both SPEFs in the
-  hand-off ([runs/r18](runs/r18_models.rst), the integration notes);
-* the worst setup and hold path of every path group and of the solver
-  loop, in every mode and corner, in each sign-off record from now on
-  ([runs/r19](runs/r19_path_groups.rst)).
+**Release 1.0.1** (tag `v1.0.1`, commit 6795879) stays as released: `make`
+still builds its layout, whose final DEF comes out at sha256 a16f2902, and
+`signoff/rsc_top.toml` signs it off. Release 1.0 is tag `v1.0` (commit
+d2cca15).
 
-From a clean clone of commit 8dab0ca with an empty `build/`,
-`make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
-with every script of the project passing, in 55 min 30 s (run r21,
-[runs/r21](runs/r21_signoff.rst), which also compares every figure with run
-r17). The commits after 8dab0ca change documents and records, and the run
-that `make timing-report` compares a layout with (now r21). After the tag,
-commit c93519d restored the global-route stage's stop on any overflow at
-its first route, which release 1.0.1 had let end on edges with free
-tracks; its layout is the same byte for byte (final DEF sha256 a16f2902),
-and no sign-off ran on it. The
-tagged commit passed again under sign-off's release bars, with every
-recorded figure equal to r21's, in 18 min 33 s (run r22,
-[runs/r22](runs/r22_release_bars.rst)).
-CI (`make ci`) passes from a clean clone with an empty home folder in 452 s
-(commit 8dab0ca). `signoff/pending` is empty. The weaknesses that remain are
-listed at the end.
+From a clean clone of commit aecc0f7 with an empty `build/`,
+`make -j2 signoff THREADS=4 SIGNOFF_ARGS="-j 6" ECO_SIGNOFF_ARGS="--record -j 6"`
+gave **SIGNOFF PASS** for both configurations, `rsc_top` (release 1.0.1)
+and `rsc_top_eco` (release 1.1, with `[frozen]` holding the placement, the
+base layers, pins, outline and the top metals), with every script of the
+project passing on each layout, in 51 min 3 s (run r24). That run's draw
+left a mutant of the new logic alive, and commit 76a1d3d gave the bench's
+lag runs the test that catches it. Commit 051a838 (tag `v1.1`) then passed
+under sign-off's release bars for both configurations from a clean clone,
+with every recorded figure equal to r24's and r21's and both final DEFs the
+same (release 1.1's sha256 c42fa178), in 30 min 49 s (run r25,
+[runs/r25](runs/r25_release_bars.rst)). CI (`make ci`) passes from a clean
+clone with an empty home folder in 420 s (commit 051a838). The commits
+after 051a838 change the README and the run records alone.
+`signoff/pending` is empty. The weaknesses that remain are listed at the
+end.
 
-| Target (specification) | Measured | Run (r21 at commit 8dab0ca) |
+| Target (specification) | Release 1.1 (r24) | Release 1.0.1 (r21) |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.064 ns (func, mbist), 3.401 ns (shift at 25 MHz, `scan_en` timed) | r21 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack 0.104 ns, every mode | r21 |
-| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained` and `slack`) | r21 |
-| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | r21 |
-| One output pixel per cycle sustained (at least 0.999) | 1.000 pixels per cycle over the workload's last frame | r21, bench `workload` |
-| Gyro timeout: no fallback from a sender within 100 us, fallback 16,386 cycles after the FIFO last held a beat | no fallback with beats 99.84 us apart on time or up to 6,000 cycles late (probe: 0 fallbacks); after each stop the first fallback exactly 16,386 cycles after the FIFO last held a beat | r21, bench `counter_wrap`, `gyro_ahead_stop`, `make fallback-probe` |
-| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, video goes on, output equals the model | r21, bench `reset_gyro`, `make restart-probe` |
-| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer; no port takes a transfer in reset | all pass against the model; 101 `tready` rises after a release, each at the edge that the interface gives | r21, bench `reset_core`, `reset_gyro`, `reset_both` |
-| Register-file read port: registered data one cycle after its registered address, no added stage | RTL assertion `a_read_port` in every bench run; a probe against a shadow copy of the entries, 0 errors | r21, bench, `make regfile-probe` |
-| Solver loop, one estimate to the next, 14 cycles at most | 12 cycles, RTL assertion in every bench run; worst setup path of the loop's hops 1.511 ns at the slow corner | r21, bench, `make timing-report` |
-| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,502 at synthesis against the corrected plan of 43,900 (sign-off counts 43,494); 54,886 placed, 756 of them spare cells | r21, specification's size table |
-| Die area at most 6,158,546 um2 (outline frozen) | 3,139.20 x 1,961.82 um, 6,158,545 um2 | r21 |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.2%, spare cells included (the check allows up to 52.5%); sign-off's whole-core figure 49.1% | r21, `make final-floorplan-check` |
-| Rectangle 1.6:1, PLL corner 20% x 30% free on every layer | 1.6001; nothing in the corner | r21, floorplan check |
-| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 3.6 mV inside the block, fed at its TopMetal1 pins (sign-off's 0.30% of 1.2 V, 0.33% of 1.08 V) | r21 |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | r21, `make topmetal2-check` |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk`, 1 of 275 on `gyro_clk`; shift simulation passes on all ten | r21, `make scan-shift` |
-| Global routing with no overflow before detailed routing | 0 tracks over capacity at the global-route stage's final route and at the ECO stage's incremental route | r21 |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | r21 |
-| Coverage and mutants | lines 99.2%, branches 98.9%; 28 of 30 mutants caught, control 20 of 20 | r21 |
-| Equivalence of the final netlist with the RTL | proved by `make equiv-final` (2,600 points, the resampler included), with the reference's x values as don't-care; sign-off's own check leaves 368 of 22,597 points to random cycles | r21 |
-| Power of the workload | 63.36 mW, of which the spare cells take 0.34 mW | r21 |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.064 ns (func, mbist), 3.401 ns (shift at 25 MHz); the patch's worst path 1.269 ns | 1.064 ns, 3.401 ns |
+| Hold at the fast corner, 50 ps uncertainty | 0.106 ns, every mode | 0.104 ns |
+| Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained`, `slack`) | met |
+| Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | met |
+| One output pixel per cycle sustained (at least 0.999) | 1.000 over the workload's last frame | 1.000 |
+| Gyro timeout of a stopped stream: no fallback from a sender within 100 us, first fallback 16,386 cycles after the FIFO last held a beat | as in 1.0.1 (`make eco-probes`: 0 fallbacks in `counter_wrap`, each stop's first fallback at 16,386 in `gyro_ahead_stop`) | 0 fallbacks; 16,386 cycles |
+| Lagging gyro stream (release 1.1): the waiting pose falls back within 16,386 cycles of its lag wait's reference beat, later ones at once | lag runs `gyro_lag_still`, `gyro_lag_slow`, `gyro_lag_gap` equal the model; first pose write at most 16,400 cycles after the reference (bound 16,401); after a lag fallback every waiting pose within 93 cycles (`make eco-lag-probe`) | unbounded (DR-25) |
+| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, output equals the model | the same |
+| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer | all pass against the model | the same |
+| Register-file read port and solver loop of 14 cycles at most | assertions in every bench run, probe 0 errors; loop 12 cycles, worst hop 1.511 ns | the same |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,482 synthesized from the patched RTL; 54,886 placed, of which 756 spare cells, 23 of them now in service | 43,494; 54,886 |
+| Die area at most 6,158,546 um2 (outline frozen) | 6,158,545 um2, outline unchanged | 6,158,545 um2 |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.2% | 52.2% |
+| Metal-only change (release 1.1 goals) | cells added, removed, resized and moved 0; 53 nets rerouted; `[frozen]` 11 of 11 | not applicable |
+| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 3.6 mV (3.594) | 3.6 mV (3.591) |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | the same |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk` (chain 0 now 711 with the patch's flip-flop), 1 of 275 on `gyro_clk`; shift passes on all ten | 710 to 711, 275 |
+| No global-route overflow before detailed routing | 0 at the patch's global route | 0 |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | the same |
+| Coverage and mutants | lines 99.2%, branches 98.9%; 27 of 30 mutants, control 20 of 20 (a survivor in the new logic, answered since) | 99.2%, 98.9%; 28 of 30, 20 of 20 |
+| Equivalence of the final netlist with the RTL | sign-off's `equiv` against the resynthesized patched RTL and `rtl` pass; `make eco-equiv-final` proves it in two steps (2,600 and 22,619 points) | `make equiv-final`, 2,600 points |
+| Power of the workload | 63.38 mW | 63.36 mW |
 
 Every target of the specification and every locked limit in the table is
-met in run r21.
+met in run r24, for both releases. [runs/r24](runs/r24_release_1_1.rst)
+explains each change against r21.
 
 ## Documents
 
@@ -91,6 +92,7 @@ met in run r21.
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, their signals, the solver's and mapper's schedules |
 | [doc/design_review.rst](doc/design_review.rst) | faults found by the four review rounds and their fixes |
 | [doc/integration.rst](doc/integration.rst) | what the chip's top level receives and must provide: views, clocks, resets, modes, chains, supplies, the gyro rule |
+| [eco/gyro_lag/](eco/gyro_lag) | release 1.1: the RTL, model and bench patches, their make rules, the checks of the patched layout and the proof of a beat against the fallback flag |
 | [runs/README.rst](runs/README.rst) | the table of layout and sign-off runs, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
@@ -105,13 +107,23 @@ layout, simulation and equivalence tools are named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
+| `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants, and the release 1.1 configuration's lock, design and bench on the patched copy; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
 | `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback and register-file probes |
-| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
+| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist, for release 1.0.1; then release 1.1's patched copy, its synthesis and patch, the metal-only ECO and its views |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
-| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml`, then the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
-| `make signoff-scripts` | the project's own checks alone (see below) |
-| `make eco ECO_EDITS=FILE` | a metal-only ECO of the final layout from a list of pin connections, with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
+| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml` (release 1.0.1) and `signoff run signoff/rsc_top_eco.toml` (release 1.1), each followed by the project's own checks of its layout; with `-j2` the two run side by side; `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options such as `--record` |
+| `make signoff-scripts`, `make eco-signoff-scripts` | the project's own checks of one release alone (see below) |
+| `make eco-source`, `make eco-synth` | release 1.1's patched copy of the sources under `build/rsc_top_eco/src/`, and its synthesis |
+| `make eco-patch` | the patch of release 1.1: the patched synthesis compared with the released netlist, the rewiring, the mapping onto spare types and the spares used (`build/rsc_top_eco/patch/`) |
+| `make eco` | the metal-only ECO of the final layout from that edit list (or `ECO_EDITS=FILE`), with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
+| `make eco-views` | the hand-off views of release 1.1, as `make views` writes those of release 1.0.1, under `build/rsc_top_eco/views/` |
+
+`make` builds both releases. Release 1.0.1's layout comes out under
+`build/rsc_top/layout/` (final DEF `10_eco.def`, sha256 a16f2902) and its
+views under `build/rsc_top/views/`; release 1.1 takes that final database,
+applies `eco/gyro_lag/*.patch` to a copy of the sources, and writes its
+layout to `build/rsc_top_eco/layout/eco.*` and its views to
+`build/rsc_top_eco/views/`. `make layout views` alone builds release 1.0.1.
 
 Give `THREADS=N` to pin the thread count. `build/` may be a link to a cache
 folder. A stage is rebuilt when the content of its inputs changes.
@@ -144,6 +156,17 @@ seen to fail once on a bad input:
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
 | timing models within 20 ps of the routed block's derated timing at sample ports of every interface, mode and corner, with the corner's SPEF; refuses models of the other RC corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views`, `make model-check-swapped` |
 
+Release 1.1 adds these, which `make eco-signoff-scripts` runs on the
+patched copy and layout besides the checks above:
+
+| Check | Script | Target |
+|---|---|---|
+| the 12 bench runs and the four probes on the patched RTL and bench, and the lag runs against the model with the bound of a lag wait | `tb/gyro_lag_probe.sv` and the bench, from `eco/gyro_lag/bench.patch` | `make eco-source-checks`, `make eco-lag-probe` |
+| the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32) | `eco/gyro_lag/formal/beat_order.sby` | `make eco-beat-order` |
+| the patched netlist equal to the patched RTL: the patched synthesis against the RTL, the routed netlist against that synthesis from reset | jobs in `tools/tools.mk`, `scripts/eco_patch.py rename` | `make eco-equiv-final` |
+| the edit list equal, by simulation of 65,536 register states, to the patched synthesis | `scripts/eco_patch.py verify` | by hand, see the tools README |
+| a spare flip-flop in service on a chain, with its scan enable from `scan_en` | `scripts/check_floorplan.py` | `make eco-floorplan-check` |
+
 Flat timing across a hierarchy does not apply: the block is flat.
 
 ## RTL freeze and later changes
@@ -156,7 +179,9 @@ the shared `pose_projection` module of the solver and the mapper (proved
 equal to the RTL before it, [runs/r13](runs/r13_shared_projection.rst)), and
 the start value of the assertion monitors. Synthesis gives 43,502 cells
 (sign-off counts 43,494), against the plan of 43,900 in the specification's
-size table.
+size table. Release 1.1 leaves the RTL of release 1.0.1 as it is and
+changes the frame control, the integrator, the pixel input and the top in
+`eco/gyro_lag/rtl.patch`.
 
 ## Open items and weaknesses
 
@@ -167,35 +192,50 @@ size table.
   r10 the clock tree is still larger (insertion delay 1.85 ns at the slow
   corner), because the spread placement that routes with no overflow needs
   it. [runs/r21](runs/r21_signoff.rst) explains each figure.
-* **Gyro streams outside the sender's limits.** The gyro timeout answers a
-  stopped stream. A stream whose beats keep coming while its time lags the
-  rows holds the rows and the input until gyro time covers them, without a
-  bound (review item DR-25); the specification states the sender's limits.
-  A beat that meets the timeout in the same cycle may go either way (DR-32),
-  which no test reaches. Beats at the full 100 us interval leave a frame's
-  last group waiting into the next frame, and `counter_wrap`'s frames of
-  1024 x 39 pixels run at 0.985 pixels per cycle (the specification gives
-  the 0.4 us margin).
-* **Mutants.** 28 of 30 drawn mutants are caught (the bar is 26), and all 20
-  control mutants. The two survivors are argued unreachable from the ports:
-  a write enable of bank 2 that can only rewrite the word it already holds
-  (`line_buffer.sv:39`), and the reset value of the current configuration
-  bank's `cx`, which every start of frame reloads from a register with the
-  same reset value (`config_decoder.sv:139`). The test that catches the
-  mapper's offset mutant in `config_change` reaches its three-cycle spacing
-  through output holds found by simulation, which a change of the output's
-  latency could move.
+* **Gyro streams outside the sender's limits.** Release 1.1 bounds the
+  wait for a lagging stream (DR-25), and its runs cover time standing
+  still, a sender clock 16 times slow and a stop sent as one beat. Not run:
+  a long output stall with the gyro ahead (DR-35), a stop inside a lag wait
+  (DR-36), a lagging stream's return to normal timing (DR-37) and a row's
+  wait broken by more than one lag wait (DR-38). The stopped stream's first
+  fallback comes as in release 1.0.1 unless the last beats came in a lag
+  wait, where the specification gives the earlier or later cycle (DR-36).
+  Release 1.0.1 leaves such waits unbounded. Beats at the full 100 us
+  interval leave a frame's last group waiting into the next frame, and
+  `counter_wrap`'s frames of 1024 x 39 pixels run at 0.985 pixels per
+  cycle (the specification gives the 0.4 us margin).
+* **Mutants.** In run r24 the draw on release 1.1 caught 27 of 30 (the
+  bar is 26) and all 20 control mutants. One survivor was in the new logic
+  (the count's clear at the end of a lag wait) and now fails the bench's
+  lag runs: 28 of 30 outside the release bars. Under the release bars,
+  where the extra bench of the lag runs does not count, it survives, and
+  27 of 30 are caught (run r25). The main bench cannot take the lag runs,
+  since it holds sign-off's twelve runs already. The two others, also in r21, are argued
+  unreachable from the ports: a write enable of bank 2 that can only
+  rewrite the word it already holds (`line_buffer.sv:39`), and the reset
+  value of the current configuration bank's `cx`, which every start of
+  frame reloads from a register with the same reset value
+  (`config_decoder.sv:139`). The test that catches the mapper's offset
+  mutant in `config_change` reaches its three-cycle spacing through output
+  holds found by simulation, which a change of the output's latency could
+  move.
+* **Equivalence of release 1.1.** The routed patched netlist is proved
+  equal to the patched RTL through the patched synthesis, in two proofs;
+  the direct proof gave no answer (see the tools README). The patch itself
+  was found by simulation of 65,536 register states, which the proofs
+  then confirm.
 * **Equivalence.** Sign-off's RTL check leaves 368 of 22,597 compare points
   (the resampler's filtered pixels) to 20,000 random cycles. The project's
   `equiv-final` proves the final netlist equal to the RTL with the
   reference's x values as don't-care. Reads past an array's end are proved
   unreachable (`make index-bounds`). The reference's 19 other x constants,
   defaults of parallel choices, are not proved unobservable.
-* **Bench time.** The twelve runs took 47 s in run r21, beside another
-  sign-off's DRC, against sign-off's guidance of 40 s (34.5 s alone in r17).
-  `counter_wrap` alone runs 8.3 million cycles to reach the wrap of the
-  running counts. In `make bench`, the simulator's random-start runs drop
-  the design's assertions, which sign-off's Verilator runs keep.
+* **Bench time.** Run alone, the bench check's twelve runs took 30.8 s of
+  simulation for release 1.1 and 31.3 s for release 1.0.1, against
+  sign-off's guidance of 40 s; beside another sign-off they took up to
+  41 s (run r25). `counter_wrap` alone runs 8.3 million cycles to reach the
+  wrap of the running counts. In `make bench`, the simulator's random-start
+  runs drop the design's assertions, which sign-off's Verilator runs keep.
 * **Capture regions.** The final database carries no placement regions.
   The ECO stage checks every capture flip-flop inside its region and then
   drops the regions, because the rows cut at the gaps' ends leave two rows
@@ -217,10 +257,11 @@ size table.
   read the hold of `scan_en` to `scan_out[9]` in shift mode at 0.066 ns,
   below sign-off's worst hold of that layout (0.102 ns). Neither difference
   is traced. In r21 that path reads 0.108 ns.
-* **Spare cells.** The spares are tied low and held out of the scan chains,
-  so a fix that uses a spare flip-flop must also give it a reset and, if it
-  is to be tested, a place on a chain. Whether a group holds the cells that
-  a given fix needs is not known until the fix.
+* **Spare cells.** Release 1.1 uses 23 spares in 8 groups, so 73 groups
+  stay whole. Its patch nets reach 376 um to the base nets that they tap,
+  and five of them needed spare buffers to meet timing. The patch crosses
+  the south SRAM row through the channel between banks 1 and 3, which a
+  later patch may find full on Metal2 and Metal3.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), TopMetal2 over the block, and the drop of the
   chip's grid, which adds to the block's. The bench checks the edge at which
