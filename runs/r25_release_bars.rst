@@ -29,7 +29,9 @@ Both final DEFs equal those of run r24 (release 1.0.1's at sha256
 a16f2902, release 1.1's at c42fa178), and every recorded figure equals r24's for release 1.1 and
 r21's for release 1.0.1. Coverage of release 1.1 is 99.18% of lines and
 98.91% of branches by the design's own bench, which is what binds at a
-release.
+release, and the coverage report names no line or branch of the change
+among the uncovered (the two that it names in ``frame_control`` and
+``gyro_integrator`` were uncovered in r21 too).
 
 Under the release bars the extra bench of the lag runs does not count, so
 the mutant of the lag wait's clear (``'!wait_over' inverted``) survives
