@@ -296,8 +296,7 @@ class Signatures:
                 result[("state", name)] = state
             elif kind in ("gate", "macro"):
                 for pin, nets in pins.items():
-                    if pin in netlist.cells.outputs.get(cell, {}) or pin.upper().startswith("CLK") \
-                            or pin in ("CLK", "A_CLK", "B_CLK"):
+                    if pin in netlist.cells.outputs.get(cell, {}) or pin == "CLK" or pin.endswith("_CLK"):
                         continue
                     for bit, net in enumerate(nets):
                         result[("pin", name, pin, len(nets) - 1 - bit)] = values.get(net, 0)
@@ -341,7 +340,7 @@ def point_nets(netlist, point):
     return [point[1]]
 
 
-def fanout(netlist, net, loads):
+def fanout(netlist, loads):
     """Combinational instances downstream of some loads of net, in order."""
     seen = set()
     stack = [load[0] for load in loads]
@@ -447,7 +446,7 @@ def find(arguments):
                  if load[0] in differing_cone or load[0] in point_instances]
         if not loads:
             continue
-        downstream = sorted(fanout(base, net, loads), key=position.get)
+        downstream = sorted(fanout(base, loads), key=position.get)
         affected = set()
         for name in downstream:
             cell, pins = base.instances[name]
@@ -483,8 +482,8 @@ def find(arguments):
         match_zero = MASK
         match_one = MASK
         for point in points:
-            zero = point_value(base, cells, point, trials[0], net, load_keys, 0, base_values)
-            one = point_value(base, cells, point, trials[1], net, load_keys, MASK, base_values)
+            zero = point_value(base, cells, point, trials[0], net, load_keys, 0)
+            one = point_value(base, cells, point, trials[1], net, load_keys, MASK)
             match_zero &= ~(zero ^ changed_points[point]) & MASK
             match_one &= ~(one ^ changed_points[point]) & MASK
         if ~(match_zero | match_one) & MASK:
@@ -526,7 +525,7 @@ def find(arguments):
     places = placements(arguments.def_file)
     forbidden = set()
     for rewire in rewires:
-        for name in fanout(base, rewire["net"], rewire["loads"]):
+        for name in fanout(base, rewire["loads"]):
             cell, pins = base.instances[name]
             for pin, nets in pins.items():
                 if pin in cells.outputs[cell]:
@@ -742,7 +741,7 @@ class Overlay(dict):
         return super().get(key, self.base.get(key, default))
 
 
-def point_value(netlist, cells, point, values, net, loads, forced, signatures):
+def point_value(netlist, cells, point, values, net, loads, forced):
     """A compare point's value with net forced at some of its loads."""
     if point[0] == "port":
         return values.get(point[1], 0)
@@ -1024,7 +1023,6 @@ def assign(arguments):
             table.append([spare, spare_cell, "SCE", enable, None])
 
             # Put the flip-flop on the nearest link of a core clock chain
-            chains = [chain for chain in chain_links(arguments.chains) if chain["clock"] == "core_clk"]
             links = []
             for flop, (flop_cell, flop_pins) in base.instances.items():
                 if flop_cell != "sg13g2_sdfrbpq_1" or SPARE.match(flop) or "SCD" not in flop_pins:

@@ -1,33 +1,7 @@
 // Beat against fallback in the integrator
 
 // Signals of the integrator's choice in CHECK
-module beat_order_check (
-  input logic core_clk,
-  input logic core_reset,
-  input logic waiting,
-  input logic beat_valid,
-  input logic beat_ready,
-  input logic beat_hold,
-  input logic pose_fallback,
-  input logic advancing,
-  input logic computing
-);
-
-  beat_order_property u_property (
-    .core_clk,
-    .core_reset,
-    .waiting,
-    .beat_valid,
-    .beat_ready,
-    .beat_hold,
-    .pose_fallback,
-    .advancing,
-    .computing
-  );
-
-endmodule
-
-bind gyro_integrator beat_order_check u_beat_order_check (
+bind gyro_integrator beat_order_property u_beat_order (
   .core_clk,
   .core_reset,
   .waiting((state == CHECK) && !restart && group_allowed && !beat_covers && !old_base),
