@@ -54,7 +54,7 @@ after 051a838 change the README and the run records alone.
 `signoff/pending` is empty. The weaknesses that remain are listed at the
 end.
 
-| Target (specification) | Release 1.1 (r24) | Release 1.0.1 (r21) |
+| Target (specification) | Release 1.1: run r24 at commit aecc0f7, equal in run r25 at 051a838 | Release 1.0.1: run r21 at commit 8dab0ca |
 |---|---|---|
 | Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.064 ns (func, mbist), 3.401 ns (shift at 25 MHz); the patch's worst path 1.269 ns | 1.064 ns, 3.401 ns |
 | Hold at the fast corner, 50 ps uncertainty | 0.106 ns, every mode | 0.104 ns |
@@ -79,9 +79,14 @@ end.
 | Equivalence of the final netlist with the RTL | sign-off's `equiv` against the resynthesized patched RTL and `rtl` pass; `make eco-equiv-final` proves it in two steps (2,600 and 22,619 points) | `make equiv-final`, 2,600 points |
 | Power of the workload | 63.38 mW | 63.36 mW |
 
-Every target of the specification and every locked limit in the table is
-met in run r24, for both releases. [runs/r24](runs/r24_release_1_1.rst)
-explains each change against r21.
+Closed: every target of the specification and every locked limit in the
+table is met in run r24 for both releases, and again under the release bars
+in run r25; [runs/r24](runs/r24_release_1_1.rst) explains each change
+against r21. The figures of the lag runs and the probes come from the
+project's scripts in those runs. Open: the items under "Open items and
+weaknesses" below. None of them fails a check of sign-off or of the
+project, so `signoff/pending` has no row; each is listed there with its
+figure and cause instead.
 
 ## Documents
 
