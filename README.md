@@ -50,7 +50,11 @@ with every recorded figure equal to r24's and r21's and both final DEFs the
 same (release 1.1's sha256 c42fa178), in 30 min 49 s (run r25,
 [runs/r25](runs/r25_release_bars.rst)). CI (`make ci`) passes from a clean
 clone with an empty home folder in 420 s (commit 051a838). The commits
-after 051a838 change the README and the run records alone.
+after 051a838 change documents and records, except 2acc8d5, which trims the
+patch script (its outputs are byte for byte those of r25), binds the
+beat-order property straight into the integrator (the proof passes, and
+fails on its fault) and renames the ECO stage's default edit list; no
+sign-off ran after it.
 `signoff/pending` is empty. The weaknesses that remain are listed at the
 end.
 
