@@ -120,15 +120,15 @@ $(REGFILE_DIR)/probe.pass: $(call probe_inputs,$(REGFILE_RTL),tb/pose_file_read_
 	$(call probe_runs,regfile-probe,regfile probe,tb/pose_file_read_probe.sv,$(REGFILE_RTL),$(REGFILE_RUNS),^regfile probe: [0-9]* writes,regfile probe: PASS)
 
 # Lag waits of the gyro stream against the bound of release 1.1
-# The probe and its runs come with the ECO's patched copy, so LAG_RTL and
-# LAG_PROBE name that copy, with its bench in BENCH_FILES.
-LAG_DIR   ?= $(BUILD)_eco/lag-probe
+LAG_DIR   ?= $(BUILD)/lag-probe
 LAG_RTL   ?= $(RTL_FILES)
 LAG_PROBE ?= tb/gyro_lag_probe.sv
 LAG_RUNS   = gyro_lag_still gyro_lag_slow gyro_lag_gap
 
 .PHONY: lag-probe
 lag-probe: $(LAG_DIR)/probe.pass
+bench: lag-probe
+signoff-scripts: lag-probe
 
 $(LAG_DIR)/probe.pass: $(call probe_inputs,$(LAG_RTL),$(LAG_PROBE),$(LAG_RUNS))
 	$(call probe_runs,lag-probe,lag probe,$(LAG_PROBE),$(LAG_RTL),$(LAG_RUNS),^lag probe: [0-9]* lag waits,lag probe: PASS)
