@@ -77,7 +77,7 @@ export SYNTH_NETLIST LAYOUT_DIR
 # rule, with a content stamp as above.
 
 .PHONY: all
-all: synth layout views equiv eco-layout eco-views
+all: synth layout views equiv
 
 include flow/flow.mk
 include tools/tools.mk
@@ -285,8 +285,6 @@ ci-flow: synth place equiv
 .PHONY: ci
 ci: tools-check
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(THREADS)
-	$(MAKE) eco-design
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/signoff_eco -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) floorplan-check
@@ -372,30 +370,40 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
-# Release 1.1, a metal-only ECO on the final layout: the change's sources
-# and patch, the layout stage, and the checks of the patched layout
-include eco/gyro_lag/eco.mk
+# A beat and the fallback flag in the same cycle (review item DR-32)
+# The proof checks the integrator's choice in every case, and the cover task
+# reaches both meetings: a beat that wins as in release 1.0.1, and one that
+# waits for the next group while a lag wait falls back.
+BEAT_ORDER_DIR = $(BUILD)/formal-beat-order
+BEAT_ORDER_SOURCES = $(RTL_FILES) formal/beat_order.sv
+.PHONY: beat-order
+
+beat-order: $(BEAT_ORDER_DIR)/beat_order.pass
+signoff-scripts: beat-order
+
+$(BEAT_ORDER_DIR)/beat_order.pass: design.json $(BEAT_ORDER_SOURCES) formal/beat_order.sby formal/beat_order_property.v
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	{ cat formal/beat_order.sby; \
+	  echo "[file sources.f]"; printf '%s\n' $(notdir $(BEAT_ORDER_SOURCES)); \
+	  echo; echo "[files]"; printf '%s\n' $(abspath $(BEAT_ORDER_SOURCES) formal/beat_order_property.v); } \
+	    >$(@D)/beat_order.sby
+	cd $(@D) && sby -f beat_order.sby
+	touch $@
+
+# Metal-only ECO on the final layout, for the block's next metal-only change
+# The trial edit list of tests/cases/eco_trial changes no function; the stage
+# and its comparison run on it by default.
 include flow/eco.mk
-include eco/gyro_lag/checks.mk
 
 # Sign-off, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
 # SIGNOFF_ARGS passes options such as --release and --record.
 .PHONY: signoff-scripts
 SIGNOFF_ARGS ?=
-# Release 1.0.1 and release 1.1 each in a sign-off run of their own, which
-# make -j 2 runs side by side. ECO_SIGNOFF_ARGS passes options to the second.
-.PHONY: signoff-release signoff-eco
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-signoff: signoff-release signoff-eco
-
-signoff-release: all
+signoff: all
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
-
-signoff-eco: all eco-design
-	signoff run signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_ARGS)
-	$(MAKE) eco-signoff-scripts
 
 clean:
 	rm -rf $(BUILD) $(BUILD)_eco build/constraints

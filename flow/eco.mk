@@ -1,7 +1,7 @@
 # Metal-only ECO of rsc_top
 
 ECO_BUILD      := build/$(TOP)_eco
-ECO_EDITS      ?= $(ECO_BUILD)/patch/edits.json
+ECO_EDITS      ?= tests/cases/eco_trial/edits.json
 ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 ECO_VIEWS_DIR  := $(ECO_BUILD)/views
 ECO_TIMING_DIR := $(ECO_BUILD)/timing

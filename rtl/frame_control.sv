@@ -24,8 +24,13 @@ module frame_control #(
   input  logic                  pose_write,
   input  logic [14:0]           groups_written,
   input  logic                  gyro_beat_valid,
+  input  logic                  input_ready,
+  input  logic                  input_in_frame,
   output logic [14:0]           group_limit,
   output logic                  pose_fallback,
+  output logic                  beat_hold,
+  input  logic                  group_open,
+  input  logic                  group_covered,
 
   output logic                  anchor_valid,
   input  logic                  anchor_ready,
@@ -46,6 +51,10 @@ module frame_control #(
 
   logic [1:0]  frame_valid;
   logic [14:0] gyro_wait_count;
+  logic        lag_wait;
+  logic        lag_beat_seen;
+  logic        wait_clear;
+  logic        wait_over;
 
   logic        issue_tag;
   logic [9:0]  issue_v;
@@ -226,14 +235,47 @@ module frame_control #(
     end
   end
 
-  // Count the cycles without a gyro beat in the FIFO
+  // Find a row that waits for its pose while the input is held or between frames
+  // The integrator may write the group, and real time has passed the group's
+  // gyro time, so the wait is a lag of the gyro stream and beats that keep
+  // coming must not end it.
+  assign lag_wait = info_ready && !poses_ready && group_open && (!input_ready || !input_in_frame);
+
+  // Note the first beat of each lag wait
+  // Once the count has run out the note stays, within lag waits and between
+  // them, until the integrator's beat covers its group again, so that a
+  // lasting lag falls back at once. The count stops at the timeout, so its
+  // top bit alone marks it.
+  assign wait_over = gyro_wait_count[14];
+
   always_ff @(posedge core_clk) begin
-    if (core_reset || gyro_beat_valid) begin
+    if (core_reset) begin
+      lag_beat_seen <= 1'b0;
+    end else if (wait_over) begin
+      lag_beat_seen <= !group_covered && (lag_beat_seen || (lag_wait && gyro_beat_valid));
+    end else begin
+      lag_beat_seen <= lag_wait && (lag_beat_seen || gyro_beat_valid);
+    end
+  end
+
+  // Count the cycles since the FIFO last held a beat
+  // In a lag wait only its first beat clears the count. A lag wait that saw a
+  // beat clears it again as it ends, unless it ran out, so that the count of
+  // a stream within the limits never carries over to the next wait.
+  assign wait_clear = lag_beat_seen ? !lag_wait && !wait_over : gyro_beat_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || wait_clear) begin
       gyro_wait_count <= '0;
     end else if (gyro_wait_count != 15'(GYRO_TIMEOUT)) begin
       gyro_wait_count <= gyro_wait_count + 15'd1;
     end
   end
+
+  // Keep the FIFO's beats from the integrator while a lag wait falls back
+  // A lagging stream can keep the FIFO full, and its beats would otherwise
+  // win over every fallback. The first beat of a lag wait still wins.
+  assign beat_hold = pose_fallback && lag_beat_seen;
 
   // Let a pose that the next row waits for fall back after the gyro timeout
   // Hold the flag low in the cycle after a pose write, because poses_ready
@@ -277,12 +319,12 @@ module frame_control #(
       && (rows_in_flight != 2'd2 || $signed(groups_written - 15'(ENTRIES) - flight_lo_second[15:1]) < 0));
 
 `ifndef SYNTHESIS
-  // Gyro wait count cleared by a beat and held at the timeout
+  // Gyro wait count cleared as the rule says and held at the timeout
   a_wait_cleared_by_beat: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
-    $past(gyro_beat_valid) -> gyro_wait_count == '0);
+    $past(wait_clear) -> gyro_wait_count == '0);
 
   a_wait_counts_empty: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
-    $past(!core_reset && !gyro_beat_valid && gyro_wait_count != 15'(GYRO_TIMEOUT))
+    $past(!core_reset && !wait_clear && gyro_wait_count != 15'(GYRO_TIMEOUT))
       -> gyro_wait_count == $past(gyro_wait_count) + 15'd1);
 
   a_wait_at_most_timeout: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)

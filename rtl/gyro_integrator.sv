@@ -20,6 +20,9 @@ module gyro_integrator #(
 
   input  logic [14:0]           group_limit,
   input  logic                  pose_fallback,
+  input  logic                  beat_hold,
+  output logic                  group_open,
+  output logic                  group_covered,
   output logic [14:0]           groups_written,
 
   output logic                  write_enable,
@@ -93,7 +96,12 @@ module gyro_integrator #(
   assign group_allowed = $signed(groups_written - group_limit) < 0;
   assign beat_covers = $signed(time_end - group_time) >= 0;
   assign frame_done = group == ctx_last_group[integrator_tag];
-  assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending && !old_base;
+
+  // Tell the frame control whether the group may be written, and whether the beat covers it
+  assign group_open = group_allowed;
+  assign group_covered = beat_covers;
+  assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending && !old_base
+                      && !beat_hold;
 
   // Restart gyro time once for each gyro reset, between two groups only
   // The restart follows the reset's first cycle, so that poses can fall back
@@ -230,7 +238,7 @@ module gyro_integrator #(
           end else if (group_allowed) begin
             if (beat_covers || old_base) begin
               state <= COMPUTE;
-            end else if (beat_valid) begin
+            end else if (beat_valid && !beat_hold) begin
               state <= ADVANCE;
             end else if (pose_fallback) begin
               state <= COMPUTE;

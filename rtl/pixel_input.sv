@@ -22,6 +22,7 @@ module pixel_input #(
   output logic        config_last,
 
   output logic        frame_start,
+  output logic        input_in_frame,
   output logic        pixel_stored,
   output logic [15:0] row_running,
   output logic [3:0]  row_entry,
@@ -84,6 +85,7 @@ module pixel_input #(
   assign pixel_beat = beat_valid && !beat_user[1];
   assign frame_start = pixel_beat && !in_frame && beat_user[0];
   assign pixel_stored = pixel_beat && (in_frame || beat_user[0]);
+  assign input_in_frame = in_frame;
 
   assign row_end = pixel_beat && in_frame && (column == last_column);
   assign frame_end = row_end && (row == last_row);

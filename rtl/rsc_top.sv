@@ -87,6 +87,10 @@ module rsc_top #(
   logic        gyro_reset_core;
   logic [14:0] group_limit;
   logic        pose_fallback;
+  logic        input_in_frame;
+  logic        beat_hold;
+  logic        group_open;
+  logic        group_covered;
   logic [14:0] groups_written;
   logic        pose_write_enable;
   logic [3:0]  pose_write_entry;
@@ -169,6 +173,7 @@ module rsc_top #(
     .config_data     (config_data),
     .config_last     (config_last),
     .frame_start     (frame_start),
+    .input_in_frame  (input_in_frame),
     .pixel_stored    (pixel_stored),
     .row_running     (row_running),
     .row_entry       (row_entry),
@@ -218,8 +223,13 @@ module rsc_top #(
     .pose_write       (pose_write_enable),
     .groups_written   (groups_written),
     .gyro_beat_valid  (gyro_beat_valid),
+    .input_ready      (pixel_in_tready),
+    .input_in_frame   (input_in_frame),
     .group_limit      (group_limit),
     .pose_fallback    (pose_fallback),
+    .beat_hold        (beat_hold),
+    .group_open       (group_open),
+    .group_covered    (group_covered),
     .anchor_valid     (anchor_valid),
     .anchor_ready     (anchor_ready),
     .anchor_u         (anchor_u),
@@ -262,6 +272,9 @@ module rsc_top #(
     .ctx_last_group  (ctx_last_group),
     .group_limit     (group_limit),
     .pose_fallback   (pose_fallback),
+    .beat_hold       (beat_hold),
+    .group_open      (group_open),
+    .group_covered   (group_covered),
     .groups_written  (groups_written),
     .write_enable    (pose_write_enable),
     .write_entry     (pose_write_entry),

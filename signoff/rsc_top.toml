@@ -102,3 +102,54 @@ reason = "memory test and scan shift keep the functional reset synchronizers"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Release 1.2's power target: 15% below release 1.1's 63.38 mW on the same
+# workload, at the same clock, outline and function
+[[goal]]
+figure = "power_mw"
+max = 53.9
+
+# Runs of the gyro lag cases, checked against the model; the main bench
+# has its twelve runs
+[[extra_bench]]
+top = "rsc_tb"
+files = ["tb/rsc_tb.sv"]
+plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap"]
+
+# Faults of the lag wait's logic, each caught by the lag runs' probe
+[[fault]]
+patch = "tests/faults/lag_beat_taken_at_flag.patch"
+command = "make lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_check_ignores_hold.patch"
+command = "make lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_every_beat_clears.patch"
+command = "make lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_in_frame_dropped.patch"
+command = "make lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_limit_bit.patch"
+command = "make lag-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/lag_seen_not_held.patch"
+command = "make lag-probe"
+says = "failed"
+
+# The end of a lag wait clears the count only once it has run out: the lag
+# runs catch it by their output timing, and the probe by its waits
+[[fault]]
+patch = "tests/faults/lag_clear_when_over.patch"
+command = "make lag-probe"
+says = "failed"

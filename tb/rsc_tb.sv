@@ -11,6 +11,7 @@ module rsc_tb;
   localparam int TimingDepth = 64;
   localparam int StopDepth = 4;
   localparam int StallLimit = 30000;
+  localparam int LagGapLimit = 8192;
   localparam int GyroTimeout = 16384;
   localparam int GyroBeatCycles = 10000;
   localparam int CrossingCycles = 10;
@@ -159,6 +160,10 @@ module rsc_tb;
   int  low_run = 0;
   int  low_max = 0;
   int  late_low_max = 0;
+
+  // Lagging gyro runs
+  logic [31:0] lag_words [4];
+  int  lag_groups = 0;
 
   // Output position
   int frame_number = 0;
@@ -343,7 +348,8 @@ module rsc_tb;
       gyro_pending = 1'b0;
       last_gyro_cycle = cycle;
       gyro_transfer_time = $realtime;
-      gyro_index = gyro_index + 1;
+      if (!repeat_beat(gyro_index))
+        gyro_index = gyro_index + 1;
       gyro_transfers = gyro_transfers + 1;
       for (int stop = 0; stop < stop_count; stop++)
         if (gyro_index == stop_beat[stop])
@@ -367,7 +373,17 @@ module rsc_tb;
   function automatic int gate_delay(int index);
     if (index < lead_gyro)
       return 0;
-    return int'(gyro_gates[index - lead_gyro][63:32]);
+    return int'(gyro_gates[index - lead_gyro][62:32]);
+  endfunction
+
+  // A repeated beat goes out again until the next beat's gate is reached,
+  // as from a sender whose time stands still
+  function automatic bit repeat_beat(int index);
+    if (!timed || index < lead_gyro || index >= gyro_count)
+      return 1'b0;
+    if (!gyro_gates[index - lead_gyro][63])
+      return 1'b0;
+    return index + 1 >= gyro_count || pixel_index < gate_pixel(index + 1);
   endfunction
 
   function automatic bit is_restart(int index);
@@ -783,6 +799,27 @@ module rsc_tb;
     end
   end
 
+  // Lag runs: the bound once, then every lag fallback at once
+  // The first lag wait of a lag run lasts the gyro timeout. After its
+  // fallback every pose that a row waits for falls back at once, so no later
+  // gap between two output beats may come near the timeout.
+  int  lag_long_gaps = 0;
+  int  last_out_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (lag_groups > 0 && out_check && core_rst_n === 1'b1
+        && pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
+      if (last_out_cycle >= 0 && cycle - last_out_cycle > LagGapLimit) begin
+        lag_long_gaps = lag_long_gaps + 1;
+        $display("gyro lag: output beat %0d came %0d cycles after the one before", out_index,
+                 cycle - last_out_cycle);
+        if (lag_long_gaps > 1)
+          fail($sformatf("output waited %0d cycles again after a lag fallback", cycle - last_out_cycle));
+      end
+      last_out_cycle = cycle;
+    end
+  end
+
   // Watchdog
   always @(posedge core_clk) begin
     if (!finished && !watchdog_hold && cycle - last_progress_cycle > StallLimit) begin
@@ -818,10 +855,30 @@ module rsc_tb;
       fail("cannot read the case");
       finish_run();
     end
-    if (test_name == "gyro_ahead_stop" || test_name == "counter_wrap")
+    if (test_name == "gyro_ahead_stop" || test_name == "counter_wrap" || is_lag_test())
       load_timing(directory);
+    if (is_lag_test())
+      load_lag(directory);
     $display("case %s: %0d input beats, %0d expected output beats, %0d gyro beats, %0d segments, ENTRIES %0d",
              case_name, pixel_count, expected_count, gyro_count, segment_count, meta[4]);
+  endtask
+
+  function automatic bit is_lag_test();
+    return test_name == "gyro_lag_still" || test_name == "gyro_lag_slow" || test_name == "gyro_lag_gap";
+  endfunction
+
+  // Groups that fall back under the lag bound
+  task automatic load_lag(string directory);
+    foreach (lag_words[index])
+      lag_words[index] = '1;
+    $readmemh({directory, "lag.hex"}, lag_words);
+    lag_groups = lag_words[0];
+    if (lag_words[0] === '1 || lag_groups <= 0) begin
+      $display("case %s has no valid lag.hex", case_name);
+      fail("cannot read the lag groups");
+      finish_run();
+    end
+    $display("gyro lag: %0d groups fall back under the lag bound", lag_groups);
   endtask
 
   // Gyro timing settings, gates and stops
@@ -1601,7 +1658,7 @@ module rsc_tb;
         && test_name != "reset_both" && test_name != "memory_test"
         && test_name != "full_frame" && test_name != "counter_wrap"
         && test_name != "gyro_restart_mid_frame" && test_name != "gyro_reset_held"
-        && test_name != "gyro_restarts") begin
+        && test_name != "gyro_restarts" && !is_lag_test()) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1614,7 +1671,7 @@ module rsc_tb;
       begin
         #(core_period * (8.0 * (pixel_count + expected_count) + 60000.0
                          + (test_name == "full_frame" ? 4.0 * FullWidth * FullHeight : 0.0)
-                         + 3.0 * prefix_beats + 40000.0 * stop_count
+                         + 3.0 * prefix_beats + 40000.0 * stop_count + 30000.0 * lag_groups
                          + (test_name == "reset_gyro" ? 200000.0 : 0.0)));
         fail("run time limit reached");
         finish_run();
@@ -1625,6 +1682,7 @@ module rsc_tb;
       "workload":        run_workload();
       "gyro_ahead_stop": run_gyro_timing();
       "counter_wrap":    run_gyro_timing();
+      "gyro_lag_still", "gyro_lag_slow", "gyro_lag_gap": run_gyro_timing();
       "reset_core":      run_core_resets(1'b0);
       "reset_both":      run_core_resets(1'b1);
       "reset_gyro": begin

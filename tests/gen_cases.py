@@ -918,6 +918,254 @@ def frame_offset(case, index):
 CASES += [case_gyro_restart_mid_frame, case_gyro_reset_held]
 
 
+# Gyro streams that lag the rows
+# Each case runs two frames of 128 x 32 with gyro time one unit per pixel.
+# Every beat carries its true end time, at which the sender samples, and is
+# offered once the input reaches the pixel read then. Its delta is what the
+# sender gets wrong: time that runs slow, stands still, or a gap sent as one
+# beat. A beat whose true time lies past the input is offered only by the
+# sender's beat interval. The generator works out which groups fall back,
+# and stops on a group that the bound's timing could tip either way.
+#
+# The outcome must not hang on how many lagging beats the integrator took
+# before each fallback. Every beat that it can have taken by then carries
+# the same rates, and no extrapolation reaches the 65,535 clamp, so the
+# angle is the same straight line in time from any of them. The generator
+# checks this for every count of beats from the fewest to the most that
+# can have arrived.
+
+LAG_WIDTH = 128
+LAG_HEIGHT = 32
+UNREACHED = 0x7FFFFFFF
+
+# Beats beyond those that the input's progress lets through before a group
+# can cover it only after the lag bound (three beat intervals or more)
+LAG_MARGIN_BEATS = 8
+
+
+def lag_frames(case, blank_time=0):
+    """Two frames with packets; the second starts blank_time units late."""
+    lens = dict(focal=0x0E00, inv_focal=0x4925)
+    first = frame_config(LAG_WIDTH, LAG_HEIGHT, 384, LAG_WIDTH, **lens)
+    second = frame_config(LAG_WIDTH, LAG_HEIGHT,
+                          first.frame_start + LAG_HEIGHT * LAG_WIDTH + blank_time,
+                          LAG_WIDTH, **lens)
+    for config in (first, second):
+        case.config(config)
+        case.frame(config, noise_image(case.rng, LAG_WIDTH, LAG_HEIGHT))
+    return first, second
+
+
+def true_gate(case, time):
+    last, config = case.frame_starts[-1]
+    if time > config.frame_start + config.height * config.row_time:
+        return UNREACHED
+    return on_time_gate(case, time)
+
+
+def input_reach(case, frame, group):
+    """Input beats that the block can take while `group` of `frame` is missing."""
+    offset, config = case.frame_starts[frame]
+    row = next(v for v in range(config.height)
+               if needed_group(config, v, case.entries) >= group)
+    low = max(0, row - (case.entries - 2))
+    return min(len(case.beats), offset + (low + 32) * config.width)
+
+
+def classify_lag(case, frame, first_group):
+    """Groups of `frame` from `first_group` on that fall back, with the
+    fewest and most beats that can be taken before each fallback."""
+    config = case.frame_starts[frame][1]
+    ends = beat_ends(case.gyro)
+    gates = [gate for gate, _, _ in case.gates]
+    lags = {}
+    for group in range(first_group, (config.height + 1) // 2):
+        time = group_time(config, group)
+        cover = next((i for i, end in enumerate(ends) if end >= time), len(ends))
+        reach = input_reach(case, frame, group)
+        through = sum(1 for gate in gates if gate <= reach)
+        if cover == len(ends):
+            lags[group] = (min(through, len(ends)), len(ends))
+            continue
+        if cover < through:
+            slack = reach - gates[cover]
+            if slack < 2 * config.width:
+                raise SystemExit(f"{case.name}: beat {cover} reaches group {group} "
+                                 f"only {slack} input beats before the input stops")
+            continue
+        if cover < through + LAG_MARGIN_BEATS:
+            raise SystemExit(f"{case.name}: group {group} is covered by beat {cover}, "
+                             f"{cover - through} beats past the input's reach")
+        lags[group] = (through, min(len(ends), through + LAG_MARGIN_BEATS))
+    return lags
+
+
+def check_lag_outcome(case, frame, lags):
+    """Every count of beats taken gives each lag fallback the same pose."""
+    frames, _ = model.parse_input(case.beats)
+    for group, (fewest, most) in lags.items():
+        angles = set()
+        for taken in range(fewest, most + 1):
+            integrator = Integrator(case.gyro)
+            poses = {}
+            for index in range(frame + 1):
+                chosen = {(frame, g): (taken if g == group else bounds[1])
+                          for g, bounds in lags.items()} if index == frame else {}
+                poses = model.frame_poses(
+                    frames[index].config, integrator,
+                    lags={g: n for (f, g), n in chosen.items()})
+            angles.add(poses[group])
+        if len(angles) != 1:
+            raise SystemExit(f"{case.name}: pose of group {group} hangs on the beats "
+                             f"taken ({fewest} to {most})")
+
+
+def finish_lag_case(case, first_group, honest):
+    """Set the lag fallbacks and check them against a sender within the rules."""
+    lags = classify_lag(case, 1, first_group)
+    if not lags:
+        raise SystemExit(f"{case.name}: no group falls back")
+    check_lag_outcome(case, 1, lags)
+    case.lags = {(1, group): bounds[0] for group, bounds in lags.items()}
+
+    # A sender within the rules would give other poses, so the fallbacks show
+    results = model.run(case.beats, Integrator(case.gyro), case.entries,
+                        lags=case.lags)
+    within = model.run(case.beats, Integrator(honest), case.entries)
+    if results[1][1] == within[1][1]:
+        raise SystemExit(f"{case.name}: the lag fallbacks do not show in the output")
+    case.timing = dict(width=LAG_WIDTH)
+    print(f"{case.name}: groups {sorted(lags)} of frame 1 fall back under the "
+          f"lag bound, {len(case.gyro)} gyro beats")
+
+
+def on_time_beats(case, until, rates, first=0):
+    """Beats of delta 256 from `first` to `until`, each with its rates."""
+    beats = []
+    time = first
+    while time < until:
+        beats.append((*rates(len(beats)), 256))
+        time += 256
+    return beats
+
+
+def case_gyro_lag_still():
+    """The sender's time stands still from group 13 of frame 1 on: it repeats
+    one beat of delta 0 for as long as the FIFO takes it, so the FIFO stays
+    full while the rows wait. The row that waits for group 13 has its window
+    start at row 5, so the input takes the whole frame and then lies between
+    frames with pixel_in_tready high, and only that makes the wait a lag
+    wait. Groups 13 to 15 fall back, each meeting a beat offered in the same
+    cycle."""
+    case = Case("gyro_lag_still", 24)
+    _, second = lag_frames(case)
+    still_from = group_time(second, 13) - 128
+    steady = (2400, -1800, 900)
+    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
+    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
+    if stream_time(case.gyro) != still_from:
+        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    ends = beat_ends(case.gyro)
+    case.gates = [(on_time_gate(case, end), 0, 0) for end in ends]
+    case.gyro.append((*steady, 0))
+    case.gates.append((on_time_gate(case, still_from + 256), 0, 1))
+    honest = case.gyro[:-1] + alternating(case.rng, 8192, 3000, 300, [256])
+    finish_lag_case(case, 13, honest)
+    case.collisions = (1, 0)
+    return case
+
+
+def case_gyro_lag_slow():
+    """The sender's clock runs 16 times slow from group 6 of frame 1 on:
+    beats still come every 256 units of true time, but each carries a delta
+    of 16. The rows soon wait longer than the input can run ahead, and the
+    later groups fall back under the bound while the slow beats keep coming."""
+    case = Case("gyro_lag_slow", 25)
+    _, second = lag_frames(case)
+    slow_from = group_time(second, 6) - 128
+    steady = (-2000, 2600, -700)
+    wander = alternating(case.rng, slow_from - 1024, 3000, 300, [256])
+    case.gyro = wander + [(*steady, 256)] * ((slow_from - stream_time(wander)) // 256)
+    true_ends = beat_ends(case.gyro)
+    slow = [(*steady, 16)] * 64
+    case.gyro += slow
+    true_ends += [slow_from + 256 * (i + 1) for i in range(len(slow))]
+    case.gates = [(true_gate(case, end), 0, 0) for end in true_ends]
+    honest = case.gyro[:-len(slow)] + alternating(case.rng, 8192, 3000, 300, [256])
+    finish_lag_case(case, 6, honest)
+    case.collisions = (0, 0)
+    return case
+
+
+def case_gyro_lag_gap():
+    """The gyro stops between the frames for 100,000 units of true time, and
+    the sender then sends the gap as one beat clamped to 65,535. Gyro time
+    stays 34,465 units behind the rows for good, so every group of frame 1
+    falls back under the bound while beats keep coming."""
+    case = Case("gyro_lag_gap", 26)
+    gap = 100000
+    first, second = lag_frames(case, blank_time=gap)
+    steady = (1500, 2200, -2600)
+    wander = alternating(case.rng, first.frame_start + 30 * LAG_WIDTH, 3000, 300,
+                         [256])
+    case.gyro = wander + [(*steady, 256)] * 8
+    true_ends = beat_ends(case.gyro)
+    stop = true_ends[-1]
+    case.gyro.append((*steady, 65535))
+    true_ends.append(stop + gap)
+    while true_ends[-1] < second.frame_start + 40 * LAG_WIDTH:
+        case.gyro.append((*steady, 256))
+        true_ends.append(true_ends[-1] + 256)
+    case.gates = [(true_gate(case, end), 0, 0) for end in true_ends]
+    honest = case.gyro[:-(len(true_ends) - len(wander) - 8)] + \
+        [(*steady, 65535), (*steady, gap - 65535)] + \
+        alternating(case.rng, 12000, 3000, 300, [256])
+    finish_lag_case(case, 0, honest)
+    case.collisions = (0, 0)
+    return case
+
+
+LAG_CASES = [case_gyro_lag_still, case_gyro_lag_slow, case_gyro_lag_gap]
+CASES += LAG_CASES
+
+
+def generate_lag(case, directory):
+    """Write a lag case: the usual files, gates.hex and lag.hex.
+
+    gates.hex holds, for each beat, the input beat from which it is offered
+    (low word), its delay in cycles (bits 62 to 32) and bit 63, which has
+    the sender repeat the beat for as long as the next one is not due.
+    lag.hex holds the groups that fall back under the bound, then the
+    fewest fallbacks that must meet an offered beat and wait, and the
+    fewest that must meet one and lose to it.
+    """
+    stats = Counter()
+    integrator = Integrator(case.gyro)
+    results = model.run(case.beats, integrator, case.entries, stats,
+                        lags=case.lags)
+    expected = expected_of(results)
+    starts = []
+    position = 0
+    for config, pixels in results:
+        starts.append(position)
+        position += len(pixels)
+    if integrator.fallbacks != integrator.lag_fallbacks:
+        raise SystemExit(f"{case.name}: {integrator.fallbacks - integrator.lag_fallbacks} "
+                         "fallbacks outside the lag bound")
+    write_case_files(directory, case, expected, [0], [], 0, starts[-1], 0)
+    write_hex(os.path.join(directory, "gates.hex"), 16,
+              (repeat << 63 | delay << 32 | gate for gate, delay, repeat in case.gates),
+              case.entries)
+    write_hex(os.path.join(directory, "timing.hex"), 8,
+              timing_words(case, len(expected)), case.entries)
+    write_hex(os.path.join(directory, "lag.hex"), 8,
+              [len(case.lags), *case.collisions], case.entries)
+    print(f"{case.name}: {len(case.beats)} input beats, {len(results)} frames, "
+          f"{len(expected)} output beats, {len(case.gyro)} gyro beats, "
+          f"{integrator.lag_fallbacks} lag fallbacks")
+    return stats
+
+
 # Checks of the generated stimulus
 
 def beat_ends(beats):
@@ -1320,6 +1568,8 @@ def main():
             continue
         print(f"generating {case.name}", flush=True)
         writer = generate_restart if hasattr(case, "streams") else generate
+        if make in LAG_CASES:
+            writer = generate_lag
         totals = writer(case, os.path.join(arguments.out, case.name))
         if case.name == "clamp_edges":
             for key in ("left_clamps", "right_clamps", "row_top_clamps",
