@@ -309,7 +309,7 @@ signoff-scripts: floorplan-check final-floorplan-check topmetal2-check clock-rep
 # array past its end. This proof shows that after a reset no such read is
 # stored or reaches a port, so that freedom is never used in operation.
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_SOURCES = $(RTL_FILES) formal/index_bounds.sv
+FORMAL_SOURCES = $(RTL_FILES) formal/clock_gate_cell.sv formal/index_bounds.sv
 
 .PHONY: index-bounds
 index-bounds: $(FORMAL_DIR)/index_bounds.pass
@@ -319,7 +319,7 @@ $(FORMAL_DIR)/index_bounds.sby: $(FORMAL_DIR)/index_bounds.sby.sha256
 	  echo "[file sources.f]"; printf '%s\n' $(notdir $(FORMAL_SOURCES)); \
 	  echo; echo "[files]"; printf '%s\n' $(abspath $(FORMAL_SOURCES) formal/index_property.v); } >$@
 
-$(FORMAL_DIR)/index_bounds.sby.sha256: design.json $(RTL_FILES) formal/index_bounds.sby formal/index_bounds.sv \
+$(FORMAL_DIR)/index_bounds.sby.sha256: design.json $(FORMAL_SOURCES) formal/index_bounds.sby \
                                        formal/index_property.v FORCE
 	$(content_stamp)
 
@@ -375,7 +375,7 @@ signoff-scripts: timing-report
 # reaches both meetings: a beat that wins as in release 1.0.1, and one that
 # waits for the next group while a lag wait falls back.
 BEAT_ORDER_DIR = $(BUILD)/formal-beat-order
-BEAT_ORDER_SOURCES = $(RTL_FILES) formal/beat_order.sv
+BEAT_ORDER_SOURCES = $(RTL_FILES) formal/clock_gate_cell.sv formal/beat_order.sv
 .PHONY: beat-order
 
 beat-order: $(BEAT_ORDER_DIR)/beat_order.pass

@@ -3,6 +3,7 @@
 module config_decoder (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  scan_en,
 
   input  logic                  config_valid,
   input  logic [7:0]            config_data,
@@ -86,14 +87,33 @@ module config_decoder (
   end
 
   // Shift in the first 21 bytes, least significant first
-  always_ff @(posedge core_clk) begin
-    if (config_valid && !discarding && !packet_done) begin
-      shadow <= {config_data, shadow[167:8]};
-    end
+  logic shadow_shift;
+  logic shadow_clk;
+
+  assign shadow_shift = config_valid && !discarding && !packet_done;
+
+  clock_gate u_shadow_gate (
+    .clk         (core_clk),
+    .enable      (shadow_shift),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow <= {config_data, shadow[167:8]};
   end
 
   // Hold the last complete packet
-  always_ff @(posedge core_clk) begin
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (core_clk),
+    .enable      (core_reset || packet_commit || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (core_reset) begin
       pending_width <= RESET_WIDTH;
       pending_height <= RESET_HEIGHT;
@@ -135,7 +155,19 @@ module config_decoder (
 
   // Load the new frame's bank at the start of frame
   for (genvar tag = 0; tag < 2; tag++) begin : g_bank
-    always_ff @(posedge core_clk) begin
+    logic bank_load;
+    logic bank_clk;
+
+    assign bank_load = frame_start && (frame_tag == 1'(tag));
+
+    clock_gate u_bank_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || bank_load),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       if (core_reset) begin
         ctx_width[tag] <= RESET_WIDTH;
         ctx_height[tag] <= RESET_HEIGHT;
@@ -145,7 +177,7 @@ module config_decoder (
         ctx_inv_focal[tag] <= RESET_INV_FOCAL;
         ctx_row_time[tag] <= '0;
         ctx_frame_start[tag] <= '0;
-      end else if (frame_start && (frame_tag == 1'(tag))) begin
+      end else begin
         ctx_width[tag] <= pending_width;
         ctx_height[tag] <= pending_height;
         ctx_cx[tag] <= pending_cx;

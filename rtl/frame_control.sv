@@ -5,6 +5,7 @@ module frame_control #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  scan_en,
 
   input  logic                  frame_start,
   input  logic                  pixel_stored,
@@ -88,18 +89,34 @@ module frame_control #(
     if (core_reset) begin
       frame_valid <= '0;
       input_tag <= 1'b0;
-      ctx_row_base <= '0;
-      ctx_entry_base <= '0;
     end else begin
       if (frame_start) begin
         frame_valid[input_tag] <= 1'b1;
-        ctx_row_base[input_tag] <= row_running;
-        ctx_entry_base[input_tag] <= row_entry;
         input_tag <= !input_tag;
       end
       if (row_retired && retired_last_row) begin
         frame_valid[retired_tag] <= 1'b0;
       end
+    end
+  end
+
+  // Take each frame's row and entry bases at its start
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk         (core_clk),
+    .enable      (core_reset || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (core_reset) begin
+      ctx_row_base <= '0;
+      ctx_entry_base <= '0;
+    end else begin
+      ctx_row_base[input_tag] <= row_running;
+      ctx_entry_base[input_tag] <= row_entry;
     end
   end
 
@@ -181,15 +198,22 @@ module frame_control #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (anchor_load) begin
-      anchor_u <= {anchor_index, 4'd0};
-      anchor_v <= issue_v;
-      anchor_lo <= info_lo;
-      anchor_hi <= info_hi;
-      anchor_tag <= issue_tag;
-      anchor_last <= anchor_index == last_anchor;
-    end
+  logic anchor_clk;
+
+  clock_gate u_anchor_gate (
+    .clk         (core_clk),
+    .enable      (anchor_load),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_clk)
+  );
+
+  always_ff @(posedge anchor_clk) begin
+    anchor_u <= {anchor_index, 4'd0};
+    anchor_v <= issue_v;
+    anchor_lo <= info_lo;
+    anchor_hi <= info_hi;
+    anchor_tag <= issue_tag;
+    anchor_last <= anchor_index == last_anchor;
   end
 
   // Keep the window start of each row in flight, oldest first
@@ -201,7 +225,16 @@ module frame_control #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk         (core_clk),
+    .enable      ((row_begin && anchor_load) || row_retired),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     if (row_begin && anchor_load) begin
       if (rows_in_flight == 2'd0 || (rows_in_flight == 2'd1 && row_retired)) begin
         flight_lo_first <= info_lo_running;

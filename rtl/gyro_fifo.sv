@@ -5,6 +5,7 @@ module gyro_fifo (
   input  logic        gyro_reset,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   input  logic [63:0] gyro_in_tdata,
   input  logic        gyro_in_tvalid,
@@ -92,9 +93,19 @@ module gyro_fifo (
 
   assign gyro_in_tready = room && !write_flush;
 
-  always_ff @(posedge gyro_clk) begin
-    if (push) begin
-      storage[write_binary[1:0]] <= gyro_in_tdata;
+  // Clock each word only when it is written
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk         (gyro_clk),
+      .enable      (push && (write_binary[1:0] == 2'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[w] <= gyro_in_tdata;
     end
   end
 

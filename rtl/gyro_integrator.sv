@@ -5,6 +5,7 @@ module gyro_integrator #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  scan_en,
   input  logic                  gyro_reset,
 
   input  logic                  beat_valid,
@@ -199,12 +200,6 @@ module gyro_integrator #(
       step <= '0;
       frames_pending <= '0;
       integrator_tag <= 1'b0;
-      group <= '0;
-      group_time <= '0;
-      time_prev <= '0;
-      time_end <= '0;
-      angle_prev <= '0;
-      rate <= '0;
       write_enable <= 1'b0;
     end else begin
       write_enable <= 1'b0;
@@ -217,25 +212,14 @@ module gyro_integrator #(
 
       case (state)
         IDLE: begin
-          if (restart) begin
-            time_prev <= '0;
-            time_end <= '0;
-            rate <= '0;
-          end
           if (frames_pending != '0) begin
             state <= CHECK;
-            group <= '0;
-            group_time <= ctx_frame_start[integrator_tag];
           end
         end
 
         CHECK: begin
           step <= '0;
-          if (restart) begin
-            time_prev <= '0;
-            time_end <= '0;
-            rate <= '0;
-          end else if (group_allowed) begin
+          if (!restart && group_allowed) begin
             if (beat_covers || old_base) begin
               state <= COMPUTE;
             end else if (beat_valid && !beat_hold) begin
@@ -249,14 +233,8 @@ module gyro_integrator #(
         // Close the current beat and take the next one
         ADVANCE: begin
           step <= step + 4'd1;
-          if (step >= 4'd2) begin
-            angle_prev[axis] <= angle_sum;
-          end
           if (step == 4'd4) begin
             state <= CHECK;
-            time_prev <= time_end;
-            time_end <= time_end + {16'd0, next_delta};
-            rate <= next_rate;
           end
         end
 
@@ -269,8 +247,6 @@ module gyro_integrator #(
         end
 
         WRITE: begin
-          group <= group + 9'd1;
-          group_time <= group_time + {15'd0, ctx_row_time[integrator_tag], 1'b0};
           if (frame_done) begin
             state <= IDLE;
             integrator_tag <= !integrator_tag;
@@ -284,35 +260,115 @@ module gyro_integrator #(
     end
   end
 
-  // Hold the beat taken from the FIFO
-  always_ff @(posedge core_clk) begin
-    if (beat_ready && beat_valid) begin
-      next_rate[0] <= beat_data[15:0];
-      next_rate[1] <= beat_data[31:16];
-      next_rate[2] <= beat_data[47:32];
-      next_delta <= beat_data[63:48];
-    end
-  end
+  // Clock the group's time, rates and angles only when one of them changes
+  logic pose_update;
+  logic pose_clk;
 
-  // Take the angles relative to group 0 and form the coefficients
-  always_ff @(posedge core_clk) begin
-    if (state == COMPUTE) begin
-      case (step)
-        4'd2, 4'd3, 4'd4: begin
-          if (group == '0) begin
-            angle_base[axis] <= angle_sum;
-            angle_rel[axis] <= '0;
-          end else begin
-            angle_rel[axis] <= relative;
+  assign pose_update = core_reset || (state == ADVANCE) || (state == WRITE)
+                       || ((state == IDLE || state == CHECK) && restart)
+                       || ((state == IDLE) && (frames_pending != '0));
+
+  clock_gate u_pose_gate (
+    .clk         (core_clk),
+    .enable      (pose_update),
+    .test_enable (scan_en),
+    .gated_clk   (pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
+    if (core_reset) begin
+      group <= '0;
+      group_time <= '0;
+      time_prev <= '0;
+      time_end <= '0;
+      angle_prev <= '0;
+      rate <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (restart) begin
+            time_prev <= '0;
+            time_end <= '0;
+            rate <= '0;
+          end
+          if (frames_pending != '0) begin
+            group <= '0;
+            group_time <= ctx_frame_start[integrator_tag];
           end
         end
-        4'd5: h12 <= sat16(34'((-product) >>> 12));
-        4'd6: h21 <= sat16(34'(product >>> 14));
-        4'd7: h02 <= sat16(34'(product >>> 12));
-        4'd8: h20 <= sat16(34'((-product) >>> 14));
+
+        CHECK: begin
+          if (restart) begin
+            time_prev <= '0;
+            time_end <= '0;
+            rate <= '0;
+          end
+        end
+
+        ADVANCE: begin
+          if (step >= 4'd2) begin
+            angle_prev[axis] <= angle_sum;
+          end
+          if (step == 4'd4) begin
+            time_prev <= time_end;
+            time_end <= time_end + {16'd0, next_delta};
+            rate <= next_rate;
+          end
+        end
+
+        WRITE: begin
+          group <= group + 9'd1;
+          group_time <= group_time + {15'd0, ctx_row_time[integrator_tag], 1'b0};
+        end
+
         default: ;
       endcase
     end
+  end
+
+  // Hold the beat taken from the FIFO
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (beat_ready && beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    next_rate[0] <= beat_data[15:0];
+    next_rate[1] <= beat_data[31:16];
+    next_rate[2] <= beat_data[47:32];
+    next_delta <= beat_data[63:48];
+  end
+
+  // Take the angles relative to group 0 and form the coefficients
+  logic compute_clk;
+
+  clock_gate u_compute_gate (
+    .clk         (core_clk),
+    .enable      (state == COMPUTE),
+    .test_enable (scan_en),
+    .gated_clk   (compute_clk)
+  );
+
+  always_ff @(posedge compute_clk) begin
+    case (step)
+      4'd2, 4'd3, 4'd4: begin
+        if (group == '0) begin
+          angle_base[axis] <= angle_sum;
+          angle_rel[axis] <= '0;
+        end else begin
+          angle_rel[axis] <= relative;
+        end
+      end
+      4'd5: h12 <= sat16(34'((-product) >>> 12));
+      4'd6: h21 <= sat16(34'(product >>> 14));
+      4'd7: h02 <= sat16(34'(product >>> 12));
+      4'd8: h20 <= sat16(34'((-product) >>> 14));
+      default: ;
+    endcase
   end
 
   // Count the groups written

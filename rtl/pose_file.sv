@@ -5,6 +5,7 @@ module pose_file #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  scan_en,
   input  logic                  write_enable,
   input  logic [3:0]            write_entry,
   input  logic [127:0]          write_data,
@@ -32,12 +33,22 @@ module pose_file #(
 
   logic [127:0] entry_data [ENTRIES];
 
-  // Write port
+  // Write port, one clock gate for each entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    always_ff @(posedge core_clk) begin
-      if (write_enable && (write_entry == 4'(e))) begin
-        entry_data[e] <= write_data;
-      end
+    logic write_hit;
+    logic entry_clk;
+
+    assign write_hit = write_enable && (write_entry == 4'(e));
+
+    clock_gate u_write_gate (
+      .clk         (core_clk),
+      .enable      (write_hit),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[e] <= write_data;
     end
   end
 

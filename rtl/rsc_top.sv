@@ -187,6 +187,7 @@ module rsc_top #(
   config_decoder u_config_decoder (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .config_valid    (config_valid),
     .config_data     (config_data),
     .config_last     (config_last),
@@ -207,6 +208,7 @@ module rsc_top #(
   frame_control #(.ENTRIES(ENTRIES)) u_frame_control (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .pixel_stored     (pixel_stored),
     .row_running      (row_running),
@@ -248,6 +250,7 @@ module rsc_top #(
     .gyro_reset      (gyro_reset),
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .gyro_in_tdata   (gyro_in_tdata),
     .gyro_in_tvalid  (gyro_in_tvalid),
     .gyro_in_tready  (gyro_in_tready),
@@ -260,6 +263,7 @@ module rsc_top #(
   gyro_integrator #(.ENTRIES(ENTRIES)) u_gyro_integrator (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .gyro_reset      (gyro_reset_core),
     .beat_valid      (gyro_beat_valid),
     .beat_ready      (gyro_beat_ready),
@@ -284,6 +288,7 @@ module rsc_top #(
   pose_file #(.ENTRIES(ENTRIES)) u_pose_file (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
+    .scan_en      (scan_en),
     .write_enable (pose_write_enable),
     .write_entry  (pose_write_entry),
     .write_data   (pose_write_data),
@@ -360,6 +365,10 @@ module rsc_top #(
     .ctx_width         (ctx_width),
     .ctx_height        (ctx_height),
     .ctx_row_base      (ctx_row_base),
+    .write_enable      (write_enable),
+    .write_bank        (write_bank),
+    .write_address     (write_address),
+    .mbist_en          (mbist_en),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .capture           (capture),
