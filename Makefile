@@ -391,6 +391,28 @@ $(BEAT_ORDER_DIR)/beat_order.pass: design.json $(BEAT_ORDER_SOURCES) formal/beat
 	cd $(@D) && sby -f beat_order.sby
 	touch $@
 
+# Held words of a line-buffer bank against the SRAM (power measure P1)
+# The proof runs one bank's read control against one word of the bank, at
+# an address that the solver picks, with free requests, stalls, writes and
+# memory test from a reset. The data is one bit wide: the read control never
+# reads data, so the result holds for each bit of the word alike.
+HELD_WORD_DIR = $(BUILD)/formal-held-word
+HELD_WORD_SOURCES = rtl/bank_reader.sv
+.PHONY: held-word-proof
+
+held-word-proof: $(HELD_WORD_DIR)/held_word.pass
+signoff-scripts: held-word-proof
+
+$(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby formal/held_word.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	{ cat formal/held_word.sby; \
+	  echo "[file sources.f]"; printf '%s\n' $(notdir $(HELD_WORD_SOURCES)); \
+	  echo; echo "[files]"; printf '%s\n' $(abspath $(HELD_WORD_SOURCES) formal/held_word.sv); } \
+	    >$(@D)/held_word.sby
+	cd $(@D) && sby -f held_word.sby
+	touch $@
+
 # Metal-only ECO on the final layout, for the block's next metal-only change
 # The trial edit list of tests/cases/eco_trial changes no function; the stage
 # and its comparison run on it by default.

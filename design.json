@@ -15,6 +15,7 @@
     "rtl/pose_projection.sv",
     "rtl/row_time_solver.sv",
     "rtl/column_mapper.sv",
+    "rtl/bank_reader.sv",
     "rtl/bilinear_resampler.sv",
     "rtl/line_buffer.sv",
     "rtl/pixel_output.sv",

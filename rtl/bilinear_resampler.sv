@@ -299,16 +299,8 @@ module bilinear_resampler (
   assign odd_address = 7'(word >> 1);
 
   // Read a bank only for a word that its output does not hold
-  // The macro's read data changes only at a read, so after a read of an
-  // address the output holds that word until a write to the same address.
-  // The address register therefore loads only for a needed word, and a
-  // bank whose held word is still valid and equal to the needed one is not
-  // read again.
   logic [7:0]      bank_needed;
   logic [7:0][9:0] bank_address;
-  logic [7:0]      write_hit;
-  logic [7:0]      bank_holds;
-  logic [7:0]      held_valid;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fetch
     assign bank_needed[b] = clamp_valid
@@ -317,34 +309,19 @@ module bilinear_resampler (
                             && ((word[0] == 1'(b % 2)) || right_inside);
     assign bank_address[b][9:7] = (running_top[1:0] == 2'(b / 2)) ? running_top[4:2] : running_bottom[4:2];
     assign bank_address[b][6:0] = (b % 2 == 1) ? odd_address : even_address;
-    assign write_hit[b] = write_enable && (write_bank == 3'(b)) && (write_address == read_address[b]);
-    assign bank_holds[b] = held_valid[b] && !write_hit[b] && (bank_address[b] == read_address[b]);
 
-    always_ff @(posedge core_clk) begin
-      if (core_reset) begin
-        read_enable[b] <= 1'b0;
-      end else if (advance) begin
-        read_enable[b] <= bank_needed[b] && !bank_holds[b];
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (advance && bank_needed[b]) begin
-        read_address[b] <= bank_address[b];
-      end
-    end
-
-    // Mark the held word valid once a read of it is asked for, since that
-    // read comes after any write at this edge
-    always_ff @(posedge core_clk) begin
-      if (core_reset || mbist_en) begin
-        held_valid[b] <= 1'b0;
-      end else if (advance && bank_needed[b] && !bank_holds[b]) begin
-        held_valid[b] <= 1'b1;
-      end else if (write_hit[b]) begin
-        held_valid[b] <= 1'b0;
-      end
-    end
+    bank_reader u_reader (
+      .core_clk       (core_clk),
+      .core_reset     (core_reset),
+      .mbist_en       (mbist_en),
+      .advance        (advance),
+      .needed         (bank_needed[b]),
+      .address        (bank_address[b]),
+      .write_hit_bank (write_enable && (write_bank == 3'(b))),
+      .write_address  (write_address),
+      .read_enable    (read_enable[b]),
+      .read_address   (read_address[b])
+    );
   end
 
   logic       fetch_valid;

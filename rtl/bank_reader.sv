@@ -1,0 +1,66 @@
+// Read control of one line-buffer bank
+
+module bank_reader (
+  input  logic       core_clk,
+  input  logic       core_reset,
+  input  logic       mbist_en,
+  input  logic       advance,
+
+  input  logic       needed,
+  input  logic [9:0] address,
+
+  input  logic       write_hit_bank,
+  input  logic [9:0] write_address,
+
+  output logic       read_enable,
+  output logic [9:0] read_address
+);
+
+  // The macro's read data changes only at a read, so after a read of an
+  // address the output holds that word until a write to the same address.
+  // The address register loads only for a needed word, and a needed word
+  // that the output still holds is not read again.
+  logic held_valid;
+  logic write_hit;
+  logic holds;
+  logic access_pending;
+  logic request;
+
+  assign write_hit = write_hit_bank && (write_address == read_address);
+  assign holds = held_valid && !write_hit && (address == read_address);
+  assign request = advance && needed && !holds;
+
+  // Register the access and its read request
+  // A write to the held word while a skipped access waits out a stall
+  // makes the word stale, so the access is read after all.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      access_pending <= 1'b0;
+      read_enable <= 1'b0;
+    end else if (advance) begin
+      access_pending <= needed;
+      read_enable <= request;
+    end else if (access_pending && write_hit) begin
+      read_enable <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance && needed) begin
+      read_address <= address;
+    end
+  end
+
+  // Mark the held word valid once a read of it is asked for, since that
+  // read comes after any write at this edge
+  always_ff @(posedge core_clk) begin
+    if (core_reset || mbist_en) begin
+      held_valid <= 1'b0;
+    end else if (request || (!advance && access_pending && write_hit)) begin
+      held_valid <= 1'b1;
+    end else if (write_hit) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+endmodule
