@@ -282,3 +282,152 @@ $(EQUIV_PAIR_DIR)/equiv.pass: $(EQUIV_PAIR_GOLDEN) $(EQUIV_PAIR_NETLIST) tools/s
 	    print("equiv-netlists: %s, %d compare points, %.0f s" % (r["verdict"], \
 	    r["comparison"]["compare_points_compared"], r["resources"]["wall_s"]))' $(@D)/report.json
 	touch $@
+
+# Clock gates of release 1.2 against the load enables of release 1.1
+# Each unit that release 1.2 gates is proved alone against its RTL at
+# GATE_BASE, register by register in strict mode: from any start state in
+# which the paired registers agree, each register holds the value of its
+# partner in every cycle, and every output agrees. The checker takes a
+# library clock gate as the enable of the flip-flops that it clocks, so a
+# gate must open exactly where release 1.1 loaded. It reads clock gates only
+# as cells of a netlist, so the candidate is the unit's own synthesis.
+# scan_en is held at 0, so the proof covers the functional mode. In scan
+# mode the test enable holds every gate open. Release 1.1 has no scan_en on
+# these units, so an unused one is added to a copy of its text to give both
+# sides the same ports.
+#
+# The reference names its registers by made-up cell names, so the checker
+# pairs them by behaviour. A second job pairs them by name: release 1.1's
+# unit is synthesized alike, the cell type is cut off each flip-flop's name
+# on both sides, and the job must pass with no register renamed. A register
+# whose name pairs with a register of other behaviour fails that job.
+#
+# The bilinear resampler is left out, since its read skipping changes
+# read_enable, read_address and held_valid by design.
+GATE_BASE      ?= ff9c658
+GATE_UNITS     ?= pose_file gyro_fifo config_decoder gyro_integrator frame_control
+GATE_DIR        = $(BUILD)/gate-equiv
+GATE_WORK       = $(realpath build)/$(GATE_DIR:build/%=%)
+GATE_BUDGET     = 900
+GATE_ENTRIES   := $(shell sed -n 's/^ *parameter int ENTRIES = \([0-9]*\).*/\1/p' rtl/rsc_top.sv)
+
+# Sources, parameters and clocks of each unit
+comma := ,
+gate_files  = $(if $(filter gyro_fifo,$(1)),rtl/sync_2ff.sv) rtl/$(1).sv
+gate_params = $(if $(filter pose_file gyro_integrator frame_control,$(1)),ENTRIES=$(GATE_ENTRIES))
+gate_clocks = $(if $(filter gyro_fifo,$(1)),'gyro_clk'$(comma) 'core_clk','core_clk')
+
+# Write a job: $(call gate_job,UNIT,GOLDEN,CANDIDATE,NAME,FOLDER)
+# Two clocks need control_rule: off, which leaves the FIFO's crossings to
+# the crossing checks.
+define gate_job
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['$(2)', 'in/golden.v.boxes']" \
+    "  - ['$(3)', 'in/golden.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: ['$(CELL_LIB_SLOW)']" \
+    "registers: paired" \
+    "mode: strict" \
+    $(if $(filter in/golden.v,$(2)),"coarse_cells: true") \
+    "clock_gates: as_enables" \
+    "clock: [$(call gate_clocks,$(1))]" \
+    $(if $(filter gyro_fifo,$(1)),"control_rule: off") \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/net/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(GATE_BUDGET)" \
+    "report_json: '$(4).json'" \
+    "log_file: '$(4).log'" >$(5)/$(4).yaml
+endef
+
+# Write the reference, both syntheses and both jobs of one unit:
+#   $(call gate_inputs,UNIT,CANDIDATE_RTL_FOLDER,FOLDER)
+define gate_inputs
+rm -rf $(3)
+mkdir -p $(3)/base $(3)/in/names
+git archive $(GATE_BASE) rtl | tar -x -C $(3)/base
+sed -i -E 's/^( *input +logic +core_reset *,)/\1\n  input  logic scan_en,/' $(3)/base/rtl/$(1).sv
+grep -q 'scan_en' $(3)/base/rtl/$(1).sv
+$(SYNTH) ref --top $(1) $(addprefix -G ,$(call gate_params,$(1))) --lib $(CELL_LIB_SLOW) \
+    --findings $(3)/in/golden.v.findings --threads $(THREADS) -o $(3)/in/golden.v \
+    $(addprefix $(3)/base/,$(call gate_files,$(1))) >$(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+$(SYNTH_RUN) tools/unit_synth.tcl $(1) $(3)/in/net '$(call gate_params,$(1))' \
+    $(2)/clock_gate.sv $(addprefix $(2)/,$(notdir $(call gate_files,$(1)))) >$(3)/synth.log 2>&1 || \
+    { tail -20 $(3)/synth.log; exit 1; }
+$(SYNTH_RUN) tools/unit_synth.tcl $(1) $(3)/in/base_net '$(call gate_params,$(1))' \
+    $(addprefix $(3)/base/,$(call gate_files,$(1))) >$(3)/base_synth.log 2>&1 || \
+    { tail -20 $(3)/base_synth.log; exit 1; }
+sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/base_net/net.v >$(3)/in/names/base.v
+sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/net/net.v >$(3)/in/names/net.v
+$(call gate_job,$(1),in/golden.v,in/net/net.v,proof,$(3))
+$(call gate_job,$(1),in/names/base.v,in/names/net.v,names,$(3))
+endef
+
+# One unit, also with a fault applied to a copy of the RTL (GATE_RTL)
+GATE_UNIT ?=
+GATE_RTL  ?= rtl
+GATE_NAME ?= $(GATE_UNIT)
+
+# Run a job, and on a failure print the checker's verdict and first difference
+define gate_run
+cd $(GATE_WORK)/$(GATE_NAME) && $(EQUIV_RUN) $(1).yaml >$(1).out 2>&1 || \
+    { status=$$?; grep -h 'Verdict:' $(1).out | sed 's/.*Verdict:/gate-equiv: $(GATE_NAME): $(1):/' | cut -c1-300; \
+      python3 -c 'import json, sys; print("gate-equiv: $(GATE_NAME): $(1): " + json.load(open(sys.argv[1]))["why"])' \
+          $(1).json 2>/dev/null || true; \
+      echo "gate-equiv: $(GATE_NAME): $(1) exit $$status"; exit $$status; }
+endef
+
+.PHONY: gate-equiv-unit
+gate-equiv-unit:
+	$(if $(GATE_UNIT),,$(error gate-equiv-unit: give GATE_UNIT))
+	@$(call gate_inputs,$(GATE_UNIT),$(GATE_RTL),$(GATE_DIR)/$(GATE_NAME))
+	@$(call gate_run,proof)
+	@$(call gate_run,names)
+	@python3 tools/gate_report.py --unit $(GATE_NAME) $(GATE_DIR)/$(GATE_NAME)
+
+# Every unit in turn
+.PHONY: gate-equiv
+gate-equiv: $(GATE_DIR)/gate-equiv.pass
+
+$(GATE_DIR)/gate-equiv.pass: $(GATE_DIR)/gate-equiv.pass.sha256
+	rm -f $@
+	@for unit in $(GATE_UNITS); do \
+	    echo "gate-equiv: $$unit against $(GATE_BASE), budget $(GATE_BUDGET) s"; \
+	    $(MAKE) --no-print-directory gate-equiv-unit GATE_UNIT=$$unit || exit 1; \
+	done
+	@echo "gate-equiv: PASS, $(words $(GATE_UNITS)) units"
+	touch $@
+
+$(GATE_DIR)/gate-equiv.pass.sha256: $(RTL_FILES) tools/unit_synth.tcl tools/gate_report.py tools/tools.mk FORCE
+	$(content_stamp)
+
+# Faults of the enables, each of which the proof must refuse
+# Each patch of GATE_FAULTS goes onto a copy of the RTL, and its unit is
+# proved as above. Only exit 1 of a job, a difference found, counts as
+# refused. A pass, no answer (exit 2) or a refused input fails the rule.
+# Registers that trade names pass the first job and fail the second.
+GATE_FAULTS ?= $(wildcard tests/faults/gate_*.patch)
+
+.PHONY: gate-equiv-faults
+gate-equiv-faults:
+	@for fault in $(GATE_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    unit=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' $$fault); \
+	    copy=$(GATE_DIR)/$$name-rtl; \
+	    echo "gate-equiv-faults: $$name on $$unit: $$(head -1 $$fault)"; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r rtl $$copy/rtl; \
+	    patch -s -p1 -d $$copy <$$fault; \
+	    status=0; \
+	    $(MAKE) --no-print-directory -s gate-equiv-unit GATE_UNIT=$$unit GATE_RTL=$$copy/rtl GATE_NAME=$$name \
+	        >$(GATE_DIR)/$$name.out 2>&1 || status=$$?; \
+	    cat $(GATE_DIR)/$$name.out; \
+	    [ $$status -ne 0 ] || { echo "gate-equiv-faults: $$name passed the proof"; exit 1; }; \
+	    grep -q -E ': (proof|names) exit 1$$' $(GATE_DIR)/$$name.out || \
+	        { echo "gate-equiv-faults: $$name ended without a difference"; exit 1; }; \
+	    echo "gate-equiv-faults: $$name refused"; \
+	done
+	@echo "gate-equiv-faults: every fault refused"
