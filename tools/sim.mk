@@ -132,3 +132,36 @@ signoff-scripts: lag-probe
 
 $(LAG_DIR)/probe.pass: $(call probe_inputs,$(LAG_RTL),$(LAG_PROBE),$(LAG_RUNS))
 	$(call probe_runs,lag-probe,lag probe,$(LAG_PROBE),$(LAG_RTL),$(LAG_RUNS),^lag probe: [0-9]* lag waits,lag probe: PASS)
+
+# Held words of the resampler's banks against the macros' arrays
+# Every run of the bench, with its own plusargs and random start as in
+# make bench, and the lag runs. HELD_RTL can name a changed copy of the RTL
+# under build/.
+HELD_DIR   ?= $(BUILD)/held-word-probe
+HELD_RTL   ?= $(RTL_FILES)
+HELD_PROBE ?= tb/held_word_probe.sv
+HELD_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
+              printf '+test=%s\n' $(LAG_RUNS)
+
+.PHONY: held-word-probe
+held-word-probe: $(HELD_DIR)/probe.pass
+bench: held-word-probe
+signoff-scripts: held-word-probe
+
+$(HELD_DIR)/probe.pass: design.json $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) $(wildcard tests/cases/*/*)
+	mkdir -p $(@D)
+	rm -f $@
+	@{ $(HELD_RUNS); } | while read -r plusargs; do \
+	    log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
+	    echo "held-word-probe: $$plusargs"; \
+	    start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
+	    $(SIM_RUN) $(SIM_MODELS) $$start $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) --top $(BENCH_TOP) \
+	        $$plusargs +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^held word probe: ' || true; } || \
+	        { grep -m 20 -E 'ERROR' $$log; echo "held-word-probe: $$plusargs failed"; exit 1; }; \
+	    grep -v '^held word probe: ' $$log | tail -1 | grep -qx 'BENCH PASS' || \
+	        { tail -20 $$log; echo "held-word-probe: $$plusargs failed"; exit 1; }; \
+	    grep -q '^held word probe: [0-9]* needed accesses checked' $$log || \
+	        { echo "held-word-probe: $$plusargs gave no summary"; exit 1; }; \
+	    grep -qx 'held word probe: PASS' $$log || { echo "held-word-probe: $$plusargs failed"; exit 1; }; \
+	done
+	touch $@
