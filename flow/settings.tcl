@@ -125,6 +125,9 @@ set spare_tie_fanout 8
 set spare_reach 150.0
 set spare_bin 30.0
 set spare_kmeans_rounds 10
+set spare_gate_cell sg13g2_slgcp_1
+set spare_gate_flops 8
+set spare_gate_enables {core_clk u_core_reset.reset gyro_clk u_gyro_reset.reset}
 
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -215,6 +215,7 @@ foreach group $groups {
         if {$master eq $scan_cell} {
             [$spare($name) findITerm CLK] connect $clock
             incr clock_count([$clock getName])
+            lappend clock_flops([$clock getName]) [list $x $y $spare($name)]
         }
     }
 
@@ -230,3 +231,70 @@ foreach group $groups {
     incr index
 }
 puts "spares: $created cells in [llength $groups] groups, spare flip-flops by clock: [array get clock_count]"
+
+# Split flip-flops into regions by position
+# The longer side of the region's extent is cut so that each part gets its
+# share of the flip-flops, until every part is one region.
+proc split_region {flops parts} {
+    if {$parts <= 1} {
+        return [list $flops]
+    }
+    set xs [lmap flop $flops {lindex $flop 0}]
+    set ys [lmap flop $flops {lindex $flop 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $flops]
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {round([llength $flops] * double($first_parts) / $parts)}]
+    return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+        [split_region [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+# Gate the spare flip-flops' clock by region
+# A gate clocks its region's flip-flops only while its domain's synchronized
+# reset is asserted or scan_en is high, so every register keeps a clock in
+# every mode while the spares cost one gate clock pin per region. A region
+# holds at most spare_gate_flops flip-flops, so that a fix which ties a gate
+# open wakes few unused ones. Each gate stands at the logic nearest to its
+# flip-flops' centroid and is legalized with the groups.
+set gate_master [[ord::get_db] findMaster $spare_gate_cell]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    error "spares: no net scan_en for the spare clock gates"
+}
+set gate_index 0
+foreach clock_name [lsort [array names clock_flops]] {
+    set clock [$block findNet $clock_name]
+    set enable [$block findNet [dict get $spare_gate_enables $clock_name]]
+    if {$enable eq "NULL"} {
+        error "spares: no reset net [dict get $spare_gate_enables $clock_name] to enable the gates of $clock_name"
+    }
+    set parts [expr {int(ceil([llength $clock_flops($clock_name)] / double($spare_gate_flops)))}]
+    foreach region [split_region $clock_flops($clock_name) $parts] {
+        set name [format "spare_cg_%02d" $gate_index]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $region {lindex $flop 0}]] / [llength $region]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $region {lindex $flop 1}]] / [llength $region]}]
+        set spread [tcl::mathfunc::max {*}[lmap flop $region {
+            expr {abs([lindex $flop 0] - $centre_x) + abs([lindex $flop 1] - $centre_y)}
+        }]]
+        lassign [lindex $bins [lindex [nearest $centre_x $centre_y $bins] 0]] x y
+
+        set gate [odb::dbInst_create $block $gate_master $name]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus FIRM
+        set gated [odb::dbNet_create $block ${name}_clk]
+        [$gate findITerm CLK] connect $clock
+        [$gate findITerm GATE] connect $enable
+        [$gate findITerm SCE] connect $scan_enable
+        [$gate findITerm GCLK] connect $gated
+        foreach flop $region {
+            set pin [[lindex $flop 2] findITerm CLK]
+            $pin disconnect
+            $pin connect $gated
+        }
+        puts [format "spares: %s on %s at %.1f %.1f, enable %s, %d flip-flops within %.1f um" $name $clock_name \
+            $x $y [$enable getName] [llength $region] $spread]
+        incr gate_index
+    }
+}
+puts "spares: $gate_index clock gates for the spare flip-flops"
