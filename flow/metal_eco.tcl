@@ -97,12 +97,20 @@ foreach name [lsort [array names touched]] {
 # stubs to pins that left, so that only those shapes change. A net that
 # lost a pin is routed again from nothing where its wiring stays below
 # Metal5, because a stub left on the pin can shut the pin's new net out of
-# every access point (DRT-0073).
+# every access point (DRT-0073). A net left with no load, such as a spare
+# flip-flop's own branch below its clock gate, loses its wiring whatever
+# layers it reaches.
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach name [lsort [array names lost]] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        odb::dbWire_destroy $wire
+        puts "metal eco: touched net $name has no load left and loses its wiring"
         continue
     }
     set high 0
