@@ -882,13 +882,32 @@ and 216 tie cells, 756 cells.
 Every input is tied low by an ``sg13g2_tielo`` cell of the group, with at
 most 8 loads each, and every output is open. The gates and ties are
 ``dont_touch``, so repairs leave them alone. The spare flip-flops are not,
-because the clock tree builder must take them as sinks. Each hangs on the
-root clock of the nearest flip-flop, behind no clock gate (78 on
-``core_clk``, 3 on ``gyro_clk``), so that a fix can use it without a new
-clock branch. A spare flip-flop is held in reset, since its ``RESET_B`` is
-tied low with its other inputs. Spare cells are named
-``spare_gNN_KIND`` (for example ``spare_g07_flop``), and the project's
-dead-register, floorplan and scan checks count them apart by that name.
+because the clock tree builder must take them as sinks. A spare flip-flop
+is held in reset, since its ``RESET_B`` is tied low with its other inputs.
+
+Each spare flip-flop takes the root clock of the nearest flip-flop through
+a clock gate (``sg13g2_slgcp_1``) shared with the other spare flip-flops
+of its region. The spare flip-flops of each root clock are split by
+position into regions of at most 8, by cutting the longer side of each
+region's extent, and each gate is placed at the logic nearest to its
+flip-flops' centroid. The gate's enable is the synchronized reset of its
+clock domain (``u_core_reset.reset`` or ``u_gyro_reset.reset``) and its
+test enable is ``scan_en``, so the spare flip-flops take the clock only in
+reset and in scan shift, and every register has a clock in every mode. The
+tree builder gives each gate a tree of its own. For the 78 spare
+flip-flops on ``core_clk`` and 3 on ``gyro_clk`` this makes 10 gates and
+one, 11 cells beside the 756 of the groups, whose clock pins replace 81
+flip-flop clock pins on the running trees. Regions of 8 keep that count
+low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
+
+A fix takes a spare flip-flop into service in the metal layers alone,
+either by moving its clock pin to a leaf net of its clock that has room
+under the fanout limit of 8, or by tying its region's gate open. The trial
+edit list ``tests/cases/eco_trial_flop`` does the first. Spare cells are
+named ``spare_gNN_KIND`` (for example ``spare_g07_flop``), the gates
+``spare_cg_NN`` and their clock nets ``spare_cg_NN_clk``. The project's
+dead-register, floorplan and scan checks count the spare flip-flops apart
+by their name.
 
 .. figure:: images/layout.png
 
