@@ -165,3 +165,10 @@ says = "Assert failed"
 patch = "tests/faults/held_word_no_write_clear.patch"
 command = "make held-word-proof"
 says = "Assert failed"
+
+# A held word taken for another row's word of the same column, which the
+# held-word probe sees in the bench runs that reach such an access
+[[fault]]
+patch = "tests/faults/held_word_column_only.patch"
+command = "make held-word-probe"
+says = "failed"
