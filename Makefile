@@ -173,7 +173,7 @@ extract_session = FINAL_ODB=$(1) SPEF_OUTPUT=$(2) $(PNR_RUN) flow/extract.tcl 2>
 $(SPEF_NOMINAL): $(SPEF_NOMINAL).sha256
 	$(call extract_session,$(FINAL_ODB),$@)
 
-$(SPEF_NOMINAL).sha256: $(FINAL_ODB) $(TECH_LEF) $(RCX_RULES) flow/extract.tcl FORCE
+$(SPEF_NOMINAL).sha256: $(FINAL_ODB) $(TECH_LEF) $(RCX_RULES) flow/extract.tcl flow/load.tcl FORCE
 	$(content_stamp)
 
 $(SPEF_MAXRC): $(SPEF_NOMINAL) scripts/scale_spef.py
@@ -369,6 +369,14 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl s
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/signoff.csv \
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
+
+# Final-stage slack against sign-off's, within 50 ps each
+# SIGNOFF_REPORT names the report.json of a sign-off run with slack.
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+.PHONY: slack-against-signoff
+slack-against-signoff: scripts/final_slack.py
+	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_REPORT)
+signoff-scripts: slack-against-signoff
 
 # A beat and the fallback flag in the same cycle (review item DR-32)
 # The proof checks the integrator's choice in every case, and the cover task

@@ -98,8 +98,19 @@ write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 write_verilog $::env(STAGE_NETLIST)
 
-# Report timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Extract with the kit's nominal rules, as the hand-off parasitics are
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_SPEF)
+
+# Report timing at both corners with sign-off's RC corners
+# The slow corner takes the nominal capacitance times 1.12 and the fast
+# corner times 0.88, resistance unscaled.
+set spef_base [file rootname $::env(STAGE_SPEF)]
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    puts [exec python3 scripts/scale_spef.py --factor $factor $::env(STAGE_SPEF) $spef_base.$corner.spef]
+    read_spef -corner $corner $spef_base.$corner.spef
+}
 report_tns
 report_wns
 report_worst_slack -max

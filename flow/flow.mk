@@ -21,6 +21,8 @@ FINAL_ODB        := $(LAYOUT_DIR)/10_eco.odb
 FINAL_DEF        := $(LAYOUT_DIR)/10_eco.def
 FINAL_NETLIST    := $(LAYOUT_DIR)/10_eco.v
 FINAL_GDS        := $(LAYOUT_DIR)/10_eco.gds
+FINAL_SPEF       := $(LAYOUT_DIR)/10_eco.spef
+FINAL_SLACK      := $(LAYOUT_DIR)/10_eco.slack
 FLOORPLAN_GEOMETRY := $(LAYOUT_DIR)/floorplan_geometry.tcl
 
 # Inputs that every stage reads
@@ -106,12 +108,26 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 	python3 scripts/load_limits.py $(CELL_LIB_SLOW) $@
 
 # ECO on the filled database, and the final reports
-$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl $(LOAD_LIMITS) FORCE
+# The stage ends with the worst slack of every mode in a session of its own
+# for each corner, as sign-off times them: setup at the slow corner and hold
+# at the fast one count.
+$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/final_slack.tcl \
+                     scripts/scale_spef.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
-$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_ODB).sha256
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FINAL_ODB).sha256
 	LOAD_LIMITS=$(LOAD_LIMITS) STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
-	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion \
+	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion STAGE_SPEF=$(FINAL_SPEF) \
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
+	printf 'mode\tcorner\tsetup_ns\thold_ns\tparasitics\n' >$(FINAL_SLACK).new
+	for mode in func shift mbist; do \
+	    for corner in slow fast; do \
+	        FINAL_ODB=$(FINAL_ODB) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
+	        SLACK_TABLE=$(FINAL_SLACK).new $(PNR_RUN) flow/final_slack.tcl \
+	            2>&1 | tee $(basename $(FINAL_ODB)).slack.$$mode.$$corner.log || exit 1; \
+	    done; \
+	done
+	mv $(FINAL_SLACK).new $(FINAL_SLACK)
+	python3 scripts/final_slack.py $(FINAL_SLACK)
 
 # GDS of the final layout with the kit's cell and macro layouts
 # Stream a routed DEF: $(call stream_gds,DEF,GDS)
