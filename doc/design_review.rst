@@ -293,3 +293,71 @@ lost.
      - low
      - Stated in the interface as a free order. Either pose is acceptable, since the stream has already lagged past the timeout.
      - ``make eco-beat-order`` (both meetings reached, the choice proved); run ``gyro_lag_still`` (three beats held at the flag).
+
+Release 1.2 power plan
+----------------------
+
+Release 1.2 gates the registers that hold their value and reads a line-buffer
+bank only for a word that its output does not hold (``doc/power.rst``). A
+reviewer who had no part in the plan read it before the RTL, against the
+items on clocks, resets, scan, memory test, the line buffer's window and the
+register file's read timing, with release 1.1's RTL and the SRAM's model.
+The reviewer found no case in which a held word goes stale under the plan's
+rule: writes before, at and after the read edge, stalls, the capture
+register's stall hold (DR-22), row retirement (DR-12), frame and
+configuration changes, memory test, reset and scan all keep it. The faults
+below concern the check of the rule, what the plan left unspecified, and the
+spare flip-flops. The reviewer also corrected three figures: the measures
+add to 30 to 32 mW, not about 33; release 1.1 has nine clock gates, not
+ten; and the tree below a gate is less than the average share per register,
+so P2 saves about 7.8 mW rather than 8.7.
+
+.. list-table:: Faults found in the release 1.2 power plan
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-40
+     - A dropped write clear changes a held access only if a bank goes untouched while its slot is rewritten, which needs at least 12 output rows without an access to the bank. No bench run does that, so a probe of the bench runs cannot see a bad clear, and a probe that takes its needed accesses from the new read enables checks nothing, since those skip exactly the held ones.
+     - medium
+     - The probe derives needed accesses from the fetch stage as release 1.1 enabled them and compares with the SRAM model's array. A proof of one bank's read control against one word of the bank, with free requests, stalls, writes and memory test from a reset, covers the clears.
+     - ``make held-word-proof`` (passes; fails on a dropped write clear and on a dropped read after a stale stall, both sign-off faults); ``make held-word-probe`` over every bench and lag run (0 errors; fails on a column-only compare in 11 of 15 runs; a dropped write clear passes it, as predicted)
+   * - DR-41
+     - The plan left the clocking and same-edge priority of the new valid and address registers open. Behind a gate that opens only on a read request, the valid bit loses its reset, write and memory-test clears (DR-4 again). A request at the edge of a write to the held address needs a veto. A write to the held word while a skipped access waits out a stall, which the plan did not mention, leaves the access without its read.
+     - medium
+     - The valid bit runs on the free clock: cleared in reset and while ``mbist_en`` is high, set by a read request, otherwise cleared by a write to the held address. A write at the same edge vetoes the hold. A write to the held word during a stall turns a skipped access into a read (``bank_reader``).
+     - ``make held-word-proof``; the bench's twelve runs and the held-word probe
+   * - DR-42
+     - The plan gated the three spare flip-flops on ``gyro_clk`` with the core reset, a crossing into a gate's enable with no synchronizer, which sign-off's crossing check fails.
+     - medium
+     - Each clock's spare gates take that clock's synchronized reset (``u_gyro_reset.reset`` on ``gyro_clk``).
+     - sign-off ``crossings``
+   * - DR-43
+     - The spare groups have tie-low cells only, so tying a gate open needs a spare inverter. The nearest leaf net may lie below a new gate, and moving a clock pin changes the tree's sinks.
+     - medium
+     - A metal-only change moves the flip-flop's clock pin to a leaf net of the free tree (not below a gate) and takes its reset's high level from a spare inverter of the group; the ECO stage removes the wiring of a spare gate's branch left with no load.
+     - ``make eco ECO_EDITS=tests/cases/eco_trial_flop/edits.json`` and ``make eco-compare-refuses`` on the release 1.2 layout
+   * - DR-44
+     - The gyro FIFO's word gates take their enable from ``gyro_in_tvalid``, a port, not from registers as the plan said.
+     - low
+     - Stated in the plan and the integration notes. The port arrives 9 ns into the 20 ns ``gyro_clk`` period and the gate's latch closes at the rising edge, so the enable has 11 ns less the gate's setup.
+     - sign-off ``slack`` (gating checks) at both corners
+   * - DR-45
+     - The crossing constraints and the listed crossings find the FIFO's words by name (``u_gyro_fifo.storage``). A gate that renamed them would drop the constraint with a warning only.
+     - low
+     - The words keep the name ``storage``, in the netlist too.
+     - sign-off ``crossings`` and ``exceptions``, which fail on a constraint that matches nothing
+   * - DR-46
+     - With the entry gates, a read in the cycle of a write returns the old entry only if the gated entry registers' new value reaches the read registers after their hold time. That is a hold path between a gated and a free branch, which the RTL assertion cannot see.
+     - low
+     - The hold paths from the entry registers into the read registers are reported at the fast corner.
+     - sign-off ``slack`` (hold at the fast corner, every mode); the run record gives the worst such path
+   * - DR-47
+     - The rule rests on the SRAM's output holding while its read is disabled, and the plan cited only the behavioural model.
+     - low
+     - The kit's datasheet of the macro shows the output holding through a no-operation cycle (Timing Diagrams) and lists ``B_MEN`` low as no operation (Operation Tables).
+     - the bench and the held-word probe run with the kit's model; the datasheet is the silicon's statement

@@ -5,9 +5,10 @@ Release 1.1 draws 63.38 mW on sign-off's workload (the bench's ``workload``
 run, 563,885 ns at ``core_clk`` 10 ns and ``gyro_clk`` 20 ns, typical corner,
 extracted parasitics). Release 1.2 keeps the function, the clocks, the
 outline, the pins and every limit, and brings the power to at most 53.9 mW,
-15% less, on the same workload. This plan was written before the RTL. It
-splits the power of release 1.1, gives each measure's estimate, cost and
-risk, and says which are taken.
+15% less, on the same workload. This plan was written before the RTL and
+reviewed before it (review items DR-40 to DR-47). It splits the power of
+release 1.1, gives each measure's estimate, cost and risk, and says which
+are taken.
 
 Where the power goes
 --------------------
@@ -33,7 +34,7 @@ the same way by the state of its enables.
                                          buffers 1.50
    Register data               2.34      registers whose value changes
    SRAM pins and idle clock    0.53      address and data pins, disabled edges
-   Clock gates                 0.02      the ten gates of release 1.1
+   Clock gates                 0.02      the nine gates of release 1.1
    Leakage                     0.02
    SRAM writes                 0.00      the timer weighs the gated write clock's edges
                                          by the enable's duty, as if independent
@@ -80,7 +81,10 @@ Measures
 
 Estimates count 5.7 uW for each register taken off the clock (3.5 in the
 pin, 2.2 in the tree below a gate) and 3.5 uW plus its share of the tree for
-each new gate, whose clock pin toggles in every cycle.
+each new gate, whose clock pin toggles in every cycle. The 2.2 uW is the
+tree's average share per register, trunk included; the trunk above the
+gates keeps running, so the tree saves less than that (about 2 mW less
+over P2 to P6, review of the plan).
 
 .. table:: Measures, estimates and decisions
 
@@ -126,7 +130,8 @@ each new gate, whose clock pin toggles in every cycle.
                                                                 and the read-port assertion)
    ===  ===========================================  =========  ===============================================  ========
 
-P1 to P7 sum to about 33 mW, which would bring the block to about 30 mW.
+P1 to P7 sum to 30 to 32 mW, which would bring the block to about 31 to
+33 mW.
 The goal needs 9.5 mW. P1 and P2 alone reach it; the rest is taken because
 each estimate outweighs its cost in cells and slack by far.
 
@@ -137,19 +142,28 @@ The resampler registers each bank's read enable and address in its fetch
 stage, and the line buffer gives the macro ``read_enable && !stall``, so a
 request registered at an advancing edge is read at the next edge without a
 stall, which is also the next edge at which the resampler registers a new
-request. Release 1.2 keeps, for each bank, the address of its last request
-in the existing address register, which now loads only when a read is
-requested, and a valid bit that says that the macro's output holds the word
-at that address as it now stands. A needed access to the same address with
-the valid bit set makes no read: the macro's output holds the word, and the
-capture register, which loads in every cycle, takes the same word as a read
-would give.
+request. The kit's datasheet of the macro lists ``B_MEN`` low as no
+operation and shows the output holding through such a cycle (Operation
+Tables, Timing Diagrams), as the model does.
+
+Release 1.2 gives each bank a read control of its own (``bank_reader``). It
+keeps the address of the bank's last needed access in the existing address
+register, which now loads only for a needed access, and a valid bit that
+says that the macro's output holds the word at that address as it now
+stands, or will once a pending read is made. A needed access to the same
+address with the valid bit set makes no read: the macro's output holds the
+word, and the capture register, which loads in every cycle, takes the same
+word as a read would give. Every register of the read control runs on the
+free clock (review item DR-41).
 
 - The valid bit is set at an edge that registers a read request for the
   bank. That read is made at a later edge, after any write in between.
-- It is cleared at an edge that writes the bank at the held address (the
-  line buffer's write port: ``write_enable``, ``write_bank``,
-  ``write_address``), and a needed access at such an edge reads again.
+- Otherwise it is cleared at an edge that writes the bank at the held
+  address (the line buffer's write port: ``write_enable``, ``write_bank``,
+  ``write_address``). A needed access at such an edge is read, not held.
+- A write to the held word while a held access waits out a stall turns the
+  access into a read, made at the next edge without a stall, which gives
+  the new word as release 1.1's read would have.
 - It is cleared in core reset and while ``mbist_en`` is high. Memory test
   reads through the macro's BIST port, as before, and ``mbist_en`` changes
   only in core reset (review item DR-16).
@@ -157,14 +171,19 @@ would give.
   through the write port, which clears any held word that they overwrite.
 
 The read path after the macro, the capture register and its stall hold
-(review items DR-9 and DR-22) are unchanged.
+(review items DR-9 and DR-22) are unchanged. A write and a read of one
+address at the same edge stay excluded by the line buffer's window, as in
+release 1.1 (DR-12).
 
-Check: a probe bound into the top keeps a copy of each bank, written from
-the line buffer's write port, and at each advancing edge compares the
-macro's output after it with the copy's word at each needed address (the
-accesses that release 1.1 would read). It runs in every run of the bench and
-every lag run, and fails on a bad invalidation rule (a fault that drops the
-write clear, planted once).
+Two checks cover the rule. ``make held-word-proof`` proves one bank's read
+control against one word of the bank, at an address that the solver picks,
+with free requests, stalls, writes and memory test from a reset: after each
+needed access, the macro's output holds the word that a read would give.
+``make held-word-probe`` compares, in every bench run and every lag run,
+the macro's output after each needed access (derived from the fetch stage
+as release 1.1 enabled its reads) with the SRAM model's array at that
+address. No bench run needs a held address again after a write to it, so
+the probe cannot see a dropped write clear; the proof can (DR-40).
 
 P2 to P5: clock gates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -180,19 +199,37 @@ gate; registers whose structure changes (P1's address and valid registers)
 rest on the bench and the P1 probe.
 
 Enables come from registers of the same clock and reach the gate's latch
-within the cycle; the gate's setup is timed by sign-off at both corners.
+within the cycle, except the gyro FIFO's, which takes ``gyro_in_tvalid``
+from its port (DR-44). The gates' setup is timed by sign-off at both
+corners.
+
+``make gate-equiv`` proves each gated unit (``pose_file``, ``gyro_fifo``,
+``config_decoder``, ``gyro_integrator`` and ``frame_control``) against its
+release 1.1 RTL, register by register. From any start state in which the
+two releases agree, every register of release 1.2 holds the value of the
+release 1.1 register of the same name in every cycle, and every output
+agrees, with each clock gate cell taken as the load enable of the registers
+behind it. The proof holds ``scan_en`` at 0 and covers the functional mode;
+in scan mode the test enable holds every gate open. Each unit is proved on
+its own synthesis at ``ENTRIES = 12``, and the block's netlist is proved
+against the release 1.2 RTL by the block's own equivalence checks.
+``make gate-equiv-faults`` shows that the proof refuses an enable that lacks
+one term, in each unit, and two registers that trade names. The resampler's
+read control changes its registers' values by design and rests on the
+held-word proof and probe and the bench.
 
 P6: spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~
 
-The 81 spare flip-flops are held in reset and drive nothing, yet take the
-clock in every cycle. In release 1.2 they hang on a few gates of their own,
-one for the flip-flops of a region, whose enable is the core's synchronized
-reset and whose test enable is ``scan_en``, so that every register of the
-block is still clocked in every mode and none is left unclocked for the
-timer. A metal-only change takes a spare flip-flop into service by moving
-its clock pin to the nearest free leaf net of its clock, or by tying its
-region's gate open, both in the metal layers alone.
+The spare flip-flops are held in reset and drive nothing, yet take the
+clock in every cycle. In release 1.2 they hang on gates of their own, one
+for each region of eight flip-flops of a clock, whose enable is that
+clock's synchronized reset (DR-42) and whose test enable is ``scan_en``, so
+that every register of the block is still clocked in every mode and none is
+left unclocked for the timer. A metal-only change takes a spare flip-flop
+into service by moving its clock pin to a leaf net of the free tree, with
+its reset's high level from a spare inverter of its group, in the metal
+layers alone (DR-43, the plan's spare cells section).
 
 P7: clock tree
 ~~~~~~~~~~~~~~
