@@ -361,6 +361,7 @@ $(SYNTH_RUN) tools/unit_synth.tcl $(1) $(3)/in/base_net '$(call gate_params,$(1)
     { tail -20 $(3)/base_synth.log; exit 1; }
 sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/base_net/net.v >$(3)/in/names/base.v
 sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/net/net.v >$(3)/in/names/net.v
+$(if $(filter pose_file,$(1)),python3 tools/packed_names.py $(3)/in/names/base.v entry_data 128 >>$(3)/synth.log)
 $(call gate_job,$(1),in/golden.v,in/net/net.v,proof,$(3))
 $(call gate_job,$(1),in/names/base.v,in/names/net.v,names,$(3))
 endef
