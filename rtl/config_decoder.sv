@@ -104,6 +104,8 @@ module config_decoder (
   end
 
   // Hold the last complete packet
+  // The gate opens only in reset, for a packet and at the start of frame,
+  // so the last branch below is the start of frame.
   logic pending_clk;
 
   clock_gate u_pending_gate (
@@ -134,7 +136,7 @@ module config_decoder (
       pending_row_time <= shadow[111:96];
       pending_frame_start <= shadow[143:112];
       pending_frame_period <= {config_data, shadow[167:144]};
-    end else if (frame_start) begin
+    end else begin
       pending_frame_start <= start_time;
     end
   end

@@ -225,6 +225,8 @@ module frame_control #(
     end
   end
 
+  // The gate opens only for a new row or a retired one, so the last branch
+  // below is a retired row.
   logic flight_clk;
 
   clock_gate u_flight_gate (
@@ -244,7 +246,7 @@ module frame_control #(
           flight_lo_first <= flight_lo_second;
         end
       end
-    end else if (row_retired) begin
+    end else begin
       flight_lo_first <= flight_lo_second;
     end
   end

@@ -261,6 +261,8 @@ module gyro_integrator #(
   end
 
   // Clock the group's time, rates and angles only when one of them changes
+  // The gate opens in CHECK only for a restart, and in no state that the
+  // case below leaves out.
   logic pose_update;
   logic pose_clk;
 
@@ -298,11 +300,9 @@ module gyro_integrator #(
         end
 
         CHECK: begin
-          if (restart) begin
-            time_prev <= '0;
-            time_end <= '0;
-            rate <= '0;
-          end
+          time_prev <= '0;
+          time_end <= '0;
+          rate <= '0;
         end
 
         ADVANCE: begin
@@ -320,8 +320,6 @@ module gyro_integrator #(
           group <= group + 9'd1;
           group_time <= group_time + {15'd0, ctx_row_time[integrator_tag], 1'b0};
         end
-
-        default: ;
       endcase
     end
   end

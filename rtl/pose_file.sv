@@ -31,7 +31,8 @@ module pose_file #(
     end
   end
 
-  logic [127:0] entry_data [ENTRIES];
+  // Entries as a packed array, since each has a clock of its own
+  logic [ENTRIES-1:0][127:0] entry_data;
 
   // Write port, one clock gate for each entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry

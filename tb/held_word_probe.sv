@@ -170,8 +170,11 @@ module held_word_probe (
       written_address = mbist_en === 1'b1 ? mbist_a_addr : write_address;
       written_word = mbist_en === 1'b1 ? mbist_a_din : write_data;
       written_mask = mbist_en === 1'b1 ? mbist_a_bm : '1;
-      if (live && reads_now && mbist_en !== 1'b1)
+      if (live && reads_now && mbist_en !== 1'b1) begin
         reads[b]++;
+        if (!(pending && advance))
+          fail(b, $sformatf("read of address %h for no needed access", read_address[b]));
+      end
 
       // Perform the access registered at the last advancing edge
       if (pending && advance) begin
@@ -193,6 +196,8 @@ module held_word_probe (
             needed_reads[b]++;
           if (!dout_held && read_address[b] !== pending_address)
             fail(b, $sformatf("read of address %h for a needed access to %h", read_address[b], pending_address));
+          if (!dout_held && output_known && !output_stale && output_address == pending_address)
+            fail(b, $sformatf("read of address %h, whose word the macro's output holds", pending_address));
 
           // Compare the array with the copy from the write ports
           if (copy_known[pending_address]) begin
