@@ -172,3 +172,58 @@ says = "Assert failed"
 patch = "tests/faults/held_word_column_only.patch"
 command = "make held-word-probe"
 says = "failed"
+
+# Reads that the held-word rule saves, made all the same: mutants of the
+# read control that change only the SRAM's reads, which the held-word probe
+# refuses
+[[fault]]
+patch = "tests/faults/held_word_never_held.patch"
+command = "make held-word-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/held_word_read_always.patch"
+command = "make held-word-probe"
+says = "failed"
+
+[[fault]]
+patch = "tests/faults/held_word_extra_bank.patch"
+command = "make held-word-probe"
+says = "failed"
+
+# Clock gate enables and names against release 1.1, each refused by the
+# proof of the gated units
+[[fault]]
+patch = "tests/faults/gate_bank_without_reset.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_entry_without_write.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_flight_names_swapped.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_flight_without_retire.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_pose_without_write.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_word_without_push.patch"
+command = "make gate-equiv"
+says = "designs differ"
+
+[[fault]]
+patch = "tests/faults/gate_pending_commit_always.patch"
+command = "make gate-equiv"
+says = "designs differ"
