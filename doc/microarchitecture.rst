@@ -16,11 +16,12 @@ Hierarchy
    ``u_core_reset``          ``reset_sync``          core_clk
    ``u_gyro_reset``          ``reset_sync``          gyro_clk
    ``u_pixel_input``         ``pixel_input``         core_clk
-   ``u_config_decoder``      ``config_decoder``      core_clk
-   ``u_frame_control``       ``frame_control``       core_clk
-   ``u_gyro_fifo``           ``gyro_fifo``           gyro_clk write, core_clk read
-   ``u_gyro_integrator``     ``gyro_integrator``     core_clk
-   ``u_pose_file``           ``pose_file``           core_clk
+   ``u_config_decoder``      ``config_decoder``      core_clk, gated banks
+   ``u_frame_control``       ``frame_control``       core_clk, gated bases
+   ``u_gyro_fifo``           ``gyro_fifo``           gated gyro_clk words, core_clk
+                                                     read
+   ``u_gyro_integrator``     ``gyro_integrator``     core_clk, gated pose state
+   ``u_pose_file``           ``pose_file``           gated core_clk per entry
    ``u_row_time_solver``     ``row_time_solver``     gated core_clk
    ``u_column_mapper``       ``column_mapper``       core_clk
    ``u_bilinear_resampler``  ``bilinear_resampler``  core_clk
@@ -32,6 +33,9 @@ Inside ``line_buffer`` the banks are ``g_bank[b].u_sram`` (``sram_2p_1024x32``,
 whose macro is ``u_macro``) with the port-A clock gate ``g_bank[b].u_write_gate``
 (``clock_gate``, whose cell is ``u_cell``) and the capture register
 ``g_bank[b].capture``. The solver's gate is ``u_row_time_solver.u_clock_gate``.
+The other clock gates of release 1.2 are listed in the specification's clock
+gates table. The resampler's read control of bank ``b`` is
+``u_bilinear_resampler.g_fetch[b].u_reader`` (``bank_reader``).
 The solver and the mapper each hold a ``pose_projection`` as ``u_projection``,
 with its ``reciprocal`` as ``u_projection.u_reciprocal``.
 Bank ``b`` is ``2 x phase + parity``, where phase is the row modulo 4 and
@@ -301,6 +305,32 @@ address, ``read_enable[b]`` and ``read_address[b]``. ``line_buffer`` gates the
 enable with ``stall`` into B_MEN, and returns ``capture[b]``, the B_DOUT
 register of each bank, 32 bits. A read issued at one edge is in ``capture[b]``
 after the next edge.
+
+The fetch stage works out which banks an output pixel needs
+(``bank_needed[b]``) and at which address (``bank_address[b]``), as release
+1.1 enabled its reads. Each bank's ``bank_reader`` registers the access
+(``access_pending``), loads ``read_address`` only for a needed access, and
+raises ``read_enable`` only when the macro's output does not hold the needed
+word. Its ``held_valid`` says that the output holds the word at
+``read_address`` as it now stands, or will once the pending read is made.
+
+.. table:: Registers of ``bank_reader``, each on the free core_clk
+
+   ==================  =========================================================
+   Register            Next value
+   ==================  =========================================================
+   ``access_pending``  0 in reset; ``needed`` at an advancing edge
+   ``read_enable``     0 in reset; at an advancing edge, ``needed`` and not
+                       ``holds``; at a stalled edge, 1 if an access is pending
+                       and the write port writes ``read_address``
+   ``read_address``    ``address`` at an advancing edge with ``needed``
+   ``held_valid``      0 in reset or memory test; 1 at a read request, or at a
+                       stalled edge that turns a pending held access into a
+                       read; else 0 at a write to ``read_address``
+   ==================  =========================================================
+
+``holds`` is ``held_valid``, no write to ``read_address`` at this edge, and
+``address`` equal to ``read_address``.
 
 Row retirement
 --------------

@@ -723,6 +723,41 @@ flip-flops in its own domain and used as a synchronous reset. Each domain's
 synchronized reset also crosses into the other domain through two flip-flops.
 These are the only crossings.
 
+Registers that hold their value between loads take the clock only when
+they load, through clock gates of the ``clock_gate`` cell
+(``sg13g2_slgcp_1``). Each gate's test enable is ``scan_en``, so that every
+register shifts in scan mode, and each enable holds the synchronized reset of
+its clock wherever a register behind the gate resets (review item DR-4).
+
+.. table:: Clock gates
+
+   ==============================================  ===============================================  =========
+   Gate                                            Enable                                           Registers
+   ==============================================  ===============================================  =========
+   ``u_line_buffer.g_bank[b].u_write_gate``        port-A write of bank ``b``, memory test, reset   8 macro
+                                                                                                    pins
+   ``u_row_time_solver.u_clock_gate``              an anchor, intake, start, busy slot or solved    1,011
+                                                   row, reset
+   ``u_pose_file.g_entry[e].u_write_gate``         write of entry ``e`` (12 gates)                  128 each
+   ``u_config_decoder.u_shadow_gate``              a byte shifted into the packet                   168
+   ``u_config_decoder.u_pending_gate``             reset, a committed packet, start of frame        181
+   ``u_config_decoder.g_bank[t].u_bank_gate``      reset, start of a frame of tag ``t``             133 each
+   ``u_frame_control.u_base_gate``                 reset, start of frame                            40
+   ``u_frame_control.u_anchor_gate``               an anchor load                                   43
+   ``u_frame_control.u_flight_gate``               a row begins or retires                          32
+   ``u_gyro_integrator.u_pose_gate``               reset, ADVANCE, WRITE, a frame to start in       249
+                                                   IDLE, a restart in IDLE or CHECK
+   ``u_gyro_integrator.u_beat_gate``               a beat taken from the FIFO                       64
+   ``u_gyro_integrator.u_compute_gate``            COMPUTE                                          208
+   ``u_gyro_fifo.g_word[w].u_word_gate``           a push into word ``w`` (4 gates, ``gyro_clk``)   64 each
+   ``spare_cg_NN``                                 the clock's synchronized reset                   8 spare
+                                                                                                    flip-flops
+                                                                                                    each
+   ==============================================  ===============================================  =========
+
+Every enable comes from registers of its own clock, except the FIFO words',
+which take ``gyro_in_tvalid`` from its port, 9 ns into the 20 ns period.
+
 .. table:: Resets
 
    ===============  ==========================================================
