@@ -327,9 +327,9 @@ so P2 saves about 7.8 mW rather than 8.7.
      - The probe derives needed accesses from the fetch stage as release 1.1 enabled them and compares with the SRAM model's array. A proof of one bank's read control against one word of the bank, with free requests, stalls, writes and memory test from a reset, covers the clears.
      - ``make held-word-proof`` (passes; fails on a dropped write clear and on a dropped read after a stale stall, both sign-off faults); ``make held-word-probe`` over every bench and lag run (0 errors; fails on a column-only compare in 11 of 15 runs; a dropped write clear passes it, as predicted)
    * - DR-41
-     - The plan left the clocking and same-edge priority of the new valid and address registers open. Behind a gate that opens only on a read request, the valid bit loses its reset, write and memory-test clears (DR-4 again). A request at the edge of a write to the held address needs a veto. A write to the held word while a skipped access waits out a stall, which the plan did not mention, leaves the access without its read.
+     - The plan left the clocking and same-edge priority of the new valid and address registers open. Behind a gate that opens only on a read request, the valid bit loses its reset, write and memory-test clears (DR-4 again). A request at the edge of a write to the held address needs a veto.
      - medium
-     - The valid bit runs on the free clock: cleared in reset and while ``mbist_en`` is high, set by a read request, otherwise cleared by a write to the held address. A write at the same edge vetoes the hold. A write to the held word during a stall turns a skipped access into a read (``bank_reader``).
+     - The valid bit runs on the free clock: cleared in reset and while ``mbist_en`` is high, set by a read request, otherwise cleared by a write to the held address. A write at the same edge vetoes the hold (``bank_reader``). A write to the word of an access waiting out a stall is excluded by the window rule (DR-12), which the proof takes as its assumption.
      - ``make held-word-proof``; the bench's twelve runs and the held-word probe
    * - DR-42
      - The plan gated the three spare flip-flops on ``gyro_clk`` with the core reset, a crossing into a gate's enable with no synchronizer, which sign-off's crossing check fails.

@@ -308,10 +308,9 @@ after the next edge.
 
 The fetch stage works out which banks an output pixel needs
 (``bank_needed[b]``) and at which address (``bank_address[b]``), as release
-1.1 enabled its reads. Each bank's ``bank_reader`` registers the access
-(``access_pending``), loads ``read_address`` only for a needed access, and
-raises ``read_enable`` only when the macro's output does not hold the needed
-word. Its ``held_valid`` says that the output holds the word at
+1.1 enabled its reads. Each bank's ``bank_reader`` loads ``read_address`` only for a needed
+access, and raises ``read_enable`` only when the macro's output does not hold
+the needed word. Its ``held_valid`` says that the output holds the word at
 ``read_address`` as it now stands, or will once the pending read is made.
 
 .. table:: Registers of ``bank_reader``, each on the free core_clk
@@ -319,14 +318,11 @@ word. Its ``held_valid`` says that the output holds the word at
    ==================  =========================================================
    Register            Next value
    ==================  =========================================================
-   ``access_pending``  0 in reset; ``needed`` at an advancing edge
    ``read_enable``     0 in reset; at an advancing edge, ``needed`` and not
-                       ``holds``; at a stalled edge, 1 if an access is pending
-                       and the write port writes ``read_address``
+                       ``holds``
    ``read_address``    ``address`` at an advancing edge with ``needed``
-   ``held_valid``      0 in reset or memory test; 1 at a read request, or at a
-                       stalled edge that turns a pending held access into a
-                       read; else 0 at a write to ``read_address``
+   ``held_valid``      0 in reset or memory test; 1 at a read request; else 0
+                       at a write to ``read_address``
    ==================  =========================================================
 
 ``holds`` is ``held_valid``, no write to ``read_address`` at this edge, and

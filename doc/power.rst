@@ -161,9 +161,11 @@ free clock (review item DR-41).
 - Otherwise it is cleared at an edge that writes the bank at the held
   address (the line buffer's write port: ``write_enable``, ``write_bank``,
   ``write_address``). A needed access at such an edge is read, not held.
-- A write to the held word while a held access waits out a stall turns the
-  access into a read, made at the next edge without a stall, which gives
-  the new word as release 1.1's read would have.
+- No write reaches a row inside a window in flight (review item DR-12 and
+  frame control's assertion ``a_write_outside_windows``), so no write meets
+  a needed access between the edge that registers it and the edge that
+  makes it, stall or not. The held-word proof takes this rule as its
+  assumption.
 - It is cleared in core reset and while ``mbist_en`` is high. Memory test
   reads through the macro's BIST port, as before, and ``mbist_en`` changes
   only in core reset (review item DR-16).
@@ -177,8 +179,10 @@ release 1.1 (DR-12).
 
 Two checks cover the rule. ``make held-word-proof`` proves one bank's read
 control against one word of the bank, at an address that the solver picks,
-with free requests, stalls, writes and memory test from a reset: after each
-needed access, the macro's output holds the word that a read would give.
+with free requests, stalls, writes and memory test from a reset, and writes
+kept off the words of needed accesses in flight as the window rule keeps
+them: after each needed access, the macro's output holds the word that a
+read would give.
 ``make held-word-probe`` compares, in every bench run and every lag run,
 the macro's output after each needed access (derived from the fetch stage
 as release 1.1 enabled its reads) with the SRAM model's array at that

@@ -95,6 +95,16 @@ module held_word_check (
     end
   end
 
+  // No write reaches a row inside a window in flight (frame control's
+  // assertion a_write_outside_windows), so none meets a needed access from
+  // the edge that registers it to the edge that makes it
+  always_comb begin
+    if (started && !core_reset && write_hit_bank) begin
+      assume (!(advance && needed && (write_address == address)));
+      assume (!(access_pending && (write_address == access_address)));
+    end
+  end
+
   // After the edge that makes a needed access, the output holds its word
   always_comb begin
     if (started && !core_reset && expect_valid) begin
@@ -102,12 +112,22 @@ module held_word_check (
     end
   end
 
-  // Reach a held access of the watched word, and one read after all
-  // because a write made it stale during a stall
+  // Reach a held access of the watched word, and a read of it again after
+  // a write to it
+  logic written;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || (read_enable && advance && (read_address == watched))) begin
+      written <= 1'b0;
+    end else if (write_hit_bank && (write_address == watched)) begin
+      written <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (started && !core_reset && !$past(core_reset)) begin
       cover (expect_valid && !$past(read_enable));
-      cover (expect_valid && $past(read_enable) && $past(!advance, 2) && !$past(read_enable, 2));
+      cover (expect_valid && $past(read_enable) && $past(written));
     end
   end
 

@@ -23,25 +23,20 @@ module bank_reader (
   logic held_valid;
   logic write_hit;
   logic holds;
-  logic access_pending;
   logic request;
 
   assign write_hit = write_hit_bank && (write_address == read_address);
   assign holds = held_valid && !write_hit && (address == read_address);
   assign request = advance && needed && !holds;
 
-  // Register the access and its read request
-  // A write to the held word while a skipped access waits out a stall
-  // makes the word stale, so the access is read after all.
+  // Register the read request
+  // No write reaches a row inside a window in flight, so the held word of
+  // an access waiting out a stall stays as it is.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      access_pending <= 1'b0;
       read_enable <= 1'b0;
     end else if (advance) begin
-      access_pending <= needed;
       read_enable <= request;
-    end else if (access_pending && write_hit) begin
-      read_enable <= 1'b1;
     end
   end
 
@@ -56,7 +51,7 @@ module bank_reader (
   always_ff @(posedge core_clk) begin
     if (core_reset || mbist_en) begin
       held_valid <= 1'b0;
-    end else if (request || (!advance && access_pending && write_hit)) begin
+    end else if (request) begin
       held_valid <= 1'b1;
     end else if (write_hit) begin
       held_valid <= 1'b0;

@@ -154,13 +154,7 @@ patch = "tests/faults/lag_clear_when_over.patch"
 command = "make lag-probe"
 says = "failed"
 
-# Faults of the read control of a line-buffer bank, each refused by the
-# held-word proof
-[[fault]]
-patch = "tests/faults/held_word_no_stall_read.patch"
-command = "make held-word-proof"
-says = "Assert failed"
-
+# A dropped write clear of the read control, refused by the held-word proof
 [[fault]]
 patch = "tests/faults/held_word_no_write_clear.patch"
 command = "make held-word-proof"
