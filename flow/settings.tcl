@@ -101,7 +101,10 @@ set scan_length_tolerance 0.10
 set scan_band_height 40.0
 
 # Placement
-set place_density 0.42
+# The clock gates' trees and the hold cells of the scan paths between gated
+# branches fill the mouths of the middle gap. The global route there sits at
+# the edge of its capacity: 0.42 ended 30 tracks over, 0.41 with none.
+set place_density 0.41
 set capture_band 20.0
 set hold_margin 0.10
 
