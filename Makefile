@@ -410,6 +410,7 @@ HELD_WORD_SOURCES = rtl/bank_reader.sv
 
 held-word-proof: $(HELD_WORD_DIR)/held_word.pass
 signoff-scripts: held-word-proof
+signoff-scripts: gate-equiv
 
 $(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby formal/held_word.sv
 	rm -rf $(@D)
