@@ -422,6 +422,19 @@ $(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby forma
 	cd $(@D) && sby -f held_word.sby
 	touch $@
 
+# Power of a sign-off run by unit and kind
+# POWER_SIGNOFF names the run's folder, whose power check left the instance
+# table and the activity.
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+.PHONY: power-split
+power-split: scripts/power_split.py scripts/liberty.py
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_split.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --liberty $(CELL_LIB_TYP) --macro-liberty $(SRAM_LIB_TYP) \
+	    --tsv $(BUILD)/power/split.tsv >$(BUILD)/power/split.rst
+	cat $(BUILD)/power/split.rst
+signoff-scripts: power-split
+
 # Metal-only ECO on the final layout, for the block's next metal-only change
 # The trial edit list of tests/cases/eco_trial changes no function; the stage
 # and its comparison run on it by default.

@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--macro-liberty", nargs="+", required=True, help="the SRAM's typical Liberty")
     parser.add_argument("--tsv")
     parser.add_argument("--title", default="Power by unit and kind")
+    parser.add_argument("--source", default="sign-off's power check", help="what the tables came from, for the header")
     args = parser.parse_args()
 
     cells = {}
@@ -231,18 +232,17 @@ def main():
                 table[unit]["logic"] += dynamic
 
     units = sorted(table, key=lambda unit: -sum(table[unit].values()))
-    widths = [30, 9, 9] + [9] * len(KINDS) + [9]
-    heads = ["Unit", "Cells", "Regs"] + [kind.replace("SRAM ", "SRAM\\ ") for kind in KINDS] + ["Total"]
+    heads = ["Unit", "Cells", "Registers"] + KINDS + ["Total"]
+    widths = [30] + [max(len(head), 9) for head in heads[1:]]
     rule = "  ".join("=" * width for width in widths)
-    print(args.title)
-    print("=" * len(args.title))
+    print(f".. Written by scripts/power_split.py from the instance table and activity of {args.source}")
     print()
-    print(f"Power in mW at sign-off's workload; {total * 1e3:.2f} mW in all.")
-    print(f"SRAM reads: {sram_reads:.4g} per second over all banks.")
+    print(f".. table:: {args.title}: power in mW at sign-off's workload, {total * 1e3:.2f} mW in all, "
+          f"{sram_reads:.4g} SRAM reads a second")
     print()
-    print(rule)
-    print("  ".join(head.replace("\\ ", " ")[:width].ljust(width) for head, width in zip(heads, widths)))
-    print(rule)
+    print("   " + rule)
+    print("   " + "  ".join(head.ljust(width) for head, width in zip(heads, widths)))
+    print("   " + rule)
     rows = []
     for unit in units + ["total"]:
         if unit == "total":
@@ -254,10 +254,8 @@ def main():
         line = [unit, str(cells_count), str(regs)] + [f"{value * 1e3:.3f}" for value in values] + \
                [f"{sum(values) * 1e3:.3f}"]
         rows.append(line)
-        if unit == "total":
-            print(rule)
-        print("  ".join(text.ljust(width) for text, width in zip(line, widths)))
-    print(rule)
+        print("   " + "  ".join(text.ljust(width) for text, width in zip(line, widths)))
+    print("   " + rule)
     if args.tsv:
         with open(args.tsv, "w") as handle:
             handle.write("\t".join(["unit", "cells", "registers"] + KINDS + ["total"]) + "\n")
