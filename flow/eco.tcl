@@ -23,20 +23,69 @@ proc drivers_over_load {limit} {
     return $drivers
 }
 
-# Apply the ECO scripts to the routed design
-# Each script edits cells and connections. The touched nets are routed again
-# by the incremental global route and the detailed route that follow.
-set scripts $::env(ECO_SCRIPTS)
-if {[llength $scripts] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    foreach script $scripts {
-        puts "eco: $script"
-        source $script
+# Give each driver over its own load limit the next drive strength
+# Each driver is judged against its own Liberty limit (LOAD_LIMITS), with its
+# extracted load times eco_load_scale. Returns the count resized.
+proc resize_overloaded_drivers {} {
+    # Every driven net is read, constant ones too: the timer's limit report
+    # leaves out nets that a tie cell holds, such as the inverter trees that
+    # repair builds from a tie to many reset pins, and sign-off does not.
+    source $::env(LOAD_LIMITS)
+    set block [ord::get_db_block]
+    set over {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set key [[$inst getMaster] getName]/[[$driver getMTerm] getName]
+        if {![info exists load_limit($key)]} {
+            continue
+        }
+        set load [get_property [get_nets -quiet [$net getName]] capacitance]
+        if {$load eq ""} {
+            error "eco: no capacitance for net [$net getName]"
+        }
+        if {$load * $::eco_load_scale > $load_limit($key)} {
+            lappend over [$inst getName]
+        }
     }
-    detailed_placement
+    puts "eco: [llength $over] drivers over their limit at $::eco_load_scale times the extracted load"
+    set resized 0
+    foreach name $over {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+                replace_cell $inst $family$larger
+                puts "eco: $name $master to $family$larger"
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
 
-    # Update the touched routes, and stop on any edge over its capacity
+# Route the touched nets again, and stop on any edge over its capacity
+proc route_touched_nets {} {
+    detailed_placement
     utl::teeStringBegin
     global_route -end_incremental -verbose -congestion_report_file $::env(STAGE_CONGESTION)
     set output [utl::teeStringEnd]
@@ -48,9 +97,43 @@ if {[llength $scripts] > 0} {
     if {$overflow > 0} {
         error "eco: $overflow tracks over capacity, listed in $::env(STAGE_CONGESTION)"
     }
-    detailed_route -output_drc $::env(STAGE_DRC) -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-    filler_placement $fill_cells
+    detailed_route -output_drc $::env(STAGE_DRC) -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer
+    filler_placement $::fill_cells
     global_connect
+}
+
+# Apply the ECO scripts to the routed design
+# Each script edits cells and connections. The touched nets are routed again
+# by the incremental global route and the detailed route that follow.
+set scripts $::env(ECO_SCRIPTS)
+if {[llength $scripts] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach script $scripts {
+        puts "eco: $script"
+        source $script
+    }
+    route_touched_nets
+
+    # Judge the loads again on the new routes
+    # The hold cells and their routes move other nets, which can put a driver
+    # over its limit after the load repair above. Each round resizes those
+    # drivers and routes their nets again.
+    for {set round 1} {$round <= $eco_load_rounds} {incr round} {
+        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        remove_fillers
+        global_route -start_incremental
+        set resized [resize_overloaded_drivers]
+        puts "eco: load round $round on the routed design, $resized drivers resized"
+        route_touched_nets
+        if {$resized == 0} {
+            break
+        }
+    }
+    if {$resized > 0} {
+        error "eco: drivers still over their load limit after $eco_load_rounds rounds"
+    }
 } else {
     puts "eco: no ECO scripts, the filled design is final"
 }

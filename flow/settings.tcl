@@ -143,6 +143,7 @@ set cts_detach_macro_clocks 1
 # ECO
 set eco_max_capacitance 0.25
 set eco_load_scale 1.18
+set eco_load_rounds 3
 set eco_hold_margin 0.10
 set eco_hold_driver_load 0.15
 set eco_delay_cells sg13g2_dlygate*
