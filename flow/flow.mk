@@ -154,7 +154,8 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb flow/write_def.tcl
 # The README's small picture, a committed file made from the final GDS
 .PHONY: readme-picture
 readme-picture: $(FINAL_GDS) $(FINAL_DEF) flow/small_picture.py
-	$(KLAYOUT_PYTHON) flow/small_picture.py $(FINAL_GDS) doc/images/layout.png --spares $(FINAL_DEF)
+	$(KLAYOUT_PYTHON) flow/small_picture.py $(FINAL_GDS) doc/images/layout.png --spares $(FINAL_DEF) \
+	    --gates sg13g2_slgcp_1
 
 .PHONY: floorplan-picture layout-picture floorplan-check power-grid
 power-grid: $(LAYOUT_DIR)/power_grid.log

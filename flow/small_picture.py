@@ -27,6 +27,17 @@ def spare_groups(def_path):
             for group, places in groups.items()}
 
 
+# Places of the clock gate cells of a DEF, in um
+def clock_gates(def_path, cell):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = [(int(x) / units, int(y) / units) for x, y in
+              re.findall(r"^\s*-\s+\S+\s+%s\s+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)" % re.escape(cell), text, re.M)]
+    if not places:
+        raise SystemExit("small_picture: no %s in %s" % (cell, def_path))
+    return places
+
+
 # Groups that hold a spare which a change put in service
 def used_groups(spares_path):
     spares = json.load(open(spares_path))["spares"].values()
@@ -40,6 +51,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--spares", metavar="DEF", help="mark the spare cell groups of this DEF")
     parser.add_argument("--used", metavar="JSON", help="mark apart the groups whose spares this patch uses")
+    parser.add_argument("--gates", metavar="CELL", help="mark the clock gates of this cell in the DEF of --spares")
     arguments = parser.parse_args()
 
     # Show the top cell with its instances as frames
@@ -83,6 +95,23 @@ def main():
             properties.name = name
             view.insert_layer(view.end_layers(), properties)
         print("small_picture: %d spare groups marked, %d of them in use" % (len(groups), len(used)))
+
+    # Mark each clock gate with a small diamond
+    if arguments.gates and arguments.spares:
+        layout = view.active_cellview().layout()
+        marker = layout.layer(1002, 0)
+        gates = clock_gates(arguments.spares, arguments.gates)
+        for x, y in gates:
+            points = [db.DPoint(x - 14, y), db.DPoint(x, y + 14), db.DPoint(x + 14, y), db.DPoint(x, y - 14)]
+            layout.top_cell().shapes(marker).insert(db.DPolygon(points))
+        properties = lay.LayerProperties()
+        properties.source = "1002/0@1"
+        properties.fill_color = 0x10a040
+        properties.frame_color = 0x10a040
+        properties.dither_pattern = 0
+        properties.name = "clock gates"
+        view.insert_layer(view.end_layers(), properties)
+        print("small_picture: %d clock gates marked" % len(gates))
 
     # Write the picture at the die's aspect ratio
     view.zoom_fit()
