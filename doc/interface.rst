@@ -3,7 +3,9 @@ Interface
 
 ``rsc_top`` has three AXI4-Stream interfaces, a clock and reset pair for each
 clock domain, and test ports. The function behind them is in
-`the specification <plan.rst>`_.
+`the specification <plan.rst>`_. Release 1.2 changes nothing that you see
+at the ports: its clock gates and held SRAM words leave every output as in
+release 1.1 in every cycle, and only the power drops.
 
 Ports
 -----
