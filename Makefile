@@ -366,7 +366,7 @@ endef
 timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
                scripts/path_groups.py
 	$(call timing_sessions,$(FINAL_ODB),$(SPEF_MAXRC),$(SPEF_MINRC),$(TIMING_DIR))
-	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/signoff.csv \
+	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/r21_signoff.csv \
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
