@@ -259,3 +259,52 @@ The bench's runs and their plusargs, the workload, the clocks and the
 period, the outline, pins and keep-out, the 52% utilization rule, the spare
 groups' mix and placement rule, scan (ten chains within 10% of each other in
 a clock) and memory test.
+
+Results
+-------
+
+Release 1.2 draws 30.53 mW on the workload, 52% below release 1.1's 63.38 mW
+and 23.4 mW below the goal of 53.9 mW (run r28, from a clean clone; the
+split of each release is in runs r26 and r28).
+
+.. table:: Power by kind, mW (runs r26 and r28)
+
+   ==========================  ===========  ===========  =========
+   Kind                        Release 1.1  Release 1.2  Change
+   ==========================  ===========  ===========  =========
+   Register clock pins         23.58        12.50        -11.08
+   SRAM reads                  18.06        2.31         -15.75
+   Clock tree                  15.16        9.61         -5.55
+   Logic                       3.68         3.35         -0.33
+   Register data               2.34         2.03         -0.31
+   SRAM pins and idle clock    0.53         0.65         +0.12
+   Clock gates                 0.02         0.07         +0.05
+   Leakage                     0.02         0.02         0.00
+   **Total**                   63.38        30.53        -32.85
+   ==========================  ===========  ===========  =========
+
+.. table:: Saving of each measure against its estimate, mW
+
+   ===  ==========================================  ========  ==========================================================
+   ID   Measure                                     Estimate  Measured
+   ===  ==========================================  ========  ==========================================================
+   P1   held SRAM words                             -14 to    -15.63: reads -15.75 (3.75 to 0.49 a cycle, 87% fewer),
+                                                    -16       idle clock edges +0.12
+   P2   register-file entry gates                   -7.8      -5.74 in the unit (6.97 to 1.24), and its part of the tree
+   P3   configuration banks                         -3.3      -2.51 in the unit (2.57 to 0.06), and its part of the tree
+   P4   integrator and frame control                -3.1      -2.32 in the units (3.44 to 1.13), and their part of the
+                                                              tree
+   P5   gyro FIFO words                             -0.6      -0.46 in the unit (0.54 to 0.08), and its part of the tree
+   P6   spare flip-flops                            -0.4      -0.32 (0.34 to 0.02), and their part of the tree
+   P7   tree around the gates                       in P2 to  -5.55 over the whole tree (15.16 to 9.61), though the
+                                                    P6        gated branches add about 990 buffers
+   ===  ==========================================  ========  ==========================================================
+
+The estimates of P2 to P6 held their tree's part, about 2 uW a register;
+the units' own registers saved 11.35 mW and the tree 5.55 mW, 16.9 mW
+against the 15.2 mW estimated. The register file saved less in its unit
+than estimated because its 320 read registers, which P9 would have gated,
+stay on the free clock. The tree saves less than its share of the gated
+registers would give, because every gate's clock pin and the trunk above
+the gates still switch in every cycle, and the gated branches' own trees
+add buffers that the free tree did not have.
