@@ -136,59 +136,59 @@ SRAMs. ``scan_in[9]`` differs by up to 17 ps because its wire to the first
 buffer is long, and the model and the timer degrade the input transition
 along it differently. At a transition of 0 ns they agree exactly.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit f118e5a (run r21)
+.. Written by scripts/check_models.py (make views) from the layout of commit c2bb327 (run r28)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.118       1.119     0.559       0.559     0.9
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.777      -0.778    -0.418      -0.418    0.8
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.668       0.669     0.430       0.430     0.9
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.103      -0.104    -0.198      -0.198    0.7
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.989       2.990     1.251       1.252     1.0
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.435       3.435     1.429       1.428     0.5
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.556       3.557     1.447       1.448     2.2
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   4.164       4.164     1.681       1.681     0.3
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.893       2.894     1.246       1.247     1.4
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.307       3.307     1.416       1.417     0.3
-pixel out  pixel_out_tready    hold                   core_clk  func   0.976       0.977     0.513       0.514     0.9
-pixel out  pixel_out_tready    setup                  core_clk  func   0.388       0.387     0.041       0.040     0.8
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   -0.227      -0.227    -0.016      -0.016    0.2
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.566       0.566     0.148       0.148     0.1
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.343      -0.343    -0.057      -0.057    0.2
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   3.488       3.488     1.271       1.271     0.1
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.706       1.706     0.733       0.733     0.4
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.665       2.665     1.111       1.111     0.6
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  0.617       0.618     0.459       0.460     0.9
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.031       1.030     0.287       0.286     0.8
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.913       0.914     0.570       0.571     0.9
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.126       1.125     0.242       0.241     0.7
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.430       0.431     0.253       0.254     0.9
-BIST       mbist_sel[0]        setup                  core_clk  mbist  0.869       0.869     0.241       0.240     1.1
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.786       2.787     1.162       1.163     0.9
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.178       3.178     1.319       1.319     0.8
-scan       scan_en             hold                   core_clk  shift  -0.368      -0.368    -0.098      -0.097    0.9
-scan       scan_en             hold                   gyro_clk  shift  -2.016      -2.016    -0.835      -0.835    0.2
-scan       scan_en             setup                  core_clk  shift  5.986       5.985     2.350       2.349     0.7
-scan       scan_en             setup                  gyro_clk  shift  4.995       4.995     2.084       2.084     0.1
-scan       scan_in[0]          hold                   core_clk  shift  0.482       0.483     0.318       0.319     0.9
-scan       scan_in[0]          setup                  core_clk  shift  -0.085      -0.086    -0.154      -0.155    0.8
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.527      -0.527    -0.157      -0.157    0.2
-scan       scan_in[9]          setup                  gyro_clk  shift  0.906       0.923     0.309       0.323     16.3
-scan       scan_out[0]         clock to out, early    core_clk  shift  2.662       2.663     1.157       1.158     0.9
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.038       3.038     1.314       1.314     0.5
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.684       3.683     1.515       1.515     2.6
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.300       3.301     1.347       1.347     1.3
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  3.034       3.036     1.208       1.208     1.6
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.543       3.541     1.398       1.397     2.4
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.566       0.566     0.254       0.254     0.1
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.507       0.507     0.228       0.228     0.1
-reset      core_rst_n          setup                  core_clk  func   1.581       1.582     0.343       0.344     1.7
-reset      gyro_rst_n          setup                  gyro_clk  func   1.107       1.107     0.288       0.288     0.1
-clock      core_clk            clock tree, early      core_clk  func   1.617       1.617     0.753       0.754     0.8
-clock      core_clk            clock tree, late       core_clk  func   2.107       2.108     1.033       1.034     0.9
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.687       0.687     0.341       0.341     0.2
-clock      gyro_clk            clock tree, late       gyro_clk  func   0.782       0.782     0.390       0.390     0.2
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.165       1.166     0.550       0.551     0.7
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.763      -0.763    -0.377      -0.378    0.6
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.704       0.704     0.445       0.446     0.7
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.035      -0.036    -0.180      -0.180    0.5
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.674       3.675     1.477       1.478     1.0
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   4.279       4.279     1.706       1.706     0.3
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.664       2.664     1.137       1.138     0.8
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.003       3.004     1.279       1.279     0.5
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.573       2.574     1.110       1.110     0.9
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.889       2.889     1.241       1.241     0.5
+pixel out  pixel_out_tready    hold                   core_clk  func   1.190       1.191     0.584       0.584     0.7
+pixel out  pixel_out_tready    setup                  core_clk  func   0.252       0.252     -0.002      -0.003    0.6
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.405       0.405     0.250       0.250     0.2
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   -0.052      -0.052    -0.114      -0.114    0.1
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.134      -0.134    0.026       0.026     0.2
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.795       1.795     0.629       0.629     0.1
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.149       2.149     0.908       0.908     0.3
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   3.921       3.921     1.537       1.537     0.6
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.225       1.226     0.588       0.589     0.7
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.490       0.489     0.146       0.145     0.6
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.696       0.697     0.533       0.533     0.7
+BIST       mbist_b_ren         setup                  core_clk  mbist  0.478       0.477     0.075       0.074     0.6
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.538       0.539     0.248       0.248     0.6
+BIST       mbist_sel[0]        setup                  core_clk  mbist  2.189       2.188     0.667       0.666     0.5
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.846       2.847     1.202       1.202     0.5
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.234       3.234     1.360       1.360     0.9
+scan       scan_en             hold                   core_clk  shift  -0.340      -0.339    -0.066      -0.065    0.6
+scan       scan_en             hold                   gyro_clk  shift  -1.518      -1.518    -0.624      -0.624    0.2
+scan       scan_en             setup                  core_clk  shift  5.970       5.969     2.031       2.031     0.5
+scan       scan_en             setup                  gyro_clk  shift  3.770       3.769     1.587       1.587     0.1
+scan       scan_in[0]          hold                   core_clk  shift  0.677       0.677     0.401       0.402     0.7
+scan       scan_in[0]          setup                  core_clk  shift  -0.214      -0.215    -0.214      -0.215    0.5
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.063      -0.063    0.018       0.018     0.2
+scan       scan_in[9]          setup                  gyro_clk  shift  0.484       0.502     0.150       0.166     17.6
+scan       scan_out[0]         clock to out, early    core_clk  shift  3.340       3.342     1.377       1.377     1.8
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.847       3.845     1.570       1.569     1.7
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.723       3.721     1.493       1.493     1.8
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.181       3.183     1.280       1.280     1.3
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.991       2.992     1.202       1.202     1.4
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.387       3.386     1.353       1.352     1.6
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.700       0.699     0.300       0.299     0.5
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.628       0.628     0.268       0.268     0.0
+reset      core_rst_n          setup                  core_clk  func   0.121       0.123     -0.168      -0.166    1.8
+reset      gyro_rst_n          setup                  gyro_clk  func   0.164       0.164     -0.047      -0.047    0.1
+clock      core_clk            clock tree, early      core_clk  func   1.757       1.757     0.796       0.796     0.6
+clock      core_clk            clock tree, late       core_clk  func   2.277       2.277     1.055       1.056     0.7
+clock      gyro_clk            clock tree, early      gyro_clk  func   1.075       1.075     0.493       0.493     0.2
+clock      gyro_clk            clock tree, late       gyro_clk  func   1.239       1.239     0.571       0.571     0.2
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -239,20 +239,20 @@ derates and so match the earliest and latest clock pin. Run
 ``make clock-table`` to print the table again from a new build. The clock
 tables of the run records come from sign-off, which times the clock pins
 behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
-they stand slightly higher (run r21: a mean of 1.850 ns for ``core_clk`` at
+they stand slightly higher (run r28: a mean of 2.055 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the layout of commit f118e5a (run r21), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the layout of commit c2bb327 (run r28), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.640              1.804             2.108                1.617 to 1.991   1.617 and 2.107
-   core_clk  fast    0.759              0.831             1.034                0.754 to 0.915   0.753 and 1.033
-   gyro_clk  slow    0.687              0.729             0.782                none             0.687 and 0.782
-   gyro_clk  fast    0.341              0.365             0.390                none             0.341 and 0.390
+   core_clk  slow    1.848              2.025             2.277                1.757 to 2.199   1.757 and 2.277
+   core_clk  fast    0.829              0.908             1.056                0.796 to 0.989   0.796 and 1.055
+   gyro_clk  slow    1.075              1.157             1.239                none             1.075 and 1.239
+   gyro_clk  fast    0.493              0.535             0.571                none             0.493 and 0.571
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The models assume that the clock's edge at the block's pin is time zero of
@@ -383,22 +383,22 @@ a pattern that pulses both: the first stages of the synchronizers
 data on ``core_clk`` (``u_gyro_integrator.next_rate*`` and
 ``u_gyro_integrator.next_delta*``).
 
-.. Written by scripts/chain_table.py from the build of commit c4cab04 (run r14)
+.. Written by scripts/chain_table.py from the build of commit c2bb327 (run r28)
 
 .. table:: Scan chains
 
    =====  ==============  ===============  ============  ==========
    Chain  Input           Output           Clock         Flip-flops
    =====  ==============  ===============  ============  ==========
-   0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  710
-   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  711
-   2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  711
-   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  711
-   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  710
-   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  711
-   6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  711
-   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  711
-   8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  711
+   0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  711
+   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  712
+   2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  712
+   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  712
+   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  711
+   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  712
+   6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  712
+   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  712
+   8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  712
    9      ``scan_in[9]``  ``scan_out[9]``  ``gyro_clk``  275
    =====  ==============  ===============  ============  ==========
 
@@ -481,10 +481,10 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured 3.6 mV on ``VDD`` and 3.1 mV on ``VSS`` inside the block at the
-workload's power of 63.36 mW, with the straps as ideal sources (run r21).
-It states the drop against its typical supply of 1.2 V (0.30%). Against
-1.08 V the drop is 0.33%, well inside the share of 10.8 mV.
+measured at most 3.5 mV inside the block at the workload's power of
+30.53 mW, with the straps as ideal sources (run r28). It states the drop
+against its typical supply of 1.2 V (0.29%). Against 1.08 V the drop is
+0.32%, well inside the share of 10.8 mV.
 
 Spare cells
 -----------
@@ -503,23 +503,29 @@ mixes, places and reasons are given in the plan's section on spare cells.
                         ``spare_gNN_lowN``
    Inputs               tied low by the group's ``sg13g2_tielo`` cells
    Outputs              open
-   Flip-flops           ``sg13g2_sdfrbpq_1`` on the root clock, 78 on
-                        ``core_clk`` and 3 on ``gyro_clk``, held in reset by
-                        the tied ``RESET_B``, on no scan chain
+   Flip-flops           ``sg13g2_sdfrbpq_1``, held in reset by the tied
+                        ``RESET_B``, on no scan chain, clocked through gates
+                        of their own (``spare_cg_NN``, eight flip-flops a
+                        gate), which pass the clock only in their domain's
+                        reset and in scan shift
    ===================  ======================================================
 
 To use a spare, disconnect its inputs from the tie net, connect them and its
 output in the metal layers, and route the changed nets again. A spare
-flip-flop needs its ``RESET_B`` from the unit's reset and, if it is to be
-scanned, a place on a chain. Its clock pin stays as the tree built it.
+flip-flop needs its clock pin moved from its gate's branch to a leaf net of
+the free tree of its clock (``clknet_leaf_N_core_clk``, not a net below a
+gate), its ``RESET_B`` high (from the unit's reset, or from a spare inverter
+of its group whose input stays on the tie net), and, if it is to be
+scanned, a place on a chain. ``tests/cases/eco_trial_flop/edits.json`` does
+this for ``spare_g72_flop``.
 
 Metal-only ECO
 --------------
 
 ``make eco`` applies a list of pin connections to the final layout in the
 metal and via layers alone, and times the result. The list is
-``build/rsc_top_eco/patch/edits.json``, which ``make eco-patch`` writes for
-release 1.1, or another that you give with ``ECO_EDITS``::
+``tests/cases/eco_trial/edits.json``, a trial that changes no function, or
+another that you give with ``ECO_EDITS``::
 
    {"connect": [["spare_g12_nand2", "A", "u_row_time_solver._07002_"],
                 ["spare_g12_nand2", "Y", "eco_fix_0"],
@@ -586,6 +592,47 @@ The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the function, the ports, the pin placement, the outline,
+the layers and the constraints of release 1.1, and draws about half its
+power on the workload: 30.53 mW against 63.38 mW (run r28). Registers that hold
+their value take the clock only when they load, through 26 new clock gates
+(the specification's clock gates table), and the resampler reads a
+line-buffer bank only for a word that the bank's output does not already
+hold.
+
+What changes for the top level:
+
+* Insertion delays. The gates and their trees add to the clock's insertion
+  delay: the mean at the flip-flops is 2.025 ns for ``core_clk`` and
+  1.157 ns for ``gyro_clk`` at the slow corner (release 1.1: 1.804 and
+  0.729 ns), because the FIFO's words now hang below gates. Balance the
+  registers that talk to the block to the new means, which the models
+  carry.
+* ``scan_en`` is the test enable of every clock gate. While it is high every
+  gate passes the clock, so every register shifts. Keep it low in the
+  functional and memory test modes, as before; with it high the gated
+  registers take the clock in every cycle, which costs power but not
+  function.
+* The gyro FIFO's four word gates take their enable from ``gyro_in_tvalid``
+  and ``gyro_in_tready``. The port budget of ``gyro_in_tvalid`` (9 ns of the
+  20 ns period) now also covers the gates' setup, which sign-off times.
+* Scan chains keep their ports, and their lengths change (the chain table
+  above). Patterns of release 1.1 do not apply.
+* The spare flip-flops hang on gates of their own, so a metal-only change
+  that uses one moves its clock pin (see `Spare cells`_).
+* Power and IR drop. The block draws 30.53 mW at the workload, of which
+  the clock tree takes 9.68 mW and the SRAMs 2.97 mW; the static drop
+  inside the block is 3.5 mV at most (0.29% of 1.2 V), against 3.6 mV in release 1.1 (run r28). Size the chip's grid share from these
+  figures.
+
+Release 1.1 is rebuilt from its tag: ``git checkout v1.1`` and ``make
+eco-layout eco-views`` give its final DEF (sha256 c42fa178) and views under
+``build/rsc_top_eco/``, and ``signoff run signoff/rsc_top_eco.toml`` signs
+it off. Release 1.0.1 is ``git checkout v1.0.1`` and ``make``.
+
 Release 1.1
 -----------
 
@@ -607,12 +654,12 @@ flip-flops remain on ``core_clk``. That flip-flop has its ``RESET_B`` tied
 high and joins a ``core_clk`` scan chain, which becomes one flip-flop
 longer. The scan
 patterns of release 1.1 take their chain lengths from the chain report that
-``make eco-patch`` writes with that flip-flop counted
+``make eco-patch`` writes at the tag with that flip-flop counted
 (``build/rsc_top_eco/patch/rsc_top.chains``).
 
 The views of release 1.1 have the names of the hand-off views above and are
-built from the patched layout under ``build/rsc_top_eco/views/``. Their
-figures come from the release 1.1 sign-off run.
+built, at its tag, from the patched layout under ``build/rsc_top_eco/views/``.
+Their figures come from the release 1.1 sign-off run.
 
 .. table:: Figures of release 1.1
 
