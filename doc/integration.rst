@@ -489,7 +489,7 @@ against its typical supply of 1.2 V (0.29%). Against 1.08 V the drop is
 Spare cells
 -----------
 
-The block carries 81 groups of spare cells for a fix in the metal and via
+The block carries 76 groups of spare cells for a fix in the metal and via
 layers alone. No logic cell lies more than about 150 um from a group. Their
 mixes, places and reasons are given in the plan's section on spare cells.
 

@@ -895,7 +895,7 @@ for timing moves the logic around them.
    ======  ================================================  =====  ======
    Mix     Cells, one of each                                Ties   Groups
    ======  ================================================  =====  ======
-   Full    NAND2, NOR2, INV, BUF, A21OI, MUX2, XOR2, scan    3      54
+   Full    NAND2, NOR2, INV, BUF, A21OI, MUX2, XOR2, scan    3      49
            flip-flop
    Small   NAND2, NOR2, INV, scan flip-flop                  2      27
    ======  ================================================  =====  ======
@@ -904,15 +904,16 @@ The inverter and buffer have drive 2, the other gates drive 1.
 
 The full mix covers what a typical fix needs: a gate in each sense, an
 inversion, a buffer for a longer wire, a complex gate, a select, a
-comparison and one register. The 54 full groups make about 1% of the 43,492
-logic cells, and are placed at the centres of a weighted k-means clustering
+comparison and one register. The 49 full groups of release 1.2 make about
+1% of its 39,046 logic cells, and are placed at the centres of a weighted k-means clustering
 of the placed logic, so that each unit gets groups in proportion to its
 cells. Groups of the small mix are then added at the logic farthest from
 any group until every 30 um bin of logic lies within 150 um of a group,
-which took 27 more (worst 149.5 um). These serve sparse logic, chiefly the
+which took 27 more (worst 149.2 um). These serve sparse logic, chiefly the
 port buffers along the edges and the capture registers along the strips.
-In all there are 540 spare gates and flip-flops (1.2% of the logic cells)
-and 216 tie cells, 756 cells.
+In all there are 499 spare gates and flip-flops (1.3% of the logic cells)
+and 202 tie cells, 701 cells (release 1.0.1 had 54 full groups and 756
+cells).
 
 Every input is tied low by an ``sg13g2_tielo`` cell of the group, with at
 most 8 loads each, and every output is open. The gates and ties are
@@ -929,10 +930,11 @@ flip-flops' centroid. The gate's enable is the synchronized reset of its
 clock domain (``u_core_reset.reset`` or ``u_gyro_reset.reset``) and its
 test enable is ``scan_en``, so the spare flip-flops take the clock only in
 reset and in scan shift, and every register has a clock in every mode. The
-tree builder gives each gate a tree of its own. For the 78 spare
+tree builder gives each gate a tree of its own. For the 73 spare
 flip-flops on ``core_clk`` and 3 on ``gyro_clk`` this makes 10 gates and
-one, 11 cells beside the 756 of the groups, whose clock pins replace 81
-flip-flop clock pins on the running trees. Regions of 8 keep that count
+one, 11 cells beside the 701 of the groups, whose clock pins replace 76
+flip-flop clock pins on the running trees. The regions span up to about
+1 mm, so each gate's tree runs 6 to 14 buffers. Regions of 8 keep that count
 low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
 
 A fix takes a spare flip-flop into service in the metal layers alone,
@@ -946,7 +948,8 @@ by their name.
 
 .. figure:: images/layout.png
 
-   Final layout, with the spare groups marked in red.
+   Final layout of release 1.2, with the spare groups marked in red and the
+   clock gates in green.
 
 Power
 -----
