@@ -223,6 +223,36 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.872
 
+   * - r26
+     - b037827
+     - release 1.2 trials: gated RTL laid out, sign-off's slack, power, clocks and electrical groups
+     - 0.986
+     - 0
+     - 0.095
+     - 0 edges
+     - not run
+     - not recorded
+
+   * - r27
+     - 6dd3448
+     - release 1.2, whole sign-off from a clean clone, stopped on a slew miss
+     - 0.243
+     - 0
+     - 0.138
+     - 0 edges
+     - 0 router, sign-off's DRC not run
+     - not recorded
+
+   * - r28
+     - c2bb327
+     - release 1.2, whole sign-off from a clean clone, SIGNOFF PASS, 30.53 mW
+     - 0.243
+     - 0
+     - 0.138
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
+
 Records
 -------
 
@@ -251,12 +281,16 @@ Records
 * `r23 <r23_metal_eco_trial.rst>`_: the metal-only ECO stage on a trial edit list
 * `r24 <r24_release_1_1.rst>`_: release 1.1, the gyro lag bound as a metal-only ECO, and its sign-off
 * `r25 <r25_release_bars.rst>`_: release 1.1 under the release bars
+* `r26 <r26_power_recovery.rst>`_: release 1.1's power by unit and kind, and the trials of release 1.2
+* `r27 <r27_signoff_slew.rst>`_: first sign-off of release 1.2, stopped on a slew miss of a tie net's inverter tree
+* `r28 <r28_release_1_2.rst>`_: sign-off of release 1.2
 
-``signoff.csv`` holds the figures of the last runs recorded with
-``signoff run --record``: run r21 for ``rsc_top`` (release 1.0.1), which
-``make timing-report`` compares a new layout against, and run r24 for
-``rsc_top_eco`` (release 1.1). ``r17_signoff.csv`` and ``r14_signoff.csv`` keep those
-of runs r17 and r14.
+``signoff.csv`` holds the figures of the last run recorded with
+``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).
+``r21_signoff.csv`` keeps run r21's (release 1.0.1), which ``make
+timing-report`` compares a new layout against, ``r24_signoff.csv`` run r24's
+for ``rsc_top_eco`` (release 1.1), and ``r17_signoff.csv`` and
+``r14_signoff.csv`` those of runs r17 and r14.
 
 ``make timing-report``, which ``make signoff`` runs among the project's
 scripts, writes ``build/rsc_top/timing/groups.rst``: the worst path of each
