@@ -616,9 +616,12 @@ What changes for the top level:
   functional and memory test modes, as before; with it high the gated
   registers take the clock in every cycle, which costs power but not
   function.
-* The gyro FIFO's four word gates take their enable from ``gyro_in_tvalid``
-  and ``gyro_in_tready``. The port budget of ``gyro_in_tvalid`` (9 ns of the
-  20 ns period) now also covers the gates' setup, which sign-off times.
+* Every gate's enable comes from registers of its clock and meets the
+  gate's setup with at least 2.295 ns at the slow corner (run r28), except
+  the gyro FIFO's four word gates, which take their enable from
+  ``gyro_in_tvalid`` and ``gyro_in_tready``. The port budget of
+  ``gyro_in_tvalid`` (9 ns of the 20 ns period) now also covers those
+  gates' setup, which sign-off times.
 * Scan chains keep their ports, and their lengths change (the chain table
   above). Patterns of release 1.1 do not apply.
 * The spare flip-flops hang on gates of their own, so a metal-only change
