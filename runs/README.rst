@@ -253,6 +253,16 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.863
 
+   * - r29
+     - 19d4029
+     - release 1.2 under the release bars, from a clean clone, SIGNOFF PASS, record 17 of 17
+     - 0.243
+     - 0
+     - 0.138
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
+
 Records
 -------
 
@@ -284,6 +294,7 @@ Records
 * `r26 <r26_power_recovery.rst>`_: release 1.1's power by unit and kind, and the trials of release 1.2
 * `r27 <r27_signoff_slew.rst>`_: first sign-off of release 1.2, stopped on a slew miss of a tie net's inverter tree
 * `r28 <r28_release_1_2.rst>`_: sign-off of release 1.2
+* `r29 <r29_release_bars.rst>`_: release 1.2 under the release bars
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).

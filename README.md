@@ -8,100 +8,108 @@ filter at one output pixel per `core_clk` cycle, 100 Mpx/s at 100 MHz. The
 block is hardened flat on IHP SG13G2 with eight 1024 x 32 two-port SRAMs as
 line buffers, for the camera SoC's top level.
 
-![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout_1_1.png)
+![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.1 from run r24 (commit aecc0f7): Metal1 in grey, the
-Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 81 spare
-cell groups in red, and the 8 groups whose spares carry the release 1.1
-patch in green. The eight SRAMs stand in two strips with their pins facing
-the logic. The empty south-east corner is the chip's PLL.*
+*Layout of release 1.2 from run r28 (commit c2bb327): Metal1 in grey, the
+Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 76 spare
+cell groups in red and the 46 clock gates in green. The eight SRAMs stand in
+two strips with their pins facing the logic. The empty south-east corner is
+the chip's PLL.*
 
 ## Status
 
-**Release 1.1** is commit 051a838, tagged `v1.1`. It bounds the wait for a gyro stream
-whose beats keep coming while its time lags the rows (review item DR-25):
-in a lag wait, where the next row waits for a pose while the input is held
-or between frames, only the first beat clears the gyro timeout, so the
-pose falls back after it and the video goes on. The plan's lagging-stream
-section gives the rule, and a reviewer who had no part in it read it before
-the RTL was written (DR-35 to DR-39). Release 1.1 is a metal-only change on
-the routed layout of release 1.0.1: 17 spare gates, 5 spare buffers and one
-spare flip-flop, rewired in Metal1 to Metal5, with every base cell in its
-place and the top metals as released ([runs/r24](runs/r24_release_1_1.rst)).
-Its RTL, model and bench changes are patches in `eco/gyro_lag/`, which
-`make` applies to a copy under `build/`. The ports, pins, outline and
-constraints are those of release 1.0.1.
+**Release 1.2** is commit 19d4029, tagged `v1.2`. It cuts the block's power on
+sign-off's workload from 63.38 mW (release 1.1) to **30.53 mW**, at the same
+function, clock, outline and pins. Registers that hold their value take the
+clock only when they load, through 26 new clock gates: one for each of the
+register file's twelve entries, the configuration banks, the integrator's
+and frame control's holding registers and the gyro FIFO's words. The
+resampler reads a line-buffer bank only for a word that the bank's output
+does not already hold, which takes 87% of the SRAM reads away, and the
+spare flip-flops hang on gates of their own. The plan
+([doc/power.rst](doc/power.rst)) split release 1.1's power and gave each
+measure's estimate before the RTL, and a reviewer who had no part in it read
+it first (review items DR-40 to DR-47). The gated units are proved equal to
+release 1.1's register by register (`make gate-equiv`), and the held SRAM
+words by a proof and a probe of every bench run. Release 1.1's change is
+folded into the sources, and its configuration and patches have left
+main; `signoff/rsc_top_eco.limits.toml` stays, as the locked limits of the
+block's next metal-only change. The whole layout was built again, with the
+flow now extracting with the technology LEF's via resistance.
 
-**Release 1.0.1** (tag `v1.0.1`, commit 6795879) stays as released: `make`
-still builds its layout, whose final DEF comes out at sha256 a16f2902, and
-`signoff/rsc_top.toml` signs it off. Release 1.0 is tag `v1.0` (commit
-d2cca15).
+From a clean clone of commit c2bb327 with an empty `build/`,
+`make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
+with the power goal met, and every script of the project passed (run r28,
+[runs/r28](runs/r28_release_1_2.rst)). Commit 19d4029 (tag `v1.2`), which adds r28's recorded figures and changes no design, constraint or layout file, then passed under sign-off's release bars from a clean clone with the locked files compared, every recorded figure equal to r28's and the same final DEF (sha256 d8dada77), in 25 min 46 s (run r29, [runs/r29](runs/r29_release_bars.rst)). The commits after it change documents and records only. CI (`make ci`) passes
+from a clean clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending` is
+empty. The weaknesses that remain are listed at the end.
 
-From a clean clone of commit aecc0f7 with an empty `build/`,
-`make -j2 signoff THREADS=4 SIGNOFF_ARGS="-j 6" ECO_SIGNOFF_ARGS="--record -j 6"`
-gave **SIGNOFF PASS** for both configurations, `rsc_top` (release 1.0.1)
-and `rsc_top_eco` (release 1.1, with `[frozen]` holding the placement, the
-base layers, pins, outline and the top metals), with every script of the
-project passing on each layout, in 51 min 3 s (run r24). That run's draw
-left a mutant of the new logic alive, and commit 76a1d3d gave the bench's
-lag runs the test that catches it. Commit 051a838 (tag `v1.1`) then passed
-under sign-off's release bars for both configurations from a clean clone,
-with every recorded figure equal to r24's and r21's and both final DEFs the
-same (release 1.1's sha256 c42fa178), in 30 min 49 s (run r25,
-[runs/r25](runs/r25_release_bars.rst)). CI (`make ci`) passes from a clean
-clone with an empty home folder in 420 s (commit 051a838). The commits
-after 051a838 change documents and records, except 2acc8d5, which trims the
-patch script (its outputs are byte for byte those of r25), binds the
-beat-order property straight into the integrator (the proof passes, and
-fails on its fault) and renames the ECO stage's default edit list; no
-sign-off ran after it.
-`signoff/pending` is empty. The weaknesses that remain are listed at the
-end.
+**Earlier releases** are built from their tags. Release 1.1 is tag `v1.1`
+(commit 051a838): `git checkout v1.1`, then `make eco-layout eco-views`
+builds release 1.0.1's layout and the metal-only patch on it (final DEFs
+sha256 a16f2902 and c42fa178, as released; rebuilt so in run r26), and
+`make -j2 signoff` signs both off. Release 1.0.1 is tag `v1.0.1` (commit
+6795879): `git checkout v1.0.1`, then `make` and `make signoff`. Release
+1.0 is tag `v1.0` (commit d2cca15).
 
-| Target (specification) | Release 1.1: run r24 at commit aecc0f7, equal in run r25 at 051a838 | Release 1.0.1: run r21 at commit 8dab0ca |
+| Target (specification) | Release 1.2: run r28 at commit c2bb327 | Release 1.1: run r24 at commit aecc0f7 |
 |---|---|---|
-| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 1.064 ns (func, mbist), 3.401 ns (shift at 25 MHz); the patch's worst path 1.269 ns | 1.064 ns, 3.401 ns |
-| Hold at the fast corner, 50 ps uncertainty | 0.106 ns, every mode | 0.104 ns |
+| Clock, `core_clk` 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack 0.243 ns (func, mbist), 4.018 ns (shift at 25 MHz) | 1.064 ns, 3.401 ns |
+| Hold at the fast corner, 50 ps uncertainty | 0.138 ns | 0.106 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met in every mode and corner (sign-off `sdc`, `constrained`, `slack`) | met |
 | Slew, load and fanout limits | met (sign-off `electrical`, 28 of 28) | met |
+| Power of the workload, at most 53.9 mW (release 1.2's goal) | **30.53 mW** (clock tree 9.68 mW, SRAMs 2.97 mW) | 63.38 mW |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 over the workload's last frame | 1.000 |
-| Gyro timeout of a stopped stream: no fallback from a sender within 100 us, first fallback 16,386 cycles after the FIFO last held a beat | as in 1.0.1 (`make eco-probes`: 0 fallbacks in `counter_wrap`, each stop's first fallback at 16,386 in `gyro_ahead_stop`) | 0 fallbacks; 16,386 cycles |
-| Lagging gyro stream (release 1.1): the waiting pose falls back within 16,386 cycles of its lag wait's reference beat, later ones at once | lag runs `gyro_lag_still`, `gyro_lag_slow`, `gyro_lag_gap` equal the model; first pose write at most 16,400 cycles after the reference (bound 16,401); after a lag fallback every waiting pose within 93 cycles (`make eco-lag-probe`) | unbounded (DR-25) |
-| Gyro reset restarts gyro time once; frames of the old time base take the held angles | one restart per reset, output equals the model | the same |
-| Resets of 120 ns, alone and together, from a random start, stepped over a FIFO transfer | all pass against the model | the same |
-| Register-file read port and solver loop of 14 cycles at most | assertions in every bench run, probe 0 errors; loop 12 cycles, worst hop 1.511 ns | the same |
-| Cell count, estimate about 32,000, locked ceiling 64,000 | 43,482 synthesized from the patched RTL; 54,886 placed, of which 756 spare cells, 23 of them now in service | 43,494; 54,886 |
+| Gyro timeout of a stopped stream: no fallback from a sender within 100 us, first fallback 16,386 cycles after the FIFO last held a beat | 0 fallbacks in `counter_wrap`, each stop's first fallback at 16,386 in `gyro_ahead_stop` (`make fallback-probe`) | the same |
+| Lagging gyro stream (release 1.1): the waiting pose falls back within 16,386 cycles of its lag wait's reference beat, later ones at once | lag runs `gyro_lag_still`, `gyro_lag_slow`, `gyro_lag_gap` equal the model, now an extra bench of sign-off; bound held (`make lag-probe`) | the same |
+| Gyro reset restarts gyro time once; resets of 120 ns, alone and together, from a random start | all pass against the model | the same |
+| Register-file read port and solver loop of 14 cycles at most | assertions in every bench run, probe 0 errors; loop 12 cycles | the same |
+| Held SRAM words (release 1.2) | proved (`make held-word-proof`); in every bench and lag run the output after each needed access equals the SRAM's word, 0 errors (`make held-word-probe`) | not applicable |
+| Gated registers equal to release 1.1's | proved unit by unit, register by register (`make gate-equiv`, 5 units) | not applicable |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 39,046 synthesized (1,500 enable muxes of the register file gone); 52,683 placed, 46 of them clock gates | 43,482; 54,886 |
 | Die area at most 6,158,546 um2 (outline frozen) | 6,158,545 um2, outline unchanged | 6,158,545 um2 |
-| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.2% | 52.2% |
-| Metal-only change (release 1.1 goals) | cells added, removed, resized and moved 0; 53 nets rerouted; `[frozen]` 11 of 11 | not applicable |
-| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 3.6 mV (3.594) | 3.6 mV (3.591) |
+| Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% | 52.2% |
+| Mean clock arrival at the registers, slow and fast corner, and skew (sign-off) | `core_clk` 2.055 and 0.889 ns, `gyro_clk` 1.128 and 0.502 ns; skew 0.222 ns | 1.855 and 0.821 ns, 0.702 and 0.333 ns; 0.271 ns (release 1.1 rebuilt from its tag, run r26) |
+| Static IR drop 3% per rail, of which the block takes 1% (10.8 mV at 1.08 V) | 3.5 mV on `VDD`, 2.2 mV on `VSS` | 3.6 mV |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape; TM2.bR check passes | the same |
-| Full scan, ten chains, within 10% within a clock | 9 chains of 710 to 711 on `core_clk` (chain 0 now 711 with the patch's flip-flop), 1 of 275 on `gyro_clk`; shift passes on all ten | 710 to 711, 275 |
-| No global-route overflow before detailed routing | 0 at the patch's global route | 0 |
-| DRC (main and extra rules) and LVS | 0 markers; LVS clean | the same |
-| Coverage and mutants | lines 99.2%, branches 98.9%; 27 of 30 mutants, control 20 of 20 (a survivor in the new logic, answered since) | 99.2%, 98.9%; 28 of 30, 20 of 20 |
-| Equivalence of the final netlist with the RTL | sign-off's `equiv` against the resynthesized patched RTL and `rtl` pass; `make eco-equiv-final` proves it in two steps (2,600 and 22,619 points) | `make equiv-final`, 2,600 points |
-| Power of the workload | 63.38 mW | 63.36 mW |
+| Full scan, ten chains, within 10% within a clock | 9 chains of 711 to 712 on `core_clk`, 1 of 275 on `gyro_clk`; every gate's test enable from `scan_en`; shift passes on all ten | 710 to 711, 275 |
+| No global-route overflow before detailed routing | 0 | 0 |
+| DRC (main and extra rules) and LVS | 0 markers; LVS clean | 0 markers; LVS clean |
+| Coverage and mutants, by the design's own bench | lines 99.2%, branches 98.9%; 26 of 30, control 15 of 20 (bars 26 and 14); every survivor of the new logic answered by a fault | 99.2%, 98.9%; 27 of 30, 20 of 20 |
+| Equivalence of the final netlist with the RTL | sign-off's `equiv` and `rtl` pass; `make equiv-final` proves it in full, 2,678 points | two proofs through the patched synthesis |
+| Flow's final-stage slack within 50 ps of sign-off's | setup 0.255 ns against 0.243, hold 0.126 ns against 0.138 (`make slack-against-signoff`) | not measured (the flow took a tenth of the via resistance) |
 
 Closed: every target of the specification and every locked limit in the
-table is met in run r24 for both releases, and again under the release bars
-in run r25; [runs/r24](runs/r24_release_1_1.rst) explains each change
-against r21. The figures of the lag runs and the probes come from the
-project's scripts in those runs. Open: the items under "Open items and
-weaknesses" below. None of them fails a check of sign-off or of the
-project, so `signoff/pending` has no row; each is listed there with its
-figure and cause instead.
+table is met in run r28, with the power goal, and again under the release bars in run r29. Open: the
+items under "Open items and weaknesses" below. None of them fails a check of
+sign-off or of the project, so `signoff/pending` has no row; each is listed
+there with its figure and cause instead.
+
+### Power by kind
+
+| Kind (mW) | Release 1.1 (r26) | Release 1.2 (r28) | Measure |
+|---|---|---|---|
+| Register clock pins | 23.58 | 12.50 | P2 to P6: gates on the register file, configuration banks, holding registers, FIFO words and spares |
+| SRAM reads | 18.06 | 2.31 | P1: held words, 3.75 reads a cycle down to 0.49 |
+| Clock tree | 15.16 | 9.61 | P7 and the branches behind the gates, though the gated trees add about 990 buffers |
+| Logic | 3.68 | 3.35 | fewer enable muxes |
+| Register data | 2.34 | 2.03 | |
+| SRAM pins and idle clock, clock gates, leakage | 0.57 | 0.74 | more disabled read edges, 37 more gates |
+| **Total** | **63.38** | **30.53** | goal 53.9 |
+
+[doc/power.rst](doc/power.rst) gives each measure's saving against its
+estimate, and runs r26 and r28 split each release by unit and kind.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: function, number formats, gyro timeout, clocks, modes, size, floorplan, power and routing |
+| [doc/plan.rst](doc/plan.rst) | the specification: function, number formats, gyro timeout, clocks and their gates, modes, size, floorplan, spare cells, power and routing |
+| [doc/power.rst](doc/power.rst) | release 1.2's power plan: release 1.1's power by unit and kind, each measure with its estimate, cost and risk, the rules of the held SRAM words and the gates, and the results |
 | [doc/interface.rst](doc/interface.rst) | ports, transfers, resets, the gyro stream's limits, and what happens where requests meet |
-| [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, their signals, the solver's and mapper's schedules |
-| [doc/design_review.rst](doc/design_review.rst) | faults found by the four review rounds and their fixes |
-| [doc/integration.rst](doc/integration.rst) | what the chip's top level receives and must provide: views, clocks, resets, modes, chains, supplies, the gyro rule |
-| [eco/gyro_lag/](eco/gyro_lag) | release 1.1: the RTL, model and bench patches, their make rules, the checks of the patched layout and the proof of a beat against the fallback flag |
+| [doc/microarchitecture.rst](doc/microarchitecture.rst) | units, their signals, the solver's and mapper's schedules, the banks' read control |
+| [doc/design_review.rst](doc/design_review.rst) | faults found by the review rounds and their fixes, up to the power plan's (DR-40 to DR-47) |
+| [doc/integration.rst](doc/integration.rst) | what the chip's top level receives and must provide: views, clocks, resets, modes, chains, supplies, the gyro rule, and what release 1.2 changes for it |
 | [runs/README.rst](runs/README.rst) | the table of layout and sign-off runs, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
@@ -109,33 +117,27 @@ figure and cause instead.
 
 You need the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts'
 IHP platform under `$FLOW_HOME` (for the cell views and extraction rules),
-OpenROAD, KLayout and SBY for pictures, the GDS merge and the index proofs,
-and the `signoff` command, which is the project's sign-off. The synthesis,
+OpenROAD, KLayout and SBY for pictures, the GDS merge and the proofs, and
+the `signoff` command, which is the project's sign-off. The synthesis,
 layout, simulation and equivalence tools are named in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants, and the release 1.1 configuration's lock, design and bench on the patched copy; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
-| `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback and register-file probes |
-| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist, for release 1.0.1; then release 1.1's patched copy, its synthesis and patch, the metal-only ECO and its views |
+| `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
+| `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback, register-file, lag and held-word probes |
+| `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
-| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml` (release 1.0.1) and `signoff run signoff/rsc_top_eco.toml` (release 1.1), each followed by the project's own checks of its layout; with `-j2` the two run side by side; `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options such as `--record` |
-| `make signoff-scripts`, `make eco-signoff-scripts` | the project's own checks of one release alone (see below) |
-| `make eco-source`, `make eco-synth` | release 1.1's patched copy of the sources under `build/rsc_top_eco/src/`, and its synthesis |
-| `make eco-patch` | the patch of release 1.1: the patched synthesis compared with the released netlist, the rewiring, the mapping onto spare types and the spares used (`build/rsc_top_eco/patch/`) |
-| `make eco` | the metal-only ECO of the final layout from that edit list (or `ECO_EDITS=FILE`), with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
-| `make eco-views` | the hand-off views of release 1.1, as `make views` writes those of release 1.0.1, under `build/rsc_top_eco/views/` |
+| `make signoff` | everything above, then `signoff run signoff/rsc_top.toml` and the project's own checks (`make signoff-scripts`); `SIGNOFF_ARGS` passes options such as `--record` or `--release` |
+| `make eco` | a metal-only ECO of the final layout from `tests/cases/eco_trial/edits.json` (or `ECO_EDITS=FILE`), with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
+| `make power-split` | the power of a sign-off run (`POWER_SIGNOFF`, by default `build/signoff/rsc_top`) by unit and kind |
+| `make readme-picture` | the picture above, from the final GDS |
 
-`make` builds both releases. Release 1.0.1's layout comes out under
-`build/rsc_top/layout/` (final DEF `10_eco.def`, sha256 a16f2902) and its
-views under `build/rsc_top/views/`; release 1.1 takes that final database,
-applies `eco/gyro_lag/*.patch` to a copy of the sources, and writes its
-layout to `build/rsc_top_eco/layout/eco.*` and its views to
-`build/rsc_top_eco/views/`. `make layout views` alone builds release 1.0.1.
-
-Give `THREADS=N` to pin the thread count. `build/` may be a link to a cache
-folder. A stage is rebuilt when the content of its inputs changes.
+The layout comes out under `build/rsc_top/layout/` (final DEF `10_eco.def`,
+sha256 d8dada77 in run r28) and the views under `build/rsc_top/views/`. Give
+`THREADS=N` to pin the thread count; the layout is the same at 4 and 8
+threads. `build/` may be a link to a cache folder. A stage is rebuilt when
+the content of its inputs changes.
 
 ## Project checks
 
@@ -161,20 +163,17 @@ seen to fail once on a bad input:
 | no fallback with the gyro on time or late within its limits, the first fallback of a stop exactly 16,386 cycles after the FIFO last held a beat | `tb/gyro_fallback_probe.sv` | `make fallback-probe` |
 | each register-file read port against a shadow copy built from the write port, the old entry on a read in the cycle of its write | `tb/pose_file_read_probe.sv` | `make regfile-probe` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight, the gyro wait count | assertions in the RTL, active in every bench run | `make bench` |
+| the lag runs against the model, with the bound of each lag wait (release 1.1) | `tb/gyro_lag_probe.sv` | `make lag-probe` |
+| the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32) | `formal/beat_order.sby` | `make beat-order` |
+| every register behind a clock gate equal, in every cycle, to release 1.1's register of the same name, unit by unit | jobs in `tools/tools.mk` | `make gate-equiv`, `make gate-equiv-faults` |
+| a held SRAM word equal to the word that a read would give, after every needed access, with free requests, stalls, writes and memory test | `formal/held_word.sby` | `make held-word-proof` |
+| the macro's output after every needed access equal to the SRAM model's word, no read for a word that the output holds and none for no access, in every bench and lag run | `tb/held_word_probe.sv` | `make held-word-probe` |
+| the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
+| every driven net, constant ones too, within its driver's load limit after the ECO's route | `flow/eco.tcl` | `make final` |
+| a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
 | timing models within 20 ps of the routed block's derated timing at sample ports of every interface, mode and corner, with the corner's SPEF; refuses models of the other RC corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views`, `make model-check-swapped` |
-
-Release 1.1 adds these, which `make eco-signoff-scripts` runs on the
-patched copy and layout besides the checks above:
-
-| Check | Script | Target |
-|---|---|---|
-| the 12 bench runs and the four probes on the patched RTL and bench, and the lag runs against the model with the bound of a lag wait | `tb/gyro_lag_probe.sv` and the bench, from `eco/gyro_lag/bench.patch` | `make eco-source-checks`, `make eco-lag-probe` |
-| the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32) | `eco/gyro_lag/formal/beat_order.sby` | `make eco-beat-order` |
-| the patched netlist equal to the patched RTL: the patched synthesis against the RTL, the routed netlist against that synthesis from reset | jobs in `tools/tools.mk`, `scripts/eco_patch.py rename` | `make eco-equiv-final` |
-| the edit list equal, by simulation of 65,536 register states, to the patched synthesis | `scripts/eco_patch.py verify` | by hand, see the tools README |
-| a spare flip-flop in service on a chain, with its scan enable from `scan_en` | `scripts/check_floorplan.py` | `make eco-floorplan-check` |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -185,94 +184,82 @@ The RTL was frozen at commit 74fb2ad, and the outline with it: 3,139.20 x
 not changed. The RTL changed afterwards only for stated reasons: the gyro
 timeout (review item DR-20) and the review items it raised (DR-24, DR-27),
 the shared `pose_projection` module of the solver and the mapper (proved
-equal to the RTL before it, [runs/r13](runs/r13_shared_projection.rst)), and
-the start value of the assertion monitors. Synthesis gives 43,502 cells
-(sign-off counts 43,494), against the plan of 43,900 in the specification's
-size table. Release 1.1 leaves the RTL of release 1.0.1 as it is and
-changes the frame control, the integrator, the pixel input and the top in
-`eco/gyro_lag/rtl.patch`.
+equal to the RTL before it, [runs/r13](runs/r13_shared_projection.rst)), the
+start value of the assertion monitors, release 1.1's gyro lag bound (DR-25),
+now folded into the sources, and release 1.2's clock gates and held SRAM
+words, with the banks' read control in a module of its own
+(`rtl/bank_reader.sv`). Release 1.2 synthesizes to 39,046 cells, against
+the plan of 43,900 in the specification's size table.
 
 ## Open items and weaknesses
 
-* **Margins.** Against release 1.0 (run r17), setup slack rose from 0.941
-  to 1.064 ns and hold slack from 0.102 to 0.104 ns, and the clock skew at
-  the registers rose from 0.164 to 0.291 ns at the slow corner: bank 5's
-  capture registers end a branch 0.1 ns after every other register. Against
-  r10 the clock tree is still larger (insertion delay 1.85 ns at the slow
-  corner), because the spread placement that routes with no overflow needs
-  it. [runs/r21](runs/r21_signoff.rst) explains each figure.
-* **Gyro streams outside the sender's limits.** Release 1.1 bounds the
-  wait for a lagging stream (DR-25), and its runs cover time standing
-  still, a sender clock 16 times slow and a stop sent as one beat. Not run:
-  a long output stall with the gyro ahead (DR-35), a stop inside a lag wait
-  (DR-36), a lagging stream's return to normal timing (DR-37) and a row's
-  wait broken by more than one lag wait (DR-38). The stopped stream's first
-  fallback comes as in release 1.0.1 unless the last beats came in a lag
-  wait, where the specification gives the earlier or later cycle (DR-36).
-  Release 1.0.1 leaves such waits unbounded. Beats at the full 100 us
-  interval leave a frame's last group waiting into the next frame, and
-  `counter_wrap`'s frames of 1024 x 39 pixels run at 0.985 pixels per
-  cycle (the specification gives the 0.4 us margin).
-* **Mutants.** In run r24 the draw on release 1.1 caught 27 of 30 (the
-  bar is 26) and all 20 control mutants. One survivor was in the new logic
-  (the count's clear at the end of a lag wait) and now fails the bench's
-  lag runs: 28 of 30 outside the release bars. Under the release bars,
-  where the extra bench of the lag runs does not count, it survives, and
-  27 of 30 are caught (run r25). The main bench cannot take the lag runs,
-  since it holds sign-off's twelve runs already. The two others, also in r21, are argued
-  unreachable from the ports: a write enable of bank 2 that can only
-  rewrite the word it already holds (`line_buffer.sv:39`), and the reset
-  value of the current configuration bank's `cx`, which every start of
-  frame reloads from a register with the same reset value
-  (`config_decoder.sv:139`). The test that catches the mapper's offset
-  mutant in `config_change` reaches its three-cycle spacing through output
-  holds found by simulation, which a change of the output's latency could
-  move.
-* **Equivalence of release 1.1.** The routed patched netlist is proved
-  equal to the patched RTL through the patched synthesis, in two proofs;
-  the direct proof gave no answer (see the tools README). The patch itself
-  was found by simulation of 65,536 register states, which the proofs
-  then confirm.
-* **Equivalence.** Sign-off's RTL check leaves 368 of 22,597 compare points
-  (the resampler's filtered pixels) to 20,000 random cycles. The project's
-  `equiv-final` proves the final netlist equal to the RTL with the
-  reference's x values as don't-care. Reads past an array's end are proved
-  unreachable (`make index-bounds`). The reference's 19 other x constants,
-  defaults of parallel choices, are not proved unobservable.
-* **Bench time.** Run alone, the bench check's twelve runs took 30.8 s of
-  simulation for release 1.1 and 31.3 s for release 1.0.1, against
-  sign-off's guidance of 40 s; beside another sign-off they took up to
-  41 s (run r25). `counter_wrap` alone runs 8.3 million cycles to reach the
-  wrap of the running counts. In `make bench`, the simulator's random-start
-  runs drop the design's assertions, which sign-off's Verilator runs keep.
-* **Capture regions.** The final database carries no placement regions.
-  The ECO stage checks every capture flip-flop inside its region and then
-  drops the regions, because the rows cut at the gaps' ends leave two rows
-  at one height, which the placement checker's region map cannot take.
-* **Timing models.** The models are written without a driving cell, so
-  they stand slightly below sign-off's timing behind `sg13g2_buf_4`.
-  Their minimum period, pulse width and falling-edge clock tree arcs are
-  not compared with the block's timing, nor ports other than the check's
-  sample ports. The derates in their delay arcs are applied to the written
-  tables by `scripts/derate_model.py`, because the router writes those arcs
-  without them ([runs/r18](runs/r18_models.rst)). The worst difference of
-  the model check, 16.3 ps on `scan_in[9]`, is near its 20 ps tolerance.
-  The SPEFs were not compared with sign-off's own extraction beyond the
-  total capacitance factor.
-* **Flow timing.** The layout stages and the ECO extract with the flow's via
-  resistances, a tenth of the technology LEF's, so their own slacks read
-  higher than sign-off's. The timing report by group reads the worst hold
-  path (`mbist_a_bm[15]` into bank 5) 4 ps below sign-off, and in run r19 it
-  read the hold of `scan_en` to `scan_out[9]` in shift mode at 0.066 ns,
-  below sign-off's worst hold of that layout (0.102 ns). Neither difference
-  is traced. In r21 that path reads 0.108 ns.
-* **Spare cells.** Release 1.1 uses 23 spares in 8 groups, so 73 groups
-  stay whole. Its patch nets reach 376 um to the base nets that they tap,
-  and five of them needed spare buffers to meet timing. The patch crosses
-  the south SRAM row through the channel between banks 1 and 3, which a
-  later patch may find full on Metal2 and Metal3.
+* **Route margin.** Release 1.2's gate trees add about 990 clock buffers
+  and its scan paths between gated branches about 1,200 hold cells, which
+  crowd the mouths of the middle gap. The global route before detailed
+  routing ends with no overflow at a target density of 0.41, and ended 5 to
+  30 tracks over at 0.38, 0.40, 0.42 and 0.43 ([runs/r26](runs/r26_power_recovery.rst)).
+  The route has no margin there, so a small change of the netlist can need
+  the density set again. Stitching each chain along one gated branch before
+  the next would take most of the hold cells away; it was not tried.
+* **Margins.** Setup slack fell from 1.064 ns (release 1.1) to 0.243 ns. The
+  worst path runs from the memory test's `mbist_sel[2]` port into
+  `u_line_buffer.mbist_capture[4]` through a repair buffer with a 0.15 pF
+  route, which the denser placement brought in. Hold slack is 0.138 ns.
+  The mean insertion delay at the registers rose to 2.055 ns for `core_clk`
+  and 1.128 ns for `gyro_clk` at the slow corner, because the gates and their
+  trees sit in every gated branch; the skew fell to 0.222 ns.
+* **Held SRAM words.** No bench run needs a held address again after a write
+  to it, so the probe of the bench runs cannot see a dropped write clear;
+  the held-word proof covers it. The proof takes the window rule (no write
+  to a row inside a window in flight, DR-12) as its assumption, which the
+  frame control's assertion checks in every bench run and no proof covers.
+  The SRAM's output holding through a no-operation cycle rests on the kit's
+  model and datasheet.
+* **Gate proof.** `make gate-equiv` proves each gated unit on its own
+  synthesis at `ENTRIES = 12`, with `scan_en` at 0, against release 1.1's
+  RTL; the resampler's read control changes its registers by design and
+  rests on the held-word proof and probe. The register file's packed entries
+  are paired with release 1.1's names through a rename
+  (`tools/packed_names.py`).
+* **Mutants.** The draw catches 26 of 30 (the bar is 26) and 15 of 20
+  control mutants (bar 14). Five survivors lie in the new logic: three of
+  the read control and two of the needed banks change only the SRAM's
+  reads, and one lets the pending bank load a packet at a start of frame
+  without its commit. Each stands as a fault of the sign-off configuration
+  that the held-word probe or the gate proof refuses. Two survivors of old
+  logic remain untested: bit 16 of the frame period stuck at 0, and bit 10
+  of `cx`'s reset value, which every start of frame reloads from a register
+  with the same reset value; the write enable of bank 2 that can only
+  rewrite the word it already holds (`line_buffer.sv:39`) stays argued
+  unreachable.
+* **Gyro streams outside the sender's limits.** Not run: a long output stall
+  with the gyro ahead (DR-35), a stop inside a lag wait (DR-36), a lagging
+  stream's return to normal timing (DR-37) and a row's wait broken by more
+  than one lag wait (DR-38). Beats at the full 100 us interval leave a
+  frame's last group waiting into the next frame, and `counter_wrap`'s
+  frames of 1024 x 39 pixels run at 0.985 pixels per cycle.
+* **Equivalence.** Sign-off's RTL check leaves the resampler's filtered
+  pixels to random cycles. `equiv-final` proves the final netlist equal to
+  the RTL with the reference's x values as don't-care, and the 19 x
+  constants of parallel choices are not proved unobservable.
+* **Bench time.** The bench check's twelve runs took 39.4 s of simulation
+  in run r28, against sign-off's guidance of 40 s, and the three lag runs of
+  the extra bench 0.6 s more (40.0 s in all, measured alone on r28's
+  compiled bench). `counter_wrap` alone takes 36.8 s for its 8.3 million
+  cycles, so the margin to the guidance is small.
+* **Metal-only ECO.** The trial edit list of run r23 routes and passes the
+  stage's checks on the new layout, but its spares now lie 1.5 and 1.7 mm
+  from the nets that it taps, so its timing misses by 0.892 ns: it is a
+  route trial, not a fix. `scripts/eco_patch.py`, which found release
+  1.1's patch, takes spare flip-flops on the root clock alone and moves no
+  clock pin, so it would find no spare flip-flop behind the new spare gates.
+* **Capture regions.** The final database carries no placement regions;
+  the ECO stage checks every capture flip-flop inside its region and then
+  drops them.
+* **Timing models.** The models are written without a driving cell; their
+  minimum period, pulse width and falling-edge clock arcs are not compared
+  with the block's timing. The model check's worst difference, 17.6 ps on
+  `scan_in[9]`, is near its 20 ps tolerance.
 * **Not checked.** Metal density (the chip adds fill), the SRAMs' insides
   (the kit's black boxes), TopMetal2 over the block, and the drop of the
-  chip's grid, which adds to the block's. The bench checks the edge at which
-  `gyro_in_tready` rises after a core reset, not the 80 ns figure, which
-  follows from it at the nominal clock periods.
+  chip's grid, which adds to the block's.
