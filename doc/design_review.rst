@@ -302,6 +302,11 @@ bank only for a word that its output does not hold (``doc/power.rst``). A
 reviewer who had no part in the plan read it before the RTL, against the
 items on clocks, resets, scan, memory test, the line buffer's window and the
 register file's read timing, with release 1.1's RTL and the SRAM's model.
+The first draft of the RTL was written on a branch of its own while the
+review ran. It already kept the read control's registers on the free clock
+with a write veto (DR-41), and the spare gates took each clock's own reset
+(DR-42); the held-word proof (DR-40) and the rules that the plan now states
+came after the review, before the draft joined the sources.
 The reviewer found no case in which a held word goes stale under the plan's
 rule: writes before, at and after the read edge, stalls, the capture
 register's stall hold (DR-22), row retirement (DR-12), frame and
