@@ -66,7 +66,7 @@ sha256 a16f2902 and c42fa178, as released; rebuilt so in run r26), and
 | Register-file read port and solver loop of 14 cycles at most | assertions in every bench run, probe 0 errors; loop 12 cycles | the same |
 | Held SRAM words (release 1.2) | proved (`make held-word-proof`); in every bench and lag run the output after each needed access equals the SRAM's word, 0 errors (`make held-word-probe`) | not applicable |
 | Gated registers equal to release 1.1's | proved unit by unit, register by register (`make gate-equiv`, 5 units) | not applicable |
-| Cell count, estimate about 32,000, locked ceiling 64,000 | 39,046 synthesized (1,500 enable muxes of the register file gone); 52,683 placed, 46 of them clock gates | 43,482; 54,886 |
+| Cell count, estimate about 32,000, locked ceiling 64,000 | 39,046 synthesized (4,436 fewer, chiefly the enable muxes of the gated registers); 52,683 placed, 46 of them clock gates | 43,482; 54,886 |
 | Die area at most 6,158,546 um2 (outline frozen) | 6,158,545 um2, outline unchanged | 6,158,545 um2 |
 | Utilization 52% (cells and macros over the core less the PLL keep-out) | 52.1% | 52.2% |
 | Mean clock arrival at the registers, slow and fast corner, and skew (sign-off) | `core_clk` 2.055 and 0.889 ns, `gyro_clk` 1.128 and 0.502 ns; skew 0.222 ns | 1.855 and 0.821 ns, 0.702 and 0.333 ns; 0.271 ns (release 1.1 rebuilt from its tag, run r26) |
@@ -135,8 +135,7 @@ layout, simulation and equivalence tools are named in
 
 The layout comes out under `build/rsc_top/layout/` (final DEF `10_eco.def`,
 sha256 d8dada77 in run r28) and the views under `build/rsc_top/views/`. Give
-`THREADS=N` to pin the thread count; the layout is the same at 4 and 8
-threads. `build/` may be a link to a cache folder. A stage is rebuilt when
+`THREADS=N` to pin the thread count. `build/` may be a link to a cache folder. A stage is rebuilt when
 the content of its inputs changes.
 
 ## Project checks
@@ -164,12 +163,12 @@ seen to fail once on a bad input:
 | each register-file read port against a shadow copy built from the write port, the old entry on a read in the cycle of its write | `tb/pose_file_read_probe.sv` | `make regfile-probe` |
 | register-file read latency, solver loop of 14 cycles at most, pose writes outside windows in flight, the gyro wait count | assertions in the RTL, active in every bench run | `make bench` |
 | the lag runs against the model, with the bound of each lag wait (release 1.1) | `tb/gyro_lag_probe.sv` | `make lag-probe` |
-| the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32) | `formal/beat_order.sby` | `make beat-order` |
+| the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32); fails on `tests/faults/lag_beat_taken_at_flag.patch`, seen again with the gate cell's model | `formal/beat_order.sby` | `make beat-order` |
 | every register behind a clock gate equal, in every cycle, to release 1.1's register of the same name, unit by unit | jobs in `tools/tools.mk` | `make gate-equiv`, `make gate-equiv-faults` |
 | a held SRAM word equal to the word that a read would give, after every needed access, with free requests, stalls, writes and memory test | `formal/held_word.sby` | `make held-word-proof` |
 | the macro's output after every needed access equal to the SRAM model's word, no read for a word that the output holds and none for no access, in every bench and lag run | `tb/held_word_probe.sv` | `make held-word-probe` |
 | the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
-| every driven net, constant ones too, within its driver's load limit after the ECO's route | `flow/eco.tcl` | `make final` |
+| every driven net, constant ones too, within its driver's load limit after the ECO's route (seen to find and resize the inverter that run r27 failed on; its stop after three rounds has not been seen) | `flow/eco.tcl` | `make final` |
 | a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
