@@ -207,6 +207,14 @@ the plan of 43,900 in the specification's size table.
   The mean insertion delay at the registers rose to 2.055 ns for `core_clk`
   and 1.128 ns for `gyro_clk` at the slow corner, because the gates and their
   trees sit in every gated branch; the skew fell to 0.222 ns.
+* **Clock gate placement.** Most gates stand close to the registers that
+  they clock (median 56 um from their centroid, `scripts/gate_sinks.py` on
+  run r28's layout), but the gates of register-file entries 1 and 8 and of
+  the two configuration banks stand 400 to 500 um from theirs, where the
+  placer pulled them toward the logic of their enables, so their trees
+  start there. Putting each gate at its sinks' centroid before the tree was
+  tried: the global route then ended 1 track over capacity, before and
+  after the repairs, so it was not taken.
 * **Held SRAM words.** No bench run needs a held address again after a write
   to it, so the probe of the bench runs cannot see a dropped write clear;
   the held-word proof covers it. The proof takes the window rule (no write
