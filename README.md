@@ -170,6 +170,7 @@ seen to fail once on a bad input:
 | the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
 | every driven net, constant ones too, within its driver's load limit after the ECO's route (seen to find and resize the inverter that run r27 failed on; its stop after three rounds has not been seen) | `flow/eco.tcl` | `make final` |
 | a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
+| each clock gate's distance to the centroid of the registers that it clocks, a report without a bound (stops on a DEF without gates) | `scripts/gate_sinks.py` | `python3 scripts/gate_sinks.py DEF` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
 | timing models within 20 ps of the routed block's derated timing at sample ports of every interface, mode and corner, with the corner's SPEF; refuses models of the other RC corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views`, `make model-check-swapped` |
