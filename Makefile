@@ -363,7 +363,7 @@ python3 scripts/path_groups.py $(4) --out $(4)/groups.rst
 endef
 
 .PHONY: timing-report
-timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
+timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl flow/load_corner.tcl scripts/timing_excerpt.py \
                scripts/path_groups.py
 	$(call timing_sessions,$(FINAL_ODB),$(SPEF_MAXRC),$(SPEF_MINRC),$(TIMING_DIR))
 	python3 scripts/timing_excerpt.py $(TIMING_DIR) --compare runs/r21_signoff.rst runs/r21_signoff.csv \
@@ -378,6 +378,18 @@ slack-against-signoff: scripts/final_slack.py
 	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_REPORT)
 signoff-scripts: slack-against-signoff
 
+# Run a proof in a folder of its own: $(call sby_proof,SBY,SOURCES,OTHER_FILES)
+# The job takes the sources, read through sources.f, and the other files.
+define sby_proof
+rm -rf $(@D)
+mkdir -p $(@D)
+{ cat $(1); \
+  echo "[file sources.f]"; printf '%s\n' $(notdir $(2)); \
+  echo; echo "[files]"; printf '%s\n' $(abspath $(2) $(3)); } >$(@D)/$(notdir $(1))
+cd $(@D) && sby -f $(notdir $(1))
+touch $@
+endef
+
 # A beat and the fallback flag in the same cycle (review item DR-32)
 # The proof checks the integrator's choice in every case, and the cover task
 # reaches both meetings: a beat that wins as in release 1.0.1, and one that
@@ -390,14 +402,7 @@ beat-order: $(BEAT_ORDER_DIR)/beat_order.pass
 signoff-scripts: beat-order
 
 $(BEAT_ORDER_DIR)/beat_order.pass: design.json $(BEAT_ORDER_SOURCES) formal/beat_order.sby formal/beat_order_property.v
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	{ cat formal/beat_order.sby; \
-	  echo "[file sources.f]"; printf '%s\n' $(notdir $(BEAT_ORDER_SOURCES)); \
-	  echo; echo "[files]"; printf '%s\n' $(abspath $(BEAT_ORDER_SOURCES) formal/beat_order_property.v); } \
-	    >$(@D)/beat_order.sby
-	cd $(@D) && sby -f beat_order.sby
-	touch $@
+	$(call sby_proof,formal/beat_order.sby,$(BEAT_ORDER_SOURCES),formal/beat_order_property.v)
 
 # Held words of a line-buffer bank against the SRAM (power measure P1)
 # The proof runs one bank's read control against one word of the bank, at
@@ -413,14 +418,7 @@ signoff-scripts: held-word-proof
 signoff-scripts: gate-equiv
 
 $(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby formal/held_word.sv
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	{ cat formal/held_word.sby; \
-	  echo "[file sources.f]"; printf '%s\n' $(notdir $(HELD_WORD_SOURCES)); \
-	  echo; echo "[files]"; printf '%s\n' $(abspath $(HELD_WORD_SOURCES) formal/held_word.sv); } \
-	    >$(@D)/held_word.sby
-	cd $(@D) && sby -f held_word.sby
-	touch $@
+	$(call sby_proof,formal/held_word.sby,$(HELD_WORD_SOURCES),formal/held_word.sv)
 
 # Power of a sign-off run by unit and kind
 # POWER_SIGNOFF names the run's folder, whose power check left the instance

@@ -72,6 +72,6 @@ $(ECO_SPEF_MINRC): $(ECO_SPEF_NOMINAL) scripts/scale_spef.py
 	python3 scripts/scale_spef.py --factor $(SCALE_MINRC) $< $@
 
 # Timing of every mode at both corners on those parasitics
-eco-timing: $(ECO_ODB) $(ECO_SPEF_MAXRC) $(ECO_SPEF_MINRC) flow/timing_report.tcl scripts/timing_excerpt.py \
+eco-timing: $(ECO_ODB) $(ECO_SPEF_MAXRC) $(ECO_SPEF_MINRC) flow/timing_report.tcl flow/load_corner.tcl scripts/timing_excerpt.py \
             scripts/path_groups.py
 	$(call timing_sessions,$(ECO_ODB),$(ECO_SPEF_MAXRC),$(ECO_SPEF_MINRC),$(ECO_TIMING_DIR))

@@ -3,20 +3,9 @@
 source flow/settings.tcl
 set mode $::env(SLACK_MODE)
 set corner $::env(SLACK_CORNER)
-set corner_name [string toupper $corner]
-
-# Load one corner only, as sign-off does
-define_corners $corner
-read_liberty -corner $corner $::env(CELL_LIB_$corner_name)
-read_liberty -corner $corner $::env(SRAM_LIB_$corner_name)
-read_db $::env(FINAL_ODB)
-
-# Read the parasitics ahead of the constraints
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick on the wires as they are then annotated.
-read_spef $::env(SLACK_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set spef $::env(SLACK_SPEF)
+set sdc constraints/$mode.sdc
+source flow/load_corner.tcl
 
 # Append the mode's worst setup and hold slack to the stage's table
 set setup [sta::worst_slack_cmd max]

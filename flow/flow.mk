@@ -111,7 +111,7 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 # The stage ends with the worst slack of every mode in a session of its own
 # for each corner, as sign-off times them: setup at the slow corner and hold
 # at the fast one count.
-$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/final_slack.tcl \
+$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/final_slack.tcl flow/load_corner.tcl \
                      scripts/scale_spef.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FINAL_ODB).sha256

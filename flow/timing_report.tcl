@@ -3,21 +3,10 @@
 source flow/settings.tcl
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
-set corner_name [string toupper $corner]
-
-# Load one corner only, as sign-off does
-define_corners $corner
-read_liberty -corner $corner $::env(CELL_LIB_$corner_name)
-read_liberty -corner $corner $::env(SRAM_LIB_$corner_name)
-read_db $::env(FINAL_ODB)
-
-# Read the corner's parasitics ahead of the constraints, as sign-off does
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick on the wires as they are then annotated.
-read_spef $::env(TIMING_SPEF)
-puts "timing report: $mode at the $corner corner on [file tail $::env(TIMING_SPEF)]"
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+set spef $::env(TIMING_SPEF)
+set sdc $::env(TIMING_SDC)
+puts "timing report: $mode at the $corner corner on [file tail $spef]"
+source flow/load_corner.tcl
 
 # Time the design first, so that no message lands in the reports
 report_worst_slack -max
