@@ -41,8 +41,11 @@ From a clean clone of commit c2bb327 with an empty `build/`,
 `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
 with the power goal met, and every script of the project passed (run r28,
 [runs/r28](runs/r28_release_1_2.rst)). Commit 19d4029 (tag `v1.2`), which adds r28's recorded figures and changes no design, constraint or layout file, then passed under sign-off's release bars from a clean clone with the locked files compared, every recorded figure equal to r28's and the same final DEF (sha256 d8dada77), in 25 min 46 s (run r29, [runs/r29](runs/r29_release_bars.rst)). The commits after it change documents and records only. CI (`make ci`) passes
-from a clean clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending` is
-empty. The weaknesses that remain are listed at the end.
+from a clean clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending` holds
+two rows of the project's own, which fail no check of sign-off: the four
+clock gates that stand far from their registers, and the bench's time over
+sign-off's 40 s guidance in the release run. The weaknesses that remain are
+listed at the end.
 
 **Earlier releases** are built from their tags. Release 1.1 is tag `v1.1`
 (commit 051a838): `git checkout v1.1`, then `make eco-layout eco-views`
@@ -82,8 +85,9 @@ sha256 a16f2902 and c42fa178, as released; rebuilt so in run r26), and
 Closed: every target of the specification and every locked limit in the
 table is met in run r28, with the power goal, and again under the release bars in run r29. Open: the
 items under "Open items and weaknesses" below. None of them fails a check of
-sign-off or of the project, so `signoff/pending` has no row; each is listed
-there with its figure and cause instead.
+sign-off or of the project. The two that miss a stated aim, the gates'
+places and the bench's time, also stand in `signoff/pending` with their
+figures and causes; runs r28 and r29 ran with that file empty.
 
 ### Power by kind
 
