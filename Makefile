@@ -341,6 +341,11 @@ signoff-scripts: dead-registers
 clock-report: $(FINAL_ODB) flow/clock_report.tcl
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
 
+# Each clock gate against the pins that it clocks, a report without a bound
+.PHONY: gate-placement
+gate-placement: $(FINAL_ODB) flow/gate_placement.tcl
+	FINAL_ODB=$(FINAL_ODB) $(PNR_RUN) flow/gate_placement.tcl 2>&1 | tee $(LAYOUT_DIR)/gate_placement.log
+
 # Worst paths and clock arrivals of every mode on the final layout, at
 # sign-off's conditions (max RC at the slow corner, min RC at the fast one),
 # and the worst paths of each group for run records

@@ -174,7 +174,7 @@ seen to fail once on a bad input:
 | the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
 | every driven net, constant ones too, within its driver's load limit after the ECO's route (seen to find and resize the inverter that run r27 failed on; its stop after three rounds has not been seen) | `flow/eco.tcl` | `make final` |
 | a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
-| each clock gate's distance to the centroid of the registers that it clocks, a report without a bound (stops on a DEF without gates) | `scripts/gate_sinks.py` | `python3 scripts/gate_sinks.py DEF` |
+| each clock gate's mean distance to the clock pins that it reaches through its tree, against the least mean distance that any point has; a report without a bound (stops on a layout without gates or a gate that clocks no pin) | `flow/gate_placement.tcl` | `make gate-placement` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
 | timing models within 20 ps of the routed block's derated timing at sample ports of every interface, mode and corner, with the corner's SPEF; refuses models of the other RC corner | `scripts/check_models.py`, `flow/model_check.tcl` | `make views`, `make model-check-swapped` |
@@ -213,8 +213,7 @@ the plan of 43,900 in the specification's size table.
   and 1.128 ns for `gyro_clk` at the slow corner, because the gates and their
   trees sit in every gated branch; the skew fell to 0.222 ns.
 * **Clock gate placement.** Most gates stand close to the registers that
-  they clock (median 56 um from their centroid, `scripts/gate_sinks.py` on
-  run r28's layout), but the gates of register-file entries 1 and 8 and of
+  they clock (median 56 um from their centroid on run r28's layout), but the gates of register-file entries 1 and 8 and of
   the two configuration banks stand 400 to 500 um from theirs, where the
   placer pulled them toward the logic of their enables, so their trees
   start there. Putting each gate at its sinks' centroid before the tree was
