@@ -1029,8 +1029,11 @@ TopMetal1 via stacks takes the tracks of the turns. The TopMetal1 stripes
 stand at least 12.4 um clear of the slots and of the gaps' edges (see
 Power), since a via stack at every rail takes the tracks of the busiest
 columns there. The
-placement density of 0.42 spreads the cells over the channel, which has
-room to spare.
+placement density of 0.41 spreads the cells over the channel. The ends of
+the south mouth, where the memory test's buses to all eight SRAMs turn along
+the south strip's pin edge, keep less than 2% of their capacity spare (run
+r30), so a change of the netlist or of the placement can need the density
+or the mouths set again.
 
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with

@@ -263,6 +263,16 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.863
 
+   * - r30
+     - 3610759 with trial edits
+     - six placement trials for the clock gates and the gap's mouths, stopped at global route; no sign-off
+     - not reached
+     - not reached
+     - not reached
+     - 1 to 4 tracks in every trial
+     - not run
+     - not recorded
+
 Records
 -------
 
@@ -295,6 +305,7 @@ Records
 * `r27 <r27_signoff_slew.rst>`_: first sign-off of release 1.2, stopped on a slew miss of a tie net's inverter tree
 * `r28 <r28_release_1_2.rst>`_: sign-off of release 1.2
 * `r29 <r29_release_bars.rst>`_: release 1.2 under the release bars
+* `r30 <r30_gate_placement.rst>`_: the clock gates at their registers and the route margin at the middle gap's mouths, tried at global route
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).

@@ -37,13 +37,20 @@ main; `signoff/rsc_top_eco.limits.toml` stays, as the locked limits of the
 block's next metal-only change. The whole layout was built again, with the
 flow now extracting with the technology LEF's via resistance.
 
-From a clean clone of commit c2bb327 with an empty `build/`,
-`make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS**
-with the power goal met, and every script of the project passed (run r28,
-[runs/r28](runs/r28_release_1_2.rst)). Commit 19d4029 (tag `v1.2`), which adds r28's recorded figures and changes no design, constraint or layout file, then passed under sign-off's release bars from a clean clone with the locked files compared, every recorded figure equal to r28's and the same final DEF (sha256 d8dada77), in 25 min 46 s (run r29, [runs/r29](runs/r29_release_bars.rst)). The commits after it change documents and records only. CI (`make ci`) passes
-from a clean clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending` holds
-two rows of the project's own, which fail no check of sign-off: the four
-clock gates that stand far from their registers, and the bench's time over
+From a clean clone of commit c2bb327 with an empty `build/`, `make signoff
+THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS** with the power
+goal met, and every script of the project passed (run r28,
+[runs/r28](runs/r28_release_1_2.rst)). Commit 19d4029 (tag `v1.2`), which
+adds r28's recorded figures and changes no design, constraint or layout
+file, then passed under sign-off's release bars from a clean clone with the
+locked files compared, every recorded figure equal to r28's and the same
+final DEF (sha256 d8dada77), in 25 min 46 s (run r29,
+[runs/r29](runs/r29_release_bars.rst)). The commits after it change
+documents, records and the project's report scripts; the final DEF rebuilt
+after them is still d8dada77. CI (`make ci`) passes from a clean clone with
+an empty home folder (commit 0a4470e, 554 s). `signoff/pending` holds two
+rows of the project's own, which fail no check of sign-off: the four clock
+gates that stand far from their registers, and the bench's time over
 sign-off's 40 s guidance in the release run. The weaknesses that remain are
 listed at the end.
 
@@ -197,14 +204,23 @@ the plan of 43,900 in the specification's size table.
 
 ## Open items and weaknesses
 
-* **Route margin.** Release 1.2's gate trees add about 990 clock buffers
-  and its scan paths between gated branches about 1,200 hold cells, which
-  crowd the mouths of the middle gap. The global route before detailed
-  routing ends with no overflow at a target density of 0.41, and ended 5 to
-  30 tracks over at 0.38, 0.40, 0.42 and 0.43 ([runs/r26](runs/r26_power_recovery.rst)).
-  The route has no margin there, so a small change of the netlist can need
-  the density set again. Stitching each chain along one gated branch before
-  the next would take most of the hold cells away; it was not tried.
+* **Route margin.** The ends of the south mouth of the middle gap, where the
+  memory test's buses to all eight SRAMs and the pixel input's write data
+  turn along the south strip's pin edge, route with less than 2% of their
+  capacity spare: release 1.2's clock-tree database overflows there with
+  every cut 2% deeper, and each of six changes of the layout in run r30,
+  none of which changes the synthesized netlist, ended 1 to 4 tracks over
+  ([runs/r30](runs/r30_gate_placement.rst)). A wider mouth moved the
+  overflow to its new ends. The global route passes at the taken density of
+  0.41 (0.38, 0.40, 0.42 and 0.43 ended 5 to 30 tracks over,
+  [runs/r26](runs/r26_power_recovery.rst)), so a small change of the netlist
+  can need the density or the mouths set again. Fewer wires along the
+  strip's edge would give room: a register stage of the memory test's buses
+  for each half of a strip, or tie cells shared by neighbouring SRAM pins in
+  place of the placement's 1,335 single ones. Neither was tried. The ECO
+  stage's hold margin of 0.10 ns adds 1,297 hold buffers for 24 endpoints
+  that miss hold; the block holds 2,245 hold cells, 1,171 of them on scan
+  data inputs, which draw 55 uW.
 * **Margins.** Setup slack fell from 1.064 ns (release 1.1) to 0.243 ns. The
   worst path runs from the memory test's `mbist_sel[2]` port into
   `u_line_buffer.mbist_capture[4]` through a repair buffer with a 0.15 pF
@@ -212,13 +228,19 @@ the plan of 43,900 in the specification's size table.
   The mean insertion delay at the registers rose to 2.055 ns for `core_clk`
   and 1.128 ns for `gyro_clk` at the slow corner, because the gates and their
   trees sit in every gated branch; the skew fell to 0.222 ns.
-* **Clock gate placement.** Most gates stand close to the registers that
-  they clock (median 56 um from their centroid on run r28's layout), but the gates of register-file entries 1 and 8 and of
-  the two configuration banks stand 400 to 500 um from theirs, where the
-  placer pulled them toward the logic of their enables, so their trees
-  start there. Putting each gate at its sinks' centroid before the tree was
-  tried: the global route then ended 1 track over capacity, before and
-  after the repairs, so it was not taken.
+* **Clock gate placement.** Most gates stand where their trees start best:
+  the median gate's mean distance to its clock pins is 9.5 um over the least
+  that any point has (`make gate-placement` on run r28's layout). The gates
+  of register-file entries 1 and 8 and of the two configuration banks stand
+  108 to 196 um over it, toward the logic of their enables, so their trees
+  start there. Their gated trees switch only when the registers load and
+  draw 0.60 uW together in sign-off's power table, and their branches meet
+  every timing check. Putting the gates at their pins' median point before
+  the timing placement, alone or with a lower hold margin or thinner logic
+  beside the gap's mouths, ended 1 to 4 tracks over capacity at the global
+  route ([runs/r30](runs/r30_gate_placement.rst)), as did an earlier trial
+  at the registers' centroid before the tree, so release 1.2 keeps its
+  layout.
 * **Held SRAM words.** No bench run needs a held address again after a write
   to it, so the probe of the bench runs cannot see a dropped write clear;
   the held-word proof covers it. The proof takes the window rule (no write
