@@ -273,6 +273,16 @@ it ran. Area is the placed standard cells without fill.
      - not run
      - not recorded
 
+   * - r31
+     - f605ec4
+     - the commits after release 1.2 under the release bars, from a clean clone, SIGNOFF PASS, record 17 of 17
+     - 0.243
+     - 0
+     - 0.138
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
+
 Records
 -------
 
@@ -306,6 +316,7 @@ Records
 * `r28 <r28_release_1_2.rst>`_: sign-off of release 1.2
 * `r29 <r29_release_bars.rst>`_: release 1.2 under the release bars
 * `r30 <r30_gate_placement.rst>`_: the clock gates at their registers and the route margin at the middle gap's mouths, tried at global route
+* `r31 <r31_release_bars.rst>`_: the commits after release 1.2 under the release bars
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).
