@@ -96,20 +96,41 @@ rtl-lint: $(LINT_CELLS)
 # from this simulator too.
 bench: $(BENCH_DIR)/bench.pass
 
+# Run the bench once for each line of plusargs: $(call bench_runs,LIST_COMMAND)
+define bench_runs
+rm -f $@
+$(1) | \
+while read -r plusargs; do \
+    log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
+    echo "bench: $$plusargs"; \
+    start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
+    $(SIM_RUN) $(SIM_MODELS) $$start $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
+        { tail -20 $$log; exit 1; }; \
+    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench: $$plusargs failed"; exit 1; }; \
+done
+touch $@
+endef
+
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
 $(BENCH_DIR)/bench.pass: $(BENCH_DIR)/bench.pass.sha256
-	rm -f $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
-	while read -r plusargs; do \
-	    log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
-	    echo "bench: $$plusargs"; \
-	    start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
-	    $(SIM_RUN) $(SIM_MODELS) $$start $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
-	        { tail -20 $$log; exit 1; }; \
-	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench: $$plusargs failed"; exit 1; }; \
-	done
-	touch $@
+	$(call bench_runs,$(BENCH_RUNS))
 
 $(BENCH_DIR)/bench.pass.sha256: design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
+	$(content_stamp)
+
+# Runs of the extra bench that signoff/rsc_top.toml adds to design.json's,
+# on the same bench top and files
+EXTRA_BENCH_DIR := $(BUILD)/extra-bench
+EXTRA_RUNS = python3 -c 'import tomllib; runs = tomllib.load(open("signoff/$(TOP).toml", "rb"))["extra_bench"]; \
+                         print("\n".join(line for run in runs for line in run["plusargs"]))'
+.PHONY: extra-bench
+extra-bench: $(EXTRA_BENCH_DIR)/bench.pass
+
+$(EXTRA_BENCH_DIR)/bench.pass: $(EXTRA_BENCH_DIR)/bench.pass.sha256
+	$(call bench_runs,$(EXTRA_RUNS))
+
+$(EXTRA_BENCH_DIR)/bench.pass.sha256: signoff/$(TOP).toml $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
 	$(content_stamp)
 
 # Synthesis

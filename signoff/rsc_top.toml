@@ -109,12 +109,13 @@ workload = "test=workload"
 figure = "power_mw"
 max = 53.9
 
-# Runs of the gyro lag cases, checked against the model; the main bench
-# has its twelve runs
+# Runs of the gyro lag cases, and frames that take a period of over 2^16
+# gyro ticks, checked against the model; the main bench has its twelve runs
 [[extra_bench]]
 top = "rsc_tb"
 files = ["tb/rsc_tb.sv"]
-plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap"]
+plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
+            "+test=config_change +case=frame_period_long"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]
@@ -153,6 +154,13 @@ says = "failed"
 patch = "tests/faults/lag_clear_when_over.patch"
 command = "make lag-probe"
 says = "failed"
+
+# Bit 16 of the frame period lost, a survivor of the main bench's mutant
+# draw, which the extra bench's run of a longer period catches
+[[fault]]
+patch = "tests/faults/frame_period_bit16.patch"
+command = "make extra-bench"
+says = "BENCH FAIL"
 
 # A dropped write clear of the read control, refused by the held-word proof
 [[fault]]

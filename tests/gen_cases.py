@@ -1129,6 +1129,28 @@ LAG_CASES = [case_gyro_lag_still, case_gyro_lag_slow, case_gyro_lag_gap]
 CASES += LAG_CASES
 
 
+# A frame period of over 2^16 gyro ticks
+# The bench's own cases chain frames without a packet at periods below
+# 2^16 only. This case is run as an extra bench, under the stream test of
+# config_change, since the bench names its tests.
+
+def case_frame_period_long():
+    case = Case("frame_period_long", 31)
+    config = frame_config(128, 32, 900, 300, focal=0x1400, inv_focal=0x3333,
+                          period=0x1A4C0)
+    case.config(config)
+    for _ in range(3):
+        case.frame(config, noise_image(case.rng, 128, 32))
+        last_start = config.frame_start
+        config = config.next_frame()
+    case.gyro = walk(case.rng, last_start + 36 * 300 + 2000, 3000, 600,
+                     list(range(256, 1025, 64)))
+    return case
+
+
+CASES += [case_frame_period_long]
+
+
 def generate_lag(case, directory):
     """Write a lag case: the usual files, gates.hex and lag.hex.
 
