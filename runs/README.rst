@@ -283,6 +283,16 @@ it ran. Area is the placed standard cells without fill.
      - 0 router, 0 sign-off
      - 0.863
 
+   * - r32
+     - 46492c3 with the new case
+     - a bench case for the frame period's upper bits; sign-off's bench, faults, mutants and coverage groups
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 Records
 -------
 
@@ -317,6 +327,7 @@ Records
 * `r29 <r29_release_bars.rst>`_: release 1.2 under the release bars
 * `r30 <r30_gate_placement.rst>`_: the clock gates at their registers and the route margin at the middle gap's mouths, tried at global route
 * `r31 <r31_release_bars.rst>`_: the commits after release 1.2 under the release bars
+* `r32 <r32_frame_period_case.rst>`_: a bench case for the frame period's upper bits, which catches a survivor of the mutant draw
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).

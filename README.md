@@ -140,6 +140,7 @@ layout, simulation and equivalence tools are named in
 |---|---|
 | `make ci` | the test command that CI runs: sign-off's lock, design, bench, coverage and mutants; synthesis, floorplan, scan and global placement with their checks; equivalence of that netlist with the RTL; the early sign-off of every mode; the floorplan and scan check |
 | `make bench` | the testbench's twelve runs in the simulator, and the gyro restart, fallback, register-file, lag and held-word probes |
+| `make extra-bench` | the runs that sign-off's configuration adds to the twelve as an extra bench: the three lag cases and `frame_period_long` |
 | `make` | synthesis, every layout stage to the final GDS, the hand-off views, and the equivalence check of the placed netlist |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml` and the project's own checks (`make signoff-scripts`); `SIGNOFF_ARGS` passes options such as `--record` or `--release` |
@@ -258,16 +259,24 @@ the plan of 43,900 in the specification's size table.
   are paired with release 1.1's names through a rename
   (`tools/packed_names.py`).
 * **Mutants.** The draw catches 26 of 30 (the bar is 26) and 15 of 20
-  control mutants (bar 14). Five survivors lie in the new logic: three of
-  the read control and two of the needed banks change only the SRAM's
-  reads, and one lets the pending bank load a packet at a start of frame
-  without its commit. Each stands as a fault of the sign-off configuration
-  that the held-word probe or the gate proof refuses. Two survivors of old
-  logic remain untested: bit 16 of the frame period stuck at 0, and bit 10
-  of `cx`'s reset value, which every start of frame reloads from a register
-  with the same reset value; the write enable of bank 2 that can only
-  rewrite the word it already holds (`line_buffer.sv:39`) stays argued
-  unreachable.
+  control mutants (bar 14) on the design's own bench, which is what binds at
+  a release. Five survivors lie in the new logic: three of the read control
+  and two of the needed banks change only the SRAM's reads, and one lets the
+  pending bank load a packet at a start of frame without its commit. Each
+  stands as a fault of the sign-off configuration that the held-word probe
+  or the gate proof refuses. Two survivors of the draw are caught by the
+  extra bench, which counts outside the release bars. The inverted
+  `!wait_over` of the lag wait's clear is caught by the lag runs, and stands
+  as a fault since release 1.1. Bit 16 of the frame period stuck at 0
+  survives the locked bench, whose chained frames take periods below 2^16
+  gyro ticks, and the extra bench's case `frame_period_long` (three frames
+  at a period of 0x1A4C0 ticks) catches it; it stands as a fault too. With
+  the extra bench the draw catches 28 of 30
+  ([runs/r32](runs/r32_frame_period_case.rst)). Two survivors of old logic
+  remain: bit 10 of `cx`'s reset value, which every start of frame reloads
+  from a register with the same reset value, and the write enable of bank 2
+  that can only rewrite the word it already holds (`line_buffer.sv:39`);
+  both stay argued unreachable.
 * **Gyro streams outside the sender's limits.** Not run: a long output stall
   with the gyro ahead (DR-35), a stop inside a lag wait (DR-36), a lagging
   stream's return to normal timing (DR-37) and a row's wait broken by more
