@@ -197,7 +197,7 @@ beats of delta 65,535.
      - A stream whose beats keep coming but whose time lags the rows holds the input without bound: a ``frame_period`` that drifts between separate crystals, samples dropped while the FIFO is full between frames, a stop longer than 65,535 time units, or beats of delta 0.
      - medium
      - Fixed in release 1.1, which falls back after the gyro timeout in a lag wait, where only the first beat clears the count (see `Release 1.1 rule`_). Release 1.0.1 states rules for the sender (gyro time follows real time across backpressure, gaps are sent as beats of at most 65,535 units, and a packet comes with every frame where the clocks are separate) and bounds no such wait.
-     - release 1.1 bench runs ``gyro_lag_still`` (time stands still, delta-0 beats), ``gyro_lag_slow`` (sender clock 16 times slow) and ``gyro_lag_gap`` (a 100,000-unit stop sent as one beat), against the model; ``make eco-lag-probe``, which holds each lag wait to the bound
+     - release 1.1 bench runs ``gyro_lag_still`` (time stands still, delta-0 beats), ``gyro_lag_slow`` (sender clock 16 times slow) and ``gyro_lag_gap`` (a 100,000-unit stop sent as one beat), against the model; ``make lag-probe``, which holds each lag wait to the bound
    * - DR-26
      - A core reset alone drops the FIFO's beats and restarts gyro time, but the sender's count runs on, so ``frame_start`` of the next packet lies on another time base.
      - medium
@@ -232,7 +232,7 @@ beats of delta 65,535.
      - A beat that reaches the core side in the cycle in which the timeout runs out can go either way.
      - low
      - Stated in the interface as a free order; both poses are correct.
-     - release 1.1: ``make eco-beat-order`` proves the integrator's choice and reaches both meetings; run ``gyro_lag_still`` meets the flag with a held beat three times
+     - ``make beat-order`` proves the integrator's choice and reaches both meetings; run ``gyro_lag_still`` meets the flag with a held beat three times
    * - DR-33
      - A restart dropped the current beat's rotation in the RTL, while the model kept it.
      - low
@@ -277,7 +277,7 @@ lost.
      - The stopped-stream timing changed. Where the last beat is a lag wait's first beat, at ``f``, and a row retires at ``f + 16,000``, the count restarts and the fallback starts at about ``f + 32,390``, against ``f + 16,386`` in release 1.0.1. A gyro reset held through a lag wait does the same. With beats at ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait, the fallback starts at ``f + 16,386``, against ``f + 26,386``.
      - medium
      - None in the logic. A second 15-bit counter would keep the timing of release 1.0.1 at about 15 flip-flops and 30 gates, and the change keeps one counter. The specification states both cases, and the interface restates the bound of DR-29.
-     - ``make eco-probes``: the fallback probe on release 1.1 gives the cycles of release 1.0.1 (the first fallback of each stop 16,386 cycles after the last beat). A stop inside a lag wait is not run.
+     - ``make fallback-probe`` on release 1.1 gives the cycles of release 1.0.1 (the first fallback of each stop 16,386 cycles after the last beat). A stop inside a lag wait is not run.
    * - DR-37
      - Under a lasting lag, each lag wait's first beat and every beat at a row boundary started a new count of 16,384, so each group took about 164 us. The input ran at about an eighth of the sensor's rate, which a sensor without a frame buffer cannot take.
      - medium
@@ -292,7 +292,7 @@ lost.
      - The draft kept the statement of release 1.0.1 that a beat in the FIFO one cycle before the timeout runs out always wins. In a lag wait that has seen a beat, a beat still in the FIFO when the flag rises loses, after waiting up to about 16 cycles while the integrator formed a group. A lag wait's first beat loses when the integrator checks it only after the cycle in which it arrives.
      - low
      - Stated in the interface as a free order. Either pose is acceptable, since the stream has already lagged past the timeout.
-     - ``make eco-beat-order`` (both meetings reached, the choice proved); run ``gyro_lag_still`` (three beats held at the flag).
+     - ``make beat-order`` (both meetings reached, the choice proved); run ``gyro_lag_still`` (three beats held at the flag).
 
 Release 1.2 power plan
 ----------------------
