@@ -145,11 +145,13 @@ module gyro_lag_probe (
       end
 
       // Check the flag against an offered beat
+      // After a lag fallback the flag wins until a beat covers a group
+      // again, also between lag waits.
       collision = pose_fallback && beat_valid && integrator_waits;
-      if (collision && lag_beat_seen) begin
+      if (collision && (lag_beat_seen || after_lag)) begin
         held_collisions++;
         if (beat_taken)
-          fail("a beat after the lag wait's first one was taken against the fallback flag");
+          fail("a beat after the lag wait's first one, or after a lag fallback, was taken against the fallback flag");
         expect_compute = 1'b1;
       end else if (collision) begin
         taken_collisions++;
