@@ -115,7 +115,8 @@ max = 53.9
 top = "rsc_tb"
 files = ["tb/rsc_tb.sv"]
 plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
-            "+test=config_change +case=frame_period_long"]
+            "+test=config_change +case=frame_period_long",
+            "+test=gyro_lag_slow +case=gyro_lag_return"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]

@@ -968,8 +968,15 @@ def input_reach(case, frame, group):
     offset, config = case.frame_starts[frame]
     row = next(v for v in range(config.height)
                if needed_group(config, v, case.entries) >= group)
-    low = max(0, row - (case.entries - 2))
-    return min(len(case.beats), offset + (low + 32) * config.width)
+    reach = max(0, row - (case.entries - 2)) + 32
+
+    # Carry the line-buffer window into the frames that follow
+    index = frame
+    while reach >= config.height and index + 1 < len(case.frame_starts):
+        reach -= config.height + config.height % 2
+        index += 1
+        offset, config = case.frame_starts[index]
+    return min(len(case.beats), offset + reach * config.width)
 
 
 def classify_lag(case, frame, first_group):
@@ -1149,6 +1156,146 @@ def case_frame_period_long():
 
 
 CASES += [case_frame_period_long]
+
+
+# Lag cases of the review items
+# Each runs under the bench's test gyro_lag_slow, which times the lag runs,
+# with its own case folder.
+
+LAG_CATCH_ROW = 14
+
+
+def lag_chain(case, blank_time, frames):
+    """Frames of the lag runs with packets; the second starts blank_time late."""
+    lens = dict(focal=0x0E00, inv_focal=0x4925)
+    start = 384
+    configs = []
+    for index in range(frames):
+        configs.append(frame_config(LAG_WIDTH, LAG_HEIGHT, start, LAG_WIDTH, **lens))
+        start += LAG_HEIGHT * LAG_WIDTH + (blank_time if index == 0 else 0)
+    for config in configs:
+        case.config(config)
+        case.frame(config, noise_image(case.rng, LAG_WIDTH, LAG_HEIGHT))
+    return configs
+
+
+def row_input(case, frame, row):
+    offset, config = case.frame_starts[frame]
+    return offset + row * config.width
+
+
+def lone_fallbacks_show(case, frame):
+    """Groups of `frame` whose fallback alone would leave the output as it is.
+
+    Each group that takes a new beat is made to fall back instead, from the
+    beats before the one that covers it, with the case's lag fallbacks kept.
+    """
+    base = model.run(case.beats, Integrator(case.gyro), case.entries,
+                     lags=case.lags)
+    config = base[frame][0]
+    ends = beat_ends(case.gyro)
+    hidden = []
+    checked = 0
+    previous = None
+    for group in range((config.height + 1) // 2):
+        cover = next(i for i, end in enumerate(ends)
+                     if end >= group_time(config, group))
+        if cover == previous:
+            continue
+        previous = cover
+        lags = dict(case.lags)
+        lags[(frame, group)] = cover
+        trial = model.run(case.beats, Integrator(case.gyro), case.entries,
+                          lags=lags)
+        if trial[frame][1] == base[frame][1]:
+            hidden.append(group)
+        checked += 1
+    return checked, hidden
+
+
+def case_gyro_lag_return():
+    """The gyro stops between frames 0 and 1 for 100,000 units of true time
+    and sends the gap as one beat clamped to 65,535, so that every group of
+    frame 1 falls back under the bound, as in gyro_lag_gap. At row 14 of
+    frame 2 the sender sends the missing time as one beat and is on time
+    from then on. That beat reaches the integrator after frame 1's last
+    group and before frame 2's first row waits, so lag_beat_seen clears at
+    frame 2's first group, and no pose of frame 2 falls back."""
+    case = Case("gyro_lag_return", 32)
+    gap = 100000
+    first, second, third = lag_chain(case, gap, 3)
+    steady = (1500, 2200, -2600)
+    wander = alternating(case.rng, first.frame_start + 30 * LAG_WIDTH, 3000, 300,
+                         [256])
+    case.gyro = wander + [(*steady, 256)] * 8
+    true_ends = beat_ends(case.gyro)
+    case.gyro.append((*steady, 65535))
+    true_ends.append(true_ends[-1] + gap)
+
+    # Lagging beats every half row until the catch-up beat
+    catch_time = third.frame_start + LAG_CATCH_ROW * LAG_WIDTH
+    while true_ends[-1] + 64 < catch_time:
+        case.gyro.append((*steady, 64))
+        true_ends.append(true_ends[-1] + 64)
+    catch = len(case.gyro)
+    case.gyro.append((-1800, 900, 2400, catch_time - stream_time(case.gyro)))
+    true_ends.append(catch_time)
+    if stream_time(case.gyro) != catch_time or case.gyro[-1][3] > 65535:
+        raise SystemExit(f"{case.name}: catch-up beat does not end at {catch_time}")
+    case.gyro += alternating(case.rng, third.frame_start + 40 * LAG_WIDTH
+                             - catch_time, 3000, 300, [256])
+    true_ends = true_ends[:-1] + [catch_time + end for end in
+                                  [0] + beat_ends(case.gyro[catch + 1:])]
+    case.gates = [(true_gate(case, end), 0, 0) for end in true_ends]
+
+    # Frame 1 falls back, and the catch-up beat covers its last group only
+    # after the input's reach for it
+    lags = classify_lag(case, 1, 0)
+    if sorted(lags) != list(range(LAG_HEIGHT // 2)):
+        raise SystemExit(f"{case.name}: groups {sorted(lags)} of frame 1 fall back")
+    check_lag_outcome(case, 1, lags)
+    case.lags = {(1, group): bounds[0] for group, bounds in lags.items()}
+    last_reach = input_reach(case, 1, LAG_HEIGHT // 2 - 1)
+    through = sum(1 for gate, _, _ in case.gates if gate <= last_reach)
+    if catch < through + LAG_MARGIN_BEATS or \
+            case.gates[catch][0] - last_reach < 2 * LAG_WIDTH:
+        raise SystemExit(f"{case.name}: catch-up beat {catch} too close to the "
+                         f"input's reach for frame 1's last group")
+
+    # The catch-up beat arrives well before frame 2's first row waits, which
+    # is once frame 1's last row has begun and the input may reach row
+    # H - ENTRIES of frame 2
+    first_wait = row_input(case, 2, LAG_HEIGHT - case.entries)
+    if first_wait - case.gates[catch][0] < 4 * LAG_WIDTH:
+        raise SystemExit(f"{case.name}: catch-up beat offered only "
+                         f"{first_wait - case.gates[catch][0]} input beats "
+                         "before frame 2 waits")
+    if classify_lag(case, 2, 0):
+        raise SystemExit(f"{case.name}: a group of frame 2 falls back")
+
+    # A fallback in frame 2 would show, and so would the lag of frame 1
+    checked, hidden = lone_fallbacks_show(case, 2)
+    if hidden:
+        raise SystemExit(f"{case.name}: a fallback of group {hidden} of frame 2 "
+                         "would not show")
+    results = model.run(case.beats, Integrator(case.gyro), case.entries,
+                        lags=case.lags)
+    within = model.run(case.beats, Integrator(case.gyro), case.entries)
+    if results[1][1] == within[1][1]:
+        raise SystemExit(f"{case.name}: the lag fallbacks do not show in the output")
+    case.timing = dict(width=LAG_WIDTH)
+    case.collisions = (0, 0)
+    print(f"{case.name}: groups {sorted(lags)} of frame 1 fall back, catch-up "
+          f"beat {catch} offered at input beat {case.gates[catch][0]} "
+          f"({case.gates[catch][0] - last_reach} past frame 1's last reach, "
+          f"{first_wait - case.gates[catch][0]} before frame 2 waits), "
+          f"{checked} groups of frame 2 take a new beat and would show a "
+          f"fallback, {len(case.gyro)} gyro beats")
+    return case
+
+
+LAG_CASES += [case_gyro_lag_return]
+CASES += [case_gyro_lag_return]
 
 
 def generate_lag(case, directory):
