@@ -54,16 +54,19 @@ signoff-scripts: xcheck scan-shift
 # simulation of its own. Progress lines start with LABEL and pass on while
 # the run goes; a probe's summary may follow the bench's last line, which
 # must still be BENCH PASS. SUMMARY must match a line of the log, and PASS,
-# where given, a whole line.
+# where given, a whole line. A run is a test of the bench, or TEST:CASE for a
+# case folder of its own under that test.
 #   $(call probe_runs,NAME,LABEL,PROBE,RTL,RUNS,SUMMARY,PASS)
 define probe_runs
 	mkdir -p $(@D)
 	rm -f $@
 	@for run in $(5); do \
-	    log=$(@D)/$$run.log; \
+	    log=$(@D)/$${run#*:}.log; \
+	    plusargs="+test=$$run"; \
+	    case $$run in *:*) plusargs="+test=$${run%%:*} +case=$${run#*:}";; esac; \
 	    echo "$(1): $$run"; \
 	    $(SIM_RUN) $(SIM_MODELS) $(4) $(BENCH_FILES) $(3) --top $(BENCH_TOP) \
-	        +test=$$run +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^$(2): ' || true; } || \
+	        $$plusargs +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^$(2): ' || true; } || \
 	        { grep -m 20 -E 'ERROR' $$log; echo "$(1): $$run failed"; exit 1; }; \
 	    grep -v '^$(2): ' $$log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "$(1): $$run failed"; exit 1; }; \
 	    grep -q '$(6)' $$log || { echo "$(1): $$run gave no summary"; exit 1; }; \
@@ -71,7 +74,8 @@ define probe_runs
 	done
 	touch $@
 endef
-probe_inputs = design.json $(1) $(BENCH_FILES) $(2) $(foreach run,$(3),$(wildcard tests/cases/$(run)/*))
+probe_inputs = design.json $(1) $(BENCH_FILES) $(2) \
+               $(foreach run,$(3),$(wildcard tests/cases/$(lastword $(subst :, ,$(run)))/*))
 
 # Gyro restarts counted inside the integrator
 # RESTART_RTL, like the other probes' RTL variables, can name a changed copy
@@ -123,7 +127,7 @@ $(REGFILE_DIR)/probe.pass: $(call probe_inputs,$(REGFILE_RTL),tb/pose_file_read_
 LAG_DIR   ?= $(BUILD)/lag-probe
 LAG_RTL   ?= $(RTL_FILES)
 LAG_PROBE ?= tb/gyro_lag_probe.sv
-LAG_RUNS   = gyro_lag_still gyro_lag_slow gyro_lag_gap
+LAG_RUNS   = gyro_lag_still gyro_lag_slow gyro_lag_gap gyro_lag_slow:gyro_lag_return
 
 .PHONY: lag-probe
 lag-probe: $(LAG_DIR)/probe.pass
@@ -141,7 +145,7 @@ HELD_DIR   ?= $(BUILD)/held-word-probe
 HELD_RTL   ?= $(RTL_FILES)
 HELD_PROBE ?= tb/held_word_probe.sv
 HELD_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
-              printf '+test=%s\n' $(LAG_RUNS)
+              printf '%s\n' $(LAG_RUNS) | sed -E 's/^([^:]*):(.*)$$/+test=\1 +case=\2/; t; s/^/+test=/'
 
 .PHONY: held-word-probe
 held-word-probe: $(HELD_DIR)/probe.pass
