@@ -116,7 +116,8 @@ top = "rsc_tb"
 files = ["tb/rsc_tb.sv"]
 plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
             "+test=config_change +case=frame_period_long",
-            "+test=gyro_lag_slow +case=gyro_lag_return"]
+            "+test=gyro_lag_slow +case=gyro_lag_return",
+            "+test=gyro_lag_slow +case=gyro_lag_stop"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]

@@ -1298,6 +1298,36 @@ LAG_CASES += [case_gyro_lag_return]
 CASES += [case_gyro_lag_return]
 
 
+def case_gyro_lag_stop():
+    """The sender's time stops at group 13 of frame 1, as in gyro_lag_still,
+    but it sends only three beats of delta 0, 2,000, 7,000 and 12,000 cycles
+    after the input's last beat, and then stops. Row 15 waits for group 13
+    with the input between frames from its last beat on, so the three beats
+    come in one lag wait. Only the first clears the count, and group 13
+    falls back 16,386 cycles after it, where a count cleared by every beat
+    would give 16,386 cycles after the third."""
+    case = Case("gyro_lag_stop", 33)
+    _, second = lag_frames(case)
+    still_from = group_time(second, 13) - 128
+    steady = (-2200, 1700, 1100)
+    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
+    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
+    if stream_time(case.gyro) != still_from:
+        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    case.gates = [(on_time_gate(case, end), 0, 0) for end in beat_ends(case.gyro)]
+    for delay in (2000, 5000, 5000):
+        case.gyro.append((*steady, 0))
+        case.gates.append((len(case.beats), delay, 0))
+    honest = case.gyro[:-3] + alternating(case.rng, 8192, 3000, 300, [256])
+    finish_lag_case(case, 0, honest)
+    case.collisions = (0, 0)
+    return case
+
+
+LAG_CASES += [case_gyro_lag_stop]
+CASES += [case_gyro_lag_stop]
+
+
 def generate_lag(case, directory):
     """Write a lag case: the usual files, gates.hex and lag.hex.
 
