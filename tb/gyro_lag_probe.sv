@@ -7,6 +7,7 @@ module gyro_lag_probe (
   input logic beat_taken,
   input logic pose_fallback,
   input logic row_waits,
+  input logic row_served,
   input logic input_ready,
   input logic input_in_frame,
   input logic pose_write,
@@ -27,6 +28,7 @@ module gyro_lag_probe (
   int  expected_groups = -1;
   int  expected_held = 0;
   int  expected_taken = 0;
+  int  expected_row_lag_waits = 0;
   string case_name;
 
   int  cycle = 0;
@@ -92,6 +94,8 @@ module gyro_lag_probe (
       expected_groups = lag_word[0];
       expected_held = lag_word[1];
       expected_taken = lag_word[2];
+      if (lag_word[3] !== '1)
+        expected_row_lag_waits = lag_word[3];
     end
     $display("lag probe: case %s, %0d lag fallbacks expected, bound %0d + %0d cycles",
              case_name, expected_groups, LagBound, FormingCycles);
@@ -206,11 +210,13 @@ module gyro_lag_probe (
       lag_beat_seen = lag_now && (lag_beat_seen || beat_valid);
 
       // Follow the wait of the next row
+      // The wait ends once its poses are ready. At a start of frame the row's
+      // information is reloaded for a few cycles, which does not end it.
       if (row_waits && !in_row_wait) begin
         in_row_wait = 1'b1;
         row_wait_start = cycle;
         row_lag_waits = lag_now ? 1 : 0;
-      end else if (!row_waits && in_row_wait) begin
+      end else if (row_served && in_row_wait) begin
         in_row_wait = 1'b0;
         if (row_lag_waits > most_lag_waits)
           most_lag_waits = row_lag_waits;
@@ -244,6 +250,11 @@ module gyro_lag_probe (
       $display("lag probe: %0d beats met the flag after a lag wait's first beat, expected at least %0d",
                held_collisions, expected_held);
     end
+    if (most_lag_waits < expected_row_lag_waits) begin
+      errors++;
+      $display("lag probe: at most %0d lag waits in one row's wait, expected at least %0d",
+               most_lag_waits, expected_row_lag_waits);
+    end
     if (taken_collisions < expected_taken) begin
       errors++;
       $display("lag probe: %0d beats met the flag and won, expected at least %0d",
@@ -270,6 +281,7 @@ bind rsc_top gyro_lag_probe u_lag_probe (
   .beat_taken          (u_gyro_fifo.beat_valid && u_gyro_fifo.beat_ready),
   .pose_fallback       (u_frame_control.pose_fallback),
   .row_waits           (u_frame_control.info_ready && !u_frame_control.poses_ready),
+  .row_served          (u_frame_control.info_ready && u_frame_control.poses_ready),
   .input_ready         (pixel_in_tready),
   .input_in_frame      (u_pixel_input.in_frame),
   .pose_write          (u_frame_control.pose_write),
