@@ -117,7 +117,8 @@ files = ["tb/rsc_tb.sv"]
 plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
             "+test=config_change +case=frame_period_long",
             "+test=gyro_lag_slow +case=gyro_lag_return",
-            "+test=gyro_lag_slow +case=gyro_lag_stop"]
+            "+test=gyro_lag_slow +case=gyro_lag_stop",
+            "+test=gyro_lag_slow +case=gyro_lag_breaks"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]

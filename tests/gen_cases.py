@@ -1328,6 +1328,71 @@ LAG_CASES += [case_gyro_lag_stop]
 CASES += [case_gyro_lag_stop]
 
 
+def case_gyro_lag_breaks():
+    """Three frames, with the beat that covers group 8 of frame 1 held back
+    until the input reaches row 30 of frame 1, so that the line buffers fill
+    and the input waits at the end of frame 1 while rows 5 to 10 leave. The
+    sender's time then stands still from group 11 on, as in gyro_lag_still.
+    Row 11 waits for group 11 in a lag wait between frames, which sees the
+    FIFO's beat at once. The retirement of row 10 lets the input take the
+    start of frame 2 and a row, which breaks the lag wait, and the input
+    then waits inside frame 2 in a second lag wait of the same row's wait.
+    Every later group of frames 1 and 2 falls back at once."""
+    case = Case("gyro_lag_breaks", 34)
+    _, second, third = lag_chain(case, 0, 3)
+    still_from = group_time(second, 11) - 128
+    steady = (2100, 1300, -1900)
+    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
+    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
+    if stream_time(case.gyro) != still_from:
+        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    ends = beat_ends(case.gyro)
+    case.gates = [(on_time_gate(case, end), 0, 0) for end in ends]
+
+    # Hold back the beat that covers group 8 until frame 1 is nearly in
+    late = next(i for i, end in enumerate(ends) if end >= group_time(second, 8))
+    held_to = row_input(case, 1, LAG_HEIGHT - 2)
+    case.gates[late] = (held_to, 0, 0)
+    case.gyro.append((*steady, 0))
+    case.gates.append((on_time_gate(case, still_from + 256), 0, 1))
+
+    lags = {}
+    for frame in (1, 2):
+        found = classify_lag(case, frame, 0)
+        check_lag_outcome(case, frame, found)
+        lags.update({(frame, group): bounds[0] for group, bounds in found.items()})
+    case.lags = lags
+    if sorted(group for frame, group in lags if frame == 1) != list(range(11, 16)):
+        raise SystemExit(f"{case.name}: groups {sorted(lags)} fall back")
+    honest = case.gyro[:-1] + alternating(case.rng, 8192, 3000, 300, [256])
+    results = model.run(case.beats, Integrator(case.gyro), case.entries,
+                        lags=case.lags)
+    within = model.run(case.beats, Integrator(honest), case.entries)
+    if results[1][1] == within[1][1]:
+        raise SystemExit(f"{case.name}: the lag fallbacks do not show in the output")
+
+    # The input waits at frame 2's start when row 11 begins to wait, and may
+    # take it once rows 9 and 10 have left
+    row = 11
+    limit = running_row(case, 1, max(0, row - 2 - (case.entries - 2))) + 32
+    after = running_row(case, 1, row - (case.entries - 2)) + 32
+    start = running_row(case, 2, 0)
+    if not (needed_group(second, row, case.entries) == 11
+            and needed_group(second, row - 1, case.entries) < 11
+            and limit == start < after):
+        raise SystemExit(f"{case.name}: row {row}'s wait is not broken by frame 2's start")
+    case.row_lag_waits = 2
+    case.timing = dict(width=LAG_WIDTH)
+    case.collisions = (0, 0)
+    print(f"{case.name}: beat {late} held back to input beat {held_to}, "
+          f"{len(lags)} groups of frames 1 and 2 fall back, {len(case.gyro)} gyro beats")
+    return case
+
+
+LAG_CASES += [case_gyro_lag_breaks]
+CASES += [case_gyro_lag_breaks]
+
+
 def generate_lag(case, directory):
     """Write a lag case: the usual files, gates.hex and lag.hex.
 
@@ -1336,7 +1401,8 @@ def generate_lag(case, directory):
     the sender repeat the beat for as long as the next one is not due.
     lag.hex holds the groups that fall back under the bound, then the
     fewest fallbacks that must meet an offered beat and wait, and the
-    fewest that must meet one and lose to it.
+    fewest that must meet one and lose to it. A case that breaks a row's
+    wait adds the fewest lag waits that one row's wait must hold.
     """
     stats = Counter()
     integrator = Integrator(case.gyro)
@@ -1357,8 +1423,11 @@ def generate_lag(case, directory):
               case.entries)
     write_hex(os.path.join(directory, "timing.hex"), 8,
               timing_words(case, len(expected)), case.entries)
+    row_lag_waits = getattr(case, "row_lag_waits", None)
     write_hex(os.path.join(directory, "lag.hex"), 8,
-              [len(case.lags), *case.collisions], case.entries)
+              [len(case.lags), *case.collisions]
+              + ([] if row_lag_waits is None else [row_lag_waits]),
+              case.entries)
     print(f"{case.name}: {len(case.beats)} input beats, {len(results)} frames, "
           f"{len(expected)} output beats, {len(case.gyro)} gyro beats, "
           f"{integrator.lag_fallbacks} lag fallbacks")
