@@ -127,7 +127,7 @@ $(REGFILE_DIR)/probe.pass: $(call probe_inputs,$(REGFILE_RTL),tb/pose_file_read_
 LAG_DIR   ?= $(BUILD)/lag-probe
 LAG_RTL   ?= $(RTL_FILES)
 LAG_PROBE ?= tb/gyro_lag_probe.sv
-LAG_RUNS   = gyro_lag_still gyro_lag_slow gyro_lag_gap gyro_lag_slow:gyro_lag_return gyro_lag_slow:gyro_lag_stop
+LAG_RUNS   = gyro_lag_still gyro_lag_slow gyro_lag_gap gyro_lag_slow:gyro_lag_return gyro_lag_slow:gyro_lag_stop gyro_lag_slow:gyro_lag_breaks
 
 .PHONY: lag-probe
 lag-probe: $(LAG_DIR)/probe.pass
