@@ -158,6 +158,20 @@ patch = "tests/faults/lag_clear_when_over.patch"
 command = "make lag-probe"
 says = "failed"
 
+# A lag note that outlives the lag: poses of the frame after a lagging
+# stream catches up fall back, which gyro_lag_return shows
+[[fault]]
+patch = "tests/faults/lag_seen_never_clears.patch"
+command = "make lag-probe"
+says = "failed"
+
+# A held input inside a frame taken for no lag wait: the beats of a stream
+# that stands still clear the count for good in gyro_lag_breaks
+[[fault]]
+patch = "tests/faults/lag_held_input_dropped.patch"
+command = "make lag-probe"
+says = "failed"
+
 # Bit 16 of the frame period lost, a survivor of the main bench's mutant
 # draw, which the extra bench's run of a longer period catches
 [[fault]]
