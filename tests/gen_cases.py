@@ -1339,7 +1339,7 @@ def case_gyro_lag_breaks():
     then waits inside frame 2 in a second lag wait of the same row's wait.
     Every later group of frames 1 and 2 falls back at once."""
     case = Case("gyro_lag_breaks", 34)
-    _, second, third = lag_chain(case, 0, 3)
+    _, second, _ = lag_chain(case, 0, 3)
     still_from = group_time(second, 11) - 128
     steady = (2100, 1300, -1900)
     wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
