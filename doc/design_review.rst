@@ -272,22 +272,22 @@ lost.
      - A sender within the rules, even one running ahead, fell back during a long output stall. At ENTRIES = 12 and W = 1024, with beats on time at 50 kHz and the FIFO full, ``pixel_out_tready`` held low for about 200 us let the input fill to its limit. The lag wait began with a beat in the FIFO, after which the full FIFO no longer cleared the count. For an odd next row with two rows in flight, the last pose that the row needs is the first group that the integrator may not write, so it fell back once row ``v - 2`` retired, while covering beats sat in the FIFO.
      - high
      - Fixed. A lag wait also needs the integrator to be allowed to write its current group. Such a group starts at least two rows before the row that the input would write next, so its first row has been read.
-     - not run: no release 1.1 run stalls the output for 200 us with the gyro ahead. Run ``random_handshake``, with random output stalls, passes on release 1.1 with no fallback.
+     - not run: no release 1.1 run stalls the output for 200 us with the gyro ahead. Run ``random_handshake``, with random output stalls, passes on release 1.1 with no fallback. The bench ends an output hold after 15,000 cycles, short of the 16,384 that the count needs once the input has filled, so the case cannot be built on it.
    * - DR-36
      - The stopped-stream timing changed. Where the last beat is a lag wait's first beat, at ``f``, and a row retires at ``f + 16,000``, the count restarts and the fallback starts at about ``f + 32,390``, against ``f + 16,386`` in release 1.0.1. A gyro reset held through a lag wait does the same. With beats at ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait, the fallback starts at ``f + 16,386``, against ``f + 26,386``.
      - medium
      - None in the logic. A second 15-bit counter would keep the timing of release 1.0.1 at about 15 flip-flops and 30 gates, and the change keeps one counter. The specification states both cases, and the interface restates the bound of DR-29.
-     - ``make fallback-probe`` on release 1.1 gives the cycles of release 1.0.1 (the first fallback of each stop 16,386 cycles after the last beat). A stop inside a lag wait is not run.
+     - ``make fallback-probe`` on release 1.1 gives the cycles of release 1.0.1 (the first fallback of each stop 16,386 cycles after the last beat). Run ``gyro_lag_stop`` stops the stream after three beats 5,000 cycles apart in one lag wait, and the lag probe sees the first pose written 16,396 cycles after the first of them, where a count cleared by every beat takes 26,401 and fails the probe. The case in which a retirement ends the lag wait 16,000 cycles after its only beat is not run, because the lag runs keep ``pixel_out_tready`` high and feed the input without a pause.
    * - DR-37
      - Under a lasting lag, each lag wait's first beat and every beat at a row boundary started a new count of 16,384, so each group took about 164 us. The input ran at about an eighth of the sensor's rate, which a sensor without a frame buffer cannot take.
      - medium
      - Fixed. After a lag wait has run out, ``lag_beat_seen`` stays set, within lag waits and between them, until the integrator's beat covers its group again. Meanwhile no beat clears the count, so every pose that the next row waits for falls back at once.
-     - runs ``gyro_lag_slow`` and ``gyro_lag_gap``: after the first lag fallback every waiting pose is written within 93 cycles (lag probe). The return to normal timing is not run.
+     - runs ``gyro_lag_slow`` and ``gyro_lag_gap``: after the first lag fallback every waiting pose is written within 93 cycles (lag probe). Run ``gyro_lag_return`` shows the return to normal timing. All 16 groups of its frame 1 fall back, the sender then sends the missing time as one beat, and no pose of frame 2 falls back, against the model and the probe's count of 16 fallbacks. With ``lag_beat_seen`` never cleared (``tests/faults/lag_seen_never_clears.patch``) frame 2 makes four fallbacks, which give 1,899 output errors, and the other lag runs pass.
    * - DR-38
      - The draft said that a waiting row saw at most about four lag waits, early in its wait. The breaks come when a row in flight retires, which the output sink paces, and when the input starts a frame, which the sensor's blanking paces, and each break after a beat restarts the count.
      - low
      - Fixed in the text. A row waits at most (breaks + 1) x 16,386 cycles plus the time for which the input flows, with at most three breaks (two retirements and one start of frame).
-     - the lag probe measures each waiting row's wait (longest 28,968 cycles, in ``gyro_lag_gap``). No run breaks a row's wait more than once.
+     - the lag probe measures each waiting row's wait (longest 28,968 cycles, in ``gyro_lag_gap``). Run ``gyro_lag_breaks`` breaks a row's wait once. Row 11 waits 16,747 cycles in a lag wait between frames and, once the retirement of row 10 lets the input take frame 2's start, in a lag wait with the input held inside frame 2, and the probe requires both. With a held input inside a frame taken for no lag wait (``tests/faults/lag_held_input_dropped.patch``) the second lag wait never ends, and only this run fails. No run breaks a row's wait more than once, because the lag runs keep ``pixel_out_tready`` high, so the rows in flight leave before the input is held again.
    * - DR-39
      - The draft kept the statement of release 1.0.1 that a beat in the FIFO one cycle before the timeout runs out always wins. In a lag wait that has seen a beat, a beat still in the FIFO when the flag rises loses, after waiting up to about 16 cycles while the integrator formed a group. A lag wait's first beat loses when the integrator checks it only after the cycle in which it arrives.
      - low

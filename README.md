@@ -277,10 +277,13 @@ the plan of 43,900 in the specification's size table.
   from a register with the same reset value, and the write enable of bank 2
   that can only rewrite the word it already holds (`line_buffer.sv:39`);
   both stay argued unreachable.
-* **Gyro streams outside the sender's limits.** Not run: a long output stall
-  with the gyro ahead (DR-35), a stop inside a lag wait (DR-36), a lagging
-  stream's return to normal timing (DR-37) and a row's wait broken by more
-  than one lag wait (DR-38). Beats at the full 100 us interval leave a
+* **Gyro streams outside the sender's limits.** The extra bench's lag cases
+  `gyro_lag_return`, `gyro_lag_stop` and `gyro_lag_breaks` cover DR-37,
+  the first case of DR-36 and a row's wait broken once (DR-38). Not run: a
+  long output stall with the gyro ahead (DR-35), a lag wait ended by a
+  retirement long after its only beat (DR-36), and a row's wait broken more
+  than once, since the bench holds the output for at most 150 us and keeps
+  it ready in the lag runs. Beats at the full 100 us interval leave a
   frame's last group waiting into the next frame, and `counter_wrap`'s
   frames of 1024 x 39 pixels run at 0.985 pixels per cycle.
 * **Equivalence.** Sign-off's RTL check leaves the resampler's filtered
