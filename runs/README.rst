@@ -293,6 +293,16 @@ it ran. Area is the placed standard cells without fill.
      - not run
      - not run
 
+   * - r33
+     - e02cdb1
+     - the new bench cases under the release bars, from a clean clone, SIGNOFF PASS, record 17 of 17, faults 22 of 22
+     - 0.243
+     - 0
+     - 0.138
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.863
+
 Records
 -------
 
@@ -328,6 +338,7 @@ Records
 * `r30 <r30_gate_placement.rst>`_: the clock gates at their registers and the route margin at the middle gap's mouths, tried at global route
 * `r31 <r31_release_bars.rst>`_: the commits after release 1.2 under the release bars
 * `r32 <r32_frame_period_case.rst>`_: a bench case for the frame period's upper bits, which catches a survivor of the mutant draw
+* `r33 <r33_release_bars.rst>`_: the release bars with the new bench cases and faults
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).

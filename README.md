@@ -46,14 +46,18 @@ file, then passed under sign-off's release bars from a clean clone with the
 locked files compared, every recorded figure equal to r28's and the same
 final DEF (sha256 d8dada77), in 25 min 46 s (run r29,
 [runs/r29](runs/r29_release_bars.rst)). The commits after it change
-documents, records and the project's report scripts; commit f605ec4 passed
-the release bars again from a clean clone, with the same final DEF and
-figures (run r31, [runs/r31](runs/r31_release_bars.rst)). CI (`make ci`)
-passes from a clean clone with an empty home folder (commit 0a4470e, 554 s).
-`signoff/pending` holds two rows of the project's own, which fail no check
-of sign-off: the four clock gates that stand far from their registers, and
-the bench's time over sign-off's 40 s guidance in the release runs. The
-weaknesses that remain are listed at the end.
+documents, records, the project's report scripts and the extra bench's
+cases, probes and faults, and no design, constraint or layout file; commits
+f605ec4 and e02cdb1, the latter with four new cases of the extra bench and
+three new faults, passed the release bars again from clean clones, with the
+same final DEF and figures (runs r31 and r33,
+[runs/r31](runs/r31_release_bars.rst),
+[runs/r33](runs/r33_release_bars.rst)). CI (`make ci`) passes from a clean
+clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending`
+holds two rows of the project's own, which fail no check of sign-off: the
+four clock gates that stand far from their registers, and the bench's time
+over sign-off's 40 s guidance in the release runs. The weaknesses that
+remain are listed at the end.
 
 **Earlier releases** are built from their tags. Release 1.1 is tag `v1.1`
 (commit 051a838): `git checkout v1.1`, then `make eco-layout eco-views`
@@ -92,12 +96,12 @@ sha256 a16f2902 and c42fa178, as released; rebuilt so in run r26), and
 
 Closed: every target of the specification and every locked limit in the
 table is met in run r28, with the power goal, and again under the release
-bars in run r29 (release 1.2) and run r31 (commit f605ec4, the later
-commits). Open: the items under "Open items and weaknesses" below. None of
-them fails a check of sign-off or of the project. The two that miss a stated
-aim, the gates' places and the bench's time, also stand in `signoff/pending`
-with their figures and causes; runs r28 and r29 ran with that file empty,
-and run r31 with its two rows.
+bars in run r29 (release 1.2) and runs r31 and r33 (commits f605ec4 and
+e02cdb1, the later commits). Open: the items under "Open items and
+weaknesses" below. None of them fails a check of sign-off or of the project.
+The two that miss a stated aim, the gates' places and the bench's time, also
+stand in `signoff/pending` with their figures and causes; runs r28 and r29
+ran with that file empty, and runs r31 and r33 with its two rows.
 
 ### Power by kind
 
@@ -290,12 +294,13 @@ the plan of 43,900 in the specification's size table.
   pixels to random cycles. `equiv-final` proves the final netlist equal to
   the RTL with the reference's x values as don't-care, and the 19 x
   constants of parallel choices are not proved unobservable.
-* **Bench time.** The bench check's twelve runs took 39.4 s of simulation in
-  run r28, against sign-off's guidance of 40 s, and the three lag runs of
-  the extra bench 0.6 s more (40.0 s in all, measured alone on r28's
-  compiled bench). `counter_wrap` alone takes 36.8 s for its 8.3 million
-  cycles, so the margin to the guidance is small. Beside the other checks of
-  the release runs the twelve runs took 41 s (r29) and 49 s (r31).
+* **Bench time.** The bench check's twelve runs took 39.4 s of simulation
+  alone in run r28 and 42.1 s alone at commit e02cdb1 (run r33), against
+  sign-off's guidance of 40 s, and 41 s, 49 s and 43 s beside the other
+  checks of the release runs r29, r31 and r33. `counter_wrap` alone takes
+  34.8 to 36.8 s for its 8.3 million cycles, so the guidance is missed or
+  nearly so on every run. The extra bench's seven runs take 1.0 s more, in
+  the coverage and mutant checks only.
 * **Metal-only ECO.** The trial edit list of run r23 routes and passes the
   stage's checks on the new layout, but its spares now lie 1.5 and 1.7 mm
   from the nets that it taps, so its timing misses by 0.892 ns: it is a
