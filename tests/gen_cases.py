@@ -1056,6 +1056,15 @@ def on_time_beats(case, until, rates, first=0):
     return beats
 
 
+def steady_until(case, still_from, steady):
+    """Wandering rates, then beats of the steady rates that end at still_from."""
+    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
+    beats = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
+    if stream_time(beats) != still_from:
+        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    return beats
+
+
 def case_gyro_lag_still():
     """The sender's time stands still from group 13 of frame 1 on: it repeats
     one beat of delta 0 for as long as the FIFO takes it, so the FIFO stays
@@ -1068,10 +1077,7 @@ def case_gyro_lag_still():
     _, second = lag_frames(case)
     still_from = group_time(second, 13) - 128
     steady = (2400, -1800, 900)
-    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
-    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
-    if stream_time(case.gyro) != still_from:
-        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    case.gyro = steady_until(case, still_from, steady)
     ends = beat_ends(case.gyro)
     case.gates = [(on_time_gate(case, end), 0, 0) for end in ends]
     case.gyro.append((*steady, 0))
@@ -1310,10 +1316,7 @@ def case_gyro_lag_stop():
     _, second = lag_frames(case)
     still_from = group_time(second, 13) - 128
     steady = (-2200, 1700, 1100)
-    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
-    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
-    if stream_time(case.gyro) != still_from:
-        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    case.gyro = steady_until(case, still_from, steady)
     case.gates = [(on_time_gate(case, end), 0, 0) for end in beat_ends(case.gyro)]
     for delay in (2000, 5000, 5000):
         case.gyro.append((*steady, 0))
@@ -1342,10 +1345,7 @@ def case_gyro_lag_breaks():
     _, second, _ = lag_chain(case, 0, 3)
     still_from = group_time(second, 11) - 128
     steady = (2100, 1300, -1900)
-    wander = alternating(case.rng, still_from - 2048, 3000, 300, [256])
-    case.gyro = wander + [(*steady, 256)] * ((still_from - stream_time(wander)) // 256)
-    if stream_time(case.gyro) != still_from:
-        raise SystemExit(f"{case.name}: stream does not end at {still_from}")
+    case.gyro = steady_until(case, still_from, steady)
     ends = beat_ends(case.gyro)
     case.gates = [(on_time_gate(case, end), 0, 0) for end in ends]
 
