@@ -53,7 +53,7 @@ three new faults, passed the release bars again from clean clones, with the
 same final DEF and figures (runs r31 and r33,
 [runs/r31](runs/r31_release_bars.rst),
 [runs/r33](runs/r33_release_bars.rst)). CI (`make ci`) passes from a clean
-clone with an empty home folder (commit 0a4470e, 554 s). `signoff/pending`
+clone with an empty home folder (commit 65a857b, 558 s). `signoff/pending`
 holds two rows of the project's own, which fail no check of sign-off: the
 four clock gates that stand far from their registers, and the bench's time
 over sign-off's 40 s guidance in the release runs. The weaknesses that
