@@ -138,21 +138,20 @@ $(LAG_DIR)/probe.pass: $(call probe_inputs,$(LAG_RTL),$(LAG_PROBE),$(LAG_RUNS))
 	$(call probe_runs,lag-probe,lag probe,$(LAG_PROBE),$(LAG_RTL),$(LAG_RUNS),^lag probe: [0-9]* lag waits,lag probe: PASS)
 
 # Held words of the resampler's banks against the macros' arrays
-# Every run of the bench, with its own plusargs and random start as in
-# make bench, and the lag runs. HELD_RTL can name a changed copy of the RTL
+# Every run of the bench and of the extra bench, with its own plusargs and
+# random start as in make bench. HELD_RTL can name a changed copy of the RTL
 # under build/.
 HELD_DIR   ?= $(BUILD)/held-word-probe
 HELD_RTL   ?= $(RTL_FILES)
 HELD_PROBE ?= tb/held_word_probe.sv
-HELD_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
-              printf '%s\n' $(LAG_RUNS) | sed -E 's/^([^:]*):(.*)$$/+test=\1 +case=\2/; t; s/^/+test=/'
+HELD_RUNS   = $(BENCH_RUNS); $(EXTRA_RUNS)
 
 .PHONY: held-word-probe
 held-word-probe: $(HELD_DIR)/probe.pass
 bench: held-word-probe
 signoff-scripts: held-word-probe
 
-$(HELD_DIR)/probe.pass: design.json $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) $(wildcard tests/cases/*/*)
+$(HELD_DIR)/probe.pass: design.json signoff/$(TOP).toml $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) $(wildcard tests/cases/*/*)
 	mkdir -p $(@D)
 	rm -f $@
 	@{ $(HELD_RUNS); } | while read -r plusargs; do \
