@@ -185,7 +185,7 @@ seen to fail once on a bad input:
 | the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32); fails on `tests/faults/lag_beat_taken_at_flag.patch`, seen again with the gate cell's model | `formal/beat_order.sby` | `make beat-order` |
 | every register behind a clock gate equal, in every cycle, to release 1.1's register of the same name, unit by unit | jobs in `tools/tools.mk` | `make gate-equiv`, `make gate-equiv-faults` |
 | a held SRAM word equal to the word that a read would give, after every needed access, with free requests, stalls, writes and memory test | `formal/held_word.sby` | `make held-word-proof` |
-| the macro's output after every needed access equal to the SRAM model's word, no read for a word that the output holds and none for no access, in every bench and lag run | `tb/held_word_probe.sv` | `make held-word-probe` |
+| the macro's output after every needed access equal to the SRAM model's word, no read for a word that the output holds and none for no access, in every run of the bench and of the extra bench | `tb/held_word_probe.sv` | `make held-word-probe` |
 | the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
 | every driven net, constant ones too, within its driver's load limit after the ECO's route (seen to find and resize the inverter that run r27 failed on; its stop after three rounds has not been seen) | `flow/eco.tcl` | `make final` |
 | a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
