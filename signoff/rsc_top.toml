@@ -1,4 +1,4 @@
-# WAVELET-RSC engine, flat block on IHP SG13G2
+# WAVELET-RSC engine, flat block on IHP SG13G2, at 100 MHz (the specification)
 
 include = "signoff/rsc_top.limits.toml"
 design = "design.json"
@@ -103,11 +103,12 @@ reason = "memory test and scan shift keep the functional reset synchronizers"
 mode = "func"
 workload = "test=workload"
 
-# Release 1.2's power target: 15% below release 1.1's 63.38 mW on the same
-# workload, at the same clock, outline and function
+# Release 1.3's power target at 100 MHz: release 1.2's 30.53 mW on the same
+# workload plus 10%, so that the 120 MHz grade's layout gives back little of
+# release 1.2's power recovery
 [[goal]]
 figure = "power_mw"
-max = 53.9
+max = 33.6
 
 # Runs of the gyro lag cases, and frames that take a period of over 2^16
 # gyro ticks, checked against the model; the main bench has its twelve runs
