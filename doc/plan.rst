@@ -834,6 +834,116 @@ of the change.
 ``A_DLY`` and ``B_DLY`` are tied high. The BIST clock pins share their port's
 clock net, so ``core_clk`` reaches 32 macro clock pins on 16 nets.
 
+Speed grade of 120 MHz
+----------------------
+
+Release 1.3 adds a grade at which ``core_clk`` runs at 120 MHz (8.333 ns),
+for 120 Mpx/s at one pixel a cycle. The function, the pins, the outline, the
+macros and ``gyro_clk`` stay as they are. Memory test keeps 10 ns from the
+pins and scan shift 40 ns. One layout serves both grades: the flow closes it
+at 8.333 ns, and sign-off checks it twice, against
+``signoff/rsc_top.toml`` at 100 MHz and against ``signoff/rsc_top_120.toml``
+at 120 MHz. The second takes ``constraints/func_120.sdc`` for the functional
+mode and ``design_120.json``, whose clock runs every bench run at 8.333 ns.
+
+Budgets
+^^^^^^^
+
+Release 1.2's layout (run r28) was timed at 8.333 ns at the slow corner
+before any change. Each class below has its budget at 8.333 ns, with 0.3 ns
+of setup uncertainty and the 5% late derate in every delay.
+
+.. table:: Paths at 8.333 ns
+
+   ==============================  ====================  ====================================================
+   Class                           Release 1.2 layout    Budget and measure
+   ==============================  ====================  ====================================================
+   SRAM read into the capture      -0.58 ns              Clock-to-output 7.4 to 7.6 ns (7.88 ns derated), the
+   registers                                             scan flip-flop's setup 0.34 ns, 0.3 ns uncertainty.
+                                                         The capture clock must come 0.35 ns after the macro's
+                                                         read clock, against 0.19 ns before it in release 1.2.
+                                                         The read clock pins lead the registers' mean by
+                                                         0.38 ns, and the capture registers stand at their
+                                                         data pins and at the mean.
+   Register to SRAM (stall to      +0.88 ns              The earlier read clock takes 0.57 ns of it. Port A's
+   ``B_MEN``, read addresses)                            clock, behind its write gate, does not move.
+   Solver loop, reciprocal         -0.84 ns              One cycle for each of the three uses of the shared
+   ``loop_factor`` to                                    multiplier, as below. Synthesis at 8.333 ns, with
+   ``loop_factor`` and ``result``                        the multiplier's registers 0.6 ns under the period.
+   Memory-test ports in            -1.41 ns              No functional path, as below.
+   functional mode
+   Pixel input, 4.0 ns budget      met                   4.33 ns from the port's register, unchanged logic.
+   Pixel output, 5.5 ns budget     met                   2.83 ns to the port, from registers.
+   Clock-gate enables              met                   The gate's latch closes at the rising edge, one
+                                                         period after the enable's register.
+   ==============================  ====================  ====================================================
+
+Sign-off allows a macro on a port path a clock 0.5 ns from the registers'
+mean (3% of the period, or 0.5 ns), and the SRAMs are on the memory test's
+port paths. The read clock's lead is therefore held between 0.32 and
+0.42 ns on the clock-tree stage's estimates, which routed wires moved by up
+to 0.07 ns. With the capture registers at the mean, the SRAM read keeps
+0.03 to 0.10 ns, and the register-to-SRAM paths keep about 0.3 ns.
+
+The solver loop's estimate passes through the reciprocal's shared
+multiplier three times, for ``E``, ``R`` and the product, each use reading
+the last one's result. A register inside the product would cost each use a
+cycle, and the loop would take 15 cycles, over its bound of 14. The four
+positions of the loop must also stay at least three cycles apart, so that
+each multiplier is used once a cycle. The loop therefore keeps its 12 cycles
+and its interleave, and the multiplier closes in one cycle. Release 1.2 was
+synthesized for 10 ns, which gave the multiplier its slow form; synthesis now
+builds it for 8.333 ns less 0.6 ns, a constraint of synthesis alone
+(``constraints/synth.sdc``) that no sign-off mode reads.
+
+In functional mode the memory-test inputs have no function: the macros take
+their BIST pins only while ``BIST_EN`` is high, and ``mbist_dout`` is 0. The
+RTL makes this visible to timing. Port A's functional and BIST pins take one
+bus, which carries the write path's values while ``mbist_en`` is low and
+the test ports' values while it is high, so that the macro writes alike
+whichever set it selects. Port B's BIST inputs and ``mbist_sel`` are ANDed
+with ``mbist_en``. Under the functional mode's ``mbist_en`` of 0, no path
+then starts at a memory-test port. In memory test the ports keep their
+5.0 ns budgets at 10 ns. The shared bus also removes one of the two 42-bit
+buses that reached all eight macros.
+
+Clocks and crossings
+^^^^^^^^^^^^^^^^^^^^
+
+At 120 MHz a ``gyro_clk`` cycle spans 2.4 ``core_clk`` cycles. The FIFO's
+four words and its two-flop synchronizers hold at any ratio, and the bound
+of 8.0 ns on each crossing stays below the 8.333 ns period. The gyro
+timeout and the lag bound count ``core_clk`` cycles, so their times shrink
+by a sixth. Both still cover the sender's limits:
+
+.. table:: Gyro timeout at 120 MHz
+
+   ===========================================  ===============  ===============
+   Item                                         Time             ``core_clk``
+   ===========================================  ===============  ===============
+   Longest beat interval at the port            100 us           12,000 cycles
+   Sender latency, or jitter and clock          25 us            3,000 cycles
+   tolerance, 25%
+   FIFO crossing, rounded up                    0.1 us           12 cycles
+   Sum                                          125.1 us         15,012 cycles
+   Timeout                                      136.5 us         16,384 cycles
+   ===========================================  ===============  ===============
+
+A lag wait's covering beat comes within 15,012 cycles and forming the
+waiting groups adds 204 cycles, 15,216 in all, below the 16,384 of the
+timeout. At 1024 pixels a row the row period is 8.53 us, so the input is
+held for a sender with beats 100 us apart when ``10 x 8.53 us`` falls short
+of the beat interval, latency and the block's delay. The workload keeps one
+pixel a cycle.
+
+The clock tree keeps release 1.2's gates and its fanout of 8. Each SRAM's
+two read clock pins get a buffer of their own on an ancestor of the capture
+registers' leaf, with a driver and delay cell picked so that the pins lead
+the registers' mean by 0.38 ns. Each bank's capture registers stand at their
+data pins, and a leaf whose earliest capture register comes before the mean
+gets a buffer that brings it there. The port A clock pins stay behind their
+write gates.
+
 Floorplan
 ---------
 
