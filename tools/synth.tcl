@@ -47,8 +47,9 @@ read_rtl -top $top {*}$files
 set_keep_hierarchy $units
 link_design $top
 
-# Constraints of the functional mode
-read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/func.sdc
+# Constraints of the functional mode at the layout's speed grade, which the
+# Makefile names
+read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
