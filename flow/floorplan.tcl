@@ -51,8 +51,41 @@ set mouth_west [expr {$gap_west - $mouth_reach}]
 set mouth_east [expr {$gap_east + $mouth_reach}]
 lassign $placement_blockage(south_west) - strip_south - strip_north
 set south_gap [list $gap_west $strip_south $gap_east $strip_north]
-set placement_blockage(south_mouth) [list $mouth_west [expr {$channel_south - $mouth_depth}] $mouth_east [expr {$channel_south + $mouth_reach}]]
+set placement_blockage(south_mouth) [list $gap_west [expr {$channel_south - $mouth_depth}] $gap_east [expr {$channel_south + $south_mouth_height}]]
+
+# Leave the capture rows beside the south mouth to the pins below them
+# Bank pins under a mouth that reaches over them get their capture
+# flip-flops and ties beyond its ends, and every such wire turns there too.
+set capture_top [expr {$channel_south + $macro_pin_halo + $capture_band}]
+set placement_blockage(south_mouth_west) [list $mouth_west $capture_top $gap_west [expr {$channel_south + $south_mouth_height}]]
+set placement_blockage(south_mouth_east) [list $gap_east $capture_top $mouth_east [expr {$channel_south + $south_mouth_height}]]
+
+# Keep the rows just above the capture bands beside the south mouth for wires
+# The buses to the south banks' pins run there, and the repairs' buffers on
+# them lined up in the first free rows, where the mouth's wires turn.
+set placement_blockage(south_lane_west) [list [expr {$mouth_west - $lane_length}] $capture_top $mouth_west [expr {$capture_top + $lane_height}]]
+set placement_blockage(south_lane_east) [list $mouth_east $capture_top [expr {$mouth_east + $lane_length}] [expr {$capture_top + $lane_height}]]
 set placement_blockage(north_mouth) [list $mouth_west [expr {$channel_north - $mouth_reach}] $mouth_east [expr {$channel_north + $mouth_depth}]]
+
+# Keep cells out of the south ends of the gap and of the slots between
+# paired south macros
+# These carry the wires between the south band and the channel, and the
+# repairs' buffers on those wires gathered where they enter the band.
+set passages [list gap $gap_west $gap_east]
+foreach {west east} {1 3 5 7} {
+    set slot_east [lindex $macro_site($east) 0]
+    lappend passages slot_${west}_${east} [expr {$slot_east - $macro_pair_spacing}] $slot_east
+}
+foreach {name passage_west passage_east} $passages {
+    set placement_blockage(${name}_south_end) [list [expr {$passage_west - $passage_end_reach}] \
+        [expr {$strip_south - $passage_end_depth}] [expr {$passage_east + $passage_end_reach}] $strip_south]
+}
+
+# Keep lanes along the strip's south edge beside the gap's south end too
+set placement_blockage(gap_south_lane_west) [list [expr {$gap_west - $passage_end_reach - $lane_length}] \
+    [expr {$strip_south - $lane_height}] [expr {$gap_west - $passage_end_reach}] $strip_south]
+set placement_blockage(gap_south_lane_east) [list [expr {$gap_east + $passage_end_reach}] \
+    [expr {$strip_south - $lane_height}] [expr {$gap_east + $passage_end_reach + $lane_length}] $strip_south]
 
 # Block placement over the keep-out, the strips and the mouths
 foreach name [lsort [array names placement_blockage]] {

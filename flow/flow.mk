@@ -54,7 +54,7 @@ $(SCAN_ODB): $(SCAN_ODB).sha256
 	$(call stage,flow/scan_swap.tcl,$(FLOORPLAN_ODB))
 
 # First global placement
-$(GLOBAL_PLACE_ODB).sha256: $(SCAN_ODB) $(FLOW_COMMON) flow/global_place.tcl FORCE
+$(GLOBAL_PLACE_ODB).sha256: $(SCAN_ODB) $(FLOW_COMMON) flow/global_place.tcl flow/ties.tcl FORCE
 	$(content_stamp)
 $(GLOBAL_PLACE_ODB): $(GLOBAL_PLACE_ODB).sha256
 	$(call stage,flow/global_place.tcl,$(SCAN_ODB))
@@ -84,7 +84,7 @@ $(CTS_ODB): $(CTS_ODB).sha256
 	$(call stage,flow/cts.tcl,$(TIMED_PLACE_ODB))
 
 # Global route, where congestion is judged
-$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl FORCE
+$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/route_cuts.tcl FORCE
 	$(content_stamp)
 $(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_ODB).sha256
 	STAGE_CONGESTION=$(basename $@).congestion $(call stage,flow/global_route.tcl,$(CTS_ODB))
@@ -108,9 +108,9 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 	python3 scripts/load_limits.py $(CELL_LIB_SLOW) $@
 
 # ECO on the filled database, and the final reports
-# The stage ends with the worst slack of every mode in a session of its own
-# for each corner, as sign-off times them: setup at the slow corner and hold
-# at the fast one count.
+# The stage ends with the worst slack of every mode, the functional one at
+# both grades, in a session of its own for each corner, as sign-off times
+# them: setup at the slow corner and hold at the fast one count.
 $(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/final_slack.tcl flow/load_corner.tcl \
                      scripts/scale_spef.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
@@ -119,7 +119,7 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FIN
 	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion STAGE_SPEF=$(FINAL_SPEF) \
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
 	printf 'mode\tcorner\tsetup_ns\thold_ns\tparasitics\n' >$(FINAL_SLACK).new
-	for mode in func shift mbist; do \
+	for mode in func func_120 shift mbist; do \
 	    for corner in slow fast; do \
 	        FINAL_ODB=$(FINAL_ODB) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
 	        SLACK_TABLE=$(FINAL_SLACK).new $(PNR_RUN) flow/final_slack.tcl \
@@ -127,7 +127,7 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FIN
 	    done; \
 	done
 	mv $(FINAL_SLACK).new $(FINAL_SLACK)
-	python3 scripts/final_slack.py $(FINAL_SLACK)
+	python3 scripts/final_slack.py $(FINAL_SLACK) --modes func func_120 shift mbist
 
 # GDS of the final layout with the kit's cell and macro layouts
 # Stream a routed DEF: $(call stream_gds,DEF,GDS)

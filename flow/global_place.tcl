@@ -39,6 +39,41 @@ foreach bank [lsort -integer [array names capture]] {
 # Spread the cells, then place the pins again within their regions
 global_placement -density $place_density -skip_io
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks
+
+# Put each capture flip-flop at its data pin and hold it there
+# A capture flip-flop left anywhere in its band stood up to 400 um from its
+# pin, and that wire slows the macro's clock-to-output. The flip-flops stay
+# firm through the timing placement.
+foreach bank [lsort -integer [array names capture]] {
+    set box [$macro($bank) getBBox]
+    foreach inst $capture($bank) {
+        set pin ""
+        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+            if {[$iterm getInst] eq $macro($bank)} {
+                set pin [$iterm getBBox]
+            }
+        }
+        if {$pin eq ""} {
+            error "global place: [$inst getName] takes no data from its macro"
+        }
+        set width [[$inst getMaster] getWidth]
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        if {[$macro($bank) getOrient] eq "R0"} {
+            set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+        $inst setLocation $x $y
+    }
+}
+detailed_placement
+foreach bank [array names capture] {
+    foreach inst $capture($bank) {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+source flow/ties.tcl
 global_placement -density $place_density -incremental
 
 write_db $::env(STAGE_ODB)

@@ -15,7 +15,7 @@ source flow/spares.tcl
 estimate_parasitics -placement
 global_placement -timing_driven -incremental -density $place_density
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] || [regexp {g_bank\\?\[\d+\\?\]\.capture} [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

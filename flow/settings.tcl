@@ -25,8 +25,24 @@ set keepout_clearance 5.0
 
 # Gap mouths, wires alone: depth into the gap, reach into the channel and
 # beside the gap
-set mouth_depth 30.0
+# At 30 um into the gap, the south gap's last rows were the first edges
+# over capacity with every cut 5% deeper (run r34).
+set mouth_depth 60.0
 set mouth_reach 45.0
+
+# The south mouth reaches further into the channel
+# The buses that climb the gap turn west and east out of it, and at 45 um
+# its six gcell rows of exits filled (run r34).
+set south_mouth_height 150.0
+
+# Wires-only lanes along the south strip's pin edge beside the south mouth
+set lane_length 240.0
+set lane_height 11.34
+
+# South ends of the gap and the slots between paired south macros, wires
+# alone: reach either side and depth into the band
+set passage_end_reach 20.0
+set passage_end_depth 30.0
 
 # Macros
 set macro_master RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -106,13 +122,31 @@ set scan_band_height 40.0
 # the edge of its capacity: 0.42 ended 30 tracks over, 0.41 with none.
 set place_density 0.41
 set capture_band 20.0
-set hold_margin 0.10
 
-# The repairs recover area on every path that meets this setup slack on
-# their wire estimates. At 0.6 ns the solver's reciprocal read 0.52 ns at
-# sign-off's RC corners, and 0.8 ns keeps every group above 1 ns for no
-# change in the placed utilization.
+# Tie cells, each for up to a fanout limit of pins within a 30 um square
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set tie_fanout 8
+set tie_bin 30.0
+
+# Hold repair margin
+# Release 1.2's final stage read hold 12 ps below sign-off (run r28), so
+# twice that covers the flow's error. Its 0.10 ns buffered 1,297 paths for
+# 24 endpoints that missed.
+set hold_margin 0.025
+
+# Setup repair margins
+# The repairs of placement and the clock tree recover area on every path
+# that meets setup_margin on their wire estimates. At 0.6 ns the solver's
+# reciprocal read 0.52 ns at sign-off's RC corners, and 0.8 ns kept every
+# group above 1 ns for no change in the placed utilization. On release
+# 1.2's layout the extracted slow-corner slack of the 452 endpoints within
+# 2 ns of failing came 0.02 ns below the global route's estimate at the
+# median and 0.13 ns below at the tenth percentile (run r34), so the global
+# route's repair keeps route_setup_margin. There 0.8 ns bought 916 buffers
+# on the 120 MHz layout, and the mouths have no track to spare.
 set setup_margin 0.8
+set route_setup_margin 0.25
 set repair_cap_margin 20
 
 # Spare cells
@@ -140,11 +174,32 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
 
+# SRAM read clocks
+# The lead over the registers' mean clock arrival that the SRAM read at
+# 120 MHz needs (doc/plan.rst, timing budgets), and the least and most
+# that the stage accepts on its estimates. Sign-off allows a macro on a
+# port path 0.5 ns, and the routed wires moved a lead by up to 0.07 ns
+# (run r34). Then the tree levels that the read clock may climb above the
+# capture registers' leaf, and the drivers and delay cells that set its
+# arrival between two levels
+set sram_clock_lead 0.38
+set sram_clock_lead_least 0.32
+set sram_clock_lead_most 0.42
+set sram_clock_levels 8
+set sram_clock_drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set sram_clock_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Capture registers' clock, brought to within a tolerance of the registers'
+# mean plus an offset by one of these buffers
+set capture_clock_offset 0.15
+set capture_clock_tolerance 0.05
+set capture_clock_drivers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+
 # ECO
 set eco_max_capacitance 0.25
 set eco_load_scale 1.18
 set eco_load_rounds 3
-set eco_hold_margin 0.10
+set eco_hold_margin $hold_margin
 set eco_hold_driver_load 0.15
 set eco_delay_cells sg13g2_dlygate*
 set eco_delay_cell_loads 4
