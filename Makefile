@@ -49,11 +49,17 @@ BENCH_FILES := $(call json,d["bench"]["files"])
 
 # Constraints by mode; the layout stages read FLOW_SDC
 SDC_FUNC   = constraints/func.sdc
+SDC_FUNC_120 = constraints/func_120.sdc
 SDC_SHIFT  = constraints/shift.sdc
 SDC_MBIST  = constraints/mbist.sdc
 FLOW_SDC   = constraints/flow.sdc
 SDC_SHARED = constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
-export SDC_FUNC SDC_SHIFT SDC_MBIST FLOW_SDC
+export SDC_FUNC SDC_FUNC_120 SDC_SHIFT SDC_MBIST FLOW_SDC
+
+# Synthesis and layout close at the 120 MHz grade's period, and the layout
+# is signed off at both grades
+SYNTH_SDC = constraints/synth.sdc
+export SYNTH_SDC
 
 # Content stamps
 # A stage's output depends on OUTPUT.sha256, which holds the sha256 of every
@@ -96,7 +102,8 @@ rtl-lint: $(LINT_CELLS)
 # from this simulator too.
 bench: $(BENCH_DIR)/bench.pass
 
-# Run the bench once for each line of plusargs: $(call bench_runs,LIST_COMMAND)
+# Run the bench once for each line of plusargs at a core_clk period in ns:
+# $(call bench_runs,LIST_COMMAND,PERIOD)
 define bench_runs
 rm -f $@
 $(1) | \
@@ -104,7 +111,7 @@ while read -r plusargs; do \
     log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
     echo "bench: $$plusargs"; \
     start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
-    $(SIM_RUN) $(SIM_MODELS) $$start $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=10 >$$log 2>&1 || \
+    $(SIM_RUN) $(SIM_MODELS) $$start $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(2) >$$log 2>&1 || \
         { tail -20 $$log; exit 1; }; \
     tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench: $$plusargs failed"; exit 1; }; \
 done
@@ -114,9 +121,19 @@ endef
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 $(BENCH_DIR)/bench.pass: $(BENCH_DIR)/bench.pass.sha256
-	$(call bench_runs,$(BENCH_RUNS))
+	$(call bench_runs,$(BENCH_RUNS),10)
 
 $(BENCH_DIR)/bench.pass.sha256: design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
+	$(content_stamp)
+
+# The same twelve runs at the 120 MHz grade's period
+BENCH_120_DIR := $(BUILD)/bench-120
+bench: $(BENCH_120_DIR)/bench.pass
+
+$(BENCH_120_DIR)/bench.pass: $(BENCH_120_DIR)/bench.pass.sha256
+	$(call bench_runs,$(BENCH_RUNS),8.333)
+
+$(BENCH_120_DIR)/bench.pass.sha256: design_120.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
 	$(content_stamp)
 
 # Runs of the extra bench that signoff/rsc_top.toml adds to design.json's,
@@ -128,7 +145,7 @@ EXTRA_RUNS = python3 -c 'import tomllib; runs = tomllib.load(open("signoff/$(TOP
 extra-bench: $(EXTRA_BENCH_DIR)/bench.pass
 
 $(EXTRA_BENCH_DIR)/bench.pass: $(EXTRA_BENCH_DIR)/bench.pass.sha256
-	$(call bench_runs,$(EXTRA_RUNS))
+	$(call bench_runs,$(EXTRA_RUNS),10)
 
 $(EXTRA_BENCH_DIR)/bench.pass.sha256: signoff/$(TOP).toml $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*/*) FORCE
 	$(content_stamp)
@@ -140,7 +157,7 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(SYNTH_NETLIST).sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) tools/synth.tcl FORCE
+$(SYNTH_NETLIST).sha256: design.json $(RTL_FILES) $(SYNTH_SDC) $(SDC_FUNC_120) $(SDC_FUNC) $(SDC_SHARED) tools/synth.tcl FORCE
 	$(content_stamp)
 
 # Layout
@@ -153,7 +170,7 @@ final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
 layout: final
 
 # Hand-off views
-VIEW_MODES   = func mbist shift
+VIEW_MODES   = func func_120 mbist shift
 VIEW_CORNERS = slow fast
 MODELS_DIR   = $(VIEWS_DIR)/models
 CHECK_DIR    = $(VIEWS_DIR)/check
@@ -306,6 +323,7 @@ ci-flow: synth place equiv
 .PHONY: ci
 ci: tools-check
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(THREADS)
+	signoff run signoff/$(TOP)_120.toml --only lock,design,bench --out build/ci/signoff-120 -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) floorplan-check
@@ -313,6 +331,7 @@ ci: tools-check
 # Constraints of every mode before routing
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/constraints/early -j $(THREADS)
+	signoff run signoff/$(TOP)_120.toml --early $(PLACE_DEF) --out build/constraints/early-120 -j $(THREADS)
 
 # Own checks of targets that sign-off does not measure
 # TopMetal2 is the chip's, so the spacing of its wide lines is measured on
@@ -357,6 +376,16 @@ dead-registers: $(SYNTH_NETLIST) $(FINAL_NETLIST) scripts/dead_registers.py
 	python3 scripts/dead_registers.py $(FINAL_NETLIST) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 signoff-scripts: dead-registers
 
+# Route margin of the global-route stage's database
+# Every capacity cut of the stage, taken ROUTE_MARGIN deeper, must still
+# leave no edge over capacity.
+ROUTE_MARGIN = 0.05
+.PHONY: route-margin
+route-margin: $(GLOBAL_ROUTE_ODB) flow/route_margin.tcl flow/route_cuts.tcl
+	INPUT_ODB=$(GLOBAL_ROUTE_ODB) ROUTE_CUT_DEEPER=$(ROUTE_MARGIN) MARGIN_CONGESTION=$(LAYOUT_DIR)/route_margin.congestion \
+	    $(PNR_RUN) flow/route_margin.tcl 2>&1 | tee $(LAYOUT_DIR)/route_margin.log
+signoff-scripts: route-margin
+
 # Skew and insertion delay of each clock at each corner
 .PHONY: clock-report
 clock-report: $(FINAL_ODB) flow/clock_report.tcl
@@ -376,7 +405,7 @@ TIMING_DIR := $(BUILD)/timing
 define timing_sessions
 rm -rf $(4)
 mkdir -p $(4)
-for mode in func shift mbist; do \
+for mode in func func_120 shift mbist; do \
     for corner in slow fast; do \
         spef=$(2); \
         if [ $$corner = fast ]; then spef=$(3); fi; \
@@ -396,12 +425,15 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl f
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
-# Final-stage slack against sign-off's, within 50 ps each
-# SIGNOFF_REPORT names the report.json of a sign-off run with slack.
+# Final-stage slack against sign-off's, within 50 ps each, at each grade
+# SIGNOFF_REPORT and SIGNOFF_120_REPORT name the report.json of sign-off runs
+# with slack.
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_120_REPORT ?= build/signoff/$(TOP)_120/report.json
 .PHONY: slack-against-signoff
 slack-against-signoff: scripts/final_slack.py
 	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_REPORT)
+	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_120_REPORT) --modes func_120=func shift mbist
 signoff-scripts: slack-against-signoff
 
 # Run a proof in a folder of its own: $(call sby_proof,SBY,SOURCES,OTHER_FILES)
@@ -464,13 +496,14 @@ signoff-scripts: power-split
 # and its comparison run on it by default.
 include flow/eco.mk
 
-# Sign-off, then the project's own scripts
+# Sign-off at both grades, then the project's own scripts
 # Scripts of the project add themselves as prerequisites of signoff-scripts.
 # SIGNOFF_ARGS passes options such as --release and --record.
 .PHONY: signoff-scripts
 SIGNOFF_ARGS ?=
 signoff: all
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)_120.toml $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
 clean:

@@ -6,7 +6,6 @@ import json
 import math
 import sys
 
-MODES = ("func", "shift", "mbist")
 CORNERS = ("slow", "fast")
 
 
@@ -15,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_table(path):
+def read_table(path, modes):
     """Read the stage's table as {(mode, corner): (setup, hold)} in ns."""
     rows = {}
     try:
@@ -36,7 +35,7 @@ def read_table(path):
         if (words[0], words[1]) in rows:
             fail(f"{path}:{number}: {words[0]} at {words[1]} given twice")
         rows[(words[0], words[1])] = (setup, hold)
-    missing = [f"{mode} at {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in rows]
+    missing = [f"{mode} at {corner}" for mode in modes for corner in CORNERS if (mode, corner) not in rows]
     if missing:
         fail(f"{path}: no slack for {', '.join(missing)}")
     return rows
@@ -70,17 +69,21 @@ def main():
     parser.add_argument("table", help="slack table of the final stage")
     parser.add_argument("--signoff", help="report.json of a sign-off run with slack")
     parser.add_argument("--limit", type=float, default=0.050, help="largest difference allowed, in ns")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "mbist"],
+                        help="modes of the table, each as TABLE or TABLE=SIGNOFF where sign-off names it otherwise")
     arguments = parser.parse_args()
+    names = dict(mode.split("=", 1) if "=" in mode else (mode, mode) for mode in arguments.modes)
+    modes = list(names)
 
     # Print the stage's figures by mode
-    rows = read_table(arguments.table)
-    print(f"final_slack: {arguments.table}")
-    for mode in MODES:
+    rows = read_table(arguments.table, modes)
+    print(f"final_slack: {arguments.table}, modes {' '.join(modes)}")
+    for mode in modes:
         setup = rows[(mode, "slow")][0]
         hold = rows[(mode, "fast")][1]
         print(f"final_slack:   {mode:6s} setup {setup:8.4f} ns (slow)  hold {hold:8.4f} ns (fast)")
-    flow_setup = min(rows[(mode, "slow")][0] for mode in MODES)
-    flow_hold = min(rows[(mode, "fast")][1] for mode in MODES)
+    flow_setup = min(rows[(mode, "slow")][0] for mode in modes)
+    flow_hold = min(rows[(mode, "fast")][1] for mode in modes)
     print(f"final_slack: flow worst setup {flow_setup:.4f} ns, worst hold {flow_hold:.4f} ns")
     if arguments.signoff is None:
         return
@@ -88,9 +91,9 @@ def main():
     # Compare with sign-off's worst figures
     worst, figures = read_signoff(arguments.signoff)
     print(f"final_slack: {arguments.signoff}")
-    for mode in MODES:
-        setup = mode_figure(figures, "setup", mode, "slow")
-        hold = mode_figure(figures, "hold", mode, "fast")
+    for mode in modes:
+        setup = mode_figure(figures, "setup", names[mode], "slow")
+        hold = mode_figure(figures, "hold", names[mode], "fast")
         if setup is not None and hold is not None:
             print(f"final_slack:   {mode:6s} setup {setup:8.4f} ns (slow)  hold {hold:8.4f} ns (fast), "
                   f"flow {rows[(mode, 'slow')][0] - setup:+.4f} and {rows[(mode, 'fast')][1] - hold:+.4f} ns")

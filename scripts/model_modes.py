@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
-MODES = ("func", "mbist", "shift")
+MODES = ("func", "func_120", "mbist", "shift")
 CORNERS = ("slow", "fast")
 TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition")
 

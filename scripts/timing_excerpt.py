@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift", "mbist")
+MODES = ("func", "func_120", "shift", "mbist")
 CORNERS = ("slow", "fast")
 CLOCKS = ("core_clk", "gyro_clk")
 CLOCK_MODE = "func"
@@ -207,6 +207,7 @@ def run_figures(figures):
     paths = figures["paths"]
     return {
         "setup_func_slow": paths["func", "slow"][0]["slack"],
+        "setup_func_120_slow": paths["func_120", "slow"][0]["slack"],
         "setup_shift_slow": paths["shift", "slow"][0]["slack"],
         "setup": min(paths[key][0]["slack"] for key in paths),
         "hold_fast": min(paths[mode, "fast"][1]["slack"] for mode in MODES),
