@@ -366,3 +366,63 @@ so P2 saves about 7.8 mW rather than 8.7.
      - low
      - The kit's datasheet of the macro shows the output holding through a no-operation cycle (Timing Diagrams) and lists ``B_MEN`` low as no operation (Operation Tables).
      - the bench and the held-word probe run with the kit's model; the datasheet is the silicon's statement
+
+Release 1.3 speed grade
+-----------------------
+
+A reviewer who had no part in the plan for the 120 MHz grade read its
+section of the specification before the RTL changed, with release 1.2's
+RTL, its routed layout timed at 8.333 ns, the kit's SRAM model and the bench
+at 8.333 ns. The review found no fault in the solver loop's bound of 14
+cycles, the register file's read timing (the old-entry hold of DR-46 keeps
+0.191 ns at the fast corner, whatever the period), the held words and the
+window rule, scan, the gyro crossing at 2.4 ``core_clk`` cycles a
+``gyro_clk`` cycle (pointer and word paths 0.9 to 3.4 ns against the 8.0 ns
+bounds) or the timeout's arithmetic. It confirmed that port A's shared pins
+leave the macro's behaviour the same whichever pin set it selects, given
+that the shared bus carries the bit mask and a write enable for each bank.
+
+.. list-table:: Faults found in the plan of the 120 MHz grade
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-48
+     - The plan closed the SRAM read with the read clock's lead alone, held at 0.32 to 0.42 ns on the tree's estimates with the capture registers at the mean. The read needs 0.36 ns (bank 3's capture register, already at its pin in release 1.2, misses by 0.402 ns with its clock 0.04 ns before the read clock), and routing moved the lead by up to 0.07 ns, so a lead of 0.32 ns could route to 0.25 ns and fail all 256 capture paths by 0.10 ns, while 0.42 ns could route to 0.49 ns against sign-off's 0.5 ns for macros on port paths.
+     - high
+     - The capture registers, on no port path, take the rest. Their leaves are brought 0.15 ns past the registers' mean, and the read clock keeps its lead of 0.38 ns, so the read has about 0.53 ns against its 0.36 ns. The capture registers' outputs had 2.2 ns to spare, and their scan inputs take hold repair.
+     - sign-off ``clocks`` and ``slack`` in both configurations; the lead and the capture arrival of each bank in the clock report (run r34)
+   * - DR-49
+     - The plan's table left out six classes that release 1.2's layout also fails at 8.333 ns: the integrator's time difference into its multiplier (-0.110 ns, 15 endpoints), frame tag to group time (-0.093 ns), state to relative angle (-0.066 ns, 43 endpoints), the projections' dot products (-0.058 ns, the solver's own inside the loop), the product into the reciprocal's numerator (-0.021 ns) and stall into the bank readers (-0.012 ns). It also named the solver's reciprocal alone, though the mapper's fails by 0.584 ns.
+     - medium
+     - The table lists each class with its measure: synthesis at the grade's period and the flow's repair, and the synthesis constraint on both reciprocals.
+     - ``make timing-report`` (func_120 sessions); sign-off ``slack`` in ``signoff/rsc_top_120.toml``
+   * - DR-50
+     - At 120 MHz ten row periods of 1024 pixels are 85.3 us, under the 100 us beat interval, so a sender at the limits holds the input for up to 41.7 us in each interval, about 5,000 pixels, against 24.6 us and 2,460 pixels at 100 MHz. Neither the plan nor the interface said so.
+     - medium
+     - The specification, the interface and the integration notes give the hold and the sender's limit that avoids it (interval and latency of 83 us or less).
+     - not run: the locked bench cannot pace a gyro by time (DR-51); the figures rest on the arithmetic
+   * - DR-51
+     - The locked bench counts the gyro's limits in cycles (10,000 between beats, 10 for the crossing) and paces its gyro by the pixels read, so ``counter_wrap`` gives 9,998 cycles and 0.985 pixels a cycle at both periods, beats 83.2 us apart at 8.333 ns. A sender at 100 us (12,000 cycles) would fail the bench's own check, so no run at 8.333 ns exercises the grade's microsecond rules, and the project's probes ran at 10 ns only.
+     - medium
+     - Stated in the specification. The bench is locked, so no time-paced case is added. The probes run at 8.333 ns as well.
+     - the twelve runs, the extra bench and the probes at 8.333 ns (run r35); the microsecond rules rest on the plan's figures
+   * - DR-52
+     - ``pixel_out_tready``, with its 5.5 ns budget, reaches the output stage's load enable, read pointer and fill count before any register, and had 0.20 ns at 8.333 ns in release 1.2's layout. The plan gave the outputs only.
+     - low
+     - Listed in the table. The output stage stays at the east edge.
+     - sign-off ``slack`` in both configurations (worst path in run r35)
+   * - DR-53
+     - Gating ``mbist_sel`` with ``mbist_en`` adds a gate to memory test's worst path, which had 0.255 ns at 10 ns in release 1.2's layout.
+     - low
+     - The memory-test paths keep their 5.0 ns budgets, and the plan states what the early read clock takes from them.
+     - sign-off ``slack`` in memory test in both configurations (run r35)
+   * - DR-54
+     - The interface and the specification gave ``core_clk`` and the gyro timeout at 100 MHz only (163.84 us), which is 136.5 us at 120 MHz.
+     - low
+     - The interface, the specification and the integration notes give both grades.
+     - read again after the change

@@ -15,7 +15,7 @@ Ports
    ======================  ===  =====  ========  ==========================================
    Port                    Dir  Bits   Clock     Meaning
    ======================  ===  =====  ========  ==========================================
-   ``core_clk``            in   1                100 MHz
+   ``core_clk``            in   1                100 MHz, or 120 MHz in the 120 MHz grade
    ``core_rst_n``          in   1      async     core reset, active low
    ``gyro_clk``            in   1                50 MHz, asynchronous to ``core_clk``
    ``gyro_rst_n``          in   1      async     gyro reset, active low
@@ -114,8 +114,8 @@ Offer beats at most 100 us apart and at most 25 us after their end time,
 keep gyro time in step with real time while ``gyro_in_tready`` is low, and
 follow the other rules for the sender in the specification. A pose that no
 beat covers yet waits for the gyro, and falls back to the last beat's rates
-once the gyro wait count reaches 16,384 ``core_clk`` cycles (163.84 us, the
-gyro timeout of the specification). A beat in the gyro FIFO clears the
+once the gyro wait count reaches 16,384 ``core_clk`` cycles (163.84 us at
+100 MHz and 136.5 us at 120 MHz, the gyro timeout of the specification). A beat in the gyro FIFO clears the
 count, except in a lag wait and after a lag fallback, which release 1.1
 brings. The block is in a lag wait while the next row waits for a pose that
 the integrator may write and the input is held (``pixel_in_tready`` low) or
@@ -124,6 +124,13 @@ and the end of a lag wait that saw a beat clears it again unless the
 timeout has run out. A stream within the 100 us limit never causes a
 fallback, and neither a stopped stream nor, from release 1.1, a lagging one
 stops the video.
+
+In the 120 MHz grade, with rows of 1024 pixels, the line buffers run at most
+85.3 us ahead of the rows in flight. A sender at the limits, with beats
+100 us apart and 25 us late, then holds ``pixel_in_tready`` low for up to
+41.7 us in each beat interval, about 5,000 pixels that the sensor side must
+buffer (24.6 us and 2,460 pixels at 100 MHz). A sender whose beat interval
+and latency add up to 83 us or less holds no input.
 
 .. table:: Gyro stream and the ports
 

@@ -859,31 +859,48 @@ of setup uncertainty and the 5% late derate in every delay.
    Class                           Release 1.2 layout    Budget and measure
    ==============================  ====================  ====================================================
    SRAM read into the capture      -0.58 ns              Clock-to-output 7.4 to 7.6 ns (7.88 ns derated), the
-   registers                                             scan flip-flop's setup 0.34 ns, 0.3 ns uncertainty.
-                                                         The capture clock must come 0.35 ns after the macro's
+   registers                                             scan flip-flop's setup 0.35 ns, 0.3 ns uncertainty.
+                                                         The capture clock must come 0.36 ns after the macro's
                                                          read clock, against 0.19 ns before it in release 1.2.
                                                          The read clock pins lead the registers' mean by
                                                          0.38 ns, and the capture registers stand at their
-                                                         data pins and at the mean.
+                                                         data pins on leaves 0.15 ns past the mean (DR-48).
    Register to SRAM (stall to      +0.88 ns              The earlier read clock takes 0.57 ns of it. Port A's
    ``B_MEN``, read addresses)                            clock, behind its write gate, does not move.
    Solver loop, reciprocal         -0.84 ns              One cycle for each of the three uses of the shared
    ``loop_factor`` to                                    multiplier, as below. Synthesis at 8.333 ns, with
-   ``loop_factor`` and ``result``                        the multiplier's registers 0.6 ns under the period.
+   ``loop_factor`` and ``result``                        the multiplier's registers 0.6 ns under the period,
+                                                         in the solver and in the mapper (-0.58 ns).
+   Integrator: time difference     -0.11, -0.09,         Synthesis at 8.333 ns and the flow's repair (DR-49).
+   into its multiplier, frame      -0.07 ns
+   tag to group time, state to
+   relative angle
+   Dot products of both            -0.06, -0.02 ns       The same. The solver's lies inside the loop, so it
+   projections, product into                             too closes in one cycle.
+   the reciprocal's numerator
+   Stall into the bank readers     -0.01 ns              The same.
    Memory-test ports in            -1.41 ns              No functional path, as below.
    functional mode
    Pixel input, 4.0 ns budget      met                   4.33 ns from the port's register, unchanged logic.
    Pixel output, 5.5 ns budget     met                   2.83 ns to the port, from registers.
+   ``pixel_out_tready``, 5.5 ns    +0.20 ns              It reaches the output stage's load, read pointer
+   budget                                                and fill count before any register, so the stage
+                                                         stays at the east edge (DR-52).
    Clock-gate enables              met                   The gate's latch closes at the rising edge, one
                                                          period after the enable's register.
    ==============================  ====================  ====================================================
 
 Sign-off allows a macro on a port path a clock 0.5 ns from the registers'
 mean (3% of the period, or 0.5 ns), and the SRAMs are on the memory test's
-port paths. The read clock's lead is therefore held between 0.32 and
-0.42 ns on the clock-tree stage's estimates, which routed wires moved by up
-to 0.07 ns. With the capture registers at the mean, the SRAM read keeps
-0.03 to 0.10 ns, and the register-to-SRAM paths keep about 0.3 ns.
+port paths. The capture registers are on no port path. The read clock's
+lead is therefore held between 0.32 and 0.42 ns on the clock-tree stage's
+estimates, which routed wires moved by up to 0.07 ns, and the rest of the
+0.36 ns comes from the capture side: each capture leaf whose earliest
+register comes before the mean plus 0.15 ns gets a buffer. The read then
+has about 0.53 ns against its 0.36 ns. The capture registers' outputs had
+2.2 ns to spare at 8.333 ns, and their scan inputs take hold repair. The
+register-to-SRAM paths keep about 0.3 ns, and in memory test, at 10 ns,
+the ports' paths to port B keep about 1.3 ns.
 
 The solver loop's estimate passes through the reciprocal's shared
 multiplier three times, for ``E``, ``R`` and the product, each use reading
@@ -930,11 +947,23 @@ by a sixth. Both still cover the sender's limits:
    ===========================================  ===============  ===============
 
 A lag wait's covering beat comes within 15,012 cycles and forming the
-waiting groups adds 204 cycles, 15,216 in all, below the 16,384 of the
-timeout. At 1024 pixels a row the row period is 8.53 us, so the input is
-held for a sender with beats 100 us apart when ``10 x 8.53 us`` falls short
-of the beat interval, latency and the block's delay. The workload keeps one
-pixel a cycle.
+waiting groups adds 204 cycles, 15,216 in all (15,284 at 16 entries), below
+the 16,384 of the timeout.
+
+At 1024 pixels a row the row period is 8.53 us, so the 10 row periods by
+which the line buffers can run ahead come to 85.3 us, less than the longest
+beat interval. A sender at the limits (beats 100 us apart, 25 us late) then
+holds the input for up to 41.7 us in each interval, about 5,000 pixels that
+the sensor side must buffer, against 24.6 us and 2,460 pixels at 100 MHz
+(DR-50). A sender whose beat interval and latency add up to 83 us or less,
+such as a gyro at 12 kHz with little latency, holds no input. The workload
+keeps one pixel a cycle.
+
+The locked bench counts the gyro's limits in ``core_clk`` cycles (10,000
+cycles between beats, 10 for the crossing), and its cases pace the gyro by
+the pixels read. Its runs at 8.333 ns therefore check the crossing at the
+new clock ratio and the cycle counts, but not the microsecond rules, which
+rest on the figures above (DR-51).
 
 The clock tree keeps release 1.2's gates and its fanout of 8. Each SRAM's
 two read clock pins get a buffer of their own on an ancestor of the capture
