@@ -55,23 +55,25 @@ signoff-scripts: xcheck scan-shift
 # the run goes; a probe's summary may follow the bench's last line, which
 # must still be BENCH PASS. SUMMARY must match a line of the log, and PASS,
 # where given, a whole line. A run is a test of the bench, or TEST:CASE for a
-# case folder of its own under that test.
+# case folder of its own under that test. Each run goes at every core_clk
+# period of PROBE_PERIODS, in ns.
 #   $(call probe_runs,NAME,LABEL,PROBE,RTL,RUNS,SUMMARY,PASS)
+PROBE_PERIODS ?= 10 8.333
 define probe_runs
 	mkdir -p $(@D)
 	rm -f $@
-	@for run in $(5); do \
-	    log=$(@D)/$${run#*:}.log; \
+	@for period in $(PROBE_PERIODS); do for run in $(5); do \
+	    log=$(@D)/$${run#*:}_$$period.log; \
 	    plusargs="+test=$$run"; \
 	    case $$run in *:*) plusargs="+test=$${run%%:*} +case=$${run#*:}";; esac; \
-	    echo "$(1): $$run"; \
+	    echo "$(1): $$run at $$period ns"; \
 	    $(SIM_RUN) $(SIM_MODELS) $(4) $(BENCH_FILES) $(3) --top $(BENCH_TOP) \
-	        $$plusargs +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^$(2): ' || true; } || \
+	        $$plusargs +period_ns=$$period 2>&1 | tee $$log | { grep --line-buffered '^$(2): ' || true; } || \
 	        { grep -m 20 -E 'ERROR' $$log; echo "$(1): $$run failed"; exit 1; }; \
 	    grep -v '^$(2): ' $$log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "$(1): $$run failed"; exit 1; }; \
 	    grep -q '$(6)' $$log || { echo "$(1): $$run gave no summary"; exit 1; }; \
 	    $(if $(7),grep -qx '$(7)' $$log || { echo "$(1): $$run failed"; exit 1; };) \
-	done
+	done; done
 	touch $@
 endef
 probe_inputs = design.json $(1) $(BENCH_FILES) $(2) \
@@ -154,17 +156,17 @@ signoff-scripts: held-word-probe
 $(HELD_DIR)/probe.pass: design.json signoff/$(TOP).toml $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) $(wildcard tests/cases/*/*)
 	mkdir -p $(@D)
 	rm -f $@
-	@{ $(HELD_RUNS); } | while read -r plusargs; do \
-	    log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_').log; \
-	    echo "held-word-probe: $$plusargs"; \
+	@for period in $(PROBE_PERIODS); do { $(HELD_RUNS); } | while read -r plusargs; do \
+	    log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-zA-Z0-9=_\n' '_')_$$period.log; \
+	    echo "held-word-probe: $$plusargs at $$period ns"; \
 	    start=; case "$$plusargs" in *+rand+reset+2*) start='$(SIM_RANDOM_START)';; esac; \
 	    $(SIM_RUN) $(SIM_MODELS) $$start $(HELD_RTL) $(BENCH_FILES) $(HELD_PROBE) --top $(BENCH_TOP) \
-	        $$plusargs +period_ns=10 2>&1 | tee $$log | { grep --line-buffered '^held word probe: ' || true; } || \
+	        $$plusargs +period_ns=$$period 2>&1 | tee $$log | { grep --line-buffered '^held word probe: ' || true; } || \
 	        { grep -m 20 -E 'ERROR' $$log; echo "held-word-probe: $$plusargs failed"; exit 1; }; \
 	    grep -v '^held word probe: ' $$log | tail -1 | grep -qx 'BENCH PASS' || \
 	        { tail -20 $$log; echo "held-word-probe: $$plusargs failed"; exit 1; }; \
 	    grep -q '^held word probe: [0-9]* needed accesses checked' $$log || \
 	        { echo "held-word-probe: $$plusargs gave no summary"; exit 1; }; \
 	    grep -qx 'held word probe: PASS' $$log || { echo "held-word-probe: $$plusargs failed"; exit 1; }; \
-	done
+	done || exit 1; done
 	touch $@
