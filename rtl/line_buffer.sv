@@ -30,6 +30,30 @@ module line_buffer (
 
   logic [31:0] mbist_capture;
 
+  // Share port A's pins between the write path and memory test
+  // One bus of data, address and mask reaches the eight macros. Functional
+  // mode's mbist_en of 0 takes the test ports off every functional path.
+  logic [9:0]  port_a_address;
+  logic [31:0] port_a_data;
+  logic [31:0] port_a_mask;
+
+  assign port_a_address = mbist_en ? mbist_a_addr : write_address;
+  assign port_a_data    = mbist_en ? mbist_a_din : write_data;
+  assign port_a_mask    = mbist_en ? mbist_a_bm : '1;
+
+  // Hold port B's test inputs and the test select low outside memory test
+  // The macros ignore their port B BIST inputs while B_BIST_EN is low, so
+  // this changes nothing in operation.
+  logic       bist_b_men;
+  logic       bist_b_ren;
+  logic [9:0] bist_b_addr;
+  logic [2:0] bist_sel;
+
+  assign bist_b_men  = mbist_b_men && mbist_en;
+  assign bist_b_ren  = mbist_b_ren && mbist_en;
+  assign bist_b_addr = mbist_b_addr & {10{mbist_en}};
+  assign bist_sel    = mbist_sel & {3{mbist_en}};
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic        write_hit;
     logic        write_clk;
@@ -48,22 +72,19 @@ module line_buffer (
 
     sram_2p_1024x32 u_sram (
       .write_clk     (write_clk),
-      .write_enable  (write_hit),
-      .write_address (write_address),
-      .write_data    (write_data),
+      .write_select  (mbist_en ? mbist_a_men : write_hit),
+      .write_enable  (mbist_en ? mbist_a_wen : write_hit),
+      .write_address (port_a_address),
+      .write_data    (port_a_data),
+      .write_mask    (port_a_mask),
       .read_clk      (core_clk),
       .read_enable   (read_enable[b] && !stall),
       .read_address  (read_address[b]),
       .read_data     (macro_dout),
       .mbist_en      (mbist_en),
-      .mbist_a_men   (mbist_a_men),
-      .mbist_a_wen   (mbist_a_wen),
-      .mbist_a_addr  (mbist_a_addr),
-      .mbist_a_din   (mbist_a_din),
-      .mbist_a_bm    (mbist_a_bm),
-      .mbist_b_men   (mbist_b_men),
-      .mbist_b_ren   (mbist_b_ren),
-      .mbist_b_addr  (mbist_b_addr)
+      .mbist_b_men   (bist_b_men),
+      .mbist_b_ren   (bist_b_ren),
+      .mbist_b_addr  (bist_b_addr)
     );
 
     // Capture the read data at the macro's pins. Nothing else may load
@@ -78,7 +99,7 @@ module line_buffer (
 
   // Register the selected bank for memory test
   always_ff @(posedge core_clk) begin
-    mbist_capture <= read_data[mbist_sel];
+    mbist_capture <= read_data[bist_sel];
   end
 
   assign mbist_dout = mbist_capture & {32{mbist_en}};

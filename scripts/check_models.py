@@ -8,13 +8,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
-MODES = ("func", "mbist", "shift")
+MODES = ("func", "func_120", "mbist", "shift")
 CORNERS = ("slow", "fast")
 
 # Sample ports of each interface, and the modes in which they have arcs
-# BIST inputs and scan inputs reach registers in every mode. mbist_dout is
-# gated by mbist_en and scan_out by scan_en, so those outputs have arcs only
-# in their own mode. scan_en is a constant outside shift.
+# Scan inputs reach registers in every mode. BIST inputs and mbist_dout are
+# gated by mbist_en and scan_out by scan_en, so those have arcs only in
+# their own mode. scan_en is a constant outside shift.
 SAMPLES = [
     ("pixel in", "pixel_in_tdata[0]", "input", MODES),
     ("pixel in", "pixel_in_tvalid", "input", MODES),
@@ -25,9 +25,9 @@ SAMPLES = [
     ("gyro", "gyro_in_tdata[0]", "input", MODES),
     ("gyro", "gyro_in_tvalid", "input", MODES),
     ("gyro", "gyro_in_tready", "output", MODES),
-    ("BIST", "mbist_a_addr[0]", "input", MODES),
-    ("BIST", "mbist_b_ren", "input", MODES),
-    ("BIST", "mbist_sel[0]", "input", MODES),
+    ("BIST", "mbist_a_addr[0]", "input", ("mbist",)),
+    ("BIST", "mbist_b_ren", "input", ("mbist",)),
+    ("BIST", "mbist_sel[0]", "input", ("mbist",)),
     ("BIST", "mbist_dout[0]", "output", ("mbist",)),
     ("scan", "scan_en", "input", ("shift",)),
     ("scan", "scan_in[0]", "input", MODES),
