@@ -1,6 +1,10 @@
 # Functional mode
 
-set core_period 10.0
+# core_clk runs at the specification's 100 MHz, unless the file of a speed
+# grade has set its own period before it sources this one
+if {![info exists core_period]} {
+    set core_period 10.0
+}
 set gyro_period 20.0
 source constraints/clocks.sdc
 
