@@ -15,6 +15,7 @@ import liberty  # noqa: E402
 WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 SPARE = re.compile(r"^spare_g(\d+)_")
+SPARE_GATE = re.compile(r"^spare_cg_(\d+)$")
 
 
 # Liberty cell functions
@@ -530,11 +531,17 @@ def find(arguments):
             for pin, nets in pins.items():
                 if pin in cells.outputs[cell]:
                     forbidden.update(nets)
+    # A base net that already drives the fanout limit takes no patch load, so
+    # the patch rebuilds it from the logic behind it where it can.
     usable = defaultdict(list)
+    full = {}
     for value, nets in by_value.items():
         nets = [net for net in nets if net not in forbidden]
-        if nets:
-            usable[value] = nets
+        roomy = [net for net in nets if len(base.loads.get(net, [])) < MAX_FANOUT]
+        if roomy:
+            usable[value] = roomy
+        elif nets:
+            full[value] = nets
 
     def logic_behind(roots):
         """Gates, new registers and base leaves behind changed nets."""
@@ -554,6 +561,9 @@ def find(arguments):
                 leaves[net] = usable[value]
                 continue
             driver = changed.driver.get(net)
+            if value in full and (driver is None or changed.kind(driver[0]) != "logic"):
+                leaves[net] = full[value]
+                continue
             if driver is None:
                 raise SystemExit(f"eco_patch: {net} has no driver and no equal in the base")
             name = driver[0]
@@ -803,10 +813,15 @@ def assign(arguments):
     places = placements(arguments.def_file)
 
     # Spares still free, by type
+    # A spare named in the skip list is never taken, such as one with a pin
+    # that the router found shut in by the wiring held around it.
+    skipped = set(Path(arguments.skip).read_text().split()) if arguments.skip else set()
     free = defaultdict(list)
     for name, (cell, pins) in base.instances.items():
-        if SPARE.match(name) and cell in SPARE_TYPES.values():
+        if SPARE.match(name) and cell in SPARE_TYPES.values() and name not in skipped:
             free[cell].append(name)
+    if skipped:
+        print(f"eco_patch: skipping {' '.join(sorted(skipped))}", flush=True)
     for cell in free:
         free[cell].sort()
 
@@ -898,11 +913,36 @@ def assign(arguments):
                 wanted[name] = median(points)
 
     # Take the nearest free spare of each type, flip-flops on the core clock only
+    # A spare flip-flop hangs either on a leaf net of the core clock or below
+    # a spare clock gate whose clock comes from one.
+    def clock_source(net):
+        """The clock gate or root clock behind a clock net, through the tree's buffers."""
+        while not net.endswith("core_clk") and not net.endswith("gyro_clk"):
+            driver = base.driver.get(net)
+            if driver is None:
+                return None, net
+            cell, pins = base.instances[driver[0]]
+            if cell == "sg13g2_slgcp_1":
+                return driver[0], net
+            inputs = [nets[0] for pin, nets in pins.items() if pin not in cells.outputs.get(cell, {})]
+            if len(inputs) != 1:
+                return None, net
+            net = inputs[0]
+        return None, net
+
+    def spare_gate(name):
+        gate, root = clock_source(base.instances[name][1]["CLK"][0])
+        if gate is None:
+            return None, root
+        return gate, clock_source(base.instances[gate][1]["CLK"][0])[1]
+
     def usable_spare(name, spare_cell):
         if spare_cell != "sg13g2_sdfrbpq_1":
             return True
-        clock = base.instances[name][1]["CLK"][0]
-        return clock.endswith("core_clk")
+        gate, root = spare_gate(name)
+        if gate is not None and (not SPARE_GATE.match(gate) or gate in skipped):
+            return False
+        return root.endswith("core_clk")
 
     chosen = {}
     for _ in range(3):
@@ -986,6 +1026,40 @@ def assign(arguments):
     connect = []
     table = []
     scan = None
+    opened = {}
+    high_nets = []
+
+    def distance(point, other):
+        return round(abs(point[0] - other[0]) + abs(point[1] - other[1]), 1)
+
+    def tied_low(net):
+        driver = base.driver.get(net)
+        return driver is not None and base.instances[driver[0]][0] == "sg13g2_tielo"
+
+    # A high level for a pin near a point
+    # The spare groups hold tie-low cells only, so a free spare inverter
+    # whose input stays on its tie-low net drives the new net.
+    def high_net(near):
+        options = [spare for spare in free["sg13g2_inv_2"]
+                   if spare not in taken and tied_low(base.instances[spare][1]["A"][0])]
+        if not options:
+            raise SystemExit("eco_patch: no free spare inverter left for a high level")
+        inverter = min(options, key=lambda spare: (distance(position(spare), near), spare))
+        taken.add(inverter)
+        net = f"eco_{arguments.name}_high_{len(high_nets)}"
+        high_nets.append(net)
+        connect.append([inverter, "Y", net])
+        return net, inverter
+
+    # The other flip-flops below a gate, each of which must stay in reset
+    def held_in_reset(gate, spare):
+        others = sorted(name for name, (cell, pins) in base.instances.items()
+                        if cell == "sg13g2_sdfrbpq_1" and SPARE.match(name) and name != spare
+                        and spare_gate(name)[0] == gate)
+        for name in others:
+            if not tied_low(base.instances[name][1]["RESET_B"][0]):
+                raise SystemExit(f"eco_patch: {name} below {gate} is not held in reset, so {gate} stays shut")
+        return others
     for name, (cell, pins) in sorted(patch_cells.items()):
         spare = chosen[name]
         spare_cell = base.instances[spare][0]
@@ -1010,11 +1084,23 @@ def assign(arguments):
                 table.append([spare, spare_cell, pin, target, None])
         if spare_cell == "sg13g2_sdfrbpq_1":
             # Reset like the RTL's registers: RESET_B high, reset through D
-            highs = [net for net in base.driver if base.instances[base.driver[net][0]][0] == "sg13g2_tiehi"
-                     and load_count(net) < MAX_FANOUT]
-            tie = min(highs, key=lambda net: (min(abs(x - here[0]) + abs(y - here[1]) for x, y in net_points(net)), net))
-            connect.append([spare, "RESET_B", def_name(tie)])
-            table.append([spare, spare_cell, "RESET_B", tie, None])
+            high, inverter = high_net(here)
+            connect.append([spare, "RESET_B", high])
+            table.append([spare, spare_cell, "RESET_B", high, None])
+            table.append([inverter, "sg13g2_inv_2", "Y", high, distance(position(inverter), here)])
+
+            # Open the flip-flop's spare clock gate for good
+            # The gate's other flip-flops then take the clock too. That is
+            # harmless, since their RESET_B stays on the tie-low net.
+            gate, _ = spare_gate(spare)
+            if gate is not None and gate not in opened:
+                high, inverter = high_net(position(gate))
+                connect.append([gate, "GATE", high])
+                table.append([gate, base.instances[gate][0], "GATE", high, None])
+                table.append([inverter, "sg13g2_inv_2", "Y", high, distance(position(inverter), position(gate))])
+                opened[gate] = held_in_reset(gate, spare)
+                print(f"eco_patch: {spare} takes the clock through {gate}, tied open by {inverter}; "
+                      f"its other {len(opened[gate])} flip-flops take the clock too and stay in reset", flush=True)
             scan_nets = {pins_["SCE"][0] for cell_, pins_ in base.instances.values()
                          if cell_ == "sg13g2_sdfrbpq_1" and "SCE" in pins_}
             scan_nets = [net for net in scan_nets if not net.startswith("spare_") and load_count(net) < MAX_FANOUT]
@@ -1049,9 +1135,10 @@ def assign(arguments):
             connect.append([def_name(instance), pin, target])
             table.append([instance, base.instances[instance][0], pin, target, None])
 
-    edits = {"connect": connect, "nets": sorted(new_nets.values())}
+    edits = {"connect": connect, "nets": sorted(list(new_nets.values()) + high_nets)}
     Path(arguments.edits).write_text(json.dumps(edits, indent=1) + "\n")
-    spares = {"spares": {name: chosen[name] for name in sorted(chosen)}, "scan": scan}
+    spares = {"spares": {name: chosen[name] for name in sorted(chosen)}, "scan": scan,
+              "gates": {gate: others for gate, others in sorted(opened.items())}}
     Path(arguments.spares).write_text(json.dumps(spares, indent=1) + "\n")
 
     # Updated chain report with the flip-flop counted
@@ -1233,6 +1320,7 @@ def main():
     placing.add_argument("--edits", required=True, help="JSON of the connections to write")
     placing.add_argument("--spares", required=True, help="JSON of the spares used and the scan link to write")
     placing.add_argument("--table", required=True, help="table of the spares used")
+    placing.add_argument("--skip", help="file of spare cells not to take, one a line")
     placing.add_argument("--buffer-reach", type=float, default=400.0,
                          help="longest reach, in um, of a patch net without a spare buffer")
     applying = commands.add_parser("apply", help="write the netlist with the edits made")
