@@ -98,6 +98,27 @@ report_group $groups loop_estimate -from $projection -to [data_pins $estimate]
 # Report the worst path of the mode, which some group must hold
 report_group $groups all
 
+# Report the paths through a list of nets, such as an ECO's touched nets
+# TIMING_THROUGH names a file of net names, one a line. A net that the
+# timer cannot find stops the report, so no touched net goes unseen.
+if {[info exists ::env(TIMING_THROUGH)] && $::env(TIMING_THROUGH) ne ""} {
+    set channel [open $::env(TIMING_THROUGH)]
+    set through {}
+    foreach name [split [string trim [read $channel]] \n] {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            error "timing report: no net $name of $::env(TIMING_THROUGH)"
+        }
+        lappend through $net
+    }
+    close $channel
+    require through $through
+    set through_file $folder/through.rpt
+    close [open $through_file w]
+    report_group $through_file through -through $through
+    puts "timing report: paths through [llength $through] nets of [file tail $::env(TIMING_THROUGH)]"
+}
+
 # Write the clock arrival at every register
 set table [open $folder/clocks.tsv w]
 set count 0
