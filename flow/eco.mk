@@ -88,3 +88,6 @@ eco-timing: $(ECO_ODB) $(ECO_SPEF_MAXRC) $(ECO_SPEF_MINRC) flow/timing_report.tc
 	        | tee $(ECO_TIMING_DIR)/func_120.$$corner.log || exit 1; \
 	done
 	python3 scripts/eco_slack.py $(ECO_TIMING_DIR) --modes $(ECO_MODES) | tee $(ECO_TIMING_DIR)/eco_slack.rst
+
+# The functional trial on gated spare flip-flops
+include flow/eco_trial.mk
