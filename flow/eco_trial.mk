@@ -119,7 +119,7 @@ eco-trial-proofs: $(TRIAL_SYNTH) $(TRIAL_X_READS) $(TRIAL_BUILD)/equiv_named.v
 	    EQUIV_PAIR_NETLIST=$(TRIAL_BUILD)/equiv_named.v
 
 # The whole trial on the final layout: patch, synthesis, spares, route,
-# timing of every mode and both speed grades, and the proofs
+# timing of every mode and both speed grades, scan shift and the proofs
 # The held wiring can shut a spare's pin in, which the route reports as a
 # pin without an access point (DRT-0073). That spare joins the skip list,
 # and the spares are chosen again, at most four times.
@@ -135,6 +135,7 @@ eco-trial:
 	done
 	$(TRIAL_RUN) eco
 	$(TRIAL_RUN) eco-compare-refuses
+	$(TRIAL_RUN) eco-trial-scan-shift
 	$(TRIAL_RUN) eco-trial-proofs
 
 # Scan shift through every chain of the trial's routed netlist, with the
