@@ -302,6 +302,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router, 0 sign-off
      - 0.863
+   * - r35
+     - f5be2ee
+     - functional metal-only ECO trial on r28's layout, flow timing of the ECO at 10 and 8.333 ns
+     - 0.255 (-1.412 at 8.333 ns, outside the ECO's paths)
+     - not recorded
+     - 0.126
+     - 0 edges (ECO route)
+     - 0 router
+     - 0.863
 
 Records
 -------
@@ -339,6 +348,7 @@ Records
 * `r31 <r31_release_bars.rst>`_: the commits after release 1.2 under the release bars
 * `r32 <r32_frame_period_case.rst>`_: a bench case for the frame period's upper bits, which catches a survivor of the mutant draw
 * `r33 <r33_release_bars.rst>`_: the release bars with the new bench cases and faults
+* `r35 <r35_eco_gated_spares.rst>`_: a functional metal-only ECO trial on a spare flip-flop behind its gate, timed at both speed grades
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).
