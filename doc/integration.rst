@@ -512,12 +512,17 @@ mixes, places and reasons are given in the plan's section on spare cells.
 
 To use a spare, disconnect its inputs from the tie net, connect them and its
 output in the metal layers, and route the changed nets again. A spare
-flip-flop needs its clock pin moved from its gate's branch to a leaf net of
-the free tree of its clock (``clknet_leaf_N_core_clk``, not a net below a
-gate), its ``RESET_B`` high (from the unit's reset, or from a spare inverter
-of its group whose input stays on the tie net), and, if it is to be
-scanned, a place on a chain. ``tests/cases/eco_trial_flop/edits.json`` does
-this for ``spare_g72_flop``.
+flip-flop takes the clock once its region's gate is tied open: move the
+gate's ``GATE`` pin to a high net, driven by a spare inverter whose input
+stays on its group's tie net, since the groups hold tie-low cells only. Its
+``RESET_B`` goes high the same way (or from the unit's reset), and, if it is
+to be scanned, it takes a place on a chain. The gate's other flip-flops
+then take the clock too and stay in reset, because their ``RESET_B`` stays
+tied low. ``scripts/eco_patch.py`` does this on the spares nearest the nets
+that a change taps, and ``make eco-trial`` runs it on a trial change (run
+r35). Instead, you can move the flip-flop's clock pin to a leaf net of the
+free tree (``clknet_leaf_N_core_clk``, not a net below a gate), as
+``tests/cases/eco_trial_flop/edits.json`` does for ``spare_g72_flop``.
 
 Metal-only ECO
 --------------
@@ -567,8 +572,11 @@ on any difference from the final DEF outside the touched nets.
                                              those parasitics, as ``make timing-report``
    ========================================  ================================================
 
-List the held layers of ``eco.rpt`` under ``[frozen]`` ``layers`` in the
-ECO's sign-off configuration. ``make eco-compare-refuses`` shows that the
+``make eco-timing`` also times ``func_120``, the functional mode of the
+120 MHz grade, and fails where a path through a touched net misses setup or
+hold in any mode (``timing/eco_slack.rst``). List the held layers of
+``eco.rpt`` under ``[frozen]`` ``layers`` in the ECO's sign-off
+configuration. ``make eco-compare-refuses`` shows that the
 comparison with the final DEF fails on a layout in which one held net has
 moved.
 
@@ -625,7 +633,8 @@ What changes for the top level:
 * Scan chains keep their ports, and their lengths change (the chain table
   above). Patterns of release 1.1 do not apply.
 * The spare flip-flops hang on gates of their own, so a metal-only change
-  that uses one moves its clock pin (see `Spare cells`_).
+  that uses one ties its gate open or moves its clock pin (see `Spare
+  cells`_).
 * Power and IR drop. The block draws 30.53 mW at the workload, of which
   the clock tree takes 9.68 mW and the SRAMs 2.97 mW; the static drop
   inside the block is 3.5 mV at most (0.29% of 1.2 V), against 3.6 mV in release 1.1 (run r28). Size the chip's grid share from these

@@ -940,7 +940,8 @@ low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
 A fix takes a spare flip-flop into service in the metal layers alone,
 either by moving its clock pin to a leaf net of its clock that has room
 under the fanout limit of 8, or by tying its region's gate open. The trial
-edit list ``tests/cases/eco_trial_flop`` does the first. Spare cells are
+edit list ``tests/cases/eco_trial_flop`` does the first, and ``make
+eco-trial`` the second (run r35). Spare cells are
 named ``spare_gNN_KIND`` (for example ``spare_g07_flop``), the gates
 ``spare_cg_NN`` and their clock nets ``spare_cg_NN_clk``. The project's
 dead-register, floorplan and scan checks count the spare flip-flops apart

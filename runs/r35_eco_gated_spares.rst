@@ -69,20 +69,18 @@ ideal place, has an output pin that the held wiring shuts in.
 
 .. table:: Spares of the trial
 
-   =====================  ==========================  ==============================================
-   Spare                  Role                        Distance
-   =====================  ==========================  ==============================================
-   ``spare_g72_flop``     ``stall_previous``          106.4 um from its ideal place, 17.2 um from
-                                                      its chain link
-   ``spare_g48_xor2``     fill compare                144.1 and 147.8 um from its two tapped nets
-   ``spare_g48_nand2``,   new register's input,       71.0 to 84.0 um from their tapped nets
-   ``spare_g48_aoi21``    stall's next value
-   ``spare_g48_inv``      new register's input        beside the group's gates
-   ``spare_g72_inv``      ``stall_previous`` inverted  beside the flip-flop
-   ``spare_g52_inv``      ``RESET_B`` high            193.6 um from the flip-flop
-   ``spare_g45_inv``      ``spare_cg_06`` enable      54.8 um from the gate, which stands 889 um
-                          high                        from the flip-flop
-   =====================  ==========================  ==============================================
+   ===================  ===========================  =============================================================
+   Spare                Role                         Distance
+   ===================  ===========================  =============================================================
+   ``spare_g72_flop``   ``stall_previous``           106.4 um from its ideal place, 17.2 um from its chain link
+   ``spare_g48_xor2``   fill compare                 144.1 and 147.8 um from its two tapped nets
+   ``spare_g48_nand2``  new register's input         71.0 and 84.0 um from its tapped nets
+   ``spare_g48_aoi21``  stall's next value           80.6 um from its tapped net
+   ``spare_g48_inv``    new register's input         beside the group's gates
+   ``spare_g72_inv``    ``stall_previous`` inverted  beside the flip-flop
+   ``spare_g52_inv``    ``RESET_B`` high             193.6 um from the flip-flop
+   ``spare_g45_inv``    ``spare_cg_06`` enable high  54.8 um from the gate, which stands 889 um from the flip-flop
+   ===================  ===========================  =============================================================
 
 The ECO stage reconnected 24 pins on 11 cells and rerouted 20 nets with no
 global-route overflow, antenna violation, wiring fault or rule marker. The
@@ -127,16 +125,15 @@ at the 120 MHz grade on a layout closed for that grade remains to be run.
 
 .. table:: The ECO's paths before and after
 
-   ============================  ========================  ======================
-   Figure                        Run r23's trial edit list  Run r35's trial
-   ============================  ========================  ======================
-   Distance of spares from taps  1.5 and 1.7 mm            71 to 148 um
-   Setup through touched nets,   -0.892 ns                 3.518 ns
-   func, slow
-   Same, func_120, slow          -2.559 ns                 1.851 ns
-   Hold through touched nets     1.065 ns                  0.157 ns
-   ``scripts/eco_slack.py``      fails                     passes
-   ============================  ========================  ======================
+   ==========================================  =========================  ===============
+   Figure                                      Run r23's trial edit list  Run r35's trial
+   ==========================================  =========================  ===============
+   Distance of spares from taps                1.5 and 1.7 mm             71 to 148 um
+   Setup through touched nets, func, slow      -0.892 ns                  3.518 ns
+   Setup through touched nets, func_120, slow  -2.559 ns                  1.851 ns
+   Hold through touched nets, fast             1.065 ns                   0.157 ns
+   ``scripts/eco_slack.py``                    fails                      passes
+   ==========================================  =========================  ===============
 
 Function
 --------

@@ -149,6 +149,7 @@ layout, simulation and equivalence tools are named in
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and an SDC with slow and fast Liberty for each mode under `build/rsc_top/views/`, each model checked against the block's own timing |
 | `make signoff` | everything above, then `signoff run signoff/rsc_top.toml` and the project's own checks (`make signoff-scripts`); `SIGNOFF_ARGS` passes options such as `--record` or `--release` |
 | `make eco` | a metal-only ECO of the final layout from `tests/cases/eco_trial/edits.json` (or `ECO_EDITS=FILE`), with its report, GDS, max-RC and min-RC SPEF and timing of every mode under `build/rsc_top_eco/` (see the [integration notes](doc/integration.rst)) |
+| `make eco-trial` | the trial of a functional metal-only ECO on a spare flip-flop behind its gate, from `tests/cases/eco_trial_gated/rtl.patch` through synthesis, the patch search, `make eco`, scan shift and equivalence (run r35) |
 | `make power-split` | the power of a sign-off run (`POWER_SIGNOFF`, by default `build/signoff/rsc_top`) by unit and kind |
 | `make readme-picture` | the picture above, from the final GDS |
 
@@ -174,6 +175,7 @@ seen to fail once on a bad input:
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
 | the ECO's incremental global route: no edge over its capacity | `flow/eco.tcl` | `make final` |
 | the metal-only ECO: no edge over capacity, no antenna violation, open, dead end or router marker, and every cell, pin, supply wire and untouched net as in the final DEF | `flow/metal_eco.tcl`, `flow/metal_eco_final.tcl`, `flow/splice_def.py` | `make eco`, `make eco-compare-refuses` |
+| every path through the metal-only ECO's touched nets meets setup and hold in every mode, `func_120` included, at both corners | `scripts/eco_slack.py`, `flow/timing_report.tcl` | `make eco-timing` |
 | no delay cell of the ECO's hold repair drives more than four loads | `eco/01_hold.tcl` | `make final` |
 | worst setup and hold path of every path group and of the solver loop's hops, in every mode and corner; fails on a missing group, an unparsed line or a worst path outside every group | `flow/timing_report.tcl`, `scripts/path_groups.py` | `make timing-report` |
 | every capture flip-flop inside its region before the regions are dropped | `flow/eco.tcl` | `make final` |
@@ -188,7 +190,8 @@ seen to fail once on a bad input:
 | the macro's output after every needed access equal to the SRAM model's word, no read for a word that the output holds and none for no access, in every run of the bench and of the extra bench | `tb/held_word_probe.sv` | `make held-word-probe` |
 | the flow's worst setup and hold at the final stage within 50 ps of sign-off's | `scripts/final_slack.py` | `make slack-against-signoff` |
 | every driven net, constant ones too, within its driver's load limit after the ECO's route (seen to find and resize the inverter that run r27 failed on; its stop after three rounds has not been seen) | `flow/eco.tcl` | `make final` |
-| a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make power-split` |
+| a sign-off run's power split by unit and kind | `scripts/power_split.py` | `make eco-trial` | the trial of a functional metal-only ECO on a spare flip-flop behind its gate, from `tests/cases/eco_trial_gated/rtl.patch` through synthesis, the patch search, `make eco`, scan shift and equivalence (run r35) |
+| `make power-split` |
 | each clock gate's mean distance to the clock pins that it reaches through its tree, against the least mean distance that any point has; a report without a bound (stops on a layout without gates or a gate that clocks no pin) | `flow/gate_placement.tcl` | `make gate-placement` |
 | insertion delay and skew of each clock at each corner | `flow/clock_report.tcl` | `make clock-report` |
 | max-RC and min-RC SPEF at 1.12 and 0.88 times the nominal total capacitance | `scripts/scale_spef.py` | `make views` |
@@ -301,12 +304,22 @@ the plan of 43,900 in the specification's size table.
   34.8 to 36.8 s for its 8.3 million cycles, so the guidance is missed or
   nearly so on every run. The extra bench's seven runs take 1.0 s more, in
   the coverage and mutant checks only.
-* **Metal-only ECO.** The trial edit list of run r23 routes and passes the
-  stage's checks on the new layout, but its spares now lie 1.5 and 1.7 mm
-  from the nets that it taps, so its timing misses by 0.892 ns: it is a
-  route trial, not a fix. `scripts/eco_patch.py`, which found release
-  1.1's patch, takes spare flip-flops on the root clock alone and moves no
-  clock pin, so it would find no spare flip-flop behind the new spare gates.
+* **Metal-only ECO.** `scripts/eco_patch.py` takes a spare flip-flop behind
+  its spare gate by tying the gate's enable and the flip-flop's `RESET_B`
+  high, each from a free spare inverter whose input stays on its tie-low
+  net. The gate's other flip-flops then take the clock and stay in reset.
+  `make eco-trial` runs a trial change (`tests/cases/eco_trial_gated`) from
+  its RTL patch to a routed, timed and proved patch on the spares nearest
+  its taps (71 to 148 um). On release 1.2's layout its paths meet setup and
+  hold in every mode at 10 and 8.333 ns, the worst 0.157 ns of hold, though
+  that layout itself misses setup at 8.333 ns by 1.412 ns elsewhere
+  ([runs/r35](runs/r35_eco_gated_spares.rst)). The spare first chosen had
+  a pin that the held wiring shut in, so the trial takes another, and
+  sign-off has not run on the patched layout. Run r23's trial edit list
+  stays a route trial: its taps lie 1.5 and 1.7 mm from its spares, and
+  `make eco-timing` now fails on it (-0.892 ns). A target that reads the
+  ECO stage's outputs rebuilds them from the default edit list unless it is
+  given `ECO_EDITS`.
 * **Capture regions.** The final database carries no placement regions;
   the ECO stage checks every capture flip-flop inside its region and then
   drops them.
