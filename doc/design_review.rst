@@ -345,7 +345,7 @@ so P2 saves about 7.8 mW rather than 8.7.
      - The spare groups have tie-low cells only, so tying a gate open needs a spare inverter. The nearest leaf net may lie below a new gate, and moving a clock pin changes the tree's sinks.
      - medium
      - A metal-only change moves the flip-flop's clock pin to a leaf net of the free tree (not below a gate) and takes its reset's high level from a spare inverter of the group; the ECO stage removes the wiring of a spare gate's branch left with no load.
-     - ``make eco ECO_EDITS=tests/cases/eco_trial_flop/edits.json`` and ``make eco-compare-refuses`` on the release 1.2 layout
+     - ``make eco ECO_EDITS=tests/cases/eco_trial_flop/edits.json`` and ``make eco-compare-refuses`` on the release 1.2 layout; a gate tied open by a spare inverter in ``make eco-trial`` (run r35)
    * - DR-44
      - The gyro FIFO's word gates take their enable from ``gyro_in_tvalid``, a port, not from registers as the plan said.
      - low

@@ -158,6 +158,11 @@ layout (``make eco-timing ECO_BUILD=build/rsc_top_eco_r23``): setup
 ``u_reciprocal.loop_factor[2]`` to ``loop_factor[14]`` through the tapped
 ``u_row_time_solver._07002_``, whose wire grew to 1,491 um.
 
+``eco_patch.py assign`` stopped on a copy of the final netlist in which
+``spare_g40_flop``, one of ``spare_cg_06``'s other flip-flops, had its
+``RESET_B`` on a logic net: ``spare_g40_flop below spare_cg_06 is not held
+in reset, so spare_cg_06 stays shut``.
+
 A first scan shift read the netlist of the default edit list, because
 ``make scan-shift SCAN_NETLIST=build/rsc_top_eco/layout/eco.v`` rebuilt the
 ECO stage without ``ECO_EDITS``. Against the trial's chain report it failed

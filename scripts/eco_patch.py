@@ -1036,7 +1036,7 @@ def assign(arguments):
         driver = base.driver.get(net)
         return driver is not None and base.instances[driver[0]][0] == "sg13g2_tielo"
 
-    # A high level for a pin near a point
+    # Drive a high level near a point
     # The spare groups hold tie-low cells only, so a free spare inverter
     # whose input stays on its tie-low net drives the new net.
     def high_net(near):
@@ -1051,7 +1051,7 @@ def assign(arguments):
         connect.append([inverter, "Y", net])
         return net, inverter
 
-    # The other flip-flops below a gate, each of which must stay in reset
+    # List the gate's other flip-flops, each of which must stay in reset
     def held_in_reset(gate, spare):
         others = sorted(name for name, (cell, pins) in base.instances.items()
                         if cell == "sg13g2_sdfrbpq_1" and SPARE.match(name) and name != spare
