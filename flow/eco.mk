@@ -73,20 +73,11 @@ $(ECO_SPEF_MINRC): $(ECO_SPEF_NOMINAL) scripts/scale_spef.py
 
 # Timing of every mode at both corners on those parasitics, with the paths
 # through the touched nets of each, which must meet setup and hold
-# The functional mode of the 120 MHz grade is timed here too, unless the
-# sessions of the release already time it.
 ECO_MODES = func func_120 shift mbist
 eco-timing: export TIMING_THROUGH = $(ECO_TOUCHED)
 eco-timing: $(ECO_ODB) $(ECO_SPEF_MAXRC) $(ECO_SPEF_MINRC) flow/timing_report.tcl flow/load_corner.tcl scripts/timing_excerpt.py \
             scripts/path_groups.py scripts/eco_slack.py
 	$(call timing_sessions,$(ECO_ODB),$(ECO_SPEF_MAXRC),$(ECO_SPEF_MINRC),$(ECO_TIMING_DIR))
-	[ -d $(ECO_TIMING_DIR)/func_120 ] || for corner in slow fast; do \
-	    spef=$(ECO_SPEF_MAXRC); \
-	    if [ $$corner = fast ]; then spef=$(ECO_SPEF_MINRC); fi; \
-	    FINAL_ODB=$(ECO_ODB) TIMING_MODE=func_120 TIMING_CORNER=$$corner TIMING_SDC=constraints/func_120.sdc \
-	    TIMING_SPEF=$$spef TIMING_DIR=$(ECO_TIMING_DIR) $(PNR_RUN) flow/timing_report.tcl 2>&1 \
-	        | tee $(ECO_TIMING_DIR)/func_120.$$corner.log || exit 1; \
-	done
 	python3 scripts/eco_slack.py $(ECO_TIMING_DIR) --modes $(ECO_MODES) | tee $(ECO_TIMING_DIR)/eco_slack.rst
 
 # The functional trial on gated spare flip-flops
