@@ -410,17 +410,17 @@ that the shared bus carries the bit mask and a write enable for each bank.
      - The locked bench counts the gyro's limits in cycles (10,000 between beats, 10 for the crossing) and paces its gyro by the pixels read, so ``counter_wrap`` gives 9,998 cycles and 0.985 pixels a cycle at both periods, beats 83.2 us apart at 8.333 ns. A sender at 100 us (12,000 cycles) would fail the bench's own check, so no run at 8.333 ns exercises the grade's microsecond rules, and the project's probes ran at 10 ns only.
      - medium
      - Stated in the specification. The bench is locked, so no time-paced case is added. The probes run at 8.333 ns as well.
-     - the twelve runs, the extra bench and the probes at 8.333 ns (run r35); the microsecond rules rest on the plan's figures
+     - the twelve runs, the extra bench and the probes at 8.333 ns (run r36); the microsecond rules rest on the plan's figures
    * - DR-52
      - ``pixel_out_tready``, with its 5.5 ns budget, reaches the output stage's load enable, read pointer and fill count before any register, and had 0.20 ns at 8.333 ns in release 1.2's layout. The plan gave the outputs only.
      - low
      - Listed in the table. The output stage stays at the east edge.
-     - sign-off ``slack`` in both configurations (worst path in run r35)
+     - sign-off ``slack`` in both configurations (worst path in run r36)
    * - DR-53
      - Gating ``mbist_sel`` with ``mbist_en`` adds a gate to memory test's worst path, which had 0.255 ns at 10 ns in release 1.2's layout.
      - low
      - The memory-test paths keep their 5.0 ns budgets, and the plan states what the early read clock takes from them.
-     - sign-off ``slack`` in memory test in both configurations (run r35)
+     - sign-off ``slack`` in memory test in both configurations (run r36)
    * - DR-54
      - The interface and the specification gave ``core_clk`` and the gyro timeout at 100 MHz only (163.84 us), which is 136.5 us at 120 MHz.
      - low

@@ -302,6 +302,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router, 0 sign-off
      - 0.863
+   * - r34
+     - 11fb776
+     - 120 MHz layout trials at global route, the last to the final stage; sign-off timing checks only
+     - 0.057 (120 MHz, sign-off, an earlier trial)
+     - 0
+     - 0.072
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router
+     - not recorded
    * - r35
      - f5be2ee
      - functional metal-only ECO trial on r28's layout, flow timing of the ECO at 10 and 8.333 ns
@@ -348,6 +357,7 @@ Records
 * `r31 <r31_release_bars.rst>`_: the commits after release 1.2 under the release bars
 * `r32 <r32_frame_period_case.rst>`_: a bench case for the frame period's upper bits, which catches a survivor of the mutant draw
 * `r33 <r33_release_bars.rst>`_: the release bars with the new bench cases and faults
+* `r34 <r34_layout_120.rst>`_: the layout at 120 MHz, its route margin at the south mouth, and the SRAM read clock, tried at global route
 * `r35 <r35_eco_gated_spares.rst>`_: a functional metal-only ECO trial on a spare flip-flop behind its gate, timed at both speed grades
 
 ``signoff.csv`` holds the figures of the last run recorded with
