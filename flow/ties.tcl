@@ -67,6 +67,9 @@ foreach cell $tree_cells {
     odb::dbInst_destroy $cell
 }
 
+# Name each new tie cell tie_LEVEL_N and its net const_LEVEL_N
+# A cell and a net of one name clash in the Verilog netlist.
+
 # Give each port a tie cell of its own
 # Scan stitching later takes the scan outputs off them.
 set pins [dict create]
@@ -76,7 +79,7 @@ foreach load $loads {
     if {$kind eq "bterm"} {
         set name tie_${value}_[incr made]
         set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block const_${value}_$made]
         [$tie findITerm [dict get $tie_output $value]] connect $net
         $term connect $net
         lassign [$term getFirstPinLocation] found x y
@@ -95,7 +98,7 @@ foreach load $loads {
     if {[[$load_inst getMaster] isBlock]} {
         set name tie_${value}_[incr made]
         set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block const_${value}_$made]
         [$tie findITerm [dict get $tie_output $value]] connect $net
         $term connect $net
         $tie setLocation $x $y
@@ -117,7 +120,7 @@ dict for {key group} $pins {
         set chunk [lrange $group $first [expr {$first + $tie_fanout - 1}]]
         set name tie_${value}_[incr made]
         set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block const_${value}_$made]
         [$tie findITerm [dict get $tie_output $value]] connect $net
         set sum_x 0
         set sum_y 0
