@@ -478,17 +478,23 @@ signoff-scripts: gate-equiv
 $(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby formal/held_word.sv
 	$(call sby_proof,formal/held_word.sby,$(HELD_WORD_SOURCES),formal/held_word.sv)
 
-# Power of a sign-off run by unit and kind
-# POWER_SIGNOFF names the run's folder, whose power check left the instance
-# table and the activity.
+# Power of a sign-off run by unit and kind, at each grade
+# POWER_SIGNOFF and POWER_120_SIGNOFF name the runs' folders, whose power
+# checks left the instance table and the activity.
 POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_120_SIGNOFF ?= build/signoff/$(TOP)_120
+# $(call power_split,RUN_FOLDER,NAME,GRADE)
+define power_split
+python3 scripts/power_split.py --instances $(1)/power/instances.tsv \
+    --activity $(1)/activity/activity.tcl --liberty $(CELL_LIB_TYP) --macro-liberty $(SRAM_LIB_TYP) \
+    --title "Power by unit and kind at $(3)" --tsv $(BUILD)/power/$(2).tsv >$(BUILD)/power/$(2).rst
+cat $(BUILD)/power/$(2).rst
+endef
 .PHONY: power-split
 power-split: scripts/power_split.py scripts/liberty.py
 	mkdir -p $(BUILD)/power
-	python3 scripts/power_split.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
-	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --liberty $(CELL_LIB_TYP) --macro-liberty $(SRAM_LIB_TYP) \
-	    --tsv $(BUILD)/power/split.tsv >$(BUILD)/power/split.rst
-	cat $(BUILD)/power/split.rst
+	$(call power_split,$(POWER_SIGNOFF),split,100 MHz)
+	$(call power_split,$(POWER_120_SIGNOFF),split_120,120 MHz)
 signoff-scripts: power-split
 
 # Metal-only ECO on the final layout, for the block's next metal-only change
