@@ -320,6 +320,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges (ECO route)
      - 0 router
      - 0.863
+   * - r36
+     - 2c53033
+     - release 1.3 from a clean clone, SIGNOFF PASS at 100 MHz and at 120 MHz, goals met, every project script passing
+     - 0.967 (100 MHz), 0.169 (120 MHz)
+     - 0
+     - 0.064
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.847
 
 Records
 -------
@@ -359,9 +368,12 @@ Records
 * `r33 <r33_release_bars.rst>`_: the release bars with the new bench cases and faults
 * `r34 <r34_layout_120.rst>`_: the layout at 120 MHz, its route margin at the south mouth, and the SRAM read clock, tried at global route
 * `r35 <r35_eco_gated_spares.rst>`_: a functional metal-only ECO trial on a spare flip-flop behind its gate, timed at both speed grades
+* `r36 <r36_release_1_3.rst>`_: sign-off of release 1.3 at 100 and 120 MHz, with release 1.2's layout timed at 8.333 ns
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r28 for ``rsc_top`` (release 1.2).
+``signoff run --record``: run r36 for ``rsc_top`` (release 1.3 at 100 MHz)
+and ``rsc_top_120`` (at 120 MHz). ``r28_signoff.csv`` keeps run r28's
+(release 1.2).
 ``r21_signoff.csv`` keeps run r21's (release 1.0.1), which ``make
 timing-report`` compares a new layout against, ``r24_signoff.csv`` run r24's
 for ``rsc_top_eco`` (release 1.1), and ``r17_signoff.csv`` and
