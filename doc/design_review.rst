@@ -395,7 +395,7 @@ that the shared bus carries the bit mask and a write enable for each bank.
      - The plan closed the SRAM read with the read clock's lead alone, held at 0.32 to 0.42 ns on the tree's estimates with the capture registers at the mean. The read needs 0.36 ns (bank 3's capture register, already at its pin in release 1.2, misses by 0.402 ns with its clock 0.04 ns before the read clock), and routing moved the lead by up to 0.07 ns, so a lead of 0.32 ns could route to 0.25 ns and fail all 256 capture paths by 0.10 ns, while 0.42 ns could route to 0.49 ns against sign-off's 0.5 ns for macros on port paths.
      - high
      - The capture registers, on no port path, take the rest. Their leaves are brought 0.15 ns past the registers' mean, and the read clock keeps its lead of 0.38 ns, so the read has about 0.53 ns against its 0.36 ns. The capture registers' outputs had 2.2 ns to spare, and their scan inputs take hold repair.
-     - sign-off ``clocks`` and ``slack`` in both configurations; the lead and the capture arrival of each bank in the clock report (run r34)
+     - sign-off ``clocks`` and ``slack`` in both configurations (run r36: the SRAM read keeps 0.169 ns at 120 MHz); the lead (0.353 to 0.416 ns) and the capture arrival (0.435 to 0.482 ns after the read clock) of each bank in the clock report (runs r34 and r36)
    * - DR-49
      - The plan's table left out six classes that release 1.2's layout also fails at 8.333 ns: the integrator's time difference into its multiplier (-0.110 ns, 15 endpoints), frame tag to group time (-0.093 ns), state to relative angle (-0.066 ns, 43 endpoints), the projections' dot products (-0.058 ns, the solver's own inside the loop), the product into the reciprocal's numerator (-0.021 ns) and stall into the bank readers (-0.012 ns). It also named the solver's reciprocal alone, though the mapper's fails by 0.584 ns.
      - medium
@@ -415,12 +415,12 @@ that the shared bus carries the bit mask and a write enable for each bank.
      - ``pixel_out_tready``, with its 5.5 ns budget, reaches the output stage's load enable, read pointer and fill count before any register, and had 0.20 ns at 8.333 ns in release 1.2's layout. The plan gave the outputs only.
      - low
      - Listed in the table. The output stage stays at the east edge.
-     - sign-off ``slack`` in both configurations (worst path in run r36)
+     - sign-off ``slack`` in both configurations; ``make timing-report`` in run r36: +0.352 ns at 8.333 ns, the worst input-to-register path
    * - DR-53
      - Gating ``mbist_sel`` with ``mbist_en`` adds a gate to memory test's worst path, which had 0.255 ns at 10 ns in release 1.2's layout.
      - low
      - The memory-test paths keep their 5.0 ns budgets, and the plan states what the early read clock takes from them.
-     - sign-off ``slack`` in memory test in both configurations (run r36)
+     - sign-off ``slack`` in memory test in both configurations: 0.967 ns at 10 ns in run r36, the worst path from the BIST inputs into the SRAMs
    * - DR-54
      - The interface and the specification gave ``core_clk`` and the gyro timeout at 100 MHz only (163.84 us), which is 136.5 us at 120 MHz.
      - low

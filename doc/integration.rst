@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``rsc_top`` is a flat hard block for the camera SoC's top level, on IHP
-SG13G2 with eight two-port SRAMs and one 100 MHz pixel clock. The function is
+SG13G2 with eight two-port SRAMs and one pixel clock. One layout serves two
+speed grades: ``core_clk`` at 100 MHz and, from release 1.3, at 120 MHz. The function is
 in `the specification <plan.rst>`_ and the port behaviour in
 `the interface <interface.rst>`_.
 
@@ -23,21 +24,28 @@ the final routed database.
    ``rsc_top_pg.v``               the same netlist with supply connections, for LVS
    ``rsc_top_maxrc.spef``         parasitics of the routed wires at max RC
    ``rsc_top_minrc.spef``         parasitics of the routed wires at min RC
-   ``rsc_top_MODE.sdc``           constraints of each mode (func, mbist, shift)
-   ``models/rsc_top_MODE_slow``   timing model (``.lib``) of each mode at 1.08 V,
-                                  125 C
-   ``models/rsc_top_MODE_fast``   timing model (``.lib``) of each mode at 1.32 V,
-                                  -40 C
+   ``rsc_top_MODE.sdc``           constraints of each mode (func, func_120, mbist,
+                                  shift)
+   ``rsc_top_MODES_slow.lib``     timing model of each set of modes with the same
+                                  arcs at 1.08 V, 125 C
+   ``rsc_top_MODES_fast.lib``     the same at 1.32 V, -40 C
+   ``models/``                    the model of each mode, as written
    ``rsc_top_models.txt``         which model serves which mode, and how they differ
    ``model_check.txt``            each model against static timing of the block
    =============================  ===================================================
 
-Use the model of the mode that you time. The chip times the BIST ports at
-100 MHz and the scan ports at 25 MHz, and the functional model has no arcs
-for them, because case analysis removes them. ``scripts/model_modes.py``
-compares the three modes' arcs and would hand over one model for modes whose
-arcs are the same. No two modes are the same here. The functional model's
-arcs are a subset of each of the others, equal to them within 0.3 ps. The
+Use the model of the mode that you time. ``func`` is the functional mode at
+100 MHz and ``func_120`` the same mode at 120 MHz; they differ only in
+``core_clk``'s period, and the port budgets keep their times (pixel input
+4.0 ns, pixel output 5.5 ns) at both grades. The chip times the
+BIST ports at 100 MHz and the scan ports at 25 MHz at both grades, and the
+functional model has no arcs for them, because case analysis removes them.
+``scripts/model_modes.py`` compares the modes' arcs and hands over one model
+for modes whose arcs are the same: ``rsc_top_func_func_120_slow.lib`` and
+``_fast.lib`` serve both functional modes, since a model's arcs count from
+the clock's edge and carry no period. The other modes differ. The
+functional model's arcs are a subset of each of the others, equal to them
+within 0.3 ps. The
 memory test model adds the clock-to-output arcs of ``mbist_dout``, and the
 shift model adds the checks of ``scan_en``, the clock-to-output arcs of
 ``scan_out`` and the paths from ``scan_en`` to ``scan_out``.
@@ -132,63 +140,66 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. ``scan_in[9]`` differs by up to 17 ps because its wire to the first
-buffer is long, and the model and the timer degrade the input transition
-along it differently. At a transition of 0 ns they agree exactly.
+SRAMs. The largest differences are 15.4 ps on ``scan_in[0]``'s setup and
+12.7 ps on ``pixel_in_tdata[0]``'s, both at the slow corner. In release 1.2
+the largest, 17.6 ps on ``scan_in[9]``, came from a long wire to the first
+buffer, along which the model and the timer degrade the input transition
+differently, and vanished at a transition of 0 ns; that was not repeated on
+release 1.3's layout.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit c2bb327 (run r28)
+.. Written by scripts/check_models.py (make views) from the layout of commit 2c53033 (run r36)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.165       1.166     0.550       0.551     0.7
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.763      -0.763    -0.377      -0.378    0.6
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.704       0.704     0.445       0.446     0.7
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.035      -0.036    -0.180      -0.180    0.5
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.674       3.675     1.477       1.478     1.0
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   4.279       4.279     1.706       1.706     0.3
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.664       2.664     1.137       1.138     0.8
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.003       3.004     1.279       1.279     0.5
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.573       2.574     1.110       1.110     0.9
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.889       2.889     1.241       1.241     0.5
-pixel out  pixel_out_tready    hold                   core_clk  func   1.190       1.191     0.584       0.584     0.7
-pixel out  pixel_out_tready    setup                  core_clk  func   0.252       0.252     -0.002      -0.003    0.6
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.405       0.405     0.250       0.250     0.2
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   -0.052      -0.052    -0.114      -0.114    0.1
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.134      -0.134    0.026       0.026     0.2
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.795       1.795     0.629       0.629     0.1
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.149       2.149     0.908       0.908     0.3
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   3.921       3.921     1.537       1.537     0.6
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.225       1.226     0.588       0.589     0.7
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.490       0.489     0.146       0.145     0.6
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.696       0.697     0.533       0.533     0.7
-BIST       mbist_b_ren         setup                  core_clk  mbist  0.478       0.477     0.075       0.074     0.6
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.538       0.539     0.248       0.248     0.6
-BIST       mbist_sel[0]        setup                  core_clk  mbist  2.189       2.188     0.667       0.666     0.5
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.846       2.847     1.202       1.202     0.5
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.234       3.234     1.360       1.360     0.9
-scan       scan_en             hold                   core_clk  shift  -0.340      -0.339    -0.066      -0.065    0.6
-scan       scan_en             hold                   gyro_clk  shift  -1.518      -1.518    -0.624      -0.624    0.2
-scan       scan_en             setup                  core_clk  shift  5.970       5.969     2.031       2.031     0.5
-scan       scan_en             setup                  gyro_clk  shift  3.770       3.769     1.587       1.587     0.1
-scan       scan_in[0]          hold                   core_clk  shift  0.677       0.677     0.401       0.402     0.7
-scan       scan_in[0]          setup                  core_clk  shift  -0.214      -0.215    -0.214      -0.215    0.5
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.063      -0.063    0.018       0.018     0.2
-scan       scan_in[9]          setup                  gyro_clk  shift  0.484       0.502     0.150       0.166     17.6
-scan       scan_out[0]         clock to out, early    core_clk  shift  3.340       3.342     1.377       1.377     1.8
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.847       3.845     1.570       1.569     1.7
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.723       3.721     1.493       1.493     1.8
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.181       3.183     1.280       1.280     1.3
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.991       2.992     1.202       1.202     1.4
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.387       3.386     1.353       1.352     1.6
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  0.700       0.699     0.300       0.299     0.5
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  0.628       0.628     0.268       0.268     0.0
-reset      core_rst_n          setup                  core_clk  func   0.121       0.123     -0.168      -0.166    1.8
-reset      gyro_rst_n          setup                  gyro_clk  func   0.164       0.164     -0.047      -0.047    0.1
-clock      core_clk            clock tree, early      core_clk  func   1.757       1.757     0.796       0.796     0.6
-clock      core_clk            clock tree, late       core_clk  func   2.277       2.277     1.055       1.056     0.7
-clock      gyro_clk            clock tree, early      gyro_clk  func   1.075       1.075     0.493       0.493     0.2
-clock      gyro_clk            clock tree, late       gyro_clk  func   1.239       1.239     0.571       0.571     0.2
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.452       1.453     0.686       0.687     1.2
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.047      -1.034    -0.521      -0.510    12.7
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.903       0.904     0.457       0.458     0.7
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.244      -0.241    -0.187      -0.185    3.0
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.758       3.759     1.548       1.549     2.5
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   4.240       4.239     1.736       1.736     1.5
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.563       2.565     1.130       1.132     2.0
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   2.861       2.861     1.260       1.260     0.4
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.685       2.687     1.169       1.171     1.9
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.017       3.017     1.311       1.311     0.3
+pixel out  pixel_out_tready    hold                   core_clk  func   1.007       1.009     0.507       0.508     1.5
+pixel out  pixel_out_tready    setup                  core_clk  func   0.056       0.055     -0.075      -0.076    1.3
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.223       0.224     0.118       0.119     1.0
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   -0.003      -0.004    -0.028      -0.029    0.8
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.195      -0.193    -0.053      -0.052    1.4
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.852       1.852     0.689       0.689     0.1
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.610       1.611     0.670       0.671     1.4
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.950       2.950     1.141       1.141     0.4
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.043       1.044     0.565       0.566     1.3
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.906       0.906     0.175       0.174     0.3
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.139       0.140     0.175       0.176     1.3
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.551       1.550     0.498       0.498     0.4
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.732       0.732     0.382       0.383     0.7
+BIST       mbist_sel[0]        setup                  core_clk  mbist  1.283       1.285     0.392       0.394     2.9
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.129       3.130     1.287       1.288     1.4
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.573       3.574     1.463       1.463     0.6
+scan       scan_en             hold                   core_clk  shift  -0.970      -0.968    -0.376      -0.374    1.5
+scan       scan_en             hold                   gyro_clk  shift  -2.433      -2.432    -1.017      -1.016    1.0
+scan       scan_en             setup                  core_clk  shift  5.331       5.330     2.010       2.009     1.3
+scan       scan_en             setup                  gyro_clk  shift  3.964       3.964     1.605       1.605     0.9
+scan       scan_in[0]          hold                   core_clk  shift  1.178       1.180     0.594       0.595     1.5
+scan       scan_in[0]          setup                  core_clk  shift  -0.674      -0.658    -0.387      -0.374    15.4
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.100      -0.101    0.007       0.006     0.5
+scan       scan_in[9]          setup                  gyro_clk  shift  0.374       0.382     0.101       0.107     7.6
+scan       scan_out[0]         clock to out, early    core_clk  shift  3.376       3.379     1.437       1.439     2.9
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.847       3.846     1.623       1.622     0.9
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.441       4.439     1.822       1.821     4.7
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.924       3.927     1.636       1.636     3.0
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.472       2.473     0.951       0.953     1.3
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  2.807       2.807     1.079       1.079     0.5
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  2.837       2.836     1.180       1.180     1.0
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  2.546       2.546     1.066       1.066     0.5
+reset      core_rst_n          setup                  core_clk  func   0.759       0.760     0.084       0.085     1.3
+reset      gyro_rst_n          setup                  gyro_clk  func   0.059       0.058     -0.023      -0.025    1.2
+clock      core_clk            clock tree, early      core_clk  func   1.574       1.575     0.714       0.715     1.3
+clock      core_clk            clock tree, late       core_clk  func   2.343       2.344     1.100       1.101     1.5
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.625       0.627     0.286       0.287     1.3
+clock      gyro_clk            clock tree, late       gyro_clk  func   0.723       0.723     0.337       0.338     1.3
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -225,9 +236,10 @@ Clocks
 ``core_clk`` enters on the east edge beside the PLL and drives every core
 register and the 32 macro clock pins (16 nets) through one balanced tree.
 ``gyro_clk`` enters on the north edge and clocks only the gyro FIFO's write
-side. The two clocks have no phase relation. Time ``core_clk`` at 10 ns and
-``gyro_clk`` at 20 ns in the functional and memory test modes, and both at
-40 ns in scan shift.
+side. The two clocks have no phase relation. Time ``core_clk`` at 10 ns, or
+8.333 ns at the 120 MHz grade, and ``gyro_clk`` at 20 ns in the functional
+mode, ``core_clk`` at 10 ns and ``gyro_clk`` at 20 ns in memory test at
+both grades, and both at 40 ns in scan shift.
 
 The table gives each clock's insertion delay from its pin, with a transition
 of 0.15 ns at the pin and the parasitics of the corner. The flip-flop and
@@ -239,21 +251,25 @@ derates and so match the earliest and latest clock pin. Run
 ``make clock-table`` to print the table again from a new build. The clock
 tables of the run records come from sign-off, which times the clock pins
 behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
-they stand slightly higher (run r28: a mean of 2.055 ns for ``core_clk`` at
+they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the layout of commit c2bb327 (run r28), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 2c53033 (run r36), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.848              2.025             2.277                1.757 to 2.199   1.757 and 2.277
-   core_clk  fast    0.829              0.908             1.056                0.796 to 0.989   0.796 and 1.055
-   gyro_clk  slow    1.075              1.157             1.239                none             1.075 and 1.239
-   gyro_clk  fast    0.493              0.535             0.571                none             0.493 and 0.571
+   core_clk  slow    1.823              2.067             2.344                1.575 to 2.141   1.574 and 2.343
+   core_clk  fast    0.828              0.924             1.101                0.715 to 0.962   0.714 and 1.100
+   gyro_clk  slow    0.627              0.675             0.723                none             0.625 and 0.723
+   gyro_clk  fast    0.287              0.309             0.338                none             0.286 and 0.337
    ========  ======  =================  ================  ===================  ===============  ==================
+
+The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
+at both grades, and the capture registers of each bank after the mean (see
+`Release 1.3`_). The earliest SRAM clock pin is a read clock pin.
 
 The models assume that the clock's edge at the block's pin is time zero of
 every arc, and that the chip adds its own latency up to the pin. The port
@@ -312,6 +328,7 @@ The block has three modes, set by ``scan_en`` and ``mbist_en``.
    Mode         ``scan_en``  ``mbist_en``  Clocks
    ===========  ===========  ============  ===============================
    func         0            0             ``core_clk`` 10 ns, ``gyro_clk`` 20 ns
+   func_120     0            0             ``core_clk`` 8.333 ns, ``gyro_clk`` 20 ns
    mbist        0            1             ``core_clk`` 10 ns, ``gyro_clk`` 20 ns
    shift        1            0             both 40 ns
    ===========  ===========  ============  ===============================
@@ -333,8 +350,9 @@ leave memory test:
 #. Release ``core_rst_n`` at least 2 cycles after the change, and no sooner
    than 120 ns after it fell.
 
-The BIST ports reach the macros' BIST pins with no register between, and
-``mbist_dout`` leaves through two registers. At a rising edge ``k`` of
+The BIST ports reach the macros' BIST pins with no register between,
+through port A's shared bus and the gates of ``mbist_en`` (release 1.3),
+and ``mbist_dout`` leaves through two registers. At a rising edge ``k`` of
 ``core_clk``:
 
 .. table:: BIST transfers
@@ -373,7 +391,7 @@ one cycle before the capture edge.
 With ``scan_en`` low, the clock gates follow their functional enables and
 every flip-flop takes its functional input, so the capture paths are the
 functional paths. The functional mode times them at 10 ns on ``core_clk``
-and 20 ns on ``gyro_clk``. A capture can therefore run at any rate up to
+(8.333 ns in ``func_120``) and 20 ns on ``gyro_clk``. A capture can therefore run at any rate up to
 those, at speed or at the shift rate. The two clocks are asynchronous in
 every mode, and the crossings between them have a setup bound but no hold
 check (``constraints/crossings.sdc``). To avoid a race at those endpoints,
@@ -383,7 +401,7 @@ a pattern that pulses both: the first stages of the synchronizers
 data on ``core_clk`` (``u_gyro_integrator.next_rate*`` and
 ``u_gyro_integrator.next_delta*``).
 
-.. Written by scripts/chain_table.py from the build of commit c2bb327 (run r28)
+.. Written by scripts/chain_table.py from the build of commit 2c53033 (run r36)
 
 .. table:: Scan chains
 
@@ -410,8 +428,8 @@ Gyro fallback
 
 The block waits for the gyro. A row's pose is formed once a beat covers
 its time, and only if the gyro FIFO stays empty on the core side for 16,384
-``core_clk`` cycles (163.84 us at 100 MHz) does the pose fall back to the
-last beat's rates. The timeout follows from the sender's limits, which the
+``core_clk`` cycles (163.84 us at 100 MHz, 136.5 us at 120 MHz) does the
+pose fall back to the last beat's rates. The timeout follows from the sender's limits, which the
 top level must meet:
 
 .. table:: Gyro sender limits
@@ -419,7 +437,9 @@ top level must meet:
    ==================================================  ==========================
    Limit                                               Value
    ==================================================  ==========================
-   Longest interval between beats at the port          100 us (10,000 cycles)
+   Longest interval between beats at the port          100 us (10,000 cycles at
+                                                       100 MHz, 12,000 at
+                                                       120 MHz)
    Latest offer of a beat after its end time           25 us
    Gyro time across ``gyro_in_tready`` low             kept: samples are queued
    Largest delta of one beat                           65,535 time units
@@ -481,10 +501,11 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured at most 3.5 mV inside the block at the workload's power of
-30.53 mW, with the straps as ideal sources (run r28). It states the drop
-against its typical supply of 1.2 V (0.29%). Against 1.08 V the drop is
-0.32%, well inside the share of 10.8 mV.
+measured at most 4.32 mV inside the block at the workload's power of
+31.31 mW at 100 MHz, and 5.18 mV at 37.55 mW at 120 MHz, with the straps as
+ideal sources (run r36). It states the drop against its typical supply of
+1.2 V (0.36% and 0.43%). Against 1.08 V the drop is 0.40% and 0.48%, well
+inside the share of 10.8 mV.
 
 Spare cells
 -----------
@@ -599,6 +620,64 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 120 MHz grade: ``core_clk`` at 8.333 ns, 120 Mpx/s at
+one output pixel a cycle. The function, the ports, the pin placement, the
+outline, the layers, the SRAMs and ``gyro_clk`` stay as in release 1.2. One
+layout is signed off at both grades (run r36), so a chip that runs the
+block at 100 MHz takes the same views.
+
+What changes for the top level:
+
+* Constraints. Time the functional mode with ``rsc_top_func.sdc`` at
+  100 MHz or ``rsc_top_func_120.sdc`` at 120 MHz; both name the same port
+  budgets in ns. Memory test stays at 10 ns and scan shift at 40 ns at both
+  grades. One model pair serves both functional modes (`Views`_).
+* SRAM read clocks. Each SRAM's read clock pin (``B_CLK``) takes the clock
+  0.353 to 0.416 ns before the mean of the registers at the slow
+  corner, and each bank's capture registers take it 0.435 to 0.482 ns
+  after the read clock, so that the SRAM's clock-to-output of up to
+  7.88 ns derated fits in the 8.333 ns period. The write clock pins
+  (``A_CLK``) stay behind their write gates. The memory test's port paths
+  reach these macros, and sign-off's clocks check holds their clock pins
+  within 0.5 ns of the registers' mean. The models carry it: the SRAM clock
+  pins' arrivals enter the memory-test arcs.
+* Insertion delays. The mean at the flip-flops is 2.067 ns for ``core_clk``
+  and 0.675 ns for ``gyro_clk`` at the slow corner, 0.924 and 0.309 ns at
+  the fast corner (release 1.2: 2.025 and 1.157 ns, 0.908 and 0.535 ns).
+  Balance the registers that talk to the block to the new means, which the
+  models carry.
+* Pixel input. At 120 MHz ten row periods of 1,024 pixels take 85.3 us,
+  under the longest beat interval of 100 us. A sender at the limits (beats
+  100 us apart, offered 25 us late) then holds ``pixel_in_tready`` low for
+  up to 41.7 us in each interval, about 5,000 pixels that the sensor side
+  must buffer, against 24.6 us and 2,460 pixels at 100 MHz. A sender whose
+  beat interval and latency add up to 83 us or less holds no input.
+* Gyro timeout. It counts 16,384 ``core_clk`` cycles, 136.5 us at 120 MHz.
+  The sender's limits still hold within it (the specification's table of the
+  gyro timeout at 120 MHz).
+* Memory test. Port A's functional and BIST pins take one bus, which
+  carries the BIST ports' values while ``mbist_en`` is high, and
+  ``mbist_sel`` and port B's BIST inputs are ANDed with ``mbist_en``. The
+  functional modes therefore have no path from a memory-test port, as
+  before, and memory test keeps its 5.0 ns budgets at 10 ns
+  (0.967 ns of setup slack in run r36).
+* Scan. The chains keep their ports and lengths (the chain table above), but
+  the flip-flops in them change with the new netlist: patterns of release
+  1.2 do not apply.
+* Spare cells. The layout carries 86 spare groups of 761 cells, 86 spare
+  flip-flops and 12 spare clock gates (release 1.2: 76 groups, 701 cells).
+* Power and IR drop. On sign-off's workload the block draws 31.31 mW at
+  100 MHz and 37.55 mW at 120 MHz (release 1.2: 30.53 mW at 100 MHz); the
+  static drop inside the block is 4.32 mV at most at 100 MHz and
+  5.18 mV at 120 MHz (run r36). Size the chip's grid share from the
+  figures of the grade that the chip runs.
+
+Release 1.2 is rebuilt from its tag: ``git checkout v1.2``, then ``make``
+and ``make signoff`` (final DEF sha256 d8dada77).
 
 Release 1.2
 -----------

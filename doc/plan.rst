@@ -982,9 +982,9 @@ outline stays frozen. The RTL changed after the freeze only for the gyro
 timeout and the review items that followed it (DR-20, DR-24, DR-27), the
 shared ``pose_projection`` module and the assertion monitors' start value,
 which left the count at 43,502 cells (commit 8d184ec). The placed cells
-and macros of the final layout, spare cells included, take 52.2% of the
+and macros of the final layout, spare cells included, took 52.2% of the
 core less the keep-out, within the half point that the floorplan check
-allows above 52%.
+allows above 52%. Release 1.3's take 51.8% (run r36).
 
 The die is a rectangle 1.6 times as wide as it is high. At RTL freeze its
 size is set so that utilization, standard cells without fill plus macros over
@@ -1036,22 +1036,24 @@ for timing moves the logic around them.
    ======  ================================================  =====  ======
    Full    NAND2, NOR2, INV, BUF, A21OI, MUX2, XOR2, scan    3      49
            flip-flop
-   Small   NAND2, NOR2, INV, scan flip-flop                  2      27
+   Small   NAND2, NOR2, INV, scan flip-flop                  2      37
    ======  ================================================  =====  ======
 
 The inverter and buffer have drive 2, the other gates drive 1.
 
 The full mix covers what a typical fix needs: a gate in each sense, an
 inversion, a buffer for a longer wire, a complex gate, a select, a
-comparison and one register. The 49 full groups of release 1.2 make about
-1% of its 39,046 logic cells, and are placed at the centres of a weighted k-means clustering
-of the placed logic, so that each unit gets groups in proportion to its
-cells. Groups of the small mix are then added at the logic farthest from
-any group until every 30 um bin of logic lies within 150 um of a group,
-which took 27 more (worst 149.2 um). These serve sparse logic, chiefly the
-port buffers along the edges and the capture registers along the strips.
-In all there are 499 spare gates and flip-flops (1.3% of the logic cells)
-and 202 tie cells, 701 cells (release 1.0.1 had 54 full groups and 756
+comparison and one register. The 49 full groups make about 1% of the
+39,197 placed logic cells of release 1.3, and are placed at the centres of
+a weighted k-means clustering of the placed logic, so that each unit gets
+groups in proportion to its cells. Groups of the small mix are then added
+at the logic farthest from any group until every 30 um bin of logic lies
+within 150 um of a group, which took 37 more in release 1.3 (worst
+149.0 um), against 27 in release 1.2, since the capture registers now stand
+at their pins along the strips. These serve sparse logic, chiefly the port
+buffers along the edges and the capture registers along the strips. In all
+release 1.3 has 86 groups of 761 cells, 86 of them spare flip-flops
+(release 1.2: 76 groups of 701 cells; release 1.0.1: 54 full groups and 756
 cells).
 
 Every input is tied low by an ``sg13g2_tielo`` cell of the group, with at
@@ -1069,10 +1071,11 @@ flip-flops' centroid. The gate's enable is the synchronized reset of its
 clock domain (``u_core_reset.reset`` or ``u_gyro_reset.reset``) and its
 test enable is ``scan_en``, so the spare flip-flops take the clock only in
 reset and in scan shift, and every register has a clock in every mode. The
-tree builder gives each gate a tree of its own. For the 73 spare
-flip-flops on ``core_clk`` and 3 on ``gyro_clk`` this makes 10 gates and
-one, 11 cells beside the 701 of the groups, whose clock pins replace 76
-flip-flop clock pins on the running trees. The regions span up to about
+tree builder gives each gate a tree of its own. For the 84 spare
+flip-flops on ``core_clk`` and 2 on ``gyro_clk`` of release 1.3 this makes
+11 gates and one, 12 cells beside the 761 of the groups, whose clock pins
+replace 86 flip-flop clock pins on the running trees (release 1.2: 73 and
+3 flip-flops, 10 and one gates). The regions span up to about
 1 mm, so each gate's tree runs 6 to 14 buffers. Regions of 8 keep that count
 low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
 
@@ -1088,8 +1091,8 @@ by their name.
 
 .. figure:: images/layout.png
 
-   Final layout of release 1.2, with the spare groups marked in red and the
-   clock gates in green.
+   Final layout of release 1.3 (run r36), with the spare groups marked in
+   red and the clock gates in green.
 
 Power
 -----
@@ -1163,17 +1166,49 @@ south band and the channel.
 
 The buses that climb a gap turn along the channel where the gap opens into
 it. Each gap's mouth therefore holds wires alone: a placement blockage
-30 um into the gap and 45 um into the channel, and 45 um either side of the
+60 um into the gap and 45 um into the channel, and 45 um either side of the
 gap, with the rows cut under it, so that no cell and no rail with its
 TopMetal1 via stacks takes the tracks of the turns. The TopMetal1 stripes
 stand at least 12.4 um clear of the slots and of the gaps' edges (see
 Power), since a via stack at every rail takes the tracks of the busiest
-columns there. The
-placement density of 0.41 spreads the cells over the channel. The ends of
-the south mouth, where the memory test's buses to all eight SRAMs turn along
-the south strip's pin edge, keep less than 2% of their capacity spare (run
-r30), so a change of the netlist or of the placement can need the density
-or the mouths set again.
+columns there. The placement density of 0.41 spreads the cells over the
+channel.
+
+The south mouth carries the most turns: the memory test's buses to all
+eight SRAMs and the pixel input's write data climb the gap from the south
+band and turn west and east along the south strip's pin edge. Release 1.3
+gives it more room (run r34), each measure for a cause that the global
+route showed at the mouth's ends:
+
+* The mouth reaches 150 um into the channel, where 45 um filled its six
+  gcell rows of exits, and 60 um into the gap, whose last rows were the
+  first edges over capacity once every cut was 5% deeper. The capture rows
+  beside the mouth stay open to the capture registers of the bank pins
+  below them.
+* Lanes of wires alone, 240 um long and one gcell row (11.34 um) high, run
+  along the strip's pin edge just above the capture bands on both sides of
+  the mouth, where repair buffers on the buses to the south banks' pins had
+  lined up in the first free rows, and along the strip's south edge on both
+  sides of the gap's south end.
+* The south ends of the gap and of the slots between paired south macros
+  hold no cells for 20 um either side and 30 um into the south band, where
+  the wires from the band enter them.
+* Every constant pin gets a tie cell near it (``flow/ties.tcl``): up to 8
+  pins within a square of the stage's bin share one, a macro pin has its
+  own, and ties of capture registers stand inside the capture bands. The
+  netlist holds two tie cells, and in release 1.2 they fed every constant
+  pin through a tree that the repairs had grown to 1,281 buffers across
+  the die (run r34). The stage now makes 3,148 tie cells for the 8,160
+  pins and removes the 219 buffers and inverters of the netlist's tree.
+* Port A's functional and memory-test pins share one bus in the RTL (see
+  Speed grade of 120 MHz), which removes one of the two 42-bit buses that
+  reached all eight macros.
+
+``make route-margin`` routes the global-route stage's database again with
+every capacity cut 5% deeper and stops on any edge over capacity. The
+released layout passes at 5% and at 8%; at 10% the first edge over lies at
+the gap's south end (run r34). Release 1.2's database overflowed with every
+cut 2% deeper (run r30).
 
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with
