@@ -329,6 +329,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.847
+   * - r37
+     - 28895a6 (v1.3)
+     - release 1.3 under the release bars at both grades from a clean clone, SIGNOFF PASS, record 17 of 17 each, faults 22 of 22
+     - 0.967 (100 MHz), 0.169 (120 MHz)
+     - 0
+     - 0.064
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.847
 
 Records
 -------
@@ -369,6 +378,7 @@ Records
 * `r34 <r34_layout_120.rst>`_: the layout at 120 MHz, its route margin at the south mouth, and the SRAM read clock, tried at global route
 * `r35 <r35_eco_gated_spares.rst>`_: a functional metal-only ECO trial on a spare flip-flop behind its gate, timed at both speed grades
 * `r36 <r36_release_1_3.rst>`_: sign-off of release 1.3 at 100 and 120 MHz, with release 1.2's layout timed at 8.333 ns
+* `r37 <r37_release_bars.rst>`_: release 1.3 under the release bars at both grades
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r36 for ``rsc_top`` (release 1.3 at 100 MHz)

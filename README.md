@@ -60,11 +60,15 @@ THREADS=4 SIGNOFF_ARGS="--record -j 8"` gave **SIGNOFF PASS** for both
 configurations, with the power goals met (**31.31 mW** against 33.6 mW at
 100 MHz, **37.55 mW** against 40.3 mW at 120 MHz), and every script of the
 project passed (run r36, [runs/r36](runs/r36_release_1_3.rst)). The
-commit tagged `v1.3` adds r36's records, the documents and the power split
-of both grades, and changes no design, constraint or layout file; run r37
-applies sign-off's release bars to it in both configurations from a clean
-clone with the locked files compared ([runs/README](runs/README.rst) gives
-its result). `signoff/pending` holds two rows
+commit tagged `v1.3` (28895a6) adds r36's records, the documents and the
+power split of both grades, and changes no design, constraint or layout
+file. It passed sign-off's release bars in both configurations from a
+clean clone with the locked files compared, every recorded figure equal to
+r36's and the same final DEF (sha256 5f44011e), in 52 min 42 s (run r37,
+[runs/r37](runs/r37_release_bars.rst)). The commit after it adds r37's
+record and this status, and changes no design, constraint or layout file.
+CI (`make ci`) passes from a clean clone of 28895a6 with an empty home
+folder in 638 s. `signoff/pending` holds two rows
 of the project's own, which fail no check of sign-off: the clock gates that
 stand far from their registers, and the bench's time over sign-off's 40 s
 guidance. The weaknesses that remain are listed at the end.
@@ -107,7 +111,8 @@ signoff` signs both off. Release 1.0.1 is tag `v1.0.1` (commit 6795879):
 | Flow's final-stage slack within 50 ps of sign-off's | setup 0.997 against 0.967 ns, hold 0.061 against 0.064 ns (`make slack-against-signoff`) | setup 0.170 against 0.169 ns, hold 0.061 against 0.064 ns | setup 0.255 against 0.243 ns, hold 0.126 against 0.138 ns |
 
 Closed: every target of the specification and every locked limit in the
-table is met at both grades in run r36, with both power goals. Open: the items under "Open items and
+table is met at both grades in run r36, with both power goals, and again
+under the release bars in run r37 (tag `v1.3`). Open: the items under "Open items and
 weaknesses" below. None of them fails a check of sign-off or of the
 project. The two that miss a stated aim, the gates' places and the bench's
 time, also stand in `signoff/pending` with their figures and causes.
@@ -334,8 +339,9 @@ against the plan of 43,900 in the specification's size table.
   don't-care, and the 19 x constants of parallel choices are not proved
   unobservable.
 * **Bench time.** The bench check's twelve runs took 46 s at 100 MHz and
-  55 s at 120 MHz beside the other checks of run r36 (42.1 s alone at
-  release 1.2, run r33), against sign-off's guidance of 40 s. `counter_wrap`
+  55 s at 120 MHz beside the other checks of run r36, and 43 s and 40 s in
+  run r37 (42.1 s alone at release 1.2, run r33), against sign-off's
+  guidance of 40 s. `counter_wrap`
   alone takes 34.8 to 36.8 s for its 8.3 million cycles. The item stays in
   `signoff/pending`.
 * **Metal-only ECO.** `scripts/eco_patch.py` takes a spare flip-flop behind
