@@ -74,6 +74,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A bare make builds everything below, not the first rule above
+.DEFAULT_GOAL := all
+
 # Synthesized netlist, the layout's input
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 export SYNTH_NETLIST LAYOUT_DIR
