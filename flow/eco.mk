@@ -24,7 +24,7 @@ eco-layout: $(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 # Route the touched nets with every other net held, splice them into the
 # final DEF, check the result and compare it with the final DEF
 ECO_INPUTS = $(ECO_EDITS) $(FINAL_DEF) flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-             flow/eco_edits.py flow/metal_eco.tcl flow/splice_def.py flow/metal_eco_final.tcl $(ECO_HOOKS)
+             flow/eco_edits.py flow/metal_eco.tcl flow/route_overflow.tcl flow/splice_def.py flow/metal_eco_final.tcl $(ECO_HOOKS)
 $(ECO_ODB).sha256: $(ECO_INPUTS) FORCE
 	$(content_stamp)
 # The route runs on 4 threads whatever make is given, so that a rerun of the

@@ -2,6 +2,7 @@
 
 set input_db $::env(INPUT_ODB)
 source flow/load.tcl
+source flow/route_overflow.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -88,11 +89,7 @@ proc route_touched_nets {} {
     detailed_placement
     utl::teeStringBegin
     global_route -end_incremental -verbose -congestion_report_file $::env(STAGE_CONGESTION)
-    set output [utl::teeStringEnd]
-    set total {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
-    if {![regexp -line $total $output -> overflow]} {
-        error "eco: no congestion summary after the incremental global route"
-    }
+    set overflow [route_overflow [utl::teeStringEnd] "eco: the incremental global route"]
     puts "eco: incremental global route overflow $overflow tracks"
     if {$overflow > 0} {
         error "eco: $overflow tracks over capacity, listed in $::env(STAGE_CONGESTION)"

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source flow/route_cuts.tcl
+source flow/route_overflow.tcl
 
 # Route, and stop on any edge over its capacity
 # The summary's last column is the overflow in tracks, which must be 0 before
@@ -16,11 +17,7 @@ source flow/route_cuts.tcl
 proc route_without_overflow {args} {
     utl::teeStringBegin
     global_route -verbose -congestion_iterations $::congestion_rounds {*}$args
-    set output [utl::teeStringEnd]
-    set total {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
-    if {![regexp -line $total $output -> overflow]} {
-        error "global route: no congestion summary after global_route $args"
-    }
+    set overflow [route_overflow [utl::teeStringEnd] "global route: global_route $args"]
     puts "global route: overflow $overflow tracks"
     if {$overflow > 0} {
         error "global route: $overflow tracks over capacity, listed in $::env(STAGE_CONGESTION)"

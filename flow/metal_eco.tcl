@@ -1,6 +1,7 @@
 # Metal-only ECO route
 
 source flow/settings.tcl
+source flow/route_overflow.tcl
 source $::env(ECO_HOOKS)
 set started [clock seconds]
 
@@ -177,11 +178,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 eco_net_layers [lmap name [array names touched] {get_nets $name}] $eco_layers
 utl::teeStringBegin
 global_route -verbose -congestion_report_file $::env(ECO_CONGESTION)
-set output [utl::teeStringEnd]
-set total {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
-if {![regexp -line $total $output -> overflow]} {
-    error "metal eco: no congestion summary after the global route"
-}
+set overflow [route_overflow [utl::teeStringEnd] "metal eco: the global route"]
 puts "metal eco: global route overflow $overflow tracks"
 if {$overflow > 0} {
     error "metal eco: $overflow tracks over capacity, listed in $::env(ECO_CONGESTION)"

@@ -12,16 +12,13 @@ set dbu [$block getDbUnitsPerMicron]
 set route_cut_deeper $::env(ROUTE_CUT_DEEPER)
 puts "route margin: every capacity [expr {100 * $route_cut_deeper}]% below the flow's"
 source flow/route_cuts.tcl
+source flow/route_overflow.tcl
 file delete $::env(MARGIN_CONGESTION)
 utl::teeStringBegin
 global_route -verbose -congestion_iterations $congestion_rounds -congestion_report_file $::env(MARGIN_CONGESTION)
-set output [utl::teeStringEnd]
 
 # Stop on a missing summary or on any edge over its capacity
-set total {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
-if {![regexp -line $total $output -> overflow]} {
-    error "route margin: no congestion summary"
-}
+set overflow [route_overflow [utl::teeStringEnd] "route margin"]
 puts "route margin: overflow $overflow tracks"
 if {$overflow > 0} {
     error "route margin: $overflow tracks over capacity with cuts [expr {100 * $route_cut_deeper}]% deeper, listed in $::env(MARGIN_CONGESTION)"
