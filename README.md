@@ -65,8 +65,13 @@ power split of both grades, and changes no design, constraint or layout
 file. It passed sign-off's release bars in both configurations from a
 clean clone with the locked files compared, every recorded figure equal to
 r36's and the same final DEF (sha256 5f44011e), in 52 min 42 s (run r37,
-[runs/r37](runs/r37_release_bars.rst)). The commit after it adds r37's
-record and this status, and changes no design, constraint or layout file.
+[runs/r37](runs/r37_release_bars.rst)). The commits after it add r37's
+record and this status, make a bare `make` build everything (it built
+nothing, since a phony rule stood first), and move the flow's four copies of
+the router's congestion-summary parse into `flow/route_overflow.tcl`; rebuilt
+from the global route, that gives the same final DEF (5f44011e), and `make
+route-margin` still fails with every cut 10% deeper. No design or constraint
+file changed, and no sign-off ran after r37.
 CI (`make ci`) passes from a clean clone of 28895a6 with an empty home
 folder in 638 s. `signoff/pending` holds two rows
 of the project's own, which fail no check of sign-off: the clock gates that
@@ -213,7 +218,7 @@ seen to fail once on a bad input:
 | array reads past the end unreachable after reset | `formal/index_bounds.sby` | `make index-bounds` |
 | no register that drives no functional logic, in the synthesized and final netlists, spare flip-flops counted apart by name | `scripts/dead_registers.py` | `make dead-registers` |
 | global routing with no overflow before detailed routing, with cuts derived from the pins | `flow/global_route.tcl` | `make final` |
-| the global-route stage's database with every capacity cut 5% deeper: no edge over capacity (seen to fail at 10%) | `flow/route_margin.tcl` | `make route-margin` |
+| the global-route stage's database with every capacity cut 5% deeper: no edge over capacity (seen to fail at 10%) | `flow/route_margin.tcl`, `flow/route_overflow.tcl` | `make route-margin` |
 | the ECO's incremental global route: no edge over its capacity | `flow/eco.tcl` | `make final` |
 | the metal-only ECO: no edge over capacity, no antenna violation, open, dead end or router marker, and every cell, pin, supply wire and untouched net as in the final DEF | `flow/metal_eco.tcl`, `flow/metal_eco_final.tcl`, `flow/splice_def.py` | `make eco`, `make eco-compare-refuses` |
 | every path through the metal-only ECO's touched nets meets setup and hold in every mode, `func_120` included, at both corners | `scripts/eco_slack.py`, `flow/timing_report.tcl` | `make eco-timing`, `make eco-trial` |
