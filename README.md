@@ -74,7 +74,7 @@ route-margin` still fails with every cut 10% deeper. No design or constraint
 file changed, and no sign-off ran after r37; the commits after dfc80e9
 change the README alone.
 CI (`make ci`) passes from a clean clone with an empty home folder: at
-28895a6 in 638 s, and at dfc80e9, after the changes below, in 615 s. `signoff/pending` holds two rows
+28895a6 in 638 s, and at dfc80e9, after the changes above, in 615 s. `signoff/pending` holds two rows
 of the project's own, which fail no check of sign-off: the clock gates that
 stand far from their registers, and the bench's time over sign-off's 40 s
 guidance. The weaknesses that remain are listed at the end.
