@@ -303,9 +303,12 @@ $(EQUIV_PAIR_DIR)/equiv.pass: $(EQUIV_PAIR_GOLDEN) $(EQUIV_PAIR_NETLIST) tools/s
 # whose name pairs with a register of other behaviour fails that job.
 #
 # The bilinear resampler is left out, since its read skipping changes
-# read_enable, read_address and held_valid by design.
+# read_enable, read_address and held_valid by design. The pose file is left
+# out as well, because release 1.4 changed its entries and no longer holds
+# h00, h01 and h11 in registers. The pose-file proof compares it with
+# release 1.3 instead.
 GATE_BASE      ?= ff9c658
-GATE_UNITS     ?= pose_file gyro_fifo config_decoder gyro_integrator frame_control
+GATE_UNITS     ?= gyro_fifo config_decoder gyro_integrator frame_control
 GATE_DIR        = $(BUILD)/gate-equiv
 GATE_WORK       = $(realpath build)/$(GATE_DIR:build/%=%)
 GATE_BUDGET     = 900
@@ -314,7 +317,7 @@ GATE_ENTRIES   := $(shell sed -n 's/^ *parameter int ENTRIES = \([0-9]*\).*/\1/p
 # Sources, parameters and clocks of each unit
 comma := ,
 gate_files  = $(if $(filter gyro_fifo,$(1)),rtl/sync_2ff.sv) rtl/$(1).sv
-gate_params = $(if $(filter pose_file gyro_integrator frame_control,$(1)),ENTRIES=$(GATE_ENTRIES))
+gate_params = $(if $(filter gyro_integrator frame_control,$(1)),ENTRIES=$(GATE_ENTRIES))
 gate_clocks = $(if $(filter gyro_fifo,$(1)),'gyro_clk'$(comma) 'core_clk','core_clk')
 
 # Write a job: $(call gate_job,UNIT,GOLDEN,CANDIDATE,NAME,FOLDER)
@@ -361,7 +364,6 @@ $(SYNTH_RUN) tools/unit_synth.tcl $(1) $(3)/in/base_net '$(call gate_params,$(1)
     { tail -20 $(3)/base_synth.log; exit 1; }
 sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/base_net/net.v >$(3)/in/names/base.v
 sed -E 's/^( *sg13g2_[a-z0-9_]+ +[^ ]*)\$$_[A-Z0-9_]+_ /\1$$reg /' $(3)/in/net/net.v >$(3)/in/names/net.v
-$(if $(filter pose_file,$(1)),python3 tools/packed_names.py $(3)/in/names/base.v entry_data 128 >>$(3)/synth.log)
 $(call gate_job,$(1),in/golden.v,in/net/net.v,proof,$(3))
 $(call gate_job,$(1),in/names/base.v,in/names/net.v,names,$(3))
 endef
