@@ -481,6 +481,52 @@ signoff-scripts: gate-equiv
 $(HELD_WORD_DIR)/held_word.pass: $(HELD_WORD_SOURCES) formal/held_word.sby formal/held_word.sv
 	$(call sby_proof,formal/held_word.sby,$(HELD_WORD_SOURCES),formal/held_word.sv)
 
+# Pose file of release 1.4 against release 1.3's (POSE_FILE_BASE)
+# Release 1.4 keeps five coefficients in each entry and forms h00, h01 and
+# h11 at the read ports. Both files run side by side at 12 entries from any
+# start state, with the write word shaped as the integrator writes it, and
+# every port must return the same data for an entry written since the start.
+# Release 1.3's file is taken from git under the module name pose_file_base.
+POSE_FILE_BASE    = 657b373
+POSE_FILE_DIR     = $(BUILD)/formal-pose-file
+POSE_FILE_OLD     = $(POSE_FILE_DIR)/base-$(POSE_FILE_BASE)/pose_file_base.sv
+POSE_FILE_SOURCES = rtl/pose_file.sv rtl/clock_gate.sv formal/clock_gate_cell.sv $(POSE_FILE_OLD) formal/pose_file_compare.sv
+.PHONY: pose-file-proof
+
+pose-file-proof: $(POSE_FILE_DIR)/proof/pose_file_compare.pass
+signoff-scripts: pose-file-proof
+
+$(POSE_FILE_OLD):
+	mkdir -p $(@D)
+	git show $(POSE_FILE_BASE):rtl/pose_file.sv | sed 's/^module pose_file #/module pose_file_base #/' >$@
+	grep -q '^module pose_file_base #' $@
+
+$(POSE_FILE_DIR)/proof/pose_file_compare.pass: $(POSE_FILE_SOURCES) formal/pose_file_compare.sby formal/pose_file_property.v
+	$(call sby_proof,formal/pose_file_compare.sby,$(POSE_FILE_SOURCES),formal/pose_file_property.v)
+
+# Faults of the pose file, each of which the proof must refuse
+# Each patch of POSE_FILE_FAULTS goes onto a copy of rtl/pose_file.sv, and
+# the proof runs on the copy. Only a failed property counts as refused.
+POSE_FILE_FAULTS ?= $(wildcard tests/faults/pose_file_*.patch)
+.PHONY: pose-file-proof-faults
+pose-file-proof-faults: $(POSE_FILE_OLD)
+	@for fault in $(POSE_FILE_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    copy=$(POSE_FILE_DIR)/$$name; \
+	    echo "pose-file-proof-faults: $$name: $$(head -1 $$fault)"; \
+	    rm -rf $$copy && mkdir -p $$copy/rtl && cp rtl/pose_file.sv $$copy/rtl/ && \
+	    patch -s -d $$copy -p1 <$$fault || exit 1; \
+	    { cat formal/pose_file_compare.sby; echo "[file sources.f]"; \
+	      printf '%s\n' pose_file.sv clock_gate.sv clock_gate_cell.sv pose_file_base.sv pose_file_compare.sv; \
+	      echo; echo "[files]"; printf '%s\n' $(abspath $$copy/rtl/pose_file.sv rtl/clock_gate.sv formal/clock_gate_cell.sv \
+	          $(POSE_FILE_OLD) formal/pose_file_compare.sv formal/pose_file_property.v); } >$$copy/pose_file_compare.sby; \
+	    status=0; (cd $$copy && sby -f pose_file_compare.sby prove >sby.log 2>&1) || status=$$?; \
+	    grep -q 'Assert failed\|FAIL' $$copy/pose_file_compare_prove/logfile.txt 2>/dev/null && [ $$status -ne 0 ] || \
+	        { echo "pose-file-proof-faults: $$name was not refused (exit $$status)"; exit 1; }; \
+	    echo "pose-file-proof-faults: $$name refused"; \
+	done
+	@echo "pose-file-proof-faults: every fault refused"
+
 # Power of a sign-off run by unit and kind, at each grade
 # POWER_SIGNOFF and POWER_120_SIGNOFF name the runs' folders, whose power
 # checks left the instance table and the activity.

@@ -207,9 +207,11 @@ within the cycle, except the gyro FIFO's, which takes ``gyro_in_tvalid``
 from its port (DR-44). The gates' setup is timed by sign-off at both
 corners.
 
-``make gate-equiv`` proves each gated unit (``pose_file``, ``gyro_fifo``,
+``make gate-equiv`` proves each gated unit (``gyro_fifo``,
 ``config_decoder``, ``gyro_integrator`` and ``frame_control``) against its
-release 1.1 RTL, register by register. From any start state in which the
+release 1.1 RTL, register by register. The register file, whose entries
+hold five coefficients from release 1.4 on, is compared with release 1.3's
+by ``make pose-file-proof`` instead. From any start state in which the
 two releases agree, every register of release 1.2 holds the value of the
 release 1.1 register of the same name in every cycle, and every output
 agrees, with each clock gate cell taken as the load enable of the registers

@@ -32,7 +32,13 @@ module pose_file #(
   end
 
   // Entries as a packed array, since each has a clock of its own
-  logic [ENTRIES-1:0][127:0] entry_data;
+  // An entry keeps h21, h20, h12, h10 and h02. The integrator always
+  // writes h00 and h11 as 1.0 and h01 as sat16(-h10), so the read ports
+  // form those three instead of holding them in every entry.
+  localparam int STORED = 80;
+  localparam logic [15:0] UNITY = 16'h4000;
+
+  logic [ENTRIES-1:0][STORED-1:0] entry_data;
 
   // Write port, one clock gate for each entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -49,13 +55,26 @@ module pose_file #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data[e] <= write_data;
+      entry_data[e] <= {write_data[127:80], write_data[63:32]};
     end
   end
 
+  // Negate with saturation, as the integrator forms h01 from h10
+  function automatic logic [15:0] negate16(input logic [15:0] value);
+    negate16 = (value == 16'h8000) ? 16'h7fff : 16'(-$signed(value));
+  endfunction
+
+  // Full 128-bit word of a stored entry and its h01
+  function automatic logic [127:0] expand(input logic [STORED-1:0] stored, input logic [15:0] h01);
+    expand = {stored[79:32], UNITY, stored[31:0], h01, UNITY};
+  endfunction
+
   // Read ports, each registered once after its address register
+  // The constant words of h00 and h11 take no register.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic [127:0] selected;
+    logic [STORED-1:0] selected;
+    logic [STORED-1:0] stored_read;
+    logic [15:0]       h01_read;
 
     always_comb begin
       selected = '0;
@@ -67,15 +86,18 @@ module pose_file #(
     end
 
     always_ff @(posedge core_clk) begin
-      read_data[p] <= selected;
+      stored_read <= selected;
+      h01_read <= negate16(selected[31:16]);
     end
+
+    assign read_data[p] = expand(stored_read, h01_read);
 
     // Check the data against the entry that the address named one cycle
     // earlier, as it stood before any write in that cycle
     logic [3:0]   checked_entry;
     logic         checked_collision;
-    logic [127:0] checked_old;
-    logic [127:0] checked_now;
+    logic [STORED-1:0] checked_old;
+    logic [STORED-1:0] checked_now;
 
     always_ff @(posedge core_clk) begin
       checked_entry <= read_entry[p];
@@ -93,7 +115,7 @@ module pose_file #(
     end
 
     a_read_port: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
-      read_data[p] === (checked_collision ? checked_old : checked_now));
+      stored_read === (checked_collision ? checked_old : checked_now));
 
     a_entry_range: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || reset_seen !== 1'b1)
       !(5'(read_entry[p]) >= 5'(ENTRIES)));
