@@ -546,6 +546,22 @@ power-split: scripts/power_split.py scripts/liberty.py
 	$(call power_split,$(POWER_120_SIGNOFF),split_120,120 MHz)
 signoff-scripts: power-split
 
+# Standard-cell area by unit, kind and stage
+# AREA_LAYOUT can name the layout folder of another build, such as a clean
+# checkout's sign-off build.
+AREA_LAYOUT ?= $(LAYOUT_DIR)
+AREA_NAME ?= this layout
+AREA_STAGES = 01_floorplan 02_scan 03_global_place 04_scan_stitch 05_place 06_cts 07_global_route 08_detail_route 10_eco
+.PHONY: area-report
+area-report: flow/cell_list.tcl scripts/area_report.py
+	mkdir -p $(BUILD)/area
+	for stage in $(AREA_STAGES); do \
+	    INPUT_ODB=$(AREA_LAYOUT)/$$stage.odb CELL_LIST=$(BUILD)/area/$$stage.cells $(PNR_RUN) flow/cell_list.tcl \
+	        >$(BUILD)/area/$$stage.log 2>&1 || { tail -5 $(BUILD)/area/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/area_report.py --lef $(CELL_LEF) --name "$(AREA_NAME)" --tsv $(BUILD)/area/area.tsv \
+	    $(addprefix $(BUILD)/area/,$(addsuffix .cells,$(AREA_STAGES)))
+
 # Metal-only ECO on the final layout, for the block's next metal-only change
 # The trial edit list of tests/cases/eco_trial changes no function; the stage
 # and its comparison run on it by default.
