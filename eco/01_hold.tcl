@@ -32,49 +32,17 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # Keep buffers with more loads than a delay cell may drive
-# Repair may swap such a buffer for a delay cell, which the check below
-# refuses.
-foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]] \
-            > $eco_delay_cell_loads} {
-        lappend kept [get_full_name $inst]
-    }
-}
+lappend kept {*}[hold_crowded_buffers $delay_cell_loads]
 set kept [lsort -unique $kept]
 set_dont_touch [get_cells $kept]
 puts "eco: [llength $kept] port buffers, drivers of more than $eco_hold_driver_load pF and buffers of more than\
-    $eco_delay_cell_loads loads kept out of hold repair"
-
-# Note the delay cells of the earlier stages
-set delays_before [dict create]
-foreach inst [get_cells -filter "ref_name =~ $eco_delay_cells"] {
-    dict set delays_before [get_full_name $inst] [get_property $inst ref_name]
-}
+    $delay_cell_loads loads kept out of hold repair"
 
 repair_timing -hold -hold_margin $eco_hold_margin
 
 unset_dont_touch [get_cells $kept]
+split_crowded_delay_cells $delay_cells $delay_cell_loads
 
-# Check that no delay cell of this repair drives a tree
-# A delay cell is slow to charge a long wire, so each one must serve a few
-# loads near it. The earlier stages' hold repairs, on estimated wires, are
-# not held to this.
-set crowded 0
-foreach inst [get_cells -filter "ref_name =~ $eco_delay_cells"] {
-    set name [get_full_name $inst]
-    if {[dict exists $delays_before $name] && [dict get $delays_before $name] eq [get_property $inst ref_name]} {
-        continue
-    }
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
-    if {$loads > $eco_delay_cell_loads} {
-        puts "eco: [get_full_name $inst] ([get_property $inst ref_name]) drives $loads loads"
-        incr crowded
-    }
-}
-if {$crowded > 0} {
-    error "eco: $crowded delay cells drive more than $eco_delay_cell_loads loads"
-}
-puts "eco: every delay cell of the repair drives $eco_delay_cell_loads loads or fewer"
+# Check every delay cell of the layout
+check_delay_cell_loads $delay_cells $delay_cell_loads eco
 report_test_ports after

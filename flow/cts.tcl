@@ -2,6 +2,7 @@
 
 set input_db $::env(INPUT_ODB)
 source flow/load.tcl
+source flow/delay_cells.tcl
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -229,7 +230,12 @@ report_clock_skew
 
 # Repair setup and hold behind the tree
 repair_timing -setup -setup_margin $setup_margin
+set kept [get_cells [hold_crowded_buffers $delay_cell_loads]]
+set_dont_touch $kept
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $kept
+split_crowded_delay_cells $delay_cells $delay_cell_loads
+check_delay_cell_loads $delay_cells $delay_cell_loads cts
 detailed_placement
 check_placement
 

@@ -3,6 +3,8 @@
 set input_db $::env(INPUT_ODB)
 source flow/load.tcl
 source flow/route_overflow.tcl
+source flow/delay_cells.tcl
+source flow/clock_trim.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -177,6 +177,53 @@ class Floorplan:
         self.pin_regions = [(name, edge, snap(low), snap(high), ports)
                             for name, edge, low, high, ports in self.pin_regions]
 
+        # Straps, placed clear of the passages and the channel's edges
+        self.top_strap_offset, self.top_strap_clearance = self.top_strap_place()
+        self.channel_strap_offset_rows, self.channel_strap_clearance = self.channel_strap_place()
+
+    # TopMetal1 straps run north-south, one every half pitch, and each drops
+    # via stacks that block Metal2 to Metal5 under it. The offset from the
+    # core's west edge is chosen on a 0.1 um grid to keep the straps farthest
+    # from the edges of the slots between paired macros, of the gap and of
+    # the gap's mouths, where the wires out of the passages turn.
+    def top_strap_place(self):
+        s = self.s
+        step = s["top_strap_pitch"] / 2.0
+        half = s["top_strap_width"] / 2.0
+        edges = []
+        for west, east in ((self.columns[0] + self.macro_width, self.columns[1]), self.gap_x,
+                           (self.columns[2] + self.macro_width, self.columns[3])):
+            edges += [west - self.core[0], east - self.core[0]]
+        edges += [self.gap_x[0] - s["mouth_reach"] - self.core[0], self.gap_x[1] + s["mouth_reach"] - self.core[0]]
+        best = None
+        for tenth in range(int(round(step * 10))):
+            offset = tenth / 10.0
+            clearance = min(abs((edge - offset + step / 2) % step - step / 2) for edge in edges) - half
+            if best is None or clearance > best[1] + 1e-9:
+                best = (offset, clearance)
+        return round(best[0], 1), round(best[1], 2)
+
+    # Metal5 straps run east-west along the middle of a row, a VDD and a VSS
+    # strap five rows apart in each channel_strap_pitch. The offset in rows
+    # from the core's south edge is chosen to keep the channel's straps
+    # farthest from its edges, where the buses to the macros' pins run.
+    def channel_strap_place(self):
+        s = self.s
+        pitch = s["channel_strap_pitch"]
+        pair = 5 * self.row_height
+        low = self.channel[1] - self.core[1]
+        high = self.channel[3] - self.core[1]
+        best = None
+        for half_rows in range(1, int(round(2 * pitch / self.row_height)), 2):
+            offset = half_rows / 2.0 * self.row_height
+            straps = [offset + shift + k * pitch for shift in (0.0, pair)
+                      for k in range(int(high / pitch) + 2)]
+            inside = [y for y in straps if low <= y <= high]
+            clearance = min(min(y - low, high - y) for y in inside)
+            if best is None or clearance > best[1] + 1e-9:
+                best = (half_rows / 2.0, clearance)
+        return best[0], round(best[1], 2)
+
 
 def box_area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
@@ -211,6 +258,11 @@ def write_tcl(plan, path):
                  % (tcl_box(plan.die), tcl_box(plan.core)))
     lines.append("set floorplan_keepout %s" % tcl_box(plan.keepout))
     lines.append("set floorplan_channel %s" % tcl_box(plan.channel))
+    lines.append("")
+
+    lines.append("# Strap offsets, clear of the passages and the channel's edges")
+    lines.append("set top_strap_offset %.1f" % plan.top_strap_offset)
+    lines.append("set channel_strap_offset_rows %.1f" % plan.channel_strap_offset_rows)
     lines.append("")
 
     lines.append("# Macro sites by bank: x y orientation")
@@ -251,6 +303,10 @@ def report(plan, cell_area):
     print("  utilization       %10.1f %% by the keep-out rule, %.1f %% of the whole core" % (100 * rule, 100 * whole))
     print("  feed-through gap  %10.1f um" % plan.gap)
     print("  channel height    %10.1f um" % (plan.channel[3] - plan.channel[1]))
+    print("  TopMetal1 straps  %10.1f um offset, %.2f um clear of the slot and gap edges"
+          % (plan.top_strap_offset, plan.top_strap_clearance))
+    print("  Metal5 straps     %10.1f rows offset, %.2f um from the channel's edges"
+          % (plan.channel_strap_offset_rows, plan.channel_strap_clearance))
     return width, height
 
 

@@ -38,19 +38,21 @@ if {[lsort -integer $placed] ne {0 1 2 3 4 5 6 7}} {
     error "floorplan: expected banks 0 to 7, found [lsort -integer $placed]"
 }
 
-# Keep logic out of the south gap and cells and rails out of the mouths
+# Keep cells and rails out of the south gap and the mouths
 # The test ports climb the south gap, and the buses that climb a gap turn
-# along the channel where the gap opens into it. Logic in the south gap, and
-# cells with the rails' TopMetal1 via stacks in the mouths, would take the
-# tracks that these wires need. The south gap keeps its rows for the ports'
-# buffers, and the north gap keeps them for the gyro FIFO's write side.
+# along the channel where the gap opens into it. Cells, and the rails'
+# TopMetal1 via stacks, in the south gap and the mouths would take the
+# tracks that these wires need. In the narrower gap of release 1.4 the
+# port buffers that its rows held took the last tracks at the mouth (run
+# r39), so the gap keeps no rows. The north gap keeps its rows for the gyro
+# FIFO's write side.
 lassign $placement_blockage(south_west) - - gap_west
 lassign $placement_blockage(south_east) gap_east
 lassign $floorplan_channel - channel_south - channel_north
 set mouth_west [expr {$gap_west - $mouth_reach}]
 set mouth_east [expr {$gap_east + $mouth_reach}]
 lassign $placement_blockage(south_west) - strip_south - strip_north
-set south_gap [list $gap_west $strip_south $gap_east $strip_north]
+set placement_blockage(south_gap) [list $gap_west $strip_south $gap_east $strip_north]
 set placement_blockage(south_mouth) [list $gap_west [expr {$channel_south - $mouth_depth}] $gap_east [expr {$channel_south + $south_mouth_height}]]
 
 # Leave the capture rows beside the south mouth to the pins below them
@@ -92,8 +94,6 @@ foreach name [lsort [array names placement_blockage]] {
     create_blockage -region $placement_blockage($name)
 }
 
-# Leave the south gap's rows to the buffers of the ports that climb it
-create_blockage -region $south_gap -soft
 
 # Block routing on every layer over the keep-out
 set keepout_dbu [lmap value $floorplan_keepout {expr {round($value * $dbu)}}]

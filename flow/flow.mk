@@ -78,13 +78,14 @@ $(TIMED_PLACE_ODB): $(TIMED_PLACE_ODB).sha256
 	$(call stage,flow/place.tcl,$(PLACE_ODB))
 
 # Clock tree
-$(CTS_ODB).sha256: $(TIMED_PLACE_ODB) $(FLOW_COMMON) flow/cts.tcl FORCE
+$(CTS_ODB).sha256: $(TIMED_PLACE_ODB) $(FLOW_COMMON) flow/cts.tcl flow/delay_cells.tcl FORCE
 	$(content_stamp)
 $(CTS_ODB): $(CTS_ODB).sha256
 	$(call stage,flow/cts.tcl,$(TIMED_PLACE_ODB))
 
 # Global route, where congestion is judged
-$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/route_cuts.tcl flow/route_overflow.tcl FORCE
+$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/route_cuts.tcl flow/route_overflow.tcl \
+                             flow/delay_cells.tcl FORCE
 	$(content_stamp)
 $(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_ODB).sha256
 	STAGE_CONGESTION=$(basename $@).congestion $(call stage,flow/global_route.tcl,$(CTS_ODB))
@@ -111,7 +112,7 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 # The stage ends with the worst slack of every mode, the functional one at
 # both grades, in a session of its own for each corner, as sign-off times
 # them: setup at the slow corner and hold at the fast one count.
-$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/route_overflow.tcl flow/final_slack.tcl flow/load_corner.tcl \
+$(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/route_overflow.tcl flow/delay_cells.tcl flow/clock_trim.tcl flow/final_slack.tcl flow/load_corner.tcl \
                      scripts/scale_spef.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FINAL_ODB).sha256

@@ -2,6 +2,7 @@
 
 set input_db $::env(INPUT_ODB)
 source flow/load.tcl
+source flow/delay_cells.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -34,7 +35,13 @@ estimate_parasitics -global_routing
 # corner sign-off scales by 1.12 over these estimates' rules.
 repair_design -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+set kept [get_cells [hold_crowded_buffers $delay_cell_loads]]
+set_dont_touch $kept
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $kept
+split_crowded_delay_cells $delay_cells $delay_cell_loads
+check_delay_cell_loads $delay_cells $delay_cell_loads global_route
+
 detailed_placement
 
 # Route again in full, since an incremental update gives up a few tracks

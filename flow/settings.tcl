@@ -12,11 +12,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_decap_4 s
 # cell_area_basis, the placed standard-cell area after the clock tree and
 # repairs (no fill), so that cells and macros take 52% of the core less the
 # PLL keep-out. floorplan.py refuses an outline that does not match.
-set cell_area_basis 846750
+set cell_area_basis 770000
 set utilization_target 0.52
 set aspect_ratio 1.6
-set die_width 3139.20
-set die_height 1961.82
+set die_width 3096.96
+set die_height 1935.36
 set core_margin_x 9.60
 set core_margin_y 7.56
 set keepout_width_share 0.20
@@ -26,9 +26,11 @@ set keepout_clearance 5.0
 # Gap mouths, wires alone: depth into the gap, reach into the channel and
 # beside the gap
 # At 30 um into the gap, the south gap's last rows were the first edges
-# over capacity with every cut 5% deeper (run r34).
+# over capacity with every cut 5% deeper (run r34). At 45 um beside the
+# narrower gap of release 1.4, the south mouth's east edge ran 2 tracks
+# over (run r39).
 set mouth_depth 60.0
-set mouth_reach 45.0
+set mouth_reach 60.0
 
 # The south mouth reaches further into the channel
 # The buses that climb the gap turn west and east out of it, and at 45 um
@@ -36,8 +38,10 @@ set mouth_reach 45.0
 set south_mouth_height 150.0
 
 # Wires-only lanes along the south strip's pin edge beside the south mouth
+# Three gcell rows high: with one or two, the turns at the mouth's east edge
+# ran over in release 1.4's outline (run r39).
 set lane_length 240.0
-set lane_height 11.34
+set lane_height 34.02
 
 # South ends of the gap and the slots between paired south macros, wires
 # alone: reach either side and depth into the band
@@ -69,21 +73,18 @@ set track_pitch_y 0.42
 # Power grid
 set rail_width 0.44
 
-# Metal5 stripes, a VDD and a VSS stripe every 75.6 um, clear of the 40 um
-# bands along the channel's edges, where the buses to the macros' pins run
+# Metal5 stripes, a VDD and a VSS stripe in every 75.6 um, placed by
+# floorplan.py as far from the channel's edges as the pitch allows
 set channel_strap_width 2.0
 set channel_strap_pitch 75.6
-set channel_strap_offset_rows 12.5
 set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 2.0
 
-# TopMetal1 stripes, a stripe every 75.6 um and at least 12.4 um clear of
-# the slots and the gap edges, which lie 20.1 to 20.5 and 32.7 to 33.1 um
-# past a multiple of 37.8 um from the core's edge
+# TopMetal1 stripes, a stripe every 75.6 um, placed by floorplan.py as far
+# from the slots and the gap edges as the pitch allows
 set top_strap_width 3.0
 set top_strap_pitch 151.2
-set top_strap_offset 7.7
 set rail_stack_columns 2
 set supply_voltage 1.08
 set ir_drop_limit 0.03
@@ -123,17 +124,23 @@ set scan_band_height 40.0
 set place_density 0.41
 set capture_band 20.0
 
-# Tie cells, each for up to a fanout limit of pins within a 30 um square
+# Tie cells, each for up to a fanout limit of nearby pins within a 60 um
+# square
+# A 30 um square left 2.6 pins a tie cell on average (run r36).
 set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set tie_fanout 8
-set tie_bin 30.0
+set tie_bin 60.0
 
 # Hold repair margin
 # Release 1.2's final stage read hold 12 ps below sign-off (run r28), so
 # twice that covers the flow's error. Its 0.10 ns buffered 1,297 paths for
 # 24 endpoints that missed.
 set hold_margin 0.025
+
+# Delay cells, and the most loads that one may drive
+set delay_cells sg13g2_dlygate*
+set delay_cell_loads 4
 
 # Setup repair margins
 # The repairs of placement and the clock tree recover area on every path
@@ -170,7 +177,9 @@ set spare_gate_enables {core_clk u_core_reset.reset gyro_clk u_gyro_reset.reset}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_fanout 8
-set cts_cluster_diameter 60
+# Sink clusters of 60 um held 3 registers on average at the channel's low
+# density; 250 um fills most to 8 and halves the tree (run r38).
+set cts_cluster_diameter 250
 set cts_max_skew 0.15
 set cts_detach_macro_clocks 1
 
@@ -185,6 +194,12 @@ set cts_detach_macro_clocks 1
 set sram_clock_lead 0.38
 set sram_clock_lead_least 0.32
 set sram_clock_lead_most 0.42
+
+# On the routed design, the most lead that the ECO stage accepts, 20 ps
+# inside sign-off's 0.5 ns, and the least time from a bank's read clock to
+# its earliest capture register that the 120 MHz read needs
+set sram_clock_lead_limit 0.48
+set sram_capture_gap 0.36
 set sram_clock_levels 8
 set sram_clock_drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set sram_clock_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -201,8 +216,6 @@ set eco_load_scale 1.18
 set eco_load_rounds 3
 set eco_hold_margin $hold_margin
 set eco_hold_driver_load 0.15
-set eco_delay_cells sg13g2_dlygate*
-set eco_delay_cell_loads 4
 set eco_setup_margin 0.05
 
 # Antennas

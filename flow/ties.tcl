@@ -112,12 +112,39 @@ foreach load $loads {
     dict lappend pins [list $value [expr {$x / $bin}] [expr {$y / $bin}]] [list $term $x $y]
 }
 
-# Give each group a tie cell at its centroid
+# Give each cluster of nearby pins a tie cell at its centroid
+# Clusters grow from the bin's lowest corner by nearest pins, which keeps
+# each tie's wires short where a bin holds more pins than one tie may drive.
 dict for {key group} $pins {
     lassign $key value
-    set group [lsort -integer -index 1 $group]
-    for {set first 0} {$first < [llength $group]} {incr first $tie_fanout} {
-        set chunk [lrange $group $first [expr {$first + $tie_fanout - 1}]]
+    while {[llength $group] > 0} {
+        set seed_index 0
+        set seed_sum ""
+        set index 0
+        foreach pin $group {
+            lassign $pin term x y
+            if {$seed_sum eq "" || $x + $y < $seed_sum} {
+                set seed_sum [expr {$x + $y}]
+                set seed_index $index
+            }
+            incr index
+        }
+        lassign [lindex $group $seed_index] seed seed_x seed_y
+        set ranked {}
+        foreach pin $group {
+            lassign $pin term x y
+            lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $pin]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set chunk {}
+        set group {}
+        foreach entry $ranked {
+            if {[llength $chunk] < $tie_fanout} {
+                lappend chunk [lindex $entry 1]
+            } else {
+                lappend group [lindex $entry 1]
+            }
+        }
         set name tie_${value}_[incr made]
         set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
         set net [odb::dbNet_create $block const_${value}_$made]

@@ -1,0 +1,85 @@
+# SRAM read clocks and capture clocks trimmed on extracted wires
+
+# Mean arrival at the registers' clock pins, macros left out
+proc register_clock_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "direction == input"] {
+        if {[get_property $pin is_clock] && [get_property [get_cells -of_objects $pin] ref_name] ne $::macro_master} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Swap a cell among masters and keep the one whose arrival comes nearest an aim
+# The arrival is that of the given pins, the earliest of them.
+proc trim_cell {cell masters pins aim} {
+    set best ""
+    foreach master $masters {
+        replace_cell $cell $master
+        set arrival [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+        if {$best eq "" || abs($arrival - $aim) < abs($best_arrival - $aim)} {
+            set best $master
+            set best_arrival $arrival
+        }
+    }
+    replace_cell $cell $best
+    return [list $best $best_arrival]
+}
+
+# Trim the read clocks' drivers and delay cells, then the capture buffers
+# The clock tree stage set them on placement estimates, which the routed
+# wires moved by up to 0.1 ns a bank (run r39). Only cell sizes change
+# here, so the taps and the tree stay as they are, and each cell is timed
+# on the extracted wires that it has.
+proc trim_clock_arrivals {stage} {
+    set block [ord::get_db_block]
+    set mean [register_clock_mean]
+    set target [expr {$mean - $::sram_clock_lead}]
+    puts [format "%s: mean register clock arrival %.3f ns, SRAM read clock target %.3f ns" $stage $mean $target]
+    set reads [dict create]
+    foreach buffer [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match sram_read_clock_buffer_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+        set cell [$block findInst $buffer]
+        set pins [lmap iterm [[[$cell findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+        set delay [$block findInst [string map {_buffer_ _delay_} $buffer]]
+        if {$delay ne "NULL"} {
+            trim_cell $delay $::sram_clock_delays $pins $target
+        }
+        lassign [trim_cell $cell $::sram_clock_drivers $pins $target] driver arrival
+        puts [format "%s: %s as %s, read clock at %.3f ns, %.3f ns before the registers' mean" \
+            $stage $buffer $driver $arrival [expr {$mean - $arrival}]]
+        regexp {g_bank\\?\[(\d+)\\?\]} [lindex $pins 0] -> bank
+        dict set reads $bank $arrival
+    }
+    set aim [expr {$mean + $::capture_clock_offset}]
+    foreach buffer [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match capture_clock_buffer_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+        set cell [$block findInst $buffer]
+        set pins [lmap iterm [[[$cell findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/CLK" : [continue]}}]
+        lassign [trim_cell $cell $::capture_clock_drivers $pins $aim] driver arrival
+        puts [format "%s: %s as %s, earliest capture clock at %.3f ns against %.3f ns" $stage $buffer $driver $arrival $aim]
+    }
+
+    # Check each bank's read clock against sign-off's allowance and its capture
+    # The read clock may lead the mean by up to sram_clock_lead_limit, and
+    # each bank's earliest capture register must come sram_capture_gap after it.
+    set off 0
+    dict for {bank read} $reads {
+        set captures [get_pins "u_line_buffer.g_bank\\\[$bank\\\].capture*/CLK"]
+        set capture [tcl::mathfunc::min {*}[lmap pin $captures {get_property $pin arrival_max_rise}]]
+        set lead [expr {$mean - $read}]
+        puts [format "%s: bank %s read clock %.3f ns, %.3f ns before the mean, earliest capture %.3f ns, %.3f ns after it" \
+            $stage $bank $read $lead $capture [expr {$capture - $read}]]
+        if {$lead > $::sram_clock_lead_limit || $capture - $read < $::sram_capture_gap} {
+            incr off
+        }
+    }
+    if {$off > 0} {
+        error "$stage: $off banks' read clocks lead the mean by more than $::sram_clock_lead_limit ns or come less than $::sram_capture_gap ns before their capture"
+    }
+}
