@@ -254,3 +254,9 @@ says = "designs differ"
 patch = "tests/faults/gate_pending_commit_always.patch"
 command = "make gate-equiv"
 says = "designs differ"
+
+# Release 1.4's outline, 3,096.96 x 1,935.36 um, which the 52% rule gives
+# at its placed area; the locked goal of the first outline stays as well
+[[goal]]
+figure = "die_area_um2"
+max = 5993733
