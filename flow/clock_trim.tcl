@@ -65,9 +65,10 @@ proc trim_clock_arrivals {stage} {
         puts [format "%s: %s as %s, earliest capture clock at %.3f ns against %.3f ns" $stage $buffer $driver $arrival $aim]
     }
 
-    # Check each bank's read clock against sign-off's allowance and its capture
-    # The read clock may lead the mean by up to sram_clock_lead_limit, and
-    # each bank's earliest capture register must come sram_capture_gap after it.
+    # Check each bank's read clock against sign-off's allowance
+    # The read clock may lead the mean by up to sram_clock_lead_limit. The
+    # read itself is judged by the stage's final slack at 120 MHz, on the
+    # slow corner's scaled wires, against FINAL_SETUP_LEAST.
     set off 0
     dict for {bank read} $reads {
         set captures [get_pins "u_line_buffer.g_bank\\\[$bank\\\].capture*/CLK"]
@@ -75,11 +76,11 @@ proc trim_clock_arrivals {stage} {
         set lead [expr {$mean - $read}]
         puts [format "%s: bank %s read clock %.3f ns, %.3f ns before the mean, earliest capture %.3f ns, %.3f ns after it" \
             $stage $bank $read $lead $capture [expr {$capture - $read}]]
-        if {$lead > $::sram_clock_lead_limit || $capture - $read < $::sram_capture_gap} {
+        if {$lead > $::sram_clock_lead_limit} {
             incr off
         }
     }
     if {$off > 0} {
-        error "$stage: $off banks' read clocks lead the mean by more than $::sram_clock_lead_limit ns or come less than $::sram_capture_gap ns before their capture"
+        error "$stage: $off banks' read clocks lead the mean by more than $::sram_clock_lead_limit ns"
     }
 }

@@ -111,9 +111,13 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 # ECO on the filled database, and the final reports
 # The stage ends with the worst slack of every mode, the functional one at
 # both grades, in a session of its own for each corner, as sign-off times
-# them: setup at the slow corner and hold at the fast one count.
+# them: setup at the slow corner and hold at the fast one count. Setup must
+# keep FINAL_SETUP_LEAST in every mode, the flow's error against sign-off
+# (within 30 ps in run r36) and some, because the SRAM read at 120 MHz rests
+# on clock arrivals that each routed layout moves.
+FINAL_SETUP_LEAST ?= 0.05
 $(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/route_overflow.tcl flow/delay_cells.tcl flow/clock_trim.tcl flow/final_slack.tcl flow/load_corner.tcl \
-                     scripts/scale_spef.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
+                     scripts/scale_spef.py scripts/final_slack.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FINAL_ODB).sha256
 	LOAD_LIMITS=$(LOAD_LIMITS) STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
@@ -128,7 +132,7 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FIN
 	    done; \
 	done
 	mv $(FINAL_SLACK).new $(FINAL_SLACK)
-	python3 scripts/final_slack.py $(FINAL_SLACK) --modes func func_120 shift mbist
+	python3 scripts/final_slack.py $(FINAL_SLACK) --modes func func_120 shift mbist --least-setup $(FINAL_SETUP_LEAST)
 
 # GDS of the final layout with the kit's cell and macro layouts
 # Stream a routed DEF: $(call stream_gds,DEF,GDS)

@@ -38,7 +38,7 @@ set mouth_reach 60.0
 set south_mouth_height 150.0
 
 # Wires-only lanes along the south strip's pin edge beside the south mouth
-# Three gcell rows high: with one or two, the turns at the mouth's east edge
+# Nine cell rows high: with three or six, the turns at the mouth's east edge
 # ran over in release 1.4's outline (run r39).
 set lane_length 240.0
 set lane_height 34.02
@@ -196,10 +196,8 @@ set sram_clock_lead_least 0.32
 set sram_clock_lead_most 0.42
 
 # On the routed design, the most lead that the ECO stage accepts, 20 ps
-# inside sign-off's 0.5 ns, and the least time from a bank's read clock to
-# its earliest capture register that the 120 MHz read needs
+# inside sign-off's 0.5 ns
 set sram_clock_lead_limit 0.48
-set sram_capture_gap 0.36
 set sram_clock_levels 8
 set sram_clock_drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set sram_clock_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -69,6 +69,8 @@ def main():
     parser.add_argument("table", help="slack table of the final stage")
     parser.add_argument("--signoff", help="report.json of a sign-off run with slack")
     parser.add_argument("--limit", type=float, default=0.050, help="largest difference allowed, in ns")
+    parser.add_argument("--least-setup", type=float,
+                        help="least setup slack of every mode at the slow corner, in ns")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "mbist"],
                         help="modes of the table, each as TABLE or TABLE=SIGNOFF where sign-off names it otherwise")
     arguments = parser.parse_args()
@@ -85,6 +87,11 @@ def main():
     flow_setup = min(rows[(mode, "slow")][0] for mode in modes)
     flow_hold = min(rows[(mode, "fast")][1] for mode in modes)
     print(f"final_slack: flow worst setup {flow_setup:.4f} ns, worst hold {flow_hold:.4f} ns")
+    if arguments.least_setup is not None:
+        short = [mode for mode in modes if rows[(mode, "slow")][0] < arguments.least_setup]
+        if short:
+            fail(f"setup slack under {arguments.least_setup:g} ns in {', '.join(short)}")
+        print(f"final_slack: every mode's setup slack is {arguments.least_setup:g} ns or more")
     if arguments.signoff is None:
         return
 
