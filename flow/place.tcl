@@ -20,6 +20,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Put each clock gate at the median of the registers that it clocks
+# A gate inside the box of its many clock loads feels no pull from them, so
+# the placer leaves it toward the logic of its enable, up to 378 um from
+# its registers' best point (run r41). Gates of the SRAMs' clocks stay,
+# since the macros' halos keep them from their pins.
+set moved 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 || [llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]] > 0} {
+        continue
+    }
+    set xs [lsort -integer [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
+    set ys [lsort -integer [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
+    set middle [expr {[llength $loads] / 2}]
+    $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+    lappend gates $inst
+    incr moved
+}
+detailed_placement
+foreach inst $gates {
+    $inst setPlacementStatus FIRM
+}
+puts "place: $moved clock gates at the median of their registers"
+
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
 estimate_parasitics -placement

@@ -123,6 +123,7 @@ set scan_band_height 40.0
 # the edge of its capacity: 0.42 ended 30 tracks over, 0.41 with none.
 set place_density 0.41
 set capture_band 20.0
+set clock_gate_cell sg13g2_slgcp_1
 
 # Tie cells, each for up to a fanout limit of nearby pins within a 60 um
 # square
