@@ -426,3 +426,78 @@ that the shared bus carries the bit mask and a write enable for each bank.
      - low
      - The interface, the specification and the integration notes give both grades.
      - read again after the change
+
+Release 1.4 area and outline
+----------------------------
+
+A reviewer who had no part in the plan for release 1.4 read its sections on
+the area, the outline, the floorplan, the spare cells, the power grid, the
+routing and the SRAM read at 120 MHz, with the requirements alone, after
+the trial layouts of runs r38 and r39 and before any of release 1.4's
+changes landed. The review found no fault in the outline's arithmetic (gap
+290.0 um, channel 559.0 um, the keep-out of 619.39 x 580.61 um clear of
+the east slot's south end, 52% by the rule and the 52% rule as the bound
+that binds), the route through the south gap (604 tracks a layer against
+the buses), the spare groups' coverage rule and ties in the new outline,
+the register file's arithmetic (640 registers, sat16(-h10) equal to
+sat16(-az) at -32768 too, one cycle per read port) or the delay-cell rule.
+
+.. list-table:: Faults found in the plan of release 1.4
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-55
+     - The ECO stage's clock trim accepted a bank whose capture registers come 0.36 ns after its read clock on its own extraction. On release 1.3's figures (0.53 ns of gap for 0.169 ns of slack) zero slack lies at 0.361 ns, so a bank at exactly 0.36 ns passes the stage and fails sign-off at 120 MHz, and the hold repair and routes after the trim move arrivals by up to 0.1 ns.
+     - high
+     - The gap rule goes. The final stage, on the slow corner's wires scaled as sign-off scales them, fails unless every mode keeps 0.05 ns of setup (``FINAL_SETUP_LEAST``), which covers the SRAM read after every change of the stage; the trim keeps its check of the lead at 0.48 ns.
+     - the final stage's slack (fails on ``tests/cases/final_slack_short.tsv``); sign-off ``slack`` at 120 MHz in run r40
+   * - DR-56
+     - The read's budget did not add up: the derated clock-to-output quoted as 7.88 ns, and the terms given (clock-to-output, setup, uncertainty) summed to 0.20 to 0.30 ns against the 0.36 ns required, with run r39's bank 3 at a gap of 0.32 ns reported as passing by 0.072 ns.
+     - medium
+     - The budget is derived from run r39's reported path: 7.82 ns derated clock-to-output, 0.32 ns setup, 0.3 ns uncertainty and 0.05 ns of reconvergence credit need 0.06 ns of derated gap, about 0.25 ns undrated with 5% derates on some 2 ns of tree on each side.
+     - run r39's path report; sign-off ``slack`` at 120 MHz
+   * - DR-57
+     - The power section gave the block the whole 3% of 1.08 V per rail and spoke of "its share" without a figure, though the chip's grid drop adds to the block's.
+     - high
+     - The plan states the split that the integration notes give: 1% (10.8 mV) for the block and 2% for the chip's grid down to the TopMetal1 straps. Sign-off's locked limit stays at 3%, which the project cannot tighten in its own configuration (sign-off refuses a second value), so the block's share is read from sign-off's figure.
+     - sign-off ``ir`` in run r40, its figure against the 1% share
+   * - DR-58
+     - The TopMetal1 straps' clearance was quoted as 12.4 um, the figure of a 45 um mouth; with the 60 um mouth a strap at 12.4 um clearance would stand 1 um from the mouth's west edge.
+     - medium
+     - ``floorplan.py`` takes the mouth's reach from the settings and keeps 14.5 um from every slot, gap and mouth edge in release 1.4's outline; the plan quotes that.
+     - ``floorplan.py derive``; the floorplan geometry of run r40
+   * - DR-59
+     - With clusters of up to 8 registers, most clock leaves are full, so a spare flip-flop can seldom take its clock from a leaf net with room under the fanout limit, the first way that the plan gives. Release 1.3's trial ran on leaves of 3.
+     - medium
+     - Tying the region's clock gate open (``make eco-trial``) is the route for a spare flip-flop; a leaf with room is used only where one lies within reach. The trial runs again on release 1.4's layout.
+     - ``make eco-trial`` on release 1.4's layout (run r40)
+   * - DR-60
+     - The lanes' height of 34.02 um was called three gcell rows; with 7.2 um gcells that is 4.7, and 34.02 um is nine cell rows.
+     - low
+     - Given in cell rows.
+     - read again after the change
+   * - DR-61
+     - The hold cells by stage summed to 459 of 461, and release 1.3's tree was given as 2,800, 2,900 and 2,914 cells.
+     - low
+     - Corrected from ``make area-report`` on run r36 (placement 2, tree 34, global route 399, ECO 26; tree 2,914 cells).
+     - read again after the change
+   * - DR-62
+     - The size section still gave release 1.0's synthesized counts (43,502) though release 1.4 freezes at 37,957, and the register file's 640 registers explain only part of the difference.
+     - low
+     - The table gives release 1.0's and release 1.4's counts by unit and names what changed between them (release 1.2's clock gates, release 1.3's synthesis, release 1.4's register file).
+     - read again after the change
+   * - DR-63
+     - The hand-off sheet names eight coefficients for each register-file entry, and release 1.4 stores five; the plan did not record the departure. The proof against release 1.3 compares entries written since the start, and a read of an entry never written returns 1.0 in h00 and h11 where release 1.3 returned its start value.
+     - low
+     - Recorded here: the file still returns eight coefficients on every port, one cycle after the address, and three of them are formed at the read ports from what the integrator always writes. Reads of entries never written feed no output (the register-file probe's unwritten reads end in no bench difference), and the proof's scope is stated in the Makefile.
+     - ``make pose-file-proof``; ``make regfile-probe`` in every bench run at both periods
+   * - DR-64
+     - "3% of the period, or 0.5 ns" for sign-off's macro clock allowance read as the smaller, which at 8.333 ns (0.25 ns) would fail the 0.38 ns lead itself.
+     - low
+     - Written as the larger of the two.
+     - read again after the change

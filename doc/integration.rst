@@ -676,7 +676,7 @@ What changes for the top level:
   5.18 mV at 120 MHz (run r36). Size the chip's grid share from the
   figures of the grade that the chip runs.
 
-Release 1.2 is rebuilt from its tag: ``git checkout v1.2``, then ``make``
+Release 1.2 is rebuilt from its commit: ``git checkout 19d4029``, then ``make``
 and ``make signoff`` (final DEF sha256 d8dada77).
 
 Release 1.2
@@ -719,10 +719,10 @@ What changes for the top level:
   inside the block is 3.5 mV at most (0.29% of 1.2 V), against 3.6 mV in release 1.1 (run r28). Size the chip's grid share from these
   figures.
 
-Release 1.1 is rebuilt from its tag: ``git checkout v1.1`` and ``make
+Release 1.1 is rebuilt from its commit: ``git checkout 051a838`` and ``make
 eco-layout eco-views`` give its final DEF (sha256 c42fa178) and views under
 ``build/rsc_top_eco/``, and ``signoff run signoff/rsc_top_eco.toml`` signs
-it off. Release 1.0.1 is ``git checkout v1.0.1`` and ``make``.
+it off. Release 1.0.1 is ``git checkout 6795879`` and ``make``.
 
 Release 1.1
 -----------

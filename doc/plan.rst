@@ -6,8 +6,8 @@ It takes an 8-bit pixel stream of up to 1024 x 768 pixels and a gyro stream,
 and writes out each frame as if every row had been exposed at the time of the
 frame's first row. It delivers one output pixel per ``core_clk`` cycle, which
 is 100 Mpx/s at 100 MHz. The block is ``rsc_top``, hardened flat on IHP SG13G2
-with about 43,900 standard cells (the hand-off sheet's estimate was 32,000,
-see Size) and eight two-port SRAMs. The ports and what you see at them are
+with about 38,000 standard cells at synthesis (the hand-off sheet's
+estimate was 32,000, see Size) and eight two-port SRAMs. The ports and what you see at them are
 in `the interface <interface.rst>`_.
 
 Data flow
@@ -61,39 +61,45 @@ the unit that holds it.
 .. table:: Cells by unit
 
    ============================  ========  ===========  ===========  =========================================
-   Unit                          Estimate  Plan         Synthesis    Reason for a unit over its estimate
+   Unit                          Estimate  Release 1.0  Release 1.4  Reason for a unit over its estimate
    ============================  ========  ===========  ===========  =========================================
-   Input packer, configuration   2,000     3,100        3,066        the 22-byte packet shadow and two
+   Input packer, configuration   2,000     3,066        2,223        the 22-byte packet shadow and two
                                                                      configuration banks, one for the frame
                                                                      in the pipeline and one for the next
                                                                      (review item DR-2)
-   Gyro FIFO and integrator      4,500     6,300        6,266        the 32-bit angles and their group-0
+   Gyro FIFO and integrator      4,500     6,266        5,484        the 32-bit angles and their group-0
                                                                      base for three axes, the 17-bit shared
                                                                      multiplier, the FIFO's 256 bits of
                                                                      storage and the reset synchronizers
                                                                      (counted with the top level's glue)
-   Row-pose register file        13,000    8,500        8,419        under: 12 entries, not 16
-   Row-time solver               7,000     9,900        9,848        four anchors in flight in the loop, two
+   Row-pose register file        13,000    8,419        4,021        under: 12 entries, not 16, and from
+                                                                     release 1.4 five stored coefficients
+                                                                     of eight
+   Row-time solver               7,000     9,848        9,859        four anchors in flight in the loop, two
                                                                      multipliers for the dot products and one
                                                                      for the reciprocal, the interpolation of
                                                                      five coefficients from two poses
-   Mapper and resampler          4,500     13,300       13,243       the mapper repeats one solver iteration
+   Mapper and resampler          4,500     13,243       13,640       the mapper repeats one solver iteration
                                                                      (interpolation, dot products, reciprocal)
                                                                      to turn the converged row into a column,
                                                                      and keeps a 12-entry anchor FIFO; the
                                                                      resampler steers eight banks' words
-   Output stage                  1,000     500          444          under
-   Line buffers, sequencing      --        2,300        2,216        the row and group counts, the windows of
+   Output stage                  1,000     444          443          under
+   Line buffers, sequencing      --        2,216        2,287        the row and group counts, the windows of
                                                                      the rows in flight and the bank steering,
                                                                      which the estimate did not list
-   Total                         32,000    43,900       43,502
+   Total                         32,000    43,502       37,957
    ============================  ========  ===========  ===========  =========================================
 
-The plan is each unit's synthesized count rounded up to 100 cells. The
-locked ceiling of the sign-off limits, 64,000 cells, holds the total with
-room to spare. The synthesized count is that of the final RTL, which
-``runs/r14`` records; layout adds the clock tree, repairs, hold and antenna
-cells and scan, and the sign-off command counts those separately.
+Release 1.0's counts are those of its final RTL (run r14), release 1.4's
+those of its frozen RTL. Between them, release 1.2's clock gates took the
+multiplexers of the enabled registers (43,482 to 39,038 cells, run r28),
+release 1.3's synthesis at 8.333 ns added 378 (39,416, run r36), and
+release 1.4's register-file change took 1,459, 1,367 of them in the file
+itself and 640 of those registers. The locked ceiling
+of the sign-off limits, 64,000 cells, holds the total with room to spare.
+Layout adds the clock tree, repairs, hold and antenna cells and scan, and
+the sign-off command counts those separately.
 
 Frame format
 ------------
@@ -488,7 +494,7 @@ core reset reaches it through D, as in every register of the RTL. It is
 placed on a ``core_clk`` scan chain. The change rewires two nets of the
 released netlist: the clear of the gyro wait counter and the enable with
 which the integrator takes a beat. The ECO script's mapping (``make
-eco-patch``) gives these figures, and the README's run record gives the
+eco-patch``) gives these figures, and run r24's record gives the
 layout's.
 
 Row-time solver
@@ -858,10 +864,14 @@ of setup uncertainty and the 5% late derate in every delay.
    ==============================  ====================  ====================================================
    Class                           Release 1.2 layout    Budget and measure
    ==============================  ====================  ====================================================
-   SRAM read into the capture      -0.58 ns              Clock-to-output 7.4 to 7.6 ns (7.88 ns derated), the
-   registers                                             scan flip-flop's setup 0.35 ns, 0.3 ns uncertainty.
-                                                         The capture clock must come 0.36 ns after the macro's
-                                                         read clock, against 0.19 ns before it in release 1.2.
+   SRAM read into the capture      -0.58 ns              Clock-to-output 7.45 ns at the capture pin's load
+   registers                                             (7.82 ns late-derated), the scan flip-flop's setup
+                                                         0.32 ns, 0.3 ns uncertainty, 0.05 ns of
+                                                         reconvergence credit: the derated capture clock
+                                                         must come 0.06 ns after the derated read clock, and
+                                                         with 5% derates on some 2 ns of tree on each side
+                                                         about 0.25 ns after it undrated, against 0.19 ns
+                                                         before it in release 1.2 (run r39's path).
                                                          The read clock pins lead the registers' mean by
                                                          0.38 ns, and the capture registers stand at their
                                                          data pins on leaves 0.15 ns past the mean (DR-48).
@@ -891,13 +901,13 @@ of setup uncertainty and the 5% late derate in every delay.
    ==============================  ====================  ====================================================
 
 Sign-off allows a macro on a port path a clock 0.5 ns from the registers'
-mean (3% of the period, or 0.5 ns), and the SRAMs are on the memory test's
+mean (the larger of 3% of the period and 0.5 ns), and the SRAMs are on the memory test's
 port paths. The capture registers are on no port path. The read clock's
 lead is therefore held between 0.32 and 0.42 ns on the clock-tree stage's
-estimates, which routed wires moved by up to 0.07 ns, and the rest of the
-0.36 ns comes from the capture side: each capture leaf whose earliest
-register comes before the mean plus 0.15 ns gets a buffer. The read then
-has about 0.53 ns against its 0.36 ns. The capture registers' outputs had
+estimates, which routed wires moved by up to 0.07 ns (0.1 ns with release
+1.4's clusters), and the rest comes from the capture side: each capture
+leaf whose earliest register comes before the mean plus 0.15 ns gets a
+buffer. The read then has about 0.53 ns undrated against its 0.25 ns. The capture registers' outputs had
 2.2 ns to spare at 8.333 ns, and their scan inputs take hold repair. The
 register-to-SRAM paths keep about 0.3 ns, and in memory test, at 10 ns,
 the ports' paths to port B keep about 1.3 ns.
@@ -973,18 +983,176 @@ data pins, and a leaf whose earliest capture register comes before the mean
 gets a buffer that brings it there. The port A clock pins stay behind their
 write gates.
 
+Area of release 1.4
+-------------------
+
+Release 1.4 keeps the function, the locked bench, both speed grades, the
+pins and the eight SRAMs, and recovers standard-cell area, so that the
+outline that the 52% rule gives shrinks with it. Release 1.3's final layout
+(run r36) holds 847,129 um2 of standard cells without fill. ``make
+area-report`` splits a layout's cells by unit, by kind and by the stage that
+added them, with the cell sizes of the LEF.
+
+.. table:: Standard-cell area of release 1.3 by kind (run r36)
+
+   ==============  ======  ========  =====  ===============================================
+   Kind            Cells   um2       Share  Added by
+   ==============  ======  ========  =====  ===============================================
+   Flip-flops       6,681   424,270  50.1%  synthesis; the scan stage adds 96,976 um2
+   Logic           30,386   286,506  33.8%  synthesis
+   Repair buffers   7,090    49,831   5.9%  placement 5,686, clock tree 928, global route 476
+   Clock tree       2,914    48,225   5.7%  clock tree
+   Tie cells        2,587    18,775   2.2%  placement of ties, and 363 by the repairs
+   Spare cells        773    11,797   1.4%  placement
+   Hold cells         461     4,471   0.5%  placement 2, clock tree 34, global route 399,
+                                            ECO 26
+   Port buffers       224     1,980   0.2%  placement
+   Clock gates         35     1,080   0.1%  synthesis
+   Other               29       194   0.0%  scan gates, antenna diodes
+   All             51,180   847,129
+   ==============  ======  ========  =====  ===============================================
+
+Half of the area is flip-flops, and every one is the 63.5 um2 scan
+flip-flop. The units keep their synthesized share: the register file
+150,000 um2 (117,863 of it flip-flops), the solver 143,600, the mapper
+127,600, the integrator 75,400, the resampler 72,800 and the top level's
+buffers, ties and tree 135,900.
+
+Measures
+^^^^^^^^
+
+Each measure below was tried on release 1.3's outline before the outline
+changed, by its area at the global route and its slack after the ECO stage
+(run r38). The SRAM read at 120 MHz (0.169 ns in run r36) is set by the
+macro's clock-to-output and the read clock's lead, not by cells on the path,
+and no measure touches the solver loop's cycles.
+
+.. table:: Area measures
+
+   =====================================  ==========  ==========  ========================================================
+   Measure                                Estimate    Measured    Cost and risk
+   =====================================  ==========  ==========  ========================================================
+   The register file keeps five of the    -49,600     -49,600     The read ports form h00 and h11 as constants and h01
+   eight coefficients of an entry                                 as sat16(-h10) in the read cycle; the integrator
+   (RTL, ``pose_file``)                                           writes them so, and a proof compares the file with
+                                                                  release 1.3's. 640 fewer registers.
+   Clock tree sink clusters up to 250 um  -20,000     -22,500     Leaves drive 7 or 8 registers in place of 3, and the
+   across, in place of 60 um                                      tree has 1,250 buffers in place of 2,914. Slew aim
+                                                                  and skew bound stay. The longer leaf wires move the
+                                                                  SRAM read clocks after routing (see below).
+   Tie cells for up to 8 nearby pins in   -10,000     -1,700      The repair adds tie cells back where a tie's wires
+   60 um bins, clustered by distance                              are long.
+   Macro pins share tie cells             -6,000      +3,300      The repair gave 978 macro pins a tie of their own
+                                                                  again, so each keeps one.
+   Setup repair margin 0.4 ns in place    -10,000     +2,700      None found: the placement's repair is driven by slew,
+   of 0.8 ns                                                      load and fanout on long nets, not by the margin.
+   Timing-driven placement keeps none of  -23,000     +9,300      Later repairs add more than the placer kept.
+   its buffers
+   Placement density 0.5 or 0.6           -5,000      +400, or    0.6 overflowed the global route.
+                                                      overflow
+   Repair spends slack for area           -10,000     +3,700      Cells were sized up elsewhere.
+   Smaller clock-tree buffers (buf_2)     -5,000      +6,300      More repair of the leaves' loads.
+   Synthesis at high effort, or for area  -5,000      0           Synthesis's own estimate moved by 0.1%.
+   The mapper takes the column from a     -82,000     not tried   The solver's loop would run a fifth pass for each
+   fifth solver pass (RTL)                                        anchor (60 of its 64 cycles) with h00 to h02, and the
+                                                                  mapper's projection and reciprocal (82,000 um2 at
+                                                                  synthesis) and two of the register file's four read
+                                                                  ports would go. That changes the architecture that
+                                                                  the hand-off sheet names (four read ports) and the
+                                                                  solver's schedule, so it needs its own review and
+                                                                  is left for a later release.
+   Registers wider than what they hold    -3,000      not tried   Synthesis without the keep policy drops only 49
+                                                                  registers (33 of them hold the constant h11 in the
+                                                                  solver's queue), too few to pay for new proofs.
+   =====================================  ==========  ==========  ========================================================
+
+The measured figures are areas at the global route against the trial
+before each, on release 1.3's outline. The first three measures together
+give 770,162 um2 after the ECO stage on that outline, 9.1% under release
+1.3, with 0.163 ns of setup at 120 MHz (run r38). The goal of 762,000 um2
+(10% under) is missed by 8,000 um2, about 1%, and only the mapper's change
+would reach it. Release 1.4's RTL is frozen with the register file's
+change alone.
+
+Clock tree and hold cells
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder fills each sink cluster up to 8 registers (the fanout
+limit) within 250 um. At 60 um, release 1.3's clusters held 3 registers on
+average, since the registers stand among the logic at the channel's low
+density, and the tree took 2,914 buffers. Leaves still aim at 84 ps of
+slew at the registers, and the skew bound of 0.15 ns stays.
+
+The longer leaf wires make the placement estimates, on which the tree
+stage sets the SRAM read clocks and the capture buffers, miss the routed
+arrivals by up to 0.1 ns a bank: one bank's read clock led the mean by
+0.283 ns and its capture registers came only 0.04 ns after the mean, which
+left the SRAM read 0.072 ns at 120 MHz (run r39). The ECO stage therefore
+trims these cells on the extracted wires before its hold repair
+(``eco/00_clock_trim.tcl``). Each read clock's delay cell and driver, and
+each capture buffer, takes the size of its list that brings its pins
+nearest the aim (the mean less 0.38 ns, and the mean plus 0.15 ns), and
+only sizes change, so the taps stay. The stage then fails unless each
+bank's read clock leads the mean by 0.48 ns or less, 20 ps inside
+sign-off's 0.5 ns, and its final timing, on the slow corner's wires scaled
+as sign-off scales them, fails unless every mode keeps 0.05 ns of setup,
+which covers the flow's error against sign-off (within 30 ps in run r36)
+for the SRAM read at 120 MHz. A bank whose delay cell is already the
+fastest of its list keeps its lead: bank 3 in run r39 led by 0.283 ns
+with its capture registers 0.412 ns after its read clock, 0.174 ns of
+setup.
+
+The placement stage puts each clock gate at the median of the registers
+that it clocks, after the placement for timing, and holds it there. A gate
+inside the box of its many clock loads feels no pull from them, so the
+placer had left seven gates toward the logic of their enables, 42 to 378 um
+from their registers' best point, and their trees ran that far (release
+1.3: 77 to 360 um, run r34). The line buffer's write gates stay at the
+capture band, 32 to 36 um from the SRAM clock pins that the macros' halos
+keep them from (run r41).
+
+A delay cell drives 4 loads at most, since it charges a long wire slowly.
+Hold repair in the tree, global-route and ECO stages keeps buffers of more
+loads out of its reach, so that it does not turn them into delay cells,
+and where it places one delay cell before more loads, the stage splits the
+loads over copies of it with the same input (``flow/delay_cells.tcl``).
+Each stage then checks every delay cell of the layout, and fails on one
+with more than 4 loads. Release 1.3's check covered only the ECO stage's
+own cells, and its layout holds two earlier delay cells of 5 loads.
+
+Outline
+^^^^^^^
+
+Three figures bound the outline, and the largest of them binds:
+
+* The 52% rule. With ``floorplan.py derive`` at the placed area
+  ``cell_area_basis`` the die is 3,096.96 x 1,935.36 um for 770,000 um2
+  (3,090.72 x 1,931.58 um for the goal of 762,000 um2).
+* The strips. Four macros of 685.49 um, two pair slots of 10 um, the west
+  and east margins of 20 and 25 um and a gap of at least 50 um, which
+  ``floorplan.py`` refuses below, need 2,857 um, a die of 2,857 x 1,786 um.
+* The channel. It must hold the cells that do not stand in the bands and
+  the gaps at no more than the density that routed in release 1.3, whose
+  577.5 um channel held 847,129 um2 at 47% of its area. At that density
+  770,000 um2 need 532 um across the 3,077.8 um core, against 559.0 um
+  between the strips of the 52% outline.
+
+The 52% rule binds. The gap narrows from 332.2 to 290.0 um and the channel
+from 577.5 to 559.0 um, so the wires that climb the gap and turn at its
+mouths have less room, which the route margin measures in the new outline
+(see Routing).
+
 Floorplan
 ---------
 
-The RTL was frozen at commit 74fb2ad with 43,491 cells at synthesis, and the
-outline with it: 3,139.20 x 1,961.82 um, a die area of 6,158,545 um2. The
-outline stays frozen. The RTL changed after the freeze only for the gyro
-timeout and the review items that followed it (DR-20, DR-24, DR-27), the
-shared ``pose_projection`` module and the assertion monitors' start value,
-which left the count at 43,502 cells (commit 8d184ec). The placed cells
-and macros of the final layout, spare cells included, took 52.2% of the
-core less the keep-out, within the half point that the floorplan check
-allows above 52%. Release 1.3's take 51.8% (run r36).
+Release 1.0 froze its RTL at commit 74fb2ad with 43,491 cells at synthesis,
+and the outline with it: 3,139.20 x 1,961.82 um, a die area of 6,158,545
+um2, which releases up to 1.3 kept. Release 1.4 freezes its RTL with the
+register file's change (see Area of release 1.4) at 37,957 cells at
+synthesis, and derives its outline from 770,000 um2 of placed standard cells,
+the area that its measures gave on the old outline: 3,096.96 x 1,935.36 um,
+a die area of 5,993,733 um2, 2.7% less. ``floorplan.py`` refuses an outline
+in the settings that differs from the one that ``cell_area_basis`` gives.
 
 The die is a rectangle 1.6 times as wide as it is high. At RTL freeze its
 size is set so that utilization, standard cells without fill plus macros over
@@ -1080,8 +1248,10 @@ replace 86 flip-flop clock pins on the running trees (release 1.2: 73 and
 low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
 
 A fix takes a spare flip-flop into service in the metal layers alone,
-either by moving its clock pin to a leaf net of its clock that has room
-under the fanout limit of 8, or by tying its region's gate open. The trial
+either by tying its region's gate open or by moving its clock pin to a leaf
+net of its clock that has room under the fanout limit of 8. From release
+1.4 on, most leaves drive 7 or 8 registers (DR-59), so the gate is the
+first route and a leaf with room serves only where one lies within reach. The trial
 edit list ``tests/cases/eco_trial_flop`` does the first, and ``make
 eco-trial`` the second (run r35). Spare cells are
 named ``spare_gNN_KIND`` (for example ``spare_g07_flop``), the gates
@@ -1102,16 +1272,23 @@ and over the macros, where they meet the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins (``VDDARRAY!`` on ``VDD``). TopMetal1 stripes
 run north-south over the whole die except the keep-out, and are the block's
 ``VDD`` and ``VSS`` pins. TopMetal2 is the chip's. The static drop is at most
-3% of 1.08 V on each rail at the workload's power.
+3% of 1.08 V on each rail at the workload's power, from the chip's supply
+to the cells, and the chip's grid and the block share it: 1% (10.8 mV) for
+the block, from its TopMetal1 straps to its cells, and 2% for the chip's
+grid down to those straps. Sign-off checks the block against the locked 3%
+with its straps as ideal sources, and its figure is read against the 1%.
 
 The stripes are 3 um wide, and each net's stand 151.2 um apart, so that a
 stripe comes every 75.6 um. Each stripe drops a via stack to every rail of
-its net, which blocks Metal2 to Metal5 under it. Measured from the core's
-edge, the slots between paired macros and the edges of the gaps lie 20.1
-to 20.5 um and 32.7 to 33.1 um past a multiple of 37.8 um, so the first
-stripe stands 7.7 um past the core's edge, which keeps every stripe at
-least 12.4 um clear of them. The block's drop stays far below its share of
-the limit at this pitch.
+its net, which blocks Metal2 to Metal5 under it. ``floorplan.py`` places
+them from the outline: the TopMetal1 offset, on a 0.1 um grid, keeps every
+stripe farthest from the edges of the slots between paired macros, of the
+gap and of the gap's mouths, 14.5 um or more in release 1.4's outline, and
+the Metal5 offset, in half rows, keeps the channel's straps farthest from
+its edges, 42.7 um in release 1.4's outline, clear of the bands where the
+buses to the macros' pins run. Release 1.3's fixed offset of 7.7 um kept
+only 6.3 um from the west slot's edge. The block's drop stays far below its
+share of 10.8 mV at this pitch (4.32 mV in release 1.3, run r36).
 
 Routing
 -------
@@ -1166,49 +1343,53 @@ south band and the channel.
 
 The buses that climb a gap turn along the channel where the gap opens into
 it. Each gap's mouth therefore holds wires alone: a placement blockage
-60 um into the gap and 45 um into the channel, and 45 um either side of the
+60 um into the gap and 60 um into the channel, and 60 um either side of the
 gap, with the rows cut under it, so that no cell and no rail with its
 TopMetal1 via stacks takes the tracks of the turns. The TopMetal1 stripes
-stand at least 12.4 um clear of the slots and of the gaps' edges (see
+stand clear of the slots, the gaps' edges and the mouths' edges (see
 Power), since a via stack at every rail takes the tracks of the busiest
 columns there. The placement density of 0.41 spreads the cells over the
 channel.
 
 The south mouth carries the most turns: the memory test's buses to all
 eight SRAMs and the pixel input's write data climb the gap from the south
-band and turn west and east along the south strip's pin edge. Release 1.3
-gives it more room (run r34), each measure for a cause that the global
-route showed at the mouth's ends:
+band and turn west and east along the south strip's pin edge. Each measure
+below answers a cause that the global route showed at the mouth's ends:
 
 * The mouth reaches 150 um into the channel, where 45 um filled its six
   gcell rows of exits, and 60 um into the gap, whose last rows were the
-  first edges over capacity once every cut was 5% deeper. The capture rows
-  beside the mouth stay open to the capture registers of the bank pins
-  below them.
-* Lanes of wires alone, 240 um long and one gcell row (11.34 um) high, run
-  along the strip's pin edge just above the capture bands on both sides of
-  the mouth, where repair buffers on the buses to the south banks' pins had
-  lined up in the first free rows, and along the strip's south edge on both
-  sides of the gap's south end.
+  first edges over capacity once every cut was 5% deeper (run r34). The
+  capture rows beside the mouth stay open to the capture registers of the
+  bank pins below them.
+* The mouth reaches 60 um either side of the gap, where 45 um left the
+  east edge of release 1.4's narrower mouth 2 tracks over (run r39).
+* Lanes of wires alone, 240 um long and nine cell rows (34.02 um) high,
+  run along the strip's pin edge just above the capture bands on both
+  sides of the mouth, where the buses to the south banks' pins turn and the
+  repairs' buffers on them had lined up in the first free rows. Three rows
+  served release 1.3's wider gap; release 1.4's mouth edge overflowed with
+  three and six (run r39). Lanes of the same length run along the strip's
+  south edge on both sides of the gap's south end.
+* The south gap has no rows. Its rows held the test ports' buffers, whose
+  rails' via stacks in release 1.4's 290 um gap took the tracks that the
+  buses climb by (run r39). The ports' buffers now stand in the south band.
 * The south ends of the gap and of the slots between paired south macros
   hold no cells for 20 um either side and 30 um into the south band, where
   the wires from the band enter them.
 * Every constant pin gets a tie cell near it (``flow/ties.tcl``): up to 8
-  pins within a square of the stage's bin share one, a macro pin has its
-  own, and ties of capture registers stand inside the capture bands. The
-  netlist holds two tie cells, and in release 1.2 they fed every constant
-  pin through a tree that the repairs had grown to 1,281 buffers across
-  the die (run r34). The stage now makes 3,148 tie cells for the 8,160
-  pins and removes the 219 buffers and inverters of the netlist's tree.
+  pins share one, grown by distance from a corner of each 60 um bin, a
+  macro pin has its own, and ties of capture registers stand inside the
+  capture bands. The netlist holds two tie cells, and in release 1.2 they
+  fed every constant pin through a tree that the repairs had grown to
+  1,281 buffers across the die (run r34).
 * Port A's functional and memory-test pins share one bus in the RTL (see
   Speed grade of 120 MHz), which removes one of the two 42-bit buses that
   reached all eight macros.
 
 ``make route-margin`` routes the global-route stage's database again with
-every capacity cut 5% deeper and stops on any edge over capacity. The
-released layout passes at 5% and at 8%; at 10% the first edge over lies at
-the gap's south end (run r34). Release 1.2's database overflowed with every
-cut 2% deeper (run r30).
+every capacity cut 5% deeper and stops on any edge over capacity. Release
+1.3's layout passed at 5% and at 8%, and first overflowed at 10% (run r34).
+Release 1.4's passes at 5% (run r39).
 
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with
