@@ -25,21 +25,17 @@ median of its clock pins, legalizes it and holds it firm.
 
 .. table:: Trials
 
-   =====  ===========================================  =========  =======  ===========  ===========  ==========
-   Trial  Move                                         Median /   Setup    Hold (ns)    Route margin Area (um2)
-                                                       largest    120 MHz               5% / 8%
-                                                       excess     (ns)
-                                                       (um)
-   =====  ===========================================  =========  =======  ===========  ===========  ==========
-   p9     none                                         11.9 /     0.174    0.084        pass / 2     773,582
-                                                       378.4
-   g1     every gate, before the placement for timing  2.8 /      0.051    -0.006       pass / not   784,824
-                                                       777.8                            run
-   g2     g1 without the SRAM write gates              3.3 /      0.175    0.030        pass / pass  779,053
-                                                       186.2
-   g3     g2, after the placement for timing           0.2 /      0.137    0.059        pass / 1     775,488
-                                                       142.9
-   =====  ===========================================  =========  =======  ===========  ===========  ==========
+   =====  ===========================================  ===============  ========  ========  ============  ==========
+   Trial  Move                                         Excess, median   Setup at  Hold      Route margin  Area (um2)
+                                                       and largest      120 MHz   (ns)      at 5% and 8%
+                                                       (um)             (ns)
+   =====  ===========================================  ===============  ========  ========  ============  ==========
+   p9     none                                         11.9, 378.4      0.174     0.084     pass, 2       773,582
+   g1     every gate, before the placement for timing  2.8, 777.8       0.051     -0.006    pass, not     784,824
+                                                                                            run
+   g2     g1 without the SRAM write gates              3.3, 186.2       0.175     0.030     pass, pass    779,053
+   g3     g2, after the placement for timing           0.2, 142.9       0.137     0.059     pass, 1       775,488
+   =====  ===========================================  ===============  ========  ========  ============  ==========
 
 In g1 the line buffer's write gates, which clock SRAM pins behind the
 macros' halos, were legalized 370 to 778 um away, and hold failed by 6 ps
