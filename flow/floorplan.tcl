@@ -132,7 +132,11 @@ foreach name [lsort [array names placement_blockage]] {
 }
 puts "floorplan: [llength [$block getRows]] rows"
 
-# Place pins by interface
+# Place pins by interface, in release 1.3's order along each edge
+# The chip's top level connects to the pins in that order, so each region
+# keeps its pins as one group in the order of flow/pin_order.tcl.
+source flow/pin_order.tcl
+array set die_edge {left west right east top north bottom south}
 foreach name [lsort [array names pin_region]] {
     lassign $pin_region($name) edge low high patterns
     set names {}
@@ -141,8 +145,13 @@ foreach name [lsort [array names pin_region]] {
             lappend names [get_full_name $port]
         }
     }
+    set ordered [lmap pin $pin_order($die_edge($edge)) {expr {$pin in $names ? $pin : [continue]}}]
+    if {[llength $ordered] != [llength $names]} {
+        error "floorplan: $name has [llength $names] pins, [llength $ordered] of them in the $die_edge($edge) edge's order"
+    }
     puts "floorplan: [llength $names] pins of $name on the $edge edge from $low to $high um"
     set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+    set_io_pin_constraint -pin_names $ordered -group -order
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks
 

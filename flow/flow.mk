@@ -41,7 +41,7 @@ stage_odb = $(or $(3),$@)
 stage = INPUT_ODB=$(2) STAGE_ODB=$(stage_odb) $(PNR_RUN) $(1) 2>&1 | tee $(basename $(stage_odb)).log
 
 # Floorplan
-$(FLOORPLAN_ODB).sha256: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/power_grid.tcl FORCE
+$(FLOORPLAN_ODB).sha256: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/power_grid.tcl flow/pin_order.tcl FORCE
 	$(content_stamp)
 $(FLOORPLAN_ODB) $(FLOORPLAN_GEOMETRY) &: $(FLOORPLAN_ODB).sha256
 	python3 flow/floorplan.py tcl $(FLOORPLAN_GEOMETRY)
