@@ -140,66 +140,67 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. The largest differences are 15.4 ps on ``scan_in[0]``'s setup and
-12.7 ps on ``pixel_in_tdata[0]``'s, both at the slow corner. In release 1.2
-the largest, 17.6 ps on ``scan_in[9]``, came from a long wire to the first
-buffer, along which the model and the timer degrade the input transition
-differently, and vanished at a transition of 0 ns; that was not repeated on
-release 1.3's layout.
+SRAMs. In release 1.4 the largest difference is 11.5 ps (run r43). On an
+earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
+came out 24.3 ps over the timer's, while the functional model's matched it;
+written with ``scan_en`` held at 0 the shift model matched as well (run
+r40). The model was then the more pessimistic side. Releases 1.2 and 1.3
+had their largest differences, 17.6 and 15.4 ps, on the scan inputs' long
+wires.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit 2c53033 (run r36)
+.. Written by scripts/check_models.py (make views) from the layout of commit adedc64 (run r43)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.452       1.453     0.686       0.687     1.2
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.047      -1.034    -0.521      -0.510    12.7
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.903       0.904     0.457       0.458     0.7
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.244      -0.241    -0.187      -0.185    3.0
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.758       3.759     1.548       1.549     2.5
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   4.240       4.239     1.736       1.736     1.5
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.563       2.565     1.130       1.132     2.0
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   2.861       2.861     1.260       1.260     0.4
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.685       2.687     1.169       1.171     1.9
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.017       3.017     1.311       1.311     0.3
-pixel out  pixel_out_tready    hold                   core_clk  func   1.007       1.009     0.507       0.508     1.5
-pixel out  pixel_out_tready    setup                  core_clk  func   0.056       0.055     -0.075      -0.076    1.3
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.223       0.224     0.118       0.119     1.0
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   -0.003      -0.004    -0.028      -0.029    0.8
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.195      -0.193    -0.053      -0.052    1.4
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.852       1.852     0.689       0.689     0.1
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.610       1.611     0.670       0.671     1.4
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.950       2.950     1.141       1.141     0.4
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.043       1.044     0.565       0.566     1.3
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.906       0.906     0.175       0.174     0.3
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.139       0.140     0.175       0.176     1.3
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.551       1.550     0.498       0.498     0.4
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.732       0.732     0.382       0.383     0.7
-BIST       mbist_sel[0]        setup                  core_clk  mbist  1.283       1.285     0.392       0.394     2.9
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.129       3.130     1.287       1.288     1.4
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.573       3.574     1.463       1.463     0.6
-scan       scan_en             hold                   core_clk  shift  -0.970      -0.968    -0.376      -0.374    1.5
-scan       scan_en             hold                   gyro_clk  shift  -2.433      -2.432    -1.017      -1.016    1.0
-scan       scan_en             setup                  core_clk  shift  5.331       5.330     2.010       2.009     1.3
-scan       scan_en             setup                  gyro_clk  shift  3.964       3.964     1.605       1.605     0.9
-scan       scan_in[0]          hold                   core_clk  shift  1.178       1.180     0.594       0.595     1.5
-scan       scan_in[0]          setup                  core_clk  shift  -0.674      -0.658    -0.387      -0.374    15.4
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.100      -0.101    0.007       0.006     0.5
-scan       scan_in[9]          setup                  gyro_clk  shift  0.374       0.382     0.101       0.107     7.6
-scan       scan_out[0]         clock to out, early    core_clk  shift  3.376       3.379     1.437       1.439     2.9
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.847       3.846     1.623       1.622     0.9
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.441       4.439     1.822       1.821     4.7
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.924       3.927     1.636       1.636     3.0
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.472       2.473     0.951       0.953     1.3
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  2.807       2.807     1.079       1.079     0.5
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  2.837       2.836     1.180       1.180     1.0
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  2.546       2.546     1.066       1.066     0.5
-reset      core_rst_n          setup                  core_clk  func   0.759       0.760     0.084       0.085     1.3
-reset      gyro_rst_n          setup                  gyro_clk  func   0.059       0.058     -0.023      -0.025    1.2
-clock      core_clk            clock tree, early      core_clk  func   1.574       1.575     0.714       0.715     1.3
-clock      core_clk            clock tree, late       core_clk  func   2.343       2.344     1.100       1.101     1.5
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.625       0.627     0.286       0.287     1.3
-clock      gyro_clk            clock tree, late       gyro_clk  func   0.723       0.723     0.337       0.338     1.3
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   0.984       0.986     0.476       0.477     1.6
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.595      -0.596    -0.307      -0.308    1.3
+pixel in   pixel_in_tvalid     hold                   core_clk  func   1.146       1.147     0.566       0.567     0.9
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.664      -0.662    -0.367      -0.365    3.1
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.874       2.876     1.220       1.222     1.8
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.271       3.271     1.377       1.377     0.4
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.663       2.664     1.138       1.139     1.7
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.011       3.011     1.281       1.282     1.1
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.475       2.476     1.077       1.078     1.7
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.779       2.779     1.203       1.204     1.1
+pixel out  pixel_out_tready    hold                   core_clk  func   0.953       0.955     0.487       0.489     1.6
+pixel out  pixel_out_tready    setup                  core_clk  func   0.194       0.193     -0.025      -0.027    1.4
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.241       0.242     0.136       0.137     0.4
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.110       0.109     0.005       0.004     0.3
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.062      -0.061    0.012       0.012     0.4
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.183       1.183     0.440       0.440     0.2
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.032       2.032     0.851       0.851     0.4
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.638       2.638     1.084       1.084     0.8
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  0.763       0.764     0.496       0.497     1.6
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.089       1.088     0.242       0.241     1.3
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.832       0.834     0.454       0.455     1.6
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.033       1.031     0.294       0.293     1.4
+BIST       mbist_sel[0]        hold                   core_clk  mbist  -0.028      -0.027    0.083       0.084     1.6
+BIST       mbist_sel[0]        setup                  core_clk  mbist  1.971       1.969     0.585       0.584     2.0
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.229       3.230     1.317       1.318     2.5
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.733       3.733     1.514       1.514     0.3
+scan       scan_en             hold                   core_clk  shift  -0.419      -0.417    -0.046      -0.045    1.6
+scan       scan_en             hold                   gyro_clk  shift  -1.507      -1.507    -0.563      -0.563    0.4
+scan       scan_en             setup                  core_clk  shift  5.598       5.597     2.137       2.136     1.3
+scan       scan_en             setup                  gyro_clk  shift  2.995       2.995     1.188       1.188     0.2
+scan       scan_in[0]          hold                   core_clk  shift  0.823       0.825     0.504       0.505     1.6
+scan       scan_in[0]          setup                  core_clk  shift  -0.326      -0.327    -0.301      -0.302    1.3
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.183      -0.183    -0.017      -0.017    0.6
+scan       scan_in[9]          setup                  gyro_clk  shift  0.581       0.592     0.173       0.183     11.5
+scan       scan_out[0]         clock to out, early    core_clk  shift  2.962       2.965     1.250       1.251     2.8
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.413       3.411     1.424       1.424     1.4
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.544       3.542     1.491       1.490     3.5
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.119       3.121     1.313       1.313     2.1
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.931       2.931     1.196       1.196     1.8
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.492       3.491     1.398       1.398     1.3
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.707       3.706     1.456       1.456     3.0
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.080       3.081     1.225       1.225     1.5
+reset      core_rst_n          setup                  core_clk  func   -0.348      -0.347    -0.278      -0.277    0.6
+reset      gyro_rst_n          setup                  gyro_clk  func   0.880       0.880     0.213       0.212     0.2
+clock      core_clk            clock tree, early      core_clk  func   1.454       1.456     0.680       0.682     1.4
+clock      core_clk            clock tree, late       core_clk  func   2.265       2.266     1.021       1.023     1.6
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.917       0.918     0.421       0.422     0.3
+clock      gyro_clk            clock tree, late       gyro_clk  func   1.054       1.054     0.487       0.487     0.4
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -208,8 +209,9 @@ keep an input stable after the clock edge at the block's clock pin.
 Outline and layers
 ------------------
 
-The die is 3,139.20 x 1,961.82 um. The south-east corner, from x = 2,511.36 um
-and below y = 588.55 um, is the PLL's: the block draws no cell, wire, pin or
+The die is 3,096.96 x 1,935.36 um from release 1.4 on (3,139.20 x 1,961.82
+um up to release 1.3). The south-east corner, from x = 2,477.57 um and
+below y = 580.61 um, is the PLL's: the block draws no cell, wire, pin or
 grid shape there on any layer. The LEF's obstructions leave that corner
 free on every layer, and an OVERLAP polygon gives the block's L-shaped
 footprint, so that the PLL can be placed and routed there. TopMetal2 is left
@@ -221,12 +223,31 @@ west edges and on Metal2 on the north and south edges.
    ==============================  ======  =========================================
    Pins                            Edge    Span
    ==============================  ======  =========================================
-   ``pixel_in_*``                  west    middle of the channel
-   ``pixel_out_*``                 east    middle of the channel, north of the PLL
+   ``pixel_in_*``                  west    beside the channel
+   ``pixel_out_*``                 east    beside the channel, north of the PLL
    ``core_clk``, ``core_rst_n``    east    beside the PLL's north edge
    ``gyro_*``                      north   above the north strip's gap
    ``scan_*``, ``mbist_*``         south   west of the PLL
    ==============================  ======  =========================================
+
+The pins keep their edges and, from release 1.4 on, release 1.3's order
+along each edge, and each interface's pins stand next to each other at the
+least pitch of two tracks. Release 1.4's positions (run r43):
+
+.. Written by scripts/pin_table.py from the final DEF; die 3096.96 x 1935.36 um
+
+.. table:: Pin positions
+
+   ===============  =====  ====  ====================
+   Interface        Edge   Pins  Span (um)
+   ===============  =====  ====  ====================
+   pixel in         west   13    y 984.48 to 994.56
+   pixel out        east   12    y 1054.20 to 1063.44
+   clock and reset  east   2     y 586.32 to 587.16
+   gyro             north  68    x 1411.20 to 1475.52
+   scan             south  21    x 1210.56 to 1229.76
+   memory test      south  124   x 1230.72 to 1348.80
+   ===============  =====  ====  ====================
 
 The exact pin positions are in the LEF.
 

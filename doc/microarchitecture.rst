@@ -203,7 +203,10 @@ Register file ports
    ``read_data[p]``     128 each               registered, one cycle later
    ===================  =====================  ====================================
 
-The coefficient order in an entry is h00, h01, h02, h10, h11, h12, h20, h21.
+The coefficient order of the write and read words is h00, h01, h02, h10,
+h11, h12, h20, h21. An entry stores h02, h10, h12, h20 and h21 (80 bits);
+each read port forms h00 and h11 as 1.0 and h01 as sat16(-h10) of the
+selected entry, in the same cycle as the stored words (release 1.4).
 
 Group bookkeeping
 -----------------

@@ -634,13 +634,21 @@ never inside a window in flight, so a read never meets a write of its address.
 Register file
 -------------
 
-``pose_file`` holds ``ENTRIES`` entries of eight coefficients in flip-flops.
+``pose_file`` holds ``ENTRIES`` entries of pose coefficients in flip-flops.
 Running group ``G`` goes into entry ``G mod ENTRIES``, which is counted by
 an entry counter of its own, because the 15-bit group count wraps. It has one write port
 and four read ports. Each read port takes a registered address and returns
-the registered 128-bit entry one cycle later, with no extra stage. Ports 0 and
-1 serve the solver, ports 2 and 3 the mapper. A read of an entry in the cycle
-in which it is written returns the old entry.
+the entry's eight coefficients, 128 bits, one cycle later, with no extra
+stage. Ports 0 and 1 serve the solver, ports 2 and 3 the mapper. A read of
+an entry in the cycle in which it is written returns the old entry.
+
+From release 1.4 an entry stores five of the eight coefficients (h02, h10,
+h12, h20, h21, 80 bits), because the integrator always writes h00 and h11
+as 1.0 and h01 as sat16(-h10). Each read port returns h00 and h11 as
+constants, registers the stored five, and registers h01 as the saturated
+negation of the selected h10, so every coefficient still comes one cycle
+after the address. The write port keeps its 128 bits, and the three words
+that the file forms are not read from it.
 
 Flow control
 ------------
@@ -1188,6 +1196,13 @@ stage at the east end. Each bank's capture register sits along its pin edge.
    Clock and reset  east, beside the keep-out
    Scan, test       south, west of the keep-out       16 ns, 5.0 ns
    ===============  ================================  ==============
+
+From release 1.4 the pins keep release 1.3's order along each edge, since
+the chip's top level connects to them in that order. ``flow/pin_order.tcl``
+holds the order, written by ``scripts/pin_order.py`` from release 1.3's
+final DEF, and each interface's pins stand as one group in that order
+within their region. The pin placer had chosen the order anew for each
+layout, so release 1.3's order already differed from release 1.2's.
 
 Spare cells
 -----------

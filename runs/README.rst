@@ -338,6 +338,51 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.847
+   * - r38
+     - 62d92da and trials
+     - area trials on release 1.3's outline, ECO stage, no sign-off
+     - 0.163 (c1, 120 MHz, flow)
+     - 0
+     - 0.059 (flow)
+     - 0 edges
+     - not run
+     - 0.770
+   * - r39
+     - 8c0c5a7 and trials
+     - layout trials in release 1.4's outline, ECO stage, no sign-off
+     - 0.174 (p9, 120 MHz, flow)
+     - 0
+     - 0.084 (flow)
+     - 0 edges, and 0 with every cut 5% deeper (2 tracks at 8%)
+     - 0 router
+     - 0.774
+   * - r40
+     - 5030ca1
+     - clean clone; stopped at the model check in ``make views`` (24.3 ps against 20 ps), no sign-off
+     - not run
+     - not run
+     - not run
+     - 0 edges
+     - 0 router
+     - 0.774
+   * - r41
+     - 0f206f6 and trials
+     - clock gates at their registers, ECO stage, no sign-off
+     - 0.137 (g4, 120 MHz, flow)
+     - 0
+     - 0.059 (flow)
+     - 0 edges, and 0 with every cut 5% deeper (1 track at 8%)
+     - 0 router
+     - 0.775
+   * - r42
+     - ea5e5cf
+     - clean clone; stopped by hand during sign-off's bench, since the pin order of commit adedc64 changes the layout
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -379,6 +424,10 @@ Records
 * `r35 <r35_eco_gated_spares.rst>`_: a functional metal-only ECO trial on a spare flip-flop behind its gate, timed at both speed grades
 * `r36 <r36_release_1_3.rst>`_: sign-off of release 1.3 at 100 and 120 MHz, with release 1.2's layout timed at 8.333 ns
 * `r37 <r37_release_bars.rst>`_: release 1.3 under the release bars at both grades
+* `r38 <r38_area_trials.rst>`_: release 1.4's area measures, tried on release 1.3's outline
+* `r39 <r39_outline_trials.rst>`_: the layout in release 1.4's outline: route margin at the narrower gap and the SRAM read clocks
+* `r40 <r40_model_check.rst>`_: first clean build of release 1.4, stopped at the model check
+* `r41 <r41_gate_placement.rst>`_: the clock gates at their registers, tried again in release 1.4
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r36 for ``rsc_top`` (release 1.3 at 100 MHz)
