@@ -14,19 +14,37 @@ proc register_clock_mean {} {
 }
 
 # Swap a cell among masters and keep the one whose arrival comes nearest an aim
-# The arrival is that of the given pins, the earliest of them.
-proc trim_cell {cell masters pins aim} {
+# The arrival is that of the given pins, the earliest of them. A master
+# whose slew at those pins passes the limit is taken only if every master
+# does, and then the one of least slew.
+proc trim_cell {cell masters pins aim slew_limit} {
     set best ""
+    set sharpest ""
     foreach master $masters {
         replace_cell $cell $master
         set arrival [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] slew_max}]]
+        if {$sharpest eq "" || $slew < $sharpest_slew} {
+            set sharpest $master
+            set sharpest_slew $slew
+            set sharpest_arrival $arrival
+        }
+        if {$slew > $slew_limit} {
+            continue
+        }
         if {$best eq "" || abs($arrival - $aim) < abs($best_arrival - $aim)} {
             set best $master
             set best_arrival $arrival
+            set best_slew $slew
         }
     }
+    if {$best eq ""} {
+        set best $sharpest
+        set best_arrival $sharpest_arrival
+        set best_slew $sharpest_slew
+    }
     replace_cell $cell $best
-    return [list $best $best_arrival]
+    return [list $best $best_arrival $best_slew]
 }
 
 # Trim the read clocks' drivers and delay cells, then the capture buffers
@@ -40,6 +58,7 @@ proc trim_clock_arrivals {stage} {
     set target [expr {$mean - $::sram_clock_lead}]
     puts [format "%s: mean register clock arrival %.3f ns, SRAM read clock target %.3f ns" $stage $mean $target]
     set reads [dict create]
+    set over 0
     foreach buffer [lsort -dictionary [lmap inst [$block getInsts] {
             expr {[string match sram_read_clock_buffer_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
         set cell [$block findInst $buffer]
@@ -47,11 +66,14 @@ proc trim_clock_arrivals {stage} {
             expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
         set delay [$block findInst [string map {_buffer_ _delay_} $buffer]]
         if {$delay ne "NULL"} {
-            trim_cell $delay $::sram_clock_delays $pins $target
+            trim_cell $delay $::sram_clock_delays $pins $target $::clock_slew_limit
         }
-        lassign [trim_cell $cell $::sram_clock_drivers $pins $target] driver arrival
-        puts [format "%s: %s as %s, read clock at %.3f ns, %.3f ns before the registers' mean" \
-            $stage $buffer $driver $arrival [expr {$mean - $arrival}]]
+        lassign [trim_cell $cell $::sram_clock_drivers $pins $target $::clock_slew_limit] driver arrival slew
+        puts [format "%s: %s as %s, read clock at %.3f ns, %.3f ns before the registers' mean, slew %.3f ns" \
+            $stage $buffer $driver $arrival [expr {$mean - $arrival}] $slew]
+        if {$slew > $::clock_slew_limit} {
+            incr over
+        }
         regexp {g_bank\\?\[(\d+)\\?\]} [lindex $pins 0] -> bank
         dict set reads $bank $arrival
     }
@@ -61,8 +83,12 @@ proc trim_clock_arrivals {stage} {
         set cell [$block findInst $buffer]
         set pins [lmap iterm [[[$cell findITerm X] getNet] getITerms] {
             expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/CLK" : [continue]}}]
-        lassign [trim_cell $cell $::capture_clock_drivers $pins $aim] driver arrival
-        puts [format "%s: %s as %s, earliest capture clock at %.3f ns against %.3f ns" $stage $buffer $driver $arrival $aim]
+        lassign [trim_cell $cell $::capture_clock_drivers $pins $aim $::clock_slew_limit] driver arrival slew
+        puts [format "%s: %s as %s, earliest capture clock at %.3f ns against %.3f ns, slew %.3f ns" \
+            $stage $buffer $driver $arrival $aim $slew]
+        if {$slew > $::clock_slew_limit} {
+            incr over
+        }
     }
 
     # Check each bank's read clock against sign-off's allowance
@@ -82,5 +108,8 @@ proc trim_clock_arrivals {stage} {
     }
     if {$off > 0} {
         error "$stage: $off banks' read clocks lead the mean by more than $::sram_clock_lead_limit ns"
+    }
+    if {$over > 0} {
+        error "$stage: $over trimmed clock cells give a slew over $::clock_slew_limit ns at their pins"
     }
 }

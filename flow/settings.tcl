@@ -199,6 +199,13 @@ set sram_clock_lead_most 0.42
 # On the routed design, the most lead that the ECO stage accepts, 20 ps
 # inside sign-off's 0.5 ns
 set sram_clock_lead_limit 0.48
+
+# Most slew at the pins of a trimmed clock cell, at the slow corner on the
+# ECO stage's nominal extraction
+# Sign-off holds clock pins to 150 ps at the typical corner, where run r43's
+# slowest capture pin read 189 ps against 315 ps at the slow corner with its
+# scaled wires, a ratio of 1.67; 0.22 ns keeps about 130 ps typical.
+set clock_slew_limit 0.22
 set sram_clock_levels 8
 set sram_clock_drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set sram_clock_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
