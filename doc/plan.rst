@@ -1099,8 +1099,11 @@ left the SRAM read 0.072 ns at 120 MHz (run r39). The ECO stage therefore
 trims these cells on the extracted wires before its hold repair
 (``eco/00_clock_trim.tcl``). Each read clock's delay cell and driver, and
 each capture buffer, takes the size of its list that brings its pins
-nearest the aim (the mean less 0.38 ns, and the mean plus 0.15 ns), and
-only sizes change, so the taps stay. The stage then fails unless each
+nearest the aim (the mean less 0.38 ns, and the mean plus 0.15 ns) among
+the sizes that keep the slew at those pins within 0.22 ns at the slow
+corner, about 130 ps at the typical corner against sign-off's 150 ps (run
+r43, where the trim by arrival alone left 189 ps). Only sizes change, so
+the taps stay. The stage then fails unless each
 bank's read clock leads the mean by 0.48 ns or less, 20 ps inside
 sign-off's 0.5 ns, and its final timing, on the slow corner's wires scaled
 as sign-off scales them, fails unless every mode keeps 0.05 ns of setup,

@@ -383,6 +383,15 @@ it ran. Area is the placed standard cells without fill.
      - not recorded
      - not recorded
      - not recorded
+   * - r43
+     - adedc64
+     - clean clone; sign-off at 100 MHz failed its clock check (189 ps of slew against 150 ps at the typical corner on 7 capture pins) and was stopped after 25 checks
+     - 0.190 (120 MHz, flow)
+     - 0
+     - 0.092 (flow)
+     - 0 edges, and 0 with every cut 5% and 8% deeper
+     - 0 router
+     - 0.779
 
 Records
 -------
@@ -428,6 +437,7 @@ Records
 * `r39 <r39_outline_trials.rst>`_: the layout in release 1.4's outline: route margin at the narrower gap and the SRAM read clocks
 * `r40 <r40_model_check.rst>`_: first clean build of release 1.4, stopped at the model check
 * `r41 <r41_gate_placement.rst>`_: the clock gates at their registers, tried again in release 1.4
+* `r43 <r43_clock_slew.rst>`_: sign-off of release 1.4 stopped on the capture clocks' slew, and the eco trial on its layout
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r36 for ``rsc_top`` (release 1.3 at 100 MHz)
