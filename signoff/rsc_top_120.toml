@@ -225,10 +225,12 @@ patch = "tests/faults/gate_bank_without_reset.patch"
 command = "make gate-equiv"
 says = "designs differ"
 
+# An entry's gate opened by the write address alone, refused by the proof
+# of the register file against release 1.3's
 [[fault]]
-patch = "tests/faults/gate_entry_without_write.patch"
-command = "make gate-equiv"
-says = "designs differ"
+patch = "tests/faults/pose_file_entry_without_write.patch"
+command = "make pose-file-proof"
+says = "Assert failed"
 
 [[fault]]
 patch = "tests/faults/gate_flight_names_swapped.patch"
