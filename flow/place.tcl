@@ -50,7 +50,7 @@ foreach inst $gates {
 puts "place: $moved clock gates at the median of their registers"
 
 # Buffer the ports and repair slew, load and fanout
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 estimate_parasitics -placement
 repair_design -cap_margin $repair_cap_margin
 detailed_placement

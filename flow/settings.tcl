@@ -125,6 +125,12 @@ set place_density 0.41
 set capture_band 20.0
 set clock_gate_cell sg13g2_slgcp_1
 
+# Port buffers
+# The smallest buffer drove the test ports' long wires to the SRAMs at
+# 0.64 ns of slew, where the flow's and sign-off's extractions parted most
+# on memory test's worst path (run r44).
+set port_buffer_cell sg13g2_buf_4
+
 # Tie cells, each for up to a fanout limit of nearby pins within a 60 um
 # square
 # A 30 um square left 2.6 pins a tie cell on average (run r36).
