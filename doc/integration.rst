@@ -140,7 +140,7 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. In release 1.4 the largest difference is 11.5 ps (run r43). On an
+SRAMs. In release 1.4 the largest difference is 11.3 ps (run r46). On an
 earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
 came out 24.3 ps over the timer's, while the functional model's matched it;
 written with ``scan_en`` held at 0 the shift model matched as well (run
@@ -148,59 +148,59 @@ r40). The model was then the more pessimistic side. Releases 1.2 and 1.3
 had their largest differences, 17.6 and 15.4 ps, on the scan inputs' long
 wires.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit adedc64 (run r43)
+.. Written by scripts/check_models.py (make views) from the layout of commit 86a4447 (run r46)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   0.984       0.986     0.476       0.477     1.6
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.595      -0.596    -0.307      -0.308    1.3
-pixel in   pixel_in_tvalid     hold                   core_clk  func   1.146       1.147     0.566       0.567     0.9
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.664      -0.662    -0.367      -0.365    3.1
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.874       2.876     1.220       1.222     1.8
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.271       3.271     1.377       1.377     0.4
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.663       2.664     1.138       1.139     1.7
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.011       3.011     1.281       1.282     1.1
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.475       2.476     1.077       1.078     1.7
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.779       2.779     1.203       1.204     1.1
-pixel out  pixel_out_tready    hold                   core_clk  func   0.953       0.955     0.487       0.489     1.6
-pixel out  pixel_out_tready    setup                  core_clk  func   0.194       0.193     -0.025      -0.027    1.4
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.241       0.242     0.136       0.137     0.4
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.110       0.109     0.005       0.004     0.3
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.062      -0.061    0.012       0.012     0.4
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.183       1.183     0.440       0.440     0.2
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.032       2.032     0.851       0.851     0.4
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.638       2.638     1.084       1.084     0.8
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  0.763       0.764     0.496       0.497     1.6
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.089       1.088     0.242       0.241     1.3
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.832       0.834     0.454       0.455     1.6
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.033       1.031     0.294       0.293     1.4
-BIST       mbist_sel[0]        hold                   core_clk  mbist  -0.028      -0.027    0.083       0.084     1.6
-BIST       mbist_sel[0]        setup                  core_clk  mbist  1.971       1.969     0.585       0.584     2.0
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.229       3.230     1.317       1.318     2.5
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.733       3.733     1.514       1.514     0.3
-scan       scan_en             hold                   core_clk  shift  -0.419      -0.417    -0.046      -0.045    1.6
-scan       scan_en             hold                   gyro_clk  shift  -1.507      -1.507    -0.563      -0.563    0.4
-scan       scan_en             setup                  core_clk  shift  5.598       5.597     2.137       2.136     1.3
-scan       scan_en             setup                  gyro_clk  shift  2.995       2.995     1.188       1.188     0.2
-scan       scan_in[0]          hold                   core_clk  shift  0.823       0.825     0.504       0.505     1.6
-scan       scan_in[0]          setup                  core_clk  shift  -0.326      -0.327    -0.301      -0.302    1.3
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.183      -0.183    -0.017      -0.017    0.6
-scan       scan_in[9]          setup                  gyro_clk  shift  0.581       0.592     0.173       0.183     11.5
-scan       scan_out[0]         clock to out, early    core_clk  shift  2.962       2.965     1.250       1.251     2.8
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.413       3.411     1.424       1.424     1.4
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.544       3.542     1.491       1.490     3.5
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.119       3.121     1.313       1.313     2.1
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.931       2.931     1.196       1.196     1.8
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.492       3.491     1.398       1.398     1.3
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.707       3.706     1.456       1.456     3.0
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.080       3.081     1.225       1.225     1.5
-reset      core_rst_n          setup                  core_clk  func   -0.348      -0.347    -0.278      -0.277    0.6
-reset      gyro_rst_n          setup                  gyro_clk  func   0.880       0.880     0.213       0.212     0.2
-clock      core_clk            clock tree, early      core_clk  func   1.454       1.456     0.680       0.682     1.4
-clock      core_clk            clock tree, late       core_clk  func   2.265       2.266     1.021       1.023     1.6
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.917       0.918     0.421       0.422     0.3
-clock      gyro_clk            clock tree, late       gyro_clk  func   1.054       1.054     0.487       0.487     0.4
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.381       1.383     0.642       0.643     1.5
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.053      -1.054    -0.503      -0.504    1.0
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.983       0.983     0.514       0.515     0.5
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.470      -0.465    -0.303      -0.299    5.1
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.957       2.958     1.271       1.272     1.7
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.366       3.366     1.436       1.436     0.2
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.798       2.800     1.169       1.170     1.8
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.167       3.168     1.318       1.318     0.6
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.555       2.556     1.087       1.088     3.3
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.860       2.861     1.217       1.216     0.6
+pixel out  pixel_out_tready    hold                   core_clk  func   1.228       1.229     0.557       0.558     1.2
+pixel out  pixel_out_tready    setup                  core_clk  func   -0.175      -0.174    -0.129      -0.128    1.0
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.293       0.294     0.153       0.153     0.9
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.044       0.044     -0.010      -0.011    0.7
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.068      -0.067    -0.004      -0.003    0.9
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.206       1.205     0.455       0.455     0.7
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.811       1.812     0.783       0.784     0.7
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.292       2.291     0.975       0.975     1.1
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.230       1.232     0.563       0.564     1.5
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.635       0.634     0.162       0.161     1.3
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.217       0.219     0.276       0.278     1.5
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.405       1.403     0.418       0.417     1.4
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.160       0.161     0.117       0.118     1.5
+BIST       mbist_sel[0]        setup                  core_clk  mbist  1.510       1.509     0.459       0.458     1.2
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.015       3.018     1.233       1.235     2.7
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.459       3.459     1.408       1.408     0.3
+scan       scan_en             hold                   core_clk  shift  -0.893      -0.891    -0.330      -0.329    1.6
+scan       scan_en             hold                   gyro_clk  shift  -2.044      -2.043    -0.894      -0.893    0.9
+scan       scan_en             setup                  core_clk  shift  6.044       6.043     2.483       2.482     1.4
+scan       scan_en             setup                  gyro_clk  shift  3.666       3.666     1.566       1.566     0.7
+scan       scan_in[0]          hold                   core_clk  shift  0.838       0.840     0.503       0.504     1.5
+scan       scan_in[0]          setup                  core_clk  shift  -0.337      -0.338    -0.300      -0.301    1.3
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.304      -0.304    -0.098      -0.098    0.2
+scan       scan_in[9]          setup                  gyro_clk  shift  0.729       0.740     0.262       0.272     11.3
+scan       scan_out[0]         clock to out, early    core_clk  shift  2.949       2.952     1.219       1.220     2.8
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.402       3.401     1.390       1.389     1.3
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.260       4.259     1.755       1.755     2.1
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.822       3.824     1.576       1.576     1.8
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.939       2.940     1.184       1.185     1.0
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.498       3.498     1.385       1.384     1.0
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  4.829       4.826     2.000       2.000     3.0
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  4.228       4.229     1.764       1.764     1.4
+reset      core_rst_n          setup                  core_clk  func   -0.312      -0.311    -0.245      -0.244    0.6
+reset      gyro_rst_n          setup                  gyro_clk  func   0.796       0.795     0.195       0.194     0.7
+clock      core_clk            clock tree, early      core_clk  func   1.448       1.450     0.657       0.658     1.4
+clock      core_clk            clock tree, late       core_clk  func   2.231       2.232     1.008       1.009     1.6
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.930       0.930     0.413       0.413     0.8
+clock      gyro_clk            clock tree, late       gyro_clk  func   1.062       1.063     0.481       0.481     0.9
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -232,7 +232,7 @@ west edges and on Metal2 on the north and south edges.
 
 The pins keep their edges and, from release 1.4 on, release 1.3's order
 along each edge, and each interface's pins stand next to each other at the
-least pitch of two tracks. Release 1.4's positions (run r43):
+least pitch of two tracks. Release 1.4's positions (run r46):
 
 .. Written by scripts/pin_table.py from the final DEF; die 3096.96 x 1935.36 um
 
@@ -522,11 +522,12 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured at most 4.32 mV inside the block at the workload's power of
-31.31 mW at 100 MHz, and 5.18 mV at 37.55 mW at 120 MHz, with the straps as
-ideal sources (run r36). It states the drop against its typical supply of
-1.2 V (0.36% and 0.43%). Against 1.08 V the drop is 0.40% and 0.48%, well
-inside the share of 10.8 mV.
+measured at most 5.27 mV inside the block at the workload's power of
+28.75 mW at 100 MHz, and 6.32 mV at 34.47 mW at 120 MHz, with the straps as
+ideal sources (run r46; release 1.3: 4.32 and 5.18 mV at 31.31 and
+37.55 mW, run r36). It states the drop against its typical supply of 1.2 V
+(0.44% and 0.53%). Against 1.08 V the drop is 0.49% and 0.59%, well inside
+the share of 10.8 mV.
 
 Spare cells
 -----------
@@ -641,6 +642,20 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the ports, their edges and their order along each edge,
+the modes, both speed grades and the function, and shrinks the outline to
+3,096.96 x 1,935.36 um, with the PLL's corner from x = 2,477.57 um and
+below y = 580.61 um. Place the new LEF and read the pin positions from it;
+each interface's pins now stand next to each other at the least pitch
+(`Outline and layers`_). Inside, the register file stores five of its
+eight coefficients, which no port shows. The clock tree is smaller: the
+registers' mean insertion delay at the slow corner is 2.016 ns against
+2.184 ns in release 1.3, and the models carry the new figures. Power on
+the workload is 28.75 mW at 100 MHz and 34.47 mW at 120 MHz (run r46).
 
 Release 1.3
 -----------

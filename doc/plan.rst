@@ -1079,8 +1079,10 @@ before each, on release 1.3's outline. The first three measures together
 give 770,162 um2 after the ECO stage on that outline, 9.1% under release
 1.3, with 0.163 ns of setup at 120 MHz (run r38). The goal of 762,000 um2
 (10% under) is missed by 8,000 um2, about 1%, and only the mapper's change
-would reach it. Release 1.4's RTL is frozen with the register file's
-change alone.
+would reach it. In release 1.4's own outline, with the clock gates at their
+registers and the pins in release 1.3's order, the final layout holds
+775,518 um2, 8.5% under release 1.3 (run r46). Release 1.4's RTL is frozen
+with the register file's change alone.
 
 Clock tree and hold cells
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1158,9 +1160,9 @@ Floorplan
 
 Release 1.0 froze its RTL at commit 74fb2ad with 43,491 cells at synthesis,
 and the outline with it: 3,139.20 x 1,961.82 um, a die area of 6,158,545
-um2, which releases up to 1.3 kept. Release 1.4 freezes its RTL with the
-register file's change (see Area of release 1.4) at 37,957 cells at
-synthesis, and derives its outline from 770,000 um2 of placed standard cells,
+um2, which releases up to 1.3 kept. Release 1.4 freezes its RTL at commit
+62d92da, the register file's change (see Area of release 1.4), with 37,957
+cells at synthesis, and derives its outline from 770,000 um2 of placed standard cells,
 the area that its measures gave on the old outline: 3,096.96 x 1,935.36 um,
 a die area of 5,993,733 um2, 2.7% less. ``floorplan.py`` refuses an outline
 in the settings that differs from the one that ``cell_area_basis`` gives.
@@ -1229,18 +1231,19 @@ The inverter and buffer have drive 2, the other gates drive 1.
 
 The full mix covers what a typical fix needs: a gate in each sense, an
 inversion, a buffer for a longer wire, a complex gate, a select, a
-comparison and one register. The 49 full groups make about 1% of the
-39,197 placed logic cells of release 1.3, and are placed at the centres of
+comparison and one register. The 47 full groups make about 1% of the
+37,793 placed logic cells of release 1.4, and are placed at the centres of
 a weighted k-means clustering of the placed logic, so that each unit gets
 groups in proportion to its cells. Groups of the small mix are then added
 at the logic farthest from any group until every 30 um bin of logic lies
-within 150 um of a group, which took 37 more in release 1.3 (worst
-149.0 um), against 27 in release 1.2, since the capture registers now stand
-at their pins along the strips. These serve sparse logic, chiefly the port
-buffers along the edges and the capture registers along the strips. In all
-release 1.3 has 86 groups of 761 cells, 86 of them spare flip-flops
-(release 1.2: 76 groups of 701 cells; release 1.0.1: 54 full groups and 756
-cells).
+within 150 um of a group, which took 36 more in release 1.4's smaller
+outline (worst 145.9 um), against 37 in release 1.3 and 27 in release 1.2,
+since the capture registers stand at their pins along the strips. These
+serve sparse logic, chiefly the port buffers along the edges and the
+capture registers along the strips. In all release 1.4 has 83 groups of
+733 cells, 83 of them spare flip-flops (run r46; release 1.3: 86 groups of
+761 cells; release 1.2: 76 groups of 701 cells; release 1.0.1: 54 full
+groups and 756 cells).
 
 Every input is tied low by an ``sg13g2_tielo`` cell of the group, with at
 most 8 loads each, and every output is open. The gates and ties are
@@ -1257,11 +1260,11 @@ flip-flops' centroid. The gate's enable is the synchronized reset of its
 clock domain (``u_core_reset.reset`` or ``u_gyro_reset.reset``) and its
 test enable is ``scan_en``, so the spare flip-flops take the clock only in
 reset and in scan shift, and every register has a clock in every mode. The
-tree builder gives each gate a tree of its own. For the 84 spare
-flip-flops on ``core_clk`` and 2 on ``gyro_clk`` of release 1.3 this makes
-11 gates and one, 12 cells beside the 761 of the groups, whose clock pins
-replace 86 flip-flop clock pins on the running trees (release 1.2: 73 and
-3 flip-flops, 10 and one gates). The regions span up to about
+tree builder gives each gate a tree of its own. For the 82 spare
+flip-flops on ``core_clk`` and 1 on ``gyro_clk`` of release 1.4 this makes
+11 gates and one, 12 cells beside the 733 of the groups, whose clock pins
+replace 83 flip-flop clock pins on the running trees (release 1.3: 84 and
+2 flip-flops; release 1.2: 73 and 3 flip-flops, 10 and one gates). The regions span up to about
 1 mm, so each gate's tree runs 6 to 14 buffers. Regions of 8 keep that count
 low, while a fix that ties a gate open wakes at most 7 unused flip-flops.
 
@@ -1279,7 +1282,7 @@ by their name.
 
 .. figure:: images/layout.png
 
-   Final layout of release 1.3 (run r36), with the spare groups marked in
+   Final layout of release 1.4 (run r46), with the spare groups marked in
    red and the clock gates in green.
 
 Power
@@ -1407,7 +1410,9 @@ below answers a cause that the global route showed at the mouth's ends:
 ``make route-margin`` routes the global-route stage's database again with
 every capacity cut 5% deeper and stops on any edge over capacity. Release
 1.3's layout passed at 5% and at 8%, and first overflowed at 10% (run r34).
-Release 1.4's passes at 5% (run r39).
+Release 1.4's layouts passed at 5% (runs r39 and r41), and the released
+one ends 1 track over at 5% while it passes at 8% (run r46), which
+``signoff/pending`` holds.
 
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with

@@ -1,8 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had five releases, all in the outline that was frozen with
-the RTL. Each was signed off from a clean clone with an empty ``build/``,
+``rsc_top`` has had six releases. The first five kept the outline that was
+frozen with release 1.0's RTL, and release 1.4 derives a smaller one from
+its own area. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -18,10 +19,49 @@ sign-off run's record.
    1.1      051a838   v1.1    r24       r25           gyro lag bound, as a metal-only ECO of 1.0.1
    1.2      19d4029   v1.2    r28       r29           clock gates and held SRAM words, half the power
    1.3      28895a6   v1.3    r36       r37           the 120 MHz grade
+   1.4      --        v1.4    r46       r47           area recovery and a smaller outline
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the function, the locked bench, both speed grades, the
+pins by name, side and order, the eight SRAMs and the power goals, and
+recovers standard-cell area, so that the outline that the 52% rule gives
+shrinks with it. The plan (`the specification <plan.rst>`_, "Area of
+release 1.4") weighed each measure before it landed, and a review of that
+plan came first (review items DR-55 to DR-64). The release changes the
+following:
+
+* RTL (``rtl/pose_file.sv``). Each register-file entry stores five of the
+  eight coefficients, since the integrator always writes h00 and h11 as
+  1.0 and h01 as sat16(-h10); the read ports form those three. The file
+  falls from 5,388 to 4,021 cells at synthesis and the design from 6,681
+  to 6,041 registers (37,957 cells). ``make pose-file-proof`` compares the
+  file with release 1.3's, and ``make gate-equiv`` now proves the four
+  other gated units.
+* Clock tree. Sink clusters span up to 250 um, so that leaves drive 5 to 8
+  registers; the tree holds 1,269 cells against 2,914 (run r36). The
+  ECO stage trims the SRAM read clocks' and the capture buffers' sizes on
+  extracted wires, within a slew of 0.22 ns at the slow corner, and every
+  clock gate stands at the median of its registers.
+* Ties serve up to 8 nearby pins, grown by distance within 60 um bins.
+* Outline. 3,096.96 x 1,935.36 um (5,993,733 um2) from 770,000 um2 of
+  placed cells at 52%, against 3,139.20 x 1,961.82 um. The straps are placed
+  from the outline, the south gap has no rows, the gap's mouths reach 60 um
+  and the lanes beside the south mouth are nine cell rows high. The pins
+  keep release 1.3's order along each edge.
+* Delay cells drive four loads at most in every stage, and every stage
+  checks every delay cell.
+* The final stage needs 0.05 ns of setup in every mode, and the ports'
+  buffers are ``sg13g2_buf_4``.
+
+The placed standard cells take 775,518 um2 (run r46), 8.5% under release 1.3's
+847,129 um2. The goal of 10% (762,000 um2) is missed; the cause and the
+measure that would reach it stand in ``signoff/pending`` (``area_recovery``).
 
 Release 1.3
 -----------
@@ -397,9 +437,18 @@ of them after sign-off (``make signoff-scripts``).
    * - every path through the metal-only ECO's touched nets meets setup and hold in every mode, ``func_120`` included, at both corners
      - ``scripts/eco_slack.py``, ``flow/timing_report.tcl``
      - ``make eco-timing``, ``make eco-trial``
-   * - no delay cell of the ECO's own hold repair drives more than four loads (two of earlier stages drive five, see the open items)
-     - ``eco/01_hold.tcl``
+   * - no delay cell of the layout drives more than four loads after the tree's, the global route's and the ECO stage's hold repair (release 1.4). It refused ``hold13437`` with five loads in run r39
+     - ``flow/delay_cells.tcl``
+     - ``make cts``, ``make route``, ``make final``
+   * - each SRAM read clock leads the registers' mean by 0.48 ns or less, and no clock cell that the ECO stage trims gives its pins more than 0.22 ns of slew at the slow corner (release 1.4). Both refused settings of 0.05 ns of slew, with the lead limit at 0.48 ns and at 1.0 ns
+     - ``flow/clock_trim.tcl``
      - ``make final``
+   * - every mode keeps 0.05 ns of setup at the final stage, on the slow corner's scaled wires (release 1.4). Fails on ``tests/cases/final_slack_short.tsv``
+     - ``scripts/final_slack.py``
+     - ``make final``
+   * - release 1.4's register file returns the same read data as release 1.3's on every port, at 12 entries, for entries written since the start, under the integrator's write word. Fails on ``tests/faults/pose_file_*.patch``
+     - ``formal/pose_file_compare.sby``
+     - ``make pose-file-proof``, ``make pose-file-proof-faults``
    * - worst setup and hold path of every path group and of the solver loop's hops, in every mode and corner. Fails on a missing group, an unparsed line or a worst path outside every group
      - ``flow/timing_report.tcl``, ``scripts/path_groups.py``
      - ``make timing-report``
@@ -424,7 +473,7 @@ of them after sign-off (``make signoff-scripts``).
    * - the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32). Fails on ``tests/faults/lag_beat_taken_at_flag.patch``, seen again with the gate cell's model
      - ``formal/beat_order.sby``
      - ``make beat-order``
-   * - every register behind a clock gate equal, in every cycle, to release 1.1's register of the same name, unit by unit
+   * - every register behind a clock gate equal, in every cycle, to release 1.1's register of the same name, unit by unit (four units from release 1.4, whose register file the pose-file proof covers)
      - jobs in ``tools/tools.mk``
      - ``make gate-equiv``, ``make gate-equiv-faults``
    * - a held SRAM word equal to the word that a read would give, after every needed access, with free requests, stalls, writes and memory test
@@ -460,53 +509,55 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Open items and weaknesses
 -------------------------
 
-None of these fails a check of sign-off or of the project. The two that
-miss a stated aim, the clock gates' places and the bench's time, also stand
-in ``signoff/pending`` with their figures and causes.
+These are the items of release 1.4. Three miss a stated aim and stand in
+``signoff/pending`` with their figures and causes: the area goal, the
+route margin at 5% and the bench's time. None of the others fails a check of sign-off or of the
+project.
+
+Area
+   The placed standard cells take 775,518 um2 (run r46), 8.5% under
+   release 1.3's 847,129 um2, against the goal of 10% (762,000 um2). The
+   measures tried and their results are in the plan ("Area of release
+   1.4") and runs r38, r39 and r41. Only the mapper's column from a fifth
+   solver pass reaches the goal, which changes the architecture that the
+   hand-off sheet names, so it is left for a release with its own review.
 
 Margins
-   At 120 MHz the worst setup path is the SRAM read into bank 1's capture
-   registers, 0.169 ns at sign-off. The macro's clock-to-output takes
-   7.88 ns of the 8.333 ns period at the slow corner, derated. The rest
-   comes from the read clock's lead of 0.35 to 0.42 ns, which sign-off
-   allows up to 0.5 ns for macros on port paths, and from the capture
-   leaves' 0.15 ns past the mean. A slower SRAM view or a longer read wire
-   has little room. At 100 MHz the worst setup path runs from the memory
-   test's inputs into the SRAMs at 10 ns, 0.967 ns. Hold slack fell from
-   0.138 ns to 0.064 ns, since hold repair now keeps 0.025 ns in place of
-   0.10 ns, and it needs 461 hold cells against 2,245. The skew at the
-   registers rose from 0.222 ns to 0.311 ns by design (the capture leaves).
-   The flow's shift setup reads 0.256 ns below sign-off's. The check of the
-   flow against sign-off compares the worst figures of each grade, which
-   agree within 30 ps.
-
-Delay cells of more than four loads
-   The ECO stage's check that no delay cell drives more than four loads
-   now covers only the cells of its own hold repair. An earlier stage's
-   repair, on estimated wires, had made a buffer of more loads into a delay
-   cell, and the check stopped the stage on it. Release 1.3's final layout
-   holds two such delay cells of an earlier stage, ``hold13565`` and
-   ``hold13570`` (``sg13g2_dlygate4sd3_1``), each driving five loads.
-   Sign-off's slew, load and timing checks pass on them. The check was
-   narrowed, not met, and no stage yet holds the earlier repairs to four
-   loads.
+   At 120 MHz the worst setup path is the SRAM read into the capture
+   registers, 0.164 ns at sign-off, against 0.169 ns in release 1.3. The
+   macro's clock-to-output takes 7.82 ns of the 8.333 ns period at the
+   slow corner, derated, and the rest comes from the read clock's lead,
+   which sign-off allows up to 0.5 ns for macros on port paths, and from
+   the capture leaves' 0.15 ns past the mean, which the ECO stage trims on
+   extracted wires. At 100 MHz the worst setup path runs from the memory
+   test's inputs into the SRAMs at 10 ns, 0.683 ns against 0.967 ns, since
+   the test ports' wires now climb the south gap without buffers in it.
+   Hold is 0.087 ns. The flow's shift setup reads 92 ps below sign-off's,
+   and the check of the flow against sign-off compares only the worst
+   figure of each grade, which agree within 36 ps.
 
 Route margin
-   The global route passes with every capacity cut 5% and 8% deeper, and
-   at 10% the first edge over capacity lies at the middle gap's south end
-   (run r34). A change of the netlist that adds wires along the south
-   strip's pin edge can need the lanes or the mouth set again.
+   With every capacity cut 5% deeper, the global route of the released
+   layout ends 1 track over capacity, at the east lane's end above the
+   south mouth (1958.4, 1123.2 um); the same database routes with every cut
+   8% deeper and ends 2 tracks over at 10% (run r46). Run r41's layout, the
+   same but for the ports' buffers, passed at 5% and 8%. The flow's own
+   global route has no overflow before or after its repairs. Release 1.4's
+   gap is 42 um narrower than release 1.3's, and a change of the netlist
+   that adds wires along the south strip's pin edge can need the mouth or
+   the lanes set again. The item stands in ``signoff/pending``
+   (``route_margin``).
 
-Clock gate placement
-   Most gates stand where their trees start best. The median gate's mean
-   distance to its clock pins is 13.2 um over the least that any point has
-   (``make gate-placement``). Seven stand 77 to 360 um over it, toward the
-   logic of their enables: the configuration decoder's pending, shadow and
-   bank gates, register-file entry 10, the integrator's compute gate and
-   the solver's gate. Their branches meet every timing check. Moving gates
-   to their pins ended over capacity at the global route of release 1.2
-   (run r30), and the route margin that the south mouth now keeps was not
-   spent on another attempt. The item stays in ``signoff/pending``.
+Model writer with a free scan enable
+   On one layout of release 1.4 the shift model's setup of
+   ``gyro_in_tvalid`` came out 24 ps over the timer's, while the
+   functional model's and a shift model written with ``scan_en`` at 0
+   matched it (run r40). The cause inside the model writer was not found.
+   On the released layout the model check passes within 11.3 ps.
+
+Pin spacing
+   Each interface's pins stand next to each other at the least pitch, in
+   release 1.3's order, so a bus enters the block within a few tens of um.
 
 Gyro timing at 120 MHz
    The gyro timeout and the lag bound count ``core_clk`` cycles, so at
@@ -536,12 +587,14 @@ Line buffer of release 1.3
    buffer with release 1.2's.
 
 Gate proof
-   ``make gate-equiv`` proves each gated unit on its own synthesis at
+   ``make gate-equiv`` proves four gated units on their own synthesis at
    ``ENTRIES = 12``, with ``scan_en`` at 0, against release 1.1's RTL. The
    resampler's read control changes its registers by design and rests on
-   the held-word proof and probe. The register file's packed entries are
-   paired with release 1.1's names through a rename
-   (``tools/packed_names.py``).
+   the held-word proof and probe. The register file, whose entries changed
+   in release 1.4, rests on ``make pose-file-proof`` against release 1.3's
+   file, which covers 12 entries and reads of entries written since the
+   start; a read of an entry never written returns 1.0 in h00 and h11 where
+   release 1.3 returned the entry's start value, and no output reads one.
 
 Mutants
    The draw catches 27 of 30 (the bar is 26) and 15 of 20 control mutants
@@ -557,7 +610,7 @@ Mutants
    this draw did not take it. Two more survivors are caught by the extra
    bench, which counts outside the release bars, and with it the draw
    catches 29 of 30. No survivor lies in release 1.3's new line-buffer
-   logic.
+   logic or in release 1.4's register file (run r46).
 
 Gyro streams outside the sender's limits
    The extra bench's lag cases ``gyro_lag_return``, ``gyro_lag_stop`` and
@@ -578,8 +631,9 @@ Equivalence
    unobservable.
 
 Bench time
-   The bench check's twelve runs took 46 s at 100 MHz and 55 s at 120 MHz
-   beside the other checks of run r36, and 43 s and 40 s in run r37
+   The bench check's twelve runs took 56 s at 100 MHz and 48 s at 120 MHz
+   beside the other checks of run r46 (41 s in run r44), 46 s and 55 s in
+   run r36, and 43 s and 40 s in run r37
    (42.1 s alone at release 1.2, run r33), against sign-off's guidance of
    40 s. ``counter_wrap`` alone takes 34.8 to 36.8 s for its 8.3 million
    cycles. The item stays in ``signoff/pending``.
@@ -588,9 +642,12 @@ Metal-only ECO
    ``scripts/eco_patch.py`` takes a spare flip-flop behind its spare gate
    by tying the gate's enable and the flip-flop's ``RESET_B`` high from
    free spare inverters. The gate's other flip-flops then take the clock
-   and stay in reset. On release 1.3's layout ``make eco-trial`` put the
-   trial change on spares 5 to 142 um from their ideal places, and its
-   paths meet setup and hold in every mode at both grades (run r36).
+   and stay in reset. On release 1.4's layout ``make eco-trial`` puts the
+   trial change on four spares 22 to 90 um from their ideal places, routes
+   it with no overflow, proves it equivalent, and its paths meet setup and
+   hold in every mode at both grades (run r46; release 1.3: 5 to 142 um,
+   run r36). Most clock leaves drive 7 or 8 registers from release 1.4 on,
+   so a spare flip-flop takes its clock through its region's gate (DR-59).
    Sign-off has not run on a patched layout. Run r23's trial edit list
    stays a route trial. It taps the solver's reciprocal, and ``make
    eco-timing`` fails on it at 120 MHz (-1.459 ns, against +0.208 ns at
@@ -604,11 +661,11 @@ Capture regions
 Timing models
    The models are written without a driving cell. Their minimum period,
    pulse width and falling-edge clock arcs are not compared with the
-   block's timing. The model check's worst difference is 15.4 ps, on
-   ``scan_in[0]``'s setup, against its 20 ps tolerance.
+   block's timing. The model check's worst difference is 11.3 ps against
+   its 20 ps tolerance (run r46).
 
 Release tags
-   The tags ``v1.0`` to ``v1.3`` are local to this repository.
+   The tags ``v1.0`` to ``v1.4`` are local to this repository.
 
 Not checked
    Metal density (the chip adds fill), the SRAMs' insides (the kit's black

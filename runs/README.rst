@@ -392,6 +392,33 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% and 8% deeper
      - 0 router
      - 0.779
+   * - r44
+     - 15df7b1
+     - clean clone; sign-off at 100 MHz failed its faults check on a renamed patch (28 of 29 checks passed), and memory test's setup read 50.02 ps apart between the flow and sign-off
+     - 0.634 (100 MHz, mbist)
+     - 0
+     - 0.091
+     - 0 edges, and 0 with every cut 5% and 8% deeper
+     - 0 router, 0 sign-off
+     - 0.779
+   * - r45
+     - e0d3049
+     - clean clone beside the lock; stopped by hand in the layout, since r44's figures had shown the 50 ps miss
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r46
+     - 86a4447
+     - release 1.4 from a clean clone beside the lock, SIGNOFF PASS at 100 MHz and at 120 MHz, every goal met but the placed area's, every project script passing but the route margin (1 track over with every cut 5% deeper)
+     - 0.683 (100 MHz), 0.164 (120 MHz)
+     - 0
+     - 0.087
+     - 0 edges; 1 track with every cut 5% deeper, 0 at 8%
+     - 0 router, 0 sign-off
+     - 0.776
 
 Records
 -------
@@ -438,11 +465,13 @@ Records
 * `r40 <r40_model_check.rst>`_: first clean build of release 1.4, stopped at the model check
 * `r41 <r41_gate_placement.rst>`_: the clock gates at their registers, tried again in release 1.4
 * `r43 <r43_clock_slew.rst>`_: sign-off of release 1.4 stopped on the capture clocks' slew, and the eco trial on its layout
+* `r44 <r44_faults_and_slew.rst>`_: sign-off of release 1.4 failed on a renamed fault patch, and the flow's slack 50 ps from sign-off's on memory test
+* `r46 <r46_release_1_4.rst>`_: sign-off of release 1.4 at 100 and 120 MHz, with tables against release 1.3
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r36 for ``rsc_top`` (release 1.3 at 100 MHz)
-and ``rsc_top_120`` (at 120 MHz). ``r28_signoff.csv`` keeps run r28's
-(release 1.2).
+``signoff run --record``: run r46 for ``rsc_top`` (release 1.4 at 100 MHz)
+and ``rsc_top_120`` (at 120 MHz). ``r36_signoff.csv`` keeps run r36's
+(release 1.3) and ``r28_signoff.csv`` run r28's (release 1.2).
 ``r21_signoff.csv`` keeps run r21's (release 1.0.1), which ``make
 timing-report`` compares a new layout against, ``r24_signoff.csv`` run r24's
 for ``rsc_top_eco`` (release 1.1), and ``r17_signoff.csv`` and

@@ -11,78 +11,81 @@ camera SoC's top level. One layout serves two speed grades: 100 Mpx/s with
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.3 from run r36 (commit 2c53033): Metal1 in grey, the
-Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 86 spare
+*Layout of release 1.4 from run r46 (commit 86a4447): Metal1 in grey, the
+Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 83 spare
 cell groups in red and the 47 clock gates in green. The eight SRAMs stand in
-two strips with their pins facing the logic. The empty south-east corner is
-the chip's PLL.*
+two strips with their pins facing the logic, and the test ports' wires
+climb the empty south gap. The empty south-east corner is the chip's PLL.*
 
 ## Targets
 
-The table gives release 1.3's figures at both speed grades. Every figure
-comes from sign-off and the project's checks in run r36 unless the row names
-another run.
+The table gives release 1.4's figures at both speed grades, from sign-off
+and the project's checks in run r46 unless the row names another run.
 
-| Target (specification) | 100 MHz, run r36 | 120 MHz, run r36 |
+| Target (specification) | 100 MHz, run r46 | 120 MHz, run r46 |
 |---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.967 ns (mbist), 1.836 ns (func), 3.334 ns (shift at 25 MHz) | 0.169 ns (func), mbist and shift as at 100 MHz |
-| Hold slack, fast corner, 50 ps uncertainty | 0.064 ns | 0.064 ns |
+| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.683 ns (mbist), 1.831 ns (func), 1.923 ns (shift at 25 MHz) | 0.164 ns (func), mbist and shift as at 100 MHz |
+| Hold slack, fast corner, 50 ps uncertainty | 0.087 ns | 0.087 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met | met |
 | Slew, load and fanout | met (28 of 28) | met (28 of 28) |
-| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **31.31 mW** | **37.55 mW** |
+| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **28.75 mW** | **34.47 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
 | Lagging gyro stream: fallback within 16,386 cycles of the lag wait's reference beat | met | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
-| Cells, estimate about 32,000, ceiling 64,000 | 39,408 synthesized, 51,180 placed | the same layout |
-| Die area at most 6,158,546 um2, outline frozen | 6,158,545 um2 | 6,158,545 um2 |
-| Utilization 52% | 51.8% | 51.8% |
-| Clock skew at the registers | 0.311 ns | 0.311 ns |
-| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 4.32 mV | 5.18 mV |
+| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,944 placed | the same layout |
+| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **775,518 um2, 8.5% under (missed)** | the same layout |
+| Die area at most 5,993,733 um2 (locked: 6,158,546 um2) | 5,993,733 um2 (3,096.96 x 1,935.36 um) | the same outline |
+| Utilization 52% (cells and macros over the core less the keep-out) | 52.0% | the same layout |
+| Clock skew at the registers | 0.331 ns | 0.331 ns |
+| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 5.27 mV | 6.32 mV |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, TM2.bR passes | met |
-| Full scan, ten chains within 10% in a clock | 9 of 711 to 712, 1 of 275 | the same chains |
-| No global-route overflow | 0, and 0 with every cut 5% deeper (8% in run r34) | the same layout |
-| DRC and LVS | 0 markers, LVS clean | the same layout |
-| Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.9% branches, 27 of 30, 15 of 20 | the same |
+| Full scan, ten chains within 10% in a clock | 9 of 640 to 641, 1 of 275 | the same chains |
+| No global-route overflow, and none with every cut 5% deeper | 0; **1 track over at 5% (missed)**, 0 at 8% | the same layout |
+| DRC, LVS and antennas | 0 markers, LVS clean, antennas clean | the same layout |
+| Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.7% branches, 27 of 30, 15 of 20 | the same |
 | Final netlist equal to the RTL | proved in full | the same netlist |
-| Flow's final slack within 50 ps of sign-off's | setup 0.997 against 0.967 ns, hold 0.061 against 0.064 ns | setup 0.170 against 0.169 ns, hold 0.061 against 0.064 ns |
+| Flow's final slack within 50 ps of sign-off's | setup 0.719 against 0.683 ns, hold 0.089 against 0.087 ns | setup 0.162 against 0.164 ns, hold 0.089 against 0.087 ns |
 
 ## Status
 
-Release 1.3 is commit 28895a6. It adds the 120 MHz grade (`core_clk` at
-8.333 ns, 120 Mpx/s) in the same outline, pins and function, and one layout
-is signed off at both grades. `signoff/rsc_top.toml` holds the
-specification's 100 MHz limits and `signoff/rsc_top_120.toml` the 120 MHz
-grade's.
+Release 1.4 is the commit that adds run r46's records, tagged `v1.4` (a
+local tag). It keeps the function,
+the pins by name, side and order, both speed grades and the power goals,
+recovers standard-cell area, and lays the block out in the smaller outline
+that the 52% rule gives at that area. One layout is signed off at both
+grades: `signoff/rsc_top.toml` holds the specification's 100 MHz limits and
+`signoff/rsc_top_120.toml` the 120 MHz grade's, each with release 1.4's
+outline as a goal beside the locked one.
 
-The figures come from run r36, which gave SIGNOFF PASS in both
-configurations from a clean clone of commit 2c53033, with both power goals
-met and every project script passing. Commit 28895a6 adds r36's records and
-documents, changes no design, constraint or layout file, and passed the
-release bars at both grades with every recorded figure equal to r36's and
-the same final DEF, sha256 5f44011e (run r37). The commits after it change
-no design or constraint file.
+The figures come from run r46, which gave SIGNOFF PASS in both
+configurations from a clean clone of commit 86a4447 with the locked files
+beside it, with every goal met but the placed area's, and every project
+script passing but the route margin's. The release commit adds r46's
+records and documents, and run r47 takes it through the release bars at
+both grades.
 
-Every target of the specification and every locked limit is met at both
-grades. The items below stay open, and none of them fails a check of
-sign-off or of the project. `signoff/pending` holds the project's own two
-rows, the clock gates' places and the bench's time. The full list, with
-figures and causes, is under "Open items and weaknesses" in
-[doc/releases.rst](doc/releases.rst).
+The placed area misses its goal of 10%: 8.5% under release 1.3, the best
+of the measures that the plan weighed, with the cause in
+`signoff/pending` (`area_recovery`). The route margin misses too: with
+every capacity cut 5% deeper the global route ends 1 track over, though it
+passes at 8% (`route_margin`). Every target of the specification and
+every locked limit is met at both grades. The other open items, none of
+which fails a check, are listed in full under "Open items and weaknesses"
+in [doc/releases.rst](doc/releases.rst):
 
-* The SRAM read keeps 0.169 ns of setup at 120 MHz, and hold keeps 0.064 ns.
-* Two delay cells of an earlier stage drive five loads, over the ECO stage's four.
-* The global route first overflows with every capacity cut 10% deeper.
-* Seven clock gates stand 77 to 360 um from their best places.
+* The SRAM read keeps 0.164 ns of setup at 120 MHz (0.169 ns in release 1.3).
+* Memory test's worst setup at 100 MHz fell to 0.683 ns (0.967 ns in release 1.3).
+* The bench's twelve runs take 56 s and 48 s against sign-off's guidance of 40 s (`signoff/pending`).
+* The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
 * At 120 MHz the gyro's microsecond rules and the pixel input's hold rest on the plan's arithmetic.
 * The held-word proof assumes the window rule, which only an assertion checks.
 * No proof compares release 1.3's line buffer with release 1.2's.
-* The gate proof covers `ENTRIES = 12` with `scan_en` at 0.
+* The gate proof covers four units at `ENTRIES = 12` with `scan_en` at 0; the pose-file proof covers 12 entries and written entries.
 * Three of 30 mutants and five of 20 control mutants survive the design's own bench.
 * Three gyro lag cases outside the sender's limits are not run.
-* Sign-off leaves 374 compare points to random cycles, and 19 x constants are not proved unobservable.
-* The bench's twelve runs take 40 to 55 s against sign-off's guidance of 40 s.
+* Sign-off leaves 369 compare points to random cycles, and 19 x constants are not proved unobservable.
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
@@ -109,6 +112,7 @@ layout, simulation and equivalence tools, with their versions, are named in
 | `make timing-report`, `make clock-report` | worst paths of every path group, mode and corner; insertion, skew and SRAM read clocks |
 | `make route-margin` | the global route again with every capacity cut 5% deeper (`ROUTE_MARGIN`) |
 | `make eco`, `make eco-trial` | a metal-only ECO of `ECO_EDITS` (default `tests/cases/eco_trial/edits.json`) under `build/rsc_top_eco/`, and the trial on a gated spare flip-flop from `tests/cases/eco_trial_gated/rtl.patch` |
+| `make area-report` | standard-cell area by unit, kind and stage of this layout, or of another build's (`AREA_LAYOUT`) |
 | `make power-split`, `make readme-picture` | power by unit and kind of both grades' sign-off runs (`POWER_SIGNOFF`, `POWER_120_SIGNOFF`, by default under `build/signoff/`), and the picture above |
 
 The layout comes out under `build/rsc_top/layout/` (final DEF `10_eco.def`)
@@ -117,11 +121,12 @@ count, and `build/` may be a link to a cache folder. A stage is rebuilt when
 the content of its inputs changes.
 
 Release tags do not travel with a clone, so you build an earlier release
-from its commit (`git checkout 19d4029` for release 1.2) and then run its
+from its commit (`git checkout 28895a6` for release 1.3) and then run its
 commands:
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.4 | this commit (tag `v1.4`) | `make`, `make signoff` |
 | 1.3 | 28895a6 | `make`, `make signoff` |
 | 1.2 | 19d4029 | `make`, `make signoff` |
 | 1.1 | 051a838 | `make eco-layout eco-views` (release 1.0.1's layout and the metal-only patch on it), `make -j2 signoff` for both |
@@ -134,12 +139,14 @@ them after sign-off as `make signoff-scripts`: `xcheck`, `scan-shift`,
 `floorplan-check`, `final-floorplan-check`, `topmetal2-check`,
 `clock-report`, `equiv-final`, `index-bounds`, `dead-registers`,
 `route-margin`, `timing-report`, `slack-against-signoff`, `beat-order`,
-`held-word-proof`, `gate-equiv`, `power-split` and the restart, fallback,
-register-file, lag and held-word probes. The route, load, delay-cell and
-capture-region checks run within `make final`, and the SPEF scaling and
-model check within `make views`. `eco-timing`, `eco-compare-refuses`,
-`gate-equiv-faults`, `gate-placement` and `model-check-swapped` run on their
-own. [doc/releases.rst](doc/releases.rst) lists what each checks.
+`held-word-proof`, `gate-equiv`, `pose-file-proof`, `power-split` and the
+restart, fallback, register-file, lag and held-word probes. The delay-cell
+checks run within `make cts`, `make route` and `make final`, and the route,
+load, clock-trim, capture-region and final-setup checks within `make
+final`; the SPEF scaling and model check run within `make views`.
+`eco-timing`, `eco-compare-refuses`, `gate-equiv-faults`,
+`pose-file-proof-faults`, `gate-placement`, `area-report` and
+`model-check-swapped` run on their own. [doc/releases.rst](doc/releases.rst) lists what each checks.
 
 ## Documents and tools
 
