@@ -148,7 +148,7 @@ def main():
         unit_area = sum(area[(unit, kind)] for kind in kinds)
         unit_count = sum(count[(unit, kind)] for kind in kinds)
         unit_rows.append([unit, unit_count, f"{unit_area:.0f}",
-                          f"{sum(area[(unit, 'flip-flops')] for _ in [0]):.0f}",
+                          f"{area[(unit, 'flip-flops')]:.0f}",
                           f"{unit_area - area[(unit, 'flip-flops')]:.0f}"])
     unit_rows.append(["all", sum(count.values()), f"{total:.0f}",
                       f"{sum(area[(u, 'flip-flops')] for u in units):.0f}",
