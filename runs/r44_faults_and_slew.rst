@@ -15,7 +15,6 @@ sign-off at 100 MHz then failed, after 45 min 28 s:
    PASS  drc          3 of 3 items passed, 2165 s
    ERROR faults       21 of 22 items passed, 312 s
            error gate_entry_without_write: patch: there is no file tests/faults/gate_entry_without_write.patch
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF FAIL rsc_top (not signed off): 28 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels, record
 
 ``make signoff`` stopped there, so the 120 MHz configuration and the
@@ -31,8 +30,9 @@ Causes and fixes
   must make it say ``Assert failed`` (commit e0d3049). Release 1.3's file
   stands in ``formal/pose_file_base.sv``, written by ``make pose-file-base``
   from git, since sign-off plants a fault in a copy of the project.
-* The clone stood where no ``../shared/lock`` lies beside it, so the lock
-  was not compared. The release runs are made from a clone beside it.
+* The clone stood where the locked files were not beside it, so sign-off
+  reported its lock check as not applicable. The release runs are made
+  from a clone beside them.
 * The run's figures showed one more miss before the project's scripts
   came to it: memory test's worst setup was 0.634 ns at sign-off against
   0.684 ns in the flow, 50.02 ps apart, over the 50 ps of ``make
