@@ -19,7 +19,7 @@ sign-off run's record.
    1.1      051a838   v1.1    r24       r25           gyro lag bound, as a metal-only ECO of 1.0.1
    1.2      19d4029   v1.2    r28       r29           clock gates and held SRAM words, half the power
    1.3      28895a6   v1.3    r36       r37           the 120 MHz grade
-   1.4      --        v1.4    r46       r47           area recovery and a smaller outline
+   1.4      6149921   v1.4    r46       r47           area recovery and a smaller outline
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
@@ -62,6 +62,21 @@ following:
 The placed standard cells take 775,518 um2 (run r46), 8.5% under release 1.3's
 847,129 um2. The goal of 10% (762,000 um2) is missed; the cause and the
 measure that would reach it stand in ``signoff/pending`` (``area_recovery``).
+
+From a clean clone of commit 86a4447 with an empty ``build/`` and the locked
+files beside it, ``make signoff THREADS=4 SIGNOFF_ARGS="--record -j 8"``
+gave SIGNOFF PASS for both configurations in 1 h 49 min, with every goal
+met but the placed area's (28.75 mW against 33.6 mW at 100 MHz, 34.47 mW
+against 40.3 mW at 120 MHz, the die at 5,993,733 um2), and every script of
+the project passing but the route margin, which ends 1 track over with
+every cut 5% deeper (run r46, ``signoff/pending``, ``route_margin``).
+Commit 6149921, tagged ``v1.4``, adds r46's records and the documents, and
+changes no design, constraint or layout file. It passed sign-off's release
+bars in both configurations from a clean clone with the locked files
+compared, every recorded figure equal to r46's and the same final DEF
+(sha256 21b09efa), in 70 min 13 s; the route margin failed there as in r46
+and every other script passed (run r47). CI (``make ci``) passed from a
+clean clone of 6149921 with an empty home folder in 763 s.
 
 Release 1.3
 -----------

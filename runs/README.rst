@@ -419,6 +419,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; 1 track with every cut 5% deeper, 0 at 8%
      - 0 router, 0 sign-off
      - 0.776
+   * - r47
+     - 6149921
+     - release 1.4 (tag ``v1.4``) from a clean clone beside the lock under the release bars, SIGNOFF PASS at both grades with record 17 of 17 each and r46's final DEF, every project script passing but the route margin, as in r46
+     - 0.683 (100 MHz), 0.164 (120 MHz)
+     - 0
+     - 0.087
+     - 0 edges; 1 track with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.776
 
 Records
 -------
@@ -467,6 +476,7 @@ Records
 * `r43 <r43_clock_slew.rst>`_: sign-off of release 1.4 stopped on the capture clocks' slew, and the eco trial on its layout
 * `r44 <r44_faults_and_slew.rst>`_: sign-off of release 1.4 failed on a renamed fault patch, and the flow's slack 50 ps from sign-off's on memory test
 * `r46 <r46_release_1_4.rst>`_: sign-off of release 1.4 at 100 and 120 MHz, with tables against release 1.3
+* `r47 <r47_release_bars.rst>`_: release 1.4 under the release bars at both grades
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r46 for ``rsc_top`` (release 1.4 at 100 MHz)

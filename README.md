@@ -50,8 +50,8 @@ and the project's checks in run r46 unless the row names another run.
 
 ## Status
 
-Release 1.4 is the commit that adds run r46's records, tagged `v1.4` (a
-local tag). It keeps the function,
+Release 1.4 is commit 6149921, tagged `v1.4` (a local tag). It keeps the
+function,
 the pins by name, side and order, both speed grades and the power goals,
 recovers standard-cell area, and lays the block out in the smaller outline
 that the 52% rule gives at that area. One layout is signed off at both
@@ -62,9 +62,10 @@ outline as a goal beside the locked one.
 The figures come from run r46, which gave SIGNOFF PASS in both
 configurations from a clean clone of commit 86a4447 with the locked files
 beside it, with every goal met but the placed area's, and every project
-script passing but the route margin's. The release commit adds r46's
-records and documents, and run r47 takes it through the release bars at
-both grades.
+script passing but the route margin's. The release commit 6149921 adds
+r46's records and documents. It passed the release bars at both grades
+with every recorded figure equal to r46's and the same final DEF (run r47),
+and CI passed on it in 763 s.
 
 The placed area misses its goal of 10%: 8.5% under release 1.3, the best
 of the measures that the plan weighed, with the cause in
@@ -126,7 +127,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
-| 1.4 | this commit (tag `v1.4`) | `make`, `make signoff` |
+| 1.4 | 6149921 | `make`, `make signoff` |
 | 1.3 | 28895a6 | `make`, `make signoff` |
 | 1.2 | 19d4029 | `make`, `make signoff` |
 | 1.1 | 051a838 | `make eco-layout eco-views` (release 1.0.1's layout and the metal-only patch on it), `make -j2 signoff` for both |
