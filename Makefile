@@ -384,7 +384,7 @@ signoff-scripts: dead-registers
 # leave no edge over capacity.
 ROUTE_MARGIN = 0.05
 .PHONY: route-margin
-route-margin: $(GLOBAL_ROUTE_ODB) flow/route_margin.tcl flow/route_cuts.tcl flow/route_overflow.tcl
+route-margin: $(GLOBAL_ROUTE_ODB) flow/route_margin.tcl flow/route_cuts.tcl flow/pin_density.tcl flow/route_overflow.tcl
 	INPUT_ODB=$(GLOBAL_ROUTE_ODB) ROUTE_CUT_DEEPER=$(ROUTE_MARGIN) MARGIN_CONGESTION=$(LAYOUT_DIR)/route_margin.congestion \
 	    $(PNR_RUN) flow/route_margin.tcl 2>&1 | tee $(LAYOUT_DIR)/route_margin.log
 signoff-scripts: route-margin

@@ -1336,7 +1336,19 @@ The global-route stage counts ``p`` from the placed cells' signal pins in
 the 90th percentile, since the router spreads the wires of the few denser
 tiles into their neighbours. In the final layout the median tile holds 3.5
 pins a gcell, the 90th percentile 6.1 and the densest 10.1, which gives cuts
-of 0.34 on Metal2 and 0.31 on Metal3. About 45,000 vias land on Metal4 and
+of 0.34 on Metal2 and 0.31 on Metal3.
+
+The placement spreads those denser tiles too (``flow/pin_density.tcl``).
+Before its repairs, the placement stage pads every movable cell of a tile
+denser than the one at the 90th percentile with two free sites on either
+side, and legalizes; the repairs then time and buffer the spread cells. In
+release 1.4's layout without it, the route margin's one edge over capacity
+stood in such a tile, among the resampler's and the mapper's cells above
+bank 5, the die's densest (run r46). The spread takes the densest tile from
+12.0 to 8.9 pins a gcell, and the global route then passes with every cut
+5% and 8% deeper. One site of padding only moved the edge to another dense
+tile, and the placer's own swelling for routes left the placement as it
+was, since its estimate stood under its target (run r48). About 45,000 vias land on Metal4 and
 15,000 on Metal5 in the 69,000 gcells outside the macros and the keep-out,
 less than one a gcell, so one track is kept for them on both layers. An
 adjustment of 0.05 does that, since the router takes whole tracks: 14.25
@@ -1411,8 +1423,9 @@ below answers a cause that the global route showed at the mouth's ends:
 every capacity cut 5% deeper and stops on any edge over capacity. Release
 1.3's layout passed at 5% and at 8%, and first overflowed at 10% (run r34).
 Release 1.4's layouts passed at 5% (runs r39 and r41), and the released
-one ends 1 track over at 5% while it passes at 8% (run r46), which
-``signoff/pending`` holds.
+one ends 1 track over at 5% while it passes at 8% (run r46). With the
+dense tiles spread, the layout passes at 5% and 8% and first overflows at
+10%, by 1 track (run r48).
 
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with

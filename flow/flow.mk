@@ -72,7 +72,7 @@ $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_CHAINS) &: $(PLACE_ODB).sha25
 	done
 
 # Placement with timing repair
-$(TIMED_PLACE_ODB).sha256: $(PLACE_ODB) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl FORCE
+$(TIMED_PLACE_ODB).sha256: $(PLACE_ODB) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/pin_density.tcl FORCE
 	$(content_stamp)
 $(TIMED_PLACE_ODB): $(TIMED_PLACE_ODB).sha256
 	$(call stage,flow/place.tcl,$(PLACE_ODB))
@@ -84,7 +84,7 @@ $(CTS_ODB): $(CTS_ODB).sha256
 	$(call stage,flow/cts.tcl,$(TIMED_PLACE_ODB))
 
 # Global route, where congestion is judged
-$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/route_cuts.tcl flow/route_overflow.tcl \
+$(GLOBAL_ROUTE_ODB).sha256: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/route_cuts.tcl flow/pin_density.tcl flow/route_overflow.tcl \
                              flow/delay_cells.tcl FORCE
 	$(content_stamp)
 $(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_ODB).sha256

@@ -49,6 +49,11 @@ foreach inst $gates {
 }
 puts "place: $moved clock gates at the median of their registers"
 
+# Spread the tiles that are denser in pins than the route's cuts assume
+# before the repairs, which then time and buffer the spread cells
+source flow/pin_density.tcl
+spread_dense_tiles $dense_tile_padding
+
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -buffer_cell $port_buffer_cell
 estimate_parasitics -placement

@@ -19,47 +19,13 @@ foreach {layer adjustment} $layer_adjustments {
 # ((n - 1) / n)^p on a layer of n tracks. p is counted in tiles from the
 # placed cells' signal pins over the tile's row area. The tile at the
 # access_percentile sets the cut for every row, since the router spreads the
-# few denser tiles' wires into their neighbours.
-set tile [expr {round($access_tile * $dbu)}]
-set gcell_area [expr {$gcell_size * $gcell_size}]
-array set row_area {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    for {set x [expr {[$box xMin] / $tile}]} {$x * $tile < [$box xMax]} {incr x} {
-        for {set y [expr {[$box yMin] / $tile}]} {$y * $tile < [$box yMax]} {incr y} {
-            set width [expr {min([$box xMax], ($x + 1) * $tile) - max([$box xMin], $x * $tile)}]
-            set height [expr {min([$box yMax], ($y + 1) * $tile) - max([$box yMin], $y * $tile)}]
-            set key $x,$y
-            if {![info exists row_area($key)]} {
-                set row_area($key) 0.0
-            }
-            set row_area($key) [expr {$row_area($key) + $width * $height / double($dbu * $dbu)}]
-        }
-    }
-}
-array set pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            incr pins($key)
-        }
-    }
-}
-set densities {}
-foreach key [array names pins] {
-    if {[info exists row_area($key)] && $row_area($key) >= $gcell_area} {
-        lappend densities [expr {$pins($key) * $gcell_area / $row_area($key)}]
-    }
-}
-set densities [lsort -real $densities]
+# few denser tiles' wires into their neighbours, and the placement spreads
+# their cells (spread_dense_tiles).
+source flow/pin_density.tcl
+set tile_densities [tile_pin_densities]
+set densities [lsort -real [dict values $tile_densities]]
 set count [llength $densities]
-set dense [lindex $densities [expr {int(ceil($access_percentile * $count)) - 1}]]
+set dense [density_at $tile_densities $access_percentile]
 set row_adjustments {}
 foreach {layer tracks} $gcell_tracks {
     lappend row_adjustments $layer [format %.2f [expr {1.0 - pow(($tracks - 1.0) / $tracks, $dense)}]]

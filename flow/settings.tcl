@@ -106,6 +106,11 @@ set gcell_size 7.2
 set gcell_tracks {Metal2 15 Metal3 17}
 set access_tile 72.0
 set access_percentile 0.9
+# Sites kept free either side of each cell in the tiles denser in pins than
+# the one at access_percentile, before the placement's repairs
+# With one site the route margin's single edge over capacity moved to
+# another dense tile; two pass with every cut 5% and 8% deeper (run r48).
+set dense_tile_padding 2
 set congestion_rounds 150
 
 # Scan

@@ -477,6 +477,7 @@ Records
 * `r44 <r44_faults_and_slew.rst>`_: sign-off of release 1.4 failed on a renamed fault patch, and the flow's slack 50 ps from sign-off's on memory test
 * `r46 <r46_release_1_4.rst>`_: sign-off of release 1.4 at 100 and 120 MHz, with tables against release 1.3
 * `r47 <r47_release_bars.rst>`_: release 1.4 under the release bars at both grades
+* `r48 <r48_pin_spread.rst>`_: the route margin of release 1.4's layout, and the dense tiles spread at placement
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r46 for ``rsc_top`` (release 1.4 at 100 MHz)
