@@ -56,8 +56,14 @@ Trials
        after them, so that the repairs time and buffer the spread cells
      - the margin passes at 5% and 8%, and ends 1 track over at 10%; placed
        cells 774,879 um2 (-639 um2 against r46)
+   * - E
+     - as D, with one site
+     - the margin passes at 5% and 8%; placed cells 780,036 um2; the flow's
+       hold 0.035 ns and setup at 120 MHz 0.160 ns (D: 0.087 and 0.181 ns)
 
-The flow now does as D does. In D the placement pads 10,805 cells of
+The flow now does as D does: E meets the margin too, but with less hold,
+less setup at 120 MHz and 5,157 um2 more cells. E ran after D, on a copy of
+D's build. In D the placement pads 10,805 cells of
 56 tiles over 6.1 pins a gcell, and the densest tile falls from 12.0 to 8.9
 pins a gcell. The 10% edge stands at 1432.8, 1598.4 um, in the north gap's
 rows, among the pose file's and the gyro clock's nets.
@@ -89,6 +95,16 @@ r46's, ns:
    func_120  0.1615     0.1810       0.0890    0.0872
    shift     1.8304     2.2259       0.0890    0.0872
    mbist     0.7186     0.5990       0.0890    0.0872
+
+The tree builder gave D a deeper ``core_clk`` tree than r46's: 12 to 15
+levels against 10 to 12, latency 2.450 to 2.547 ns against 1.974 to
+2.115 ns by its own estimate, with the tree's own skew 96.9 ps against
+141.2 ps. For r46's placement it reported that the tree was deep and joined
+far cells in twos to fours; for D's it did not, and the script sets nothing
+that chooses between the two. E's tree took the joins again (12 levels,
+1.965 to 2.160 ns). The registers' mean arrival at the slow corner is
+2.403 ns in D against 2.016 ns in r46 (``make clock-report``), and the
+SRAM read clocks keep their lead of 0.345 to 0.412 ns on that mean.
 
 Memory test's worst path falls by 0.12 ns. It runs from ``mbist_a_bm[25]``
 into bank 2's ``A_BM[25]`` across the channel: the port's buffer became a
