@@ -140,7 +140,8 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. In release 1.4 the largest difference is 11.3 ps (run r46). On an
+SRAMs. In release 1.4.1 the largest difference is 11.0 ps (run r49; 11.3 ps in
+release 1.4, run r46). On an
 earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
 came out 24.3 ps over the timer's, while the functional model's matched it;
 written with ``scan_en`` held at 0 the shift model matched as well (run
@@ -148,59 +149,59 @@ r40). The model was then the more pessimistic side. Releases 1.2 and 1.3
 had their largest differences, 17.6 and 15.4 ps, on the scan inputs' long
 wires.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit 86a4447 (run r46)
+.. Written by scripts/check_models.py (make views) from the layout of commit 3613df2 (run r49)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.381       1.383     0.642       0.643     1.5
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.053      -1.054    -0.503      -0.504    1.0
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.983       0.983     0.514       0.515     0.5
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.470      -0.465    -0.303      -0.299    5.1
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.957       2.958     1.271       1.272     1.7
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.366       3.366     1.436       1.436     0.2
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.798       2.800     1.169       1.170     1.8
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.167       3.168     1.318       1.318     0.6
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.555       2.556     1.087       1.088     3.3
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.860       2.861     1.217       1.216     0.6
-pixel out  pixel_out_tready    hold                   core_clk  func   1.228       1.229     0.557       0.558     1.2
-pixel out  pixel_out_tready    setup                  core_clk  func   -0.175      -0.174    -0.129      -0.128    1.0
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.293       0.294     0.153       0.153     0.9
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.044       0.044     -0.010      -0.011    0.7
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.068      -0.067    -0.004      -0.003    0.9
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.206       1.205     0.455       0.455     0.7
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.811       1.812     0.783       0.784     0.7
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.292       2.291     0.975       0.975     1.1
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.230       1.232     0.563       0.564     1.5
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.635       0.634     0.162       0.161     1.3
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.217       0.219     0.276       0.278     1.5
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.405       1.403     0.418       0.417     1.4
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.160       0.161     0.117       0.118     1.5
-BIST       mbist_sel[0]        setup                  core_clk  mbist  1.510       1.509     0.459       0.458     1.2
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.015       3.018     1.233       1.235     2.7
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.459       3.459     1.408       1.408     0.3
-scan       scan_en             hold                   core_clk  shift  -0.893      -0.891    -0.330      -0.329    1.6
-scan       scan_en             hold                   gyro_clk  shift  -2.044      -2.043    -0.894      -0.893    0.9
-scan       scan_en             setup                  core_clk  shift  6.044       6.043     2.483       2.482     1.4
-scan       scan_en             setup                  gyro_clk  shift  3.666       3.666     1.566       1.566     0.7
-scan       scan_in[0]          hold                   core_clk  shift  0.838       0.840     0.503       0.504     1.5
-scan       scan_in[0]          setup                  core_clk  shift  -0.337      -0.338    -0.300      -0.301    1.3
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.304      -0.304    -0.098      -0.098    0.2
-scan       scan_in[9]          setup                  gyro_clk  shift  0.729       0.740     0.262       0.272     11.3
-scan       scan_out[0]         clock to out, early    core_clk  shift  2.949       2.952     1.219       1.220     2.8
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.402       3.401     1.390       1.389     1.3
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  4.260       4.259     1.755       1.755     2.1
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.822       3.824     1.576       1.576     1.8
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.939       2.940     1.184       1.185     1.0
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.498       3.498     1.385       1.384     1.0
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  4.829       4.826     2.000       2.000     3.0
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  4.228       4.229     1.764       1.764     1.4
-reset      core_rst_n          setup                  core_clk  func   -0.312      -0.311    -0.245      -0.244    0.6
-reset      gyro_rst_n          setup                  gyro_clk  func   0.796       0.795     0.195       0.194     0.7
-clock      core_clk            clock tree, early      core_clk  func   1.448       1.450     0.657       0.658     1.4
-clock      core_clk            clock tree, late       core_clk  func   2.231       2.232     1.008       1.009     1.6
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.930       0.930     0.413       0.413     0.8
-clock      gyro_clk            clock tree, late       gyro_clk  func   1.062       1.063     0.481       0.481     0.9
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.736       1.737     0.761       0.762     1.0
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.340      -1.341    -0.596      -0.596    0.9
+pixel in   pixel_in_tvalid     hold                   core_clk  func   1.533       1.533     0.708       0.708     0.6
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -1.025      -1.019    -0.499      -0.494    6.7
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.290       3.291     1.372       1.373     1.3
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.733       3.733     1.547       1.547     0.3
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.314       3.316     1.367       1.369     2.8
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.754       3.752     1.540       1.539     1.2
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   3.164       3.166     1.327       1.327     2.2
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.547       3.546     1.482       1.481     1.5
+pixel out  pixel_out_tready    hold                   core_clk  func   1.767       1.768     0.759       0.760     1.0
+pixel out  pixel_out_tready    setup                  core_clk  func   -0.450      -0.451    -0.227      -0.227    0.8
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.325       0.326     0.187       0.188     0.9
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.006       0.005     -0.050      -0.051    0.8
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.071      -0.070    0.011       0.012     0.9
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.188       1.187     0.441       0.441     0.8
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.782       1.783     0.783       0.784     1.1
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.243       2.243     0.976       0.976     0.7
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.364       1.365     0.724       0.725     1.0
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.828       0.827     0.143       0.143     0.9
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.842       0.843     0.469       0.469     1.0
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.006       1.005     0.265       0.264     0.7
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.515       0.515     0.265       0.266     0.6
+BIST       mbist_sel[0]        setup                  core_clk  mbist  1.181       1.183     0.345       0.346     1.4
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.457       3.458     1.412       1.412     1.3
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.957       3.958     1.607       1.607     0.5
+scan       scan_en             hold                   core_clk  shift  -0.202      -0.201    -0.021      -0.020    1.0
+scan       scan_en             hold                   gyro_clk  shift  -2.383      -2.382    -0.985      -0.984    0.9
+scan       scan_en             setup                  core_clk  shift  5.537       5.536     2.142       2.142     0.8
+scan       scan_en             setup                  gyro_clk  shift  3.989       3.988     1.654       1.653     0.8
+scan       scan_in[0]          hold                   core_clk  shift  1.541       1.542     0.734       0.734     1.0
+scan       scan_in[0]          setup                  core_clk  shift  -1.059      -1.059    -0.542      -0.543    0.8
+scan       scan_in[9]          hold                   gyro_clk  shift  -0.337      -0.337    -0.086      -0.086    0.1
+scan       scan_in[9]          setup                  gyro_clk  shift  0.756       0.767     0.251       0.260     11.0
+scan       scan_out[0]         clock to out, early    core_clk  shift  3.278       3.280     1.369       1.370     2.2
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.754       3.753     1.554       1.553     1.6
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.508       3.506     1.401       1.401     3.7
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.122       3.124     1.258       1.258     2.0
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.631       2.632     1.071       1.071     1.2
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.105       3.104     1.251       1.251     0.7
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.986       3.985     1.614       1.614     2.9
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.426       3.426     1.400       1.400     0.8
+reset      core_rst_n          setup                  core_clk  func   -0.233      -0.232    -0.266      -0.266    1.1
+reset      gyro_rst_n          setup                  gyro_clk  func   0.869       0.869     0.202       0.201     0.7
+clock      core_clk            clock tree, early      core_clk  func   1.835       1.836     0.808       0.809     0.9
+clock      core_clk            clock tree, late       core_clk  func   2.643       2.644     1.175       1.176     1.0
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.898       0.899     0.419       0.420     0.8
+clock      gyro_clk            clock tree, late       gyro_clk  func   1.040       1.041     0.488       0.489     0.9
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -232,7 +233,8 @@ west edges and on Metal2 on the north and south edges.
 
 The pins keep their edges and, from release 1.4 on, release 1.3's order
 along each edge, and each interface's pins stand next to each other at the
-least pitch of two tracks. Release 1.4's positions (run r46):
+least pitch of two tracks. Release 1.4's positions, which release 1.4.1 keeps
+(runs r46 and r49):
 
 .. Written by scripts/pin_table.py from the final DEF; die 3096.96 x 1935.36 um
 
@@ -275,17 +277,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 2c53033 (run r36), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 3613df2 (run r49), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.823              2.067             2.344                1.575 to 2.141   1.574 and 2.343
-   core_clk  fast    0.828              0.924             1.101                0.715 to 0.962   0.714 and 1.100
-   gyro_clk  slow    0.627              0.675             0.723                none             0.625 and 0.723
-   gyro_clk  fast    0.287              0.309             0.338                none             0.286 and 0.337
+   core_clk  slow    2.094              2.330             2.644                1.836 to 2.475   1.835 and 2.643
+   core_clk  fast    0.933              1.028             1.176                0.809 to 1.121   0.808 and 1.175
+   gyro_clk  slow    0.899              0.972             1.041                none             0.898 and 1.040
+   gyro_clk  fast    0.420              0.457             0.489                none             0.419 and 0.488
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -522,12 +524,12 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured at most 5.27 mV inside the block at the workload's power of
-28.75 mW at 100 MHz, and 6.32 mV at 34.47 mW at 120 MHz, with the straps as
-ideal sources (run r46; release 1.3: 4.32 and 5.18 mV at 31.31 and
-37.55 mW, run r36). It states the drop against its typical supply of 1.2 V
-(0.44% and 0.53%). Against 1.08 V the drop is 0.49% and 0.59%, well inside
-the share of 10.8 mV.
+measured at most 2.38 mV inside the block at the workload's power of
+28.96 mW at 100 MHz, and 2.85 mV at 34.73 mW at 120 MHz, with the straps as
+ideal sources (run r49; release 1.4: 5.27 and 6.32 mV, run r46; release
+1.3: 4.32 and 5.18 mV at 31.31 and 37.55 mW, run r36). It states the drop
+against its typical supply of 1.2 V (0.20% and 0.24%). Against 1.08 V the
+drop is 0.22% and 0.26%, well inside the share of 10.8 mV.
 
 Spare cells
 -----------
@@ -642,6 +644,18 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps release 1.4's ports, pin positions, outline, LEF
+footprint, modes and function; only the placement inside changed. Take its
+new timing models and SPEF: the clock tree is deeper, and the registers'
+mean insertion delay at the slow corner is 2.330 ns against 1.914 ns in
+release 1.4 (the table above, by ``make clock-table``), so start
+``core_clk`` at the block's pin about 0.4 ns earlier than for release 1.4
+to keep the registers that talk to the block balanced with it. Power on
+the workload is 28.96 mW at 100 MHz and 34.73 mW at 120 MHz (run r49).
 
 Release 1.4
 -----------

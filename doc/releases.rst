@@ -1,9 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had six releases. The first five kept the outline that was
-frozen with release 1.0's RTL, and release 1.4 derives a smaller one from
-its own area. Each was signed off from a clean clone with an empty ``build/``,
+``rsc_top`` has had seven releases. The first five kept the outline that
+was frozen with release 1.0's RTL, and release 1.4 derives a smaller one
+from its own area, which release 1.4.1 keeps. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -20,10 +20,48 @@ sign-off run's record.
    1.2      19d4029   v1.2    r28       r29           clock gates and held SRAM words, half the power
    1.3      28895a6   v1.3    r36       r37           the 120 MHz grade
    1.4      6149921   v1.4    r46       r47           area recovery and a smaller outline
+   1.4.1    --        v1.4.1  r49       r50           the dense tiles spread, for the route margin
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with one change to the placement stage
+(commit 3613df2). Before its repairs it pads every movable cell of a 72 um
+tile denser in signal pins than the one at the 90th percentile, which sets
+the global route's row cuts, with two free sites either side, and
+legalizes (``flow/pin_density.tcl``). In release 1.4's layout the route
+margin's one edge over capacity stood in such a tile, next to the die's
+densest, among the resampler's, the line buffer's and the mapper's cells
+above bank 5. Run r48 traced the cause and tried the spread in five ways
+at the global route; the plan (`the specification <plan.rst>`_, "Routing")
+gives the rule.
+
+From a clean clone of commit 3613df2 with an empty ``build/`` and the
+locked files beside it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--record
+-j 8"`` gave SIGNOFF PASS for both configurations in 1 h 40 min, with
+every goal met but the placed area's and every script of the project
+passing, the route margin among them (run r49). Against release 1.4 (run
+r46):
+
+* The global route passes with every capacity cut 5% and 8% deeper (1
+  track over at 5% before), and first overflows at 10%, by 1 track in the
+  north gap's rows, as release 1.3's did.
+* Setup at 120 MHz 0.174 ns (0.164 ns); memory test's setup at 100 MHz
+  0.614 ns (0.683 ns); hold 0.087 ns as before.
+* Placed standard cells 774,879 um2 (775,518 um2), 480 hold cells (557).
+* The tree builder made a deeper ``core_clk`` tree for the spread
+  placement: 12 to 15 levels against 10 to 12, the registers' mean clock
+  arrival 2.403 ns at the slow corner against 2.016 ns. Power rose to
+  28.96 and 34.73 mW (28.75 and 34.47 mW), 0.19 mW of it in the clock tree
+  at 100 MHz.
+* Static IR drop 2.38 and 2.85 mV (5.27 and 6.32 mV).
+
+The function, the pins, the outline, the views' interfaces and the modes
+are release 1.4's; the timing models carry the new insertion delays.
 
 Release 1.4
 -----------
@@ -524,13 +562,15 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Open items and weaknesses
 -------------------------
 
-These are the items of release 1.4. Three miss a stated aim and stand in
-``signoff/pending`` with their figures and causes: the area goal, the
-route margin at 5% and the bench's time. None of the others fails a check of sign-off or of the
-project.
+These are the items of release 1.4.1. Two miss a stated aim and stand in
+``signoff/pending`` with their figures and causes: the area goal and the
+bench's time. None of the others fails a check of sign-off or of the
+project. Release 1.4's route margin at 5%, the third, is closed in release
+1.4.1 (run r49).
 
 Area
-   The placed standard cells take 775,518 um2 (run r46), 8.5% under
+   The placed standard cells take 774,879 um2 (run r49; 775,518 um2 in
+   release 1.4, run r46), 8.5% under
    release 1.3's 847,129 um2, against the goal of 10% (762,000 um2). The
    measures tried and their results are in the plan ("Area of release
    1.4") and runs r38, r39 and r41. Only the mapper's column from a fifth
@@ -539,36 +579,48 @@ Area
 
 Margins
    At 120 MHz the worst setup path is the SRAM read into the capture
-   registers, 0.164 ns at sign-off, against 0.169 ns in release 1.3. The
+   registers, 0.174 ns at sign-off (run r49), against 0.164 ns in release
+   1.4 and 0.169 ns in release 1.3. The
    macro's clock-to-output takes 7.82 ns of the 8.333 ns period at the
    slow corner, derated, and the rest comes from the read clock's lead,
    which sign-off allows up to 0.5 ns for macros on port paths, and from
    the capture leaves' 0.15 ns past the mean, which the ECO stage trims on
    extracted wires. At 100 MHz the worst setup path runs from the memory
-   test's inputs into the SRAMs at 10 ns, 0.683 ns against 0.967 ns, since
-   the test ports' wires now climb the south gap without buffers in it.
-   Hold is 0.087 ns. The flow's shift setup reads 92 ps below sign-off's,
-   and the check of the flow against sign-off compares only the worst
-   figure of each grade, which agree within 36 ps.
+   test's inputs into the SRAMs at 10 ns, 0.614 ns against 0.683 ns in
+   release 1.4 and 0.967 ns in release 1.3, since the test ports' wires
+   climb the south gap without buffers in it; in release 1.4.1 the worst
+   of them, ``mbist_a_bm[25]`` into bank 2, takes its port's delay cell for
+   hold (0.886 ns) and a chain of small inverters with up to 0.70 ns of
+   slew. Hold is 0.087 ns. The flow's shift setup reads 94 ps below
+   sign-off's, and the check of the flow against sign-off compares only
+   the worst figure of each grade, which agree within 15 ps.
+
+Clock tree depth
+   For release 1.4.1's placement the tree builder made a ``core_clk`` tree
+   of 12 to 15 levels, against 10 to 12 in release 1.4, without the joins
+   of far cells in twos to fours that it chose for release 1.4's. The
+   registers' mean clock arrival at the slow corner is 2.403 ns against
+   2.016 ns (release 1.3: 2.184 ns), and the clock tree's power 7.95 mW
+   against 7.76 mW at 100 MHz. The flow sets nothing that chooses between
+   the two trees (run r48).
 
 Route margin
-   With every capacity cut 5% deeper, the global route of the released
-   layout ends 1 track over capacity, at the east lane's end above the
-   south mouth (1958.4, 1123.2 um); the same database routes with every cut
-   8% deeper and ends 2 tracks over at 10% (run r46). Run r41's layout, the
-   same but for the ports' buffers, passed at 5% and 8%. The flow's own
-   global route has no overflow before or after its repairs. Release 1.4's
-   gap is 42 um narrower than release 1.3's, and a change of the netlist
-   that adds wires along the south strip's pin edge can need the mouth or
-   the lanes set again. The item stands in ``signoff/pending``
-   (``route_margin``).
+   With every capacity cut 5% and 8% deeper the global route of release
+   1.4.1's layout has no edge over capacity, and with 10% it ends 1 track
+   over in the north gap's rows (runs r48 and r49). Release 1.4's layout
+   ended 1 track over at 5%, in a tile denser in pins than the one that
+   sets the route's cuts, and release 1.4.1 spreads such tiles. Release
+   1.4's gap is 42 um narrower than release 1.3's, and a change of the
+   netlist that adds wires along the south strip's pin edge can need the
+   mouth or the lanes set again.
 
 Model writer with a free scan enable
    On one layout of release 1.4 the shift model's setup of
    ``gyro_in_tvalid`` came out 24 ps over the timer's, while the
    functional model's and a shift model written with ``scan_en`` at 0
    matched it (run r40). The cause inside the model writer was not found.
-   On the released layout the model check passes within 11.3 ps.
+   On release 1.4.1's layout the model check passes within 11.0 ps (run
+   r49).
 
 Pin spacing
    Each interface's pins stand next to each other at the least pitch, in
@@ -639,15 +691,17 @@ Gyro streams outside the sender's limits
    0.985 pixels per cycle.
 
 Equivalence
-   Sign-off's RTL check leaves 374 of 22,624 compare points, the
+   Sign-off's RTL check leaves 378 of 20,704 compare points (run r49), the
    resampler's filtered pixels, to random cycles. ``make equiv-final``
    proves the final netlist equal to the RTL with the reference's x values
    as don't-care, and the 19 x constants of parallel choices are not proved
    unobservable.
 
 Bench time
-   The bench check's twelve runs took 56 s at 100 MHz and 48 s at 120 MHz
-   beside the other checks of run r46 (41 s in run r44), 46 s and 55 s in
+   The bench check's twelve runs took 61 s at 100 MHz and 51 s at 120 MHz
+   in the release run r47, and 56 s and 48 s beside the other checks of
+   run r46 (41 s in run r44); in run r49 sign-off gave no note on their
+   time, which it gives over 40 s. They took 46 s and 55 s in
    run r36, and 43 s and 40 s in run r37
    (42.1 s alone at release 1.2, run r33), against sign-off's guidance of
    40 s. ``counter_wrap`` alone takes 34.8 to 36.8 s for its 8.3 million
@@ -657,11 +711,11 @@ Metal-only ECO
    ``scripts/eco_patch.py`` takes a spare flip-flop behind its spare gate
    by tying the gate's enable and the flip-flop's ``RESET_B`` high from
    free spare inverters. The gate's other flip-flops then take the clock
-   and stay in reset. On release 1.4's layout ``make eco-trial`` puts the
-   trial change on four spares 22 to 90 um from their ideal places, routes
-   it with no overflow, proves it equivalent, and its paths meet setup and
-   hold in every mode at both grades (run r46; release 1.3: 5 to 142 um,
-   run r36). Most clock leaves drive 7 or 8 registers from release 1.4 on,
+   and stay in reset. On release 1.4.1's layout ``make eco-trial`` puts
+   the trial change on four spares 12 to 90 um from their ideal places,
+   routes it with no overflow, proves it equivalent, and its paths meet
+   setup and hold in every mode at both grades (run r49; release 1.4: 22
+   to 90 um, run r46; release 1.3: 5 to 142 um, run r36). Most clock leaves drive 7 or 8 registers from release 1.4 on,
    so a spare flip-flop takes its clock through its region's gate (DR-59).
    Sign-off has not run on a patched layout. Run r23's trial edit list
    stays a route trial. It taps the solver's reciprocal, and ``make

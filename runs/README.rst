@@ -428,6 +428,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges; 1 track with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.776
+   * - r48
+     - 8323fa0
+     - trials of the dense tiles' spread at the global route on the working tree (five, A to E); D ran on to the final stage and sign-off's slack and electrical checks
+     - 0.614 (100 MHz), 0.173 (120 MHz), sign-off's slack check
+     - 0
+     - 0.087
+     - 0 edges, and 0 with every cut 5% and 8% deeper (D)
+     - 0 router
+     - 0.775
+   * - r49
+     - 3613df2
+     - release 1.4.1 from a clean clone beside the lock, SIGNOFF PASS at 100 MHz and at 120 MHz, every goal met but the placed area's, every project script passing
+     - 0.614 (100 MHz), 0.174 (120 MHz)
+     - 0
+     - 0.087
+     - 0 edges, and 0 with every cut 5% and 8% deeper
+     - 0 router, 0 sign-off
+     - 0.775
 
 Records
 -------
@@ -478,10 +496,12 @@ Records
 * `r46 <r46_release_1_4.rst>`_: sign-off of release 1.4 at 100 and 120 MHz, with tables against release 1.3
 * `r47 <r47_release_bars.rst>`_: release 1.4 under the release bars at both grades
 * `r48 <r48_pin_spread.rst>`_: the route margin of release 1.4's layout, and the dense tiles spread at placement
+* `r49 <r49_release_1_4_1.rst>`_: sign-off of release 1.4.1 at 100 and 120 MHz, with tables against release 1.4
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r46 for ``rsc_top`` (release 1.4 at 100 MHz)
-and ``rsc_top_120`` (at 120 MHz). ``r36_signoff.csv`` keeps run r36's
+``signoff run --record``: run r49 for ``rsc_top`` (release 1.4.1 at
+100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r46_signoff.csv`` keeps run
+r46's (release 1.4), ``r36_signoff.csv`` run r36's
 (release 1.3) and ``r28_signoff.csv`` run r28's (release 1.2).
 ``r21_signoff.csv`` keeps run r21's (release 1.0.1), which ``make
 timing-report`` compares a new layout against, ``r24_signoff.csv`` run r24's

@@ -1,5 +1,5 @@
 Run r48: the route margin of release 1.4, and the dense tiles spread
-===================================================================
+====================================================================
 
 Release 1.4's layout ends 1 track over capacity with every capacity cut 5%
 deeper (runs r46 and r47), on one Metal2 edge of the gcell at 1958.4,

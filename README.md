@@ -11,7 +11,7 @@ camera SoC's top level. One layout serves two speed grades: 100 Mpx/s with
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.4 from run r46 (commit 86a4447): Metal1 in grey, the
+*Layout of release 1.4.1 from run r49 (commit 3613df2): Metal1 in grey, the
 Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 83 spare
 cell groups in red and the 47 clock gates in green. The eight SRAMs stand in
 two strips with their pins facing the logic, and the test ports' wires
@@ -19,66 +19,65 @@ climb the empty south gap. The empty south-east corner is the chip's PLL.*
 
 ## Targets
 
-The table gives release 1.4's figures at both speed grades, from sign-off
-and the project's checks in run r46 unless the row names another run.
+The table gives release 1.4.1's figures at both speed grades, from sign-off
+and the project's checks in run r49 unless the row names another run.
 
-| Target (specification) | 100 MHz, run r46 | 120 MHz, run r46 |
+| Target (specification) | 100 MHz, run r49 | 120 MHz, run r49 |
 |---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.683 ns (mbist), 1.831 ns (func), 1.923 ns (shift at 25 MHz) | 0.164 ns (func), mbist and shift as at 100 MHz |
+| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.614 ns (mbist), 1.841 ns (func), 2.320 ns (shift at 25 MHz) | 0.174 ns (func), mbist and shift as at 100 MHz |
 | Hold slack, fast corner, 50 ps uncertainty | 0.087 ns | 0.087 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met | met |
 | Slew, load and fanout | met (28 of 28) | met (28 of 28) |
-| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **28.75 mW** | **34.47 mW** |
+| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **28.96 mW** | **34.73 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
 | Lagging gyro stream: fallback within 16,386 cycles of the lag wait's reference beat | met | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
-| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,944 placed | the same layout |
-| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **775,518 um2, 8.5% under (missed)** | the same layout |
+| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,729 placed | the same layout |
+| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **774,879 um2, 8.5% under (missed)** | the same layout |
 | Die area at most 5,993,733 um2 (locked: 6,158,546 um2) | 5,993,733 um2 (3,096.96 x 1,935.36 um) | the same outline |
-| Utilization 52% (cells and macros over the core less the keep-out) | 52.0% | the same layout |
-| Clock skew at the registers | 0.331 ns | 0.331 ns |
-| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 5.27 mV | 6.32 mV |
+| Utilization 52% (cells and macros over the core less the keep-out) | 51.9% | the same layout |
+| Clock skew at the registers | 0.330 ns | 0.330 ns |
+| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 2.38 mV | 2.85 mV |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, TM2.bR passes | met |
 | Full scan, ten chains within 10% in a clock | 9 of 640 to 641, 1 of 275 | the same chains |
-| No global-route overflow, and none with every cut 5% deeper | 0; **1 track over at 5% (missed)**, 0 at 8% | the same layout |
+| No global-route overflow, and none with every cut 5% deeper | 0, and 0 at 5% and at 8% | the same layout |
 | DRC, LVS and antennas | 0 markers, LVS clean, antennas clean | the same layout |
 | Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.7% branches, 27 of 30, 15 of 20 | the same |
 | Final netlist equal to the RTL | proved in full | the same netlist |
-| Flow's final slack within 50 ps of sign-off's | setup 0.719 against 0.683 ns, hold 0.089 against 0.087 ns | setup 0.162 against 0.164 ns, hold 0.089 against 0.087 ns |
+| Flow's final slack within 50 ps of sign-off's | setup 0.599 against 0.614 ns, hold 0.087 against 0.087 ns | setup 0.181 against 0.174 ns, hold 0.087 against 0.087 ns |
 
 ## Status
 
-Release 1.4 is commit 6149921, tagged `v1.4` (a local tag). It keeps the
-function,
-the pins by name, side and order, both speed grades and the power goals,
-recovers standard-cell area, and lays the block out in the smaller outline
-that the 52% rule gives at that area. One layout is signed off at both
-grades: `signoff/rsc_top.toml` holds the specification's 100 MHz limits and
-`signoff/rsc_top_120.toml` the 120 MHz grade's, each with release 1.4's
-outline as a goal beside the locked one.
+Release 1.4.1 is the commit that adds run r49's records, tagged `v1.4.1` (a
+local tag). It is release 1.4 (commit 6149921, tag `v1.4`) with one change
+to the placement: the tiles that are denser in pins than the global
+route's cuts assume are spread before the placement's repairs (run r48), so
+that the global route keeps its margin. The function, the pins by name,
+side and order, the outline, both speed grades and the power goals stay.
+One layout is signed off at both grades: `signoff/rsc_top.toml` holds the
+specification's 100 MHz limits and `signoff/rsc_top_120.toml` the 120 MHz
+grade's, each with release 1.4's outline as a goal beside the locked one.
 
-The figures come from run r46, which gave SIGNOFF PASS in both
-configurations from a clean clone of commit 86a4447 with the locked files
+The figures come from run r49, which gave SIGNOFF PASS in both
+configurations from a clean clone of commit 3613df2 with the locked files
 beside it, with every goal met but the placed area's, and every project
-script passing but the route margin's. The release commit 6149921 adds
-r46's records and documents. It passed the release bars at both grades
-with every recorded figure equal to r46's and the same final DEF (run r47),
-and CI passed on it in 763 s.
+script passing, the route margin among them. The release commit adds r49's
+records and documents, and run r50 takes it through the release bars at
+both grades.
 
 The placed area misses its goal of 10%: 8.5% under release 1.3, the best
 of the measures that the plan weighed, with the cause in
-`signoff/pending` (`area_recovery`). The route margin misses too: with
-every capacity cut 5% deeper the global route ends 1 track over, though it
-passes at 8% (`route_margin`). Every target of the specification and
+`signoff/pending` (`area_recovery`). Every target of the specification and
 every locked limit is met at both grades. The other open items, none of
 which fails a check, are listed in full under "Open items and weaknesses"
 in [doc/releases.rst](doc/releases.rst):
 
-* The SRAM read keeps 0.164 ns of setup at 120 MHz (0.169 ns in release 1.3).
-* Memory test's worst setup at 100 MHz fell to 0.683 ns (0.967 ns in release 1.3).
-* The bench's twelve runs take 56 s and 48 s against sign-off's guidance of 40 s (`signoff/pending`).
+* The SRAM read keeps 0.174 ns of setup at 120 MHz (0.169 ns in release 1.3).
+* Memory test's worst setup at 100 MHz fell to 0.614 ns (0.683 ns in release 1.4, 0.967 ns in release 1.3).
+* The spread placement got a deeper clock tree: the registers' mean clock arrival is 2.403 ns at the slow corner (2.016 ns in release 1.4), and power rose 0.21 and 0.26 mW.
+* The bench's twelve runs took 61 s and 51 s in run r47 against sign-off's guidance of 40 s (`signoff/pending`).
 * The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
 * At 120 MHz the gyro's microsecond rules and the pixel input's hold rest on the plan's arithmetic.
 * The held-word proof assumes the window rule, which only an assertion checks.
@@ -86,7 +85,7 @@ in [doc/releases.rst](doc/releases.rst):
 * The gate proof covers four units at `ENTRIES = 12` with `scan_en` at 0; the pose-file proof covers 12 entries and written entries.
 * Three of 30 mutants and five of 20 control mutants survive the design's own bench.
 * Three gyro lag cases outside the sender's limits are not run.
-* Sign-off leaves 369 compare points to random cycles, and 19 x constants are not proved unobservable.
+* Sign-off leaves 378 compare points to random cycles (369 in release 1.4), and 19 x constants are not proved unobservable.
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
@@ -127,6 +126,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.4.1 | this commit (tag `v1.4.1`) | `make`, `make signoff` |
 | 1.4 | 6149921 | `make`, `make signoff` |
 | 1.3 | 28895a6 | `make`, `make signoff` |
 | 1.2 | 19d4029 | `make`, `make signoff` |
