@@ -108,8 +108,9 @@ set access_tile 72.0
 set access_percentile 0.9
 # Sites kept free either side of each cell in the tiles denser in pins than
 # the one at access_percentile, before the placement's repairs
-# With one site the route margin's single edge over capacity moved to
-# another dense tile; two pass with every cut 5% and 8% deeper (run r48).
+# One or two sites pass with every cut 5% and 8% deeper; with one, hold
+# fell to 0.035 ns, setup at 120 MHz to 0.160 ns and the cells grew by
+# 5,157 um2 over two's (run r48, trials D and E).
 set dense_tile_padding 2
 set congestion_rounds 150
 
