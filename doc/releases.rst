@@ -20,7 +20,7 @@ sign-off run's record.
    1.2      19d4029   v1.2    r28       r29           clock gates and held SRAM words, half the power
    1.3      28895a6   v1.3    r36       r37           the 120 MHz grade
    1.4      6149921   v1.4    r46       r47           area recovery and a smaller outline
-   1.4.1    --        v1.4.1  r49       r50           the dense tiles spread, for the route margin
+   1.4.1    121b154   v1.4.1  r49       r51           the dense tiles spread, for the route margin
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
@@ -62,6 +62,14 @@ r46):
 
 The function, the pins, the outline, the views' interfaces and the modes
 are release 1.4's; the timing models carry the new insertion delays.
+
+The release commit 121b154 adds r49's records and the documents. From a
+clean clone of it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--release -j
+8"`` passed the release bars in both configurations in 63 min 53 s, with
+record 17 of 17 each, r49's final DEF (sha256 bfdb2382) and every project
+script passing (run r51). Run r50, the same command before it, was ended
+by a restart of the machine during the 120 MHz configuration's checks and
+is not counted. CI passed on commit 121b154 in 634 s.
 
 Release 1.4
 -----------
@@ -701,7 +709,8 @@ Bench time
    The bench check's twelve runs took 61 s at 100 MHz and 51 s at 120 MHz
    in the release run r47, and 56 s and 48 s beside the other checks of
    run r46 (41 s in run r44); in run r49 sign-off gave no note on their
-   time, which it gives over 40 s. They took 46 s and 55 s in
+   time, which it gives over 40 s, and in the release run r51 it gave 44 s
+   at 100 MHz and no note at 120 MHz. They took 46 s and 55 s in
    run r36, and 43 s and 40 s in run r37
    (42.1 s alone at release 1.2, run r33), against sign-off's guidance of
    40 s. ``counter_wrap`` alone takes 34.8 to 36.8 s for its 8.3 million

@@ -446,6 +446,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% and 8% deeper
      - 0 router, 0 sign-off
      - 0.775
+   * - r50
+     - 121b154
+     - release 1.4.1 (tag ``v1.4.1``) from a clean clone beside the lock under the release bars, ended by a restart of the machine during the 120 MHz configuration's checks, after SIGNOFF PASS with record 17 of 17 at 100 MHz; not counted
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r51
+     - 121b154
+     - release 1.4.1 (tag ``v1.4.1``) from a clean clone beside the lock under the release bars, SIGNOFF PASS at both grades with record 17 of 17 each and r49's final DEF, every project script passing
+     - 0.614 (100 MHz), 0.174 (120 MHz)
+     - 0
+     - 0.087
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.775
 
 Records
 -------
@@ -497,6 +515,7 @@ Records
 * `r47 <r47_release_bars.rst>`_: release 1.4 under the release bars at both grades
 * `r48 <r48_pin_spread.rst>`_: the route margin of release 1.4's layout, and the dense tiles spread at placement
 * `r49 <r49_release_1_4_1.rst>`_: sign-off of release 1.4.1 at 100 and 120 MHz, with tables against release 1.4
+* `r51 <r51_release_bars.rst>`_: release 1.4.1 under the release bars at both grades, and run r50 before it, ended by a restart
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r49 for ``rsc_top`` (release 1.4.1 at

@@ -50,8 +50,7 @@ and the project's checks in run r49 unless the row names another run.
 
 ## Status
 
-Release 1.4.1 is the commit that adds run r49's records, tagged `v1.4.1` (a
-local tag). It is release 1.4 (commit 6149921, tag `v1.4`) with one change
+Release 1.4.1 is commit 121b154, tagged `v1.4.1` (a local tag). It is release 1.4 (commit 6149921, tag `v1.4`) with one change
 to the placement: the tiles that are denser in pins than the global
 route's cuts assume are spread before the placement's repairs (run r48), so
 that the global route keeps its margin. The function, the pins by name,
@@ -64,8 +63,9 @@ The figures come from run r49, which gave SIGNOFF PASS in both
 configurations from a clean clone of commit 3613df2 with the locked files
 beside it, with every goal met but the placed area's, and every project
 script passing, the route margin among them. The release commit adds r49's
-records and documents, and run r50 takes it through the release bars at
-both grades.
+records and documents; run r51 took it through the release bars at both
+grades, with every recorded figure equal to r49's and every project script
+passing, and CI passed on it in 634 s.
 
 The placed area misses its goal of 10%: 8.5% under release 1.3, the best
 of the measures that the plan weighed, with the cause in
@@ -77,7 +77,7 @@ in [doc/releases.rst](doc/releases.rst):
 * The SRAM read keeps 0.174 ns of setup at 120 MHz (0.169 ns in release 1.3).
 * Memory test's worst setup at 100 MHz fell to 0.614 ns (0.683 ns in release 1.4, 0.967 ns in release 1.3).
 * The spread placement got a deeper clock tree: the registers' mean clock arrival is 2.403 ns at the slow corner (2.016 ns in release 1.4), and power rose 0.21 and 0.26 mW.
-* The bench's twelve runs took 61 s and 51 s in run r47 against sign-off's guidance of 40 s (`signoff/pending`).
+* The bench's twelve runs took 61 s and 51 s in run r47, and 44 s at 100 MHz in run r51, against sign-off's guidance of 40 s (`signoff/pending`).
 * The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
 * At 120 MHz the gyro's microsecond rules and the pixel input's hold rest on the plan's arithmetic.
 * The held-word proof assumes the window rule, which only an assertion checks.
@@ -126,7 +126,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
-| 1.4.1 | this commit (tag `v1.4.1`) | `make`, `make signoff` |
+| 1.4.1 | 121b154 | `make`, `make signoff` |
 | 1.4 | 6149921 | `make`, `make signoff` |
 | 1.3 | 28895a6 | `make`, `make signoff` |
 | 1.2 | 19d4029 | `make`, `make signoff` |
