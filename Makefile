@@ -389,10 +389,15 @@ route-margin: $(GLOBAL_ROUTE_ODB) flow/route_margin.tcl flow/route_cuts.tcl flow
 	    $(PNR_RUN) flow/route_margin.tcl 2>&1 | tee $(LAYOUT_DIR)/route_margin.log
 signoff-scripts: route-margin
 
-# Skew and insertion delay of each clock at each corner
+# Clock tree against its targets, each corner in a session of its own
 .PHONY: clock-report
-clock-report: $(FINAL_ODB) flow/clock_report.tcl
-	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_report.log
+clock-report: $(FINAL_ODB) $(FINAL_SPEF) flow/clock_report.tcl flow/load_corner.tcl
+	for corner in slow fast; do \
+	    FINAL_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
+	    $(PNR_RUN) flow/clock_report.tcl >$(LAYOUT_DIR)/clock_report.$$corner.log 2>&1; \
+	    status=$$?; grep '^clock_report:' $(LAYOUT_DIR)/clock_report.$$corner.log; \
+	    [ $$status -eq 0 ] || { tail -3 $(LAYOUT_DIR)/clock_report.$$corner.log; exit 1; }; \
+	done
 
 # Each clock gate against the pins that it clocks, a report without a bound
 .PHONY: gate-placement

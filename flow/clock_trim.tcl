@@ -47,6 +47,121 @@ proc trim_cell {cell masters pins aim slew_limit} {
     return [list $best $best_arrival $best_slew]
 }
 
+# Find the tap of the trunk above a cell of the clock tree
+proc tap_of {inst} {
+    while {![string match clock_tap_* [$inst getName]]} {
+        set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+    }
+    return [$inst getName]
+}
+
+# Registers' clock pins below each tap, the capture registers left out
+# The capture registers stand at a planned offset past the mean.
+proc tap_registers {} {
+    set block [ord::get_db_block]
+    set pins [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isBlock] || [regexp {g_bank\\?\[\d+\\?\]\.capture} $name]} {
+            continue
+        }
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set tap [tap_of [$driver getInst]]
+        if {$tap ne ""} {
+            dict lappend pins $tap [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# Mean arrival of a list of pins
+proc pins_mean {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]] / [llength $pins]}
+}
+
+# Size each tap to bring its registers' mean arrival nearest the aim
+# The columns differ in register count, gates and wire, and so in the delay
+# below their taps. The aim is the mean over all these registers. A size
+# whose slew at the tap's loads passes the limit is not taken.
+proc trim_taps {stage masters slew_limit} {
+    set block [ord::get_db_block]
+    set by_tap [tap_registers]
+    set all [concat {*}[dict values $by_tap]]
+    set aim [pins_mean $all]
+    dict for {tap pins} $by_tap {
+        set cell [$block findInst $tap]
+        set loads [lmap iterm [[[$cell findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+        set before [pins_mean $pins]
+        set best ""
+        foreach master $masters {
+            replace_cell $tap $master
+            if {$stage eq "cts"} {
+                estimate_parasitics -placement
+            }
+            set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property [get_pins $pin] slew_max}]]
+            set mean [pins_mean $pins]
+            if {$slew <= $slew_limit && ($best eq "" || abs($mean - $aim) < abs($best_mean - $aim))} {
+                set best $master
+                set best_mean $mean
+            }
+        }
+        if {$best eq ""} {
+            set best [lindex $masters 0]
+        }
+        replace_cell $tap $best
+        if {$stage eq "cts"} {
+            estimate_parasitics -placement
+        }
+        set best_mean [pins_mean $pins]
+        puts [format "%s: %s of %d registers as %s, mean arrival from %.3f to %.3f ns against %.3f ns" \
+            $stage $tap [llength $pins] $best $before $best_mean $aim]
+
+        # Delay a tap that stays early at its smallest legal size
+        # Its column's tree came out shallower than the others'. A buffer in
+        # front of the tap, on the hub's wire, adds one level there alone.
+        if {$stage eq "cts" && $best_mean < $aim - $::clock_tap_tolerance} {
+            set input [$cell findITerm A]
+            set hub_net [$input getNet]
+            set net [odb::dbNet_create $block ${tap}_delay_net]
+            $net setSigType CLOCK
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_tap_delays 0]] ${tap}_delay]
+            [$delay findITerm A] connect $hub_net
+            [$delay findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $delay setLocation {*}[$cell getLocation]
+            $delay setPlacementStatus PLACED
+            set chosen ""
+            foreach master $::clock_tap_delays {
+                replace_cell ${tap}_delay $master
+                estimate_parasitics -placement
+                set mean [pins_mean $pins]
+                if {$chosen eq "" || abs($mean - $aim) < abs($chosen_mean - $aim)} {
+                    set chosen $master
+                    set chosen_mean $mean
+                }
+            }
+            replace_cell ${tap}_delay $chosen
+            estimate_parasitics -placement
+            puts [format "%s: %s behind a %s, mean arrival %.3f ns against %.3f ns" \
+                $stage $tap $chosen [pins_mean $pins] $aim]
+        }
+    }
+}
+
 # Trim the read clocks' drivers and delay cells, then the capture buffers
 # The clock tree stage set them on placement estimates, which the routed
 # wires moved by up to 0.1 ns a bank (run r39). Only cell sizes change

@@ -3,6 +3,7 @@
 set input_db $::env(INPUT_ODB)
 source flow/load.tcl
 source flow/delay_cells.tcl
+source flow/clock_trim.tcl
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -23,10 +24,28 @@ if {$cts_detach_macro_clocks} {
     puts "cts: [llength $detached] macro clock pins taken off core_clk"
 }
 
-# Build the tree within the fanout limit of 8
+# Lay the trunk from the pin to the taps
+source flow/clock_trunk.tcl
+
+# Build the trees behind the clock gates first
+# The taps' trees then take each gate's own delay into their balance.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+
+# Build the taps' trees and gyro_clk's tree within the fanout limit of 8
+set tap_nets [lmap {column tap} $taps {[[$tap findITerm X] getNet] getName}]
+clock_tree_synthesis -clk_nets [concat $tap_nets gyro_clk] -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+
+# Size each tap to bring its registers to the mean arrival
+trim_taps cts $clock_tap_trims $clock_slew_limit
 
 # Clock the SRAMs' read ports early
 # The macro's clock-to-output takes almost all of the 120 MHz period, so

@@ -78,7 +78,7 @@ $(TIMED_PLACE_ODB): $(TIMED_PLACE_ODB).sha256
 	$(call stage,flow/place.tcl,$(PLACE_ODB))
 
 # Clock tree
-$(CTS_ODB).sha256: $(TIMED_PLACE_ODB) $(FLOW_COMMON) flow/cts.tcl flow/delay_cells.tcl FORCE
+$(CTS_ODB).sha256: $(TIMED_PLACE_ODB) $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/delay_cells.tcl FORCE
 	$(content_stamp)
 $(CTS_ODB): $(CTS_ODB).sha256
 	$(call stage,flow/cts.tcl,$(TIMED_PLACE_ODB))

@@ -193,8 +193,32 @@ set cts_max_fanout 8
 # Sink clusters of 60 um held 3 registers on average at the channel's low
 # density; 250 um fills most to 8 and halves the tree (run r38).
 set cts_cluster_diameter 250
-set cts_max_skew 0.15
+# Skew within a tap's tree, the tree's reserve for routing included; the
+# taps' trim leaves about as much again between taps (doc/plan.rst, clock
+# tree).
+set cts_max_skew 0.10
 set cts_detach_macro_clocks 1
+
+# Clock trunk
+# Cells of the root, hubs and taps, the sizes that a tap's trim picks
+# from, the root's distance in from the pin, and the registers below one
+# tap, eight cubed, so that three levels of eight serve a tap (doc/plan.rst,
+# clock tree). A tap still earlier than the aim by the tolerance at its
+# smallest size gets one of clock_tap_delays in front of it. A gate is copied into every column that holds at least
+# clock_gate_copy_least of its registers, and each copy drives at most
+# clock_gate_registers, eight leaves of eight.
+set clock_trunk_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_16
+set clock_tap_trims {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_inset 20.0
+set clock_tap_registers 512
+set clock_tap_tolerance 0.05
+set clock_tap_delays {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
+set clock_gate_copy_least 1
+set clock_gate_registers 64
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_width {Metal4:Metal5 *2}
+set clock_trunk_spacing {Metal4:Metal5 *2}
 
 # SRAM read clocks
 # The lead over the registers' mean clock arrival that the SRAM read at
@@ -228,13 +252,31 @@ set capture_clock_offset 0.15
 set capture_clock_tolerance 0.05
 set capture_clock_drivers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 
+# Clock report targets
+# The slow corner's mean register arrival, skew without the capture
+# registers, and levels from the pin (doc/plan.rst, clock tree). Then each
+# bank's read clock lead on the mean and its capture registers' offset
+# after the read clock, by corner. Sign-off allows a macro 0.5 ns from the
+# mean, and the read at 120 MHz needs the capture clock 0.25 ns after the
+# read clock, undrated, at the slow corner. The stages aim the lead at
+# sram_clock_lead on nominal wires, which the slow corner's scaled wires
+# shorten by up to 0.06 ns (run r52).
+set clock_report_mean_most 1.8
+set clock_report_skew_most 0.20
+set clock_report_levels_most 10
+set clock_report_lead {slow {least 0.0 most 0.48} fast {least 0.0 most 0.48}}
+set clock_report_capture {slow {least 0.25 most 0.60} fast {least 0.0 most 0.60}}
+
 # ECO
 set eco_max_capacitance 0.25
 set eco_load_scale 1.18
 set eco_load_rounds 3
 set eco_hold_margin $hold_margin
 set eco_hold_driver_load 0.15
-set eco_setup_margin 0.05
+# The ECO's setup repair reads nominal extraction, and the slow corner's
+# scaled wires took a wire-bound path of the mapper's multiplier 0.11 ns
+# further (run r52), so it keeps 0.15 ns.
+set eco_setup_margin 0.15
 
 # Antennas
 set antenna_margin 10

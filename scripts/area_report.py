@@ -21,7 +21,7 @@ KINDS = [
     ("hold cells", lambda name, master: name.startswith("hold")),
     ("flip-flops", lambda name, master: re.match(r"sg13g2_(sdf|df|dll|dlh)", master)),
     ("clock gates", lambda name, master: re.match(r"sg13g2_s?lgcp_", master)),
-    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|capture_clock_|sram_read_clock_)", name)),
+    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|capture_clock_|sram_read_clock_|clock_root|clock_hub_|clock_tap_)", name)),
     ("tie cells", lambda name, master: re.match(r"sg13g2_tie(hi|lo)$", master)),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name)),
     ("antenna cells", lambda name, master: name.startswith("ANTENNA")),

@@ -22,8 +22,8 @@ Kinds:
   leakage           every cell's leakage
 
 Units are the instance's first name component (u_pose_file, ...); the tree's
-buffers (with the capture and SRAM read clock buffers that the tree stage
-adds), repair buffers at the top and spare cells each form a unit of their
+buffers (with the trunk's root, hubs and taps, and the capture and SRAM read
+clock buffers that the tree stage adds), repair buffers at the top and spare cells each form a unit of their
 own. Prints a table in reStructuredText and writes a TSV if asked.
 """
 
@@ -153,7 +153,7 @@ def unit_of(name):
     first = name.split(".")[0]
     if first.startswith("u_"):
         return first
-    if first.startswith(("clkbuf", "clkload", "capture_clock", "sram_read_clock")):
+    if first.startswith(("clkbuf", "clkload", "capture_clock", "sram_read_clock", "clock_root", "clock_hub", "clock_tap")):
         return "clock tree"
     if first.startswith("spare"):
         return "spares"
