@@ -433,16 +433,39 @@ timing-report: $(FINAL_ODB) $(SPEF_MAXRC) $(SPEF_MINRC) flow/timing_report.tcl f
 	    --before r21 >$(TIMING_DIR)/against_r21.rst
 signoff-scripts: timing-report
 
-# Final-stage slack against sign-off's, within 50 ps each, at each grade
+# Final-stage slack against sign-off's, within 50 ps in every mode, at both
+# corners, setup and hold, at each grade
 # SIGNOFF_REPORT and SIGNOFF_120_REPORT name the report.json of sign-off runs
-# with slack.
+# with slack. The 120 MHz run names its functional mode func.
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 SIGNOFF_120_REPORT ?= build/signoff/$(TOP)_120/report.json
 .PHONY: slack-against-signoff
 slack-against-signoff: scripts/final_slack.py
-	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_REPORT)
-	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_120_REPORT) --modes func_120=func shift mbist
+	python3 scripts/final_slack.py $(FINAL_SLACK) --signoff $(SIGNOFF_REPORT) func shift mbist \
+	    --signoff $(SIGNOFF_120_REPORT) func_120=func shift mbist
 signoff-scripts: slack-against-signoff
+
+# Comparison cases: a table equal to its reports passes, and a copy with one
+# value moved by 60 ps, a report without one figure and a report with one
+# unreadable figure must each fail
+SLACK_CASE = tests/cases/slack_against_signoff
+slack_case = python3 scripts/final_slack.py $(SLACK_CASE)/$(1) --signoff $(SLACK_CASE)/$(2) func shift mbist \
+    --signoff $(SLACK_CASE)/report_120.json func_120=func
+# Run a case that must fail with a message: $(call slack_case_refused,TABLE,REPORT,MESSAGE)
+define slack_case_refused
+@status=0; output=$$($(call slack_case,$(1),$(2))) || status=$$?; echo "$$output"; \
+if [ $$status -ne 1 ] || ! grep -qF '$(3)' <<<"$$output"; then \
+    echo "slack-against-signoff-faults: $(1) against $(2) was not refused with '$(3)' (exit $$status)"; exit 1; \
+fi
+@echo "slack-against-signoff-faults: $(1) against $(2) refused"
+endef
+.PHONY: slack-against-signoff-faults
+slack-against-signoff-faults: scripts/final_slack.py
+	$(call slack_case,slack.tsv,report.json)
+	$(call slack_case_refused,slack_moved.tsv,report.json,FAIL shift slow setup differs by -0.0600 ns)
+	$(call slack_case_refused,slack.tsv,report_missing.json,FAIL mbist fast hold: no figure)
+	$(call slack_case_refused,slack.tsv,report_unreadable.json,FAIL mbist slow setup: not a number)
+	@echo "slack-against-signoff-faults: every case refused"
 
 # Run a proof in a folder of its own: $(call sby_proof,SBY,SOURCES,OTHER_FILES)
 # The job takes the sources, read through sources.f, and the other files.
