@@ -666,7 +666,13 @@ the modes, both speed grades and the function, and shrinks the outline to
 below y = 580.61 um. Place the new LEF and read the pin positions from it;
 each interface's pins now stand next to each other at the least pitch
 (`Outline and layers`_). Inside, the register file stores five of its
-eight coefficients, which no port shows. The clock tree is smaller: the
+eight coefficients, which no port shows. This holds only because the gyro
+integrator writes ``h00`` and ``h11`` as 1.0 and ``h01`` as
+``sat16(-h10)`` in every entry, so the file rebuilds those three from the
+others. A change to the integrator that forms other terms for them needs
+the full eight-coefficient entries back in the register file, and the
+register file's proof against release 1.3 (``make pose-file-proof``) then
+no longer applies. The clock tree is smaller: the
 registers' mean insertion delay at the slow corner is 2.016 ns against
 2.184 ns in release 1.3, and the models carry the new figures. Power on
 the workload is 28.75 mW at 100 MHz and 34.47 mW at 120 MHz (run r46).

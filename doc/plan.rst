@@ -983,13 +983,13 @@ the pixels read. Its runs at 8.333 ns therefore check the crossing at the
 new clock ratio and the cycle counts, but not the microsecond rules, which
 rest on the figures above (DR-51).
 
-The clock tree keeps release 1.2's gates and its fanout of 8. Each SRAM's
-two read clock pins get a buffer of their own on an ancestor of the capture
-registers' leaf, with a driver and delay cell picked so that the pins lead
-the registers' mean by 0.38 ns. Each bank's capture registers stand at their
-data pins, and a leaf whose earliest capture register comes before the mean
-gets a buffer that brings it there. The port A clock pins stay behind their
-write gates.
+Each SRAM's two read clock pins get a buffer of their own on an ancestor
+of the capture registers' leaf, with a driver and delay cell picked so that
+the pins lead the registers' mean by 0.38 ns. Each bank's capture registers
+stand at their data pins, and a leaf whose earliest capture register comes
+before the mean gets a buffer that brings it there. The port A clock pins
+stay behind their write gates. The tree itself is described under Clock
+tree.
 
 Area of release 1.4
 -------------------
@@ -1208,6 +1208,114 @@ holds the order, written by ``scripts/pin_order.py`` from release 1.3's
 final DEF, and each interface's pins stand as one group in that order
 within their region. The pin placer had chosen the order anew for each
 layout, so release 1.3's order already differed from release 1.2's.
+
+Clock tree
+----------
+
+``core_clk`` enters on the east edge just above the keep-out and reaches
+5,848 flip-flops, 121 clock gates and 32 macro clock pins. Its tree is laid
+out by ``flow/clock_trunk.tcl`` from the floorplan, so that its levels follow
+from the strips and the register count rather than from the placement. The
+tree builder then builds only the trees below the taps and below the gates.
+
+Almost all logic lies in two bands: the channel between the strips and the
+south band under the south strip, joined by the south gap. A register
+belongs to the channel when it stands above the middle of the south strip.
+Each band is cut across into columns of equal register count, at most 512
+registers each (eight cubed), which gives seven columns in the channel
+(3,487 registers) and five in the south band (2,377) on release 1.4.1's
+placement. Each column has a tap at the centre of its sinks.
+
+.. table:: Levels of core_clk
+
+   =======  ==============================  ===============================================
+   Level    Cells                           Place and load
+   =======  ==============================  ===============================================
+   1        root, ``sg13g2_buf_16``         the channel's south-east corner, the first row
+                                            above the south strip, 380 um from the pin
+   2        4 hubs, ``sg13g2_buf_16``       together at the mouth of the south gap, 1,550
+                                            um west along the channel's centre line. One
+                                            drives the channel's taps west of the gap, one
+                                            those east of it, one each the south band's
+                                            taps west and east of the gap, down the gap
+   3        12 taps, ``sg13g2_buf_2`` to    one per column, sized so that the column's
+            ``sg13g2_buf_16``               registers reach the mean (below)
+   4 to 6   tree builder, ``sg13g2_buf_4``  clusters of 8 sinks within 250 um, fanout 8,
+            to ``sg13g2_buf_16``, or a      0.10 ns of skew within a tap
+            clock gate
+   7        leaf buffers                    8 registers each
+   =======  ==============================  ===============================================
+
+The trunk's wires (root and hubs) are routed on Metal4 and Metal5 at twice
+the width and spacing. A register then stands seven or eight cells below
+the pin, and at most ten where a tap's tree pads a short branch. The target
+is ten levels, clock gates counted.
+
+Every clock gate is copied into each column that holds its registers, and
+a column's registers of one gate are split into copies of at most 64, eight
+leaves of eight, each copy at the centre of its registers. The 31 gates of
+the design and the 11 spare gates on ``core_clk`` become 121 cells. A gate
+then drives its leaf buffers itself and stands in place of a buffer level,
+so gated and free registers reach the same depth. One gate over a whole
+unit, such as the solver's over 1,011 registers on both bands, had put up
+to seven levels behind the gate, and the builder padded every other branch
+of its tap to match. The copies share the gate's enable and test enable, so
+they are equal by construction, and the equivalence proofs of the final
+netlist compare registers behind them.
+
+The builder first builds the trees behind the gates, then each tap's tree,
+taking each gate's own delay into the balance. The taps are then sized
+among ``sg13g2_buf_16``, ``_8``, ``_4`` and ``_2`` to bring each column's
+mean nearest the mean over all registers, with the slew at the tap's loads
+under 0.22 ns. A tap that stays more than 0.05 ns early at its smallest size
+gets one buffer in front of it. The same sizing runs again on the routed
+wires in the ECO stage.
+
+Each bank's two read clock pins (``B_CLK`` and ``B_BIST_CLK``) take a buffer
+of their own on an ancestor of the capture registers' leaf, chosen to lead
+the registers' mean by 0.38 ns (DR-48), and each bank's capture registers
+stay 0.15 ns past the mean through a buffer of their own, as in release 1.3
+(see Speed grade of 120 MHz). Port A's clock pins stay behind their write
+gates. ``gyro_clk`` keeps a builder's tree from its pin on the north edge
+to its 276 registers in the north gap.
+
+The figures below are from run r52's final layout on the slow and fast
+corners' scaled parasitics. They are the estimate that the targets are
+held to. Switched capacitance counts each net's wire and pins, at the
+cells of the level that drive it.
+
+.. table:: Arrival and load by level, run r52
+
+   ==============  ===============  ===============  ======================
+   Level           Slow, at input   Fast, at input   Capacitance driven
+   ==============  ===============  ===============  ======================
+   1 root          0.08 ns          0.03 ns          0.35 pF
+   2 hubs          0.39 ns          0.20 ns          0.92 pF
+   3 taps          0.73 ns          0.37 ns          1.26 pF
+   4               0.95 ns          0.46 ns          2.26 pF
+   5               1.10 ns          0.53 ns          3.29 pF
+   6               1.27 ns          0.60 ns          13.06 pF
+   7               1.48 ns          0.69 ns          25.74 pF
+   8 and below     1.64 ns          0.76 ns          13.59 pF
+   Registers       1.66 ns mean     0.77 ns mean
+   ==============  ===============  ===============  ======================
+
+The totals are a mean arrival of 1.66 ns at the slow corner (2.50 ns in
+release 1.4.1 on the same parasitics, run r49's layout), 0.16 ns of skew
+without the capture registers, and 60.5 pF of switched capacitance against
+54.8 pF in release 1.4.1. The trunk takes 0.73 ns of the insertion, set by
+the 3,100 um from the pin to the west end, and three levels of fanout 8
+below each tap take the rest. The capacitance is mostly the leaves' wires
+and the registers' clock pins, which the trunk does not change. The copies'
+own partly filled leaves add to it, so the clock tree's power rises rather
+than falls (see the release notes for the figure at sign-off).
+
+``make clock-report`` checks the targets in a session for each corner: a
+mean arrival of at most 1.8 ns, a skew of at most 0.20 ns without the
+capture registers and at most ten levels at the slow corner, and at both
+corners each read clock's lead on the mean between 0 and 0.48 ns (inside
+sign-off's 0.5 ns) and each bank's capture registers between 0.25 and
+0.60 ns after its read clock at the slow corner.
 
 Spare cells
 -----------

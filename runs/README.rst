@@ -464,6 +464,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.775
+   * - r52
+     - 09a6f63 (working tree)
+     - the designed core_clk trunk on release 1.4.1's placement, six trials to the final stage: 7 to 10 levels, mean arrival 1.660 ns and skew 0.160 ns at the slow corner, flow's final slack
+     - 0.606 (100 MHz), 0.110 (120 MHz)
+     - 0
+     - 0.048
+     - 0 edges
+     - 0 router
+     - 0.797
+   * - r53
+     - 550f015
+     - no layout: the flow's shift setup against sign-off's on run r49's outputs, traced to the timers' reading of a port budget's reference register
+     - 2.226 flow, 2.320 sign-off (shift)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -516,6 +534,8 @@ Records
 * `r48 <r48_pin_spread.rst>`_: the route margin of release 1.4's layout, and the dense tiles spread at placement
 * `r49 <r49_release_1_4_1.rst>`_: sign-off of release 1.4.1 at 100 and 120 MHz, with tables against release 1.4
 * `r51 <r51_release_bars.rst>`_: release 1.4.1 under the release bars at both grades, and run r50 before it, ended by a restart
+* `r52 <r52_clock_trunk.rst>`_: the designed trunk of core_clk, its trials and figures against release 1.4.1
+* `r53 <r53_shift_gap.rst>`_: the flow's shift setup 94 ps under sign-off's, and the comparison in every mode at both corners
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r49 for ``rsc_top`` (release 1.4.1 at

@@ -50,6 +50,23 @@ and the project's checks in run r49 unless the row names another run.
 
 ## Status
 
+The current commit is work toward release 1.5 and is not a release. It
+replaces the tree builder's own `core_clk` tree with a trunk laid out from
+the floorplan (the specification's "Clock tree"): a root at the pin, four
+hub buffers at the south gap, twelve column taps and the clock gates copied
+into their columns. On release 1.4.1's placement it gives 7 to 10 levels, a
+mean register arrival of 1.660 ns and 0.160 ns of skew at the slow corner,
+against 12 to 15 levels, 2.493 ns and 0.256 ns (run r52, final DEF
+647ede8d). It misses three aims of the release so far, each listed in
+`signoff/pending`: the tree's power rises with 10% more switched
+capacitance (`clock_tree_power`), the 120 MHz setup falls to 0.110 ns from
+0.174 ns (`setup_120_against_r49`), and the placed area grows to
+797,305 um2 (`area_recovery`). Memory test's port paths are not yet rebuilt
+(`mbist_setup`, 0.606 ns), and the flow's shift setup reads 94 ps under
+sign-off's because the two timers read a port budget's reference register
+at opposite derates (`slack_against_signoff`, run r53). The table of
+targets below and the rest of this section give release 1.4.1's figures.
+
 Release 1.4.1 is commit 121b154, tagged `v1.4.1` (a local tag). It is release 1.4 (commit 6149921, tag `v1.4`) with one change
 to the placement: the tiles that are denser in pins than the global
 route's cuts assume are spread before the placement's repairs (run r48), so
@@ -109,7 +126,7 @@ layout, simulation and equivalence tools, with their versions, are named in
 | `make extra-bench` | the three lag cases and `frame_period_long` |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and SDC with slow and fast Liberty for each mode, each model checked against the block |
 | `make signoff` | all of the above, `signoff run` on `signoff/rsc_top.toml` and `signoff/rsc_top_120.toml`, and the project's checks; `SIGNOFF_ARGS` passes `--record` or `--release` |
-| `make timing-report`, `make clock-report` | worst paths of every path group, mode and corner; insertion, skew and SRAM read clocks |
+| `make timing-report`, `make clock-report` | worst paths of every path group, mode and corner; the clock tree against its targets (mean arrival, skew, levels, SRAM read clocks) at both corners |
 | `make route-margin` | the global route again with every capacity cut 5% deeper (`ROUTE_MARGIN`) |
 | `make eco`, `make eco-trial` | a metal-only ECO of `ECO_EDITS` (default `tests/cases/eco_trial/edits.json`) under `build/rsc_top_eco/`, and the trial on a gated spare flip-flop from `tests/cases/eco_trial_gated/rtl.patch` |
 | `make area-report` | standard-cell area by unit, kind and stage of this layout, or of another build's (`AREA_LAYOUT`) |
