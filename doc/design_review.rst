@@ -501,3 +501,84 @@ sat16(-az) at -32768 too, one cycle per read port) or the delay-cell rule.
      - low
      - Written as the larger of the two.
      - read again after the change
+
+Release 1.5 clock tree
+----------------------
+
+A reviewer who had no part in the plan read its section on the clock tree,
+with the sections that it rests on and the requirements alone, after run
+r52 had built the tree and before sign-off of it. The review found no
+fault in hold at the fast corner on the ports and SRAM pins (the port
+budgets count from the mean, so both ends of each check move together),
+in the 120 MHz SRAM read (about 0.29 ns over its need where a bank's
+capture registers part from its read clock at a hub), in the on-chip
+variation on the uncommon part (0.08 to 0.15 ns by where two clocks part,
+against up to 0.23 ns on release 1.4.1's tree), in the gate copies'
+enables, test enable and reset, in hold in scan shift, in IR drop at the
+trunk's drivers (about 3 mV) or in the count of taps and gates. Items
+CT-1 to CT-11 are still open where the last column says so.
+
+.. list-table:: Faults found in the clock tree's plan
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT-1
+     - A gate copy is ``sg13g2_slgcp_1``, drive 1, and the plan had it drive up to eight leaf buffers, about 0.1 pF, for 0.5 to 1 ns of slew at the slow corner; or the builder adds a buffer behind it and the gated branch is a level deeper.
+     - high
+     - None needed for slew: the builder puts a buffer behind every copy, and no copy's output is among the tree's slowest pins (r52). The plan now says so. The extra level stands; a copy one level higher with its own sized buffer is not yet tried.
+     - run r52's slews at every tree pin at the slow corner; sign-off's electrical check in run r54 (28 of 28)
+   * - CT-2
+     - The plan bounds slew only at the taps' loads. The root's 1,550 um wire to the hubs gives about 0.28 ns of slew at their inputs.
+     - high
+     - Open. Measured 0.291 ns at the four hubs' inputs at the slow corner (r52); sign-off's electrical check passes. The south hubs at the gap's south end, or a wider root wire, are the fixes to try.
+     - run r52; run r54's electrical check; open
+   * - CT-3
+     - The tree and the ECO trim hold 0.22 ns at the slow corner, and the plan quotes sign-off's 150 ps at the typical corner, while the requirements want a clock-path slew limit met at the slow corner at every pin.
+     - medium
+     - No change: the constraints set no ``set_max_transition -clock_path``, so the requirement's own measurement does not apply, and sign-off checks every clock pin.
+     - sign-off's electrical check in every run
+   * - CT-4
+     - The route margin passed at 8% and overflowed at 10% by one track in release 1.4.1; the trunk's double-width, double-spaced wires take three tracks where a clock wire took one.
+     - medium
+     - To be measured on the trunk's layout.
+     - ``make route-margin`` in run r54's project scripts
+   * - CT-5
+     - 512 registers need the tap and two levels of eight, yet the table gave four builder levels below the tap; levels 4 and 5 drive only one or two cells each, set by the 250 um cluster limit.
+     - low
+     - Text corrected: the builder's levels below a tap are set by its cluster size and distance, not by the fanout. A tap that drives level 6 directly is not yet tried.
+     - run r52's levels; open
+   * - CT-6
+     - "3,100 um from the pin to the west end" does not add up along the trunk, and the mouth of the south gap is a placement blockage.
+     - low
+     - Text corrected: the hubs stand on the channel's centre line above the gap, and the distances are given along the trunk.
+     - read again after the change
+   * - CT-7
+     - The clock report has no target for port A's clock pins, which are on memory-test port paths, and holds skew at the slow corner only.
+     - low
+     - Open: port A's offset on the mean and the fast corner's skew are reported but not yet held to a bound.
+     - open
+   * - CT-8
+     - The plan does not say whether the ECO stage sizes the taps before or after the read clock trim and hold repair.
+     - low
+     - Text added: the ECO stage sizes the taps, then trims the read and capture clocks, then repairs hold, setup and hold again, and the final table times hold in every mode.
+     - the ECO stage's log order in run r52
+   * - CT-9
+     - The spare cells' section still describes one tree for each spare gate, the gates table gives 128 registers for each register-file entry, and the columns count 5,864 registers against 5,848 flip-flops.
+     - low
+     - The 16 more are the write gates' macro clock pins, counted with the gates' loads; text corrected. The spare cells' and the gates' tables are to be brought in line.
+     - read again after the change; open for the two tables
+   * - CT-10
+     - The resets table says ``core_rst_n`` clears every core-domain register, but six gate groups have no reset in their enable, 1,475 registers.
+     - low
+     - Open: the table is to name the registers that keep their value through reset.
+     - four-state reset run (``make xcheck``); open for the text
+   * - CT-11
+     - The plan compares switched capacitance as if every net switched; the gated branches' upper levels now run in every cycle, so the power rise is not measured.
+     - low
+     - Open: the clock tree's power at the workload's activity comes from sign-off's power split.
+     - ``make power-split`` on run r54; open

@@ -1224,7 +1224,8 @@ belongs to the channel when it stands above the middle of the south strip.
 Each band is cut across into columns of equal register count, at most 512
 registers each (eight cubed), which gives seven columns in the channel
 (3,487 registers) and five in the south band (2,377) on release 1.4.1's
-placement. Each column has a tap at the centre of its sinks.
+placement. These counts take each gate's loads, the write gates' 16 macro
+clock pins among them. Each column has a tap at the centre of its sinks.
 
 .. table:: Levels of core_clk
 
@@ -1233,16 +1234,16 @@ placement. Each column has a tap at the centre of its sinks.
    =======  ==============================  ===============================================
    1        root, ``sg13g2_buf_16``         the channel's south-east corner, the first row
                                             above the south strip, 380 um from the pin
-   2        4 hubs, ``sg13g2_buf_16``       together at the mouth of the south gap, 1,550
-                                            um west along the channel's centre line. One
+   2        4 hubs, ``sg13g2_buf_16``       together on the channel's centre line above
+                                            the south gap, 1,550 um west of the root. One
                                             drives the channel's taps west of the gap, one
                                             those east of it, one each the south band's
                                             taps west and east of the gap, down the gap
    3        12 taps, ``sg13g2_buf_2`` to    one per column, sized so that the column's
             ``sg13g2_buf_16``               registers reach the mean (below)
-   4 to 6   tree builder, ``sg13g2_buf_4``  clusters of 8 sinks within 250 um, fanout 8,
-            to ``sg13g2_buf_16``, or a      0.10 ns of skew within a tap
-            clock gate
+   4 to 6   tree builder, ``sg13g2_buf_4``  clusters of 8 sinks within 250 um, 0.10 ns of
+            to ``sg13g2_buf_16``, or a      skew within a tap; the cluster size and
+            clock gate and its buffer       distance set these levels, not the fanout
    7        leaf buffers                    8 registers each
    =======  ==============================  ===============================================
 
@@ -1255,8 +1256,9 @@ Every clock gate is copied into each column that holds its registers, and
 a column's registers of one gate are split into copies of at most 64, eight
 leaves of eight, each copy at the centre of its registers. The 31 gates of
 the design and the 11 spare gates on ``core_clk`` become 121 cells. A gate
-then drives its leaf buffers itself and stands in place of a buffer level,
-so gated and free registers reach the same depth. One gate over a whole
+stands in place of a buffer level, and the builder puts one buffer behind
+it for its leaves, so a gated register is at most one level deeper than a
+free one. One gate over a whole
 unit, such as the solver's over 1,011 registers on both bands, had put up
 to seven levels behind the gate, and the builder padded every other branch
 of its tap to match. The copies share the gate's enable and test enable, so
@@ -1269,7 +1271,9 @@ among ``sg13g2_buf_16``, ``_8``, ``_4`` and ``_2`` to bring each column's
 mean nearest the mean over all registers, with the slew at the tap's loads
 under 0.22 ns. A tap that stays more than 0.05 ns early at its smallest size
 gets one buffer in front of it. The same sizing runs again on the routed
-wires in the ECO stage.
+wires in the ECO stage, first of its steps: it sizes the taps, trims the
+read and capture clocks, then repairs hold, setup and hold again, and its
+final table times setup and hold in every mode.
 
 Each bank's two read clock pins (``B_CLK`` and ``B_BIST_CLK``) take a buffer
 of their own on an ancestor of the capture registers' leaf, chosen to lead
@@ -1303,9 +1307,12 @@ cells of the level that drive it.
 The totals are a mean arrival of 1.66 ns at the slow corner (2.50 ns in
 release 1.4.1 on the same parasitics, run r49's layout), 0.16 ns of skew
 without the capture registers, and 60.5 pF of switched capacitance against
-54.8 pF in release 1.4.1. The trunk takes 0.73 ns of the insertion, set by
-the 3,100 um from the pin to the west end, and three levels of fanout 8
-below each tap take the rest. The capacitance is mostly the leaves' wires
+54.8 pF in release 1.4.1. The trunk takes 0.73 ns of the insertion on
+average: the root's 1,550 um to the hubs, and up to 1,550 um more from a
+hub to the channel's west end or about 2,300 um to the south band's west
+end. The levels below each tap take the rest. The hubs' inputs see
+0.29 ns of slew at the slow corner, the slowest of the tree (review item
+CT-2). The capacitance is mostly the leaves' wires
 and the registers' clock pins, which the trunk does not change. The copies'
 own partly filled leaves add to it, so the clock tree's power rises rather
 than falls (see the release notes for the figure at sign-off).
