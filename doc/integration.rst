@@ -277,17 +277,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 3613df2 (run r49), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 8775a75 (run r54), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    2.094              2.330             2.644                1.836 to 2.475   1.835 and 2.643
-   core_clk  fast    0.933              1.028             1.176                0.809 to 1.121   0.808 and 1.175
-   gyro_clk  slow    0.899              0.972             1.041                none             0.898 and 1.040
-   gyro_clk  fast    0.420              0.457             0.489                none             0.419 and 0.488
+   core_clk  slow    1.378              1.543             1.832                1.075 to 1.589   1.074 and 1.831
+   core_clk  fast    0.657              0.744             0.856                0.517 to 0.769   0.517 and 0.855
+   gyro_clk  slow    1.160              1.257             1.343                none             1.160 and 1.342
+   gyro_clk  fast    0.515              0.568             0.609                none             0.515 and 0.609
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -644,6 +644,17 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Work toward release 1.5
+-----------------------
+
+The current commit is not a release. Its ``core_clk`` tree is laid out from
+the floorplan (the specification's "Clock tree"), and the insertion table
+above is its own: the registers' mean insertion delay at the slow corner is
+1.543 ns against 2.330 ns in release 1.4.1, so a chip built on these views
+starts ``core_clk`` at the block's pin about 0.8 ns later than for release
+1.4.1. ``gyro_clk``'s mean rose from 0.972 to 1.257 ns. Ports, pins,
+outline, modes and function are release 1.4.1's.
 
 Release 1.4.1
 -------------
