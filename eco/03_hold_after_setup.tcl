@@ -1,7 +1,7 @@
 # Hold repair after the setup repair
 
 # Repair hold once more
-# The setup repair keeps eco_setup_margin on nominal wires and resizes the
-# drivers of the memory-test broadcast nets, which took a port path into
-# bank 3 from 0.09 to 0.007 ns of hold at the fast corner (run r52).
+# The setup repair resizes the drivers of the memory-test broadcast nets,
+# which took a port path into bank 3 from 0.09 to 0.007 ns of hold at the
+# fast corner (run r52).
 source eco/01_hold.tcl

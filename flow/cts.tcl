@@ -27,6 +27,20 @@ if {$cts_detach_macro_clocks} {
 # Lay the trunk from the pin to the taps
 source flow/clock_trunk.tcl
 
+# Buffer the enables of the copied gates
+# A gate's enable now reaches copies across the die on one net, which left
+# the solver's enable 6.1 ns late on placement estimates and took the
+# repair behind the tree 2,300 buffers (run r55).
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Keep the builder to the cells of its list
+# It sizes by load beyond -buf_list, and took sg13g2_buf_16 for 689 of its
+# 1,374 cells, leaves of seven registers among them (run r55).
+set larger [get_lib_cells -quiet [lmap cell $cts_buffers {expr {$cell in $cts_tree_buffers ? [continue] : "*/$cell"}}]]
+set_dont_use $larger
+
 # Build the trees behind the clock gates first
 # The taps' trees then take each gate's own delay into their balance.
 estimate_parasitics -placement
@@ -36,13 +50,15 @@ foreach inst [$block getInsts] {
         lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_tree_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # Build the taps' trees and gyro_clk's tree within the fanout limit of 8
 set tap_nets [lmap {column tap} $taps {[[$tap findITerm X] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets gyro_clk] -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets [concat $tap_nets gyro_clk] -buf_list $cts_tree_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+unset_dont_use $larger
 
 # Size each tap to bring its registers to the mean arrival
 trim_taps cts $clock_tap_trims $clock_slew_limit

@@ -28,7 +28,9 @@ proc drivers_over_load {limit} {
 
 # Give each driver over its own load limit the next drive strength
 # Each driver is judged against its own Liberty limit (LOAD_LIMITS), with its
-# extracted load times eco_load_scale. Returns the count resized.
+# extracted load times eco_load_scale, and against eco_slew_limit at its
+# output pin where its setup slack is under eco_slew_slack. Returns the
+# count resized.
 proc resize_overloaded_drivers {} {
     # Every driven net is read, constant ones too: the timer's limit report
     # leaves out nets that a tie cell holds, such as the inverter trees that
@@ -36,6 +38,7 @@ proc resize_overloaded_drivers {} {
     source $::env(LOAD_LIMITS)
     set block [ord::get_db_block]
     set over {}
+    set slow 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
@@ -64,9 +67,18 @@ proc resize_overloaded_drivers {} {
         }
         if {$load * $::eco_load_scale > $load_limit($key)} {
             lappend over [$inst getName]
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::eco_slew_limit && [$net getSigType] ne "CLOCK"
+                && [get_property $pin slack_max] < $::eco_slew_slack} {
+            lappend over [$inst getName]
+            incr slow
         }
     }
-    puts "eco: [llength $over] drivers over their limit at $::eco_load_scale times the extracted load"
+    puts "eco: [llength $over] drivers over their limit at $::eco_load_scale times the extracted load\
+        or over $::eco_slew_limit ns of slew ($slow)"
     set resized 0
     foreach name $over {
         set inst [$block findInst $name]
@@ -103,17 +115,21 @@ proc route_touched_nets {} {
 }
 
 # Apply the ECO scripts to the routed design
-# Each script edits cells and connections. The touched nets are routed again
-# by the incremental global route and the detailed route that follow.
+# Each script edits cells and connections, and the nets that it touched are
+# routed again before the next script starts. A repair takes the wires off
+# the nets that it changes, and extraction then sees their pins alone: the
+# last hold repair had seen 2 to 9 fF on three buffers of the memory-test
+# inputs, each before 0.14 to 0.17 pF of wire, and made them delay cells, one
+# of 1.48 ns at the slow corner (run r56).
 set scripts $::env(ECO_SCRIPTS)
 if {[llength $scripts] > 0} {
-    remove_fillers
-    global_route -start_incremental
     foreach script $scripts {
         puts "eco: $script"
+        remove_fillers
+        global_route -start_incremental
         source $script
+        route_touched_nets
     }
-    route_touched_nets
 
     # Judge the loads again on the new routes
     # The hold cells and their routes move other nets, which can put a driver

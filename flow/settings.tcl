@@ -188,6 +188,11 @@ set spare_gate_enables {core_clk u_core_reset.reset gyro_clk u_gyro_reset.reset}
 
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Cells that the builder may take below the taps and gates
+# It sizes by load beyond its list, and given the list above it took
+# sg13g2_buf_16 for 689 of 1,374 cells, leaves of seven registers among
+# them (run r55), so the tree stage bars the other sizes while it builds.
+set cts_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_max_fanout 8
 # Sink clusters of 60 um held 3 registers on average at the channel's low
@@ -197,6 +202,14 @@ set cts_cluster_diameter 250
 # taps' trim leaves about as much again between taps (doc/plan.rst, clock
 # tree).
 set cts_max_skew 0.10
+
+# Slew that the builder aims at on register clock pins, at the slow corner
+# Its own aim from the libraries was 84 ps, which took buf_16 leaves for
+# seven registers and levels of one or two loads below each tap (run r52).
+# At 0.15 ns it took sg13g2_buf_8 for 859 of 1,337 cells, and the tree drew
+# 8.89 mW (run r55). Sign-off holds clock pins to 150 ps at the typical
+# corner, which is about 0.25 ns at the slow one (run r43's ratio of 1.67).
+set cts_max_slew 0.20
 set cts_detach_macro_clocks 1
 
 # Clock trunk
@@ -217,7 +230,9 @@ set clock_tap_delays {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set clock_gate_copy_least 1
 set clock_gate_registers 64
 set clock_trunk_layers Metal4-Metal5
-set clock_trunk_width {Metal4:Metal5 *2}
+# The root's wire to the hubs runs 1,550 um; at twice the width the hubs'
+# inputs saw 0.291 ns of slew at the slow corner (run r52).
+set clock_trunk_width {Metal4:Metal5 *4}
 set clock_trunk_spacing {Metal4:Metal5 *2}
 
 # SRAM read clocks
@@ -271,12 +286,17 @@ set clock_report_capture {slow {least 0.25 most 0.60} fast {least 0.0 most 0.60}
 set eco_max_capacitance 0.25
 set eco_load_scale 1.18
 set eco_load_rounds 3
+# A data driver whose output slew passes eco_slew_limit, on a path with
+# less setup slack than eco_slew_slack, gets the next size. The libraries
+# allow far more, and a repair's sg13g2_buf_1 drove 0.22 pF across the
+# south strip with 1.39 ns of slew, which the slow corner's wires took past
+# the 120 MHz period on the mapper's multiplier (run r55). Every driver
+# over the slew alone was 443 of them, and their new routes overflowed.
+set eco_slew_limit 0.75
+set eco_slew_slack 0.3
 set eco_hold_margin $hold_margin
 set eco_hold_driver_load 0.15
-# The ECO's setup repair reads nominal extraction, and the slow corner's
-# scaled wires took a wire-bound path of the mapper's multiplier 0.11 ns
-# further (run r52), so it keeps 0.15 ns.
-set eco_setup_margin 0.15
+set eco_setup_margin 0.05
 
 # Antennas
 set antenna_margin 10
