@@ -5,7 +5,26 @@ set mode $::env(SLACK_MODE)
 set corner $::env(SLACK_CORNER)
 set spef $::env(SLACK_SPEF)
 set sdc constraints/$mode.sdc
-source flow/load_corner.tcl
+
+# Load the final netlist at one corner, as sign-off does
+# The layout tool's timer reads a port budget's reference register at its
+# early clock arrival for setup, where sign-off's timer reads the late one,
+# which put the flow's setup 94 to 204 ps under sign-off's on paths to
+# output ports (runs r53 and r54). This table is timed by the open timer
+# that sign-off runs, on the flow's own netlist and parasitics.
+set corner_name [string toupper $corner]
+define_corners $corner
+read_liberty -corner $corner $::env(CELL_LIB_$corner_name)
+read_liberty -corner $corner $::env(SRAM_LIB_$corner_name)
+read_verilog $::env(FINAL_NETLIST)
+link_design $::env(TOP)
+
+# Read the corner's parasitics ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick on the wires as they are then annotated.
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
 
 # Append the mode's worst setup and hold slack to the stage's table
 set setup [sta::worst_slack_cmd max]

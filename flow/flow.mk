@@ -110,8 +110,8 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 
 # ECO on the filled database, and the final reports
 # The stage ends with the worst slack of every mode, the functional one at
-# both grades, in a session of its own for each corner, as sign-off times
-# them: setup at the slow corner and hold at the fast one count. Setup must
+# both grades, in a session of the open timer of its own for each corner,
+# as sign-off times them: setup at the slow corner and hold at the fast one count. Setup must
 # keep FINAL_SETUP_LEAST in every mode, the flow's error against sign-off
 # (within 30 ps in run r36) and some, because the SRAM read at 120 MHz rests
 # on clock arrivals that each routed layout moves.
@@ -126,8 +126,8 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FIN
 	printf 'mode\tcorner\tsetup_ns\thold_ns\tparasitics\n' >$(FINAL_SLACK).new
 	for mode in func func_120 shift mbist; do \
 	    for corner in slow fast; do \
-	        FINAL_ODB=$(FINAL_ODB) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
-	        SLACK_TABLE=$(FINAL_SLACK).new $(PNR_RUN) flow/final_slack.tcl \
+	        FINAL_NETLIST=$(FINAL_NETLIST) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
+	        SLACK_TABLE=$(FINAL_SLACK).new $(STA_RUN) flow/final_slack.tcl \
 	            2>&1 | tee $(basename $(FINAL_ODB)).slack.$$mode.$$corner.log || exit 1; \
 	    done; \
 	done
@@ -150,6 +150,8 @@ $(LAYOUT_DIR)/power_grid.log: $(FILL_ODB) flow/power_analysis.tcl
 # Pictures
 KLAYOUT  ?= klayout
 OPENROAD ?= openroad
+STA      ?= sta
+STA_RUN   = $(STA) -threads $(THREADS) -no_init -no_splash -exit
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
