@@ -140,13 +140,30 @@ $(EQUIV_FINAL_DIR)/in/ref.v: $(EQUIV_DIR)/in/ref.v
 	cp $<.findings $@.findings
 	cp $< $@
 
+# The clock tree's copies of a gate take the gate's enables through buffers
+# and inverters. They are folded back into the gate, after a check of those
+# enables, since eqcheck pairs a gate as a register and found no partner for
+# the copies in its budget (run r57).
 $(EQUIV_FINAL_DIR)/in/net.v: $(EQUIV_FINAL_DIR)/in/net.v.sha256
-	python3 tools/strip_ports.py --port scan_out $(EQUIV_FINAL_NETLIST) $@
+	python3 tools/strip_ports.py --port scan_out $(EQUIV_FINAL_NETLIST) $@.stripped
+	python3 tools/merge_gate_copies.py --cell $(CLOCK_GATE_CELL) $@.stripped $@
+	rm -f $@.stripped
 	rm -rf $(@D)/stages
 	cp -r $(EQUIV_FINAL_STAGES) $(@D)/stages
 
-$(EQUIV_FINAL_DIR)/in/net.v.sha256: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_SYNTH) tools/strip_ports.py FORCE
+$(EQUIV_FINAL_DIR)/in/net.v.sha256: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_SYNTH) tools/strip_ports.py tools/merge_gate_copies.py FORCE
 	$(content_stamp)
+
+# Gate copies whose enables differ from their gate's must be refused
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+.PHONY: gate-copies-faults
+gate-copies-faults: tools/merge_gate_copies.py
+	mkdir -p $(BUILD)/gate-copies
+	python3 tools/merge_gate_copies.py --cell $(CLOCK_GATE_CELL) tests/cases/gate_copies/copies.v $(BUILD)/gate-copies/copies.v
+	@status=0; python3 tools/merge_gate_copies.py --cell $(CLOCK_GATE_CELL) tests/cases/gate_copies/other_enable.v \
+	    $(BUILD)/gate-copies/other_enable.v || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gate-copies-faults: other_enable.v was not refused (exit $$status)"; exit 1; fi
+	@echo "gate-copies-faults: a copy with another enable refused"
 
 $(EQUIV_FINAL_DIR)/job.yaml: $(EQUIV_FINAL_DIR)/job.yaml.sha256
 	$(call equiv_job,$(EQUIV_FINAL_BUDGET))
