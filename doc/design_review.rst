@@ -535,8 +535,8 @@ CT-1 to CT-11 are still open where the last column says so.
    * - CT-2
      - The plan bounds slew only at the taps' loads. The root's 1,550 um wire to the hubs gives about 0.28 ns of slew at their inputs.
      - high
-     - Open. Measured 0.291 ns at the four hubs' inputs at the slow corner (r52); sign-off's electrical check passes. The south hubs at the gap's south end, or a wider root wire, are the fixes to try.
-     - run r52; run r54's electrical check; open
+     - The root's wire runs at four times the width: 0.211 ns at the hubs' inputs at the slow corner, from 0.291 ns (r52).
+     - runs r52 and r55; sign-off's electrical check in runs r54 and r57
    * - CT-3
      - The tree and the ECO trim hold 0.22 ns at the slow corner, and the plan quotes sign-off's 150 ps at the typical corner, while the requirements want a clock-path slew limit met at the slow corner at every pin.
      - medium
@@ -545,13 +545,13 @@ CT-1 to CT-11 are still open where the last column says so.
    * - CT-4
      - The route margin passed at 8% and overflowed at 10% by one track in release 1.4.1; the trunk's double-width, double-spaced wires take three tracks where a clock wire took one.
      - medium
-     - To be measured on the trunk's layout.
-     - ``make route-margin`` in run r54's project scripts
+     - None needed: with the trunk, the global route has no overflow with every cut 5%, 8% and 10% deeper on run r54's layout, where release 1.4.1 overflowed at 10%, and none at 5% on run r55's. The slits between a strip's macros are full, though, and repairs after routing that reach them run over capacity (run r55).
+     - ``make route-margin`` on runs r54's (final DEF 647ede8d) and r55's layouts
    * - CT-5
      - 512 registers need the tap and two levels of eight, yet the table gave four builder levels below the tap; levels 4 and 5 drive only one or two cells each, set by the 250 um cluster limit.
      - low
-     - Text corrected: the builder's levels below a tap are set by its cluster size and distance, not by the fanout. A tap that drives level 6 directly is not yet tried.
-     - run r52's levels; open
+     - Text corrected, and the builder's slew aim raised from its own 84 ps to 0.20 ns at the slow corner with its larger sizes barred: registers now stand 7 to 9 cells below the pin against 7 to 10. A tap that drives level 6 directly is not yet tried.
+     - runs r52 and r55
    * - CT-6
      - "3,100 um from the pin to the west end" does not add up along the trunk, and the mouth of the south gap is a placement blockage.
      - low
@@ -580,5 +580,5 @@ CT-1 to CT-11 are still open where the last column says so.
    * - CT-11
      - The plan compares switched capacitance as if every net switched; the gated branches' upper levels now run in every cycle, so the power rise is not measured.
      - low
-     - Open: the clock tree's power at the workload's activity comes from sign-off's power split.
-     - ``make power-split`` on run r54; open
+     - Measured: the clock tree draws 11.87 mW in run r54 and 9.03 mW in run r55 against 7.95 mW in release 1.4.1, at the workload's activity. Open against the 7.0 mW goal (``signoff/pending``).
+     - ``make power-split`` on runs r54 and r57

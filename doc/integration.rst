@@ -277,17 +277,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 8775a75 (run r54), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 77716cc (run r57), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.378              1.543             1.832                1.075 to 1.589   1.074 and 1.831
-   core_clk  fast    0.657              0.744             0.856                0.517 to 0.769   0.517 and 0.855
-   gyro_clk  slow    1.160              1.257             1.343                none             1.160 and 1.342
-   gyro_clk  fast    0.515              0.568             0.609                none             0.515 and 0.609
+   core_clk  slow    1.323              1.527             1.822                1.060 to 1.620   1.059 and 1.822
+   core_clk  fast    0.608              0.693             0.808                0.491 to 0.722   0.490 and 0.807
+   gyro_clk  slow    0.982              1.046             1.113                none             0.982 and 1.113
+   gyro_clk  fast    0.437              0.469             0.499                none             0.436 and 0.499
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -645,16 +645,17 @@ The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
 
-Work toward release 1.5
------------------------
+Release 1.5
+-----------
 
-The current commit is not a release. Its ``core_clk`` tree is laid out from
-the floorplan (the specification's "Clock tree"), and the insertion table
-above is its own: the registers' mean insertion delay at the slow corner is
-1.543 ns against 2.330 ns in release 1.4.1, so a chip built on these views
-starts ``core_clk`` at the block's pin about 0.8 ns later than for release
-1.4.1. ``gyro_clk``'s mean rose from 0.972 to 1.257 ns. Ports, pins,
-outline, modes and function are release 1.4.1's.
+Release 1.5 keeps release 1.4.1's ports, pin positions, outline, LEF
+footprint, modes and function. Its ``core_clk`` tree is laid out from the
+floorplan (the specification's "Clock tree"), so take its new timing models
+and SPEF: the registers' mean insertion delay at the slow corner is
+1.527 ns against 2.330 ns in release 1.4.1 (the table above, by ``make
+clock-table``), so start ``core_clk`` at the block's pin about 0.8 ns
+later than for release 1.4.1 to keep the registers that talk to the block
+balanced with it. ``gyro_clk``'s mean is 1.046 ns against 0.972 ns. Power on the workload is 30.22 mW at 100 MHz and 36.24 mW at 120 MHz (run r57).
 
 Release 1.4.1
 -------------

@@ -1242,15 +1242,23 @@ clock pins among them. Each column has a tap at the centre of its sinks.
    3        12 taps, ``sg13g2_buf_2`` to    one per column, sized so that the column's
             ``sg13g2_buf_16``               registers reach the mean (below)
    4 to 6   tree builder, ``sg13g2_buf_4``  clusters of 8 sinks within 250 um, 0.10 ns of
-            to ``sg13g2_buf_16``, or a      skew within a tap; the cluster size and
-            clock gate and its buffer       distance set these levels, not the fanout
+            and ``sg13g2_buf_8``, or a      skew within a tap, 0.20 ns of slew aimed at the
+            clock gate and its buffer       registers at the slow corner; the cluster size
+                                            and distance set these levels, not the fanout
    7        leaf buffers                    8 registers each
    =======  ==============================  ===============================================
 
-The trunk's wires (root and hubs) are routed on Metal4 and Metal5 at twice
-the width and spacing. A register then stands seven or eight cells below
-the pin, and at most ten where a tap's tree pads a short branch. The target
-is ten levels, clock gates counted.
+The trunk's wires (root and hubs) are routed on Metal4 and Metal5 at four
+times the width and twice the spacing. A register then stands seven or
+eight cells below the pin, and at most nine. The target is ten levels,
+clock gates counted.
+
+The builder sizes by load beyond the list that it is given, and with
+``sg13g2_buf_16`` on it took that size for half of its cells, leaves of
+seven registers among them, so the tree stage bars the larger sizes while
+it builds. Its own slew aim from the libraries, 84 ps, gave levels of one
+or two loads below each tap. The gates' enables are buffered before the
+tree is built, because each now reaches copies across the die.
 
 Every clock gate is copied into each column that holds its registers, and
 a column's registers of one gate are split into copies of at most 64, eight
@@ -1283,39 +1291,46 @@ stay 0.15 ns past the mean through a buffer of their own, as in release 1.3
 gates. ``gyro_clk`` keeps a builder's tree from its pin on the north edge
 to its 276 registers in the north gap.
 
-The figures below are from run r52's final layout on the slow and fast
-corners' scaled parasitics. They are the estimate that the targets are
-held to. Switched capacitance counts each net's wire and pins, at the
-cells of the level that drive it.
+The figures below are from run r55's final layout (commit 77716cc) on the
+slow and fast corners' scaled parasitics, and they are the estimate that
+the targets are held to. Switched capacitance counts each net's wire and
+pins, at the cells of the level that drive it. The power is the workload's
+at 100 MHz, by the power split of sign-off's power check on that layout.
 
-.. table:: Arrival and load by level, run r52
+.. table:: Arrival and load by level, run r55
 
    ==============  ===============  ===============  ======================
    Level           Slow, at input   Fast, at input   Capacitance driven
    ==============  ===============  ===============  ======================
    1 root          0.08 ns          0.03 ns          0.35 pF
-   2 hubs          0.39 ns          0.20 ns          0.92 pF
-   3 taps          0.73 ns          0.37 ns          1.26 pF
-   4               0.95 ns          0.46 ns          2.26 pF
-   5               1.10 ns          0.53 ns          3.29 pF
-   6               1.27 ns          0.60 ns          13.06 pF
-   7               1.48 ns          0.69 ns          25.74 pF
-   8 and below     1.64 ns          0.76 ns          13.59 pF
-   Registers       1.66 ns mean     0.77 ns mean
+   2 hubs          0.35 ns          0.16 ns          1.22 pF
+   3 taps          0.65 ns          0.30 ns          1.24 pF
+   4               0.89 ns          0.40 ns          1.80 pF
+   5               1.07 ns          0.48 ns          2.99 pF
+   6               1.25 ns          0.55 ns          9.24 pF
+   7               1.44 ns          0.63 ns          24.40 pF
+   8 and below     1.61 ns          0.70 ns          12.69 pF
+   Registers       1.64 ns mean     0.71 ns mean
    ==============  ===============  ===============  ======================
 
-The totals are a mean arrival of 1.66 ns at the slow corner (2.50 ns in
-release 1.4.1 on the same parasitics, run r49's layout), 0.16 ns of skew
-without the capture registers, and 60.5 pF of switched capacitance against
-54.8 pF in release 1.4.1. The trunk takes 0.73 ns of the insertion on
-average: the root's 1,550 um to the hubs, and up to 1,550 um more from a
-hub to the channel's west end or about 2,300 um to the south band's west
-end. The levels below each tap take the rest. The hubs' inputs see
-0.29 ns of slew at the slow corner, the slowest of the tree (review item
-CT-2). The capacitance is mostly the leaves' wires
-and the registers' clock pins, which the trunk does not change. The copies'
-own partly filled leaves add to it, so the clock tree's power rises rather
-than falls (see the release notes for the figure at sign-off).
+The totals are a mean arrival of 1.64 ns at the slow corner (2.49 ns in
+release 1.4.1 on the same parasitics, run r49's layout) and 54.0 pF of
+switched capacitance against 54.8 pF. The trunk takes 0.65 ns of the
+insertion on average: the root's 1,550 um to the hubs, and up to 1,550 um
+more from a hub to the channel's west end or about 2,300 um to the south
+band's west end. The levels below each tap take the rest. The hubs' inputs
+see 0.21 ns of slew at the slow corner.
+
+Two figures miss their targets. The registers lie 0.267 ns apart at the
+slow corner against 0.20 ns (0.256 ns in release 1.4.1), because the
+builder's tree below one tap can come out two levels deeper than the
+others', and sizing a tap can delay an early column but not bring a late
+one earlier. The clock tree draws 9.03 mW at 100 MHz against 7.0 mW
+(7.95 mW in release 1.4.1), with the registers' clock pins at 12.24 mW as
+before: the tree has 1,544 cells against 1,268, and the taps' trees above
+the gate copies run in every cycle, where release 1.4.1's large gates
+stopped whole subtrees. ``signoff/pending`` gives the measures taken for
+both.
 
 ``make clock-report`` checks the targets in a session for each corner: a
 mean arrival of at most 1.8 ns, a skew of at most 0.20 ns without the

@@ -1,9 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had seven releases. The first five kept the outline that
+``rsc_top`` has had eight releases. The first five kept the outline that
 was frozen with release 1.0's RTL, and release 1.4 derives a smaller one
-from its own area, which release 1.4.1 keeps. Each was signed off from a clean clone with an empty ``build/``,
+from its own area, which releases 1.4.1 and 1.5 keep. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -21,10 +21,57 @@ sign-off run's record.
    1.3      28895a6   v1.3    r36       r37           the 120 MHz grade
    1.4      6149921   v1.4    r46       r47           area recovery and a smaller outline
    1.4.1    121b154   v1.4.1  r49       r51           the dense tiles spread, for the route margin
+   1.5      77716cc   v1.5    r57       r59           a clock tree laid out from the floorplan
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out the ``core_clk`` tree from the floorplan (`the
+specification <plan.rst>`_, "Clock tree"), so that its structure follows
+from the strips and the register count and stays when the placement
+moves. The function, the frozen RTL, the locked bench, the pins by name,
+side and order, the outline, the eight SRAMs, both speed grades and the
+power goals are release 1.4.1's. The trunk runs from a root at the pin to
+four hub buffers at the mouth of the south gap and on to twelve column
+taps of at most 512 registers; every clock gate is copied into the columns
+of its registers, at most 64 a copy, and the builder builds only the
+trees below the taps and gates. The plan was reviewed before the tree
+landed (``design_review.rst``, items CT-1 to CT-11). Runs r52 and r55
+built it in two rounds, run r56 traced the memory-test port paths, and run
+r53 traced the flow's shift setup against sign-off's.
+
+From a clean clone of commit 77716cc with an empty ``build/`` and the
+locked files beside it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--record
+-j 6"`` gave SIGNOFF PASS for both configurations (run r57), final DEF
+a285716d. Against release 1.4.1 (run r49):
+
+* ``core_clk``'s mean register arrival at the slow corner is 1.637 ns
+  against 2.493 ns on the same parasitics, 7 to 9 levels against 12 to 15,
+  and the insertion table of the hand-off views gives 1.527 ns against
+  2.330 ns. The same trunk on release 1.4's placement has the same levels
+  and a mean within 0.04 ns.
+* Setup at 120 MHz 0.259 ns (0.174 ns); memory test's setup at 100 MHz
+  0.933 ns (0.614 ns); hold 0.033 ns (0.087 ns).
+* Power 30.22 and 36.24 mW (28.96 and 34.73 mW); the clock tree draws
+  9.03 mW at 100 MHz (7.95 mW), the registers' clock pins 12.24 mW as
+  before.
+* Placed standard cells 777,476 um2 (774,879 um2), 51 hold cells (480).
+* Sign-off's clock skew 0.343 ns (0.330 ns); the registers' skew without
+  the capture registers 0.267 ns at the slow corner (0.256 ns).
+
+The skew, the clock tree's power and the slew on the memory-test port nets
+miss the release's aims after the measures that runs r55 and r56 record,
+and stand in ``signoff/pending`` with their causes. The commits after
+77716cc change only the project's checks and the documents: the final
+stage's slack table is timed by the open timer that sign-off runs, since
+the layout tool reads a port budget's reference register at its early
+clock for setup (runs r53 and r54), and the final equivalence proof folds
+the gate copies back into their gates after checking their enables, since
+the proof had found no partner for them within its budget.
 
 Release 1.4.1
 -------------
@@ -569,6 +616,14 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open items and weaknesses
 -------------------------
+
+Release 1.5 adds three missed aims to ``signoff/pending``: the register
+skew (0.267 ns against 0.20 ns), the clock tree's power (9.03 mW against
+7.0 mW) and the slew on the memory-test port nets. It closes the
+memory-test setup item below (0.933 ns) and moves the 120 MHz margin
+(0.259 ns). The flow's setup in func and shift at the slow corner reads
+60 ps under sign-off's (``slack_against_signoff``). The rest stands as
+written for release 1.4.1.
 
 These are the items of release 1.4.1. Two miss a stated aim and stand in
 ``signoff/pending`` with their figures and causes: the area goal and the

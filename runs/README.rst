@@ -482,6 +482,42 @@ it ran. Area is the placed standard cells without fill.
      - n/a
      - n/a
      - n/a
+   * - r54
+     - 8775a75
+     - the first designed trunk from a clean clone beside the lock, SIGNOFF PASS at both grades; clock tree 11.87 mW; project scripts not read
+     - 0.588 (100 MHz), 0.204 (120 MHz)
+     - 0
+     - 0.040
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.797
+   * - r55
+     - cf337e2 to 77716cc
+     - second round of the trunk, twenty builds to the final stage: buffered gate enables, smaller tree cells, ECO scripts routed one at a time; skew 0.267 ns, clock tree 9.03 mW
+     - 0.969 (mbist), 0.201 (120 MHz), flow's table
+     - 0
+     - 0.024
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router
+     - 0.777
+   * - r56
+     - 8775a75 (frozen copy)
+     - memory-test port paths traced on run r52's layout, and a changed flow built in a build of its own
+     - 1.379 (mbist), 0.038 (120 MHz), flow's table
+     - 0
+     - 0.055
+     - 0 edges
+     - 0 router
+     - n/a
+   * - r57
+     - 77716cc
+     - release 1.5 from a clean clone beside the lock, SIGNOFF PASS at both grades, recorded; final DEF a285716d
+     - 0.933 (100 MHz), 0.259 (120 MHz)
+     - 0
+     - 0.033
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.777
 
 Records
 -------
@@ -536,10 +572,15 @@ Records
 * `r51 <r51_release_bars.rst>`_: release 1.4.1 under the release bars at both grades, and run r50 before it, ended by a restart
 * `r52 <r52_clock_trunk.rst>`_: the designed trunk of core_clk, its trials and figures against release 1.4.1
 * `r53 <r53_shift_gap.rst>`_: the flow's shift setup 94 ps under sign-off's, and the comparison in every mode at both corners
+* `r54 <r54_trunk_signoff.rst>`_: sign-off of the first designed trunk at both grades
+* `r55 <r55_tree_second_round.rst>`_: the trunk's second round: gate enables, tree cells, slew aim, ECO routing, and what was taken back
+* `r56 <r56_test_port_paths.rst>`_: the memory-test port paths traced, and a changed flow for them
+* `r57 <r57_release_1_5.rst>`_: sign-off of release 1.5 at 100 and 120 MHz, with figures against release 1.4.1
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r49 for ``rsc_top`` (release 1.4.1 at
-100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r46_signoff.csv`` keeps run
+``signoff run --record``: run r57 for ``rsc_top`` (release 1.5 at
+100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r49_signoff.csv`` keeps run
+r49's (release 1.4.1), ``r46_signoff.csv`` run
 r46's (release 1.4), ``r36_signoff.csv`` run r36's
 (release 1.3) and ``r28_signoff.csv`` run r28's (release 1.2).
 ``r21_signoff.csv`` keeps run r21's (release 1.0.1), which ``make

@@ -11,90 +11,86 @@ camera SoC's top level. One layout serves two speed grades: 100 Mpx/s with
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.4.1 from run r49 (commit 3613df2): Metal1 in grey, the
+*Layout of release 1.5, final DEF a285716d of run r57 (commit 77716cc): Metal1 in grey, the
 Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 83 spare
-cell groups in red and the 47 clock gates in green. The eight SRAMs stand in
+cell groups in red and the 126 clock gates in green. The eight SRAMs stand in
 two strips with their pins facing the logic, and the test ports' wires
 climb the empty south gap. The empty south-east corner is the chip's PLL.*
 
 ## Targets
 
-The table gives release 1.4.1's figures at both speed grades, from sign-off
-and the project's checks in run r49 unless the row names another run.
+The table gives release 1.5's figures at both speed grades, from sign-off
+and the project's checks in run r57 unless the row names another run.
 
-| Target (specification) | 100 MHz, run r49 | 120 MHz, run r49 |
+| Target (specification) | 100 MHz, run r57 | 120 MHz, run r57 |
 |---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.614 ns (mbist), 1.841 ns (func), 2.320 ns (shift at 25 MHz) | 0.174 ns (func), mbist and shift as at 100 MHz |
-| Hold slack, fast corner, 50 ps uncertainty | 0.087 ns | 0.087 ns |
+| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.933 ns (mbist), 1.926 ns (func), 3.875 ns (shift at 25 MHz) | 0.259 ns (func), mbist and shift as at 100 MHz |
+| Hold slack, fast corner, 50 ps uncertainty | 0.033 ns | 0.033 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met | met |
 | Slew, load and fanout | met (28 of 28) | met (28 of 28) |
-| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **28.96 mW** | **34.73 mW** |
+| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **30.22 mW** | **36.24 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
 | Lagging gyro stream: fallback within 16,386 cycles of the lag wait's reference beat | met | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
-| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,729 placed | the same layout |
-| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **774,879 um2, 8.5% under (missed)** | the same layout |
+| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,667 placed | the same layout |
+| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **777,476 um2, missed** | the same layout |
 | Die area at most 5,993,733 um2 (locked: 6,158,546 um2) | 5,993,733 um2 (3,096.96 x 1,935.36 um) | the same outline |
-| Utilization 52% (cells and macros over the core less the keep-out) | 51.9% | the same layout |
-| Clock skew at the registers | 0.330 ns | 0.330 ns |
-| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 2.38 mV | 2.85 mV |
-| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, TM2.bR passes | met |
+| Utilization 52% (cells and macros over the core less the keep-out) | 52.0% | the same layout |
+| Clock skew at the registers, sign-off's figure | 0.343 ns | 0.343 ns |
+| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 3.13 mV | 3.75 mV |
+| Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met |
+| No global-route overflow, and none with every cut 5% deeper | 0, and 0 at 5% | the same layout |
 | Full scan, ten chains within 10% in a clock | 9 of 640 to 641, 1 of 275 | the same chains |
-| No global-route overflow, and none with every cut 5% deeper | 0, and 0 at 5% and at 8% | the same layout |
 | DRC, LVS and antennas | 0 markers, LVS clean, antennas clean | the same layout |
 | Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.7% branches, 27 of 30, 15 of 20 | the same |
 | Final netlist equal to the RTL | proved in full | the same netlist |
-| Flow's final slack within 50 ps of sign-off's | setup 0.599 against 0.614 ns, hold 0.087 against 0.087 ns | setup 0.181 against 0.174 ns, hold 0.087 against 0.087 ns |
+
+The release's own aims for the `core_clk` tree, by `make clock-report` on
+the slow and fast corners' parasitics and the power split, against release
+1.4.1 (run r49's layout read the same way):
+
+| Aim of release 1.5 | Release 1.4.1 | Release 1.5, run r55 |
+|---|---|---|
+| Mean register arrival at most 1.8 ns, slow corner | 2.493 ns | 1.637 ns |
+| At most 10 levels from the pin, gates counted | 12 to 15 | 7 to 9 |
+| Register skew at most 0.20 ns, capture registers aside | 0.256 ns | **0.267 ns, missed** |
+| Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** |
+| Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW |
+| Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns |
+| Memory-test port nets at most 0.35 ns of slew | not measured | **over on 29 to 576 nets, missed** |
+| At most 480 hold cells | 480 | 51 |
+| 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns |
+| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | see run r57 |
 
 ## Status
 
-The current commit is work toward release 1.5 and is not a release. It
-replaces the tree builder's own `core_clk` tree with a trunk laid out from
-the floorplan (the specification's "Clock tree"): a root at the pin, four
-hub buffers at the south gap, twelve column taps and the clock gates copied
-into their columns. On release 1.4.1's placement it gives 7 to 10 levels, a
-mean register arrival of 1.660 ns and 0.160 ns of skew at the slow corner,
-against 12 to 15 levels, 2.493 ns and 0.256 ns (run r52, final DEF
-647ede8d). It misses three aims of the release so far, each listed in
-`signoff/pending`: the tree's power rises with 10% more switched
-capacitance (`clock_tree_power`), the 120 MHz setup falls to 0.110 ns from
-0.174 ns (`setup_120_against_r49`), and the placed area grows to
-797,305 um2 (`area_recovery`). Memory test's port paths are not yet rebuilt
-(`mbist_setup`, 0.606 ns), and the flow's shift setup reads 94 ps under
-sign-off's because the two timers read a port budget's reference register
-at opposite derates (`slack_against_signoff`, run r53). The table of
-targets below and the rest of this section give release 1.4.1's figures.
+Release 1.5 lays out the `core_clk` tree from the floorplan (the
+specification's "Clock tree"): a root at the pin, four hub buffers at the
+south gap, twelve column taps, and the clock gates copied into their
+columns. The function, the frozen RTL, the pins by name, side and order, the
+outline, the SRAMs, both speed grades and the power goals are release
+1.4.1's. One layout (final DEF a285716d) is signed off at both grades:
+`signoff/rsc_top.toml` holds the specification's 100 MHz limits and
+`signoff/rsc_top_120.toml` the 120 MHz grade's.
 
-Release 1.4.1 is commit 121b154, tagged `v1.4.1` (a local tag). It is release 1.4 (commit 6149921, tag `v1.4`) with one change
-to the placement: the tiles that are denser in pins than the global
-route's cuts assume are spread before the placement's repairs (run r48), so
-that the global route keeps its margin. The function, the pins by name,
-side and order, the outline, both speed grades and the power goals stay.
-One layout is signed off at both grades: `signoff/rsc_top.toml` holds the
-specification's 100 MHz limits and `signoff/rsc_top_120.toml` the 120 MHz
-grade's, each with release 1.4's outline as a goal beside the locked one.
+The figures come from run r57, a clean clone of commit 77716cc with the
+locked files beside it, and the tree's from run r55 on the same layout.
+The commits after 77716cc change only the project's checks (the final
+stage's slack table is timed by the open timer that sign-off runs, and the
+final equivalence proof folds the gate copies back into their gates) and
+the documents.
 
-The figures come from run r49, which gave SIGNOFF PASS in both
-configurations from a clean clone of commit 3613df2 with the locked files
-beside it, with every goal met but the placed area's, and every project
-script passing, the route margin among them. The release commit adds r49's
-records and documents; run r51 took it through the release bars at both
-grades, with every recorded figure equal to r49's and every project script
-passing, and CI passed on it in 634 s.
+Three aims of the release are missed and listed with their causes in
+`signoff/pending`: the register skew (`clock_skew`), the clock tree's power
+(`clock_tree_power`) and the slew on the memory-test port nets
+(`mbist_port_slew`). The placed area still misses its goal of release 1.4
+(`area_recovery`). The other open items are listed in full under "Open
+items and weaknesses" in [doc/releases.rst](doc/releases.rst):
 
-The placed area misses its goal of 10%: 8.5% under release 1.3, the best
-of the measures that the plan weighed, with the cause in
-`signoff/pending` (`area_recovery`). Every target of the specification and
-every locked limit is met at both grades. The other open items, none of
-which fails a check, are listed in full under "Open items and weaknesses"
-in [doc/releases.rst](doc/releases.rst):
-
-* The SRAM read keeps 0.174 ns of setup at 120 MHz (0.169 ns in release 1.3).
-* Memory test's worst setup at 100 MHz fell to 0.614 ns (0.683 ns in release 1.4, 0.967 ns in release 1.3).
-* The spread placement got a deeper clock tree: the registers' mean clock arrival is 2.403 ns at the slow corner (2.016 ns in release 1.4), and power rose 0.21 and 0.26 mW.
-* The bench's twelve runs took 61 s and 51 s in run r47, and 44 s at 100 MHz in run r51, against sign-off's guidance of 40 s (`signoff/pending`).
+* The bench's twelve runs take over sign-off's guidance of 40 s (`signoff/pending`).
+* Memory test's hold at the fast corner is 1 ps under the margin that the flow's hold repair keeps.
 * The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
 * At 120 MHz the gyro's microsecond rules and the pixel input's hold rest on the plan's arithmetic.
 * The held-word proof assumes the window rule, which only an assertion checks.
@@ -102,7 +98,7 @@ in [doc/releases.rst](doc/releases.rst):
 * The gate proof covers four units at `ENTRIES = 12` with `scan_en` at 0; the pose-file proof covers 12 entries and written entries.
 * Three of 30 mutants and five of 20 control mutants survive the design's own bench.
 * Three gyro lag cases outside the sender's limits are not run.
-* Sign-off leaves 378 compare points to random cycles (369 in release 1.4), and 19 x constants are not proved unobservable.
+* Sign-off leaves 378 compare points to random cycles, and 19 x constants are not proved unobservable.
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
