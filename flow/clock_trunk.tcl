@@ -125,8 +125,7 @@ proc split_loads {loads most} {
 # which the rest of the tree is then padded to match. Each column's
 # registers of a gate are split into parts of at most clock_gate_registers,
 # so that the gate drives the leaf buffers itself and stands in place of a
-# buffer level. Registers of a column that holds fewer than
-# clock_gate_copy_least of them join the nearest part.
+# buffer level.
 set copies 0
 set gate_column [dict create]
 foreach gate $gates {
@@ -138,40 +137,16 @@ foreach gate $gates {
         }
     }
     set parts {}
-    set strays {}
     dict for {column loads} $loads_by_column {
-        if {[llength $loads] >= $clock_gate_copy_least || [dict size $loads_by_column] == 1} {
-            foreach part [split_loads $loads $clock_gate_registers] {
-                lappend parts [list $column $part]
-            }
-        } else {
-            lappend strays {*}$loads
+        foreach part [split_loads $loads $clock_gate_registers] {
+            lappend parts [list $column $part]
         }
-    }
-    if {[llength $parts] == 0} {
-        set parts [list [list [lindex [dict keys $loads_by_column] 0] $strays]]
-        set strays {}
     }
     set centres [lmap part $parts {
         set loads [lindex $part 1]
         list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getAvgXY] 1}]] / [llength $loads]}] \
             [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getAvgXY] 2}]] / [llength $loads]}]
     }]
-    foreach load $strays {
-        lassign [$load getAvgXY] found x y
-        set nearest 0
-        set distance ""
-        for {set index 0} {$index < [llength $parts]} {incr index} {
-            lassign [lindex $centres $index] centre_x centre_y
-            set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$distance eq "" || $d < $distance} {
-                set distance $d
-                set nearest $index
-            }
-        }
-        set part [lindex $parts $nearest]
-        lset parts $nearest 1 [concat [lindex $part 1] [list $load]]
-    }
 
     # Keep the first part on the gate itself and give each other a copy
     # Each gate stands at the centre of its part.

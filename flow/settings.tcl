@@ -217,9 +217,9 @@ set cts_detach_macro_clocks 1
 # from, the root's distance in from the pin, and the registers below one
 # tap, eight cubed, so that three levels of eight serve a tap (doc/plan.rst,
 # clock tree). A tap still earlier than the aim by the tolerance at its
-# smallest size gets one of clock_tap_delays in front of it. A gate is copied into every column that holds at least
-# clock_gate_copy_least of its registers, and each copy drives at most
-# clock_gate_registers, eight leaves of eight.
+# smallest size gets one of clock_tap_delays in front of it. A gate is
+# copied into every column that holds its registers, and each copy drives
+# at most clock_gate_registers, eight leaves of eight.
 set clock_trunk_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set clock_tap_trims {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -227,7 +227,6 @@ set clock_root_inset 20.0
 set clock_tap_registers 512
 set clock_tap_tolerance 0.05
 set clock_tap_delays {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
-set clock_gate_copy_least 1
 set clock_gate_registers 64
 set clock_trunk_layers Metal4-Metal5
 # The root's wire to the hubs runs 1,550 um; at twice the width the hubs'
