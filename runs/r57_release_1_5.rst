@@ -70,5 +70,9 @@ build of the same final DEF:
 
 The same build's ``make clock-report`` fails on the skew alone (0.267 ns,
 ``signoff/pending``), ``make route-margin`` passes at 5%, and ``make
-final-floorplan-check`` gives 52.0% utilization. The other scripts' results
-at 77716cc were not in when this record was written.
+final-floorplan-check`` gives 52.0% utilization. The scripts' run at
+77716cc passed the model check, the four-state reset run and the fallback
+probes, and was then stopped to leave the machine to run r59, which runs
+every script at the release commit. By run r56's trace on this layout,
+560 of the 2,153 nets of the memory-test port paths keep over 0.35 ns of
+slew at the slow corner, up to 1.21 ns.

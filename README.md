@@ -59,10 +59,10 @@ the slow and fast corners' parasitics and the power split, against release
 | Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** |
 | Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW |
 | Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns |
-| Memory-test port nets at most 0.35 ns of slew | not measured | **over on 29 to 576 nets, missed** |
+| Memory-test port nets at most 0.35 ns of slew | not measured | **560 of 2,153 nets over, up to 1.21 ns, missed** |
 | At most 480 hold cells | 480 | 51 |
 | 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns |
-| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | see run r57 |
+| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | **setup at the slow corner 60 ps under in func, func_120 and shift, missed**; the rest within 31 ps |
 
 ## Status
 
