@@ -518,6 +518,15 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.777
+   * - r59
+     - e7fcbc6
+     - release 1.5 from a clean clone beside the lock under the release bars, SIGNOFF PASS at both grades with record 17 of 17 each and r57's final DEF; clock-report and slack-against-signoff fail on the listed misses
+     - 0.933 (100 MHz), 0.259 (120 MHz)
+     - 0
+     - 0.033
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.777
 
 Records
 -------
@@ -576,6 +585,7 @@ Records
 * `r55 <r55_tree_second_round.rst>`_: the trunk's second round: gate enables, tree cells, slew aim, ECO routing, and what was taken back
 * `r56 <r56_test_port_paths.rst>`_: the memory-test port paths traced, and a changed flow for them
 * `r57 <r57_release_1_5.rst>`_: sign-off of release 1.5 at 100 and 120 MHz, with figures against release 1.4.1
+* `r59 <r59_release_bars.rst>`_: release 1.5 under the release bars at both grades
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r57 for ``rsc_top`` (release 1.5 at

@@ -75,8 +75,13 @@ outline, the SRAMs, both speed grades and the power goals are release
 `signoff/rsc_top.toml` holds the specification's 100 MHz limits and
 `signoff/rsc_top_120.toml` the 120 MHz grade's.
 
-The figures come from run r57, a clean clone of commit 77716cc with the
-locked files beside it, and the tree's from run r55 on the same layout.
+Release 1.5 is commit e7fcbc6, tagged `v1.5` (a local tag). The figures
+come from run r57, a clean clone of commit 77716cc with the locked files
+beside it, and the tree's from run r55 on the same layout. Run r59 took the
+release commit through the release bars at both grades, with every
+recorded figure equal to r57's; its project scripts pass but for the
+clock report's skew and the slack comparison, two of the misses below. CI
+passed at commit 792486a in 643 s.
 The commits after 77716cc change only the project's checks (the final
 stage's slack table is timed by the open timer that sign-off runs, and the
 final equivalence proof folds the gate copies back into their gates) and
@@ -139,6 +144,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.5 | e7fcbc6 | `make`, `make signoff` |
 | 1.4.1 | 121b154 | `make`, `make signoff` |
 | 1.4 | 6149921 | `make`, `make signoff` |
 | 1.3 | 28895a6 | `make`, `make signoff` |
