@@ -14,14 +14,29 @@ GYRO_TIMEOUT_CYCLES = 16384
 
 # Lag bound
 # A pose that the next row waits for while the input is held, or between
-# frames, falls back at most LAG_BOUND_CYCLES after the later of the last
-# cycle before that wait in which the FIFO held a beat and the wait's first
-# such cycle, however the beats come. The pose is written at most
-# FORMING_CYCLES later: up to five cycles to close a beat taken just before
-# the flag rose, one in CHECK, nine in COMPUTE and the write. A lagging
-# stream's beats that wait in the FIFO meanwhile are taken for later groups.
+# frames, falls back at most LAG_BOUND_CYCLES after the latest of these
+# cycles, however the beats come: the last one before that wait in which the
+# FIFO held a beat, the wait's first such cycle, and each cycle in which the
+# integrator takes a queued beat whose time runs ahead of the rows. Such a
+# beat comes QUEUED_TAKE_CYCLES after the beat before it, and that beat's
+# delta over those cycles is more than a row time over SHORTEST_ROW_CYCLES,
+# so a sender within the limits never reaches the bound while the
+# integrator empties its queue. The pose is written at most FORMING_CYCLES
+# later: up to five cycles to close a beat taken just before the flag rose,
+# one in CHECK, nine in COMPUTE and the write. A lagging stream's beats that
+# wait in the FIFO meanwhile are taken for later groups. After a lag
+# fallback every pose that a row waits for falls back at once, until a beat
+# covers its group or a gyro reset restarts gyro time.
 LAG_BOUND_CYCLES = GYRO_TIMEOUT_CYCLES + 2
 FORMING_CYCLES = 15
+QUEUED_TAKE_CYCLES = 6
+SHORTEST_ROW_CYCLES = 128
+
+
+def runs_ahead(delta, row_time):
+    """A queued beat of this delta carries gyro time faster than any row."""
+    return delta * SHORTEST_ROW_CYCLES > QUEUED_TAKE_CYCLES * row_time
+
 
 MASK32 = 0xFFFFFFFF
 

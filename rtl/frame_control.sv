@@ -32,6 +32,8 @@ module frame_control #(
   output logic                  beat_hold,
   input  logic                  group_open,
   input  logic                  group_covered,
+  input  logic                  beat_catches_up,
+  input  logic                  gyro_restart,
 
   output logic                  anchor_valid,
   input  logic                  anchor_ready,
@@ -279,12 +281,13 @@ module frame_control #(
   // Note the first beat of each lag wait
   // Once the count has run out the note stays, within lag waits and between
   // them, until the integrator's beat covers its group again, so that a
-  // lasting lag falls back at once. The count stops at the timeout, so its
-  // top bit alone marks it.
+  // lasting lag falls back at once. A gyro restart clears it, since the new
+  // stream's time starts again. The count stops at the timeout, so its top
+  // bit alone marks it.
   assign wait_over = gyro_wait_count[14];
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || gyro_restart) begin
       lag_beat_seen <= 1'b0;
     end else if (wait_over) begin
       lag_beat_seen <= !group_covered && (lag_beat_seen || (lag_wait && gyro_beat_valid));
@@ -294,10 +297,13 @@ module frame_control #(
   end
 
   // Count the cycles since the FIFO last held a beat
-  // In a lag wait only its first beat clears the count. A lag wait that saw a
-  // beat clears it again as it ends, unless it ran out, so that the count of
-  // a stream within the limits never carries over to the next wait.
-  assign wait_clear = lag_beat_seen ? !lag_wait && !wait_over : gyro_beat_valid;
+  // In a lag wait only its first beat clears the count, and after it each
+  // queued beat whose time runs ahead of the rows, so that the time the
+  // integrator takes to empty a queue does not count against the stream. A
+  // lag wait that saw a beat clears the count again as it ends, unless it
+  // ran out, so that the count of a stream within the limits never carries
+  // over to the next wait.
+  assign wait_clear = lag_beat_seen ? !wait_over && (!lag_wait || beat_catches_up) : gyro_beat_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || wait_clear) begin

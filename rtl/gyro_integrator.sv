@@ -24,6 +24,8 @@ module gyro_integrator #(
   input  logic                  beat_hold,
   output logic                  group_open,
   output logic                  group_covered,
+  output logic                  beat_catches_up,
+  output logic                  gyro_restart,
   output logic [14:0]           groups_written,
 
   output logic                  write_enable,
@@ -104,10 +106,22 @@ module gyro_integrator #(
   assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending && !old_base
                       && !beat_hold;
 
+  // Flag a queued beat whose time runs ahead of the rows
+  // A beat taken in the first cycle after the last one closed comes from a
+  // queue, six cycles after it. Gyro time then runs faster than the rows can
+  // when the closed beat's delta over six cycles exceeds a row time over 128
+  // cycles, the shortest row.
+  logic [17:0] row_time_triple;
+
+  assign row_time_triple = {1'b0, ctx_row_time[integrator_tag], 1'b0} + {2'b0, ctx_row_time[integrator_tag]};
+  assign beat_catches_up = beat_ready && beat_valid && (step == 4'd5)
+                           && ({next_delta, 6'd0} > {4'd0, row_time_triple});
+
   // Restart gyro time once for each gyro reset, between two groups only
   // The restart follows the reset's first cycle, so that poses can fall back
   // while a long gyro reset is held.
   assign restart = restart_pending && (state == IDLE || state == CHECK);
+  assign gyro_restart = restart;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -91,6 +91,8 @@ module rsc_top #(
   logic        beat_hold;
   logic        group_open;
   logic        group_covered;
+  logic        beat_catches_up;
+  logic        gyro_restart;
   logic [14:0] groups_written;
   logic        pose_write_enable;
   logic [3:0]  pose_write_entry;
@@ -232,6 +234,8 @@ module rsc_top #(
     .beat_hold        (beat_hold),
     .group_open       (group_open),
     .group_covered    (group_covered),
+    .beat_catches_up  (beat_catches_up),
+    .gyro_restart     (gyro_restart),
     .anchor_valid     (anchor_valid),
     .anchor_ready     (anchor_ready),
     .anchor_u         (anchor_u),
@@ -279,6 +283,8 @@ module rsc_top #(
     .beat_hold       (beat_hold),
     .group_open      (group_open),
     .group_covered   (group_covered),
+    .beat_catches_up (beat_catches_up),
+    .gyro_restart    (gyro_restart),
     .groups_written  (groups_written),
     .write_enable    (pose_write_enable),
     .write_entry     (pose_write_entry),

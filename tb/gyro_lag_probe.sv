@@ -5,6 +5,9 @@ module gyro_lag_probe (
   input logic core_reset,
   input logic beat_valid,
   input logic beat_taken,
+  input logic [15:0] beat_delta,
+  input logic [15:0] row_time,
+  input logic gyro_restart,
   input logic pose_fallback,
   input logic row_waits,
   input logic row_served,
@@ -23,6 +26,9 @@ module gyro_lag_probe (
   localparam int FormingCycles = 15;
   localparam int WriteGap = 2;
   localparam int AtOnceLimit = 1000;
+  localparam int QueuedTakeCycles = 6;
+  localparam int ShortestRow = 128;
+  localparam int GyroTimeout = 16384;
 
   logic [31:0] lag_word [4];
   int  expected_groups = -1;
@@ -35,6 +41,11 @@ module gyro_lag_probe (
   int  errors = 0;
   bit  armed = 1'b0;
   int  last_beat = -1;
+
+  // Beats taken from a queue whose time runs ahead of the rows
+  int  last_take = -1;
+  int  last_take_delta = 0;
+  int  ahead_beats = 0;
 
   // Current lag wait
   bit  in_lag = 1'b0;
@@ -122,6 +133,10 @@ module gyro_lag_probe (
           || integrator_waits === 1'bx)
         fail("unknown control signal");
 
+      // A gyro restart ends the state after a lag fallback
+      if (gyro_restart)
+        after_lag = 1'b0;
+
       // Check the choice made in the cycle before
       if (expect_compute && !integrator_computes)
         fail("the integrator met a beat after the lag wait's first one but did not fall back");
@@ -146,6 +161,22 @@ module gyro_lag_probe (
       if (in_lag && lag_now && beat_valid && !lag_beat_seen) begin
         lag_reference = cycle;
         lag_deadline = lag_reference + LagBound + FormingCycles;
+      end
+
+      // Move the reference to a queued beat that runs ahead of the rows
+      // The beat before it was taken six cycles earlier, and its delta over
+      // those cycles is more than a row time over the shortest row.
+      if (beat_taken && last_take >= 0 && cycle - last_take == QueuedTakeCycles
+          && last_take_delta * ShortestRow > QueuedTakeCycles * int'(row_time)) begin
+        ahead_beats++;
+        if (in_lag && lag_now && lag_beat_seen && cycle - lag_reference <= GyroTimeout) begin
+          lag_reference = cycle;
+          lag_deadline = lag_reference + LagBound + FormingCycles;
+        end
+      end
+      if (beat_taken) begin
+        last_take = cycle;
+        last_take_delta = int'(beat_delta);
       end
 
       // Check the flag against an offered beat
@@ -266,6 +297,7 @@ module gyro_lag_probe (
              fallbacks, lag_fallbacks, held_collisions, taken_collisions);
     $display("lag probe: after a lag fallback, %0d poses waited for, longest wait %0d cycles",
              poses_after_lag, longest_after_lag);
+    $display("lag probe: %0d queued beats ran ahead of the rows", ahead_beats);
     $display("lag probe: %0d output beats in %0d cycles, %0.4f pixels per cycle, %0d errors",
              output_beats, last_output - first_output + 1,
              real'(output_beats) / real'(last_output - first_output + 1), errors);
@@ -279,6 +311,9 @@ bind rsc_top gyro_lag_probe u_lag_probe (
   .core_reset          (core_reset),
   .beat_valid          (u_gyro_fifo.beat_valid),
   .beat_taken          (u_gyro_fifo.beat_valid && u_gyro_fifo.beat_ready),
+  .beat_delta          (u_gyro_fifo.beat_data[63:48]),
+  .row_time            (u_gyro_integrator.ctx_row_time[u_gyro_integrator.integrator_tag]),
+  .gyro_restart        (u_gyro_integrator.restart),
   .pose_fallback       (u_frame_control.pose_fallback),
   .row_waits           (u_frame_control.info_ready && !u_frame_control.poses_ready),
   .row_served          (u_frame_control.info_ready && u_frame_control.poses_ready),
