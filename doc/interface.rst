@@ -67,8 +67,9 @@ A frame is a beat with ``tuser = 01`` followed by ``W x H - 1`` beats with
 ``tuser = 00``. ``tlast`` should be set on the last pixel of each row, but the
 block places pixels by count and ignores it on pixel beats. Beats with
 ``tuser[1]`` set are configuration bytes, whatever ``tuser[0]`` is, and may
-come between frames or between rows. A configuration packet is 22 such beats
-with ``tlast`` on the last, and takes effect at the next start of frame.
+come between any two beats, inside a row too. A configuration packet is 22
+such beats with ``tlast`` on the last, and takes effect at the next start of
+frame.
 
 .. table:: Pixel input cases
 
@@ -117,20 +118,21 @@ beat covers yet waits for the gyro, and falls back to the last beat's rates
 once the gyro wait count reaches 16,384 ``core_clk`` cycles (163.84 us at
 100 MHz and 136.5 us at 120 MHz, the gyro timeout of the specification). A beat in the gyro FIFO clears the
 count, except in a lag wait and after a lag fallback, which release 1.1
-brings. The block is in a lag wait while the next row waits for a pose that
-the integrator may write and the input is held (``pixel_in_tready`` low) or
+brings. The block is in a lag wait while the next row to issue (the first
+row whose last anchor has not been issued) waits for a pose that the
+integrator may write and the input is held (``pixel_in_tready`` low) or
 lies between frames. There only the lag wait's first beat clears the count,
 and the end of a lag wait that saw a beat clears it again unless the
 timeout has run out. A stream within the 100 us limit never causes a
-fallback, and neither a stopped stream nor, from release 1.1, a lagging one
-stops the video.
+fallback, except while the block catches up after a lag fallback (the last
+row of the table below). Neither a stopped stream nor, from release 1.1, a
+lagging one stops the video.
 
-In the 120 MHz grade, with rows of 1024 pixels, the line buffers run at most
-85.3 us ahead of the rows in flight. A sender at the limits, with beats
-100 us apart and 25 us late, then holds ``pixel_in_tready`` low for up to
-41.7 us in each beat interval, about 5,000 pixels that the sensor side must
-buffer (24.6 us and 2,460 pixels at 100 MHz). A sender whose beat interval
-and latency add up to 83 us or less holds no input.
+A stream whose beat interval and latency add up to more than the line
+buffers' run-ahead holds ``pixel_in_tready`` low, and the sensor side must
+buffer the pixels that arrive meanwhile. The run-ahead is shorter at a
+larger ``ENTRIES`` and at 120 MHz. The specification gives the hold for each
+``ENTRIES`` at 100 and 120 MHz (Gyro integration).
 
 .. table:: Gyro stream and the ports
 
@@ -176,7 +178,10 @@ and latency add up to 83 us or less holds no input.
    Lagging stream catches up after a  poses that a row waits for fall back at once until the     1.1
    lag fallback                       integrator's current beat covers its group. Then the
                                       next beat clears the timeout and normal timing
-                                      returns.
+                                      returns. This has no bound. With a stream back
+                                      within the sender's limits it lasts until the rows
+                                      fall behind the sensor, as in an output stall, which
+                                      can take any number of frames.
    =================================  =========================================================  ========
 
 In release 1.0.1 a stream whose beats keep coming while their time lags the
@@ -235,9 +240,9 @@ Resets
                       cycles. ``pixel_in_tready`` rises after the 13th rising edge that
                       samples ``core_rst_n`` high. ``gyro_in_tready`` goes low within
                       three ``gyro_clk`` cycles and rises after the third rising edge of
-                      ``gyro_clk`` that follows the core side's release, which comes two
-                      ``core_clk`` edges after ``core_rst_n`` is sampled high (80 ns at
-                      most after the release).
+                      ``gyro_clk`` that follows the core side's release, which comes at
+                      the second ``core_clk`` edge that samples ``core_rst_n`` high
+                      (80 ns at most after the release).
                       Frames in flight are lost. The next frame starts at the first
                       start of frame after the release, with the reset configuration
                       unless a packet comes first.

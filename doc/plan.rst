@@ -42,12 +42,16 @@ Leaf wrappers hold every kit cell: ``sram_2p_1024x32``
 ``sync_2ff`` and ``reset_sync``.
 
 The parameter ``ENTRIES`` sets the register-file depth. The even values
-12, 14 and 16 are supported and the throughput does not depend on them. With
-an odd value, a frame of odd height leaves a gap of one row at the frame's
-end, so odd values are not supported. It is set to bring
+12, 14 and 16 are supported, and with the poses written before the rows need
+them the throughput does not depend on them. A deeper file leaves the line
+buffers less room to run ahead of the rows in flight, so a late gyro stream
+holds the input longer (see the input hold table under `Gyro integration`_).
+With an odd value, a frame of odd height leaves a gap of one row at the
+frame's end, so odd values are not supported. It is set to bring
 the synthesized cell count nearest the estimate of about 32,000. Synthesis
 stays above that count at every supported depth, so the block uses 12, which
-gives a correction window of 20 rows (10 above and 10 below the output row).
+gives a correction window of 20 rows (the output row, 10 rows above it and 9
+below).
 
 Size
 ----
@@ -170,9 +174,10 @@ takes ``frame_start`` plus ``frame_period`` (modulo 2^32) as its own start.
 A packet is discarded when ``tlast`` does not come on its 22nd beat, when a
 start of frame cuts it short, or when its size is outside the supported
 range. A packet without ``tlast`` on its 22nd beat is discarded up to and
-including the beat that carries its ``tlast``. Pixel beats between its bytes
-do not affect it, and an accepted start of frame discards it. The last
-complete packet before a start of frame wins.
+including the beat that carries its ``tlast``, or up to an accepted start of
+frame, whichever comes first, and the configuration beats after that start
+of frame begin a new packet. Pixel beats between a packet's bytes do not
+affect it. The last complete packet before a start of frame wins.
 
 Gyro integration
 ----------------
@@ -182,8 +187,10 @@ beat ``i`` ends at gyro time ``T(i) = T(i-1) + delta(i)``, and its rates hold
 from ``T(i-1)`` to ``T(i)``. Gyro time and angles start at 0 at core reset,
 and until the first beat the integrator holds a beat that ends at time 0 with
 all rates 0. A gyro reset alone flushes the FIFO, which can drop beats, so the
-integrator restarts gyro time at 0 once for each gyro reset, at the first
-group boundary after the synchronized reset rises. It keeps the angles at the
+integrator restarts gyro time at 0 once for each gyro reset, in the first
+cycle after the synchronized reset rises in which it is neither taking a beat
+nor forming a pose (at once when it has no group to form, so the next frame
+lies on the new time base). It keeps the angles at the
 start of its current beat, ``A(i-1)``, so the rotation of that beat is
 dropped with the FIFO's beats. Its current beat is then one that ends at
 time 0 with all rates 0. While the reset is held, the integrator runs as with
@@ -259,7 +266,7 @@ longer than that can make poses fall back.
 The integrator forms the pose from the last beat's rates instead (the same
 formula with ``d`` clamped to 65535) when both of these hold:
 
-* the next output row to issue waits for that pose, and
+* the next output row to issue (see `Flow control`_) waits for that pose, and
 * the gyro wait count has reached 16,384 ``core_clk`` cycles (the gyro
   timeout).
 
@@ -286,7 +293,8 @@ count while the block waits for a lagging stream (see `Lagging stream`_).
 
 A sender within these limits therefore never makes a pose fall back, however
 its beats fall against the rows, at the frame's last rows and with the line
-buffers full as well, and release 1.1 keeps this (see `Lagging stream`_).
+buffers full as well, except in the state that follows a lag fallback (see
+`Lagging stream`_).
 Once the stream stops, the first waiting pose starts to fall back 16,386
 cycles after the last cycle in which the FIFO held a beat (16,384 empty
 cycles, then the counter's and the flag's registers), and every later pose
@@ -312,18 +320,41 @@ where the FIFO holds a beat in the cycle in which the fallback would start,
 the beat is taken and no fallback is made.
 
 With a sender within the rules, a row waits at most for one beat interval
-and the sender's latency after its last source row was read. The input is
-held only when that is longer than the 10 row periods by which the line
-buffers can run ahead of the rows in flight, that is when
-``10 x row period < 100 us + 25 us + the block's delay`` (about 2 us). At
-1024 pixels a row and one pixel a cycle the row period is 10.24 us, which
-leaves a sender with little latency a margin of only 0.4 us. Bench run
+and the sender's latency after its last source row was read. The line
+buffers can run ahead of the rows in flight by ``34 - 2 x ENTRIES`` rows,
+because the input stops at the oldest needed source row plus 32, and the
+last group that the integrator may write starts up to ``2 x ENTRIES - 2``
+rows after that row (see `Flow control`_). The input is held only when
+
+    ``(34 - 2 x ENTRIES) x row period < interval + latency + delay``,
+
+with the beat interval, the sender's latency and the block's delay (about
+2 us), and it is then held for up to the difference at a time. The sensor
+side must buffer the pixels that arrive meanwhile, or the gyro must sample
+faster. The table gives the figures for rows of 1024 pixels at one pixel a
+cycle and a sender at the limits (beats 100 us apart and 25 us late).
+Narrower rows shorten the row period and lengthen the hold.
+
+.. table:: Input hold at 1024 pixels a row
+
+   =======  =========  ================  ================  ================
+   ENTRIES  Run-ahead  Run-ahead time    Hold, sender at   Pixels to buffer
+                       (100, 120 MHz)    the limits        (100, 120 MHz)
+                                         (100, 120 MHz)
+   =======  =========  ================  ================  ================
+   12       10 rows    102.4, 85.3 us    24.6, 41.7 us     2,460, 5,000
+   14       6 rows     61.4, 51.2 us     65.6, 75.8 us     6,560, 9,100
+   16       2 rows     20.5, 17.1 us     106.5, 109.9 us   10,650, 13,190
+   =======  =========  ================  ================  ================
+
+A sender holds no input while its beat interval and latency add up to no
+more than the run-ahead time less 2 us, for example 83 us at 120 MHz and
+the built ``ENTRIES`` of 12. At 100 MHz and 12 entries, a sender with beats
+100 us apart and little latency keeps a margin of only 0.4 us. Bench run
 ``counter_wrap`` works at that limit. Its beats come 99.84 us apart and on
 time, and each frame's last group waits for a beat that ends 9.6 rows into
 the next frame. The run loses about 600 cycles a frame and carries 0.985
-pixels a cycle over its frames of 1024 x 39 pixels. Narrower rows at the
-same pixel rate are held for the difference in each beat interval, so the
-sensor side must buffer those pixels, or the gyro must sample faster.
+pixels a cycle over its frames of 1024 x 39 pixels.
 
 Lagging stream
 ^^^^^^^^^^^^^^
@@ -470,6 +501,15 @@ time a beat covers. In the first cycle in which its current beat covers
 its current group, ``lag_beat_seen`` clears, the next beat clears the
 count, and normal timing returns.
 
+This state has no bound. While the input keeps up with the sensor, the next
+row to issue asks for its last group at about the time that the group's
+first row is read, before any beat can cover it, so each such group falls
+back.
+The state ends only once the rows fall behind the sensor, as during an
+output stall or while the input takes pixels buffered on the sensor side.
+With a stream back within the sender's limits it can therefore last for any
+number of frames.
+
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -562,9 +602,15 @@ ports, interpolates h00, h01, h02, h20 and h21, and forms
     ``xs = sat16(((sat20(Nx >>> 11) x R + 2^18) >>> 19) + cx)``.
 
 Both conversions round to the nearest 1/16 pixel. The reciprocal of 1.0
-comes out 4/65536 low, and the rounding absorbs that error within 512 pixels
-of the principal point, so a frame without rotation passes through
-unchanged.
+comes out 4/65536 low, and the rounding absorbs that error for a point less
+than 512 pixels left of or above the principal point and up to 512 pixels
+right of or below it. A point farther out, including one exactly 512 pixels
+left of or above it, is read 1/16 pixel closer to the principal point (2/16
+from about 1536 pixels). A frame without rotation therefore passes through
+unchanged except in such columns and rows. At the reset configuration
+(``W`` = 1024, ``cx`` = 512.0, ``cy`` = 384.0) that is column 0 alone,
+which is read 1/16 pixel to the right and comes out as
+``(15 p0 + p1 + 8) >> 4`` from pixels 0 and 1 of its source row.
 
 The anchor's source position is (``xs``, ``r``) in 12.4 pixels.
 
@@ -657,6 +703,11 @@ An output row is in flight from the issue of its first anchor until the read
 of its last pixel's neighbours has been made, which a stall can delay. At most two output rows are in flight. The oldest needed
 source row is the running row of ``lo`` of the oldest row in flight, or of the
 next row to issue when none is.
+
+The next output row to issue is the first row whose last anchor has not been
+issued yet. While an output stall holds back a row's later anchors, that row
+is still the next to issue, so the row after it does not yet count as waiting
+for a pose in the gyro rules (the fallback and the lag wait).
 
 * The input writes running row ``R`` only while ``R - 32`` is below the
   oldest needed source row.
@@ -968,14 +1019,11 @@ A lag wait's covering beat comes within 15,012 cycles and forming the
 waiting groups adds 204 cycles, 15,216 in all (15,284 at 16 entries), below
 the 16,384 of the timeout.
 
-At 1024 pixels a row the row period is 8.53 us, so the 10 row periods by
-which the line buffers can run ahead come to 85.3 us, less than the longest
-beat interval. A sender at the limits (beats 100 us apart, 25 us late) then
-holds the input for up to 41.7 us in each interval, about 5,000 pixels that
-the sensor side must buffer, against 24.6 us and 2,460 pixels at 100 MHz
-(DR-50). A sender whose beat interval and latency add up to 83 us or less,
-such as a gyro at 12 kHz with little latency, holds no input. The workload
-keeps one pixel a cycle.
+At 1024 pixels a row the row period is 8.53 us, so the time by which the
+line buffers can run ahead of the rows in flight shrinks by a sixth, and a
+late gyro stream holds the input longer than at 100 MHz. The input hold
+table under `Gyro integration`_ gives the figures at both clocks (DR-50).
+The workload keeps one pixel a cycle.
 
 The locked bench counts the gyro's limits in ``core_clk`` cycles (10,000
 cycles between beats, 10 for the crossing), and its cases pace the gyro by
