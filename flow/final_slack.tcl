@@ -11,7 +11,8 @@ set sdc constraints/$mode.sdc
 # early clock arrival for setup, where sign-off's timer reads the late one,
 # which put the flow's setup 94 to 204 ps under sign-off's on paths to
 # output ports (runs r53 and r54). This table is timed by the open timer
-# that sign-off runs, on the flow's own netlist and parasitics.
+# that sign-off runs, on the flow's own netlist, with parasitics that the
+# stage extracts from its DEF by OpenROAD (flow/final_extract.tcl).
 set corner_name [string toupper $corner]
 define_corners $corner
 read_liberty -corner $corner $::env(CELL_LIB_$corner_name)

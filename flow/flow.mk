@@ -22,6 +22,7 @@ FINAL_DEF        := $(LAYOUT_DIR)/10_eco.def
 FINAL_NETLIST    := $(LAYOUT_DIR)/10_eco.v
 FINAL_GDS        := $(LAYOUT_DIR)/10_eco.gds
 FINAL_SPEF       := $(LAYOUT_DIR)/10_eco.spef
+FINAL_RCX_SPEF   := $(LAYOUT_DIR)/10_eco.rcx.spef
 FINAL_SLACK      := $(LAYOUT_DIR)/10_eco.slack
 FLOORPLAN_GEOMETRY := $(LAYOUT_DIR)/floorplan_geometry.tcl
 
@@ -114,19 +115,25 @@ $(LOAD_LIMITS): $(CELL_LIB_SLOW) scripts/load_limits.py scripts/liberty.py
 # as sign-off times them: setup at the slow corner and hold at the fast one count. Setup must
 # keep FINAL_SETUP_LEAST in every mode, the flow's error against sign-off
 # (within 30 ps in run r36) and some, because the SRAM read at 120 MHz rests
-# on clock arrivals that each routed layout moves.
+# on clock arrivals that each routed layout moves. The table reads the final
+# DEF extracted again by OpenROAD, the extractor that sign-off runs, and
+# scaled to each RC corner as the views' parasitics are.
 FINAL_SETUP_LEAST ?= 0.05
 $(FINAL_ODB).sha256: $(FILL_ODB) $(FLOW_COMMON) $(ECO_SCRIPTS) flow/eco.tcl flow/route_overflow.tcl flow/delay_cells.tcl flow/clock_trim.tcl flow/final_slack.tcl flow/load_corner.tcl \
-                     scripts/scale_spef.py scripts/final_slack.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
+                     flow/final_extract.tcl scripts/scale_spef.py scripts/final_slack.py $(RCX_RULES) $(LOAD_LIMITS) FORCE
 	$(content_stamp)
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SLACK) &: $(FINAL_ODB).sha256
 	LOAD_LIMITS=$(LOAD_LIMITS) STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) STAGE_DRC=$(basename $(FINAL_ODB)).drc \
 	STAGE_CONGESTION=$(basename $(FINAL_ODB)).congestion STAGE_SPEF=$(FINAL_SPEF) \
 	$(call stage,flow/eco.tcl,$(FILL_ODB),$(FINAL_ODB))
+	FINAL_DEF=$(FINAL_DEF) SPEF_OUTPUT=$(FINAL_RCX_SPEF) $(OPENROAD_RUN) flow/final_extract.tcl \
+	    2>&1 | tee $(basename $(FINAL_RCX_SPEF)).log
+	python3 scripts/scale_spef.py --factor $(SCALE_MAXRC) $(FINAL_RCX_SPEF) $(basename $(FINAL_RCX_SPEF)).slow.spef
+	python3 scripts/scale_spef.py --factor $(SCALE_MINRC) $(FINAL_RCX_SPEF) $(basename $(FINAL_RCX_SPEF)).fast.spef
 	printf 'mode\tcorner\tsetup_ns\thold_ns\tparasitics\n' >$(FINAL_SLACK).new
 	for mode in func func_120 shift mbist; do \
 	    for corner in slow fast; do \
-	        FINAL_NETLIST=$(FINAL_NETLIST) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_SPEF)).$$corner.spef \
+	        FINAL_NETLIST=$(FINAL_NETLIST) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(basename $(FINAL_RCX_SPEF)).$$corner.spef \
 	        SLACK_TABLE=$(FINAL_SLACK).new $(STA_RUN) flow/final_slack.tcl \
 	            2>&1 | tee $(basename $(FINAL_ODB)).slack.$$mode.$$corner.log || exit 1; \
 	    done; \
@@ -152,6 +159,7 @@ KLAYOUT  ?= klayout
 OPENROAD ?= openroad
 STA      ?= sta
 STA_RUN   = $(STA) -threads $(THREADS) -no_init -no_splash -exit
+OPENROAD_RUN = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
