@@ -173,6 +173,20 @@ patch = "tests/faults/lag_held_input_dropped.patch"
 command = "make lag-probe"
 says = "failed"
 
+# Queued beats that leave the count running: frame 1 after a long video
+# pause falls back, which the stream bench's pause case shows
+[[fault]]
+patch = "tests/faults/lag_queue_not_cleared.patch"
+command = "make stream-bench STREAM_RUNS=gyro_pause_queue PROBE_PERIODS=10"
+says = "failed"
+
+# A lag note kept over a gyro reset: the restarted stream's first frame
+# falls back, which the stream bench's reset case shows
+[[fault]]
+patch = "tests/faults/lag_kept_over_restart.patch"
+command = "make stream-bench STREAM_RUNS=gyro_reset_lag PROBE_PERIODS=10"
+says = "failed"
+
 # Bit 16 of the frame period lost, a survivor of the main bench's mutant
 # draw, which the extra bench's run of a longer period catches
 [[fault]]
