@@ -107,43 +107,54 @@ Each beat is one sample: three signed rates and the unsigned time since the
 previous beat. ``gyro_in_tready`` is low while either reset is seen on the gyro
 side, and when the four-word FIFO is full. The integrator reads a beat only
 when it needs a later time than it has, so the FIFO applies backpressure when
-the gyro stream runs ahead of the pixels. From release 1.1 it also leaves the
-beat in the FIFO while it makes a fallback in a lag wait that has seen a
-beat, or after a lag fallback.
+the gyro stream runs ahead of the pixels. It reads no beat between frames or
+while it may not write its next group (behind an output stall), and it
+leaves the beat in the FIFO while it makes a fallback in a lag wait that has
+seen a beat, or after a lag fallback. Once it reads again, it takes queued
+beats one every six ``core_clk`` cycles.
 
-Offer beats at most 100 us apart and at most 25 us after their end time,
-keep gyro time in step with real time while ``gyro_in_tready`` is low, and
-follow the other rules for the sender in the specification. A pose that no
-beat covers yet waits for the gyro, and falls back to the last beat's rates
-once the gyro wait count reaches 16,384 ``core_clk`` cycles (163.84 us at
-100 MHz and 136.5 us at 120 MHz, the gyro timeout of the specification). A beat in the gyro FIFO clears the
-count, except in a lag wait and after a lag fallback, which release 1.1
-brings. The block is in a lag wait while the next row to issue (the first
-row whose last anchor has not been issued) waits for a pose that the
-integrator may write and the input is held (``pixel_in_tready`` low) or
-lies between frames. There only the lag wait's first beat clears the count,
-and the end of a lag wait that saw a beat clears it again unless the
-timeout has run out. A stream within the 100 us limit never causes a
-fallback, except while the block catches up after a lag fallback (the last
-row of the table below). Neither a stopped stream nor, from release 1.1, a
-lagging one stops the video.
+Your gyro sender must meet the specification's rules (Gyro integration). A pose
+that no beat covers yet waits for the gyro, and falls back to the last
+beat's rates once the gyro wait count reaches 16,384 ``core_clk`` cycles
+(163.84 us at 100 MHz and 136.5 us at 120 MHz, the gyro timeout of the
+specification). A beat in the gyro FIFO clears the count, except in a lag
+wait and after a lag fallback. The block is in a lag wait while the next
+row to issue (the first row whose last anchor has not been issued) waits
+for a pose that the integrator may write and the input is held
+(``pixel_in_tready`` low) or lies between frames. There the count is
+cleared only by the lag wait's first beat and by each queued beat that runs
+ahead of the rows, and the end of a lag wait that saw a beat clears it
+again unless the timeout has run out. The specification defines a beat that
+runs ahead and gives the register equations (Lagging stream).
+
+A stream within the sender's rules never causes a fallback, however long its
+samples queue, except in the state that follows a lag fallback (the last
+row of the table below). Neither a stopped stream nor a lagging one stops
+the video.
 
 A stream whose beat interval and latency add up to more than the line
 buffers' run-ahead holds ``pixel_in_tready`` low, and the sensor side must
-buffer the pixels that arrive meanwhile. The run-ahead is shorter at a
-larger ``ENTRIES`` and at 120 MHz. The specification gives the hold for each
-``ENTRIES`` at 100 and 120 MHz (Gyro integration).
+buffer the pixels that arrive meanwhile. So does a queue that the
+integrator takes at a frame's start. The run-ahead is shorter at a larger
+``ENTRIES`` and at 120 MHz. The specification gives the hold for each
+``ENTRIES`` at 100 and 120 MHz, and for a queue (Gyro integration).
 
 .. table:: Gyro stream and the ports
 
-   =================================  =========================================================  ========
-   Gyro stream                        What you see                                               Release
-   =================================  =========================================================  ========
-   Beats ahead of the pixels          ``gyro_in_tready`` low while the FIFO is full              1.0
-   Beats late, at most 100 us apart   rows wait for their poses, and once the line buffers       1.0
-                                      fill ``pixel_in_tready`` stays low until the beat
+   =================================  =========================================================
+   Gyro stream                        What you see
+   =================================  =========================================================
+   Beats ahead of the pixels          ``gyro_in_tready`` low while the FIFO is full.
+   Beats late, within the sender's    rows wait for their poses, and once the line buffers
+   rules                              fill ``pixel_in_tready`` stays low until the beat
                                       arrives. No pose falls back.
-   Stream stopped, and no lag wait    the first fallback starts 16,386 cycles after the FIFO     1.0
+   Samples queued within the          once the integrator reads again it takes one beat every
+   sender's rules, for any time       six cycles, and the rows, and once the line buffers
+   (between frames, behind an         fill ``pixel_in_tready``, wait meanwhile. In a lag
+   output stall)                      wait the beats that it takes six cycles apart run
+                                      ahead of the rows and clear the gyro wait count. No
+                                      pose falls back.
+   Stream stopped, and no lag wait    the first fallback starts 16,386 cycles after the FIFO
    saw its last beats                 last held a beat. ``pixel_in_tready`` is low for at
                                       most that time after the FIFO last held a beat, plus
                                       the passage of the rows whose window starts where the
@@ -152,42 +163,48 @@ larger ``ENTRIES`` and at 120 MHz. The specification gives the hold for each
                                       to ``S/2 + 1`` rows share the window start row 0, and
                                       elsewhere one row). Every pose from then on falls back
                                       as soon as a row waits for it.
-   Stream stopped after beats in a    the first fallback starts 16,386 cycles after the last     1.1
-   lag wait                           restart of the count, which is the later of the lag
-                                      wait's first beat and the end of a lag wait that saw a
-                                      beat before the timeout ran out. This can come before
-                                      or after 16,386 cycles from the last beat (the
-                                      specification gives both cases).
-                                      ``pixel_in_tready`` is low for at most that time after
-                                      that restart, plus the passage of rows given above.
-                                      Every pose from then on falls back as soon as a row
-                                      waits for it.
-   Beats keep coming while their      the waiting pose falls back at most 16,386 cycles after    1.1
-   time lags the rows                 the lag wait's start or its first beat, whichever is
-                                      later. A row's retirement or a start of frame breaks
-                                      the lag wait and restarts the count, so a row waits at
-                                      most 4 x 16,386 cycles plus the time for which the
-                                      input flows meanwhile. After
-                                      the first such fallback every pose that a row waits
-                                      for falls back at once. Later beats are taken for the
-                                      next group whose time lies past the current beat, and
-                                      each adds its rates and delta once.
-   Stream restarts after a fallback   the first new beat clears the timeout and is taken for     1.0
-                                      the next pose that needs it. Every beat counts once,
+   Stream stopped after beats in a    the first fallback starts 16,386 cycles after the last
+   lag wait                           restart of the count, which is the latest of the lag
+                                      wait's first beat, a queued beat that ran ahead of the
+                                      rows, and the end of a lag wait that saw a beat before
+                                      the timeout ran out. This can come before or after
+                                      16,386 cycles from the last beat (the specification
+                                      gives both cases). ``pixel_in_tready`` is low for at
+                                      most that time after that restart, plus the passage of
+                                      rows given above. Every pose from then on falls back as
+                                      soon as a row waits for it.
+   Beats keep coming while their      the waiting pose falls back at most 16,386 cycles after
+   time lags the rows                 the latest of the lag wait's start, its first beat and
+                                      a queued beat that runs ahead of the rows. Such a
+                                      stream has those only while the integrator takes a
+                                      backlog that queued while it could not read. A row's
+                                      retirement or a start of frame breaks the lag wait and
+                                      restarts the count, so a row waits at most 4 x 16,386
+                                      cycles plus the time for which the input flows
+                                      meanwhile and six cycles for each backlogged beat.
+                                      After the first such fallback every pose that a row
+                                      waits for falls back at once. Later beats are taken for
+                                      the next group whose time lies past the current beat,
+                                      and each adds its rates and delta once.
+   Stream restarts after a stopped    the first new beat clears the timeout and is taken for
+   stream's fallback                  the next pose that needs it. Every beat counts once,
                                       and poses already written stay as they are.
-   Lagging stream catches up after a  poses that a row waits for fall back at once until the     1.1
-   lag fallback                       integrator's current beat covers its group. Then the
-                                      next beat clears the timeout and normal timing
-                                      returns. This has no bound. With a stream back
-                                      within the sender's limits it lasts until the rows
-                                      fall behind the sensor, as in an output stall, which
-                                      can take any number of frames.
-   =================================  =========================================================  ========
-
-In release 1.0.1 a stream whose beats keep coming while their time lags the
-rows holds the rows, and with them ``pixel_in_tready``, until gyro time
-covers them, with no bound, and a stopped stream's first fallback always
-starts 16,386 cycles after the FIFO last held a beat.
+   Gyro reset (``gyro_rst_n``)        the FIFO's beats are dropped (see `Resets`_), and the
+                                      integrator restarts gyro time in the first cycle after
+                                      the synchronized reset rises in which it neither reads
+                                      a beat nor forms a pose. The restart ends the state
+                                      that follows a lag fallback, so the first beat of the
+                                      new stream clears the gyro wait count. The count runs
+                                      on while the reset is held, as for a stopped stream.
+   After a lag fallback               poses that a row waits for fall back at once until the
+                                      integrator's current beat covers its group or a gyro
+                                      reset restarts gyro time. Then the next beat clears
+                                      the timeout and normal timing returns. Without a gyro
+                                      reset this has no bound. With a stream back within the
+                                      sender's rules it lasts until the rows fall behind the
+                                      sensor, as in an output stall, which can take any
+                                      number of frames.
+   =================================  =========================================================
 
 Where requests meet
 -------------------
@@ -207,8 +224,8 @@ Where requests meet
    in which the gyro timeout runs out (a beat       back or is formed from the beat, and
    offered within about one ``gyro_clk`` and two    either pose is correct. Outside a lag
    ``core_clk`` cycles of it)                       wait, a beat in the FIFO one cycle
-                                                    earlier always wins. From release 1.1, in
-                                                    a lag wait that has seen a beat, and
+                                                    earlier always wins. In a lag wait that
+                                                    has seen a beat, and
                                                     after a lag fallback, the fallback wins
                                                     over a beat still in the FIFO, which may
                                                     have waited there about 16 cycles. A lag

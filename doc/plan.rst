@@ -194,7 +194,8 @@ lies on the new time base). It keeps the angles at the
 start of its current beat, ``A(i-1)``, so the rotation of that beat is
 dropped with the FIFO's beats. Its current beat is then one that ends at
 time 0 with all rates 0. While the reset is held, the integrator runs as with
-a stopped stream, so poses fall back after the gyro timeout.
+a stopped stream, so poses fall back after the gyro timeout. The restart
+also ends the state that follows a lag fallback (see `Lagging stream`_).
 
 The sender restarts its own time count with the reset and sends a
 configuration packet whose ``frame_start`` counts from it. The groups of a
@@ -250,14 +251,21 @@ waits. Whether it falls back depends on the gyro stream and on the next
 output row, not on the input, and the input waits too once the line buffers
 fill. The gyro sender must meet these rules:
 
-* beats are offered at most 100 us apart, which any gyro that samples at
-  10 kHz or faster meets, and each beat at most 25 us after its end time;
-* gyro time follows real time across backpressure, so a sender queues its
-  samples while ``gyro_in_tready`` is low (between frames the integrator
-  takes no beat, and the FIFO fills in four beats), and a gap is sent as
-  beats of at most 65,535 time units each;
-* ``frame_start`` is the gyro time at which row 0 is read, and where the
-  sensor and the gyro run from separate clocks a packet comes with every
+* Beats are offered at most 100 us apart, which any gyro that samples at
+  10 kHz or faster meets, and each beat at most 25 us after its end time.
+* Each beat spans more than 3/64 of a row time (``64 x delta > 3 x
+  row_time``). At rows of 1024 pixels and 10.24 us that is 0.48 us, which
+  any gyro that samples at 2 MHz or slower meets. The lag wait needs this
+  to tell a queue from a lagging stream (see `Lagging stream`_).
+* Gyro time follows real time across backpressure. While
+  ``gyro_in_tready`` is low the sender queues its samples, for as long as
+  it stays low, and it offers the queue back to back (``gyro_in_tvalid``
+  held high) once the FIFO has room. Between frames the integrator takes
+  no beat and behind an output stall it may not write, so the FIFO fills
+  in four beats and the queue can grow without a limit.
+* A gap is sent as beats of at most 65,535 time units each.
+* ``frame_start`` is the gyro time at which row 0 is read. Where the
+  sensor and the gyro run from separate clocks, a packet comes with every
   frame, so that ``frame_period`` does not drift.
 
 The time across a gyro reset counts towards the 100 us, so a reset held
@@ -271,11 +279,10 @@ formula with ``d`` clamped to 65535) when both of these hold:
   timeout).
 
 The gyro wait counter counts the cycles since the core side of the gyro FIFO
-last held a beat. A beat in the FIFO clears it, and the count stops at
-16,384. It is cleared by the core reset and counts during a gyro reset,
-which empties the FIFO. This is the whole rule in release 1.0.1, which has
-the stopped-stream timeout only. Release 1.1 changes which beats clear the
-count while the block waits for a lagging stream (see `Lagging stream`_).
+last held a beat, and stops at 16,384. A beat in the FIFO clears it, except
+while the block waits for a lagging stream (see `Lagging stream`_). The core
+reset clears it too. During a gyro reset, which empties the FIFO, it counts
+on.
 
 .. table:: Gyro timeout
 
@@ -291,17 +298,19 @@ count while the block waits for a lagging stream (see `Lagging stream`_).
    Timeout, the next power of two               163.84 us        16,384 cycles
    ===========================================  ===============  ===============
 
-A sender within these limits therefore never makes a pose fall back, however
-its beats fall against the rows, at the frame's last rows and with the line
-buffers full as well, except in the state that follows a lag fallback (see
-`Lagging stream`_).
+A sender within these limits never makes a pose fall back, however its
+beats fall against the rows and however long its samples queue, at the
+frame's last rows and with the line buffers full as well. The one exception
+is the state that follows a lag fallback (see `Lagging stream`_).
+
 Once the stream stops, the first waiting pose starts to fall back 16,386
 cycles after the last cycle in which the FIFO held a beat (16,384 empty
 cycles, then the counter's and the flag's registers), and every later pose
 falls back as soon as the next row waits for it, because the count stays at
 its limit. A stopped gyro stream therefore degrades the correction, and
-never stops the video. Release 1.1 keeps this timing unless the stream's
-last beats came in a lag wait.
+never stops the video. Where the stream's last beats came in a lag wait,
+the 16,386 cycles count from a later restart of the count (see `Lagging
+stream`_).
 
 The reference model (``model/rsc_model.py``) has no clock. For each pose
 it takes the number of beats that have reached the core side by then. The
@@ -320,7 +329,8 @@ where the FIFO holds a beat in the cycle in which the fallback would start,
 the beat is taken and no fallback is made.
 
 With a sender within the rules, a row waits at most for one beat interval
-and the sender's latency after its last source row was read. The line
+and the sender's latency after its last source row was read, plus six
+cycles for each queued sample that the integrator takes first. The line
 buffers can run ahead of the rows in flight by ``34 - 2 x ENTRIES`` rows,
 because the input stops at the oldest needed source row plus 32, and the
 last group that the integrator may write starts up to ``2 x ENTRIES - 2``
@@ -356,6 +366,15 @@ time, and each frame's last group waits for a beat that ends 9.6 rows into
 the next frame. The run loses about 600 cycles a frame and carries 0.985
 pixels a cycle over its frames of 1024 x 39 pixels.
 
+A queue adds to the hold. Samples that queued while the video paused are
+taken at the next frame's start, one every six cycles, and the first rows
+wait for them. The input writes the frame's first 32 rows meanwhile and is
+then held, so a queue of ``N`` samples holds it for about
+``6 x N - 32 x W`` cycles at one pixel a cycle. For example, a 32 kHz gyro
+queues about 4,500 samples in a pause of 140 ms, which take 27,000 cycles
+and hold the input for about 23,000 cycles at rows of 128 pixels, and not
+at all at rows of 1024 (figures derived, not measured).
+
 Lagging stream
 ^^^^^^^^^^^^^^
 
@@ -363,10 +382,10 @@ A stream whose beats keep coming while its time lags the rows breaks the
 sender's rules above. Causes are a ``frame_period`` that drifts between
 separate crystals, samples dropped while the FIFO is full between frames, a
 stop longer than 65,535 time units sent as one beat, beats of delta 0, and a
-``frame_start`` later than the rows' real gyro times. In release 1.0.1 every
-beat clears the count, so such a stream holds the rows, and with them the
-input, until gyro time covers them, and no fallback bounds that wait (review
-item DR-25). Release 1.1 bounds it, so that a camera whose gyro misbehaves
+``frame_start`` later than the rows' real gyro times. If every beat cleared
+the count, such a stream would hold the rows, and with them the input,
+until gyro time covers them, and no fallback would bound that wait (review
+item DR-25). The block bounds it, so that a camera whose gyro misbehaves
 degrades its correction and goes on sending video.
 
 The block is in a lag wait in each cycle in which all of these hold:
@@ -389,41 +408,64 @@ the input, or the input lies between frames, every row of the frames in the
 block has at least started to arrive. In each case the group's first row
 has been read, so its time ``t(g)`` has passed.
 
-A new register, ``lag_beat_seen``, notes a beat in a lag wait. With
-``count`` for the gyro wait count (``gyro_wait_count``), the registers
+In a lag wait a late stream and a queue both hold the rows. The block tells
+them apart by how fast gyro time runs. A queued beat runs ahead of the rows
+when the integrator takes it in the first cycle after it closed the
+previous beat, and the previous beat's delta satisfies ``64 x delta > 3 x
+row_time``, with the row time of the frame that the integrator is forming.
+That cycle is the CHECK cycle right after the five ADVANCE cycles, six
+cycles after the previous take, so the beat waited in a queue. Queued beats
+taken one every six cycles carry gyro time at ``delta / 6`` units a cycle.
+No row takes fewer than 128 cycles (the narrowest row at one pixel a
+cycle), so the rows move through gyro time at no more than
+``row_time / 128`` units a cycle, and gyro time then runs faster than any
+row can.
+
+With ``count`` for the gyro wait count (``gyro_wait_count``), the registers
 change at each ``core_clk`` edge as follows:
 
+.. table:: Gyro wait registers
+
+   =====================  ==============================================================
+   Register               Next value
+   =====================  ==============================================================
+   ``gyro_wait_count``    0 if ``wait_clear``, else ``min(count + 1, 16384)``
+   ``lag_beat_seen``      0 in core reset and at the integrator's gyro restart. Else,
+                          with the count at 16,384, ``not group_covered and
+                          (lag_beat_seen or (lag_wait and beat))``, and below it
+                          ``lag_wait and (lag_beat_seen or beat)``
+   ``pose_fallback``      0 in core reset, else ``waits and not pose_write and
+                          count = 16384``
+   =====================  ==============================================================
+
+The clear and the hold are combinational:
+
     ``wait_clear = core_reset or (beat and not lag_beat_seen) or
-    (lag_beat_seen and not lag_wait and count < 16384)``
-
-    ``count`` becomes 0 if ``wait_clear``, else ``min(count + 1, 16384)``
-
-    ``lag_beat_seen`` becomes 0 in core reset, else, with the count at
-    16384, ``not group_covered and (lag_beat_seen or (lag_wait and beat))``,
-    and below it ``lag_wait and (lag_beat_seen or beat)``
-
-    ``pose_fallback`` becomes ``waits and not pose_write and count = 16384``
+    (lag_beat_seen and count < 16384 and (not lag_wait or ahead))``
 
     ``beat_hold = pose_fallback and lag_beat_seen``
 
 Here ``lag_wait`` means that the block is in a lag wait, ``beat`` that the
-FIFO holds a beat on the core side, ``waits`` that the next output row
-waits for a pose, ``pose_write`` that a pose is written in that cycle, and
-``group_covered`` that the integrator's current beat covers its current
-group. The flag is that of release 1.0.1.
+FIFO holds a beat on the core side, ``ahead`` that the integrator takes a
+queued beat that runs ahead of the rows, ``waits`` that the next output row
+to issue waits for a pose, ``pose_write`` that a pose is written in that
+cycle, and ``group_covered`` that the integrator's current beat covers its
+current group. The gyro restart is the integrator's restart of gyro time
+after a gyro reset (see `Gyro integration`_).
 
-Outside lag waits a beat clears the count as in release 1.0.1. In a lag
-wait only its first beat clears it. A lag wait that saw a beat clears the
-count again as it ends, unless the count has reached the timeout. Once a
-lag wait has run out, ``lag_beat_seen`` stays set, in lag waits and
-between them, until the integrator's current beat covers its group. Until
-then no beat clears the count, and every pose that the next row waits for
-falls back at once.
+Outside lag waits every beat clears the count. In a lag wait the first beat
+clears it, and after that each queued beat that runs ahead of the rows. A
+lag wait that saw a beat clears the count again as it ends, unless the
+count has reached the timeout, so no count carries over into the next wait.
+Once a lag wait has run out, ``lag_beat_seen`` stays set, in lag waits and
+between them, until the state that follows a lag fallback ends (below).
+Until then no beat clears the count, and every pose that the next row waits
+for falls back at once.
 
-The integrator checks a group as in release 1.0.1. A beat that covers the
-group, or a frame on the old time base, makes it form the pose. Else it
-takes a beat from the FIFO, and else the flag makes a fallback. While
-``beat_hold`` is high, the FIFO's beat is neither offered nor taken
+The integrator checks a group in the same order in every case. A beat that
+covers the group, or a frame on the old time base, makes it form the pose.
+Else it takes a beat from the FIFO, and else the flag makes a fallback.
+While ``beat_hold`` is high, the FIFO's beat is neither offered nor taken
 (``beat_ready`` low), so the fallback is made and the beat stays in the
 FIFO for the next group. A lagging sender can keep the FIFO full, and its
 beats would otherwise win over every fallback. The fallback pose leaves the
@@ -431,27 +473,39 @@ integrator's state as it was, so the beats that arrive later are taken for
 the next group whose time lies past the current beat, and each adds its
 rates and its delta once.
 
-A sender within the rules never reaches the timeout in a lag wait.
-Outside lag waits the count is that of release 1.0.1, at most 10,010 cycles
-(the beat interval and the FIFO crossing). In a lag wait that starts at
+A sender within the rules never reaches the timeout in a lag wait. Outside
+lag waits every beat clears the count, which therefore stays at most 10,010
+cycles (the beat interval and the FIFO crossing). While the integrator
+takes a queue, the sender's beats wait in the FIFO and each spans more than
+3/64 of a row time, so every one taken six cycles after the one before runs
+ahead of the rows. The count therefore starts again at the last queued
+beat, or a few cycles before it where a pose was formed in between. From
+there the sender offers its beats in real time. In a lag wait that starts at
 cycle ``s``, the time of the integrator's current group has passed, so the
 beat that covers it reaches the core side by ``s + 12,510`` (the sum of the
-gyro timeout table). If the lag wait sees no beat before that one, the
-covering beat comes at most 10,010 cycles after the last beat before ``s``,
-and clears the count as the lag wait's first beat. If it sees an earlier
-beat at ``f``, the count runs from ``f`` and the covering beat comes at
-most 12,510 cycles later. Forming the waiting groups adds at most
+gyro timeout table), unless it was queued and has already been taken. If
+the lag wait sees no beat before that one, the covering beat comes at most
+10,010 cycles after the last beat before ``s``, and clears the count as the
+lag wait's first beat. If it sees an earlier beat at ``f``, the count runs
+from ``f`` or from the last queued beat after it, and the covering beat
+comes at most 12,510 cycles later. Forming the waiting groups adds at most
 ``ENTRIES`` groups of 17 cycles each (one to check, five to take a beat,
 one to check again, nine to compute and one to write), 204 cycles at the
-built ``ENTRIES`` of 12 and 272 at 16. Both sums stay below 16,384. A lag
-wait that saw a beat restarts the count as it ends, so no count carries
-over into the next wait.
+built ``ENTRIES`` of 12 and 272 at 16. Both sums stay below 16,384.
 
-With a lagging stream, the count restarts at the latest of these cycles:
+A lagging stream gets no queued beat that runs ahead of the rows except
+while the integrator takes a backlog that queued while it could take no
+beat. Its beats either come no faster than the integrator takes them (a
+late ``frame_start``, a drifting ``frame_period``, a clock that runs slow)
+or carry no more than 3/64 of a row time each (beats of delta 0 that keep
+the FIFO full). For such a stream the count restarts at the latest
+of these cycles:
 
 * a cycle in which the FIFO holds a beat while ``lag_beat_seen`` is low,
-  that is a beat outside a lag wait or a lag wait's first beat, and
-* the first cycle after a lag wait that saw a beat and did not run out.
+  that is a beat outside a lag wait or a lag wait's first beat,
+* the first cycle after a lag wait that saw a beat and did not run out, and
+* a cycle in which the integrator takes a queued beat that runs ahead of
+  the rows.
 
 A row in a lag wait falls back at most 16,386 cycles after that restart,
 however the beats come, and the integrator then forms the waiting groups at
@@ -460,55 +514,68 @@ a row in flight retires, which the output sink paces, or when the input
 starts a frame, which the sensor's blanking paces. Each break after a beat
 restarts the count. A row sees at most three breaks (two retirements and
 one start of frame), so it waits at most 4 x 16,386 cycles plus the time
-for which the input flows between its lag waits. After the first lag
-fallback the count stays at its limit, so later poses fall back at once.
+for which the input flows between its lag waits and the time taken by any
+backlog, at six cycles a beat. After the first lag fallback the count stays
+at its limit, so later poses fall back at once.
 
 A beat and a fallback can meet in a lag wait. Once the lag wait has seen a
 beat, or after a lag fallback, the fallback wins over a beat still in the
 FIFO, which may have waited there up to about 16 cycles while the
 integrator formed the previous group. A lag wait's first beat that arrives
-once the timeout has run out wins, as in release 1.0.1, if the integrator
-takes it in the cycle in which it arrives. If the integrator checks later,
-``beat_hold`` is high by then and the fallback wins. Either pose is
-acceptable, since the stream has already lagged past the timeout.
+once the timeout has run out wins, as a beat does outside lag waits, if the
+integrator takes it in the cycle in which it arrives. If the integrator
+checks later, ``beat_hold`` is high by then and the fallback wins. Either
+pose is acceptable, since the stream has already lagged past the timeout.
 
-Where no lag wait sees a beat, ``lag_beat_seen`` stays low and the count is
-that of release 1.0.1, so a stopped stream gives the timing of the previous
-section. Where the stream's last beats came in a lag wait, the first
+Where no lag wait sees a beat, ``lag_beat_seen`` stays low and every beat
+clears the count, so a stopped stream gives the timing given under `Gyro
+integration`_. Where the stream's last beats came in a lag wait, the first
 fallback comes 16,386 cycles after the restart above, which can be earlier
-or later than in release 1.0.1:
+or later than 16,386 cycles after the last beat:
 
 * Beats at cycles ``f``, ``f + 5,000`` and ``f + 10,000`` in one lag wait,
-  then none. The fallback starts at ``f + 16,386``, where release 1.0.1
-  gives ``f + 26,386``.
+  then none. The fallback starts at ``f + 16,386``, only 6,386 cycles
+  after the last beat.
 * The last beat is a lag wait's first beat, at ``f``, and a row retires at
   ``f + 16,000``, which ends the lag wait before the count has run out. The
-  count restarts, and the fallback starts at about ``f + 32,390``, where
-  release 1.0.1 gives ``f + 16,386``. A start of frame, or the groups of the
-  old time base formed at once after a gyro reset, end a lag wait in the
-  same way.
+  count restarts, and the fallback starts at about ``f + 32,390``. A start
+  of frame, or the groups of the old time base formed at once after a gyro
+  reset, end a lag wait in the same way.
 
-A second counter would keep the timing of release 1.0.1 exactly, at about
-15 flip-flops and 30 gates. The change keeps one counter (review item
-DR-36).
+A second counter would keep the stopped stream's timing apart from the lag
+waits, at about 15 flip-flops and 30 gates. The block keeps one counter
+(review item DR-36).
 
 The first beat after a stop clears the count, outside a lag wait or as a
-lag wait's first beat, as in release 1.0.1. After a lag fallback the count
-stays at its limit, and every pose that the next row waits for falls back
-at once. The integrator still takes a beat in the cycle after each pose
-write and whenever no row waits, and forms from the beats every pose whose
-time a beat covers. In the first cycle in which its current beat covers
-its current group, ``lag_beat_seen`` clears, the next beat clears the
-count, and normal timing returns.
+lag wait's first beat. After a lag fallback the count stays at its limit,
+and every pose that the next row waits for falls back at once. The
+integrator still takes a beat in the cycle after each pose write and
+whenever no row waits, and forms from the beats every pose whose time a
+beat covers. This state ends in one of two ways:
 
-This state has no bound. While the input keeps up with the sensor, the next
-row to issue asks for its last group at about the time that the group's
-first row is read, before any beat can cover it, so each such group falls
-back.
-The state ends only once the rows fall behind the sensor, as during an
-output stall or while the input takes pixels buffered on the sensor side.
-With a stream back within the sender's limits it can therefore last for any
-number of frames.
+* In the first cycle in which the integrator's current beat covers its
+  current group, ``lag_beat_seen`` clears, the next beat clears the count,
+  and normal timing returns.
+* The integrator's restart after a gyro reset clears ``lag_beat_seen``, so
+  the first beat of the new stream clears the count, outside a lag wait or
+  as a lag wait's first beat. The count keeps counting while the reset is
+  held, as for a stopped stream.
+
+Without a gyro reset the state has no bound. While the input keeps up with
+the sensor, the next row to issue asks for its last group at about the time
+that the group's first row is read, before any beat can cover it, so each
+such group falls back. The state then ends only once the rows fall behind
+the sensor, as during an output stall or while the input takes pixels
+buffered on the sensor side. With a stream back within the sender's limits
+it can therefore last for any number of frames.
+
+The lag probe (``make lag-probe``) runs the bench's lag cases, holds every
+lag wait to the bound above with its restarts, and counts the queued beats
+that run ahead. The stream testbench ``gyro_stream_tb`` (``make
+stream-bench``) covers a queue and a gyro reset. Its case
+``gyro_pause_queue`` pauses the video while about 4,500 samples of a 32 kHz
+gyro queue, and its case ``gyro_reset_lag`` resets the gyro after a lag
+fallback.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -836,8 +903,9 @@ which take ``gyro_in_tvalid`` from its port, 9 ns into the 20 ns period.
                     reached the gyro side (the interface gives the edges).
    ``gyro_rst_n``   Empties the gyro FIFO, which drops the beats in it, and
                     holds ``gyro_in_tready`` low. The integrator restarts
-                    gyro time at 0 and keeps its angles. The rest of the core
-                    domain goes on.
+                    gyro time at 0, keeps its angles and ends the state that
+                    follows a lag fallback. The rest of the core domain goes
+                    on.
    ===============  ==========================================================
 
 Both FIFO pointers and their synchronized copies stay at zero while either
