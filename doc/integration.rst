@@ -320,17 +320,20 @@ either reset alone, or both.
                      ``pixel_out_tvalid`` fall within       ``core_clk`` edge that samples the release.
                      three ``core_clk`` cycles, and         ``gyro_in_tready`` rises after the third
                      ``gyro_in_tready`` within three        ``gyro_clk`` edge that follows the core side's
-                     ``gyro_clk`` cycles. Frames in         release, two ``core_clk`` edges after the
-                     flight are lost, and the gyro FIFO     sampled release (80 ns at most). The next
-                     is emptied.                            frame starts at the first start of frame, with
-                                                            the reset configuration unless a packet comes
-                                                            first.
+                     ``gyro_clk`` cycles. Frames in         release, which comes at the second ``core_clk``
+                     flight are lost, and the gyro FIFO     edge that samples the release (80 ns at most).
+                     is emptied.                            The next frame starts at the first start of
+                                                            frame, with the reset configuration unless a
+                                                            packet comes first.
    ``gyro_rst_n``    ``gyro_in_tready`` falls within        ``gyro_in_tready`` rises after the third
                      three ``gyro_clk`` cycles, and the     ``gyro_clk`` edge that samples the release.
-                     FIFO's beats are dropped. The pixel    The integrator restarts gyro time at 0 and
-                     side goes on, and a pose that waits    keeps its angles. Send a configuration packet
-                     for gyro data falls back after the     whose ``frame_start`` counts from the reset
-                     gyro timeout.                          before the next frame.
+                     FIFO's beats are dropped. The          Send a configuration packet whose
+                     integrator restarts gyro time at 0,    ``frame_start`` counts from the reset before
+                     keeps its angles and ends the state    the next frame.
+                     that follows a lag fallback. The
+                     pixel side goes on, and a pose that
+                     waits for gyro data falls back after
+                     the gyro timeout.
    Both              As ``core_rst_n``.                     As ``core_rst_n``.
    ================  =====================================  ==============================================
 
@@ -450,10 +453,12 @@ Gyro fallback
 -------------
 
 The block waits for the gyro. A row's pose is formed once a beat covers
-its time, and only if the gyro FIFO stays empty on the core side for 16,384
-``core_clk`` cycles (163.84 us at 100 MHz, 136.5 us at 120 MHz) does the
-pose fall back to the last beat's rates. The timeout follows from the sender's limits, which the
-top level must meet:
+its time. With a sender within the limits below, a pose falls back to the
+last beat's rates in two cases only: once the gyro FIFO has stayed empty
+on the core side for 16,384 ``core_clk`` cycles (163.84 us at 100 MHz,
+136.5 us at 120 MHz), that is after the stream has stopped, and in the
+state that follows a lag fallback (below). The timeout follows from the
+sender's limits, which the top level must meet:
 
 .. table:: Gyro sender limits
 
@@ -464,8 +469,13 @@ top level must meet:
                                                        100 MHz, 12,000 at
                                                        120 MHz)
    Latest offer of a beat after its end time           25 us
-   Gyro time across ``gyro_in_tready`` low             kept: samples are queued
+   Shortest delta of one beat                          more than 3/64 of
+                                                       ``row_time`` (0.48 us at
+                                                       rows of 10.24 us)
    Largest delta of one beat                           65,535 time units
+   Gyro time across ``gyro_in_tready`` low             kept: samples are queued
+                                                       for as long as it is low,
+                                                       then offered back to back
    Configuration packet                                with every frame where the
                                                        sensor and the gyro run
                                                        from separate clocks
@@ -475,23 +485,32 @@ top level must meet:
 
 While the block waits for a beat, rows wait for their poses, and once the
 line buffers fill ``pixel_in_tready`` stays low. With a sender within the
-limits, that happens only when ten row periods are shorter than a beat
-interval plus the sender's latency and about 2 us of the block's own delay,
-for example with rows narrower than 1,024 pixels at one pixel a cycle. The
-sensor side must then buffer the difference, or the gyro must sample faster.
+limits, that happens when the line buffers' run-ahead (ten row periods at
+the built ``ENTRIES`` of 12) is shorter than a beat interval plus the
+sender's latency and about 2 us of the block's own delay, for example with
+rows narrower than 1,024 pixels at one pixel a cycle. It also happens at a
+frame's start after a long pause of the video, while the integrator takes
+the samples queued meanwhile at six ``core_clk`` cycles each. The sensor
+side must then buffer the pixels that arrive. The specification gives the
+hold in both cases (Gyro integration).
+
 If the stream stops, ``pixel_in_tready`` stays low for at most the timeout
 and two cycles after the FIFO last held a beat, plus the output of up to
 ``S/2 + 1`` rows near a frame's top (``11 x W + 256`` cycles with
 ``pixel_out_tready`` high), and every later pose falls back at once, so the
-video goes on. In release 1.1, where the stream's last beats came in a lag
-wait, the timeout counts from the restart that the interface gives instead. A beat that arrives after a fallback is taken in the usual
-way, and no time is counted twice. A gyro reset restarts gyro time once;
-the poses of frames that started before it take the held angles.
+video goes on. Where the stream's last beats came in a lag wait, the
+timeout counts from the later restart of the count that the interface
+gives (Gyro input). A beat that arrives after a fallback is taken in the
+usual way, and no time is counted twice. A gyro reset restarts gyro time
+once, and the poses of frames that started before it take the held angles.
 
 A stream whose beats keep coming while its time lags the rows is outside the
-limits above. In release 1.0.1 it holds the rows and the input until gyro
-time covers them, with no bound. Release 1.1 bounds that wait (see
-`Release 1.1`_).
+limits above. The block bounds the wait for it and lets the waiting pose
+fall back, so the video goes on (the interface gives the bounds). After
+such a lag fallback every pose that a row waits for falls back at once,
+until a beat covers the integrator's group or a gyro reset restarts gyro
+time. Without a gyro reset this state has no bound, even once the stream is
+back within the limits.
 
 Power
 -----
@@ -718,12 +737,12 @@ What changes for the top level:
   the fast corner (release 1.2: 2.025 and 1.157 ns, 0.908 and 0.535 ns).
   Balance the registers that talk to the block to the new means, which the
   models carry.
-* Pixel input. At 120 MHz ten row periods of 1,024 pixels take 85.3 us,
-  under the longest beat interval of 100 us. A sender at the limits (beats
-  100 us apart, offered 25 us late) then holds ``pixel_in_tready`` low for
-  up to 41.7 us in each interval, about 5,000 pixels that the sensor side
-  must buffer, against 24.6 us and 2,460 pixels at 100 MHz. A sender whose
-  beat interval and latency add up to 83 us or less holds no input.
+* Pixel input. At 120 MHz a row of 1,024 pixels takes 8.53 us, so the line
+  buffers run ahead of the rows in flight by a sixth less time, and a gyro
+  sender at the limits holds ``pixel_in_tready`` low for longer than at
+  100 MHz. The specification's input hold table (Gyro integration) gives
+  the hold and the pixels that the sensor side must buffer for each
+  ``ENTRIES`` at both clocks.
 * Gyro timeout. It counts 16,384 ``core_clk`` cycles, 136.5 us at 120 MHz.
   The sender's limits still hold within it (the specification's table of the
   gyro timeout at 120 MHz).
@@ -797,14 +816,18 @@ Release 1.1
 
 Release 1.1 changes the behaviour of the gyro input under lag, as a change
 in the metal and via layers on the spare cells of release 1.0.1. When the
-next row waits for a pose that the integrator may write while the input is
-held or between frames (a lag wait), only the first beat clears the gyro
+next row to issue (the first row whose last anchor has not been issued)
+waits for a pose that the integrator may write while the input is held or
+between frames (a lag wait), only the first beat clears the gyro
 timeout, so a stream whose beats keep coming while its time lags the rows
 makes the waiting pose fall back after the timeout, and the input is held
 for a bounded time. After such a fallback every waiting pose falls back at
 once until gyro time covers a group again. A sender within the limits above
-sees no change. The interface gives the bounds, and the specification the
-rule.
+sees no change, except in the state that follows a lag fallback, in which
+its poses fall back too (the specification's Lagging stream). The interface
+gives the bounds. The specification gives the rule as the RTL now has it,
+in which queued beats that run ahead of the rows also clear the count and a
+gyro reset also ends the state that follows a lag fallback.
 
 Nothing changes in the ports, the pin placement, the outline, the layers
 given above or the constraints, and every cell keeps its place. The change

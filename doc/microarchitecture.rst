@@ -230,25 +230,29 @@ Gyro timeout
 ``frame_control`` takes ``gyro_beat_valid``, the valid of the gyro FIFO's
 read side, which is also the integrator's ``beat_valid``. It counts the
 cycles in which the FIFO holds no beat and raises ``pose_fallback`` once
-the count has reached the timeout of 16,384 cycles.
+the count has reached the timeout of 16,384 cycles and the next row to
+issue waits for a pose. The next row to issue is row ``issue_v`` of the
+frame with tag ``issue_tag``, the first row whose last anchor has not been
+issued, since ``issue_v`` advances only when a row's last anchor is loaded.
 
 .. table:: Fallback registers in ``frame_control``
 
    ===================  =====  ====================================================
    Register             Bits   Meaning
    ===================  =====  ====================================================
-   ``gyro_wait_count``  15     cycles with ``gyro_beat_valid`` low, cleared by a
-                               beat and by ``core_reset``, held at 16,384
+   ``gyro_wait_count``  15     cycles with ``gyro_beat_valid`` low, cleared by
+                               ``wait_clear`` (below) and by ``core_reset``, held
+                               at 16,384
    ``pose_fallback``    1      count at 16,384 while the next row to issue waits
                                for a pose (``info_ready`` high, ``poses_ready``
                                low), one cycle later
    ===================  =====  ====================================================
 
 The count runs on during a gyro reset, because the flushed read side shows
-no beat. After the stream stops, the integrator sees ``pose_fallback`` at
-the earliest 16,386 cycles after the last cycle in which the FIFO held a
-beat: 16,384 empty cycles, then one cycle each for the count and for
-``pose_fallback``.
+no beat. The integrator sees ``pose_fallback`` at the earliest 16,386
+cycles after the last cycle with ``wait_clear`` high: 16,384 cycles, then
+one cycle each for the count and for ``pose_fallback``. Outside lag waits
+that cycle is the last one in which the FIFO held a beat.
 
 ``pose_fallback`` is held low in the cycle after a pose write. Note that
 ``poses_ready`` counts a new pose only one cycle after the write, so without
@@ -257,36 +261,49 @@ waits for as well.
 
 The integrator tests ``beat_valid`` before ``pose_fallback`` in its CHECK
 state, so a beat that is in the FIFO in the cycle in which a fallback could
-start is taken instead. A fallback pose leaves the current beat, its end time
-and the angles as they were.
+start is taken instead, unless ``beat_hold`` is high (below). A fallback
+pose leaves the current beat, its end time and the angles as they were.
 
-Release 1.1 adds the lag wait to ``frame_control`` (see the specification's
-lagging stream). Its inputs come from three units: ``input_ready`` is
-``pixel_in_tready`` and ``input_in_frame`` the input's ``in_frame``, from
-``pixel_input``, and ``group_open`` (the integrator's ``group_allowed``)
-and ``group_covered`` (its ``beat_covers``), from ``gyro_integrator``.
+The lag wait in ``frame_control`` (see the specification's lagging stream)
+takes its inputs from three units. ``input_ready`` is ``pixel_in_tready``
+and ``input_in_frame`` the input's ``in_frame``, from ``pixel_input``.
+``group_open`` (the integrator's ``group_allowed``), ``group_covered`` (its
+``beat_covers``), ``beat_catches_up`` and ``gyro_restart`` come from
+``gyro_integrator``.
 
-.. table:: Registers and signals that release 1.1 adds to ``frame_control``
+.. table:: Lag wait registers and signals in ``frame_control``
 
-   ===================  =====  ====================================================
-   Name                 Bits   Meaning
-   ===================  =====  ====================================================
-   ``lag_wait``         1      the next row waits for a pose that the integrator
-                               may write, while the input is held or between frames
-   ``lag_beat_seen``    1      register: the lag wait has seen a beat, or, with the
-                               count at 16,384, a lag fallback has not yet met a
-                               covering beat
-   ``wait_clear``       1      clears ``gyro_wait_count``: a beat while
-                               ``lag_beat_seen`` is low, else the end of a lag wait
-                               before the timeout
-   ``beat_hold``        1      ``pose_fallback`` and ``lag_beat_seen``: the
-                               integrator neither offers nor takes the FIFO's beat
-   ===================  =====  ====================================================
+   =====================  =====  ====================================================
+   Name                   Bits   Meaning
+   =====================  =====  ====================================================
+   ``lag_wait``           1      the next row to issue waits for a pose that the
+                                 integrator may write, while the input is held or
+                                 between frames
+   ``lag_beat_seen``      1      register: the lag wait has seen a beat, or, with the
+                                 count at 16,384, a lag fallback has not yet met a
+                                 covering beat. Cleared by ``core_reset`` and
+                                 ``gyro_restart``
+   ``wait_clear``         1      clears ``gyro_wait_count``: a beat while
+                                 ``lag_beat_seen`` is low, else, below the timeout,
+                                 the end of a lag wait or ``beat_catches_up`` in one
+   ``beat_hold``          1      ``pose_fallback`` and ``lag_beat_seen``: the
+                                 integrator neither offers nor takes the FIFO's beat
+   ``beat_catches_up``    1      input: the integrator takes a queued beat that runs
+                                 ahead of the rows
+   ``gyro_restart``       1      input: the integrator restarts gyro time
+   =====================  =====  ====================================================
 
 With ``beat_hold`` high the integrator's CHECK state sees no beat, so the
 fallback is made and the beat waits in the FIFO for the next group. The
-counter's top bit marks the timeout in the new logic, since the count stops
+counter's top bit marks the timeout in the lag logic, since the count stops
 there.
+
+``gyro_integrator`` raises ``beat_catches_up`` when it takes a beat in CHECK
+with ``step`` at 5, and ``{next_delta, 6'b0}`` is greater than three times
+its frame's ``ctx_row_time`` (``row_time_triple``, 18 bits). ``step`` is 5
+only in the first CHECK cycle after the five ADVANCE cycles, six cycles
+after the previous take, and ``next_delta`` then still holds the delta of
+the beat that ADVANCE has just closed.
 
 Gyro restart
 ------------
@@ -294,9 +311,10 @@ Gyro restart
 The integrator sets ``restart_pending`` in the cycle after ``gyro_reset``
 rises (``gyro_reset_seen`` holds its last value), and clears it when it
 restarts gyro time in IDLE or CHECK, so one gyro reset gives one restart,
-however long it is held. The restart loads ``old_frames`` with the frames
-whose start the input has already taken: ``frames_pending``, and one more
-if the integrator is in CHECK. While ``old_frames`` is not zero, CHECK goes
+however long it is held. The restart cycle drives ``gyro_restart``, which
+clears ``lag_beat_seen`` in ``frame_control``. The restart loads
+``old_frames`` with the frames whose start the input has already taken:
+``frames_pending``, and one more if the integrator is in CHECK. While ``old_frames`` is not zero, CHECK goes
 to COMPUTE without taking a beat, so those frames' remaining groups take the
 held angles (rates 0), and each finished frame counts ``old_frames`` down.
 
