@@ -572,10 +572,10 @@ it can therefore last for any number of frames.
 The lag probe (``make lag-probe``) runs the bench's lag cases, holds every
 lag wait to the bound above with its restarts, and counts the queued beats
 that run ahead. The stream testbench ``gyro_stream_tb`` (``make
-stream-bench``) covers a queue and a gyro reset. Its case
-``gyro_pause_queue`` pauses the video while about 4,500 samples of a 32 kHz
-gyro queue, and its case ``gyro_reset_lag`` resets the gyro after a lag
-fallback.
+stream-bench``) covers a queue and a gyro reset against the reference
+model. Its case ``gyro_pause_queue`` pauses the video while about 4,500
+samples of a 32 kHz gyro queue, and its case ``gyro_reset_lag`` resets the
+gyro after a lag fallback.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
