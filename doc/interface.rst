@@ -151,9 +151,9 @@ integrator takes at a frame's start. The run-ahead is shorter at a larger
    Samples queued within the          once the integrator reads again it takes one beat every
    sender's rules, for any time       six cycles, and the rows, and once the line buffers
    (between frames, behind an         fill ``pixel_in_tready``, wait meanwhile. In a lag
-   output stall)                      wait the beats that it takes six cycles apart run
-                                      ahead of the rows and clear the gyro wait count. No
-                                      pose falls back.
+   output stall)                      wait the backlog's beats that it takes six cycles
+                                      apart run ahead of the rows and clear the gyro wait
+                                      count. No pose falls back.
    Stream stopped, and no lag wait    the first fallback starts 16,386 cycles after the FIFO
    saw its last beats                 last held a beat. ``pixel_in_tready`` is low for at
                                       most that time after the FIFO last held a beat, plus

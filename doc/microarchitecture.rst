@@ -288,8 +288,8 @@ and ``input_in_frame`` the input's ``in_frame``, from ``pixel_input``.
                                  the end of a lag wait or ``beat_catches_up`` in one
    ``beat_hold``          1      ``pose_fallback`` and ``lag_beat_seen``: the
                                  integrator neither offers nor takes the FIFO's beat
-   ``beat_catches_up``    1      input: the integrator takes a queued beat that runs
-                                 ahead of the rows
+   ``beat_catches_up``    1      input: the integrator takes a backlog's beat that
+                                 runs ahead of the rows
    ``gyro_restart``       1      input: the integrator restarts gyro time
    =====================  =====  ====================================================
 
@@ -299,11 +299,14 @@ counter's top bit marks the timeout in the lag logic, since the count stops
 there.
 
 ``gyro_integrator`` raises ``beat_catches_up`` when it takes a beat in CHECK
-with ``step`` at 5, and ``{next_delta, 6'b0}`` is greater than three times
-its frame's ``ctx_row_time`` (``row_time_triple``, 18 bits). ``step`` is 5
-only in the first CHECK cycle after the five ADVANCE cycles, six cycles
-after the previous take, and ``next_delta`` then still holds the delta of
-the beat that ADVANCE has just closed.
+with ``backlog`` set and ``step`` at 5, and ``{next_delta, 6'b0}`` is
+greater than three times its frame's ``ctx_row_time`` (``row_time_triple``,
+18 bits). ``step`` is 5 only in the first CHECK cycle after the five ADVANCE
+cycles, six cycles after the previous take, and ``next_delta`` then still
+holds the delta of the beat that ADVANCE has just closed. The ``backlog``
+register is set when the FIFO holds a beat in IDLE or in CHECK with the
+group not open, and cleared by ``core_reset``, by the restart and when
+``beat_ready`` is high with no beat in the FIFO.
 
 Gyro restart
 ------------

@@ -409,12 +409,18 @@ block has at least started to arrive. In each case the group's first row
 has been read, so its time ``t(g)`` has passed.
 
 In a lag wait a late stream and a queue both hold the rows. The block tells
-them apart by how fast gyro time runs. A queued beat runs ahead of the rows
-when the integrator takes it in the first cycle after it closed the
-previous beat, and the previous beat's delta satisfies ``64 x delta > 3 x
-row_time``, with the row time of the frame that the integrator is forming.
-That cycle is the CHECK cycle right after the five ADVANCE cycles, six
-cycles after the previous take, so the beat waited in a queue. Queued beats
+them apart by where the queue came from and by how fast gyro time runs.
+The integrator notes a backlog when the FIFO holds a beat while it can take
+none, that is between frames (IDLE) or at the group limit (CHECK with the
+group not open). The backlog lasts until the integrator wants a beat and
+finds the FIFO empty, or until a gyro restart. A queued beat runs ahead of
+the rows when it is taken during a backlog, the integrator takes it in the
+first cycle after it closed the previous beat, and the previous beat's
+delta satisfies ``64 x delta > 3 x row_time``, with the row time of the
+frame that the integrator is forming. That cycle is the CHECK cycle right
+after the five ADVANCE cycles, six cycles after the previous take, so the
+beat waited in the FIFO. A burst that a sender sends while the integrator
+can take beats makes no backlog. Queued beats
 taken one every six cycles carry gyro time at ``delta / 6`` units a cycle.
 No row takes fewer than 128 cycles (the narrowest row at one pixel a
 cycle), so the rows move through gyro time at no more than
@@ -436,6 +442,10 @@ change at each ``core_clk`` edge as follows:
                           ``lag_wait and (lag_beat_seen or beat)``
    ``pose_fallback``      0 in core reset, else ``waits and not pose_write and
                           count = 16384``
+   ``backlog``            0 in core reset, at the gyro restart and when the
+                          integrator wants a beat in CHECK and the FIFO holds none.
+                          Else 1 when the FIFO holds a beat in IDLE or in CHECK with
+                          the group not open, and else unchanged
    =====================  ==============================================================
 
 The clear and the hold are combinational:

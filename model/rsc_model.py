@@ -17,11 +17,12 @@ GYRO_TIMEOUT_CYCLES = 16384
 # frames, falls back at most LAG_BOUND_CYCLES after the latest of these
 # cycles, however the beats come: the last one before that wait in which the
 # FIFO held a beat, the wait's first such cycle, and each cycle in which the
-# integrator takes a queued beat whose time runs ahead of the rows. Such a
-# beat comes QUEUED_TAKE_CYCLES after the beat before it, and that beat's
-# delta over those cycles is more than a row time over SHORTEST_ROW_CYCLES,
-# so a sender within the limits never reaches the bound while the
-# integrator empties its queue. The pose is written at most FORMING_CYCLES
+# integrator takes a beat of a backlog whose time runs ahead of the rows. A
+# backlog queues while the integrator can take no beat (between frames and
+# at the group limit). Such a beat comes QUEUED_TAKE_CYCLES after the beat
+# before it, and that beat's delta over those cycles is more than a row time
+# over SHORTEST_ROW_CYCLES, so a sender within the limits never reaches the
+# bound while the integrator empties its queue. The pose is written at most FORMING_CYCLES
 # later: up to five cycles to close a beat taken just before the flag rose,
 # one in CHECK, nine in COMPUTE and the write. A lagging stream's beats that
 # wait in the FIFO meanwhile are taken for later groups. After a lag

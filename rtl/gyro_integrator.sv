@@ -106,15 +106,30 @@ module gyro_integrator #(
   assign beat_ready = (state == CHECK) && group_allowed && !beat_covers && !restart_pending && !old_base
                       && !beat_hold;
 
-  // Flag a queued beat whose time runs ahead of the rows
-  // A beat taken in the first cycle after the last one closed comes from a
-  // queue, six cycles after it. Gyro time then runs faster than the rows can
-  // when the closed beat's delta over six cycles exceeds a row time over 128
-  // cycles, the shortest row.
+  // Note a backlog that built while no beat could be taken
+  // Between frames and at the group limit the sender's samples queue behind
+  // the FIFO. The backlog lasts until the integrator wants a beat and finds
+  // the FIFO empty, or a gyro restart drops it. A burst that the sender
+  // sends while the integrator can take beats makes no backlog.
+  logic backlog;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || restart || (beat_ready && !beat_valid)) begin
+      backlog <= 1'b0;
+    end else if (beat_valid && (state == IDLE || (state == CHECK && !group_allowed))) begin
+      backlog <= 1'b1;
+    end
+  end
+
+  // Flag a backlog beat whose time runs ahead of the rows
+  // A beat taken in the first cycle after the last one closed comes six
+  // cycles after it. Gyro time then runs faster than the rows can when the
+  // closed beat's delta over six cycles exceeds a row time over 128 cycles,
+  // the shortest row.
   logic [17:0] row_time_triple;
 
   assign row_time_triple = {1'b0, ctx_row_time[integrator_tag], 1'b0} + {2'b0, ctx_row_time[integrator_tag]};
-  assign beat_catches_up = beat_ready && beat_valid && (step == 4'd5)
+  assign beat_catches_up = backlog && beat_ready && beat_valid && (step == 4'd5)
                            && ({next_delta, 6'd0} > {4'd0, row_time_triple});
 
   // Restart gyro time once for each gyro reset, between two groups only

@@ -8,6 +8,8 @@ module gyro_lag_probe (
   input logic [15:0] beat_delta,
   input logic [15:0] row_time,
   input logic gyro_restart,
+  input logic integrator_blocked,
+  input logic integrator_wants,
   input logic pose_fallback,
   input logic row_waits,
   input logic row_served,
@@ -42,7 +44,8 @@ module gyro_lag_probe (
   bit  armed = 1'b0;
   int  last_beat = -1;
 
-  // Beats taken from a queue whose time runs ahead of the rows
+  // Beats taken from a backlog whose time runs ahead of the rows
+  bit  backlog = 1'b0;
   int  last_take = -1;
   int  last_take_delta = 0;
   int  ahead_beats = 0;
@@ -121,6 +124,7 @@ module gyro_lag_probe (
     if (core_reset === 1'b1) begin
       armed = 1'b1;
       after_lag = 1'b0;
+      backlog = 1'b0;
       pose_wait_start = -1;
       in_lag = 1'b0;
       in_row_wait = 1'b0;
@@ -163,10 +167,11 @@ module gyro_lag_probe (
         lag_deadline = lag_reference + LagBound + FormingCycles;
       end
 
-      // Move the reference to a queued beat that runs ahead of the rows
-      // The beat before it was taken six cycles earlier, and its delta over
-      // those cycles is more than a row time over the shortest row.
-      if (beat_taken && last_take >= 0 && cycle - last_take == QueuedTakeCycles
+      // Move the reference to a backlog beat that runs ahead of the rows
+      // The backlog built while the integrator could take no beat, the beat
+      // before it was taken six cycles earlier, and its delta over those
+      // cycles is more than a row time over the shortest row.
+      if (backlog && beat_taken && last_take >= 0 && cycle - last_take == QueuedTakeCycles
           && last_take_delta * ShortestRow > QueuedTakeCycles * int'(row_time)) begin
         ahead_beats++;
         if (in_lag && lag_now && lag_beat_seen && cycle - lag_reference <= GyroTimeout) begin
@@ -178,6 +183,10 @@ module gyro_lag_probe (
         last_take = cycle;
         last_take_delta = int'(beat_delta);
       end
+      if (gyro_restart || (integrator_wants && !beat_valid))
+        backlog = 1'b0;
+      else if (beat_valid && integrator_blocked)
+        backlog = 1'b1;
 
       // Check the flag against an offered beat
       // After a lag fallback the flag wins until a beat covers a group
@@ -297,7 +306,7 @@ module gyro_lag_probe (
              fallbacks, lag_fallbacks, held_collisions, taken_collisions);
     $display("lag probe: after a lag fallback, %0d poses waited for, longest wait %0d cycles",
              poses_after_lag, longest_after_lag);
-    $display("lag probe: %0d queued beats ran ahead of the rows", ahead_beats);
+    $display("lag probe: %0d backlog beats ran ahead of the rows", ahead_beats);
     $display("lag probe: %0d output beats in %0d cycles, %0.4f pixels per cycle, %0d errors",
              output_beats, last_output - first_output + 1,
              real'(output_beats) / real'(last_output - first_output + 1), errors);
@@ -314,6 +323,9 @@ bind rsc_top gyro_lag_probe u_lag_probe (
   .beat_delta          (u_gyro_fifo.beat_data[63:48]),
   .row_time            (u_gyro_integrator.ctx_row_time[u_gyro_integrator.integrator_tag]),
   .gyro_restart        (u_gyro_integrator.restart),
+  .integrator_blocked  (u_gyro_integrator.state == u_gyro_integrator.IDLE
+                        || (u_gyro_integrator.state == u_gyro_integrator.CHECK && !u_gyro_integrator.group_allowed)),
+  .integrator_wants    (u_gyro_integrator.beat_ready),
   .pose_fallback       (u_frame_control.pose_fallback),
   .row_waits           (u_frame_control.info_ready && !u_frame_control.poses_ready),
   .row_served          (u_frame_control.info_ready && u_frame_control.poses_ready),
