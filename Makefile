@@ -404,6 +404,16 @@ clock-report: $(FINAL_ODB) $(FINAL_SPEF) flow/clock_report.tcl flow/load_corner.
 gate-placement: $(FINAL_ODB) flow/gate_placement.tcl
 	FINAL_ODB=$(FINAL_ODB) $(PNR_RUN) flow/gate_placement.tcl 2>&1 | tee $(LAYOUT_DIR)/gate_placement.log
 
+# Slew on the memory-test port nets of the final layout at the slow corner
+# PORT_SLEW_LAYOUT can name the layout folder of another build.
+PORT_SLEW_MOST = 0.35
+PORT_SLEW_LAYOUT ?= $(LAYOUT_DIR)
+.PHONY: port-slew
+port-slew: flow/port_slew.tcl
+	PORT_SLEW_MOST=$(PORT_SLEW_MOST) PORT_SLEW_NETLIST=$(PORT_SLEW_LAYOUT)/10_eco.v \
+	PORT_SLEW_SPEF=$(PORT_SLEW_LAYOUT)/10_eco.rcx.slow.spef $(STA_RUN) flow/port_slew.tcl 2>&1 | tee $(BUILD)/port_slew.log
+signoff-scripts: port-slew
+
 # Worst paths and clock arrivals of every mode on the final layout, at
 # sign-off's conditions (max RC at the slow corner, min RC at the fast one),
 # and the worst paths of each group for run records
