@@ -171,9 +171,14 @@ if {[llength $detached] > 0} {
         }
 
         # Keep the setting nearest the target
+        # Every setting has a delay cell, even where the estimate needs none,
+        # so that the ECO stage's trim on the routed wires can delay the read
+        # clock as well as hasten it. Without one, a read clock hung 712 um
+        # from its tap came out 0.27 ns earlier on its routed wire than on
+        # the estimate, and resizing its driver could not bring it back.
         set best ""
         foreach tap $taps {
-            foreach delay_choice [concat [list ""] $sram_clock_delays] {
+            foreach delay_choice $sram_clock_delays {
                 foreach driver $sram_clock_drivers {
                     hang_read_clock $block $buffer $delay $tap $driver $delay_choice
                     set arrival [get_property [get_pins "$macro/B_CLK"] arrival_max_rise]
@@ -186,14 +191,9 @@ if {[llength $detached] > 0} {
         }
         hang_read_clock $block $buffer $delay {*}$best
         lassign $best tap driver delay_choice
-        if {$delay_choice eq ""} {
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $delayed
-        }
         set arrival [get_property [get_pins "$macro/B_CLK"] arrival_max_rise]
-        puts [format "cts: %s read clock from %s through %s %s, B_CLK at %.3f ns, %.3f ns before the registers' mean" \
-            $macro [[[$tap getFirstOutput] getInst] getName] [expr {$delay_choice eq "" ? "" : "$delay_choice and"}] $driver \
-            $arrival [expr {$mean - $arrival}]]
+        puts [format "cts: %s read clock from %s through %s and %s, B_CLK at %.3f ns, %.3f ns before the registers' mean" \
+            $macro [[[$tap getFirstOutput] getInst] getName] $delay_choice $driver $arrival [expr {$mean - $arrival}]]
         if {$mean - $arrival < $sram_clock_lead_least || $mean - $arrival > $sram_clock_lead_most} {
             incr off
         }

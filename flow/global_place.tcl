@@ -36,6 +36,66 @@ foreach bank [lsort -integer [array names capture]] {
     puts "global place: [llength $capture($bank)] capture flip-flops of bank $bank kept at its pins"
 }
 
+# Keep port A's test multiplexers and port B's test gates above the south mouth
+# Placed by their ports in the south band, their outputs climbed the south
+# gap and the 10 um slots between paired macros to the macros' pins, which
+# face the channel, and filled the slots. Above the mouth only the port's
+# own wire climbs the gap. The region stays small, because the placer keeps
+# every other cell out of a region's area.
+set macro_pins {}
+set south_edges {}
+foreach bank [array names macro] {
+    set box [$macro($bank) getBBox]
+    if {[$macro($bank) getOrient] ne "R0"} {
+        lappend south_edges [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+    lappend macro_pins {*}[get_pins -of_objects [get_cells [$macro($bank) getName]] -filter "direction == input"]
+}
+set south_edges [lsort -integer -index 0 $south_edges]
+set gap_width 0
+for {set index 1} {$index < [llength $south_edges]} {incr index} {
+    set left [lindex $south_edges [expr {$index - 1}] 1]
+    set right [lindex $south_edges $index 0]
+    if {$right - $left > $gap_width} {
+        set gap_width [expr {$right - $left}]
+        set gap_west $left
+        set gap_east $right
+    }
+}
+set south_top [tcl::mathfunc::max {*}[lmap edge $south_edges {lindex $edge 2}]]
+
+# Find the cells between the test ports and the macros
+set test_cells [dict create]
+foreach port {mbist_a_* mbist_b_*} {
+    set reached [dict create]
+    foreach pin [get_fanout -from [get_ports $port] -flat -trace_arcs all] {
+        dict set reached [get_full_name $pin] 1
+    }
+    foreach pin [get_fanin -to $macro_pins -flat -trace_arcs all] {
+        if {[dict exists $reached [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
+            dict set test_cells [get_full_name [get_cells -of_objects $pin]] $port
+        }
+    }
+}
+if {[dict size $test_cells] == 0} {
+    error "global place: no memory-test multiplexers found between the test ports and the macros"
+}
+
+# Give them ten rows across the gap's width at the mouth's north end
+set region_south [expr {$south_top + round($south_mouth_height * $dbu)}]
+set region_north [expr {$region_south + 10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set region [odb::dbRegion_create $block test_multiplexers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $gap_west $region_south $gap_east $region_north
+set group [odb::dbGroup_create $region test_multiplexers]
+dict for {name port} $test_cells {
+    $group addInst [$block findInst $name]
+}
+puts [format "global place: %d memory-test multiplexers and gates, %d of port A, kept at x %.1f to %.1f um, y %.1f to %.1f um" \
+    [dict size $test_cells] [dict size [dict filter $test_cells value mbist_a_*]] \
+    [expr {double($gap_west) / $dbu}] [expr {double($gap_east) / $dbu}] \
+    [expr {double($region_south) / $dbu}] [expr {double($region_north) / $dbu}]]
+
 # Spread the cells, then place the pins again within their regions
 global_placement -density $place_density -skip_io
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks
