@@ -469,8 +469,8 @@ sender's limits, which the top level must meet:
                                                        100 MHz, 12,000 at
                                                        120 MHz)
    Latest offer of a beat after its end time           25 us
-   Shortest delta of one beat                          more than 3/64 of
-                                                       ``row_time`` (0.48 us at
+   Shortest delta of one beat                          more than a sixteenth of
+                                                       ``row_time`` (0.64 us at
                                                        rows of 10.24 us)
    Largest delta of one beat                           65,535 time units
    Gyro time across ``gyro_in_tready`` low             kept: samples are queued

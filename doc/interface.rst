@@ -179,9 +179,11 @@ integrator takes at a frame's start. The run-ahead is shorter at a larger
                                       stream has those only while the integrator takes a
                                       backlog that queued while it could not read. A row's
                                       retirement or a start of frame breaks the lag wait and
-                                      restarts the count, so a row waits at most 4 x 16,386
-                                      cycles plus the time for which the input flows
-                                      meanwhile and six cycles for each backlogged beat.
+                                      restarts the count, so a row waits at most 131,080
+                                      cycles (four lag waits of up to 32,770 cycles) plus
+                                      the time for which the input flows meanwhile and the
+                                      time that the integrator takes the backlog (the
+                                      specification gives it).
                                       After the first such fallback every pose that a row
                                       waits for falls back at once. Later beats are taken for
                                       the next group whose time lies past the current beat,

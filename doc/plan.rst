@@ -190,7 +190,9 @@ all rates 0. A gyro reset alone flushes the FIFO, which can drop beats, so the
 integrator restarts gyro time at 0 once for each gyro reset, in the first
 cycle after the synchronized reset rises in which it is neither taking a beat
 nor forming a pose (at once when it has no group to form, so the next frame
-lies on the new time base). It keeps the angles at the
+lies on the new time base). From the synchronized reset until the restart
+it takes no beat, so every beat of the new stream counts on the new time
+base. It keeps the angles at the
 start of its current beat, ``A(i-1)``, so the rotation of that beat is
 dropped with the FIFO's beats. Its current beat is then one that ends at
 time 0 with all rates 0. While the reset is held, the integrator runs as with
@@ -253,10 +255,12 @@ fill. The gyro sender must meet these rules:
 
 * Beats are offered at most 100 us apart, which any gyro that samples at
   10 kHz or faster meets, and each beat at most 25 us after its end time.
-* Each beat spans more than 3/64 of a row time (``64 x delta > 3 x
-  row_time``). At rows of 1024 pixels and 10.24 us that is 0.48 us, which
-  any gyro that samples at 2 MHz or slower meets. The lag wait needs this
-  to tell a queue from a lagging stream (see `Lagging stream`_).
+* Each beat spans more than a sixteenth of a row time (``16 x delta >
+  row_time``). At rows of 1024 pixels and 10.24 us that is 0.64 us, which
+  any gyro that samples at 1.5 MHz or slower meets. The integrator then
+  takes a queue faster than the rows arrive, the forming of poses
+  included, and the lag wait tells the queue from a lagging stream (see
+  `Lagging stream`_).
 * Gyro time follows real time across backpressure. While
   ``gyro_in_tready`` is low the sender queues its samples, for as long as
   it stays low, and it offers the queue back to back (``gyro_in_tvalid``
@@ -390,7 +394,9 @@ degrades its correction and goes on sending video.
 
 The block is in a lag wait in each cycle in which all of these hold:
 
-* the next output row to issue waits for a pose,
+* the next output row to issue waits for a pose, which a row does only
+  once the input has taken its frame's start (between frames, before the
+  next start of frame, no row waits),
 * the integrator may write its current group (running group ``G`` with
   ``G - ENTRIES`` below the oldest needed group, see `Flow control`_), and
 * ``pixel_in_tready`` is low, or the input has no frame in progress (after
@@ -425,7 +431,10 @@ taken one every six cycles carry gyro time at ``delta / 6`` units a cycle.
 No row takes fewer than 128 cycles (the narrowest row at one pixel a
 cycle), so the rows move through gyro time at no more than
 ``row_time / 128`` units a cycle, and gyro time then runs faster than any
-row can.
+row can. A sender within the rules passes this test with room: at more
+than a sixteenth of a row time a beat, at most 32 beats (192 cycles) and
+the 11 cycles of checking and forming a group carry a group's two row
+times in 203 cycles, under the 256 cycles in which its rows can arrive.
 
 With ``count`` for the gyro wait count (``gyro_wait_count``), the registers
 change at each ``core_clk`` edge as follows:
@@ -487,7 +496,7 @@ A sender within the rules never reaches the timeout in a lag wait. Outside
 lag waits every beat clears the count, which therefore stays at most 10,010
 cycles (the beat interval and the FIFO crossing). While the integrator
 takes a queue, the sender's beats wait in the FIFO and each spans more than
-3/64 of a row time, so every one taken six cycles after the one before runs
+a sixteenth of a row time, so every one taken six cycles after the one before runs
 ahead of the rows. The count therefore starts again at the last queued
 beat, or a few cycles before it where a pose was formed in between. From
 there the sender offers its beats in real time. In a lag wait that starts at
@@ -523,10 +532,16 @@ however the beats come, and the integrator then forms the waiting groups at
 a row in flight retires, which the output sink paces, or when the input
 starts a frame, which the sensor's blanking paces. Each break after a beat
 restarts the count. A row sees at most three breaks (two retirements and
-one start of frame), so it waits at most 4 x 16,386 cycles plus the time
-for which the input flows between its lag waits and the time taken by any
-backlog, at six cycles a beat. After the first lag fallback the count stays
-at its limit, so later poses fall back at once.
+one start of frame), so it has at most four lag waits. In each, the first
+beat can come up to 16,384 cycles after the restart and the fallback
+16,386 cycles after that beat, so the row waits at most 4 x 32,770 =
+131,080 cycles, plus the time for which the input flows between its lag
+waits and the time that the integrator takes a backlog. A backlog lasts
+until the FIFO first runs empty: ``6 x B x p / (p - 6)`` cycles for ``B``
+beats queued and a sender that offers one beat every ``p`` cycles (``p``
+over 6), and without end for a sender that offers one every six cycles or
+faster. After the first lag fallback the count stays at its limit, so
+later poses fall back at once.
 
 A beat and a fallback can meet in a lag wait. Once the lag wait has seen a
 beat, or after a lag fallback, the fallback wins over a beat still in the
@@ -534,8 +549,10 @@ FIFO, which may have waited there up to about 16 cycles while the
 integrator formed the previous group. A lag wait's first beat that arrives
 once the timeout has run out wins, as a beat does outside lag waits, if the
 integrator takes it in the cycle in which it arrives. If the integrator
-checks later, ``beat_hold`` is high by then and the fallback wins. Either
-pose is acceptable, since the stream has already lagged past the timeout.
+checks in the next cycle, ``beat_hold`` is high then and the fallback wins.
+If it checks later still, the beat has restarted the count, ``beat_hold``
+is low again and the beat is taken. Either pose is acceptable, since the
+stream has already lagged past the timeout.
 
 Where no lag wait sees a beat, ``lag_beat_seen`` stays low and every beat
 clears the count, so a stopped stream gives the timing given under `Gyro
@@ -570,6 +587,11 @@ beat covers. This state ends in one of two ways:
   the first beat of the new stream clears the count, outside a lag wait or
   as a lag wait's first beat. The count keeps counting while the reset is
   held, as for a stopped stream.
+
+In both cases the count stays at its limit until the next beat, so a pose
+that a row waits for before that beat still falls back at once. After a
+gyro reset that is up to the new stream's first beat, at most 12,510
+cycles after the release for a sender within the rules.
 
 Without a gyro reset the state has no bound. While the input keeps up with
 the sensor, the next row to issue asks for its last group at about the time
@@ -1410,8 +1432,12 @@ read and capture clocks, then repairs hold, setup and hold again, and its
 final table times setup and hold in every mode.
 
 Each bank's two read clock pins (``B_CLK`` and ``B_BIST_CLK``) take a buffer
-of their own on an ancestor of the capture registers' leaf, chosen to lead
-the registers' mean by 0.38 ns (DR-48), and each bank's capture registers
+of their own, behind a delay cell, on an ancestor of the capture registers'
+leaf, chosen to lead the registers' mean by 0.38 ns (DR-48). The delay cell
+is there even where the estimate needs none (``sg13g2_buf_1`` at least), so
+that the ECO stage's trim on the routed wires can delay a read clock as
+well as hasten it: a long wire from the tap can arrive a quarter of a
+nanosecond earlier routed than estimated (run r62). Each bank's capture registers
 stay 0.15 ns past the mean through a buffer of their own, as in release 1.3
 (see Speed grade of 120 MHz). Port A's clock pins stay behind their write
 gates. ``gyro_clk`` keeps a builder's tree from its pin on the north edge
@@ -1665,6 +1691,12 @@ below answers a cause that the global route showed at the mouth's ends:
 * The south ends of the gap and of the slots between paired south macros
   hold no cells for 20 um either side and 30 um into the south band, where
   the wires from the band enter them.
+* Port A's test multiplexers and port B's test gates (the 146 cells
+  between the ``mbist_a_*`` and ``mbist_b_*`` ports and the macros' inputs)
+  stand in a region ten rows high across the south gap's width, at the
+  north end of the south mouth. Only the ports' own wires then climb the
+  gap, and no test wire crosses a slot between paired south macros, which
+  the global route had filled (run r62).
 * Every constant pin gets a tie cell near it (``flow/ties.tcl``): up to 8
   pins share one, grown by distance from a corner of each 60 um bin, a
   macro pin has its own, and ties of capture registers stand inside the
