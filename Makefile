@@ -140,10 +140,11 @@ $(BENCH_120_DIR)/bench.pass.sha256: design_120.json $(RTL_FILES) $(BENCH_FILES) 
 	$(content_stamp)
 
 # Runs of the extra bench that signoff/rsc_top.toml adds to design.json's,
-# on the same bench top and files
+# those on the same bench top and files; the gyro stream bench's go through
+# make stream-bench
 EXTRA_BENCH_DIR := $(BUILD)/extra-bench
 EXTRA_RUNS = python3 -c 'import tomllib; runs = tomllib.load(open("signoff/$(TOP).toml", "rb"))["extra_bench"]; \
-                         print("\n".join(line for run in runs for line in run["plusargs"]))'
+                         print("\n".join(line for run in runs if run["top"] == "$(BENCH_TOP)" for line in run["plusargs"]))'
 .PHONY: extra-bench
 extra-bench: $(EXTRA_BENCH_DIR)/bench.pass
 

@@ -39,6 +39,17 @@ def runs_ahead(delta, row_time):
     return delta * SHORTEST_ROW_CYCLES > QUEUED_TAKE_CYCLES * row_time
 
 
+# A sender's beat spans more than 1/SENDER_BEAT_SHARE of a row time, so that
+# the integrator takes its queue faster than the rows arrive, the forming of
+# poses included
+SENDER_BEAT_SHARE = 16
+
+
+def within_beat_rule(delta, row_time):
+    """A beat of this delta meets the sender's rule on beat length."""
+    return delta * SENDER_BEAT_SHARE > row_time
+
+
 MASK32 = 0xFFFFFFFF
 
 

@@ -121,6 +121,13 @@ plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
             "+test=gyro_lag_slow +case=gyro_lag_stop",
             "+test=gyro_lag_slow +case=gyro_lag_breaks"]
 
+# Gyro stream bench: a short video pause whose queued samples outlast the
+# gyro timeout, and a gyro reset after a lag fallback
+[[extra_bench]]
+top = "gyro_stream_tb"
+files = ["tb/gyro_stream_tb.sv"]
+plusargs = ["+test=gyro_pause_queue +case=gyro_pause_short", "+test=gyro_reset_lag"]
+
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]
 patch = "tests/faults/lag_beat_taken_at_flag.patch"
@@ -173,11 +180,11 @@ patch = "tests/faults/lag_held_input_dropped.patch"
 command = "make lag-probe"
 says = "failed"
 
-# Queued beats that leave the count running: frame 1 after a long video
+# Queued beats that leave the count running: frame 1 after a video
 # pause falls back, which the stream bench's pause case shows
 [[fault]]
 patch = "tests/faults/lag_queue_not_cleared.patch"
-command = "make stream-bench STREAM_RUNS=gyro_pause_queue PROBE_PERIODS=10"
+command = "make stream-bench STREAM_RUNS=gyro_pause_queue:gyro_pause_short PROBE_PERIODS=10"
 says = "failed"
 
 # A lag note kept over a gyro reset: the restarted stream's first frame

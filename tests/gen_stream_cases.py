@@ -80,8 +80,8 @@ def frame_end(config):
 
 def check_limits(case, first, last, row_times):
     """Beats of a sender within the rules: each offered at its end time, at
-    most BEAT_LIMIT units apart, and each long enough that queued beats run
-    ahead of the rows of every frame that may take them."""
+    most BEAT_LIMIT units apart, and each longer than the sender's rule asks
+    of the rows of every frame that may take them."""
     ends = beat_ends(case.gyro[first:last])
     if ends != case.gyro_due[first:last]:
         raise SystemExit(f"{case.name}: a beat is not offered at its end time")
@@ -90,9 +90,9 @@ def check_limits(case, first, last, row_times):
         raise SystemExit(f"{case.name}: beats {max(gaps)} units apart")
     shortest = min(beat[3] for beat in case.gyro[first:last])
     for row_time in row_times:
-        if not model.runs_ahead(shortest, row_time):
-            raise SystemExit(f"{case.name}: a beat of {shortest} units does not run "
-                             f"ahead of rows of {row_time} units")
+        if not model.within_beat_rule(shortest, row_time):
+            raise SystemExit(f"{case.name}: a beat of {shortest} units is too short "
+                             f"for rows of {row_time} units")
 
 
 def shown_pixels(expected, trial):
@@ -101,18 +101,18 @@ def shown_pixels(expected, trial):
 
 # Cases
 
-def case_gyro_pause_queue():
-    """Frame 0 in real time, a pause of 140.7 ms in the video, then frame 1.
+def pause_case(name, seed, interval, second_start):
+    """Frame 0 in real time, a pause in the video, then frame 1.
 
-    A 32 kHz gyro sends a beat every 3,125 units, offered at its end time.
-    Between the frames the integrator takes no beat, so about 4,500 samples
-    wait in the sender's queue behind the full FIFO when frame 1 starts,
-    and the integrator must take them all before frame 1's first group.
+    The gyro sends a beat every `interval` units, offered at its end time.
+    Between the frames the integrator takes no beat, so the samples of the
+    pause wait in the sender's queue behind the full FIFO when frame 1
+    starts, and the integrator must take them all before frame 1's first
+    group.
     """
-    case = StreamCase("gyro_pause_queue", 41)
-    interval = 3125
+    case = StreamCase(name, seed)
     first = frame_config(128, 44, 2000, 128, **LENS)
-    second = frame_config(128, 62, 14070132, 128, **LENS)
+    second = frame_config(128, 62, second_start, 128, **LENS)
     for config in (first, second):
         case.packet(config, config.frame_start - PACKET_LEAD)
         case.pixels(config, noise_image(case.rng, config.width, config.height))
@@ -146,6 +146,17 @@ def case_gyro_pause_queue():
           f"last group and frame 1's start; frame 1 without rotation differs "
           f"in {shown} of {len(still)} pixels")
     return case, results
+
+
+def case_gyro_pause_queue():
+    """A 32 kHz gyro and a pause of 140.7 ms: about 4,500 samples queue."""
+    return pause_case("gyro_pause_queue", 41, 3125, 14070132)
+
+
+def case_gyro_pause_short():
+    """A 2 MHz gyro and a pause of 2 ms: about 4,000 samples queue, so the
+    queue outlasts the gyro timeout in a short run."""
+    return pause_case("gyro_pause_short", 42, 50, 210000)
 
 
 def case_gyro_reset_lag():
@@ -241,7 +252,7 @@ def case_gyro_reset_lag():
     return case, [frame_zero] + results
 
 
-CASES = [case_gyro_pause_queue, case_gyro_reset_lag]
+CASES = [case_gyro_pause_queue, case_gyro_pause_short, case_gyro_reset_lag]
 
 
 # Output files
