@@ -140,8 +140,8 @@ $(LAG_DIR)/probe.pass: $(call probe_inputs,$(LAG_RTL),$(LAG_PROBE),$(LAG_RUNS))
 	$(call probe_runs,lag-probe,lag probe,$(LAG_PROBE),$(LAG_RTL),$(LAG_RUNS),^lag probe: [0-9]* lag waits,lag probe: PASS)
 
 # Gyro streams within the sender's rules, in a bench of their own
-# Each test reads the case folder of its name and goes at every core_clk
-# period of PROBE_PERIODS. A run passes when the simulator exits without an
+# Each test reads the case folder of its name, or a run TEST:CASE the folder
+# CASE, and goes at every core_clk period of PROBE_PERIODS. A run passes when the simulator exits without an
 # error, which a failed assertion of the design gives, and the log ends in
 # BENCH PASS. Every run goes before the rule fails, so that each leaves its
 # log. STREAM_RTL_DIR can name a changed copy of the RTL folder anywhere,
@@ -151,7 +151,7 @@ STREAM_DIR     ?= $(BUILD)/stream-bench
 STREAM_RTL_DIR ?= rtl
 STREAM_RTL     ?= $(patsubst rtl/%,$(STREAM_RTL_DIR)/%,$(RTL_FILES))
 STREAM_BENCH    = tb/gyro_stream_tb.sv
-STREAM_RUNS     = gyro_pause_queue gyro_reset_lag
+STREAM_RUNS    ?= gyro_pause_queue gyro_pause_queue:gyro_pause_short gyro_reset_lag
 
 .PHONY: stream-bench
 stream-bench: $(STREAM_DIR)/bench.pass
@@ -161,11 +161,13 @@ signoff-scripts: stream-bench
 $(STREAM_DIR)/bench.pass: $(STREAM_DIR)/bench.pass.sha256
 	rm -f $@
 	@failed=; for period in $(PROBE_PERIODS); do for run in $(STREAM_RUNS); do \
-	    log=$(@D)/$${run}_$$period.log; \
+	    log=$(@D)/$${run#*:}_$$period.log; \
+	    plusargs="+test=$$run"; \
+	    case $$run in *:*) plusargs="+test=$${run%%:*} +case=$${run#*:}";; esac; \
 	    started=$$SECONDS; \
 	    echo "stream-bench: $$run at $$period ns"; \
 	    if $(SIM_RUN) $(SIM_MODELS) $(STREAM_RTL) $(STREAM_BENCH) --top gyro_stream_tb \
-	        +test=$$run +period_ns=$$period 2>&1 | tee $$log | \
+	        $$plusargs +period_ns=$$period 2>&1 | tee $$log | \
 	        { grep --line-buffered '^stream bench: ' || true; }; then \
 	        simulated=yes; \
 	    else \
@@ -183,7 +185,7 @@ $(STREAM_DIR)/bench.pass: $(STREAM_DIR)/bench.pass.sha256
 	touch $@
 
 $(STREAM_DIR)/bench.pass.sha256: design.json $(STREAM_RTL) $(STREAM_BENCH) \
-                                  $(foreach run,$(STREAM_RUNS),$(wildcard tests/cases/$(run)/*)) FORCE
+                                  $(foreach run,$(STREAM_RUNS),$(wildcard tests/cases/$(lastword $(subst :, ,$(run)))/*)) FORCE
 	$(content_stamp)
 
 # Held words of the resampler's banks against the macros' arrays
