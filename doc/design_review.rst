@@ -582,3 +582,74 @@ CT-1 to CT-11 are still open where the last column says so.
      - low
      - Measured: the clock tree draws 11.87 mW in run r54 and 9.03 mW in run r55 against 7.95 mW in release 1.4.1, at the workload's activity. Open against the 7.0 mW goal (``signoff/pending``).
      - ``make power-split`` on runs r54 and r57
+
+Release 1.6 gyro lag rules
+--------------------------
+
+Release 1.5 broke the promise that a sender within the rules never makes a
+pose fall back, in two cases (LQ-1 and LQ-2 below), which the stream
+testbench reproduces. After the RTL change a reader who had no part in it
+read the specification's Gyro integration and Lagging stream sections with
+the requirements alone and worked cases through them. The review found no
+fault in the budgets (the 12,510-cycle sum, 15,012 at 120 MHz, the
+17-cycle group and the 16,386-cycle fallback).
+
+.. list-table:: Faults found in the gyro lag rules
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LQ-1
+     - A 32 kHz gyro within the rules queues about 4,500 samples during a 140.7 ms pause between frames. The integrator takes them at one every six cycles, the line buffers fill about 4,100 cycles into frame 1, and in the lag wait only the first beat cleared the count, so group 0 fell back with about 1,090 samples still ahead of its covering beat, and the whole frame after it.
+     - high
+     - The integrator notes a backlog that queued while it could take no beat. A backlog's beat taken six cycles after the one before, with the previous delta over 3/64 of a row time, runs ahead of the rows and clears the count in a lag wait.
+     - ``make stream-bench`` (``gyro_pause_queue``, ``gyro_pause_short``); extra bench ``gyro_pause_short``; fault ``lag_queue_not_cleared``; run r60
+   * - LQ-2
+     - After a lag fallback the sender stops, the gyro is reset and a new stream within the rules starts. ``lag_beat_seen`` survived the reset, so frame 1's group 0 fell back on the first new beat and 6,156 of 6,336 pixels were wrong.
+     - high
+     - The integrator's restart clears ``lag_beat_seen``, so the first new beat clears the count.
+     - ``make stream-bench`` (``gyro_reset_lag``); extra bench; fault ``lag_kept_over_restart``; run r60
+   * - LR-1
+     - Read literally, row 0 of a frame that has not started waits for its pose during vertical blanking, which would make every blanking a lag wait in which the first beat alone clears the count.
+     - high as written
+     - Text: a row waits only once the input has taken its frame's start. The RTL already requires ``frame_valid`` of the row's frame.
+     - read again after the change; ``gyro_pause_queue`` (a 140.7 ms blanking without a fallback)
+   * - LR-2
+     - A sender at 3/64 of a row time a beat (61 ns at 128-pixel rows) lets the integrator take a group's two row times in 263 cycles, against 256 for the rows, so the queue and the input hold grow without end.
+     - medium
+     - The sender's rule is now more than a sixteenth of a row time (203 cycles a group). The block's own test stays at 3/64, which every sender within the rules passes.
+     - read again after the change; the case generator refuses a beat under the rule
+   * - LR-3
+     - The row's bound of 4 x 16,386 cycles left out that each lag wait's first beat can come up to 16,384 cycles after the count's restart.
+     - medium
+     - Text: four lag waits of up to 32,770 cycles, 131,080 cycles, plus the input's flow and the backlog.
+     - the lag probe holds each lag wait from its reference beat; the row's whole bound is not measured
+   * - LR-4
+     - After a gyro restart from the lag state the count stays at 16,384 until the new stream's first beat, so a pose that a row waits for before it falls back at once.
+     - medium
+     - None: the count runs across a gyro reset for every stream, as for a stopped one, and a sender whose old stream stopped past the timeout is outside the 100 us rule across the reset. The text states it.
+     - open as stated; ``gyro_reset_lag`` offers its first new beats before frame 1
+   * - LR-5
+     - A lagging sender that offers a beat every 6.1 cycles keeps a blanking's backlog from ever emptying, so its beats restart the count for 1.2 million cycles.
+     - medium
+     - Text: a backlog lasts until the FIFO first runs empty, 6 B p / (p - 6) cycles, and without end for a sender at one beat every six cycles or faster. Such a sender is outside the rule on beat length.
+     - read again after the change
+   * - LR-6
+     - A lag wait's late first beat loses to the fallback only if the integrator checks in the next cycle; later the beat is taken.
+     - low
+     - Text corrected.
+     - read again after the change
+   * - LR-7
+     - When a covering beat ends the lag state, the count stays at 16,384 until the next beat, so the poses that rows wait for before it fall back at once.
+     - low
+     - None in release 1.6, which changes nothing else in the lag logic; the text states it.
+     - open
+   * - LR-8
+     - The text let a new stream's first beat be taken on the old time base while the integrator formed covered groups before its restart.
+     - low
+     - None in the RTL, whose ``beat_ready`` is low while the restart is pending; the text now says so.
+     - ``make restart-probe``
