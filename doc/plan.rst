@@ -602,12 +602,14 @@ buffered on the sensor side. With a stream back within the sender's limits
 it can therefore last for any number of frames.
 
 The lag probe (``make lag-probe``) runs the bench's lag cases, holds every
-lag wait to the bound above with its restarts, and counts the queued beats
+lag wait to the bound above with its restarts, and counts the backlog beats
 that run ahead. The stream testbench ``gyro_stream_tb`` (``make
 stream-bench``) covers a queue and a gyro reset against the reference
 model. Its case ``gyro_pause_queue`` pauses the video while about 4,500
-samples of a 32 kHz gyro queue, and its case ``gyro_reset_lag`` resets the
-gyro after a lag fallback.
+samples of a 32 kHz gyro queue, ``gyro_pause_short`` does the same in a
+2 ms pause with a 2 MHz gyro (about 4,000 samples), and ``gyro_reset_lag``
+resets the gyro after a lag fallback. The last two are also runs of
+sign-off's extra bench, so that coverage and mutants count them.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -527,6 +527,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.777
+   * - r61
+     - 2392861
+     - release 1.5 rebuilt in a build of its own (DEF a285716d) and sign-off's timing checks at both grades; the final table's 60 ps traced to the layout tool's extraction, and the table timed on the open extractor's parasitics
+     - 0.934 (mbist), 0.259 (120 MHz), flow's table after the change
+     - 0
+     - 0.032
+     - 0 edges
+     - 0 router
+     - 0.777
+   * - r62
+     - cadbcec to faca9ab
+     - the gyro lag change laid out: 3 and 2 tracks over at the south slots with release 1.5's flow, the test multiplexers above the south mouth, a delay cell in every SRAM read clock; final stage reached, DEF da72d7dd; port-path nets 518 of 2,171 over 0.35 ns
+     - 1.210 (mbist), 0.230 (120 MHz), flow's table
+     - 0
+     - 0.071
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router
+     - 0.779
 
 Records
 -------
@@ -586,6 +604,9 @@ Records
 * `r56 <r56_test_port_paths.rst>`_: the memory-test port paths traced, and a changed flow for them
 * `r57 <r57_release_1_5.rst>`_: sign-off of release 1.5 at 100 and 120 MHz, with figures against release 1.4.1
 * `r59 <r59_release_bars.rst>`_: release 1.5 under the release bars at both grades
+* `r60 <r60_gyro_queue_and_reset.rst>`_: queued gyro samples and the lag state at a gyro reset, reproduced and mended in simulation
+* `r61 <r61_slack_extraction.rst>`_: the final table's 60 ps under sign-off, traced to the extraction
+* `r62 <r62_test_port_placement.rst>`_: the gyro lag change laid out, with the test multiplexers above the south mouth
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r57 for ``rsc_top`` (release 1.5 at
