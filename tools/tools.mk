@@ -319,12 +319,17 @@ $(EQUIV_PAIR_DIR)/equiv.pass: $(EQUIV_PAIR_GOLDEN) $(EQUIV_PAIR_NETLIST) tools/s
 # on both sides, and the job must pass with no register renamed. A register
 # whose name pairs with a register of other behaviour fails that job.
 #
+# Functional changes made since GATE_BASE are applied to the base copy as
+# patches (GATE_BASE_PATCHES, in name order), so that the proof still
+# compares the clock gates alone. Release 1.6's gyro lag change is one.
+#
 # The bilinear resampler is left out, since its read skipping changes
 # read_enable, read_address and held_valid by design. The pose file is left
 # out as well, because release 1.4 changed its entries and no longer holds
 # h00, h01 and h11 in registers. The pose-file proof compares it with
 # release 1.3 instead.
 GATE_BASE      ?= ff9c658
+GATE_BASE_PATCHES ?= $(sort $(wildcard tests/cases/gate_base/*.patch))
 GATE_UNITS     ?= gyro_fifo config_decoder gyro_integrator frame_control
 GATE_DIR        = $(BUILD)/gate-equiv
 GATE_WORK       = $(realpath build)/$(GATE_DIR:build/%=%)
@@ -368,6 +373,7 @@ define gate_inputs
 rm -rf $(3)
 mkdir -p $(3)/base $(3)/in/names
 git archive $(GATE_BASE) rtl | tar -x -C $(3)/base
+for patch in $(abspath $(GATE_BASE_PATCHES)); do patch -s -d $(3)/base -p1 <$$patch || exit 1; done
 sed -i -E 's/^( *input +logic +core_reset *,)/\1\n  input  logic scan_en,/' $(3)/base/rtl/$(1).sv
 grep -q 'scan_en' $(3)/base/rtl/$(1).sv
 $(SYNTH) ref --top $(1) $(addprefix -G ,$(call gate_params,$(1))) --lib $(CELL_LIB_SLOW) \
@@ -420,7 +426,7 @@ $(GATE_DIR)/gate-equiv.pass: $(GATE_DIR)/gate-equiv.pass.sha256
 	@echo "gate-equiv: PASS, $(words $(GATE_UNITS)) units"
 	touch $@
 
-$(GATE_DIR)/gate-equiv.pass.sha256: $(RTL_FILES) tools/unit_synth.tcl tools/gate_report.py tools/tools.mk FORCE
+$(GATE_DIR)/gate-equiv.pass.sha256: $(RTL_FILES) $(GATE_BASE_PATCHES) tools/unit_synth.tcl tools/gate_report.py tools/tools.mk FORCE
 	$(content_stamp)
 
 # Faults of the enables, each of which the proof must refuse
