@@ -1,5 +1,5 @@
 Run r61: the final table's 60 ps under sign-off, traced to the extraction
-========================================================================
+=========================================================================
 
 Release 1.5's final slack table read setup at the slow corner 60 ps under
 sign-off's in func, func_120 and shift (1.8666 against 1.9264 ns, 0.1996
@@ -60,8 +60,10 @@ byte-identical to sign-off's nominal SPEF but for the date, and took 27 s.
    shift slow setup        3.8146 (-60.4 ps)     3.8750      3.8750
    mbist slow setup        0.9640 (+30.9 ps)     0.9337      0.9331
    func fast hold          0.0597 (+27.1 ps)     0.0324      0.0326
-   Result                  4 of 24 fail          24 of 24 within 0.6 ps
+   Comparisons failed      4 of 24               0 of 24
    ======================  ====================  ==========  ========
+
+After the change every comparison agrees within 0.6 ps.
 
 Left as it was: the ECO stage's repairs, its hold margin, ``make
 clock-report``, ``make timing-report`` and the hand-off SPEF still use the
