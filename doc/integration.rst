@@ -140,8 +140,8 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. In release 1.4.1 the largest difference is 11.0 ps (run r49; 11.3 ps in
-release 1.4, run r46). On an
+SRAMs. In release 1.6 the largest difference is 5.1 ps (run r64; 11.0 ps in
+release 1.4.1, run r49, and 11.3 ps in release 1.4, run r46). On an
 earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
 came out 24.3 ps over the timer's, while the functional model's matched it;
 written with ``scan_en`` held at 0 the shift model matched as well (run
@@ -149,59 +149,59 @@ r40). The model was then the more pessimistic side. Releases 1.2 and 1.3
 had their largest differences, 17.6 and 15.4 ps, on the scan inputs' long
 wires.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit 3613df2 (run r49)
+.. Written by scripts/check_models.py (make views) from the layout of commit 1c489f6 (run r64)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   1.736       1.737     0.761       0.762     1.0
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -1.340      -1.341    -0.596      -0.596    0.9
-pixel in   pixel_in_tvalid     hold                   core_clk  func   1.533       1.533     0.708       0.708     0.6
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -1.025      -1.019    -0.499      -0.494    6.7
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.290       3.291     1.372       1.373     1.3
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.733       3.733     1.547       1.547     0.3
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   3.314       3.316     1.367       1.369     2.8
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.754       3.752     1.540       1.539     1.2
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   3.164       3.166     1.327       1.327     2.2
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   3.547       3.546     1.482       1.481     1.5
-pixel out  pixel_out_tready    hold                   core_clk  func   1.767       1.768     0.759       0.760     1.0
-pixel out  pixel_out_tready    setup                  core_clk  func   -0.450      -0.451    -0.227      -0.227    0.8
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.325       0.326     0.187       0.188     0.9
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.006       0.005     -0.050      -0.051    0.8
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   -0.071      -0.070    0.011       0.012     0.9
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.188       1.187     0.441       0.441     0.8
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.782       1.783     0.783       0.784     1.1
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.243       2.243     0.976       0.976     0.7
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.364       1.365     0.724       0.725     1.0
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  0.828       0.827     0.143       0.143     0.9
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.842       0.843     0.469       0.469     1.0
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.006       1.005     0.265       0.264     0.7
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.515       0.515     0.265       0.266     0.6
-BIST       mbist_sel[0]        setup                  core_clk  mbist  1.181       1.183     0.345       0.346     1.4
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  3.457       3.458     1.412       1.412     1.3
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.957       3.958     1.607       1.607     0.5
-scan       scan_en             hold                   core_clk  shift  -0.202      -0.201    -0.021      -0.020    1.0
-scan       scan_en             hold                   gyro_clk  shift  -2.383      -2.382    -0.985      -0.984    0.9
-scan       scan_en             setup                  core_clk  shift  5.537       5.536     2.142       2.142     0.8
-scan       scan_en             setup                  gyro_clk  shift  3.989       3.988     1.654       1.653     0.8
-scan       scan_in[0]          hold                   core_clk  shift  1.541       1.542     0.734       0.734     1.0
-scan       scan_in[0]          setup                  core_clk  shift  -1.059      -1.059    -0.542      -0.543    0.8
-scan       scan_in[9]          hold                   gyro_clk  shift  -0.337      -0.337    -0.086      -0.086    0.1
-scan       scan_in[9]          setup                  gyro_clk  shift  0.756       0.767     0.251       0.260     11.0
-scan       scan_out[0]         clock to out, early    core_clk  shift  3.278       3.280     1.369       1.370     2.2
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.754       3.753     1.554       1.553     1.6
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.508       3.506     1.401       1.401     3.7
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.122       3.124     1.258       1.258     2.0
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.631       2.632     1.071       1.071     1.2
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  3.105       3.104     1.251       1.251     0.7
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.986       3.985     1.614       1.614     2.9
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.426       3.426     1.400       1.400     0.8
-reset      core_rst_n          setup                  core_clk  func   -0.233      -0.232    -0.266      -0.266    1.1
-reset      gyro_rst_n          setup                  gyro_clk  func   0.869       0.869     0.202       0.201     0.7
-clock      core_clk            clock tree, early      core_clk  func   1.835       1.836     0.808       0.809     0.9
-clock      core_clk            clock tree, late       core_clk  func   2.643       2.644     1.175       1.176     1.0
-clock      gyro_clk            clock tree, early      gyro_clk  func   0.898       0.899     0.419       0.420     0.8
-clock      gyro_clk            clock tree, late       gyro_clk  func   1.040       1.041     0.488       0.489     0.9
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   0.618       0.618     0.317       0.317     0.8
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.272      -0.273    -0.168      -0.169    0.7
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.586       0.587     0.370       0.370     0.8
+pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.081      -0.082    -0.162      -0.162    0.6
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.740       2.740     1.146       1.146     0.8
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.155       3.154     1.307       1.307     0.7
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.184       2.185     0.924       0.925     0.8
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   2.460       2.459     1.037       1.037     0.8
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.250       2.251     0.945       0.946     0.8
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.543       2.543     1.065       1.065     0.7
+pixel out  pixel_out_tready    hold                   core_clk  func   0.977       0.978     0.438       0.439     0.8
+pixel out  pixel_out_tready    setup                  core_clk  func   0.393       0.393     0.119       0.119     0.6
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.301       0.301     0.188       0.188     0.0
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.056       0.056     -0.045      -0.045    0.0
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   0.316       0.316     0.139       0.139     0.0
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.034       1.035     0.400       0.400     0.1
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.001       2.001     0.827       0.827     0.2
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.851       2.851     1.153       1.153     0.7
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.031       1.031     0.457       0.458     0.7
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.292       1.292     0.433       0.433     0.1
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.346       0.347     0.258       0.259     0.8
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.795       1.795     0.585       0.585     0.7
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.274       0.273     0.179       0.178     0.5
+BIST       mbist_sel[0]        setup                  core_clk  mbist  1.689       1.694     0.587       0.591     5.1
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.796       2.797     1.146       1.147     0.7
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.226       3.226     1.313       1.313     0.6
+scan       scan_en             hold                   core_clk  shift  0.204       0.205     0.147       0.147     0.9
+scan       scan_en             hold                   gyro_clk  shift  -0.772      -0.772    -0.280      -0.280    0.0
+scan       scan_en             setup                  core_clk  shift  4.681       4.681     1.782       1.781     0.8
+scan       scan_en             setup                  gyro_clk  shift  2.340       2.340     0.897       0.897     0.0
+scan       scan_in[0]          hold                   core_clk  shift  0.634       0.635     0.404       0.405     0.8
+scan       scan_in[0]          setup                  core_clk  shift  -0.213      -0.213    -0.231      -0.231    0.7
+scan       scan_in[9]          hold                   gyro_clk  shift  0.112       0.112     0.119       0.119     0.0
+scan       scan_in[9]          setup                  gyro_clk  shift  0.270       0.270     0.026       0.026     0.3
+scan       scan_out[0]         clock to out, early    core_clk  shift  2.867       2.868     1.194       1.195     1.7
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.304       3.303     1.364       1.363     0.8
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  2.917       2.916     1.172       1.172     1.0
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  2.630       2.630     1.051       1.051     0.9
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.413       2.413     0.960       0.960     0.1
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  2.798       2.797     1.108       1.108     0.8
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.686       3.685     1.364       1.363     0.8
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.278       3.278     1.211       1.211     0.1
+reset      core_rst_n          setup                  core_clk  func   -0.244      -0.243    -0.216      -0.215    1.2
+reset      gyro_rst_n          setup                  gyro_clk  func   0.489       0.489     0.077       0.077     0.0
+clock      core_clk            clock tree, early      core_clk  func   1.098       1.098     0.514       0.514     0.8
+clock      core_clk            clock tree, late       core_clk  func   1.832       1.833     0.814       0.815     0.9
+clock      gyro_clk            clock tree, early      gyro_clk  func   1.035       1.035     0.455       0.455     0.0
+clock      gyro_clk            clock tree, late       gyro_clk  func   1.191       1.191     0.525       0.525     0.0
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -277,17 +277,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 77716cc (run r57), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 1c489f6 (run r64), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.323              1.527             1.822                1.060 to 1.620   1.059 and 1.822
-   core_clk  fast    0.608              0.693             0.808                0.491 to 0.722   0.490 and 0.807
-   gyro_clk  slow    0.982              1.046             1.113                none             0.982 and 1.113
-   gyro_clk  fast    0.437              0.469             0.499                none             0.436 and 0.499
+   core_clk  slow    1.379              1.556             1.833                1.098 to 1.601   1.098 and 1.832
+   core_clk  fast    0.624              0.711             0.815                0.514 to 0.731   0.514 and 0.814
+   gyro_clk  slow    1.035              1.120             1.191                none             1.035 and 1.191
+   gyro_clk  fast    0.455              0.493             0.525                none             0.455 and 0.525
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -427,22 +427,22 @@ a pattern that pulses both: the first stages of the synchronizers
 data on ``core_clk`` (``u_gyro_integrator.next_rate*`` and
 ``u_gyro_integrator.next_delta*``).
 
-.. Written by scripts/chain_table.py from the build of commit 2c53033 (run r36)
+.. Written by scripts/chain_table.py from the build of commit 1c489f6 (run r64)
 
 .. table:: Scan chains
 
    =====  ==============  ===============  ============  ==========
    Chain  Input           Output           Clock         Flip-flops
    =====  ==============  ===============  ============  ==========
-   0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  711
-   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  712
-   2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  712
-   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  712
-   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  711
-   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  712
-   6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  712
-   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  712
-   8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  712
+   0      ``scan_in[0]``  ``scan_out[0]``  ``core_clk``  640
+   1      ``scan_in[1]``  ``scan_out[1]``  ``core_clk``  641
+   2      ``scan_in[2]``  ``scan_out[2]``  ``core_clk``  641
+   3      ``scan_in[3]``  ``scan_out[3]``  ``core_clk``  641
+   4      ``scan_in[4]``  ``scan_out[4]``  ``core_clk``  640
+   5      ``scan_in[5]``  ``scan_out[5]``  ``core_clk``  641
+   6      ``scan_in[6]``  ``scan_out[6]``  ``core_clk``  641
+   7      ``scan_in[7]``  ``scan_out[7]``  ``core_clk``  641
+   8      ``scan_in[8]``  ``scan_out[8]``  ``core_clk``  641
    9      ``scan_in[9]``  ``scan_out[9]``  ``gyro_clk``  275
    =====  ==============  ===============  ============  ==========
 
@@ -663,6 +663,22 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's ports, pin positions, outline, LEF
+footprint and modes. Its function changes under the gyro lag rules
+(the specification's "Lagging stream"): samples that your sender queues
+while the block takes no beat no longer make poses fall back, and a gyro
+reset ends the state that follows a lag fallback. Your gyro sender must
+keep every beat longer than a sixteenth of a row time (the table of sender
+limits above). The layout is new, so take its timing models and SPEF: the
+registers' mean insertion delay at the slow corner is 1.556 ns against
+1.527 ns in release 1.5 (the table above), so start ``core_clk`` at the
+block's pin about 0.03 ns earlier than for release 1.5. ``gyro_clk``'s
+mean is 1.120 ns against 1.046 ns. Power on the workload is 29.48 mW at
+100 MHz and 35.35 mW at 120 MHz (run r64).
 
 Release 1.5
 -----------

@@ -1,9 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had eight releases. The first five kept the outline that
+``rsc_top`` has had nine releases. The first five kept the outline that
 was frozen with release 1.0's RTL, and release 1.4 derives a smaller one
-from its own area, which releases 1.4.1 and 1.5 keep. Each was signed off from a clean clone with an empty ``build/``,
+from its own area, which releases 1.4.1, 1.5 and 1.6 keep. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -22,10 +22,60 @@ sign-off run's record.
    1.4      6149921   v1.4    r46       r47           area recovery and a smaller outline
    1.4.1    121b154   v1.4.1  r49       r51           the dense tiles spread, for the route margin
    1.5      77716cc   v1.5    r57       r59           a clock tree laid out from the floorplan
+   1.6      1c489f6   v1.6    r64       not run       gyro lag rules for queued samples and gyro resets,
+                                                      test multiplexers above the south mouth
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two gyro streams within the sender's rules that made
+whole frames fall back in release 1.5, and lays the design out again. A
+queue of samples that built while the integrator could take no beat
+(between frames, or behind an output stall) outlasted the gyro timeout in
+the lag wait at the next frame's start, and the state that follows a lag
+fallback survived a gyro reset. The integrator now notes such a backlog,
+and a backlog's beat taken six cycles after the one before, whose
+predecessor carries more than 3/64 of a row time, clears the count in a
+lag wait; its restart at a gyro reset clears ``lag_beat_seen`` (`the
+specification <plan.rst>`_, "Lagging stream"). The sender's rule on beat
+length is new: a beat spans more than a sixteenth of a row time. A new
+testbench beside the locked one reproduces both cases and passes on the
+mended RTL (run r60), and a review of the changed rules gave items LQ-1,
+LQ-2 and LR-1 to LR-8 (``design_review.rst``).
+
+The new netlist overflowed the global route at the slots between paired
+south macros, where the test ports' wires climbed. Port A's test
+multiplexers and port B's test gates now stand above the south mouth, and
+every SRAM read clock keeps a delay cell so that the ECO's trim can delay
+it on the routed wires (run r62). The final stage's slack table is timed
+on parasitics from the open extractor, as sign-off's are, and agrees with
+sign-off's within a picosecond where it read 60 ps under (run r61).
+
+From a clean clone of commit 1c489f6 with an empty ``build/`` and the
+locked files beside it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--record
+-j 8"`` gave SIGNOFF PASS for the 100 MHz configuration, and the 120 MHz
+configuration, started by hand in the same clone beside it to finish within
+the session, gave SIGNOFF PASS as well (run r64), final DEF da72d7dd. Run
+r63 before it, on commit 9cbdae6, had failed the fault check alone, because
+the gate proof's base lacked the new function. Against release 1.5 (run
+r57):
+
+* Setup at the slow corner 1.210 ns in memory test (0.933 ns), 1.897 ns
+  in func (1.926 ns) and 0.230 ns at 120 MHz (0.259 ns); hold 0.071 ns
+  (0.033 ns).
+* Power 29.48 and 35.35 mW (30.22 and 36.24 mW); the clock tree 8.39 mW at
+  100 MHz (9.03 mW); static IR drop 2.91 and 3.50 mV.
+* Sign-off's clock skew 0.279 ns (0.343 ns); the registers' skew without
+  the capture registers 0.214 ns (0.267 ns), still over the 0.20 ns aim.
+* Placed standard cells 778,951 um2 (777,476 um2), 215 hold cells (51).
+* 518 of 2,171 memory-test port nets over 0.35 ns of slew, up to 1.164 ns
+  (561 of 2,087, up to 1.582 ns, on release 1.5's layout).
+
+The release bars were not run for release 1.6.
 
 Release 1.5
 -----------
@@ -617,6 +667,35 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Open items and weaknesses
 -------------------------
 
+Release 1.6 closes the flow's slack against sign-off's (every comparison
+within a picosecond, run r61) and moves the register skew to 0.214 ns and
+the memory-test port nets to 518 of 2,171 over 0.35 ns, up to 1.164 ns;
+both still miss their aims, as do the clock tree's power (8.39 mW) and
+the placed area (778,951 um2). It adds these items:
+
+* Without a gyro reset the state that follows a lag fallback has no bound,
+  and with the stream back within the sender's rules it can last any number
+  of frames. No port shows it to the top level.
+* After that state ends, by a covering beat or a gyro restart, the gyro
+  wait count stays at its limit until the next beat, so a pose that a row
+  waits for before it falls back at once (review items LR-4 and LR-7).
+* A sender must keep each beat longer than a sixteenth of a row time for a
+  queue to count as one; a faster gyro's queue is taken as a lagging
+  stream. A queue holds the input for about six cycles a sample less the
+  line buffers' run-ahead, with no limit in the sender's rules.
+* The row's whole bound under a lagging stream (131,080 cycles plus the
+  input's flow and the backlog) is derived, not measured; the lag probe
+  holds each lag wait from its reference beat.
+* The stream testbench runs its gyro clock at one phase to ``core_clk``,
+  and compares no pixel of the lagging frame before the gyro reset.
+* Sign-off's extraction gives the 0.8 um trunk wires the resistance of a
+  minimum-width wire (the root net 1,247 ohm against the layout tool's
+  659 ohm), which may bias its clock latency and skew figures (run r61).
+* The layout's hold cells grew from 51 to 215, all on the test ports'
+  nets at the top level (run r62).
+* By the design's own bench alone 14 of 20 control mutants are caught, the
+  bar's least; the extra bench catches the 15th (the backlog's inversion).
+
 Release 1.5 adds three missed aims to ``signoff/pending``: the register
 skew (0.267 ns against 0.20 ns), the clock tree's power (9.03 mW against
 7.0 mW) and the slew on the memory-test port nets. It closes the
@@ -754,8 +833,8 @@ Gyro streams outside the sender's limits
    0.985 pixels per cycle.
 
 Equivalence
-   Sign-off's RTL check leaves 378 of 20,704 compare points (run r49), the
-   resampler's filtered pixels, to random cycles. ``make equiv-final``
+   Sign-off's RTL check leaves 388 of 20,707 compare points (run r64; 378
+   of 20,704 in run r49), the resampler's filtered pixels, to random cycles. ``make equiv-final``
    proves the final netlist equal to the RTL with the reference's x values
    as don't-care, and the 19 x constants of parallel choices are not proved
    unobservable.

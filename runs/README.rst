@@ -545,6 +545,24 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router
      - 0.779
+   * - r63
+     - 9cbdae6
+     - sign-off from a clean clone beside the lock: the 100 MHz configuration failed on the gate proof's faults alone; final DEF da72d7dd
+     - 1.210 (100 MHz)
+     - 0
+     - 0.071
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.779
+   * - r64
+     - 1c489f6
+     - release 1.6 from a clean clone beside the lock, SIGNOFF PASS at both grades, recorded; final DEF da72d7dd
+     - 1.210 (100 MHz), 0.230 (120 MHz)
+     - 0
+     - 0.071
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.779
 
 Records
 -------
@@ -607,10 +625,13 @@ Records
 * `r60 <r60_gyro_queue_and_reset.rst>`_: queued gyro samples and the lag state at a gyro reset, reproduced and mended in simulation
 * `r61 <r61_slack_extraction.rst>`_: the final table's 60 ps under sign-off, traced to the extraction
 * `r62 <r62_test_port_placement.rst>`_: the gyro lag change laid out, with the test multiplexers above the south mouth
+* `r63 <r63_signoff_faults.rst>`_: sign-off of the gyro lag change, stopped on the gate proof's faults
+* `r64 <r64_release_1_6.rst>`_: sign-off of release 1.6 at 100 and 120 MHz, with figures against release 1.5
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r57 for ``rsc_top`` (release 1.5 at
-100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r49_signoff.csv`` keeps run
+``signoff run --record``: run r64 for ``rsc_top`` (release 1.6 at
+100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r57_signoff.csv`` keeps run
+r57's (release 1.5), ``r49_signoff.csv`` run
 r49's (release 1.4.1), ``r46_signoff.csv`` run
 r46's (release 1.4), ``r36_signoff.csv`` run r36's
 (release 1.3) and ``r28_signoff.csv`` run r28's (release 1.2).

@@ -11,99 +11,120 @@ camera SoC's top level. One layout serves two speed grades: 100 Mpx/s with
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.5, final DEF a285716d of run r57 (commit 77716cc): Metal1 in grey, the
-Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 83 spare
-cell groups in red and the 126 clock gates in green. The eight SRAMs stand in
-two strips with their pins facing the logic, and the test ports' wires
-climb the empty south gap. The empty south-east corner is the chip's PLL.*
+*Layout of release 1.6, final DEF da72d7dd of run r64 (commit 1c489f6): Metal1 in grey, the
+Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 81 spare
+cell groups in red and the 152 clock gates and gate copies in green. The
+eight SRAMs stand in two strips with their pins facing the logic, and the
+test ports' wires climb the empty south gap to the test multiplexers above
+its mouth. The empty south-east corner is the chip's PLL.*
 
 ## Targets
 
-The table gives release 1.5's figures at both speed grades, from sign-off
-and the project's checks in run r57 unless the row names another run.
+The table gives release 1.6's figures at both speed grades, from sign-off
+and the project's checks in run r64 (commit 1c489f6) unless the row names
+another run.
 
-| Target (specification) | 100 MHz, run r57 | 120 MHz, run r57 |
+| Target (specification) | 100 MHz, run r64 | 120 MHz, run r64 |
 |---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.933 ns (mbist), 1.926 ns (func), 3.875 ns (shift at 25 MHz) | 0.259 ns (func), mbist and shift as at 100 MHz |
-| Hold slack, fast corner, 50 ps uncertainty | 0.033 ns | 0.033 ns |
+| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 1.210 ns (mbist), 1.897 ns (func), 3.433 ns (shift at 25 MHz) | 0.230 ns (func), mbist and shift as at 100 MHz |
+| Hold slack, fast corner, 50 ps uncertainty | 0.071 ns | 0.071 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met | met |
 | Slew, load and fanout | met (28 of 28) | met (28 of 28) |
-| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **30.22 mW** | **36.24 mW** |
+| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **29.48 mW** | **35.35 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
-| Lagging gyro stream: fallback within 16,386 cycles of the lag wait's reference beat | met | met |
+| Sender within the limits whose samples queue for any time, or that restarts after a gyro reset: no fallback | met (`make stream-bench`, three cases, run r60) | met |
+| Lagging gyro stream: fallback within 16,386 cycles of the count's last restart (the lag wait's first beat, or a backlog beat that runs ahead of the rows) | met (lag probe) | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
-| Cells, estimate about 32,000, ceiling 64,000 | 37,957 synthesized, 47,667 placed | the same layout |
-| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **777,476 um2, missed** | the same layout |
+| Cells, estimate about 32,000, ceiling 64,000 | 38,031 synthesized, 47,594 placed | the same layout |
+| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **778,951 um2, missed** | the same layout |
 | Die area at most 5,993,733 um2 (locked: 6,158,546 um2) | 5,993,733 um2 (3,096.96 x 1,935.36 um) | the same outline |
 | Utilization 52% (cells and macros over the core less the keep-out) | 52.0% | the same layout |
-| Clock skew at the registers, sign-off's figure | 0.343 ns | 0.343 ns |
-| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 3.13 mV | 3.75 mV |
+| Clock skew at the registers, sign-off's figure | 0.279 ns | 0.279 ns |
+| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 2.91 mV | 3.50 mV |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met |
 | No global-route overflow, and none with every cut 5% deeper | 0, and 0 at 5% | the same layout |
 | Full scan, ten chains within 10% in a clock | 9 of 640 to 641, 1 of 275 | the same chains |
 | DRC, LVS and antennas | 0 markers, LVS clean, antennas clean | the same layout |
-| Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.7% branches, 27 of 30, 15 of 20 | the same |
+| Coverage, mutants (bars 26 of 30, 14 of 20 control) | 99.2% lines, 98.7% branches; by the design's bench alone 27 of 30 and 14 of 20, with the extra bench 29 of 30 and 15 of 20 | the same |
 | Final netlist equal to the RTL | proved in full | the same netlist |
 
-The release's own aims for the `core_clk` tree, by `make clock-report` on
-the slow and fast corners' parasitics and the power split, against release
-1.4.1 (run r49's layout read the same way):
+Release 1.5's own aims for the `core_clk` tree and the test ports, by
+`make clock-report` on the slow and fast corners' parasitics, `make
+port-slew` and the power split, against release 1.4.1 (run r49's layout
+read the same way):
 
-| Aim of release 1.5 | Release 1.4.1 | Release 1.5, run r55 |
-|---|---|---|
-| Mean register arrival at most 1.8 ns, slow corner | 2.493 ns | 1.637 ns |
-| At most 10 levels from the pin, gates counted | 12 to 15 | 7 to 9 |
-| Register skew at most 0.20 ns, capture registers aside | 0.256 ns | **0.267 ns, missed** |
-| Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** |
-| Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW |
-| Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns |
-| Memory-test port nets at most 0.35 ns of slew | not measured | **560 of 2,153 nets over, up to 1.21 ns, missed** |
-| At most 480 hold cells | 480 | 51 |
-| 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns |
-| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | **setup at the slow corner 60 ps under in func, func_120 and shift, missed**; the rest within 31 ps |
+| Aim of release 1.5 | Release 1.4.1 | Release 1.5, run r55 | Release 1.6, run r64 |
+|---|---|---|---|
+| Mean register arrival at most 1.8 ns, slow corner | 2.493 ns | 1.637 ns | 1.669 ns |
+| At most 10 levels from the pin, gates counted | 12 to 15 | 7 to 9 | at most 9 |
+| Register skew at most 0.20 ns, capture registers aside | 0.256 ns | **0.267 ns, missed** | **0.214 ns, missed** |
+| Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** | **8.39 mW, missed** |
+| Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW | 12.24 mW |
+| Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns | 1.210 ns |
+| Memory-test port nets at most 0.35 ns of slew | not measured | **560 of 2,153 nets over, up to 1.21 ns, missed** | **518 of 2,171 nets over, up to 1.164 ns, missed** |
+| At most 480 hold cells | 480 | 51 | 215 |
+| 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns | 0.230 ns |
+| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | **setup at the slow corner 60 ps under in func, func_120 and shift, missed** | within 1 ps in all 24 comparisons |
 
 ## Status
 
-Release 1.5 lays out the `core_clk` tree from the floorplan (the
-specification's "Clock tree"): a root at the pin, four hub buffers at the
-south gap, twelve column taps, and the clock gates copied into their
-columns. The function, the frozen RTL, the pins by name, side and order, the
-outline, the SRAMs, both speed grades and the power goals are release
-1.4.1's. One layout (final DEF a285716d) is signed off at both grades:
-`signoff/rsc_top.toml` holds the specification's 100 MHz limits and
-`signoff/rsc_top_120.toml` the 120 MHz grade's.
+Release 1.6 mends two gyro streams within the sender's rules that made
+whole frames fall back in release 1.5: samples queued while the integrator
+could take no beat (a long video pause, or behind an output stall), and
+the state after a lag fallback, which outlived a gyro reset. The
+integrator notes such a backlog, and a backlog beat whose time runs ahead
+of the rows clears the gyro wait count in a lag wait; a gyro restart ends
+the lag state. The sender's rules gain one on beat length (more than a
+sixteenth of a row time). The specification's "Lagging stream" gives the
+rules, and a testbench beside the locked one (`make stream-bench`)
+reproduces both cases. The new netlist needed the test multiplexers above
+the south mouth and a delay cell in every SRAM read clock to lay out (run
+r62). The pins, the outline, the SRAMs, the modes and both speed grades
+are release 1.5's; the gyro sender's rules and the clock insertion delays
+of the timing models change (`doc/integration.rst`).
 
-Release 1.5 is commit e7fcbc6, tagged `v1.5` (a local tag). The figures
-come from run r57, a clean clone of commit 77716cc with the locked files
-beside it, and the tree's from run r55 on the same layout. Run r59 took the
-release commit through the release bars at both grades, with every
-recorded figure equal to r57's; its project scripts pass but for the
-clock report's skew and the slack comparison, two of the misses below. CI
-passed at commit 792486a in 643 s.
-The commits after 77716cc change only the project's checks (the final
-stage's slack table is timed by the open timer that sign-off runs, and the
-final equivalence proof folds the gate copies back into their gates) and
-the documents.
+One layout (final DEF da72d7dd) is signed off at both grades. Run r64, a
+clean clone of commit 1c489f6 with the locked files beside it, gave
+SIGNOFF PASS for `signoff/rsc_top.toml` (the specification's 100 MHz
+limits) and SIGNOFF PASS for `signoff/rsc_top_120.toml` (the 120 MHz
+grade's); the 120 MHz configuration ran beside the 100 MHz one in the same
+clone, started by hand, to finish within the session. Its project scripts
+pass but for the clock report's register skew (0.214 ns against 0.20 ns)
+and the memory-test port slew check (518 nets over), two of the misses
+below. The slack comparison had read the 120 MHz
+report before it was in place and passed when run again, with all 24
+comparisons within 1 ps.
+Run r63 on commit 9cbdae6 had stopped on the gate proof's faults, whose
+base lacked the new function. The release bars were not run for release
+1.6. Release 1.6 is commit @RELCOMMIT@, tagged `v1.6` (a local tag); the
+commits after 1c489f6 change only records and documents. CI passed at
+commit 1c489f6 in 1,158 s.
 
-Three aims of the release are missed and listed with their causes in
-`signoff/pending`: the register skew (`clock_skew`), the clock tree's power
+The final stage's slack table now reads the open extractor's parasitics
+and agrees with sign-off's within a picosecond (run r61), which closes
+that aim of release 1.5. Three aims of release 1.5 stay missed after three
+or more attempts each, and stand with their causes in `signoff/pending`:
+the register skew (`clock_skew`), the clock tree's power
 (`clock_tree_power`) and the slew on the memory-test port nets
 (`mbist_port_slew`). The placed area still misses its goal of release 1.4
 (`area_recovery`). The other open items are listed in full under "Open
 items and weaknesses" in [doc/releases.rst](doc/releases.rst):
 
+* Without a gyro reset, the state after a lag fallback has no bound, and after it ends the first waiting pose can still fall back at once.
+* A gyro that samples faster than a sixteenth of a row period is outside the sender's rules, and a queue's input hold has no limit in them.
 * The bench's twelve runs take over sign-off's guidance of 40 s (`signoff/pending`).
-* Memory test's hold at the fast corner is 1 ps under the margin that the flow's hold repair keeps.
 * The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
 * At 120 MHz the gyro's microsecond rules and the pixel input's hold rest on the plan's arithmetic.
 * The held-word proof assumes the window rule, which only an assertion checks.
 * No proof compares release 1.3's line buffer with release 1.2's.
 * The gate proof covers four units at `ENTRIES = 12` with `scan_en` at 0; the pose-file proof covers 12 entries and written entries.
-* Three of 30 mutants and five of 20 control mutants survive the design's own bench.
+* Three of 30 mutants and six of 20 control mutants survive the design's own bench (one and five with the extra bench).
 * Three gyro lag cases outside the sender's limits are not run.
-* Sign-off leaves 378 compare points to random cycles, and 19 x constants are not proved unobservable.
+* Sign-off leaves 388 of 20,707 compare points to random cycles (run r64), and the final equivalence proof's x constants are not proved unobservable.
+* Sign-off's extraction gives the wide clock trunk wires a minimum-width wire's resistance, which may bias its clock latency and skew (run r61).
+* The row's whole bound under a lagging gyro stream is derived, not measured.
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
@@ -123,8 +144,10 @@ layout, simulation and equivalence tools, with their versions, are named in
 |---|---|
 | `make` | synthesis, every layout stage to the final GDS, the hand-off views and the placed netlist's equivalence |
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants in both configurations, the flow to global placement with its checks and equivalence, the early sign-off of every mode at both grades |
-| `make bench` | the twelve bench runs and the probes at 10 ns and 8.333 ns (`PROBE_PERIODS`) |
-| `make extra-bench` | the three lag cases and `frame_period_long` |
+| `make bench` | the twelve bench runs, the probes and the gyro stream bench at 10 ns and 8.333 ns (`PROBE_PERIODS`) |
+| `make extra-bench` | the lag cases and `frame_period_long` on the main bench |
+| `make stream-bench` | the gyro stream bench: a long and a short video pause with queued samples, and a gyro reset after a lag fallback |
+| `make port-slew` | the slew of every memory-test port net on the final layout against 0.35 ns |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and SDC with slow and fast Liberty for each mode, each model checked against the block |
 | `make signoff` | all of the above, `signoff run` on `signoff/rsc_top.toml` and `signoff/rsc_top_120.toml`, and the project's checks; `SIGNOFF_ARGS` passes `--record` or `--release` |
 | `make timing-report`, `make clock-report` | worst paths of every path group, mode and corner; the clock tree against its targets (mean arrival, skew, levels, SRAM read clocks) at both corners |
@@ -144,6 +167,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.6 | @RELCOMMIT@ | `make`, `make signoff` |
 | 1.5 | e7fcbc6 | `make`, `make signoff` |
 | 1.4.1 | 121b154 | `make`, `make signoff` |
 | 1.4 | 6149921 | `make`, `make signoff` |
@@ -158,9 +182,10 @@ and each was seen to fail once on a bad input. `make signoff` runs most of
 them after sign-off as `make signoff-scripts`: `xcheck`, `scan-shift`,
 `floorplan-check`, `final-floorplan-check`, `topmetal2-check`,
 `clock-report`, `equiv-final`, `index-bounds`, `dead-registers`,
-`route-margin`, `timing-report`, `slack-against-signoff`, `beat-order`,
+`route-margin`, `timing-report`, `slack-against-signoff`, `port-slew`, `beat-order`,
 `held-word-proof`, `gate-equiv`, `pose-file-proof`, `power-split` and the
-restart, fallback, register-file, lag and held-word probes. The delay-cell
+restart, fallback, register-file, lag and held-word probes and the gyro
+stream bench. The delay-cell
 checks run within `make cts`, `make route` and `make final`, and the route,
 load, clock-trim, capture-region and final-setup checks within `make
 final`; the SPEF scaling and model check run within `make views`.
