@@ -98,7 +98,7 @@ report before it was in place and passed when run again, with all 24
 comparisons within 1 ps.
 Run r63 on commit 9cbdae6 had stopped on the gate proof's faults, whose
 base lacked the new function. The release bars were not run for release
-1.6. Release 1.6 is commit @RELCOMMIT@, tagged `v1.6` (a local tag); the
+1.6. Release 1.6 is commit 3e024b5, tagged `v1.6` (a local tag); the
 commits after 1c489f6 change only records and documents. CI passed at
 commit 1c489f6 in 1,158 s.
 
@@ -167,7 +167,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
-| 1.6 | @RELCOMMIT@ | `make`, `make signoff` |
+| 1.6 | 3e024b5 | `make`, `make signoff` |
 | 1.5 | e7fcbc6 | `make`, `make signoff` |
 | 1.4.1 | 121b154 | `make`, `make signoff` |
 | 1.4 | 6149921 | `make`, `make signoff` |
