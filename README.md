@@ -33,7 +33,7 @@ another run.
 | Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **29.48 mW** | **35.35 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
-| Sender within the limits whose samples queue for any time, or that restarts after a gyro reset: no fallback | met (`make stream-bench`, three cases, run r60) | met |
+| Sender within the limits whose samples queue for any time, or that restarts after a gyro reset: no fallback | met (`make stream-bench`, three cases at 10 and 8.333 ns, run r64) | met |
 | Lagging gyro stream: fallback within 16,386 cycles of the count's last restart (the lag wait's first beat, or a backlog beat that runs ahead of the rows) | met (lag probe) | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
