@@ -16,8 +16,9 @@ GYRO_TIMEOUT_CYCLES = 16384
 # A pose that the next row waits for while the input is held, or between
 # frames, falls back at most LAG_BOUND_CYCLES after the latest of these
 # cycles, however the beats come: the last one before that wait in which the
-# FIFO held a beat, the wait's first such cycle, and each cycle in which the
-# integrator takes a beat of a backlog whose time runs ahead of the rows. A
+# FIFO held a beat, the wait's first such cycle, each cycle in which the
+# integrator takes a beat of a backlog whose time runs ahead of the rows,
+# and a gyro restart in a lag wait that saw a beat or after a lag fallback. A
 # backlog queues while the integrator can take no beat (between frames and
 # at the group limit). Such a beat comes QUEUED_TAKE_CYCLES after the beat
 # before it, and that beat's delta over those cycles is more than a row time
@@ -27,7 +28,8 @@ GYRO_TIMEOUT_CYCLES = 16384
 # one in CHECK, nine in COMPUTE and the write. A lagging stream's beats that
 # wait in the FIFO meanwhile are taken for later groups. After a lag
 # fallback every pose that a row waits for falls back at once, until a beat
-# covers its group or a gyro reset restarts gyro time.
+# covers its group or a gyro reset restarts gyro time. After that restart
+# the new stream's rows wait for its beats as after any gyro reset.
 LAG_BOUND_CYCLES = GYRO_TIMEOUT_CYCLES + 2
 FORMING_CYCLES = 15
 QUEUED_TAKE_CYCLES = 6

@@ -302,8 +302,10 @@ module frame_control #(
   // integrator takes to empty a queue does not count against the stream. A
   // lag wait that saw a beat clears the count again as it ends, unless it
   // ran out, so that the count of a stream within the limits never carries
-  // over to the next wait.
-  assign wait_clear = lag_beat_seen ? !wait_over && (!lag_wait || beat_catches_up) : gyro_beat_valid;
+  // over to the next wait. A gyro restart clears it while the note is set,
+  // because the count then ignored the old stream's later beats.
+  assign wait_clear = lag_beat_seen ? gyro_restart || (!wait_over && (!lag_wait || beat_catches_up))
+                                    : gyro_beat_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || wait_clear) begin

@@ -122,11 +122,13 @@ plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
             "+test=gyro_lag_slow +case=gyro_lag_breaks"]
 
 # Gyro stream bench: a short video pause whose queued samples outlast the
-# gyro timeout, and a gyro reset after a lag fallback
+# gyro timeout, and gyro resets after a lag fallback, with the new stream's
+# first beat before and after the first rows wait for it
 [[extra_bench]]
 top = "gyro_stream_tb"
 files = ["tb/gyro_stream_tb.sv"]
-plusargs = ["+test=gyro_pause_queue +case=gyro_pause_short", "+test=gyro_reset_lag"]
+plusargs = ["+test=gyro_pause_queue +case=gyro_pause_short", "+test=gyro_reset_lag",
+            "+test=gyro_reset_lag +case=gyro_reset_late"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]
@@ -192,6 +194,14 @@ says = "failed"
 [[fault]]
 patch = "tests/faults/lag_kept_over_restart.patch"
 command = "make stream-bench STREAM_RUNS=gyro_reset_lag PROBE_PERIODS=10"
+says = "failed"
+
+# The count kept over a gyro restart from the lag state: the restarted
+# stream's first rows fall back before its first beat, which the stream
+# bench's late reset case shows
+[[fault]]
+patch = "tests/faults/lag_count_kept_over_restart.patch"
+command = "make stream-bench STREAM_RUNS=gyro_reset_lag:gyro_reset_late PROBE_PERIODS=10"
 says = "failed"
 
 # Bit 16 of the frame period lost, a survivor of the main bench's mutant

@@ -137,7 +137,15 @@ module gyro_lag_probe (
           || integrator_waits === 1'bx)
         fail("unknown control signal");
 
-      // A gyro restart ends the state after a lag fallback
+      // Restart the count at a gyro restart in a lag wait or after a lag fallback
+      // A gyro restart also ends the state after a lag fallback.
+      if (gyro_restart && (lag_beat_seen || after_lag)) begin
+        last_beat = cycle;
+        if (in_lag) begin
+          lag_reference = cycle;
+          lag_deadline = lag_reference + LagBound + FormingCycles;
+        end
+      end
       if (gyro_restart)
         after_lag = 1'b0;
 

@@ -95,6 +95,27 @@ def check_limits(case, first, last, row_times):
                              f"for rows of {row_time} units")
 
 
+def check_late_limits(case, first, last, row_times, latest, gap_before):
+    """Beats of a sender within the rules that are offered up to `latest`
+    units after their end times. The gap from the last beat before the
+    gyro reset, which comes at most `gap_before` units before it, counts
+    towards the beat interval."""
+    ends = beat_ends(case.gyro[first:last])
+    dues = case.gyro_due[first:last]
+    if any(not 0 <= due - end <= latest for end, due in zip(ends, dues)):
+        raise SystemExit(f"{case.name}: a beat is offered outside {latest} units of its end")
+    if any(later < earlier for earlier, later in zip(dues, dues[1:])):
+        raise SystemExit(f"{case.name}: beats are offered out of order")
+    gaps = [later - earlier for earlier, later in zip([-gap_before] + dues, dues)]
+    if max(gaps) > BEAT_LIMIT:
+        raise SystemExit(f"{case.name}: beats {max(gaps)} units apart")
+    shortest = min(beat[3] for beat in case.gyro[first:last])
+    for row_time in row_times:
+        if not model.within_beat_rule(shortest, row_time):
+            raise SystemExit(f"{case.name}: a beat of {shortest} units is too short "
+                             f"for rows of {row_time} units")
+
+
 def shown_pixels(expected, trial):
     return sum(a != b for a, b in zip(expected, trial))
 
@@ -159,16 +180,38 @@ def case_gyro_pause_short():
     return pause_case("gyro_pause_short", 42, 50, 210000)
 
 
+def lagging_frame(case, config, stop):
+    """Frame 0 in real time on a stream that lags its rows.
+
+    One beat of delta 1,200 and then beats of delta 60 every 3,000 units up
+    to `stop`, so a row waits past the gyro timeout in a lag wait and the
+    rest of the frame falls back. Its pixels hang on the timing of those
+    fallbacks, so the bench counts them without comparing values.
+    """
+    case.packet(config, 0)
+    pixels = noise_image(case.rng, config.width, config.height)
+    case.pixels(config, pixels)
+
+    rates = random_rates(case.rng, 2000)
+    due = 1200
+    case.beat(rates, 1200, due)
+    while due + 3000 <= stop:
+        due += 3000
+        case.beat(rates, 60, due)
+    lag_end = beat_ends(case.gyro)[-1]
+    first_need = group_time(config, needed_group(config, 0, model.ENTRIES))
+    if lag_end >= first_need:
+        raise SystemExit(f"{case.name}: the old stream reaches {lag_end}, past "
+                         f"the time {first_need} that row 0 needs")
+    case.least_hold = model.GYRO_TIMEOUT_CYCLES
+    return pixels, list(case.gyro)
+
+
 def case_gyro_reset_lag():
     """A lagging stream leaves frame 0 on lag fallbacks, then a gyro reset
     and a new stream within the rules for three frames.
 
-    Frame 0's stream sends one beat of delta 1,200 and then beats of delta
-    60 every 3,000 units, so gyro time lags the rows, a row waits past the
-    gyro timeout in a lag wait, and the rest of frame 0 falls back. Its
-    pixels hang on the timing of those fallbacks, so the bench counts them
-    without comparing values. After the sender stops and frame 0 is out,
-    the block idles, the gyro side is reset for 150 ns, and the sender
+    After the lagging sender stops and frame 0 is out, the block idles, the gyro side is reset for 150 ns, and the sender
     starts its time again at 0 with beats of 300 to 1,000 units. A packet
     counted from the reset and three frames in real time follow. Poses are
     relative to group 0 of each frame, so the angles carried over the reset
@@ -177,25 +220,8 @@ def case_gyro_reset_lag():
     case = StreamCase("gyro_reset_lag", 42)
     height = case.rng.randint(80, 120)
     old_config = frame_config(128, height, 1000, 128, **LENS)
-    case.packet(old_config, 0)
-    old_pixels = noise_image(case.rng, 128, height)
-    case.pixels(old_config, old_pixels)
-
-    # Lagging stream until the timeout has run out well past frame 0's rows
-    rates = random_rates(case.rng, 2000)
-    due = 1200
-    case.beat(rates, 1200, due)
     stop = old_config.frame_start + height * old_config.row_time + model.GYRO_TIMEOUT_CYCLES
-    while due + 3000 <= stop:
-        due += 3000
-        case.beat(rates, 60, due)
-    lag_end = beat_ends(case.gyro)[-1]
-    first_need = group_time(old_config, needed_group(old_config, 0, model.ENTRIES))
-    if lag_end >= first_need:
-        raise SystemExit(f"{case.name}: the old stream reaches {lag_end}, past "
-                         f"the time {first_need} that row 0 needs")
-    old_beats = list(case.gyro)
-    case.least_hold = model.GYRO_TIMEOUT_CYCLES
+    old_pixels, old_beats = lagging_frame(case, old_config, stop)
 
     # New time base from the gyro reset
     idle = case.rng.randint(100, 5000)
@@ -252,7 +278,71 @@ def case_gyro_reset_lag():
     return case, [frame_zero] + results
 
 
-CASES = [case_gyro_pause_queue, case_gyro_pause_short, case_gyro_reset_lag]
+def case_gyro_reset_late():
+    """A gyro reset after a lag fallback, and a new stream within the rules
+    whose first beat comes after frame 1's first rows ask for their poses.
+
+    The lagging sender keeps sending, with its time still short of row 0's
+    groups, until the reset drops the beats that it has not sent. Frame 1's rows are read from 810 units after the reset
+    and its first new beat ends at 2,932 units, and each new beat is offered
+    up to 1,500 units late. The frames formed from the new beats alone are
+    the expected ones, as after a gyro reset with no lag state before it.
+    """
+    case = StreamCase("gyro_reset_late", 43)
+    height = case.rng.randint(80, 120)
+    old_config = frame_config(128, height, 1000, 128, **LENS)
+    old_interval = 3000
+    last_cover = group_time(old_config, needed_group(old_config, 0, model.ENTRIES)) - 1
+    stop = 1200 + old_interval * ((last_cover - 1200) // 60)
+    old_pixels, old_beats = lagging_frame(case, old_config, stop)
+
+    # New time base from the gyro reset
+    idle = case.rng.randint(100, 5000)
+    case.new_segment(idle)
+    new_first = len(case.gyro)
+    config = frame_config(160, 37, 810, 160, period=6420, **LENS)
+    case.packet(config, 0)
+    configs = [config, config.next_frame(), config.next_frame().next_frame()]
+    for frame in configs:
+        case.pixels(frame, noise_image(case.rng, frame.width, frame.height))
+    time = 0
+    while time < frame_end(configs[-1]) + 5000:
+        delta = 2932 if time == 0 else case.rng.randint(2000, 5000)
+        time += delta
+        case.beat(random_rates(case.rng, 2000), delta, time + case.rng.randint(0, 1500))
+    new_beats = case.gyro[new_first:]
+    check_late_limits(case, new_first, len(case.gyro), [frame.row_time for frame in configs],
+                      1500, old_interval)
+    first_due = case.gyro_due[new_first]
+    if first_due <= config.frame_start + 2 * config.row_time:
+        raise SystemExit(f"{case.name}: the first new beat is offered at {first_due}, "
+                         "before frame 1's rows wait for it")
+
+    # Frames 1 to 3 from the new beats alone
+    new_input = case.beats[case.segments[1][0]:]
+    integrator = Integrator(new_beats)
+    results = model.run(new_input, integrator, model.ENTRIES)
+    if integrator.fallbacks:
+        raise SystemExit(f"{case.name}: {integrator.fallbacks} fallbacks in the model")
+
+    # Fallbacks of frame 1's first groups on the restarted beat must show
+    early = {(0, group): 0 for group in range(needed_group(config, 7, model.ENTRIES) + 1)}
+    lagged = model.run(new_input, Integrator(new_beats), model.ENTRIES, lags=early)
+    shown = shown_pixels(results[0][1], lagged[0][1])
+    if shown < len(lagged[0][1]) // 2:
+        raise SystemExit(f"{case.name}: fallbacks of frame 1's first groups change "
+                         f"{shown} pixels only")
+
+    frame_zero = (old_config, [0] * len(old_pixels))
+    case.compared = [False, True, True, True]
+    print(f"{case.name}: frame 0 of 128 x {height} on lagging beats, idle {idle} cycles, "
+          f"{len(new_beats)} new beats, the first offered at {first_due}; fallbacks of "
+          f"frame 1's groups 0 to {len(early) - 1} change {shown} of {len(lagged[0][1])} pixels")
+    return case, [frame_zero] + results
+
+
+CASES = [case_gyro_pause_queue, case_gyro_pause_short, case_gyro_reset_lag,
+         case_gyro_reset_late]
 
 
 # Output files
