@@ -631,8 +631,8 @@ fault in the budgets (the 12,510-cycle sum, 15,012 at 120 MHz, the
    * - LR-4
      - After a gyro restart from the lag state the count stays at 16,384 until the new stream's first beat, so a pose that a row waits for before it falls back at once.
      - medium
-     - None: the count runs across a gyro reset for every stream, as for a stopped one, and a sender whose old stream stopped past the timeout is outside the 100 us rule across the reset. The text states it.
-     - open as stated; ``gyro_reset_lag`` offers its first new beats before frame 1
+     - Release 1.6.1: the restart also clears the count while ``lag_beat_seen`` is set, so the new stream's rows wait for its first beat. With a legal stream before the reset the count still runs across it from the last beat.
+     - ``make stream-bench`` (``gyro_reset_late``, 5,633 of 5,920 pixels of frame 1 wrong on release 1.6's RTL); extra bench; fault ``lag_count_kept_over_restart``; run r66
    * - LR-5
      - A lagging sender that offers a beat every 6.1 cycles keeps a blanking's backlog from ever emptying, so its beats restart the count for 1.2 million cycles.
      - medium

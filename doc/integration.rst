@@ -509,8 +509,9 @@ limits above. The block bounds the wait for it and lets the waiting pose
 fall back, so the video goes on (the interface gives the bounds). After
 such a lag fallback every pose that a row waits for falls back at once,
 until a beat covers the integrator's group or a gyro reset restarts gyro
-time. Without a gyro reset this state has no bound, even once the stream is
-back within the limits.
+time. After a gyro reset the new stream then starts as after any gyro
+reset. Without a gyro reset this state has no bound, even once the stream
+is back within the limits.
 
 Power
 -----

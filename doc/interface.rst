@@ -195,13 +195,17 @@ integrator takes at a frame's start. The run-ahead is shorter at a larger
                                       integrator restarts gyro time in the first cycle after
                                       the synchronized reset rises in which it neither reads
                                       a beat nor forms a pose. The restart ends the state
-                                      that follows a lag fallback, so the first beat of the
-                                      new stream clears the gyro wait count. The count runs
-                                      on while the reset is held, as for a stopped stream.
+                                      that follows a lag fallback and clears the gyro wait
+                                      count where the lag rules held it, so the new stream's
+                                      rows wait for its first beat as after any gyro reset.
+                                      The count runs on while the reset is held, as for a
+                                      stopped stream.
    After a lag fallback               poses that a row waits for fall back at once until the
                                       integrator's current beat covers its group or a gyro
-                                      reset restarts gyro time. Then the next beat clears
-                                      the timeout and normal timing returns. Without a gyro
+                                      reset restarts gyro time. After a covering beat the
+                                      next beat clears the timeout and normal timing
+                                      returns. After a gyro restart it starts at once (see
+                                      the row above). Without a gyro
                                       reset this has no bound. With a stream back within the
                                       sender's rules it lasts until the rows fall behind the
                                       sensor, as in an output stall, which can take any

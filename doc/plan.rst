@@ -286,7 +286,8 @@ The gyro wait counter counts the cycles since the core side of the gyro FIFO
 last held a beat, and stops at 16,384. A beat in the FIFO clears it, except
 while the block waits for a lagging stream (see `Lagging stream`_). The core
 reset clears it too. During a gyro reset, which empties the FIFO, it counts
-on.
+on. The integrator's restart clears it only where the lag rules have held
+back the old stream's beats (see `Lagging stream`_).
 
 .. table:: Gyro timeout
 
@@ -460,7 +461,8 @@ change at each ``core_clk`` edge as follows:
 The clear and the hold are combinational:
 
     ``wait_clear = core_reset or (beat and not lag_beat_seen) or
-    (lag_beat_seen and count < 16384 and (not lag_wait or ahead))``
+    (lag_beat_seen and (restart or (count < 16384 and (not lag_wait or
+    ahead))))``
 
     ``beat_hold = pose_fallback and lag_beat_seen``
 
@@ -468,9 +470,9 @@ Here ``lag_wait`` means that the block is in a lag wait, ``beat`` that the
 FIFO holds a beat on the core side, ``ahead`` that the integrator takes a
 queued beat that runs ahead of the rows, ``waits`` that the next output row
 to issue waits for a pose, ``pose_write`` that a pose is written in that
-cycle, and ``group_covered`` that the integrator's current beat covers its
-current group. The gyro restart is the integrator's restart of gyro time
-after a gyro reset (see `Gyro integration`_).
+cycle, ``group_covered`` that the integrator's current beat covers its
+current group, and ``restart`` the integrator's restart of gyro time after
+a gyro reset (see `Gyro integration`_), also called the gyro restart.
 
 Outside lag waits every beat clears the count. In a lag wait the first beat
 clears it, and after that each queued beat that runs ahead of the rows. A
@@ -524,7 +526,8 @@ of these cycles:
   that is a beat outside a lag wait or a lag wait's first beat,
 * the first cycle after a lag wait that saw a beat and did not run out, and
 * a cycle in which the integrator takes a queued beat that runs ahead of
-  the rows.
+  the rows, and
+* a gyro restart while ``lag_beat_seen`` is set.
 
 A row in a lag wait falls back at most 16,386 cycles after that restart,
 however the beats come, and the integrator then forms the waiting groups at
@@ -583,15 +586,14 @@ beat covers. This state ends in one of two ways:
 * In the first cycle in which the integrator's current beat covers its
   current group, ``lag_beat_seen`` clears, the next beat clears the count,
   and normal timing returns.
-* The integrator's restart after a gyro reset clears ``lag_beat_seen``, so
-  the first beat of the new stream clears the count, outside a lag wait or
-  as a lag wait's first beat. The count keeps counting while the reset is
-  held, as for a stopped stream.
+* The integrator's restart after a gyro reset clears ``lag_beat_seen`` and
+  the count. The new stream then starts as after a gyro reset with no lag
+  before it. Its rows wait for its first beat, which clears the count, and
+  a reset held past the timeout makes poses fall back 16,386 cycles after
+  the restart, as for a stopped stream.
 
-In both cases the count stays at its limit until the next beat, so a pose
-that a row waits for before that beat still falls back at once. After a
-gyro reset that is up to the new stream's first beat, at most 12,510
-cycles after the release for a sender within the rules.
+After a covering beat the count stays at its limit until the next beat, so
+a pose that a row waits for before that beat still falls back at once.
 
 Without a gyro reset the state has no bound. While the input keeps up with
 the sensor, the next row to issue asks for its last group at about the time
@@ -608,8 +610,11 @@ stream-bench``) covers a queue and a gyro reset against the reference
 model. Its case ``gyro_pause_queue`` pauses the video while about 4,500
 samples of a 32 kHz gyro queue, ``gyro_pause_short`` does the same in a
 2 ms pause with a 2 MHz gyro (about 4,000 samples), and ``gyro_reset_lag``
-resets the gyro after a lag fallback. The last two are also runs of
-sign-off's extra bench, so that coverage and mutants count them.
+and ``gyro_reset_late`` reset the gyro after a lag fallback. In
+``gyro_reset_late`` the new stream's first beat comes about 3,600 cycles
+after frame 1's first rows start to wait for it, offered late but within
+the sender's rules. The last three are also runs of sign-off's extra
+bench, so that coverage and mutants count them.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
