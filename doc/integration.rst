@@ -471,7 +471,9 @@ sender's limits, which the top level must meet:
    Latest offer of a beat after its end time           25 us
    Shortest delta of one beat                          more than a sixteenth of
                                                        ``row_time`` (0.64 us at
-                                                       rows of 10.24 us)
+                                                       rows of 10.24 us), so the
+                                                       rules need rows shorter
+                                                       than 1.6 ms (16 x 100 us)
    Largest delta of one beat                           65,535 time units
    Gyro time across ``gyro_in_tready`` low             kept: samples are queued
                                                        for as long as it is low,

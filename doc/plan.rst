@@ -42,8 +42,9 @@ Leaf wrappers hold every kit cell: ``sram_2p_1024x32``
 ``sync_2ff`` and ``reset_sync``.
 
 The parameter ``ENTRIES`` sets the register-file depth. The even values
-12, 14 and 16 are supported, and with the poses written before the rows need
-them the throughput does not depend on them. A deeper file leaves the line
+12, 14 and 16 are supported. The throughput does not depend on them, since
+the limit on a group's gyro beats (see `Throughput`_) is the same at each
+(run r65). A deeper file leaves the line
 buffers less room to run ahead of the rows in flight, so a late gyro stream
 holds the input longer (see the input hold table under `Gyro integration`_).
 With an odd value, a frame of odd height leaves a gap of one row at the
@@ -256,8 +257,9 @@ fill. The gyro sender must meet these rules:
 * Beats are offered at most 100 us apart, which any gyro that samples at
   10 kHz or faster meets, and each beat at most 25 us after its end time.
 * Each beat spans more than a sixteenth of a row time (``16 x delta >
-  row_time``). At rows of 1024 pixels and 10.24 us that is 0.64 us, which
-  any gyro that samples at 1.5 MHz or slower meets. The integrator then
+  row_time``), so the rules need rows shorter than 1.6 ms (16 x 100 us).
+  At rows of 1024 pixels and 10.24 us that is 0.64 us, which any gyro that
+  samples at 1.5 MHz or slower meets. The integrator then
   takes a queue faster than the rows arrive, the forming of poses
   included, and the lag wait tells the queue from a lagging stream (see
   `Lagging stream`_).
@@ -864,9 +866,20 @@ enabled for a write to that bank, in memory test and in reset.
 Throughput
 ----------
 
-With the source always valid, the sink always ready and the poses written
-before the rows need them, the output sends one pixel per cycle across the
-rows of a frame, with no gap at a row's end. The
+With the source always valid, the sink always ready and the gyro stream
+ahead of the rows, the output sends one pixel per cycle across the rows of
+a frame, with no gap at a row's end, while no two-row group takes more than
+``(W - 88) / 6`` beats, rounded down. That is 6 beats at 128 pixels a row,
+17 at 192 and 28 at 256, at every supported ``ENTRIES`` (run r65). A
+group's beats are those that the integrator takes for it, up to the first
+that ends at or after the group's time. The group limit (see `Flow
+control`_) lets the integrator start the newest group that every second row
+needs only once the row two before it retires, and it takes six cycles a
+beat. The row's first two anchors must then pass the solver and the mapper
+before the resampler ends the row in between, which takes 88 cycles besides
+the beats. A row that misses starts from idle about 50 cycles late. From
+288 pixels a row the limit lies above the 31 beats a group that the
+sender's rules allow. The
 solver needs ``4 (W/16 + 1) / W`` iterations a cycle, 0.281 at ``W = 128``. An
 ``L``-cycle loop with four slots gives ``4 / L``, which is enough for every
 supported width while ``L`` is 14 or less.

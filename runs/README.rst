@@ -627,6 +627,7 @@ Records
 * `r62 <r62_test_port_placement.rst>`_: the gyro lag change laid out, with the test multiplexers above the south mouth
 * `r63 <r63_signoff_faults.rst>`_: sign-off of the gyro lag change, stopped on the gate proof's faults
 * `r64 <r64_release_1_6.rst>`_: sign-off of release 1.6 at 100 and 120 MHz, with figures against release 1.5
+* `r65 <r65_beats_per_group.rst>`_: gyro beats a group at one pixel a cycle, measured on the workload at 12 and 16 entries
 
 ``signoff.csv`` holds the figures of the last run recorded with
 ``signoff run --record``: run r64 for ``rsc_top`` (release 1.6 at
