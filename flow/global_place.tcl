@@ -96,6 +96,36 @@ puts [format "global place: %d memory-test multiplexers and gates, %d of port A,
     [expr {double($gap_west) / $dbu}] [expr {double($gap_east) / $dbu}] \
     [expr {double($region_south) / $dbu}] [expr {double($region_north) / $dbu}]]
 
+# Keep the register file in the middle of the channel
+# Left to the placer, a netlist with one gate more put the file at the
+# channel's west end and its read registers and half the solver in the
+# south band, so 521 nets crossed the south strip instead of 273. The
+# slots and the gap then filled, and the ECO's routes found no track (run
+# r66). The region stands above the test multiplexers and clear of the
+# north mouth, centred on the gaps, with the solver and the mapper either
+# side of it.
+set file_centre [expr {($gap_west + $gap_east) / 2}]
+set file_half [expr {round($register_file_width * $dbu / 2)}]
+set file_south [expr {$south_top + round($register_file_offset * $dbu)}]
+set file_north [expr {$file_south + round($register_file_height * $dbu)}]
+set region [odb::dbRegion_create $block register_file]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$file_centre - $file_half}] $file_south [expr {$file_centre + $file_half}] $file_north
+set group [odb::dbGroup_create $region register_file]
+set file_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_pose_file.* [$inst getName]]} {
+        $group addInst $inst
+        incr file_cells
+    }
+}
+if {$file_cells == 0} {
+    error "global place: no register file cells found"
+}
+puts [format "global place: %d register file cells kept at x %.1f to %.1f um, y %.1f to %.1f um" $file_cells \
+    [expr {double($file_centre - $file_half) / $dbu}] [expr {double($file_centre + $file_half) / $dbu}] \
+    [expr {double($file_south) / $dbu}] [expr {double($file_north) / $dbu}]]
+
 # Spread the cells, then place the pins again within their regions
 global_placement -density $place_density -skip_io
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks

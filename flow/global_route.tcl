@@ -48,6 +48,16 @@ detailed_placement
 # short of no overflow
 route_without_overflow -congestion_report_file $::env(STAGE_CONGESTION)
 
+# Repair the loads on the new routes, and route in full once more
+# The full route leads some repaired nets round the full slots between
+# paired macros, where drivers came out at up to 1.09 times their limit.
+# The ECO's resize then moved their pins on the routed design, and its
+# incremental route found no track left in a slot (run r66).
+estimate_parasitics -global_routing
+repair_design -cap_margin $repair_cap_margin
+detailed_placement
+route_without_overflow -congestion_report_file $::env(STAGE_CONGESTION)
+
 # Protect the gates against antenna charge before the detailed route
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 detailed_placement

@@ -129,6 +129,13 @@ set scan_band_height 40.0
 # the edge of its capacity: 0.42 ended 30 tracks over, 0.41 with none.
 set place_density 0.41
 set capture_band 20.0
+# Register file region, centred on the gaps: width, offset above the south
+# strip and height. It holds the file's 107,000 um2 of cells at 0.40 and
+# leaves 25 um of channel below the north mouth, where the file's write
+# clocks ran 2 tracks over with the region against it.
+set register_file_width 1000.0
+set register_file_offset 204.0
+set register_file_height 270.0
 set clock_gate_cell sg13g2_slgcp_1
 
 # Port buffers
