@@ -189,8 +189,8 @@ patch = "tests/faults/lag_queue_not_cleared.patch"
 command = "make stream-bench STREAM_RUNS=gyro_pause_queue:gyro_pause_short PROBE_PERIODS=10"
 says = "failed"
 
-# A lag note kept over a gyro reset: the restarted stream's first frame
-# falls back, which the stream bench's reset case shows
+# A lag note kept over a gyro reset: the stream bench's check of the
+# restart rules finds the note set after the restart in its reset case
 [[fault]]
 patch = "tests/faults/lag_kept_over_restart.patch"
 command = "make stream-bench STREAM_RUNS=gyro_reset_lag PROBE_PERIODS=10"

@@ -510,3 +510,37 @@ module gyro_stream_tb;
   end
 
 endmodule
+
+// Gyro restart rules of frame_control
+module gyro_restart_rules (
+  input logic        core_clk,
+  input logic        core_reset,
+  input logic        gyro_restart,
+  input logic        lag_beat_seen,
+  input logic [14:0] gyro_wait_count
+);
+  logic restart_before = 1'b0;
+  logic held_before = 1'b0;
+  int   restarts = 0;
+
+  // Check the lag note and the count in the cycle after each restart
+  // The restart ends the state that follows a lag fallback, so the note is
+  // low, and a count that the note held has started again.
+  always @(posedge core_clk) begin
+    if (core_reset === 1'b0 && restart_before === 1'b1) begin
+      restarts++;
+      if (lag_beat_seen !== 1'b0)
+        $error("restart rules: lag_beat_seen is %b after gyro restart %0d", lag_beat_seen, restarts);
+      if (held_before === 1'b1 && gyro_wait_count !== '0)
+        $error("restart rules: gyro wait count %0d after gyro restart %0d in the lag state",
+               gyro_wait_count, restarts);
+      else
+        $display("restart rules: gyro restart %0d, lag note %s before it", restarts,
+                 held_before ? "set" : "clear");
+    end
+    restart_before <= gyro_restart;
+    held_before <= lag_beat_seen;
+  end
+endmodule
+
+bind frame_control gyro_restart_rules u_restart_rules (.*);
