@@ -140,8 +140,9 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. In release 1.6 the largest difference is 5.1 ps (run r64; 11.0 ps in
-release 1.4.1, run r49, and 11.3 ps in release 1.4, run r46). On an
+SRAMs. In release 1.6.1 the largest difference is 10.5 ps (run r67; 5.1 ps
+in release 1.6, run r64, 11.0 ps in release 1.4.1, run r49, and 11.3 ps in
+release 1.4, run r46). On an
 earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
 came out 24.3 ps over the timer's, while the functional model's matched it;
 written with ``scan_en`` held at 0 the shift model matched as well (run
@@ -149,59 +150,59 @@ r40). The model was then the more pessimistic side. Releases 1.2 and 1.3
 had their largest differences, 17.6 and 15.4 ps, on the scan inputs' long
 wires.
 
-.. Written by scripts/check_models.py (make views) from the layout of commit 1c489f6 (run r64)
+.. Written by scripts/check_models.py (make views) from the layout of commit 1d91b2b (run r67)
 
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 Interface  Port                Arc                    Clock     Mode   Slow model  Slow STA  Fast model  Fast STA  Worst difference (ps)
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
-pixel in   pixel_in_tdata[0]   hold                   core_clk  func   0.618       0.618     0.317       0.317     0.8
-pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.272      -0.273    -0.168      -0.169    0.7
-pixel in   pixel_in_tvalid     hold                   core_clk  func   0.586       0.587     0.370       0.370     0.8
-pixel in   pixel_in_tvalid     setup                  core_clk  func   -0.081      -0.082    -0.162      -0.162    0.6
-pixel in   pixel_in_tready     clock to out, early    core_clk  func   2.740       2.740     1.146       1.146     0.8
-pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.155       3.154     1.307       1.307     0.7
-pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.184       2.185     0.924       0.925     0.8
-pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   2.460       2.459     1.037       1.037     0.8
-pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.250       2.251     0.945       0.946     0.8
-pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.543       2.543     1.065       1.065     0.7
-pixel out  pixel_out_tready    hold                   core_clk  func   0.977       0.978     0.438       0.439     0.8
-pixel out  pixel_out_tready    setup                  core_clk  func   0.393       0.393     0.119       0.119     0.6
-gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.301       0.301     0.188       0.188     0.0
-gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   0.056       0.056     -0.045      -0.045    0.0
-gyro       gyro_in_tvalid      hold                   gyro_clk  func   0.316       0.316     0.139       0.139     0.0
-gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.034       1.035     0.400       0.400     0.1
-gyro       gyro_in_tready      clock to out, early    gyro_clk  func   2.001       2.001     0.827       0.827     0.2
-gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.851       2.851     1.153       1.153     0.7
-BIST       mbist_a_addr[0]     hold                   core_clk  mbist  1.031       1.031     0.457       0.458     0.7
-BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.292       1.292     0.433       0.433     0.1
-BIST       mbist_b_ren         hold                   core_clk  mbist  0.346       0.347     0.258       0.259     0.8
-BIST       mbist_b_ren         setup                  core_clk  mbist  1.795       1.795     0.585       0.585     0.7
-BIST       mbist_sel[0]        hold                   core_clk  mbist  0.274       0.273     0.179       0.178     0.5
-BIST       mbist_sel[0]        setup                  core_clk  mbist  1.689       1.694     0.587       0.591     5.1
-BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.796       2.797     1.146       1.147     0.7
-BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.226       3.226     1.313       1.313     0.6
-scan       scan_en             hold                   core_clk  shift  0.204       0.205     0.147       0.147     0.9
-scan       scan_en             hold                   gyro_clk  shift  -0.772      -0.772    -0.280      -0.280    0.0
-scan       scan_en             setup                  core_clk  shift  4.681       4.681     1.782       1.781     0.8
-scan       scan_en             setup                  gyro_clk  shift  2.340       2.340     0.897       0.897     0.0
-scan       scan_in[0]          hold                   core_clk  shift  0.634       0.635     0.404       0.405     0.8
-scan       scan_in[0]          setup                  core_clk  shift  -0.213      -0.213    -0.231      -0.231    0.7
-scan       scan_in[9]          hold                   gyro_clk  shift  0.112       0.112     0.119       0.119     0.0
-scan       scan_in[9]          setup                  gyro_clk  shift  0.270       0.270     0.026       0.026     0.3
-scan       scan_out[0]         clock to out, early    core_clk  shift  2.867       2.868     1.194       1.195     1.7
-scan       scan_out[0]         clock to out, late     core_clk  shift  3.304       3.303     1.364       1.363     0.8
-scan       scan_out[0]         scan_en to out, late   scan_en   shift  2.917       2.916     1.172       1.172     1.0
-scan       scan_out[0]         scan_en to out, early  scan_en   shift  2.630       2.630     1.051       1.051     0.9
-scan       scan_out[9]         clock to out, early    gyro_clk  shift  2.413       2.413     0.960       0.960     0.1
-scan       scan_out[9]         clock to out, late     gyro_clk  shift  2.798       2.797     1.108       1.108     0.8
-scan       scan_out[9]         scan_en to out, late   scan_en   shift  3.686       3.685     1.364       1.363     0.8
-scan       scan_out[9]         scan_en to out, early  scan_en   shift  3.278       3.278     1.211       1.211     0.1
-reset      core_rst_n          setup                  core_clk  func   -0.244      -0.243    -0.216      -0.215    1.2
-reset      gyro_rst_n          setup                  gyro_clk  func   0.489       0.489     0.077       0.077     0.0
-clock      core_clk            clock tree, early      core_clk  func   1.098       1.098     0.514       0.514     0.8
-clock      core_clk            clock tree, late       core_clk  func   1.832       1.833     0.814       0.815     0.9
-clock      gyro_clk            clock tree, early      gyro_clk  func   1.035       1.035     0.455       0.455     0.0
-clock      gyro_clk            clock tree, late       gyro_clk  func   1.191       1.191     0.525       0.525     0.0
+pixel in   pixel_in_tdata[0]   hold                   core_clk  func   0.874       0.875     0.497       0.497     0.9
+pixel in   pixel_in_tdata[0]   setup                  core_clk  func   -0.518      -0.519    -0.341      -0.342    0.7
+pixel in   pixel_in_tvalid     hold                   core_clk  func   0.509       0.510     0.375       0.376     0.9
+pixel in   pixel_in_tvalid     setup                  core_clk  func   0.024       0.023     -0.153      -0.153    0.4
+pixel in   pixel_in_tready     clock to out, early    core_clk  func   3.105       3.106     1.292       1.292     1.3
+pixel in   pixel_in_tready     clock to out, late     core_clk  func   3.591       3.591     1.484       1.484     0.4
+pixel out  pixel_out_tdata[7]  clock to out, early    core_clk  func   2.868       2.869     1.198       1.198     1.1
+pixel out  pixel_out_tdata[7]  clock to out, late     core_clk  func   3.171       3.171     1.326       1.326     0.5
+pixel out  pixel_out_tvalid    clock to out, early    core_clk  func   2.581       2.582     1.102       1.103     0.7
+pixel out  pixel_out_tvalid    clock to out, late     core_clk  func   2.938       2.938     1.249       1.249     0.7
+pixel out  pixel_out_tready    hold                   core_clk  func   0.928       0.929     0.443       0.443     0.8
+pixel out  pixel_out_tready    setup                  core_clk  func   0.290       0.289     0.055       0.055     0.3
+gyro       gyro_in_tdata[0]    hold                   gyro_clk  func   0.383       0.384     0.155       0.155     0.5
+gyro       gyro_in_tdata[0]    setup                  gyro_clk  func   -0.116      -0.116    -0.056      -0.056    0.2
+gyro       gyro_in_tvalid      hold                   gyro_clk  func   0.094       0.095     0.048       0.049     0.7
+gyro       gyro_in_tvalid      setup                  gyro_clk  func   1.166       1.165     0.461       0.460     0.3
+gyro       gyro_in_tready      clock to out, early    gyro_clk  func   1.465       1.466     0.616       0.616     0.7
+gyro       gyro_in_tready      clock to out, late     gyro_clk  func   2.145       2.144     0.875       0.874     0.6
+BIST       mbist_a_addr[0]     hold                   core_clk  mbist  0.575       0.575     0.402       0.402     0.9
+BIST       mbist_a_addr[0]     setup                  core_clk  mbist  1.210       1.209     0.256       0.255     0.8
+BIST       mbist_b_ren         hold                   core_clk  mbist  0.380       0.380     0.338       0.339     0.9
+BIST       mbist_b_ren         setup                  core_clk  mbist  1.993       1.992     0.590       0.589     0.8
+BIST       mbist_sel[0]        hold                   core_clk  mbist  0.038       0.038     0.134       0.135     0.9
+BIST       mbist_sel[0]        setup                  core_clk  mbist  2.211       2.210     0.677       0.677     3.7
+BIST       mbist_dout[0]       clock to out, early    core_clk  mbist  2.643       2.643     1.128       1.128     0.8
+BIST       mbist_dout[0]       clock to out, late     core_clk  mbist  3.025       3.025     1.284       1.283     0.8
+scan       scan_en             hold                   core_clk  shift  -0.506      -0.505    -0.137      -0.136    0.9
+scan       scan_en             hold                   gyro_clk  shift  -2.678      -2.678    -1.103      -1.102    0.6
+scan       scan_en             setup                  core_clk  shift  6.105       6.104     2.406       2.406     0.8
+scan       scan_en             setup                  gyro_clk  shift  4.359       4.358     1.796       1.796     3.3
+scan       scan_in[0]          hold                   core_clk  shift  0.965       0.966     0.530       0.531     0.8
+scan       scan_in[0]          setup                  core_clk  shift  -0.601      -0.601    -0.378      -0.378    0.2
+scan       scan_in[9]          hold                   gyro_clk  shift  0.103       0.102     0.045       0.045     0.5
+scan       scan_in[9]          setup                  gyro_clk  shift  0.222       0.233     0.090       0.099     10.5
+scan       scan_out[0]         clock to out, early    core_clk  shift  2.814       2.815     1.208       1.208     1.7
+scan       scan_out[0]         clock to out, late     core_clk  shift  3.234       3.233     1.376       1.375     0.8
+scan       scan_out[0]         scan_en to out, late   scan_en   shift  3.961       3.959     1.604       1.603     1.9
+scan       scan_out[0]         scan_en to out, early  scan_en   shift  3.549       3.550     1.438       1.438     1.8
+scan       scan_out[9]         clock to out, early    gyro_clk  shift  1.971       1.971     0.836       0.837     1.9
+scan       scan_out[9]         clock to out, late     gyro_clk  shift  2.257       2.256     0.947       0.947     0.7
+scan       scan_out[9]         scan_en to out, late   scan_en   shift  1.356       1.355     0.573       0.572     1.0
+scan       scan_out[9]         scan_en to out, early  scan_en   shift  1.202       1.203     0.513       0.513     0.5
+reset      core_rst_n          setup                  core_clk  func   -0.147      -0.146    -0.192      -0.191    1.5
+reset      gyro_rst_n          setup                  gyro_clk  func   -0.221      -0.221    -0.104      -0.104    0.6
+clock      core_clk            clock tree, early      core_clk  func   1.183       1.184     0.567       0.568     0.8
+clock      core_clk            clock tree, late       core_clk  func   1.922       1.923     0.931       0.931     0.9
+clock      gyro_clk            clock tree, early      gyro_clk  func   0.744       0.745     0.329       0.330     1.0
+clock      gyro_clk            clock tree, late       gyro_clk  func   0.938       0.938     0.404       0.404     0.6
 =========  ==================  =====================  ========  =====  ==========  ========  ==========  ========  =====================
 
 Figures are in ns. A positive hold figure is the time for which you must
@@ -277,17 +278,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 1c489f6 (run r64), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 1d91b2b (run r67), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.379              1.556             1.833                1.098 to 1.601   1.098 and 1.832
-   core_clk  fast    0.624              0.711             0.815                0.514 to 0.731   0.514 and 0.814
-   gyro_clk  slow    1.035              1.120             1.191                none             1.035 and 1.191
-   gyro_clk  fast    0.455              0.493             0.525                none             0.455 and 0.525
+   core_clk  slow    1.448              1.655             1.923                1.184 to 1.743   1.183 and 1.922
+   core_clk  fast    0.683              0.781             0.931                0.568 to 0.850   0.567 and 0.931
+   gyro_clk  slow    0.745              0.846             0.938                none             0.744 and 0.938
+   gyro_clk  fast    0.330              0.365             0.404                none             0.329 and 0.404
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -427,7 +428,7 @@ a pattern that pulses both: the first stages of the synchronizers
 data on ``core_clk`` (``u_gyro_integrator.next_rate*`` and
 ``u_gyro_integrator.next_delta*``).
 
-.. Written by scripts/chain_table.py from the build of commit 1c489f6 (run r64)
+.. Written by scripts/chain_table.py from the build of commit 1d91b2b (run r67)
 
 .. table:: Scan chains
 
@@ -546,12 +547,13 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured at most 2.38 mV inside the block at the workload's power of
-28.96 mW at 100 MHz, and 2.85 mV at 34.73 mW at 120 MHz, with the straps as
-ideal sources (run r49; release 1.4: 5.27 and 6.32 mV, run r46; release
-1.3: 4.32 and 5.18 mV at 31.31 and 37.55 mW, run r36). It states the drop
-against its typical supply of 1.2 V (0.20% and 0.24%). Against 1.08 V the
-drop is 0.22% and 0.26%, well inside the share of 10.8 mV.
+measured at most 3.71 mV inside the block at the workload's power of
+30.73 mW at 100 MHz, and 4.45 mV at 36.86 mW at 120 MHz, with the straps as
+ideal sources (run r68; release 1.6: 2.91 and 3.50 mV, run r64; release
+1.4.1: 2.38 and 2.85 mV, run r49; release 1.3: 4.32 and 5.18 mV at 31.31
+and 37.55 mW, run r36). It states the drop against its typical supply of
+1.2 V (0.31% and 0.37%). Against 1.08 V the drop is 0.34% and 0.41%, well
+inside the share of 10.8 mV.
 
 Spare cells
 -----------
@@ -666,6 +668,24 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 keeps release 1.6's ports, pin positions, outline, LEF
+footprint, modes and gyro sender limits. Its function changes in one
+case: after a lag fallback, a gyro reset now clears the gyro wait count
+too, so the first rows of a new stream within the limits wait for its
+first beat instead of falling back (the specification's "Lagging
+stream"). The specification now also gives the limit on the gyro beats
+that a two-row group may take at one pixel a cycle, ``(W - 88) / 6``,
+which every sender within the rules meets from 288 pixels a row. The
+layout is new, so take its timing models and SPEF: the registers' mean
+insertion delay at the slow corner is 1.655 ns against 1.556 ns in
+release 1.6 (the table above), so start ``core_clk`` at the block's pin
+about 0.10 ns earlier than for release 1.6. ``gyro_clk``'s mean is
+0.846 ns against 1.120 ns. Power on the workload is 30.73 mW at 100 MHz
+and 36.86 mW at 120 MHz (run r68).
 
 Release 1.6
 -----------

@@ -615,8 +615,10 @@ samples of a 32 kHz gyro queue, ``gyro_pause_short`` does the same in a
 and ``gyro_reset_late`` reset the gyro after a lag fallback. In
 ``gyro_reset_late`` the new stream's first beat comes about 3,600 cycles
 after frame 1's first rows start to wait for it, offered late but within
-the sender's rules. The last three are also runs of sign-off's extra
-bench, so that coverage and mutants count them.
+the sender's rules. At every gyro restart the testbench also checks that
+``lag_beat_seen`` is low in the next cycle and that a count that the note
+held is 0. The last three cases are also runs of sign-off's extra bench,
+so that coverage and mutants count them.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1353,10 +1355,13 @@ north to south. Each strip has a feed-through gap between its second and
 third macro: the north gap carries the gyro stream and holds the gyro FIFO's
 write side, and the south gap carries the test ports up from the south band.
 
-The channel holds, from west to east, the input packer and write path, the
-register file with the solver on its west side and the mapper on its east
-side, the resampler between the two strips' capture registers, and the output
-stage at the east end. Each bank's capture register sits along its pin edge.
+The register file stands in the middle of the channel, in a region of its
+own (see `Routing`_). The placer puts the other units round it by their
+wires. In release 1.6.1's layout the gyro integrator stands at the
+channel's west end, the solver east of the file, mostly in the channel,
+and the mapper, the output stage and about half of the resampler and the
+input packer in the south band (run r67). Each bank's capture register
+sits along its pin edge.
 
 .. table:: Pins
 
@@ -1717,6 +1722,13 @@ below answers a cause that the global route showed at the mouth's ends:
   north end of the south mouth. Only the ports' own wires then climb the
   gap, and no test wire crosses a slot between paired south macros, which
   the global route had filled (run r62).
+* The register file stands in a region of 1,000 x 270 um in the middle of
+  the channel, centred on the gaps, from 204 um above the south strip to
+  25 um below the north mouth. Left to the placer, a netlist of one gate
+  more put the file at the channel's west end and part of it in the south
+  band, and 521 nets crossed the south strip against 273 (run r66). With
+  the region 393 cross. The placer keeps every other cell out of a
+  region's area.
 * Every constant pin gets a tie cell near it (``flow/ties.tcl``): up to 8
   pins share one, grown by distance from a corner of each 60 um bin, a
   macro pin has its own, and ties of capture registers stand inside the
@@ -1738,8 +1750,11 @@ dense tiles spread, the layout passes at 5% and 8% and first overflows at
 Global routing must end with no gcell edge over its capacity, both before
 and after the repairs that follow it. The second route is a full one, with
 150 rounds of rip-up, because an incremental update stopped a track short.
-The stage stops otherwise, so that detailed routing never starts from
-overflow.
+That route leads some repaired nets round the full slots, so the loads are
+repaired once more on its routes and a third full route follows. Without
+it, drivers of nets across the south strip stood at up to 1.09 times their
+limit, and the ECO's resize of them ran its route over (run r66). The
+stage stops on any overflow, so that detailed routing never starts from it.
 
 The ECO stage's incremental global route must also end with no edge over its
 capacity. Its edits are kept few for that reason. The load repair judges each

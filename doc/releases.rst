@@ -1,9 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had nine releases. The first five kept the outline that
+``rsc_top`` has had ten releases. The first five kept the outline that
 was frozen with release 1.0's RTL, and release 1.4 derives a smaller one
-from its own area, which releases 1.4.1, 1.5 and 1.6 keep. Each was signed off from a clean clone with an empty ``build/``,
+from its own area, which releases 1.4.1 to 1.6.1 keep. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -24,10 +24,59 @@ sign-off run's record.
    1.5      77716cc   v1.5    r57       r59           a clock tree laid out from the floorplan
    1.6      1c489f6   v1.6    r64       not run       gyro lag rules for queued samples and gyro resets,
                                                       test multiplexers above the south mouth
+   1.6.1    9f6aad5   v1.6.1  r68       not run       gyro wait count cleared at a gyro restart in the lag
+                                                      state, register file region
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 mends the last part of the lag state that outlived a gyro
+reset. After a lag fallback the gyro wait count stayed at its limit across
+the integrator's restart, because the lag note had kept the old stream's
+beats from clearing it, so every pose that the new stream's first rows
+waited for fell back at once until its first beat. The restart now clears
+the count as well while ``lag_beat_seen`` is set (`the specification
+<plan.rst>`_, "Lagging stream", review item LR-4). Streams with no lag
+state keep release 1.6's timing. The stream testbench's case
+``gyro_reset_late`` offers the new stream's first beat about 3,600 cycles
+after frame 1's rows wait for it; on release 1.6's RTL 5,633 of that
+frame's 5,920 pixels are wrong, on release 1.6.1's none (run r66). A
+checker in the stream testbench holds the restart's register rules, since
+the fault ``lag_kept_over_restart`` no longer changes a pixel (run r67). The
+specification also states the throughput limit on a group's gyro beats,
+``(W - 88) / 6`` (run r65), and that the sender's rules need rows shorter
+than 1.6 ms.
+
+The new netlist's placement put the register file at the channel's west
+end and part of it in the south band, and the ECO's route then ran over
+in a slot between paired macros (run r66). The register file now stands in
+a region in the middle of the channel, and the global route stage repairs
+the loads once more on its final routes.
+
+From a clean clone of commit 9f6aad5 with an empty ``build/`` and the locked
+files beside it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--record -j 6"``
+gave SIGNOFF PASS for the 100 MHz configuration, and the 120 MHz
+configuration, started by hand in the same clone beside it, gave SIGNOFF
+PASS as well (run r68), final DEF 6a9420af. Run r67 before it, on commit
+1d91b2b and the same layout, had failed the fault check alone. Against
+release 1.6 (run r64):
+
+* Setup at the slow corner 0.654 ns in memory test (1.210 ns), 1.756 ns
+  in func (1.897 ns), 3.588 ns in shift (3.433 ns) and 0.089 ns at
+  120 MHz (0.230 ns); hold 0.064 ns (0.071 ns).
+* Power 30.73 and 36.86 mW (29.48 and 35.35 mW); static IR drop 3.71 mV
+  at 100 MHz (2.91 mV).
+* Sign-off's clock skew 0.336 ns (0.279 ns).
+* Placed standard cells 789,620 um2 (778,951 um2), 37,995 cells
+  synthesized (38,031).
+
+Memory test's setup falls under release 1.5's aim of 0.9 ns and the
+120 MHz grade's under release 1.4.1's 0.174 ns; both stand in
+``signoff/pending``. The release bars were not run for release 1.6.1.
 
 Release 1.6
 -----------
@@ -628,6 +677,9 @@ of them after sign-off (``make signoff-scripts``).
    * - the lag runs against the model, with the bound of each lag wait (release 1.1)
      - ``tb/gyro_lag_probe.sv``
      - ``make lag-probe``
+   * - gyro streams within the sender's rules against the model (queues, gyro resets after a lag fallback), and at every gyro restart ``lag_beat_seen`` low and a count that it held at 0. Fails on ``tests/faults/lag_kept_over_restart.patch`` and ``lag_count_kept_over_restart.patch``
+     - ``tb/gyro_stream_tb.sv``, ``tests/gen_stream_cases.py``
+     - ``make stream-bench``
    * - the integrator's choice when a beat meets the fallback flag, both meetings reached (DR-32). Fails on ``tests/faults/lag_beat_taken_at_flag.patch``, seen again with the gate cell's model
      - ``formal/beat_order.sby``
      - ``make beat-order``
@@ -667,6 +719,25 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Open items and weaknesses
 -------------------------
 
+Release 1.6.1 closes review item LR-4 and adds these items:
+
+* Memory test's setup is 0.654 ns against release 1.5's aim of 0.9 ns.
+  Its worst path runs from ``mbist_sel`` up into the channel and back down
+  to the read capture flip-flops, which the placer put in the south band.
+  Holding them with the test multiplexers ran the global route 1 track
+  over (run r66).
+* The 120 MHz grade's setup is 0.089 ns against release 1.4.1's 0.174 ns,
+  on bank 2's read into its capture registers. No measure was tried.
+* The slots between paired macros are full after the global route in
+  every placement seen, and each layout change in run r66 that moved the
+  placement tipped a slot or the gap by one or two tracks.
+* The placed area rose by 10,670 um2 to 789,620 um2 with the register
+  file's region and the second load repair.
+* The fault ``lag_kept_over_restart`` is caught by the stream testbench's
+  check of the register rules, not by any pixel: since the restart also
+  clears the count, a kept note changes the fallback timing only for a
+  gyro restart inside a lag wait, which no case makes.
+
 Release 1.6 closes the flow's slack against sign-off's (every comparison
 within a picosecond, run r61) and moves the register skew to 0.214 ns and
 the memory-test port nets to 518 of 2,171 over 0.35 ns, up to 1.164 ns;
@@ -676,9 +747,9 @@ the placed area (778,951 um2). It adds these items:
 * Without a gyro reset the state that follows a lag fallback has no bound,
   and with the stream back within the sender's rules it can last any number
   of frames. No port shows it to the top level.
-* After that state ends, by a covering beat or a gyro restart, the gyro
-  wait count stays at its limit until the next beat, so a pose that a row
-  waits for before it falls back at once (review items LR-4 and LR-7).
+* After a covering beat ends that state, the gyro wait count stays at its
+  limit until the next beat, so a pose that a row waits for before it
+  falls back at once (review item LR-7).
 * A sender must keep each beat longer than a sixteenth of a row time for a
   queue to count as one; a faster gyro's queue is taken as a lagging
   stream. A queue holds the input for about six cycles a sample less the

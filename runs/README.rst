@@ -563,6 +563,33 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges, and 0 with every cut 5% deeper
      - 0 router, 0 sign-off
      - 0.779
+   * - r66
+     - 7d2c029, trials to 1d91b2b
+     - the gyro restart change from a clean clone: stopped at the ECO stage, 5 tracks over in a slot; trials on its netlist, the last (register file region and a second load repair) reached the end, DEF 6a9420af
+     - 0.654 (mbist), 0.089 (120 MHz), flow's table of the last trial
+     - 0
+     - 0.064
+     - 0 edges in the last trial; 561, 172, 2 and 1 in others
+     - 0 router in the last trial
+     - 0.790
+   * - r67
+     - 1d91b2b
+     - sign-off from a clean clone beside the lock: the 100 MHz configuration failed on one fault alone, the 120 MHz one passed; project scripts; final DEF 6a9420af
+     - 0.654 (100 MHz), 0.089 (120 MHz)
+     - 0
+     - 0.064
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.790
+   * - r68
+     - 9f6aad5
+     - release 1.6.1 from a clean clone beside the lock, SIGNOFF PASS at both grades, recorded; final DEF 6a9420af
+     - 0.654 (100 MHz), 0.089 (120 MHz)
+     - 0
+     - 0.064
+     - 0 edges
+     - 0 router, 0 sign-off
+     - 0.790
 
 Records
 -------
@@ -628,10 +655,14 @@ Records
 * `r63 <r63_signoff_faults.rst>`_: sign-off of the gyro lag change, stopped on the gate proof's faults
 * `r64 <r64_release_1_6.rst>`_: sign-off of release 1.6 at 100 and 120 MHz, with figures against release 1.5
 * `r65 <r65_beats_per_group.rst>`_: gyro beats a group at one pixel a cycle, measured on the workload at 12 and 16 entries
+* `r66 <r66_restart_count_layout.rst>`_: the gyro restart change laid out, the ECO's route over in a slot, and the register file's region
+* `r67 <r67_signoff_restart_fault.rst>`_: sign-off of the gyro restart change, stopped on one fault, and the project scripts on its layout
+* `r68 <r68_release_1_6_1.rst>`_: sign-off of release 1.6.1 at 100 and 120 MHz, with figures against release 1.6
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r64 for ``rsc_top`` (release 1.6 at
-100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r57_signoff.csv`` keeps run
+``signoff run --record``: run r68 for ``rsc_top`` (release 1.6.1 at
+100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r64_signoff.csv`` keeps run
+r64's (release 1.6), ``r57_signoff.csv`` run
 r57's (release 1.5), ``r49_signoff.csv`` run
 r49's (release 1.4.1), ``r46_signoff.csv`` run
 r46's (release 1.4), ``r36_signoff.csv`` run r36's

@@ -11,38 +11,38 @@ camera SoC's top level. One layout serves two speed grades: 100 Mpx/s with
 
 ![Layout of rsc_top: two strips of four SRAMs, the logic channel between them, the PLL corner at the south-east](doc/images/layout.png)
 
-*Layout of release 1.6, final DEF da72d7dd of run r64 (commit 1c489f6): Metal1 in grey, the
-Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 81 spare
-cell groups in red and the 152 clock gates and gate copies in green. The
+*Layout of release 1.6.1, final DEF 6a9420af of run r68 (commit 9f6aad5): Metal1 in grey, the
+Metal5 grid and wires in blue, the TopMetal1 straps in orange, the 80 spare
+cell groups in red and the 142 clock gates and gate copies in green. The
 eight SRAMs stand in two strips with their pins facing the logic, and the
 test ports' wires climb the empty south gap to the test multiplexers above
 its mouth. The empty south-east corner is the chip's PLL.*
 
 ## Targets
 
-The table gives release 1.6's figures at both speed grades, from sign-off
-and the project's checks in run r64 (commit 1c489f6) unless the row names
+The table gives release 1.6.1's figures at both speed grades, from sign-off
+and the project's checks in run r68 (commit 9f6aad5) unless the row names
 another run.
 
-| Target (specification) | 100 MHz, run r64 | 120 MHz, run r64 |
+| Target (specification) | 100 MHz, run r68 | 120 MHz, run r68 |
 |---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 1.210 ns (mbist), 1.897 ns (func), 3.433 ns (shift at 25 MHz) | 0.230 ns (func), mbist and shift as at 100 MHz |
-| Hold slack, fast corner, 50 ps uncertainty | 0.071 ns | 0.071 ns |
+| Setup slack, slow corner, 5% OCV, 0.3 ns uncertainty | 0.654 ns (mbist), 1.756 ns (func), 3.588 ns (shift at 25 MHz) | 0.089 ns (func), mbist and shift as at 100 MHz |
+| Hold slack, fast corner, 50 ps uncertainty | 0.064 ns | 0.064 ns |
 | Port budgets: pixel in 4.0 ns, pixel out 5.5 ns, gyro 9.0 ns, BIST 5.0 ns, scan 16 ns | met | met |
 | Slew, load and fanout | met (28 of 28) | met (28 of 28) |
-| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **29.48 mW** | **35.35 mW** |
+| Workload power, goal 33.6 mW at 100 MHz and 40.3 mW at 120 MHz | **30.73 mW** | **36.86 mW** |
 | One output pixel per cycle sustained (at least 0.999) | 1.000 | 1.000 |
 | Gyro timeout: no fallback within the sender's limits, first fallback 16,386 cycles after the last beat | met | met in cycles (136.5 us, DR-51) |
-| Sender within the limits whose samples queue for any time, or that restarts after a gyro reset: no fallback | met (`make stream-bench`, three cases at 10 and 8.333 ns, run r64) | met |
+| Sender within the limits whose samples queue for any time, or that restarts after a gyro reset: no fallback | met (`make stream-bench`, four cases at 10 and 8.333 ns, run r68) | met |
 | Lagging gyro stream: fallback within 16,386 cycles of the count's last restart (the lag wait's first beat, or a backlog beat that runs ahead of the rows) | met (lag probe) | met |
 | Register-file read port of one cycle, solver loop of 14 cycles at most | met, loop 12 cycles | met, loop 12 cycles |
 | Held SRAM words equal to a read | proved, probe 0 errors | proved, probe 0 errors |
-| Cells, estimate about 32,000, ceiling 64,000 | 38,031 synthesized, 47,594 placed | the same layout |
-| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **778,951 um2, missed** | the same layout |
+| Cells, estimate about 32,000, ceiling 64,000 | 37,995 synthesized, 48,807 placed | the same layout |
+| Placed standard cells, goal 762,000 um2 (10% under release 1.3) | **789,620 um2, missed** | the same layout |
 | Die area at most 5,993,733 um2 (locked: 6,158,546 um2) | 5,993,733 um2 (3,096.96 x 1,935.36 um) | the same outline |
 | Utilization 52% (cells and macros over the core less the keep-out) | 52.0% | the same layout |
-| Clock skew at the registers, sign-off's figure | 0.279 ns | 0.279 ns |
-| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 2.91 mV | 3.50 mV |
+| Clock skew at the registers, sign-off's figure | 0.336 ns | 0.336 ns |
+| Static IR drop 3% per rail, 1% (10.8 mV) in the block | 3.71 mV | 4.45 mV |
 | Grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met |
 | No global-route overflow, and none with every cut 5% deeper | 0, and 0 at 5% | the same layout |
 | Full scan, ten chains within 10% in a clock | 9 of 640 to 641, 1 of 275 | the same chains |
@@ -55,52 +55,59 @@ Release 1.5's own aims for the `core_clk` tree and the test ports, by
 port-slew` and the power split, against release 1.4.1 (run r49's layout
 read the same way):
 
-| Aim of release 1.5 | Release 1.4.1 | Release 1.5, run r55 | Release 1.6, run r64 |
-|---|---|---|---|
-| Mean register arrival at most 1.8 ns, slow corner | 2.493 ns | 1.637 ns | 1.669 ns |
-| At most 10 levels from the pin, gates counted | 12 to 15 | 7 to 9 | at most 9 |
-| Register skew at most 0.20 ns, capture registers aside | 0.256 ns | **0.267 ns, missed** | **0.214 ns, missed** |
-| Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** | **8.39 mW, missed** |
-| Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW | 12.24 mW |
-| Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns | 1.210 ns |
-| Memory-test port nets at most 0.35 ns of slew | not measured | **560 of 2,153 nets over, up to 1.21 ns, missed** | **518 of 2,171 nets over, up to 1.164 ns, missed** |
-| At most 480 hold cells | 480 | 51 | 215 |
-| 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns | 0.230 ns |
-| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | **setup at the slow corner 60 ps under in func, func_120 and shift, missed** | within 1 ps in all 24 comparisons |
+| Aim of release 1.5 | Release 1.4.1 | Release 1.5, run r55 | Release 1.6, run r64 | Release 1.6.1, runs r67 and r68 |
+|---|---|---|---|---|
+| Mean register arrival at most 1.8 ns, slow corner | 2.493 ns | 1.637 ns | 1.669 ns | 1.779 ns |
+| At most 10 levels from the pin, gates counted | 12 to 15 | 7 to 9 | at most 9 | at most 9 |
+| Register skew at most 0.20 ns, capture registers aside | 0.256 ns | **0.267 ns, missed** | **0.214 ns, missed** | **0.315 ns, missed** |
+| Clock tree power at most 7.0 mW at 100 MHz | 7.95 mW | **9.03 mW, missed** | **8.39 mW, missed** | **9.13 mW, missed** |
+| Registers' clock pins no higher than release 1.4.1 | 12.24 mW | 12.24 mW | 12.24 mW | 12.24 mW |
+| Memory test's setup at least 0.9 ns | 0.614 ns | 0.933 ns | 1.210 ns | **0.654 ns, missed** |
+| Memory-test port nets at most 0.35 ns of slew | not measured | **560 of 2,153 nets over, up to 1.21 ns, missed** | **518 of 2,171 nets over, up to 1.164 ns, missed** | **562 of 2,270 nets over, up to 1.394 ns, missed** |
+| At most 480 hold cells | 480 | 51 | 215 | 234 |
+| 120 MHz setup at least release 1.4.1's | 0.174 ns | 0.259 ns | 0.230 ns | **0.089 ns, missed** |
+| Flow's slack within 50 ps of sign-off's, every mode and corner | shift setup 94 ps under | **setup at the slow corner 60 ps under in func, func_120 and shift, missed** | within 1 ps in all 24 comparisons | within 1 ps in all 24 comparisons |
 
 ## Status
 
-Release 1.6 mends two gyro streams within the sender's rules that made
-whole frames fall back in release 1.5: samples queued while the integrator
-could take no beat (a long video pause, or behind an output stall), and
-the state after a lag fallback, which outlived a gyro reset. The
-integrator notes such a backlog, and a backlog beat whose time runs ahead
-of the rows clears the gyro wait count in a lag wait; a gyro restart ends
-the lag state. The sender's rules gain one on beat length (more than a
-sixteenth of a row time). The specification's "Lagging stream" gives the
-rules, and a testbench beside the locked one (`make stream-bench`)
-reproduces both cases. The new netlist needed the test multiplexers above
-the south mouth and a delay cell in every SRAM read clock to lay out (run
-r62). The pins, the outline, the SRAMs, the modes and both speed grades
-are release 1.5's; the gyro sender's rules and the clock insertion delays
-of the timing models change (`doc/integration.rst`).
+Release 1.6.1 mends the last part of the lag state that outlived a gyro
+reset. After a lag fallback the gyro wait count stayed at its limit across
+the integrator's restart, so the first rows of a new stream within the
+sender's rules fell back until its first beat. The restart now clears the
+count as well while the lag note is set. The specification's "Lagging
+stream" gives the rule, and the stream testbench's case `gyro_reset_late`
+fails on release 1.6's RTL (5,633 of 5,920 pixels of frame 1 wrong, run
+r66) and passes on release 1.6.1's. The specification also gives the limit on the
+gyro beats that a two-row group may take at one pixel a cycle,
+`(W - 88) / 6` (run r65), and the rows shorter than 1.6 ms that the
+sender's rules need. The new netlist's placement put the register file
+across the south strip, and the ECO's route then ran over in a slot (run
+r66), so the register file now stands in a region in the middle of the
+channel and the global route stage repairs the loads once more on its
+final routes. The pins, the outline, the SRAMs, the modes, both speed
+grades and the sender's rules are release 1.6's; the clock insertion
+delays of the timing models change (`doc/integration.rst`).
 
-One layout (final DEF da72d7dd) is signed off at both grades. Run r64, a
-clean clone of commit 1c489f6 with the locked files beside it, gave
+One layout (final DEF 6a9420af) is signed off at both grades. Run r68, a
+clean clone of commit 9f6aad5 with the locked files beside it, gave
 SIGNOFF PASS for `signoff/rsc_top.toml` (the specification's 100 MHz
 limits) and SIGNOFF PASS for `signoff/rsc_top_120.toml` (the 120 MHz
 grade's); the 120 MHz configuration ran beside the 100 MHz one in the same
-clone, started by hand, to finish within the session. Its project scripts
-pass but for the clock report's register skew (0.214 ns against 0.20 ns)
-and the memory-test port slew check (518 nets over), two of the misses
-below. The slack comparison had read the 120 MHz
-report before it was in place and passed when run again, with all 24
-comparisons within 1 ps.
-Run r63 on commit 9cbdae6 had stopped on the gate proof's faults, whose
-base lacked the new function. The release bars were not run for release
-1.6. Release 1.6 is commit 3e024b5, tagged `v1.6` (a local tag); the
-commits after 1c489f6 change only records and documents. CI passed at
-commit 1c489f6 in 1,158 s.
+clone, started by hand, to finish within the session. Run r67 on commit
+1d91b2b, the same layout, had failed only the fault check, on
+`lag_kept_over_restart`, which the stream testbench's check of the restart
+rules now catches. The project scripts, run on r67's build of the same
+layout, pass but for the clock report's register skew (0.315 ns against
+0.20 ns) and the memory-test port slew check (562 nets over), two of the
+misses below. The release bars were not run for release 1.6.1. Release
+1.6.1 is commit @REL@, tagged `v1.6.1` (a local tag); the commits after
+9f6aad5 change only records and documents. CI passed at commit 9f6aad5 in
+@CI@ s.
+
+Memory test's setup (0.654 ns against release 1.5's aim of 0.9 ns) and
+the 120 MHz grade's setup (0.089 ns against release 1.4.1's 0.174 ns) fell
+with the new layout and stand in `signoff/pending` (`mbist_setup`,
+`setup_120`), with one and no measure tried.
 
 The final stage's slack table now reads the open extractor's parasitics
 and agrees with sign-off's within a picosecond (run r61), which closes
@@ -112,7 +119,7 @@ the register skew (`clock_skew`), the clock tree's power
 (`area_recovery`). The other open items are listed in full under "Open
 items and weaknesses" in [doc/releases.rst](doc/releases.rst):
 
-* Without a gyro reset, the state after a lag fallback has no bound, and after it ends the first waiting pose can still fall back at once.
+* Without a gyro reset, the state after a lag fallback has no bound, and after a covering beat ends it the first waiting pose can still fall back at once.
 * A gyro that samples faster than a sixteenth of a row period is outside the sender's rules, and a queue's input hold has no limit in them.
 * The bench's twelve runs take over sign-off's guidance of 40 s (`signoff/pending`).
 * The model writer once gave a shift arc 24 ps over the timer's with `scan_en` free; the cause was not found.
@@ -122,9 +129,11 @@ items and weaknesses" in [doc/releases.rst](doc/releases.rst):
 * The gate proof covers four units at `ENTRIES = 12` with `scan_en` at 0; the pose-file proof covers 12 entries and written entries.
 * Three of 30 mutants and six of 20 control mutants survive the design's own bench (one and five with the extra bench).
 * Three gyro lag cases outside the sender's limits are not run.
-* Sign-off leaves 388 of 20,707 compare points to random cycles (run r64), and the final equivalence proof's x constants are not proved unobservable.
+* Sign-off leaves 384 of 20,707 compare points to random cycles (run r68), and the final equivalence proof's x constants are not proved unobservable.
 * Sign-off's extraction gives the wide clock trunk wires a minimum-width wire's resistance, which may bias its clock latency and skew (run r61).
 * The row's whole bound under a lagging gyro stream is derived, not measured.
+* The slots between paired macros are full after the global route in every placement seen, and a netlist change of one gate tipped one over (run r66).
+* The fault `lag_kept_over_restart` is caught by the stream testbench's check of the restart rules, not by any pixel.
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
@@ -146,7 +155,7 @@ layout, simulation and equivalence tools, with their versions, are named in
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants in both configurations, the flow to global placement with its checks and equivalence, the early sign-off of every mode at both grades |
 | `make bench` | the twelve bench runs, the probes and the gyro stream bench at 10 ns and 8.333 ns (`PROBE_PERIODS`) |
 | `make extra-bench` | the lag cases and `frame_period_long` on the main bench |
-| `make stream-bench` | the gyro stream bench: a long and a short video pause with queued samples, and a gyro reset after a lag fallback |
+| `make stream-bench` | the gyro stream bench: a long and a short video pause with queued samples, and two gyro resets after a lag fallback, with the restart's register rules checked |
 | `make port-slew` | the slew of every memory-test port net on the final layout against 0.35 ns |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and SDC with slow and fast Liberty for each mode, each model checked against the block |
 | `make signoff` | all of the above, `signoff run` on `signoff/rsc_top.toml` and `signoff/rsc_top_120.toml`, and the project's checks; `SIGNOFF_ARGS` passes `--record` or `--release` |
