@@ -100,9 +100,8 @@ rules now catches. The project scripts, run on r67's build of the same
 layout, pass but for the clock report's register skew (0.315 ns against
 0.20 ns) and the memory-test port slew check (562 nets over), two of the
 misses below. The release bars were not run for release 1.6.1. Release
-1.6.1 is commit @REL@, tagged `v1.6.1` (a local tag); the commits after
-9f6aad5 change only records and documents. CI passed at commit 9f6aad5 in
-@CI@ s.
+1.6.1 is tagged `v1.6.1` (a local tag); the commits after 9f6aad5 change
+only records and documents. CI passed at commit 9f6aad5 in 913 s.
 
 Memory test's setup (0.654 ns against release 1.5's aim of 0.9 ns) and
 the 120 MHz grade's setup (0.089 ns against release 1.4.1's 0.174 ns) fell
@@ -176,6 +175,7 @@ commands:
 
 | Release | Commit | Build |
 |---|---|---|
+| 1.6.1 | 9f6aad5 | `make`, `make signoff` |
 | 1.6 | 3e024b5 | `make`, `make signoff` |
 | 1.5 | e7fcbc6 | `make`, `make signoff` |
 | 1.4.1 | 121b154 | `make`, `make signoff` |
