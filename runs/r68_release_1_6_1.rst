@@ -57,9 +57,25 @@ south band (``signoff/pending``, ``mbist_setup`` and ``setup_120``).
 Project scripts
 ---------------
 
-The project's scripts ran on run r67's build of the same layout (run r67's
-record): they pass but for ``clock-report`` (register skew 0.315 ns) and
-``port-slew`` (562 of 2,270 nets over 0.35 ns), both listed misses.
+With the hand run's folder copied to ``build/signoff/rsc_top_120``,
+``make -k signoff-scripts THREADS=6`` ran in the same clone. Every script
+passed but two, which fail on listed misses, with the same figures as on
+run r67's build:
+
+.. code-block:: text
+
+   clock_report: core_clk registers 5588, arrival least 1.648 mean 1.779 largest 1.963 ns, skew 0.315 ns, at most 9 levels
+   clock_report: FAIL skew 0.315 ns over 0.200 ns
+   port_slew: 562 of 2270 nets over 0.35 ns, worst 1.394 ns
+   route margin: overflow 0 tracks
+   final_slack: PASS, all 24 comparisons within 0.05 ns of sign-off
+   equiv-final: EQUIVALENT, 2678 compare points, 6168 registers against 6213, 29 s
+   gate-equiv: PASS, 4 units
+
+The stream testbench passed its four runs at both periods
+(``gyro_pause_queue`` in 69 and 67 s), and the probes, proofs, floorplan,
+TopMetal2, scan-shift and four-state checks passed. The power split gives
+the clock tree 9.13 mW at 100 MHz and 10.94 mW at 120 MHz.
 
 Not run: the release bars (``--release``); the stream testbench on a
 netlist.

@@ -96,10 +96,9 @@ grade's); the 120 MHz configuration ran beside the 100 MHz one in the same
 clone, started by hand, to finish within the session. Run r67 on commit
 1d91b2b, the same layout, had failed only the fault check, on
 `lag_kept_over_restart`, which the stream testbench's check of the restart
-rules now catches. The project scripts, run on r67's build of the same
-layout, pass but for the clock report's register skew (0.315 ns against
-0.20 ns) and the memory-test port slew check (562 nets over), two of the
-misses below. The release bars were not run for release 1.6.1. Release
+rules now catches. Run r68's project scripts pass but for the clock
+report's register skew (0.315 ns against 0.20 ns) and the memory-test port
+slew check (562 nets over), two of the misses below. The release bars were not run for release 1.6.1. Release
 1.6.1 is tagged `v1.6.1` (a local tag); the commits after 9f6aad5 change
 only records and documents. CI passed at commit 9f6aad5 in 913 s.
 
