@@ -207,6 +207,29 @@ def lagging_frame(case, config, stop):
     return pixels, list(case.gyro)
 
 
+def restart_segment(case, config):
+    """A gyro reset after an idle time, then a packet counted from it and
+    three frames in real time."""
+    idle = case.rng.randint(100, 5000)
+    case.new_segment(idle)
+    new_first = len(case.gyro)
+    case.packet(config, 0)
+    configs = [config, config.next_frame(), config.next_frame().next_frame()]
+    for frame in configs:
+        case.pixels(frame, noise_image(case.rng, frame.width, frame.height))
+    return idle, new_first, configs
+
+
+def new_stream_frames(case, new_beats):
+    """The frames after the reset from the new beats alone, with no fallback."""
+    new_input = case.beats[case.segments[1][0]:]
+    integrator = Integrator(new_beats)
+    results = model.run(new_input, integrator, model.ENTRIES)
+    if integrator.fallbacks:
+        raise SystemExit(f"{case.name}: {integrator.fallbacks} fallbacks in the model")
+    return new_input, results
+
+
 def case_gyro_reset_lag():
     """A lagging stream leaves frame 0 on lag fallbacks, then a gyro reset
     and a new stream within the rules for three frames.
@@ -224,14 +247,9 @@ def case_gyro_reset_lag():
     old_pixels, old_beats = lagging_frame(case, old_config, stop)
 
     # New time base from the gyro reset
-    idle = case.rng.randint(100, 5000)
-    case.new_segment(idle)
-    new_first = len(case.gyro)
-    config = frame_config(144, 44, 3655, 144, period=6836, **LENS)
-    case.packet(config, 0)
-    configs = [config, config.next_frame(), config.next_frame().next_frame()]
-    for frame in configs:
-        case.pixels(frame, noise_image(case.rng, frame.width, frame.height))
+    idle, new_first, configs = restart_segment(
+        case, frame_config(144, 44, 3655, 144, period=6836, **LENS))
+    config = configs[0]
     time = 0
     while time < frame_end(configs[-1]) + 2000:
         delta = case.rng.randint(300, 1000)
@@ -244,11 +262,7 @@ def case_gyro_reset_lag():
         raise SystemExit(f"{case.name}: the first four new beats end after frame 1's start")
 
     # Frames 1 to 3 from the new beats alone
-    new_input = case.beats[case.segments[1][0]:]
-    integrator = Integrator(new_beats)
-    results = model.run(new_input, integrator, model.ENTRIES)
-    if integrator.fallbacks:
-        raise SystemExit(f"{case.name}: {integrator.fallbacks} fallbacks in the model")
+    new_input, results = new_stream_frames(case, new_beats)
 
     # The same frames after frame 0's state, whatever beats it took
     for available in (len(old_beats), 5, 2):
@@ -297,14 +311,9 @@ def case_gyro_reset_late():
     old_pixels, old_beats = lagging_frame(case, old_config, stop)
 
     # New time base from the gyro reset
-    idle = case.rng.randint(100, 5000)
-    case.new_segment(idle)
-    new_first = len(case.gyro)
-    config = frame_config(160, 37, 810, 160, period=6420, **LENS)
-    case.packet(config, 0)
-    configs = [config, config.next_frame(), config.next_frame().next_frame()]
-    for frame in configs:
-        case.pixels(frame, noise_image(case.rng, frame.width, frame.height))
+    idle, new_first, configs = restart_segment(
+        case, frame_config(160, 37, 810, 160, period=6420, **LENS))
+    config = configs[0]
     time = 0
     while time < frame_end(configs[-1]) + 5000:
         delta = 2932 if time == 0 else case.rng.randint(2000, 5000)
@@ -319,11 +328,7 @@ def case_gyro_reset_late():
                          "before frame 1's rows wait for it")
 
     # Frames 1 to 3 from the new beats alone
-    new_input = case.beats[case.segments[1][0]:]
-    integrator = Integrator(new_beats)
-    results = model.run(new_input, integrator, model.ENTRIES)
-    if integrator.fallbacks:
-        raise SystemExit(f"{case.name}: {integrator.fallbacks} fallbacks in the model")
+    new_input, results = new_stream_frames(case, new_beats)
 
     # Fallbacks of frame 1's first groups on the restarted beat must show
     early = {(0, group): 0 for group in range(needed_group(config, 7, model.ENTRIES) + 1)}
