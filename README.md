@@ -101,7 +101,7 @@ report's register skew (0.315 ns against 0.20 ns) and the memory-test port
 slew check (562 nets over), two of the misses below. The release bars were not run for release 1.6.1. Release
 1.6.1 is tagged `v1.6.1` (a local tag) on commit 4c2ecdb; the commits
 after 9f6aad5 change only records and documents, and after the tag the
-stream case generator's layout, whose four cases regenerate byte for byte.
+stream case generator's refactor, whose four cases regenerate byte for byte.
 CI passed at commit 9f6aad5 in 913 s.
 
 Memory test's setup (0.654 ns against release 1.5's aim of 0.9 ns) and
