@@ -58,6 +58,7 @@ module frame_control #(
   logic        lag_beat_seen;
   logic        wait_clear;
   logic        wait_over;
+  logic        lag_count_held;
 
   logic        issue_tag;
   logic [9:0]  issue_v;
@@ -296,16 +297,28 @@ module frame_control #(
     end
   end
 
+  // Mark a count that ran out while the note was set
+  // A covering beat clears the note but leaves the count at the timeout
+  // until the next beat, so the mark keeps what the note held until then.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || wait_clear) begin
+      lag_count_held <= 1'b0;
+    end else if (lag_beat_seen && wait_over) begin
+      lag_count_held <= 1'b1;
+    end
+  end
+
   // Count the cycles since the FIFO last held a beat
   // In a lag wait only its first beat clears the count, and after it each
   // queued beat whose time runs ahead of the rows, so that the time the
   // integrator takes to empty a queue does not count against the stream. A
   // lag wait that saw a beat clears the count again as it ends, unless it
   // ran out, so that the count of a stream within the limits never carries
-  // over to the next wait. A gyro restart clears it while the note is set,
-  // because the count then ignored the old stream's later beats.
+  // over to the next wait. A gyro restart clears it while the note or the
+  // mark is set, because the count then ignored the old stream's later
+  // beats.
   assign wait_clear = lag_beat_seen ? gyro_restart || (!wait_over && (!lag_wait || beat_catches_up))
-                                    : gyro_beat_valid;
+                                    : gyro_beat_valid || (gyro_restart && lag_count_held);
 
   always_ff @(posedge core_clk) begin
     if (core_reset || wait_clear) begin
