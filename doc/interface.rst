@@ -203,12 +203,12 @@ integrator takes at a frame's start. The run-ahead is shorter at a larger
    After a lag fallback               poses that a row waits for fall back at once until the
                                       integrator's current beat covers its group or a gyro
                                       reset restarts gyro time. After a covering beat the
-                                      next beat clears the timeout and normal timing
-                                      returns. After a gyro restart it starts at once (see
-                                      the row above). Without a gyro
-                                      reset this has no bound. With a stream back within the
-                                      sender's rules it lasts until the rows fall behind the
-                                      sensor, as in an output stall, which can take any
+                                      timeout stays until the next beat or a gyro restart
+                                      clears it, and normal timing returns. After a gyro
+                                      restart it starts at once (see the row above). Without a
+                                      gyro reset this has no bound. With a stream back within
+                                      the sender's rules it lasts until the rows fall behind
+                                      the sensor, as in an output stall, which can take any
                                       number of frames.
    =================================  =========================================================
 

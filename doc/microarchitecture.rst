@@ -250,7 +250,7 @@ issued, since ``issue_v`` advances only when a row's last anchor is loaded.
 
 The count runs on during a gyro reset, because the flushed read side shows
 no beat, and the integrator's restart clears it only while
-``lag_beat_seen`` is set. The integrator sees ``pose_fallback`` at the earliest 16,386
+``lag_beat_seen`` or ``lag_count_held`` is set. The integrator sees ``pose_fallback`` at the earliest 16,386
 cycles after the last cycle with ``wait_clear`` high: 16,384 cycles, then
 one cycle each for the count and for ``pose_fallback``. Outside lag waits
 that cycle is the last one in which the FIFO held a beat.
@@ -284,7 +284,11 @@ and ``input_in_frame`` the input's ``in_frame``, from ``pixel_input``.
                                  count at 16,384, a lag fallback has not yet met a
                                  covering beat. Cleared by ``core_reset`` and
                                  ``gyro_restart``
-   ``wait_clear``         1      clears ``gyro_wait_count``: a beat while
+   ``lag_count_held``     1      register: the count reached the timeout while
+                                 ``lag_beat_seen`` was set and has not been cleared
+                                 since. Cleared with the count
+   ``wait_clear``         1      clears ``gyro_wait_count``: a beat, or
+                                 ``gyro_restart`` with ``lag_count_held``, while
                                  ``lag_beat_seen`` is low, else ``gyro_restart``, or,
                                  below the timeout, the end of a lag wait or
                                  ``beat_catches_up`` in one
@@ -318,7 +322,7 @@ rises (``gyro_reset_seen`` holds its last value), and clears it when it
 restarts gyro time in IDLE or CHECK, so one gyro reset gives one restart,
 however long it is held. The restart cycle drives ``gyro_restart``, which
 clears ``lag_beat_seen`` in ``frame_control``, and ``gyro_wait_count`` too
-while ``lag_beat_seen`` is set. The restart loads
+while ``lag_beat_seen`` or ``lag_count_held`` is set. The restart loads
 ``old_frames`` with the frames whose start the input has already taken:
 ``frames_pending``, and one more if the integrator is in CHECK. While ``old_frames`` is not zero, CHECK goes
 to COMPUTE without taking a beat, so those frames' remaining groups take the

@@ -452,6 +452,9 @@ change at each ``core_clk`` edge as follows:
                           with the count at 16,384, ``not group_covered and
                           (lag_beat_seen or (lag_wait and beat))``, and below it
                           ``lag_wait and (lag_beat_seen or beat)``
+   ``lag_count_held``     0 in core reset and when ``wait_clear`` is high. Else 1
+                          when ``lag_beat_seen`` is set with the count at 16,384,
+                          and else unchanged
    ``pose_fallback``      0 in core reset, else ``waits and not pose_write and
                           count = 16384``
    ``backlog``            0 in core reset, at the gyro restart and when the
@@ -462,9 +465,9 @@ change at each ``core_clk`` edge as follows:
 
 The clear and the hold are combinational:
 
-    ``wait_clear = core_reset or (beat and not lag_beat_seen) or
-    (lag_beat_seen and (restart or (count < 16384 and (not lag_wait or
-    ahead))))``
+    ``wait_clear = core_reset or (not lag_beat_seen and (beat or (restart
+    and lag_count_held))) or (lag_beat_seen and (restart or (count < 16384
+    and (not lag_wait or ahead))))``
 
     ``beat_hold = pose_fallback and lag_beat_seen``
 
@@ -529,7 +532,7 @@ of these cycles:
 * the first cycle after a lag wait that saw a beat and did not run out, and
 * a cycle in which the integrator takes a queued beat that runs ahead of
   the rows, and
-* a gyro restart while ``lag_beat_seen`` is set.
+* a gyro restart while ``lag_beat_seen`` or ``lag_count_held`` is set.
 
 A row in a lag wait falls back at most 16,386 cycles after that restart,
 however the beats come, and the integrator then forms the waiting groups at
@@ -586,16 +589,22 @@ whenever no row waits, and forms from the beats every pose whose time a
 beat covers. This state ends in one of two ways:
 
 * In the first cycle in which the integrator's current beat covers its
-  current group, ``lag_beat_seen`` clears, the next beat clears the count,
-  and normal timing returns.
-* The integrator's restart after a gyro reset clears ``lag_beat_seen`` and
-  the count. The new stream then starts as after a gyro reset with no lag
-  before it. Its rows wait for its first beat, which clears the count, and
-  a reset held past the timeout makes poses fall back 16,386 cycles after
-  the restart, as for a stopped stream.
+  current group, ``lag_beat_seen`` clears. The count stays at its limit,
+  with ``lag_count_held`` set, until the next beat clears it, and normal
+  timing then returns. A pose that a row waits for before that beat still
+  falls back at once.
+* The integrator's restart after a gyro reset clears ``lag_beat_seen``, and
+  it clears the count wherever the lag rules held it, that is while
+  ``lag_beat_seen`` or ``lag_count_held`` is set. A reset that comes after
+  a covering beat and before the next beat is therefore handled as one in
+  the lag state. The new stream then starts as after a gyro reset with no
+  lag before it. Its rows wait for its first beat, which clears the count,
+  and a reset held past the timeout makes poses fall back 16,386 cycles
+  after the restart, as for a stopped stream.
 
-After a covering beat the count stays at its limit until the next beat, so
-a pose that a row waits for before that beat still falls back at once.
+``lag_count_held`` is set only from ``lag_beat_seen``, so a count that
+reached the timeout with no lag wait behind it, as for a stopped stream,
+runs on over a gyro restart.
 
 Without a gyro reset the state has no bound. While the input keeps up with
 the sensor, the next row to issue asks for its last group at about the time

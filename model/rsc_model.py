@@ -18,7 +18,8 @@ GYRO_TIMEOUT_CYCLES = 16384
 # cycles, however the beats come: the last one before that wait in which the
 # FIFO held a beat, the wait's first such cycle, each cycle in which the
 # integrator takes a beat of a backlog whose time runs ahead of the rows,
-# and a gyro restart in a lag wait that saw a beat or after a lag fallback. A
+# and a gyro restart while the lag rules hold the count (in a lag wait that
+# saw a beat, or after a lag fallback until the beat after the covering one). A
 # backlog queues while the integrator can take no beat (between frames and
 # at the group limit). Such a beat comes QUEUED_TAKE_CYCLES after the beat
 # before it, and that beat's delta over those cycles is more than a row time
@@ -29,7 +30,8 @@ GYRO_TIMEOUT_CYCLES = 16384
 # wait in the FIFO meanwhile are taken for later groups. After a lag
 # fallback every pose that a row waits for falls back at once, until a beat
 # covers its group or a gyro reset restarts gyro time. After that restart
-# the new stream's rows wait for its beats as after any gyro reset.
+# the new stream's rows wait for its beats as after any gyro reset, also
+# where the reset came between the covering beat and the next beat.
 LAG_BOUND_CYCLES = GYRO_TIMEOUT_CYCLES + 2
 FORMING_CYCLES = 15
 QUEUED_TAKE_CYCLES = 6
