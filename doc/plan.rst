@@ -584,9 +584,12 @@ waits, at about 15 flip-flops and 30 gates. The block keeps one counter
 The first beat after a stop clears the count, outside a lag wait or as a
 lag wait's first beat. After a lag fallback the count stays at its limit,
 and every pose that the next row waits for falls back at once. The
-integrator still takes a beat in the cycle after each pose write and
-whenever no row waits, and forms from the beats every pose whose time a
-beat covers. This state ends in one of two ways:
+integrator still takes a beat whenever its next group is open (see `Flow
+control`_) and no row waits for it, the cycle after a pose write included,
+and forms from the beats every pose whose time a beat covers. At the full
+rate a group opens only when the next row asks for it, so a beat that
+comes in the middle of such a frame may not be taken before the frame's
+last group. This state ends in one of two ways:
 
 * In the first cycle in which the integrator's current beat covers its
   current group, ``lag_beat_seen`` clears. The count stays at its limit,
