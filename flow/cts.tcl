@@ -112,9 +112,11 @@ if {[llength $detached] > 0} {
 
     # Climb the tree above each bank's capture registers
     # The read clock hangs on an ancestor of the leaf buffer that clocks the
-    # bank's capture registers, up to the first that is early enough. That
-    # ancestor and the ones below and above it are tried with each driver
-    # and delay cell, and the arrival nearest the target is kept.
+    # bank's capture registers, up to the first that is early enough with
+    # the strongest driver and the shortest delay cell, since every setting
+    # kept has a delay cell. That ancestor and the ones below and above it
+    # are tried with each driver and delay cell, and the arrival nearest the
+    # target is kept.
     set buffer_master [[ord::get_db] findMaster [lindex $sram_clock_drivers 0]]
     set delay_master [[ord::get_db] findMaster [lindex $sram_clock_delays end]]
     set index 0
@@ -155,7 +157,7 @@ if {[llength $detached] > 0} {
                 continue
             }
             set taps [lrange [concat [list $tap] $taps] 0 1]
-            hang_read_clock $block $buffer $delay $tap [lindex $sram_clock_drivers 0] ""
+            hang_read_clock $block $buffer $delay $tap [lindex $sram_clock_drivers 0] [lindex $sram_clock_delays 0]
             if {[get_property [get_pins "$macro/B_CLK"] arrival_max_rise] <= $target} {
                 break
             }
