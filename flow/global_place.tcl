@@ -126,6 +126,35 @@ puts [format "global place: %d register file cells kept at x %.1f to %.1f um, y 
     [expr {double($file_centre - $file_half) / $dbu}] [expr {double($file_centre + $file_half) / $dbu}] \
     [expr {double($file_south) / $dbu}] [expr {double($file_north) / $dbu}]]
 
+# Keep cells out of the south band's east pocket
+# Below the east pair, from its slot to the keep-out, the band ends against
+# the keep-out, so a cell placed there reaches the channel only through the
+# 10 um slot. A netlist with one flip-flop more put 1,094 solver cells
+# there and at the slot's west side, and the global route after the timing
+# repair ran 2 tracks over at the slot's south end (run r69). The blockage
+# reaches south_pocket_margin west of the slot, since the pocket alone left
+# the cells at the slot's west side and a read clock that the ECO stage
+# could not trim.
+set east_pair [lrange $south_edges end-1 end]
+set slot_west [lindex $east_pair 0 1]
+set pocket_east ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == 0 && [$box xMax] == [[$block getDieArea] xMax]} {
+        set pocket_east [$box xMin]
+    }
+}
+if {$pocket_east eq ""} {
+    error "global place: no keep-out blockage found on the die's south-east corner"
+}
+set pocket_west [expr {$slot_west - round($south_pocket_margin * $dbu)}]
+set pocket_north [tcl::mathfunc::min {*}[lmap bank [array names macro] {
+    expr {[$macro($bank) getOrient] eq "R0" ? [[$block getDieArea] yMax] : [[$macro($bank) getBBox] yMin]}
+}]]
+odb::dbBlockage_create $block $pocket_west 0 $pocket_east $pocket_north
+puts [format "global place: south band kept clear at x %.1f to %.1f um, y 0 to %.1f um" \
+    [expr {double($pocket_west) / $dbu}] [expr {double($pocket_east) / $dbu}] [expr {double($pocket_north) / $dbu}]]
+
 # Spread the cells, then place the pins again within their regions
 global_placement -density $place_density -skip_io
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance -min_distance_in_tracks

@@ -136,6 +136,9 @@ set capture_band 20.0
 set register_file_width 1000.0
 set register_file_offset 204.0
 set register_file_height 270.0
+# Width of the south band kept clear west of the east slot, beyond the
+# pocket between the slot and the keep-out
+set south_pocket_margin 200.0
 set clock_gate_cell sg13g2_slgcp_1
 
 # Port buffers
