@@ -1369,11 +1369,12 @@ write side, and the south gap carries the test ports up from the south band.
 
 The register file stands in the middle of the channel, in a region of its
 own (see `Routing`_). The placer puts the other units round it by their
-wires. In release 1.6.1's layout the gyro integrator stands at the
-channel's west end, the solver east of the file, mostly in the channel,
-and the mapper, the output stage and about half of the resampler and the
-input packer in the south band (run r67). Each bank's capture register
-sits along its pin edge.
+wires. In release 1.6.2's layout the gyro integrator stands at the
+channel's west end, the solver east of the file, two thirds of it in the
+channel, the output stage at the channel's east end by its pins, and the
+mapper and most of the input packer in the south band, with the
+resampler across both (run r69). Each bank's capture register sits along
+its pin edge.
 
 .. table:: Pins
 
@@ -1474,7 +1475,9 @@ leaf, chosen to lead the registers' mean by 0.38 ns (DR-48). The delay cell
 is there even where the estimate needs none (``sg13g2_buf_1`` at least), so
 that the ECO stage's trim on the routed wires can delay a read clock as
 well as hasten it: a long wire from the tap can arrive a quarter of a
-nanosecond earlier routed than estimated (run r62). Each bank's capture registers
+nanosecond earlier routed than estimated (run r62). The climb from the
+leaf therefore judges each ancestor with the shortest delay cell, and
+stops at the first that is early enough with it (run r69). Each bank's capture registers
 stay 0.15 ns past the mean through a buffer of their own, as in release 1.3
 (see Speed grade of 120 MHz). Port A's clock pins stay behind their write
 gates. ``gyro_clk`` keeps a builder's tree from its pin on the north edge
@@ -1741,6 +1744,13 @@ below answers a cause that the global route showed at the mouth's ends:
   band, and 521 nets crossed the south strip against 273 (run r66). With
   the region 393 cross. The placer keeps every other cell out of a
   region's area.
+* The south band holds no cells from 200 um west of the slot between the
+  east pair to the keep-out. Below the east pair the band ends against the
+  keep-out, so a cell there reaches the channel only through that slot.
+  With one flip-flop more the placer put 1,094 solver cells there, and the
+  global route after the timing repair ran 2 tracks over at the slot's
+  south end. With the pocket alone kept clear the cells stood at the
+  slot's west side instead (run r69).
 * Every constant pin gets a tie cell near it (``flow/ties.tcl``): up to 8
   pins share one, grown by distance from a corner of each 60 um bin, a
   macro pin has its own, and ties of capture registers stand inside the
