@@ -15,6 +15,7 @@ module gyro_stream_tb;
   localparam int ProgressCycles = 1000000;
   localparam int ShownPixels = 8;
   localparam int DrainCycles = 400;
+  localparam int CoverWait = 300;
   localparam real ResetNs = 150.0;
   localparam real GyroHalfNs = 10.0;
 
@@ -107,6 +108,8 @@ module gyro_stream_tb;
   int  out_frame = 0;
   int  frame_pixels = 0;
   int  frame_differ = 0;
+  int  last_output_cycle = 0;
+  int  cover_cycle = -1;
   int  last_progress_cycle = 0;
   int  errors = 0;
   int  checked = 0;
@@ -217,6 +220,8 @@ module gyro_stream_tb;
       gyro_pending = 1'b0;
       gyro_index = gyro_index + 1;
       gyro_transfers = gyro_transfers + 1;
+      if (test_name == "gyro_reset_covered" && segment == 0 && gyro_index == segment_gyro_end(0))
+        check_covering_beat();
     end
   end
 
@@ -262,6 +267,7 @@ module gyro_stream_tb;
 
     if (pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
       last_progress_cycle = cycle;
+      last_output_cycle = cycle;
       if (out_index >= expected_count) begin
         fail($sformatf("output beat %03h beyond the %0d expected", actual, expected_count));
       end else begin
@@ -446,6 +452,26 @@ module gyro_stream_tb;
     gyro_enable = 1'b1;
   endtask
 
+  // Check that the covering beat came while the output waited for a held row
+  // The beat must reach the integrator with frame 0 still in the input and
+  // no row waiting for a pose, so the lag note clears while the count stays
+  // at its limit.
+  task automatic check_covering_beat();
+    int held_first;
+    held_first = 0;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_first[burst] < segment_input[1])
+        held_first = burst_first[burst];
+    cover_cycle = cycle;
+    $display("stream bench: covering beat sent at cycle %0d, input at beat %0d with beat %0d held, output waiting since cycle %0d",
+             cycle, input_index, held_first, last_output_cycle);
+    if (input_index != held_first || pixel_in_tvalid === 1'b1)
+      fail($sformatf("the covering beat was sent after the held rows came, at input beat %0d", input_index));
+    if (out_index >= pixels_taken || cycle - last_output_cycle < CoverWait)
+      fail($sformatf("the covering beat came %0d cycles into the output's wait, under the %0d that the case needs",
+                     cycle - last_output_cycle, CoverWait));
+  endtask
+
   task automatic run_segment(int index);
     if (index > 0)
       gyro_reset(index);
@@ -462,6 +488,8 @@ module gyro_stream_tb;
   // reported. A lag fallback holds the input for the gyro timeout at least,
   // so a first segment that never does so has not reached the lag state.
   task automatic check_stimulus();
+    if (test_name == "gyro_reset_covered" && cover_cycle < 0)
+      fail("the covering beat was never sent in segment 0");
     $display("stream bench: longest sender queue %0d beats at cycle %0d, %0d gyro transfers",
              queue_max, queue_max_cycle, gyro_transfers);
     if (least_hold > 0) begin
@@ -482,7 +510,7 @@ module gyro_stream_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     $display("test %s, case %s, core_clk %0.3f ns, gyro_clk %0.3f ns", test_name, case_name,
              core_period, 2.0 * GyroHalfNs);
-    if (test_name != "gyro_pause_queue" && test_name != "gyro_reset_lag") begin
+    if (test_name != "gyro_pause_queue" && test_name != "gyro_reset_lag" && test_name != "gyro_reset_covered") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

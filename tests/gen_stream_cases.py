@@ -48,13 +48,19 @@ class StreamCase:
         self.bursts.append((len(self.beats), time))
         self.beats += packet_beats(config)
 
-    def pixels(self, config, pixels):
-        """A frame read in real time, one pixel a unit from frame_start."""
+    def pixels(self, config, pixels, held=None):
+        """A frame read in real time, one pixel a unit from frame_start.
+
+        `held` is a (row, time) pair: that row and the rows after it are
+        offered from that time on instead.
+        """
         if config.row_time != config.width:
             raise SystemExit(f"{self.name}: rows are not read one pixel a unit")
         self.bursts.append((len(self.beats), config.frame_start))
         width = config.width
         for index, value in enumerate(pixels):
+            if held and index == held[0] * width:
+                self.bursts.append((len(self.beats), held[1]))
             self.beats.append((value, int(index == 0),
                                int(index % width == width - 1)))
 
@@ -180,23 +186,29 @@ def case_gyro_pause_short():
     return pause_case("gyro_pause_short", 42, 50, 210000)
 
 
-def lagging_frame(case, config, stop):
+# First beat and beat interval of a lagging stream
+LAG_FIRST = 1200
+LAG_INTERVAL = 3000
+
+
+def lagging_frame(case, config, stop, held=None):
     """Frame 0 in real time on a stream that lags its rows.
 
     One beat of delta 1,200 and then beats of delta 60 every 3,000 units up
     to `stop`, so a row waits past the gyro timeout in a lag wait and the
     rest of the frame falls back. Its pixels hang on the timing of those
-    fallbacks, so the bench counts them without comparing values.
+    fallbacks, so the bench counts them without comparing values. `held`
+    keeps rows back as in StreamCase.pixels.
     """
     case.packet(config, 0)
     pixels = noise_image(case.rng, config.width, config.height)
-    case.pixels(config, pixels)
+    case.pixels(config, pixels, held)
 
     rates = random_rates(case.rng, 2000)
-    due = 1200
-    case.beat(rates, 1200, due)
-    while due + 3000 <= stop:
-        due += 3000
+    due = LAG_FIRST
+    case.beat(rates, LAG_FIRST, due)
+    while due + LAG_INTERVAL <= stop:
+        due += LAG_INTERVAL
         case.beat(rates, 60, due)
     lag_end = beat_ends(case.gyro)[-1]
     first_need = group_time(config, needed_group(config, 0, model.ENTRIES))
@@ -207,10 +219,10 @@ def lagging_frame(case, config, stop):
     return pixels, list(case.gyro)
 
 
-def restart_segment(case, config):
+def restart_segment(case, config, idle_range=(100, 5000)):
     """A gyro reset after an idle time, then a packet counted from it and
     three frames in real time."""
-    idle = case.rng.randint(100, 5000)
+    idle = case.rng.randint(*idle_range)
     case.new_segment(idle)
     new_first = len(case.gyro)
     case.packet(config, 0)
@@ -346,8 +358,115 @@ def case_gyro_reset_late():
     return case, [frame_zero] + results
 
 
+# Held row and covering beat of gyro_reset_covered
+# The output runs out of source rows at HELD_ROW and waits at least
+# COVER_WAIT cycles before the covering beat is offered, and the held rows
+# follow COVER_LEAD cycles after that beat. The wait's start is derived
+# below, and WAIT_MARGIN is added to it because the derivation leaves out
+# the FIFO crossing, the forming of the first poses and the cycles between
+# output rows. The bench measured 166 cycles for these at 10 ns and 8.333 ns.
+HELD_ROW = 95
+COVER_WAIT = 300
+COVER_LEAD = 600
+WAIT_MARGIN = 400
+
+
+def covered_wait_start(config):
+    """Gyro time by which the output of the lagging frame waits for HELD_ROW.
+
+    The input stops at row 32 with the line buffers full, which starts the
+    lag wait, and the first lagging beat after that restarts the count. Row
+    0 falls back LAG_BOUND_CYCLES later, every later pose falls back at once,
+    and the output then issues its rows one pixel a cycle, with the input
+    up to 32 rows ahead. It waits once it has issued the rows whose window
+    ends before HELD_ROW.
+    """
+    hold = config.frame_start + 32 * config.row_time
+    first = LAG_FIRST + LAG_INTERVAL * -(-(hold - LAG_FIRST) // LAG_INTERVAL)
+    rows = HELD_ROW - (model.ENTRIES - 3)
+    return first + model.LAG_BOUND_CYCLES + rows * config.width + WAIT_MARGIN
+
+
+def case_gyro_reset_covered():
+    """A gyro reset after a covering beat has ended the lag state's note,
+    while the gyro wait count still stands at its limit.
+
+    Frame 0 falls back on a lagging stream as in gyro_reset_lag. Its row
+    HELD_ROW is held back at the input, so the output waits for it with
+    every pose it needs written and the integrator waits at an open group.
+    One beat of delta 65,535 with non-zero rates then covers the rest of
+    the frame, and no beat follows it. The held rows come COVER_LEAD cycles
+    later, and the gyro side is reset 100 to 400 cycles after frame 0's last
+    pixel. The new stream is within the rules: its first beat ends at 1,500
+    to 2,500 units and is offered up to 800 units late, and later beats of
+    2,000 to 5,000 units up to 1,500 units late. Frames 1 to 3 are those
+    formed from the new beats alone.
+    """
+    case = StreamCase("gyro_reset_covered", 44)
+    old_config = frame_config(128, 109, 1000, 128, **LENS)
+
+    # Old stream up to the covering beat
+    wait_start = covered_wait_start(old_config)
+    cover_due = wait_start + COVER_WAIT
+    held_time = cover_due + COVER_LEAD
+    old_pixels, _ = lagging_frame(case, old_config, cover_due - 1,
+                                  held=(HELD_ROW, held_time))
+    lag_end = beat_ends(case.gyro)[-1]
+    case.beat(random_rates(case.rng, 2000), 65535, cover_due)
+    if lag_end + 65535 < frame_end(old_config):
+        raise SystemExit(f"{case.name}: the covering beat ends short of frame 0's last group")
+    if any(rate == 0 for rate in case.gyro[-1][:3]):
+        raise SystemExit(f"{case.name}: the covering beat has a rate of 0")
+    old_beats = list(case.gyro)
+
+    # New time base from the gyro reset
+    idle, new_first, configs = restart_segment(
+        case, frame_config(144, 44, 451, 144, period=6836, **LENS), (100, 400))
+    config = configs[0]
+    time = 0
+    while time < frame_end(configs[-1]) + 5000:
+        first = time == 0
+        delta = case.rng.randint(1500, 2500) if first else case.rng.randint(2000, 5000)
+        time += delta
+        case.beat(random_rates(case.rng, 2000), delta,
+                  time + case.rng.randint(0, 800 if first else 1500))
+    new_beats = case.gyro[new_first:]
+
+    # Bound the gap from the covering beat to the reset
+    # The held rows and the output rows after the last source row take one
+    # pixel a cycle, and 500 cycles cover the pipeline and the reset itself.
+    rest = (old_config.height - HELD_ROW + model.ENTRIES - 2) * old_config.width
+    gap_before = COVER_LEAD + rest + idle + 500
+    check_late_limits(case, new_first, len(case.gyro), [frame.row_time for frame in configs],
+                      1500, gap_before)
+    first_due = case.gyro_due[new_first]
+    if first_due <= config.frame_start:
+        raise SystemExit(f"{case.name}: the first new beat is offered at {first_due}, "
+                         "before frame 1's rows wait for it")
+
+    # Frames 1 to 3 from the new beats alone
+    new_input, results = new_stream_frames(case, new_beats)
+
+    # Fallbacks of frame 1's first groups must show
+    early = {(0, group): 0 for group in range(needed_group(config, 2, model.ENTRIES) + 1)}
+    lagged = model.run(new_input, Integrator(new_beats), model.ENTRIES, lags=early)
+    shown = shown_pixels(results[0][1], lagged[0][1])
+    if shown < len(lagged[0][1]) // 2:
+        raise SystemExit(f"{case.name}: fallbacks of frame 1's first groups change "
+                         f"{shown} pixels only")
+
+    frame_zero = (old_config, [0] * len(old_pixels))
+    case.compared = [False, True, True, True]
+    print(f"{case.name}: frame 0 of 128 x {old_config.height} on {len(old_beats) - 1} lagging "
+          f"beats, output waits for row {HELD_ROW} by gyro time {wait_start}, covering beat "
+          f"offered at {cover_due}, held rows at {held_time}; idle {idle} cycles, "
+          f"{len(new_beats)} new beats, the first offered at {first_due}; fallbacks of "
+          f"frame 1's groups 0 to {len(early) - 1} change {shown} of {len(lagged[0][1])} pixels")
+    return case, [frame_zero] + results
+
+
 CASES = [case_gyro_pause_queue, case_gyro_pause_short, case_gyro_reset_lag,
-         case_gyro_reset_late]
+         case_gyro_reset_late, case_gyro_reset_covered]
 
 
 # Output files
