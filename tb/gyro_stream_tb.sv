@@ -545,30 +545,90 @@ module gyro_restart_rules (
   input logic        core_reset,
   input logic        gyro_restart,
   input logic        lag_beat_seen,
-  input logic [14:0] gyro_wait_count
+  input logic [14:0] gyro_wait_count,
+  input logic        pose_fallback,
+  input logic        pose_write
 );
-  logic restart_before = 1'b0;
-  logic held_before = 1'b0;
-  int   restarts = 0;
+  localparam int GyroTimeout = 16384;
+
+  logic  restart_before = 1'b0;
+  logic  note_before = 1'b0;
+  logic  held_before = 1'b0;
+  logic  count_held = 1'b0;
+  logic  held_now;
+  logic  poses_seen = 1'b0;
+  logic  new_stream = 1'b0;
+  int    restarts = 0;
+  int    covered_restarts = 0;
+  int    late_fallbacks = 0;
+  string test_name;
+
+  initial
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+
+  // Follow a count that the lag rules hold at its limit
+  // The note holds the count at the timeout, and a covering beat clears the
+  // note but not the count, so the hold lasts until the count next clears.
+  // A count of 0 shows a clear at the edge before.
+  assign held_now = (count_held && gyro_wait_count != '0)
+                    || (lag_beat_seen === 1'b1 && gyro_wait_count == 15'(GyroTimeout));
+
+  always @(posedge core_clk) begin
+    if (core_reset !== 1'b0)
+      count_held <= 1'b0;
+    else
+      count_held <= held_now;
+  end
 
   // Check the lag note and the count in the cycle after each restart
   // The restart ends the state that follows a lag fallback, so the note is
-  // low, and a count that the note held has started again.
+  // low, and a count that the note or the hold kept has started again.
   always @(posedge core_clk) begin
     if (core_reset === 1'b0 && restart_before === 1'b1) begin
       restarts++;
       if (lag_beat_seen !== 1'b0)
         $error("restart rules: lag_beat_seen is %b after gyro restart %0d", lag_beat_seen, restarts);
-      if (held_before === 1'b1 && gyro_wait_count !== '0)
-        $error("restart rules: gyro wait count %0d after gyro restart %0d in the lag state",
+      if ((note_before === 1'b1 || held_before === 1'b1) && gyro_wait_count !== '0)
+        $error("restart rules: gyro wait count %0d after gyro restart %0d, which the lag rules held",
                gyro_wait_count, restarts);
       else
-        $display("restart rules: gyro restart %0d, lag note %s before it", restarts,
-                 held_before ? "set" : "clear");
+        $display("restart rules: gyro restart %0d, lag note %s, count %s before it", restarts,
+                 note_before ? "set" : "clear", held_before ? "held by the lag rules" : "free");
+      if (note_before === 1'b0 && held_before === 1'b1)
+        covered_restarts++;
     end
     restart_before <= gyro_restart;
-    held_before <= lag_beat_seen;
+    note_before <= lag_beat_seen;
+    held_before <= held_now;
   end
+
+  // Check that the fallback flag stays low on a new stream
+  // Every stream that a gyro reset starts in this bench keeps within the
+  // sender's rules, so its count never reaches the timeout. The restart of
+  // the power-on reset comes before any pose write and is left out.
+  always @(posedge core_clk) begin
+    if (core_reset !== 1'b0) begin
+      poses_seen <= 1'b0;
+      new_stream <= 1'b0;
+    end else begin
+      if (pose_write === 1'b1)
+        poses_seen <= 1'b1;
+      if (gyro_restart === 1'b1 && poses_seen)
+        new_stream <= 1'b1;
+      if (new_stream && pose_fallback !== 1'b0) begin
+        late_fallbacks++;
+        if (late_fallbacks <= 8)
+          $error("restart rules: fallback flag %b on the stream of gyro restart %0d", pose_fallback, restarts);
+      end
+    end
+  end
+
+  // Require the covered case's restart
+  // The bench's last line must stay its verdict, so only a failure prints here.
+  final
+    if (test_name == "gyro_reset_covered" && covered_restarts == 0)
+      $error("restart rules: no gyro restart came with the lag note clear and the count held");
 endmodule
 
 bind frame_control gyro_restart_rules u_restart_rules (.*);
