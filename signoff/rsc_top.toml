@@ -123,12 +123,13 @@ plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
 
 # Gyro stream bench: a short video pause whose queued samples outlast the
 # gyro timeout, and gyro resets after a lag fallback, with the new stream's
-# first beat before and after the first rows wait for it
+# first beat before and after the first rows wait for it, and after a
+# covering beat that left the count at its limit
 [[extra_bench]]
 top = "gyro_stream_tb"
 files = ["tb/gyro_stream_tb.sv"]
 plusargs = ["+test=gyro_pause_queue +case=gyro_pause_short", "+test=gyro_reset_lag",
-            "+test=gyro_reset_lag +case=gyro_reset_late"]
+            "+test=gyro_reset_lag +case=gyro_reset_late", "+test=gyro_reset_covered"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]
@@ -202,6 +203,13 @@ says = "failed"
 [[fault]]
 patch = "tests/faults/lag_count_kept_over_restart.patch"
 command = "make stream-bench STREAM_RUNS=gyro_reset_lag:gyro_reset_late PROBE_PERIODS=10"
+says = "failed"
+
+# A restart that leaves a count held past a covering beat at its limit: the
+# new stream's first rows fall back, which the covered reset case shows
+[[fault]]
+patch = "tests/faults/lag_count_mark_dropped.patch"
+command = "make stream-bench STREAM_RUNS=gyro_reset_covered PROBE_PERIODS=10"
 says = "failed"
 
 # Bit 16 of the frame period lost, a survivor of the main bench's mutant
