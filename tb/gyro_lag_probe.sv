@@ -77,6 +77,9 @@ module gyro_lag_probe (
 
   // Waits of poses after a lag fallback, until a beat covers a group again
   bit  after_lag = 1'b0;
+  bit  count_held = 1'b0;
+  int  restarts = 0;
+  int  held_restarts = 0;
   int  pose_wait_start = -1;
   int  longest_after_lag = 0;
   int  poses_after_lag = 0;
@@ -124,6 +127,7 @@ module gyro_lag_probe (
     if (core_reset === 1'b1) begin
       armed = 1'b1;
       after_lag = 1'b0;
+      count_held = 1'b0;
       backlog = 1'b0;
       pose_wait_start = -1;
       in_lag = 1'b0;
@@ -137,17 +141,25 @@ module gyro_lag_probe (
           || integrator_waits === 1'bx)
         fail("unknown control signal");
 
-      // Restart the count at a gyro restart in a lag wait or after a lag fallback
-      // A gyro restart also ends the state after a lag fallback.
-      if (gyro_restart && (lag_beat_seen || after_lag)) begin
+      // Restart the count at a gyro restart in a lag wait or while the lag rules hold it
+      // After a lag fallback the count stands at its limit until the first
+      // beat after a covering one, and a gyro restart also ends that state.
+      if (gyro_restart)
+        restarts++;
+      if (gyro_restart && (lag_beat_seen || after_lag || count_held)) begin
+        held_restarts++;
         last_beat = cycle;
         if (in_lag) begin
           lag_reference = cycle;
           lag_deadline = lag_reference + LagBound + FormingCycles;
         end
       end
-      if (gyro_restart)
+      if (gyro_restart) begin
         after_lag = 1'b0;
+        count_held = 1'b0;
+      end
+      if (beat_valid && !after_lag && !lag_beat_seen)
+        count_held = 1'b0;
 
       // Check the choice made in the cycle before
       if (expect_compute && !integrator_computes)
@@ -215,6 +227,7 @@ module gyro_lag_probe (
         if (in_lag) begin
           lag_fallbacks++;
           after_lag = 1'b1;
+          count_held = 1'b1;
         end
       end
 
@@ -315,6 +328,8 @@ module gyro_lag_probe (
     $display("lag probe: after a lag fallback, %0d poses waited for, longest wait %0d cycles",
              poses_after_lag, longest_after_lag);
     $display("lag probe: %0d backlog beats ran ahead of the rows", ahead_beats);
+    $display("lag probe: %0d gyro restarts, %0d of them in a lag wait or with the count held",
+             restarts, held_restarts);
     $display("lag probe: %0d output beats in %0d cycles, %0.4f pixels per cycle, %0d errors",
              output_beats, last_output - first_output + 1,
              real'(output_beats) / real'(last_output - first_output + 1), errors);
