@@ -220,7 +220,7 @@ module gyro_stream_tb;
       gyro_pending = 1'b0;
       gyro_index = gyro_index + 1;
       gyro_transfers = gyro_transfers + 1;
-      if (test_name == "gyro_reset_covered" && segment == 0 && gyro_index == segment_gyro_end(0))
+      if (test_name == "gyro_reset_covered" && segment == 0 && gyro_beats[gyro_index - 1][63:48] == 16'hFFFF)
         check_covering_beat();
     end
   end
@@ -547,25 +547,30 @@ module gyro_restart_rules (
   input logic        lag_beat_seen,
   input logic [14:0] gyro_wait_count,
   input logic        pose_fallback,
-  input logic        pose_write
+  input logic        pose_write,
+  input logic        gyro_beat_valid
 );
   localparam int GyroTimeout = 16384;
 
   logic  restart_before = 1'b0;
   logic  note_before = 1'b0;
   logic  held_before = 1'b0;
+  logic  beat_before = 1'b0;
+  logic  [14:0] count_before = '0;
+  logic  note_seen = 1'b0;
   logic  count_held = 1'b0;
   logic  held_now;
   logic  poses_seen = 1'b0;
   logic  new_stream = 1'b0;
   int    restarts = 0;
   int    covered_restarts = 0;
+  int    cleared_restarts = 0;
   int    late_fallbacks = 0;
-  string test_name;
+  string case_name;
 
   initial
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
+    if (!$value$plusargs("case=%s", case_name) && !$value$plusargs("test=%s", case_name))
+      case_name = "";
 
   // Follow a count that the lag rules hold at its limit
   // The note holds the count at the timeout, and a covering beat clears the
@@ -597,10 +602,25 @@ module gyro_restart_rules (
                  note_before ? "set" : "clear", held_before ? "held by the lag rules" : "free");
       if (note_before === 1'b0 && held_before === 1'b1)
         covered_restarts++;
+
+      // Leave a count that no lag rule held to run on
+      if (note_before === 1'b0 && held_before === 1'b0 && beat_before === 1'b0) begin
+        if (note_seen)
+          cleared_restarts++;
+        if (gyro_wait_count !== (count_before == 15'(GyroTimeout) ? count_before : count_before + 15'd1))
+          $error("restart rules: gyro wait count %0d after gyro restart %0d from %0d, which no lag rule held",
+                 gyro_wait_count, restarts, count_before);
+      end
     end
+    if (core_reset !== 1'b0)
+      note_seen <= 1'b0;
+    else if (lag_beat_seen === 1'b1)
+      note_seen <= 1'b1;
     restart_before <= gyro_restart;
     note_before <= lag_beat_seen;
     held_before <= held_now;
+    beat_before <= gyro_beat_valid;
+    count_before <= gyro_wait_count;
   end
 
   // Check that the fallback flag stays low on a new stream
@@ -624,11 +644,14 @@ module gyro_restart_rules (
     end
   end
 
-  // Require the covered case's restart
+  // Require the state that each covered case is made for
   // The bench's last line must stay its verdict, so only a failure prints here.
-  final
-    if (test_name == "gyro_reset_covered" && covered_restarts == 0)
+  final begin
+    if (case_name == "gyro_reset_covered" && covered_restarts == 0)
       $error("restart rules: no gyro restart came with the lag note clear and the count held");
+    if (case_name == "gyro_reset_cleared" && cleared_restarts == 0)
+      $error("restart rules: no gyro restart came after a lag note with the count free");
+  end
 endmodule
 
 bind frame_control gyro_restart_rules u_restart_rules (.*);

@@ -387,22 +387,23 @@ def covered_wait_start(config):
     return first + model.LAG_BOUND_CYCLES + rows * config.width + WAIT_MARGIN
 
 
-def case_gyro_reset_covered():
-    """A gyro reset after a covering beat has ended the lag state's note,
-    while the gyro wait count still stands at its limit.
+def covered_case(name, seed, next_beat):
+    """A gyro reset after a covering beat has ended the lag state's note.
 
     Frame 0 falls back on a lagging stream as in gyro_reset_lag. Its row
     HELD_ROW is held back at the input, so the output waits for it with
     every pose it needs written and the integrator waits at an open group.
     One beat of delta 65,535 with non-zero rates then covers the rest of
-    the frame, and no beat follows it. The held rows come COVER_LEAD cycles
-    later, and the gyro side is reset 100 to 400 cycles after frame 0's last
-    pixel. The new stream is within the rules: its first beat ends at 1,500
-    to 2,500 units and is offered up to 800 units late, and later beats of
-    2,000 to 5,000 units up to 1,500 units late. Frames 1 to 3 are those
-    formed from the new beats alone.
+    the frame. With `next_beat`, one more beat of delta 2,000 comes midway
+    to the held rows and clears the count, and else no beat follows. The
+    held rows come COVER_LEAD cycles after the covering beat, and the gyro
+    side is reset 100 to 400 cycles after frame 0's last pixel. The new
+    stream is within the rules: its first beat ends at 1,500 to 2,500 units
+    and is offered up to 800 units late, and later beats of 2,000 to 5,000
+    units up to 1,500 units late. Frames 1 to 3 are those formed from the
+    new beats alone.
     """
-    case = StreamCase("gyro_reset_covered", 44)
+    case = StreamCase(name, seed)
     old_config = frame_config(128, 109, 1000, 128, **LENS)
 
     # Old stream up to the covering beat
@@ -417,6 +418,8 @@ def case_gyro_reset_covered():
         raise SystemExit(f"{case.name}: the covering beat ends short of frame 0's last group")
     if any(rate == 0 for rate in case.gyro[-1][:3]):
         raise SystemExit(f"{case.name}: the covering beat has a rate of 0")
+    if next_beat:
+        case.beat(random_rates(case.rng, 2000), 2000, cover_due + COVER_LEAD // 2)
     old_beats = list(case.gyro)
 
     # New time base from the gyro reset
@@ -457,16 +460,27 @@ def case_gyro_reset_covered():
 
     frame_zero = (old_config, [0] * len(old_pixels))
     case.compared = [False, True, True, True]
-    print(f"{case.name}: frame 0 of 128 x {old_config.height} on {len(old_beats) - 1} lagging "
-          f"beats, output waits for row {HELD_ROW} by gyro time {wait_start}, covering beat "
+    print(f"{case.name}: frame 0 of 128 x {old_config.height} on {len(old_beats) - 1 - next_beat} "
+          f"lagging beats{', a beat after the covering one' if next_beat else ''}, output waits for row {HELD_ROW} by gyro time {wait_start}, covering beat "
           f"offered at {cover_due}, held rows at {held_time}; idle {idle} cycles, "
           f"{len(new_beats)} new beats, the first offered at {first_due}; fallbacks of "
           f"frame 1's groups 0 to {len(early) - 1} change {shown} of {len(lagged[0][1])} pixels")
     return case, [frame_zero] + results
 
 
+def case_gyro_reset_covered():
+    """The gyro reset comes while the count stands at its limit."""
+    return covered_case("gyro_reset_covered", 44, False)
+
+
+def case_gyro_reset_cleared():
+    """A beat after the covering one clears the count before the reset, so
+    the lag rules no longer hold it there."""
+    return covered_case("gyro_reset_cleared", 45, True)
+
+
 CASES = [case_gyro_pause_queue, case_gyro_pause_short, case_gyro_reset_lag,
-         case_gyro_reset_late, case_gyro_reset_covered]
+         case_gyro_reset_late, case_gyro_reset_covered, case_gyro_reset_cleared]
 
 
 # Output files
