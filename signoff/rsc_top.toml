@@ -124,12 +124,13 @@ plusargs = ["+test=gyro_lag_still", "+test=gyro_lag_slow", "+test=gyro_lag_gap",
 # Gyro stream bench: a short video pause whose queued samples outlast the
 # gyro timeout, and gyro resets after a lag fallback, with the new stream's
 # first beat before and after the first rows wait for it, and after a
-# covering beat that left the count at its limit
+# covering beat, with the count at its limit and cleared by a later beat
 [[extra_bench]]
 top = "gyro_stream_tb"
 files = ["tb/gyro_stream_tb.sv"]
 plusargs = ["+test=gyro_pause_queue +case=gyro_pause_short", "+test=gyro_reset_lag",
-            "+test=gyro_reset_lag +case=gyro_reset_late", "+test=gyro_reset_covered"]
+            "+test=gyro_reset_lag +case=gyro_reset_late", "+test=gyro_reset_covered",
+            "+test=gyro_reset_covered +case=gyro_reset_cleared"]
 
 # Faults of the lag wait's logic, each caught by the lag runs' probe
 [[fault]]
@@ -210,6 +211,14 @@ says = "failed"
 [[fault]]
 patch = "tests/faults/lag_count_mark_dropped.patch"
 command = "make stream-bench STREAM_RUNS=gyro_reset_covered PROBE_PERIODS=10"
+says = "failed"
+
+# A mark of a held count that outlives the count's next clear: a later
+# restart clears a free count, which the restart rules refuse in the
+# cleared reset case
+[[fault]]
+patch = "tests/faults/lag_count_mark_kept.patch"
+command = "make stream-bench STREAM_RUNS=gyro_reset_covered:gyro_reset_cleared PROBE_PERIODS=10"
 says = "failed"
 
 # Bit 16 of the frame period lost, a survivor of the main bench's mutant
