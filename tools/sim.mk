@@ -152,7 +152,7 @@ STREAM_RTL_DIR ?= rtl
 STREAM_RTL     ?= $(patsubst rtl/%,$(STREAM_RTL_DIR)/%,$(RTL_FILES))
 STREAM_BENCH    = tb/gyro_stream_tb.sv
 STREAM_RUNS    ?= gyro_pause_queue gyro_pause_queue:gyro_pause_short gyro_reset_lag gyro_reset_lag:gyro_reset_late \
-                  gyro_reset_covered
+                  gyro_reset_covered gyro_reset_covered:gyro_reset_cleared
 
 .PHONY: stream-bench
 stream-bench: $(STREAM_DIR)/bench.pass
