@@ -615,10 +615,26 @@ samples of a 32 kHz gyro queue, ``gyro_pause_short`` does the same in a
 and ``gyro_reset_late`` reset the gyro after a lag fallback. In
 ``gyro_reset_late`` the new stream's first beat comes about 3,600 cycles
 after frame 1's first rows start to wait for it, offered late but within
-the sender's rules. At every gyro restart the testbench also checks that
-``lag_beat_seen`` is low in the next cycle and that a count that the note
-held is 0. The last three cases are also runs of sign-off's extra bench,
-so that coverage and mutants count them.
+the sender's rules.
+
+Cases ``gyro_reset_covered`` and ``gyro_reset_cleared`` reset the gyro after
+a covering beat. Row 95 of the lagging frame is held back at the input until
+the output has waited at least 300 cycles for it, and one beat of delta
+65,535 then covers the rest of the frame, so ``lag_beat_seen`` clears while
+the count stays at its limit. In ``gyro_reset_covered`` no beat follows and
+the reset finds the count still held. In ``gyro_reset_cleared`` one more
+beat clears the count first. The testbench fails either case unless the
+covering beat comes while the row is held and the restart comes in the
+state that the case names.
+
+At every gyro restart the testbench checks that ``lag_beat_seen`` is low in
+the next cycle. It follows the count that the lag rules hold at its limit,
+from the note and the count alone, until the count next clears. After a
+restart in a lag wait or while the count is held, the count must be 0, and
+after any other restart without a beat in the FIFO it must run on. On every
+stream that a gyro reset starts, the fallback flag must stay low. The cases
+after ``gyro_pause_queue`` are also runs of sign-off's extra bench, so that
+coverage and mutants count them.
 
 Release 1.1 change in gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

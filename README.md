@@ -155,7 +155,7 @@ layout, simulation and equivalence tools, with their versions, are named in
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants in both configurations, the flow to global placement with its checks and equivalence, the early sign-off of every mode at both grades |
 | `make bench` | the twelve bench runs, the probes and the gyro stream bench at 10 ns and 8.333 ns (`PROBE_PERIODS`) |
 | `make extra-bench` | the lag cases and `frame_period_long` on the main bench |
-| `make stream-bench` | the gyro stream bench: a long and a short video pause with queued samples, and two gyro resets after a lag fallback, with the restart's register rules checked |
+| `make stream-bench` | the gyro stream bench: a long and a short video pause with queued samples, and four gyro resets after a lag fallback, two of them after a covering beat, with the restart's register rules checked |
 | `make port-slew` | the slew of every memory-test port net on the final layout against 0.35 ns |
 | `make views` | GDS, LEF, netlists with and without supplies, max-RC and min-RC SPEF, and SDC with slow and fast Liberty for each mode, each model checked against the block |
 | `make signoff` | all of the above, `signoff run` on `signoff/rsc_top.toml` and `signoff/rsc_top_120.toml`, and the project's checks; `SIGNOFF_ARGS` passes `--record` or `--release` |
