@@ -15,6 +15,7 @@ module gyro_stream_tb;
   localparam int ProgressCycles = 1000000;
   localparam int ShownPixels = 8;
   localparam int DrainCycles = 400;
+  localparam int CoverWait = 300;
   localparam real ResetNs = 150.0;
   localparam real GyroHalfNs = 10.0;
 
@@ -107,6 +108,8 @@ module gyro_stream_tb;
   int  out_frame = 0;
   int  frame_pixels = 0;
   int  frame_differ = 0;
+  int  last_output_cycle = 0;
+  int  cover_cycle = -1;
   int  last_progress_cycle = 0;
   int  errors = 0;
   int  checked = 0;
@@ -217,6 +220,8 @@ module gyro_stream_tb;
       gyro_pending = 1'b0;
       gyro_index = gyro_index + 1;
       gyro_transfers = gyro_transfers + 1;
+      if (test_name == "gyro_reset_covered" && segment == 0 && gyro_beats[gyro_index - 1][63:48] == 16'hFFFF)
+        check_covering_beat();
     end
   end
 
@@ -262,6 +267,7 @@ module gyro_stream_tb;
 
     if (pixel_out_tvalid === 1'b1 && pixel_out_tready === 1'b1) begin
       last_progress_cycle = cycle;
+      last_output_cycle = cycle;
       if (out_index >= expected_count) begin
         fail($sformatf("output beat %03h beyond the %0d expected", actual, expected_count));
       end else begin
@@ -446,6 +452,26 @@ module gyro_stream_tb;
     gyro_enable = 1'b1;
   endtask
 
+  // Check that the covering beat came while the output waited for a held row
+  // The beat must reach the integrator with frame 0 still in the input and
+  // no row waiting for a pose, so the lag note clears while the count stays
+  // at its limit.
+  task automatic check_covering_beat();
+    int held_first;
+    held_first = 0;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_first[burst] < segment_input[1])
+        held_first = burst_first[burst];
+    cover_cycle = cycle;
+    $display("stream bench: covering beat sent at cycle %0d, input at beat %0d with beat %0d held, output waiting since cycle %0d",
+             cycle, input_index, held_first, last_output_cycle);
+    if (input_index != held_first || pixel_in_tvalid === 1'b1)
+      fail($sformatf("the covering beat was sent after the held rows came, at input beat %0d", input_index));
+    if (out_index >= pixels_taken || cycle - last_output_cycle < CoverWait)
+      fail($sformatf("the covering beat came %0d cycles into the output's wait, under the %0d that the case needs",
+                     cycle - last_output_cycle, CoverWait));
+  endtask
+
   task automatic run_segment(int index);
     if (index > 0)
       gyro_reset(index);
@@ -462,6 +488,8 @@ module gyro_stream_tb;
   // reported. A lag fallback holds the input for the gyro timeout at least,
   // so a first segment that never does so has not reached the lag state.
   task automatic check_stimulus();
+    if (test_name == "gyro_reset_covered" && cover_cycle < 0)
+      fail("the covering beat was never sent in segment 0");
     $display("stream bench: longest sender queue %0d beats at cycle %0d, %0d gyro transfers",
              queue_max, queue_max_cycle, gyro_transfers);
     if (least_hold > 0) begin
@@ -482,7 +510,7 @@ module gyro_stream_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     $display("test %s, case %s, core_clk %0.3f ns, gyro_clk %0.3f ns", test_name, case_name,
              core_period, 2.0 * GyroHalfNs);
-    if (test_name != "gyro_pause_queue" && test_name != "gyro_reset_lag") begin
+    if (test_name != "gyro_pause_queue" && test_name != "gyro_reset_lag" && test_name != "gyro_reset_covered") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -517,29 +545,112 @@ module gyro_restart_rules (
   input logic        core_reset,
   input logic        gyro_restart,
   input logic        lag_beat_seen,
-  input logic [14:0] gyro_wait_count
+  input logic [14:0] gyro_wait_count,
+  input logic        pose_fallback,
+  input logic        pose_write,
+  input logic        gyro_beat_valid
 );
-  logic restart_before = 1'b0;
-  logic held_before = 1'b0;
-  int   restarts = 0;
+  localparam int GyroTimeout = 16384;
+
+  logic  restart_before = 1'b0;
+  logic  note_before = 1'b0;
+  logic  held_before = 1'b0;
+  logic  beat_before = 1'b0;
+  logic  [14:0] count_before = '0;
+  logic  note_seen = 1'b0;
+  logic  count_held = 1'b0;
+  logic  held_now;
+  logic  poses_seen = 1'b0;
+  logic  new_stream = 1'b0;
+  int    restarts = 0;
+  int    covered_restarts = 0;
+  int    cleared_restarts = 0;
+  int    late_fallbacks = 0;
+  string case_name;
+
+  initial
+    if (!$value$plusargs("case=%s", case_name) && !$value$plusargs("test=%s", case_name))
+      case_name = "";
+
+  // Follow a count that the lag rules hold at its limit
+  // The note holds the count at the timeout, and a covering beat clears the
+  // note but not the count, so the hold lasts until the count next clears.
+  // A count of 0 shows a clear at the edge before.
+  assign held_now = (count_held && gyro_wait_count != '0)
+                    || (lag_beat_seen === 1'b1 && gyro_wait_count == 15'(GyroTimeout));
+
+  always @(posedge core_clk) begin
+    if (core_reset !== 1'b0)
+      count_held <= 1'b0;
+    else
+      count_held <= held_now;
+  end
 
   // Check the lag note and the count in the cycle after each restart
   // The restart ends the state that follows a lag fallback, so the note is
-  // low, and a count that the note held has started again.
+  // low, and a count that the note or the hold kept has started again.
   always @(posedge core_clk) begin
     if (core_reset === 1'b0 && restart_before === 1'b1) begin
       restarts++;
       if (lag_beat_seen !== 1'b0)
         $error("restart rules: lag_beat_seen is %b after gyro restart %0d", lag_beat_seen, restarts);
-      if (held_before === 1'b1 && gyro_wait_count !== '0)
-        $error("restart rules: gyro wait count %0d after gyro restart %0d in the lag state",
+      if ((note_before === 1'b1 || held_before === 1'b1) && gyro_wait_count !== '0)
+        $error("restart rules: gyro wait count %0d after gyro restart %0d, which the lag rules held",
                gyro_wait_count, restarts);
       else
-        $display("restart rules: gyro restart %0d, lag note %s before it", restarts,
-                 held_before ? "set" : "clear");
+        $display("restart rules: gyro restart %0d, lag note %s, count %s before it", restarts,
+                 note_before ? "set" : "clear", held_before ? "held by the lag rules" : "free");
+      if (note_before === 1'b0 && held_before === 1'b1)
+        covered_restarts++;
+
+      // Leave a count that no lag rule held to run on
+      if (note_before === 1'b0 && held_before === 1'b0 && beat_before === 1'b0) begin
+        if (note_seen)
+          cleared_restarts++;
+        if (gyro_wait_count !== (count_before == 15'(GyroTimeout) ? count_before : count_before + 15'd1))
+          $error("restart rules: gyro wait count %0d after gyro restart %0d from %0d, which no lag rule held",
+                 gyro_wait_count, restarts, count_before);
+      end
     end
+    if (core_reset !== 1'b0)
+      note_seen <= 1'b0;
+    else if (lag_beat_seen === 1'b1)
+      note_seen <= 1'b1;
     restart_before <= gyro_restart;
-    held_before <= lag_beat_seen;
+    note_before <= lag_beat_seen;
+    held_before <= held_now;
+    beat_before <= gyro_beat_valid;
+    count_before <= gyro_wait_count;
+  end
+
+  // Check that the fallback flag stays low on a new stream
+  // Every stream that a gyro reset starts in this bench keeps within the
+  // sender's rules, so its count never reaches the timeout. The restart of
+  // the power-on reset comes before any pose write and is left out.
+  always @(posedge core_clk) begin
+    if (core_reset !== 1'b0) begin
+      poses_seen <= 1'b0;
+      new_stream <= 1'b0;
+    end else begin
+      if (pose_write === 1'b1)
+        poses_seen <= 1'b1;
+      if (gyro_restart === 1'b1 && poses_seen)
+        new_stream <= 1'b1;
+      if (new_stream && pose_fallback !== 1'b0) begin
+        late_fallbacks++;
+        if (late_fallbacks <= 8)
+          $error("restart rules: fallback flag %b on the stream of gyro restart %0d", pose_fallback, restarts);
+      end
+    end
+  end
+
+  // Require the state that each covered case is made for
+  // The bench's last line must stay its verdict, so only a failure prints here.
+  final begin
+    if (case_name == "gyro_reset_covered" && covered_restarts == 0)
+      $error("restart rules: no gyro restart came with the lag note clear and the count held");
+    if (case_name == "gyro_reset_cleared" && cleared_restarts == 0)
+      $error("restart rules: no gyro restart came after a lag note with the count free");
   end
 endmodule
 
