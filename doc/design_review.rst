@@ -653,3 +653,8 @@ fault in the budgets (the 12,510-cycle sum, 15,012 at 120 MHz, the
      - low
      - None in the RTL, whose ``beat_ready`` is low while the restart is pending; the text now says so.
      - ``make restart-probe``
+   * - LR-9
+     - After a covering beat clears ``lag_beat_seen``, the count stays at 16,384 until the next beat. A gyro reset in that window found the note low, so the restart left the count at its limit and the new stream's first rows fell back until its first beat.
+     - medium
+     - Release 1.6.2: ``lag_count_held`` is set while the note and the timeout hold together and is cleared with the count, and the restart also clears the count while it is set. A timeout reached without the note still runs on over a restart.
+     - ``make stream-bench`` (``gyro_reset_covered``, 6,096 of 6,336 pixels of frame 1 wrong on release 1.6.1's RTL; ``gyro_reset_cleared``); extra bench; faults ``lag_count_mark_dropped`` and ``lag_count_mark_kept``; run r69
