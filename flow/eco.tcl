@@ -66,28 +66,39 @@ proc resize_overloaded_drivers {} {
             error "eco: no capacitance for net [$net getName]"
         }
         if {$load * $::eco_load_scale > $load_limit($key)} {
-            lappend over [$inst getName]
+            lappend over [$inst getName] [$net getName]
             continue
         }
         set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
         set slew [get_property $pin slew_max]
         if {$slew ne "" && $slew > $::eco_slew_limit && [$net getSigType] ne "CLOCK"
                 && [get_property $pin slack_max] < $::eco_slew_slack} {
-            lappend over [$inst getName]
+            lappend over [$inst getName] [$net getName]
             incr slow
         }
     }
-    puts "eco: [llength $over] drivers over their limit at $::eco_load_scale times the extracted load\
+    puts "eco: [expr {[llength $over] / 2}] drivers over their limit at $::eco_load_scale times the extracted load\
         or over $::eco_slew_limit ns of slew ($slow)"
     set resized 0
-    foreach name $over {
+    foreach {name net} $over {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
+
+        # Buffer a scan flip-flop's output instead
+        # Every flip-flop stays the scan cell, so that the chains and the
+        # spare cells keep one type, and the larger sizes are not in use.
+        if {$master eq $::scan_cell} {
+            insert_buffer -buffer_cell $::eco_flop_buffer -net $net
+            puts "eco: $name $master, output net $net buffered with $::eco_flop_buffer"
+            incr resized
+            continue
+        }
         if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
             continue
         }
         foreach larger {2 4 8 16} {
-            if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+            if {$larger > $size && $family$larger ni $::dont_use_cells
+                    && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
                 replace_cell $inst $family$larger
                 puts "eco: $name $master to $family$larger"
                 incr resized

@@ -295,6 +295,8 @@ set clock_report_capture {slow {least 0.25 most 0.60} fast {least 0.0 most 0.60}
 set eco_max_capacitance 0.25
 set eco_load_scale 1.18
 set eco_load_rounds 3
+# A scan flip-flop over its load limit keeps its size and drives this buffer
+set eco_flop_buffer sg13g2_buf_4
 # A data driver whose output slew passes eco_slew_limit, on a path with
 # less setup slack than eco_slew_slack, gets the next size. The libraries
 # allow far more, and a repair's sg13g2_buf_1 drove 0.22 pF across the
