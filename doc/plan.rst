@@ -1801,4 +1801,6 @@ driver against its own Liberty limit at 1.18 times its extracted load (the
 again). A single limit of 250 fF for every driver had upsized over 200 large
 buffers whose own limits are 1.2 pF or more. Their nets, routed again, ended
 2 tracks over capacity in the 10 um slots between paired south macros (runs
-r16 and r20).
+r16 and r20). A driver over its limit takes the next size of its family that is in
+use. A scan flip-flop keeps its size, since every flip-flop must stay the
+scan cell, and its output gets an ``sg13g2_buf_4`` instead (run r71).
