@@ -590,6 +590,33 @@ it ran. Area is the placed standard cells without fill.
      - 0 edges
      - 0 router, 0 sign-off
      - 0.790
+   * - r69
+     - 3a68294, trials to 419a1ee
+     - the held count's clear from a clean clone: stopped in the clock tree stage on bank 4's read clock, then at the global route, 2 tracks over at the east slot's south end; trials on its netlist, the last (south band's east end kept clear) reached the end, DEF 9fb4af86
+     - 1.072 (mbist), 0.218 (120 MHz), flow's table of the last trial
+     - 0
+     - 0.069
+     - 0 edges in the last trial; 2 and 1 in others
+     - 0 router in the last trial
+     - 0.792
+   * - r71
+     - 7c835a2
+     - sign-off from a clean clone beside the lock, SIGNOFF PASS at both grades, recorded; the final floorplan check failed on a flip-flop that the ECO had sized up; final DEF 9fb4af86
+     - 1.071 (100 MHz), 0.218 (120 MHz)
+     - 0
+     - 0.069
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.792
+   * - r72
+     - 971f28a
+     - release 1.6.2 from a clean clone beside the lock, SIGNOFF PASS at both grades, recorded; final DEF 49f8d3b7
+     - 1.071 (100 MHz), 0.218 (120 MHz)
+     - 0
+     - 0.069
+     - 0 edges, and 0 with every cut 5% deeper
+     - 0 router, 0 sign-off
+     - 0.792
 
 Records
 -------
@@ -658,10 +685,14 @@ Records
 * `r66 <r66_restart_count_layout.rst>`_: the gyro restart change laid out, the ECO's route over in a slot, and the register file's region
 * `r67 <r67_signoff_restart_fault.rst>`_: sign-off of the gyro restart change, stopped on one fault, and the project scripts on its layout
 * `r68 <r68_release_1_6_1.rst>`_: sign-off of release 1.6.1 at 100 and 120 MHz, with figures against release 1.6
+* `r69 <r69_restart_held_count_layout.rst>`_: the held count's clear laid out, the SRAM read clock climb and the south band's east pocket
+* `r71 <r71_signoff_eco_flop.rst>`_: sign-off of the held count's clear, and the final floorplan check stopped by an ECO-sized flip-flop
+* `r72 <r72_release_1_6_2.rst>`_: sign-off of release 1.6.2 at 100 and 120 MHz, with figures against release 1.6.1
 
 ``signoff.csv`` holds the figures of the last run recorded with
-``signoff run --record``: run r68 for ``rsc_top`` (release 1.6.1 at
-100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r64_signoff.csv`` keeps run
+``signoff run --record``: run r72 for ``rsc_top`` (release 1.6.2 at
+100 MHz) and ``rsc_top_120`` (at 120 MHz). ``r68_signoff.csv`` keeps run
+r68's (release 1.6.1), ``r64_signoff.csv`` run
 r64's (release 1.6), ``r57_signoff.csv`` run
 r57's (release 1.5), ``r49_signoff.csv`` run
 r49's (release 1.4.1), ``r46_signoff.csv`` run
