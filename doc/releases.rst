@@ -1,9 +1,9 @@
 Releases
 ========
 
-``rsc_top`` has had ten releases. The first five kept the outline that
+``rsc_top`` has had eleven releases. The first five kept the outline that
 was frozen with release 1.0's RTL, and release 1.4 derives a smaller one
-from its own area, which releases 1.4.1 to 1.6.1 keep. Each was signed off from a clean clone with an empty ``build/``,
+from its own area, which releases 1.4.1 to 1.6.2 keep. Each was signed off from a clean clone with an empty ``build/``,
 and its release commit then went through sign-off's release bars, under
 which nothing may be open and every recorded figure is compared with the
 sign-off run's record.
@@ -26,10 +26,63 @@ sign-off run's record.
                                                       test multiplexers above the south mouth
    1.6.1    9f6aad5   v1.6.1  r68       not run       gyro wait count cleared at a gyro restart in the lag
                                                       state, register file region
+   1.6.2    971f28a   v1.6.2  r72       not run       a held gyro wait count cleared at a gyro restart after
+                                                      a covering beat, the south band's east end kept clear
    =======  ========  ======  ========  ============  ===================================================
 
 You build an earlier release from its commit, with the commands that the
 README gives, because a release's tag does not travel with a clone.
+
+Release 1.6.2
+-------------
+
+Release 1.6.2 mends a gyro reset that comes after a covering beat. A
+covering beat ends the state that follows a lag fallback, but the gyro
+wait count stays at its limit until the next beat. A gyro reset in that
+window found ``lag_beat_seen`` low, so the restart left the count at its
+limit, and the new stream's first rows fell back until its first beat. The
+new register ``lag_count_held`` marks a count that reached the timeout
+while the note was set, until the count next clears, and the restart also
+clears the count while it is set (`the specification <plan.rst>`_,
+"Lagging stream", review item LR-9). A count that reached the timeout with
+no lag note, as for a stopped stream, still runs on over a restart. The
+stream testbench's case ``gyro_reset_covered`` resets the gyro between the
+covering beat and the next beat; on release 1.6.1's RTL 6,096 of frame 1's
+6,336 pixels are wrong at both periods, on release 1.6.2's none. Case
+``gyro_reset_cleared`` puts one more beat before the reset, and the
+testbench's restart rules then require the count to run on. The
+specification also states that after a lag fallback the integrator takes a
+beat only at an open group, so a beat that comes in the middle of a frame
+at the full rate may not be taken before the frame's last group.
+
+The new netlist's placement put 1,094 solver cells at the south band's east
+end, which reaches the channel only through the slot between the east
+pair, and the global route after timing repair ran 2 tracks over there
+(run r69). The band is now kept clear from 200 um west of that slot to the
+keep-out. The clock tree's climb for each SRAM read clock judges its nets
+with the shortest delay cell, as every kept setting has one, since bank 4's
+read clock had come out 0.299 ns before the registers' mean. The ECO's load
+repair keeps every flip-flop at the scan cell and buffers its output
+instead, after it had sized one up in run r71.
+
+From a clean clone of commit 971f28a with an empty ``build/`` and the locked
+files beside it, ``make -k signoff THREADS=4 SIGNOFF_ARGS="--record -j 6"``
+gave SIGNOFF PASS for the 100 MHz configuration, and the 120 MHz
+configuration, started by hand in the same clone beside it, gave SIGNOFF
+PASS as well (run r72), final DEF 49f8d3b7. Against release 1.6.1 (run r68):
+
+* Setup at the slow corner 1.071 ns in memory test (0.654 ns), 1.885 ns in
+  func (1.756 ns), 3.387 ns in shift (3.588 ns) and 0.218 ns at 120 MHz
+  (0.089 ns); hold 0.069 ns (0.064 ns).
+* Power 29.96 and 35.93 mW (30.73 and 36.86 mW); static IR drop 3.46 mV
+  at 100 MHz (3.71 mV).
+* Sign-off's clock skew 0.378 ns (0.336 ns).
+* Placed standard cells 791,730 um2 (789,620 um2), 38,068 cells synthesized
+  (37,995).
+
+Memory test's setup is back over release 1.5's aim of 0.9 ns and the
+120 MHz grade's over release 1.4.1's 0.174 ns, so both leave
+``signoff/pending``. The release bars were not run for release 1.6.2.
 
 Release 1.6.1
 -------------
@@ -718,6 +771,31 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open items and weaknesses
 -------------------------
+
+Release 1.6.2 closes review item LR-9 and the misses of memory test's
+setup and of the 120 MHz grade's setup. It adds these items:
+
+* The fault ``lag_count_mark_kept`` (the mark cleared only by a core
+  reset) changes no pixel of any case. The stream testbench's restart
+  rules catch it in ``gyro_reset_cleared``, where it moves the count by two
+  cycles.
+* The stream testbench requires the fallback flag to stay low on every
+  stream that a gyro reset starts. That is stricter than "no pose falls
+  back", since the flag can be high while a covering beat forms the pose,
+  and holds only because the new streams of the cases never reach the
+  timeout.
+* ``gyro_reset_covered`` checks the covering beat at the gyro port, not
+  where the integrator takes it; the restart rules check that the restart
+  finds the count held. That the integrator then waits at group 49 was
+  seen in a trace of an earlier version of the case, not in the final one.
+* The stream cases are generated and run at ``ENTRIES`` = 12 alone. At 16,
+  with a changed copy of the RTL and the model outside the tree, release
+  1.6.1 gave 6,102 wrong pixels in frame 1 and release 1.6.2 passed the
+  three reset cases at both periods.
+* No run of the lag probe has a gyro restart in a lag wait or with the
+  count held, so its changed restart reference is not exercised.
+* The blockage at the south band's east end answers the one pocket whose
+  only way out is a slot. The other slots stay full after the global route.
 
 Release 1.6.1 closes review item LR-4 and adds these items:
 
