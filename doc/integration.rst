@@ -140,8 +140,10 @@ output. The table below lists each sample port in its own mode, with the
 worse transition, and the largest difference over all modes. The clock tree
 rows set the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 beside the earliest and latest clock pin of the block's registers and
-SRAMs. In release 1.6.1 the largest difference is 10.5 ps (run r67; 5.1 ps
-in release 1.6, run r64, 11.0 ps in release 1.4.1, run r49, and 11.3 ps in
+SRAMs. In release 1.6.2 the largest difference is 18.8 ps, on the setup of
+``scan_in[9]`` against ``gyro_clk`` in shift, where the model asks 18 ps less
+than the timer at the slow corner and 17 ps less at the fast one (run r72;
+10.5 ps in release 1.6.1, run r67, 5.1 ps in release 1.6, run r64, 11.0 ps in release 1.4.1, run r49, and 11.3 ps in
 release 1.4, run r46). On an
 earlier layout of release 1.4 the shift model's setup of ``gyro_in_tvalid``
 came out 24.3 ps over the timer's, while the functional model's matched it;
@@ -278,17 +280,17 @@ behind the driving cell of the block's constraints (``sg13g2_buf_4``), so
 they stand slightly higher (run r36: a mean of 2.155 ns for ``core_clk`` at
 the slow corner).
 
-.. Written by scripts/clock_table.py from the build of commit 1d91b2b (run r67), func mode, clock transition 0.15 ns
+.. Written by scripts/clock_table.py from the build of commit 971f28a (run r72), func mode, clock transition 0.15 ns
 
 .. table:: Insertion delay (ns)
 
    ========  ======  =================  ================  ===================  ===============  ==================
    Clock     Corner  Flip-flops, least  Flip-flops, mean  Flip-flops, largest  SRAM clock pins  Model, min and max
    ========  ======  =================  ================  ===================  ===============  ==================
-   core_clk  slow    1.448              1.655             1.923                1.184 to 1.743   1.183 and 1.922
-   core_clk  fast    0.683              0.781             0.931                0.568 to 0.850   0.567 and 0.931
-   gyro_clk  slow    0.745              0.846             0.938                none             0.744 and 0.938
-   gyro_clk  fast    0.330              0.365             0.404                none             0.329 and 0.404
+   core_clk  slow    1.470              1.673             1.964                1.174 to 1.776   1.173 and 1.963
+   core_clk  fast    0.677              0.776             0.916                0.552 to 0.830   0.551 and 0.915
+   gyro_clk  slow    0.689              0.760             0.848                none             0.688 and 0.848
+   gyro_clk  fast    0.295              0.329             0.373                none             0.294 and 0.372
    ========  ======  =================  ================  ===================  ===============  ==================
 
 The SRAMs' read clock pins (``B_CLK``) come before the registers on purpose
@@ -547,12 +549,13 @@ kit's TM2.bR), in straps and rings too.
 The static IR-drop limit of 3% per rail covers the chip's grid and the
 block together, because their drops add. The block takes 1% (10.8 mV) of it
 and leaves 2% to the chip's grid down to the TopMetal1 straps. Sign-off
-measured at most 3.71 mV inside the block at the workload's power of
-30.73 mW at 100 MHz, and 4.45 mV at 36.86 mW at 120 MHz, with the straps as
-ideal sources (run r68; release 1.6: 2.91 and 3.50 mV, run r64; release
+measured at most 3.46 mV inside the block at the workload's power of
+29.96 mW at 100 MHz, and 4.15 mV at 35.93 mW at 120 MHz, with the straps as
+ideal sources (run r72; release 1.6.1: 3.71 and 4.45 mV, run r68; release
+1.6: 2.91 and 3.50 mV, run r64; release
 1.4.1: 2.38 and 2.85 mV, run r49; release 1.3: 4.32 and 5.18 mV at 31.31
 and 37.55 mW, run r36). It states the drop against its typical supply of
-1.2 V (0.31% and 0.37%). Against 1.08 V the drop is 0.34% and 0.41%, well
+1.2 V (0.29% and 0.35%). Against 1.08 V the drop is 0.32% and 0.38%, well
 inside the share of 10.8 mV.
 
 Spare cells
@@ -668,6 +671,22 @@ Timing figures
 The sign-off figures of the final layout are in the README's table of
 targets, with the run that gave them. The slow corner binds setup and the
 fast corner hold.
+
+Release 1.6.2
+-------------
+
+Release 1.6.2 keeps release 1.6.1's ports, pin positions, outline, LEF
+footprint, modes and gyro sender limits. Its function changes in one
+case: a gyro reset that comes after a covering beat has ended the state
+that follows a lag fallback, and before the next beat, now clears the gyro
+wait count as well, so the first rows of a new stream within the limits
+wait for its first beat instead of falling back (the specification's
+"Lagging stream"). The layout is new, so take its timing models and SPEF:
+the registers' mean insertion delay at the slow corner is 1.673 ns against
+1.655 ns in release 1.6.1 (the table above), so start ``core_clk`` at the
+block's pin about 0.02 ns earlier than for release 1.6.1. ``gyro_clk``'s
+mean is 0.760 ns against 0.846 ns. Power on the workload is 29.96 mW at
+100 MHz and 35.93 mW at 120 MHz (run r72).
 
 Release 1.6.1
 -------------

@@ -796,6 +796,9 @@ setup and of the 120 MHz grade's setup. It adds these items:
   count held, so its changed restart reference is not exercised.
 * The blockage at the south band's east end answers the one pocket whose
   only way out is a slot. The other slots stay full after the global route.
+* The timing models' setup of ``scan_in[9]`` against ``gyro_clk`` in shift
+  is 18.8 ps under the timer's at the slow corner, inside the model check's
+  tolerance of 20 ps, where release 1.6.1's largest difference was 10.5 ps.
 
 Release 1.6.1 closes review item LR-4 and adds these items:
 

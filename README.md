@@ -137,6 +137,7 @@ items and weaknesses" in [doc/releases.rst](doc/releases.rst):
 * The slots between paired macros are full after the global route in every placement seen, and netlist changes of one gate (run r66) and one flip-flop (run r69) tipped one over.
 * The faults `lag_kept_over_restart` and `lag_count_mark_kept` are caught by the stream testbench's check of the restart rules, not by any pixel.
 * The stream cases are generated and run at `ENTRIES = 12` alone, and no run of the lag probe has a gyro restart with the count held.
+* The timing models' setup of `scan_in[9]` against `gyro_clk` in shift is 18.8 ps under the timer's, inside the model check's 20 ps (run r72).
 * Sign-off has not run on a layout patched by the metal-only ECO.
 * The final database carries no capture regions.
 * The timing models' minimum period, pulse width and falling-edge clock arcs are not compared with the block.
