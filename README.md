@@ -101,8 +101,8 @@ failed on a flip-flop that the ECO had sized up. Run r72's project scripts
 pass but for the clock report's register skew (0.337 ns against 0.20 ns)
 and the memory-test port slew check (533 nets over), two of the misses
 below. The release bars were not run for release 1.6.2. Release 1.6.2 is
-tagged `v1.6.2` (a local tag) on the commit that adds run r72's records;
-the commits after 971f28a change only records and documents. CI passed at
+tagged `v1.6.2` (a local tag) on commit 14687f1; the commits after
+971f28a change only records and documents. CI passed at
 commit 971f28a in 570 s.
 
 Memory test's setup (1.071 ns) and the 120 MHz grade's setup (0.218 ns)
