@@ -242,6 +242,26 @@ def new_stream_frames(case, new_beats):
     return new_input, results
 
 
+def early_fallbacks_shown(case, config, row, new_input, new_beats, results):
+    """Frame 1 with every group up to row `row`'s needs fallen back on the
+    restarted beat must differ in half its pixels at least. Returns the
+    groups, the pixels shown and the frame's pixels."""
+    early = {(0, group): 0 for group in range(needed_group(config, row, model.ENTRIES) + 1)}
+    lagged = model.run(new_input, Integrator(new_beats), model.ENTRIES, lags=early)
+    shown = shown_pixels(results[0][1], lagged[0][1])
+    if shown < len(lagged[0][1]) // 2:
+        raise SystemExit(f"{case.name}: fallbacks of frame 1's first groups change "
+                         f"{shown} pixels only")
+    return len(early), shown, len(lagged[0][1])
+
+
+def lag_frame_counted(case, config, pixels):
+    """Frame 0 of a lagging stream, counted with its framing alone, and the
+    three frames after the reset compared."""
+    case.compared = [False, True, True, True]
+    return (config, [0] * len(pixels))
+
+
 def case_gyro_reset_lag():
     """A lagging stream leaves frame 0 on lag fallbacks, then a gyro reset
     and a new stream within the rules for three frames.
@@ -295,13 +315,10 @@ def case_gyro_reset_lag():
         raise SystemExit(f"{case.name}: a fallback of frame 1's group 0 changes "
                          f"{shown} pixels only")
 
-    # Frame 0 is counted with its framing alone
-    frame_zero = (old_config, [0] * len(old_pixels))
-    case.compared = [False, True, True, True]
     print(f"{case.name}: frame 0 of 128 x {height} on {len(old_beats)} lagging beats, "
           f"idle {idle} cycles, {len(new_beats)} new beats; a fallback of frame 1's "
           f"group 0 on the first new beat changes {shown} of {len(lagged[0][1])} pixels")
-    return case, [frame_zero] + results
+    return case, [lag_frame_counted(case, old_config, old_pixels)] + results
 
 
 def case_gyro_reset_late():
@@ -343,19 +360,11 @@ def case_gyro_reset_late():
     new_input, results = new_stream_frames(case, new_beats)
 
     # Fallbacks of frame 1's first groups on the restarted beat must show
-    early = {(0, group): 0 for group in range(needed_group(config, 7, model.ENTRIES) + 1)}
-    lagged = model.run(new_input, Integrator(new_beats), model.ENTRIES, lags=early)
-    shown = shown_pixels(results[0][1], lagged[0][1])
-    if shown < len(lagged[0][1]) // 2:
-        raise SystemExit(f"{case.name}: fallbacks of frame 1's first groups change "
-                         f"{shown} pixels only")
-
-    frame_zero = (old_config, [0] * len(old_pixels))
-    case.compared = [False, True, True, True]
+    groups, shown, pixels = early_fallbacks_shown(case, config, 7, new_input, new_beats, results)
     print(f"{case.name}: frame 0 of 128 x {height} on lagging beats, idle {idle} cycles, "
           f"{len(new_beats)} new beats, the first offered at {first_due}; fallbacks of "
-          f"frame 1's groups 0 to {len(early) - 1} change {shown} of {len(lagged[0][1])} pixels")
-    return case, [frame_zero] + results
+          f"frame 1's groups 0 to {groups - 1} change {shown} of {pixels} pixels")
+    return case, [lag_frame_counted(case, old_config, old_pixels)] + results
 
 
 # Held row and covering beat of gyro_reset_covered
@@ -451,21 +460,13 @@ def covered_case(name, seed, next_beat):
     new_input, results = new_stream_frames(case, new_beats)
 
     # Fallbacks of frame 1's first groups must show
-    early = {(0, group): 0 for group in range(needed_group(config, 2, model.ENTRIES) + 1)}
-    lagged = model.run(new_input, Integrator(new_beats), model.ENTRIES, lags=early)
-    shown = shown_pixels(results[0][1], lagged[0][1])
-    if shown < len(lagged[0][1]) // 2:
-        raise SystemExit(f"{case.name}: fallbacks of frame 1's first groups change "
-                         f"{shown} pixels only")
-
-    frame_zero = (old_config, [0] * len(old_pixels))
-    case.compared = [False, True, True, True]
+    groups, shown, pixels = early_fallbacks_shown(case, config, 2, new_input, new_beats, results)
     print(f"{case.name}: frame 0 of 128 x {old_config.height} on {len(old_beats) - 1 - next_beat} "
           f"lagging beats{', a beat after the covering one' if next_beat else ''}, output waits for row {HELD_ROW} by gyro time {wait_start}, covering beat "
           f"offered at {cover_due}, held rows at {held_time}; idle {idle} cycles, "
           f"{len(new_beats)} new beats, the first offered at {first_due}; fallbacks of "
-          f"frame 1's groups 0 to {len(early) - 1} change {shown} of {len(lagged[0][1])} pixels")
-    return case, [frame_zero] + results
+          f"frame 1's groups 0 to {groups - 1} change {shown} of {pixels} pixels")
+    return case, [lag_frame_counted(case, old_config, old_pixels)] + results
 
 
 def case_gyro_reset_covered():
