@@ -103,7 +103,7 @@ and the memory-test port slew check (533 nets over), two of the misses
 below. The release bars were not run for release 1.6.2. Release 1.6.2 is
 tagged `v1.6.2` (a local tag) on commit 14687f1; the commits after
 971f28a change only records and documents, and after the tag the stream
-case generator's helpers, whose six cases regenerate byte for byte. CI passed at
+case generator's two new functions, whose six cases regenerate byte for byte. CI passed at
 commit 971f28a in 570 s.
 
 Memory test's setup (1.071 ns) and the 120 MHz grade's setup (0.218 ns)
